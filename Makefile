@@ -1,0 +1,18 @@
+# build/ may be a link into a cache folder; every stage keys its stamp on input content
+BUILD ?= build
+PYTHON ?= python3
+export PYTHONPATH := $(CURDIR)
+
+.PHONY: all test lint model-test sim synth pack pnr full clean
+all: test
+
+include $(sort $(wildcard mk/*.mk))
+
+# continuous integration: lint, model tests, short top-level case, synthesis and pack
+test: lint model-test sim synth pack
+
+# every result, from committed files alone
+full: test pnr
+
+clean:
+	rm -rf $(BUILD)/*
