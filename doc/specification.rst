@@ -287,6 +287,13 @@ last-word flag. A packet is one user.
    * - 7:0
      - zero
 
+After the last packet of a symbol the demapper writes one symbol-end entry,
+which has both flags set and ``0xE0`` in bits 47 to 40 and the symbol number in
+bits 36 to 29. It is never sent. The transmitter takes a symbol as complete
+when it has read the symbol-end entry of every lane, which is what the latency
+counter stops on. A lane writes its symbol-end entry even when it has no users
+in that symbol.
+
 LLRs are packed in sample order, the bits of one sample most significant
 first, each LLR as a five-bit two's complement value, filling each word from
 bit 47 down.
