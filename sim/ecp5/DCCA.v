@@ -1,0 +1,18 @@
+`timescale 1ns / 1ps
+
+// behavioural model after "ECP5 and ECP5-5G sysCLOCK PLL/DLL Design and Usage
+// Guide", section "Dynamic Clock Control (DCC)". CE is taken while CLKI is
+// low, so the output never carries a runt pulse.
+module DCCA (
+  input  CLKI,
+  input  CE,
+  output CLKO
+);
+
+  reg enable = 1'b0;
+
+  always @(CLKI or CE) if (!CLKI) enable = CE;
+
+  assign CLKO = CLKI && enable;
+
+endmodule
