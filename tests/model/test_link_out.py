@@ -1,0 +1,214 @@
+import pytest
+
+import specref
+from modelapi import need
+
+SYNC_INTERVAL = 1024
+SEGMENT_LIMIT = 64
+FIRST_FLAG = 1 << 49
+LAST_FLAG = 1 << 48
+
+
+def make_packet(*args, **kwargs):
+    return need("link_out", "make_packet")(*args, **kwargs)
+
+
+def transmit(*args, **kwargs):
+    return need("link_out", "transmit")(*args, **kwargs)
+
+
+def entries_of(words):
+    return need("link_out", "packet_entries")(words)
+
+
+def symbol_end(symbol):
+    return need("link_out", "symbol_end_entry")(symbol)
+
+
+class LinkFault(Exception):
+    pass
+
+
+def parse_link(words):
+    """Packets per stream, read from the link words by the rules of the output link alone."""
+    packets = {s: [] for s in range(8)}
+    partial = {}
+    segments = []
+    k = 0
+    while k < len(words):
+        if k % SYNC_INTERVAL == 0:
+            if words[k] != specref.OUTPUT_SYNC:
+                raise LinkFault(f"slot {k} holds {words[k]:012x}, not the output sync word")
+            k += 1
+            continue
+        word = words[k]
+        k += 1
+        if word == specref.IDLE:
+            continue
+        if word >> 40 != 0x5E or word & 0xFFFF:
+            raise LinkFault(f"word {k - 1}: {word:012x} is neither idle nor a segment header")
+        header_at = k - 1
+        stream, user, symbol = (word >> 37) & 7, (word >> 33) & 0xF, (word >> 25) & 0xFF
+        first, last, count = (word >> 24) & 1, (word >> 23) & 1, (word >> 16) & 0x7F
+        if not 1 <= count <= SEGMENT_LIMIT:
+            raise LinkFault(f"word {k - 1}: segment of {count} words")
+        body = []
+        while len(body) < count:
+            if k >= len(words):
+                raise LinkFault("link ends inside a segment")
+            if k % SYNC_INTERVAL == 0:
+                if words[k] != specref.OUTPUT_SYNC:
+                    raise LinkFault(f"slot {k} inside a segment holds {words[k]:012x}")
+            else:
+                body.append(words[k])
+            k += 1
+        segments.append((stream, user, symbol, first, last, count, header_at))
+        if first:
+            if stream in partial:
+                raise LinkFault(f"stream {stream}: packet restarted")
+            partial[stream] = []
+        elif stream not in partial:
+            raise LinkFault(f"stream {stream}: continuation without a first segment")
+        partial[stream] += body
+        if last:
+            packet = partial.pop(stream)
+            n = (packet[0] >> 8) & 0x3FF
+            if len(packet) != n + 3:
+                raise LinkFault(f"stream {stream}: packet of {len(packet)} words for n = {n}")
+            if specref.crc32_words(packet[:-1]) != packet[-1]:
+                raise LinkFault(f"stream {stream}: packet CRC")
+            if ((packet[0] >> 41) & 7, (packet[0] >> 37) & 0xF, (packet[0] >> 29) & 0xFF) != (stream, user, symbol):
+                raise LinkFault(f"stream {stream}: segment and packet headers disagree")
+            packets[stream].append(packet)
+    if partial:
+        raise LinkFault("link ends inside a packet")
+    return packets, segments
+
+
+def random_packet(rng, stream, user, symbol, status=specref.GOOD, size=None, modulation=None):
+    size = size or int(rng.choice(specref.SIZES))
+    modulation = int(rng.integers(0, 3)) if modulation is None else modulation
+    llrs = [int(v) for v in rng.integers(-15, 16, size * specref.BITS_PER_SAMPLE[modulation])]
+    report = int(rng.integers(0, 1 << 48, dtype="int64"))
+    words = make_packet(stream, user, symbol, modulation, size // 12, status, report,
+                        specref.llr_words(llrs) if status == specref.GOOD else [])
+    return words
+
+
+def lane_traffic(rng, symbols, users_per_stream):
+    lanes = [[] for _ in range(4)]
+    sent = {s: [] for s in range(8)}
+    for symbol in symbols:
+        for lane in range(4):
+            for stream in (2 * lane, 2 * lane + 1):
+                for user in range(users_per_stream):
+                    status = int(rng.choice([0, 0, 0, 1, 2]))
+                    words = random_packet(rng, stream, user, symbol, status)
+                    sent[stream].append(words)
+                    lanes[lane] += entries_of(words)
+            lanes[lane].append(symbol_end(symbol))
+    return lanes, sent
+
+
+def test_packet_format(rng):
+    llrs = [int(v) for v in rng.integers(-15, 16, 96 * 6)]
+    words = make_packet(5, 9, 200, 2, 8, specref.GOOD, 0x1234_5678_9ABC, specref.llr_words(llrs))
+    n = len(specref.llr_words(llrs))
+    assert n == 96 * 6 * 5 // 48
+    assert words[0] == specref.packet_header(5, 9, 200, 2, 96, specref.GOOD, n)
+    assert words[1] == 0x1234_5678_9ABC
+    assert words[2:-1] == specref.llr_words(llrs)
+    assert words[-1] == specref.crc32_words(words[:-1])
+
+
+@pytest.mark.parametrize("status", [specref.CORRUPT, specref.LOST])
+def test_flagged_packet_has_no_llrs(status):
+    words = make_packet(1, 2, 3, 1, 4, status, 77, [1, 2, 3])
+    assert len(words) == 3
+    assert (words[0] >> 8) & 0x3FF == 0
+    assert (words[0] >> 18) & 3 == status
+
+
+def test_symbol_end_entry():
+    entry = symbol_end(0x5C)
+    assert entry & FIRST_FLAG and entry & LAST_FLAG
+    assert entry & specref.MASK48 == (0xE0 << 40) | (0x5C << 29)
+
+
+def test_link_round_trip(rng):
+    lanes, sent = lane_traffic(rng, [254, 255, 0], 3)
+    words = transmit(lanes)
+    packets, segments = parse_link(words)
+    for stream in range(8):
+        assert packets[stream] == sent[stream]
+    decode = need("link_out", "decode_link")(words)
+    for stream in range(8):
+        assert [p.words for p in decode.packets[stream]] == sent[stream]
+
+
+def test_segment_limits(rng):
+    lanes = [[] for _ in range(4)]
+    expected = {}
+    for lane, size in enumerate((1200, 1152, 12, 600)):
+        words = random_packet(rng, 2 * lane, 0, 7, size=size, modulation=2)
+        lanes[lane] = entries_of(words) + [symbol_end(7)]
+        expected[2 * lane] = -(-len(words) // SEGMENT_LIMIT)
+    _, segments = parse_link(transmit(lanes))
+    for stream, count in expected.items():
+        mine = [s for s in segments if s[0] == stream]
+        assert len(mine) == count
+        assert all(s[5] == SEGMENT_LIMIT for s in mine[:-1])
+        assert [s[3] for s in mine] == [1] + [0] * (count - 1)
+        assert [s[4] for s in mine] == [0] * (count - 1) + [1]
+
+
+def test_sync_slot_period(rng):
+    lanes, _ = lane_traffic(rng, [1, 2], 4)
+    words = transmit(lanes)
+    assert len(words) > 3 * SYNC_INTERVAL
+    assert all(words[k] == specref.OUTPUT_SYNC for k in range(0, len(words), SYNC_INTERVAL))
+
+
+def test_oldest_symbol_first(rng):
+    lanes = [[] for _ in range(4)]
+    lanes[0] = entries_of(random_packet(rng, 0, 0, 5, size=96)) + [symbol_end(5)]
+    lanes[1] = entries_of(random_packet(rng, 2, 0, 4, size=96)) + [symbol_end(4)]
+    lanes[2] = [symbol_end(4), symbol_end(5)]
+    lanes[3] = [symbol_end(4), symbol_end(5)]
+    _, segments = parse_link(transmit(lanes))
+    assert segments[0][:3] == (2, 0, 4)
+
+
+# the parser must reject links that break the rules
+def test_parser_rejects_faults(rng):
+    lanes, _ = lane_traffic(rng, [3], 2)
+    words = transmit(lanes)
+    parse_link(words)
+
+    missing_sync = list(words)
+    missing_sync[SYNC_INTERVAL] = specref.IDLE
+    header_at = next(k for k, w in enumerate(words) if w >> 40 == 0x5E)
+    long_segment = list(words)
+    long_segment[header_at] = (words[header_at] & ~(0x7F << 16)) | (65 << 16)
+    bad_crc = list(words)
+    bad_crc[header_at + 3] ^= 1 << 20
+    cut = words[:header_at + 2]
+    for broken in (missing_sync, long_segment, bad_crc, cut):
+        with pytest.raises(LinkFault):
+            parse_link(broken)
+
+
+# a segment may start only once the lane holds all of its words
+def test_segment_waits_for_its_words(rng):
+    lanes = [[] for _ in range(4)]
+    arrivals = [[] for _ in range(4)]
+    for lane in range(4):
+        words = random_packet(rng, 2 * lane, 0, 9, size=600, modulation=2)
+        lanes[lane] = entries_of(words) + [symbol_end(9)]
+        arrivals[lane] = [200 * lane + 3 * k for k in range(len(lanes[lane]))]
+    _, segments = parse_link(transmit(lanes, arrivals))
+    consumed = [0] * 4
+    for stream, _, _, _, _, count, position in segments:
+        consumed[stream // 2] += count
+        assert arrivals[stream // 2][consumed[stream // 2] - 1] < position
+    assert consumed == [len(entries) - 1 for entries in lanes]
