@@ -114,7 +114,8 @@ are packed three to two words as one bit string, sample ``3k`` in bits 47 to 16
 of word ``2k``, sample ``3k+1`` in bits 15 to 0 of word ``2k`` and 47 to 32 of
 word ``2k+1``, and sample ``3k+2`` in bits 31 to 0 of word ``2k+1``.
 
-Both CRC words carry a CRC-32 in bits 31 to 0 and zero in bits 47 to 32. The
+Both CRC words carry a CRC-32 in bits 31 to 0 and zero in bits 47 to 32, and
+a CRC word with any of its 48 bits wrong fails its check. The
 CRC uses polynomial ``0x04C11DB7``, initial value ``0xFFFFFFFF``, no bit
 reflection and a final inversion (the parameters known as CRC-32/BZIP2, check
 value ``0xFC891918``), and runs over the 48 bits of each covered word, most
@@ -158,7 +159,8 @@ start and then the user entries of stream ``2k`` followed by those of stream
 Unallocated subcarriers are dropped. A user's end marker is written only after
 the CRC of the block holding its last sample has been checked, and its verdict
 is corrupt if any block carrying one of its samples failed. An abort ends the
-symbol in progress: every listed user without an end marker is lost.
+symbol in progress: every listed user without an end marker is lost. An abort
+that arrives when no symbol is in progress has no effect.
 
 The clip level (and any later output-affecting limit) is captured from the
 register bank when the header is accepted and travels with the symbol start,
@@ -197,7 +199,7 @@ are in core_clk and a transfer happens on a cycle with valid and ready high.
      - I in 31:16, Q in 15:0
    * - ``close_valid``, ``close_ready``
      - 1
-     - end marker of the current user of ``close_stream``
+     - end marker of the oldest open user of ``close_stream``
    * - ``close_stream``
      - 1
      -
@@ -259,7 +261,8 @@ last-word flag. A packet is one user.
    * - 1
      - report
    * - 2 to ``n+1``
-     - ``n`` LLR words, 48 LLRs to five words, zero-padded at the end
+     - ``n = ceil(5 M q / 48)`` LLR words for ``M`` samples of ``q`` bits,
+       zero-padded at the end
    * - ``n+2``
      - CRC word, CRC-32 as on the input link over words 0 to ``n+1``
 
@@ -301,8 +304,8 @@ bit 47 down.
 The transmitter carries each packet in segments of at most 64 packet words,
 each behind one segment header word. A segment is started only when the lane
 FIFO holds all of it. Idle words fill the link between segments, and the
-output sync word takes every 1,024th word slot (counted from the transmitter's
-reset), pausing a segment in progress for one word.
+output sync word takes word slots 0, 1,024, 2,048 and so on (counted from the
+transmitter's reset), pausing a segment in progress for one word.
 
 .. list-table:: Segment header word
    :header-rows: 1
