@@ -1,0 +1,950 @@
+#!/usr/bin/env python3
+"""Cycle-level throughput and latency model of the lanes and the output link.
+
+Time is counted in ticks of 1/450 us, so one rx_sclk or tx_sclk cycle is three
+ticks and one core_clk cycle is five. The rx and tx word clocks are taken at
+their nominal 150 MHz, because the drift of the forwarded clock moves a symbol
+by a fraction of a word.
+"""
+
+import argparse
+import json
+import os
+import random
+import sys
+import time
+from dataclasses import dataclass, asdict
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+
+TICKS_PER_US = 450
+RX = 3
+CORE = 5
+TX = 3
+
+FRAME_WORDS = 7200
+PAYLOAD_START = 110
+BLOCK_WORDS = 129
+BLOCK_SUBCARRIERS = 24
+HEADER_CRC_WORD = 69
+LAST_SAMPLE_WORD = PAYLOAD_START + 49 * BLOCK_WORDS + 127
+CORE_CYCLES_PER_SYMBOL = FRAME_WORDS * RX // CORE
+
+SUBCARRIERS = 1200
+STREAMS = 8
+LANES = 4
+MAX_USERS = 16
+BITS = {0: 2, 1: 4, 2: 6}
+NAMES = {0: "QPSK", 1: "16QAM", 2: "64QAM"}
+SEGMENT_WORDS = 64
+SYNC_INTERVAL = 1024
+LIMIT_US = 100.0
+
+
+def smooth(value):
+    for p in (2, 3, 5):
+        while value % p == 0:
+            value //= p
+    return value == 1
+
+
+SIZES = tuple(m for m in range(12, SUBCARRIERS + 1, 12) if smooth(m))
+
+
+@dataclass
+class Timing:
+    idft_latency: int = 32
+    estimator_latency: int = 8
+    divider_latency: int = 23
+    divider_serial: bool = True
+    demapper_latency: int = 19
+    rx_pipeline: int = 22
+    verdict_delay: int = 2
+    rx_crossing: int = 4
+    tx_crossing: int = 4
+    tx_pipeline: int = 22
+    output_fifo: int = 512
+    work_users: int = 0
+    input_ring: bool = True
+    policy: str = "gap"
+
+
+def pass_count(size):
+    a = b = c = 0
+    while size % 2 == 0:
+        size //= 2
+        a += 1
+    while size % 3 == 0:
+        size //= 3
+        b += 1
+    while size % 5 == 0:
+        size //= 5
+        c += 1
+    return a // 2 + a % 2 + b + c
+
+
+def beats(size):
+    return -(-size // 4)
+
+
+def engine_cycles(size):
+    return pass_count(size) * beats(size)
+
+
+def llr_words(modulation, size):
+    return -(-5 * BITS[modulation] * size // 48)
+
+
+def packet_words(modulation, size):
+    return llr_words(modulation, size) + 3
+
+
+def link_words(modulation, size):
+    words = packet_words(modulation, size)
+    return words + -(-words // SEGMENT_WORDS)
+
+
+def stream_worst(cost):
+    """Largest total cost of one stream's legal users, with the sizes that reach it."""
+    best = {(0, 0): (0, ())}
+    for _ in range(MAX_USERS):
+        grown = dict(best)
+        for (count, used), (value, sizes) in best.items():
+            if count == MAX_USERS:
+                continue
+            for size in SIZES:
+                if used + size > SUBCARRIERS:
+                    break
+                key = (count + 1, used + size)
+                candidate = value + cost(size)
+                if key not in grown or candidate > grown[key][0]:
+                    grown[key] = (candidate, sizes + (size,))
+        best = grown
+    return max(best.values())
+
+
+def sustained_engine_time(timing):
+    # a pass that does not fit the previous pass's drain pays the pipeline latency
+    latency = timing.idft_latency
+
+    def cost(size):
+        extra = 0
+        if timing.policy == "gap" and beats(size) > latency:
+            extra = (pass_count(size) - 1) * latency
+        return engine_cycles(size) + extra
+
+    value, sizes = stream_worst(cost)
+    return 2 * value, sizes
+
+
+def demapper_cycles(size, timing):
+    # header, report, pipeline, samples and crc, with the divider ahead when it runs in series
+    cycles = size + timing.demapper_latency + 3
+    if timing.divider_serial:
+        cycles += timing.divider_latency
+    return cycles
+
+
+def check_stream(mix):
+    if len(mix) > MAX_USERS:
+        raise ValueError("more than 16 users in a stream")
+    end = 0
+    for modulation, first, size in mix:
+        if modulation not in BITS or size not in SIZES:
+            raise ValueError(f"illegal user {(modulation, first, size)}")
+        if first < end or first + size > SUBCARRIERS:
+            raise ValueError(f"user {(modulation, first, size)} overlaps or runs past 1199")
+        end = first + size
+
+
+# input frame timing
+
+def sample_word(subcarrier, stream):
+    block, offset = divmod(subcarrier, BLOCK_SUBCARRIERS)
+    n = offset * STREAMS + stream
+    return PAYLOAD_START + block * BLOCK_WORDS + 2 * (n // 3) + (1 if n % 3 else 0)
+
+
+def crc_word(subcarrier):
+    return PAYLOAD_START + (subcarrier // BLOCK_SUBCARRIERS) * BLOCK_WORDS + 128
+
+
+def core_cycle(tick):
+    return -(-tick // CORE)
+
+
+@dataclass
+class User:
+    symbol: int
+    stream: int
+    index: int
+    modulation: int
+    first: int
+    size: int
+    open_cycle: int = 0
+    close_cycle: int = 0
+    passes: int = 0
+    first_pass_end: int = 0
+    start: int = -1
+    finish: int = 0
+    ready: int = 0
+    demap_end: int = 0
+    packet_last: int = 0
+    last_slot: int = 0
+
+
+def lane_users(sequence, lane, timing):
+    users = []
+    for symbol, mixes in enumerate(sequence):
+        frame = symbol * FRAME_WORDS
+        for stream in (2 * lane, 2 * lane + 1):
+            for index, (modulation, first, size) in enumerate(mixes[stream]):
+                user = User(symbol, stream, index, modulation, first, size)
+                first_word = frame + sample_word(first, stream) + timing.rx_pipeline + 1
+                user.open_cycle = core_cycle(first_word * RX) + timing.rx_crossing
+                marker_word = (frame + crc_word(first + size - 1) + timing.rx_pipeline
+                               + timing.verdict_delay + 1)
+                user.close_cycle = core_cycle(marker_word * RX) + timing.rx_crossing
+                user.passes = pass_count(size)
+                users.append(user)
+
+    # end markers of one block leave in stream then header order
+    users.sort(key=lambda u: (u.close_cycle, u.stream, u.index))
+    return users
+
+
+# engine scheduler
+
+def run_engine(users, timing):
+    latency = timing.idft_latency
+    waiting = list(users)
+    active = []
+    remaining = {}
+    next_pass = {}
+    ready = {}
+    t = 0
+    busy = 0
+
+    while waiting or active:
+        while waiting and waiting[0].close_cycle <= t:
+            user = waiting.pop(0)
+            active.append(user)
+            remaining[id(user)] = 0
+            next_pass[id(user)] = 0
+            ready[id(user)] = user.close_cycle
+        if not active:
+            t = waiting[0].close_cycle
+            continue
+
+        # the work memory may hold only a few users at once
+        started = sum(1 for u in active if u.start >= 0)
+
+        def admitted(user):
+            return user.start >= 0 or not timing.work_users or started < timing.work_users
+
+        chosen = None
+        run = 0
+        if timing.policy == "interleave":
+            # strict priority by age, beat by beat
+            for rank, user in enumerate(active):
+                key = id(user)
+                if not admitted(user):
+                    continue
+                if remaining[key] > 0 or ready[key] <= t:
+                    chosen = user
+                    older = [ready[id(o)] for o in active[:rank] if ready[id(o)] > t]
+                    left = remaining[key] or beats(user.size)
+                    run = min(left, min(older) - t) if older else left
+                    break
+        else:
+            # oldest runs whole passes, younger ones only where a pass fits the gap
+            oldest = active[0]
+            if ready[id(oldest)] <= t:
+                chosen = oldest
+                run = beats(oldest.size)
+            else:
+                gap = ready[id(oldest)] - t
+                for user in active[1:]:
+                    if admitted(user) and ready[id(user)] <= t and beats(user.size) <= gap:
+                        chosen = user
+                        run = beats(user.size)
+                        break
+
+        if chosen is None:
+            events = [ready[id(u)] for u in active if ready[id(u)] > t]
+            if waiting:
+                events.append(waiting[0].close_cycle)
+            t = min(events)
+            continue
+
+        key = id(chosen)
+        if remaining[key] == 0:
+            remaining[key] = beats(chosen.size)
+            if next_pass[key] == 0 and chosen.start < 0:
+                chosen.start = t
+        remaining[key] -= run
+        t += run
+        busy += run
+        if remaining[key] == 0:
+            next_pass[key] += 1
+            ready[key] = t + latency
+            if next_pass[key] == 1:
+                chosen.first_pass_end = t
+            if next_pass[key] == chosen.passes:
+                chosen.finish = t + latency
+                active.remove(chosen)
+    return busy
+
+
+# demapper and output FIFO writes
+
+class OutputFifo:
+    """Demapper writes into one lane's output FIFO, stalled while the FIFO is full."""
+
+    def __init__(self, users, symbols, symbol_start, timing, capacity):
+        self.timing = timing
+        self.capacity = capacity
+        self.items = []
+        by_symbol = {}
+        for user in users:
+            by_symbol.setdefault(user.symbol, []).append(user)
+        for symbol in range(symbols):
+            for user in by_symbol.get(symbol, []):
+                user.ready = user.finish + timing.estimator_latency
+                if not timing.divider_serial:
+                    user.ready += timing.divider_latency
+                self.items.append(("packet", user, self.offsets(user)))
+            self.items.append(("end", symbol, symbol_start[symbol]))
+
+        self.first_word = []
+        count = 0
+        for item in self.items:
+            self.first_word.append(count)
+            count += len(item[2]) if item[0] == "packet" else 1
+        self.words = count
+        self.writes = []
+        self.reads = []
+        self.item = 0
+        self.free = 0
+        self.start = 0
+        self.shift = 0
+
+    def offsets(self, user):
+        # header, report, llr words as their last llr leaves the pipeline, crc
+        q = BITS[user.modulation]
+        n_llr = q * user.size
+        n = llr_words(user.modulation, user.size)
+        last_llr = np.minimum((48 * np.arange(n) + 47) // 5, n_llr - 1)
+        pipe = 2 + self.timing.demapper_latency
+        return [0, 1] + (pipe + last_llr // q).tolist() + [pipe + user.size]
+
+    def write_cycle(self, index):
+        while len(self.writes) <= index:
+            i = len(self.writes)
+            kind, what, extra = self.items[self.item]
+            offset = i - self.first_word[self.item]
+            if offset == 0:
+                if kind == "packet":
+                    self.start = max(what.ready, self.free)
+                    if self.timing.divider_serial:
+                        self.start += self.timing.divider_latency
+                else:
+                    self.start = max(self.free, extra)
+                self.shift = 0
+            nominal = self.start + self.shift + (extra[offset] if kind == "packet" else 0)
+
+            cycle = nominal
+            if self.capacity and i >= self.capacity:
+                if len(self.reads) <= i - self.capacity:
+                    return None
+                freed = core_cycle(self.reads[i - self.capacity]) + self.timing.tx_crossing
+                cycle = max(nominal, freed)
+            self.shift += cycle - nominal
+            self.writes.append(cycle)
+
+            last = kind == "end" or offset == len(extra) - 1
+            if last:
+                self.free = cycle + 1
+                self.item += 1
+                if kind == "packet":
+                    what.demap_end = cycle
+        return self.writes[index]
+
+
+# output link
+
+class Transmitter:
+    def __init__(self, fifos, timing, sync_phase, tick_phase, quantum=SEGMENT_WORDS + 1):
+        self.fifos = fifos
+        self.timing = timing
+        self.sync_phase = sync_phase
+        self.tick_phase = tick_phase
+        self.quantum = quantum
+        self.queues = []
+        for fifo in fifos:
+            queue = []
+            for item, first in zip(fifo.items, fifo.first_word):
+                if item[0] == "end":
+                    queue.append(("end", item[1], None, first, first))
+                    continue
+                user = item[1]
+                words = len(item[2])
+                user.packet_last = first + words - 1
+                for start in range(0, words, SEGMENT_WORDS):
+                    last = min(start + SEGMENT_WORDS, words) - 1
+                    queue.append(("segment", user.symbol, user, first + start, first + last))
+            self.queues.append(queue)
+
+    def ready_slot(self, lane, entry):
+        cycle = self.fifos[lane].write_cycle(entry[4])
+        if cycle is None:
+            return None
+        return -(-(cycle * CORE - self.tick_phase) // TX) + self.timing.tx_crossing
+
+    def tick(self, slot):
+        return slot * TX + self.tick_phase
+
+    def is_sync(self, slot):
+        return (slot - self.sync_phase) % SYNC_INTERVAL == 0
+
+    def lane_state(self, lane, cycle):
+        """Pop visible symbol-end entries and return the head segment if it can be granted."""
+        queue = self.queues[lane]
+        while self.heads[lane] < len(queue):
+            entry = queue[self.heads[lane]]
+            at = self.ready_slot(lane, entry)
+            if at is None:
+                return None, None
+            at = max(at, self.available[lane])
+            if entry[0] == "segment":
+                return entry, at
+            if at > cycle:
+                return None, at
+            self.fifos[lane].reads.append(self.tick(at))
+            self.available[lane] = at + 1
+            self.heads[lane] += 1
+        return None, None
+
+    def run(self):
+        self.heads = [0] * LANES
+        self.available = [0] * LANES
+        deficit = [0] * LANES
+        turn = 0
+        cycle = 0
+        self.grants = []
+
+        while True:
+            # candidates at this decision cycle
+            heads = []
+            waits = []
+            for lane in range(LANES):
+                entry, at = self.lane_state(lane, cycle)
+                heads.append(entry if entry is not None and at <= cycle else None)
+                if at is not None and at > cycle:
+                    waits.append(at)
+            eligible = [entry is not None for entry in heads]
+            if not any(eligible):
+                if all(self.heads[k] == len(self.queues[k]) for k in range(LANES)):
+                    break
+                assert waits, "output fifos blocked with the link idle"
+                cycle = min(waits)
+                continue
+
+            # oldest symbol first, then deficit round-robin in words
+            oldest_symbol = min(heads[k][1] for k in range(LANES) if eligible[k])
+            oldest = [eligible[k] and heads[k][1] == oldest_symbol for k in range(LANES)]
+            cost = [heads[k][4] - heads[k][3] + 2 if eligible[k] else 0 for k in range(LANES)]
+            if oldest[turn] and deficit[turn] >= cost[turn]:
+                grant = turn
+                deficit[turn] -= cost[turn]
+            else:
+                grant = next((turn + step) % LANES for step in range(1, LANES + 1)
+                             if oldest[(turn + step) % LANES])
+                if not eligible[turn]:
+                    deficit[turn] = 0
+                deficit[grant] = min(deficit[grant], self.quantum) + self.quantum - cost[grant]
+                turn = grant
+
+            # segment header on the next free slot, then the words
+            entry = heads[grant]
+            self.heads[grant] += 1
+            self.grants.append((cycle, grant, entry[4] - entry[3] + 1))
+            slot = cycle + 1
+            while self.is_sync(slot):
+                slot += 1
+            for _ in range(entry[4] - entry[3] + 1):
+                slot += 1
+                while self.is_sync(slot):
+                    slot += 1
+                self.fifos[grant].reads.append(self.tick(slot))
+            entry[2].last_slot = slot
+
+            # a lane inside a packet is decided on its last word, one ending a packet a cycle later
+            packet_ends = entry[4] == entry[2].packet_last
+            self.available[grant] = slot + 1 if packet_ends else slot
+            cycle = slot + 1 if packet_ends else slot
+
+    def pin_tick(self, slot):
+        return (slot + 1 + self.timing.tx_pipeline) * TX + self.tick_phase
+
+
+# whole sequence
+
+@dataclass
+class Result:
+    latency_us: list
+    worst_us: float
+    worst_symbol: int
+    engine_load: int
+    engine_busy: float
+    link_words: int
+    input_buffer: int
+    work_memory: int
+    symbol_buffer: int
+    output_fifo: int
+    lanes: dict
+    transmitter: object = None
+
+
+def peak_overlap(intervals):
+    events = []
+    for start, end, amount in intervals:
+        events.append((start, amount))
+        events.append((end, -amount))
+    events.sort(key=lambda e: (e[0], e[1]))
+    level = peak = 0
+    for _, amount in events:
+        level += amount
+        peak = max(peak, level)
+    return peak
+
+
+def input_holds(users, timing):
+    """Input buffer space per user, from its open until the space is returned."""
+    if not timing.input_ring:
+        return [(u.open_cycle, u.first_pass_end, u.size) for u in users]
+
+    # a ring returns space in open order, so a user waits for every older allocation
+    holds = []
+    released = 0
+    for user in sorted(users, key=lambda u: (u.open_cycle, u.stream, u.index)):
+        released = max(released, user.first_pass_end)
+        holds.append((user.open_cycle, released, user.size))
+    return holds
+
+
+def input_fifo_depth(sequence, lane, timing):
+    writes = []
+    for symbol, mixes in enumerate(sequence):
+        frame = symbol * FRAME_WORDS
+        stamp = frame + HEADER_CRC_WORD + timing.rx_pipeline + 1
+        count = len(mixes[2 * lane]) + len(mixes[2 * lane + 1])
+        writes.extend(stamp + i for i in range(count + 1))
+        for stream in (2 * lane, 2 * lane + 1):
+            for modulation, first, size in mixes[stream]:
+                for subcarrier in range(first, first + size):
+                    writes.append(frame + sample_word(subcarrier, stream) + timing.rx_pipeline + 1)
+                marker = frame + crc_word(first + size - 1) + timing.rx_pipeline + timing.verdict_delay + 1
+                writes.append(marker)
+    writes = np.sort(np.array(writes, dtype=np.int64))
+    index = np.arange(len(writes))
+
+    # one record per rx cycle is written, one per core cycle is read
+    writes = index + np.maximum.accumulate(writes - index)
+    visible = -(-(writes * RX) // CORE) + timing.rx_crossing
+    reads = index + np.maximum.accumulate(visible - index)
+    level = index + 1 - np.searchsorted(reads * CORE, writes * RX, side="right")
+    return int(level.max()) if len(level) else 0
+
+
+def simulate(sequence, timing, sync_phase=0, tick_phase=0):
+    symbols = len(sequence)
+    for mixes in sequence:
+        for mix in mixes:
+            check_stream(mix)
+
+    fifos = []
+    lane_stats = {}
+    all_users = []
+    busy_total = 0
+    for lane in range(LANES):
+        users = lane_users(sequence, lane, timing)
+        busy_total += run_engine(users, timing)
+        symbol_start = [core_cycle((s * FRAME_WORDS + HEADER_CRC_WORD + timing.rx_pipeline + 2) * RX)
+                        + timing.rx_crossing for s in range(symbols)]
+        fifos.append(OutputFifo(users, symbols, symbol_start, timing, timing.output_fifo))
+        all_users.extend(users)
+        lane_stats[lane] = {}
+
+    transmitter = Transmitter(fifos, timing, sync_phase, tick_phase)
+    transmitter.run()
+
+    for lane in range(LANES):
+        users = [u for u in all_users if u.stream // 2 == lane]
+        fifo = fifos[lane]
+        assert len(fifo.writes) == fifo.words and len(fifo.reads) == fifo.words
+
+        # buffers, held from first sample or end marker until released
+        stats = lane_stats[lane]
+        stats["input_buffer"] = peak_overlap(input_holds(users, timing))
+        stats["work_memory"] = peak_overlap([(u.start, u.finish, u.size) for u in users])
+        stats["symbol_buffer"] = peak_overlap([(u.close_cycle, u.demap_end, u.size) for u in users])
+
+        # output fifo level in entries, seen from the write side
+        written = np.array(fifo.writes, dtype=np.int64) * CORE
+        read = np.sort(np.array(fifo.reads, dtype=np.int64))
+        level = np.arange(1, len(written) + 1) - np.searchsorted(read, written, side="right")
+        stats["output_fifo"] = int(level.max()) if len(level) else 0
+
+    # latency from the last sample on the input pins to the last packet word on the output pins
+    latency = []
+    for symbol in range(symbols):
+        members = [u for u in all_users if u.symbol == symbol]
+        if not members:
+            latency.append(0.0)
+            continue
+        reference = (symbol * FRAME_WORDS + LAST_SAMPLE_WORD + 1) * RX
+        end = max(transmitter.pin_tick(u.last_slot) for u in members)
+        latency.append((end - reference) / TICKS_PER_US)
+
+    load = 0
+    words = 0
+    for symbol, mixes in enumerate(sequence):
+        for lane in range(LANES):
+            load = max(load, sum(engine_cycles(s) for st in (2 * lane, 2 * lane + 1)
+                                 for _, _, s in mixes[st]))
+        words = max(words, sum(link_words(m, s) for mix in mixes for m, _, s in mix))
+
+    worst = max(latency)
+    span = symbols * CORE_CYCLES_PER_SYMBOL
+    return Result(latency, worst, latency.index(worst), load, busy_total / (LANES * span), words,
+                  max(v["input_buffer"] for v in lane_stats.values()),
+                  max(v["work_memory"] for v in lane_stats.values()),
+                  max(v["symbol_buffer"] for v in lane_stats.values()),
+                  max(v["output_fifo"] for v in lane_stats.values()),
+                  lane_stats, transmitter)
+
+
+def cross_check(sequence, timing):
+    """Compare the link arbitration with the transmitter model in model/link_out.py."""
+    from model import link_out
+
+    result = simulate(sequence, timing)
+    transmitter = result.transmitter
+    entries = [[] for _ in range(LANES)]
+    arrivals = [[] for _ in range(LANES)]
+    for lane, fifo in enumerate(transmitter.fifos):
+        for item, first in zip(fifo.items, fifo.first_word):
+            if item[0] == "end":
+                words = [link_out.symbol_end_entry(item[1])]
+            else:
+                user = item[1]
+                n = llr_words(user.modulation, user.size)
+                words = link_out.packet_entries(link_out.make_packet(
+                    user.stream, user.index, user.symbol, user.modulation, user.size // 12,
+                    link_out.GOOD, 0, [0] * n))
+            for offset, word in enumerate(words):
+                cycle = fifo.writes[first + offset]
+                arrivals[lane].append(-(-(cycle * CORE - transmitter.tick_phase) // TX)
+                                      + timing.tx_crossing)
+                entries[lane].append(word)
+    reference = link_out.transmit(entries, arrivals, trace=True)
+    mismatches = [(a, b) for a, b in zip(transmitter.grants, reference.grants) if tuple(a) != tuple(b)]
+    if len(transmitter.grants) != len(reference.grants):
+        mismatches.append((len(transmitter.grants), len(reference.grants)))
+    return mismatches, len(reference.grants)
+
+
+# user mixes
+
+def pack(sizes, modulation=2, first=0, gaps=None):
+    mix = []
+    for i, size in enumerate(sizes):
+        if gaps:
+            first += gaps[i]
+        mix.append((modulation, first, size))
+        first += size
+    return mix
+
+
+def at_end(sizes, modulation=2):
+    return pack(sizes, modulation, SUBCARRIERS - sum(sizes))
+
+
+def random_stream(rng, heavy=False):
+    count = rng.choice([1, 1, 2, 2, 3, 4, 6, 8, 12, 16, 16]) if not heavy else rng.choice([1, 2, 2, 16, 16])
+    budget = SUBCARRIERS
+    sizes = []
+    for i in range(count):
+        room = budget - 12 * (count - i - 1)
+        choices = [s for s in SIZES if s <= room]
+        if not choices:
+            break
+        if i == count - 1 and rng.random() < 0.7:
+            fits = [s for s in choices if s >= room - 60]
+            size = rng.choice(fits or choices)
+        else:
+            size = rng.choice(choices[: max(1, len(choices) * (2 if heavy else 1) // 2)])
+        sizes.append(size)
+        budget -= size
+    rng.shuffle(sizes)
+    spare = SUBCARRIERS - sum(sizes)
+    cuts = sorted(rng.randint(0, spare) for _ in range(len(sizes)))
+    gaps = [cuts[0]] + [cuts[i] - cuts[i - 1] for i in range(1, len(cuts))] if cuts else []
+    modulation = 2 if heavy or rng.random() < 0.5 else rng.choice([0, 1, 2])
+    mix = pack(sizes, modulation, 0, gaps)
+    if not heavy and rng.random() < 0.3:
+        mix = [(rng.choice([0, 1, 2]), f, s) for _, f, s in mix]
+    return mix
+
+
+def random_symbol(rng, heavy=False):
+    return [random_stream(rng, heavy) for _ in range(STREAMS)]
+
+
+def named_cases(length):
+    full = [[(2, 0, 1200)] for _ in range(STREAMS)]
+    worst_engine = [pack([48, 1152]) for _ in range(STREAMS)]
+    dr11_later = [pack([600, 600]) for _ in range(6)] + [pack([108] * 10 + [12] * 6)] * 2
+    sixteen = [pack([72] * 15 + [120])] * STREAMS
+
+    # the 864 is still in its passes when the next symbol's users open, so 324 + 1200 wait
+    held = [pack([12, 864, 324]), [(2, 0, 1200)]] * LANES
+
+    # the 648 waits behind the previous symbol's second 1152 and then holds back 1152 + 540
+    late = [pack([648, 540], first=12), pack([1152, 48])] * LANES
+    cases = {
+        "DR8 full load, one 1200 per stream, 64QAM": [full] * length,
+        "DR8 full load, QPSK": [[[(0, 0, 1200)]] * STREAMS] * length,
+        "DR11, 1200 then 600+600 and 10x108+6x12": [full] + [dr11_later] * (length - 1),
+        "worst engine load, 48 + 1152 per stream": [worst_engine] * length,
+        "worst link load, 10x12 + 5x108 + 540": [[pack([12] * 10 + [108] * 5 + [540])] * STREAMS] * length,
+        "worst pass latency, 12 + 4x216 + 324": [[pack([12] + [216] * 4 + [324])] * STREAMS] * length,
+        "16 users at 64QAM, 15x72 + 120": [sixteen] * length,
+        "16 users at 64QAM, 15x12 + 960": [[pack([12] * 15 + [960])] * STREAMS] * length,
+        "16 users at 64QAM, 10x108 + 6x12": [[pack([108] * 10 + [12] * 6)] * STREAMS] * length,
+        "16 users at 64QAM, 12x96 + 4x12": [[pack([96] * 12 + [12] * 4)] * STREAMS] * length,
+        "full load after 16-user symbols": [sixteen] * (length // 2) + [full] * (length - length // 2),
+        "alternating 1200 and 48 + 1152": [full if s % 2 else worst_engine for s in range(length)],
+        "alternating 48 + 1152 and 1152 + 48": [[pack([1152, 48])] * STREAMS if s % 2 else worst_engine
+                                                for s in range(length)],
+        "alternating 1200 and 12 + 864 + 324 with 1200": [full if s % 2 else held for s in range(length)],
+        "alternating 48 + 1152 and 648 + 540 with 1152 + 48": [late if s % 2 else worst_engine
+                                                               for s in range(length)],
+    }
+    return cases
+
+
+def mutate(rng, sequence):
+    sequence = [list(map(list, mixes)) for mixes in sequence]
+    symbol = rng.randrange(len(sequence))
+    choice = rng.random()
+    if choice < 0.35:
+        stream = rng.randrange(STREAMS)
+        sequence[symbol][stream] = random_stream(rng, heavy=rng.random() < 0.6)
+    elif choice < 0.5:
+        lane = rng.randrange(LANES)
+        stream = rng.choice([2 * lane, 2 * lane + 1])
+        sequence[symbol][stream] = rng.choice([
+            at_end([1152, 48][::rng.choice([1, -1])]), [(2, 0, 1200)], pack([72] * 15 + [120]),
+            pack([108] * 10 + [12] * 6), at_end([1080]), at_end([972]), at_end([1152]),
+            pack([12] * 15 + [960]), pack([600, 600]), pack([216] * 5 + [120]),
+            pack([144] * 8 + [48]), at_end([648, 540]), at_end([864, 324])])
+    elif choice < 0.65:
+        other = rng.randrange(len(sequence))
+        sequence[symbol] = [list(m) for m in sequence[other]]
+    elif choice < 0.8:
+        stream = rng.randrange(STREAMS)
+        sequence[symbol][stream] = [(2, f, s) for _, f, s in sequence[symbol][stream]]
+    else:
+        sequence[symbol] = random_symbol(rng, heavy=rng.random() < 0.7)
+    return sequence
+
+
+def describe(mixes):
+    parts = []
+    for stream, mix in enumerate(mixes):
+        text = " ".join(f"{NAMES[m]}@{f}:{s}" for m, f, s in mix) or "-"
+        parts.append(f"s{stream} {text}")
+    return "; ".join(parts)
+
+
+def evaluate(sequence, timing, rng):
+    return simulate(sequence, timing, sync_phase=rng.randrange(SYNC_INTERVAL), tick_phase=rng.randrange(3))
+
+
+OBJECTIVES = ("worst_us", "input_buffer", "work_memory", "symbol_buffer", "output_fifo")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Search user mixes for the worst latency and buffer depths.")
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--symbols", type=int, default=8)
+    parser.add_argument("--random", type=int, default=300, help="random sequences")
+    parser.add_argument("--climb", type=int, default=120, help="mutation steps per objective")
+    parser.add_argument("--idft-latency", type=int, default=Timing.idft_latency)
+    parser.add_argument("--divider-latency", type=int, default=Timing.divider_latency)
+    parser.add_argument("--divider-pipelined", action="store_true",
+                        help="run the divider ahead of the demapper instead of in series with it")
+    parser.add_argument("--demapper-latency", type=int, default=Timing.demapper_latency)
+    parser.add_argument("--output-fifo", type=int, default=Timing.output_fifo,
+                        help="output fifo entries per lane, 0 for unbounded")
+    parser.add_argument("--work-users", type=int, default=Timing.work_users,
+                        help="users the work memory can hold, 0 for no limit")
+    parser.add_argument("--input-pool", action="store_true",
+                        help="return input buffer space at once instead of in open order")
+    parser.add_argument("--policy", choices=["gap", "interleave"], default=Timing.policy)
+    parser.add_argument("--limit-us", type=float, default=LIMIT_US)
+    parser.add_argument("--input-buffer", type=int, default=4096)
+    parser.add_argument("--work-memory", type=int, default=4096)
+    parser.add_argument("--symbol-buffer", type=int, default=6144)
+    parser.add_argument("--json", help="write the results here")
+    args = parser.parse_args(argv)
+    if args.symbols < 6:
+        parser.error("sequences must be at least six symbols long")
+
+    timing = Timing(idft_latency=args.idft_latency, divider_latency=args.divider_latency,
+                    divider_serial=not args.divider_pipelined, demapper_latency=args.demapper_latency,
+                    output_fifo=args.output_fifo, work_users=args.work_users,
+                    input_ring=not args.input_pool, policy=args.policy)
+    rng = random.Random(args.seed)
+    began = time.time()
+    records = []
+
+    # named cases at several sync and clock phases
+    for name, sequence in named_cases(args.symbols).items():
+        results = [simulate(sequence, timing, sync_phase=phase, tick_phase=phase % 3)
+                   for phase in range(0, SYNC_INTERVAL, 256)]
+        records.append({"name": name, "sequence": sequence,
+                        "result": max(results, key=lambda r: r.worst_us)})
+
+    # random sequences
+    for i in range(args.random):
+        sequence = [random_symbol(rng, heavy=rng.random() < 0.5) for _ in range(args.symbols)]
+        records.append({"name": f"random {i}", "sequence": sequence,
+                        "result": evaluate(sequence, timing, rng)})
+
+    # adversarial hill climb per objective, from the worst sequence so far
+    for objective in OBJECTIVES:
+        start = max(records, key=lambda r: getattr(r["result"], objective))
+        sequence, best = start["sequence"], start["result"]
+        for _ in range(args.climb):
+            candidate = mutate(rng, sequence)
+            result = evaluate(candidate, timing, rng)
+            if getattr(result, objective) >= getattr(best, objective):
+                sequence, best = candidate, result
+        records.append({"name": f"search for {objective.replace('_', ' ')}", "sequence": sequence,
+                        "result": best})
+
+    # link arbitration against the transmitter model, and backlog growth on repeated symbols
+    mismatches = 0
+    growing = []
+    for record in records[:len(named_cases(args.symbols))]:
+        mismatches += len(cross_check(record["sequence"], timing)[0])
+        latency = record["result"].latency_us
+        if latency[-1] - latency[-3] > 0.5:
+            growing.append(record["name"])
+
+    sustained, sustained_sizes = sustained_engine_time(timing)
+    worst_link, link_sizes = stream_worst(lambda size: link_words(2, size))
+    demapper_value, demapper_sizes = stream_worst(lambda size: demapper_cycles(size, timing))
+    demapper_time = 2 * demapper_value + 1
+
+    keys = ("worst_us", "engine_load", "link_words") + OBJECTIVES[1:]
+    peaks = {k: max(getattr(r["result"], k) for r in records) for k in keys}
+    shown = [r for r in records if not r["name"].startswith("random")]
+    for key in keys:
+        top = max(records, key=lambda r: getattr(r["result"], key))
+        if top not in shown:
+            shown.append(top)
+
+    cases = []
+    for record in shown:
+        result = record["result"]
+        input_fifo = max(input_fifo_depth(record["sequence"], lane, timing) for lane in range(LANES))
+        cases.append({
+            "name": record["name"],
+            "worst_us": round(result.worst_us, 2),
+            "worst_symbol": result.worst_symbol,
+            "latency_us": [round(v, 2) for v in result.latency_us],
+            "engine_load": result.engine_load,
+            "engine_busy": round(result.engine_busy, 3),
+            "link_words": result.link_words,
+            "input_buffer": result.input_buffer,
+            "work_memory": result.work_memory,
+            "symbol_buffer": result.symbol_buffer,
+            "input_fifo": input_fifo,
+            "output_fifo": result.output_fifo,
+            "sequence": [describe(m) for m in record["sequence"]],
+        })
+    peaks["input_fifo"] = max(c["input_fifo"] for c in cases)
+    peaks["worst_us"] = round(peaks["worst_us"], 2)
+
+    summary = {
+        "generator": "tools/latency_model.py",
+        "command": "python3 tools/latency_model.py " + " ".join(argv if argv is not None else sys.argv[1:]),
+        "timing": asdict(timing),
+        "sequences": len(records),
+        "symbols": args.symbols,
+        "seconds": round(time.time() - began, 1),
+        "arbitration_mismatches": mismatches,
+        "growing_backlog": growing,
+        "peaks": peaks,
+        "sustained_engine_time": {"cycles": sustained, "stream_sizes": list(sustained_sizes)},
+        "demapper_time": {"cycles": demapper_time, "stream_sizes": list(demapper_sizes)},
+        "worst_link_load": {"words": STREAMS * worst_link, "stream_sizes": list(link_sizes)},
+        "cases": cases,
+    }
+
+    print(f"{len(records)} sequences of {args.symbols} symbols in {summary['seconds']} s, "
+          f"policy {timing.policy}, idft latency {timing.idft_latency}, "
+          f"divider {timing.divider_latency}{' in series' if timing.divider_serial else ''}, "
+          f"output fifo {timing.output_fifo}")
+    print(f"{'case':48} {'us':>6} {'load':>5} {'words':>5} {'inbuf':>5} {'work':>5} "
+          f"{'symbuf':>6} {'infifo':>6} {'outfifo':>7}")
+    for c in cases:
+        print(f"{c['name'][:48]:48} {c['worst_us']:6.2f} {c['engine_load']:5} {c['link_words']:5} "
+              f"{c['input_buffer']:5} {c['work_memory']:5} {c['symbol_buffer']:6} "
+              f"{c['input_fifo']:6} {c['output_fifo']:7}")
+    print("peaks: " + ", ".join(f"{k} {v}" for k, v in peaks.items()))
+    print(f"arbitration mismatches against model/link_out.py: {mismatches}")
+    print(f"sustained engine time per lane {sustained} cycles of {CORE_CYCLES_PER_SYMBOL} "
+          f"(two streams of {' '.join(map(str, sustained_sizes))})")
+    print(f"demapper time per lane {demapper_time} cycles of {CORE_CYCLES_PER_SYMBOL} "
+          f"(two streams of {' '.join(map(str, demapper_sizes))})")
+    print(f"worst link load {STREAMS * worst_link} words per symbol "
+          f"(eight streams of {' '.join(map(str, link_sizes))} at 64QAM)")
+
+    if args.json:
+        with open(args.json, "w") as handle:
+            json.dump(summary, handle, indent=1)
+            handle.write("\n")
+
+    failures = []
+    if mismatches:
+        failures.append(f"{mismatches} grants differ from the transmitter model")
+    for name in growing:
+        failures.append(f"backlog grows from symbol to symbol in {name}")
+    if peaks["worst_us"] > args.limit_us:
+        failures.append(f"latency {peaks['worst_us']} us over {args.limit_us} us")
+    if sustained > CORE_CYCLES_PER_SYMBOL:
+        failures.append(f"sustained engine time {sustained} over {CORE_CYCLES_PER_SYMBOL} cycles")
+    if demapper_time > CORE_CYCLES_PER_SYMBOL:
+        failures.append(f"demapper time {demapper_time} over {CORE_CYCLES_PER_SYMBOL} cycles")
+    if peaks["engine_load"] > CORE_CYCLES_PER_SYMBOL:
+        failures.append(f"engine load {peaks['engine_load']} over {CORE_CYCLES_PER_SYMBOL} cycles")
+    for key, limit in (("input_buffer", args.input_buffer), ("work_memory", args.work_memory),
+                       ("symbol_buffer", args.symbol_buffer)):
+        if peaks[key] > limit:
+            failures.append(f"{key.replace('_', ' ')} {peaks[key]} over {limit} samples")
+    for failure in failures:
+        print("FAIL " + failure)
+    if not failures:
+        print("PASS")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
