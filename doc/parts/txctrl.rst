@@ -1,0 +1,415 @@
+Link transmitter
+================
+
+The transmitter (``tx_core``, tx_sclk) reads the four lane output FIFOs and
+sends one 48-bit word to the output gearing in every tx_sclk cycle. Each word
+is one of four kinds: the output sync word, a segment header, a packet word
+taken from a lane FIFO, or the idle word. The sequence of words from reset is
+bit-exact to ``transmit()`` in ``model/link_out.py``, which models the same
+registers cycle by cycle, and ``decode_link()`` in the same file reassembles
+the packets as the decoder card does.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Use
+   * - ``fifo_valid``, ``fifo_data``, ``fifo_ready``
+     - 4, 4 x 50, 4
+     - in, in, out
+     - read side of the lane FIFOs, first-word fall-through
+   * - ``fifo_open``, ``fifo_level``, ``fifo_hold``
+     - 4, 4 x 10, 4
+     - in, in, out
+     - FIFO state, entries visible to the reader, and the hold that keeps a
+       FIFO from closing while a segment is in progress
+   * - ``symbol_end_valid``, ``symbol_end_number``
+     - 1, 8
+     - in
+     - last payload word of a symbol seen by the receiver, already in tx_sclk
+   * - ``latency_valid``, ``latency_ready``
+     - 1, 1
+     - out, in
+     - latency report, held until taken
+   * - ``latency_symbol``, ``latency_cycles``
+     - 8, 16
+     - out
+     - symbol number and latency in tx_sclk cycles
+   * - ``latency_flags``
+     - 3
+     - out
+     - bit 2 incomplete, bit 1 a packet was lost, bit 0 a packet was corrupt
+   * - ``latency_flagged``
+     - 8
+     - out
+     - packets of the symbol sent with status corrupt or lost
+   * - ``link_word``
+     - 48
+     - out
+     - word for the output gearing, registered
+
+Segments
+--------
+
+The packet header at the head of a lane FIFO gives the LLR word count ``n``,
+so the packet is ``n + 3`` entries long. The packet is cut into segments of
+64 packet words, the last one holding the rest, and each segment goes out
+behind its segment header. A segment is started only when the FIFO level
+covers the whole segment, and for the lane that is still sending, the rest of
+its current segment as well. Once started, a segment runs to its end without
+a gap, except that a sync slot delays it by one word. ``fifo_hold`` is high on
+the sending lane from the grant to the segment's last word.
+
+Entries that take no link slot are read whenever the lane is between packets
+and is not sending:
+
+* a symbol-end entry (both flags set, ``0xE0`` in bits 47 to 40) is read and
+  queued for the latency measurement,
+* any other entry without the first-word flag, or with both flags set, is
+  read and dropped.
+
+Arbitration
+-----------
+
+Each cycle the transmitter registers a view of every lane: whether its next
+segment is ready, the symbol it belongs to, its length and the fields of its
+segment header. The view is a cycle old when it is used. The FIFO level in
+it is the level of the cycle before less that cycle's read, so it can
+understate the level but never overstate it. No decision falls in the cycle
+after a grant, because the segment header goes out then, so the view never
+predates the last grant.
+
+Among the ready lanes, the lanes whose segments belong to the oldest symbol
+are the candidates. Symbol ``a`` is older than ``b`` when ``(b - a) mod 256``
+lies in 1 to 127. A lane of a younger symbol is served when no lane of an
+older symbol has a whole segment ready, so the link is never held idle for a
+segment that has not yet arrived.
+
+The candidates share the link by deficit round-robin counted in link words.
+A segment costs its packet words plus one for its header. The quantum is 65
+words, which covers the longest segment.
+
+* The lane holding the turn keeps it while it is a candidate and its deficit
+  covers its next segment. The cost is taken from its deficit.
+* Otherwise the turn passes to the first candidate after it in lane order.
+  That lane's deficit becomes ``min(deficit, 65) + 65 - cost``. The lane that
+  lost the turn keeps its deficit if it was ready and loses it if it was not.
+
+A decision is taken at the last word of a segment when its packet goes on,
+so such segments follow each other with no gap. When a packet ends, the next
+decision waits two cycles, until the view holds the entry behind the packet's
+last word. Deciding earlier would pass over that lane, cost it its turn, and
+serve a younger symbol ahead of an older one. Every packet therefore costs
+``L + ceil(L / 64) + 2`` slots, where ``L = n + 3``.
+
+Sync and idle
+-------------
+
+A slot counter runs from the transmitter's reset. Every slot whose number is
+a multiple of 1,024 carries the output sync word, starting with the first
+word after reset. Slots with no segment word are idle. The decoder card takes
+the first sync word as the origin of the grid and expects the sync word in
+every 1,024th slot after it.
+
+Link load
+---------
+
+The worst legal load of one stream is sixteen 64QAM users that fill all 1,200
+subcarriers, which costs 864 slots per symbol including headers and the
+two-slot packet gaps (832 without the gaps). Eight streams and the sync slots
+give 6,919 slots against 7,200 slots per 48.0 us symbol, a load of 96.1 %,
+and a drain time of 46.1 us for a full symbol when every lane is ready.
+
+Latency measurement
+-------------------
+
+The top brings the receiver's last-payload-word event into tx_sclk through
+``handshake_sync`` and pulses ``symbol_end_valid``. The transmitter queues the
+symbol number with the time of arrival (up to four symbols). A symbol is
+complete when every lane's symbol-end entry for it has been read, which is
+after its last packet word has left on ``link_word``. Up to four symbol-end
+entries per lane can wait for the other lanes. A completion is paired with
+the oldest waiting start, and the report carries the cycles between the two.
+
+.. list-table:: Pairing of starts and completions
+   :header-rows: 1
+
+   * - Case
+     - Report
+   * - start and completion of the same symbol
+     - latency in tx_sclk cycles, flags from the symbol's packets
+   * - completion before its start (every user of the symbol ended early)
+     - latency of one cycle, reported when the start arrives
+   * - completion of a symbol older than the waiting start
+     - ``0xFFFF`` with the incomplete flag, the start waits on
+   * - start of a symbol older than the waiting completion
+     - ``0xFFFF`` with the incomplete flag, the completion waits on
+   * - start with no completion for 61,440 cycles (409.6 us)
+     - ``0xFFFF`` with the incomplete flag
+   * - completion with no start for 16,383 cycles (109.2 us)
+     - ``0xFFFF`` with the incomplete flag
+   * - symbol-end entries of one completion carry different numbers
+     - latency as measured, with the incomplete flag
+
+The figure excludes the crossing of the start event into tx_sclk and the
+output gearing, which the latency budget adds. The bench checks every
+report against the model's completion cycles to the cycle.
+
+Resets and closed FIFOs
+-----------------------
+
+A core reset closes the lane FIFOs. The transmitter keeps reading what was
+written before the close. A segment whose words are all present is sent as
+usual. A packet whose next segment can no longer be completed is dropped
+from that point, and the FIFO is drained. Segments of that packet already on
+the link stay there, so the decoder card sees a packet without its last
+segment and must drop it when the stream's next first segment arrives or the
+packet's symbol is over. When a FIFO reopens, the lane's symbol-end queue and
+flag counts start again, and symbols that were in flight are reported
+incomplete. Entries that follow the reopen before the next packet header are
+dropped.
+
+A tx reset clears the transmitter, which sends idle words until the reset is
+released. The FIFOs close and reopen as a whole. The slot grid restarts with a
+sync word in the first slot after the release, so the decoder card must find
+the sync word again. Packets that were partly sent are lost.
+
+Control
+=======
+
+The control block (``ctrl_top``, ctrl_clk) contains the SPI slave, the
+register bank, the counters, the trace buffer and the interrupt.
+
+SPI frame
+---------
+
+The host uses SPI mode 0 at up to 10 MHz. Every frame starts with ``spi_cs_n``
+falling and carries the command byte, a 16-bit byte address and 32-bit data,
+all most significant bit first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Write frame
+     - Read frame
+   * - 0
+     - ``0x02``
+     - ``0x03``
+   * - 1, 2
+     - address 15:8, 7:0
+     - address 15:8, 7:0
+   * - 3
+     - data 31:24
+     - dummy, MISO low
+   * - 4 to 6
+     - data 23:0
+     - data 31:8 on MISO
+   * - 7
+     - none
+     - data 7:0 on MISO
+
+A write takes effect when the last data bit has been sampled. A frame that
+ends early writes nothing. A read latches the whole register when the last
+address bit is in, so a counter is never read half old and half new. Other
+command bytes make the frame be ignored. Bits beyond the frame are ignored and
+read as zero.
+
+All three inputs pass through two flip-flops in ctrl_clk and MOSI is taken at
+the rising SCK edge seen at the synchronizer output. The host must meet the
+timing below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - SCK high time and low time
+     - at least 45 ns
+   * - MOSI stable around the SCK rising edge
+     - 25 ns before to 25 ns after
+   * - ``spi_cs_n`` high between frames
+     - at least 100 ns
+   * - MISO valid after the SCK rising edge that samples the previous bit
+     - at most 70 ns, plus board delay
+
+MISO is driven from ``spi_cs_n`` low (as seen through the synchronizer) and
+is high impedance otherwise (``spi_miso_oe``). It comes straight from a
+flip-flop and must not be registered again at the pad, because that would
+add a ctrl_clk cycle to the 70 ns.
+
+Register implementation
+-----------------------
+
+Fields not listed read as zero and ignore writes. Widths below are those of
+the implementation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Bits
+     - Side effect of a write
+     - Crossing at the top
+   * - ``CONTROL``
+     - 2:0
+     - a bit at 1 holds its domain (rx, core, tx) in reset until written 0
+     - drives the domain's ``reset_sync`` input directly
+   * - ``CLIP_LEVEL``
+     - 3:0
+     - sent to rx_sclk, captured by the header parser at header acceptance
+     - ``handshake_sync`` of 8 bits with ``SYNC_LOSS_LIMIT``
+   * - ``SYNC_LOSS_LIMIT``
+     - 3:0
+     - sent to rx_sclk, used by the framer as soon as it arrives
+     - same transfer as ``CLIP_LEVEL``
+   * - ``CLOCK_LOSS_LIMIT``
+     - 15:0
+     - used at once by the clock monitor
+     - none, ctrl_clk
+   * - ``CLOCK_GOOD_TIME``
+     - 15:0
+     - used at once by the clock monitor
+     - none, ctrl_clk
+   * - ``RX_DELAY[p]``
+     - 6:0
+     - new tap count for the gearing sequencer
+     - none, ctrl_clk
+   * - ``IRQ_STATUS``
+     - 3:0
+     - a 1 clears the bit
+     - none
+   * - ``IRQ_ENABLE``
+     - 3:0
+     - ``irq_n`` is low while any enabled status bit is set
+     - none
+   * - ``COUNTER_CLEAR``
+     - 0
+     - clears the counters and ``WORST_LATENCY``, not the trace
+     - none
+   * - ``TRACE_INDEX``
+     - 5:0
+     - selects an entry, counted back from the newest at the time of the write
+     - none
+
+``CLIP_LEVEL`` and ``SYNC_LOSS_LIMIT`` read back as written, and a value of 0
+is sent as 1. Both are sent again after every write to either and whenever
+the rx domain leaves reset (``STATUS`` bit 4 falls), because an rx reset
+returns the receiver's copy to its reset value. The clip level is the only
+register captured per symbol. It travels with the symbol start record, so a
+host write takes effect from the first header accepted after the transfer has
+reached rx_sclk, and every user of a symbol uses one level.
+
+``RX_DELAY`` has 13 registers, pair ``p`` (0 to 11) at ``0x0040 + 4p`` and the
+forwarded clock at ``0x0070``.
+
+Counters are 32 bits wide and wrap. ``FIFO_OVERFLOWS`` adds the sample count
+that the core sends with each overflow report. ``FLAGGED_USERS`` adds the
+count carried by each latency report, so it counts flagged packets of
+completed symbols. ``WORST_LATENCY`` keeps the largest ``latency_cycles`` of
+any report, an incomplete one (``0xFFFF``) included.
+
+Trace buffer
+------------
+
+The trace holds the last 64 latency reports in one block RAM. Index 0 is the
+newest entry when ``TRACE_INDEX`` is written, and the selection does not move
+as later entries arrive. Index 63 is the slot that the next report overwrites.
+An entry never written since the control reset reads as zero.
+
+.. list-table:: ``TRACE_DATA``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:24
+     - symbol number
+   * - 23
+     - incomplete
+   * - 22
+     - a packet of the symbol was lost
+   * - 21
+     - a packet of the symbol was corrupt
+   * - 20
+     - entry written
+   * - 19:16
+     - flagged packets, saturating at 15
+   * - 15:0
+     - latency in tx_sclk cycles, ``0xFFFF`` when incomplete
+
+Event inputs
+------------
+
+Every event input of ``ctrl_top`` is a one-cycle pulse in ctrl_clk. The table
+gives the source domain and the synchronizer that the top must place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Source
+     - Synchronizer
+   * - ``event_symbol``
+     - header accepted, rx_sclk
+     - ``pulse_sync``
+   * - ``event_header_error``
+     - header discarded, rx_sclk
+     - ``pulse_sync``
+   * - ``event_payload_crc_error``
+     - payload block failed, rx_sclk (at most one per 129 words)
+     - ``pulse_sync``
+   * - ``event_link_loss``
+     - clock loss (ctrl_clk) or framing loss (rx_sclk)
+     - ``pulse_sync`` for framing loss, ORed with the clock monitor's pulse
+   * - ``overflow_valid``, ``overflow_samples``
+     - dropped samples accumulated in core_clk
+     - ``handshake_sync`` of 16 bits
+   * - ``report_*``
+     - ``tx_core`` latency report
+     - ``handshake_sync`` of 35 bits, ``src_ready`` to ``latency_ready``
+   * - ``status``
+     - levels from every domain
+     - ``sync_bit`` per bit
+
+Host writes that meet traffic
+-----------------------------
+
+* An event in the cycle of a ``COUNTER_CLEAR`` write is counted after the
+  clear, so no event is lost.
+* An event in the cycle of an ``IRQ_STATUS`` write keeps its bit set, even if
+  the write clears it.
+* A read latches the register once, so a counter read during an increment
+  returns either the old or the new value, whole.
+* A ``CLIP_LEVEL`` write during a symbol leaves that symbol at its captured
+  level. A write that reaches rx_sclk in the cycle of a header acceptance
+  applies to that symbol or to the next, and either outcome is allowed.
+* A report in the cycle of a ``TRACE_INDEX`` write is written after the index
+  is taken, so index 0 then selects the entry before it.
+* A ``CONTROL`` write that sets a soft reset bit takes effect at once in the
+  target domain. The effects on the lane FIFOs and the output link are those
+  of the resets described above.
+* A control reset in mid-frame discards the frame. The SPI slave then waits
+  for ``spi_cs_n`` to rise, and a frame that starts in the first cycle after
+  the reset is served.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make txctrl-model-test``, model self-tests
+     - 21 passed
+   * - ``make txctrl-tx-tb``, six traffic cases word-exact to the model, two
+       closed-FIFO cases, one planted link fault
+     - pass, planted fault caught
+   * - ``make txctrl-ctrl-tb``, SPI access to every register kind, events,
+       interrupt, trace, reset in mid-frame
+     - pass, planted wrong value caught

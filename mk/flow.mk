@@ -1,0 +1,119 @@
+FLOW_DIR ?= $(BUILD)/flow
+FILES_F ?= flow/files.f
+LPF ?= constraints/deprec.lpf
+FLOW_TOP ?= deprec_top
+DEVICE_OPTIONS := --85k --package CABGA381 --speed 8
+
+.PHONY: lint lint-rtl synth pack pnr pnr-seeds flow-selftest
+
+# content keys: a stage reruns only when the bytes of its inputs change
+content_key = $(shell (echo '$(2)'; sha256sum $(1) 2>&1) | sha256sum | cut -c1-16)
+
+# every RTL file is hashed, listed or not, so a stale list cannot hide a change
+RTL_SOURCES = $(shell sed -e 's/\#.*//' $(FILES_F) | grep -v -e '^ *[-+]' -e '^ *$$')
+RTL_TREE = $(sort $(wildcard rtl/*/*.sv rtl/*/*.svh) flow/files.f)
+YOSYS_VERSION := $(shell yosys -V 2>&1)
+NEXTPNR_VERSION := $(shell nextpnr-ecp5 --version 2>&1 | head -1)
+
+# lint
+LINT_DIR := $(FLOW_DIR)/lint
+LINT_KEY := $(call content_key,$(FILES_F) $(RTL_SOURCES) $(RTL_TREE) flow/lint.vlt $(wildcard sim/ecp5/*.v sim/ecp5/*.sv),$(FLOW_TOP))
+
+lint: check-pins lint-rtl
+
+lint-rtl: $(LINT_DIR)/done-$(LINT_KEY)
+
+$(LINT_DIR)/done-$(LINT_KEY):
+	@mkdir -p $(@D) && rm -f $(@D)/done-*
+	@start=$$(date +%s); \
+	verilator --lint-only -Wall --timing --timescale 1ns/1ps --top-module $(FLOW_TOP) -y sim/ecp5 \
+	  flow/lint.vlt -f $(FILES_F) || exit 1; \
+	echo "lint time: $$(( $$(date +%s) - start )) s"
+	touch $@
+
+# synthesis
+SYNTH_DIR ?= $(FLOW_DIR)/synth
+SYNTH_OPTIONS ?=
+SYNTH_KEY := $(call content_key,$(FILES_F) $(RTL_SOURCES) $(RTL_TREE) flow/synth.sh flow/utilization.py,$(FLOW_TOP) $(SYNTH_OPTIONS) $(YOSYS_VERSION))
+SYNTH_STAMP := $(SYNTH_DIR)/done-$(SYNTH_KEY)
+
+synth: flow-selftest $(SYNTH_STAMP)
+	@cat $(SYNTH_DIR)/utilization.txt
+
+$(SYNTH_STAMP):
+	@mkdir -p $(@D) && rm -f $(@D)/done-*
+	@start=$$(date +%s); \
+	FILES=$(FILES_F) TOP=$(FLOW_TOP) SYNTH_OPTIONS='$(SYNTH_OPTIONS)' flow/synth.sh $(@D) \
+	  || { tail -20 $(@D)/synth.log; exit 1; }; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt
+	@echo "synthesis time: $$(cat $(@D)/runtime.txt) s"
+	@$(PYTHON) flow/utilization.py $(@D)/stat.json $(@D)/$(FLOW_TOP).json --top $(FLOW_TOP) \
+	  > $(@D)/utilization.txt || { cat $(@D)/utilization.txt; exit 1; }
+	touch $@
+
+# pack
+PACK_DIR := $(FLOW_DIR)/pack
+PACK_KEY := $(call content_key,$(LPF) flow/pack_use.py,$(SYNTH_KEY) $(NEXTPNR_VERSION))
+PACK_STAMP := $(PACK_DIR)/done-$(PACK_KEY)
+
+pack: $(PACK_STAMP)
+	@cat $(PACK_DIR)/use.txt
+
+$(PACK_STAMP): | $(SYNTH_STAMP)
+	@mkdir -p $(@D) && rm -f $(@D)/done-*
+	@start=$$(date +%s); \
+	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
+	  --pack-only --report $(@D)/report.json -l $(@D)/pack.log -q || exit 1; \
+	echo "pack time: $$(( $$(date +%s) - start )) s"
+	@$(PYTHON) flow/pack_use.py $(@D)/report.json > $(@D)/use.txt \
+	  || { cat $(@D)/use.txt; exit 1; }
+	touch $@
+
+# place and route
+SEED ?= 1
+PLACER ?= heap
+PNR_OPTIONS ?=
+TIMED_CLOCKS ?= core_clk ctrl_clk rx_sclk tx_sclk
+PNR_DIR := $(FLOW_DIR)/pnr-$(PLACER)-seed$(SEED)
+PNR_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py,$(SYNTH_KEY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(TIMED_CLOCKS) $(NEXTPNR_VERSION))
+PNR_STAMP := $(PNR_DIR)/done-$(PNR_KEY)
+
+pnr: $(PNR_STAMP)
+	@cat $(PNR_DIR)/timing.txt
+
+# nextpnr stops with an error when a clock misses, so its status is kept until the report is parsed
+$(PNR_STAMP): | $(SYNTH_STAMP)
+	@mkdir -p $(@D) && rm -f $(@D)/done-* $(@D)/report.json
+	@start=$$(date +%s); status=0; \
+	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
+	  --seed $(SEED) --placer $(PLACER) $(PNR_OPTIONS) --report $(@D)/report.json \
+	  --write $(@D)/routed.json -l $(@D)/pnr.log -q || status=$$?; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
+	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
+	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \
+	[ $$status -eq 0 ] || cat $(@D)/timing.txt; \
+	if [ -f $(@D)/routed.json ]; then \
+	  $(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt \
+	    && test $$(stat -c %s $(@D)/placement.png) -lt 204800 || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "place and route failed, log in $(@D)/pnr.log"; exit 1; fi
+	touch $@
+
+# the committed seed must pass and at least one of the other three
+OTHER_SEEDS ?= 2 3 4
+
+pnr-seeds:
+	@failed_other=0; \
+	$(MAKE) --no-print-directory pnr SEED=$(SEED) || committed=fail; \
+	for seed in $(OTHER_SEEDS); do \
+	  $(MAKE) --no-print-directory pnr SEED=$$seed || failed_other=$$((failed_other + 1)); \
+	done; \
+	echo "committed seed $(SEED): $${committed:-pass}, other seeds failed: $$failed_other of $(words $(OTHER_SEEDS))"; \
+	test -z "$$committed" && test $$failed_other -lt $(words $(OTHER_SEEDS))
+
+# every parser must reject a bad report once
+SELFTEST_DIR := $(FLOW_DIR)/selftest
+
+flow-selftest:
+	@mkdir -p $(SELFTEST_DIR)
+	@$(PYTHON) flow/selftest.py $(SELFTEST_DIR)

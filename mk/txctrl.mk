@@ -1,0 +1,53 @@
+TXCTRL_BUILD := $(BUILD)/txctrl
+TX_RTL := $(sort $(wildcard rtl/tx/*.sv))
+CTRL_RTL := $(sort $(wildcard rtl/ctrl/*.sv))
+TXCTRL_DEV := tb/txctrl_dev
+TXCTRL_TIMEOUT ?= 900
+
+# benches are built in a folder named by the hash of their sources
+txctrl_hash = $(shell cat $(1) mk/txctrl.mk | sha256sum | cut -c1-16)
+TX_TB_DIR := $(TXCTRL_BUILD)/tx_tb_$(call txctrl_hash,$(TXCTRL_DEV)/tb_tx_core.sv $(TX_RTL))
+CTRL_TB_DIR := $(TXCTRL_BUILD)/ctrl_tb_$(call txctrl_hash,$(TXCTRL_DEV)/tb_ctrl_top.sv $(CTRL_RTL))
+
+.PHONY: txctrl-lint txctrl-model-test txctrl-tx-tb txctrl-ctrl-tb txctrl-tb txctrl-pnr
+
+txctrl-lint:
+	verilator --lint-only -Wall --top-module tx_core $(TX_RTL)
+	verilator --lint-only -Wall --top-module ctrl_top $(CTRL_RTL)
+
+txctrl-model-test:
+	cd $(TXCTRL_DEV) && timeout $(TXCTRL_TIMEOUT) $(PYTHON) -m pytest -q -p no:cacheprovider \
+		-c /dev/null --rootdir . test_link_out.py
+
+$(TX_TB_DIR)/tb_tx_core:
+	verilator --binary --timing -Wno-fatal -j 2 --top-module tb_tx_core \
+		-Mdir $(TX_TB_DIR) $(TXCTRL_DEV)/tb_tx_core.sv $(TX_RTL) -o tb_tx_core
+
+txctrl-tx-tb: $(TX_TB_DIR)/tb_tx_core
+	cd $(TXCTRL_DEV) && timeout $(TXCTRL_TIMEOUT) $(PYTHON) run_tx.py \
+		$(abspath $(TX_TB_DIR))/tb_tx_core $(abspath $(TXCTRL_BUILD))/tx
+
+# the second run plants a wrong expected value and must fail
+$(CTRL_TB_DIR)/tb_ctrl_top:
+	verilator --binary --timing -Wno-fatal -j 2 --top-module tb_ctrl_top \
+		-Mdir $(CTRL_TB_DIR) $(TXCTRL_DEV)/tb_ctrl_top.sv $(CTRL_RTL) -o tb_ctrl_top
+
+txctrl-ctrl-tb: $(CTRL_TB_DIR)/tb_ctrl_top
+	timeout $(TXCTRL_TIMEOUT) $(CTRL_TB_DIR)/tb_ctrl_top
+	! timeout $(TXCTRL_TIMEOUT) $(CTRL_TB_DIR)/tb_ctrl_top +plant=1 > $(TXCTRL_BUILD)/ctrl_plant.log
+
+txctrl-tb: txctrl-model-test txctrl-tx-tb txctrl-ctrl-tb
+
+# out-of-context timing of each block alone
+TXCTRL_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1
+
+txctrl-pnr:
+	mkdir -p $(TXCTRL_BUILD)/pnr
+	TMPDIR=/tmp yosys -q -l $(TXCTRL_BUILD)/pnr/tx_synth.log -p "read_slang $(TX_RTL) --top tx_core; \
+		synth_ecp5 -top tx_core -json $(TXCTRL_BUILD)/pnr/tx_core.json"
+	TMPDIR=/tmp yosys -q -l $(TXCTRL_BUILD)/pnr/ctrl_synth.log -p "read_slang $(CTRL_RTL) --top ctrl_top; \
+		synth_ecp5 -top ctrl_top -json $(TXCTRL_BUILD)/pnr/ctrl_top.json"
+	$(TXCTRL_NEXTPNR) --freq 200 --json $(TXCTRL_BUILD)/pnr/tx_core.json \
+		--report $(TXCTRL_BUILD)/pnr/tx_core_report.json -l $(TXCTRL_BUILD)/pnr/tx_core_pnr.log
+	$(TXCTRL_NEXTPNR) --freq 67 --json $(TXCTRL_BUILD)/pnr/ctrl_top.json \
+		--report $(TXCTRL_BUILD)/pnr/ctrl_top_report.json -l $(TXCTRL_BUILD)/pnr/ctrl_top_pnr.log

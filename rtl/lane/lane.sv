@@ -1,0 +1,191 @@
+module lane
+    import lane_pkg::*;
+(
+    input  logic        clk,
+    input  logic        rst_n,
+    input  logic [1:0]  lane_index,
+
+    input  logic        record_valid,
+    input  logic [35:0] record_data,
+    output logic        record_ready,
+    input  logic        record_open,
+
+    output logic        packet_valid,
+    output logic [49:0] packet_data,
+    input  logic        packet_ready,
+    input  logic        packet_open,
+
+    output logic        event_flagged_user,
+    output logic        event_overflow
+);
+    // engine port
+    logic         open_valid, open_ready, open_stream;
+    logic [6:0]   open_size;
+    logic         sample_valid, sample_ready, sample_stream;
+    logic [31:0]  sample_data;
+    logic         close_valid, close_ready, close_stream, close_keep;
+    logic [5:0]   close_tag;
+    logic         result_valid, result_first, result_last;
+    logic [5:0]   result_tag;
+    logic [143:0] result_data;
+
+    // release queue, one slot per tag
+    entry_t      queue [64];
+    logic [6:0]  queue_write, queue_read;
+    logic        push_valid;
+    entry_t      push_entry;
+    logic        pop;
+    logic        release_valid;
+    logic [6:0]  release_size;
+    logic [6:0]  queue_count;
+    assign queue_count = queue_write - queue_read;
+
+    always_ff @(posedge clk)
+        if (push_valid)
+            queue[queue_write[5:0]] <= push_entry;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_write <= '0;
+            queue_read  <= '0;
+        end else begin
+            if (push_valid)
+                queue_write <= queue_write + 7'd1;
+            if (pop)
+                queue_read <= queue_read + 7'd1;
+        end
+    end
+
+    // estimator completion per tag
+    logic [63:0] sums_done;
+    logic        done_valid;
+    logic [5:0]  done_tag;
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sums_done <= '0;
+        end else begin
+            if (done_valid)
+                sums_done[done_tag] <= 1'b1;
+            if (push_valid)
+                sums_done[queue_write[5:0]] <= 1'b0;
+        end
+    end
+
+    // correction offsets and slicer amplitudes, one block RAM read from both ports
+    logic [17:0] table_memory [1024];
+    initial begin
+        for (int k = 0; k < 1024; k++)
+            table_memory[k] = lane_tables::TABLE_WORDS[k];
+    end
+
+    logic [9:0]  amplitude_address, correction_address;
+    logic [17:0] correction_word;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] amplitude_read;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic [15:0] amplitude_word;
+    always_ff @(posedge clk) begin
+        amplitude_read  <= table_memory[amplitude_address];
+        correction_word <= table_memory[correction_address];
+    end
+    assign amplitude_word = amplitude_read[15:0];
+
+    lane_front front (
+        .clk, .rst_n,
+        .record_valid, .record_data, .record_ready, .record_open,
+        .open_valid, .open_ready, .open_stream, .open_size,
+        .sample_valid, .sample_ready, .sample_stream, .sample_data,
+        .close_valid, .close_ready, .close_stream, .close_keep, .close_tag,
+        .push_valid, .push_entry,
+        .queue_tag  (queue_write[5:0]),
+        .queue_full (queue_count[6]),
+        .release_valid, .release_size,
+        .amplitude_address, .amplitude_word,
+        .event_overflow
+    );
+
+    idft_engine engine (
+        .clk, .rst_n,
+        .open_valid, .open_ready, .open_stream, .open_size,
+        .sample_valid, .sample_ready, .sample_stream, .sample_data,
+        .close_valid, .close_ready, .close_stream, .close_keep, .close_tag,
+        .result_valid, .result_tag, .result_first, .result_last, .result_data
+    );
+
+    // symbol buffer, 1,536 beats of four samples
+    logic         buffer_write;
+    logic [10:0]  buffer_write_address, buffer_read_address;
+    logic [143:0] buffer_write_data, buffer_read_data;
+    logic [143:0] buffer [BUFFER_BEATS];
+
+    always_ff @(posedge clk) begin
+        if (buffer_write)
+            buffer[buffer_write_address] <= buffer_write_data;
+        buffer_read_data <= buffer[buffer_read_address];
+    end
+
+    logic [5:0]         lookup_tag;
+    logic [45:0]        sums_error;
+    logic [31:0]        sums_correlation;
+    logic [16:0]        sums_energy;
+
+    lane_estimator estimator (
+        .clk, .rst_n,
+        .result_valid, .result_tag, .result_first, .result_last, .result_data,
+        .lookup_tag,
+        .lookup_base       (queue[lookup_tag].base),
+        .lookup_amplitude  (queue[lookup_tag].amplitude),
+        .lookup_modulation (queue[lookup_tag].modulation),
+        .buffer_write,
+        .buffer_address (buffer_write_address),
+        .buffer_data    (buffer_write_data),
+        .sums_tag       (queue_read[5:0]),
+        .sums_error, .sums_correlation, .sums_energy,
+        .done_valid, .done_tag
+    );
+
+    entry_t             head;
+    logic               divide_start, divide_done;
+    logic [9:0]         sinr_raw, sinr, bias;
+    logic [16:0]        factor_mantissa;
+    logic signed [7:0]  factor_shift;
+    logic [23:0]        gain;
+    assign head = queue[queue_read[5:0]];
+
+    lane_divider divider (
+        .clk, .rst_n,
+        .start           (divide_start),
+        .error_sum       (sums_error),
+        .correlation_sum (sums_correlation),
+        .energy_sum      (sums_energy),
+        .amplitude       (head.amplitude),
+        .modulation      (head.modulation),
+        .size12          (head.size12),
+        .done            (divide_done),
+        .sinr_raw, .sinr, .bias, .factor_mantissa, .factor_shift, .gain,
+        .correction_address, .correction_word
+    );
+
+    logic        word_valid, word_ready;
+    logic [49:0] word_data;
+
+    lane_demapper demapper (
+        .clk, .rst_n, .lane_index,
+        .head_valid     (queue_count != '0),
+        .head_entry     (head),
+        .head_done      (sums_done[queue_read[5:0]]),
+        .pop, .release_valid, .release_size,
+        .divide_start, .divide_done,
+        .sinr_raw, .sinr, .bias, .factor_mantissa, .factor_shift, .gain,
+        .buffer_address (buffer_read_address),
+        .buffer_data    (buffer_read_data),
+        .word_valid, .word_data, .word_ready
+    );
+
+    lane_writer writer (
+        .clk, .rst_n,
+        .word_valid, .word_data, .word_ready,
+        .packet_valid, .packet_data, .packet_ready, .packet_open,
+        .event_flagged_user
+    );
+endmodule

@@ -1,0 +1,259 @@
+module lane_divider
+    import lane_tables::*;
+(
+    input  logic               clk,
+    input  logic               rst_n,
+
+    input  logic               start,
+    input  logic [45:0]        error_sum,
+    input  logic [31:0]        correlation_sum,
+    input  logic [16:0]        energy_sum,
+    input  logic [15:0]        amplitude,
+    input  logic [1:0]         modulation,
+    input  logic [6:0]         size12,
+
+    output logic               done,
+    output logic [9:0]         sinr_raw,
+    output logic [9:0]         sinr,
+    output logic [9:0]         bias,
+    output logic [16:0]        factor_mantissa,
+    output logic signed [7:0]  factor_shift,
+    output logic [23:0]        gain,
+
+    output logic [9:0]         correction_address,
+    input  logic [17:0]        correction_word
+);
+    localparam logic signed [17:0] K40 = 18'sd12330;
+    localparam logic signed [17:0] K80 = 18'sd24660;
+    localparam logic signed [17:0] KQ  = 18'sd21770;
+
+    logic        busy;
+    logic [4:0]  step;
+
+    logic [45:0]        error_value;
+    logic [31:0]        correlation_value;
+    logic [16:0]        energy_value;
+    logic [15:0]        unit;
+    logic [1:0]         modulation_value;
+    logic [1:0]         size_class;
+
+    // leading one
+    function automatic logic [5:0] leading_one(input logic [45:0] x);
+        logic [5:0] position;
+        position = '0;
+        for (int k = 0; k < 46; k++)
+            if (x[k])
+                position = 6'(k);
+        return position;
+    endfunction
+
+    // log2 in three stages, for operands of up to 34 bits
+    logic [33:0] log_in;
+    logic [33:0] log_x1;
+    logic [5:0]  log_e1, log_e2;
+    logic [7:0]  log_m2;
+    logic [17:0] log_out;
+    always_ff @(posedge clk) begin
+        log_x1  <= log_in;
+        log_e1  <= leading_one(46'(log_in));
+        log_e2  <= log_e1;
+        log_m2  <= 8'((log_x1 << (6'd33 - log_e1)) >> 25);
+        log_out <= {log_e2, 12'd0} + 18'(LOG_TABLE[log_m2]);
+    end
+
+    // shared multiplier
+    logic signed [17:0] multiply_a, multiply_b;
+    logic signed [17:0] operand_a, operand_b;
+    logic signed [35:0] product;
+    logic               multiply, multiplying;
+    always_ff @(posedge clk) begin
+        operand_a   <= multiply_a;
+        operand_b   <= multiply_b;
+        multiplying <= multiply;
+        if (multiplying)
+            product <= operand_a * operand_b;
+    end
+
+    logic signed [20:0] log_signal, log_product, log_energy;
+    logic signed [20:0] log_energy_shifted, log_base, log_ratio;
+    logic signed [20:0] log_correction, log_sinr, log_bias, log_gain, log_factor;
+    logic [5:0]         error_shift;
+    logic signed [33:0] delta;
+    logic [32:0]        signal;
+    logic [17:0]        error_mantissa;
+    logic [18:0]        correction_mantissa;
+    logic [16:0]        exp_mantissa;
+    logic signed [8:0]  exp_whole;
+    logic signed [11:0] sinr_raw_wide, sinr_wide, bias_wide;
+
+    // one antilog table with a registered address and output
+    logic [7:0]  exp_address;
+    always_ff @(posedge clk)
+        exp_mantissa <= EXP_TABLE[exp_address];
+
+    logic [5:0] error_top;
+
+    logic [6:0] correction_index;
+    always_comb begin
+        logic signed [11:0] offset_index;
+        offset_index = sinr_raw_wide - 12'(CORRECTION_LOW);
+        if (offset_index < 0)
+            correction_index = '0;
+        else if (offset_index > 127)
+            correction_index = 7'd127;
+        else
+            correction_index = offset_index[6:0];
+    end
+    // two offsets per table word
+    logic signed [8:0] correction_offset;
+    assign correction_address = {modulation_value, size_class, correction_index[6:1]};
+    assign correction_offset  = correction_index[0] ? correction_word[17:9] : correction_word[8:0];
+
+    logic signed [9:0] scale_q;
+    always_comb begin
+        if (sinr_wide < -160)
+            scale_q = -10'sd160;
+        else if (sinr_wide > 200)
+            scale_q = 10'sd200;
+        else
+            scale_q = sinr_wide[9:0];
+    end
+
+    // rounding half and log2 of the constellation norm, both in units of 2^-18
+    logic signed [35:0] gain_offset;
+    always_comb begin
+        unique case (modulation_value)
+            2'd0:    gain_offset = 36'sd32 - 36'sd4096 * 64;
+            2'd1:    gain_offset = 36'sd32 - 36'sd13607 * 64;
+            default: gain_offset = 36'sd32 - 36'sd22087 * 64;
+        endcase
+    end
+
+    function automatic logic [9:0] saturate10(input logic signed [11:0] value);
+        if (value < -512)
+            return 10'h200;
+        if (value > 511)
+            return 10'h1FF;
+        return value[9:0];
+    endfunction
+
+    logic [17:0] noise_mantissa;
+    always_comb begin
+        logic signed [19:0] difference;
+        difference = 20'(error_mantissa) - 20'(correction_mantissa);
+        noise_mantissa = difference < 1 ? 18'd1 : difference[17:0];
+    end
+
+    always_comb begin
+        log_in     = '0;
+        multiply   = 1'b1;
+        multiply_a = '0;
+        multiply_b = '0;
+        unique case (step)
+            5'd0:  begin multiply_a = 18'(unit); multiply_b = 18'(energy_value); end
+            5'd1:  begin log_in = 34'(signal); multiply = 1'b0; end
+            5'd2:  begin log_in = 34'(product[32:0]); multiply = 1'b0; end
+            5'd3:  begin log_in = 34'(energy_value); multiply = 1'b0; end
+            5'd4:  begin log_in = delta < 0 ? 34'(-delta) : delta; multiply = 1'b0; end
+            5'd11: begin log_in = 34'(noise_mantissa); multiply = 1'b0; end
+            5'd15: begin multiply_a = 18'(log_sinr >>> 2); multiply_b = K40; end
+            5'd16: begin multiply_a = 18'(log_bias >>> 2); multiply_b = K80; end
+            5'd20: begin multiply_a = 18'(scale_q); multiply_b = KQ; end
+            default: multiply = 1'b0;
+        endcase
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            busy <= 1'b0;
+            step <= '0;
+            done <= 1'b0;
+        end else begin
+            done <= 1'b0;
+            if (start) begin
+                busy <= 1'b1;
+                step <= '0;
+            end else if (busy) begin
+                step <= step + 5'd1;
+                if (step == 5'd26) begin
+                    busy <= 1'b0;
+                    done <= 1'b1;
+                end
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (start) begin
+            error_value       <= error_sum;
+            correlation_value <= correlation_sum;
+            energy_value      <= energy_sum;
+            unit              <= amplitude;
+            modulation_value  <= modulation;
+            size_class        <= 2'(size12 > 7'd5) + 2'(size12 > 7'd16) + 2'(size12 > 7'd40);
+        end
+
+        unique case (step)
+            5'd0: begin
+                signal    <= correlation_value != '0 ? 33'(correlation_value) : 33'd1;
+                error_top <= leading_one(error_value);
+            end
+            5'd1: error_shift    <= error_top > 6'd17 ? error_top - 6'd17 : 6'd0;
+            5'd2: error_mantissa <= 18'(error_value >> error_shift);
+            5'd3: delta          <= 34'(signal) - 34'(product[32:0]);
+            5'd4: log_signal  <= 21'(log_out);
+            5'd5: log_product <= 21'(log_out);
+            5'd6: begin
+                log_energy         <= 21'(log_out);
+                log_energy_shifted <= 21'(log_out) + (21'(error_shift) <<< 12);
+            end
+            5'd7: begin
+                log_correction <= (21'(log_out) <<< 1) - log_energy_shifted;
+                log_base       <= (log_signal <<< 1) - log_energy_shifted;
+                log_ratio      <= log_energy - log_signal;
+            end
+            5'd8: begin
+                exp_address <= log_correction[11:4];
+                exp_whole   <= 9'(log_correction >>> 12);
+            end
+            5'd10: begin
+                if (delta == 0 || exp_whole < 0)
+                    correction_mantissa <= '0;
+                else if (exp_whole >= 18)
+                    correction_mantissa <= 19'h40000;
+                else
+                    correction_mantissa <= 19'((35'(exp_mantissa) << exp_whole) >> 16);
+            end
+            5'd14: begin
+                log_sinr <= log_base - 21'(log_out);
+                log_bias <= log_signal - log_product;
+            end
+            5'd17: sinr_raw_wide <= 12'((product + 36'sd524288) >>> 20);
+            5'd18: bias_wide     <= 12'((product + 36'sd524288) >>> 20);
+            5'd19: sinr_wide     <= sinr_raw_wide + 12'(correction_offset);
+            5'd22: log_gain      <= 21'((product + gain_offset) >>> 6);
+            5'd23: begin
+                log_factor  <= log_gain + log_ratio;
+                exp_address <= log_gain[11:4];
+                exp_whole   <= 9'(log_gain >>> 12);
+            end
+            5'd24: exp_address <= log_factor[11:4];
+            5'd25: begin
+                if (exp_whole >= 16)
+                    gain <= 24'hFFFFFF;
+                else if (exp_whole >= 8)
+                    gain <= 24'(exp_mantissa) << (exp_whole - 9'sd8);
+                else
+                    gain <= 24'(exp_mantissa) >> (9'sd8 - exp_whole);
+            end
+            5'd26: begin
+                factor_mantissa <= exp_mantissa;
+                factor_shift    <= 8'((log_factor >>> 12) - 21'sd8);
+                sinr_raw        <= saturate10(sinr_raw_wide);
+                sinr            <= saturate10(sinr_wide);
+                bias            <= saturate10(bias_wide);
+            end
+            default: ;
+        endcase
+    end
+endmodule

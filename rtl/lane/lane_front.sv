@@ -1,0 +1,380 @@
+module lane_front
+    import lane_pkg::*;
+    import lane_tables::*;
+(
+    input  logic         clk,
+    input  logic         rst_n,
+
+    input  logic         record_valid,
+    input  logic [35:0]  record_data,
+    output logic         record_ready,
+    input  logic         record_open,
+
+    output logic         open_valid,
+    input  logic         open_ready,
+    output logic         open_stream,
+    output logic [6:0]   open_size,
+    output logic         sample_valid,
+    input  logic         sample_ready,
+    output logic         sample_stream,
+    output logic [31:0]  sample_data,
+    output logic         close_valid,
+    input  logic         close_ready,
+    output logic         close_stream,
+    output logic         close_keep,
+    output logic [5:0]   close_tag,
+
+    output logic         push_valid,
+    output entry_t       push_entry,
+    input  logic [5:0]   queue_tag,
+    input  logic         queue_full,
+    input  logic         release_valid,
+    input  logic [6:0]   release_size,
+    output logic [9:0]   amplitude_address,
+    input  logic [15:0]  amplitude_word,
+
+    output logic         event_overflow
+);
+    localparam logic [2:0] KIND_SAMPLE = 3'd0;
+    localparam logic [2:0] KIND_START  = 3'd1;
+    localparam logic [2:0] KIND_USER   = 3'd2;
+    localparam logic [2:0] KIND_END    = 3'd3;
+    localparam logic [2:0] KIND_ABORT  = 3'd4;
+
+    localparam logic [1:0] USER_IDLE    = 2'd0;
+    localparam logic [1:0] USER_OPEN    = 2'd1;
+    localparam logic [1:0] USER_DROPPED = 2'd2;
+
+    localparam logic [1:0] STATUS_GOOD    = 2'd0;
+    localparam logic [1:0] STATUS_CORRUPT = 2'd1;
+    localparam logic [1:0] STATUS_LOST    = 2'd2;
+
+    typedef enum logic [2:0] {
+        IDLE, OPENING, CLOSING, CLOSE_WAIT, PUSH, SCAN, SYMBOL_END
+    } state_t;
+
+    state_t state;
+
+    logic        in_symbol;
+    logic [7:0]  symbol_number;
+    logic [3:0]  clip_level;
+    logic [1:0][4:0]        user_count;
+    logic [5:0]  remaining;
+    logic [1:0][15:0][1:0]  list_modulation;
+    logic [1:0][15:0][6:0]  list_size;
+    logic [1:0][15:0][1:0]  user_state;
+    logic [1:0][15:0]       user_done;
+    logic [1:0][4:0]        current;
+    logic [1:0][10:0]       received;
+
+    logic [10:0] free_beats;
+    logic [10:0] write_base;
+
+    // record fields
+    logic [2:0]  kind;
+    logic        stream;
+    logic [3:0]  index;
+    logic [1:0]  verdict;
+    assign kind    = record_data[35:33];
+    assign stream  = record_data[32];
+    assign index   = record_data[31:28];
+    assign verdict = record_data[27:26];
+
+    logic [4:0]  start_even, start_odd;
+    assign start_even = record_data[23:19] > 5'd16 ? 5'd16 : record_data[23:19];
+    assign start_odd  = record_data[18:14] > 5'd16 ? 5'd16 : record_data[18:14];
+
+    // owner of the next sample of the record's stream
+    logic [3:0]  owner;
+    logic        owner_listed;
+    logic [1:0]  owner_state;
+    logic        owner_done;
+    logic        owner_last;
+    logic        owner_opens;
+    assign owner        = current[stream][3:0];
+    assign owner_listed = current[stream] < user_count[stream];
+    assign owner_state  = user_state[stream][owner];
+    assign owner_done   = user_done[stream][owner];
+    // last sample number of each stream's current user, one cycle behind a change of user,
+    // which is harmless because every user has at least 12 samples
+    logic [1:0][10:0] owner_limit;
+    always_ff @(posedge clk) begin
+        for (int s = 0; s < 2; s++)
+            owner_limit[s] <= (11'(list_size[s][current[s][3:0]]) << 3)
+                            + (11'(list_size[s][current[s][3:0]]) << 2) - 11'd1;
+    end
+    assign owner_last   = received[stream] == owner_limit[stream];
+    assign owner_opens  = !owner_done && owner_state == USER_IDLE && received[stream] == '0;
+
+    logic        sample_free;
+    assign sample_free = !sample_valid || sample_ready;
+
+    logic        marked_listed;
+    assign marked_listed = {1'b0, index} < user_count[stream] && !user_done[stream][index];
+
+    // user being released
+    logic        pending_stream;
+    logic [3:0]  pending_index;
+    logic [1:0]  pending_status;
+    logic        pending_close;
+    logic        pending_keep;
+    logic        scanning;
+    logic [4:0]  scan;
+
+    logic [1:0]  pending_modulation;
+    logic [6:0]  pending_size;
+    logic [10:0] pending_beats;
+    assign pending_beats = (11'(pending_size) << 1) + 11'(pending_size);
+
+    // slicer amplitude of the released user, read from the table memory one cycle ahead
+    assign amplitude_address = {2'b11, pending_modulation, SIZE_INDEX[pending_size]};
+
+    logic        reserve;
+    assign reserve = state == PUSH && pending_status == STATUS_GOOD;
+
+    always_comb begin
+        record_ready = 1'b0;
+        if (state == IDLE && record_valid) begin
+            unique case (kind)
+                KIND_SAMPLE:
+                    record_ready = !in_symbol || !owner_listed
+                                 || (!owner_opens && (owner_done || owner_state != USER_OPEN || sample_free));
+                KIND_START:  record_ready = !in_symbol;
+                default:     record_ready = 1'b1;
+            endcase
+        end
+    end
+
+    assign push_valid = state == PUSH || (state == SYMBOL_END && !queue_full);
+    always_comb begin
+        push_entry.symbol_end = state == SYMBOL_END;
+        push_entry.stream     = pending_stream;
+        push_entry.index      = pending_index;
+        push_entry.symbol     = symbol_number;
+        push_entry.modulation = pending_modulation;
+        push_entry.size12     = pending_size;
+        push_entry.status     = pending_status;
+        push_entry.base       = write_base;
+        push_entry.clip       = clip_level;
+        push_entry.amplitude  = amplitude_word;
+    end
+    assign close_tag = queue_tag;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state           <= IDLE;
+            in_symbol       <= 1'b0;
+            symbol_number   <= '0;
+            clip_level      <= 4'd1;
+            user_count      <= '0;
+            remaining       <= '0;
+            list_modulation <= '0;
+            list_size       <= {32{7'd1}};
+            user_state      <= '0;
+            user_done       <= '0;
+            current         <= '0;
+            received        <= '0;
+            free_beats      <= 11'(BUFFER_BEATS);
+            write_base      <= '0;
+            pending_stream  <= 1'b0;
+            pending_index   <= '0;
+            pending_modulation <= '0;
+            pending_size    <= '0;
+            pending_status  <= STATUS_GOOD;
+            pending_close   <= 1'b0;
+            pending_keep    <= 1'b0;
+            scanning        <= 1'b0;
+            scan            <= '0;
+            open_valid      <= 1'b0;
+            open_stream     <= 1'b0;
+            open_size       <= '0;
+            sample_valid    <= 1'b0;
+            sample_stream   <= 1'b0;
+            sample_data     <= '0;
+            close_valid     <= 1'b0;
+            close_stream    <= 1'b0;
+            close_keep      <= 1'b0;
+            event_overflow  <= 1'b0;
+        end else begin
+            open_valid     <= 1'b0;
+            event_overflow <= 1'b0;
+            if (sample_ready)
+                sample_valid <= 1'b0;
+
+            unique case (state)
+                IDLE: begin
+                    if (record_valid) begin
+                        unique case (kind)
+                            KIND_SAMPLE: begin
+                                if (in_symbol && owner_listed && owner_opens) begin
+                                    if (!sample_valid) begin
+                                        open_valid  <= 1'b1;
+                                        open_stream <= stream;
+                                        open_size   <= list_size[stream][owner];
+                                        state       <= OPENING;
+                                    end
+                                end else if (in_symbol && owner_listed && record_ready) begin
+                                    if (!owner_done && owner_state == USER_OPEN) begin
+                                        sample_valid  <= 1'b1;
+                                        sample_stream <= stream;
+                                        sample_data   <= record_data[31:0];
+                                    end
+                                    if (owner_last) begin
+                                        received[stream] <= '0;
+                                        current[stream]  <= current[stream] + 5'd1;
+                                    end else begin
+                                        received[stream] <= received[stream] + 11'd1;
+                                    end
+                                end
+                            end
+
+                            KIND_START: begin
+                                if (in_symbol) begin
+                                    scanning <= 1'b1;
+                                    scan     <= '0;
+                                    state    <= SCAN;
+                                end else begin
+                                    symbol_number   <= record_data[31:24];
+                                    clip_level      <= record_data[13:10] == '0 ? 4'd1 : record_data[13:10];
+                                    user_count[0]   <= start_even;
+                                    user_count[1]   <= start_odd;
+                                    remaining       <= {1'b0, start_even} + {1'b0, start_odd};
+                                    list_modulation <= '0;
+                                    list_size       <= {32{7'd1}};
+                                    user_state      <= '0;
+                                    user_done       <= '0;
+                                    current         <= '0;
+                                    received        <= '0;
+                                    if (start_even == '0 && start_odd == '0)
+                                        state <= SYMBOL_END;
+                                    else
+                                        in_symbol <= 1'b1;
+                                end
+                            end
+
+                            KIND_USER: begin
+                                if (in_symbol && {1'b0, index} < user_count[stream]) begin
+                                    list_modulation[stream][index] <= record_data[27:26];
+                                    list_size[stream][index]       <= record_data[14:8];
+                                end
+                            end
+
+                            KIND_END: begin
+                                if (in_symbol && marked_listed) begin
+                                    pending_stream <= stream;
+                                    pending_index  <= index;
+                                    pending_modulation <= list_modulation[stream][index];
+                                    pending_size   <= list_size[stream][index];
+                                    pending_close  <= user_state[stream][index] == USER_OPEN;
+                                    user_done[stream][index] <= 1'b1;
+                                    if (verdict == 2'd0 && {1'b0, index} < current[stream]
+                                            && user_state[stream][index] == USER_OPEN) begin
+                                        pending_keep   <= 1'b1;
+                                        pending_status <= STATUS_GOOD;
+                                    end else begin
+                                        pending_keep   <= 1'b0;
+                                        pending_status <= verdict == 2'd1 ? STATUS_CORRUPT : STATUS_LOST;
+                                    end
+                                    state <= CLOSING;
+                                end
+                            end
+
+                            KIND_ABORT: begin
+                                if (in_symbol) begin
+                                    scanning <= 1'b1;
+                                    scan     <= '0;
+                                    state    <= SCAN;
+                                end
+                            end
+
+                            default: ;
+                        endcase
+                    end else if (!record_open && in_symbol) begin
+                        scanning <= 1'b1;
+                        scan     <= '0;
+                        state    <= SCAN;
+                    end
+                end
+
+                // open_valid is shown for exactly one cycle, and a user the engine refuses is dropped
+                OPENING: begin
+                    if (open_ready) begin
+                        user_state[open_stream][current[open_stream][3:0]] <= USER_OPEN;
+                    end else begin
+                        user_state[open_stream][current[open_stream][3:0]] <= USER_DROPPED;
+                        event_overflow <= 1'b1;
+                    end
+                    state <= IDLE;
+                end
+
+                CLOSING: begin
+                    if (!sample_valid && !queue_full) begin
+                        if (pending_close) begin
+                            close_valid  <= 1'b1;
+                            close_stream <= pending_stream;
+                            close_keep   <= pending_keep && free_beats >= pending_beats;
+                            if (pending_keep && free_beats < pending_beats) begin
+                                pending_status <= STATUS_LOST;
+                                event_overflow <= 1'b1;
+                            end
+                            state <= CLOSE_WAIT;
+                        end else begin
+                            state <= PUSH;
+                        end
+                    end
+                end
+
+                CLOSE_WAIT: begin
+                    if (close_ready) begin
+                        close_valid <= 1'b0;
+                        state       <= PUSH;
+                    end
+                end
+
+                PUSH: begin
+                    if (pending_status == STATUS_GOOD)
+                        write_base <= write_base + pending_beats >= 11'(BUFFER_BEATS)
+                                    ? write_base + pending_beats - 11'(BUFFER_BEATS)
+                                    : write_base + pending_beats;
+                    remaining <= remaining - 6'd1;
+                    if (remaining == 6'd1)
+                        state <= SYMBOL_END;
+                    else if (scanning)
+                        state <= SCAN;
+                    else
+                        state <= IDLE;
+                end
+
+                SCAN: begin
+                    scan <= scan + 5'd1;
+                    if ({1'b0, scan[3:0]} < user_count[scan[4]] && !user_done[scan[4]][scan[3:0]]) begin
+                        pending_stream <= scan[4];
+                        pending_index  <= scan[3:0];
+                        pending_modulation <= list_modulation[scan[4]][scan[3:0]];
+                        pending_size   <= list_size[scan[4]][scan[3:0]];
+                        pending_close  <= user_state[scan[4]][scan[3:0]] == USER_OPEN;
+                        pending_keep   <= 1'b0;
+                        pending_status <= STATUS_LOST;
+                        user_done[scan[4]][scan[3:0]] <= 1'b1;
+                        state <= CLOSING;
+                    end else if (scan == 5'd31) begin
+                        state <= SYMBOL_END;
+                    end
+                end
+
+                SYMBOL_END: begin
+                    if (!queue_full) begin
+                        in_symbol <= 1'b0;
+                        scanning  <= 1'b0;
+                        state     <= IDLE;
+                    end
+                end
+
+                default: state <= IDLE;
+            endcase
+
+            free_beats <= free_beats - (reserve ? pending_beats : 11'd0)
+                        + (release_valid ? (11'(release_size) << 1) + 11'(release_size) : 11'd0);
+        end
+    end
+endmodule

@@ -1,0 +1,158 @@
+module rx_lane_writer
+  import rx_pkg::*;
+#(
+  parameter int DEPTH_LOG2 = 9,
+  parameter int RESERVE = 64
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        record_valid,
+  input  logic [35:0] record,
+  input  logic        abort_request,
+
+  output logic        lane_valid,
+  output logic [35:0] lane_data,
+  input  logic        lane_ready,
+  input  logic        lane_open,
+
+  output logic        sample_dropped,
+  output logic        record_dropped
+);
+
+  localparam int DEPTH = 2 ** DEPTH_LOG2;
+
+  // one-hot lane state
+  logic                waiting;
+  logic                running;
+  logic                dropping;
+  logic                in_sample;
+  logic                in_control;
+  logic                in_start;
+  logic [35:0]         in_record;
+  logic                in_abort;
+  logic [7:0]          symbol_number;
+  logic                room;
+  logic                sample_room;
+  logic                admit;
+  logic [35:0]         admit_data;
+  logic                push;
+  logic [35:0]         push_data;
+
+  logic [DEPTH_LOG2:0] level;
+  logic                level_zero;
+  logic                level_one;
+  logic [DEPTH_LOG2:0] write_pointer;
+  logic [DEPTH_LOG2:0] read_pointer;
+  logic [DEPTH_LOG2:0] read_pointer_next;
+  logic [DEPTH_LOG2:0] read_next;
+  logic                pop;
+  logic [35:0]         memory [DEPTH];
+  logic [35:0]         memory_data;
+  logic                bypass;
+  logic [35:0]         bypass_data;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      in_sample <= 1'b0;
+      in_control <= 1'b0;
+      in_start <= 1'b0;
+      in_record <= '0;
+      in_abort <= 1'b0;
+    end else begin
+      in_sample <= record_valid && record[35:33] == KIND_SAMPLE;
+      in_control <= record_valid && record[35:33] != KIND_SAMPLE;
+      in_start <= record_valid && record[35:33] == KIND_START;
+      in_record <= record;
+      in_abort <= abort_request;
+    end
+
+  // admission decides a cycle ahead of the queue write and sees the level two
+  // cycles late, so both limits keep two entries in hand
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      room <= 1'b1;
+      sample_room <= 1'b1;
+    end else begin
+      room <= level < (DEPTH_LOG2 + 1)'(DEPTH - 2);
+      sample_room <= level < (DEPTH_LOG2 + 1)'(DEPTH - RESERVE - 2);
+    end
+
+  // samples only below the reserve, so control records always fit; an abort
+  // never meets a record because loss is only declared at a sync block
+  assign admit = (room && ((waiting && in_start) || (running && (in_abort || in_control)) || dropping))
+              || (running && in_sample && sample_room);
+  assign admit_data = (dropping || in_abort) ? {KIND_ABORT, 1'b0, symbol_number, 24'd0} : in_record;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      waiting <= 1'b1;
+      running <= 1'b0;
+      dropping <= 1'b0;
+      symbol_number <= '0;
+      push <= 1'b0;
+      push_data <= '0;
+      sample_dropped <= 1'b0;
+      record_dropped <= 1'b0;
+    end else begin
+      push <= admit && lane_open;
+      push_data <= admit_data;
+      sample_dropped <= lane_open && running && in_sample && !sample_room;
+      record_dropped <= lane_open && running && in_control && !room;
+      if (room && in_start && (waiting || running)) symbol_number <= in_record[31:24];
+
+      waiting <= !lane_open || (waiting && !(in_start && room)) || (room && ((running && in_abort) || dropping));
+      running <= lane_open && ((waiting && in_start && room) || (running && !in_abort && !(in_control && !room)));
+      dropping <= lane_open && (((running && (in_abort || in_control)) || dropping) && !room);
+    end
+
+  // record queue, first word fall through
+  assign pop = lane_valid && lane_ready;
+  assign read_next = pop ? read_pointer_next : read_pointer;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      level <= '0;
+      level_zero <= 1'b1;
+      level_one <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      read_pointer_next <= (DEPTH_LOG2 + 1)'(1);
+      bypass <= 1'b0;
+      bypass_data <= '0;
+    end else if (!lane_open) begin
+      level <= '0;
+      level_zero <= 1'b1;
+      level_one <= 1'b0;
+      write_pointer <= '0;
+      read_pointer <= '0;
+      read_pointer_next <= (DEPTH_LOG2 + 1)'(1);
+      bypass <= 1'b0;
+    end else begin
+      if (push) write_pointer <= write_pointer + 1'b1;
+      if (push && !pop) begin
+        level <= level + 1'b1;
+        level_zero <= 1'b0;
+        level_one <= level_zero;
+      end else if (pop && !push) begin
+        level <= level - 1'b1;
+        level_zero <= level_one;
+        level_one <= level == (DEPTH_LOG2 + 1)'(2);
+      end
+      read_pointer <= read_next;
+      if (pop) read_pointer_next <= read_pointer_next + 1'b1;
+
+      // the entry written now is the head of the next cycle
+      bypass <= push && (pop ? level_one : level_zero);
+      bypass_data <= push_data;
+    end
+
+  // the block RAM returns old data when the head is written in the same cycle, so the head takes the bypass
+  always_ff @(posedge clk) begin
+    if (push) memory[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
+    memory_data <= memory[read_next[DEPTH_LOG2-1:0]];
+  end
+
+  assign lane_valid = lane_open && !level_zero;
+  assign lane_data = bypass ? bypass_data : memory_data;
+
+endmodule

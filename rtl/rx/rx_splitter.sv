@@ -1,0 +1,274 @@
+module rx_splitter
+  import rx_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [47:0]      word,
+  input  logic             word_payload,
+  input  logic             word_payload_last,
+  input  logic             word_block_start,
+  input  logic             word_block_crc,
+  input  logic             accept,
+  input  logic             framing_loss,
+  input  logic [7:0][4:0]  user_count,
+  input  logic             crc_good,
+
+  output logic [7:0][3:0]  table_user,
+  input  logic [7:0][19:0] table_entry,
+
+  output logic [3:0]       record_valid,
+  output logic [3:0][35:0] record,
+  output logic             crc_error,
+  output logic             symbol_end
+);
+
+  // the samples trail the CRC engine by DELAY + 1 words, so each block verdict is
+  // known before any lane can need it for its end markers
+  localparam int DELAY = 5;
+
+  logic             active;
+  logic             in_payload;
+  logic [7:0]       block_word;
+  logic [7:0]       block_word_next;
+  logic             verdict_bad;
+
+  logic [DELAY-1:0]       delay_payload;
+  logic [DELAY-1:0]       delay_data;
+  logic [DELAY-1:0][7:0]  delay_block_word;
+  logic [DELAY-1:0][47:0] delay_word;
+
+  // extraction stage
+  logic             e_payload;
+  logic [7:0]       e_block_word;
+  logic [47:0]      e_word;
+  logic             e_data;
+  logic [15:0]      stash;
+  logic [2:0]       stream_index;
+
+  // split stage
+  logic             s_block_crc;
+  logic [3:0]       s_lane_done;
+  logic [7:0]       has_sample;
+  logic [7:0][31:0] sample;
+  logic [7:0]       allocated;
+  logic [7:0]       last_sample;
+  logic [7:0]       marker_pop;
+  logic [7:0]       marker_waiting;
+  logic [7:0][4:0]  marker_head;
+
+  logic [3:0]       marker_even;
+  logic [3:0]       marker_odd;
+
+  assign in_payload = active && word_payload;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      active <= 1'b0;
+      symbol_end <= 1'b0;
+    end else begin
+      symbol_end <= 1'b0;
+      if (accept) active <= 1'b1;
+      else if (framing_loss || (in_payload && word_payload_last)) active <= 1'b0;
+      if (in_payload && word_payload_last) symbol_end <= 1'b1;
+    end
+
+  // block word of the current word, taken into the delay line
+  assign block_word = word_block_start ? '0 : block_word_next;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) block_word_next <= '0;
+    else block_word_next <= block_word + 8'd1;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      delay_payload <= '0;
+      delay_data <= '0;
+      delay_block_word <= '0;
+      delay_word <= '0;
+    end else begin
+      delay_payload <= {delay_payload[DELAY-2:0], in_payload};
+      delay_data <= {delay_data[DELAY-2:0], in_payload && !word_block_crc};
+      delay_block_word <= {delay_block_word[DELAY-2:0], block_word};
+      delay_word <= {delay_word[DELAY-2:0], word};
+      if (framing_loss) begin
+        delay_payload <= '0;
+        delay_data <= '0;
+      end
+    end
+
+  assign e_payload = delay_payload[DELAY-1];
+  assign e_block_word = delay_block_word[DELAY-1];
+  assign e_word = delay_word[DELAY-1];
+  assign e_data = delay_data[DELAY-1];
+
+  // three samples in two words
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      stash <= '0;
+      stream_index <= '0;
+      s_block_crc <= 1'b0;
+      s_lane_done <= '0;
+    end else begin
+      s_block_crc <= e_payload && e_block_word == 8'(BLOCK_CRC_OFFSET);
+
+      // last sample of lane k leaves at block word 124 + k, lane 3 one later through its skid
+      for (int k = 0; k < 4; k++)
+        s_lane_done[k] <= e_payload && e_block_word == 8'(124 + k + (k == 3 ? 1 : 0));
+
+      if (e_data) begin
+        if (!e_block_word[0]) stash <= e_word[15:0];
+        stream_index <= stream_index + (e_block_word[0] ? 3'd2 : 3'd1);
+      end
+      if (accept) stream_index <= '0;
+    end
+
+  // the block verdict arrives before the split stage reaches the CRC word and holds until the next one
+  assign verdict_bad = !crc_good;
+  assign crc_error = s_block_crc && verdict_bad;
+
+  for (genvar s = 0; s < 8; s++) begin : stream
+    logic [4:0]  user;
+    logic [10:0] subcarrier;
+    logic [17:0] entry;
+    logic [10:0] last;
+    logic        reached;
+    logic        owned;
+    logic        at_last;
+    logic        touched;
+    logic        corrupt;
+    logic [1:0]  pending_count;
+    logic [4:0]  pending [2];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        has_sample[s] <= 1'b0;
+        sample[s] <= '0;
+      end else begin
+        has_sample[s] <= e_data && (stream_index == 3'(s) || (e_block_word[0] && stream_index + 3'd1 == 3'(s)));
+        if (!e_block_word[0]) sample[s] <= e_word[47:16];
+        else if (stream_index == 3'(s)) sample[s] <= {stash, e_word[47:32]};
+        else sample[s] <= e_word[31:0];
+      end
+
+    // allocation flags are registered; a stream's samples are at least five words apart,
+    // which covers the table read, the end sum and the compares after each user change
+    assign allocated[s] = has_sample[s] && owned;
+    assign last_sample[s] = allocated[s] && at_last;
+    assign table_user[s] = user[3:0];
+    assign marker_waiting[s] = pending_count != '0;
+    assign marker_head[s] = pending[0];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        user <= '0;
+        subcarrier <= '0;
+        entry <= '0;
+        last <= '0;
+        owned <= 1'b0;
+        reached <= 1'b0;
+        at_last <= 1'b0;
+        touched <= 1'b0;
+        corrupt <= 1'b0;
+        pending_count <= '0;
+        pending[0] <= '0;
+        pending[1] <= '0;
+      end else begin
+        entry <= table_entry[s][17:0];
+        last <= entry[17:7] + 11'({entry[6:0], 3'b000}) + 11'({entry[6:0], 2'b00}) - 11'd1;
+        reached <= subcarrier >= entry[17:7];
+        owned <= user < user_count[s] && reached;
+        at_last <= subcarrier == last;
+
+        if (has_sample[s]) subcarrier <= subcarrier + 11'd1;
+
+        if (last_sample[s]) begin
+          pending[pending_count[0]] <= {corrupt, user[3:0]};
+          pending_count <= pending_count + 2'd1;
+          user <= user + 5'd1;
+          corrupt <= 1'b0;
+          touched <= 1'b0;
+        end else if (allocated[s]) begin
+          touched <= 1'b1;
+        end
+
+        if (s_block_crc) begin
+          corrupt <= corrupt || (touched && verdict_bad);
+          touched <= 1'b0;
+        end
+
+        if (marker_pop[s]) begin
+          pending[0] <= pending[1];
+          pending_count <= pending_count - 2'd1;
+        end
+
+        if (accept) begin
+          user <= '0;
+          subcarrier <= '0;
+          touched <= 1'b0;
+          corrupt <= 1'b0;
+          pending_count <= '0;
+        end
+      end
+
+`ifndef SYNTHESIS
+    int settle;
+
+    // the flags settle four cycles after a user change
+    always_ff @(posedge clk) begin
+      if (last_sample[s]) settle <= 4;
+      else if (settle != 0) settle <= settle - 1;
+      if (has_sample[s] && settle != 0)
+        $error("rx_splitter: stream %0d sample before its user table settled", s);
+    end
+`endif
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : lane
+    logic        skid_valid;
+    logic [35:0] skid;
+    logic        marker_enable;
+
+    // markers go in the gap after the lane's last sample of the block; the gap is at
+    // least four words long for every lane, and the check below holds samples out of it
+    assign marker_even[k] = marker_enable && !skid_valid && marker_waiting[2 * k];
+    assign marker_odd[k] = marker_enable && !skid_valid && !marker_waiting[2 * k] && marker_waiting[2 * k + 1];
+    assign marker_pop[2 * k] = marker_even[k];
+    assign marker_pop[2 * k + 1] = marker_odd[k];
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        skid_valid <= 1'b0;
+        skid <= '0;
+        marker_enable <= 1'b0;
+        record_valid[k] <= 1'b0;
+        record[k] <= '0;
+      end else begin
+        record_valid[k] <= skid_valid || allocated[2 * k] || allocated[2 * k + 1] || marker_even[k] || marker_odd[k];
+        skid_valid <= allocated[2 * k] && allocated[2 * k + 1];
+        skid <= {KIND_SAMPLE, 1'b1, sample[2 * k + 1]};
+        if (skid_valid)
+          record[k] <= skid;
+        else if (allocated[2 * k])
+          record[k] <= {KIND_SAMPLE, 1'b0, sample[2 * k]};
+        else if (allocated[2 * k + 1])
+          record[k] <= {KIND_SAMPLE, 1'b1, sample[2 * k + 1]};
+        else if (marker_even[k])
+          record[k] <= {KIND_END, 1'b0, marker_head[2 * k][3:0], 1'b0, marker_head[2 * k][4] || verdict_bad, 26'd0};
+        else
+          record[k] <= {KIND_END, 1'b1, marker_head[2 * k + 1][3:0], 1'b0, marker_head[2 * k + 1][4] || verdict_bad,
+                        26'd0};
+
+        if (s_lane_done[k]) marker_enable <= 1'b1;
+        else if (!marker_waiting[2 * k] && !marker_waiting[2 * k + 1]) marker_enable <= 1'b0;
+        if (accept || framing_loss) marker_enable <= 1'b0;
+      end
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (marker_enable && (marker_waiting[2 * k] || marker_waiting[2 * k + 1])
+          && (allocated[2 * k] || allocated[2 * k + 1] || skid_valid))
+        $error("rx_splitter: lane %0d sample collides with pending end markers", k);
+`endif
+  end
+
+endmodule

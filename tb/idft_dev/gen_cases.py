@@ -1,0 +1,157 @@
+#!/usr/bin/env python3
+"""Write an event list and the expected results for the development bench."""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
+from model import idft  # noqa: E402
+
+
+def samples(rng, size, style):
+    if style == "full":
+        return rng.integers(-32768, 32768, size), rng.integers(-32768, 32768, size)
+    sym = (rng.choice([-1, 1], size) + 1j * rng.choice([-1, 1], size)) / np.sqrt(2)
+    x = np.fft.fft(sym) / np.sqrt(size) * 8192 + (rng.standard_normal(size) + 1j * rng.standard_normal(size)) * 400
+    return (np.clip(np.round(x.real), -32768, 32767).astype(np.int64),
+            np.clip(np.round(x.imag), -32768, 32767).astype(np.int64))
+
+
+def pack(sizes):
+    """Symbols of at most 1,200 subcarriers per stream, filled first fit."""
+    symbols = []
+    for m in sizes:
+        for symbol in symbols:
+            for stream in symbol:
+                if sum(u[0] for u in stream) + m <= 1200:
+                    stream.append((m, True))
+                    break
+            else:
+                continue
+            break
+        else:
+            symbols.append([[(m, True)], []])
+    return symbols
+
+
+def scenario(name, rng):
+    """Symbols, each a pair of stream user lists of (size, keep)."""
+    if name == "all":
+        sizes = list(idft.SIZES)
+        rng.shuffle(sizes)
+        return pack(sizes)
+    if name == "mixed":
+        symbol = []
+        for stream in range(2):
+            row = []
+            total = 0
+            while True:
+                m = int(rng.choice(idft.SIZES[:12]))
+                if total + m > 1200:
+                    break
+                row.append((m, bool(rng.random() > 0.15)))
+                total += m
+            symbol.append(row)
+        return [symbol]
+    if name == "worst":
+        return [[[(1152, True), (48, True)], [(1152, True), (48, True)]]]
+    if name == "random":
+        symbol = []
+        for stream in range(2):
+            row = []
+            total = 0
+            for _ in range(int(rng.integers(1, 17))):
+                m = int(rng.choice(idft.SIZES))
+                if total + m > 1200:
+                    continue
+                row.append((m, bool(rng.random() > 0.1)))
+                total += m
+            symbol.append(row)
+        return [symbol]
+    if name == "many":
+        return [[[(72, True)] * 16, [(72, True)] * 16]]
+    if name == "full":
+        return [[[(1200, True)], [(1200, True)]]]
+    raise ValueError(name)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--scenario", default="all")
+    parser.add_argument("--symbols", type=int, default=1)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+    rng = np.random.default_rng(args.seed)
+    os.makedirs(args.out, exist_ok=True)
+    events = []
+    expect = []
+    tag = 0
+    symbols = []
+    for _ in range(args.symbols):
+        symbols.extend(scenario(args.scenario, rng))
+    now = 0
+    for streams in symbols:
+        symbol_start = now
+        step = 0
+        queues = []
+        for stream, users in enumerate(streams):
+            queue = []
+            for size, keep in users:
+                style = "full" if rng.random() < 0.3 else "dft"
+                i, q = samples(rng, size, style)
+                queue.append((size, keep, tag % 64, i, q))
+                tag += 1
+            queues.append(queue)
+        # two streams interleaved sample by sample, each user closed a few samples after its end
+        cursor = [[0, 0, -1] for _ in range(2)]
+        pending = [[] for _ in range(2)]
+        closes = []
+        while any(c[0] < len(queues[s]) for s, c in enumerate(cursor)) or any(pending):
+            # one subcarrier of both streams every 3.25 cycles, as on a full link
+            step += 1
+            due = symbol_start + int(step * 3.25)
+            if due > now:
+                events.append("W %d" % (due - now))
+                now = due
+            for s in range(2):
+                user, index, _ = cursor[s]
+                if user < len(queues[s]):
+                    size, keep, t, i, q = queues[s][user]
+                    if index == 0:
+                        events.append("O %d %d" % (s, size // 12))
+                        now += 1
+                    events.append("S %d %08x" % (s, ((int(i[index]) & 0xFFFF) << 16) | (int(q[index]) & 0xFFFF)))
+                    now += 1
+                    cursor[s][1] += 1
+                    if cursor[s][1] == size:
+                        pending[s].append([int(rng.integers(1, 30)), (size, keep, t, i, q)])
+                        cursor[s] = [user + 1, 0, -1]
+                for entry in pending[s]:
+                    entry[0] -= 1
+                while pending[s] and (pending[s][0][0] <= 0 or cursor[s][0] >= len(queues[s])):
+                    size, keep, t, i, q = pending[s].pop(0)[1]
+                    events.append("C %d %d %d" % (s, int(keep), t))
+                    now += 1
+                    if keep:
+                        closes.append((t, size, i, q))
+        for t, size, i, q in closes:
+            yr, yi = idft.transform(i, q, size)
+            expect.append("U %d %d" % (t, size))
+            expect.extend("%d %d" % (a, b) for a, b in zip(yr, yi))
+        if symbol_start + 4320 > now:
+            events.append("W %d" % (symbol_start + 4320 - now))
+            now = symbol_start + 4320
+    events.append("W 6000")
+    events.append("E 0")
+    with open(os.path.join(args.out, "events.txt"), "w") as handle:
+        handle.write("\n".join(events) + "\n")
+    with open(os.path.join(args.out, "expect.txt"), "w") as handle:
+        handle.write("\n".join(expect + ["E 0 0"]) + "\n")
+
+
+if __name__ == "__main__":
+    main()

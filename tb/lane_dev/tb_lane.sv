@@ -1,0 +1,160 @@
+module tb_lane;
+    localparam int MAX_RECORDS = 1 << 18;
+    localparam int MAX_ENTRIES = 1 << 18;
+
+    logic        clk = 1'b0;
+    logic        rst_n = 1'b0;
+    logic [1:0]  lane_index;
+
+    logic        record_valid, record_ready, record_open;
+    logic [35:0] record_data;
+    logic        packet_valid, packet_ready, packet_open;
+    logic [49:0] packet_data;
+    logic        event_flagged_user, event_overflow;
+
+    lane dut (.*);
+
+    always #5 clk = ~clk;
+
+    logic [35:0] records  [MAX_RECORDS];
+    logic [49:0] expected [MAX_ENTRIES];
+    int record_count, expected_count, flagged_count, input_gap, output_gap, lane_number, close_input;
+    int sent, received, errors, flagged, overflows, idle, cut_period;
+    int next_expected, packet_start, replaced, cuts, replacement_left;
+    logic in_packet;
+    logic [31:0] replacement_crc;
+
+    initial begin
+        string path;
+        if (!$value$plusargs("records=%s", path)) $fatal(1, "no +records");
+        $readmemh(path, records);
+        if (!$value$plusargs("expected=%s", path)) $fatal(1, "no +expected");
+        $readmemh(path, expected);
+        if (!$value$plusargs("record_count=%d", record_count)) $fatal(1, "no +record_count");
+        if (!$value$plusargs("expected_count=%d", expected_count)) $fatal(1, "no +expected_count");
+        if (!$value$plusargs("flagged_count=%d", flagged_count)) $fatal(1, "no +flagged_count");
+        if (!$value$plusargs("input_gap=%d", input_gap)) input_gap = 3;
+        if (!$value$plusargs("output_gap=%d", output_gap)) output_gap = 3;
+        if (!$value$plusargs("lane=%d", lane_number)) lane_number = 0;
+        if (!$value$plusargs("close_input=%d", close_input)) close_input = 0;
+        if (!$value$plusargs("cut_period=%d", cut_period)) cut_period = 0;
+    end
+
+    assign lane_index = 2'(lane_number);
+
+    // records with random gaps
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            record_valid <= 1'b0;
+            record_open  <= 1'b0;
+            sent         <= 0;
+        end else begin
+            record_open <= !(close_input != 0 && sent >= record_count);
+            if (record_valid && record_ready)
+                sent <= sent + 1;
+            if (!record_valid || record_ready) begin
+                int next;
+                next = sent + (record_valid ? 1 : 0);
+                record_valid <= next < record_count && ($urandom % (input_gap + 1)) == 0 ? 1'b1 : 1'b0;
+                record_data  <= records[next];
+            end
+        end
+    end
+
+    // output with random stalls, and closed for 16 cycles now and then when cut_period is set
+    always_ff @(posedge clk) begin
+        packet_ready <= ($urandom % (output_gap + 1)) != 0;
+        if (!rst_n)
+            packet_open <= 1'b0;
+        else if (cut_period != 0 && ($urandom % cut_period) == 0)
+            packet_open <= 1'b0;
+        else if (!packet_open && ($urandom % 16) == 0)
+            packet_open <= 1'b1;
+        else if (cut_period == 0)
+            packet_open <= 1'b1;
+    end
+
+    // a lost packet may stand for an expected packet of the same user
+    function automatic logic replaces(input logic [49:0] word, input logic [49:0] wanted);
+        return word[49] && !word[48] && wanted[49] && !wanted[48] && word[47:20] == wanted[47:20]
+            && word[19:18] == 2'd2 && word[17:0] == '0;
+    endfunction
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            received         <= 0;
+            errors           <= 0;
+            flagged          <= 0;
+            overflows        <= 0;
+            idle             <= 0;
+            next_expected    <= 0;
+            packet_start     <= 0;
+            in_packet        <= 1'b0;
+            replaced         <= 0;
+            cuts             <= 0;
+            replacement_left <= 0;
+            replacement_crc  <= '1;
+        end else begin
+            idle <= idle + 1;
+            if (packet_valid && packet_ready) begin
+                idle     <= 0;
+                received <= received + 1;
+                if (replacement_left == 2) begin
+                    if (packet_data != {2'b00, 48'hB000_0000_0000}) begin
+                        $display("replacement report %013h", packet_data);
+                        errors <= errors + 1;
+                    end
+                    replacement_crc  <= lane_pkg::crc_word(replacement_crc, packet_data[47:0]);
+                    replacement_left <= 1;
+                end else if (replacement_left == 1) begin
+                    if (packet_data != {2'b01, 16'd0, ~replacement_crc}) begin
+                        $display("replacement checksum %013h", packet_data);
+                        errors <= errors + 1;
+                    end
+                    replacement_left <= 0;
+                end else if (next_expected < expected_count && packet_data === expected[next_expected]) begin
+                    if (packet_data[49] && !packet_data[48]) begin
+                        packet_start <= next_expected;
+                        in_packet    <= 1'b1;
+                    end
+                    if (packet_data[48])
+                        in_packet <= 1'b0;
+                    next_expected <= next_expected + 1;
+                end else if (next_expected < expected_count && replaces(packet_data, expected[next_expected])) begin
+                    replaced         <= replaced + 1;
+                    next_expected    <= next_expected + int'(expected[next_expected][17:8]) + 3;
+                    replacement_crc  <= lane_pkg::crc_word(32'hFFFF_FFFF, packet_data[47:0]);
+                    replacement_left <= 2;
+                end else begin
+                    if (errors < 10)
+                        $display("entry %0d: got %013h, expected %013h", next_expected, packet_data,
+                                 next_expected < expected_count ? expected[next_expected] : 50'd0);
+                    errors <= errors + 1;
+                end
+            end else if (!packet_open && in_packet) begin
+                // the entries of a cut packet are gone with the fifo reset
+                next_expected <= packet_start;
+                in_packet     <= 1'b0;
+                cuts          <= cuts + 1;
+            end
+            if (record_valid && record_ready)
+                idle <= 0;
+            flagged   <= flagged + int'(event_flagged_user);
+            overflows <= overflows + int'(event_overflow);
+        end
+    end
+
+    initial begin
+        repeat (5) @(posedge clk);
+        rst_n <= 1'b1;
+        wait (sent >= record_count && idle > 20000);
+        $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, mismatches %0d",
+                 sent, received, next_expected, expected_count, flagged, overflows, cuts, replaced,
+                 dut.engine.overtakes, dut.engine.errors, errors);
+        if (errors != 0 || next_expected != expected_count || replacement_left != 0 || dut.engine.errors != 0
+                || flagged != flagged_count + replaced || overflows + cuts != replaced)
+            $fatal(1, "FAIL");
+        $display("PASS");
+        $finish;
+    end
+endmodule

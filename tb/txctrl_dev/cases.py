@@ -1,0 +1,54 @@
+import random
+
+from model import link_out as lo
+
+LLR_WORDS = {0: 1200 * 2 // 48 * 5, 1: 1200 * 4 // 48 * 5, 2: 1200 * 6 // 48 * 5}
+
+
+def llr_word_count(modulation, size):
+    bits = size * (2, 4, 6)[modulation] * 5
+    return -(-bits // 48)
+
+
+def random_symbol(rng, symbol, max_users=16, flag_rate=0.1):
+    """Lane entry lists of one symbol, every stream with a random user mix."""
+    lanes = []
+    for lane in range(lo.LANES):
+        entries = []
+        for stream in (2 * lane, 2 * lane + 1):
+            users = rng.randint(0, max_users)
+            for user in range(users):
+                modulation = rng.randint(0, 2)
+                size = 12 * rng.choice([1, 2, 3, 4, 5, 6, 8, 9, 10, 12, 15, 16, 18, 20, 24, 25])
+                status = lo.GOOD if rng.random() >= flag_rate else rng.choice([lo.CORRUPT, lo.LOST])
+                count = llr_word_count(modulation, size) if status == lo.GOOD else 0
+                llr = [rng.getrandbits(48) for _ in range(count)]
+                words = lo.make_packet(stream, user, symbol, modulation, size // 12, status,
+                                       rng.getrandbits(48), llr)
+                entries += lo.packet_entries(words)
+        entries.append(lo.symbol_end_entry(symbol))
+        lanes.append(entries)
+    return lanes
+
+
+def random_case(seed, symbols=3, first_symbol=0, max_users=16, spacing=0, burst=0):
+    """Entries and arrival cycles of several symbols on four lanes.
+
+    With spacing zero every entry is present from reset. Otherwise symbol k
+    starts arriving at cycle k * spacing and each lane writes one entry per
+    cycle in bursts of random length with random gaps.
+    """
+    rng = random.Random(seed)
+    lanes = [[] for _ in range(lo.LANES)]
+    arrivals = [[] for _ in range(lo.LANES)]
+    for k in range(symbols):
+        parts = random_symbol(rng, (first_symbol + k) & 0xFF, max_users)
+        for lane in range(lo.LANES):
+            time = max(k * spacing, arrivals[lane][-1] + 1 if arrivals[lane] else 0)
+            for entry in parts[lane]:
+                if spacing and burst and rng.random() < 1.0 / burst:
+                    time += rng.randint(1, 3 * burst)
+                lanes[lane].append(entry)
+                arrivals[lane].append(time if spacing else 0)
+                time += 1 if spacing else 0
+    return lanes, arrivals

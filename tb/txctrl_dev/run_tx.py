@@ -1,0 +1,191 @@
+"""Run tx_core cases in the Verilator bench and compare with model.link_out."""
+
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+from model import link_out as lo
+from cases import random_case
+
+
+def write_input(path, cycles, lanes, arrivals, events, close=None):
+    with open(path, "w") as f:
+        f.write(f"cycles {cycles}\n")
+        for lane in range(lo.LANES):
+            for entry, arrival in zip(lanes[lane], arrivals[lane]):
+                f.write(f"e {lane} {arrival} {entry:013x}\n")
+        for cycle, symbol in events:
+            f.write(f"s {cycle} {symbol}\n")
+        if close:
+            f.write("c {} {} {}\n".format(*close))
+
+
+def read_output(path):
+    words, reports = [], []
+    for line in open(path):
+        kind, *rest = line.split()
+        if kind == "w":
+            words.append(int(rest[0], 16))
+        elif kind == "l":
+            reports.append(tuple(int(v) for v in rest))
+    return words, reports
+
+
+def expected_packets(lanes):
+    expected = {s: [] for s in range(8)}
+    for entries in lanes:
+        for stream, packets in lo.lane_packets(entries).items():
+            expected[stream] += packets
+    return expected
+
+
+def check_case(binary, work, name, lanes, arrivals, events, stall=0):
+    model = lo.transmit(lanes, arrivals, trace=True)
+    cycles = len(model.words)
+    stem = Path(work) / name
+    write_input(f"{stem}.in", cycles, lanes, arrivals, events)
+    run = subprocess.run([binary, f"+input={stem}.in", f"+output={stem}.out", f"+stall={stall}"],
+                         capture_output=True, text=True, timeout=600)
+    if run.returncode != 0:
+        return [f"{name}: bench failed: {run.stdout[-400:]} {run.stderr[-400:]}"]
+    words, reports = read_output(f"{stem}.out")
+    faults = []
+    if len(words) != cycles:
+        faults.append(f"{name}: {len(words)} words, expected {cycles}")
+
+    # per stream through the decoder, then the exact word sequence
+    try:
+        decoded = lo.decode_link(words)
+        expected = expected_packets(lanes)
+        for stream in range(8):
+            if [p.words for p in decoded.packets[stream]] != expected[stream]:
+                faults.append(f"{name}: stream {stream} packets differ")
+        for stream, packets in decoded.packets.items():
+            symbols = [p.fields["symbol"] for p in packets]
+            if any(lo.older(b, a) for a, b in zip(symbols, symbols[1:])):
+                faults.append(f"{name}: stream {stream} symbols out of order")
+    except lo.LinkError as error:
+        faults.append(f"{name}: decoder: {error}")
+    mismatch = next((k for k, (a, b) in enumerate(zip(words, model.words)) if a != b), None)
+    if mismatch is not None:
+        faults.append(f"{name}: first word difference at {mismatch}: "
+                      f"{words[mismatch]:012x} against model {model.words[mismatch]:012x}")
+
+    # latency reports against the model's completion cycles
+    starts = dict((symbol, cycle) for cycle, symbol in events)
+    expect = []
+    for symbol, done in model.completions:
+        if symbol in starts:
+            expect.append((symbol, max(done + 1, starts[symbol] + 1) - starts[symbol]))
+    got = [(symbol, latency) for _, symbol, latency, flags, _ in reports]
+    if stall == 0 and got != expect:
+        faults.append(f"{name}: latency reports {got} against {expect}")
+    if stall and [s for s, _ in got] != [s for s, _ in expect]:
+        faults.append(f"{name}: latency report symbols {got} against {expect}")
+    flagged = sum(1 for entries in lanes for e in entries
+                  if lo.is_packet_start(e) and lo.header_fields(e)["status"] != lo.GOOD)
+    if sum(r[4] for r in reports) != flagged:
+        faults.append(f"{name}: flagged count {sum(r[4] for r in reports)} against {flagged}")
+    if any(r[3] & 4 for r in reports):
+        faults.append(f"{name}: a symbol was reported incomplete")
+    print(f"{name}: {cycles} cycles, {sum(len(p) for p in lo.decode_link(words, strict=False).packets.values())}"
+          f" packets, latencies {[r[2] for r in reports]}, {'FAIL' if faults else 'pass'}")
+    return faults
+
+
+def check_close_case(binary, work, name, seed, close_lane, close_cycle, reopen_cycle):
+    """A core reset closes one lane FIFO in mid-traffic, entries written while it is
+    closed are lost, and after the reopen the lane restarts in mid-packet."""
+    lanes, arrivals = random_case(seed, symbols=4, spacing=3000, burst=6)
+    cycles = len(lo.transmit(lanes, arrivals)) + 4096
+    expected = expected_packets(lanes)
+    kept = [(e, a) for e, a in zip(lanes[close_lane], arrivals[close_lane])
+            if not close_cycle <= a < reopen_cycle]
+    lanes[close_lane] = [e for e, _ in kept]
+    arrivals[close_lane] = [a for _, a in kept]
+    stem = Path(work) / name
+    write_input(f"{stem}.in", cycles, lanes, arrivals, [], (close_lane, close_cycle, reopen_cycle))
+    run = subprocess.run([binary, f"+input={stem}.in", f"+output={stem}.out"],
+                         capture_output=True, text=True, timeout=600)
+    if run.returncode != 0:
+        return [f"{name}: bench failed: {run.stdout[-400:]} {run.stderr[-400:]}"]
+    words, _ = read_output(f"{stem}.out")
+    decoded = lo.decode_link(words, strict=False)
+    faults = []
+    lost = 0
+    for stream in range(8):
+        got = [p.words for p in decoded.packets[stream]]
+        if stream // 2 != close_lane:
+            if got != expected[stream]:
+                faults.append(f"{name}: stream {stream} of an open lane differs")
+            continue
+        # the closed lane's packets must be whole, in order, and a subsequence
+        position = 0
+        for packet in got:
+            while position < len(expected[stream]) and expected[stream][position] != packet:
+                position += 1
+            if position == len(expected[stream]):
+                faults.append(f"{name}: stream {stream} has a packet out of order or damaged")
+                break
+        lost += len(expected[stream]) - len(got)
+    if lost == 0:
+        faults.append(f"{name}: the close cut no packet, so the case checks nothing")
+    drain = [line for line in run.stdout.splitlines() if "drained" in line]
+    print(f"{name}: closed lane {close_lane} at {close_cycle}, {drain}, {lost} packets lost, decoder notes {decoded.errors},"
+          f" {'FAIL' if faults else 'pass'}")
+    return faults
+
+
+def planted_fault_caught(binary, work):
+    lanes, arrivals = random_case(5, symbols=2, spacing=3000, burst=6)
+    stem = Path(work) / "plant"
+    model = lo.transmit(lanes, arrivals)
+    write_input(f"{stem}.in", len(model), lanes, arrivals, [])
+    subprocess.run([binary, f"+input={stem}.in", f"+output={stem}.out"], check=True,
+                   capture_output=True, timeout=600)
+    words, _ = read_output(f"{stem}.out")
+    decoded = lo.decode_link(words)
+    position = decoded.segments[len(decoded.segments) // 2][0] - 1
+    words[position] ^= 1 << 20
+    try:
+        decoded = lo.decode_link(words)
+    except lo.LinkError:
+        return True
+    return False
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("binary")
+    parser.add_argument("work")
+    args = parser.parse_args()
+    Path(args.work).mkdir(parents=True, exist_ok=True)
+
+    faults = []
+    for seed in range(3):
+        lanes, arrivals = random_case(seed, symbols=3, first_symbol=254)
+        events = [(100 * k, (254 + k) & 0xFF) for k in range(3)]
+        faults += check_case(args.binary, args.work, f"present{seed}", lanes, arrivals, events)
+    for seed in range(3):
+        spacing = 4000
+        lanes, arrivals = random_case(10 + seed, symbols=4, first_symbol=40, spacing=spacing, burst=6)
+        events = [(k * spacing + spacing // 2, 40 + k) for k in range(4)]
+        faults += check_case(args.binary, args.work, f"timed{seed}", lanes, arrivals, events,
+                             stall=0 if seed < 2 else 60)
+    lanes, arrivals = random_case(30, symbols=3, first_symbol=7, spacing=3000, burst=6)
+    done = lo.transmit(lanes, arrivals, trace=True).completions
+    events = [(cycle + 40, symbol) for symbol, cycle in done]
+    faults += check_case(args.binary, args.work, "late_start", lanes, arrivals, events)
+    faults += check_close_case(args.binary, args.work, "close1", 21, 1, 3150, 6500)
+    faults += check_close_case(args.binary, args.work, "close3", 22, 3, 7000, 10000)
+    if not planted_fault_caught(args.binary, args.work):
+        faults.append("a corrupted link word passed the decoder")
+    for line in faults:
+        print("FAIL", line)
+    print("tx_core bench:", "FAIL" if faults else "PASS")
+    return 1 if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,145 @@
+module tb_tx_core;
+
+  localparam int ENTRIES = 65536;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  logic [3:0]       fifo_valid, fifo_ready, fifo_open, fifo_hold;
+  logic [3:0][49:0] fifo_data;
+  logic [3:0][9:0]  fifo_level;
+  logic             symbol_end_valid;
+  logic [7:0]       symbol_end_number;
+  logic             latency_valid, latency_ready;
+  logic [7:0]       latency_symbol, latency_flagged;
+  logic [15:0]      latency_cycles;
+  logic [2:0]       latency_flags;
+  logic [47:0]      link_word;
+
+  tx_core dut (.*);
+
+  logic [49:0] entry [4][ENTRIES];
+  int          arrival [4][ENTRIES];
+  int          entries [4];
+  int          read_index [4];
+  int          event_cycle [256];
+  int          event_symbol [256];
+  int          events;
+  int          close_lane, close_cycle, reopen_cycle;
+  int          cycles, cycle, stall_percent;
+  int          input_file, output_file, status, lane, value_cycle;
+  logic [49:0] value;
+  string       input_name, output_name;
+
+  always #5 clk = !clk;
+
+  // lane FIFOs with entries visible from their arrival cycle
+  always_comb
+    for (int l = 0; l < 4; l++) begin
+      automatic int visible = read_index[l];
+      while (visible < entries[l] && arrival[l][visible] <= cycle) visible++;
+      fifo_valid[l] = visible > read_index[l];
+      fifo_data[l]  = fifo_valid[l] ? entry[l][read_index[l]] : 50'h0;
+      fifo_level[l] = 10'((visible - read_index[l] > 512) ? 512 : visible - read_index[l]);
+      fifo_open[l]  = !(l == close_lane && cycle >= close_cycle && cycle < reopen_cycle);
+    end
+
+  always_comb begin
+    symbol_end_valid  = 1'b0;
+    symbol_end_number = 8'h00;
+    for (int k = 0; k < events; k++)
+      if (event_cycle[k] == cycle) begin
+        symbol_end_valid  = 1'b1;
+        symbol_end_number = 8'(event_symbol[k]);
+      end
+  end
+
+  initial begin
+    if (!$value$plusargs("input=%s", input_name)) $fatal(1, "no +input");
+    if (!$value$plusargs("output=%s", output_name)) $fatal(1, "no +output");
+    if (!$value$plusargs("stall=%d", stall_percent)) stall_percent = 0;
+    close_lane = -1;
+    close_cycle = 0;
+    reopen_cycle = 0;
+    entries = '{0, 0, 0, 0};
+    read_index = '{0, 0, 0, 0};
+    events = 0;
+    cycle = 0;
+
+    input_file = $fopen(input_name, "r");
+    if (input_file == 0) $fatal(1, "cannot open %s", input_name);
+    status = $fscanf(input_file, "cycles %d\n", cycles);
+    if (status != 1) $fatal(1, "bad input header");
+    while (!$feof(input_file)) begin
+      status = $fscanf(input_file, "e %d %d %h\n", lane, value_cycle, value);
+      if (status == 3) begin
+        entry[lane][entries[lane]] = value;
+        arrival[lane][entries[lane]] = value_cycle;
+        entries[lane]++;
+        continue;
+      end
+      status = $fscanf(input_file, "s %d %d\n", value_cycle, lane);
+      if (status == 2) begin
+        event_cycle[events] = value_cycle;
+        event_symbol[events] = lane;
+        events++;
+        continue;
+      end
+      status = $fscanf(input_file, "c %d %d %d\n", close_lane, close_cycle, reopen_cycle);
+      if (status != 3) $fatal(1, "bad input line");
+    end
+    $fclose(input_file);
+
+    output_file = $fopen(output_name, "w");
+    repeat (3) @(posedge clk);
+    #1 rst_n = 1'b1;
+    for (int k = 0; k < cycles; k++) begin
+      @(posedge clk);
+      #1;
+      $fwrite(output_file, "w %h\n", link_word);
+    end
+    $fclose(output_file);
+    $finish;
+  end
+
+  // cycle count and FIFO reads after each edge
+  always @(posedge clk)
+    if (rst_n) begin
+      for (int l = 0; l < 4; l++)
+        if (fifo_ready[l]) begin
+          if (!fifo_valid[l]) $fatal(1, "lane %0d read while empty at cycle %0d", l, cycle);
+          read_index[l] <= read_index[l] + 1;
+        end
+      cycle <= cycle + 1;
+    end
+
+  always @(posedge clk)
+    if (rst_n && latency_valid && latency_ready)
+      $fwrite(output_file, "l %0d %0d %0d %0d %0d\n", cycle, latency_symbol, latency_cycles,
+              latency_flags, latency_flagged);
+
+  always @(negedge clk)
+    latency_ready <= ($urandom_range(99) >= stall_percent);
+
+  // a closed FIFO only reopens once the reader has drained it
+  int drained_at = -1;
+
+  always @(posedge clk)
+    if (rst_n && close_lane >= 0 && cycle >= close_cycle && drained_at < 0) begin
+      automatic int written = 0;
+      while (written < entries[close_lane] && arrival[close_lane][written] < close_cycle) written++;
+      if (read_index[close_lane] >= written && !fifo_hold[close_lane]) begin
+        drained_at = cycle;
+        $display("lane %0d drained %0d cycles after the close", close_lane, cycle - close_cycle);
+      end
+    end
+
+  always @(posedge clk)
+    if (rst_n && close_lane >= 0 && cycle == reopen_cycle - 1) begin
+      automatic int written = 0;
+      while (written < entries[close_lane] && arrival[close_lane][written] < close_cycle) written++;
+      if (read_index[close_lane] < written || fifo_hold[close_lane])
+        $fatal(1, "lane %0d not drained at reopen: read %0d of %0d, in_packet %b remaining %0d level %0d valid %b head %h eligible %b active %b lane %0d left %0d pending %b ready %b", close_lane, read_index[close_lane], written, dut.in_packet, dut.remaining[close_lane], fifo_level[close_lane], fifo_valid, fifo_data[close_lane], dut.eligible, dut.active, dut.active_lane, dut.segment_left, dut.header_pending, fifo_ready);
+    end
+
+endmodule

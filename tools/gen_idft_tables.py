@@ -1,0 +1,361 @@
+#!/usr/bin/env python3
+"""Generate rtl/idft/idft_tables.svh from model/idft.py.
+
+With --check the generator also runs the engine's address and twiddle
+sequences on a memory image, lane by lane as the RTL does, and compares the
+result with model.idft.transform for every size.
+"""
+
+import argparse
+import os
+import sys
+
+import numpy as np
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
+from model import idft  # noqa: E402
+
+RADIX_CODE = {4: 0, 2: 1, 3: 2, 5: 3}
+TABLE_CODE = {2: 0, 3: 1, 5: 2}
+
+
+def size_fields(size):
+    a, b, c = idft.factors(size)
+    n1, n2, n3 = 2 ** a, 3 ** b, 5 ** c
+    spans, _, inverse = idft.layout(size)
+    v1, v2, v3 = inverse
+    return {
+        "quarter": size // 4,
+        "passes": len(idft.plan(size)),
+        "a": a,
+        "b": b,
+        "c": c,
+        "w5lo": n2 if c else 0,
+        "w5hi": 5 * n2 if c == 2 else 0,
+        "n2": n2,
+        "n23": n2 * n3,
+        "v1": v1,
+        "v2": v2 if b else 0,
+        "v3n2": (v3 * n2) if c else 0,
+    }
+
+
+def pass_fields(size):
+    """Iterator settings of every pass."""
+    rows = []
+    stride = 1
+    spans, _, _ = idft.layout(size)
+    field = {2: 1, 3: spans[0] // 4, 5: spans[0] // 4 * spans[1]}
+    for number, p in enumerate(idft.plan(size)):
+        if number == 0:
+            rows.append(dict(radix=4, stride=1, span=1, table=0, dstep=0, lunit=0, shift=p.shift, factor=2))
+            continue
+        if p.factor == 2:
+            dstep, lunit = 4 * p.twiddle_unit, p.twiddle_unit
+        else:
+            dstep, lunit = p.twiddle_unit, 0
+        if p.lower == 1:
+            dstep = lunit = 0
+        if stride == field[p.factor]:
+            dstep = 0
+        rows.append(dict(radix=p.radix, stride=stride, span=field[p.factor], table=TABLE_CODE[p.factor],
+                         dstep=dstep, lunit=lunit, shift=p.shift, factor=p.factor))
+        stride *= p.radix
+    return rows
+
+
+def permute_two(a, low):
+    """Factor-two memory index above the lane digit, from the low a-2 bits of n1."""
+    n1 = low
+    m = idft.digit_reverse(n1, idft.radices(2 ** a * 3)[2])
+    return m >> 2
+
+
+# layout simulation of the RTL
+
+def simulate(i, q, size):
+    spans, rads, inverse = idft.layout(size)
+    quarter = size // 4
+    memory_r = np.zeros((quarter, 4), dtype=np.int64)
+    memory_i = np.zeros((quarter, 4), dtype=np.int64)
+    f = size_fields(size)
+    a = f["a"]
+
+    # input placement with the writer's counters
+    n1 = 0
+    d3 = [0] * 5
+    d5 = [0] * 2
+    for k in range(size):
+        lane = n1 >> (a - 2)
+        a2 = permute_two(a, n1 & ((1 << (a - 2)) - 1))
+        a3 = sum(d * 3 ** pos for pos, d in enumerate(d3))
+        a35 = a3 + d5[0] * f["w5lo"] + d5[1] * f["w5hi"]
+        address = a2 + (a35 << (a - 2))
+        memory_r[address, lane] = i[k]
+        memory_i[address, lane] = q[k]
+        n1 = (n1 + 1) & (2 ** a - 1)
+        pos = f["b"] - 1
+        while pos >= 0:
+            d3[pos] += 1
+            if d3[pos] < 3:
+                break
+            d3[pos] = 0
+            pos -= 1
+        pos = f["c"] - 1
+        while pos >= 0:
+            d5[pos] += 1
+            if d5[pos] < 5:
+                break
+            d5[pos] = 0
+            pos -= 1
+
+    tables = {code: idft.twiddle_table(factor) for factor, code in TABLE_CODE.items()}
+    plan = idft.plan(size)
+    for number, cfg in enumerate(pass_fields(size)):
+        r = cfg["radix"]
+        cos, sin = tables[cfg["table"]]
+        out_r = np.zeros_like(memory_r)
+        out_i = np.zeros_like(memory_i)
+        seen = np.zeros(quarter, dtype=bool)
+        if number == 0:
+            # lane butterfly, written straight back
+            for address in range(quarter):
+                yr, yi, _ = idft.butterfly(4, list(memory_r[address]), list(memory_i[address]))
+                out_r[address] = idft.saturate(2 * np.array(yr))
+                out_i[address] = idft.saturate(2 * np.array(yi))
+            memory_r, memory_i = out_r, out_i
+            continue
+        hi = lo = lo_other = lo_f = dacc = 0
+        for group in range(quarter // r):
+            base = hi + lo
+            addresses = [base + j * cfg["stride"] for j in range(r)]
+            xr = np.zeros((r, 4), dtype=np.int64)
+            xi = np.zeros((r, 4), dtype=np.int64)
+            for j, address in enumerate(addresses):
+                assert not seen[address]
+                seen[address] = True
+                rr = memory_r[address].copy()
+                ri = memory_i[address].copy()
+                for t in range(4):
+                    e = j * (dacc + t * cfg["lunit"])
+                    assert e < len(cos)
+                    wr, wi = int(cos[e]), int(sin[e])
+                    half = 1 << (idft.TWIDDLE_FRAC - 1)
+                    xr[j, t] = idft.saturate((int(rr[t]) * wr - int(ri[t]) * wi + half) >> idft.TWIDDLE_FRAC)
+                    xi[j, t] = idft.saturate((int(rr[t]) * wi + int(ri[t]) * wr + half) >> idft.TWIDDLE_FRAC)
+            for t in range(4):
+                yr, yi, scale = idft.butterfly(r, [np.int64(v) for v in xr[:, t]], [np.int64(v) for v in xi[:, t]])
+                if scale == 0:
+                    yr = [v << idft.GUARD for v in yr]
+                    yi = [v << idft.GUARD for v in yi]
+                shift = cfg["shift"]
+                for j, address in enumerate(addresses):
+                    out_r[address, t] = idft.saturate(idft.round_shift(yr[j], idft.GUARD + shift))
+                    out_i[address, t] = idft.saturate(idft.round_shift(yi[j], idft.GUARD + shift))
+            # iterator step
+            lo += 1
+            lo_other += 1
+            if lo_other == cfg["span"]:
+                lo_other = 0
+                lo_f += 1
+                dacc += cfg["dstep"]
+            if lo == cfg["stride"]:
+                lo = lo_other = lo_f = dacc = 0
+                hi += cfg["stride"] * r
+        assert seen.all()
+        memory_r, memory_i = out_r, out_i
+        assert plan[number].radix == r
+
+    # readout with the per-lane accumulators
+    n1m = 2 ** a - 1
+    result_r = np.zeros(size, dtype=np.int64)
+    result_i = np.zeros(size, dtype=np.int64)
+    k1 = [(lane * f["v1"]) & n1m for lane in range(4)]
+    k2 = [(lane * f["v2"]) % f["n2"] for lane in range(4)]
+    k3 = [(lane * f["v3n2"]) % f["n23"] for lane in range(4)]
+    s1 = (4 * f["v1"]) & n1m
+    s2 = (4 * f["v2"]) % f["n2"]
+    s3 = (4 * f["v3n2"]) % f["n23"]
+    for beat in range(quarter):
+        for lane in range(4):
+            bank = k1[lane] & 3
+            address = (k1[lane] >> 2) + ((k2[lane] + k3[lane]) << (a - 2))
+            result_r[4 * beat + lane] = memory_r[address, bank]
+            result_i[4 * beat + lane] = memory_i[address, bank]
+            k1[lane] = (k1[lane] + s1) & n1m
+            k2[lane] = (k2[lane] + s2) % f["n2"]
+            k3[lane] = (k3[lane] + s3) % f["n23"]
+    return result_r, result_i
+
+
+def sv_hex(width, value):
+    return "%d'h%x" % (width, value & ((1 << width) - 1))
+
+
+def csd_function(name, terms, in_width, out_width):
+    """Two partial sums, so the adder tree can be split by a register."""
+    half = (len(terms) + 1) // 2
+    text = []
+    for part, group in (("lo", terms[:half]), ("hi", terms[half:])):
+        lines = ["function automatic logic signed [%d:0] cm_%s_%s(input logic signed [%d:0] v);"
+                 % (out_width - 1, name, part, in_width - 1),
+                 "  logic signed [%d:0] x;" % (out_width - 1),
+                 "  x = %d'(v);" % out_width]
+        parts = []
+        for sign, exponent in group:
+            shift = idft.GUARD - exponent
+            term = "(x <<< %d)" % shift if shift >= 0 else "(x >>> %d)" % (-shift)
+            parts.append(("+ " if sign > 0 else "- ") + term)
+        body = " ".join(parts) if parts else "0"
+        if body.startswith("+ "):
+            body = body[2:]
+        lines.append("  return %s;" % body)
+        lines.append("endfunction")
+        text.append("\n".join(lines))
+    return "\n\n".join(text)
+
+
+def generate(command):
+    out = []
+    out.append("// generated by %s, do not edit" % command)
+    out.append("")
+    out.append("localparam int IDFT_GUARD = %d;" % idft.GUARD)
+    out.append("")
+
+    # size lookup
+    out.append("function automatic logic [6:0] idft_size_index(input logic [6:0] size12);")
+    out.append("  case (size12)")
+    for index, size in enumerate(idft.SIZES):
+        out.append("    7'd%d: return 7'd%d;" % (size // 12, index))
+    out.append("    default: return 7'h7f;")
+    out.append("  endcase")
+    out.append("endfunction")
+    out.append("")
+
+    fields = [("quarter", 9), ("passes", 3), ("a", 4), ("b", 3), ("c", 2), ("w5lo", 5), ("w5hi", 8),
+              ("n2", 8), ("n23", 9), ("v1", 8), ("v2", 8), ("v3n2", 9)]
+    out.append("typedef struct packed {")
+    for name, width in fields:
+        out.append("  logic [%d:0] %s;" % (width - 1, name))
+    out.append("} idft_size_t;")
+    out.append("")
+    out.append("function automatic idft_size_t idft_size_cfg(input logic [5:0] index);")
+    out.append("  idft_size_t s;")
+    out.append("  s = '0;")
+    out.append("  case (index)")
+    for index, size in enumerate(idft.SIZES):
+        f = size_fields(size)
+        for name, width in fields:
+            assert 0 <= f[name] < 2 ** width, (size, name, f[name])
+        assigns = " ".join("s.%s = %d;" % (name, f[name]) for name, _ in fields)
+        out.append("    6'd%d: begin %s end" % (index, assigns))
+    out.append("    default: ;")
+    out.append("  endcase")
+    out.append("  return s;")
+    out.append("endfunction")
+    out.append("")
+
+    pfields = [("radix", 2), ("stride", 8), ("span", 8), ("table_id", 2), ("dstep", 7), ("lunit", 6), ("shift", 2)]
+    out.append("typedef struct packed {")
+    for name, width in pfields:
+        out.append("  logic [%d:0] %s;" % (width - 1, name))
+    out.append("} idft_pass_t;")
+    out.append("")
+    out.append("function automatic idft_pass_t idft_pass_cfg(input logic [5:0] index, input logic [2:0] number);")
+    out.append("  idft_pass_t p;")
+    out.append("  p = '0;")
+    out.append("  case ({index, number})")
+    for index, size in enumerate(idft.SIZES):
+        for number, cfg in enumerate(pass_fields(size)):
+            values = dict(radix=RADIX_CODE[cfg["radix"]], stride=cfg["stride"], span=cfg["span"],
+                          table_id=cfg["table"], dstep=cfg["dstep"], lunit=cfg["lunit"], shift=cfg["shift"])
+            for name, width in pfields:
+                assert 0 <= values[name] < 2 ** width, (size, number, name, values[name])
+            assigns = " ".join("p.%s = %d;" % (name, values[name]) for name, _ in pfields)
+            out.append("    {6'd%d, 3'd%d}: begin %s end" % (index, number, assigns))
+    out.append("    default: ;")
+    out.append("  endcase")
+    out.append("  return p;")
+    out.append("endfunction")
+    out.append("")
+
+    # factor-two digit reversal above the lane digit
+    out.append("function automatic logic [5:0] idft_permute_two(input logic [3:0] a, input logic [5:0] low);")
+    out.append("  logic [5:0] m;")
+    out.append("  m = '0;")
+    out.append("  case (a)")
+    for a in range(2, 9):
+        width = a - 2
+        bits = []
+        for bit in range(width):
+            source = None
+            for src in range(width):
+                if permute_two(a, 1 << src) == 1 << bit:
+                    source = src
+            assert source is not None
+            bits.append((bit, source))
+        for value in range(1 << width):
+            expect = permute_two(a, value)
+            got = sum(((value >> src) & 1) << bit for bit, src in bits)
+            assert expect == got
+        if bits:
+            out.append("    4'd%d: begin %s end" % (a, " ".join("m[%d] = low[%d];" % b for b in bits)))
+    out.append("    default: ;")
+    out.append("  endcase")
+    out.append("  return m;")
+    out.append("endfunction")
+    out.append("")
+
+    # twiddles, cosine in 35:18 and sine in 17:0
+    for factor, code in sorted(TABLE_CODE.items(), key=lambda t: t[1]):
+        cos, sin = idft.twiddle_table(factor)
+        size = len(cos)
+        out.append("function automatic logic [35:0] idft_twiddle%d(input logic [7:0] e);" % size)
+        out.append("  case (e)")
+        for e in range(size):
+            out.append("    8'd%d: return {%s, %s};" % (e, sv_hex(18, int(cos[e])), sv_hex(18, int(sin[e]))))
+        out.append("    default: return '0;")
+        out.append("  endcase")
+        out.append("endfunction")
+        out.append("")
+
+    for name, terms in idft.CSD.items():
+        out.append(csd_function(name, terms, 21, 28))
+        out.append("")
+    return "\n".join(out).rstrip() + "\n"
+
+
+def check():
+    rng = np.random.default_rng(7)
+    for size in idft.SIZES:
+        for trial in range(2):
+            if trial == 0:
+                i = rng.integers(-32768, 32768, size)
+                q = rng.integers(-32768, 32768, size)
+            else:
+                i = np.round(rng.standard_normal(size) * 5800).astype(np.int64)
+                q = np.round(rng.standard_normal(size) * 5800).astype(np.int64)
+            expect = idft.transform(i, q, size)
+            got = simulate(i, q, size)
+            if not (np.array_equal(expect[0], got[0]) and np.array_equal(expect[1], got[1])):
+                print("layout simulation differs from the model at size %d" % size)
+                return 1
+    print("layout simulation matches the model for %d sizes" % len(idft.SIZES))
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default="rtl/idft/idft_tables.svh")
+    parser.add_argument("--check", action="store_true")
+    args = parser.parse_args()
+    if args.check:
+        return check()
+    text = generate("tools/gen_idft_tables.py --out %s" % args.out)
+    with open(args.out, "w") as handle:
+        handle.write(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
