@@ -35,8 +35,6 @@ VERDICT_GOOD = 0
 VERDICT_CORRUPT = 1
 VERDICT_LOST = 2
 
-MASK48 = (1 << 48) - 1
-
 
 def legal_sizes():
     """The 34 allocation sizes: multiples of 12 up to 1,200 with prime factors 2, 3 and 5 only."""

@@ -234,22 +234,54 @@ only follow a stall of the core side.
 Budget and results
 ------------------
 
-.. list-table:: rx_core alone, synth_ecp5 and nextpnr-ecp5 out of context
+.. list-table:: rx_core alone, synth_ecp5 and nextpnr-ecp5 out of context at 200 MHz
    :header-rows: 1
 
    * - Item
      - Figure
    * - LUT4
-     - 4,050 (plus 678 PFUMX and 374 CCU2C)
+     - 4,135 (plus 740 PFUMX and 374 CCU2C)
    * - Distributed RAM
      - 92 TRELLIS_DPR16X4 (user tables 80, deskew 12)
    * - Flip-flops
      - 3,366
    * - EBR
      - 4 (lane queues)
-   * - Fmax at a 200 MHz target, seeds 1 and 2
-     - see the run record
+   * - Fmax, seeds 1, 2, 3 and 4
+     - 202.6, 202.2, 208.5 and 200.0 MHz
 
-The plan gives 2,800 LUTs and 4 EBR to the link receiver and 1,500 LUTs and 4
-EBR to the header parser. The receiver uses 4,050 LUT4 and 4 EBR for both.
-The user tables sit in distributed RAM instead of EBR.
+The 200 MHz target is a third above rx_sclk, and every seed meets it with
+little to spare. The critical path is the CRC register loop. The plan gives
+2,800 LUTs and 4 EBR to the link receiver and 1,500 LUTs and 4 EBR to the
+header parser. The receiver uses 4,135 LUT4 and 4 EBR for both, because the
+user tables sit in distributed RAM.
+
+Development bench
+-----------------
+
+``make rx-tb`` drives ``rx_core`` in Verilator with link streams built by
+``model/frame.py``, each pair delayed by its own number of bit times (a spread
+of 8 bit times and a random common slip), and compares every lane record with
+``split`` and every event count with ``link_events``. ``make rx-tb-icarus``
+runs one case in Icarus and fails on any unknown control output after reset.
+
+.. list-table:: Bench cases
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - traffic
+     - random users, corrupt blocks at user ends and inside users, a bad
+       header rule, a bad header CRC, 16 users of 12 per stream, a broken sync
+       block right after a good symbol, recovery, core-side stalls in 30 % of
+       cycles
+   * - header_rules
+     - one frame for each header rule
+   * - loss_limit
+     - ``sync_loss_limit`` 2, one tolerated miss, then loss and recovery
+   * - backpressure
+     - one lane stalled long enough to drop samples but no other record, one
+       lane closed and reopened in the middle of a symbol
+   * - reserve
+     - one lane stalled across two guards, so it aborts and restarts at a
+       symbol start

@@ -19,9 +19,9 @@ module rx_crc
   logic [31:0] lower_part;
   logic [31:0] crc;
 
-  // header and payload blocks never overlap, so one engine serves both.
-  // The step is linear, so the data terms are summed a word ahead in two halves
-  // and only the register terms stay in the loop.
+  // header and payload blocks never overlap, so one engine serves both. the step
+  // is linear, so the data terms are summed a word ahead in two halves and only
+  // the register terms stay in the loop
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       data <= '0;
@@ -37,8 +37,9 @@ module rx_crc
       step_word <= word_valid;
     end
 
-  // the register is preset while the word before a covered span (a sync or CRC
-  // word) is in the data stage, which keeps the initial value out of the XOR trees
+  // the register is preset while the word before a covered span (the last sync
+  // word, the last guard word or a CRC word) is in the data stage, which keeps
+  // the initial value out of the XOR trees
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       crc <= '1;

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Summarize nextpnr-ecp5 JSON reports of rx_core; fails when a report is missing or misses the target."""
+"""Timing and utilization of rx_core from nextpnr-ecp5 reports."""
 
 import argparse
 import json

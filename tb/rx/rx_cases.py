@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Development bench of rx_core: builds link streams from model.frame, runs the simulator, checks lane records."""
+"""Development bench cases for rx_core."""
 
 import argparse
 import subprocess
@@ -109,6 +109,8 @@ class Case:
         self.ready = np.full((cycles, 4), True)
         self.open = np.full((cycles, 4), True)
         self.closed_lanes = {}
+        self.stalled_lanes = set()
+        self.aborted_lanes = set()
 
     def write_stimulus(self, path):
         nibbles = pair_nibbles(self.words, self.delays)
@@ -272,7 +274,7 @@ def is_dropped_then_aborted(got, want):
 def check_case(case, records, record_cycles, events):
     failures = []
     expected = fr.split(case.words, case.clip_level, case.sync_loss_limit)
-    stalled = getattr(case, "stalled_lanes", set())
+    stalled = case.stalled_lanes
 
     for lane in range(fr.LANES):
         got, want = records[lane], expected[lane]
@@ -286,7 +288,7 @@ def check_case(case, records, record_cycles, events):
             if not rest or not any(want[i:] == rest for i in starts):
                 failures.append(f"lane {lane}: after reopening the records do not resume at a symbol start")
             continue
-        if lane in getattr(case, "aborted_lanes", set()):
+        if lane in case.aborted_lanes:
             if not is_dropped_then_aborted(got, want):
                 failures.append(f"lane {lane}: a full queue did not end in an abort and a clean restart")
             continue
@@ -314,7 +316,7 @@ def check_case(case, records, record_cycles, events):
             failures.append(f"event {name}: {counts.get(name, 0)} seen, {model_events[name]} expected")
     if counts.get("symbol_end", 0) != model_events["symbol"]:
         failures.append(f"symbol_end: {counts.get('symbol_end', 0)} seen")
-    overflow_expected = bool(stalled) or bool(getattr(case, "aborted_lanes", set()))
+    overflow_expected = bool(stalled or case.aborted_lanes)
     if bool(counts.get("overflow")) != overflow_expected:
         failures.append(f"overflow events: {counts.get('overflow', 0)}, expected {'some' if overflow_expected else 'none'}")
     return failures, expected
