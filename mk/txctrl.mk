@@ -14,6 +14,8 @@ CTRL_TB_DIR := $(TXCTRL_BUILD)/ctrl_tb_$(call txctrl_hash,$(TXCTRL_DEV)/tb_ctrl_
 txctrl-lint:
 	verilator --lint-only -Wall --top-module tx_core $(TX_RTL)
 	verilator --lint-only -Wall --top-module ctrl_top $(CTRL_RTL)
+	TMPDIR=/tmp yosys -q -p "read_slang $(TX_RTL) --top tx_core"
+	TMPDIR=/tmp yosys -q -p "read_slang $(CTRL_RTL) --top ctrl_top"
 
 txctrl-model-test:
 	cd $(TXCTRL_DEV) && timeout $(TXCTRL_TIMEOUT) $(PYTHON) -m pytest -q -p no:cacheprovider \
@@ -38,16 +40,18 @@ txctrl-ctrl-tb: $(CTRL_TB_DIR)/tb_ctrl_top
 
 txctrl-tb: txctrl-model-test txctrl-tx-tb txctrl-ctrl-tb
 
-# out-of-context timing of each block alone
+# out-of-context timing of each block alone, run outside CI
+TXCTRL_PNR := $(TXCTRL_BUILD)/pnr
 TXCTRL_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1
 
 txctrl-pnr:
-	mkdir -p $(TXCTRL_BUILD)/pnr
-	TMPDIR=/tmp yosys -q -l $(TXCTRL_BUILD)/pnr/tx_synth.log -p "read_slang $(TX_RTL) --top tx_core; \
-		synth_ecp5 -top tx_core -json $(TXCTRL_BUILD)/pnr/tx_core.json"
-	TMPDIR=/tmp yosys -q -l $(TXCTRL_BUILD)/pnr/ctrl_synth.log -p "read_slang $(CTRL_RTL) --top ctrl_top; \
-		synth_ecp5 -top ctrl_top -json $(TXCTRL_BUILD)/pnr/ctrl_top.json"
-	$(TXCTRL_NEXTPNR) --freq 200 --json $(TXCTRL_BUILD)/pnr/tx_core.json \
-		--report $(TXCTRL_BUILD)/pnr/tx_core_report.json -l $(TXCTRL_BUILD)/pnr/tx_core_pnr.log
-	$(TXCTRL_NEXTPNR) --freq 67 --json $(TXCTRL_BUILD)/pnr/ctrl_top.json \
-		--report $(TXCTRL_BUILD)/pnr/ctrl_top_report.json -l $(TXCTRL_BUILD)/pnr/ctrl_top_pnr.log
+	mkdir -p $(TXCTRL_PNR)
+	TMPDIR=/tmp yosys -q -l $(TXCTRL_PNR)/tx_synth.log \
+		-p "read_slang $(TX_RTL) --top tx_core; synth_ecp5 -top tx_core -json $(TXCTRL_PNR)/tx_core.json"
+	TMPDIR=/tmp yosys -q -l $(TXCTRL_PNR)/ctrl_synth.log \
+		-p "read_slang $(CTRL_RTL) --top ctrl_top; synth_ecp5 -top ctrl_top -json $(TXCTRL_PNR)/ctrl_top.json"
+	$(TXCTRL_NEXTPNR) --freq 67 --json $(TXCTRL_PNR)/ctrl_top.json -l $(TXCTRL_PNR)/ctrl_top_pnr.log
+	$(TXCTRL_NEXTPNR) --freq 200 --json $(TXCTRL_PNR)/tx_core.json -l $(TXCTRL_PNR)/tx_core_pnr.log
+
+lint: txctrl-lint
+test: txctrl-tb

@@ -76,13 +76,15 @@ and is not sending:
 Arbitration
 -----------
 
-Each cycle the transmitter registers a view of every lane: whether its next
-segment is ready, the symbol it belongs to, its length and the fields of its
-segment header. The view is a cycle old when it is used. The FIFO level in
-it is the level of the cycle before less that cycle's read, so it can
-understate the level but never overstate it. No decision falls in the cycle
-after a grant, because the segment header goes out then, so the view never
-predates the last grant.
+The arbiter is a three-stage pipeline. Each cycle the transmitter registers
+a view of every lane: whether its next segment is ready, the symbol it
+belongs to, its length, the fields of its segment header and the lane's
+deficit tests. The decision is taken from that view and registered, and in
+the next cycle the segment header goes out while the lane and the deficits
+are updated from the same view. The FIFO level in the view is the level of
+the cycle before less that cycle's read, so it can understate the level but
+never overstate it. Two cycles pass after a decision before the next one, so
+the view used by a decision never predates the previous grant.
 
 Among the ready lanes, the lanes whose segments belong to the oldest symbol
 are the candidates. Symbol ``a`` is older than ``b`` when ``(b - a) mod 256``
@@ -119,18 +121,20 @@ every 1,024th slot after it.
 Link load
 ---------
 
-The worst legal load of one stream is sixteen 64QAM users that fill all 1,200
-subcarriers, which costs 864 slots per symbol including headers and the
-two-slot packet gaps (832 without the gaps). Eight streams and the sync slots
+The worst legal load of one stream is sixteen 64QAM users of sizes 108 (ten
+users), 12 (five) and 60, which cost 864 slots per symbol including headers
+and the two-slot packet gaps (832 without the gaps). Eight streams and the sync slots
 give 6,919 slots against 7,200 slots per 48.0 us symbol, a load of 96.1 %,
-and a drain time of 46.1 us for a full symbol when every lane is ready.
+and a drain time of 46.1 us for a full symbol when every lane is ready. The
+model drains that mix in exactly 6,919 cycles.
 
 Latency measurement
 -------------------
 
 The top brings the receiver's last-payload-word event into tx_sclk through
 ``handshake_sync`` and pulses ``symbol_end_valid``. The transmitter queues the
-symbol number with the time of arrival (up to four symbols). A symbol is
+symbol number with the time of arrival (up to four symbols, and a fifth start
+is dropped so that its symbol is later reported incomplete). A symbol is
 complete when every lane's symbol-end entry for it has been read, which is
 after its last packet word has left on ``link_word``. Up to four symbol-end
 entries per lane can wait for the other lanes. A completion is paired with
@@ -405,11 +409,46 @@ Results
 
    * - Check
      - Result
-   * - ``make txctrl-model-test``, model self-tests
+   * - ``make txctrl-model-test``, model and decoder self-tests, including
+       rejected sync, CRC and split-segment faults
      - 21 passed
-   * - ``make txctrl-tx-tb``, six traffic cases word-exact to the model, two
-       closed-FIFO cases, one planted link fault
+   * - ``make txctrl-tx-tb``, seven traffic cases compared word for word with
+       the model and per stream through the decoder, latency reports to the
+       cycle, two closed-FIFO cases, one planted link fault
      - pass, planted fault caught
    * - ``make txctrl-ctrl-tb``, SPI access to every register kind, events,
-       interrupt, trace, reset in mid-frame
-     - pass, planted wrong value caught
+       interrupt, trace, resets in mid-frame and an access in the first cycle
+       after a reset, one planted wrong value
+     - pass, planted value caught
+
+``make txctrl-pnr`` places and routes each block alone with
+``nextpnr-ecp5 --out-of-context`` on seed 1. The transmitter was also run on
+seeds 2 and 3, which reached 161.4 MHz and 171.4 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Target
+     - Reached
+     - LUT4
+     - FF
+     - EBR
+   * - ``tx_core``
+     - 200 MHz
+     - 161.9 MHz, target missed
+     - 2,111
+     - 1,150
+     - 0
+   * - ``ctrl_top``
+     - 67 MHz
+     - 129.1 MHz
+     - 1,411
+     - 642
+     - 1
+
+The transmitter meets its 150 MHz clock alone with 8 % to spare but misses
+the 200 MHz target. Its worst paths run from the lane state through the
+symbol comparison into the view registers, and from the FIFO head through
+the read strobe into the level register. In the full design the read strobe
+also drives the FIFO's read pointer, so the in-context figure can be lower.

@@ -94,9 +94,9 @@ module spi_slave (
       end
     end
 
-  // Read data changes on the sck rising edge that samples the previous bit,
-  // and miso is taken straight from the shift register to keep the delay
-  // from that edge near three ctrl_clk cycles.
+  // read data changes after the sck rising edge that samples the previous
+  // bit, and miso comes straight from the shift register to keep that delay
+  // near three ctrl_clk cycles
   assign spi_miso = shift_out[31];
 
   always_ff @(posedge clk or negedge rst_n)

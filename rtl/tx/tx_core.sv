@@ -38,10 +38,12 @@ module tx_core #(
   // slot grid and segment state
   logic [9:0]  slot;
   logic        sync_now;
-  logic        active, header_pending;
+  logic        active, header_pending, segment_one, active_continues, packet_gap;
   logic [1:0]  active_lane;
   logic [6:0]  segment_left;
   logic [47:0] segment_word;
+  logic        granted, granted_last, granted_stay, granted_turn_ready;
+  logic [1:0]  granted_lane;
 
   logic pop_active, final_word, decide;
 
@@ -60,23 +62,20 @@ module tx_core #(
   logic [3:0][10:0] packet_words, lane_words;
   logic [3:0]       end_pop, stray_pop, abandon;
 
-  logic segment_one;
-
   assign pop_active = active && !header_pending && !sync_now;
   assign final_word = pop_active && segment_one;
 
-  // After a packet ends the next decision waits two cycles, until the view
-  // holds the entry behind the packet's last word. Deciding earlier would
-  // pass over that lane and cost it its turn.
-  logic packet_gap;
-
-  logic active_continues;
-
-  assign decide = (!active && !packet_gap) || (final_word && active_continues);
+  // after a packet ends the next decision waits two cycles, until the view
+  // holds the entry behind the packet's last word, because deciding earlier
+  // would pass over that lane and cost it its turn, and since the grant is
+  // applied a cycle after the decision from a view that still predates it,
+  // a decision is never followed by another within two cycles
+  assign decide = ((!active && !packet_gap) || (final_word && active_continues))
+                  && !granted && !granted_last;
 
   // lane view
-  // The level is taken one cycle late and less that cycle's read, which can
-  // only understate it, so every check against it stays safe.
+  // the level is taken a cycle late less that cycle's read, which can only
+  // understate it
   logic [3:0][LEVEL_WIDTH-1:0] level;
   logic [3:0][6:0]             next_length;
   logic [LEVEL_WIDTH-1:0]      active_need;
@@ -101,17 +100,20 @@ module tx_core #(
         eligible[l] = head_start[l] && (level[l] >= LEVEL_WIDTH'(lane_length[l]));
     end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) level <= '0;
-    else
-      for (int l = 0; l < 4; l++)
-        level[l] <= fifo_level[l] - LEVEL_WIDTH'(fifo_ready[l]);
+  logic [3:0] read_last;
 
-  // The arbiter works on a view of the lanes registered one cycle earlier.
-  // No decision falls in the cycle after a grant (the segment header goes
-  // out then), so the view never predates the last grant, and a view that
-  // is a cycle old is only conservative, because levels grow except by
-  // the transmitter's own reads.
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      level     <= '0;
+      read_last <= '0;
+    end else begin
+      read_last <= fifo_ready;
+      for (int l = 0; l < 4; l++)
+        level[l] <= fifo_ready[l] ? fifo_level[l] - LEVEL_WIDTH'(1) : fifo_level[l];
+    end
+
+  // the arbiter decides on this view a cycle later, which is only
+  // conservative because levels grow except by the transmitter's own reads
   logic [3:0]       view_eligible, view_first, view_last, view_stay;
   logic [3:0][3:0]  view_older;
   logic [3:0][6:0]  view_length;
@@ -187,31 +189,33 @@ module tx_core #(
       end_pop[l]   = !lane_active[l] && !in_packet[l] && head_end[l] && !end_queue_full[l];
       stray_pop[l] = !lane_active[l] && !in_packet[l] && fifo_valid[l]
                      && !head_end[l] && !head_start[l];
-      // a closed FIFO gets no more entries, so a packet it cannot finish is dropped
-      abandon[l]   = !fifo_open[l] && !lane_active[l] && !eligible[l] && !head_end[l];
+      // a closed FIFO gets no more entries, so a packet it cannot finish is
+      // dropped, judged on the registered view to keep this off the read
+      // path and only when the lane was not read in the cycle before
+      abandon[l]   = !fifo_open[l] && !lane_active[l] && !view_eligible[l] && !read_last[l]
+                     && !head_end[l];
       fifo_ready[l] = (pop_active && active_lane == 2'(l)) || end_pop[l] || stray_pop[l]
                       || (abandon[l] && fifo_valid[l]);
-      fifo_hold[l]  = lane_active[l];
+      fifo_hold[l]  = lane_active[l] || (granted && granted_lane == 2'(l));
     end
+
+  // the segment header and the lane updates come from the view in the cycle
+  // after the decision, which still predates the grant and so describes the
+  // granted segment, and the header is kept in case a sync slot delays it
+  logic [47:0] header_word;
+
+  assign header_word = {8'h5E, view_stream[granted_lane], view_user[granted_lane],
+                        view_symbol[granted_lane], view_first[granted_lane],
+                        view_last[granted_lane], view_length[granted_lane], 16'h0000};
 
   // link word
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) link_word <= IDLE_WORD;
     else if (sync_now) link_word <= SYNC_WORD;
-    else if (active && header_pending) link_word <= fresh ? header_word : segment_word;
+    else if (granted) link_word <= header_word;
+    else if (active && header_pending) link_word <= segment_word;
     else if (pop_active) link_word <= fifo_data[active_lane][47:0];
     else link_word <= IDLE_WORD;
-
-  // The segment header is built from the view in the cycle after the grant.
-  // That view was taken before the grant changed the lane, so it still
-  // describes the granted segment, and it is kept in case a sync slot
-  // delays the header.
-  logic        fresh;
-  logic [47:0] header_word;
-
-  assign header_word = {8'h5E, view_stream[active_lane], view_user[active_lane],
-                        view_symbol[active_lane], view_first[active_lane],
-                        view_last[active_lane], view_length[active_lane], 16'h0000};
 
   // segment sequencing
   always_ff @(posedge clk or negedge rst_n)
@@ -226,12 +230,21 @@ module tx_core #(
       segment_left   <= '0;
       active_need    <= '0;
       segment_word   <= '0;
-      fresh          <= 1'b0;
+      granted        <= 1'b0;
+      granted_last   <= 1'b0;
+      granted_stay   <= 1'b0;
+      granted_turn_ready <= 1'b0;
+      granted_lane   <= '0;
       turn           <= '0;
       packet_gap     <= 1'b0;
     end else begin
-      fresh    <= grant_valid;
-      if (fresh) segment_word <= header_word;
+      granted      <= grant_valid;
+      granted_last <= granted;
+      if (grant_valid) begin
+        granted_lane       <= grant_lane;
+        granted_stay       <= grant_stay;
+        granted_turn_ready <= view_eligible[turn];
+      end
       slot     <= slot + 10'd1;
       sync_now <= (slot == 10'd1023);
       packet_gap <= final_word && !active_continues;
@@ -243,16 +256,16 @@ module tx_core #(
       end
       if (final_word) active <= 1'b0;
 
-      if (grant_valid) begin
-        active         <= 1'b1;
-        header_pending <= 1'b1;
-        active_lane    <= grant_lane;
-        segment_left   <= view_length[grant_lane];
-        segment_one    <= (view_length[grant_lane] == 7'd1);
-        active_continues <= !view_last[grant_lane];
-        active_need    <= view_need[grant_lane];
-        turn           <= grant_lane;
-
+      if (granted) begin
+        segment_word     <= header_word;
+        active           <= 1'b1;
+        header_pending   <= sync_now;
+        active_lane      <= granted_lane;
+        segment_left     <= view_length[granted_lane];
+        segment_one      <= (view_length[granted_lane] == 7'd1);
+        active_continues <= !view_last[granted_lane];
+        active_need      <= view_need[granted_lane];
+        turn             <= granted_lane;
       end
     end
 
@@ -274,18 +287,18 @@ module tx_core #(
       for (int l = 0; l < 4; l++)
         if (abandon[l]) in_packet[l] <= 1'b0;
 
-      if (grant_valid) begin
-        packet_stream[grant_lane] <= view_stream[grant_lane];
-        packet_user[grant_lane]   <= view_user[grant_lane];
-        packet_symbol[grant_lane] <= view_symbol[grant_lane];
-        remaining[grant_lane]     <= view_after[grant_lane];
-        next_length[grant_lane]   <= view_next_length[grant_lane];
-        in_packet[grant_lane]     <= !view_last[grant_lane];
+      if (granted) begin
+        packet_stream[granted_lane] <= view_stream[granted_lane];
+        packet_user[granted_lane]   <= view_user[granted_lane];
+        packet_symbol[granted_lane] <= view_symbol[granted_lane];
+        remaining[granted_lane]     <= view_after[granted_lane];
+        next_length[granted_lane]   <= view_next_length[granted_lane];
+        in_packet[granted_lane]     <= !view_last[granted_lane];
 
-        if (grant_stay) deficit[turn] <= view_spend[turn];
+        if (granted_stay) deficit[turn] <= view_spend[turn];
         else begin
-          if (!view_eligible[turn]) deficit[turn] <= '0;
-          deficit[grant_lane] <= view_refill[grant_lane];
+          if (!granted_turn_ready) deficit[turn] <= '0;
+          deficit[granted_lane] <= view_refill[granted_lane];
         end
       end
     end
@@ -324,7 +337,7 @@ module tx_core #(
             flagged_count[l]   <= '0;
             flagged_corrupt[l] <= 1'b0;
             flagged_lost[l]    <= 1'b0;
-          end else if (fresh && active_lane == 2'(l) && view_status[l] != 2'd0) begin
+          end else if (granted && granted_lane == 2'(l) && view_status[l] != 2'd0) begin
             flagged_count[l]   <= flagged_count[l] + 6'd1;
             flagged_corrupt[l] <= flagged_corrupt[l] || view_status[l][0];
             flagged_lost[l]    <= flagged_lost[l] || (view_status[l] == 2'd2);
@@ -369,14 +382,16 @@ module tx_core #(
         start_time[k]   <= start_time[k+1];
       end
 
-  // pairing of starts and completions, on queue heads registered one cycle
-  // earlier and left alone for the cycle after a pop while the heads move
+  // starts and completions are paired on queue heads registered a cycle
+  // earlier, and a pairing pops the queues a cycle later and then rests until
+  // the registered heads have caught up
   logic [7:0]  head_symbol, head_flagged, start_head;
   logic        head_lost, head_corrupt, head_mixed, head_complete, head_start_valid;
   logic        head_start_older, head_complete_older, head_equal;
   logic [15:0] start_age;
   logic [13:0] complete_wait;
   logic        settle, load;
+  logic        match, start_stale, complete_stale, take_complete, take_start;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -393,6 +408,8 @@ module tx_core #(
       head_equal          <= 1'b0;
       start_age           <= '0;
       settle              <= 1'b0;
+      complete_pop        <= 1'b0;
+      start_pop           <= 1'b0;
     end else begin
       automatic logic [7:0] flagged = '0;
       automatic logic       lost = 1'b0, corrupt = 1'b0, mixed = 1'b0;
@@ -414,12 +431,12 @@ module tx_core #(
       head_complete_older <= older(end_queue[0][0][15:8], start_symbol[0]);
       head_equal          <= (start_symbol[0] == end_queue[0][0][15:8]);
       start_age           <= now - start_time[0];
-      settle              <= complete_pop || start_pop;
+      complete_pop        <= take_complete;
+      start_pop           <= take_start;
+      settle              <= take_complete || take_start || complete_pop || start_pop;
     end
 
   assign load = !settle && (!latency_valid || latency_ready);
-
-  logic match, start_stale, complete_stale;
 
   always_comb begin
     match          = head_complete && head_start_valid && head_equal;
@@ -427,13 +444,13 @@ module tx_core #(
                                           || (!head_complete && start_age[15:12] == 4'hF));
     complete_stale = head_complete && ((head_start_valid && head_complete_older)
                                        || (!head_start_valid && complete_wait == '1));
-    complete_pop   = load && (match || complete_stale);
-    start_pop      = load && (match || start_stale);
+    take_complete  = load && (match || complete_stale);
+    take_start     = load && (match || start_stale);
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) complete_wait <= '0;
-    else if (!head_complete || head_start_valid || complete_pop) complete_wait <= '0;
+    else if (!head_complete || head_start_valid || take_complete) complete_wait <= '0;
     else if (complete_wait != '1) complete_wait <= complete_wait + 14'd1;
 
   // latency report, held until taken

@@ -2,8 +2,6 @@ import random
 
 from model import link_out as lo
 
-LLR_WORDS = {0: 1200 * 2 // 48 * 5, 1: 1200 * 4 // 48 * 5, 2: 1200 * 6 // 48 * 5}
-
 
 def llr_word_count(modulation, size):
     bits = size * (2, 4, 6)[modulation] * 5

@@ -1,7 +1,7 @@
 import pytest
 
 from model import link_out as lo
-from cases import random_case
+from cases import llr_word_count, random_case
 
 
 def expected_packets(lanes):
@@ -118,3 +118,21 @@ def test_decoder_rejects_split_segment():
     del words[-1]
     with pytest.raises(lo.LinkError):
         lo.decode_link(words)
+
+
+def test_worst_legal_load_drain():
+    # ten users of 108, five of 12 and one of 60 per stream, all 64QAM, is the
+    # legal mix with the most link slots
+    mix = [108] * 10 + [12] * 5 + [60]
+    lanes = []
+    for lane in range(lo.LANES):
+        entries = []
+        for stream in (2 * lane, 2 * lane + 1):
+            for user, size in enumerate(mix):
+                llr = [user] * llr_word_count(2, size)
+                entries += lo.packet_entries(lo.make_packet(stream, user, 3, 2, size // 12,
+                                                            lo.GOOD, 0, llr))
+        entries.append(lo.symbol_end_entry(3))
+        lanes.append(entries)
+    result, _ = check_link(lanes)
+    assert result.completions == [(3, 6919)]
