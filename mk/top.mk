@@ -5,7 +5,7 @@ SIM_TIMEOUT ?= 1200
 SIM_FULL_TIMEOUT ?= 7200
 SIM_OPTIONS ?=
 
-.PHONY: sim sim-build sim-full sim-selftest top-cases top-cases-check
+.PHONY: sim sim-build sim-full sim-faults sim-selftest top-cases top-cases-check
 
 VERILATE := verilator --cc --exe --build --timing -O2 -j $(SIM_JOBS) --prefix Vtop \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2
@@ -48,21 +48,58 @@ sim-selftest: $(TOP_BUILD)/replay-$(REPLAY_KEY)/Vtop
 	  echo "FAIL: the checker missed a flipped bit"; exit 1; \
 	else echo "ok   the checker rejects a link with a flipped bit"; fi
 
-# top-level cases
+# top-level cases, then every fault planted in the case must be caught
 define run_case
 	@mkdir -p $(TOP_BUILD)/run-$(1)
 	@start=$$(date +%s); \
-	timeout $(2) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(TOP_CASES)/$(1) \
+	timeout $(2) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(3)/$(1) \
 	  --out $(TOP_BUILD)/run-$(1) $(SIM_OPTIONS) || { echo "FAIL: simulation of $(1) stopped"; exit 1; }; \
 	echo "$(1) simulation: $$(( $$(date +%s) - start )) s"
-	$(PYTHON) tb/top/check.py $(TOP_CASES)/$(1) $(TOP_BUILD)/run-$(1)
+	$(PYTHON) tb/top/check.py $(3)/$(1) $(TOP_BUILD)/run-$(1)
+	@for plant in $$(awk '$$1 == "plant" {print $$2}' $(3)/$(1)/case.txt); do \
+	  $(PYTHON) tb/top/check.py $(3)/$(1) $(TOP_BUILD)/run-$(1) --plant $$plant \
+	    > $(TOP_BUILD)/run-$(1)/plant-$$plant.txt; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -q '^FAIL' $(TOP_BUILD)/run-$(1)/plant-$$plant.txt; then \
+	    echo "FAIL: planted $$plant in $(1) was not caught"; exit 1; fi; \
+	  echo "ok   planted $$plant in $(1) is caught"; \
+	done
 endef
 
+TOP_CI_CASES := ci sync_miss resets clip_switch
+
 sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
-	$(call run_case,ci,$(SIM_TIMEOUT))
+	$(call run_case,ci,$(SIM_TIMEOUT),$(TOP_CASES))
+	$(call run_case,sync_miss,$(SIM_TIMEOUT),$(TOP_CASES))
+	$(call run_case,resets,$(SIM_TIMEOUT),$(TOP_CASES))
+	$(call run_case,clip_switch,$(SIM_TIMEOUT),$(TOP_CASES))
 
 sim-full: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
-	$(call run_case,full,$(SIM_FULL_TIMEOUT))
+	$(call run_case,full,$(SIM_FULL_TIMEOUT),$(TOP_CASES))
+
+# the 1 ms transmit reset is written at run time, because its 31 frames take 5 MB
+FAULT_CASES := $(TOP_BUILD)/fault-cases
+LATE_OUTPUT_BANKS := tx_phy.eclk_sync_upper tx_phy.eclk_sync_lower
+LATE_INPUT_BANKS := rx_phy.eclk_sync_upper rx_phy.eclk_sync_lower
+
+# a late output bank must break the link, which shows that the forced start
+# reaches the pins; the input banks are reported as they come out
+sim-faults: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
+	@rm -rf $(FAULT_CASES) && $(PYTHON) tools/make_top_cases.py --out $(FAULT_CASES) tx_hold
+	$(call run_case,tx_hold,$(SIM_FULL_TIMEOUT),$(FAULT_CASES))
+	@for bank in $(LATE_OUTPUT_BANKS) $(LATE_INPUT_BANKS); do \
+	  run=$(TOP_BUILD)/run-late-$$bank; mkdir -p $$run; start=$$(date +%s); \
+	  timeout $(SIM_TIMEOUT) $< --case $(TOP_CASES)/ci --out $$run +ECLKSYNCB_LATE=$$bank > $$run/sim.txt \
+	    || { echo "FAIL: simulation with $$bank late stopped"; exit 1; }; \
+	  $(PYTHON) tb/top/check.py $(TOP_CASES)/ci $$run > $$run/check.txt; status=$$?; \
+	  case $$status in \
+	    0) outcome="passes" ;; \
+	    1) outcome="fails, first: $$(grep -m1 '^FAIL' $$run/check.txt | cut -c6-)" ;; \
+	    *) echo "FAIL: the checker stopped on the run with $$bank late"; exit 1 ;; \
+	  esac; \
+	  echo "late start of $$bank: ci case $$outcome ($$(( $$(date +%s) - start )) s)"; \
+	  case " $(LATE_OUTPUT_BANKS) " in *" $$bank "*) \
+	    [ $$status -eq 1 ] || { echo "FAIL: a late output bank went unseen"; exit 1; } ;; esac; \
+	done
 
 top-cases:
 	$(PYTHON) tools/make_top_cases.py
@@ -70,7 +107,8 @@ top-cases:
 # committed cases must match what the models give today
 top-cases-check:
 	@rm -rf $(TOP_BUILD)/cases && mkdir -p $(TOP_BUILD)/cases
-	@$(PYTHON) tools/make_top_cases.py --out $(TOP_BUILD)/cases replay ci > /dev/null
-	@diff -rq $(TOP_CASES)/replay $(TOP_BUILD)/cases/replay && diff -rq $(TOP_CASES)/ci $(TOP_BUILD)/cases/ci \
-	  && echo "ok   committed top-level cases match the models" \
-	  || { echo "FAIL: tests/cases/top is stale, run make top-cases"; exit 1; }
+	@$(PYTHON) tools/make_top_cases.py --out $(TOP_BUILD)/cases replay $(TOP_CI_CASES) > /dev/null
+	@for case in replay $(TOP_CI_CASES); do \
+	  diff -rq $(TOP_CASES)/$$case $(TOP_BUILD)/cases/$$case \
+	    || { echo "FAIL: tests/cases/top/$$case is stale, run make top-cases"; exit 1; }; \
+	done; echo "ok   committed top-level cases match the models"

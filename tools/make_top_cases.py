@@ -16,12 +16,15 @@ OUT_DIR = os.path.join("tests", "cases", "top")
 
 # register addresses
 ID = 0x0000
+STATUS = 0x0008
+CONTROL = 0x000C
 CLIP_LEVEL = 0x0010
 CLOCK_GOOD_TIME = 0x001C
 SYMBOLS = 0x0100
 HEADER_ERRORS = 0x0104
 PAYLOAD_CRC_ERRORS = 0x0108
 FLAGGED_USERS = 0x010C
+LINK_LOSSES = 0x0110
 FIFO_OVERFLOWS = 0x0114
 WORST_LATENCY = 0x0118
 
@@ -29,6 +32,15 @@ WORST_LATENCY = 0x0118
 LATENCY_LIMIT_CYCLES = 15000
 
 EMPTY = [[] for _ in range(8)]
+
+# CONTROL bits and the STATUS value with every PLL locked, the forwarded clock
+# present, the framer locked and no domain in reset
+RESET_RX, RESET_CORE, RESET_TX = 1, 2, 4
+STATUS_RUNNING, STATUS_MASK = 0x0F, 0x7F
+
+# a triggered write reaches its domain this many input words after its event
+# (two synchronizer stages and three registers in ctrl_clk)
+WRITE_DELAY_WORDS = 17
 
 
 def write_bits(path, frames):
@@ -182,6 +194,141 @@ def full_case():
     return write_case("full", frames, symbols, packets, spi, expects, notes, latency_limit)
 
 
+def full_load(modulations):
+    return [[(modulations[s % len(modulations)], 0, 1200)] for s in range(8)]
+
+
+def word_index(frame, word):
+    return frame * frame_model.FRAME_WORDS + word
+
+
+def case_lines(outcomes=(), restarts=0, measured=(), recover=None, plants=()):
+    lines = [f"outcome {symbol} {','.join(allowed)}" for symbol, allowed in outcomes]
+    if restarts:
+        lines.append(f"link_restarts {restarts}")
+    lines += [f"frame {index} symbol {symbol} measure" for index, symbol in measured]
+    if recover:
+        lines.append(f"recover {recover[0]} {recover[1]}")
+    lines += [f"plant {p}" for p in plants]
+    return lines
+
+
+# a missed sync block right after a symbol whose end markers all come last
+def sync_miss_case():
+    big = full_load(["QPSK", "16QAM", "64QAM"])
+    mix = [stimulus.packed_mix([96, 48], "16QAM", 120 * s) for s in range(8)]
+    frames = [
+        encode(0, 300, EMPTY),
+        encode(1, 301, mix, sinr_db=20.0),
+        encode(2, 302, big, sinr_db=22.0),
+        encode(3, 303, mix, sinr_db=20.0),
+        encode(4, 304, mix, sinr_db=18.0),
+        encode(5, 305, big, sinr_db=22.0),
+    ]
+    frames[3][1] ^= 1 << 20
+
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+    spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID)]
+    spi += final_reads() + [("end", "read", LINK_LOSSES)]
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FLAGGED_USERS, 0),
+               (LINK_LOSSES, 2), (FIFO_OVERFLOWS, 0)]
+    notes = ["symbol 2 has one 1,200 user per stream, so all eight end markers follow payload block 49",
+             "one bit of sync word 1 of frame 3 is wrong, so framing is lost there and frame 3 is dropped",
+             "frame 4 is the next good header and must decode with no host access",
+             "the framer also loses framing after frame 5, where the input ends, so two link losses"]
+    # each framing loss is counted twice, once through its own pulse and once
+    # through the clock monitor's link_lost, which a framing loss also raises
+    misses = [f"known_miss register {LINK_LOSSES:04x} reads"]
+    return write_case("sync_miss", frames, [(1, 1), (2, 2), (4, 4), (5, 5)], packets, spi, expects, notes,
+                      case_lines(plants=["lost:2", "llr:4", "drop:5"]) + misses)
+
+
+# one soft reset of each domain in traffic
+def resets_case():
+    halves = [[("64QAM" if s % 2 else "16QAM", 0, 600), ("64QAM", 600, 600)] for s in range(8)]
+    light = [stimulus.packed_mix([144, 36], "QPSK", 100 * s) for s in range(8)]
+    big = full_load(["64QAM", "16QAM", "64QAM", "QPSK"])
+    frames = [encode(0, 400, EMPTY), encode(1, 401, halves, sinr_db=20.0), encode(2, 402, light, sinr_db=16.0)]
+    frames += [encode(n, 400 + n, big, sinr_db=22.0) for n in range(3, 8)]
+    frames.append(encode(8, 408, light, sinr_db=16.0))
+
+    # the rx reset lands in payload block 35 of frame 1, after the first users
+    # of every stream have ended and before the second ones end
+    rx_reset = (1, frame_model.PAYLOAD_START + 35 * frame_model.BLOCK_WORDS + 64)
+    rx_release = (1, 7172)
+    lost = word_index(*rx_reset) + WRITE_DELAY_WORDS
+    resume = word_index(*rx_release) + WRITE_DELAY_WORDS
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9, losses=[(lost, resume)])
+
+    after = ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)
+    spi = start_accesses(9) + [
+        ("input:%d:%d" % rx_reset, "write", CONTROL, RESET_RX),
+        ("input:%d:%d" % rx_release, "write", CONTROL, 0),
+        after,
+        ("segment:3:0:2", "write", CONTROL, RESET_CORE),
+        ("input:4:7172", "write", CONTROL, 0),
+        after,
+        ("segment:6:2:3", "write", CONTROL, RESET_TX),
+        ("next", "write", CONTROL, 0),
+        after,
+    ] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["clip level 9, so the frame after the rx reset shows whether the level was sent again",
+             "rx reset in payload block 35 of frame 1, released about 10 words before the sync of frame 2",
+             "core reset at the third segment of symbol 3 stream 0, a 64QAM user of 1,200, "
+             "released about 10 words before the sync of frame 5",
+             "tx reset at the fourth segment of symbol 6 stream 2, released by the next write",
+             "symbol 3 may lose packets whole, symbol 4 never reaches the lanes, "
+             "symbol 6 packets may be lost or missing"]
+    outcomes = [(3, ["exact", "missing"]), (4, ["missing"]), (6, ["exact", "lost", "missing"])]
+    return write_case("resets", frames, [(2, 2), (5, 5), (7, 7), (8, 8)], packets, spi, expects, notes,
+                      case_lines(outcomes, restarts=1, plants=["lost:5", "cut:7", "drop:2", "llr:8"]))
+
+
+# clip level written while symbol 1 leaves and symbol 2 arrives
+def clip_switch_case():
+    big = full_load(["64QAM", "64QAM", "16QAM", "64QAM"])
+    frames = [encode(0, 500, EMPTY)] + [encode(n, 500 + n, big, sinr_db=22.0) for n in range(1, 5)]
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=12,
+                                         clip_by_symbol={3: 5, 4: 5})
+    spi = start_accesses(12) + [("input:2:3000", "write", CLIP_LEVEL, 5), ("next", "read", CLIP_LEVEL, 5, 0xF)]
+    spi += final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FIFO_OVERFLOWS, 0)]
+    notes = ["clip level 12, then 5 written at word 3,000 of frame 2, which is 4,273 words from a header",
+             "symbols 1 and 2 use 12 and symbols 3 and 4 use 5"]
+    return write_case("clip_switch", frames, [(k, k) for k in range(1, 5)], packets, spi, expects, notes,
+                      case_lines(plants=["clip:2:5", "llr:3"]) + ["leaves_after 1 3"])
+
+
+# transmitter held in reset for 1 ms under full input load, outside continuous integration
+def tx_hold_case():
+    frames = [encode(0, 600, EMPTY)]
+    for n in range(1, 31):
+        frames.append(encode(n, 600 + n, full_load(["64QAM", "16QAM", "QPSK", "64QAM"]), sinr_db=22.0))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+
+    # the release lands 21 frames (1.008 ms) after the reset, so frame 25 is
+    # the first frame after the release
+    release_frame, bound = 25, 4
+    spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID),
+           ("segment:2:0:3", "write", CONTROL, RESET_TX),
+           ("input:24:2400", "write", CONTROL, 0),
+           ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads() + [("end", "read", SYMBOLS)]
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    outcomes = [(2, ["exact", "lost", "missing"])]
+    outcomes += [(n, ["exact", "lost"]) for n in range(3, release_frame + bound)]
+    checked = [(k, k) for k in range(release_frame + bound, 31)]
+    measured = [(k, k) for k in range(1, release_frame + bound)]
+    notes = ["one user of 1,200 per stream in every frame",
+             "tx reset at the fourth segment of symbol 2 stream 0, released at word 2,400 of frame 24",
+             "every listed user from symbol 3 on is reported, exact or lost",
+             f"output exact and within 100 us from frame {release_frame + bound} at the latest"]
+    extra = case_lines(outcomes, restarts=1, measured=measured, recover=(release_frame, bound),
+                       plants=["lost:30", "drop:10"])
+    extra.append(f"expect_at_least {FIFO_OVERFLOWS:04x} 1")
+    return write_case("tx_hold", frames, checked, packets, spi, expects, notes, extra)
+
+
 # synthetic packets played straight onto the output pins, to check the testbench itself
 def replay_case():
     rng = np.random.default_rng(7)
@@ -215,11 +362,13 @@ def replay_case():
 def main():
     global OUT_DIR
     parser = argparse.ArgumentParser()
-    parser.add_argument("cases", nargs="*", default=["replay", "ci", "full"])
+    parser.add_argument("cases", nargs="*",
+                        default=["replay", "ci", "full", "sync_miss", "resets", "clip_switch"])
     parser.add_argument("--out", default=OUT_DIR)
     args = parser.parse_args()
     OUT_DIR = args.out
-    makers = {"replay": replay_case, "ci": ci_case, "full": full_case}
+    makers = {"replay": replay_case, "ci": ci_case, "full": full_case, "sync_miss": sync_miss_case,
+              "resets": resets_case, "clip_switch": clip_switch_case, "tx_hold": tx_hold_case}
     for name in args.cases:
         makers[name]()
 

@@ -114,12 +114,25 @@ The case sets ``CLOCK_GOOD_TIME`` to 200 cycles (4 us) over SPI before the
 first frame, because the reset value of 100 us would cost a frame of
 simulation after every stop.
 
+An SPI access is started at a time in microseconds, right after the previous
+access (``next``), after the last output word (``end``), or on an event. An
+access on an event clocks in every bit but the last, holds ``spi_sck`` low
+and gives the last rising edge when the event occurs, so that the write lands
+a fixed 100 ns or so after it. The events are an input word position
+(``input:frame:word``) and an output segment header (``segment:symbol:stream:n``
+for the ``n``-th segment of that symbol and stream, counted from 0). An event
+that never comes is logged as missed and fails the run.
+
 The harness samples ``tx_data`` on both edges of ``tx_clk`` and assembles
 48-bit words with pair ``p`` carrying bits ``4p+3`` to ``4p``, most
 significant first. The word boundary is taken from the first output sync
 word. A later sync word at another bit offset is counted as a slip. The
-checker decodes the words with ``model/link_out.py`` and compares every
-packet of each stream with ``model/top.py``, in order within a stream.
+checker decodes the words as the decoder card does and compares every packet
+of each stream with ``model/top.py``, in order within a stream. A sync slot
+that holds another word ends the slot grid, as after a transmit reset. The
+decoder then drops the segment in progress and every partial packet and takes
+the grid again from the next sync word. A partial packet is also dropped when
+a first segment of the same stream arrives.
 
 The latency of a symbol is measured on the pins, from the end of input word
 6558 of its frame (the last sample) to the ``tx_clk`` edge that samples the
@@ -139,21 +152,31 @@ command ``0x02``, a 16-bit address and 32 bits of data. A read is the command
    * - Check
      - Pass condition
    * - Output link
-     - no decode error, no alignment slip
+     - no decode error, no alignment slip, no more grid restarts than the
+       case has transmit resets
    * - Packets
-     - equal to the model, word for word, per stream and in order
+     - equal to the model, word for word, per stream and in order, or, for a
+       symbol that the case names, lost or missing as the case allows
+   * - Dropped partial packets
+     - only for a user whose symbol may go missing, and never for a user
+       whose packet also arrives whole
    * - Latency
-     - at most 100 us for every symbol that lists users
+     - at most 100 us for every symbol that the case lists
    * - Registers
      - ``ID``, ``HEADER_ERRORS``, ``PAYLOAD_CRC_ERRORS``, ``FLAGGED_USERS``
        and ``FIFO_OVERFLOWS`` as the case expects
    * - Dropped samples
      - ``FIFO_OVERFLOWS`` reads zero and every packet matches
+   * - Host accesses
+     - every access done and every event fired, and each read that the case
+       gives a value for matches it under its mask
 
 ``make sim`` first checks the checker. A stand-in top (``tb/top/link_replay.sv``)
 plays a link recorded from ``model/link_out.py`` onto the output pins and
 serves SPI through the project's own slave. The clean replay must pass, and
-the same replay with one bit flipped in one word must fail on a stream.
+the same replay with one bit flipped in one word must fail on a stream. Each
+fault case also names faults that ``check.py --plant`` puts into its decoded
+packets, and the check must fail on every one of them (see Fault cases).
 
 .. list-table:: Top-level cases
    :header-rows: 1
@@ -177,15 +200,26 @@ the same replay with one bit flipped in one word must fail on a stream.
        of 16 users per stream, then the sequence of one 1,200 user per stream
        followed by three symbols of 600 + 600 on streams 0 to 5 and ten 108
        plus six 12 on streams 6 and 7
+   * - ``sync_miss``, ``resets``, ``clip_switch``
+     - ``make sim``
+     - a missed sync block, a soft reset of each domain in traffic and a clip
+       level written in traffic (see Fault cases)
+   * - ``tx_hold``, late bank
+     - ``make sim-faults``
+     - a transmit reset held for 1 ms at full input load, and the ``ci`` case
+       with one edge clock synchronizer started late
 
 The cases are written by ``tools/make_top_cases.py`` from ``model/stimulus.py``
-and are committed. ``make top-cases`` writes them again, and ``make sim``
-fails when the committed ``replay`` and ``ci`` cases differ from what the
-models give, so a model change must be followed by ``make top-cases``. In the
+and are committed, except ``tx_hold``, which ``make sim-faults`` writes into
+the build folder because its 31 frames take 5 MB. ``make top-cases`` writes
+them again, and ``make sim`` fails when a committed case of ``make sim``
+differs from what the models give, so a model change must be followed by
+``make top-cases``. In the
 ``full`` case ``WORST_LATENCY`` must also read at most 15,000 tx_sclk cycles.
 
 The harness was chosen over a SystemVerilog testbench with delays because it
 adds almost nothing to the run time. The replay stand-in simulates 20 us of
 link in 0.03 s, and the whole image runs the ``ci`` case (360 us) in about
 4 s and the ``full`` case (690 us) in about 6 s, after a Verilator build of
-about 50 s on two cores.
+about 50 s on two cores. The four cases of ``make sim`` take about 20 s of
+simulation, and ``make sim-faults`` about 35 s.

@@ -22,7 +22,7 @@ module deprec_top (
   logic core_clk, ctrl_clk, rx_sclk, tx_sclk, tx_eclk, tx_eclk90, rx_clk_divided;
   logic rx_rst_n, core_rst_n, tx_rst_n, ctrl_rst_n;
   logic rx_gear_stop, rx_gear_reset, tx_gear_stop, tx_gear_reset;
-  logic core_pll_locked, tx_pll_locked, rx_clock_present, link_lost;
+  logic core_pll_locked, tx_pll_locked, rx_clock_present;
   logic [2:0] soft_reset;
   logic [15:0] clock_loss_limit, clock_good_time;
   logic rx_event_framing_loss;
@@ -37,7 +37,7 @@ module deprec_top (
     .framing_lost(rx_event_framing_loss),
     .rx_gear_stop, .rx_gear_reset, .tx_gear_stop, .tx_gear_reset,
     .rx_rst_n, .core_rst_n, .tx_rst_n, .ctrl_rst_n,
-    .core_pll_locked, .tx_pll_locked, .rx_clock_present, .link_lost
+    .core_pll_locked, .tx_pll_locked, .rx_clock_present, .link_lost()
   );
 
   // input link
@@ -212,12 +212,13 @@ module deprec_top (
       .dst_clk(ctrl_clk), .dst_rst_n(ctrl_rst_n), .dst_pulse(ctrl_event_overflow[k]));
   end
 
-  // link loss is edge-detected so a held loss counts once
-  logic link_lost_seen;
+  // a framing loss also raises link_lost, so only the clock's own loss is
+  // taken from clock_reset to count each loss once
+  logic clock_present_seen;
 
   always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
-    if (!ctrl_rst_n) link_lost_seen <= 1'b0;
-    else             link_lost_seen <= link_lost;
+    if (!ctrl_rst_n) clock_present_seen <= 1'b0;
+    else             clock_present_seen <= rx_clock_present;
 
   logic [6:0] status;
   logic rx_locked_ctrl, rx_reset_ctrl, core_reset_ctrl, tx_reset_ctrl;
@@ -239,7 +240,7 @@ module deprec_top (
     .event_symbol(ctrl_event_symbol),
     .event_header_error(ctrl_event_header_error),
     .event_payload_crc_error(ctrl_event_crc_error),
-    .event_link_loss(ctrl_event_framing_loss || (link_lost && !link_lost_seen)),
+    .event_link_loss(ctrl_event_framing_loss || (clock_present_seen && !rx_clock_present)),
     .overflow_valid(|ctrl_event_overflow),
     .overflow_samples(16'($countones(ctrl_event_overflow))),
     .report_valid,

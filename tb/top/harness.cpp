@@ -38,12 +38,25 @@ struct Options {
 static const uint8_t SPI_WRITE = 0x02;
 static const uint8_t SPI_READ = 0x03;
 
+// a triggered access clocks in every bit but the last and holds sck low
+// until its event, so the write lands a fixed few ctrl_clk cycles after it
+enum TriggerKind { NO_TRIGGER, INPUT_WORD, OUTPUT_SEGMENT };
+
+struct Trigger {
+    TriggerKind kind = NO_TRIGGER;
+    long word = 0;
+    int symbol = 0;
+    int stream = 0;
+    int count = 0;
+};
+
 struct SpiAccess {
     double at_us;
     bool write;
     uint32_t address;
     uint32_t data;
     bool final;
+    Trigger trigger;
 };
 
 struct ClockStop {
@@ -95,7 +108,21 @@ static Case read_case(const std::string& folder) {
             std::string when, kind;
             fields >> when >> kind >> std::hex >> a.address;
             a.final = when == "end";
-            a.at_us = a.final ? 0.0 : atof(when.c_str());
+            a.at_us = 0.0;
+            if (when.rfind("input:", 0) == 0) {
+                long frame = 0, word = 0;
+                if (sscanf(when.c_str(), "input:%ld:%ld", &frame, &word) != 2) fail("bad trigger " + when);
+                a.trigger.kind = INPUT_WORD;
+                a.trigger.word = frame * (BITS_PER_FRAME / 4) + word;
+            } else if (when.rfind("segment:", 0) == 0) {
+                Trigger& t = a.trigger;
+                if (sscanf(when.c_str(), "segment:%d:%d:%d", &t.symbol, &t.stream, &t.count) != 3
+                    || t.symbol < 0 || t.symbol > 255 || t.stream < 0 || t.stream > 7)
+                    fail("bad trigger " + when);
+                t.kind = OUTPUT_SEGMENT;
+            } else if (!a.final && when != "next") {
+                a.at_us = atof(when.c_str());
+            }
             a.write = kind == "write";
             if (a.write) fields >> std::hex >> a.data;
             c.spi.push_back(a);
@@ -133,6 +160,7 @@ struct SpiMaster {
     SpiAccess current{};
     uint64_t next = NEVER;
     uint64_t half_ps;
+    bool holding = false;
     FILE* log;
 
     bool busy() const { return bit >= 0; }
@@ -160,7 +188,13 @@ struct SpiMaster {
             return;
         }
         if (bit < total) {
+            if (!high && bit == total - 1 && current.trigger.kind != NO_TRIGGER && !holding) {
+                holding = true;
+                next = NEVER;
+                return;
+            }
             if (!high) {
+                holding = false;
                 top->spi_sck = 1;
                 in.push_back(top->spi_miso & 1);
                 high = true;
@@ -196,7 +230,9 @@ struct LinkMonitor {
     int packets = 0;
     uint64_t last_busy_ps = 0;
     long slips = 0;
+    long regrids = 0;
     long corrupt_word = -1;
+    std::vector<int> segment_count = std::vector<int>(256 * 8, 0);
     FILE* out;
 
     uint64_t assemble() const {
@@ -222,9 +258,19 @@ struct LinkMonitor {
         words++;
     }
 
+    // a sync slot without the sync word means the transmitter restarted its
+    // grid, so the segment in progress is abandoned and the next sync word found
     void track(uint64_t word, uint64_t now) {
-        if (origin < 0 && word == OUTPUT_SYNC) origin = words;
-        if (origin >= 0 && (words - origin) % SYNC_INTERVAL == 0) return;
+        if (origin >= 0 && (words - origin) % SYNC_INTERVAL == 0) {
+            if (word == OUTPUT_SYNC) return;
+            origin = -1;
+            segment_left = 0;
+            regrids++;
+        }
+        if (origin < 0) {
+            if (word == OUTPUT_SYNC) origin = words;
+            return;
+        }
         if (segment_left) {
             last_busy_ps = now;
             if (--segment_left == 0 && segment_last) packets++;
@@ -234,6 +280,7 @@ struct LinkMonitor {
             segment_left = int((word >> 16) & 0x7F);
             segment_last = (word >> 23) & 1;
             last_busy_ps = now;
+            segment_count[((word >> 25) & 0xFF) * 8 + ((word >> 37) & 7)]++;
         }
     }
 };
@@ -353,6 +400,8 @@ int main(int argc, char** argv) {
             top->rx_data = value;
             if (position >= 0 && position < frame_bits) {
                 long frame = position / BITS_PER_FRAME;
+                if (position % BITS_PER_FRAME == 0)
+                    fprintf(events, "frame %ld start %llu\n", frame, (unsigned long long)now);
                 if (position % BITS_PER_FRAME == (LAST_SAMPLE_WORD + 1) * 4 - 1) {
                     frame_end[frame] = now + uint64_t(rx.half_period(now));
                     fprintf(events, "frame %ld end %llu\n", frame, (unsigned long long)frame_end[frame]);
@@ -363,6 +412,16 @@ int main(int argc, char** argv) {
             next_data = NEVER;
         }
 
+        if (spi.holding && spi.next == NEVER) {
+            const Trigger& t = spi.current.trigger;
+            bool fired = t.kind == INPUT_WORD
+                ? data_bit - lead_bits >= 4 * t.word
+                : monitor.segment_count[t.symbol * 8 + t.stream] > t.count;
+            if (fired || finishing) {
+                fprintf(events, "trigger %s %llu\n", fired ? "fired" : "missed", (unsigned long long)now);
+                spi.next = now + 1;
+            }
+        }
         if (now == spi.next) {
             spi.next = NEVER;
             if (spi.busy()) spi.step(top.get(), now);
@@ -399,6 +458,7 @@ int main(int argc, char** argv) {
     fprintf(events, "packets %d\n", monitor.packets);
     fprintf(events, "words %ld\n", monitor.words);
     fprintf(events, "slips %ld\n", monitor.slips);
+    fprintf(events, "regrids %ld\n", monitor.regrids);
     fprintf(events, "rx_edges %ld\n", rx.edge);
     fprintf(events, "stop %llu\n", (unsigned long long)context->time());
     fclose(link);
