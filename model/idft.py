@@ -13,7 +13,6 @@ from collections import namedtuple
 import numpy as np
 
 
-
 def _smooth(value):
     for p in (2, 3, 5):
         while value % p == 0:
@@ -111,11 +110,35 @@ def plan(size):
     return passes
 
 
+def _rounded(angle):
+    return round(math.cos(angle) * 2 ** TWIDDLE_FRAC), round(math.sin(angle) * 2 ** TWIDDLE_FRAC)
+
+
 def twiddle_table(factor):
-    """Twiddles e^{+j 2 pi e / T}, 16 fractional bits, rounded to nearest."""
+    """Twiddles e^{+j 2 pi e / T}, 16 fractional bits, rounded to nearest.
+
+    The tables are built from their first octant (T = 256) or first half
+    (T = 243), as the RTL stores them, so the symmetries hold exactly.
+    """
     size = TABLE_SIZE[factor]
-    cos = np.array([round(math.cos(2 * math.pi * e / size) * 2 ** TWIDDLE_FRAC) for e in range(size)], dtype=np.int64)
-    sin = np.array([round(math.sin(2 * math.pi * e / size) * 2 ** TWIDDLE_FRAC) for e in range(size)], dtype=np.int64)
+    cos = np.zeros(size, dtype=np.int64)
+    sin = np.zeros(size, dtype=np.int64)
+    if size == 256:
+        octant = [_rounded(2 * math.pi * m / 256) for m in range(33)]
+        for e in range(size):
+            quadrant, m = e >> 6, e & 63
+            c, s = octant[m] if m <= 32 else octant[64 - m][::-1]
+            for _ in range(quadrant):
+                c, s = -s, c
+            cos[e], sin[e] = c, s
+    elif size == 243:
+        half = [_rounded(2 * math.pi * e / 243) for e in range(122)]
+        for e in range(size):
+            c, s = half[e] if e <= 121 else (half[243 - e][0], -half[243 - e][1])
+            cos[e], sin[e] = c, s
+    else:
+        for e in range(size):
+            cos[e], sin[e] = _rounded(2 * math.pi * e / size)
     return cos, sin
 
 

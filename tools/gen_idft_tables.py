@@ -307,17 +307,32 @@ def generate(command):
     out.append("")
 
     # twiddles, cosine in 35:18 and sine in 17:0
-    for factor, code in sorted(TABLE_CODE.items(), key=lambda t: t[1]):
-        cos, sin = idft.twiddle_table(factor)
-        size = len(cos)
-        out.append("function automatic logic [35:0] idft_twiddle%d(input logic [7:0] e);" % size)
-        out.append("  case (e)")
-        for e in range(size):
-            out.append("    8'd%d: return {%s, %s};" % (e, sv_hex(18, int(cos[e])), sv_hex(18, int(sin[e]))))
-        out.append("    default: return '0;")
-        out.append("  endcase")
-        out.append("endfunction")
-        out.append("")
+    cos, sin = idft.twiddle_table(2)
+    out.append("function automatic logic [35:0] idft_quadrant256(input logic [5:0] m);")
+    out.append("  case (m)")
+    for m in range(64):
+        out.append("    6'd%d: return {%s, %s};" % (m, sv_hex(18, int(cos[m])), sv_hex(18, int(sin[m]))))
+    out.append("  endcase")
+    out.append("endfunction")
+    out.append("")
+    cos, sin = idft.twiddle_table(3)
+    out.append("function automatic logic [35:0] idft_twiddle243(input logic [7:0] e);")
+    out.append("  case (e)")
+    for e in range(243):
+        out.append("    8'd%d: return {%s, %s};" % (e, sv_hex(18, int(cos[e])), sv_hex(18, int(sin[e]))))
+    out.append("    default: return '0;")
+    out.append("  endcase")
+    out.append("endfunction")
+    out.append("")
+    cos, sin = idft.twiddle_table(5)
+    out.append("function automatic logic [35:0] idft_twiddle25(input logic [7:0] e);")
+    out.append("  case (e)")
+    for e in range(25):
+        out.append("    8'd%d: return {%s, %s};" % (e, sv_hex(18, int(cos[e])), sv_hex(18, int(sin[e]))))
+    out.append("    default: return '0;")
+    out.append("  endcase")
+    out.append("endfunction")
+    out.append("")
 
     for name, terms in idft.CSD.items():
         out.append(csd_function(name, terms, 21, 28))

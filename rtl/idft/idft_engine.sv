@@ -28,7 +28,7 @@ module idft_engine
 );
 
   // cycles from a pass decision to its first read
-  localparam int SETUP = 3;
+  localparam int SETUP = 5;
   localparam int QUEUE_DEPTH_LOG2 = 6;
   localparam int OPEN_DEPTH = 4;
 
@@ -47,9 +47,9 @@ module idft_engine
     return index[6] ? 6'd0 : index[5:0];
   endfunction
 
-  // input regions, allocated in order of open from one circular buffer and
-  // returned in the same order; a region freed early waits for the older ones,
-  // and the oldest region is returned word by word as its first pass reads it
+  // input regions come from one circular buffer in order of open and go back in
+  // the same order. a region freed early waits for the older ones, and the oldest
+  // region goes back word by word while its first pass reads it
 
   localparam int ALLOC_DEPTH = 64;
 
@@ -64,6 +64,7 @@ module idft_engine
   logic [5:0]  free_a_id, free_b_id;
   logic        tail_free;
   logic [8:0]  tail_quarter;
+  logic [10:0] released;
 
   typedef struct packed {
     logic [5:0] index;
@@ -107,14 +108,16 @@ module idft_engine
       alloc_rd <= '0;
       alloc_freed <= '0;
       tail_taken <= '0;
+      released <= '0;
       for (int s = 0; s < 2; s++) begin
         open_rd[s] <= '0;
         open_wr[s] <= '0;
         open_count[s] <= '0;
       end
     end else begin
-      pool_used <= pool_used + (open_fire ? 11'(open_cfg.quarter) : 11'd0)
-                   - (tail_free ? 11'(tail_quarter - tail_taken) : (tail_step ? 11'd1 : 11'd0));
+      // space comes back one cycle late, which only delays an open
+      released <= tail_free ? 11'(tail_quarter - tail_taken) : (tail_step ? 11'd1 : 11'd0);
+      pool_used <= pool_used + (open_fire ? 11'(open_cfg.quarter) : 11'd0) - released;
       if (open_fire) begin
         pool_head <= pool_head + 10'(open_cfg.quarter);
         alloc_wr <= alloc_wr + 7'd1;
@@ -210,22 +213,22 @@ module idft_engine
     endcase
   endfunction
 
-  logic [9:0] place_addr [2];
+  // placement terms of the stream's next sample, summed in the write stage
+  logic [5:0] place_a2 [2];
+  logic [8:0] place_a3 [2], place_a5 [2];
   logic [1:0] place_lane [2];
+  logic [3:0] place_up [2];
 
   always_comb begin
     for (int s = 0; s < 2; s++) begin
-      logic [5:0] low, a2;
-      logic [8:0] a3, a35;
-      logic [3:0] up;
-      up = ctx_a[s] - 4'd2;
-      low = 6'(n1[s] & ((8'd1 << up) - 8'd1));
-      a2 = idft_permute_two(ctx_a[s], low);
-      a3 = '0;
-      for (int pos = 0; pos < 5; pos++) a3 = a3 + digit_weight(d3[s][pos], pos);
-      a35 = a3 + times_digit(8'(ctx_w5lo[s]), d5[s][0]) + times_digit(ctx_w5hi[s], d5[s][1]);
-      place_lane[s] = 2'(n1[s] >> up);
-      place_addr[s] = ctx_base[s] + 10'(9'(a2) | 9'(a35 << up));
+      logic [5:0] low;
+      place_up[s] = ctx_a[s] - 4'd2;
+      low = 6'(n1[s] & ((8'd1 << place_up[s]) - 8'd1));
+      place_a2[s] = idft_permute_two(ctx_a[s], low);
+      place_a3[s] = '0;
+      for (int pos = 0; pos < 5; pos++) place_a3[s] = place_a3[s] + digit_weight(d3[s][pos], pos);
+      place_a5[s] = times_digit(8'(ctx_w5lo[s]), d5[s][0]) + times_digit(ctx_w5hi[s], d5[s][1]);
+      place_lane[s] = 2'(n1[s] >> place_up[s]);
     end
   end
 
@@ -265,15 +268,35 @@ module idft_engine
   logic [9:0]  ib_raddr;
   logic [3:0][31:0] ib_rdata;
 
+  logic        pl_we;
+  logic [1:0]  pl_lane;
+  logic [5:0]  pl_a2;
+  logic [8:0]  pl_a3, pl_a5;
+  logic [3:0]  pl_up;
+  logic [9:0]  pl_base;
+  logic [31:0] pl_data;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) ib_we <= 1'b0;
-    else ib_we <= sample_fire && ctx_open[sample_stream];
+    if (!rst_n) begin
+      pl_we <= 1'b0;
+      ib_we <= 1'b0;
+    end else begin
+      pl_we <= sample_fire && ctx_open[sample_stream];
+      ib_we <= pl_we;
+    end
   end
 
   always_ff @(posedge clk) begin
-    ib_wlane <= place_lane[sample_stream];
-    ib_waddr <= place_addr[sample_stream];
-    ib_wdata <= sample_data;
+    pl_lane <= place_lane[sample_stream];
+    pl_a2 <= place_a2[sample_stream];
+    pl_a3 <= place_a3[sample_stream];
+    pl_a5 <= place_a5[sample_stream];
+    pl_up <= place_up[sample_stream];
+    pl_base <= ctx_base[sample_stream];
+    pl_data <= sample_data;
+    ib_wlane <= pl_lane;
+    ib_waddr <= pl_base + 10'(9'(pl_a2) | 9'((pl_a3 + pl_a5) << pl_up));
+    ib_wdata <= pl_data;
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_inbuf
@@ -342,30 +365,75 @@ module idft_engine
 
   // pass scheduler
 
-  typedef enum logic [1:0] {S_IDLE, S_SETUP, S_START, S_RUN} sched_t;
+  typedef enum logic [2:0] {S_IDLE, S_ADDRESS, S_TABLE, S_SETUP, S_START, S_RUN} sched_t;
   sched_t state;
 
   logic       go, go_ctx, go_admit, go_last;
   logic       pass_busy;
-  logic       ready [2];
   logic       young;
-  logic       admit_ready;
+
+  assign young = !oldest;
+
+  // the decision uses flags registered a cycle earlier, with every countdown
+  // threshold raised by one, so the decision itself is a few gates deep. a flag
+  // is only used in the cycle after it was computed, and no decision happens in
+  // that cycle, so the counters have only counted down meanwhile
+  logic       ready_q [2];
+  logic       lend_q;
+  logic [9:0] span_q [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_q[0] <= 1'b0;
+      ready_q[1] <= 1'b0;
+      lend_q <= 1'b0;
+    end else begin
+      for (int k = 0; k < 2; k++)
+        ready_q[k] <= u_active[k] && u_busy[k] <= 10'(SETUP + 1)
+                      && write_busy <= 10'(u_latency[k]) + 10'(SETUP + 1);
+      lend_q <= u_active[oldest] && 10'(u_quarter[young]) + 10'd7 <= u_busy[oldest] + 10'(SLACK);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) span_q[k] <= 10'(SETUP) + 10'(u_latency[k]) + 10'(u_quarter[k]);
+  end
+
+  // queue head, two stages ahead of an admission
+  user_t      head_r;
+  /* verilator lint_off UNUSEDSIGNAL */
+  user_t      head_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       head_r_valid, admit_q;
+  logic [8:0] head_quarter_q;
+  logic [2:0] head_passes_q;
+  logic [9:0] head_span_q;
   /* verilator lint_off UNUSEDSIGNAL */
   idft_size_t head_cfg;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign young = !oldest;
+  assign head_cfg = idft_size_cfg(head_r.index);
 
-  always_comb begin
-    head_cfg = idft_size_cfg(q_head.index);
-    for (int k = 0; k < 2; k++)
-      ready[k] = u_active[k] && u_busy[k] <= 10'(SETUP)
-                 && write_busy <= 10'(u_latency[k]) + 10'(SETUP);
-    admit_ready = !q_empty && q_head.keep && !u_active[next_admit] && !u_done[next_admit]
-                  && write_busy <= 10'(LATENCY_FIRST) + 10'(SETUP);
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_r_valid <= 1'b0;
+      admit_q <= 1'b0;
+    end else begin
+      head_r_valid <= !q_empty && !q_pop;
+      admit_q <= head_r_valid && head_r.keep && !q_pop && !u_active[next_admit] && !u_done[next_admit]
+                 && !(state == S_IDLE && go) && write_busy <= 10'(LATENCY_FIRST + SETUP + 1);
+    end
   end
 
-  // the oldest user has the read port whenever it can use it; a younger pass may
+  always_ff @(posedge clk) begin
+    head_r <= q_head;
+    head_q <= head_r;
+    head_quarter_q <= head_cfg.quarter;
+    head_passes_q <= head_cfg.passes;
+    head_span_q <= 10'(SETUP + LATENCY_FIRST) + 10'(head_cfg.quarter);
+  end
+
+  // the oldest user has the read port whenever it can use it. a younger pass may
   // overrun the oldest's drain by SLACK cycles, and a first pass is always let in
   // because it returns input buffer space
   always_comb begin
@@ -373,14 +441,13 @@ module idft_engine
     go_ctx = oldest;
     go_admit = 1'b0;
     if (state == S_IDLE) begin
-      if (ready[oldest]) begin
+      if (ready_q[oldest]) begin
         go = 1'b1;
         go_ctx = oldest;
-      end else if (ready[young] && u_active[oldest]
-                   && 10'(u_quarter[young]) + 10'd6 <= u_busy[oldest] + 10'(SLACK)) begin
+      end else if (ready_q[young] && lend_q) begin
         go = 1'b1;
         go_ctx = young;
-      end else if (admit_ready) begin
+      end else if (admit_q) begin
         go = 1'b1;
         go_ctx = next_admit;
         go_admit = 1'b1;
@@ -400,13 +467,16 @@ module idft_engine
   logic [8:0] req_quarter;
   logic [9:0] req_inbase;
   logic [5:0] req_id;
-  idft_pass_t pass_cfg, table_out;
+  idft_pass_t pass_cfg, table_out, table_q;
   logic       run_first;
   logic [5:0] run_id;
   logic [8:0] run_quarter;
   logic [9:0] done_wait [2];
 
-  assign table_out = idft_pass_cfg(req_index, state == S_START ? req_pass + 3'd1 : req_pass);
+  // the table is read for this pass before the pass and for the next pass while it runs
+  logic [2:0] table_pass;
+
+  assign table_out = idft_pass_cfg(req_index, table_pass);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -432,9 +502,8 @@ module idft_engine
         S_IDLE: begin
           if (go) begin
             logic [9:0] span;
-            span = 10'(SETUP) + (go_admit ? 10'(LATENCY_FIRST) + 10'(head_cfg.quarter)
-                                          : 10'(u_latency[go_ctx]) + 10'(u_quarter[go_ctx]));
-            state <= S_SETUP;
+            span = go_admit ? head_span_q : span_q[go_ctx];
+            state <= S_ADDRESS;
             write_busy <= span;
             u_busy[go_ctx] <= span;
             if (go_admit) begin
@@ -450,6 +519,8 @@ module idft_engine
             end
           end
         end
+        S_ADDRESS: state <= S_TABLE;
+        S_TABLE: state <= S_SETUP;
         S_SETUP: state <= S_START;
         S_START: state <= S_RUN;
         default: if (!pass_busy) state <= S_IDLE;
@@ -465,32 +536,33 @@ module idft_engine
   always_ff @(posedge clk) begin
     if (state == S_IDLE && go) begin
       if (go_admit) begin
-        u_index[go_ctx] <= q_head.index;
-        u_tag[go_ctx] <= q_head.tag;
-        u_inbase[go_ctx] <= q_head.base;
-        u_id[go_ctx] <= q_head.id;
-        u_quarter[go_ctx] <= head_cfg.quarter;
-        u_passes[go_ctx] <= head_cfg.passes;
+        u_index[go_ctx] <= head_q.index;
+        u_tag[go_ctx] <= head_q.tag;
+        u_inbase[go_ctx] <= head_q.base;
+        u_id[go_ctx] <= head_q.id;
+        u_quarter[go_ctx] <= head_quarter_q;
+        u_passes[go_ctx] <= head_passes_q;
         u_pass[go_ctx] <= 3'd1;
       end else begin
         u_pass[go_ctx] <= u_pass[go_ctx] + 3'd1;
       end
       req_ctx <= go_ctx;
-      req_index <= go_admit ? q_head.index : u_index[go_ctx];
+      req_index <= go_admit ? head_q.index : u_index[go_ctx];
       req_pass <= go_admit ? 3'd0 : u_pass[go_ctx];
       req_first <= go_admit;
       req_last <= go_last;
-      req_quarter <= go_admit ? head_cfg.quarter : u_quarter[go_ctx];
-      req_inbase <= go_admit ? q_head.base : u_inbase[go_ctx];
-      req_id <= go_admit ? q_head.id : u_id[go_ctx];
+      req_quarter <= go_admit ? head_quarter_q : u_quarter[go_ctx];
+      req_inbase <= go_admit ? head_q.base : u_inbase[go_ctx];
+      req_id <= go_admit ? head_q.id : u_id[go_ctx];
     end
-    // the same table gives the next pass of this user one cycle later
-    if (state == S_START && !req_last) begin
-      u_latency[req_ctx] <= pass_latency(1'b0, table_out.radix);
+    table_pass <= state == S_RUN ? req_pass + 3'd1 : req_pass;
+    table_q <= table_out;
+    if (state == S_RUN && !pass_busy && !req_last) begin
+      u_latency[req_ctx] <= pass_latency(1'b0, table_q.radix);
       u_last[req_ctx] <= req_pass + 3'd2 == u_passes[req_ctx];
     end
     if (state == S_SETUP) begin
-      pass_cfg <= table_out;
+      pass_cfg <= table_q;
       run_first <= req_first;
       run_id <= req_id;
       run_quarter <= req_quarter;
@@ -533,12 +605,15 @@ module idft_engine
     .wr_data
   );
 
-  // work groups, 4 banks of 512 samples each; the read-out takes the read
-  // ports of a group once its user is complete, so passes and read-out never share one
+  // work groups of 4 banks of 512 samples. the read-out takes the read ports of a
+  // group once its user is complete, so passes and read-out never share one
 
   typedef enum logic [1:0] {R_IDLE, R_PREP, R_RUN} readout_t;
   readout_t r_state;
-  logic [8:0] rm_raddr [4];
+  logic [3:0][8:0] rm_raddr;
+  logic       r_reading;
+  logic       r_first_0, r_last_0, r_swap_0, r_group_0;
+  logic [5:0] r_tag_0;
   logic [1:0][3:0][35:0] g_rdata;
 
   always_ff @(posedge clk) wk_group_1 <= wk_group;
@@ -547,7 +622,7 @@ module idft_engine
     for (genvar b = 0; b < 4; b++) begin : g_bank
       logic [35:0] mem [512];
       logic [8:0] raddr;
-      assign raddr = (r_state == R_RUN && next_read == 1'(g)) ? rm_raddr[b] : wk_raddr;
+      assign raddr = (r_reading && r_group_0 == 1'(g)) ? rm_raddr[b] : wk_raddr;
       always_ff @(posedge clk) begin
         if (wr_en && wr_group == 1'(g)) mem[wr_addr] <= wr_data[b];
         g_rdata[g][b] <= mem[raddr];
@@ -570,9 +645,8 @@ module idft_engine
   logic [7:0] r_acc1, r_mask;
   logic [7:0] r_acc2;
   logic [8:0] r_acc3;
-  logic [7:0] k1 [4];
-  logic [7:0] k2 [4];
-  logic [8:0] k3 [4];
+  logic [3:0][7:0] k1, k2;
+  logic [3:0][8:0] k3;
   logic       r_swap;
 
   function automatic logic [7:0] add_mod8(input logic [7:0] x, input logic [7:0] y, input logic [7:0] m);
@@ -644,10 +718,20 @@ module idft_engine
       up = r_cfg.a - 4'd2;
       lane_addr[i] = (9'(k1[i]) >> 2) | 9'(9'(9'(k2[i]) + k3[i]) << up);
     end
-    rm_raddr[0] = lane_addr[0];
-    rm_raddr[2] = lane_addr[2];
-    rm_raddr[1] = r_swap ? lane_addr[3] : lane_addr[1];
-    rm_raddr[3] = r_swap ? lane_addr[1] : lane_addr[3];
+  end
+
+  // addresses are registered once more before the banks
+
+  always_ff @(posedge clk) begin
+    rm_raddr[0] <= lane_addr[0];
+    rm_raddr[2] <= lane_addr[2];
+    rm_raddr[1] <= r_swap ? lane_addr[3] : lane_addr[1];
+    rm_raddr[3] <= r_swap ? lane_addr[1] : lane_addr[3];
+    r_first_0 <= r_beat == 9'd0;
+    r_last_0 <= readout_done;
+    r_tag_0 <= r_tag;
+    r_swap_0 <= r_swap;
+    r_group_0 <= next_read;
   end
 
   logic       r_valid_1, r_first_1, r_last_1, r_swap_1, r_group_1;
@@ -660,20 +744,22 @@ module idft_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      r_reading <= 1'b0;
       r_valid_1 <= 1'b0;
       result_valid <= 1'b0;
     end else begin
-      r_valid_1 <= r_state == R_RUN;
+      r_reading <= r_state == R_RUN;
+      r_valid_1 <= r_reading;
       result_valid <= r_valid_1;
     end
   end
 
   always_ff @(posedge clk) begin
-    r_first_1 <= r_beat == 9'd0;
-    r_last_1 <= readout_done;
-    r_tag_1 <= r_tag;
-    r_swap_1 <= r_swap;
-    r_group_1 <= next_read;
+    r_first_1 <= r_first_0;
+    r_last_1 <= r_last_0;
+    r_tag_1 <= r_tag_0;
+    r_swap_1 <= r_swap_0;
+    r_group_1 <= r_group_0;
     result_first <= r_first_1;
     result_last <= r_last_1;
     result_tag <= r_tag_1;

@@ -60,7 +60,6 @@ module idft_pass
   logic [8:0] stride_r;
   logic [1:0] table_id;
   logic [6:0] dstep;
-  logic [5:0] lunit;
   logic [9:0] rbase;
 
   // iterator
@@ -68,7 +67,17 @@ module idft_pass
   logic [2:0] row;
   logic [8:0] addr, hi, lo;
   logic [7:0] lo_other;
-  logic [7:0] dacc;
+  // twiddle base of each lane, its lower digits times the table step
+  logic [3:0][7:0] dlane, lbase;
+
+  function automatic logic [7:0] lane_base(input logic [5:0] unit, input int t);
+    case (t)
+      0: return '0;
+      1: return 8'(unit);
+      2: return 8'({unit, 1'b0});
+      default: return 8'({unit, 1'b0}) + 8'(unit);
+    endcase
+  endfunction
 
   function automatic logic [8:0] times_radix(input logic [7:0] v, input logic [1:0] code);
     case (code)
@@ -104,21 +113,23 @@ module idft_pass
       stride_r <= times_radix(cfg.stride, cfg.radix);
       table_id <= cfg.table_id;
       dstep <= cfg.dstep;
-      lunit <= cfg.lunit;
       rbase <= in_base;
       row <= '0;
       addr <= '0;
       hi <= '0;
       lo <= '0;
       lo_other <= '0;
-      dacc <= '0;
+      for (int t = 0; t < 4; t++) begin
+        lbase[t] <= lane_base(cfg.lunit, t);
+        dlane[t] <= lane_base(cfg.lunit, t);
+      end
     end else if (running) begin
       if (row == rmax) begin
         row <= '0;
         if (lo + 9'd1 == 9'(stride)) begin
           lo <= '0;
           lo_other <= '0;
-          dacc <= '0;
+          dlane <= lbase;
           hi <= hi + stride_r;
           addr <= hi + stride_r;
         end else begin
@@ -126,7 +137,7 @@ module idft_pass
           addr <= hi + lo + 9'd1;
           if (lo_other + 8'd1 == span) begin
             lo_other <= '0;
-            dacc <= dacc + 8'(dstep);
+            for (int t = 0; t < 4; t++) dlane[t] <= dlane[t] + 8'(dstep);
           end else begin
             lo_other <= lo_other + 8'd1;
           end
@@ -149,19 +160,12 @@ module idft_pass
 
   always_comb begin
     for (int t = 0; t < 4; t++) begin
-      logic [7:0] d;
-      case (t)
-        0: d = dacc;
-        1: d = dacc + 8'(lunit);
-        2: d = dacc + 8'({lunit, 1'b0});
-        default: d = dacc + 8'({lunit, 1'b0}) + 8'(lunit);
-      endcase
       case (row)
         3'd0: exponent[t] = '0;
-        3'd1: exponent[t] = d;
-        3'd2: exponent[t] = {d[6:0], 1'b0};
-        3'd3: exponent[t] = {d[6:0], 1'b0} + d;
-        default: exponent[t] = {d[5:0], 2'b0};
+        3'd1: exponent[t] = dlane[t];
+        3'd2: exponent[t] = {dlane[t][6:0], 1'b0};
+        3'd3: exponent[t] = {dlane[t][6:0], 1'b0} + dlane[t];
+        default: exponent[t] = {dlane[t][5:0], 2'b0};
       endcase
     end
   end
@@ -171,7 +175,7 @@ module idft_pass
   row_t tok1, tok2, tok3, tok4, tok5, tok6;
   logic [3:0][7:0] e1;
   logic [1:0] tab1;
-  logic [3:0][35:0] w2, w3;
+  logic [3:0][35:0] w3;
   logic [3:0][31:0] ib2;
   logic [3:0][35:0] wk2;
   logic [3:0][35:0] x3;
@@ -210,28 +214,54 @@ module idft_pass
     tab1 <= table_id;
   end
 
-  // lanes 1 to 3 only ever need the radix-4 table, the others share lane 0's twiddle
-  logic [35:0] w_shared;
+  // table read and quadrant rotation in two stages
+  typedef struct packed {
+    logic [35:0] raw;
+    logic [1:0]  quad;
+  } tw_raw_t;
 
-  always_comb begin
-    case (tab1)
-      2'd0: w_shared = idft_twiddle256(e1[0]);
-      2'd1: w_shared = idft_twiddle243(e1[0]);
-      default: w_shared = idft_twiddle25(e1[0]);
+  function automatic tw_raw_t lookup(input logic [1:0] tab, input logic [7:0] e);
+    tw_raw_t r;
+    r = '0;
+    case (tab)
+      2'd0: begin
+        r.quad = e[7:6];
+        r.raw = idft_quadrant256(e[5:0]);
+      end
+      2'd1: r.raw = idft_twiddle243(e);
+      default: r.raw = idft_twiddle25(e);
     endcase
-  end
+    return r;
+  endfunction
+
+  function automatic logic [35:0] fixup(input tw_raw_t r);
+    logic [17:0] c, s;
+    c = r.raw[35:18];
+    s = r.raw[17:0];
+    case (r.quad)
+      2'd0: return {c, s};
+      2'd1: return {18'(-$signed(s)), c};
+      2'd2: return {18'(-$signed(c)), 18'(-$signed(s))};
+      default: return {s, 18'(-$signed(c))};
+    endcase
+  endfunction
+
+  // lanes 1 to 3 only ever need the radix-4 table, the others share lane 0's twiddle
+  tw_raw_t raw2 [4];
+  tw_raw_t raw_shared;
+
+  always_comb raw_shared = lookup(tab1, e1[0]);
 
   always_ff @(posedge clk) begin
-    w2[0] <= w_shared;
-    for (int t = 1; t < 4; t++) w2[t] <= tab1 == 2'd0 ? idft_twiddle256(e1[t]) : w_shared;
+    raw2[0] <= raw_shared;
+    for (int t = 1; t < 4; t++) raw2[t] <= tab1 == 2'd0 ? lookup(2'd0, e1[t]) : raw_shared;
     ib2 <= ib_data;
     wk2 <= wk_data;
   end
 
   function automatic logic [17:0] sat18(input logic signed [20:0] v);
-    if (v > 21'sd131071) return 18'h1ffff;
-    if (v < -21'sd131072) return 18'h20000;
-    return v[17:0];
+    if (v[20:17] == '0 || v[20:17] == '1) return v[17:0];
+    return v[20] ? 18'h20000 : 18'h1ffff;
   endfunction
 
   // first pass: radix 4 across the lanes on the raw input, doubled
@@ -261,7 +291,7 @@ module idft_pass
 
   always_ff @(posedge clk) begin
     x3 <= tok2.first ? lane_bfly : wk2;
-    w3 <= w2;
+    for (int t = 0; t < 4; t++) w3[t] <= fixup(raw2[t]);
   end
 
   // twiddle multipliers, four MULT18X18D per lane
@@ -290,8 +320,7 @@ module idft_pass
 
   // group collection
 
-  logic [35:0] collect [5][4];
-  logic [35:0] bank [5][4];
+  logic [4:0][3:0][35:0] collect, bank;
   logic [8:0] gbase_row0;
   logic       c_active;
   logic [2:0] c_step;
@@ -303,7 +332,7 @@ module idft_pass
 
   always_ff @(posedge clk) begin
     if (tok6.valid && !tok6.first) begin
-      collect[tok6.row] <= '{tw6[0], tw6[1], tw6[2], tw6[3]};
+      collect[tok6.row] <= tw6;
       if (tok6.row == 3'd0) gbase_row0 <= tok6.addr;
       if (tok6.last_row) begin
         for (int j = 0; j < 5; j++)
@@ -368,7 +397,10 @@ module idft_pass
   idft_radix5 u_radix5 (.clk, .x(in5), .yr(r5r), .yi(r5i));
 
   // step information follows the four butterfly stages
-  step_t st0, st1, st2, st3, st4;
+  step_t st0, st1, st2, st3, st4, st5;
+  /* verilator lint_off UNUSEDSIGNAL */
+  step_t st6;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     st0.valid = c_active;
@@ -388,11 +420,15 @@ module idft_pass
       st2 <= '0;
       st3 <= '0;
       st4 <= '0;
+      st5 <= '0;
+      st6 <= '0;
     end else begin
       st1 <= st0;
       st2 <= st1;
       st3 <= st2;
       st4 <= st3;
+      st5 <= st4;
+      st6 <= st5;
     end
   end
 
@@ -401,16 +437,16 @@ module idft_pass
   function automatic logic [17:0] round_sat(input logic [27:0] v, input logic [1:0] s);
     logic signed [27:0] x;
     logic signed [27:0] y;
-    x = $signed(v);
+    x = $signed(v) + $signed(28'd8 << s);
     case (s)
-      2'd0: y = (x + 28'sd8) >>> 4;
-      2'd1: y = (x + 28'sd16) >>> 5;
-      2'd2: y = (x + 28'sd32) >>> 6;
-      default: y = (x + 28'sd64) >>> 7;
+      2'd0: y = x >>> 4;
+      2'd1: y = x >>> 5;
+      2'd2: y = x >>> 6;
+      default: y = x >>> 7;
     endcase
-    if (y > 28'sd131071) return 18'h1ffff;
-    if (y < -28'sd131072) return 18'h20000;
-    return y[17:0];
+    // in range when the bits above the 18-bit sign are copies of it
+    if (y[27:17] == '0 || y[27:17] == '1) return y[17:0];
+    return y[27] ? 18'h20000 : 18'h1ffff;
   endfunction
 
   logic [4:0][27:0] er, ei;
@@ -461,26 +497,47 @@ module idft_pass
         ei = r5i;
       end
     endcase
-    for (int q = 0; q < 5; q++) even[q] = {round_sat(er[q], st4.shift), round_sat(ei[q], st4.shift)};
-    for (int q = 0; q < 3; q++) odd[q] = {round_sat(orr[q], st4.shift), round_sat(oi[q], st4.shift)};
   end
 
-  logic [35:0] obuf [5][4];
-  logic [35:0] obuf_next [5][4];
-  logic [35:0] wbank [5][4];
+  // rounding in a stage of its own
+  logic [4:0][27:0] er5, ei5;
+  logic [2:0][27:0] or5, oi5;
+  logic [1:0] lane_e5;
+  logic dual5;
+
+  always_ff @(posedge clk) begin
+    er5 <= er;
+    ei5 <= ei;
+    or5 <= orr;
+    oi5 <= oi;
+    lane_e5 <= lane_e;
+    dual5 <= dual;
+  end
+
+  logic [1:0] lane_e6;
+  logic dual6;
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < 5; q++) even[q] <= {round_sat(er5[q], st5.shift), round_sat(ei5[q], st5.shift)};
+    for (int q = 0; q < 3; q++) odd[q] <= {round_sat(or5[q], st5.shift), round_sat(oi5[q], st5.shift)};
+    lane_e6 <= lane_e5;
+    dual6 <= dual5;
+  end
+
+  logic [4:0][3:0][35:0] obuf, obuf_next, wbank;
 
   always_comb begin
     obuf_next = obuf;
-    if (st4.work) begin
-      for (int q = 0; q < 5; q++) obuf_next[q][lane_e] = even[q];
-      if (dual)
-        for (int q = 0; q < 3; q++) obuf_next[q][{lane_e[1], 1'b1}] = odd[q];
+    if (st6.work) begin
+      for (int q = 0; q < 5; q++) obuf_next[q][lane_e6] = even[q];
+      if (dual6)
+        for (int q = 0; q < 3; q++) obuf_next[q][{lane_e6[1], 1'b1}] = odd[q];
     end
   end
 
   always_ff @(posedge clk) begin
     obuf <= obuf_next;
-    if (st4.valid && st4.final_step) wbank <= obuf_next;
+    if (st6.valid && st6.final_step) wbank <= obuf_next;
   end
 
   // write-back
@@ -495,7 +552,7 @@ module idft_pass
     if (!rst_n) begin
       w_active <= 1'b0;
       w_row <= '0;
-    end else if (st4.valid && st4.final_step) begin
+    end else if (st6.valid && st6.final_step) begin
       w_active <= 1'b1;
       w_row <= '0;
     end else if (w_active) begin
@@ -505,11 +562,11 @@ module idft_pass
   end
 
   always_ff @(posedge clk) begin
-    if (st4.valid && st4.final_step) begin
-      w_rmax <= 3'(radix_of(st4.radix) - 1);
-      w_group <= st4.group;
-      w_addr <= st4.gbase;
-      w_stride <= st4.stride;
+    if (st6.valid && st6.final_step) begin
+      w_rmax <= 3'(radix_of(st6.radix) - 1);
+      w_group <= st6.group;
+      w_addr <= st6.gbase;
+      w_stride <= st6.stride;
     end else if (w_active) begin
       w_addr <= w_addr + 9'(w_stride);
     end
@@ -525,7 +582,7 @@ module idft_pass
       wr_en = w_active;
       wr_group = w_group;
       wr_addr = w_addr;
-      for (int t = 0; t < 4; t++) wr_data[t] = wbank[w_row][t];
+      wr_data = wbank[w_row];
     end
   end
 
@@ -535,7 +592,7 @@ module idft_pass
       $error("idft_pass: first-pass write meets a group write");
     if (tok6.valid && !tok6.first && tok6.last_row && c_active && c_step != c_rmax)
       $error("idft_pass: group loaded while the butterflies are busy");
-    if (st4.valid && st4.final_step && w_active && w_row != w_rmax)
+    if (st6.valid && st6.final_step && w_active && w_row != w_rmax)
       $error("idft_pass: write bank reloaded before it was written out");
   end
 `endif

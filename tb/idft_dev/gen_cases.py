@@ -73,6 +73,8 @@ def scenario(name, rng):
         return [symbol]
     if name == "many":
         return [[[(72, True)] * 16, [(72, True)] * 16]]
+    if name.startswith("lone"):
+        return [[[(int(name[4:]), True)], []]]
     if name == "full":
         return [[[(1200, True)], [(1200, True)]]]
     raise ValueError(name)
