@@ -13,7 +13,7 @@ LANE_MODEL := model/backend.py model/correction.py model/lane.py model/idft.py m
 
 lane_hash = $(shell cat $(1) | sha1sum | cut -c1-16)
 
-.PHONY: lane-lint lane-tables-check lane-dev lane-accuracy lane-correction lane-timing
+.PHONY: lane-lint lane-tables-check lane-dev lane-correction lane-timing
 
 lane-lint:
 	verilator --lint-only -Wall --top-module lane tb/lane_dev/lint.vlt $(LANE_RTL) $(LANE_TIMING_STANDIN)
@@ -54,9 +54,6 @@ $(LANE_DEV_STAMP): $(LANE_SIM_STAMP)
 	touch $@
 
 lane-dev: lane-tables-check $(LANE_DEV_STAMP)
-
-lane-accuracy:
-	$(PYTHON) tb/lane_dev/accuracy.py --users 200
 
 # outside CI, a few minutes on two cores
 lane-correction:

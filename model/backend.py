@@ -207,10 +207,6 @@ def pack_llrs(llrs):
     return [(value >> (48 * (count - 1 - k))) & ((1 << 48) - 1) for k in range(count)]
 
 
-def llr_word_count(size, modulation):
-    return -(-5 * size * BITS[modulation] // 48)
-
-
 def report_word(estimate=None):
     word = REPORT_TAG << 44
     if estimate is not None:

@@ -80,15 +80,16 @@ gets its symbol-end slot at once. An abort record, a new symbol start, or the
 input FIFO read side closing (``record_open`` low with no record left)
 releases every listed user of the symbol in progress that has no end marker,
 stream ``2k`` first and in index order, with status lost, and then writes the
-symbol-end slot. The front end stalls the input FIFO only while the queue is
-full or the engine holds ``close_ready`` or ``sample_ready`` low, so user
-lists and end markers are never lost.
+symbol-end slot. An open takes two cycles and a release three or four. Beyond
+that the front end stalls the input FIFO only while the queue is full or the
+engine holds ``close_ready`` or ``sample_ready`` low, so user lists and end
+markers are never lost.
 
 Symbol buffer
 -------------
 
 The symbol buffer holds 6,144 samples as 1,536 beats of four 36-bit samples
-(12 DP16KD in 512 x 36 mode, four wide and three deep). It is a ring in
+(12 DP16KD). It is a ring in
 end-marker order. A kept user reserves ``M/4`` beats at its close, which is
 always possible to place because every size is a multiple of four, and
 returns them when the demapper has read it. The estimator writes each result
@@ -181,11 +182,12 @@ the factor ``c = G / (bA)``, a 17-bit mantissa ``TX[Lc[11:4]]`` and a shift
 fraction bits) for the region limits. ``qs`` is clamped so that ``G`` stays
 below 2^24.
 
-The sequence takes 23 cycles on one MULT18X18D, which also forms ``P``. The
+The sequence takes 31 cycles on one MULT18X18D, which also forms ``P``. The
 divider starts when its user reaches the head of the release queue and its
-last beat has been accumulated. It does not overlap the demapping of the
-user before it, so each kept user costs about ``M + 45`` cycles of demapper
-time and a flagged user about 6.
+last beat has been accumulated. It does not overlap the demapping of the user
+before it, so each kept user costs about ``M + 51`` cycles of demapper time,
+a flagged user 6 and a symbol end 3. Sixteen users of 12 on each stream take
+about 2,000 cycles (22 us) of the 4,320 cycles of a symbol.
 
 SINR correction
 ---------------
@@ -208,7 +210,9 @@ entry by the mean error found at the true SINR that the entry maps to, which
 removes most of the error left by the scatter of single users around the
 curve. The generator writes ``model/correction.py``, with the measured curves,
 and ``tools/gen_correction.py rtl`` writes ``rtl/lane/lane_tables.sv`` from the
-model.
+model. ``make lane-correction`` runs both (about 7 minutes on two cores), and
+``make lane-tables-check`` fails when the committed table package differs
+from what the generator writes.
 
 Demapper
 --------
@@ -301,7 +305,109 @@ the empty report and the CRC) and then goes on with the next packet. When
 Resources and timing
 --------------------
 
-RESOURCES
+The lane was synthesized with ``synth_ecp5`` and each unit also alone. The
+engine is replaced by a small synthesizable stand-in
+(``tb/lane_dev/idft_timing_standin.sv``), so the figures are the lane's own.
+
+.. list-table:: Resources per lane
+   :header-rows: 1
+
+   * - Unit
+     - LUT4
+     - CCU2C
+     - Distributed RAM (DPR16X4)
+     - FF
+     - EBR
+     - MULT18X18D
+   * - Front end
+     - 1,681
+     - 63
+     - 0
+     - 567
+     - 0
+     - 0
+   * - Estimator
+     - 1,847
+     - 1,052
+     - 212
+     - 2,007
+     - 0
+     - 8
+   * - Divider
+     - 1,065
+     - 196
+     - 0
+     - 715
+     - 1
+     - 1
+   * - Demapper
+     - 3,992
+     - 593
+     - 26
+     - 1,264
+     - 0
+     - 2
+   * - Output writer
+     - 192
+     - 4
+     - 0
+     - 75
+     - 0
+     - 0
+   * - Whole lane
+     - 9,248
+     - 1,889
+     - 326
+     - 5,524
+     - 14
+     - 11
+
+The 14 EBR are the symbol buffer (12), the shared table of correction offsets
+and slicer amplitudes (1) and the divider's logarithm tables (1). The
+multipliers meet the limits of 8 for the estimator, 4 for the divider and 2
+for the demapper.
+
+The lane uses far more logic than the plan's estimate of 5,200 LUTs per lane
+(2,200 for the estimator, 1,400 for the divider, 1,600 for the demapper).
+The causes are the estimator's eight parallel slicers, squares and
+accumulator RAM for four samples per cycle, the demapper's six LLR paths and
+48-bit CRC at one sample per cycle, and the front end's two user lists, which
+the plan did not count. Four lanes at this size leave too little of the
+device for the four engines and the link units, so the lane must shrink
+before the whole design is placed.
+
+Place and route ran with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
+--out-of-context --freq 120`` through ``make lane-timing``.
+
+.. list-table:: Out-of-context place and route of the lane
+   :header-rows: 1
+
+   * - Seed
+     - Fmax of clk
+     - TRELLIS_COMB
+     - TRELLIS_FF
+     - TRELLIS_RAMW
+     - DP16KD
+     - MULT18X18D
+   * - 1
+     - 130.9 MHz
+     - 15,872
+     - 5,524
+     - 326
+     - 14
+     - 11
+   * - 2
+     - 126.3 MHz
+     - 15,872
+     - 5,524
+     - 326
+     - 14
+     - 11
+
+The worst path of seed 1 runs from the modulation register of the demapper
+through the region compare to the LLR register (7.64 ns). Because the engine
+is a stand-in and the lane is placed alone, the figure does not stand for the
+lane inside the full design.
 
 Verification
 ------------
@@ -331,29 +437,37 @@ FIFO is randomly not ready.
      - framing lost at word 1,500 of a symbol, then the next symbol
    * - closing
      - the input FIFO closes after word 4,000 of a symbol
+   * - engine refusal
+     - the stand-in drops ``open_ready`` in one cycle of six
+   * - full symbol buffer
+     - the stand-in holds every result for 30,000 cycles
+   * - output cut
+     - ``packet_open`` falls for about 16 cycles, on average every 3,000 cycles
 
-Every case compares every output FIFO entry and the count of flagged-user
-pulses, and a planted mismatch in the expected entries must make the run
-fail. The engine refusing a user, the symbol buffer running out of room and
-the output FIFO closing in mid-packet are not covered by the bench yet.
+Every case compares every output FIFO entry with the model. In the last three
+cases a lost packet may stand for an expected packet of the same user, and
+the bench then requires an overflow pulse or a cut for each such packet,
+one flagged-user pulse more, the empty report and a correct CRC. The entries
+of a packet cut by a closing output FIFO are taken back, as the FIFO reset
+would. A planted mismatch in the expected entries must make the run fail.
 
-``make lane-accuracy`` reports the mean error of the reported SINR against
-the true SINR on seeds from 1000 up, with 200 users for every modulation,
-size (48, 96, 192, 480 and 1,200) and true SINR (3, 5, 8, 11, 14, 17, 20, 23
-and 25 dB), and fails above 1 dB.
+The accuracy run of ``tools/accuracy_run.py`` on the model (seeds 1000 to
+1413, 138,000 users, sizes 48 to 1,200, true SINR 3 to 25 dB in 1 dB steps)
+gives these largest mean errors of the reported SINR, against the limit of
+1 dB:
 
-.. list-table:: Largest mean error of the reported SINR, 3 to 25 dB
+.. list-table::
    :header-rows: 1
 
    * - Modulation
      - Largest mean error
      - Where
    * - QPSK
-     - 0.20 dB
-     - 480 at 14 dB
+     - 0.18 dB
+     - size 1,152 at 4 dB
    * - 16QAM
-     - 0.22 dB
-     - 1,200 at 5 dB
+     - 0.21 dB
+     - size 96 at 5 dB
    * - 64QAM
-     - 0.47 dB
-     - 48 at 3 dB
+     - -0.37 dB
+     - size 48 at 8 dB

@@ -60,10 +60,14 @@ module lane
     logic [63:0] sums_done;
     logic        done_valid;
     logic [5:0]  done_tag;
+    // the head's flag is registered, the demapper waits a cycle in its entry state anyway
+    logic head_done;
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sums_done <= '0;
+            head_done <= 1'b0;
         end else begin
+            head_done <= sums_done[queue_read[5:0]];
             if (done_valid)
                 sums_done[done_tag] <= 1'b1;
             if (push_valid)
@@ -84,9 +88,11 @@ module lane
     logic [17:0] amplitude_read;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [15:0] amplitude_word;
+    logic [17:0] correction_read;
     always_ff @(posedge clk) begin
         amplitude_read  <= table_memory[amplitude_address];
-        correction_word <= table_memory[correction_address];
+        correction_read <= table_memory[correction_address];
+        correction_word <= correction_read;
     end
     assign amplitude_word = amplitude_read[15:0];
 
@@ -118,10 +124,13 @@ module lane
     logic [143:0] buffer_write_data, buffer_read_data;
     logic [143:0] buffer [BUFFER_BEATS];
 
+    // the read data is registered once more, so the block RAM output needs no mux in its cycle
+    logic [143:0] buffer_read_raw;
     always_ff @(posedge clk) begin
         if (buffer_write)
             buffer[buffer_write_address] <= buffer_write_data;
-        buffer_read_data <= buffer[buffer_read_address];
+        buffer_read_raw  <= buffer[buffer_read_address];
+        buffer_read_data <= buffer_read_raw;
     end
 
     logic [5:0]         lookup_tag;
@@ -173,7 +182,7 @@ module lane
         .clk, .rst_n, .lane_index,
         .head_valid     (queue_count != '0),
         .head_entry     (head),
-        .head_done      (sums_done[queue_read[5:0]]),
+        .head_done,
         .pop, .release_valid, .release_size,
         .divide_start, .divide_done,
         .sinr_raw, .sinr, .bias, .factor_mantissa, .factor_shift, .gain,

@@ -28,7 +28,7 @@ module lane_demapper
     output logic [49:0]  word_data,
     input  logic         word_ready
 );
-    localparam int DEPTH = 9;
+    localparam int DEPTH = 11;
     localparam logic signed [24:0] U_LIMIT = 25'sd16777215;
 
     typedef enum logic [3:0] {
@@ -50,8 +50,13 @@ module lane_demapper
     logic        push_valid;
     logic        push_first, push_last, push_checksum;
     logic [47:0] push_word;
+    // registered, so it may lag one write behind the count
     logic        room;
-    assign room = fifo_count < 6'd14;
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            room <= 1'b0;
+        else
+            room <= fifo_count < 6'd13;
 
     // pushes pass two registers, the second holding the data part of the checksum update
     logic        write_valid, write_first, write_last, write_checksum;
@@ -60,8 +65,6 @@ module lane_demapper
     logic [47:0] store_word;
     logic [31:0] store_term;
     logic [31:0] checksum;
-
-    localparam logic [31:0] CHECKSUM_START = crc_word(32'hFFFF_FFFF, 48'd0);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -89,11 +92,14 @@ module lane_demapper
             store_last     <= write_last;
             store_checksum <= write_checksum;
             store_word     <= write_word;
-            store_term     <= crc_word(32'd0, write_word);
+            store_term     <= crc_data(write_word);
+            // the checksum restarts after every checksum word, and symbol ends leave it alone
             if (store_valid) begin
                 fifo_write <= fifo_write + 6'd1;
-                if (!store_checksum)
-                    checksum <= (store_first ? CHECKSUM_START : crc_word(checksum, 48'd0)) ^ store_term;
+                if (store_checksum)
+                    checksum <= '1;
+                else if (!(store_first && store_last))
+                    checksum <= crc_state(checksum) ^ store_term;
             end
         end
     end
@@ -273,7 +279,7 @@ module lane_demapper
     end
 
     // sample pipeline
-    logic [1:0]  lane1;
+    logic [1:0]  lane1, lane1b;
     logic signed [17:0] sample_i2, sample_q2;
     logic signed [35:0] product_i3, product_q3;
     logic signed [24:0] scaled_i6, scaled_q6;
@@ -286,9 +292,10 @@ module lane_demapper
     end
 
     always_ff @(posedge clk) begin
-        lane1 <= issued[1:0];
-        sample_i2 <= buffer_data[36*lane1 + 18 +: 18];
-        sample_q2 <= buffer_data[36*lane1 +: 18];
+        lane1  <= issued[1:0];
+        lane1b <= lane1;
+        sample_i2 <= buffer_data[36*lane1b + 18 +: 18];
+        sample_q2 <= buffer_data[36*lane1b +: 18];
         product_i3 <= sample_i2 * signed'({1'b0, mantissa});
         product_q3 <= sample_q2 * signed'({1'b0, mantissa});
     end
@@ -396,21 +403,28 @@ module lane_demapper
         end
     end
 
-    // round and clip to five bits
-    logic [4:0] llr9 [2][3];
+    // round, then clip to five bits
+    logic signed [22:0] rounded9 [2][3];
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < 2; d++)
+            for (int b = 0; b < 3; b++)
+                rounded9[d][b] <= 23'((llr8[d][b] + 31'sd128) >>> 8);
+    end
+
+    logic [4:0] llr10 [2][3];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
             for (int b = 0; b < 3; b++) begin
                 logic signed [22:0] value;
                 logic               positive, in_range;
-                value    = 23'((llr8[d][b] + 31'sd128) >>> 8);
+                value    = rounded9[d][b];
                 positive = !value[22];
                 in_range = positive ? value[22:4] == '0 && value[3:0] <= clip
                                     : value[22:4] == '1 && 5'(-value[4:0]) <= {1'b0, clip};
                 if (in_range)
-                    llr9[d][b] <= value[4:0];
+                    llr10[d][b] <= value[4:0];
                 else
-                    llr9[d][b] <= positive ? {1'b0, clip} : 5'(-{1'b0, clip});
+                    llr10[d][b] <= positive ? {1'b0, clip} : 5'(-{1'b0, clip});
             end
         end
     end
@@ -419,9 +433,9 @@ module lane_demapper
     logic [29:0] sample_bits;
     always_comb begin
         unique case (modulation)
-            2'd0:    sample_bits = {20'd0, llr9[0][0], llr9[1][0]};
-            2'd1:    sample_bits = {10'd0, llr9[0][0], llr9[1][0], llr9[0][1], llr9[1][1]};
-            default: sample_bits = {llr9[0][0], llr9[1][0], llr9[0][1], llr9[1][1], llr9[0][2], llr9[1][2]};
+            2'd0:    sample_bits = {20'd0, llr10[0][0], llr10[1][0]};
+            2'd1:    sample_bits = {10'd0, llr10[0][0], llr10[1][0], llr10[0][1], llr10[1][1]};
+            default: sample_bits = {llr10[0][0], llr10[1][0], llr10[0][1], llr10[1][1], llr10[0][2], llr10[1][2]};
         endcase
     end
 

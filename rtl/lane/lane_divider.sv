@@ -38,27 +38,50 @@ module lane_divider
     logic [1:0]         size_class;
 
     // leading one
-    function automatic logic [5:0] leading_one(input logic [45:0] x);
-        logic [5:0] position;
-        position = '0;
-        for (int k = 0; k < 46; k++)
-            if (x[k])
-                position = 6'(k);
-        return position;
+    function automatic logic [5:0] leading_one(input logic [47:0] x);
+        logic [5:0] group_valid;
+        logic [2:0] inner [6];
+        logic [2:0] group;
+        for (int g = 0; g < 6; g++) begin
+            group_valid[g] = |x[8*g +: 8];
+            inner[g] = '0;
+            for (int k = 0; k < 8; k++)
+                if (x[8*g + k])
+                    inner[g] = 3'(k);
+        end
+        group = '0;
+        for (int g = 0; g < 6; g++)
+            if (group_valid[g])
+                group = 3'(g);
+        return {group, inner[group]};
     endfunction
 
-    // log2 in three stages, for operands of up to 34 bits
+    // logarithm table in the lower and antilogarithm table in the upper half of one block RAM
+    logic [17:0] function_table [512];
+    initial begin
+        for (int k = 0; k < 256; k++) begin
+            function_table[k]       = 18'(LOG_TABLE[k]);
+            function_table[256 + k] = 18'(EXP_TABLE[k]);
+        end
+    end
+
+    // log2 in four stages, for operands of up to 34 bits
     logic [33:0] log_in;
-    logic [33:0] log_x1;
+    logic [33:0] log_x0, log_x1;
     logic [5:0]  log_e1, log_e2;
-    logic [7:0]  log_m2;
+    logic [7:0]  log_address;
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] log_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
     logic [17:0] log_out;
+    assign log_address = 8'((log_x1 << (6'd33 - log_e1)) >> 25);
     always_ff @(posedge clk) begin
-        log_x1  <= log_in;
-        log_e1  <= leading_one(46'(log_in));
-        log_e2  <= log_e1;
-        log_m2  <= 8'((log_x1 << (6'd33 - log_e1)) >> 25);
-        log_out <= {log_e2, 12'd0} + 18'(LOG_TABLE[log_m2]);
+        log_x0    <= log_in;
+        log_x1    <= log_x0;
+        log_e1    <= leading_one(48'(log_x0));
+        log_e2    <= log_e1;
+        log_entry <= function_table[{1'b0, log_address}];
+        log_out   <= {log_e2, log_entry[11:0]};
     end
 
     // shared multiplier
@@ -76,7 +99,7 @@ module lane_divider
 
     logic signed [20:0] log_signal, log_product, log_energy;
     logic signed [20:0] log_energy_shifted, log_base, log_ratio;
-    logic signed [20:0] log_correction, log_sinr, log_bias, log_gain, log_factor;
+    logic signed [20:0] log_sinr, log_bias, log_gain, log_factor;
     logic [5:0]         error_shift;
     logic signed [33:0] delta;
     logic [32:0]        signal;
@@ -86,10 +109,14 @@ module lane_divider
     logic signed [8:0]  exp_whole;
     logic signed [11:0] sinr_raw_wide, sinr_wide, bias_wide;
 
-    // one antilog table with a registered address and output
     logic [7:0]  exp_address;
-    always_ff @(posedge clk)
-        exp_mantissa <= EXP_TABLE[exp_address];
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic [17:0] exp_entry;
+    /* verilator lint_on UNUSEDSIGNAL */
+    always_ff @(posedge clk) begin
+        exp_entry    <= function_table[{1'b1, exp_address}];
+        exp_mantissa <= exp_entry[16:0];
+    end
 
     logic [5:0] error_top;
 
@@ -129,6 +156,12 @@ module lane_divider
         endcase
     end
 
+    // antilog arguments go to the table address in the cycle they are formed
+    logic signed [20:0] log_correction_next, log_gain_next, log_factor_next;
+    assign log_correction_next = (21'(log_out) <<< 1) - log_energy_shifted;
+    assign log_gain_next       = 21'((product + gain_offset) >>> 6);
+    assign log_factor_next     = log_gain + log_ratio;
+
     function automatic logic [9:0] saturate10(input logic signed [11:0] value);
         if (value < -512)
             return 10'h200;
@@ -155,10 +188,10 @@ module lane_divider
             5'd2:  begin log_in = 34'(product[32:0]); multiply = 1'b0; end
             5'd3:  begin log_in = 34'(energy_value); multiply = 1'b0; end
             5'd4:  begin log_in = delta < 0 ? 34'(-delta) : delta; multiply = 1'b0; end
-            5'd11: begin log_in = 34'(noise_mantissa); multiply = 1'b0; end
-            5'd15: begin multiply_a = 18'(log_sinr >>> 2); multiply_b = K40; end
-            5'd16: begin multiply_a = 18'(log_bias >>> 2); multiply_b = K80; end
-            5'd20: begin multiply_a = 18'(scale_q); multiply_b = KQ; end
+            5'd12: begin log_in = 34'(noise_mantissa); multiply = 1'b0; end
+            5'd17: begin multiply_a = 18'(log_sinr >>> 2); multiply_b = K40; end
+            5'd18: begin multiply_a = 18'(log_bias >>> 2); multiply_b = K80; end
+            5'd23: begin multiply_a = 18'(scale_q); multiply_b = KQ; end
             default: multiply = 1'b0;
         endcase
     end
@@ -175,7 +208,7 @@ module lane_divider
                 step <= '0;
             end else if (busy) begin
                 step <= step + 5'd1;
-                if (step == 5'd26) begin
+                if (step == 5'd29) begin
                     busy <= 1'b0;
                     done <= 1'b1;
                 end
@@ -196,27 +229,24 @@ module lane_divider
         unique case (step)
             5'd0: begin
                 signal    <= correlation_value != '0 ? 33'(correlation_value) : 33'd1;
-                error_top <= leading_one(error_value);
+                error_top <= leading_one(48'(error_value));
             end
             5'd1: error_shift    <= error_top > 6'd17 ? error_top - 6'd17 : 6'd0;
             5'd2: error_mantissa <= 18'(error_value >> error_shift);
             5'd3: delta          <= 34'(signal) - 34'(product[32:0]);
-            5'd4: log_signal  <= 21'(log_out);
-            5'd5: log_product <= 21'(log_out);
-            5'd6: begin
+            5'd5: log_signal     <= 21'(log_out);
+            5'd6: log_product    <= 21'(log_out);
+            5'd7: begin
                 log_energy         <= 21'(log_out);
                 log_energy_shifted <= 21'(log_out) + (21'(error_shift) <<< 12);
             end
-            5'd7: begin
-                log_correction <= (21'(log_out) <<< 1) - log_energy_shifted;
-                log_base       <= (log_signal <<< 1) - log_energy_shifted;
-                log_ratio      <= log_energy - log_signal;
-            end
             5'd8: begin
-                exp_address <= log_correction[11:4];
-                exp_whole   <= 9'(log_correction >>> 12);
+                log_base    <= (log_signal <<< 1) - log_energy_shifted;
+                log_ratio   <= log_energy - log_signal;
+                exp_address <= log_correction_next[11:4];
+                exp_whole   <= 9'(log_correction_next >>> 12);
             end
-            5'd10: begin
+            5'd11: begin
                 if (delta == 0 || exp_whole < 0)
                     correction_mantissa <= '0;
                 else if (exp_whole >= 18)
@@ -224,21 +254,23 @@ module lane_divider
                 else
                     correction_mantissa <= 19'((35'(exp_mantissa) << exp_whole) >> 16);
             end
-            5'd14: begin
+            5'd16: begin
                 log_sinr <= log_base - 21'(log_out);
                 log_bias <= log_signal - log_product;
             end
-            5'd17: sinr_raw_wide <= 12'((product + 36'sd524288) >>> 20);
-            5'd18: bias_wide     <= 12'((product + 36'sd524288) >>> 20);
-            5'd19: sinr_wide     <= sinr_raw_wide + 12'(correction_offset);
-            5'd22: log_gain      <= 21'((product + gain_offset) >>> 6);
-            5'd23: begin
-                log_factor  <= log_gain + log_ratio;
-                exp_address <= log_gain[11:4];
-                exp_whole   <= 9'(log_gain >>> 12);
-            end
-            5'd24: exp_address <= log_factor[11:4];
+            5'd19: sinr_raw_wide <= 12'((product + 36'sd524288) >>> 20);
+            5'd20: bias_wide     <= 12'((product + 36'sd524288) >>> 20);
+            5'd22: sinr_wide     <= sinr_raw_wide + 12'(correction_offset);
             5'd25: begin
+                log_gain    <= log_gain_next;
+                exp_address <= log_gain_next[11:4];
+                exp_whole   <= 9'(log_gain_next >>> 12);
+            end
+            5'd26: begin
+                log_factor  <= log_factor_next;
+                exp_address <= log_factor_next[11:4];
+            end
+            5'd28: begin
                 if (exp_whole >= 16)
                     gain <= 24'hFFFFFF;
                 else if (exp_whole >= 8)
@@ -246,7 +278,7 @@ module lane_divider
                 else
                     gain <= 24'(exp_mantissa) >> (9'sd8 - exp_whole);
             end
-            5'd26: begin
+            5'd29: begin
                 factor_mantissa <= exp_mantissa;
                 factor_shift    <= 8'((log_factor >>> 12) - 21'sd8);
                 sinr_raw        <= saturate10(sinr_raw_wide);

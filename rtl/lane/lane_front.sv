@@ -201,6 +201,12 @@ module lane_front
             if (sample_ready)
                 sample_valid <= 1'b0;
 
+            // the sample register follows the record whenever it is free, and only sample_valid says it holds one
+            if (!sample_valid || sample_ready) begin
+                sample_stream <= stream;
+                sample_data   <= record_data[31:0];
+            end
+
             unique case (state)
                 IDLE: begin
                     if (record_valid) begin
@@ -214,11 +220,8 @@ module lane_front
                                         state       <= OPENING;
                                     end
                                 end else if (in_symbol && owner_listed && record_ready) begin
-                                    if (!owner_done && owner_state == USER_OPEN) begin
-                                        sample_valid  <= 1'b1;
-                                        sample_stream <= stream;
-                                        sample_data   <= record_data[31:0];
-                                    end
+                                    if (!owner_done && owner_state == USER_OPEN)
+                                        sample_valid <= 1'b1;
                                     if (owner_last) begin
                                         received[stream] <= '0;
                                         current[stream]  <= current[stream] + 5'd1;

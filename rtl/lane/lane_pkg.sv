@@ -28,4 +28,44 @@ package lane_pkg;
         return value;
     endfunction
 
+    // the update as two xor matrices, so each output is one balanced xor tree
+    function automatic logic [31:0][31:0] state_masks();
+        logic [31:0][31:0] masks;
+        for (int i = 0; i < 32; i++) begin
+            logic [31:0] column;
+            column = crc_word(32'd1 << i, 48'd0);
+            for (int j = 0; j < 32; j++)
+                masks[j][i] = column[j];
+        end
+        return masks;
+    endfunction
+
+    function automatic logic [31:0][47:0] data_masks();
+        logic [31:0][47:0] masks;
+        for (int k = 0; k < 48; k++) begin
+            logic [31:0] column;
+            column = crc_word(32'd0, 48'd1 << k);
+            for (int j = 0; j < 32; j++)
+                masks[j][k] = column[j];
+        end
+        return masks;
+    endfunction
+
+    localparam logic [31:0][31:0] STATE_MASKS = state_masks();
+    localparam logic [31:0][47:0] DATA_MASKS  = data_masks();
+
+    function automatic logic [31:0] crc_state(input logic [31:0] crc);
+        logic [31:0] result;
+        for (int j = 0; j < 32; j++)
+            result[j] = ^(crc & STATE_MASKS[j]);
+        return result;
+    endfunction
+
+    function automatic logic [31:0] crc_data(input logic [47:0] word);
+        logic [31:0] result;
+        for (int j = 0; j < 32; j++)
+            result[j] = ^(word & DATA_MASKS[j]);
+        return result;
+    endfunction
+
 endpackage

@@ -1,6 +1,5 @@
-// Replays precomputed transform results with the engine's ports. Kept users are
-// served two at a time, a beat each in turn, so a short younger user can finish
-// before a long older one.
+// engine stand-in that replays model results; the two oldest kept users take
+// beats in turn, so a short younger user can finish before a long older one
 module idft_engine (
     input  logic         clk,
     input  logic         rst_n,

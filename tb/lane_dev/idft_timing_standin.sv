@@ -1,5 +1,4 @@
-// Synthesizable engine stand-in for timing the lane alone. It streams one kept
-// user at a time and fills the beats from an LFSR mixed with the last sample.
+// synthesizable engine stand-in for timing the lane alone
 module idft_engine (
     input  logic         clk,
     input  logic         rst_n,

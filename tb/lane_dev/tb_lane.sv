@@ -74,7 +74,8 @@ module tb_lane;
             packet_open <= 1'b1;
     end
 
-    // a lost packet may stand for an expected packet of the same user
+    // a lost packet may stand for an expected packet of the same user; a dropped user that the
+    // model flags anyway (corrupt or lost) pulses the overflow event without a replacement
     function automatic logic replaces(input logic [49:0] word, input logic [49:0] wanted);
         return word[49] && !word[48] && wanted[49] && !wanted[48] && word[47:20] == wanted[47:20]
             && word[19:18] == 2'd2 && word[17:0] == '0;
@@ -146,13 +147,13 @@ module tb_lane;
 
     initial begin
         repeat (5) @(posedge clk);
-        rst_n <= 1'b1;
+        @(negedge clk) rst_n = 1'b1;
         wait (sent >= record_count && idle > 20000);
         $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, mismatches %0d",
                  sent, received, next_expected, expected_count, flagged, overflows, cuts, replaced,
                  dut.engine.overtakes, dut.engine.errors, errors);
         if (errors != 0 || next_expected != expected_count || replacement_left != 0 || dut.engine.errors != 0
-                || flagged != flagged_count + replaced || overflows + cuts != replaced)
+                || flagged != flagged_count + replaced || overflows + cuts < replaced || cuts > replaced)
             $fatal(1, "FAIL");
         $display("PASS");
         $finish;
