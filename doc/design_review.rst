@@ -24,7 +24,7 @@ pass over the requirements and the plan.
      - After a good header the parser sends each lane the full user list of
        its two streams during the guard. On loss every listed user without a
        good end marker gets a packet with status lost.
-     - open
+     - ``make sim`` (CI case, forwarded clock stopped mid-symbol), ``make lane-dev`` (abort case)
    * - D2
      - One corrupt sync word. Loss holds rx in reset, which stops the clock
        the monitor watches, so the rx domain never leaves reset without a host
@@ -33,7 +33,7 @@ pass over the requirements and the plan.
      - The clock monitor counts a divided forwarded clock that no reset or
        edge-clock stop holds, sampled in ctrl_clk. The gearing start-up
        sequencer runs in ctrl_clk. Framing loss alone no longer resets rx.
-     - open
+     - ``make sim`` (CI case, clock stop) and ``sync_miss`` case, recovery with no host access
    * - D3
      - An rx reset clears a Gray write pointer of 700 to 0 while the core
        keeps reading. The core sees more entries than the FIFO holds and then
@@ -42,7 +42,7 @@ pass over the requirements and the plan.
      - Every async FIFO is reset as a whole. Both ports close, entries already
        written are drained, both pointers clear, and the FIFO reopens only
        after both domains have seen the acknowledge.
-     - open
+     - ``make sim-common`` (FIFO bench, each side reset alone, stopped write clock), ``resets`` case
    * - D4
      - A 12-sample user passes the engine, estimator and demapper before the
        CRC of its payload block arrives, so its packet leaves unflagged with
@@ -51,7 +51,7 @@ pass over the requirements and the plan.
      - The end marker is written only after the CRC of the block holding the
        user's last sample is checked and carries the verdict. No user reaches
        the engine before it.
-     - open
+     - ``make sim`` (CI case, corrupt block), ``make rx-tb``, ``tests/model/test_splitter.py``
    * - D5
      - After pi/2-BPSK is added, an unchanged parser discards headers with
        modulation code 3 and the correction table has no entry for it.
@@ -65,14 +65,14 @@ pass over the requirements and the plan.
      - moderate
      - Output-affecting limits are captured when a header is accepted and
        travel with the symbol start record (see R5).
-     - open
+     - ``clip_switch`` case in ``make sim``
    * - D7
      - Stream 0 has users of 1,152 then 48. An interleaving scheduler finishes
        the 48 first, so it leaves ahead of the 1,152.
      - serious
      - The demapper takes users strictly in end-marker order. The engine
        scheduler is oldest first.
-     - open
+     - ``make sim`` (1,152 then 48 on stream 0), ``make lane-dev``
    * - D8
      - With whole passes interleaved round-robin, the first of two
        1,200-sample users finishes at 30.0 us instead of 16.7 us and full load
@@ -80,20 +80,22 @@ pass over the requirements and the plan.
      - moderate
      - Oldest-first scheduling, with younger users filling only pipeline gaps.
        The latency is derived again from the final design.
-     - open
+     - ``tools/latency_model.py`` (61.4 us), ``make idft-dev-sim`` (worst mix), ``make sim-full``
    * - D9
      - A radix-5 pass followed by a radix-2 pass of another user writes eight
        samples into four single-port banks for 4 to 8 cycles.
      - moderate
-     - Every radix is padded to one pipeline latency.
-     - open
+     - Each radix keeps its own latency and a pass starts only when its first
+       write falls after the last write of the pass before, which gives the
+       same guarantee as padding without its cost in cycles.
+     - ``make idft-tb`` and ``make idft-dev-sim`` (mixed back-to-back users)
    * - D10
      - The last pass, the estimator and the demapper share one symbol buffer
        and collide in 2 of 4 cycles.
      - moderate
      - The estimator taps the last pass's output stream and accumulates the
        error against the nominal decision.
-     - open
+     - ``make lane-dev``, ``make sim``
    * - D11
      - One 1,200-sample user per stream, then 600 + 600 on streams 0 to 5 and
        ten 108 plus six 12 on streams 6 and 7. Round-robin by segment starves
@@ -101,17 +103,66 @@ pass over the requirements and the plan.
      - serious
      - The transmitter serves the oldest symbol first and shares the link
        among lanes of one symbol by deficit round-robin in words.
-     - open
+     - ``tools/latency_model.py`` and ``make sim-full`` (DR11 sequence, 61.3 us worst)
    * - D12
      - General twiddles for four samples per cycle through radix 5 need 32
        multipliers per engine, 168 on a device of 156.
      - serious
      - Prime-factor map between 2^a, 3^b and 5^c and small per-factor twiddle
        tables in distributed RAM, 16 multipliers per engine.
-     - open
+     - ``make synth`` utilization check (16 MULT18X18D per engine)
    * - D13
      - The input buffer and work memory need 16 to 20 EBR against 14 per
        engine.
      - moderate
-     - The engine is budgeted at 16 EBR, twiddles in distributed RAM.
-     - open
+     - The engine is budgeted at 16 EBR, twiddles in logic.
+     - ``make synth`` utilization check (16 EBR per engine)
+   * - R1
+     - Symbol n ends with one 1,200-sample user per stream, so all eight end
+       markers are written just before the next sync, which is corrupted. A
+       loss that resets the FIFOs at once would clear the markers in flight
+       and flush 9,600 good samples.
+     - serious
+     - Already handled. A FIFO closed by a reset keeps its write pointer and
+       the reader drains every entry written before the close. The receiver
+       writes an abort behind the last end marker.
+     - ``sync_miss`` case in ``make sim``
+   * - R2
+     - A reset of one domain alone reopens a FIFO in the middle of a record,
+       so the reader takes LLR words as a packet header or samples of a user
+       whose list is gone.
+     - serious
+     - After a reopen the receiver writes nothing until the next symbol start
+       and the demapper nothing until the next packet start, the reader
+       reports the cut users as lost, and the transmitter holds the FIFO
+       closed until its segment ends. A core reset loses the user lists in
+       flight without lost packets (open).
+     - ``resets`` case in ``make sim``
+   * - R3
+     - A 1 ms transmit reset under full load overflows the lane FIFOs, drops
+       user lists and end markers, and leaves a backlog that misses the
+       latency limit for dozens of symbols.
+     - serious
+     - The lane front end never stalls its input FIFO. A user that cannot be
+       buffered is dropped and reported lost, and lists and markers always
+       have room.
+     - ``tx_hold`` case in ``make sim-faults`` (exact from the first frame
+       after release)
+   * - R4
+     - The STOP release of the two edge-clock banks of a link, sampled on
+       different 300 MHz edges, starts one bank a cycle late. Ideal models
+       and static timing do not show it.
+     - serious
+     - STOP is retimed by one flop per bank in the source edge-clock domain,
+       with a routed-delay bound of 1.4 ns to each ECLKSYNCB. The simulation
+       model can start one bank late.
+     - ``make pnr-pins`` (1.14 to 1.30 ns), ``make sim-faults`` (a forced late
+       output bank loses the link, a late input bank is absorbed)
+   * - R5
+     - A clip level written while symbol n's LLRs are leaving and symbol
+       n+1's payload is arriving has two natural readings of "next symbol
+       boundary", and the model can predict neither.
+     - moderate
+     - Output-affecting limits are captured when a header is accepted and
+       travel with the symbol start record to every lane.
+     - ``clip_switch`` case in ``make sim``
