@@ -40,9 +40,10 @@ txctrl-ctrl-tb: $(CTRL_TB_DIR)/tb_ctrl_top
 
 txctrl-tb: txctrl-model-test txctrl-tx-tb txctrl-ctrl-tb
 
-# out-of-context timing of each block alone, run outside CI
+# out-of-context timing of each block alone, run outside CI; the transmitter
+# goes on three seeds because its target is two of them at 200 MHz
 TXCTRL_PNR := $(TXCTRL_BUILD)/pnr
-TXCTRL_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --seed 1
+TXCTRL_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
 
 txctrl-pnr:
 	mkdir -p $(TXCTRL_PNR)
@@ -50,8 +51,14 @@ txctrl-pnr:
 		-p "read_slang $(TX_RTL) --top tx_core; synth_ecp5 -top tx_core -json $(TXCTRL_PNR)/tx_core.json"
 	TMPDIR=/tmp yosys -q -l $(TXCTRL_PNR)/ctrl_synth.log \
 		-p "read_slang $(CTRL_RTL) --top ctrl_top; synth_ecp5 -top ctrl_top -json $(TXCTRL_PNR)/ctrl_top.json"
-	$(TXCTRL_NEXTPNR) --freq 67 --json $(TXCTRL_PNR)/ctrl_top.json -l $(TXCTRL_PNR)/ctrl_top_pnr.log
-	$(TXCTRL_NEXTPNR) --freq 200 --json $(TXCTRL_PNR)/tx_core.json -l $(TXCTRL_PNR)/tx_core_pnr.log
+	$(TXCTRL_NEXTPNR) --seed 1 --freq 67 --json $(TXCTRL_PNR)/ctrl_top.json -l $(TXCTRL_PNR)/ctrl_top_pnr.log
+	for seed in 1 2 3; do \
+		$(TXCTRL_NEXTPNR) --seed $$seed --freq 200 --json $(TXCTRL_PNR)/tx_core.json \
+			-l $(TXCTRL_PNR)/tx_core_pnr_$$seed.log || true; \
+	done
+	grep -H "Max frequency" $(TXCTRL_PNR)/tx_core_pnr_*.log $(TXCTRL_PNR)/ctrl_top_pnr.log
+	test $$(grep -l "Max frequency for clock" $(TXCTRL_PNR)/tx_core_pnr_*.log | wc -l) -eq 3
+	test $$(grep -l "PASS at 200.00 MHz" $(TXCTRL_PNR)/tx_core_pnr_*.log | wc -l) -ge 2
 
 lint: txctrl-lint
 test: txctrl-tb

@@ -152,9 +152,22 @@ class TransmitResult:
     words: list
     completions: list = field(default_factory=list)
     grants: list = field(default_factory=list)
+    passed_over: list = field(default_factory=list)
 
 
-class _Lane:
+LOOKAHEAD = 4
+SETTLE = 8
+POSITION_MASK = 0x7FF
+
+
+def _behind(a, b):
+    """True when position a is at or past position b, modulo 2048."""
+    return ((a - b) & POSITION_MASK) < 1024
+
+
+class _Source:
+    """A lane FIFO as the transmitter sees it, first word fall-through."""
+
     def __init__(self, entries, arrivals):
         self.entries = list(entries)
         self.arrivals = list(arrivals) if arrivals is not None else [0] * len(self.entries)
@@ -164,28 +177,91 @@ class _Lane:
             raise ValueError("arrival cycles must not decrease")
         self.read = 0
         self.visible = 0
-        self.in_packet = False
-        self.remaining = 0
-        self.stream = self.user = self.symbol = 0
-        self.deficit = 0
 
     def advance(self, cycle):
         while self.visible < len(self.entries) and self.arrivals[self.visible] <= cycle:
             self.visible += 1
 
+    def valid(self):
+        return self.visible > self.read
+
+    def head(self):
+        return self.entries[self.read]
+
     def level(self):
         return min(self.visible - self.read, FIFO_DEPTH)
 
-    def head(self):
-        return self.entries[self.read] if self.read < self.visible else None
-
-    def pop(self):
-        entry = self.entries[self.read]
-        self.read += 1
-        return entry
-
     def drained(self):
         return self.read >= len(self.entries)
+
+
+def _decode(entry, position):
+    """Fields of a lookahead slot, taken when the entry is written into it."""
+    count = (entry >> 8) & 0x3FF
+    last = count <= SEGMENT_WORDS - 3
+    length = count + 3 if last else SEGMENT_WORDS
+    return {
+        "data": entry & WORD_MASK,
+        "start": is_packet_start(entry),
+        "end": is_symbol_end(entry),
+        "symbol": (entry >> 29) & 0xFF,
+        "stream": (entry >> 41) & 7,
+        "user": (entry >> 37) & 0xF,
+        "status": (entry >> 18) & 3,
+        "length": length,
+        "last": last,
+        "after": 0 if last else count + 3 - SEGMENT_WORDS,
+        "finish": (position + length) & POSITION_MASK,
+    }
+
+
+def _whole_on_write(entry, slack):
+    """Readiness of an entry as it enters a slot.
+
+    slack is present less the write position less 3, one cycle old, and
+    present less the new position is at least slack + 2.
+    """
+    if slack >= 1024:
+        return False
+    count = (entry >> 8) & 0x3FF
+    return slack > count if count <= SEGMENT_WORDS - 3 else slack >= SEGMENT_WORDS - 2
+
+
+class _Lane:
+    def __init__(self):
+        self.pull_valid = False
+        self.pull_data = 0
+        self.pulled = 0
+        self.slots = [None] * LOOKAHEAD
+        self.slot_ready = [False] * LOOKAHEAD
+        self.write = self.read = self.inspect = 0
+        self.room = True
+        self.pulled_seen = self.level_seen = self.present = 0
+        self.slack = 0
+        self.in_packet = False
+        self.stream = self.user = self.symbol = 0
+        self.next_length = self.next_after = 0
+        self.next_last = False
+        self.next_finish = 0
+        self.next_ready = False
+        self.deficit = 0
+        self.ends = []
+
+
+def _view(lane):
+    """Next segment of a lane as the arbiter sees it a cycle later."""
+    if lane.in_packet:
+        return {"ready": lane.next_ready, "first": False, "last": lane.next_last,
+                "length": lane.next_length, "after": lane.next_after,
+                "finish": lane.next_finish, "symbol": lane.symbol, "stream": lane.stream,
+                "user": lane.user, "status": GOOD}
+    slot = lane.slots[lane.inspect % LOOKAHEAD]
+    if lane.write == lane.inspect or not _behind(lane.write, lane.inspect) or not slot["start"]:
+        return None
+    view = dict(slot)
+    view["ready"] = lane.slot_ready[lane.inspect % LOOKAHEAD]
+    view["first"] = True
+    return view
 
 
 def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
@@ -193,152 +269,252 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
 
     arrivals, if given, holds per lane the tx_sclk cycle at which each entry
     becomes visible to the reader (entries stay in order), and the FIFO shows
-    at most FIFO_DEPTH of them. Without a cycle
-    count the run stops after every entry is read and the last segment has
-    left, rounded up to the next sync slot. With trace set the result is a
-    TransmitResult holding the symbol completion cycles and the grants.
+    at most FIFO_DEPTH of them. Without a cycle count the run stops after
+    every entry is read and the last segment has left, rounded up to the next
+    sync slot. With trace set the result is a TransmitResult holding the
+    symbol completion cycles, the grants (decision cycle, lane, length) and
+    the decisions that passed over a lane of an older symbol whose segment
+    was already whole in its FIFO.
+
+    The registers and their updates follow rtl/tx/tx_core.sv, so that word k
+    of the result is link_word after clock edge k + 1 from the reset release.
     """
     if len(lane_fifo_entries) != LANES:
         raise ValueError("four lanes are expected")
-    lanes = [_Lane(e, None if arrivals is None else arrivals[k])
-             for k, e in enumerate(lane_fifo_entries)]
+    sources = [_Source(e, None if arrivals is None else arrivals[k])
+               for k, e in enumerate(lane_fifo_entries)]
+    lanes = [_Lane() for _ in range(LANES)]
 
     result = TransmitResult(words=[])
     slot = 0
-    active = False
-    active_lane = 0
-    header_pending = False
-    segment_left = 0
+    sync_now = True
+    active = header_pending = segment_one = False
+    active_lane = segment_left = 0
     segment_word = 0
+    granted = granted_last = granted_later = granted_stay = granted_turn_ready = False
+    granted_lane = 0
     turn = 0
-    pending_ends = [[] for _ in range(LANES)]
-    view = [None] * LANES
-    packet_gap = False
-    late_levels = [0] * LANES
+    running = False
+    views = [None] * LANES
+    choices = [None] * LANES
+    older_seen = [[False] * LANES for _ in range(LANES)]
 
-    last_arrival = max((a[-1] for a in (ln.arrivals for ln in lanes) if a), default=0)
+    last_arrival = max((s.arrivals[-1] for s in sources if s.arrivals), default=0)
     last_read = 0
     cycle = 0
     while True:
         if cycles is not None and cycle >= cycles:
             break
-        if cycles is None and not active and all(ln.drained() for ln in lanes) and slot == 0:
+        if (cycles is None and not active and not granted and slot == 0
+                and all(s.drained() and not ln.pull_valid and ln.read == ln.write
+                        and not ln.in_packet for s, ln in zip(sources, lanes))):
             break
         if cycles is None and cycle > last_arrival + STALL_LIMIT and cycle - last_read > STALL_LIMIT:
             raise ValueError("entries left that can never be sent, a packet is cut short")
 
-        for ln in lanes:
-            ln.advance(cycle)
-        levels = [ln.level() for ln in lanes]
-        heads = [ln.head() for ln in lanes]
-        sync_now = slot == 0
+        for source in sources:
+            source.advance(cycle)
+
+        # arbitration on the registered views
         pop_active = active and not header_pending and not sync_now
-        final = pop_active and segment_left == 1
-        # after a packet ends the arbiter waits until its view holds the entry
-        # behind the packet's last word
-        decide = (not active and not packet_gap) or (final and lanes[active_lane].in_packet)
-        packet_gap = final and not lanes[active_lane].in_packet
+        final_word = pop_active and segment_one
+        decide = (not active or final_word) and not (granted or granted_last or granted_later)
+        ready = [v is not None and v["ready"] for v in choices]
+        oldest = [ready[k] and not any(older_seen[k]) for k in range(LANES)]
+        grant = None
+        stay = False
+        if decide and any(oldest):
+            stay = oldest[turn] and choices[turn]["stay"]
+            grant = turn if stay else next((turn + step) % LANES for step in range(1, LANES + 1)
+                                           if oldest[(turn + step) % LANES])
+            result.grants.append((cycle, grant, choices[grant]["length"]))
+            if trace:
+                for k, ln in enumerate(lanes):
+                    if ready[k] or k == grant:
+                        continue
+                    source = sources[k]
+                    waiting = _whole_segment_waiting(ln, source, cycle - SETTLE)
+                    if waiting is not None and older(waiting, choices[grant]["symbol"]):
+                        result.passed_over.append((cycle, k, waiting))
 
         # link word
+        if granted:
+            view = views[granted_lane]
+            header_word = segment_header(view["stream"], view["user"], view["symbol"],
+                                         view["first"], view["last"], view["length"])
         if sync_now:
             word = OUTPUT_SYNC
+        elif granted:
+            word = header_word
         elif active and header_pending:
             word = segment_word
         elif pop_active:
-            word = heads[active_lane] & WORD_MASK
+            ln = lanes[active_lane]
+            if ln.read == ln.write:
+                raise AssertionError(f"cycle {cycle}: lane {active_lane} lookahead empty in a segment")
+            word = ln.slots[ln.read % LOOKAHEAD]["data"]
+            last_read = cycle
         else:
             word = IDLE
         result.words.append(word)
 
-        # the arbiter decides on the lane view registered in the cycle before
-        grant = None
-        eligible = [v is not None for v in view]
-        oldest = [eligible[k] and not any(eligible[m] and older(view[m]["symbol"], view[k]["symbol"])
-                                          for m in range(LANES))
-                  for k in range(LANES)]
-        if decide and any(oldest):
-            cost = [v["length"] + 1 if v else 0 for v in view]
-            if oldest[turn] and lanes[turn].deficit >= cost[turn]:
-                grant = turn
-                lanes[turn].deficit -= cost[turn]
-            else:
-                order = [(turn + step) % LANES for step in range(1, LANES + 1)]
-                grant = next(k for k in order if oldest[k])
-                if not eligible[turn]:
-                    lanes[turn].deficit = 0
-                ln = lanes[grant]
-                ln.deficit = min(ln.deficit, QUANTUM) + QUANTUM - cost[grant]
-                turn = grant
-        granted = view[grant] if grant is not None else None
+        # descriptors and their comparisons, each a register stage
+        new_views = [_view(ln) for ln in lanes]
+        new_choices = []
+        for ln, view in zip(lanes, views):
+            choice = None
+            if view is not None:
+                choice = dict(view)
+                cost = view["length"] + 1
+                choice["stay"] = ln.deficit >= cost
+                choice["spend"] = ln.deficit - cost
+                choice["refill"] = min(ln.deficit, QUANTUM) + QUANTUM - cost
+                after = view["after"]
+                choice["next_length"] = min(after, SEGMENT_WORDS)
+                choice["next_after"] = max(after - SEGMENT_WORDS, 0)
+            new_choices.append(choice)
+        new_ready = [v is not None and v["ready"] for v in views]
+        new_older = [[new_ready[m] and new_ready[k] and older(views[m]["symbol"], views[k]["symbol"])
+                      for m in range(LANES)] for k in range(LANES)]
 
-        # lane view for the next cycle
-        view = [None] * LANES
-        for k, ln in enumerate(lanes):
-            if ln.in_packet:
-                words = ln.remaining
-                fields = {"stream": ln.stream, "user": ln.user, "symbol": ln.symbol}
-            elif heads[k] is not None and is_packet_start(heads[k]):
-                fields = header_fields(heads[k])
-                words = fields["llr_words"] + 3
-            else:
-                continue
-            length = min(SEGMENT_WORDS, words)
-            if active and k == active_lane:
-                ready = ln.in_packet and late_levels[k] >= length + segment_left
-            else:
-                ready = heads[k] is not None and late_levels[k] >= length
-            if ready:
-                view[k] = {"symbol": fields["symbol"], "stream": fields["stream"],
-                           "user": fields["user"], "length": length, "after": words - length,
-                           "first": not ln.in_packet}
+        # lane registers
+        for k, (ln, source) in enumerate(zip(lanes, sources)):
+            lane_active = active and active_lane == k
+            busy = lane_active or (granted and granted_lane == k)
+            held = ln.read != ln.write
+            head = ln.slots[ln.read % LOOKAHEAD] if held else None
+            end_pop = not busy and not ln.in_packet and held and head["end"]
+            stray_pop = not busy and not ln.in_packet and held and not head["end"] and not head["start"]
+            segment_pop = pop_active and active_lane == k
 
-        # reads: active segment, symbol ends, stray entries
-        # the view sees the level a cycle late and less that cycle's reads
-        late_levels = list(levels)
-        if pop_active:
-            lanes[active_lane].pop()
-            late_levels[active_lane] -= 1
-            last_read = cycle
-        for k, ln in enumerate(lanes):
-            if (active and k == active_lane) or ln.in_packet or heads[k] is None:
-                continue
-            if is_symbol_end(heads[k]):
-                ln.pop()
-                late_levels[k] -= 1
-                pending_ends[k].append(entry_symbol(heads[k]))
-                if all(pending_ends):
-                    symbol = pending_ends[0][0]
-                    for queue in pending_ends:
-                        queue.pop(0)
+            to_slot = ln.pull_valid and (ln.room or segment_pop)
+            take = running and source.valid() and (not ln.pull_valid or to_slot)
+
+            # symbol ends and flags
+            if end_pop:
+                ln.ends.append(head["symbol"])
+                if all(other.ends for other in lanes):
+                    symbol = lanes[0].ends[0]
                     result.completions.append((symbol, cycle))
-            elif not is_packet_start(heads[k]):
-                ln.pop()
-                late_levels[k] -= 1
+                    for other in lanes:
+                        other.ends.pop(0)
 
-        # segment state
+            # readiness, from the registers before this edge
+            slot_ready = [_behind(ln.present, s["finish"]) if s is not None else False
+                          for s in ln.slots]
+            next_ready = _behind(ln.present, ln.next_finish)
+            present = (ln.pulled_seen + ln.level_seen) & POSITION_MASK
+            slack = ln.slack
+            ln.slack = (ln.present - ln.write - 3) & POSITION_MASK
+            ln.pulled_seen = ln.pulled
+            ln.level_seen = source.level()
+            ln.present = present
+            ln.slot_ready = slot_ready
+            ln.next_ready = next_ready
+
+            # lookahead fill
+            if to_slot:
+                index = ln.write % LOOKAHEAD
+                ln.slots[index] = _decode(ln.pull_data, ln.write)
+                ln.slot_ready[index] = _whole_on_write(ln.pull_data, slack)
+                ln.write = (ln.write + 1) & POSITION_MASK
+            if take:
+                ln.pull_data = source.head()
+                source.read += 1
+                ln.pulled = (ln.pulled + 1) & POSITION_MASK
+                ln.pull_valid = True
+            elif to_slot:
+                ln.pull_valid = False
+
+            # reads
+            if end_pop or stray_pop:
+                if ln.inspect != ln.read:
+                    raise AssertionError(f"cycle {cycle}: lane {k} consumes ahead of its segment")
+                ln.inspect = (ln.inspect + 1) & POSITION_MASK
+            if end_pop or stray_pop or segment_pop:
+                ln.read = (ln.read + 1) & POSITION_MASK
+            # an entry read without a slot of the link frees its slot a cycle late
+            ln.room = ((ln.write - ln.read) & POSITION_MASK) + int(end_pop or stray_pop) < LOOKAHEAD
+
+            # grant applied
+            if granted and granted_lane == k:
+                view, choice = views[k], choices[k]
+                ln.stream, ln.user, ln.symbol = view["stream"], view["user"], view["symbol"]
+                ln.in_packet = not view["last"]
+                ln.inspect = view["finish"]
+                ln.next_length = choice["next_length"]
+                ln.next_last = choice["next_after"] == 0
+                ln.next_after = choice["next_after"]
+                ln.next_finish = (view["finish"] + choice["next_length"]) & POSITION_MASK
+                ln.next_ready = False
+
+        # deficit round-robin
+        if granted:
+            if granted_stay:
+                lanes[turn].deficit = choices[turn]["spend"]
+            else:
+                if not granted_turn_ready:
+                    lanes[turn].deficit = 0
+                lanes[granted_lane].deficit = choices[granted_lane]["refill"]
+
+        # segment sequencing
         if active and header_pending and not sync_now:
             header_pending = False
         if pop_active:
             segment_left -= 1
-        if final:
+            segment_one = segment_left == 1
+        if final_word:
             active = False
-        if grant is not None:
-            ln = lanes[grant]
-            ln.stream, ln.user, ln.symbol = granted["stream"], granted["user"], granted["symbol"]
-            ln.remaining = granted["after"]
-            ln.in_packet = ln.remaining > 0
-            segment_word = segment_header(ln.stream, ln.user, ln.symbol, granted["first"],
-                                          not ln.in_packet, granted["length"])
+        if granted:
+            view = views[granted_lane]
+            segment_word = header_word
             active = True
-            active_lane = grant
-            header_pending = True
-            segment_left = granted["length"]
-            result.grants.append((cycle, grant, granted["length"]))
+            header_pending = sync_now
+            active_lane = granted_lane
+            segment_left = view["length"]
+            segment_one = view["length"] == 1
+            turn = granted_lane
+        granted_later = granted_last
+        granted_last = granted
+        granted = grant is not None
+        if grant is not None:
+            granted_lane = grant
+            granted_stay = stay
+            granted_turn_ready = ready[turn]
 
+        views = new_views
+        choices = new_choices
+        older_seen = new_older
+        running = True
         slot = (slot + 1) % SYNC_INTERVAL
+        sync_now = slot == 0
         cycle += 1
 
     return result if trace else result.words
+
+
+def _whole_segment_waiting(lane, source, settled):
+    """Symbol of a lane's next segment when all of it arrived by cycle settled.
+
+    SETTLE cycles cover the registered FIFO level and the two view stages, so
+    a lane reported here was passed over and not merely not yet seen.
+    """
+    ahead = ((lane.pulled - lane.inspect + 1024) & POSITION_MASK) - 1024
+    position = source.read - ahead
+    entries = source.entries
+    if lane.in_packet:
+        length, symbol = lane.next_length, lane.symbol
+    else:
+        while position < len(entries) and is_symbol_end(entries[position]):
+            position += 1
+        if position >= len(entries) or not is_packet_start(entries[position]):
+            return None
+        fields = header_fields(entries[position])
+        length, symbol = min(fields["llr_words"] + 3, SEGMENT_WORDS), fields["symbol"]
+    last = position + length - 1
+    if last >= len(entries) or source.arrivals[last] > settled:
+        return None
+    return symbol
 
 
 class LinkError(Exception):

@@ -27,7 +27,8 @@ Ports
      - 4, 4 x 10, 4
      - in, in, out
      - FIFO state, entries visible to the reader, and the hold that keeps a
-       FIFO from closing while a segment is in progress
+       FIFO from closing while the transmitter still holds or sends its
+       entries
    * - ``symbol_end_valid``, ``symbol_end_number``
      - 1, 8
      - in
@@ -53,38 +54,75 @@ Ports
      - out
      - word for the output gearing, registered
 
+Lookahead
+---------
+
+Each lane has a pull register and four lookahead slots in front of the link.
+An entry taken from the FIFO spends one cycle in the pull register and is
+decoded on its way into a slot, where it keeps its first segment length, the
+packet words after that segment, the lane position one past the segment and
+whether it is a packet start or a symbol end. ``fifo_ready`` is formed from
+transmitter registers and ``fifo_valid`` only, and the FIFO data and level
+enter registers directly, so no path runs from the FIFO head through the
+arbiter back into the FIFO read pointer.
+
+The pull register refills a slot in the cycle the sending lane reads one, so
+a sending lane keeps four entries in its slots. The entry behind the last word
+of a segment is therefore in a slot when the third-last word is read, which is
+when the arbiter has to see it. An entry that is read without a link slot
+(a symbol end or a stray entry) frees its slot one cycle later than a segment
+word does.
+
 Segments
 --------
 
-The packet header at the head of a lane FIFO gives the LLR word count ``n``,
-so the packet is ``n + 3`` entries long. The packet is cut into segments of
-64 packet words, the last one holding the rest, and each segment goes out
-behind its segment header. A segment is started only when the FIFO level
-covers the whole segment, and for the lane that is still sending, the rest of
-its current segment as well. Once started, a segment runs to its end without
-a gap, except that a sync slot delays it by one word. ``fifo_hold`` is high on
-the sending lane from the grant to the segment's last word.
+The packet header gives the LLR word count ``n``, so the packet is ``n + 3``
+entries long. It is cut into segments of 64 packet words, the last one holding
+the rest, and each segment goes out behind its segment header. Once started, a
+segment runs to its end without a gap, except that a sync slot delays it by
+one word.
 
-Entries that take no link slot are read whenever the lane is between packets
-and is not sending:
+A segment is started only when the lane FIFO holds all of it. The transmitter
+counts the entries present on a lane as the entries it has pulled plus the
+FIFO level, sampled in one cycle and added in the next, which can only
+understate. A slot is ready once that count reaches the position one past its
+segment. An entry written into a slot takes its readiness from the count of
+the cycle before less three (``slack``), which is a lower bound for the new
+slot, so an entry whose segment was whole in that count is ready as it
+arrives. The
+continuation of a packet is checked the same way against its own end
+position.
+
+Entries that take no link slot are read when they reach the head of a lane
+that is between packets:
 
 * a symbol-end entry (both flags set, ``0xE0`` in bits 47 to 40) is read and
-  queued for the latency measurement,
+  queued for the latency measurement, while fewer than four wait on the lane,
 * any other entry without the first-word flag, or with both flags set, is
   read and dropped.
 
 Arbitration
 -----------
 
-The arbiter is a three-stage pipeline. Each cycle the transmitter registers
-a view of every lane: whether its next segment is ready, the symbol it
-belongs to, its length, the fields of its segment header and the lane's
-deficit tests. The decision is taken from that view and registered, and in
-the next cycle the segment header goes out while the lane and the deficits
-are updated from the same view. The FIFO level in the view is the level of
-the cycle before less that cycle's read, so it can understate the level but
-never overstate it. Two cycles pass after a decision before the next one, so
-the view used by a decision never predates the previous grant.
+The arbiter works on two register stages per lane. The view holds the lane's
+next segment: the continuation kept in the lane's registers while a packet is
+open, otherwise the slot at the inspect position, which is the first entry not
+yet granted and lies ``segment_left`` entries behind the head of the sending
+lane. The choice stage holds what the decision needs from it: whether the
+segment is ready, whether it belongs to the oldest symbol among the ready
+lanes, whether the lane's deficit covers it, and the deficit after paying or
+after a refill. The decision is registered as a one-hot grant. In the cycle
+after the decision the segment header goes out and the lane and deficit
+registers are updated from the view and choice registers, which still
+predate the grant.
+
+A decision is taken when no segment is being sent and on the last word of a
+segment, but not in the three cycles after a grant, because the choice stage
+shows a grant from the third cycle on. Segments of three words or more
+therefore follow each other with no idle slot, whether or not a packet ends
+between them. A segment of two words is followed by one idle slot and a
+segment of one word by two. Among legal users only the QPSK user of 300
+(66 packet words) ends in such a segment.
 
 Among the ready lanes, the lanes whose segments belong to the oldest symbol
 are the candidates. Symbol ``a`` is older than ``b`` when ``(b - a) mod 256``
@@ -102,12 +140,17 @@ words, which covers the longest segment.
   That lane's deficit becomes ``min(deficit, 65) + 65 - cost``. The lane that
   lost the turn keeps its deficit if it was ready and loses it if it was not.
 
-A decision is taken at the last word of a segment when its packet goes on,
-so such segments follow each other with no gap. When a packet ends, the next
-decision waits two cycles, until the view holds the entry behind the packet's
-last word. Deciding earlier would pass over that lane, cost it its turn, and
-serve a younger symbol ahead of an older one. Every packet therefore costs
-``L + ceil(L / 64) + 2`` slots, where ``L = n + 3``.
+A symbol-end entry right behind a packet is read only once its lane has
+stopped sending, so that lane is not a candidate at the decision on the
+packet's last word. Another lane is served if one is ready, otherwise the link
+idles for four slots. In that case a ready lane of a younger symbol can also
+be served ahead of the lane's next packet.
+
+Registers that enable wide banks (``pop_lane``, ``sending`` and the slot
+write strobes ``write_one``) are computed a cycle ahead from next-state logic,
+and each lane keeps the word at its head in a register (``head_word``), so the
+link word is picked by one-hot strobes. The bench checks every cycle that these
+registers equal the signals they stand for.
 
 Sync and idle
 -------------
@@ -122,11 +165,13 @@ Link load
 ---------
 
 The worst legal load of one stream is sixteen 64QAM users of sizes 108 (ten
-users), 12 (five) and 60, which cost 864 slots per symbol including headers
-and the two-slot packet gaps (832 without the gaps). Eight streams and the sync slots
-give 6,919 slots against 7,200 slots per 48.0 us symbol, a load of 96.1 %,
-and a drain time of 46.1 us for a full symbol when every lane is ready. The
-model drains that mix in exactly 6,919 cycles.
+users), 12 (five) and 60, which cost 832 slots per symbol including segment
+headers. Eight streams and seven sync slots give 6,663 slots against 7,200
+slots per 48.0 us symbol, a load of 92.5 %, and a drain time of 44.4 us for a
+full symbol when every lane is ready. The model sends that mix with no idle
+slot between its first segment header and its last word and reads the last
+symbol-end entry 6,669 cycles after reset, six of them being the pipeline
+from the FIFOs to the first header.
 
 Latency measurement
 -------------------
@@ -168,20 +213,25 @@ Resets and closed FIFOs
 -----------------------
 
 A core reset closes the lane FIFOs. The transmitter keeps reading what was
-written before the close. A segment whose words are all present is sent as
-usual. A packet whose next segment can no longer be completed is dropped
-from that point, and the FIFO is drained. Segments of that packet already on
-the link stay there, so the decoder card sees a packet without its last
-segment and must drop it when the stream's next first segment arrives or the
-packet's symbol is over. When a FIFO reopens, the lane's symbol-end queue and
-flag counts start again, and symbols that were in flight are reported
-incomplete. Entries that follow the reopen before the next packet header are
-dropped.
+written before the close. ``fifo_hold`` stays high while the lane sends or
+has a grant in flight and while its pull register or lookahead holds
+entries, so the FIFO acknowledges the close only after the lookahead is
+empty. A segment whose words are all present is sent as usual. Seven cycles
+after the close the present count can no longer rise, and from then on a
+packet whose next segment is not whole is dropped: an open packet is left,
+and a packet start that is not ready is read and dropped, so the rest of the
+packet is read as stray entries. Segments of that packet already on the link
+stay there, so the decoder card sees a packet without its last segment and
+must drop it when the stream's next first segment arrives or the packet's
+symbol is over. When a FIFO reopens, the lane's symbol-end queue and flag
+counts start again, and symbols that were in flight are reported incomplete.
+Entries that follow the reopen before the next packet header are dropped.
 
 A tx reset clears the transmitter, which sends idle words until the reset is
-released. The FIFOs close and reopen as a whole. The slot grid restarts with a
-sync word in the first slot after the release, so the decoder card must find
-the sync word again. Packets that were partly sent are lost.
+released and takes no FIFO entry in the first cycle after it. The FIFOs close
+and reopen as a whole. The slot grid restarts with a sync word in the first
+slot after the release, so the decoder card must find the sync word again.
+Packets that were partly sent are lost.
 
 Control
 =======
@@ -410,11 +460,15 @@ Results
    * - Check
      - Result
    * - ``make txctrl-model-test``, model and decoder self-tests, including
-       rejected sync, CRC and split-segment faults
-     - 21 passed
+       rejected sync, CRC and split-segment faults, the worst legal load with
+       no idle slot inside it, and eight random runs in which no decision
+       passes over a whole segment of an older symbol (with a test that this
+       detector fires)
+     - 31 passed
    * - ``make txctrl-tx-tb``, seven traffic cases compared word for word with
        the model and per stream through the decoder, latency reports to the
-       cycle, two closed-FIFO cases, one planted link fault
+       cycle, two closed-FIFO cases, one planted link fault, and per-cycle
+       checks of the registered strobes and head words
      - pass, planted fault caught
    * - ``make txctrl-ctrl-tb``, SPI access to every register kind, events,
        interrupt, trace, resets in mid-frame and an access in the first cycle
@@ -422,33 +476,60 @@ Results
      - pass, planted value caught
 
 ``make txctrl-pnr`` places and routes each block alone with
-``nextpnr-ecp5 --out-of-context`` on seed 1. The transmitter was also run on
-seeds 2 and 3, which reached 161.4 MHz and 171.4 MHz.
+``nextpnr-ecp5 --out-of-context``, the control block on seed 1 and the
+transmitter on seeds 1 to 3. It fails unless the transmitter reaches 200 MHz
+on two of the three seeds. LUT4 counts CCU2C cells as two.
 
 .. list-table::
    :header-rows: 1
 
    * - Block
      - Target
-     - Reached
+     - Reached, seeds 1, 2, 3
      - LUT4
      - FF
      - EBR
    * - ``tx_core``
-     - 200 MHz
-     - 161.9 MHz, target missed
-     - 2,111
-     - 1,150
+     - 200 MHz on two seeds
+     - 197.3, 199.0, 181.9 MHz, target missed
+     - 4,246
+     - 3,278
      - 0
    * - ``ctrl_top``
      - 67 MHz
-     - 129.1 MHz
+     - 129.1 MHz (seed 1)
      - 1,411
      - 642
      - 1
 
-The transmitter meets its 150 MHz clock alone with 8 % to spare but misses
-the 200 MHz target. Its worst paths run from the lane state through the
-symbol comparison into the view registers, and from the FIFO head through
-the read strobe into the level register. In the full design the read strobe
-also drives the FIFO's read pointer, so the in-context figure can be lower.
+.. list-table:: Transmitter before and after the lookahead
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - Reached, seeds 1, 2, 3
+     - 153.6, 159.7, 164.5 MHz
+     - 197.3, 199.0, 181.9 MHz
+   * - LUT4, FF
+     - 2,114, 1,150
+     - 4,246, 3,278
+   * - Idle slots per packet
+     - 2
+     - 0 for segments of three words or more
+   * - Worst legal load
+     - 6,919 of 7,200 slots
+     - 6,663 of 7,200 slots
+
+The earlier design took its arbitration view straight from the FIFO heads.
+Its worst paths ran from the lane state through the segment length, its cost
+and two carry chains into the view registers, and from the FIFO head through
+the symbol-end decode and the read strobe into the level register. In the
+full design that strobe also drives the FIFO read pointer. The transmitter
+now misses 200 MHz by 0.07 ns on seed 1 and 0.03 ns on seed 2. Its remaining
+worst paths run from the inspect-held select through the slot flags into
+``view_ready`` and from the end-queue count through ``end_pop`` into the
+end-queue enables, and routing is about three quarters of each. All three
+seeds keep more than 20 % margin on the 150 MHz clock. The lookahead slots,
+the two view stages and the head words double the logic, and the
+transmitter now exceeds the 2,600 LUT estimate by about 60 %.

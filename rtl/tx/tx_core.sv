@@ -28,185 +28,254 @@ module tx_core #(
   localparam logic [47:0] SYNC_WORD = 48'hF628_4D3C_A7B1;
   localparam logic [7:0]  QUANTUM   = 8'd65;
   localparam int          QUEUE     = 4;
+  localparam int          SLOTS     = 4;
 
   function automatic logic older(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] d;
     d = b - a;
-    return (d != 8'd0) && !d[7];
+    return (a != b) && (d < 8'd128);
+  endfunction
+
+  // true when position a is at or past position b
+  function automatic logic reached(input logic [10:0] a, input logic [10:0] b);
+    return (a - b) < 11'd1024;
   endfunction
 
   // slot grid and segment state
   logic [9:0]  slot;
-  logic        sync_now;
-  logic        active, header_pending, segment_one, active_continues, packet_gap;
+  logic        sync_now, running;
+  logic        active, header_pending, segment_one;
   logic [1:0]  active_lane;
   logic [6:0]  segment_left;
   logic [47:0] segment_word;
-  logic        granted, granted_last, granted_stay, granted_turn_ready;
+  logic        granted, granted_last, granted_later, granted_stay, granted_turn_ready;
   logic [1:0]  granted_lane;
-
-  logic pop_active, final_word, decide;
-
-  // per-lane packet state
-  logic [3:0]       in_packet;
-  logic [3:0][10:0] remaining;
-  logic [3:0][2:0]  packet_stream;
-  logic [3:0][3:0]  packet_user;
-  logic [3:0][7:0]  packet_symbol;
-  logic [3:0][7:0]  deficit;
-  logic [1:0]       turn;
-
-  logic [3:0]       head_start, head_end, lane_active, eligible;
-  logic [3:0][7:0]  lane_symbol;
-  logic [3:0][6:0]  lane_length;
-  logic [3:0][10:0] packet_words, lane_words;
-  logic [3:0]       end_pop, stray_pop, abandon;
+  logic [3:0]  granted_one, turn_one;
+  logic        pop_active, final_word, decide;
 
   assign pop_active = active && !header_pending && !sync_now;
   assign final_word = pop_active && segment_one;
 
-  // after a packet ends the next decision waits two cycles, until the view
-  // holds the entry behind the packet's last word, because deciding earlier
-  // would pass over that lane and cost it its turn, and since the grant is
-  // applied a cycle after the decision from a view that still predates it,
-  // a decision is never followed by another within two cycles
-  assign decide = ((!active && !packet_gap) || (final_word && active_continues))
-                  && !granted && !granted_last;
+  // the comparisons hold the last grant three cycles after it, so the next
+  // decision can fall on the last word of any segment of three words or more
+  assign decide = (!active || final_word) && !granted && !granted_last && !granted_later;
 
-  // lane view
-  // the level is taken a cycle late less that cycle's read, which can only
-  // understate it
-  logic [3:0][LEVEL_WIDTH-1:0] level;
-  logic [3:0][6:0]             next_length;
-  logic [LEVEL_WIDTH-1:0]      active_need;
+  // lookahead per lane
+  logic [3:0]                  pull_valid;
+  logic [3:0][49:0]            pull_data;
+  logic [3:0][10:0]            pulled, write_position, write_ahead, read_position, inspect;
+  logic [SLOTS-1:0][47:0]      slot_data [4];
+  logic [3:0][SLOTS-1:0]       slot_start, slot_end, slot_ready, slot_fresh;
+  logic [3:0][SLOTS-1:0][7:0]  slot_symbol;
+  logic [3:0][SLOTS-1:0][2:0]  slot_stream;
+  logic [3:0][SLOTS-1:0][3:0]  slot_user;
+  logic [3:0][SLOTS-1:0][1:0]  slot_status;
+  logic [3:0][SLOTS-1:0][6:0]  slot_length;
+  logic [3:0][SLOTS-1:0][9:0]  slot_after;
+  logic [3:0][SLOTS-1:0][10:0] slot_finish;
+
+  // present entries, pulled count and FIFO level of the same cycle added a
+  // cycle later, which can only understate
+  logic [3:0][10:0]            pulled_seen, present, slack;
+  logic [3:0][LEVEL_WIDTH-1:0] level_seen;
+
+  // packet state
+  logic [3:0]       in_packet;
+  logic [3:0][2:0]  packet_stream;
+  logic [3:0][3:0]  packet_user;
+  logic [3:0][7:0]  packet_symbol;
+  logic [3:0][6:0]  next_length;
+  logic [3:0]       next_ready;
+  logic [3:0][9:0]  next_after;
+  logic [3:0][10:0] next_finish;
+  logic [3:0][7:0]  deficit, deficit_top;
+
+  // reads
+  logic [3:0]       lane_active, busy, held, inspect_held, to_slot, take;
+  logic [3:0]       pop_lane, pop_lane_next, sending, sending_next;
+  logic [3:0][3:0]  write_one;
+  logic [3:0][2:0]  stored;
+  logic [3:0]       room;
+  logic [3:0][3:0]  filled;
+  logic [3:0]       end_pop, stray_pop, drop_pop, consume, abandon;
+  logic [3:0][1:0]  head_slot, write_slot;
+  logic [3:0]       end_queue_full;
+  logic [3:0][2:0]  closed_time;
 
   always_comb
     for (int l = 0; l < 4; l++) begin
-      head_start[l]   = fifo_valid[l] && fifo_data[l][49] && !fifo_data[l][48];
-      head_end[l]     = fifo_valid[l] && fifo_data[l][49] && fifo_data[l][48]
-                        && (fifo_data[l][47:40] == 8'hE0);
-      lane_active[l]  = active && (active_lane == 2'(l));
-      packet_words[l] = {1'b0, fifo_data[l][17:8]} + 11'd3;
-      lane_words[l]   = in_packet[l] ? remaining[l] : packet_words[l];
-      lane_symbol[l]  = in_packet[l] ? packet_symbol[l] : fifo_data[l][36:29];
-      lane_length[l]  = in_packet[l] ? next_length[l]
-                        : (fifo_data[l][17:8] > 10'd61) ? 7'd64 : 7'(fifo_data[l][17:8]) + 7'd3;
+      head_slot[l]   = read_position[l][1:0];
+      write_slot[l]  = write_position[l][1:0];
+      lane_active[l] = sending[l];
+      busy[l]        = lane_active[l] || granted_one[l];
+      held[l]        = filled[l][0];
+      to_slot[l]     = pull_valid[l] && (room[l] || pop_lane[l]);
+      take[l]        = running && fifo_valid[l] && (!pull_valid[l] || to_slot[l]);
 
-      if (lane_active[l])
-        eligible[l] = in_packet[l] && (level[l] >= active_need);
-      else if (in_packet[l])
-        eligible[l] = fifo_valid[l] && (level[l] >= LEVEL_WIDTH'(next_length[l]));
-      else
-        eligible[l] = head_start[l] && (level[l] >= LEVEL_WIDTH'(lane_length[l]));
+      // the entry at inspect is in a slot, and for the sending lane it lies
+      // segment_left entries behind the head
+      inspect_held[l] = lane_active[l] ? (segment_left[6:2] == 5'd0) && filled[l][segment_left[1:0]]
+                                       : held[l];
+
+      // a symbol end can never be at the head of a lane that is sending or
+      // granted, so end_pop needs no busy term
+      end_pop[l]   = !in_packet[l] && held[l] && slot_end[l][head_slot[l]] && !end_queue_full[l];
+      stray_pop[l] = !busy[l] && !in_packet[l] && held[l] && !slot_end[l][head_slot[l]]
+                     && !slot_start[l][head_slot[l]];
+
+      // a closed FIFO gets no more entries, so once its level has settled a
+      // packet whose next segment is not whole is dropped from that point
+      abandon[l]  = (closed_time[l] == 3'd7) && !busy[l]
+                    && (in_packet[l] ? !next_ready[l]
+                                     : held[l] && slot_start[l][head_slot[l]]
+                                       && !slot_fresh[l][head_slot[l]]
+                                       && !slot_ready[l][head_slot[l]]);
+      drop_pop[l] = abandon[l] && !in_packet[l];
+      consume[l]  = end_pop[l] || stray_pop[l] || drop_pop[l];
+
+      fifo_ready[l] = take[l];
+      fifo_hold[l]  = busy[l] || pull_valid[l] || held[l];
     end
 
-  logic [3:0] read_last;
-
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      level     <= '0;
-      read_last <= '0;
-    end else begin
-      read_last <= fifo_ready;
-      for (int l = 0; l < 4; l++)
-        level[l] <= fifo_ready[l] ? fifo_level[l] - LEVEL_WIDTH'(1) : fifo_level[l];
-    end
-
-  // the arbiter decides on this view a cycle later, which is only
-  // conservative because levels grow except by the transmitter's own reads
-  logic [3:0]       view_eligible, view_first, view_last, view_stay;
-  logic [3:0][3:0]  view_older;
+  // lane views in two register stages, the next segment of each lane and
+  // then its comparisons
+  logic [3:0]       view_ready, view_first, view_last;
   logic [3:0][6:0]  view_length;
-  logic [3:0][7:0]  view_symbol, view_spend, view_refill;
-  logic [3:0][10:0] view_after;
-  logic [3:0][6:0]  view_next_length;
-  logic [3:0][LEVEL_WIDTH-1:0] view_need;
+  logic [3:0][7:0]  view_symbol;
+  logic [3:0][9:0]  view_after;
+  logic [3:0][10:0] view_finish;
   logic [3:0][2:0]  view_stream;
   logic [3:0][3:0]  view_user;
   logic [3:0][1:0]  view_status;
 
+  logic [3:0]       choice_ready, choice_oldest, choice_stay;
+  logic [3:0][7:0]  choice_spend, choice_refill;
+  logic [3:0][6:0]  choice_next_length;
+  logic [3:0][9:0]  choice_next_after;
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      view_eligible <= '0;
-      view_first    <= '0;
-      view_last     <= '0;
-      view_stay     <= '0;
-      view_older    <= '0;
-      view_length   <= '0;
-      view_symbol   <= '0;
-      view_spend    <= '0;
-      view_refill   <= '0;
-      view_after    <= '0;
-      view_next_length <= '0;
-      view_need     <= '0;
-      view_stream   <= '0;
-      view_user     <= '0;
-      view_status   <= '0;
+      view_ready  <= '0;
+      view_first  <= '0;
+      view_last   <= '0;
+      view_length <= '0;
+      view_symbol <= '0;
+      view_after  <= '0;
+      view_finish <= '0;
+      view_stream <= '0;
+      view_user   <= '0;
+      view_status <= '0;
     end else
       for (int l = 0; l < 4; l++) begin
-        automatic logic [7:0] cost = {1'b0, lane_length[l]} + 8'd1;
-        view_eligible[l] <= eligible[l];
-        view_first[l]    <= !in_packet[l];
-        view_after[l]    <= (lane_words[l] > 11'd64) ? lane_words[l] - 11'd64 : 11'd0;
-        view_last[l]     <= (lane_words[l] <= 11'd64);
-        view_need[l]     <= (lane_words[l] > 11'd128) ? LEVEL_WIDTH'(128) : LEVEL_WIDTH'(lane_words[l]);
-        view_next_length[l] <= (lane_words[l] > 11'd128) ? 7'd64
-                               : (lane_words[l] > 11'd64) ? 7'(lane_words[l] - 11'd64) : 7'd0;
-        view_length[l]   <= lane_length[l];
-        view_symbol[l]   <= lane_symbol[l];
-        view_stream[l]   <= in_packet[l] ? packet_stream[l] : fifo_data[l][43:41];
-        view_user[l]     <= in_packet[l] ? packet_user[l] : fifo_data[l][40:37];
-        view_status[l]   <= in_packet[l] ? 2'd0 : fifo_data[l][19:18];
-        view_stay[l]     <= deficit[l] >= cost;
-        view_spend[l]    <= deficit[l] - cost;
-        view_refill[l]   <= ((deficit[l] > QUANTUM) ? QUANTUM : deficit[l]) + QUANTUM - cost;
-        for (int m = 0; m < 4; m++)
-          view_older[l][m] <= eligible[m] && older(lane_symbol[m], lane_symbol[l]);
+        automatic logic [1:0] k = inspect[l][1:0];
+        view_first[l] <= !in_packet[l];
+        if (in_packet[l]) begin
+          view_ready[l]  <= next_ready[l];
+          view_last[l]   <= next_after[l] == 10'd0;
+          view_length[l] <= next_length[l];
+          view_symbol[l] <= packet_symbol[l];
+          view_after[l]  <= next_after[l];
+          view_finish[l] <= next_finish[l];
+          view_stream[l] <= packet_stream[l];
+          view_user[l]   <= packet_user[l];
+          view_status[l] <= 2'd0;
+        end else begin
+          view_ready[l]  <= inspect_held[l] && slot_start[l][k] && slot_ready[l][k];
+          view_last[l]   <= slot_after[l][k] == 10'd0;
+          view_length[l] <= slot_length[l][k];
+          view_symbol[l] <= slot_symbol[l][k];
+          view_after[l]  <= slot_after[l][k];
+          view_finish[l] <= slot_finish[l][k];
+          view_stream[l] <= slot_stream[l][k];
+          view_user[l]   <= slot_user[l][k];
+          view_status[l] <= slot_status[l][k];
+        end
       end
 
-  // oldest symbol among ready lanes, then deficit round-robin among them
-  logic [3:0] oldest;
+  // one subtract per pair of lanes, with the equality test beside it
+  logic [3:0][3:0] pair_older;
+
+  always_comb begin
+    pair_older = '0;
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++) begin
+        automatic logic back = 8'(view_symbol[b] - view_symbol[a]) > 8'd127;
+        automatic logic same = view_symbol[a] == view_symbol[b];
+        automatic logic half = (view_symbol[a] ^ view_symbol[b]) == 8'h80;
+        pair_older[a][b] = !back && !same;
+        pair_older[b][a] = back && !half;
+      end
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      choice_ready       <= '0;
+      choice_oldest      <= '0;
+      choice_stay        <= '0;
+      choice_spend       <= '0;
+      choice_refill      <= '0;
+      choice_next_length <= '0;
+      choice_next_after  <= '0;
+    end else
+      for (int l = 0; l < 4; l++) begin
+        automatic logic passed = 1'b0;
+        for (int m = 0; m < 4; m++)
+          passed = passed || (view_ready[m] && pair_older[m][l]);
+        choice_ready[l]       <= view_ready[l];
+        choice_oldest[l]      <= view_ready[l] && !passed;
+        choice_stay[l]        <= deficit[l] > {1'b0, view_length[l]};
+        choice_spend[l]       <= deficit[l] + ~{1'b0, view_length[l]};
+        choice_refill[l]      <= deficit_top[l] - {1'b0, view_length[l]};
+        choice_next_length[l] <= (view_after[l] > 10'd64) ? 7'd64 : view_after[l][6:0];
+        choice_next_after[l]  <= (view_after[l] > 10'd64) ? view_after[l] - 10'd64 : 10'd0;
+      end
+
+  // deficit round-robin among the lanes of the oldest symbol
+  logic [3:0] oldest, grant_one;
   logic       grant_valid, grant_stay;
   logic [1:0] grant_lane;
 
   always_comb begin
-    for (int l = 0; l < 4; l++)
-      oldest[l] = view_eligible[l] && (view_older[l] == 4'd0);
+    oldest      = choice_oldest;
     grant_valid = decide && (oldest != 4'd0);
-    grant_stay  = oldest[turn] && view_stay[turn];
-    grant_lane  = turn;
-    if (!grant_stay)
-      for (int step = 3; step >= 0; step--)
-        if (oldest[2'(turn + 2'(step) + 2'd1)])
-          grant_lane = 2'(turn + 2'(step) + 2'd1);
+    grant_stay  = (oldest & choice_stay & turn_one) != 4'd0;
+    grant_one   = '0;
+    for (int t = 0; t < 4; t++)
+      if (turn_one[t]) begin
+        if (grant_stay) grant_one = turn_one;
+        else
+          for (int step = 3; step >= 0; step--)
+            if (oldest[(t + step + 1) % 4]) grant_one = 4'b0001 << ((t + step + 1) % 4);
+      end
+    grant_lane = '0;
+    for (int l = 0; l < 4; l++)
+      if (grant_one[l]) grant_lane = 2'(l);
   end
 
-  // reads that take no link slot
-  logic [3:0] end_queue_full;
+  // the segment header and the lane updates come from the views in the cycle
+  // after the decision, which still predate the grant, and the one-hot grant
+  // and pop strobes pick the lane so that no select fans out to every bit
+  logic [47:0]      header_word, pop_word;
+  logic [3:0][47:0] head_word;
 
-  always_comb
+  always_comb begin
+    header_word = '0;
+    pop_word    = '0;
     for (int l = 0; l < 4; l++) begin
-      end_pop[l]   = !lane_active[l] && !in_packet[l] && head_end[l] && !end_queue_full[l];
-      stray_pop[l] = !lane_active[l] && !in_packet[l] && fifo_valid[l]
-                     && !head_end[l] && !head_start[l];
-      // a closed FIFO gets no more entries, so a packet it cannot finish is
-      // dropped, judged on the registered view to keep this off the read
-      // path and only when the lane was not read in the cycle before
-      abandon[l]   = !fifo_open[l] && !lane_active[l] && !view_eligible[l] && !read_last[l]
-                     && !head_end[l];
-      fifo_ready[l] = (pop_active && active_lane == 2'(l)) || end_pop[l] || stray_pop[l]
-                      || (abandon[l] && fifo_valid[l]);
-      fifo_hold[l]  = lane_active[l] || (granted && granted_lane == 2'(l));
+      if (granted_one[l])
+        header_word = header_word | {8'h5E, view_stream[l], view_user[l], view_symbol[l],
+                                     view_first[l], view_last[l], view_length[l], 16'h0000};
+      if (pop_lane[l]) pop_word = pop_word | head_word[l];
     end
+  end
 
-  // the segment header and the lane updates come from the view in the cycle
-  // after the decision, which still predates the grant and so describes the
-  // granted segment, and the header is kept in case a sync slot delays it
-  logic [47:0] header_word;
-
-  assign header_word = {8'h5E, view_stream[granted_lane], view_user[granted_lane],
-                        view_symbol[granted_lane], view_first[granted_lane],
-                        view_last[granted_lane], view_length[granted_lane], 16'h0000};
+  // head_word follows the head through segment reads only, which is enough
+  // because a lane reads nothing else from its grant to its last word, and it
+  // needs no path from the pull register because a segment is whole before
+  // its grant, so the slots never run empty under it (the bench checks this)
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      head_word[l] <= slot_data[l][2'(head_slot[l] + 2'(pop_lane[l]))];
 
   // link word
   always_ff @(posedge clk or negedge rst_n)
@@ -214,91 +283,212 @@ module tx_core #(
     else if (sync_now) link_word <= SYNC_WORD;
     else if (granted) link_word <= header_word;
     else if (active && header_pending) link_word <= segment_word;
-    else if (pop_active) link_word <= fifo_data[active_lane][47:0];
+    else if (pop_active) link_word <= pop_word;
     else link_word <= IDLE_WORD;
+
+  // pop_lane is pop_active per lane and write_one is the slot write per slot,
+  // both registered from next-state logic a cycle ahead, because they enable
+  // wide register banks and would otherwise be too deep for them
+  always_comb begin
+    automatic logic       active_next  = granted || (active && !final_word);
+    automatic logic       pending_next = granted ? sync_now
+                                         : header_pending && !(active && !sync_now);
+    automatic logic [1:0] lane_next    = granted ? granted_lane : active_lane;
+    for (int l = 0; l < 4; l++) begin
+      sending_next[l]  = active_next && (lane_next == 2'(l));
+      pop_lane_next[l] = sending_next[l] && !pending_next && (slot != 10'd1023);
+    end
+  end
 
   // segment sequencing
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      slot           <= '0;
-      sync_now       <= 1'b1;
-      segment_one    <= 1'b0;
-      active_continues <= 1'b0;
-      active         <= 1'b0;
-      header_pending <= 1'b0;
-      active_lane    <= '0;
-      segment_left   <= '0;
-      active_need    <= '0;
-      segment_word   <= '0;
-      granted        <= 1'b0;
-      granted_last   <= 1'b0;
-      granted_stay   <= 1'b0;
+      slot               <= '0;
+      sync_now           <= 1'b1;
+      running            <= 1'b0;
+      segment_one        <= 1'b0;
+      active             <= 1'b0;
+      header_pending     <= 1'b0;
+      active_lane        <= '0;
+      segment_left       <= '0;
+      segment_word       <= '0;
+      granted            <= 1'b0;
+      granted_last       <= 1'b0;
+      granted_later      <= 1'b0;
+      granted_stay       <= 1'b0;
       granted_turn_ready <= 1'b0;
-      granted_lane   <= '0;
-      turn           <= '0;
-      packet_gap     <= 1'b0;
+      granted_lane       <= '0;
+      granted_one        <= '0;
+      pop_lane           <= '0;
+      sending            <= '0;
+      turn_one           <= 4'b0001;
     end else begin
+      running      <= 1'b1;
       granted      <= grant_valid;
+      granted_one  <= grant_valid ? grant_one : 4'd0;
       granted_last <= granted;
+      granted_later <= granted_last;
       if (grant_valid) begin
         granted_lane       <= grant_lane;
         granted_stay       <= grant_stay;
-        granted_turn_ready <= view_eligible[turn];
+        granted_turn_ready <= (choice_ready & turn_one) != 4'd0;
       end
       slot     <= slot + 10'd1;
       sync_now <= (slot == 10'd1023);
-      packet_gap <= final_word && !active_continues;
       if (active && header_pending && !sync_now) header_pending <= 1'b0;
       if (pop_active) begin
         segment_left <= segment_left - 7'd1;
         segment_one  <= (segment_left == 7'd2);
-        active_need  <= active_need - LEVEL_WIDTH'(1);
       end
       if (final_word) active <= 1'b0;
 
+      pop_lane <= pop_lane_next;
+      sending  <= sending_next;
+
       if (granted) begin
-        segment_word     <= header_word;
-        active           <= 1'b1;
-        header_pending   <= sync_now;
-        active_lane      <= granted_lane;
-        segment_left     <= view_length[granted_lane];
-        segment_one      <= (view_length[granted_lane] == 7'd1);
-        active_continues <= !view_last[granted_lane];
-        active_need      <= view_need[granted_lane];
-        turn             <= granted_lane;
+        segment_word   <= header_word;
+        active         <= 1'b1;
+        header_pending <= sync_now;
+        active_lane    <= granted_lane;
+        segment_left   <= view_length[granted_lane];
+        segment_one    <= (view_length[granted_lane] == 7'd1);
+        turn_one       <= granted_one;
       end
     end
 
-  // lane state
+  // lookahead fill and reads
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pull_valid     <= '0;
+      pulled         <= '0;
+      write_position <= '0;
+      write_ahead    <= {4{11'd3}};
+      read_position  <= '0;
+      inspect        <= '0;
+      pulled_seen    <= '0;
+      level_seen     <= '0;
+      present        <= '0;
+      slack          <= '0;
+      slot_ready     <= '0;
+      slot_fresh     <= '0;
+      stored         <= '0;
+      filled         <= '0;
+      write_one      <= '0;
+      room           <= '1;
+      closed_time    <= '0;
+    end else
+      for (int l = 0; l < 4; l++) begin
+        pulled_seen[l] <= pulled[l];
+        level_seen[l]  <= fifo_level[l];
+        present[l]     <= pulled_seen[l] + 11'(level_seen[l]);
+        slack[l]       <= present[l] - write_ahead[l];
+        closed_time[l] <= fifo_open[l] ? 3'd0 : closed_time[l] + 3'(closed_time[l] != 3'd7);
+
+        for (int s = 0; s < SLOTS; s++) begin
+          slot_ready[l][s] <= reached(present[l], slot_finish[l][s]);
+          slot_fresh[l][s] <= 1'b0;
+        end
+        // present less the new position is at least slack + 2 here
+        if (to_slot[l]) begin
+          automatic logic [9:0] count = pull_data[l][17:8];
+          slot_ready[l][write_slot[l]] <= !slack[l][10]
+                                          && (((count[9:6] == 4'd0) && (count[5:1] != 5'h1F))
+                                              ? slack[l][9:0] > count
+                                              : slack[l][9:0] >= 10'd62);
+          slot_fresh[l][write_slot[l]] <= 1'b1;
+          write_position[l]            <= write_position[l] + 11'd1;
+          write_ahead[l]               <= write_ahead[l] + 11'd1;
+        end
+        if (take[l]) begin
+          pull_valid[l] <= 1'b1;
+          pulled[l]     <= pulled[l] + 11'd1;
+        end else if (to_slot[l])
+          pull_valid[l] <= 1'b0;
+
+        if (consume[l]) inspect[l] <= inspect[l] + 11'd1;
+        if (consume[l] || pop_lane[l]) read_position[l] <= read_position[l] + 11'd1;
+        begin
+          // room counts an entry read without a link slot for one more cycle,
+          // which keeps the read decode off the slot write enables
+          automatic logic [2:0] kept       = stored[l] + 3'(to_slot[l]) - 3'(pop_lane[l]);
+          automatic logic [2:0] count      = consume[l] ? kept - 3'd1 : kept;
+          automatic logic       pull_next  = take[l] || (pull_valid[l] && !to_slot[l]);
+          automatic logic [1:0] slot_next  = write_slot[l] + 2'(to_slot[l]);
+          automatic logic       write_next = pull_next && ((kept < 3'(SLOTS)) || pop_lane_next[l]);
+          room[l]   <= kept < 3'(SLOTS);
+          stored[l] <= count;
+          for (int j = 0; j < 4; j++) filled[l][j] <= consume[l] ? kept > 3'(j + 1) : kept > 3'(j);
+          for (int j = 0; j < SLOTS; j++) write_one[l][j] <= write_next && (slot_next == 2'(j));
+        end
+        if (granted_one[l]) inspect[l] <= view_finish[l];
+      end
+
+  // entry fields are decoded once, on the way into the slot
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      if (take[l]) pull_data[l] <= fifo_data[l];
+      for (int s = 0; s < SLOTS; s++) if (write_one[l][s]) begin
+        automatic logic [9:0] count = pull_data[l][17:8];
+        automatic logic       last  = (count[9:6] == 4'd0) && (count[5:1] != 5'h1F);
+        slot_data[l][s]      <= pull_data[l][47:0];
+        slot_start[l][s]     <= pull_data[l][49] && !pull_data[l][48];
+        slot_end[l][s]       <= pull_data[l][49] && pull_data[l][48]
+                                && (pull_data[l][47:40] == 8'hE0);
+        slot_symbol[l][s]    <= pull_data[l][36:29];
+        slot_stream[l][s]    <= pull_data[l][43:41];
+        slot_user[l][s]      <= pull_data[l][40:37];
+        slot_status[l][s]    <= pull_data[l][19:18];
+        slot_length[l][s]    <= last ? 7'(count) + 7'd3 : 7'd64;
+        slot_after[l][s]     <= last ? 10'd0 : count - 10'd61;
+        slot_finish[l][s]    <= last ? write_ahead[l] + 11'(count) : write_position[l] + 11'd64;
+      end
+    end
+
+  // packet state and deficits
   logic [3:0] open_seen;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_packet     <= '0;
-      remaining     <= '0;
-      next_length   <= '0;
       packet_stream <= '0;
       packet_user   <= '0;
       packet_symbol <= '0;
+      next_length   <= '0;
+      next_after    <= '0;
+      next_finish   <= '0;
+      next_ready    <= '0;
       deficit       <= '0;
+      deficit_top   <= {4{8'd64}};
       open_seen     <= '0;
     end else begin
       open_seen <= fifo_open;
-      for (int l = 0; l < 4; l++)
+      for (int l = 0; l < 4; l++) begin
+        next_ready[l] <= reached(present[l], next_finish[l]);
         if (abandon[l]) in_packet[l] <= 1'b0;
+      end
 
-      if (granted) begin
-        packet_stream[granted_lane] <= view_stream[granted_lane];
-        packet_user[granted_lane]   <= view_user[granted_lane];
-        packet_symbol[granted_lane] <= view_symbol[granted_lane];
-        remaining[granted_lane]     <= view_after[granted_lane];
-        next_length[granted_lane]   <= view_next_length[granted_lane];
-        in_packet[granted_lane]     <= !view_last[granted_lane];
+      for (int l = 0; l < 4; l++) begin
+        if (granted_one[l]) begin
+          packet_stream[l] <= view_stream[l];
+          packet_user[l]   <= view_user[l];
+          packet_symbol[l] <= view_symbol[l];
+          in_packet[l]     <= !view_last[l];
+          next_length[l]   <= choice_next_length[l];
+          next_after[l]    <= choice_next_after[l];
+          next_finish[l]   <= view_finish[l] + 11'(choice_next_length[l]);
+          next_ready[l]    <= 1'b0;
+        end
 
-        if (granted_stay) deficit[turn] <= view_spend[turn];
-        else begin
-          if (!granted_turn_ready) deficit[turn] <= '0;
-          deficit[granted_lane] <= view_refill[granted_lane];
+        // deficit round-robin
+        // a cycle behind the deficit, which is safe because no decision
+        // uses the comparisons until three cycles after a grant
+        deficit_top[l] <= ((deficit[l] > QUANTUM) ? QUANTUM : deficit[l]) + 8'd64;
+
+        if (granted && granted_stay) begin
+          if (turn_one[l]) deficit[l] <= choice_spend[l];
+        end else if (granted) begin
+          if (turn_one[l] && !granted_turn_ready) deficit[l] <= '0;
+          if (granted_one[l]) deficit[l] <= choice_refill[l];
         end
       end
     end
@@ -337,7 +527,7 @@ module tx_core #(
             flagged_count[l]   <= '0;
             flagged_corrupt[l] <= 1'b0;
             flagged_lost[l]    <= 1'b0;
-          end else if (granted && granted_lane == 2'(l) && view_status[l] != 2'd0) begin
+          end else if (granted_one[l] && view_status[l] != 2'd0) begin
             flagged_count[l]   <= flagged_count[l] + 6'd1;
             flagged_corrupt[l] <= flagged_corrupt[l] || view_status[l][0];
             flagged_lost[l]    <= flagged_lost[l] || (view_status[l] == 2'd2);
@@ -349,7 +539,7 @@ module tx_core #(
     for (int l = 0; l < 4; l++)
       for (int k = 0; k < QUEUE; k++)
         if (end_pop[l] && 3'(k) == end_count[l] - 3'(complete_pop))
-          end_queue[l][k] <= {fifo_data[l][36:29], flagged_lost[l], flagged_corrupt[l],
+          end_queue[l][k] <= {slot_symbol[l][head_slot[l]], flagged_lost[l], flagged_corrupt[l],
                               flagged_count[l]};
         else if (complete_pop && k < QUEUE - 1)
           end_queue[l][k] <= end_queue[l][k+1];
@@ -387,7 +577,7 @@ module tx_core #(
   // the registered heads have caught up
   logic [7:0]  head_symbol, head_flagged, start_head;
   logic        head_lost, head_corrupt, head_mixed, head_complete, head_start_valid;
-  logic        head_start_older, head_complete_older, head_equal;
+  logic        head_start_older, head_complete_older, head_equal, start_old, complete_waited;
   logic [15:0] start_age;
   logic [13:0] complete_wait;
   logic        settle, load;
@@ -407,6 +597,7 @@ module tx_core #(
       head_complete_older <= 1'b0;
       head_equal          <= 1'b0;
       start_age           <= '0;
+      start_old           <= 1'b0;
       settle              <= 1'b0;
       complete_pop        <= 1'b0;
       start_pop           <= 1'b0;
@@ -431,6 +622,7 @@ module tx_core #(
       head_complete_older <= older(end_queue[0][0][15:8], start_symbol[0]);
       head_equal          <= (start_symbol[0] == end_queue[0][0][15:8]);
       start_age           <= now - start_time[0];
+      start_old           <= (now - start_time[0]) >= 16'hF000;
       complete_pop        <= take_complete;
       start_pop           <= take_start;
       settle              <= take_complete || take_start || complete_pop || start_pop;
@@ -441,17 +633,25 @@ module tx_core #(
   always_comb begin
     match          = head_complete && head_start_valid && head_equal;
     start_stale    = head_start_valid && ((head_complete && head_start_older)
-                                          || (!head_complete && start_age[15:12] == 4'hF));
+                                          || (!head_complete && start_old));
     complete_stale = head_complete && ((head_start_valid && head_complete_older)
-                                       || (!head_start_valid && complete_wait == '1));
+                                       || (!head_start_valid && complete_waited));
     take_complete  = load && (match || complete_stale);
     take_start     = load && (match || start_stale);
   end
 
+  // complete_waited is complete_wait at its limit, kept beside it
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) complete_wait <= '0;
-    else if (!head_complete || head_start_valid || take_complete) complete_wait <= '0;
-    else if (complete_wait != '1) complete_wait <= complete_wait + 14'd1;
+    if (!rst_n) begin
+      complete_wait   <= '0;
+      complete_waited <= 1'b0;
+    end else if (!head_complete || head_start_valid || take_complete) begin
+      complete_wait   <= '0;
+      complete_waited <= 1'b0;
+    end else if (complete_wait != '1) begin
+      complete_wait   <= complete_wait + 14'd1;
+      complete_waited <= complete_wait == 14'h3FFE;
+    end
 
   // latency report, held until taken
   always_ff @(posedge clk or negedge rst_n)

@@ -114,6 +114,29 @@ module tb_tx_core;
     end
 
   always @(posedge clk)
+    if (rst_n && (dut.end_pop & dut.busy) != 4'd0)
+      $fatal(1, "symbol end read on a busy lane at cycle %0d", cycle);
+
+  always @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst_n && dut.write_one[l] != (dut.to_slot[l] ? 4'b0001 << dut.write_slot[l] : 4'b0000))
+        $fatal(1, "lane %0d slot write %b against %b at cycle %0d", l, dut.write_one[l],
+               dut.to_slot[l], cycle);
+
+  always @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst_n && dut.pop_lane[l] && dut.head_word[l] != dut.slot_data[l][dut.head_slot[l]])
+        $fatal(1, "lane %0d head word %h against slot %h at cycle %0d", l, dut.head_word[l],
+               dut.slot_data[l][dut.head_slot[l]], cycle);
+
+  // the transmitter's registered copy of its pop strobe must match the strobe
+  always @(posedge clk)
+    if (rst_n && (dut.pop_lane != (dut.pop_active ? 4'b0001 << dut.active_lane : 4'b0000)
+                  || dut.sending != (dut.active ? 4'b0001 << dut.active_lane : 4'b0000)))
+      $fatal(1, "pop_lane %b against pop_active %b on lane %0d at cycle %0d", dut.pop_lane,
+             dut.pop_active, dut.active_lane, cycle);
+
+  always @(posedge clk)
     if (rst_n && latency_valid && latency_ready)
       $fwrite(output_file, "l %0d %0d %0d %0d %0d\n", cycle, latency_symbol, latency_cycles,
               latency_flags, latency_flagged);
@@ -139,7 +162,8 @@ module tb_tx_core;
       automatic int written = 0;
       while (written < entries[close_lane] && arrival[close_lane][written] < close_cycle) written++;
       if (read_index[close_lane] < written || fifo_hold[close_lane])
-        $fatal(1, "lane %0d not drained at reopen: read %0d of %0d, in_packet %b remaining %0d level %0d valid %b head %h eligible %b active %b lane %0d left %0d pending %b ready %b", close_lane, read_index[close_lane], written, dut.in_packet, dut.remaining[close_lane], fifo_level[close_lane], fifo_valid, fifo_data[close_lane], dut.eligible, dut.active, dut.active_lane, dut.segment_left, dut.header_pending, fifo_ready);
+        $fatal(1, "lane %0d not drained at reopen: read %0d of %0d, hold %b, in_packet %b, valid %b",
+               close_lane, read_index[close_lane], written, fifo_hold, dut.in_packet, fifo_valid);
     end
 
 endmodule

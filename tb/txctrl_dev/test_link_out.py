@@ -135,4 +135,26 @@ def test_worst_legal_load_drain():
         entries.append(lo.symbol_end_entry(3))
         lanes.append(entries)
     result, _ = check_link(lanes)
-    assert result.completions == [(3, 6919)]
+    words = result.words
+    first = next(k for k, w in enumerate(words) if w >> 40 == lo.SEGMENT_TAG)
+    last = max(k for k, w in enumerate(words) if w not in (lo.IDLE, lo.OUTPUT_SYNC))
+    assert lo.IDLE not in words[first:last + 1]
+    assert last - first + 1 == 6656 + 6
+    assert result.completions == [(3, 6669)]
+
+
+@pytest.mark.parametrize("seed", range(8))
+def test_no_older_segment_passed_over(seed):
+    lanes, arrivals = random_case(200 + seed, symbols=4, spacing=(0, 800, 1500, 3000)[seed % 4],
+                                  burst=3 + seed % 5)
+    result = lo.transmit(lanes, arrivals, trace=True)
+    assert result.passed_over == []
+
+
+def test_passed_over_detector_fires():
+    # a whole segment on a lane that the arbiter has not yet seen is reported,
+    # so the check above is not empty by construction
+    lanes, _ = random_case(12, symbols=2, first_symbol=8)
+    lane = next(k for k in range(lo.LANES) if lo.is_packet_start(lanes[k][0]))
+    source = lo._Source(lanes[lane], [0] * len(lanes[lane]))
+    assert lo._whole_segment_waiting(lo._Lane(), source, 0) == lo.entry_symbol(lanes[lane][0])
