@@ -175,7 +175,9 @@ def dimension_llrs(u, gain, modulation):
         nearest = []
         for value in (0, 1):
             levels = [x for label, x in labels.items() if label[bit] == value]
-            nearest.append(min(levels, key=lambda x: abs(u - x * gain)))
+            # a tie is broken as for a vanishing positive gain, which is the
+            # region the RTL picks when G is zero
+            nearest.append(min(levels, key=lambda x: (abs(u - x * gain), -x if u >= 0 else x)))
         x0, x1 = nearest
         out.append(2 * (x0 - x1) * u + (x1 * x1 - x0 * x0) * gain)
     return out
