@@ -32,7 +32,8 @@ pass over the requirements and the plan.
      - serious
      - The clock monitor counts a divided forwarded clock that no reset or
        edge-clock stop holds, sampled in ctrl_clk. The gearing start-up
-       sequencer runs in ctrl_clk. Framing loss alone no longer resets rx.
+       sequencer runs in ctrl_clk, so a framing loss restarts the rx domain
+       and releases it once the clock has run cleanly for CLOCK_GOOD_TIME.
      - ``make sim`` (CI case, clock stop) and ``sync_miss`` case, recovery with no host access
    * - D3
      - An rx reset clears a Gray write pointer of 700 to 0 while the core
@@ -103,7 +104,7 @@ pass over the requirements and the plan.
      - serious
      - The transmitter serves the oldest symbol first and shares the link
        among lanes of one symbol by deficit round-robin in words.
-     - ``tools/latency_model.py`` and ``make sim-full`` (DR11 sequence, 61.3 us worst)
+     - ``tools/latency_model.py`` and ``make sim-full`` (DR11 sequence, 67.5 us worst)
    * - D12
      - General twiddles for four samples per cycle through radix 5 need 32
        multipliers per engine, 168 on a device of 156.

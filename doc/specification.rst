@@ -290,6 +290,32 @@ last-word flag. A packet is one user.
    * - 7:0
      - zero
 
+.. list-table:: Report word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 47:44
+     - ``0xB``
+   * - 43
+     - 1 when the fields below hold an estimate, 0 in a flagged packet
+   * - 42
+     - zero
+   * - 41:32
+     - corrected SINR in quarter-dB steps
+   * - 31:30
+     - zero
+   * - 29:20
+     - bias ``20 log10(b)`` in quarter-dB steps
+   * - 19:10
+     - zero
+   * - 9:0
+     - raw SINR in quarter-dB steps
+
+The three report fields are signed and saturate at -512 and 511. A flagged
+packet (status corrupt or lost) has its header with zero LLR words, the
+report word ``0xB000_0000_0000`` and the CRC word.
+
 After the last packet of a symbol the demapper writes one symbol-end entry,
 which has both flags set and ``0xE0`` in bits 47 to 40 and the symbol number in
 bits 36 to 29. It is never sent. The transmitter takes a symbol as complete
@@ -333,3 +359,1291 @@ The transmitter serves the lane whose next segment belongs to the oldest
 symbol, and shares the link between lanes of the same symbol by deficit
 round-robin counted in words. Symbol numbers are compared modulo 256 (``a``
 is older than ``b`` when ``(b - a) mod 256`` lies in 1 to 127).
+
+Receiver
+--------
+
+The receiver (``rx_core``) runs in rx_sclk. It takes four bits a cycle from
+each pair behind the IDDRX2F gearing (bit 3 the earliest on the wire, no word
+alignment), aligns and deskews them into one word a cycle, checks the frame
+and writes the lane records into the four lane FIFOs. For any stream of link
+words, ``split`` and ``link_events`` in ``model/frame.py`` give exactly the
+records and event counts that the receiver produces.
+
+Alignment and deskew
+~~~~~~~~~~~~~~~~~~~~
+
+Each pair keeps its last 19 bits and compares the four 16-bit windows that
+end in the newest nibble with the pair pattern. While the framer hunts, a
+match sets the pair's bit slip (0 to 3) and restarts the write pointer of the
+pair's deskew FIFO, which is 8 nibbles deep in distributed RAM, so the first
+nibble after the pattern lands at address 0. The framer locks when all twelve
+pairs have seen the pattern within three consecutive cycles, and then reads
+every deskew FIFO from address 0 with one pointer. A skew of up to 8 bit
+times between pairs is removed this way. Lock is taken two registers after
+the last sighting, so a pair leads the common read pointer by at most five of
+its eight nibbles. Bit slip and deskew stay fixed while the framer is locked.
+
+Framer
+~~~~~~
+
+.. list-table:: Framer states
+   :header-rows: 1
+
+   * - State
+     - Behaviour
+     - Leaves
+   * - Hunt
+     - no words are passed on, every pair searches for the pattern
+     - to Locked when all twelve pairs have seen it within three cycles
+   * - Locked
+     - one word a cycle with its frame position (0 to 7,199), starting at
+       position 4
+     - to Hunt when the consecutive sync misses reach ``SYNC_LOSS_LIMIT``
+
+In the locked state the four sync words are compared in all 48 bits. A sync
+block with any differing bit is a miss, and a good one clears the miss count.
+The decision is taken two words after the sync block and applied one word
+later. The frame whose sync block caused the loss is dropped without a
+header check, and the framer hunts from the next cycle. A frame whose sync
+block missed below the limit is processed normally.
+
+Header check and guard
+~~~~~~~~~~~~~~~~~~~~~~
+
+One CRC engine serves the header and the payload blocks, because their spans
+never overlap. The header rules are checked in a three-stage pipeline as the
+entries arrive, and the entries are kept in one 16 x 20-bit table per stream
+in distributed RAM. A discarded header leaves the tables unused and the
+symbol writes nothing.
+
+.. list-table:: Guard timing, by frame position of the word leaving the framer
+   :header-rows: 1
+
+   * - Position
+     - Event
+   * - 69
+     - header CRC word
+   * - 71
+     - CRC and rule results known
+   * - 72
+     - verdict, clip level captured
+   * - 74
+     - symbol start written to all four lanes
+   * - 76 to 107
+     - user entries, one a cycle per lane, stream ``2k`` before ``2k+1``
+   * - 110
+     - first payload word
+   * - 117
+     - first sample record, at the earliest
+
+With 32 users in a lane the guard writes end at position 107, which leaves
+two of the 40 guard words spare.
+
+Splitter
+~~~~~~~~
+
+The payload reaches the splitter six words after it leaves the framer. The
+block verdict is ready two words after the block CRC word leaves the framer,
+which is four words before the splitter reaches that CRC word. A lane can
+receive two samples in one word (streams ``2k`` and ``2k+1``). The second
+then waits one cycle in a skid register, which is always empty again before
+the lane's next sample five words later. Each stream follows its user list
+with registered compares, which need exactly the five words that separate
+two samples of one stream. A simulation assertion fails if a sample arrives
+earlier.
+
+An end marker is queued when its user's last sample passes and is written in
+the gap after the lane's last sample of that block. Within a lane the markers
+of stream ``2k`` go first, each stream in user order. At most two users of a
+stream end in one block, so a lane writes at most four markers there, and
+every window below holds four. A simulation assertion fails if a sample meets
+a waiting marker.
+
+.. list-table:: End marker windows, by block word at the splitter
+   :header-rows: 1
+
+   * - Lane
+     - Last sample of block ``b``
+     - Markers
+     - First sample of block ``b+1``
+   * - 0
+     - 124 (through the skid)
+     - 125 to 128
+     - 0
+   * - 1
+     - 125
+     - 126 to 0
+     - 1
+   * - 2
+     - 126
+     - 127 to 2
+     - 3
+   * - 3
+     - 128 (through the skid)
+     - 0 to 3
+     - 4
+
+Block words wrap from 128 to 0 of the next block.
+
+Lane queues and overflow
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each lane has a 512-entry record queue in one EBR in front of its lane FIFO.
+Samples are admitted while the queue holds fewer than 446 entries and other
+records while it holds fewer than 510, so 64 entries stay free for symbol
+starts, user entries, end markers and aborts. A dropped sample asserts
+``event_overflow``. A control record that finds no room is dropped with every
+record after it, ``event_overflow`` is asserted, an abort is written as soon
+as an entry frees, and the lane then waits for the next symbol start.
+``event_overflow`` is asserted in every rx_sclk cycle in which any lane drops
+a record.
+
+While ``lane_open`` is low the queue is emptied and records are discarded
+without an event. After ``lane_open`` rises the lane writes nothing until the
+next symbol start, so a reopened FIFO always starts at a symbol boundary.
+
+IDFT engine
+-----------
+
+Each lane has one engine (``idft_engine``). It keeps every user in the input
+buffer until the user's first pass, computes the transform of the user's size
+in two to six passes over a work memory, and writes the result in natural
+time order, four samples a beat. Its output equals ``model.idft.transform``
+bit for bit.
+
+Index maps and passes
+~~~~~~~~~~~~~~~~~~~~~
+
+A size ``M = 2^a 3^b 5^c`` is split into the coprime factors ``N1 = 2^a``,
+``N2 = 3^b`` and ``N3 = 5^c``. Input sample ``k`` (subcarrier order) is placed
+at the factor indices ``k mod N_f``, and output sample ``n`` is read from
+``n v_f mod N_f``, where ``v_f`` is the inverse of ``M / N_f`` modulo ``N_f``.
+The transform is then a three-dimensional DFT with no twiddles between
+factors.
+
+Each factor is computed by decimation-in-time passes. The factor of two runs
+first, with ``floor(a/2)`` radix-4 passes and one radix-2 pass when ``a`` is
+odd. Radix-3 passes follow, then radix-5 passes. Within a factor the input
+index is digit-reversed and the output comes out in natural order. Pass ``s``
+of a factor with radix ``r`` multiplies its input digit ``j`` by
+``W_T^(j d T / N_s)``, where ``d`` is the value of the factor's earlier output
+digits, ``N_s`` is the product of the factor's first ``s`` radices and ``T``
+is the table length of the factor (256, 243 or 25). The exponent is always
+below ``T``. The first pass of every factor has no twiddles.
+
+The input is extended to 18 bits by multiplying it by 4. After each pass the
+butterfly outputs are divided by ``2^s`` with rounding half up and saturated
+to 18 bits. The cumulative shift after a pass is the smallest ``C`` with
+``4^C`` at least the product of the radices so far, capped at ``S(M)``, and
+the last pass takes what remains of ``S(M)``. The first pass is always radix
+4 with shift 1. For example size 648 runs radices 4, 2, 3, 3, 3, 3 with shifts
+1, 1, 1, 1, 0, 1.
+
+Arithmetic
+~~~~~~~~~~
+
+All steps are exact integer operations unless a rounding is named.
+
+#. Twiddle multiply. A twiddle has 18 bits with 16 fraction bits
+   (``round(65536 cos)``, ``round(65536 sin)``, so ``W^0`` is 65,536). The
+   product is ``(x_r w_r - x_i w_i + 2^15) >> 16`` and
+   ``(x_r w_i + x_i w_r + 2^15) >> 16``, saturated to 18 bits.
+#. Butterfly. Radix 2 and 4 use additions only. Radix 3 and 5 work at a scale
+   of ``2^G`` with ``G = 4`` and multiply by a constant as a sum of terms
+   ``sign * ((v << G) >> e)``, one for each canonical signed digit
+   ``sign * 2^-e`` of the constant, each term floored on its own.
+#. Output. Every butterfly output (radix 2 and 4 first shifted up by ``G``)
+   becomes ``(y + 2^(G+s-1)) >> (G+s)``, saturated to 18 bits.
+
+The inverse DFT sign is used throughout (``W_r = e^(+j 2 pi / r)``). The
+radix-3 butterfly is ``y0 = x0 + s``, ``y1,2 = x0 - s/2 +- j c3 (x1 - x2)``
+with ``s = x1 + x2``. The radix-5 butterfly uses ``s1 = x1 + x4``,
+``s2 = x1 - x4``, ``s3 = x2 + x3``, ``s4 = x3 - x2``, ``t1 = s1 + s3``,
+``t2 = s1 - s3``, ``A = x0 - t1/4``, ``K = k1 t2``, ``m3 = sa (s2 + s4)``,
+``B1 = m3 - sapb s4``, ``B2 = m3 - samb s2``, and gives ``y0 = x0 + t1``,
+``y1,4 = A + K +- j B1``, ``y2,3 = A - K +- j B2``.
+
+.. list-table:: Butterfly constants, 15 fraction bits
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Canonical signed digits
+   * - c3
+     - sin(2 pi / 3)
+     - 1 - 2^-3 - 2^-7 - 2^-10 - 2^-12 + 2^-14
+   * - k1
+     - sqrt(5) / 4
+     - 2^-1 + 2^-4 - 2^-8 + 2^-11 - 2^-14
+   * - sa
+     - sin(2 pi / 5)
+     - 1 - 2^-4 + 2^-6 - 2^-9 - 2^-13
+   * - sapb
+     - sin(2 pi / 5) + sin(4 pi / 5)
+     - 2 - 2^-1 + 2^-5 + 2^-7 - 2^-12 + 2^-15
+   * - samb
+     - sin(2 pi / 5) - sin(4 pi / 5)
+     - 2^-1 - 2^-3 - 2^-6 + 2^-8
+
+W256 stores its first quadrant and is rotated by the two top exponent bits.
+The model builds W256 from its first octant and W243 from its first half, so
+the symmetries hold exactly, and the RTL stores the model's values. In a pass
+of the factor of two each bank needs its own twiddle, so there are four W256
+read ports. In passes of the other factors the four banks share one twiddle.
+
+Memories
+~~~~~~~~
+
+The first output digit of the factor of two selects the bank. The address is
+the factor-two part plus ``N1 / 4`` times the factor-three and factor-five
+part, so the four samples of a memory word differ only in the bank digit. A
+pass of radix ``r`` reads ``r`` words that differ in its own digit, runs four
+butterflies (one per bank) and writes output digit ``q`` back to the word it
+read as input digit ``q``. Every radix is therefore free of bank conflicts and
+works in place. The four samples of an output beat also sit in four banks, so
+the read-out needs no reorder buffer.
+
+.. list-table:: Memories of one engine
+   :header-rows: 1
+
+   * - Memory
+     - Organisation
+     - EBR
+     - Use
+   * - Input buffer
+     - 4 banks of 1,024 words of 32 bits
+     - 8
+     - one region of ``M / 4`` words per user
+   * - Work groups 0 and 1
+     - 4 banks of 512 words of 36 bits each
+     - 4 + 4
+     - one user each, from its first pass to the end of its read-out
+   * - User queue
+     - 64 entries, distributed RAM
+     - 0
+     - closed users in order of close
+   * - Twiddle tables
+     - logic
+     - 0
+     - W256 first quadrant (64 entries), W243, W25
+
+The input buffer is one circular buffer shared by both streams. A user's
+region is reserved whole at its open, because the digit-reversed placement
+writes it out of order. Regions are returned in order of open, the oldest
+word by word as its first pass reads it, and a region freed out of order is
+returned when the regions before it have gone.
+
+Datapath and scheduler
+~~~~~~~~~~~~~~~~~~~~~~
+
+A pass reads one word a cycle. The twiddle stage uses four complex
+multipliers of four MULT18X18D each. Radix 4 and 5 butterflies run one bank a
+cycle, radix 2 and 3 two banks a cycle. The first pass reads the input
+buffer, does its radix-4 butterfly across the four banks of a word before the
+twiddle stage and writes its work group. A pass occupies the read port for
+``M / 4`` cycles plus 6 cycles of decision and set-up.
+
+.. list-table:: Pass latency, row read to row write
+   :header-rows: 1
+
+   * - Pass
+     - core_clk cycles
+   * - first pass
+     - 6
+   * - radix 2
+     - 16
+   * - radix 3
+     - 18
+   * - radix 4
+     - 20
+   * - radix 5
+     - 22
+
+Users are admitted from the queue in order of close, each into the work group
+freed longest ago, so read-out order is admission order. The oldest user has
+the read port whenever its previous pass has drained. A younger user runs a
+pass only while the oldest waits, and only if that pass ends at most 24
+cycles after the oldest becomes ready. A younger user's first pass is always
+let in because it returns input buffer space, so a large younger user can
+delay the oldest once by up to ``M / 4 + 6`` cycles. A pass starts only when
+its first write falls after the last write of the pass before it, which costs
+at most 16 cycles (a radix-5 pass followed by a first pass). A user's next
+pass starts only after every write of its previous pass. The read-out
+addresses come from three accumulators per bank that advance by ``4 v_f`` a
+beat.
+
+Engine handshakes
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Low while
+   * - ``open_ready``
+     - in reset and the first cycle after it, the user's region does not fit,
+       64 regions are outstanding, or four users of ``open_stream`` are open
+   * - ``sample_ready``
+     - in reset and the first cycle after it, and while ``open_valid`` is high
+       for the same stream
+   * - ``close_ready``
+     - in reset and the first cycle after it, and while the user queue is full
+
+``result_valid`` gives one beat a cycle for ``M / 4`` cycles per user and is
+never stalled. Samples of a stream go to the user of that stream opened last,
+and a close applies to the oldest open user of its stream. A user closed with
+``close_keep`` low is dropped and its region returned. A sample or close with
+no open user on its stream is accepted and ignored. An illegal ``open_size``
+is computed as size 12. A reset clears the queue, the regions and every user
+in progress.
+
+Lane
+----
+
+A lane serves streams ``2k`` and ``2k+1`` in core_clk. The front end reads
+the lane records and drives the engine. The engine writes each kept user into
+the symbol buffer and the estimator taps the same result stream, so a user's
+sums are complete with its last beat. The divider turns the sums into the
+report and the demapper factors, and the demapper reads the user back and
+writes its packet into the output FIFO. Users leave in end-marker order. The
+lane is modelled by ``run_lane`` in ``model/lane.py`` and its arithmetic by
+``model/backend.py``.
+
+Front end
+~~~~~~~~~
+
+A symbol start clears the user lists and the user entries fill them. A count
+above 16 is taken as 16 and a clip level of 0 as 1. Samples of a stream
+belong to its listed users in index order, each taking exactly its size, and
+samples beyond the last listed user are discarded. ``open_valid`` is shown for
+exactly one cycle before a user's first sample. If ``open_ready`` is low in
+that cycle the user is dropped, its samples are discarded and
+``event_overflow`` pulses. A sample waits in a one-word register while
+``sample_ready`` is low, and opens and closes wait for that register to
+empty, so the engine sees each stream's opens, samples and closes in record
+order.
+
+An end marker releases its user. A user whose verdict is good, whose samples
+have all arrived and which the engine took is closed with ``close_keep`` high
+if the symbol buffer has room, and otherwise with ``close_keep`` low, status
+lost and an ``event_overflow`` pulse. Every other opened user is closed with
+``close_keep`` low. Status is good, corrupt for verdict 1 and lost otherwise.
+
+Each released user takes one slot of the 64-entry release queue, and the slot
+number is its ``close_tag``. After the last listed user of both streams a
+symbol-end slot follows, at once for a symbol with no users. An abort, a new
+symbol start, or the input FIFO read side closing with no record left
+releases every listed user without an end marker (stream ``2k`` first, in
+index order) with status lost and then writes the symbol-end slot. The front
+end stalls the input FIFO only while the release queue is full or the engine
+holds ``close_ready`` or ``sample_ready`` low, so user lists and end markers
+are never dropped in the lane.
+
+Symbol buffer
+~~~~~~~~~~~~~
+
+The symbol buffer holds 6,144 samples as 1,536 beats of four 36-bit samples
+in 12 DP16KD. It is a ring in end-marker order. A kept user reserves ``M / 4``
+beats at its close and returns them when the demapper has read it. Each
+result beat is written at the user's base plus the beat count of its tag, so
+interleaved beats of two users land in their own places.
+
+Estimator
+~~~~~~~~~
+
+Every component ``y`` of a sample is sliced on its magnitude with the unit
+amplitude ``A`` of the user's size and modulation,
+``A = round(2^(15 - S(M)) sqrt(M / n))`` with ``n`` = 2, 10 and 42 for QPSK,
+16QAM and 64QAM. The decision has the sign of the sample (zero counts as
+positive) and the level ``m = min(2 floor(|y| / 2A) + 1, m_max)``, with
+``m_max`` 1, 3 and 7. A magnitude on a threshold goes to the outer level.
+
+.. list-table:: Sums per user, over I and Q of every sample
+   :header-rows: 1
+
+   * - Sum
+     - Definition
+     - Width
+   * - ``E``
+     - sum of ``(|y| - m A)^2``
+     - 46 bits unsigned
+   * - ``R``
+     - sum of ``|y| m``, which is ``Re(y d*) / A``
+     - 32 bits unsigned
+   * - ``D``
+     - sum of ``m^2``, which is ``|d|^2 / A^2``
+     - 17 bits unsigned
+
+The error term always fits 18 bits signed, because a clipped decision has the
+sign of its sample. The eight squares of a beat use the estimator's 8
+MULT18X18D. The sums of a tag are read, added and written back in one cycle
+from distributed RAM, so beats of different tags may follow in any order.
+
+Divider
+~~~~~~~
+
+The divider works in base-2 logarithms with 12 fraction bits. For an integer
+``x > 0`` with its leading one at bit ``e``, ``L(x) = 4096 e + TL[f]``, where
+``f`` is the eight bits below the leading one (zero-filled when ``e < 8``) and
+``TL[f] = round(4096 log2(1 + (2f + 1)/512))``. The antilogarithm with ``r``
+fraction bits is ``X(v, r) = floor(TX[v[11:4]] 2^(floor(v/4096) + r - 16))``
+with ``TX[f] = round(65536 2^((2f + 1)/512))`` (17 bits). Both tables have 256
+entries, and every shift of a negative value rounds toward minus infinity.
+
+The bias is ``b = R / (A D)`` and the bias-corrected error power is
+``N = E - (R - A D)^2 / D``, which keeps ``E`` at full precision at 25 dB.
+The steps are:
+
+#. ``P = A D`` (33 bits), ``S = max(R, 1)``, ``delta = S - P``.
+#. ``s = max(bitlength(E) - 18, 0)`` and ``Em = E >> s``.
+#. ``Cm = min(X(2 L(|delta|) - L(D) - 4096 s, 0), 2^18)``, or 0 when
+   ``delta`` is 0.
+#. ``Nm = max(Em - Cm, 1)`` and ``LN = L(Nm) + 4096 s``.
+#. ``LSINR = 2 L(S) - L(D) - LN`` and ``Lb = L(S) - L(P)``.
+#. ``q_raw = floor(((LSINR >> 2) 12330 + 2^19) / 2^20)`` and
+   ``q_b = floor(((Lb >> 2) 24660 + 2^19) / 2^20)``, in quarter-dB steps.
+#. ``q = q_raw + T[mod][class][clamp(q_raw + 24, 0, 127)]`` (SINR correction
+   below).
+#. ``qs = clamp(q, -160, 200)`` and ``LG = floor((21770 qs + 32) / 64) - Ln``,
+   with ``Ln`` = 4096, 13607 and 22087 for QPSK, 16QAM and 64QAM.
+#. ``G = min(X(LG, 8), 2^24 - 1)`` and ``Lc = LG + L(D) - L(S)``.
+
+``D / R`` removes the bias and the constellation step from a sample, and
+``G = 10^(q/40) / n`` is the reciprocal noise variance in constellation
+units. The demapper gets their product ``c = G / (b A)`` as a 17-bit mantissa
+``TX[Lc[11:4]]`` with a shift ``f = floor(Lc / 4096) - 8`` (8 bits signed), and
+``G`` itself (24 bits, 8 fraction bits) for the region limits. The sequence
+takes 31 cycles on one MULT18X18D and starts when its user reaches the head of
+the release queue and its last beat has been summed. It does not overlap the
+demapping of the user before, so a kept user costs ``M + 51`` demapper
+cycles, a flagged user 6 and a symbol end 3.
+
+SINR correction
+~~~~~~~~~~~~~~~
+
+Decision errors make the raw SINR read high at low SINR (QPSK at a true 0 dB
+reads about 3.3 dB, 64QAM reads 14.5 to 18 dB for any true SINR up to 15 dB).
+``T`` holds offsets per modulation and size class (``M`` up to 60, up to 192,
+up to 480, above), indexed by the raw value. Raw values below -6 dB use the
+first entry and above 25.75 dB the last, which is 0.
+
+``tools/gen_correction.py statistics`` derives ``T`` from the model's own
+estimator and engine. It draws users with ``model/stimulus.py`` at true SINR
+from -4 to 36 dB in 0.5 dB steps on seeds 0 to 971, inverts the curve of the
+mean raw SINR, and refines each entry four times by the mean error left at the
+true SINR the entry maps to. It writes ``model/correction.py``, and
+``tools/gen_correction.py rtl`` writes ``rtl/lane/lane_tables.sv`` from the
+model (``make lane-correction`` runs both).
+
+Demapper
+~~~~~~~~
+
+A component is scaled to
+``u = clamp(round(y c_m 2^f), -(2^24 - 1), 2^24 - 1)``, rounding by adding one
+half before the shift, so ``u = G z`` for the sample ``z`` in constellation
+units and ``u`` shares the 8 fraction bits of ``G``. With ``a = |u|``:
+
+.. list-table:: LLR of one component, in units of 2^-8, positive for bit 0
+   :header-rows: 1
+
+   * - Modulation
+     - Bit
+     - Value
+   * - QPSK
+     - sign
+     - ``4u``
+   * - 16QAM
+     - sign
+     - ``sgn(u) 4a`` for ``a < 2G``, else ``sgn(u) (8a - 8G)``
+   * - 16QAM
+     - magnitude
+     - ``8G - 4a``
+   * - 64QAM
+     - sign
+     - ``sgn(u)`` times ``4a``, ``8a - 8G``, ``12a - 24G`` or ``16a - 48G``
+       for ``a`` below ``2G``, ``4G``, ``6G`` or above
+   * - 64QAM
+     - second
+     - ``24G - 8a``, ``16G - 4a`` or ``40G - 8a`` for ``a`` below ``2G``,
+       below ``6G`` or above
+   * - 64QAM
+     - third
+     - ``4a - 8G`` for ``a < 4G``, else ``24G - 4a``
+
+The values are continuous at the region limits, and saturating ``u`` never
+changes an LLR. Each value ``v`` becomes ``floor((v + 128) / 256)`` clipped to
+the symbol's clip level. The Gray maps are those of 3GPP TS 38.211, "NR;
+Physical channels and modulation", section 5.1, and the LLRs of a sample are
+written in label order ``b0`` (I sign), ``b1`` (Q sign), ``b2`` to ``b5``. The
+scaling uses two MULT18X18D.
+
+Packets and symbol-end entries pass through a 32-entry word FIFO inside the
+lane, and the demapper reads a new sample only while it has room for
+everything in flight. When ``packet_open`` falls in the middle of a packet
+the rest of that packet is discarded, and once the output FIFO is open again
+the lane writes a lost packet for the cut user before the next packet. When
+``packet_open`` is low between packets the lane waits and nothing is lost.
+
+Transmitter
+-----------
+
+The transmitter (``tx_core``) sends one word to the output gearing in every
+tx_sclk cycle: the output sync word, a segment header, a packet word or the
+idle word. The word sequence from reset is bit-exact to ``transmit()`` in
+``model/link_out.py``, and ``decode_link()`` in the same file reassembles the
+packets as the decoder card does.
+
+Each lane has a pull register and four lookahead slots. An entry is decoded on
+its way into a slot, and a sending lane keeps four entries in its slots, so
+the entry behind a segment's last word is visible when the third-last word is
+read. The FIFO head and level enter registers directly, so no path runs from
+the FIFO head through the arbiter back into the read pointer. Entries present
+on a lane are counted as the entries pulled plus the FIFO level, which can
+only understate. A slot is ready when that count reaches the position one past
+its segment.
+
+Entries that take no link slot are read when they reach the head of a lane
+between packets. A symbol-end entry is queued for the latency measurement
+(at most four wait on a lane), and any other entry without the first-word
+flag, or with both flags set, is dropped.
+
+Arbitration
+~~~~~~~~~~~
+
+A decision is taken when no segment is being sent and on the last word of a
+segment, but not in the three cycles after a grant. Segments of three words
+or more therefore follow each other with no idle slot. A two-word segment is
+followed by one idle slot and a one-word segment by two (among legal users
+only the QPSK user of 300 ends in one).
+
+The candidates are the ready lanes whose segments belong to the oldest
+symbol. A lane of a younger symbol is served when no lane of an older symbol
+has a whole segment ready. The candidates share the link by deficit
+round-robin in words. A segment costs its packet words plus one, and the
+quantum is 65 words.
+
+* The lane holding the turn keeps it while it is a candidate and its deficit
+  covers its next segment, and the cost is taken from its deficit.
+* Otherwise the turn passes to the next candidate in lane order, whose
+  deficit becomes ``min(deficit, 65) + 65 - cost``. The lane that lost the
+  turn keeps its deficit if it was ready and loses it if not.
+
+A symbol-end entry right behind a packet is read only after its lane stops
+sending, so that lane is not a candidate at the decision on the packet's last
+word. Another lane is served if one is ready, otherwise the link idles for
+four slots.
+
+Latency measurement
+~~~~~~~~~~~~~~~~~~~
+
+The receiver's last-payload-word event reaches tx_sclk through
+``handshake_sync``. The transmitter queues up to four symbol numbers with
+their arrival time, and a fifth start is dropped, so its symbol is later
+reported incomplete. A symbol is complete when every lane's symbol-end entry
+for it has been read, which is after its last packet word has left. A
+completion is paired with the oldest waiting start.
+
+.. list-table:: Latency reports
+   :header-rows: 1
+
+   * - Case
+     - Report
+   * - start and completion of one symbol
+     - cycles between them, flags from the symbol's packets
+   * - completion before its start
+     - one cycle, reported when the start arrives
+   * - completion of a symbol older than the waiting start, or the reverse
+     - ``0xFFFF`` with the incomplete flag, the other event waits on
+   * - start with no completion for 61,440 cycles
+     - ``0xFFFF`` with the incomplete flag
+   * - completion with no start for 16,383 cycles
+     - ``0xFFFF`` with the incomplete flag
+   * - symbol-end entries of one completion with different numbers
+     - cycles as measured, with the incomplete flag
+
+The report excludes the crossing of the start event and the output gearing.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source
+     - Setting
+   * - ``core_clk``
+     - 90 MHz
+     - core PLL CLKOP
+     - CLKI_DIV 10, CLKFB_DIV 9, CLKOP_DIV 5, VCO 450 MHz
+   * - ``ctrl_clk``
+     - 50 MHz
+     - core PLL CLKOS
+     - CLKOS_DIV 9
+   * - ``tx_eclk``
+     - 300 MHz
+     - tx PLL CLKOP
+     - CLKI_DIV 1, CLKFB_DIV 3, CLKOP_DIV 2, VCO 600 MHz
+   * - ``tx_eclk90``
+     - 300 MHz, 90 degrees late
+     - tx PLL CLKOS
+     - CLKOS_DIV 2, CLKOS_FPHASE 4
+   * - ``tx_sclk``
+     - 150 MHz
+     - CLKDIVF on the bank 3 edge clock
+     - DIV 2.0
+   * - ``rx_eclk``
+     - 300 MHz
+     - forwarded clock through ECLKSYNCB
+     - 
+   * - ``rx_sclk``
+     - 150 MHz
+     - CLKDIVF on the bank 6 edge clock
+     - DIV 2.0
+
+``ref_clk`` drives the dedicated input of the upper-right PLL, which is the
+tx PLL, because the output link most needs a clean reference. The core PLL is
+placed in the lower-right corner and takes the reference through general
+routing, which adds jitter to core_clk and ctrl_clk only. Each link bank has
+its own ECLKSYNCB. The forwarded clock drives the edge clock synchronizers of
+banks 6 and 7 directly from its PCLK pin, and the global network for the clock
+monitor divider and the STOP retiming. A second ECLKSYNCB in bank 3 carries
+``tx_eclk90`` to the ODDRX2F of ``tx_clk``, which sends the constant pattern
+1, 0, 1, 0, so the forwarded clock edges fall in the middle of the data bits.
+
+Gearing start-up
+~~~~~~~~~~~~~~~~
+
+Each data pair has a DELAYF and an IDDRX2F on the input link and an ODDRX2F on
+the output link, with 4:1 gearing. The gearing of a link starts in the order
+that the Lattice ECP5 and ECP5-5G High-Speed I/O Interface guide requires,
+sequenced in ctrl_clk with 16 cycles per step:
+
+#. The edge clock runs while CLKDIVF and the gearing cells are in reset.
+#. STOP is raised on both ECLKSYNCB of the link.
+#. The CLKDIVF and gearing resets are released with the edge clocks stopped.
+#. STOP is released and every cell of the link starts on the same edge.
+#. The domain reset of rx_sclk or tx_sclk is released.
+
+Both banks of a link start on the same edge only if both ECLKSYNCB see the
+release of STOP before the same sampling edge. The release is therefore
+retimed on the source clock (``rx_clk`` or ``tx_eclk``) by one flop per bank,
+both fed from one synchronizer, with the bound given under clock crossings.
+The input delay of a pair follows its ``RX_DELAY`` register. The cell is
+reloaded to zero taps when the register is lower than the current setting and
+then moves one tap every four ctrl_clk cycles until they agree.
+
+Resets
+~~~~~~
+
+Every reset is asserted asynchronously and released through ``reset_sync``
+in its own clock. The ctrl_clk logic decides when each other domain is held,
+and that decision is registered before it reaches the domain. A soft reset is
+a level in ``CONTROL`` and holds its domain until the bit is written 0. A
+soft reset of rx or tx leaves that link's gearing running. Clock loss, framing
+loss and loss of tx PLL lock restart the gearing of their link.
+
+.. list-table:: Reset of one domain alone
+   :header-rows: 1
+
+   * - Domain
+     - Held by
+     - Clears
+     - Meanwhile, elsewhere
+     - First cycle after release
+   * - ctrl_clk
+     - ``reset_n``, core PLL lock
+     - register bank, counters, trace, SPI slave, clock monitor, start-up
+       sequencers
+     - every other domain is held as well
+     - the SPI slave waits for ``spi_cs_n`` to rise, and a frame that starts
+       in that cycle is served
+   * - rx_sclk
+     - as ctrl_clk, ``CONTROL`` bit 0, clock loss, framing loss, input gearing
+       start-up
+     - receiver, header parser, splitter, rx copy of the clip level and sync
+       loss limit
+     - the lanes drain the records written before the reset and release the
+       users without an end marker as lost
+     - no lane FIFO write is accepted, the FIFOs reopen after their close
+       handshake, and the first transfer is the clip level and sync loss
+       limit sent again from ctrl_clk
+   * - core_clk
+     - as ctrl_clk, ``CONTROL`` bit 1
+     - lanes, engines, the users of the symbols in the lanes
+     - the receiver sees its lane FIFOs closed and drops records without an
+       event, the transmitter sends the segments written whole and drops the
+       rest of the packet
+     - no FIFO access is accepted, the receiver resumes at the next symbol
+       start once the FIFOs reopen
+   * - tx_sclk
+     - as ctrl_clk, ``CONTROL`` bit 2, tx PLL lock, output gearing start-up
+     - transmitter, latency queue
+     - the lanes see their output FIFOs closed, the entries held are dropped
+       and a packet cut in the lane is sent again as lost after the reopen
+     - no FIFO entry is taken, idle words are sent, and the first slot
+       carries the output sync word
+
+A domain leaves reset with its FIFOs still closed. A FIFO reopens only after
+its close handshake has passed through both clocks, about four cycles of
+each, so no FIFO port accepts a transfer in the first cycle after its reset
+ends. ``pair_bits`` is valid in the first rx_sclk cycle after release,
+because the gearing has run for 16 ctrl_clk cycles by then.
+
+.. list-table:: Common cells at a reset
+   :header-rows: 1
+
+   * - Cell
+     - Behaviour
+   * - ``sync_bit``
+     - output low in reset
+   * - ``pulse_sync``
+     - a reset of either side never creates an event, and an event in flight
+       when the destination is reset can be lost
+   * - ``handshake_sync``
+     - a source reset never loses or repeats the word in flight, and a
+       destination reset can lose the word whose delivery it interrupts
+   * - ``async_fifo``
+     - a reset of either side closes both ports, the write pointer is frozen
+       and the reader keeps the entries written before the close
+       (``rd_valid`` high, ``rd_open`` low)
+
+The read side of ``async_fifo`` acknowledges the close once it has drained and
+``rd_hold`` is low, or at once while it is itself in reset. Both pointers are
+cleared at the acknowledge, and the FIFO reopens when both sides are out of
+reset and have seen it. Close, acknowledge and the read side's reset request
+are levels held until answered, so a one-cycle reset is never missed and a
+stopped write clock only delays the reopening. ``rd_level`` counts the
+entries the reader can still take, the head included. The transmitter holds
+``rd_hold`` while a lane sends, has a grant in flight or holds entries in its
+lookahead. From seven cycles after a close it drops a packet whose next
+segment is not whole, and the segments already sent stay on the link, so the
+decoder card sees a packet without its last segment. After a reopen the
+lane's symbol-end queue and flag counts restart, symbols in flight are
+reported incomplete, and entries before the next packet header are dropped.
+
+Clock crossings
+---------------
+
+Every crossing is listed below. A bound runs from the clock edge of the
+source flop to the first synchronizer flop or primitive pin. The routed
+figures are from ``make pnr-pins``, which places the PLLs, both phys and a
+test FIFO with the committed pinout and fails when a STOP path reaches its
+bound. The other routed bounds are not yet checked on the whole design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - Signal
+     - Synchronizer
+     - Bound
+     - Routed
+   * - ctrl_clk
+     - ``rx_clk``, ``tx_eclk``, ``tx_eclk90``
+     - gearing STOP request
+     - ``sync_bit``, three stages
+     - 3.3 ns
+     - 1.22, 1.23, 1.62 ns
+   * - retiming flops
+     - ECLKSYNCB STOP
+     - STOP
+     - one retiming flop per bank
+     - 1.4 ns
+     - 1.14, 1.30, 1.29 ns
+   * - ctrl_clk
+     - CLKDIVF, IDDRX2F, ODDRX2F
+     - gearing reset
+     - none, changes only while the edge clock is stopped
+     - 300 ns
+     - below 6.5 ns
+   * - ctrl_clk
+     - DELAYF
+     - ``LOADN``, ``MOVE``
+     - none, the cell has no clock
+     -
+     -
+   * - ``rx_clk``
+     - ctrl_clk
+     - bit 4 of the forwarded clock divider
+     - ``sync_bit``, two stages
+     - 20 ns
+     - 0.91 ns
+   * - tx PLL
+     - ctrl_clk
+     - ``LOCK``
+     - ``sync_bit``, two stages
+     - 20 ns
+     -
+   * - ctrl_clk
+     - rx_sclk, core_clk, tx_sclk
+     - domain resets
+     - ``reset_sync``
+     - asynchronous assertion
+     -
+   * - rx_sclk
+     - core_clk
+     - lane records, four FIFOs of 512 x 36 bits
+     - ``async_fifo``
+     - one period of the faster clock
+     -
+   * - core_clk
+     - tx_sclk
+     - lane packets, four FIFOs of 512 x 50 bits
+     - ``async_fifo``
+     - one period of the faster clock
+     -
+   * - write clock
+     - read clock, and back
+     - ``async_fifo`` Gray pointers, close, acknowledge, read request
+     - two stages
+     - one period of the faster clock
+     - 0.94 and 0.97 ns on the test FIFO
+   * - ctrl_clk
+     - rx_sclk
+     - clip level and sync loss limit
+     - ``handshake_sync``, 8 bits
+     - one rx_sclk period
+     -
+   * - rx_sclk
+     - tx_sclk
+     - last payload word of a symbol, with its number
+     - ``handshake_sync``, 8 bits
+     - one tx_sclk period
+     -
+   * - tx_sclk
+     - ctrl_clk
+     - latency report
+     - ``handshake_sync``, 35 bits
+     - one ctrl_clk period
+     -
+   * - rx_sclk
+     - ctrl_clk
+     - symbol, header error, payload CRC error, framing loss, overflow events
+     - ``pulse_sync`` each
+     - 20 ns
+     -
+   * - core_clk
+     - ctrl_clk
+     - overflow event of each lane
+     - ``pulse_sync`` each
+     - 20 ns
+     -
+   * - rx_sclk, core_clk, tx_sclk
+     - ctrl_clk
+     - framer locked, domain reset states
+     - ``sync_bit`` each
+     - 20 ns
+     -
+
+The ``async_fifo`` bound keeps the skew between the bits of a Gray pointer,
+and between the last pointer and the close that follows it one cycle later,
+within one cycle. A ``handshake_sync`` word is captured two destination
+cycles after its request. A ``pulse_sync`` passes at most one event per four
+destination cycles, so the receiver's overflow event, which can be asserted
+in consecutive cycles, is undercounted (see ``FIFO_OVERFLOWS`` in the
+interface manual).
+
+Loss of clock or framing
+------------------------
+
+The clock monitor watches bit 4 of a free-running counter on the raw
+forwarded clock, which no reset and no STOP can hold. The bit toggles every
+53 ns, so ``CLOCK_LOSS_LIMIT`` must be 3 or more. The clock is lost when no
+toggle is seen for ``CLOCK_LOSS_LIMIT`` ctrl_clk cycles. Framing is lost when
+the framer's consecutive sync misses reach ``SYNC_LOSS_LIMIT``.
+
+On a framing loss the receiver writes one abort into each lane whose last
+symbol start has not yet been closed. Loss is only declared at a sync block,
+so the symbol before it has all its end markers in the lanes and keeps their
+verdicts. Each lane releases every listed user of the aborted symbol that has
+no end marker with status lost, including users whose first sample never
+arrived, so the decoder card receives a flagged packet for each of them in
+order. A clock loss has the same effect through the rx reset, because the
+lanes release the missing users when their input FIFO closes.
+
+Either loss holds the rx domain in reset and restarts the input gearing. The
+rx domain is released once the forwarded clock has run for
+``CLOCK_GOOD_TIME`` ctrl_clk cycles without a gap of ``CLOCK_LOSS_LIMIT``
+cycles, after the gearing start-up sequence. The framer then hunts, and
+decoding resumes at the next header whose CRC and rules are good, with no host
+action. A payload block with a bad CRC flags only the users with samples in
+that block.
+
+Link timing
+-----------
+
+One unit interval is 1.667 ns. The input link is centre-aligned by the
+sender and captured on both edges of the edge clock. Figures marked assumed
+are not from a data sheet and must be confirmed with the upstream card, the
+board and the decoder card.
+
+.. list-table:: Input link
+   :header-rows: 1
+
+   * - Item
+     - ps
+     - Source
+   * - Unit interval
+     - 1667
+     -
+   * - Clock to data skew at the sender, both sides
+     - 200
+     - assumed, upstream card
+   * - Jitter at the sender, peak to peak
+     - 120
+     - assumed, upstream card
+   * - Board skew between pairs and clock, both sides
+     - 50
+     - assumed
+   * - Edge clock skew between banks 6 and 7, both sides
+     - 100
+     - assumed
+   * - IDDRX2F setup plus hold
+     - 640
+     - High-Speed I/O guide, GDDRX2_RX.ECLK.Centered example at 400 MHz
+   * - Margin
+     - 557
+     - 278 ps on each side of the sampling point
+
+The DELAYF taps move the sampling point of a pair in steps of about 25 ps to
+take up a fixed skew that the margin does not cover.
+
+.. list-table:: Output link
+   :header-rows: 1
+
+   * - Item
+     - ps
+     - Source
+   * - Unit interval
+     - 1667
+     -
+   * - Output skew between data pins, both sides
+     - 320
+     - High-Speed I/O guide, GDDRX2_TX.Aligned example at 400 MHz
+   * - 90 degree phase error of the tx PLL, both sides
+     - 100
+     - assumed
+   * - Edge clock skew between banks 2 and 3, both sides
+     - 100
+     - assumed
+   * - Board skew, both sides
+     - 50
+     - assumed
+   * - Receiver setup plus hold at the decoder card
+     - 600
+     - assumed
+   * - Margin
+     - 497
+     - 248 ps on each side
+
+The guide's examples are for the interface at its 400 MHz maximum, which is
+the harder case for a fixed window. The data sheet figures at speed grade 8
+and 300 MHz have not been looked up. The STOP retiming bound of 1.4 ns is half
+an edge clock period less an assumed 0.27 ns of synchronizer setup, on the
+assumption that ECLKSYNCB samples STOP on the falling edge, which is not
+published. It does not cover a difference in clock arrival between the global
+network and the dedicated edge clock route.
+
+Budgets
+-------
+
+A symbol is 7,200 input words at 150 MHz, which is 48.0 us or 4,320 core_clk
+cycles. Latency is counted from the end of input word 6558 (the last sample
+of subcarrier 1,199 of stream 7) on the pins to the end of the symbol's last
+packet word on the pins. The model figures come from
+``tools/latency_model.py`` (record in ``runs/latency``), which assumes 32
+cycles per pass, 22 rx_sclk and 22 tx_sclk cycles between pins and units and
+4 cycles per FIFO crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Derivation
+   * - Input link load
+     - 6,400 of 7,200 words
+     - 8 streams of 1,200 samples of 32 bits, in 50 blocks of 128 words
+   * - Lane record rate
+     - 60.5 M records/s peak, 51.4 M over a frame
+     - 48 samples and 4 end markers per 129-word block, against 90 M reads/s
+   * - Engine load, worst legal mix
+     - 3,528 cycles (81.7 %)
+     - two streams of 1,152 + 48, each ``6 x 288 + 3 x 12 = 1,764``
+   * - Engine, same mix, measured
+     - 4,082 cycles (94.5 %)
+     - first close to last beat, ``make idft-dev-sim``
+   * - Pass latency limit
+     - 33 cycles
+     - from 34 cycles the backlog of ``12 + 4 x 216 + 324`` grows from symbol
+       to symbol, and the engine's longest pass takes 22 + 6 set-up cycles
+   * - Demapper time per lane
+     - 4,035 cycles (93.4 %)
+     - two streams of 16 users filling 1,200 subcarriers,
+       ``2 (1,200 + 16 x 51) + 3``
+   * - Output link, worst legal load
+     - 6,663 of 7,200 slots (92.5 %)
+     - 16 64QAM users per stream (ten of 108 at 73 slots, five of 12 at 12,
+       one of 60 at 42) give 832 slots, times 8, plus 7 sync slots
+   * - Output drain of that symbol
+     - 44.4 us
+     - 6,663 slots at 150 MHz
+   * - Worst latency, model
+     - 64.18 us of 100 us
+     - 48 + 1,152 alternating with 1,152 + 48 on every stream
+   * - Worst latency, measured
+     - 67.46 us of 100 us
+     - ``full`` case of ``make sim-full``, symbols of one 1,152 or 1,200
+       user per stream
+   * - Input buffer per lane
+     - 4,800 samples needed, 4,096 built
+     - two symbols of 2,400 samples held while the first user opened in the
+       older symbol waits for its first pass
+   * - Work memory per lane
+     - 2,532 of 4,096 samples
+     - model search
+   * - Symbol buffer per lane
+     - 3,960 of 6,144 samples
+     - model search
+   * - Input FIFO per lane
+     - 18 of 512 records
+     - user list in the guard at one record per rx_sclk cycle, read at one
+       per core_clk cycle
+   * - Output FIFO per lane
+     - 512 of 512 entries, full at times
+     - unbounded, the D11 sequence of the design review needs 800 and one
+       search case 818, with no change in latency
+
+The worst latency is made up as follows. The end markers of two users of
+1,152 that end a lane's streams reach the lane 0.21 us after the last sample.
+The second user starts when the first has issued its last pass, and both have
+drained 3,808 cycles (42.3 us) later. The estimator and divider add 31 cycles
+(0.34 us), the first segment fills at the demapper's rate in about 1.2 us, and
+the four lanes' last users (``4 x 735`` link words) leave in 19.6 us. With
+the transmitter pipeline this gives 64.03 us, and alternating the mix gives
+64.18 us. The measured figure is higher because the engine is slower than the
+model assumes. A 1,200 user alone takes 1,908 cycles from close to last beat,
+against 1,628 in the model (five passes of 300 cycles and four boundaries of
+32), and two such users run in series in each lane, which accounts for most
+of the 6 us between the model's 61.41 us and the measured 67.46 us for a
+symbol of one 1,200 user per stream.
+
+The requirement that no sample is dropped at full load stands against the
+input buffer. Two legal sequences need 4,788 samples per lane, for example
+even symbols of ``12 + 864 + 324`` on even streams and 1,200 on odd streams,
+alternating with symbols of 1,200 on every stream. The 864 closes 11.2 us
+before its symbol ends and is still in its passes when the next symbol's
+users open, so 2,400 further samples are reserved behind it. With 4,096
+samples ``open_ready`` stays low and the front end drops a user, which is
+reported lost. Random legal mixes at full rate (60 symbols, eight seeds)
+peaked at 1,005 of 1,024 words and held no open. An input buffer of at least
+4,800 samples (12 DP16KD give 6,144), or a first pass that runs ahead of an
+older user's later passes, is required.
+
+Resources
+---------
+
+LUT4 figures count each CCU2C as two LUT4. Measured figures are from
+``synth_ecp5`` of each unit alone, named by the run that made them. The plan
+gives one figure for the symbol buffer and estimator, and none for the lane
+front end and the FIFOs.
+
+.. list-table:: Resources per instance
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - LUT4, plan
+     - LUT4
+     - EBR, plan
+     - EBR
+     - MULT, plan
+     - MULT
+     - Run
+   * - Receiver and header parser
+     - 1
+     - 4,300
+     - 4,883
+     - 8
+     - 4
+     - 0
+     - 0
+     - ``make rx-synth``
+   * - IDFT engine
+     - 4
+     - 6,000
+     - 16,200
+     - 16
+     - 16
+     - 16
+     - 16
+     - ``make idft-synth``
+   * - Lane front end
+     - 4
+     - 0
+     - 1,807
+     - 0
+     - 0
+     - 0
+     - 0
+     - ``make lane-timing``
+   * - Symbol buffer and estimator
+     - 4
+     - 2,200
+     - 3,951
+     - 12
+     - 13
+     - 8
+     - 8
+     - ``make lane-timing``
+   * - Divider
+     - 4
+     - 1,400
+     - 1,457
+     - 1
+     - 1
+     - 4
+     - 1
+     - ``make lane-timing``
+   * - Demapper and output writer
+     - 4
+     - 1,600
+     - 5,378
+     - 0
+     - 0
+     - 2
+     - 2
+     - ``make lane-timing``
+   * - Whole lane without engine
+     - 4
+     - 5,200
+     - 13,026
+     - 13
+     - 14
+     - 14
+     - 11
+     - ``make lane-timing``
+   * - Transmitter
+     - 1
+     - 2,600
+     - 4,320
+     - 6
+     - 0
+     - 0
+     - 0
+     - ``make txctrl-pnr``
+   * - Register bus, counters, trace
+     - 1
+     - 2,000
+     - 1,411
+     - 8
+     - 1
+     - 0
+     - 0
+     - ``make txctrl-pnr``
+   * - Lane and packet FIFOs
+     - 8
+     -
+     -
+     -
+     - 1 or 2
+     -
+     - 0
+     - derived
+
+The IDFT engine is 2.7 times its estimate because of its butterfly units,
+four twiddle read ports, the rounding of eight outputs a cycle and the group
+buffers. The estimator exceeds its estimate because it slices, squares and
+sums four samples a cycle with eight parallel paths and keeps its sums in
+distributed RAM. The demapper is over three times its estimate because it
+has six LLR paths and a 48-bit CRC at one sample a cycle. The transmitter
+exceeds its estimate by two thirds because the lookahead slots, the two
+arbiter stages and the per-lane head words that let it reach its clock double
+its logic. The lane front end holds the two user lists, which the plan did
+not count. The output FIFOs (two EBR each) sit at the top level rather than in
+the transmitter, and the receiver keeps its user tables in distributed RAM.
+
+.. list-table:: Device totals
+   :header-rows: 1
+
+   * - Resource
+     - Sum of units
+     - Plan
+     - Device
+   * - LUT4
+     - 127,518
+     - 54,000
+     - 83,640
+   * - DP16KD
+     - 137
+     - 138
+     - 208
+   * - MULT18X18D
+     - 108
+     - 120
+     - 156
+   * - I/O pins
+     - 59
+     - 
+     - 205
+
+The sum of units does not fit the device. The last whole-design ``make
+synth`` ran on RTL from before the final engine and lane and gave 121,120
+LUT4, 157 DP16KD (21 per engine at the time) and 108 MULT18X18D. The pins
+are seven single-ended ports and 26 differential pairs.
+
+Each unit is also placed and routed alone with ``nextpnr-ecp5
+--out-of-context`` at a target above its clock. The whole design does not fit
+the device and has not been placed and routed.
+
+.. list-table:: Out-of-context timing
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Target
+     - Reached, by seed
+     - Run
+   * - Receiver
+     - 150 MHz
+     - 200 MHz
+     - 202.6, 202.2, 208.5, 200.0 MHz (seeds 1 to 4)
+     - ``make rx-pnr``
+   * - IDFT engine
+     - 90 MHz
+     - 120 MHz
+     - 104.6, 110.3, 113.8 MHz (seeds 1 to 3), target missed
+     - ``make idft-pnr``
+   * - Lane with a stand-in engine
+     - 90 MHz
+     - 120 MHz
+     - 130.9, 126.3 MHz (seeds 1 and 2)
+     - ``make lane-timing``
+   * - Transmitter
+     - 150 MHz
+     - 200 MHz on two seeds
+     - 188.9, 190.4, 184.1 MHz (seeds 1 to 3), target missed
+     - ``make txctrl-pnr``
+   * - Register bus, counters, trace
+     - 50 MHz
+     - 67 MHz
+     - 129.1 MHz (seed 1)
+     - ``make txctrl-pnr``
+   * - PLLs and both phys
+     - every clock
+     - nominal
+     - ``tx_eclk`` 1093, ``tx_eclk90`` 1406, ``rx_clk`` fabric 483,
+       ``tx_sclk`` 239, ``rx_sclk`` 193, ``ctrl_clk`` 151 MHz
+     - ``make pnr-pins``
+
+The receiver's critical path is the CRC register loop. The engine's runs from
+the twiddle base through the exponent product into the twiddle table, because
+yosys merges the exponent register into the table. The transmitter's worst
+paths are the symbol comparison of the arbiter, the readiness compare into a
+slot and the head word select, about three quarters of each in routing. In
+the lane the worst path runs from the demapper's modulation register through
+the region compare to the LLR register.

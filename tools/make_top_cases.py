@@ -236,11 +236,8 @@ def sync_miss_case():
              "one bit of sync word 1 of frame 3 is wrong, so framing is lost there and frame 3 is dropped",
              "frame 4 is the next good header and must decode with no host access",
              "the framer also loses framing after frame 5, where the input ends, so two link losses"]
-    # each framing loss is counted twice, once through its own pulse and once
-    # through the clock monitor's link_lost, which a framing loss also raises
-    misses = [f"known_miss register {LINK_LOSSES:04x} reads"]
     return write_case("sync_miss", frames, [(1, 1), (2, 2), (4, 4), (5, 5)], packets, spi, expects, notes,
-                      case_lines(plants=["lost:2", "llr:4", "drop:5"]) + misses)
+                      case_lines(plants=["lost:2", "llr:4", "drop:5"]))
 
 
 # one soft reset of each domain in traffic

@@ -1,0 +1,533 @@
+Deprecoder verification
+=======================
+
+Each check compares the RTL or the model with a reference that does not
+share its code. The tables give the make target of each check, the planted
+fault that was seen to make it fail, and the result of the last recorded run.
+Where no failing run is recorded, the table says so. ``make test`` runs
+``lint``, ``model-test``, ``sim``, ``synth`` and ``pack``, to which the unit
+fragments add their own lint, model and bench targets, and ``make full`` adds
+``pnr``.
+
+Model tests
+-----------
+
+The tests in ``tests/model`` check ``model/`` against the rules of the
+specification, against numpy and against first principles. Expected values
+never come from another part of the model, except the per-pass shifts of
+``model/idft.py``, which the IDFT error bound needs. ``make model-test`` runs
+them with pytest under a 900 s limit, and no test is skipped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Checks
+     - Planted fault
+   * - ``test_crc.py``
+     - check value, word CRC against the bit-reversed zlib CRC, single-bit
+       errors, both model copies of the CRC
+     - a CRC with one parameter changed
+   * - ``test_link_words.py``
+     - pair pattern on every pair, distance of at least four bits, fixed words
+     - a link without a sync word
+   * - ``test_header.py``
+     - an accepted and a rejected header for every rule, every multiple of 12,
+       every modulation code, size codes 108 and 125, starts from 1,200, an
+       unused entry with only reserved bits set
+     - a header checker that leaves out one rule
+   * - ``test_frame.py``
+     - frame layout, three-to-two packing, encode and decode round trip, pair
+       bit order
+     - an early end marker
+   * - ``test_splitter.py``
+     - record order per lane, end markers after the block verdict, corrupt
+       verdicts, abort on clock loss, resumption, sync loss limit
+     - an early end marker
+   * - ``test_idft.py``
+     - all 34 sizes against numpy at three input levels, scaling, single
+       tones, saturation without wrap, the error bound below
+     - one output spike, a 0.1 % scale error
+   * - ``test_demapper.py``
+     - LLR sign of every Gray-mapped bit, clipping at levels 1 to 15 and 0,
+       flagged packets, user order, LLR packing
+     - wrapped and sign-flipped LLRs
+   * - ``test_divider.py``
+     - slicer amplitude and sums, divider steps against a separate
+       implementation, quarter-dB rounding near every half step, report word,
+       LLR regions
+     - a divider that truncates or skips a step
+   * - ``test_link_out.py``
+     - packet format, round trip through a separate parser, segment limits,
+       sync slots, oldest symbol first
+     - a segment of 65 words
+   * - ``test_top.py``
+     - packets of two frames through receiver, lanes and link, with one
+       failed payload block
+     - none recorded
+
+No report value can fall exactly on a half step, because ``(L >> 2) 12330``
+and ``(L >> 2) 24660`` reach an odd multiple of ``2^19`` only far outside the
+report range. The rounding test therefore takes 40,000 random sums and checks
+every product within one step of a half point, on both signs.
+
+The IDFT is compared with ``4 M ifft(X) / 2^S(M)``. Each pass adds at most
+0.71 LSB for rounding to 18 bits, 0.71 LSB at its input for the twiddle
+product (except the first pass of a factor), 1/16 LSB per truncated constant
+term (at most 4 for radix 3 and 10 for radix 5 per component), and relative
+errors of 2^-16.5 from the twiddles and 2^-16 per constant product. A later
+pass of radix ``r`` and shift ``s`` scales an error by at most ``r / 2^s``, and
+by ``sqrt(r) / 2^s`` in RMS.
+
+.. list-table:: IDFT error at half unit RMS, Gaussian input, ``make model-test`` (LSB)
+   :header-rows: 1
+
+   * - Size
+     - RMS error
+     - RMS bound
+     - Peak error
+     - Peak bound
+   * - 12
+     - 0.29
+     - 1.6
+     - 0.41
+     - 2.4
+   * - 648
+     - 1.43
+     - 10.2
+     - 8.1
+     - 73.6
+   * - 1152
+     - 1.85
+     - 10.7
+     - 7.6
+     - 92.2
+   * - 1200
+     - 1.28
+     - 8.9
+     - 7.6
+     - 114.5
+
+Unit benches
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Planted fault
+     - Result
+   * - ``make check-pins``
+     - the LPF against the package database and the top-level ports, one
+       rule per line of output
+     - 13 bad LPFs in ``tests/cases/pins``, each naming the rules it breaks
+     - pass, every bad LPF fails with exactly its rules
+   * - ``make sim-common``
+     - ``async_fifo_tb`` with random drifting clocks, each side reset 20
+       times in traffic, both together, and a write reset with the write
+       clock stopped and the FIFO full, and ``sync_cells_tb``
+     - eight modified FIFOs, each caught (table below)
+     - pass, three seeds in Verilator and one in Icarus
+   * - ``make sim-phy``
+     - generated clocks, both links bit by bit, clock loss, framing loss and
+       restart, one bank started late
+     - none recorded
+     - pass
+   * - ``make rx-tb``
+     - every lane record against ``split`` and every event count against
+       ``link_events``, pairs skewed over 8 bit times
+     - none recorded
+     - pass
+   * - ``make rx-tb-icarus``
+     - one receiver case in Icarus, no unknown control output after reset
+     - none recorded
+     - pass
+   * - ``make idft-model-test``
+     - the IDFT model against a separate transform
+     - the radix-3 twiddle W9 off by 3 %
+     - pass, planted fault caught
+   * - ``make idft-tb``
+     - every result beat against the model with its tag, first and last
+       flags, close order, no result without a kept user, 20,000 quiet
+       cycles at the end
+     - none recorded
+     - pass
+   * - ``make idft-model-test``, ``make idft-tables``
+     - the committed twiddle tables against their generator
+     - none recorded
+     - pass
+   * - ``make idft-dev-sim``
+     - every size in turn, the worst mix, random mixes and 16 users of 72 per
+       stream at link pace, each beat against the model, and no open held
+       back by the input buffer
+     - none recorded
+     - pass
+   * - ``make lane-dev``
+     - every output FIFO entry of the lane against ``model/lane.py``, with a
+       stand-in engine that replays the model and checks each kept user's
+       size and sample hash
+     - a mismatch planted in the expected entries
+     - pass, planted fault caught
+   * - ``make lane-tables-check``
+     - the committed correction and amplitude tables against the generator
+     - none recorded
+     - pass
+   * - ``make txctrl-model-test``
+     - link model and decoder, rejected sync, CRC and split segments, the
+       worst legal load with no idle slot, no decision passing over a whole
+       older segment in eight random runs
+     - the detector of passed-over segments is shown to fire
+     - 31 passed
+   * - ``make txctrl-tx-tb``
+     - seven traffic cases word for word against the model and per stream
+       through the decoder, latency reports to the cycle, two closed-FIFO
+       cases, per-cycle checks of the registered strobes and head words
+     - one link fault
+     - pass, planted fault caught
+   * - ``make txctrl-ctrl-tb``
+     - SPI access to every register kind, events, interrupt, trace, resets in
+       mid-frame, an access in the first cycle after a reset
+     - one wrong value
+     - pass, planted fault caught
+   * - ``make flow-selftest``
+     - the report parsers of synthesis, pack and place and route
+     - a clock below target, a hold violation, a missing clock, too many
+       block RAMs, an empty report
+     - pass
+
+.. list-table:: Modified FIFOs in ``make sim-common``
+   :header-rows: 1
+
+   * - Change
+     - First failure
+   * - fetch while the close is acknowledged
+     - read level above the depth
+   * - fetch while the read side awaits the close
+     - read offered in the first cycle after reset
+   * - acknowledge without draining
+     - entries dropped by a write reset
+   * - acknowledge while ``rd_hold`` is high
+     - close acknowledged during ``rd_hold``
+   * - reopen straight after clearing the pointer
+     - read pointer jump
+   * - read request dropped before the close is seen
+     - entry read out of order
+   * - write side opens in reset
+     - write port open in write reset
+   * - full flag ignored
+     - write side sees 17 entries
+
+Two further changes were not caught and are equivalent. Without the
+``rd_request_seen`` term in ``wr_ready`` or in the ``W_CLEARED`` state, a
+write can be accepted just before a close, and the close drops it like every
+other entry.
+
+.. list-table:: Receiver cases of ``make rx-tb``
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - traffic
+     - random users, corrupt blocks, a bad header rule and CRC, 16 users of
+       12 per stream, a broken sync block right after a good symbol, recovery,
+       core-side stalls in 30 % of cycles
+   * - header_rules
+     - one frame per header rule
+   * - loss_limit
+     - ``SYNC_LOSS_LIMIT`` 2, one tolerated miss, then loss and recovery
+   * - backpressure
+     - one lane stalled until it drops samples only, one lane closed and
+       reopened mid-symbol
+   * - reserve
+     - one lane stalled across two guards, so it aborts and restarts at a
+       symbol start
+
+.. list-table:: Lane cases of ``make lane-dev``
+   :header-rows: 1
+
+   * - Case
+     - Content
+   * - every modulation
+     - QPSK, 16QAM and 64QAM users of 12 to 1,152 on both streams
+   * - corrupt block
+     - block 4 fails, one user per stream corrupt
+   * - end-marker order
+     - 1,152 then 48 on one stream, sixteen users of 12 on the other
+   * - empty symbol
+     - no users on the lane
+   * - abort
+     - framing lost at word 1,500, then the next symbol
+   * - closing
+     - the input FIFO closes after word 4,000
+   * - engine refusal
+     - ``open_ready`` low in one cycle of six
+   * - full symbol buffer
+     - every result held for 30,000 cycles
+   * - output cut
+     - ``packet_open`` low for about 16 cycles every 3,000
+
+In the last three lane cases a lost packet may stand for an expected packet,
+and the bench then requires an overflow pulse or a cut, one more flagged-user
+pulse, the empty report and a correct CRC.
+
+.. list-table:: Engine cycles for one user alone, ``make idft-dev-sim``
+   :header-rows: 1
+
+   * - Size
+     - Close to first beat
+     - Close to last beat
+   * - 12
+     - 48
+     - 50
+   * - 60
+     - 110
+     - 124
+   * - 300
+     - 388
+     - 462
+   * - 648
+     - 1,088
+     - 1,249
+   * - 1152
+     - 1,848
+     - 2,135
+   * - 1200
+     - 1,609
+     - 1,908
+
+Top-level testbench
+-------------------
+
+The testbench is a C++ harness around the Verilator model of ``deprec_top``,
+built with ``--timing`` so that the PLL and gearing models in ``sim/ecp5``
+keep their delays. These models are not timing models. A Python checker,
+``tb/top/check.py``, compares what left the pins with ``model/top.py``.
+
+.. list-table:: Pin stimulus
+   :header-rows: 1
+
+   * - Pin
+     - Drive
+   * - ``ref_clk``
+     - 100 MHz
+   * - ``reset_n``
+     - low for the first 1 us
+   * - ``rx_clk``
+     - 300 MHz, -300 ppm against ``ref_clk``, with a triangular wander of
+       100 ppm over 80 us
+   * - ``rx_data``
+     - 600 Mb/s from ``frame_to_pair_bits``, each bit changing midway between
+       two ``rx_clk`` edges, after 20 us of idle words
+   * - ``spi_*``
+     - mode 0 at 10 MHz
+
+The first frame of every case lists no user, so the output does not depend on
+the frame the framer locks to first. Each case sets ``CLOCK_GOOD_TIME`` to
+200 before the first frame. An SPI access starts at a time, after the
+previous access, after the last output word, or on an event (an input word
+position or an output segment header). On an event the last SCK edge is
+given when the event occurs, so the write lands about 100 ns later. An event
+that never comes fails the run.
+
+The harness samples ``tx_data`` on both edges of ``tx_clk`` and takes the word
+boundary from the first output sync word. The checker decodes as the decoder
+card does. A sync slot that holds another word restarts the grid and drops
+partial packets. Latency runs from the end of input word 6558 to the
+``tx_clk`` edge that samples the last bit of the symbol's last segment.
+
+.. list-table:: Top-level checks
+   :header-rows: 1
+
+   * - Check
+     - Pass condition
+   * - Output link
+     - no decode error, no alignment slip, no more grid restarts than the
+       case has transmit resets
+   * - Packets
+     - equal to the model word for word, per stream and in order, or lost or
+       missing where the case allows
+   * - Dropped partial packets
+     - only for a user whose symbol may go missing and whose packet does not
+       also arrive whole
+   * - Latency
+     - at most 100 us for every symbol the case lists
+   * - Registers
+     - the values the case expects
+   * - Host accesses
+     - every access done and every event fired
+
+``make sim`` first runs ``make top-cases-check``, which fails when a committed
+case differs from what the models give, and ``make sim-selftest``, in which a
+stand-in top plays a link recorded from ``model/link_out.py``. The clean
+replay must pass and the replay with one bit flipped must fail.
+
+.. list-table:: Top-level cases
+   :header-rows: 1
+
+   * - Case
+     - Target
+     - Content
+     - Result
+   * - ``replay``
+     - ``make sim``
+     - synthetic packets on all eight streams, no input
+     - pass, flipped bit caught
+   * - ``ci``
+     - ``make sim``
+     - every modulation, mixed sizes, 1,152 then 48 on stream 0, one corrupt
+       block, clip level 9 then 12, a 5 us stop of ``rx_clk`` mid-block
+     - pass, 23 checks
+   * - ``full``
+     - ``make sim-full``
+     - six symbols of one 64QAM user of 1,152 or 1,200 per stream, 16 users
+       per stream, the D11 sequence of the design review, ``WORST_LATENCY``
+       at most 15,000
+     - pass, 32 checks, worst latency 67.46 us, ``WORST_LATENCY`` 10,103
+   * - ``sync_miss``, ``resets``, ``clip_switch``
+     - ``make sim``
+     - fault cases below
+     - below
+   * - ``tx_hold``, late bank
+     - ``make sim-faults``
+     - fault cases below
+     - below
+
+Fault cases
+-----------
+
+A fault case puts one input link fault or host action into traffic. A listed
+user's packet may be exact, lost (header with status lost, empty report,
+correct CRC) or missing, as the case allows per symbol, and every other symbol
+must be exact. After a case passes, ``check.py --plant`` alters its decoded
+packets once per plant and the check must then fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Target
+     - Stimulus
+     - Allowed outcome
+   * - ``sync_miss``
+     - ``make sim``
+     - one 1,200 user per stream in symbol 2, one bit of sync word 1 of
+       frame 3 wrong
+     - every symbol exact, frame 3 nothing, ``LINK_LOSSES`` 2
+   * - ``resets``
+     - ``make sim``
+     - clip level 9, rx reset in block 35 of frame 1, core reset at the third
+       segment of symbol 3 stream 0, tx reset at the fourth segment of symbol
+       6 stream 2, ``STATUS`` read after each release
+     - symbol 3 exact or missing, symbol 4 missing, symbol 6 exact, lost or
+       missing, ``STATUS`` 0x0F
+   * - ``clip_switch``
+     - ``make sim``
+     - full load at clip level 12, level 5 written at word 3,000 of frame 2
+     - symbols 1 and 2 exact at 12, symbols 3 and 4 exact at 5
+   * - ``tx_hold``
+     - ``make sim-faults``
+     - thirty frames of one 1,200 user per stream, tx reset from symbol 2 for
+       1.008 ms
+     - symbols 3 to 28 exact or lost, 29 and 30 exact within 100 us,
+       ``FIFO_OVERFLOWS`` at least 1
+   * - late bank
+     - ``make sim-faults``
+     - the ``ci`` case with each link edge clock synchronizer started late
+     - a late output bank must fail the case
+
+The frame after each rx and core release is the first transfer of the
+reopened FIFOs, and the first transfer of the rx domain is the clip level,
+sent again. Every packet of symbol 2 of ``resets`` differs between levels 9
+and 15, so a lost transfer fails the case. The ``STATUS`` read latches 2.6 us
+after the releasing write, the earliest an SPI frame at 10 MHz allows.
+
+.. list-table:: Plants
+   :header-rows: 1
+
+   * - Plant
+     - Change
+     - Used in
+   * - ``llr``
+     - one LLR bit flipped, CRC made good
+     - ``sync_miss``, ``resets``, ``clip_switch``
+   * - ``lost``
+     - a good packet replaced by its lost packet
+     - ``sync_miss``, ``resets``, ``tx_hold``
+   * - ``drop``
+     - a packet removed
+     - ``sync_miss``, ``resets``, ``tx_hold``
+   * - ``cut``
+     - a packet removed and reported cut on the link
+     - ``resets``
+   * - ``clip``
+     - a good packet clipped again at another level
+     - ``clip_switch``
+
+.. list-table:: Results of ``make sim`` and ``make sim-faults``
+   :header-rows: 1
+
+   * - Case
+     - Result
+     - Simulated
+   * - ``sync_miss``
+     - fails, because ``LINK_LOSSES`` now reads 2 and the case still lists a
+       miss of that register
+     - 412 us
+   * - ``resets``
+     - pass, symbol 3 missing (four cut on the link), symbol 4 missing,
+       symbol 6 four exact and four lost
+     - 645 us
+   * - ``clip_switch``
+     - pass, worst latency 64.07 us
+     - 367 us
+   * - ``tx_hold``
+     - pass, symbols 5 to 24 lost, exact from frame 25 at 57.7 us,
+       ``FIFO_OVERFLOWS`` 731
+     - 1,615 us
+   * - late output bank, either
+     - fails as required, no output sync word found
+     - 506 us
+   * - late input bank, either
+     - passes, bit slip and deskew absorb it
+     - 360 us
+
+Every plant was caught. The ``sync_miss`` and ``full`` results are from the
+committed RTL. The other results are from the RTL before a framing loss was
+counted once in ``LINK_LOSSES``, and they have not been repeated since.
+
+Model runs
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Checks
+     - Planted fault
+     - Result
+   * - ``python3 tools/accuracy_run.py``
+     - mean error of the reported SINR within 1 dB at sizes 48, 96, 300,
+       600, 1,152 and 1,200 from 3 to 25 dB, by at least two standard errors,
+       on seeds 1000 to 1413 that the correction never saw
+     - the uncorrected SINR fails at 84 of 216 points
+     - pass, worst -0.37 dB (64QAM, size 48, 8 dB), record in
+       ``runs/accuracy``
+   * - ``python3 tools/latency_model.py``
+     - latency, engine, demapper, link and buffer depths over named and
+       searched sequences, segment grants against ``model/link_out.py``
+     - a sync phase moved by seven slots (292 mismatched grants), a quantum
+       of 64 (452)
+     - fails on the input buffer, record in ``runs/latency``
+
+Not covered
+-----------
+
+* The cycle at which a domain leaves reset is not seen at the pins. The
+  figures come from the path of the write.
+* The late bank runs use the ``ci`` case only, and the forced late start is a
+  fault of the model, not a result of its delays.
+* No long hold of the rx or core reset is run, and ``FIFO_OVERFLOWS`` is not
+  compared with a count of dropped samples.
+* The routed bounds of the clock crossings are checked on the phy test top
+  only, not on the whole design.
