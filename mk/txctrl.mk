@@ -22,6 +22,7 @@ txctrl-model-test:
 		-c /dev/null --rootdir . test_link_out.py
 
 $(TX_TB_DIR)/tb_tx_core:
+	@mkdir -p $(TX_TB_DIR)
 	verilator --binary --timing -Wno-fatal -j 2 --top-module tb_tx_core \
 		-Mdir $(TX_TB_DIR) $(TXCTRL_DEV)/tb_tx_core.sv $(TX_RTL) -o tb_tx_core
 
@@ -31,6 +32,7 @@ txctrl-tx-tb: $(TX_TB_DIR)/tb_tx_core
 
 # the second run plants a wrong expected value and must fail
 $(CTRL_TB_DIR)/tb_ctrl_top:
+	@mkdir -p $(CTRL_TB_DIR)
 	verilator --binary --timing -Wno-fatal -j 2 --top-module tb_ctrl_top \
 		-Mdir $(CTRL_TB_DIR) $(TXCTRL_DEV)/tb_ctrl_top.sv $(CTRL_RTL) -o tb_ctrl_top
 
