@@ -12,13 +12,13 @@ outside by at least two. A point in between is undecided and fails the run.
 python3 tools/accuracy_run.py
 ```
 
-Commit: (filled in when the run is committed)
+Commit: 26cc27f (the run was repeated there from a clean clone with `--jobs 3`, 100 s, and gave the same table row for row).
 
 The run covers 414 points (three modulations, six sizes, 3 to 25 dB in 1 dB
 steps) with 138,000 users, 400 per point at sizes 48 and 96 and 300 per point
 at the larger sizes. Each point draws from its own seed, 1000 to 1413, while
 the correction table is derived on seeds below 1000. It took 189 s on two
-cores. Every point is met. The worst mean error is -0.37 dB (64QAM, size 48,
+cores at an earlier commit. Every point is met. The worst mean error is -0.37 dB (64QAM, size 48,
 8 dB, standard error 0.18 dB). The point closest to the bar is 64QAM at size
 48 and 7 dB, whose mean error plus two standard errors is 0.73 dB. The
 largest standard error of any point is 0.19 dB. The correction table in use
