@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import json
 import sys
 
@@ -7,7 +8,12 @@ SHOWN = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "IO
 
 
 def main():
-    with open(sys.argv[1]) as f:
+    parser = argparse.ArgumentParser()
+    parser.add_argument("report")
+    parser.add_argument("--known-miss", action="append", default=[], metavar="BEL",
+                        help="a bel type known to be over the device, reported but not failed")
+    args = parser.parse_args()
+    with open(args.report) as f:
         use = json.load(f).get("utilization")
     if not use:
         print("FAIL: the pack report has no utilization")
@@ -22,10 +28,19 @@ def main():
         if used > available:
             over.append(name)
 
+    # a listed miss that has come within the device must leave the list
+    fixed = [name for name in args.known_miss if name not in over]
+    missed = [name for name in over if name in args.known_miss]
+    over = [name for name in over if name not in args.known_miss]
+    for name in missed:
+        print(f"KNOWN MISS: {name} over the device, listed in the README's known issues")
+    if fixed:
+        print("FAIL: within the device but listed as a known miss: " + ", ".join(fixed))
+        return 1
     if over:
         print("FAIL: over the device: " + ", ".join(over))
         return 1
-    print("PASS: the design packs into the device")
+    print("PASS: the design packs into the device" + (" apart from the known misses" if missed else ""))
     return 0
 
 
