@@ -6,6 +6,8 @@ IDFT_HASH := $(shell cat $(IDFT_INPUTS) | sha256sum | cut -c1-16)
 IDFT_BENCH_HASH := $(shell cat $(IDFT_INPUTS) model/idft.py tb/idft_dev/idft_dev_tb.sv tb/idft_dev/gen_cases.py | sha256sum | cut -c1-16)
 IDFT_SEEDS ?= 1 2 3
 IDFT_FREQ ?= 120
+# first close to last beat of the worst legal mix, 1,152 + 48 on both streams
+IDFT_WORST_CYCLES ?= 4082
 
 .PHONY: idft-tables idft-model-test idft-lint idft-dev-sim idft-synth idft-pnr
 lint: idft-lint
@@ -35,12 +37,17 @@ $(IDFT_OUT)/dev-$(IDFT_BENCH_HASH).pass: $(IDFT_INPUTS) tb/idft_dev/idft_dev_tb.
 	$(PYTHON) tb/idft_dev/gen_cases.py --scenario worst --symbols 4 --seed 2 --out $(IDFT_OUT)/worst
 	$(PYTHON) tb/idft_dev/gen_cases.py --scenario random --symbols 12 --seed 3 --out $(IDFT_OUT)/random
 	$(PYTHON) tb/idft_dev/gen_cases.py --scenario many --symbols 3 --seed 4 --out $(IDFT_OUT)/many
-	for case in all worst random many; do \
+	$(PYTHON) tb/idft_dev/gen_cases.py --scenario held --symbols 8 --seed 5 --out $(IDFT_OUT)/held
+	$(PYTHON) tb/idft_dev/gen_cases.py --scenario late --symbols 8 --seed 6 --out $(IDFT_OUT)/late
+	$(PYTHON) tb/idft_dev/gen_cases.py --scenario worstlink --symbols 3 --seed 7 --out $(IDFT_OUT)/worstlink
+	for case in all worst random many held late worstlink; do \
 	  $(IDFT_OUT)/obj_dev/idft_dev +dir=$(IDFT_OUT)/$$case > $(IDFT_OUT)/$$case.log 2>&1 || { tail $(IDFT_OUT)/$$case.log; exit 1; }; \
 	  grep -q "^PASS" $(IDFT_OUT)/$$case.log || exit 1; \
 	  grep "^done" $(IDFT_OUT)/$$case.log; \
 	  grep -q " 0 opens held back" $(IDFT_OUT)/$$case.log || { echo "$$case: input buffer held an open"; exit 1; }; \
 	done
+	awk '/longest symbol/ { for (i = 1; i < NF; i++) if ($$i == "symbol") n = $$(i + 1) } \
+	  END { if (n == "" || n + 0 > $(IDFT_WORST_CYCLES)) { print "worst mix: " n " cycles, limit $(IDFT_WORST_CYCLES)"; exit 1 } }' $(IDFT_OUT)/worst.log
 	touch $@
 
 idft-dev-sim: $(IDFT_OUT)/dev-$(IDFT_BENCH_HASH).pass

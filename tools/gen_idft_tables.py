@@ -306,33 +306,22 @@ def generate(command):
     out.append("endfunction")
     out.append("")
 
-    # twiddles, cosine in 35:18 and sine in 17:0
+    # twiddles, cosine in 35:18 and sine in 17:0, as packed constants so that no
+    # read register can be merged into them
+    def table(name, cos, sin, count):
+        rows = ["  %s" % "{%s, %s}" % (sv_hex(18, int(cos[e])), sv_hex(18, int(sin[e]))) for e in reversed(range(count))]
+        out.append("localparam logic [%d:0][35:0] %s = {" % (count - 1, name))
+        out.append(",\n".join(rows))
+        out.append("};")
+        out.append("")
+
     cos, sin = idft.twiddle_table(2)
-    out.append("function automatic logic [35:0] idft_quadrant256(input logic [5:0] m);")
-    out.append("  case (m)")
-    for m in range(64):
-        out.append("    6'd%d: return {%s, %s};" % (m, sv_hex(18, int(cos[m])), sv_hex(18, int(sin[m]))))
-    out.append("  endcase")
-    out.append("endfunction")
-    out.append("")
+    table("IDFT_W256_QUADRANT", cos, sin, 64)
     cos, sin = idft.twiddle_table(3)
-    out.append("function automatic logic [35:0] idft_twiddle243(input logic [7:0] e);")
-    out.append("  case (e)")
-    for e in range(243):
-        out.append("    8'd%d: return {%s, %s};" % (e, sv_hex(18, int(cos[e])), sv_hex(18, int(sin[e]))))
-    out.append("    default: return '0;")
-    out.append("  endcase")
-    out.append("endfunction")
-    out.append("")
+    assert all(cos[e] == cos[243 - e] and sin[e] == -sin[243 - e] for e in range(122, 243))
+    table("IDFT_W243_HALF", cos, sin, 122)
     cos, sin = idft.twiddle_table(5)
-    out.append("function automatic logic [35:0] idft_twiddle25(input logic [7:0] e);")
-    out.append("  case (e)")
-    for e in range(25):
-        out.append("    8'd%d: return {%s, %s};" % (e, sv_hex(18, int(cos[e])), sv_hex(18, int(sin[e]))))
-    out.append("    default: return '0;")
-    out.append("  endcase")
-    out.append("endfunction")
-    out.append("")
+    table("IDFT_W25", cos, sin, 25)
 
     for name, terms in idft.CSD.items():
         out.append(csd_function(name, terms, 21, 28))

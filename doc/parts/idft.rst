@@ -58,8 +58,8 @@ buffer.
      - EBR
      - Use
    * - Input buffer
-     - 4 banks of 1,024 words of 32 bits
-     - 8
+     - 4 banks of 1,536 words of 32 bits
+     - 12
      - one region of ``M / 4`` words per user, written one sample per cycle
    * - Work group 0 and 1
      - 4 banks of 512 words of 36 bits each
@@ -72,18 +72,55 @@ buffer.
    * - Twiddle tables
      - logic
      - 0
-     - W256 first quadrant (64 entries), W243 (243), W25 (25)
+     - W256 first quadrant (64 entries), W243 first half (122), W25 (25)
 
-The input buffer is one circular buffer of 1,024 words (4,096 samples) shared
-by both streams. A region is reserved in full when its user opens, because the
+The engine uses 20 EBR. The input buffer is one circular buffer of 1,536 words
+(6,144 samples) shared by both streams, and region bases and sample addresses
+wrap at 1,536. A region is reserved in full when its user opens, because the
 digit-reversed placement writes it out of order, and regions are returned in
 order of open. The region of the oldest user is returned word by word while
 its first pass reads it, and a region that is freed out of order (a younger
-user that closed first) is returned when the regions before it have gone.
-``open_ready`` is held low while the new user's region does not fit or 64
-regions are outstanding. Across the development runs the peak occupancy was
-1,005 of 1,024 words (random legal mixes at full link rate, 60 symbols, eight
-seeds) and no open was held. The margin is small, see Known issues.
+user that closed first) is returned when the regions before it have gone. The
+check for a freed region at the tail is registered, so at most one region goes
+back every second cycle. ``open_ready`` is held low while the new user's region
+does not fit or 64 regions are outstanding.
+
+The buffer size follows from the throughput model (``runs/latency``), whose
+two constructed sequences need 4,788 samples (1,197 words) when regions go back
+in open order. A buffer of 1,024 words held ``open_ready`` low on the first of
+them, which would make the front end drop a user. Both sequences run in the
+development bench at the pace of the input link (``make idft-dev-sim``, cases
+``held`` and ``late``, eight symbols each). The 1,536-word buffer leaves
+339 words of margin over the worst case found.
+
+.. list-table:: Input buffer peak occupancy, development bench
+   :header-rows: 1
+
+   * - Case
+     - Sequence on the lane's two streams
+     - Peak words
+     - Opens held
+   * - held
+     - 12 + 864 + 324 on one stream and 1,200 on the other, alternating with
+       1,200 on both
+     - 1,197
+     - 0
+   * - late
+     - 48 + 1,152 on both, alternating with 648 + 540 (from subcarrier 12) and 1,152 + 48
+     - 747
+     - 0
+   * - worstlink
+     - 48 + 1,152 on both, every symbol
+     - 600
+     - 0
+   * - worst
+     - 1,152 + 48 on both
+     - 965
+     - 0
+   * - random
+     - random legal mixes, 12 symbols
+     - 936
+     - 0
 
 Passes and scaling
 ------------------
@@ -446,25 +483,48 @@ Twiddle tables
 
 The factor of two reads W256, the factor of three W243 and the factor of five
 W25. W256 stores its first quadrant and rotates it by the two top exponent
-bits. The model builds W256 from its first octant and W243 from its first
-half, so the symmetries hold exactly, and the RTL stores the model's values.
-In a pass of the factor of two
-the four banks need four different twiddles, so lanes 1 to 3 have their own
-W256 read port. In passes of the other factors all four banks share one
-twiddle.
+bits. W243 stores its first half (exponents 0 to 121) and returns the conjugate
+of ``W243^(243-e)`` above it. The model builds W256 from its first octant and
+W243 from its first half, so the symmetries hold exactly, and the RTL stores
+the model's values. In a pass of the factor of two the four banks need four
+different twiddles, so lanes 1 to 3 have their own W256 read port. In passes of
+the other factors all four banks share one twiddle.
+
+The tables are packed constants. The exponent register in front of them has a
+reset, which keeps synthesis from merging it into the table as a read register
+and so putting the exponent logic and the table in one cycle. A radix-3 pass
+reads W243 on rows 1 and 2 only, and the folded exponents of both rows are
+computed in the cycle before row 1. W243 is the deepest table, so its output
+has a register of its own and the choice between tables is made in the next
+stage, together with the quadrant rotation.
 
 Datapath
 --------
 
 A pass reads one word per cycle. The twiddle stage multiplies the four samples
-with four complex multipliers of four MULT18X18D each. A collection stage
-gathers the ``r`` words of a group, and the butterflies run bank by bank:
-radix 4 and 5 one bank per cycle, radix 2 and 3 two banks per cycle (the
+with four complex multipliers of four MULT18X18D each. The twiddled words of a
+group shift through a chain of four words, so that row ``j`` of a radix-``r``
+group sits at position ``r - 1 - j``, and the whole group is copied into the
+butterfly register when its last row arrives. The butterflies then run bank by
+bank: radix 4 one bank per cycle, radix 2 and 3 two banks per cycle (the
 radix-4 unit also runs two radix-2 butterflies, and there are two radix-3
-units). The results are rounded, gathered per group and written back one word
-per cycle. The first pass reads the input buffer and does its radix-4
-butterfly across the four banks of a word before the twiddle stage, and
-writes the word to its work group six cycles after reading it.
+units). The bank is selected in two levels (bank 0 or 2 and bank 1 or 3, then
+one of the two), and radix 2 and 3 take banks 0 and 1, then 2 and 3, from the
+first level. The radix-5 unit reads a registered copy of the selected bank on
+steps 1 to 4 of its five-step group, so its first adder level has no select in
+front of it.
+
+A unit that is idle outputs zero, and the outputs of all units are merged by
+OR. Each unit adds the rounding offset ``2^(G+s-1)`` of the output stage
+itself: the radix-3 and radix-5 units add ``s`` to ``x0`` and set bit 3 of
+their guard-scaled ``x0`` terms when ``s`` is 0, and the radix-4 unit adds
+``s`` to ``x0`` (and to ``x1`` in radix-2 mode) and sets bit 3 of every output
+when ``s`` is 0. Every output carries ``x0`` with weight one, so the result is
+the arithmetic above, and the output stage only shifts by ``G + s`` and
+saturates. The results are gathered per group and written back one word per
+cycle. The first pass reads the input buffer, does its radix-4 butterfly
+across the four banks of a word, and writes the word to its work group six
+cycles after reading it through a delay line that bypasses the twiddle stage.
 
 .. list-table:: Pass latency, row read to row write, core_clk cycles
    :header-rows: 1
@@ -511,7 +571,8 @@ given at close. Each bank's address comes from three accumulators per lane
 For the worst legal mix (two streams of 1,152 + 48), the development bench
 measured 4,082 cycles from the first close of a symbol to the last output beat
 of that symbol, of the 4,320 cycles of a symbol, with the oldest 1,152 user's
-first beat 2,141 cycles after its close.
+first beat 2,141 cycles after its close. ``make idft-dev-sim`` fails if this
+figure exceeds 4,082 cycles.
 
 Port behaviour
 --------------
@@ -550,12 +611,14 @@ of one engine alone.
 Known issues
 ------------
 
-* The engine needs about 16,700 LUT4 and carry cells (``synth_ecp5``), against
-  an aim of 6,000. The butterfly units, the four twiddle read ports, the
-  rounding of eight outputs per cycle and the group buffers account for most
-  of it.
-* The input buffer margin is small (peak 1,005 of 1,024 words in the random
-  runs). A held ``open_ready`` would make the front end drop a user.
+* One engine takes about 16,200 TRELLIS_COMB after placement, against a target
+  of 10,000. The butterfly units, the twiddle adders and the rounders hold
+  about 5,000 of them, the twiddle tables about 1,000, and the engine outside
+  the pass (allocation, placement, queue, scheduler, read-out) about 4,000.
+  ``runs/idft_ooc/README.md`` gives the breakdown and the changes that were
+  weighed and not made.
+* The engine uses 20 EBR, four more than the plan's 16, because the input
+  buffer holds 1,536 words.
 * The worst legal mix takes 4,082 of 4,320 cycles per symbol, above the plan's
   3,528 cycles plus latency, because of the pass latencies, the set-up cycles
   and the younger first pass that delays the oldest user.

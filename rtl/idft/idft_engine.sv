@@ -53,13 +53,18 @@ module idft_engine
 
   localparam int ALLOC_DEPTH = 64;
 
+  function automatic logic [10:0] wrap(input logic [10:0] v);
+    return v >= 11'(POOL_WORDS) ? v - 11'(POOL_WORDS) : v;
+  endfunction
+
   logic [10:0] pool_used;
-  logic [9:0]  pool_head;
+  logic [10:0] pool_head;
   logic [8:0]  alloc_quarter [ALLOC_DEPTH];
   logic [ALLOC_DEPTH-1:0] alloc_freed;
   logic [6:0]  alloc_wr, alloc_rd;
   logic [8:0]  tail_taken;
   logic        alloc_full;
+  logic [6:0]  alloc_used;
   logic        free_a, free_b, tail_step;
   logic [5:0]  free_a_id, free_b_id;
   logic        tail_free;
@@ -68,7 +73,7 @@ module idft_engine
 
   typedef struct packed {
     logic [5:0] index;
-    logic [9:0] base;
+    logic [10:0] base;
     logic [5:0] id;
   } open_entry_t;
 
@@ -88,8 +93,8 @@ module idft_engine
     open_cfg = idft_size_cfg(open_index);
   end
 
-  assign alloc_full = (alloc_wr - alloc_rd) == 7'(ALLOC_DEPTH);
-  assign open_ready = live && (pool_used + 11'(open_cfg.quarter) <= 11'd1024) && !alloc_full
+  assign alloc_full = alloc_used[6];
+  assign open_ready = live && (pool_used + 11'(open_cfg.quarter) <= 11'(POOL_WORDS)) && !alloc_full
                       && (open_count[open_stream] != 3'(OPEN_DEPTH));
   // a sample waits while its stream opens a user, so it cannot fall between two users
   assign sample_ready = live && !(open_valid && open_stream == sample_stream);
@@ -98,7 +103,6 @@ module idft_engine
   assign sample_fire = sample_valid && sample_ready;
   assign close_fire = close_valid && close_ready;
   assign tail_quarter = alloc_quarter[alloc_rd[5:0]];
-  assign tail_free = alloc_rd != alloc_wr && alloc_freed[alloc_rd[5:0]];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -106,22 +110,28 @@ module idft_engine
       pool_head <= '0;
       alloc_wr <= '0;
       alloc_rd <= '0;
+      alloc_used <= '0;
       alloc_freed <= '0;
       tail_taken <= '0;
       released <= '0;
+      tail_free <= 1'b0;
       for (int s = 0; s < 2; s++) begin
         open_rd[s] <= '0;
         open_wr[s] <= '0;
         open_count[s] <= '0;
       end
     end else begin
-      // space comes back one cycle late, which only delays an open
+      // space comes back a cycle or two late, which only delays an open. the
+      // tail check is registered and skips the cycle after a release, so a
+      // region goes back at most every second cycle
+      tail_free <= !tail_free && alloc_rd != alloc_wr && alloc_freed[alloc_rd[5:0]];
       released <= tail_free ? 11'(tail_quarter - tail_taken) : (tail_step ? 11'd1 : 11'd0);
       pool_used <= pool_used + (open_fire ? 11'(open_cfg.quarter) : 11'd0) - released;
       if (open_fire) begin
-        pool_head <= pool_head + 10'(open_cfg.quarter);
+        pool_head <= wrap(pool_head + 11'(open_cfg.quarter));
         alloc_wr <= alloc_wr + 7'd1;
       end
+      alloc_used <= alloc_used + 7'(open_fire) - 7'(tail_free);
       if (tail_free) begin
         alloc_rd <= alloc_rd + 7'd1;
         tail_taken <= '0;
@@ -155,7 +165,7 @@ module idft_engine
   logic [7:0] n1 [2];
   logic [4:0][1:0] d3 [2];
   logic [1:0][2:0] d5 [2];
-  logic [9:0] ctx_base [2];
+  logic [10:0] ctx_base [2];
   logic [3:0] ctx_a [2];
   logic [2:0] ctx_b [2];
   logic [1:0] ctx_c [2];
@@ -213,23 +223,27 @@ module idft_engine
     endcase
   endfunction
 
-  // placement terms of the stream's next sample, summed in the write stage
-  logic [5:0] place_a2 [2];
-  logic [8:0] place_a3 [2], place_a5 [2];
-  logic [1:0] place_lane [2];
-  logic [3:0] place_up [2];
+  // placement terms of the next sample of sample_stream, summed in the write stage
+  logic [5:0] place_a2;
+  logic [8:0] place_a3, place_a5;
+  logic [1:0] place_lane;
+  logic [3:0] place_up;
 
   always_comb begin
-    for (int s = 0; s < 2; s++) begin
-      logic [5:0] low;
-      place_up[s] = ctx_a[s] - 4'd2;
-      low = 6'(n1[s] & ((8'd1 << place_up[s]) - 8'd1));
-      place_a2[s] = idft_permute_two(ctx_a[s], low);
-      place_a3[s] = '0;
-      for (int pos = 0; pos < 5; pos++) place_a3[s] = place_a3[s] + digit_weight(d3[s][pos], pos);
-      place_a5[s] = times_digit(8'(ctx_w5lo[s]), d5[s][0]) + times_digit(ctx_w5hi[s], d5[s][1]);
-      place_lane[s] = 2'(n1[s] >> place_up[s]);
-    end
+    logic [5:0] low;
+    logic [7:0] count;
+    logic [4:0][1:0] d3_now;
+    logic [1:0][2:0] d5_now;
+    count = n1[sample_stream];
+    d3_now = d3[sample_stream];
+    d5_now = d5[sample_stream];
+    place_up = ctx_a[sample_stream] - 4'd2;
+    low = 6'(count & ((8'd1 << place_up) - 8'd1));
+    place_a2 = idft_permute_two(ctx_a[sample_stream], low);
+    place_a3 = '0;
+    for (int pos = 0; pos < 5; pos++) place_a3 = place_a3 + digit_weight(d3_now[pos], pos);
+    place_a5 = times_digit(8'(ctx_w5lo[sample_stream]), d5_now[0]) + times_digit(ctx_w5hi[sample_stream], d5_now[1]);
+    place_lane = 2'(count >> place_up);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -259,13 +273,16 @@ module idft_engine
     end
   end
 
-  // input buffer, 4 banks of 1,024 samples
+  // input buffer, 4 banks of 1,536 samples
 
   logic        ib_we;
   logic [1:0]  ib_wlane;
-  logic [9:0]  ib_waddr;
+  logic [10:0] ib_waddr, ib_wsum;
+  logic        ib_we_0;
+  logic [1:0]  ib_wlane_0;
+  logic [31:0] ib_wdata_0;
   logic [31:0] ib_wdata;
-  logic [9:0]  ib_raddr;
+  logic [10:0] ib_raddr;
   logic [3:0][31:0] ib_rdata;
 
   logic        pl_we;
@@ -273,34 +290,39 @@ module idft_engine
   logic [5:0]  pl_a2;
   logic [8:0]  pl_a3, pl_a5;
   logic [3:0]  pl_up;
-  logic [9:0]  pl_base;
+  logic [10:0] pl_base;
   logic [31:0] pl_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pl_we <= 1'b0;
+      ib_we_0 <= 1'b0;
       ib_we <= 1'b0;
     end else begin
       pl_we <= sample_fire && ctx_open[sample_stream];
-      ib_we <= pl_we;
+      ib_we_0 <= pl_we;
+      ib_we <= ib_we_0;
     end
   end
 
   always_ff @(posedge clk) begin
-    pl_lane <= place_lane[sample_stream];
-    pl_a2 <= place_a2[sample_stream];
-    pl_a3 <= place_a3[sample_stream];
-    pl_a5 <= place_a5[sample_stream];
-    pl_up <= place_up[sample_stream];
+    pl_lane <= place_lane;
+    pl_a2 <= place_a2;
+    pl_a3 <= place_a3;
+    pl_a5 <= place_a5;
+    pl_up <= place_up;
     pl_base <= ctx_base[sample_stream];
     pl_data <= sample_data;
-    ib_wlane <= pl_lane;
-    ib_waddr <= pl_base + 10'(9'(pl_a2) | 9'((pl_a3 + pl_a5) << pl_up));
-    ib_wdata <= pl_data;
+    ib_wsum <= pl_base + 11'(9'(pl_a2) | 9'((pl_a3 + pl_a5) << pl_up));
+    ib_wdata_0 <= pl_data;
+    ib_wlane_0 <= pl_lane;
+    ib_waddr <= wrap(ib_wsum);
+    ib_wdata <= ib_wdata_0;
+    ib_wlane <= ib_wlane_0;
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_inbuf
-    logic [31:0] mem [1024];
+    logic [31:0] mem [POOL_WORDS];
     always_ff @(posedge clk) begin
       if (ib_we && ib_wlane == 2'(b)) mem[ib_waddr] <= ib_wdata;
       ib_rdata[b] <= mem[ib_raddr];
@@ -312,7 +334,7 @@ module idft_engine
   typedef struct packed {
     logic       keep;
     logic [5:0] index;
-    logic [9:0] base;
+    logic [10:0] base;
     logic [5:0] id;
     logic [5:0] tag;
   } user_t;
@@ -355,7 +377,7 @@ module idft_engine
   logic [2:0] u_pass [2];
   logic [2:0] u_passes [2];
   logic [8:0] u_quarter [2];
-  logic [9:0] u_inbase [2];
+  logic [10:0] u_inbase [2];
   logic [5:0] u_id [2];
   logic [9:0] u_busy [2];
   logic [4:0] u_latency [2];
@@ -465,7 +487,7 @@ module idft_engine
   logic [2:0] req_pass;
   logic       req_first, req_last, req_ctx;
   logic [8:0] req_quarter;
-  logic [9:0] req_inbase;
+  logic [10:0] req_inbase;
   logic [5:0] req_id;
   idft_pass_t pass_cfg, table_out, table_q;
   logic       run_first;
@@ -574,7 +596,11 @@ module idft_engine
   assign free_a_id = run_id;
   assign free_b = discard;
   assign free_b_id = q_head.id;
-  assign tail_step = pass_busy && run_first && run_id == alloc_rd[5:0] && alloc_rd != alloc_wr;
+  // registered, so a word read by the oldest first pass goes back a cycle later
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) tail_step <= 1'b0;
+    else tail_step <= pass_busy && run_first && run_id == alloc_rd[5:0] && alloc_rd != alloc_wr;
+  end
 
   // datapath
 

@@ -9,10 +9,10 @@ module idft_pass
   input  logic             first,
   input  logic             group,
   input  logic [8:0]       quarter,
-  input  logic [9:0]       in_base,
+  input  logic [10:0]      in_base,
   output logic             busy,
 
-  output logic [9:0]       ib_addr,
+  output logic [10:0]      ib_addr,
   input  logic [3:0][31:0] ib_data,
   output logic             wk_group,
   output logic [8:0]       wk_addr,
@@ -29,7 +29,7 @@ module idft_pass
     logic       first;
     logic       group;
     logic [1:0] radix;
-    logic [1:0] shift;
+    logic       shift;
     logic       last_row;
     logic [2:0] row;
     logic [8:0] addr;
@@ -41,7 +41,7 @@ module idft_pass
     logic       work;
     logic       final_step;
     logic [1:0] radix;
-    logic [1:0] shift;
+    logic       shift;
     logic [1:0] step;
     logic       group;
     logic [8:0] gbase;
@@ -55,20 +55,23 @@ module idft_pass
   logic       is_first, is_group;
   logic [1:0] radix;
   logic [2:0] rmax;
-  logic [1:0] shift;
+  logic       shift;
   logic [7:0] stride, span;
   logic [8:0] stride_r;
   logic [1:0] table_id;
   logic [6:0] dstep;
-  logic [9:0] rbase;
+  logic [10:0] ib_ptr;
 
   // iterator
 
   logic [2:0] row;
+  // row == rmax, lo + 1 == stride and lo_other + 1 == span, kept a cycle ahead
+  logic       at_rmax, lo_wrap, other_wrap;
   logic [8:0] addr, hi, lo;
   logic [7:0] lo_other;
   // twiddle base of each lane, its lower digits times the table step
-  logic [3:0][7:0] dlane, lbase;
+  logic [3:0][7:0] dlane, lbase, dlane3, lbase3;
+  logic [7:0] dstep3;
 
   function automatic logic [7:0] lane_base(input logic [5:0] unit, input int t);
     case (t)
@@ -107,37 +110,51 @@ module idft_pass
       is_group <= group;
       radix <= cfg.radix;
       rmax <= 3'(radix_of(cfg.radix) - 1);
-      shift <= cfg.shift;
+      shift <= cfg.shift[0];
       stride <= cfg.stride;
       span <= cfg.span;
       stride_r <= times_radix(cfg.stride, cfg.radix);
       table_id <= cfg.table_id;
       dstep <= cfg.dstep;
-      rbase <= in_base;
+      dstep3 <= 8'({cfg.dstep, 1'b0}) + 8'(cfg.dstep);
+      ib_ptr <= in_base;
       row <= '0;
       addr <= '0;
       hi <= '0;
       lo <= '0;
       lo_other <= '0;
+      at_rmax <= 1'b0;
+      lo_wrap <= cfg.stride == 8'd1;
+      other_wrap <= cfg.span == 8'd1;
       for (int t = 0; t < 4; t++) begin
         lbase[t] <= lane_base(cfg.lunit, t);
         dlane[t] <= lane_base(cfg.lunit, t);
+        lbase3[t] <= lane_base(cfg.lunit, t) + 8'({lane_base(cfg.lunit, t), 1'b0});
+        dlane3[t] <= lane_base(cfg.lunit, t) + 8'({lane_base(cfg.lunit, t), 1'b0});
       end
     end else if (running) begin
-      if (row == rmax) begin
+      ib_ptr <= ib_ptr == 11'(POOL_WORDS - 1) ? '0 : ib_ptr + 11'd1;
+      at_rmax <= !at_rmax && row + 3'd1 == rmax;
+      if (at_rmax) begin
         row <= '0;
-        if (lo + 9'd1 == 9'(stride)) begin
+        lo_wrap <= lo_wrap ? stride == 8'd1 : lo + 9'd2 == 9'(stride);
+        other_wrap <= (lo_wrap || other_wrap) ? span == 8'd1 : lo_other + 8'd2 == span;
+        if (lo_wrap) begin
           lo <= '0;
           lo_other <= '0;
           dlane <= lbase;
+          dlane3 <= lbase3;
           hi <= hi + stride_r;
           addr <= hi + stride_r;
         end else begin
           lo <= lo + 9'd1;
           addr <= hi + lo + 9'd1;
-          if (lo_other + 8'd1 == span) begin
+          if (other_wrap) begin
             lo_other <= '0;
-            for (int t = 0; t < 4; t++) dlane[t] <= dlane[t] + 8'(dstep);
+            for (int t = 0; t < 4; t++) begin
+              dlane[t] <= dlane[t] + 8'(dstep);
+              dlane3[t] <= dlane3[t] + dstep3;
+            end
           end else begin
             lo_other <= lo_other + 8'd1;
           end
@@ -150,7 +167,7 @@ module idft_pass
   end
 
   assign busy = running;
-  assign ib_addr = rbase + 10'(addr);
+  assign ib_addr = ib_ptr;
   assign wk_addr = addr;
   assign wk_group = is_group;
 
@@ -164,7 +181,7 @@ module idft_pass
         3'd0: exponent[t] = '0;
         3'd1: exponent[t] = dlane[t];
         3'd2: exponent[t] = {dlane[t][6:0], 1'b0};
-        3'd3: exponent[t] = {dlane[t][6:0], 1'b0} + dlane[t];
+        3'd3: exponent[t] = dlane3[t];
         default: exponent[t] = {dlane[t][5:0], 2'b0};
       endcase
     end
@@ -197,7 +214,7 @@ module idft_pass
       tok1.group <= is_group;
       tok1.radix <= radix;
       tok1.shift <= shift;
-      tok1.last_row <= row == rmax;
+      tok1.last_row <= at_rmax;
       tok1.row <= row;
       tok1.addr <= addr;
       tok1.stride <= stride;
@@ -209,27 +226,64 @@ module idft_pass
     end
   end
 
+  // W243 keeps its first half, the rest is the conjugate of W243^(243-e)
+  logic conj1;
+  logic [1:0] tab2;
+
+  // radix-3 passes use rows 1 and 2 only, and their base changes at row 0, so
+  // the folded exponents are computed one cycle ahead of use
+  logic [7:0] fold1, fold2;
+  logic       conj_f1, conj_f2;
+
   always_ff @(posedge clk) begin
-    e1 <= exponent;
-    tab1 <= table_id;
+    logic [7:0] twice;
+    twice = {dlane[0][6:0], 1'b0};
+    conj_f1 <= dlane[0] > 8'd121;
+    fold1 <= dlane[0] > 8'd121 ? 8'd243 - dlane[0] : dlane[0];
+    conj_f2 <= twice > 8'd121;
+    fold2 <= twice > 8'd121 ? 8'd243 - twice : twice;
   end
+
+  // the reset keeps synthesis from merging e1 into the tables as a read
+  // register, which would put the exponent logic and the table in one cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      e1 <= '0;
+      conj1 <= 1'b0;
+      tab1 <= '0;
+    end else begin
+      e1 <= exponent;
+      conj1 <= 1'b0;
+      if (table_id == 2'd1) begin
+        e1[0] <= row == 3'd1 ? fold1 : row == 3'd2 ? fold2 : '0;
+        conj1 <= row == 3'd1 ? conj_f1 : row == 3'd2 && conj_f2;
+      end
+      tab1 <= table_id;
+    end
+  end
+
+  always_ff @(posedge clk) tab2 <= tab1;
 
   // table read and quadrant rotation in two stages
   typedef struct packed {
     logic [35:0] raw;
     logic [1:0]  quad;
+    logic        conj;
   } tw_raw_t;
 
-  function automatic tw_raw_t lookup(input logic [1:0] tab, input logic [7:0] e);
+  function automatic tw_raw_t lookup(input logic [1:0] tab, input logic [7:0] e, input logic conj);
     tw_raw_t r;
     r = '0;
     case (tab)
       2'd0: begin
         r.quad = e[7:6];
-        r.raw = idft_quadrant256(e[5:0]);
+        r.raw = IDFT_W256_QUADRANT[e[5:0]];
       end
-      2'd1: r.raw = idft_twiddle243(e);
-      default: r.raw = idft_twiddle25(e);
+      2'd1: begin
+        r.conj = conj;
+        r.raw = IDFT_W243_HALF[7'(e)];
+      end
+      default: r.raw = IDFT_W25[5'(e)];
     endcase
     return r;
   endfunction
@@ -239,7 +293,7 @@ module idft_pass
     c = r.raw[35:18];
     s = r.raw[17:0];
     case (r.quad)
-      2'd0: return {c, s};
+      2'd0: return {c, r.conj ? 18'(-$signed(s)) : s};
       2'd1: return {18'(-$signed(s)), c};
       2'd2: return {18'(-$signed(c)), 18'(-$signed(s))};
       default: return {s, 18'(-$signed(c))};
@@ -247,14 +301,17 @@ module idft_pass
   endfunction
 
   // lanes 1 to 3 only ever need the radix-4 table, the others share lane 0's twiddle
+  // W243 has the deepest table, so its output gets a register of its own and
+  // the table select moves into the next stage
   tw_raw_t raw2 [4];
-  tw_raw_t raw_shared;
+  tw_raw_t raw243, shared2;
 
-  always_comb raw_shared = lookup(tab1, e1[0]);
+  assign shared2 = tab2 == 2'd1 ? raw243 : raw2[0];
 
   always_ff @(posedge clk) begin
-    raw2[0] <= raw_shared;
-    for (int t = 1; t < 4; t++) raw2[t] <= tab1 == 2'd0 ? lookup(2'd0, e1[t]) : raw_shared;
+    raw2[0] <= lookup(tab1 == 2'd1 ? 2'd2 : tab1, e1[0], 1'b0);
+    raw243 <= lookup(2'd1, e1[0], conj1);
+    for (int t = 1; t < 4; t++) raw2[t] <= lookup(2'd0, e1[t], 1'b0);
     ib2 <= ib_data;
     wk2 <= wk_data;
   end
@@ -265,7 +322,7 @@ module idft_pass
   endfunction
 
   // first pass: radix 4 across the lanes on the raw input, doubled
-  logic [3:0][35:0] lane_bfly;
+  logic [3:0][35:0] lane_bfly, first3, first4, first5, first6;
 
   always_comb begin
     logic signed [19:0] ar, ai, br, bi, cr, ci, dr, di;
@@ -290,8 +347,17 @@ module idft_pass
   end
 
   always_ff @(posedge clk) begin
-    x3 <= tok2.first ? lane_bfly : wk2;
-    for (int t = 0; t < 4; t++) w3[t] <= fixup(raw2[t]);
+    x3 <= wk2;
+    w3[0] <= fixup(shared2);
+    for (int t = 1; t < 4; t++) w3[t] <= fixup(tab2 == 2'd0 ? raw2[t] : shared2);
+  end
+
+  // the first pass needs no twiddle and goes straight to the write port
+  always_ff @(posedge clk) begin
+    first3 <= lane_bfly;
+    first4 <= first3;
+    first5 <= first4;
+    first6 <= first5;
   end
 
   // twiddle multipliers, four MULT18X18D per lane
@@ -320,11 +386,14 @@ module idft_pass
 
   // group collection
 
-  logic [4:0][3:0][35:0] collect, bank;
+  // rows shift through chain, so row j of a radix-r group sits at position r-1-j
+  logic [3:0][3:0][35:0] chain;
+  logic [4:0][3:0][35:0] bank;
   logic [8:0] gbase_row0;
   logic       c_active;
   logic [2:0] c_step;
-  logic [1:0] c_radix, c_shift;
+  logic [1:0] c_radix;
+  logic       c_shift;
   logic       c_group;
   logic [8:0] c_gbase;
   logic [7:0] c_stride;
@@ -332,12 +401,10 @@ module idft_pass
 
   always_ff @(posedge clk) begin
     if (tok6.valid && !tok6.first) begin
-      collect[tok6.row] <= tw6;
+      chain <= {chain[2:0], tw6};
       if (tok6.row == 3'd0) gbase_row0 <= tok6.addr;
       if (tok6.last_row) begin
-        for (int j = 0; j < 5; j++)
-          for (int t = 0; t < 4; t++)
-            bank[j][t] <= (3'(j) == tok6.row) ? tw6[t] : collect[j][t];
+        bank <= {chain, tw6};
         c_radix <= tok6.radix;
         c_shift <= tok6.shift;
         c_group <= tok6.group;
@@ -348,42 +415,56 @@ module idft_pass
     end
   end
 
+  // lane select registered ahead of the butterfly inputs
+  logic [1:0] k2;
+  logic [2:0] next_step;
+
+  assign next_step = c_step + 3'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_active <= 1'b0;
       c_step <= '0;
+      k2 <= '0;
     end else if (tok6.valid && !tok6.first && tok6.last_row) begin
       c_active <= 1'b1;
       c_step <= '0;
+      k2 <= '0;
     end else if (c_active) begin
-      c_step <= c_step + 3'd1;
+      c_step <= next_step;
+      k2 <= (c_radix == 2'd1 || c_radix == 2'd2) ? {next_step[0], 1'b0} : next_step[1:0];
       if (c_step == c_rmax) c_active <= 1'b0;
     end
   end
 
   // butterfly inputs
 
-  logic [1:0] k2;
+  // lane select in two levels. radix 2 and 3 take lanes 0 and 1, then 2 and 3,
+  // from the first level, so every unit shares one set of multiplexers
+  logic [4:0][35:0] even_lane, odd_lane, column;
   logic [3:0][35:0] in4;
   logic [2:0][35:0] in3a, in3b;
   logic [4:0][35:0] in5;
   logic pair;
 
   always_comb begin
-    k2 = c_step[1:0];
     pair = c_radix == 2'd1;
-    for (int j = 0; j < 5; j++) in5[j] = bank[j][k2];
+    for (int p = 0; p < 5; p++) begin
+      even_lane[p] = k2[1] ? bank[p][2] : bank[p][0];
+      odd_lane[p] = k2[1] ? bank[p][3] : bank[p][1];
+      column[p] = k2[0] ? odd_lane[p] : even_lane[p];
+    end
     for (int j = 0; j < 3; j++) begin
-      in3a[j] = bank[j][{k2[0], 1'b0}];
-      in3b[j] = bank[j][{k2[0], 1'b1}];
+      in3a[j] = even_lane[2 - j];
+      in3b[j] = odd_lane[2 - j];
     end
     if (pair) begin
-      in4[0] = bank[0][{k2[0], 1'b0}];
-      in4[2] = bank[1][{k2[0], 1'b0}];
-      in4[1] = bank[0][{k2[0], 1'b1}];
-      in4[3] = bank[1][{k2[0], 1'b1}];
+      in4[0] = even_lane[1];
+      in4[2] = even_lane[0];
+      in4[1] = odd_lane[1];
+      in4[3] = odd_lane[0];
     end else begin
-      for (int j = 0; j < 4; j++) in4[j] = bank[j][k2];
+      for (int j = 0; j < 4; j++) in4[j] = column[3 - j];
     end
   end
 
@@ -391,10 +472,26 @@ module idft_pass
   logic [2:0][27:0] r3ar, r3ai, r3br, r3bi;
   logic [4:0][27:0] r5r, r5i;
 
-  idft_radix4 u_radix4 (.clk, .pair, .x(in4), .yr(r4r), .yi(r4i));
-  idft_radix3 u_radix3a (.clk, .x(in3a), .yr(r3ar), .yi(r3ai));
-  idft_radix3 u_radix3b (.clk, .x(in3b), .yr(r3br), .yi(r3bi));
-  idft_radix5 u_radix5 (.clk, .x(in5), .yr(r5r), .yi(r5i));
+  // radix 5 takes its column one cycle late from a register, on steps 1 to 4,
+  // so that no lane select sits in front of its first adder level
+  logic [4:0][35:0] column5;
+
+  always_ff @(posedge clk) column5 <= column;
+
+  always_comb begin
+    for (int j = 0; j < 5; j++) in5[j] = column5[4 - j];
+  end
+
+  logic en4, en3, en5;
+
+  assign en4 = c_active && (c_radix == 2'd0 || c_radix == 2'd1);
+  assign en3 = c_active && c_radix == 2'd2;
+  assign en5 = c_active && c_radix == 2'd3 && c_step != 3'd0;
+
+  idft_radix4 u_radix4 (.clk, .en(en4), .pair, .shift(c_shift), .x(in4), .yr(r4r), .yi(r4i));
+  idft_radix3 u_radix3a (.clk, .en(en3), .shift(c_shift), .x(in3a), .yr(r3ar), .yi(r3ai));
+  idft_radix3 u_radix3b (.clk, .en(en3), .shift(c_shift), .x(in3b), .yr(r3br), .yi(r3bi));
+  idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .x(in5), .yr(r5r), .yi(r5i));
 
   // step information follows the four butterfly stages
   step_t st0, st1, st2, st3, st4, st5;
@@ -404,11 +501,15 @@ module idft_pass
 
   always_comb begin
     st0.valid = c_active;
-    st0.work = c_active && ((c_radix == 2'd1 || c_radix == 2'd2) ? c_step < 3'd2 : c_step < 3'd4);
+    case (c_radix)
+      2'd0: st0.work = c_active && c_step < 3'd4;
+      2'd3: st0.work = c_active && c_step != 3'd0;
+      default: st0.work = c_active && c_step < 3'd2;
+    endcase
     st0.final_step = c_step == c_rmax;
     st0.radix = c_radix;
     st0.shift = c_shift;
-    st0.step = c_step[1:0];
+    st0.step = c_radix == 2'd3 ? 2'(c_step - 3'd1) : c_step[1:0];
     st0.group = c_group;
     st0.gbase = c_gbase;
     st0.stride = c_stride;
@@ -434,19 +535,12 @@ module idft_pass
 
   // rounding, one per output position
 
-  function automatic logic [17:0] round_sat(input logic [27:0] v, input logic [1:0] s);
-    logic signed [27:0] x;
-    logic signed [27:0] y;
-    x = $signed(v) + $signed(28'd8 << s);
-    case (s)
-      2'd0: y = x >>> 4;
-      2'd1: y = x >>> 5;
-      2'd2: y = x >>> 6;
-      default: y = x >>> 7;
-    endcase
-    // in range when the bits above the 18-bit sign are copies of it
-    if (y[27:17] == '0 || y[27:17] == '1) return y[17:0];
-    return y[27] ? 18'h20000 : 18'h1ffff;
+  // the units have already added 2^(3+s), so rounding is a shift
+  function automatic logic [17:0] round_sat(input logic [27:0] v, input logic s);
+    logic signed [23:0] y;
+    y = s ? 24'($signed(v) >>> 5) : 24'($signed(v) >>> 4);
+    if (y[23:17] == '0 || y[23:17] == '1) return y[17:0];
+    return y[23] ? 18'h20000 : 18'h1ffff;
   endfunction
 
   logic [4:0][27:0] er, ei;
@@ -456,47 +550,27 @@ module idft_pass
   logic [1:0] lane_e;
   logic dual;
 
+  // idle units output zero, so their results are merged by OR. in radix 2 the
+  // upper pair lands in unused rows of the even side and is never written
   always_comb begin
-    er = '0;
-    ei = '0;
-    orr = '0;
-    oi = '0;
-    dual = 1'b0;
-    lane_e = st4.step;
-    case (st4.radix)
-      2'd0: begin
-        for (int q = 0; q < 4; q++) begin
-          er[q] = r4r[q];
-          ei[q] = r4i[q];
-        end
-      end
-      2'd1: begin
-        dual = 1'b1;
-        lane_e = {st4.step[0], 1'b0};
-        er[0] = r4r[0];
-        ei[0] = r4i[0];
-        er[1] = r4r[1];
-        ei[1] = r4i[1];
-        orr[0] = r4r[2];
-        oi[0] = r4i[2];
-        orr[1] = r4r[3];
-        oi[1] = r4i[3];
-      end
-      2'd2: begin
-        dual = 1'b1;
-        lane_e = {st4.step[0], 1'b0};
-        for (int q = 0; q < 3; q++) begin
-          er[q] = r3ar[q];
-          ei[q] = r3ai[q];
-          orr[q] = r3br[q];
-          oi[q] = r3bi[q];
-        end
-      end
-      default: begin
-        er = r5r;
-        ei = r5i;
-      end
-    endcase
+    dual = st4.radix == 2'd1 || st4.radix == 2'd2;
+    lane_e = dual ? {st4.step[0], 1'b0} : st4.step;
+    er = r5r;
+    ei = r5i;
+    for (int q = 0; q < 4; q++) begin
+      er[q] = er[q] | r4r[q];
+      ei[q] = ei[q] | r4i[q];
+    end
+    for (int q = 0; q < 3; q++) begin
+      er[q] = er[q] | r3ar[q];
+      ei[q] = ei[q] | r3ai[q];
+    end
+    orr = r3br;
+    oi = r3bi;
+    for (int q = 0; q < 2; q++) begin
+      orr[q] = orr[q] | r4r[q + 2];
+      oi[q] = oi[q] | r4i[q + 2];
+    end
   end
 
   // rounding in a stage of its own
@@ -524,20 +598,31 @@ module idft_pass
     dual6 <= dual5;
   end
 
-  logic [4:0][3:0][35:0] obuf, obuf_next, wbank;
+  logic [4:0][3:0][35:0] obuf, wbank;
+  logic       work3, work2;
 
-  always_comb begin
-    obuf_next = obuf;
+  always_ff @(posedge clk) begin
     if (st6.work) begin
-      for (int q = 0; q < 5; q++) obuf_next[q][lane_e6] = even[q];
+      for (int q = 0; q < 5; q++) obuf[q][lane_e6] <= even[q];
       if (dual6)
-        for (int q = 0; q < 3; q++) obuf_next[q][{lane_e6[1], 1'b1}] = odd[q];
+        for (int q = 0; q < 3; q++) obuf[q][{lane_e6[1], 1'b1}] <= odd[q];
     end
   end
 
+  // radix 4 and radix 2 end on a working step, radix 3 and 5 on an idle one
+  assign work3 = st6.work && lane_e6[1];
+  assign work2 = st6.work && dual6 && lane_e6[1];
+
   always_ff @(posedge clk) begin
-    obuf <= obuf_next;
-    if (st6.valid && st6.final_step) wbank <= obuf_next;
+    if (st6.valid && st6.final_step) begin
+      for (int q = 0; q < 5; q++) begin
+        wbank[q][0] <= obuf[q][0];
+        wbank[q][1] <= obuf[q][1];
+        wbank[q][2] <= work2 ? even[q] : obuf[q][2];
+      end
+      for (int q = 0; q < 3; q++) wbank[q][3] <= work2 ? odd[q] : work3 ? even[q] : obuf[q][3];
+      for (int q = 3; q < 5; q++) wbank[q][3] <= work3 ? even[q] : obuf[q][3];
+    end
   end
 
   // write-back
@@ -577,7 +662,7 @@ module idft_pass
       wr_en = 1'b1;
       wr_group = tok6.group;
       wr_addr = tok6.addr;
-      wr_data = tw6;
+      wr_data = first6;
     end else begin
       wr_en = w_active;
       wr_group = w_group;

@@ -5,6 +5,9 @@ package idft_pkg;
   // cycles from a row read to the write of the same row
   localparam int LATENCY_FIRST = 6;
 
+  // input buffer words, four samples each
+  localparam int POOL_WORDS = 1536;
+
   function automatic int radix_of(input logic [1:0] code);
     case (code)
       2'd0: return 4;

@@ -2,6 +2,8 @@ module idft_radix5
   import idft_pkg::*;
 (
   input  logic             clk,
+  input  logic             en,
+  input  logic             shift,
   input  logic [4:0][35:0] x,
   output logic [4:0][27:0] yr,
   output logic [4:0][27:0] yi
@@ -14,6 +16,14 @@ module idft_radix5
   logic signed [27:0] plr, pli, phr, phi, mlr, mli, mhr, mhi;
   logic signed [27:0] y0r_3, y0i_3, a1r, a1i, a2r, a2i, b1r, b1i, b2r, b2i;
   logic signed [27:0] q0r, q0i, q1r, q1i, q2r, q2i, q3r, q3i, q4r, q4i;
+  logic en_1, en_2, en_3, low;
+
+  always_ff @(posedge clk) begin
+    en_1 <= en;
+    low <= !shift;
+    en_2 <= en_1;
+    en_3 <= en_2;
+  end
 
   always_comb begin
     for (int k = 0; k < 5; k++) begin
@@ -24,8 +34,8 @@ module idft_radix5
 
   // sums and differences, two adder levels
   always_ff @(posedge clk) begin
-    x0r <= xr[0];
-    x0i <= xi[0];
+    x0r <= xr[0] + 21'(shift);
+    x0i <= xi[0] + 21'(shift);
     s2r <= xr[1] - xr[4];
     s2i <= xi[1] - xi[4];
     s4r <= xr[3] - xr[2];
@@ -40,10 +50,10 @@ module idft_radix5
 
   // constant products as two partial sums each
   always_ff @(posedge clk) begin
-    y0r_2 <= (28'(x0r) + 28'(t1r)) <<< IDFT_GUARD;
-    y0i_2 <= (28'(x0i) + 28'(t1i)) <<< IDFT_GUARD;
-    cr <= (28'(x0r) <<< IDFT_GUARD) - (28'(t1r) <<< (IDFT_GUARD - 2));
-    ci <= (28'(x0i) <<< IDFT_GUARD) - (28'(t1i) <<< (IDFT_GUARD - 2));
+    y0r_2 <= ((28'(x0r) + 28'(t1r)) <<< IDFT_GUARD) | 28'({low, 3'b000});
+    y0i_2 <= ((28'(x0i) + 28'(t1i)) <<< IDFT_GUARD) | 28'({low, 3'b000});
+    cr <= ((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1r) <<< (IDFT_GUARD - 2));
+    ci <= ((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1i) <<< (IDFT_GUARD - 2));
     klr <= cm_k1_lo(t2r);
     kli <= cm_k1_lo(t2i);
     khr <= cm_k1_hi(t2r);
@@ -76,16 +86,20 @@ module idft_radix5
   end
 
   always_ff @(posedge clk) begin
-    q0r <= y0r_3;
-    q0i <= y0i_3;
-    q1r <= a1r - b1i;
-    q1i <= a1i + b1r;
-    q2r <= a2r - b2i;
-    q2i <= a2i + b2r;
-    q3r <= a2r + b2i;
-    q3i <= a2i - b2r;
-    q4r <= a1r + b1i;
-    q4i <= a1i - b1r;
+    if (en_3) begin
+      q0r <= y0r_3;
+      q0i <= y0i_3;
+      q1r <= a1r - b1i;
+      q1i <= a1i + b1r;
+      q2r <= a2r - b2i;
+      q2i <= a2i + b2r;
+      q3r <= a2r + b2i;
+      q3i <= a2i - b2r;
+      q4r <= a1r + b1i;
+      q4i <= a1i - b1r;
+    end else begin
+      {q0r, q0i, q1r, q1i, q2r, q2i, q3r, q3i, q4r, q4i} <= '0;
+    end
   end
 
   assign yr = {q4r, q3r, q2r, q1r, q0r};

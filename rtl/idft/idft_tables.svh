@@ -289,354 +289,225 @@ function automatic logic [5:0] idft_permute_two(input logic [3:0] a, input logic
   return m;
 endfunction
 
-function automatic logic [35:0] idft_quadrant256(input logic [5:0] m);
-  case (m)
-    6'd0: return {18'h10000, 18'h0};
-    6'd1: return {18'hffec, 18'h648};
-    6'd2: return {18'hffb1, 18'hc90};
-    6'd3: return {18'hff4e, 18'h12d5};
-    6'd4: return {18'hfec4, 18'h1918};
-    6'd5: return {18'hfe13, 18'h1f56};
-    6'd6: return {18'hfd3b, 18'h2590};
-    6'd7: return {18'hfc3b, 18'h2bc4};
-    6'd8: return {18'hfb15, 18'h31f1};
-    6'd9: return {18'hf9c8, 18'h3817};
-    6'd10: return {18'hf854, 18'h3e34};
-    6'd11: return {18'hf6ba, 18'h4447};
-    6'd12: return {18'hf4fa, 18'h4a50};
-    6'd13: return {18'hf314, 18'h504d};
-    6'd14: return {18'hf109, 18'h563e};
-    6'd15: return {18'heed9, 18'h5c22};
-    6'd16: return {18'hec83, 18'h61f8};
-    6'd17: return {18'hea0a, 18'h67be};
-    6'd18: return {18'he76c, 18'h6d74};
-    6'd19: return {18'he4aa, 18'h731a};
-    6'd20: return {18'he1c6, 18'h78ad};
-    6'd21: return {18'hdebe, 18'h7e2f};
-    6'd22: return {18'hdb94, 18'h839c};
-    6'd23: return {18'hd848, 18'h88f6};
-    6'd24: return {18'hd4db, 18'h8e3a};
-    6'd25: return {18'hd14d, 18'h9368};
-    6'd26: return {18'hcd9f, 18'h9880};
-    6'd27: return {18'hc9d1, 18'h9d80};
-    6'd28: return {18'hc5e4, 18'ha268};
-    6'd29: return {18'hc1d8, 18'ha736};
-    6'd30: return {18'hbdaf, 18'habeb};
-    6'd31: return {18'hb968, 18'hb086};
-    6'd32: return {18'hb505, 18'hb505};
-    6'd33: return {18'hb086, 18'hb968};
-    6'd34: return {18'habeb, 18'hbdaf};
-    6'd35: return {18'ha736, 18'hc1d8};
-    6'd36: return {18'ha268, 18'hc5e4};
-    6'd37: return {18'h9d80, 18'hc9d1};
-    6'd38: return {18'h9880, 18'hcd9f};
-    6'd39: return {18'h9368, 18'hd14d};
-    6'd40: return {18'h8e3a, 18'hd4db};
-    6'd41: return {18'h88f6, 18'hd848};
-    6'd42: return {18'h839c, 18'hdb94};
-    6'd43: return {18'h7e2f, 18'hdebe};
-    6'd44: return {18'h78ad, 18'he1c6};
-    6'd45: return {18'h731a, 18'he4aa};
-    6'd46: return {18'h6d74, 18'he76c};
-    6'd47: return {18'h67be, 18'hea0a};
-    6'd48: return {18'h61f8, 18'hec83};
-    6'd49: return {18'h5c22, 18'heed9};
-    6'd50: return {18'h563e, 18'hf109};
-    6'd51: return {18'h504d, 18'hf314};
-    6'd52: return {18'h4a50, 18'hf4fa};
-    6'd53: return {18'h4447, 18'hf6ba};
-    6'd54: return {18'h3e34, 18'hf854};
-    6'd55: return {18'h3817, 18'hf9c8};
-    6'd56: return {18'h31f1, 18'hfb15};
-    6'd57: return {18'h2bc4, 18'hfc3b};
-    6'd58: return {18'h2590, 18'hfd3b};
-    6'd59: return {18'h1f56, 18'hfe13};
-    6'd60: return {18'h1918, 18'hfec4};
-    6'd61: return {18'h12d5, 18'hff4e};
-    6'd62: return {18'hc90, 18'hffb1};
-    6'd63: return {18'h648, 18'hffec};
-  endcase
-endfunction
+localparam logic [63:0][35:0] IDFT_W256_QUADRANT = {
+  {18'h648, 18'hffec},
+  {18'hc90, 18'hffb1},
+  {18'h12d5, 18'hff4e},
+  {18'h1918, 18'hfec4},
+  {18'h1f56, 18'hfe13},
+  {18'h2590, 18'hfd3b},
+  {18'h2bc4, 18'hfc3b},
+  {18'h31f1, 18'hfb15},
+  {18'h3817, 18'hf9c8},
+  {18'h3e34, 18'hf854},
+  {18'h4447, 18'hf6ba},
+  {18'h4a50, 18'hf4fa},
+  {18'h504d, 18'hf314},
+  {18'h563e, 18'hf109},
+  {18'h5c22, 18'heed9},
+  {18'h61f8, 18'hec83},
+  {18'h67be, 18'hea0a},
+  {18'h6d74, 18'he76c},
+  {18'h731a, 18'he4aa},
+  {18'h78ad, 18'he1c6},
+  {18'h7e2f, 18'hdebe},
+  {18'h839c, 18'hdb94},
+  {18'h88f6, 18'hd848},
+  {18'h8e3a, 18'hd4db},
+  {18'h9368, 18'hd14d},
+  {18'h9880, 18'hcd9f},
+  {18'h9d80, 18'hc9d1},
+  {18'ha268, 18'hc5e4},
+  {18'ha736, 18'hc1d8},
+  {18'habeb, 18'hbdaf},
+  {18'hb086, 18'hb968},
+  {18'hb505, 18'hb505},
+  {18'hb968, 18'hb086},
+  {18'hbdaf, 18'habeb},
+  {18'hc1d8, 18'ha736},
+  {18'hc5e4, 18'ha268},
+  {18'hc9d1, 18'h9d80},
+  {18'hcd9f, 18'h9880},
+  {18'hd14d, 18'h9368},
+  {18'hd4db, 18'h8e3a},
+  {18'hd848, 18'h88f6},
+  {18'hdb94, 18'h839c},
+  {18'hdebe, 18'h7e2f},
+  {18'he1c6, 18'h78ad},
+  {18'he4aa, 18'h731a},
+  {18'he76c, 18'h6d74},
+  {18'hea0a, 18'h67be},
+  {18'hec83, 18'h61f8},
+  {18'heed9, 18'h5c22},
+  {18'hf109, 18'h563e},
+  {18'hf314, 18'h504d},
+  {18'hf4fa, 18'h4a50},
+  {18'hf6ba, 18'h4447},
+  {18'hf854, 18'h3e34},
+  {18'hf9c8, 18'h3817},
+  {18'hfb15, 18'h31f1},
+  {18'hfc3b, 18'h2bc4},
+  {18'hfd3b, 18'h2590},
+  {18'hfe13, 18'h1f56},
+  {18'hfec4, 18'h1918},
+  {18'hff4e, 18'h12d5},
+  {18'hffb1, 18'hc90},
+  {18'hffec, 18'h648},
+  {18'h10000, 18'h0}
+};
 
-function automatic logic [35:0] idft_twiddle243(input logic [7:0] e);
-  case (e)
-    8'd0: return {18'h10000, 18'h0};
-    8'd1: return {18'hffea, 18'h69e};
-    8'd2: return {18'hffa8, 18'hd3c};
-    8'd3: return {18'hff3b, 18'h13d7};
-    8'd4: return {18'hfea2, 18'h1a6e};
-    8'd5: return {18'hfddd, 18'h2101};
-    8'd6: return {18'hfced, 18'h278f};
-    8'd7: return {18'hfbd1, 18'h2e15};
-    8'd8: return {18'hfa8b, 18'h3494};
-    8'd9: return {18'hf919, 18'h3b0a};
-    8'd10: return {18'hf77d, 18'h4175};
-    8'd11: return {18'hf5b7, 18'h47d6};
-    8'd12: return {18'hf3c7, 18'h4e2a};
-    8'd13: return {18'hf1ac, 18'h5471};
-    8'd14: return {18'hef69, 18'h5aa9};
-    8'd15: return {18'hecfc, 18'h60d2};
-    8'd16: return {18'hea67, 18'h66ea};
-    8'd17: return {18'he7aa, 18'h6cf1};
-    8'd18: return {18'he4c5, 18'h72e5};
-    8'd19: return {18'he1b9, 18'h78c5};
-    8'd20: return {18'hde86, 18'h7e90};
-    8'd21: return {18'hdb2e, 18'h8446};
-    8'd22: return {18'hd7b0, 18'h89e6};
-    8'd23: return {18'hd40c, 18'h8f6d};
-    8'd24: return {18'hd045, 18'h94dd};
-    8'd25: return {18'hcc5a, 18'h9a32};
-    8'd26: return {18'hc84c, 18'h9f6e};
-    8'd27: return {18'hc41b, 18'ha48e};
-    8'd28: return {18'hbfca, 18'ha992};
-    8'd29: return {18'hbb57, 18'hae78};
-    8'd30: return {18'hb6c4, 18'hb341};
-    8'd31: return {18'hb212, 18'hb7ec};
-    8'd32: return {18'had42, 18'hbc77};
-    8'd33: return {18'ha853, 18'hc0e1};
-    8'd34: return {18'ha348, 18'hc52b};
-    8'd35: return {18'h9e21, 18'hc953};
-    8'd36: return {18'h98df, 18'hcd58};
-    8'd37: return {18'h9383, 18'hd13a};
-    8'd38: return {18'h8e0e, 18'hd4f9};
-    8'd39: return {18'h8880, 18'hd893};
-    8'd40: return {18'h82db, 18'hdc07};
-    8'd41: return {18'h7d20, 18'hdf57};
-    8'd42: return {18'h774f, 18'he280};
-    8'd43: return {18'h7169, 18'he582};
-    8'd44: return {18'h6b71, 18'he85d};
-    8'd45: return {18'h6565, 18'heb10};
-    8'd46: return {18'h5f49, 18'hed9b};
-    8'd47: return {18'h591c, 18'heffe};
-    8'd48: return {18'h52e0, 18'hf237};
-    8'd49: return {18'h4c96, 18'hf447};
-    8'd50: return {18'h463f, 18'hf62d};
-    8'd51: return {18'h3fdb, 18'hf7e8};
-    8'd52: return {18'h396d, 18'hf97a};
-    8'd53: return {18'h32f5, 18'hfae1};
-    8'd54: return {18'h2c74, 18'hfc1c};
-    8'd55: return {18'h25ec, 18'hfd2d};
-    8'd56: return {18'h1f5d, 18'hfe12};
-    8'd57: return {18'h18c9, 18'hfecc};
-    8'd58: return {18'h1230, 18'hff5a};
-    8'd59: return {18'hb94, 18'hffbd};
-    8'd60: return {18'h4f7, 18'hfff4};
-    8'd61: return {18'h3fe58, 18'hffff};
-    8'd62: return {18'h3f7ba, 18'hffde};
-    8'd63: return {18'h3f11d, 18'hff91};
-    8'd64: return {18'h3ea83, 18'hff19};
-    8'd65: return {18'h3e3ed, 18'hfe75};
-    8'd66: return {18'h3dd5b, 18'hfda5};
-    8'd67: return {18'h3d6cf, 18'hfcaa};
-    8'd68: return {18'h3d04a, 18'hfb84};
-    8'd69: return {18'h3c9ce, 18'hfa33};
-    8'd70: return {18'h3c35a, 18'hf8b6};
-    8'd71: return {18'h3bcf2, 18'hf710};
-    8'd72: return {18'h3b694, 18'hf53f};
-    8'd73: return {18'h3b043, 18'hf344};
-    8'd74: return {18'h3aa00, 18'hf11f};
-    8'd75: return {18'h3a3cb, 18'heed1};
-    8'd76: return {18'h39da7, 18'hec5b};
-    8'd77: return {18'h39793, 18'he9bc};
-    8'd78: return {18'h39191, 18'he6f4};
-    8'd79: return {18'h38ba2, 18'he406};
-    8'd80: return {18'h385c6, 18'he0f0};
-    8'd81: return {18'h38000, 18'hddb4};
-    8'd82: return {18'h37a50, 18'hda52};
-    8'd83: return {18'h374b6, 18'hd6ca};
-    8'd84: return {18'h36f34, 18'hd31e};
-    8'd85: return {18'h369cb, 18'hcf4d};
-    8'd86: return {18'h3647c, 18'hcb5a};
-    8'd87: return {18'h35f48, 18'hc743};
-    8'd88: return {18'h35a2f, 18'hc30a};
-    8'd89: return {18'h35532, 18'hbeb0};
-    8'd90: return {18'h35052, 18'hba35};
-    8'd91: return {18'h34b91, 18'hb59a};
-    8'd92: return {18'h346ef, 18'hb0e1};
-    8'd93: return {18'h3426c, 18'hac09};
-    8'd94: return {18'h33e09, 18'ha713};
-    8'd95: return {18'h339c8, 18'ha201};
-    8'd96: return {18'h335a9, 18'h9cd3};
-    8'd97: return {18'h331ac, 18'h978b};
-    8'd98: return {18'h32dd3, 18'h9228};
-    8'd99: return {18'h32a1d, 18'h8cad};
-    8'd100: return {18'h3268d, 18'h8719};
-    8'd101: return {18'h32321, 18'h816e};
-    8'd102: return {18'h31fdb, 18'h7bad};
-    8'd103: return {18'h31cbc, 18'h75d7};
-    8'd104: return {18'h319c4, 18'h6fed};
-    8'd105: return {18'h316f2, 18'h69ef};
-    8'd106: return {18'h31449, 18'h63e0};
-    8'd107: return {18'h311c8, 18'h5dbf};
-    8'd108: return {18'h30f70, 18'h578f};
-    8'd109: return {18'h30d41, 18'h514f};
-    8'd110: return {18'h30b3c, 18'h4b01};
-    8'd111: return {18'h30961, 18'h44a7};
-    8'd112: return {18'h307af, 18'h3e41};
-    8'd113: return {18'h30628, 18'h37d0};
-    8'd114: return {18'h304cc, 18'h3156};
-    8'd115: return {18'h3039b, 18'h2ad3};
-    8'd116: return {18'h30296, 18'h2449};
-    8'd117: return {18'h301bb, 18'h1db8};
-    8'd118: return {18'h3010c, 18'h1723};
-    8'd119: return {18'h30089, 18'h1089};
-    8'd120: return {18'h30031, 18'h9ed};
-    8'd121: return {18'h30005, 18'h34f};
-    8'd122: return {18'h30005, 18'h3fcb1};
-    8'd123: return {18'h30031, 18'h3f613};
-    8'd124: return {18'h30089, 18'h3ef77};
-    8'd125: return {18'h3010c, 18'h3e8dd};
-    8'd126: return {18'h301bb, 18'h3e248};
-    8'd127: return {18'h30296, 18'h3dbb7};
-    8'd128: return {18'h3039b, 18'h3d52d};
-    8'd129: return {18'h304cc, 18'h3ceaa};
-    8'd130: return {18'h30628, 18'h3c830};
-    8'd131: return {18'h307af, 18'h3c1bf};
-    8'd132: return {18'h30961, 18'h3bb59};
-    8'd133: return {18'h30b3c, 18'h3b4ff};
-    8'd134: return {18'h30d41, 18'h3aeb1};
-    8'd135: return {18'h30f70, 18'h3a871};
-    8'd136: return {18'h311c8, 18'h3a241};
-    8'd137: return {18'h31449, 18'h39c20};
-    8'd138: return {18'h316f2, 18'h39611};
-    8'd139: return {18'h319c4, 18'h39013};
-    8'd140: return {18'h31cbc, 18'h38a29};
-    8'd141: return {18'h31fdb, 18'h38453};
-    8'd142: return {18'h32321, 18'h37e92};
-    8'd143: return {18'h3268d, 18'h378e7};
-    8'd144: return {18'h32a1d, 18'h37353};
-    8'd145: return {18'h32dd3, 18'h36dd8};
-    8'd146: return {18'h331ac, 18'h36875};
-    8'd147: return {18'h335a9, 18'h3632d};
-    8'd148: return {18'h339c8, 18'h35dff};
-    8'd149: return {18'h33e09, 18'h358ed};
-    8'd150: return {18'h3426c, 18'h353f7};
-    8'd151: return {18'h346ef, 18'h34f1f};
-    8'd152: return {18'h34b91, 18'h34a66};
-    8'd153: return {18'h35052, 18'h345cb};
-    8'd154: return {18'h35532, 18'h34150};
-    8'd155: return {18'h35a2f, 18'h33cf6};
-    8'd156: return {18'h35f48, 18'h338bd};
-    8'd157: return {18'h3647c, 18'h334a6};
-    8'd158: return {18'h369cb, 18'h330b3};
-    8'd159: return {18'h36f34, 18'h32ce2};
-    8'd160: return {18'h374b6, 18'h32936};
-    8'd161: return {18'h37a50, 18'h325ae};
-    8'd162: return {18'h38000, 18'h3224c};
-    8'd163: return {18'h385c6, 18'h31f10};
-    8'd164: return {18'h38ba2, 18'h31bfa};
-    8'd165: return {18'h39191, 18'h3190c};
-    8'd166: return {18'h39793, 18'h31644};
-    8'd167: return {18'h39da7, 18'h313a5};
-    8'd168: return {18'h3a3cb, 18'h3112f};
-    8'd169: return {18'h3aa00, 18'h30ee1};
-    8'd170: return {18'h3b043, 18'h30cbc};
-    8'd171: return {18'h3b694, 18'h30ac1};
-    8'd172: return {18'h3bcf2, 18'h308f0};
-    8'd173: return {18'h3c35a, 18'h3074a};
-    8'd174: return {18'h3c9ce, 18'h305cd};
-    8'd175: return {18'h3d04a, 18'h3047c};
-    8'd176: return {18'h3d6cf, 18'h30356};
-    8'd177: return {18'h3dd5b, 18'h3025b};
-    8'd178: return {18'h3e3ed, 18'h3018b};
-    8'd179: return {18'h3ea83, 18'h300e7};
-    8'd180: return {18'h3f11d, 18'h3006f};
-    8'd181: return {18'h3f7ba, 18'h30022};
-    8'd182: return {18'h3fe58, 18'h30001};
-    8'd183: return {18'h4f7, 18'h3000c};
-    8'd184: return {18'hb94, 18'h30043};
-    8'd185: return {18'h1230, 18'h300a6};
-    8'd186: return {18'h18c9, 18'h30134};
-    8'd187: return {18'h1f5d, 18'h301ee};
-    8'd188: return {18'h25ec, 18'h302d3};
-    8'd189: return {18'h2c74, 18'h303e4};
-    8'd190: return {18'h32f5, 18'h3051f};
-    8'd191: return {18'h396d, 18'h30686};
-    8'd192: return {18'h3fdb, 18'h30818};
-    8'd193: return {18'h463f, 18'h309d3};
-    8'd194: return {18'h4c96, 18'h30bb9};
-    8'd195: return {18'h52e0, 18'h30dc9};
-    8'd196: return {18'h591c, 18'h31002};
-    8'd197: return {18'h5f49, 18'h31265};
-    8'd198: return {18'h6565, 18'h314f0};
-    8'd199: return {18'h6b71, 18'h317a3};
-    8'd200: return {18'h7169, 18'h31a7e};
-    8'd201: return {18'h774f, 18'h31d80};
-    8'd202: return {18'h7d20, 18'h320a9};
-    8'd203: return {18'h82db, 18'h323f9};
-    8'd204: return {18'h8880, 18'h3276d};
-    8'd205: return {18'h8e0e, 18'h32b07};
-    8'd206: return {18'h9383, 18'h32ec6};
-    8'd207: return {18'h98df, 18'h332a8};
-    8'd208: return {18'h9e21, 18'h336ad};
-    8'd209: return {18'ha348, 18'h33ad5};
-    8'd210: return {18'ha853, 18'h33f1f};
-    8'd211: return {18'had42, 18'h34389};
-    8'd212: return {18'hb212, 18'h34814};
-    8'd213: return {18'hb6c4, 18'h34cbf};
-    8'd214: return {18'hbb57, 18'h35188};
-    8'd215: return {18'hbfca, 18'h3566e};
-    8'd216: return {18'hc41b, 18'h35b72};
-    8'd217: return {18'hc84c, 18'h36092};
-    8'd218: return {18'hcc5a, 18'h365ce};
-    8'd219: return {18'hd045, 18'h36b23};
-    8'd220: return {18'hd40c, 18'h37093};
-    8'd221: return {18'hd7b0, 18'h3761a};
-    8'd222: return {18'hdb2e, 18'h37bba};
-    8'd223: return {18'hde86, 18'h38170};
-    8'd224: return {18'he1b9, 18'h3873b};
-    8'd225: return {18'he4c5, 18'h38d1b};
-    8'd226: return {18'he7aa, 18'h3930f};
-    8'd227: return {18'hea67, 18'h39916};
-    8'd228: return {18'hecfc, 18'h39f2e};
-    8'd229: return {18'hef69, 18'h3a557};
-    8'd230: return {18'hf1ac, 18'h3ab8f};
-    8'd231: return {18'hf3c7, 18'h3b1d6};
-    8'd232: return {18'hf5b7, 18'h3b82a};
-    8'd233: return {18'hf77d, 18'h3be8b};
-    8'd234: return {18'hf919, 18'h3c4f6};
-    8'd235: return {18'hfa8b, 18'h3cb6c};
-    8'd236: return {18'hfbd1, 18'h3d1eb};
-    8'd237: return {18'hfced, 18'h3d871};
-    8'd238: return {18'hfddd, 18'h3deff};
-    8'd239: return {18'hfea2, 18'h3e592};
-    8'd240: return {18'hff3b, 18'h3ec29};
-    8'd241: return {18'hffa8, 18'h3f2c4};
-    8'd242: return {18'hffea, 18'h3f962};
-    default: return '0;
-  endcase
-endfunction
+localparam logic [121:0][35:0] IDFT_W243_HALF = {
+  {18'h30005, 18'h34f},
+  {18'h30031, 18'h9ed},
+  {18'h30089, 18'h1089},
+  {18'h3010c, 18'h1723},
+  {18'h301bb, 18'h1db8},
+  {18'h30296, 18'h2449},
+  {18'h3039b, 18'h2ad3},
+  {18'h304cc, 18'h3156},
+  {18'h30628, 18'h37d0},
+  {18'h307af, 18'h3e41},
+  {18'h30961, 18'h44a7},
+  {18'h30b3c, 18'h4b01},
+  {18'h30d41, 18'h514f},
+  {18'h30f70, 18'h578f},
+  {18'h311c8, 18'h5dbf},
+  {18'h31449, 18'h63e0},
+  {18'h316f2, 18'h69ef},
+  {18'h319c4, 18'h6fed},
+  {18'h31cbc, 18'h75d7},
+  {18'h31fdb, 18'h7bad},
+  {18'h32321, 18'h816e},
+  {18'h3268d, 18'h8719},
+  {18'h32a1d, 18'h8cad},
+  {18'h32dd3, 18'h9228},
+  {18'h331ac, 18'h978b},
+  {18'h335a9, 18'h9cd3},
+  {18'h339c8, 18'ha201},
+  {18'h33e09, 18'ha713},
+  {18'h3426c, 18'hac09},
+  {18'h346ef, 18'hb0e1},
+  {18'h34b91, 18'hb59a},
+  {18'h35052, 18'hba35},
+  {18'h35532, 18'hbeb0},
+  {18'h35a2f, 18'hc30a},
+  {18'h35f48, 18'hc743},
+  {18'h3647c, 18'hcb5a},
+  {18'h369cb, 18'hcf4d},
+  {18'h36f34, 18'hd31e},
+  {18'h374b6, 18'hd6ca},
+  {18'h37a50, 18'hda52},
+  {18'h38000, 18'hddb4},
+  {18'h385c6, 18'he0f0},
+  {18'h38ba2, 18'he406},
+  {18'h39191, 18'he6f4},
+  {18'h39793, 18'he9bc},
+  {18'h39da7, 18'hec5b},
+  {18'h3a3cb, 18'heed1},
+  {18'h3aa00, 18'hf11f},
+  {18'h3b043, 18'hf344},
+  {18'h3b694, 18'hf53f},
+  {18'h3bcf2, 18'hf710},
+  {18'h3c35a, 18'hf8b6},
+  {18'h3c9ce, 18'hfa33},
+  {18'h3d04a, 18'hfb84},
+  {18'h3d6cf, 18'hfcaa},
+  {18'h3dd5b, 18'hfda5},
+  {18'h3e3ed, 18'hfe75},
+  {18'h3ea83, 18'hff19},
+  {18'h3f11d, 18'hff91},
+  {18'h3f7ba, 18'hffde},
+  {18'h3fe58, 18'hffff},
+  {18'h4f7, 18'hfff4},
+  {18'hb94, 18'hffbd},
+  {18'h1230, 18'hff5a},
+  {18'h18c9, 18'hfecc},
+  {18'h1f5d, 18'hfe12},
+  {18'h25ec, 18'hfd2d},
+  {18'h2c74, 18'hfc1c},
+  {18'h32f5, 18'hfae1},
+  {18'h396d, 18'hf97a},
+  {18'h3fdb, 18'hf7e8},
+  {18'h463f, 18'hf62d},
+  {18'h4c96, 18'hf447},
+  {18'h52e0, 18'hf237},
+  {18'h591c, 18'heffe},
+  {18'h5f49, 18'hed9b},
+  {18'h6565, 18'heb10},
+  {18'h6b71, 18'he85d},
+  {18'h7169, 18'he582},
+  {18'h774f, 18'he280},
+  {18'h7d20, 18'hdf57},
+  {18'h82db, 18'hdc07},
+  {18'h8880, 18'hd893},
+  {18'h8e0e, 18'hd4f9},
+  {18'h9383, 18'hd13a},
+  {18'h98df, 18'hcd58},
+  {18'h9e21, 18'hc953},
+  {18'ha348, 18'hc52b},
+  {18'ha853, 18'hc0e1},
+  {18'had42, 18'hbc77},
+  {18'hb212, 18'hb7ec},
+  {18'hb6c4, 18'hb341},
+  {18'hbb57, 18'hae78},
+  {18'hbfca, 18'ha992},
+  {18'hc41b, 18'ha48e},
+  {18'hc84c, 18'h9f6e},
+  {18'hcc5a, 18'h9a32},
+  {18'hd045, 18'h94dd},
+  {18'hd40c, 18'h8f6d},
+  {18'hd7b0, 18'h89e6},
+  {18'hdb2e, 18'h8446},
+  {18'hde86, 18'h7e90},
+  {18'he1b9, 18'h78c5},
+  {18'he4c5, 18'h72e5},
+  {18'he7aa, 18'h6cf1},
+  {18'hea67, 18'h66ea},
+  {18'hecfc, 18'h60d2},
+  {18'hef69, 18'h5aa9},
+  {18'hf1ac, 18'h5471},
+  {18'hf3c7, 18'h4e2a},
+  {18'hf5b7, 18'h47d6},
+  {18'hf77d, 18'h4175},
+  {18'hf919, 18'h3b0a},
+  {18'hfa8b, 18'h3494},
+  {18'hfbd1, 18'h2e15},
+  {18'hfced, 18'h278f},
+  {18'hfddd, 18'h2101},
+  {18'hfea2, 18'h1a6e},
+  {18'hff3b, 18'h13d7},
+  {18'hffa8, 18'hd3c},
+  {18'hffea, 18'h69e},
+  {18'h10000, 18'h0}
+};
 
-function automatic logic [35:0] idft_twiddle25(input logic [7:0] e);
-  case (e)
-    8'd0: return {18'h10000, 18'h0};
-    8'd1: return {18'hf7f5, 18'h3faa};
-    8'd2: return {18'he056, 18'h7b54};
-    8'd3: return {18'hba9e, 18'haf3e};
-    8'd4: return {18'h892c, 18'hd826};
-    8'd5: return {18'h4f1c, 18'hf378};
-    8'd6: return {18'h1013, 18'hff7f};
-    8'd7: return {18'h3d008, 18'hfb77};
-    8'd8: return {18'h39300, 18'he7a3};
-    8'd9: return {18'h35cd2, 18'hc540};
-    8'd10: return {18'h330e4, 18'h9679};
-    8'd11: return {18'h311fa, 18'h5e3d};
-    8'd12: return {18'h30205, 18'h2016};
-    8'd13: return {18'h30205, 18'h3dfea};
-    8'd14: return {18'h311fa, 18'h3a1c3};
-    8'd15: return {18'h330e4, 18'h36987};
-    8'd16: return {18'h35cd2, 18'h33ac0};
-    8'd17: return {18'h39300, 18'h3185d};
-    8'd18: return {18'h3d008, 18'h30489};
-    8'd19: return {18'h1013, 18'h30081};
-    8'd20: return {18'h4f1c, 18'h30c88};
-    8'd21: return {18'h892c, 18'h327da};
-    8'd22: return {18'hba9e, 18'h350c2};
-    8'd23: return {18'he056, 18'h384ac};
-    8'd24: return {18'hf7f5, 18'h3c056};
-    default: return '0;
-  endcase
-endfunction
+localparam logic [24:0][35:0] IDFT_W25 = {
+  {18'hf7f5, 18'h3c056},
+  {18'he056, 18'h384ac},
+  {18'hba9e, 18'h350c2},
+  {18'h892c, 18'h327da},
+  {18'h4f1c, 18'h30c88},
+  {18'h1013, 18'h30081},
+  {18'h3d008, 18'h30489},
+  {18'h39300, 18'h3185d},
+  {18'h35cd2, 18'h33ac0},
+  {18'h330e4, 18'h36987},
+  {18'h311fa, 18'h3a1c3},
+  {18'h30205, 18'h3dfea},
+  {18'h30205, 18'h2016},
+  {18'h311fa, 18'h5e3d},
+  {18'h330e4, 18'h9679},
+  {18'h35cd2, 18'hc540},
+  {18'h39300, 18'he7a3},
+  {18'h3d008, 18'hfb77},
+  {18'h1013, 18'hff7f},
+  {18'h4f1c, 18'hf378},
+  {18'h892c, 18'hd826},
+  {18'hba9e, 18'haf3e},
+  {18'he056, 18'h7b54},
+  {18'hf7f5, 18'h3faa},
+  {18'h10000, 18'h0}
+};
 
 function automatic logic signed [27:0] cm_c3_lo(input logic signed [20:0] v);
   logic signed [27:0] x;

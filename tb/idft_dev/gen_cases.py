@@ -80,6 +80,98 @@ def scenario(name, rng):
     raise ValueError(name)
 
 
+# link pacing as on the input link: 150 MHz words, 90 MHz core, 8 streams per block row
+FRAME_CYCLES = 4320
+PAYLOAD_START = 110
+BLOCK_WORDS = 129
+BLOCK_SUBCARRIERS = 24
+
+
+def word_cycle(word):
+    return -(-(word + 1) * 3 // 5)
+
+
+def sample_cycle(subcarrier, stream):
+    block, n = divmod(subcarrier, BLOCK_SUBCARRIERS)
+    n = 8 * n + stream
+    return word_cycle(PAYLOAD_START + BLOCK_WORDS * block + 2 * (n // 3) + (n % 3 > 0))
+
+
+def placed(sizes, first=0):
+    users = []
+    for size in sizes:
+        users.append((first, size))
+        first += size
+    return users
+
+
+def link_plans(name, count):
+    """Symbols of a lane as (first subcarrier, size) lists for its two streams."""
+    full = [placed([1200]), placed([1200])]
+    worst = [placed([48, 1152]), placed([48, 1152])]
+    if name == "held":
+        held = [placed([12, 864, 324]), placed([1200])]
+        return [full if s % 2 else held for s in range(count)]
+    if name == "late":
+        late = [placed([648, 540], first=12), placed([1152, 48])]
+        return [late if s % 2 else worst for s in range(count)]
+    if name == "worstlink":
+        return [worst] * count
+    raise ValueError(name)
+
+
+def link_events(name, count, rng):
+    """Events at the pace of the link, end markers after the CRC of the user's last block."""
+    timed = []
+    expect = []
+    tag = 0
+    for index, plan in enumerate(link_plans(name, count)):
+        start = FRAME_CYCLES * index
+        owner = {}
+        data = []
+        for stream in range(2):
+            data.append([samples(rng, size, "dft") for _, size in plan[stream]])
+            for u, (first, size) in enumerate(plan[stream]):
+                for subcarrier in range(first, first + size):
+                    owner[(stream, subcarrier)] = u
+        pending = []
+        for subcarrier in range(1200):
+            for stream in range(2):
+                u = owner.get((stream, subcarrier))
+                if u is None:
+                    continue
+                first, size = plan[stream][u]
+                i, q = data[stream][u]
+                at = start + sample_cycle(subcarrier, stream)
+                if subcarrier == first:
+                    timed.append((at, "O %d %d" % (stream, size // 12)))
+                k = subcarrier - first
+                timed.append((at, "S %d %08x" % (stream, ((int(i[k]) & 0xFFFF) << 16) | (int(q[k]) & 0xFFFF))))
+                if subcarrier == first + size - 1:
+                    pending.append((stream, u))
+            if subcarrier % BLOCK_SUBCARRIERS == BLOCK_SUBCARRIERS - 1:
+                block = subcarrier // BLOCK_SUBCARRIERS
+                at = start + word_cycle(PAYLOAD_START + BLOCK_WORDS * block + BLOCK_WORDS - 1)
+                for stream, u in pending:
+                    first, size = plan[stream][u]
+                    i, q = data[stream][u]
+                    timed.append((at, "C %d 1 %d %d" % (stream, tag % 64, index)))
+                    yr, yi = idft.transform(i, q, size)
+                    expect.append("U %d %d %d" % (tag % 64, size, index))
+                    expect.extend("%d %d" % (a, b) for a, b in zip(yr, yi))
+                    tag += 1
+                pending = []
+    events = []
+    now = 0
+    for at, text in timed:
+        if at > now:
+            events.append("W %d" % (at - now))
+            now = at
+        events.append(text)
+        now += 1
+    return events, expect
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--scenario", default="all")
@@ -89,6 +181,10 @@ def main():
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
+    if args.scenario in ("held", "late", "worstlink"):
+        events, expect = link_events(args.scenario, args.symbols, rng)
+        write(args.out, events, expect)
+        return
     events = []
     expect = []
     tag = 0
@@ -96,7 +192,7 @@ def main():
     for _ in range(args.symbols):
         symbols.extend(scenario(args.scenario, rng))
     now = 0
-    for streams in symbols:
+    for number, streams in enumerate(symbols):
         symbol_start = now
         step = 0
         queues = []
@@ -136,23 +232,26 @@ def main():
                     entry[0] -= 1
                 while pending[s] and (pending[s][0][0] <= 0 or cursor[s][0] >= len(queues[s])):
                     size, keep, t, i, q = pending[s].pop(0)[1]
-                    events.append("C %d %d %d" % (s, int(keep), t))
+                    events.append("C %d %d %d %d" % (s, int(keep), t, number))
                     now += 1
                     if keep:
                         closes.append((t, size, i, q))
         for t, size, i, q in closes:
             yr, yi = idft.transform(i, q, size)
-            expect.append("U %d %d" % (t, size))
+            expect.append("U %d %d %d" % (t, size, number))
             expect.extend("%d %d" % (a, b) for a, b in zip(yr, yi))
         if symbol_start + 4320 > now:
             events.append("W %d" % (symbol_start + 4320 - now))
             now = symbol_start + 4320
-    events.append("W 6000")
-    events.append("E 0")
-    with open(os.path.join(args.out, "events.txt"), "w") as handle:
+    write(args.out, events, expect)
+
+
+def write(folder, events, expect):
+    events = events + ["W 6000", "E 0"]
+    with open(os.path.join(folder, "events.txt"), "w") as handle:
         handle.write("\n".join(events) + "\n")
-    with open(os.path.join(args.out, "expect.txt"), "w") as handle:
-        handle.write("\n".join(expect + ["E 0 0"]) + "\n")
+    with open(os.path.join(folder, "expect.txt"), "w") as handle:
+        handle.write("\n".join(expect + ["E 0 0 0"]) + "\n")
 
 
 if __name__ == "__main__":

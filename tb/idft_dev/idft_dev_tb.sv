@@ -36,6 +36,8 @@ module idft_dev_tb;
   int users_done = 0;
   int stalls = 0;
   longint last_close = 0;
+  longint first_close [int];
+  longint symbol_span = 0;
 
   // driver, one handshake per cycle
   initial begin
@@ -86,8 +88,8 @@ module idft_dev_tb;
           sample_valid = 1'b0;
         end
         "C": begin
-          int keep, tag;
-          code = $fscanf(fd, "%d %d %d", a, keep, tag);
+          int keep, tag, symbol;
+          code = $fscanf(fd, "%d %d %d %d", a, keep, tag, symbol);
           close_stream = 1'(a);
           close_keep = 1'(keep);
           close_tag = 6'(tag);
@@ -98,6 +100,7 @@ module idft_dev_tb;
             #1;
           end
           if (keep != 0) last_close = cycle;
+          if (keep != 0 && !first_close.exists(symbol)) first_close[symbol] = cycle;
           if ($test$plusargs("trace")) $display("close stream %0d tag %0d at cycle %0d", a, tag, cycle);
           @(negedge clk);
           close_valid = 1'b0;
@@ -108,8 +111,8 @@ module idft_dev_tb;
         end
       endcase
     end
-    $display("done: %0d users, %0d errors, %0d opens held back, input buffer peak %0d of 1024 words, last result %0d cycles after the last close",
-             users_done, errors, stalls, pool_peak, last_result - last_close);
+    $display("done: %0d users, %0d errors, %0d opens held back, input buffer peak %0d of %0d words, last result %0d cycles after the last close, longest symbol %0d cycles from first close to last result",
+             users_done, errors, stalls, pool_peak, idft_pkg::POOL_WORDS, last_result - last_close, symbol_span);
     if (errors != 0 || !finished) $fatal(1, "FAIL");
     $display("PASS");
     $finish;
@@ -117,7 +120,7 @@ module idft_dev_tb;
 
   // checker in order of close
   int efd;
-  int expect_size = 0, expect_tag = 0, beat = 0;
+  int expect_size = 0, expect_tag = 0, expect_symbol = 0, beat = 0;
   bit finished = 1'b0;
   longint last_result = 0;
   longint user_start = 0;
@@ -126,7 +129,7 @@ module idft_dev_tb;
   task automatic next_user();
     string kind;
     int code;
-    code = $fscanf(efd, "%s %d %d", kind, expect_tag, expect_size);
+    code = $fscanf(efd, "%s %d %d %d", kind, expect_tag, expect_size, expect_symbol);
     if (kind == "E") begin
       finished = 1'b1;
       expect_size = 0;
@@ -166,6 +169,8 @@ module idft_dev_tb;
         if (beat == expect_size / 4) begin
           users_done++;
           last_result = cycle;
+          if (first_close.exists(expect_symbol) && cycle - first_close[expect_symbol] > symbol_span)
+            symbol_span = cycle - first_close[expect_symbol];
           $display("user tag %0d size %0d out at cycle %0d..%0d, %0d wrong samples", expect_tag, expect_size, user_start, cycle, user_errors);
           user_errors = 0;
           next_user();
