@@ -93,8 +93,8 @@ The symbol buffer holds 6,144 samples as 1,536 beats of four 36-bit samples
 end-marker order. A kept user reserves ``M/4`` beats at its close, which is
 always possible to place because every size is a multiple of four, and
 returns them when the demapper has read it. The estimator writes each result
-beat at the user's base plus the beat count of its tag, so beats of two
-users that interleave land in their own places.
+beat at the user's base plus the beat count kept in the user's slot, so beats
+of two users that interleave land in their own places.
 
 The latency model (``tools/latency_model.py``, 49 sequences of six symbols,
 divider latency 42 cycles) found a peak of 3,864 reserved samples, which
@@ -115,8 +115,19 @@ The amplitude is the constellation step of the engine output,
 
 which is ``32,768 K(M)`` over the RMS of the unnormalized constellation. It
 ranges from 16,826 to 31,727 for QPSK, 7,525 to 14,189 for 16QAM and 3,672
-to 6,924 for 64QAM. Because the decision has the sign of the sample, the
-three sums need magnitudes only.
+to 6,924 for 64QAM. It is read from the table block RAM by the tag's
+modulation and size, one cycle after the tag, and the slicer uses it one
+stage later. Every threshold in use is below 2^16 (``2A`` of 16QAM is at most
+28,378 and ``6A`` of 64QAM at most 41,544), so the slicer compares are 16
+bits wide.
+
+The estimator does not form the error of each component. It sums the squares
+of the samples instead, and the divider recovers the error sum exactly as
+
+``E = sum of (|y| - m A)^2 = Y - A (2 R - A D)``,
+
+which saves an error subtractor and its threshold multiplexer on each of the
+eight components.
 
 .. list-table:: Sums per user (``y`` over I and Q of every sample)
    :header-rows: 1
@@ -124,8 +135,8 @@ three sums need magnitudes only.
    * - Sum
      - Definition
      - Width
-   * - ``E``
-     - sum of ``(|y| - m A)^2``, the error against the nominal decision
+   * - ``Y``
+     - sum of ``y^2``
      - 46 bits unsigned
    * - ``R``
      - sum of ``|y| m``, which is ``Re(y d*) / A``
@@ -134,11 +145,16 @@ three sums need magnitudes only.
      - sum of ``m^2``, which is ``|d|^2 / A^2``
      - 17 bits unsigned
 
-The error term always fits 18 bits signed, because a clipped decision has
-the sign of its sample. The eight squares of a beat take the estimator's 8
-MULT18X18D. The sums of a tag are read, added and written back in one cycle
-from distributed RAM, so beats of different tags may follow each other in any
-order.
+The eight squares of a beat take the estimator's 8 MULT18X18D. Each
+correlation term ``|y| m`` is one adder, ``0``, ``2|y|``, ``4|y|`` or
+``8|y|`` plus ``|y|``, or minus ``|y|`` on the top level.
+
+The running sums are held in two slots, so the result beats of at most two
+users may interleave. A user takes a free slot with its first beat and frees
+it with its last, and its finished sums are written to a 64-entry table by
+tag in distributed RAM, where the divider reads them. The engine reads out
+one work group at a time, and the stand-in interleaves the two oldest users.
+The testbench fails a run in which a third user starts while two are open.
 
 Divider
 -------
@@ -159,6 +175,8 @@ small next to ``E`` at high SINR, so ``E`` keeps its precision at 25 dB. The
 steps, in order:
 
 #. ``P = A D`` (33 bits) and ``S = max(R, 1)``, ``delta = S - P``.
+#. ``E = Y - A (2R - P)``, with ``2R - P`` (34 bits signed) split at bit 17
+   into two products. The result is exact in 46 bits.
 #. ``s = max(bitlength(E) - 18, 0)``, ``Em = E >> s`` (18 bits).
 #. ``Cm = min(X(2 L(|delta|) - L(D) - 4096 s, 0), 2^18)``, or 0 when
    ``delta`` is 0.
@@ -182,12 +200,20 @@ the factor ``c = G / (bA)``, a 17-bit mantissa ``TX[Lc[11:4]]`` and a shift
 fraction bits) for the region limits. ``qs`` is clamped so that ``G`` stays
 below 2^24.
 
-The sequence takes 31 cycles on one MULT18X18D, which also forms ``P``. The
-divider starts when its user reaches the head of the release queue and its
-last beat has been accumulated. It does not overlap the demapping of the user
-before it, so each kept user costs about ``M + 51`` cycles of demapper time,
-a flagged user 6 and a symbol end 3. Sixteen users of 12 on each stream take
-about 2,000 cycles (22 us) of the 4,320 cycles of a symbol.
+The sequence takes 33 cycles on one MULT18X18D, which also forms ``P`` and
+the two products of ``E``. The two antilogarithms share one right shift of
+the table mantissa. The divider reads ``A`` through the table port it uses
+for the correction offsets, addressed by the head of the release queue while
+the divider is idle. The head is stable for at least two cycles before a
+start, so the amplitude is in the port's output register at step 0.
+
+The divider starts when its user reaches the head of the release queue and
+its last beat has been accumulated. It does not overlap the demapping of the
+user before it, so each kept user costs ``M + 55`` cycles of demapper time.
+QPSK and 64QAM users whose ``M / 12`` is odd end with a word that is half
+full, and completing it costs 3 (64QAM) or 4 (QPSK) cycles more. A flagged
+user costs 6 cycles and a symbol end 3. Sixteen users of 12 on each stream
+take about 2,200 cycles (24 us) of the 4,320 cycles of a symbol.
 
 SINR correction
 ---------------
@@ -250,15 +276,36 @@ With ``a = |u|``, the max-log LLRs of one component are:
      - ``4a - 8G`` for ``a < 4G``, else ``24G - 4a``
 
 The values are continuous at the region limits, so the choice at a limit
-does not matter. Saturating ``u`` never changes an LLR, because every value
-at ``a = 2^24 - 1`` is beyond the largest clip level. Each value ``v`` is
-rounded to ``floor((v + 128) / 256)`` and clipped to the symbol's clip level.
+does not matter. The limit on ``u`` does change LLRs. With ``G`` near
+``2^24 / 6`` the third 64QAM bit is close to zero at ``a = 2^24 - 1``, so the
+RTL limits ``u`` exactly as the model does. Each value ``v`` is rounded to
+``floor((v + 128) / 256)`` and clipped to the symbol's clip level.
 The Gray maps are those of 3GPP TS 38.211, "NR; Physical channels and
 modulation", section 5.1. The LLRs of a sample are written in label order
 ``b0`` (I sign), ``b1`` (Q sign), ``b2``, ``b3``, ``b4``, ``b5``, each as five
 bits two's complement, filling words from bit 47 down, and the last word is
 zero-padded. A user has ``ceil(5 M q / 48)`` LLR words for ``q`` bits per
 sample. The scaling uses the lane's two demapper MULT18X18D.
+
+The product ``y c_m`` is scaled as ``t = floor(y c_m 2^(f+1))`` by a right
+shift of the product times 256 over 0 to 42 places, and ``u`` is
+``(t + 1) >> 1``. The magnitude ``a`` is taken with the same adder, as
+``((t XOR s) + 1) >> 1`` for the sign mask ``s``. Overflow of ``t`` beyond
+27 bits is found by masking product bits 16 to 34 with a per-user mask, and
+``f > 7`` saturates every nonzero product.
+
+Only the distances ``a - 2G``, ``a - 4G`` and ``a - 6G`` are formed at full
+width. They give the region and the LLRs that cross zero at a region limit.
+Every other LLR is ``4a`` in the lowest region, or at least ``8G`` and at
+least ``4a/3`` in magnitude. A value of 3,968 (15.5 in LLR units) or more
+clips at any clip level, so these LLRs are formed from the low 12 bits of
+``a`` and the low 10 bits of ``G``. A flag forces the clip level when a high
+bit that the LLR depends on is set. The distances themselves are limited to
+12 bits signed.
+
+The packer shifts each sample's 10, 20 or 30 bits in at the bottom of a
+register and takes a word at an even offset below 30. The last word of a user
+is completed by shifting in zero samples, to avoid a second shifter.
 
 Report word
 -----------
@@ -308,8 +355,10 @@ Resources and timing
 The lane was synthesized with ``synth_ecp5`` and each unit also alone. The
 engine is replaced by a small synthesizable stand-in
 (``tb/lane_dev/idft_timing_standin.sv``), so the figures are the lane's own.
+A unit alone keeps logic that the lane would share or prune, so the units do
+not add up to the lane.
 
-.. list-table:: Resources per lane
+.. list-table:: Resources per lane, each unit synthesized alone
    :header-rows: 1
 
    * - Unit
@@ -320,31 +369,31 @@ engine is replaced by a small synthesizable stand-in
      - EBR
      - MULT18X18D
    * - Front end
-     - 1,681
+     - 1,246
      - 63
      - 0
      - 567
      - 0
      - 0
    * - Estimator
-     - 1,847
-     - 1,052
-     - 212
-     - 2,007
+     - 1,242
+     - 569
+     - 96
+     - 2,350
      - 0
      - 8
    * - Divider
-     - 1,065
-     - 196
+     - 963
+     - 252
      - 0
-     - 715
+     - 834
      - 1
      - 1
    * - Demapper
-     - 3,992
-     - 593
+     - 2,670
+     - 388
      - 26
-     - 1,264
+     - 1,420
      - 0
      - 2
    * - Output writer
@@ -355,26 +404,36 @@ engine is replaced by a small synthesizable stand-in
      - 0
      - 0
    * - Whole lane
-     - 9,248
-     - 1,889
-     - 326
-     - 5,524
+     - 7,060
+     - 1,289
+     - 186
+     - 6,142
      - 14
      - 11
 
 The 14 EBR are the symbol buffer (12), the shared table of correction offsets
 and slicer amplitudes (1) and the divider's logarithm tables (1). The
 multipliers meet the limits of 8 for the estimator, 4 for the divider and 2
-for the demapper.
+for the demapper. The distributed RAM holds the release queue (64 entries,
+read by the head and by the estimator's tag), the finished sums per tag and
+the demapper's 32-word FIFO.
 
-The lane uses far more logic than the plan's estimate of 5,200 LUTs per lane
-(2,200 for the estimator, 1,400 for the divider, 1,600 for the demapper).
-The causes are the estimator's eight parallel slicers, squares and
-accumulator RAM for four samples per cycle, the demapper's six LLR paths and
-48-bit CRC at one sample per cycle, and the front end's two user lists, which
-the plan did not count. Four lanes at this size leave too little of the
-device for the four engines and the link units, so the lane must shrink
-before the whole design is placed.
+The largest savings against the first version of the lane came from the
+demapper's LLR stage, which forms three distances at full width and the
+rest on 12-bit operands, from the estimator's single adder per correlation
+term, its 16-bit slicer compares and the sum of squares in place of the error
+terms, from the two slots that replace a second copy of the per-tag sums,
+and from reading the slicer amplitude from the table block RAM instead of
+the release queue.
+
+The estimator, divider and demapper together take 4,875 LUT4 and 1,209
+CCU2C, against the plan's estimate of 5,200 LUTs. The whole lane misses the
+aim of 6,500 logic cells (TRELLIS_COMB) by about 5,000. The rest of the cost
+is spread over the eight parallel
+slicers, squares and adder trees of the estimator, the demapper's 48-bit
+packet CRC (about 340 LUT4), its word packer (about 370 LUT4) and scaling
+shifters, the divider's shifters and wide adders, and the front end's two
+user lists with their four read ports.
 
 Place and route ran with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
 --out-of-context --freq 120`` through ``make lane-timing``.
@@ -390,24 +449,25 @@ Place and route ran with ``nextpnr-ecp5 --85k --package CABGA381 --speed 8
      - DP16KD
      - MULT18X18D
    * - 1
-     - 130.9 MHz
-     - 15,872
-     - 5,524
-     - 326
+     - 127.2 MHz
+     - 11,472
+     - 6,142
+     - 186
      - 14
      - 11
    * - 2
-     - 126.3 MHz
-     - 15,872
-     - 5,524
-     - 326
+     - 129.0 MHz
+     - 11,472
+     - 6,142
+     - 186
      - 14
      - 11
 
-The worst path of seed 1 runs from the modulation register of the demapper
-through the region compare to the LLR register (7.64 ns). Because the engine
-is a stand-in and the lane is placed alone, the figure does not stand for the
-lane inside the full design.
+The worst path of both seeds runs from a release queue read through the size
+index to an address of the table block RAM, on the estimator's tag for seed 1
+(7.86 ns) and on the head for seed 2 (7.75 ns). Because the engine is a stand-in and
+the lane is placed alone, the figure does not stand for the lane inside the
+full design.
 
 Verification
 ------------
@@ -444,12 +504,22 @@ FIFO is randomly not ready.
    * - output cut
      - ``packet_open`` falls for about 16 cycles, on average every 3,000 cycles
 
-Every case compares every output FIFO entry with the model. In the last three
+Every case compares every output FIFO entry with the model, and every case
+checks that at most two users are between their first and last result beat.
+A run with that limit lowered to one must fail. In the last three
 cases a lost packet may stand for an expected packet of the same user, and
 the bench then requires an overflow pulse or a cut for each such packet,
 one flagged-user pulse more, the empty report and a correct CRC. The entries
 of a packet cut by a closing output FIFO are taken back, as the FIFO reset
 would. A planted mismatch in the expected entries must make the run fail.
+
+``tb/lane_dev/tb_demapper.sv`` runs the demapper alone on 512 users of 12
+samples per seed (seeds 1 to 3), with factors that the lane bench never
+reaches: shifts from -128 to 127, gains up to ``2^24 - 1`` and near
+``2^24 / 6``, and samples placed at the region limits. Every LLR word is
+compared with ``backend.demap`` and ``backend.pack_llrs`` of the model, and
+a planted mismatch must fail. Four faults planted by hand in the limits of
+the small operands, of ``u`` and of the shift were each caught.
 
 The accuracy run of ``tools/accuracy_run.py`` on the model (seeds 1000 to
 1413, 138,000 users, sizes 48 to 1,200, true SINR 3 to 25 dB in 1 dB steps)

@@ -82,7 +82,7 @@ module lane
             table_memory[k] = lane_tables::TABLE_WORDS[k];
     end
 
-    logic [9:0]  amplitude_address, correction_address;
+    logic [9:0]  amplitude_address, head_amplitude_address, correction_address;
     logic [17:0] correction_word;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0] amplitude_read;
@@ -106,7 +106,6 @@ module lane
         .queue_tag  (queue_write[5:0]),
         .queue_full (queue_count[6]),
         .release_valid, .release_size,
-        .amplitude_address, .amplitude_word,
         .event_overflow
     );
 
@@ -134,7 +133,7 @@ module lane
     end
 
     logic [5:0]         lookup_tag;
-    logic [45:0]        sums_error;
+    logic [45:0]        sums_square;
     logic [31:0]        sums_correlation;
     logic [16:0]        sums_energy;
 
@@ -143,13 +142,13 @@ module lane
         .result_valid, .result_tag, .result_first, .result_last, .result_data,
         .lookup_tag,
         .lookup_base       (queue[lookup_tag].base),
-        .lookup_amplitude  (queue[lookup_tag].amplitude),
+        .lookup_amplitude  (amplitude_word),
         .lookup_modulation (queue[lookup_tag].modulation),
         .buffer_write,
         .buffer_address (buffer_write_address),
         .buffer_data    (buffer_write_data),
         .sums_tag       (queue_read[5:0]),
-        .sums_error, .sums_correlation, .sums_energy,
+        .sums_square, .sums_correlation, .sums_energy,
         .done_valid, .done_tag
     );
 
@@ -161,13 +160,18 @@ module lane
     logic [23:0]        gain;
     assign head = queue[queue_read[5:0]];
 
+    // slicer amplitudes by size and modulation, for the estimator's tag and for the head
+    assign amplitude_address      = {2'b11, queue[lookup_tag].modulation,
+                                     lane_tables::SIZE_INDEX[queue[lookup_tag].size12]};
+    assign head_amplitude_address = {2'b11, head.modulation, lane_tables::SIZE_INDEX[head.size12]};
+
     lane_divider divider (
         .clk, .rst_n,
         .start           (divide_start),
-        .error_sum       (sums_error),
+        .square_sum      (sums_square),
         .correlation_sum (sums_correlation),
         .energy_sum      (sums_energy),
-        .amplitude       (head.amplitude),
+        .amplitude_address (head_amplitude_address),
         .modulation      (head.modulation),
         .size12          (head.size12),
         .done            (divide_done),

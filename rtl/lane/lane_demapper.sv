@@ -28,8 +28,7 @@ module lane_demapper
     output logic [49:0]  word_data,
     input  logic         word_ready
 );
-    localparam int DEPTH = 11;
-    localparam logic signed [24:0] U_LIMIT = 25'sd16777215;
+    localparam int DEPTH = 12;
 
     typedef enum logic [3:0] {
         IDLE, ENTRY, DIVIDE, SETUP, HEADER, REPORT, STREAM, DRAIN, FLUSH, CHECKSUM, RELEASE
@@ -149,16 +148,21 @@ module lane_demapper
 
     // per-user constants
     logic [16:0]        mantissa;
-    logic signed [7:0]  shift;
-    logic [29:0]        gain2, gain4, gain6, gain8, gain16, gain24, gain40, gain48;
+    logic [5:0]         right;
+    logic [18:0]        overflow_mask;
+    logic [26:0]        gain2, gain4, gain6;
+    logic [13:0]        small2, small6, small10, small12;
+    logic               gain_big;
     logic [3:0]         clip;
     logic [1:0]         modulation;
 
     // packer state
-    logic [67:0] packed_bits;
+    logic [47:0] packed_bits;
     logic [5:0]  fill;
-    logic        packer_valid;
+    logic        packer_valid, emit_valid;
     logic [47:0] packer_word;
+    logic [75:0] emit_bits;
+    logic [4:0]  emit_offset;
     logic [DEPTH-1:0] flight;
 
     always_comb begin
@@ -185,11 +189,7 @@ module lane_demapper
                 push_valid = room;
                 push_word  = report_word;
             end
-            STREAM, DRAIN: push_valid = packer_valid;
-            FLUSH: begin
-                push_valid = room && fill != '0;
-                push_word  = 48'(packed_bits[47:0] << (6'd48 - fill));
-            end
+            STREAM, DRAIN, FLUSH: push_valid = packer_valid;
             CHECKSUM: begin
                 push_valid    = room;
                 push_last     = 1'b1;
@@ -252,8 +252,8 @@ module lane_demapper
                             state <= DRAIN;
                     end
                 end
-                DRAIN: if (flight == '0 && !packer_valid) state <= FLUSH;
-                FLUSH: if (room) state <= CHECKSUM;
+                DRAIN: if (flight == '0 && !emit_valid && !packer_valid) state <= FLUSH;
+                FLUSH: if (fill == '0 && !emit_valid && !packer_valid) state <= CHECKSUM;
                 CHECKSUM: if (room) state <= RELEASE;
                 RELEASE: state <= IDLE;
                 default: state <= IDLE;
@@ -261,28 +261,39 @@ module lane_demapper
         end
     end
 
+
+    // the shift is applied as a right shift of the product times 256, and an overflow
+    // shows in the product bits that the shift would move above bit 26
     always_ff @(posedge clk) begin
         if (state == SETUP) begin
+            logic signed [8:0] amount;
+            amount = 9'sd7 - 9'(factor_shift);
             mantissa   <= factor_mantissa;
-            shift      <= factor_shift;
             clip       <= entry.clip;
             modulation <= entry.modulation;
-            gain2      <= 30'(gain) << 1;
-            gain4      <= 30'(gain) << 2;
-            gain6      <= (30'(gain) << 2) + (30'(gain) << 1);
-            gain8      <= 30'(gain) << 3;
-            gain16     <= 30'(gain) << 4;
-            gain24     <= (30'(gain) << 4) + (30'(gain) << 3);
-            gain40     <= (30'(gain) << 5) + (30'(gain) << 3);
-            gain48     <= (30'(gain) << 5) + (30'(gain) << 4);
+            if (factor_shift > 8'sd7) begin
+                right         <= '0;
+                overflow_mask <= '1;
+            end else begin
+                right <= amount > 9'sd42 ? 6'd42 : 6'(amount);
+                for (int j = 0; j < 19; j++)
+                    overflow_mask[j] <= 9'(j) >= amount + 9'sd2;
+            end
+            gain2    <= 27'(gain) << 1;
+            gain4    <= 27'(gain) << 2;
+            gain6    <= (27'(gain) << 2) + (27'(gain) << 1);
+            small2   <= 14'(gain[9:0]) << 1;
+            small6   <= (14'(gain[9:0]) << 2) + (14'(gain[9:0]) << 1);
+            small10  <= (14'(gain[9:0]) << 3) + (14'(gain[9:0]) << 1);
+            small12  <= (14'(gain[9:0]) << 3) + (14'(gain[9:0]) << 2);
+            gain_big <= gain[23:10] != '0;
         end
     end
 
     // sample pipeline
     logic [1:0]  lane1, lane1b;
     logic signed [17:0] sample_i2, sample_q2;
-    logic signed [35:0] product_i3, product_q3;
-    logic signed [24:0] scaled_i6, scaled_q6;
+    logic signed [35:0] product [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -296,135 +307,162 @@ module lane_demapper
         lane1b <= lane1;
         sample_i2 <= buffer_data[36*lane1b + 18 +: 18];
         sample_q2 <= buffer_data[36*lane1b +: 18];
-        product_i3 <= sample_i2 * signed'({1'b0, mantissa});
-        product_q3 <= sample_q2 * signed'({1'b0, mantissa});
+        product[0] <= sample_i2 * signed'({1'b0, mantissa});
+        product[1] <= sample_q2 * signed'({1'b0, mantissa});
     end
 
-    // scale by 2^shift with rounding, as a right shift of the product times 256
-    logic [5:0] right;
-    logic       overflow;
-    always_ff @(posedge clk) begin
-        overflow <= shift > 8'sd8;
-        right    <= shift < -8'sd35 ? 6'd43 : 6'(8'sd8 - shift);
-    end
-
-    function automatic logic signed [43:0] round_add(input logic signed [35:0] value, input logic [5:0] amount);
-        logic signed [43:0] half;
-        half = amount == '0 ? 44'sd0 : 44'sd1 <<< (amount - 6'd1);
-        return (44'(value) <<< 8) + half;
-    endfunction
-
-    function automatic logic signed [24:0] saturate_u(input logic signed [43:0] value, input logic high);
-        if (high)
-            return value == 0 ? 25'sd0 : value < 0 ? -U_LIMIT : U_LIMIT;
-        if (value > 44'(U_LIMIT))
-            return U_LIMIT;
-        if (value < -44'(U_LIMIT))
-            return -U_LIMIT;
-        return 25'(value);
-    endfunction
-
-    logic signed [43:0] rounded_i4, rounded_q4, shifted_i5, shifted_q5;
-    always_ff @(posedge clk) begin
-        rounded_i4 <= round_add(product_i3, right);
-        rounded_q4 <= round_add(product_q3, right);
-        shifted_i5 <= rounded_i4 >>> right;
-        shifted_q5 <= rounded_q4 >>> right;
-        scaled_i6  <= saturate_u(shifted_i5, overflow);
-        scaled_q6  <= saturate_u(shifted_q5, overflow);
-    end
-
-    // max-log llrs of one dimension, in units of 2^-8
-    logic        negative7 [2];
-    logic [29:0] magnitude7 [2];
-    logic [30:0] twelve7 [2];
-    logic        below2_7 [2], below4_7 [2], below6_7 [2];
+    // scaling, coarse and fine shift
+    logic signed [33:0] coarse5 [2];
+    logic               overflow5 [2], negative5 [2];
+    logic signed [26:0] shifted6 [2];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
-            logic signed [24:0] u;
-            logic [29:0] a;
-            u = d == 0 ? scaled_i6 : scaled_q6;
-            a = 30'(u < 0 ? 25'(-u) : u);
-            negative7[d]  <= u < 0;
-            magnitude7[d] <= a;
-            twelve7[d]    <= (31'(a) << 3) + (31'(a) << 2);
-            below2_7[d]   <= a < gain2;
-            below4_7[d]   <= a < gain4;
-            below6_7[d]   <= a < gain6;
+            logic signed [42:0] widened;
+            widened = {product[d][34:0], 8'd0};
+            coarse5[d]   <= 34'(widened >>> {right[5:3], 3'd0});
+            overflow5[d] <= |((product[d][34:16] ^ {19{product[d][35]}}) & overflow_mask);
+            negative5[d] <= product[d][35];
+        end
+        for (int d = 0; d < 2; d++) begin
+            if (overflow5[d])
+                shifted6[d] <= negative5[d] ? {1'b1, 26'd0} : {1'b0, {26{1'b1}}};
+            else
+                shifted6[d] <= 27'(coarse5[d] >>> right[2:0]);
         end
     end
 
-    // each llr is alpha a - beta G, with both picked by the region of a
-    logic signed [30:0] llr8 [2][3];
+    // u rounds half up from the value at twice its scale, and a is its magnitude, so one
+    // adder serves both
+    logic [23:0] magnitude7 [2];
+    logic        negative7 [2];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
-            logic [30:0] a4, a8, a12, a16;
-            logic [30:0] sign_a, sign_g, middle_a, middle_g, low_a, low_g;
-            a4  = 31'(magnitude7[d]) << 2;
-            a8  = 31'(magnitude7[d]) << 3;
-            a12 = twelve7[d];
-            a16 = 31'(magnitude7[d]) << 4;
-            sign_a   = a4;
-            sign_g   = '0;
-            middle_a = '0;
-            middle_g = '0;
-            low_a    = '0;
-            low_g    = '0;
+            logic [26:0] folded, half;
+            folded = shifted6[d] ^ {27{shifted6[d][26]}};
+            half   = 27'((28'(folded) + 28'd1) >> 1);
+            negative7[d]  <= shifted6[d][26];
+            magnitude7[d] <= half[26:24] != '0 ? 24'hFFFFFF : half[23:0];
+        end
+    end
+
+    // distances to the region limits, and the small operands
+    logic signed [27:0] distance2_8 [2], distance4_8 [2], distance6_8 [2];
+    logic [11:0] small_a8 [2];
+    logic [13:0] triple_a8 [2];
+    logic        big_a8 [2], negative8 [2];
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            distance2_8[d] <= signed'(28'(magnitude7[d])) - signed'({1'b0, gain2});
+            distance4_8[d] <= signed'(28'(magnitude7[d])) - signed'({1'b0, gain4});
+            distance6_8[d] <= signed'(28'(magnitude7[d])) - signed'({1'b0, gain6});
+            small_a8[d]    <= magnitude7[d][11:0];
+            triple_a8[d]   <= 14'(magnitude7[d][11:0]) + (14'(magnitude7[d][11:0]) << 1);
+            big_a8[d]      <= magnitude7[d][23:12] != '0;
+            negative8[d]   <= negative7[d];
+        end
+    end
+
+    function automatic logic signed [11:0] limit12(input logic signed [27:0] value);
+        if (value[27:11] != '0 && value[27:11] != '1)
+            return value[27] ? -12'sd2048 : 12'sd2047;
+        return value[11:0];
+    endfunction
+
+    // region, sign-bit term and outer second-bit term
+    logic [1:0]         region9 [2];
+    logic signed [11:0] distance2_9 [2], distance4_9 [2], distance6_9 [2];
+    logic signed [15:0] sign_term9 [2], outer_term9 [2];
+    logic               sign_big9 [2], outer_big9 [2], negative9 [2];
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            logic [1:0]  region;
+            logic [15:0] scaled, offset;
             unique case (modulation)
-                2'd0: ;
-                2'd1: begin
-                    if (!below2_7[d]) begin
-                        sign_a = a8;
-                        sign_g = 31'(gain8);
-                    end
-                    middle_a = a4;
-                    middle_g = 31'(gain8);
-                end
-                default: begin
-                    if (!below6_7[d]) begin
-                        sign_a = a16;
-                        sign_g = 31'(gain48);
-                    end else if (!below4_7[d]) begin
-                        sign_a = a12;
-                        sign_g = 31'(gain24);
-                    end else if (!below2_7[d]) begin
-                        sign_a = a8;
-                        sign_g = 31'(gain8);
-                    end
-                    middle_a = below2_7[d] || !below6_7[d] ? a8 : a4;
-                    middle_g = below2_7[d] ? 31'(gain24) : below6_7[d] ? 31'(gain16) : 31'(gain40);
-                    low_a    = a4;
-                    low_g    = below4_7[d] ? 31'(gain8) : 31'(gain24);
-                end
+                2'd0:    region = 2'd0;
+                2'd1:    region = 2'(!distance2_8[d][27]);
+                default: region = 2'(!distance2_8[d][27]) + 2'(!distance4_8[d][27]) + 2'(!distance6_8[d][27]);
             endcase
-            llr8[d][0] <= negative7[d] ? signed'(sign_g - sign_a) : signed'(sign_a - sign_g);
-            llr8[d][1] <= signed'(middle_g - middle_a);
-            llr8[d][2] <= below4_7[d] ? signed'(low_a - low_g) : signed'(low_g - low_a);
+            unique case (region)
+                2'd0: begin scaled = 16'(small_a8[d]);       offset = '0; end
+                2'd1: begin scaled = 16'(small_a8[d]) << 1;  offset = 16'(small2); end
+                2'd2: begin scaled = 16'(triple_a8[d]);      offset = 16'(small6); end
+                default: begin scaled = 16'(small_a8[d]) << 2; offset = 16'(small12); end
+            endcase
+            region9[d]     <= region;
+            sign_term9[d]  <= signed'(scaled - offset);
+            sign_big9[d]   <= big_a8[d] || (region != 2'd0 && gain_big);
+            outer_term9[d] <= signed'(16'(distance2_8[d][27] ? small6 : small10) - (16'(small_a8[d]) << 1));
+            outer_big9[d]  <= gain_big || (!distance2_8[d][27] && big_a8[d]);
+            negative9[d]   <= negative8[d];
+            distance2_9[d] <= limit12(distance2_8[d]);
+            distance4_9[d] <= limit12(distance4_8[d]);
+            distance6_9[d] <= limit12(distance6_8[d]);
+        end
+    end
+
+    // each llr is w or -w in units of 2^-6, or forced to a clip level when the small
+    // operands were cut
+    logic signed [15:0] term10 [2][3];
+    logic               negate10 [2][3], high10 [2][3], low10 [2][3];
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            term10[d][0]   <= sign_term9[d];
+            negate10[d][0] <= negative9[d];
+            high10[d][0]   <= sign_big9[d] && !negative9[d];
+            low10[d][0]    <= sign_big9[d] && negative9[d];
+
+            high10[d][1] <= 1'b0;
+            low10[d][1]  <= 1'b0;
+            if (modulation != 2'd2 || region9[d] == 2'd1 || region9[d] == 2'd2) begin
+                term10[d][1]   <= 16'(modulation == 2'd2 ? distance4_9[d] : distance2_9[d]);
+                negate10[d][1] <= 1'b1;
+            end else begin
+                term10[d][1]   <= outer_term9[d];
+                negate10[d][1] <= 1'b0;
+                high10[d][1]   <= outer_big9[d] && region9[d] == 2'd0;
+                low10[d][1]    <= outer_big9[d] && region9[d] == 2'd3;
+            end
+
+            term10[d][2]   <= 16'(region9[d][1] ? distance6_9[d] : distance2_9[d]);
+            negate10[d][2] <= region9[d][1];
+            high10[d][2]   <= 1'b0;
+            low10[d][2]    <= 1'b0;
         end
     end
 
     // round, then clip to five bits
-    logic signed [22:0] rounded9 [2][3];
-    always_ff @(posedge clk) begin
-        for (int d = 0; d < 2; d++)
-            for (int b = 0; b < 3; b++)
-                rounded9[d][b] <= 23'((llr8[d][b] + 31'sd128) >>> 8);
-    end
-
-    logic [4:0] llr10 [2][3];
+    logic signed [10:0] rounded11 [2][3];
+    logic               high11 [2][3], low11 [2][3];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
             for (int b = 0; b < 3; b++) begin
-                logic signed [22:0] value;
+                logic signed [15:0] flipped;
+                flipped = term10[d][b] ^ {16{negate10[d][b]}};
+                rounded11[d][b] <= 11'((17'(flipped) + 17'd32 + 17'(negate10[d][b])) >> 6);
+                high11[d][b]    <= high10[d][b];
+                low11[d][b]     <= low10[d][b];
+            end
+        end
+    end
+
+    logic [4:0] llr12 [2][3];
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            for (int b = 0; b < 3; b++) begin
+                logic signed [10:0] value;
                 logic               positive, in_range;
-                value    = rounded9[d][b];
-                positive = !value[22];
-                in_range = positive ? value[22:4] == '0 && value[3:0] <= clip
-                                    : value[22:4] == '1 && 5'(-value[4:0]) <= {1'b0, clip};
-                if (in_range)
-                    llr10[d][b] <= value[4:0];
+                value    = rounded11[d][b];
+                positive = !value[10];
+                in_range = positive ? value[9:4] == '0 && value[3:0] <= clip
+                                    : value[9:4] == '1 && 5'(-value[4:0]) <= {1'b0, clip};
+                if (high11[d][b])
+                    llr12[d][b] <= {1'b0, clip};
+                else if (low11[d][b])
+                    llr12[d][b] <= 5'(-{1'b0, clip});
+                else if (in_range)
+                    llr12[d][b] <= value[4:0];
                 else
-                    llr10[d][b] <= positive ? {1'b0, clip} : 5'(-{1'b0, clip});
+                    llr12[d][b] <= positive ? {1'b0, clip} : 5'(-{1'b0, clip});
             end
         end
     end
@@ -433,9 +471,9 @@ module lane_demapper
     logic [29:0] sample_bits;
     always_comb begin
         unique case (modulation)
-            2'd0:    sample_bits = {20'd0, llr10[0][0], llr10[1][0]};
-            2'd1:    sample_bits = {10'd0, llr10[0][0], llr10[1][0], llr10[0][1], llr10[1][1]};
-            default: sample_bits = {llr10[0][0], llr10[1][0], llr10[0][1], llr10[1][1], llr10[0][2], llr10[1][2]};
+            2'd0:    sample_bits = {20'd0, llr12[0][0], llr12[1][0]};
+            2'd1:    sample_bits = {10'd0, llr12[0][0], llr12[1][0], llr12[0][1], llr12[1][1]};
+            default: sample_bits = {llr12[0][0], llr12[1][0], llr12[0][1], llr12[1][1], llr12[0][2], llr12[1][2]};
         endcase
     end
 
@@ -443,32 +481,52 @@ module lane_demapper
     logic [6:0] fill_ahead;
     assign width = entry.modulation == 2'd0 ? 6'd10 : entry.modulation == 2'd1 ? 6'd20 : 6'd30;
 
+    // the word is shifted out of a register of its own, to keep the shifter off the
+    // packer's feedback path
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            packer_valid <= 1'b0;
+            packer_word  <= '0;
+        end else begin
+            packer_valid <= emit_valid;
+            packer_word  <= 48'(emit_bits >> {emit_offset, 1'b0});
+        end
+    end
+
+    // the last word of a user is completed with zero samples, so the word is always taken
+    // at an even offset below 30 and no second shifter is needed
+    logic pad;
+    assign pad = state == FLUSH && fill != '0 && room;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             packed_bits  <= '0;
             fill         <= '0;
             fill_ahead   <= '0;
-            packer_valid <= 1'b0;
-            packer_word  <= '0;
+            emit_valid   <= 1'b0;
         end else begin
             logic [77:0] next_bits;
             logic [5:0]  next_fill;
-            packer_valid <= 1'b0;
-            if (state == SETUP || (state == FLUSH && room)) begin
+            emit_valid <= 1'b0;
+            if (state == SETUP) begin
                 fill       <= '0;
                 fill_ahead <= 7'(width);
-            end else if (flight[DEPTH-1]) begin
+            end else if (flight[DEPTH-1] || pad) begin
                 unique case (modulation)
-                    2'd0:    next_bits = {packed_bits[67:0], 10'd0};
-                    2'd1:    next_bits = {packed_bits[57:0], 20'd0};
-                    default: next_bits = {packed_bits[47:0], 30'd0};
+                    2'd0:    next_bits = {20'd0, packed_bits, 10'd0};
+                    2'd1:    next_bits = {10'd0, packed_bits, 20'd0};
+                    default: next_bits = {packed_bits, 30'd0};
                 endcase
-                next_bits = next_bits | 78'(sample_bits);
-                packed_bits <= next_bits[67:0];
+                if (!pad)
+                    next_bits = next_bits | 78'(sample_bits);
+                packed_bits <= next_bits[47:0];
                 if (fill_ahead >= 7'd48) begin
-                    packer_valid <= 1'b1;
-                    packer_word  <= 48'(next_bits >> (fill_ahead - 7'd48));
-                    next_fill    = 6'(fill_ahead - 7'd48);
+                    logic [5:0] offset;
+                    offset = 6'(fill_ahead - 7'd48);
+                    emit_valid  <= 1'b1;
+                    emit_bits   <= next_bits[75:0];
+                    emit_offset <= offset[5:1];
+                    next_fill    = pad ? 6'd0 : 6'(offset);
                 end else begin
                     next_fill    = 6'(fill_ahead);
                 end

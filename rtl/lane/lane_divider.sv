@@ -5,10 +5,10 @@ module lane_divider
     input  logic               rst_n,
 
     input  logic               start,
-    input  logic [45:0]        error_sum,
+    input  logic [45:0]        square_sum,
     input  logic [31:0]        correlation_sum,
     input  logic [16:0]        energy_sum,
-    input  logic [15:0]        amplitude,
+    input  logic [9:0]         amplitude_address,
     input  logic [1:0]         modulation,
     input  logic [6:0]         size12,
 
@@ -30,7 +30,8 @@ module lane_divider
     logic        busy;
     logic [4:0]  step;
 
-    logic [45:0]        error_value;
+    logic [45:0]        square_value, error_value;
+    logic signed [33:0] residual;
     logic [31:0]        correlation_value;
     logic [16:0]        energy_value;
     logic [15:0]        unit;
@@ -98,7 +99,7 @@ module lane_divider
     end
 
     logic signed [20:0] log_signal, log_product, log_energy;
-    logic signed [20:0] log_energy_shifted, log_base, log_ratio;
+    logic signed [20:0] log_energy_shifted, log_base, log_ratio, log_delta;
     logic signed [20:0] log_sinr, log_bias, log_gain, log_factor;
     logic [5:0]         error_shift;
     logic signed [33:0] delta;
@@ -120,6 +121,17 @@ module lane_divider
 
     logic [5:0] error_top;
 
+    // both antilogarithms leave the table through one right shift of the mantissa placed at
+    // bit 23, by 23 - e for the correction term and by 15 - e for the gain
+    logic [4:0]  exp_amount;
+    logic [23:0] exp_shifted;
+    always_ff @(posedge clk) begin
+        logic signed [9:0] amount;
+        amount = (step == 5'd12 ? 10'sd23 : 10'sd15) - 10'(exp_whole);
+        exp_amount <= amount > 10'sd31 ? 5'd31 : 5'(amount);
+    end
+    assign exp_shifted = {exp_mantissa, 7'd0} >> exp_amount;
+
     logic [6:0] correction_index;
     always_comb begin
         logic signed [11:0] offset_index;
@@ -133,7 +145,10 @@ module lane_divider
     end
     // two offsets per table word
     logic signed [8:0] correction_offset;
-    assign correction_address = {modulation_value, size_class, correction_index[6:1]};
+    // the head's amplitude is read while the divider is idle, and it is in correction_word
+    // at step 0 because the head is stable for at least two cycles before a start
+    assign correction_address = busy ? {modulation_value, size_class, correction_index[6:1]}
+                                     : amplitude_address;
     assign correction_offset  = correction_index[0] ? correction_word[17:9] : correction_word[8:0];
 
     logic signed [9:0] scale_q;
@@ -158,7 +173,7 @@ module lane_divider
 
     // antilog arguments go to the table address in the cycle they are formed
     logic signed [20:0] log_correction_next, log_gain_next, log_factor_next;
-    assign log_correction_next = (21'(log_out) <<< 1) - log_energy_shifted;
+    assign log_correction_next = (log_delta <<< 1) - log_energy_shifted;
     assign log_gain_next       = 21'((product + gain_offset) >>> 6);
     assign log_factor_next     = log_gain + log_ratio;
 
@@ -183,15 +198,23 @@ module lane_divider
         multiply_a = '0;
         multiply_b = '0;
         unique case (step)
-            5'd0:  begin multiply_a = 18'(unit); multiply_b = 18'(energy_value); end
+            5'd0:  begin multiply_a = 18'(correction_word[15:0]); multiply_b = 18'(energy_value); end
             5'd1:  begin log_in = 34'(signal); multiply = 1'b0; end
             5'd2:  begin log_in = 34'(product[32:0]); multiply = 1'b0; end
-            5'd3:  begin log_in = 34'(energy_value); multiply = 1'b0; end
-            5'd4:  begin log_in = delta < 0 ? 34'(-delta) : delta; multiply = 1'b0; end
-            5'd12: begin log_in = 34'(noise_mantissa); multiply = 1'b0; end
-            5'd17: begin multiply_a = 18'(log_sinr >>> 2); multiply_b = K40; end
-            5'd18: begin multiply_a = 18'(log_bias >>> 2); multiply_b = K80; end
-            5'd23: begin multiply_a = 18'(scale_q); multiply_b = KQ; end
+            5'd3:  begin
+                log_in     = 34'(energy_value);
+                multiply_a = 18'(unit);
+                multiply_b = 18'({1'b0, residual[16:0]});
+            end
+            5'd4:  begin
+                log_in     = delta < 0 ? 34'(-delta) : delta;
+                multiply_a = 18'(unit);
+                multiply_b = 18'(residual >>> 17);
+            end
+            5'd14: begin log_in = 34'(noise_mantissa); multiply = 1'b0; end
+            5'd19: begin multiply_a = 18'(log_sinr >>> 2); multiply_b = K40; end
+            5'd20: begin multiply_a = 18'(log_bias >>> 2); multiply_b = K80; end
+            5'd25: begin multiply_a = 18'(scale_q); multiply_b = KQ; end
             default: multiply = 1'b0;
         endcase
     end
@@ -208,7 +231,7 @@ module lane_divider
                 step <= '0;
             end else if (busy) begin
                 step <= step + 5'd1;
-                if (step == 5'd29) begin
+                if (step == 5'd31) begin
                     busy <= 1'b0;
                     done <= 1'b1;
                 end
@@ -218,67 +241,78 @@ module lane_divider
 
     always_ff @(posedge clk) begin
         if (start) begin
-            error_value       <= error_sum;
+            square_value      <= square_sum;
             correlation_value <= correlation_sum;
             energy_value      <= energy_sum;
-            unit              <= amplitude;
             modulation_value  <= modulation;
             size_class        <= 2'(size12 > 7'd5) + 2'(size12 > 7'd16) + 2'(size12 > 7'd40);
         end
 
+        // the error sum is Y - A (2R - P), with the product split at bit 17
         unique case (step)
             5'd0: begin
-                signal    <= correlation_value != '0 ? 33'(correlation_value) : 33'd1;
-                error_top <= leading_one(48'(error_value));
+                signal <= correlation_value != '0 ? 33'(correlation_value) : 33'd1;
+                unit   <= correction_word[15:0];
             end
-            5'd1: error_shift    <= error_top > 6'd17 ? error_top - 6'd17 : 6'd0;
-            5'd2: error_mantissa <= 18'(error_value >> error_shift);
-            5'd3: delta          <= 34'(signal) - 34'(product[32:0]);
-            5'd5: log_signal     <= 21'(log_out);
-            5'd6: log_product    <= 21'(log_out);
+            5'd2:  residual <= signed'({1'b0, correlation_value, 1'b0}) - signed'(34'(product[32:0]));
+            5'd3:  delta    <= 34'(signal) - 34'(product[32:0]);
+            5'd5: begin
+                log_signal  <= 21'(log_out);
+                error_value <= square_value - 46'(product);
+            end
+            5'd6: begin
+                log_product <= 21'(log_out);
+                error_value <= error_value - (46'(product) << 17);
+            end
             5'd7: begin
-                log_energy         <= 21'(log_out);
-                log_energy_shifted <= 21'(log_out) + (21'(error_shift) <<< 12);
+                log_energy <= 21'(log_out);
+                error_top  <= leading_one(48'(error_value));
             end
             5'd8: begin
+                log_delta   <= 21'(log_out);
+                error_shift <= error_top > 6'd17 ? error_top - 6'd17 : 6'd0;
+            end
+            5'd9: begin
+                error_mantissa     <= 18'(error_value >> error_shift);
+                log_energy_shifted <= log_energy + (21'(error_shift) <<< 12);
+            end
+            5'd10: begin
                 log_base    <= (log_signal <<< 1) - log_energy_shifted;
                 log_ratio   <= log_energy - log_signal;
                 exp_address <= log_correction_next[11:4];
                 exp_whole   <= 9'(log_correction_next >>> 12);
             end
-            5'd11: begin
+            5'd13: begin
                 if (delta == 0 || exp_whole < 0)
                     correction_mantissa <= '0;
                 else if (exp_whole >= 18)
                     correction_mantissa <= 19'h40000;
                 else
-                    correction_mantissa <= 19'((35'(exp_mantissa) << exp_whole) >> 16);
+                    correction_mantissa <= 19'(exp_shifted);
             end
-            5'd16: begin
+            5'd18: begin
                 log_sinr <= log_base - 21'(log_out);
                 log_bias <= log_signal - log_product;
             end
-            5'd19: sinr_raw_wide <= 12'((product + 36'sd524288) >>> 20);
-            5'd20: bias_wide     <= 12'((product + 36'sd524288) >>> 20);
-            5'd22: sinr_wide     <= sinr_raw_wide + 12'(correction_offset);
-            5'd25: begin
+            5'd21: sinr_raw_wide <= 12'((product + 36'sd524288) >>> 20);
+            5'd22: bias_wide     <= 12'((product + 36'sd524288) >>> 20);
+            5'd24: sinr_wide     <= sinr_raw_wide + 12'(correction_offset);
+            5'd27: begin
                 log_gain    <= log_gain_next;
                 exp_address <= log_gain_next[11:4];
                 exp_whole   <= 9'(log_gain_next >>> 12);
             end
-            5'd26: begin
+            5'd28: begin
                 log_factor  <= log_factor_next;
                 exp_address <= log_factor_next[11:4];
             end
-            5'd28: begin
+            5'd30: begin
                 if (exp_whole >= 16)
                     gain <= 24'hFFFFFF;
-                else if (exp_whole >= 8)
-                    gain <= 24'(exp_mantissa) << (exp_whole - 9'sd8);
                 else
-                    gain <= 24'(exp_mantissa) >> (9'sd8 - exp_whole);
+                    gain <= exp_shifted;
             end
-            5'd29: begin
+            5'd31: begin
                 factor_mantissa <= exp_mantissa;
                 factor_shift    <= 8'((log_factor >>> 12) - 21'sd8);
                 sinr_raw        <= saturate10(sinr_raw_wide);

@@ -20,7 +20,7 @@ module lane_estimator
     output logic [143:0] buffer_data,
 
     input  logic [5:0]   sums_tag,
-    output logic [45:0]  sums_error,
+    output logic [45:0]  sums_square,
     output logic [31:0]  sums_correlation,
     output logic [16:0]  sums_energy,
 
@@ -50,21 +50,50 @@ module lane_estimator
         end
     end
 
-    // beat register and buffer address per tag
+    // beat register, slot and buffer address
+    // the results of at most two users interleave, so each active user holds one of two
+    // slots from its first beat to its last
     logic [143:0] beat0;
     always_ff @(posedge clk)
         beat0 <= result_data;
 
     assign lookup_tag = tag[0];
 
-    logic [10:0] next_address [64];
+    logic [1:0]  slot_busy;
+    (* ram_style = "logic" *) logic [5:0]  slot_tag [2];
+    (* ram_style = "logic" *) logic [10:0] slot_address [2];
+    logic        slot;
     logic [10:0] address;
-    assign address = first[0] ? lookup_base : next_address[tag[0]];
+    always_comb begin
+        if (first[0])
+            slot = slot_busy[0];
+        else
+            slot = slot_busy[1] && slot_tag[1] == tag[0];
+    end
+    assign address = first[0] ? lookup_base : slot_address[slot];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            slot_busy <= '0;
+        end else if (valid[0]) begin
+            if (first[0])
+                slot_busy[slot] <= !last[0];
+            else if (last[0])
+                slot_busy[slot] <= 1'b0;
+        end
+    end
 
     always_ff @(posedge clk) begin
-        if (valid[0])
-            next_address[tag[0]] <= address == 11'(BUFFER_BEATS - 1) ? '0 : address + 11'd1;
+        if (valid[0]) begin
+            slot_address[slot] <= address == 11'(BUFFER_BEATS - 1) ? '0 : address + 11'd1;
+            if (first[0])
+                slot_tag[slot] <= tag[0];
+        end
     end
+
+    logic [STAGES-1:1] slots;
+    always_ff @(posedge clk)
+        slots <= {slots[STAGES-2:1], slot};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -78,92 +107,75 @@ module lane_estimator
         end
     end
 
-    // thresholds and decision multiples
-    logic [18:0]  unit1, unit2, unit4, unit6, unit3, unit5, unit7;
     logic [1:0]   modulation1;
     logic [143:0] beat1;
     always_ff @(posedge clk) begin
-        unit1 <= 19'(lookup_amplitude);
-        unit2 <= 19'(lookup_amplitude) << 1;
-        unit4 <= 19'(lookup_amplitude) << 2;
-        unit6 <= (19'(lookup_amplitude) << 2) + (19'(lookup_amplitude) << 1);
-        unit3 <= (19'(lookup_amplitude) << 1) + 19'(lookup_amplitude);
-        unit5 <= (19'(lookup_amplitude) << 2) + 19'(lookup_amplitude);
-        unit7 <= (19'(lookup_amplitude) << 3) - 19'(lookup_amplitude);
         modulation1 <= lookup_modulation;
         beat1 <= beat0;
     end
 
     // magnitudes
-    logic [17:0]  magnitude2a [8];
-    logic [1:0]   modulation2a;
-    logic [18:0]  unit1_2a, unit2_2a, unit3_2a, unit4_2a, unit5_2a, unit6_2a, unit7_2a;
+    logic [17:0]        magnitude2a [8];
+    logic signed [17:0] sample2a [8];
+    logic [1:0]         modulation2a;
+    logic [15:0]        unit2_2a, unit4_2a, unit6_2a;
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
             logic signed [17:0] y;
             y = beat1[18*k +: 18];
             magnitude2a[k] <= y < 0 ? 18'(-19'(y)) : 18'(y);
+            sample2a[k]    <= y;
         end
         modulation2a <= modulation1;
-        unit1_2a <= unit1;
-        unit2_2a <= unit2;
-        unit3_2a <= unit3;
-        unit4_2a <= unit4;
-        unit5_2a <= unit5;
-        unit6_2a <= unit6;
-        unit7_2a <= unit7;
+        unit2_2a <= 16'(lookup_amplitude) << 1;
+        unit4_2a <= 16'(lookup_amplitude) << 2;
+        unit6_2a <= (16'(lookup_amplitude) << 2) + (16'(lookup_amplitude) << 1);
     end
 
+    // every threshold in use is below 2^16 (2A of 16QAM is at most 28,378 and 6A of 64QAM
+    // at most 41,544), so the compares are 16 bits wide
+    function automatic logic above(input logic [17:0] magnitude, input logic [15:0] threshold);
+        return magnitude[17:16] != '0 || magnitude[15:0] >= threshold;
+    endfunction
+
     // slicer, a magnitude on a threshold goes to the outer level
-    logic [17:0]  magnitude2 [8];
-    logic [1:0]   level2 [8];
-    logic [18:0]  unit1_2, unit3_2, unit5_2, unit7_2;
+    logic [17:0]        magnitude2 [8];
+    logic signed [17:0] sample2 [8];
+    logic [1:0]         level2 [8];
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
             magnitude2[k] <= magnitude2a[k];
+            sample2[k]    <= sample2a[k];
             unique case (modulation2a)
                 2'd0:    level2[k] <= 2'd0;
-                2'd1:    level2[k] <= 2'(19'(magnitude2a[k]) >= unit2_2a);
-                default: level2[k] <= 2'(19'(magnitude2a[k]) >= unit2_2a) + 2'(19'(magnitude2a[k]) >= unit4_2a)
-                                    + 2'(19'(magnitude2a[k]) >= unit6_2a);
+                2'd1:    level2[k] <= 2'(above(magnitude2a[k], unit2_2a));
+                default: level2[k] <= 2'(above(magnitude2a[k], unit2_2a)) + 2'(above(magnitude2a[k], unit4_2a))
+                                    + 2'(above(magnitude2a[k], unit6_2a));
             endcase
         end
-        unit1_2 <= unit1_2a;
-        unit3_2 <= unit3_2a;
-        unit5_2 <= unit5_2a;
-        unit7_2 <= unit7_2a;
     end
 
-    // error, correlation and energy terms of the magnitudes
-    logic signed [17:0] error3 [8];
+    // correlation and energy terms
+    // the divider forms the error sum from the sum of squares as Y - A (2R - A D), so no
+    // error term is needed per sample
+    logic signed [17:0] sample3 [8];
     logic [19:0]        correlation3 [8];
     logic [5:0]         energy3 [8];
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
-            logic [19:0] m;
-            m = 20'(magnitude2[k]);
+            logic [19:0] m, base, addend;
+            logic        top;
+            m   = 20'(magnitude2[k]);
+            top = level2[k] == 2'd3;
             unique case (level2[k])
-                2'd0: begin
-                    error3[k]       <= 18'(20'(magnitude2[k]) - 20'(unit1_2));
-                    correlation3[k] <= m;
-                    energy3[k]      <= 6'd1;
-                end
-                2'd1: begin
-                    error3[k]       <= 18'(20'(magnitude2[k]) - 20'(unit3_2));
-                    correlation3[k] <= (m << 1) + m;
-                    energy3[k]      <= 6'd9;
-                end
-                2'd2: begin
-                    error3[k]       <= 18'(20'(magnitude2[k]) - 20'(unit5_2));
-                    correlation3[k] <= (m << 2) + m;
-                    energy3[k]      <= 6'd25;
-                end
-                default: begin
-                    error3[k]       <= 18'(20'(magnitude2[k]) - 20'(unit7_2));
-                    correlation3[k] <= (m << 3) - m;
-                    energy3[k]      <= 6'd49;
-                end
+                2'd0:    begin base = '0;     energy3[k] <= 6'd1; end
+                2'd1:    begin base = m << 1; energy3[k] <= 6'd9; end
+                2'd2:    begin base = m << 2; energy3[k] <= 6'd25; end
+                default: begin base = m << 3; energy3[k] <= 6'd49; end
             endcase
+            addend = m ^ {20{top}};
+            sample3[k]      <= sample2[k];
+            correlation3[k] <= 20'(({base, 1'b1} + {addend, top}) >> 1);
         end
     end
 
@@ -173,7 +185,7 @@ module lane_estimator
     logic [6:0]         energy4 [4];
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++)
-            square4[k] <= 35'(error3[k] * error3[k]);
+            square4[k] <= 35'(sample3[k] * sample3[k]);
         for (int k = 0; k < 4; k++) begin
             correlation4[k] <= 21'(correlation3[2*k]) + 21'(correlation3[2*k+1]);
             energy4[k]      <= 7'(energy3[2*k]) + 7'(energy3[2*k+1]);
@@ -202,18 +214,34 @@ module lane_estimator
         energy6      <= 9'(energy5[0]) + 9'(energy5[1]);
     end
 
-    // accumulation per tag, read and written in one cycle
-    logic [45:0]        error_sum [64];
-    logic [31:0]        correlation_sum [64];
-    logic [16:0]        energy_sum [64];
+    // accumulation per slot, and the finished sums per tag
+    (* ram_style = "logic" *) logic [45:0] square_acc [2];
+    (* ram_style = "logic" *) logic [31:0] correlation_acc [2];
+    (* ram_style = "logic" *) logic [16:0] energy_acc [2];
+    logic [45:0] square_next;
+    logic [31:0] correlation_next;
+    logic [16:0] energy_next;
+    always_comb begin
+        logic acc_slot;
+        acc_slot = slots[STAGES-1];
+        square_next      = (first[7] ? 46'd0 : square_acc[acc_slot]) + 46'(square6);
+        correlation_next = (first[7] ? 32'd0 : correlation_acc[acc_slot]) + 32'(correlation6);
+        energy_next      = (first[7] ? 17'd0 : energy_acc[acc_slot]) + 17'(energy6);
+    end
 
     always_ff @(posedge clk) begin
         if (valid[7]) begin
-            error_sum[tag[7]]       <= (first[7] ? 46'd0 : error_sum[tag[7]]) + 46'(square6);
-            correlation_sum[tag[7]] <= (first[7] ? 32'd0 : correlation_sum[tag[7]]) + 32'(correlation6);
-            energy_sum[tag[7]]      <= (first[7] ? 17'd0 : energy_sum[tag[7]]) + 17'(energy6);
+            square_acc[slots[STAGES-1]]      <= square_next;
+            correlation_acc[slots[STAGES-1]] <= correlation_next;
+            energy_acc[slots[STAGES-1]]      <= energy_next;
         end
     end
+
+    // distributed, because every block RAM of the lane is taken
+    (* ram_style = "distributed" *) logic [94:0] sums [64];
+    always_ff @(posedge clk)
+        if (valid[7] && last[7])
+            sums[tag[7]] <= {square_next, correlation_next, energy_next};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -225,7 +253,5 @@ module lane_estimator
         end
     end
 
-    assign sums_error       = error_sum[sums_tag];
-    assign sums_correlation = correlation_sum[sums_tag];
-    assign sums_energy      = energy_sum[sums_tag];
+    assign {sums_square, sums_correlation, sums_energy} = sums[sums_tag];
 endmodule

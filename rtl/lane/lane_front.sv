@@ -1,6 +1,5 @@
 module lane_front
     import lane_pkg::*;
-    import lane_tables::*;
 (
     input  logic         clk,
     input  logic         rst_n,
@@ -30,8 +29,6 @@ module lane_front
     input  logic         queue_full,
     input  logic         release_valid,
     input  logic [6:0]   release_size,
-    output logic [9:0]   amplitude_address,
-    input  logic [15:0]  amplitude_word,
 
     output logic         event_overflow
 );
@@ -62,6 +59,7 @@ module lane_front
     logic [5:0]  remaining;
     logic [1:0][15:0][1:0]  list_modulation;
     logic [1:0][15:0][6:0]  list_size;
+
     logic [1:0][15:0][1:0]  user_state;
     logic [1:0][15:0]       user_done;
     logic [1:0][4:0]        current;
@@ -109,9 +107,6 @@ module lane_front
     logic        sample_free;
     assign sample_free = !sample_valid || sample_ready;
 
-    logic        marked_listed;
-    assign marked_listed = {1'b0, index} < user_count[stream] && !user_done[stream][index];
-
     // user being released
     logic        pending_stream;
     logic [3:0]  pending_index;
@@ -121,13 +116,26 @@ module lane_front
     logic        scanning;
     logic [4:0]  scan;
 
+    // one read of the user lists serves end markers and the scan
+    logic [4:0]  lookup_user;
+    logic [1:0]  lookup_modulation, lookup_state;
+    logic [6:0]  lookup_size;
+    logic        lookup_done;
+    assign lookup_user       = state == SCAN ? scan : {stream, index};
+    assign lookup_modulation = list_modulation[lookup_user[4]][lookup_user[3:0]];
+    assign lookup_size       = list_size[lookup_user[4]][lookup_user[3:0]];
+    assign lookup_state      = user_state[lookup_user[4]][lookup_user[3:0]];
+    assign lookup_done       = user_done[lookup_user[4]][lookup_user[3:0]];
+
+    logic        marked_listed, scan_pending;
+    assign marked_listed = {1'b0, index} < user_count[stream] && !lookup_done;
+    assign scan_pending  = {1'b0, scan[3:0]} < user_count[scan[4]] && !lookup_done;
+
     logic [1:0]  pending_modulation;
     logic [6:0]  pending_size;
     logic [10:0] pending_beats;
     assign pending_beats = (11'(pending_size) << 1) + 11'(pending_size);
 
-    // slicer amplitude of the released user, read from the table memory one cycle ahead
-    assign amplitude_address = {2'b11, pending_modulation, SIZE_INDEX[pending_size]};
 
     logic        reserve;
     assign reserve = state == PUSH && pending_status == STATUS_GOOD;
@@ -156,9 +164,47 @@ module lane_front
         push_entry.status     = pending_status;
         push_entry.base       = write_base;
         push_entry.clip       = clip_level;
-        push_entry.amplitude  = amplitude_word;
     end
     assign close_tag = queue_tag;
+
+    // user list writes, each entry with its own enable
+    logic clear_lists, write_entry, mark_end, mark_scan;
+    assign clear_lists = state == IDLE && record_valid && kind == KIND_START && !in_symbol;
+    assign write_entry = state == IDLE && record_valid && kind == KIND_USER && in_symbol
+                       && {1'b0, index} < user_count[stream];
+    assign mark_end    = state == IDLE && record_valid && kind == KIND_END && in_symbol && marked_listed;
+    assign mark_scan   = state == SCAN && scan_pending;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            list_modulation <= '0;
+            list_size       <= {32{7'd1}};
+            user_state      <= '0;
+            user_done       <= '0;
+        end else begin
+            for (int s = 0; s < 2; s++) begin
+                for (int u = 0; u < 16; u++) begin
+                    if (clear_lists) begin
+                        list_modulation[s][u] <= '0;
+                        list_size[s][u]       <= 7'd1;
+                    end else if (write_entry && stream == 1'(s) && index == 4'(u)) begin
+                        list_modulation[s][u] <= record_data[27:26];
+                        list_size[s][u]       <= record_data[14:8];
+                    end
+
+                    if (clear_lists)
+                        user_state[s][u] <= USER_IDLE;
+                    else if (state == OPENING && open_stream == 1'(s) && current[s][3:0] == 4'(u))
+                        user_state[s][u] <= open_ready ? USER_OPEN : USER_DROPPED;
+
+                    if (clear_lists)
+                        user_done[s][u] <= 1'b0;
+                    else if ((mark_end || mark_scan) && lookup_user == 5'(16 * s + u))
+                        user_done[s][u] <= 1'b1;
+                end
+            end
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -168,10 +214,6 @@ module lane_front
             clip_level      <= 4'd1;
             user_count      <= '0;
             remaining       <= '0;
-            list_modulation <= '0;
-            list_size       <= {32{7'd1}};
-            user_state      <= '0;
-            user_done       <= '0;
             current         <= '0;
             received        <= '0;
             free_beats      <= 11'(BUFFER_BEATS);
@@ -242,10 +284,6 @@ module lane_front
                                     user_count[0]   <= start_even;
                                     user_count[1]   <= start_odd;
                                     remaining       <= {1'b0, start_even} + {1'b0, start_odd};
-                                    list_modulation <= '0;
-                                    list_size       <= {32{7'd1}};
-                                    user_state      <= '0;
-                                    user_done       <= '0;
                                     current         <= '0;
                                     received        <= '0;
                                     if (start_even == '0 && start_odd == '0)
@@ -256,22 +294,17 @@ module lane_front
                             end
 
                             KIND_USER: begin
-                                if (in_symbol && {1'b0, index} < user_count[stream]) begin
-                                    list_modulation[stream][index] <= record_data[27:26];
-                                    list_size[stream][index]       <= record_data[14:8];
-                                end
                             end
 
                             KIND_END: begin
                                 if (in_symbol && marked_listed) begin
                                     pending_stream <= stream;
                                     pending_index  <= index;
-                                    pending_modulation <= list_modulation[stream][index];
-                                    pending_size   <= list_size[stream][index];
-                                    pending_close  <= user_state[stream][index] == USER_OPEN;
-                                    user_done[stream][index] <= 1'b1;
+                                    pending_modulation <= lookup_modulation;
+                                    pending_size   <= lookup_size;
+                                    pending_close  <= lookup_state == USER_OPEN;
                                     if (verdict == 2'd0 && {1'b0, index} < current[stream]
-                                            && user_state[stream][index] == USER_OPEN) begin
+                                            && lookup_state == USER_OPEN) begin
                                         pending_keep   <= 1'b1;
                                         pending_status <= STATUS_GOOD;
                                     end else begin
@@ -301,12 +334,8 @@ module lane_front
 
                 // open_valid is shown for exactly one cycle, and a user the engine refuses is dropped
                 OPENING: begin
-                    if (open_ready) begin
-                        user_state[open_stream][current[open_stream][3:0]] <= USER_OPEN;
-                    end else begin
-                        user_state[open_stream][current[open_stream][3:0]] <= USER_DROPPED;
+                    if (!open_ready)
                         event_overflow <= 1'b1;
-                    end
                     state <= IDLE;
                 end
 
@@ -350,15 +379,14 @@ module lane_front
 
                 SCAN: begin
                     scan <= scan + 5'd1;
-                    if ({1'b0, scan[3:0]} < user_count[scan[4]] && !user_done[scan[4]][scan[3:0]]) begin
+                    if (scan_pending) begin
                         pending_stream <= scan[4];
                         pending_index  <= scan[3:0];
-                        pending_modulation <= list_modulation[scan[4]][scan[3:0]];
-                        pending_size   <= list_size[scan[4]][scan[3:0]];
-                        pending_close  <= user_state[scan[4]][scan[3:0]] == USER_OPEN;
+                        pending_modulation <= lookup_modulation;
+                        pending_size   <= lookup_size;
+                        pending_close  <= lookup_state == USER_OPEN;
                         pending_keep   <= 1'b0;
                         pending_status <= STATUS_LOST;
-                        user_done[scan[4]][scan[3:0]] <= 1'b1;
                         state <= CLOSING;
                     end else if (scan == 5'd31) begin
                         state <= SYMBOL_END;

@@ -10,7 +10,6 @@ package lane_pkg;
         logic [1:0]  status;
         logic [10:0] base;
         logic [3:0]  clip;
-        logic [15:0] amplitude;
     } entry_t;
 
     localparam int BUFFER_BEATS = 1536;

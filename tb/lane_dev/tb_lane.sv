@@ -21,6 +21,7 @@ module tb_lane;
     int record_count, expected_count, flagged_count, input_gap, output_gap, lane_number, close_input;
     int sent, received, errors, flagged, overflows, idle, cut_period;
     int next_expected, packet_start, replaced, cuts, replacement_left;
+    int max_active, active, interleave_errors;
     logic in_packet;
     logic [31:0] replacement_crc;
 
@@ -38,6 +39,7 @@ module tb_lane;
         if (!$value$plusargs("lane=%d", lane_number)) lane_number = 0;
         if (!$value$plusargs("close_input=%d", close_input)) close_input = 0;
         if (!$value$plusargs("cut_period=%d", cut_period)) cut_period = 0;
+        if (!$value$plusargs("max_active=%d", max_active)) max_active = 2;
     end
 
     assign lane_index = 2'(lane_number);
@@ -72,6 +74,22 @@ module tb_lane;
             packet_open <= 1'b1;
         else if (cut_period == 0)
             packet_open <= 1'b1;
+    end
+
+    // the estimator holds the sums of two users at a time, so at most two users may be
+    // between their first and last result beat
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            active            <= 0;
+            interleave_errors <= 0;
+        end else if (dut.result_valid) begin
+            if (dut.result_first && !dut.result_last && active >= max_active) begin
+                if (interleave_errors < 10)
+                    $display("result tag %0d starts while %0d users are active", dut.result_tag, active);
+                interleave_errors <= interleave_errors + 1;
+            end
+            active <= active + int'(dut.result_first) - int'(dut.result_last);
+        end
     end
 
     // a lost packet may stand for an expected packet of the same user; a dropped user that the
@@ -149,10 +167,11 @@ module tb_lane;
         repeat (5) @(posedge clk);
         @(negedge clk) rst_n = 1'b1;
         wait (sent >= record_count && idle > 20000);
-        $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, mismatches %0d",
+        $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, interleave errors %0d, mismatches %0d",
                  sent, received, next_expected, expected_count, flagged, overflows, cuts, replaced,
-                 dut.engine.overtakes, dut.engine.errors, errors);
+                 dut.engine.overtakes, dut.engine.errors, interleave_errors, errors);
         if (errors != 0 || next_expected != expected_count || replacement_left != 0 || dut.engine.errors != 0
+                || interleave_errors != 0
                 || flagged != flagged_count + replaced || overflows + cuts < replaced || cuts > replaced)
             $fatal(1, "FAIL");
         $display("PASS");
