@@ -1,0 +1,24 @@
+PLANTS_BUILD := $(BUILD)/plants
+PLANTS_TABLE := tests/cases/plants/plants.txt
+PLANTS_JOBS ?= 2
+
+.PHONY: plants plants-selftest
+
+test: plants
+
+# every row of the table must be caught by its own check in its own copy
+plants: plants-selftest
+	$(PYTHON) tools/plant_faults.py run --table $(PLANTS_TABLE) --work $(PLANTS_BUILD) \
+	  --jobs $(PLANTS_JOBS) --reuse
+
+# the runner must report a lost line and an escape, and follow a rewritten line
+plants-selftest:
+	@mkdir -p $(PLANTS_BUILD)
+	@$(PYTHON) tools/plant_faults.py run --table tests/cases/plants/selftest.txt \
+	  --work $(PLANTS_BUILD)/selftest --jobs $(PLANTS_JOBS) > $(PLANTS_BUILD)/selftest.txt 2>&1; \
+	status=$$?; log=$(PLANTS_BUILD)/selftest.txt; \
+	if [ $$status -eq 1 ] && grep -qE '^S1 +\S+ +\S+ +not found ' $$log \
+	  && grep -qE '^S2 +\S+ +\S+ +escaped ' $$log && grep -qE '^S3 +\S+ +\S+ +caught ' $$log \
+	  && grep -q '^S3: planted .*(followed to ' $$log && grep -qE '^S4 +\S+ +\S+ +equivalent ' $$log; then \
+	  echo "ok   plant runner reports a lost line and an escape, and follows a rewritten line"; \
+	else cat $$log; echo "FAIL: plant runner selftest"; exit 1; fi
