@@ -116,8 +116,10 @@ pass over the requirements and the plan.
      - The input buffer and work memory need 16 to 20 EBR against 14 per
        engine.
      - moderate
-     - The engine is budgeted at 16 EBR, twiddles in logic.
-     - ``make synth`` utilization check (16 EBR per engine)
+     - The engine is budgeted at 16 EBR for its memories, twiddles in logic.
+       The input buffer later grew to 6,144 samples (20 EBR per engine) after
+       the latency model found legal sequences that need 4,788.
+     - ``make synth`` utilization check (20 EBR per engine), ``make idft-dev-sim`` (no open held)
    * - R1
      - Symbol n ends with one 1,200-sample user per stream, so all eight end
        markers are written just before the next sync, which is corrupted. A

@@ -213,7 +213,9 @@ are in core_clk and a transfer happens on a cycle with valid and ready high.
 The engine computes kept users oldest first in order of their close, and
 writes each user's result in natural order, four samples per cycle, with no
 backpressure. The lane reserves symbol buffer space for a user before it
-closes the user with ``close_keep`` high.
+closes the user with ``close_keep`` high. The result beats of at most two
+users interleave, because the lane's estimator holds the running sums of two
+users.
 
 .. list-table:: Engine output
    :header-rows: 1
@@ -612,8 +614,8 @@ the read-out needs no reorder buffer.
      - EBR
      - Use
    * - Input buffer
-     - 4 banks of 1,024 words of 32 bits
-     - 8
+     - 4 banks of 1,536 words of 32 bits
+     - 12
      - one region of ``M / 4`` words per user
    * - Work groups 0 and 1
      - 4 banks of 512 words of 36 bits each
@@ -632,7 +634,8 @@ The input buffer is one circular buffer shared by both streams. A user's
 region is reserved whole at its open, because the digit-reversed placement
 writes it out of order. Regions are returned in order of open, the oldest
 word by word as its first pass reads it, and a region freed out of order is
-returned when the regions before it have gone.
+returned when the regions before it have gone. Region bases and sample
+addresses wrap at 1,536 words.
 
 Datapath and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -814,10 +817,12 @@ The steps are:
 units. The demapper gets their product ``c = G / (b A)`` as a 17-bit mantissa
 ``TX[Lc[11:4]]`` with a shift ``f = floor(Lc / 4096) - 8`` (8 bits signed), and
 ``G`` itself (24 bits, 8 fraction bits) for the region limits. The sequence
-takes 31 cycles on one MULT18X18D and starts when its user reaches the head of
+takes 33 cycles on one MULT18X18D and starts when its user reaches the head of
 the release queue and its last beat has been summed. It does not overlap the
-demapping of the user before, so a kept user costs ``M + 51`` demapper
-cycles, a flagged user 6 and a symbol end 3.
+demapping of the user before, so a kept user costs ``M + 55`` demapper
+cycles, and 3 (64QAM) or 4 (QPSK) more when ``M / 12`` is odd, because the
+last packet word is completed by shifting in zero samples. A flagged user
+costs 6 cycles and a symbol end 3.
 
 SINR correction
 ~~~~~~~~~~~~~~~
@@ -871,8 +876,9 @@ units and ``u`` shares the 8 fraction bits of ``G``. With ``a = |u|``:
      - third
      - ``4a - 8G`` for ``a < 4G``, else ``24G - 4a``
 
-The values are continuous at the region limits, and saturating ``u`` never
-changes an LLR. Each value ``v`` becomes ``floor((v + 128) / 256)`` clipped to
+The values are continuous at the region limits. The limit on ``u`` can change
+the third 64QAM bit when ``G`` is near ``2^24 / 6``, so the RTL limits ``u``
+exactly as the model does. Each value ``v`` becomes ``floor((v + 128) / 256)`` clipped to
 the symbol's clip level. The Gray maps are those of 3GPP TS 38.211, "NR;
 Physical channels and modulation", section 5.1, and the LLRs of a sample are
 written in label order ``b0`` (I sign), ``b1`` (Q sign), ``b2`` to ``b5``. The
@@ -1400,7 +1406,7 @@ cycles per pass, 22 rx_sclk and 22 tx_sclk cycles between pins and units and
      - ``full`` case of ``make sim-full``, symbols of one 1,152 or 1,200
        user per stream
    * - Input buffer per lane
-     - 4,800 samples needed, 4,096 built
+     - 4,788 samples needed, 6,144 built
      - two symbols of 2,400 samples held while the first user opened in the
        older symbol waits for its first pass
    * - Work memory per lane
@@ -1432,17 +1438,17 @@ against 1,628 in the model (five passes of 300 cycles and four boundaries of
 of the 6 us between the model's 61.41 us and the measured 67.46 us for a
 symbol of one 1,200 user per stream.
 
-The requirement that no sample is dropped at full load stands against the
-input buffer. Two legal sequences need 4,788 samples per lane, for example
+The input buffer is sized by two legal sequences that need 4,788 samples per
+lane, for example
 even symbols of ``12 + 864 + 324`` on even streams and 1,200 on odd streams,
 alternating with symbols of 1,200 on every stream. The 864 closes 11.2 us
 before its symbol ends and is still in its passes when the next symbol's
 users open, so 2,400 further samples are reserved behind it. With 4,096
-samples ``open_ready`` stays low and the front end drops a user, which is
-reported lost. Random legal mixes at full rate (60 symbols, eight seeds)
-peaked at 1,005 of 1,024 words and held no open. An input buffer of at least
-4,800 samples (12 DP16KD give 6,144), or a first pass that runs ahead of an
-older user's later passes, is required.
+samples ``open_ready`` was held four times and the front end would drop a
+user. The engine's input buffer therefore holds 6,144 samples (12 DP16KD).
+Both constructed sequences run at link pace in ``make idft-dev-sim`` with a
+peak of 1,197 of 1,536 words and no open held, and that bench fails if an open
+is ever held.
 
 Resources
 ---------
