@@ -8,8 +8,10 @@ all: test
 
 include $(sort $(wildcard mk/*.mk))
 
-# continuous integration: lint, model tests, short top-level case, synthesis and pack
+# continuous integration: lint, model tests, unit benches, short top-level
+# cases, synthesis and pack
 test: lint model-test sim synth pack
+sim: rx-tb sim-common sim-phy idft-tb lane-dev
 
 # every result, from committed files alone
 full: test pnr

@@ -589,10 +589,21 @@ with ``s = x1 + x2``. The radix-5 butterfly uses ``s1 = x1 + x4``,
      - 2^-1 - 2^-3 - 2^-6 + 2^-8
 
 W256 stores its first quadrant and is rotated by the two top exponent bits.
-The model builds W256 from its first octant and W243 from its first half, so
-the symmetries hold exactly, and the RTL stores the model's values. In a pass
-of the factor of two each bank needs its own twiddle, so there are four W256
-read ports. In passes of the other factors the four banks share one twiddle.
+W243 stores its first half (exponents 0 to 121) and gives the conjugate of
+``W243^(243-e)`` for higher exponents. The model builds W256 from its first
+octant and W243 from its first half, so the symmetries hold exactly, and the
+RTL stores the model's values. In a pass of the factor of two each bank needs
+its own twiddle, so there are four W256 read ports. In passes of the other
+factors the four banks share one twiddle.
+
+The tables are constants read through a registered exponent. That register
+has an asynchronous reset, which must stay. Without it synthesis merges the
+register into the tables as a read register and puts the exponent logic and
+the table read in one cycle. A radix-3 pass reads W243 on rows 1 and 2 only,
+and the folded exponents of both rows are formed in the cycle before row 1.
+W243 is the deepest table, so its output has a register of its own and the
+choice between the tables is made one stage later, together with the quadrant
+rotation.
 
 Memories
 ~~~~~~~~
@@ -628,24 +639,45 @@ the read-out needs no reorder buffer.
    * - Twiddle tables
      - logic
      - 0
-     - W256 first quadrant (64 entries), W243, W25
+     - W256 first quadrant (64 entries), W243 first half (122), W25 (25)
 
-The input buffer is one circular buffer shared by both streams. A user's
-region is reserved whole at its open, because the digit-reversed placement
-writes it out of order. Regions are returned in order of open, the oldest
-word by word as its first pass reads it, and a region freed out of order is
-returned when the regions before it have gone. Region bases and sample
-addresses wrap at 1,536 words.
+The engine uses 20 EBR. The input buffer is one circular buffer of 6,144
+samples shared by both streams, and its size is derived under Budgets. A
+user's region is reserved whole at its open, because the digit-reversed
+placement writes it out of order. Regions are returned in order of open, the
+oldest word by word as its first pass reads it, and a region freed out of
+order is returned when the regions before it have gone. The test for a freed
+region at the tail is registered, so at most one region is returned every
+second cycle. Region bases and sample addresses wrap at 1,536 words.
 
 Datapath and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~
 
 A pass reads one word a cycle. The twiddle stage uses four complex
-multipliers of four MULT18X18D each. Radix 4 and 5 butterflies run one bank a
-cycle, radix 2 and 3 two banks a cycle. The first pass reads the input
-buffer, does its radix-4 butterfly across the four banks of a word before the
-twiddle stage and writes its work group. A pass occupies the read port for
-``M / 4`` cycles plus 6 cycles of decision and set-up.
+multipliers of four MULT18X18D each. The twiddled words of a group shift
+through a chain of four words, so row ``j`` of a radix-``r`` group sits at
+position ``r - 1 - j``, and the whole group is copied into the butterfly
+register when its last row arrives. Radix 4 butterflies run one bank a cycle
+and radix 2 and 3 two banks a cycle (the radix-4 unit also runs two radix-2
+butterflies, and there are two radix-3 units). The bank is selected in two
+levels, first bank 0 or 2 and bank 1 or 3, then one of those two. Radix 2 and
+3 take their pair of banks from the first level. The radix-5 unit runs one
+bank a cycle on steps 1 to 4 of its five-step group and reads a registered
+copy of the selected bank, so its first adder level has no select in front of
+it.
+
+An idle unit outputs zero, and the outputs of all units are merged by OR.
+The rounding offset ``2^(G+s-1)`` of the output step is added inside the
+units, which is exact because every output carries ``x0`` with weight one.
+The radix-3 and radix-5 units add ``s`` to ``x0``, and when ``s`` is 0 they set
+bit 3 of their guard-scaled ``x0`` terms. The radix-4 unit adds ``s`` to ``x0``
+(and to ``x1`` in radix-2 mode), and when ``s`` is 0 it sets bit 3 of every
+output. The output stage then only shifts by ``G + s`` and saturates.
+
+The first pass reads the input buffer, does its radix-4 butterfly across the
+four banks of a word, and writes the word to its work group six cycles later
+through a delay line that bypasses the twiddle stage. A pass occupies the
+read port for ``M / 4`` cycles plus 6 cycles of decision and set-up.
 
 .. list-table:: Pass latency, row read to row write
    :header-rows: 1
@@ -749,8 +781,9 @@ Symbol buffer
 The symbol buffer holds 6,144 samples as 1,536 beats of four 36-bit samples
 in 12 DP16KD. It is a ring in end-marker order. A kept user reserves ``M / 4``
 beats at its close and returns them when the demapper has read it. Each
-result beat is written at the user's base plus the beat count of its tag, so
-interleaved beats of two users land in their own places.
+result beat is written at the user's base plus the beat count held in the
+user's estimator slot, so interleaved beats of two users land in their own
+places.
 
 Estimator
 ~~~~~~~~~
@@ -761,6 +794,10 @@ amplitude ``A`` of the user's size and modulation,
 16QAM and 64QAM. The decision has the sign of the sample (zero counts as
 positive) and the level ``m = min(2 floor(|y| / 2A) + 1, m_max)``, with
 ``m_max`` 1, 3 and 7. A magnitude on a threshold goes to the outer level.
+``A`` is read from the table block RAM by the tag's modulation and size one
+cycle after the tag, and the slicer uses it one stage later. Every threshold
+in use is below 2^16 (at most 28,378 for ``2A`` of 16QAM and 41,544 for ``6A``
+of 64QAM), so the slicer compares are 16 bits wide.
 
 .. list-table:: Sums per user, over I and Q of every sample
    :header-rows: 1
@@ -768,8 +805,8 @@ positive) and the level ``m = min(2 floor(|y| / 2A) + 1, m_max)``, with
    * - Sum
      - Definition
      - Width
-   * - ``E``
-     - sum of ``(|y| - m A)^2``
+   * - ``Y``
+     - sum of ``y^2``
      - 46 bits unsigned
    * - ``R``
      - sum of ``|y| m``, which is ``Re(y d*) / A``
@@ -778,10 +815,18 @@ positive) and the level ``m = min(2 floor(|y| / 2A) + 1, m_max)``, with
      - sum of ``m^2``, which is ``|d|^2 / A^2``
      - 17 bits unsigned
 
-The error term always fits 18 bits signed, because a clipped decision has the
-sign of its sample. The eight squares of a beat use the estimator's 8
-MULT18X18D. The sums of a tag are read, added and written back in one cycle
-from distributed RAM, so beats of different tags may follow in any order.
+The error sum against the decisions is not accumulated. The divider forms
+it exactly from the three sums as
+``E = sum of (|y| - m A)^2 = Y - A (2 R - A D)``, which saves an error
+subtractor and its threshold select on each of the eight components. The
+eight squares of a beat use the estimator's 8 MULT18X18D. Each correlation
+term ``|y| m`` is a single adder, ``|y|`` plus ``0``, ``2|y|``, ``4|y|`` or
+``8|y|``, or ``8|y| - |y|`` on the top 64QAM level.
+
+The running sums are held in two slots, so the result beats of at most two
+users may interleave. A user takes a free slot with its first beat and frees
+it with its last, and its finished sums are written by tag to a 64-entry
+table in distributed RAM, where the divider reads them.
 
 Divider
 ~~~~~~~
@@ -799,6 +844,8 @@ The bias is ``b = R / (A D)`` and the bias-corrected error power is
 The steps are:
 
 #. ``P = A D`` (33 bits), ``S = max(R, 1)``, ``delta = S - P``.
+#. ``E = Y - A (2 R - P)``, with ``2 R - P`` (34 bits signed) split at bit 17
+   into two products. The result is exact in 46 bits.
 #. ``s = max(bitlength(E) - 18, 0)`` and ``Em = E >> s``.
 #. ``Cm = min(X(2 L(|delta|) - L(D) - 4096 s, 0), 2^18)``, or 0 when
    ``delta`` is 0.
@@ -817,8 +864,13 @@ The steps are:
 units. The demapper gets their product ``c = G / (b A)`` as a 17-bit mantissa
 ``TX[Lc[11:4]]`` with a shift ``f = floor(Lc / 4096) - 8`` (8 bits signed), and
 ``G`` itself (24 bits, 8 fraction bits) for the region limits. The sequence
-takes 33 cycles on one MULT18X18D and starts when its user reaches the head of
-the release queue and its last beat has been summed. It does not overlap the
+takes 33 cycles on one MULT18X18D, which also forms ``P`` and both products of
+``E``, and the two antilogarithms share one right shift of the table
+mantissa. ``A`` is read through the table port of the correction offsets,
+addressed by the head of the release queue while the divider is idle. The
+head is stable for at least two cycles before a start, so ``A`` is in the
+port's output register at step 0. The divider starts when its user reaches
+the head of the release queue and its last beat has been summed. It does not overlap the
 demapping of the user before, so a kept user costs ``M + 55`` demapper
 cycles, and 3 (64QAM) or 4 (QPSK) more when ``M / 12`` is odd, because the
 last packet word is completed by shifting in zero samples. A flagged user
@@ -878,11 +930,31 @@ units and ``u`` shares the 8 fraction bits of ``G``. With ``a = |u|``:
 
 The values are continuous at the region limits. The limit on ``u`` can change
 the third 64QAM bit when ``G`` is near ``2^24 / 6``, so the RTL limits ``u``
-exactly as the model does. Each value ``v`` becomes ``floor((v + 128) / 256)`` clipped to
-the symbol's clip level. The Gray maps are those of 3GPP TS 38.211, "NR;
+exactly as the model does. Each value ``v`` becomes
+``floor((v + 128) / 256)`` clipped to the symbol's clip level. The Gray maps are those of 3GPP TS 38.211, "NR;
 Physical channels and modulation", section 5.1, and the LLRs of a sample are
 written in label order ``b0`` (I sign), ``b1`` (Q sign), ``b2`` to ``b5``. The
 scaling uses two MULT18X18D.
+
+The product ``y c_m`` is scaled to ``t = floor(y c_m 2^(f+1))`` by a right
+shift of the product times 256 over 0 to 42 places, and ``u`` is
+``(t + 1) >> 1``. The same adder gives ``a`` as ``((t XOR s) + 1) >> 1`` for the
+sign mask ``s``. An overflow of ``t`` beyond 27 bits is found by masking
+product bits 16 to 34 with a mask per user, and ``f > 7`` saturates every
+nonzero product.
+
+Only the distances ``a - 2G``, ``a - 4G`` and ``a - 6G`` are formed at full
+width. They give the region and the LLRs that cross zero at a region limit,
+and they are limited to 12 bits signed. Every other LLR is ``4a`` in the
+lowest region or else at least ``8G`` and at least ``4a / 3`` in magnitude.
+Such a value clips at every clip level once it reaches 3,968 (15.5 in LLR
+units), so these LLRs are formed from the low 12 bits of ``a`` and the low 10
+bits of ``G``. A flag forces the clip level when a higher bit that the LLR
+depends on is set.
+
+The packer shifts the 10, 20 or 30 bits of each sample in at the bottom of a
+register and takes a word at an even offset below 30. The last word of a user
+is completed by shifting in zero samples, to avoid a second shifter.
 
 Packets and symbol-end entries pass through a 32-entry word FIFO inside the
 lane, and the demapper reads a new sample only while it has room for
@@ -1482,16 +1554,16 @@ front end and the FIFOs.
    * - IDFT engine
      - 4
      - 6,000
-     - 16,200
+     - 16,075
      - 16
-     - 16
+     - 20
      - 16
      - 16
      - ``make idft-synth``
    * - Lane front end
      - 4
      - 0
-     - 1,807
+     - 1,372
      - 0
      - 0
      - 0
@@ -1500,7 +1572,7 @@ front end and the FIFOs.
    * - Symbol buffer and estimator
      - 4
      - 2,200
-     - 3,951
+     - 2,380
      - 12
      - 13
      - 8
@@ -1509,7 +1581,7 @@ front end and the FIFOs.
    * - Divider
      - 4
      - 1,400
-     - 1,457
+     - 1,467
      - 1
      - 1
      - 4
@@ -1518,7 +1590,7 @@ front end and the FIFOs.
    * - Demapper and output writer
      - 4
      - 1,600
-     - 5,378
+     - 3,642
      - 0
      - 0
      - 2
@@ -1527,7 +1599,7 @@ front end and the FIFOs.
    * - Whole lane without engine
      - 4
      - 5,200
-     - 13,026
+     - 9,638
      - 13
      - 14
      - 14
@@ -1561,12 +1633,13 @@ front end and the FIFOs.
      - 0
      - derived
 
-The IDFT engine is 2.7 times its estimate because of its butterfly units,
-four twiddle read ports, the rounding of eight outputs a cycle and the group
-buffers. The estimator exceeds its estimate because it slices, squares and
-sums four samples a cycle with eight parallel paths and keeps its sums in
-distributed RAM. The demapper is over three times its estimate because it
-has six LLR paths and a 48-bit CRC at one sample a cycle. The transmitter
+The IDFT engine is 2.7 times its estimate because its butterfly, twiddle and
+rounding arithmetic alone takes about 5,000 cells at four samples a cycle and
+the pass control, placement and read-out about 4,000 more (figures by module
+in ``runs/idft_ooc``). The estimator exceeds its estimate because it slices,
+squares and sums four samples a cycle with eight parallel paths. The demapper
+is over twice its estimate because it has six LLR paths, a 48-bit CRC and the
+LLR packer at one sample a cycle. The transmitter
 exceeds its estimate by two thirds because the lookahead slots, the two
 arbiter stages and the per-lane head words that let it reach its clock double
 its logic. The lane front end holds the two user lists, which the plan did
@@ -1622,17 +1695,17 @@ the device and has not been placed and routed.
    * - IDFT engine
      - 90 MHz
      - 120 MHz
-     - 104.6, 110.3, 113.8 MHz (seeds 1 to 3), target missed
+     - 127.9, 120.2, 120.9 MHz (seeds 1 to 3)
      - ``make idft-pnr``
    * - Lane with a stand-in engine
      - 90 MHz
      - 120 MHz
-     - 130.9, 126.3 MHz (seeds 1 and 2)
+     - 127.2, 129.0 MHz (seeds 1 and 2)
      - ``make lane-timing``
    * - Transmitter
      - 150 MHz
      - 200 MHz on two seeds
-     - 188.9, 190.4, 184.1 MHz (seeds 1 to 3), target missed
+     - 197.3, 199.0, 181.9 MHz (seeds 1 to 3), target missed
      - ``make txctrl-pnr``
    * - Register bus, counters, trace
      - 50 MHz
