@@ -158,16 +158,23 @@ Unit benches
      - none recorded
      - pass
    * - ``make idft-dev-sim``
-     - every size in turn, the worst mix, random mixes and 16 users of 72 per
-       stream at link pace, each beat against the model, and no open held
-       back by the input buffer
+     - every size in turn, the worst mix, random mixes, 16 users of 72 per
+       stream and the input buffer sequences at link pace, each beat against
+       the model, no open held back by the input buffer, and the worst mix
+       within its measured figure under Budgets
      - none recorded
-     - pass
+     - pass, input buffer peaks below
    * - ``make lane-dev``
      - every output FIFO entry of the lane against ``model/lane.py``, with a
        stand-in engine that replays the model and checks each kept user's
        size and sample hash
-     - a mismatch planted in the expected entries
+     - a mismatch planted in the expected entries, the limit of interleaved
+       users lowered to one
+     - pass, both caught
+   * - ``make lane-dev``, demapper bench
+     - ``tb_demapper`` on 512 users of 12 per seed (seeds 1 to 3), every LLR
+       word against ``backend.demap`` and ``backend.pack_llrs``
+     - a mismatch planted in the expected words
      - pass, planted fault caught
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
@@ -267,9 +274,46 @@ other entry.
    * - output cut
      - ``packet_open`` low for about 16 cycles every 3,000
 
-In the last three lane cases a lost packet may stand for an expected packet,
-and the bench then requires an overflow pulse or a cut, one more flagged-user
-pulse, the empty report and a correct CRC.
+Every lane case also checks that at most two users are between their first
+and last result beat. In the last three cases a lost packet may stand for an
+expected packet, and the bench then requires an overflow pulse or a cut, one
+more flagged-user pulse, the empty report and a correct CRC.
+
+The demapper bench drives factors that the lane bench never reaches: shifts
+from -128 to 127, gains up to ``2^24 - 1`` and near ``2^24 / 6``, and samples
+placed at the region limits. Four faults planted in the limits of the small
+LLR operands, of ``u`` and of the shift were each caught. They are not part
+of the make target.
+
+.. list-table:: Input buffer peaks in ``make idft-dev-sim`` (words of 1,536)
+   :header-rows: 1
+
+   * - Case
+     - Users on the two streams of the lane
+     - Peak
+     - Opens held
+   * - ``held``
+     - 12 + 864 + 324 on one stream and 1,200 on the other, alternating with
+       1,200 on both, eight symbols
+     - 1,197
+     - 0
+   * - ``late``
+     - 48 + 1,152 on both, alternating with 648 + 540 (from subcarrier 12) and
+       1,152 + 48, eight symbols
+     - 747
+     - 0
+   * - ``worstlink``
+     - 48 + 1,152 on both in every symbol
+     - 600
+     - 0
+   * - ``worst``
+     - 1,152 + 48 on both
+     - 965
+     - 0
+   * - ``random``
+     - random legal mixes, 12 symbols
+     - 936
+     - 0
 
 .. list-table:: Engine cycles for one user alone, ``make idft-dev-sim``
    :header-rows: 1
@@ -518,7 +562,182 @@ Model runs
        searched sequences, segment grants against ``model/link_out.py``
      - a sync phase moved by seven slots (292 mismatched grants), a quantum
        of 64 (452)
-     - fails on the input buffer, record in ``runs/latency``
+     - fails, see below
+
+The record in ``runs/latency`` was made before the transmitter's lookahead
+order and with the earlier input buffer and divider. The model has not been
+brought up to date since. With its defaults it now fails because 15,010
+segment grants differ from ``model/link_out.py``, and also on the input
+buffer, against an old default of 4,096 samples. Run with
+``--input-buffer 6144 --divider-latency 33``, it fails on 15,052 grants alone,
+with an input buffer peak of 4,800 samples (found by the search, above the
+4,788 of the constructed sequences), a demapper time of 4,161 of 4,320 cycles
+and a worst latency of 64.29 us. The latency and link figures can't be
+trusted until the grants agree again.
+
+Planted faults
+--------------
+
+``make plants`` is part of ``make test``. It plants each fault of a committed
+table in its own plain copy of the checkout under ``build/plants`` and runs
+the check that the row names, and it passes only if every check fails on its
+planted copy. First, one unplanted copy runs every check that the table uses.
+A check that fails there leaves its rows unjudged, and the run fails. When the
+table, the tools and every file of the checkout are unchanged since the last
+passing run, that result is printed again.
+
+The table is ``tests/cases/plants/plants.txt``, one block of
+``field: value`` lines per row, with a blank line between blocks.
+``tools/plant_faults.py draw --count N --seed S`` appends rows and never
+rewrites one. It draws from the RTL of the receiver (checked by ``rx-tb``),
+the transmitter (``txctrl-tx-tb``), the host interface (``txctrl-ctrl-tb``)
+and the common cells (``sim-common``), from the LPF (``check-pins``) and from
+the Verilator line of the flow (``lint-rtl``). A row is removed only when its
+copy no longer builds or its logic has been deleted.
+
+.. list-table:: Plant table fields
+   :header-rows: 1
+
+   * - Field
+     - Content
+   * - ``row``
+     - ``P`` and a number
+   * - ``file``
+     - file of the line, relative to the checkout
+   * - ``line``
+     - content of the line, whitespace collapsed
+   * - ``before``, ``after``
+     - the nearest non-blank lines above and below
+   * - ``operator``
+     - fault operator
+   * - ``site``
+     - index among the operator's sites on the line
+   * - ``from``, ``to``
+     - text replaced and its replacement
+   * - ``check``
+     - make target that must fail
+   * - ``equivalent``
+     - empty, or why the fault can't change any output
+   * - ``drawn``
+     - seed and position in the draw
+
+A row shown to be equivalent is marked with
+``tools/plant_faults.py equivalent ROW REASON``. It stays listed, is not run,
+and another row is drawn in its place.
+
+.. list-table:: Fault operators
+   :header-rows: 1
+
+   * - Operator
+     - Change
+   * - ``invert-condition``
+     - ``if (c)`` becomes ``if (!(c))``, except for reset conditions
+   * - ``negate-equality``
+     - ``==`` and ``!=`` exchanged
+   * - ``swap-add-sub``
+     - binary ``+`` and ``-`` exchanged outside brackets
+   * - ``constant-by-one``
+     - a literal changed by one within its size
+   * - ``swap-signals``
+     - two signals of the same declared type exchanged on a right-hand side
+       or in a condition, unless both are operands of one commutative
+       operator
+   * - ``drop-or-term``, ``drop-and-term``
+     - one operand of ``||``, ``|``, ``&&`` or ``&`` removed
+   * - ``lpf-site``
+     - a ``SITE`` moved to a free pin of the package
+   * - ``lpf-io-type``
+     - ``LVDS`` and ``LVCMOS33`` to ``LVCMOS25``, ``LVCMOS25`` to ``LVCMOS33``
+   * - ``lpf-frequency``
+     - a ``FREQUENCY`` lowered by 10 %
+   * - ``lpf-drop-attribute``
+     - ``DIFFRESISTOR``, ``PULLMODE`` or ``DRIVE`` removed
+   * - ``lpf-vccio``
+     - a bank ``VCCIO`` of 2.5 V set to 3.3 V, or the reverse
+   * - ``flow-option``
+     - one Verilator, yosys or nextpnr option replaced from a fixed list (for
+       example ``--85k`` by ``--45k``)
+
+A row finds its line by content, not by number, and the context decides
+between equal lines. When no line matches, every line of the file is scored
+by its likeness to ``line`` (weight 0.6), ``before`` (0.2) and ``after``
+(0.2). The best line is taken if it scores at least 0.75 and leads the next
+by at least 0.05, and the run prints where the row was followed. When the
+file is gone, the other files of its group are searched. The fault goes to
+the site whose text equals ``from`` and ``to``, or else to the same site
+index, which is printed as a rewrite.
+
+.. list-table:: Plant outcomes
+   :header-rows: 1
+
+   * - Outcome
+     - Meaning
+     - Run
+   * - caught
+     - the check failed on the planted copy
+     - pass
+   * - escaped
+     - the check passed on the planted copy
+     - fail
+   * - not built
+     - a compile or read error, reported with its first line
+     - fail
+   * - undecided
+     - the check ran past 600 s
+     - fail
+   * - not found
+     - the line or the operator's site was not found
+     - fail
+   * - not judged
+     - the check fails on the unplanted copy
+     - fail
+   * - equivalent
+     - listed and not run
+     - pass
+
+A bench build that stops on a Verilator warning caused by the fault counts as
+caught, and the evidence names the warning. ``make plants-selftest`` runs
+first on ``tests/cases/plants/selftest.txt`` and requires a missing line to
+be reported as not found, an LPF change that only ``flow-selftest`` checks to
+escape, a renamed line to be followed and caught, and an equivalent row to be
+skipped.
+
+.. list-table:: Rows and results of ``make plants`` (P1 to P4 drawn with seed 1, P5 and P6 with seed 2)
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Check
+     - Result
+   * - P1
+     - ``rtl/rx/rx_pkg.sv``, the word CRC loop starts at bit 48 instead of 47
+     - ``rx-tb``
+     - caught, all five cases fail because no header passes its CRC
+   * - P2
+     - ``constraints/deprec.lpf``, ``tx_data[2]`` moved from H18 to M1
+     - ``check-pins``
+     - caught by the bank-side rule (M1 is in bank 6)
+   * - P3
+     - ``rtl/tx/tx_core.sv``, the lane loop of ``pulled_seen`` starts at 1
+     - ``txctrl-tx-tb``
+     - caught, case ``present0`` fails
+   * - P4
+     - ``rtl/tx/tx_core.sv``, ``take[l]`` and ``to_slot[l]`` exchanged in
+       ``pull_next``
+     - ``txctrl-tx-tb``
+     - caught by the slot-write assertion in cycle 2
+   * - P5
+     - ``rtl/tx/tx_core.sv``, ``active`` and ``granted`` exchanged in
+       ``decide``
+     - ``txctrl-tx-tb``
+     - caught, case ``present0`` fails
+   * - P6
+     - ``constraints/deprec.lpf``, ``rx_clk`` as ``LVCMOS25``
+     - ``check-pins``
+     - caught by the io-type rule
+
+From an empty ``build/plants`` the run took 117 s with two jobs, 21 s of it
+for the selftest.
 
 Not covered
 -----------
@@ -531,3 +750,11 @@ Not covered
   compared with a count of dropped samples.
 * The routed bounds of the clock crossings are checked on the phy test top
   only, not on the whole design.
+* No plant is drawn from ``rtl/idft``, ``rtl/lane`` or ``rtl/top``, from
+  ``flow/synth.sh`` or from the nextpnr lines of ``mk/flow.mk``. Only
+  ``synth`` or ``pack`` would see a flow fault, and synthesis of the whole
+  image takes about 12 minutes.
+* No plant row is checked by ``sim-common``, ``txctrl-ctrl-tb``, ``lint-rtl``
+  or ``make sim`` yet.
+* ``check-pins`` has no rule for ``PULLMODE`` or ``DRIVE``, so a dropped
+  pull-up on ``reset_n`` or ``spi_cs_n`` would not be caught.

@@ -98,10 +98,17 @@ full records are in `runs/`.
   until a device reset and no register shows it (`make sim-faults`).
 - The IDFT engine passes 120 MHz alone by less than 1 MHz on two of three
   seeds. Its hold time was not reported.
-- The latency model underestimates the engine by about 3 us against the
-  full-load simulation, because it assumes 32 cycles per pass boundary. It
-  also still leaves one idle output slot after each packet, which the
-  transmitter no longer does.
+- The latency model (`tools/latency_model.py`) is out of step with the
+  design. Its transmitter no longer matches `model/link_out.py` grant for
+  grant since the lookahead change, so a run now fails its own cross-check,
+  and it underestimates the engine by about 3 us against the full-load
+  simulation because it assumes 32 cycles per pass boundary. Its record in
+  `runs/latency` predates both changes. Rerun with the final input buffer
+  and divider (`--input-buffer 6144 --divider-latency 33`) it gives 64.29 us,
+  4,161 of 4,320 demapper cycles and an input-buffer peak of 4,800 samples,
+  which the 6,144-sample buffer covers.
+- The IDFT engine's worst legal mix takes 4,082 of 4,320 cycles per symbol,
+  and its input buffer uses 20 EBR per engine, four more than planned.
 - A core soft reset drops the user lists of the symbols in flight without
   sending lost packets for them. Rx and tx resets report their cut users.
 - `FIFO_OVERFLOWS` counts synchronizer pulses from the receiver and the four
