@@ -3,6 +3,8 @@ import argparse
 import json
 import sys
 
+from known_miss import verdict
+
 SHOWN = ("TRELLIS_COMB", "TRELLIS_FF", "DP16KD", "MULT18X18D", "TRELLIS_IO", "IOLOGIC",
          "EHXPLLL", "ECLKSYNCB", "CLKDIVF", "DCCA", "DELAYF")
 
@@ -28,20 +30,7 @@ def main():
         if used > available:
             over.append(name)
 
-    # a listed miss that has come within the device must leave the list
-    fixed = [name for name in args.known_miss if name not in over]
-    missed = [name for name in over if name in args.known_miss]
-    over = [name for name in over if name not in args.known_miss]
-    for name in missed:
-        print(f"KNOWN MISS: {name} over the device, listed in the README's known issues")
-    if fixed:
-        print("FAIL: within the device but listed as a known miss: " + ", ".join(fixed))
-        return 1
-    if over:
-        print("FAIL: over the device: " + ", ".join(over))
-        return 1
-    print("PASS: the design packs into the device" + (" apart from the known misses" if missed else ""))
-    return 0
+    return verdict(over, args.known_miss, "the design packs into the device")
 
 
 if __name__ == "__main__":

@@ -3,6 +3,8 @@ import argparse
 import json
 import sys
 
+from known_miss import verdict
+
 # LFE5U-85F in CABGA381
 DEVICE = {
     "LUT4": 83640,
@@ -76,20 +78,7 @@ def main():
     print(f"{'LUT4 alone':<12} {cells.get('LUT4', 0):>8}   CCU2C {cells.get('CCU2C', 0)}  "
           f"PFUMX {cells.get('PFUMX', 0)}  L6MUX21 {cells.get('L6MUX21', 0)}")
 
-    # a listed miss that has come within the device must leave the list
-    fixed = [name for name in args.known_miss if name not in failed]
-    missed = [name for name in failed if name in args.known_miss]
-    failed = [name for name in failed if name not in args.known_miss]
-    for name in missed:
-        print(f"KNOWN MISS: {name} over the device, listed in the README's known issues")
-    if fixed:
-        print("FAIL: within the device but listed as a known miss: " + ", ".join(fixed))
-        return 1
-    if failed:
-        print("FAIL: over the device limit: " + ", ".join(failed))
-        return 1
-    print("PASS: utilization within the device" + (" apart from the known misses" if missed else ""))
-    return 0
+    return verdict(failed, args.known_miss, "utilization within the device")
 
 
 if __name__ == "__main__":

@@ -38,7 +38,7 @@ SYNTH_KNOWN_MISSES ?= LUT4
 PACK_KNOWN_MISSES ?= TRELLIS_COMB
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 SYNTH_OPTIONS ?=
-SYNTH_KEY := $(call content_key,$(FILES_F) $(RTL_SOURCES) $(RTL_TREE) flow/synth.sh flow/utilization.py,$(FLOW_TOP) $(SYNTH_OPTIONS) $(SYNTH_KNOWN_MISSES) $(YOSYS_VERSION))
+SYNTH_KEY := $(call content_key,$(FILES_F) $(RTL_SOURCES) $(RTL_TREE) flow/synth.sh flow/utilization.py flow/known_miss.py,$(FLOW_TOP) $(SYNTH_OPTIONS) $(SYNTH_KNOWN_MISSES) $(YOSYS_VERSION))
 SYNTH_STAMP := $(SYNTH_DIR)/done-$(SYNTH_KEY)
 
 synth: flow-selftest $(SYNTH_STAMP)
@@ -58,7 +58,7 @@ $(SYNTH_STAMP):
 
 # pack
 PACK_DIR := $(FLOW_DIR)/pack
-PACK_KEY := $(call content_key,$(LPF) flow/pack_use.py,$(SYNTH_KEY) $(PACK_KNOWN_MISSES) $(NEXTPNR_VERSION))
+PACK_KEY := $(call content_key,$(LPF) flow/pack_use.py flow/known_miss.py,$(SYNTH_KEY) $(PACK_KNOWN_MISSES) $(NEXTPNR_VERSION))
 PACK_STAMP := $(PACK_DIR)/done-$(PACK_KEY)
 
 pack: $(PACK_STAMP)
