@@ -1433,9 +1433,10 @@ A symbol is 7,200 input words at 150 MHz, which is 48.0 us or 4,320 core_clk
 cycles. Latency is counted from the end of input word 6558 (the last sample
 of subcarrier 1,199 of stream 7) on the pins to the end of the symbol's last
 packet word on the pins. The model figures come from
-``tools/latency_model.py`` (record in ``runs/latency``), which assumes 32
-cycles per pass, 22 rx_sclk and 22 tx_sclk cycles between pins and units and
-4 cycles per FIFO crossing.
+``tools/latency_model.py`` (record in ``runs/latency``). It takes the pass
+latencies and read cost of the IDFT engine, fitted to the measured
+close-to-last-beat cycles, and assumes 22 rx_sclk and 22 tx_sclk cycles
+between pins and units and 4 cycles per FIFO crossing.
 
 .. list-table::
    :header-rows: 1
@@ -1455,14 +1456,17 @@ cycles per pass, 22 rx_sclk and 22 tx_sclk cycles between pins and units and
    * - Engine, same mix, measured
      - 4,082 cycles (94.5 %)
      - first close to last beat, ``make idft-dev-sim``
-   * - Pass latency limit
-     - 33 cycles
-     - from 34 cycles the backlog of ``12 + 4 x 216 + 324`` grows from symbol
-       to symbol, and the engine's longest pass takes 22 + 6 set-up cycles
+   * - Sustained engine time, model
+     - 4,202 of 4,320 cycles
+     - two streams of nine to eleven users of 24, four of 72 and one of 648
+   * - Pass latency margin
+     - 4 cycles above the stated pass latencies
+     - with 5 more on every pass the sustained time of that mix reaches
+       4,326 cycles
    * - Demapper time per lane
-     - 4,035 cycles (93.4 %)
-     - two streams of 16 users filling 1,200 subcarriers,
-       ``2 (1,200 + 16 x 51) + 3``
+     - 4,291 cycles (99.3 %)
+     - two streams of ``14 x 12 + 60 + 972`` at QPSK,
+       ``2 (1,200 + 16 x 59) + 3``
    * - Output link, worst legal load
      - 6,663 of 7,200 slots (92.5 %)
      - 16 64QAM users per stream (ten of 108 at 73 slots, five of 12 at 12,
@@ -1471,10 +1475,10 @@ cycles per pass, 22 rx_sclk and 22 tx_sclk cycles between pins and units and
      - 44.4 us
      - 6,663 slots at 150 MHz
    * - Worst latency, model
-     - 64.18 us of 100 us
+     - 68.54 us of 100 us
      - 48 + 1,152 alternating with 1,152 + 48 on every stream
    * - Worst latency, measured
-     - 67.46 us of 100 us
+     - 67.51 us of 100 us
      - ``full`` case of ``make sim-full``, symbols of one 1,152 or 1,200
        user per stream
    * - Input buffer per lane
@@ -1482,10 +1486,10 @@ cycles per pass, 22 rx_sclk and 22 tx_sclk cycles between pins and units and
      - two symbols of 2,400 samples held while the first user opened in the
        older symbol waits for its first pass
    * - Work memory per lane
-     - 2,532 of 4,096 samples
+     - 2,400 of 4,096 samples
      - model search
    * - Symbol buffer per lane
-     - 3,960 of 6,144 samples
+     - 4,212 of 6,144 samples
      - model search
    * - Input FIFO per lane
      - 18 of 512 records
@@ -1496,19 +1500,14 @@ cycles per pass, 22 rx_sclk and 22 tx_sclk cycles between pins and units and
      - unbounded, the D11 sequence of the design review needs 800 and one
        search case 818, with no change in latency
 
-The worst latency is made up as follows. The end markers of two users of
-1,152 that end a lane's streams reach the lane 0.21 us after the last sample.
-The second user starts when the first has issued its last pass, and both have
-drained 3,808 cycles (42.3 us) later. The estimator and divider add 31 cycles
-(0.34 us), the first segment fills at the demapper's rate in about 1.2 us, and
-the four lanes' last users (``4 x 735`` link words) leave in 19.6 us. With
-the transmitter pipeline this gives 64.03 us, and alternating the mix gives
-64.18 us. The measured figure is higher because the engine is slower than the
-model assumes. A 1,200 user alone takes 1,908 cycles from close to last beat,
-against 1,628 in the model (five passes of 300 cycles and four boundaries of
-32), and two such users run in series in each lane, which accounts for most
-of the 6 us between the model's 61.41 us and the measured 67.46 us for a
-symbol of one 1,200 user per stream.
+The worst latency is made up as follows. The two users of 1,152 in a lane
+close together. The second runs its first pass at once, then waits for the
+passes of the first, and ends its read-out 3,983 cycles (44.3 us) after its
+close. The demapper, the first segment and the four lanes' last users on the
+link add the rest. The model is within 0.15 us of ``make sim-full`` on every
+symbol of the full-load case but the last DR11 symbol, where it gives
+50.67 us against 52.57 us measured, for a cause not yet found. For one 1,200
+user per stream it gives 67.65 us against 67.51 us measured.
 
 The input buffer is sized by two legal sequences that need 4,788 samples per
 lane, for example

@@ -560,20 +560,14 @@ Model runs
    * - ``python3 tools/latency_model.py``
      - latency, engine, demapper, link and buffer depths over named and
        searched sequences, segment grants against ``model/link_out.py``
-     - a sync phase moved by seven slots (292 mismatched grants), a quantum
-       of 64 (452)
-     - fails, see below
+     - a sync phase moved by seven slots (1,035 of 15,140 grants differ), a
+       quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
+       1,664 on the worst-link case)
+     - pass, worst latency 68.54 us, 0 grants differ from
+       ``model/link_out.py``, record in ``runs/latency``
 
-The record in ``runs/latency`` was made before the transmitter's lookahead
-order and with the earlier input buffer and divider. The model has not been
-brought up to date since. With its defaults it now fails because 15,010
-segment grants differ from ``model/link_out.py``, and also on the input
-buffer, against an old default of 4,096 samples. Run with
-``--input-buffer 6144 --divider-latency 33``, it fails on 15,052 grants alone,
-with an input buffer peak of 4,800 samples (found by the search, above the
-4,788 of the constructed sequences), a demapper time of 4,161 of 4,320 cycles
-and a worst latency of 64.29 us. The latency and link figures can't be
-trusted until the grants agree again.
+The engine's pass timing in the model is fitted with two parameters to six
+measured sizes, so its exact match there is not an independent check.
 
 Planted faults
 --------------

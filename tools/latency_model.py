@@ -39,6 +39,7 @@ MAX_USERS = 16
 BITS = {0: 2, 1: 4, 2: 6}
 NAMES = {0: "QPSK", 1: "16QAM", 2: "64QAM"}
 SEGMENT_WORDS = 64
+SYMBOL_END_CYCLES = 3
 SYNC_INTERVAL = 1024
 LIMIT_US = 100.0
 
@@ -53,11 +54,20 @@ def smooth(value):
 SIZES = tuple(m for m in range(12, SUBCARRIERS + 1, 12) if smooth(m))
 
 
+# row read to row write of each pass, by radix, and 0 for the first pass
+PASS_LATENCY = {0: 6, 2: 16, 3: 18, 4: 20, 5: 22}
+PASS_SETUP = 6
+
+
 @dataclass
 class Timing:
-    idft_latency: int = 32
+    pass_extra: int = 0
+    pass_overlap: int = 5
+    admit_delay: int = 4
+    readout_delay: int = 12
+    younger_slack: int = 24
     estimator_latency: int = 8
-    divider_latency: int = 23
+    divider_latency: int = 33
     divider_serial: bool = True
     demapper_latency: int = 19
     rx_pipeline: int = 22
@@ -66,12 +76,11 @@ class Timing:
     tx_crossing: int = 4
     tx_pipeline: int = 22
     output_fifo: int = 512
-    work_users: int = 0
+    work_users: int = 2
     input_ring: bool = True
-    policy: str = "gap"
 
 
-def pass_count(size):
+def pass_radices(size):
     a = b = c = 0
     while size % 2 == 0:
         size //= 2
@@ -82,7 +91,22 @@ def pass_count(size):
     while size % 5 == 0:
         size //= 5
         c += 1
-    return a // 2 + a % 2 + b + c
+    return [0] + [4] * (a // 2 - 1) + [2] * (a % 2) + [3] * b + [5] * c
+
+
+def pass_count(size):
+    return len(pass_radices(size))
+
+
+def pass_latency(radix, timing):
+    return PASS_LATENCY[radix] + timing.pass_extra
+
+
+def alone_cycles(size, timing):
+    """Close to last beat of one user with the engine otherwise idle."""
+    steps = sum(beats(size) + PASS_SETUP + pass_latency(r, timing) - timing.pass_overlap
+                for r in pass_radices(size))
+    return timing.admit_delay + steps + timing.readout_delay + beats(size) - 1
 
 
 def beats(size):
@@ -125,23 +149,49 @@ def stream_worst(cost):
     return max(best.values())
 
 
+def backlog_period(stream_sizes, timing, symbols=6):
+    """Engine cycles per symbol for two streams of this mix with every user closed at once."""
+    def span(count):
+        users = []
+        for symbol in range(count):
+            for stream in (0, 1):
+                for index, size in enumerate(stream_sizes):
+                    user = User(symbol, stream, index, 2, 0, size)
+                    user.close_cycle = 0
+                    user.passes = pass_count(size)
+                    users.append(user)
+        run_engine(users, timing)
+        return max(u.finish for u in users)
+
+    return (span(symbols) - span(2)) / (symbols - 2)
+
+
 def sustained_engine_time(timing):
-    # a pass that does not fit the previous pass's drain pays the pipeline latency
-    latency = timing.idft_latency
+    # the additive bound leaves every pass boundary idle, so the candidates are run through the scheduler
+    def bound(size):
+        radices = pass_radices(size)
+        cycles = len(radices) * (beats(size) + PASS_SETUP)
+        cycles += sum(pass_latency(r, timing) - timing.pass_overlap for r in radices[:-1])
+        return cycles + max(0, pass_latency(radices[-1], timing) - pass_latency(0, timing))
 
-    def cost(size):
-        extra = 0
-        if timing.policy == "gap" and beats(size) > latency:
-            extra = (pass_count(size) - 1) * latency
-        return engine_cycles(size) + extra
-
-    value, sizes = stream_worst(cost)
-    return 2 * value, sizes
+    candidates = [stream_worst(bound)[1], stream_worst(engine_cycles)[1], (48, 1152), (1200,),
+                  (12, 216, 216, 216, 216, 324), (12,) * 15 + (960,), (72,) * 15 + (120,),
+                  (108,) * 10 + (12,) * 6, (96,) * 12 + (12,) * 4, (600, 600), (648, 540)]
+    periods = [(backlog_period(c, timing), tuple(c)) for c in candidates]
+    value, sizes = max(periods)
+    return int(round(value)), sizes
 
 
-def demapper_cycles(size, timing):
+def demapper_tail(modulation, size):
+    # the last llr word of an odd number of twelves is filled with zero samples
+    if (size // 12) % 2 == 0:
+        return 0
+    return {0: 4, 1: 0, 2: 3}[modulation]
+
+
+def demapper_cycles(size, timing, modulation=2):
     # header, report, pipeline, samples and crc, with the divider ahead when it runs in series
-    cycles = size + timing.demapper_latency + 3
+    cycles = size + timing.demapper_latency + 3 + demapper_tail(modulation, size)
     if timing.divider_serial:
         cycles += timing.divider_latency
     return cycles
@@ -191,7 +241,6 @@ class User:
     finish: int = 0
     ready: int = 0
     demap_end: int = 0
-    packet_last: int = 0
     last_slot: int = 0
 
 
@@ -218,83 +267,76 @@ def lane_users(sequence, lane, timing):
 # engine scheduler
 
 def run_engine(users, timing):
-    latency = timing.idft_latency
     waiting = list(users)
-    active = []
-    remaining = {}
-    next_pass = {}
+    groups = []
+    plan = {}
+    done = {}
     ready = {}
+    port_free = 0
+    last_latency = 0
     t = 0
     busy = 0
 
-    while waiting or active:
-        while waiting and waiting[0].close_cycle <= t:
+    while waiting or groups:
+        # admission in close order into a free work group
+        for user in [u for u in groups if done[id(u)] == len(plan[id(u)]) and u.finish <= t]:
+            groups.remove(user)
+        while (waiting and waiting[0].close_cycle + timing.admit_delay <= t
+               and (not timing.work_users or len(groups) < timing.work_users)):
             user = waiting.pop(0)
-            active.append(user)
-            remaining[id(user)] = 0
-            next_pass[id(user)] = 0
-            ready[id(user)] = user.close_cycle
-        if not active:
-            t = waiting[0].close_cycle
+            groups.append(user)
+            plan[id(user)] = pass_radices(user.size)
+            done[id(user)] = 0
+            ready[id(user)] = t
+        if not groups:
+            if waiting:
+                t = max(t, waiting[0].close_cycle + timing.admit_delay)
             continue
 
-        # the work memory may hold only a few users at once
-        started = sum(1 for u in active if u.start >= 0)
+        def start_of(user):
+            # the first write must fall after the last write of the pass before
+            latency = pass_latency(plan[id(user)][done[id(user)]], timing)
+            return max(ready[id(user)], port_free + max(0, last_latency - latency), t)
 
-        def admitted(user):
-            return user.start >= 0 or not timing.work_users or started < timing.work_users
-
+        passing = [u for u in groups if done[id(u)] < len(plan[id(u)])]
         chosen = None
-        run = 0
-        if timing.policy == "interleave":
-            # strict priority by age, beat by beat
-            for rank, user in enumerate(active):
-                key = id(user)
-                if not admitted(user):
-                    continue
-                if remaining[key] > 0 or ready[key] <= t:
-                    chosen = user
-                    older = [ready[id(o)] for o in active[:rank] if ready[id(o)] > t]
-                    left = remaining[key] or beats(user.size)
-                    run = min(left, min(older) - t) if older else left
-                    break
-        else:
-            # oldest runs whole passes, younger ones only where a pass fits the gap
-            oldest = active[0]
-            if ready[id(oldest)] <= t:
+        if passing:
+            oldest = passing[0]
+            if start_of(oldest) <= t:
                 chosen = oldest
-                run = beats(oldest.size)
             else:
-                gap = ready[id(oldest)] - t
-                for user in active[1:]:
-                    if admitted(user) and ready[id(user)] <= t and beats(user.size) <= gap:
+                for user in passing[1:]:
+                    length = beats(user.size) + PASS_SETUP
+                    if start_of(user) <= t and (done[id(user)] == 0 or
+                                                t + length <= ready[id(oldest)] + timing.younger_slack):
                         chosen = user
-                        run = beats(user.size)
                         break
 
         if chosen is None:
-            events = [ready[id(u)] for u in active if ready[id(u)] > t]
+            events = [start_of(u) for u in passing if start_of(u) > t]
+            events += [u.finish for u in groups if done[id(u)] == len(plan[id(u)])]
             if waiting:
-                events.append(waiting[0].close_cycle)
+                events.append(waiting[0].close_cycle + timing.admit_delay)
+            events = [e for e in events if e > t]
             t = min(events)
             continue
 
         key = id(chosen)
-        if remaining[key] == 0:
-            remaining[key] = beats(chosen.size)
-            if next_pass[key] == 0 and chosen.start < 0:
-                chosen.start = t
-        remaining[key] -= run
-        t += run
-        busy += run
-        if remaining[key] == 0:
-            next_pass[key] += 1
-            ready[key] = t + latency
-            if next_pass[key] == 1:
-                chosen.first_pass_end = t
-            if next_pass[key] == chosen.passes:
-                chosen.finish = t + latency
-                active.remove(chosen)
+        radix = plan[key][done[key]]
+        latency = pass_latency(radix, timing)
+        if done[key] == 0:
+            chosen.start = t
+        length = beats(chosen.size) + PASS_SETUP
+        t += length
+        busy += length
+        port_free = t
+        last_latency = latency
+        done[key] += 1
+        ready[key] = t + latency - timing.pass_overlap
+        if done[key] == 1:
+            chosen.first_pass_end = t
+        if done[key] == len(plan[key]):
+            chosen.finish = ready[key] + timing.readout_delay + beats(chosen.size) - 1
     return busy
 
 
@@ -338,7 +380,10 @@ class OutputFifo:
         n = llr_words(user.modulation, user.size)
         last_llr = np.minimum((48 * np.arange(n) + 47) // 5, n_llr - 1)
         pipe = 2 + self.timing.demapper_latency
-        return [0, 1] + (pipe + last_llr // q).tolist() + [pipe + user.size]
+        offsets = (pipe + last_llr // q).tolist()
+        tail = demapper_tail(user.modulation, user.size)
+        offsets[-1] += tail
+        return [0, 1] + offsets + [pipe + user.size + tail]
 
     def write_cycle(self, index):
         while len(self.writes) <= index:
@@ -375,7 +420,18 @@ class OutputFifo:
 
 # output link
 
+LOOKAHEAD = 4
+
+
 class Transmitter:
+    """Link arbitration with the transmitter's lookahead of four entries per lane.
+
+    Each lane pulls its FIFO head into a pull register and from there into
+    the lookahead, and a segment is offered to the arbiter through two
+    register stages once its header sits in the lookahead and all of its
+    words are in the FIFO.
+    """
+
     def __init__(self, fifos, timing, sync_phase, tick_phase, quantum=SEGMENT_WORDS + 1):
         self.fifos = fifos
         self.timing = timing
@@ -387,21 +443,14 @@ class Transmitter:
             queue = []
             for item, first in zip(fifo.items, fifo.first_word):
                 if item[0] == "end":
-                    queue.append(("end", item[1], None, first, first))
+                    queue.append(("end", item[1], None, first, first, True))
                     continue
                 user = item[1]
                 words = len(item[2])
-                user.packet_last = first + words - 1
                 for start in range(0, words, SEGMENT_WORDS):
                     last = min(start + SEGMENT_WORDS, words) - 1
-                    queue.append(("segment", user.symbol, user, first + start, first + last))
+                    queue.append(("segment", user.symbol, user, first + start, first + last, start == 0))
             self.queues.append(queue)
-
-    def ready_slot(self, lane, entry):
-        cycle = self.fifos[lane].write_cycle(entry[4])
-        if cycle is None:
-            return None
-        return -(-(cycle * CORE - self.tick_phase) // TX) + self.timing.tx_crossing
 
     def tick(self, slot):
         return slot * TX + self.tick_phase
@@ -409,48 +458,109 @@ class Transmitter:
     def is_sync(self, slot):
         return (slot - self.sync_phase) % SYNC_INTERVAL == 0
 
-    def lane_state(self, lane, cycle):
-        """Pop visible symbol-end entries and return the head segment if it can be granted."""
+    def arrival(self, lane, position):
+        fifo = self.fifos[lane]
+        if position >= fifo.words:
+            return None
+        if fifo.capacity and position >= fifo.capacity:
+            self.extend(lane, position - fifo.capacity)
+        cycle = fifo.write_cycle(position)
+        if cycle is None:
+            return None
+        return -(-(cycle * CORE - self.tick_phase) // TX) + self.timing.tx_crossing
+
+    def extend(self, lane, upto):
+        """Pull and lookahead write cycles of a lane's entries up to upto, as far as known."""
+        pulls, writes, pops = self.pulls[lane], self.writes[lane], self.pops[lane]
+        while len(writes) <= upto:
+            position = len(writes)
+            if len(pulls) == position:
+                arrived = self.arrival(lane, position)
+                if arrived is None or len(writes) != position:
+                    return
+                # the pull register takes the head in the cycle it hands its entry on
+                pull = max(arrived, writes[-1] if writes else 1)
+                pulls.append(pull)
+                self.fifos[lane].reads.append(self.tick(pull))
+            if position >= LOOKAHEAD:
+                freed = pops.get(position - LOOKAHEAD)
+                if freed is None:
+                    return
+                # an entry read without a link slot frees its slot a cycle late
+                if self.kinds[lane].get(position - LOOKAHEAD) == "end":
+                    freed += 2
+            else:
+                freed = 0
+            writes.append(max(pulls[position] + 1, freed))
+
+    def slot_write(self, lane, position):
+        self.extend(lane, position)
+        writes = self.writes[lane]
+        return writes[position] if position < len(writes) else None
+
+    def head_ready(self, lane):
+        """Earliest decision cycle for the lane's next segment, after popping symbol ends."""
         queue = self.queues[lane]
         while self.heads[lane] < len(queue):
             entry = queue[self.heads[lane]]
-            at = self.ready_slot(lane, entry)
-            if at is None:
-                return None, None
-            at = max(at, self.available[lane])
             if entry[0] == "segment":
-                return entry, at
-            if at > cycle:
-                return None, at
-            self.fifos[lane].reads.append(self.tick(at))
-            self.available[lane] = at + 1
+                break
+            written = self.slot_write(lane, entry[3])
+            if written is None:
+                return None
+            popped = max(self.last_pop[lane] + 1, written + 1)
+            self.pops[lane][entry[3]] = popped
+            self.last_pop[lane] = popped
+            self.inspect[lane] = popped
             self.heads[lane] += 1
-        return None, None
+        else:
+            return None
+
+        first, last = entry[3], entry[4]
+        arrived = self.arrival(lane, last)
+        if arrived is None:
+            return None
+        if not entry[5]:
+            return max(self.granted[lane] + 2, arrived + 2) + 3
+
+        # whole on write when the slack seen two cycles earlier covers the segment
+        written = self.slot_write(lane, first)
+        if written is None:
+            return None
+        earlier = self.writes[lane][first - 1] if first else -10
+        needed = last + (0 if earlier == written - 1 else 1)
+        covering = self.arrival(lane, needed)
+        if covering is not None and covering <= written - 3:
+            seen = written
+        else:
+            seen = max(written + 1, arrived + 2)
+        return max(seen, self.inspect[lane]) + 3
 
     def run(self):
         self.heads = [0] * LANES
-        self.available = [0] * LANES
+        self.pulls = [[] for _ in range(LANES)]
+        self.writes = [[] for _ in range(LANES)]
+        self.pops = [{} for _ in range(LANES)]
+        self.kinds = [{e[3]: "end" for e in q if e[0] == "end"} for q in self.queues]
+        self.last_pop = [-10] * LANES
+        self.granted = [-10] * LANES
+        self.inspect = [-10] * LANES
         deficit = [0] * LANES
         turn = 0
         cycle = 0
         self.grants = []
 
         while True:
-            # candidates at this decision cycle
-            heads = []
-            waits = []
-            for lane in range(LANES):
-                entry, at = self.lane_state(lane, cycle)
-                heads.append(entry if entry is not None and at <= cycle else None)
-                if at is not None and at > cycle:
-                    waits.append(at)
-            eligible = [entry is not None for entry in heads]
+            ready_at = [self.head_ready(lane) for lane in range(LANES)]
+            if all(self.heads[k] == len(self.queues[k]) for k in range(LANES)):
+                break
+            eligible = [at is not None and at <= cycle for at in ready_at]
             if not any(eligible):
-                if all(self.heads[k] == len(self.queues[k]) for k in range(LANES)):
-                    break
+                waits = [at for at in ready_at if at is not None]
                 assert waits, "output fifos blocked with the link idle"
                 cycle = min(waits)
                 continue
+            heads = [self.queues[k][self.heads[k]] if eligible[k] else None for k in range(LANES)]
 
             # oldest symbol first, then deficit round-robin in words
             oldest_symbol = min(heads[k][1] for k in range(LANES) if eligible[k])
@@ -474,17 +584,21 @@ class Transmitter:
             slot = cycle + 1
             while self.is_sync(slot):
                 slot += 1
-            for _ in range(entry[4] - entry[3] + 1):
+            for position in range(entry[3], entry[4] + 1):
                 slot += 1
                 while self.is_sync(slot):
                     slot += 1
-                self.fifos[grant].reads.append(self.tick(slot))
+                self.pops[grant][position] = slot
+            self.last_pop[grant] = slot
+            self.granted[grant] = cycle
+            self.inspect[grant] = cycle + 1
             entry[2].last_slot = slot
 
-            # a lane inside a packet is decided on its last word, one ending a packet a cycle later
-            packet_ends = entry[4] == entry[2].packet_last
-            self.available[grant] = slot + 1 if packet_ends else slot
-            cycle = slot + 1 if packet_ends else slot
+            # the next decision is on the last word, and never within three cycles of a grant
+            cycle = max(slot, cycle + 4)
+
+        for lane in range(LANES):
+            self.extend(lane, self.fifos[lane].words - 1)
 
     def pin_tick(self, slot):
         return (slot + 1 + self.timing.tx_pipeline) * TX + self.tick_phase
@@ -784,7 +898,8 @@ def main(argv=None):
     parser.add_argument("--symbols", type=int, default=8)
     parser.add_argument("--random", type=int, default=300, help="random sequences")
     parser.add_argument("--climb", type=int, default=120, help="mutation steps per objective")
-    parser.add_argument("--idft-latency", type=int, default=Timing.idft_latency)
+    parser.add_argument("--pass-extra", type=int, default=Timing.pass_extra,
+                        help="cycles added to the latency of every pass")
     parser.add_argument("--divider-latency", type=int, default=Timing.divider_latency)
     parser.add_argument("--divider-pipelined", action="store_true",
                         help="run the divider ahead of the demapper instead of in series with it")
@@ -795,9 +910,8 @@ def main(argv=None):
                         help="users the work memory can hold, 0 for no limit")
     parser.add_argument("--input-pool", action="store_true",
                         help="return input buffer space at once instead of in open order")
-    parser.add_argument("--policy", choices=["gap", "interleave"], default=Timing.policy)
     parser.add_argument("--limit-us", type=float, default=LIMIT_US)
-    parser.add_argument("--input-buffer", type=int, default=4096)
+    parser.add_argument("--input-buffer", type=int, default=6144)
     parser.add_argument("--work-memory", type=int, default=4096)
     parser.add_argument("--symbol-buffer", type=int, default=6144)
     parser.add_argument("--json", help="write the results here")
@@ -805,10 +919,10 @@ def main(argv=None):
     if args.symbols < 6:
         parser.error("sequences must be at least six symbols long")
 
-    timing = Timing(idft_latency=args.idft_latency, divider_latency=args.divider_latency,
+    timing = Timing(pass_extra=args.pass_extra, divider_latency=args.divider_latency,
                     divider_serial=not args.divider_pipelined, demapper_latency=args.demapper_latency,
                     output_fifo=args.output_fifo, work_users=args.work_users,
-                    input_ring=not args.input_pool, policy=args.policy)
+                    input_ring=not args.input_pool)
     rng = random.Random(args.seed)
     began = time.time()
     records = []
@@ -841,16 +955,19 @@ def main(argv=None):
     # link arbitration against the transmitter model, and backlog growth on repeated symbols
     mismatches = 0
     growing = []
-    for record in records[:len(named_cases(args.symbols))]:
+    named = len(named_cases(args.symbols))
+    for record in records[:named] + records[-len(OBJECTIVES):]:
         mismatches += len(cross_check(record["sequence"], timing)[0])
+    for record in records[:named]:
         latency = record["result"].latency_us
         if latency[-1] - latency[-3] > 0.5:
             growing.append(record["name"])
 
     sustained, sustained_sizes = sustained_engine_time(timing)
     worst_link, link_sizes = stream_worst(lambda size: link_words(2, size))
-    demapper_value, demapper_sizes = stream_worst(lambda size: demapper_cycles(size, timing))
-    demapper_time = 2 * demapper_value + 1
+    demapper_value, demapper_sizes = max(
+        stream_worst(lambda size: demapper_cycles(size, timing, modulation)) for modulation in BITS)
+    demapper_time = 2 * demapper_value + SYMBOL_END_CYCLES
 
     keys = ("worst_us", "engine_load", "link_words") + OBJECTIVES[1:]
     peaks = {k: max(getattr(r["result"], k) for r in records) for k in keys}
@@ -899,7 +1016,7 @@ def main(argv=None):
     }
 
     print(f"{len(records)} sequences of {args.symbols} symbols in {summary['seconds']} s, "
-          f"policy {timing.policy}, idft latency {timing.idft_latency}, "
+          f"pass latency +{timing.pass_extra}, "
           f"divider {timing.divider_latency}{' in series' if timing.divider_serial else ''}, "
           f"output fifo {timing.output_fifo}")
     print(f"{'case':48} {'us':>6} {'load':>5} {'words':>5} {'inbuf':>5} {'work':>5} "

@@ -64,7 +64,7 @@ full records are in `runs/`.
 | Requirement | Figure | Run |
 |---|---|---|
 | Every LLR and report bit-exact to the model | 316 of 316 packets at full load, every CI case exact | `make sim-full` (`runs/sim_full`), `make sim` |
-| Last LLR within 100 us of symbol end | 67.51 us worst at full load, 64.18 us worst in the model's search | `runs/sim_full`, `runs/latency` |
+| Last LLR within 100 us of symbol end | 67.51 us worst at full load, 68.54 us worst in the model's search | `runs/sim_full`, `runs/latency` |
 | No sample dropped at full load | 0 overflows and 0 lost users at full load; the two constructed buffer cases peak at 4,788 of 6,144 samples | `make sim-full`, `make idft-dev-sim` |
 | Clock or framing loss flagged, resumed without a host | clock stop and missed sync cases decode the next good header | `make sim` (`ci`, `sync_miss`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f | `runs/accuracy` |
@@ -98,15 +98,12 @@ full records are in `runs/`.
   until a device reset and no register shows it (`make sim-faults`).
 - The IDFT engine passes 120 MHz alone by less than 1 MHz on two of three
   seeds. Its hold time was not reported.
-- The latency model (`tools/latency_model.py`) is out of step with the
-  design. Its transmitter no longer matches `model/link_out.py` grant for
-  grant since the lookahead change, so a run now fails its own cross-check,
-  and it underestimates the engine by about 3 us against the full-load
-  simulation because it assumes 32 cycles per pass boundary. Its record in
-  `runs/latency` predates both changes. Rerun with the final input buffer
-  and divider (`--input-buffer 6144 --divider-latency 33`) it gives 64.29 us,
-  4,161 of 4,320 demapper cycles and an input-buffer peak of 4,800 samples,
-  which the 6,144-sample buffer covers.
+- The demapper has 29 cycles of margin per symbol in the model's worst mix
+  (4,291 of 4,320, QPSK with 14 x 12 + 60 + 972 on both streams), and the
+  engine's sustained time (4,202 of 4,320) is set by a mix of many users of
+  24 and 72 that has not run on the engine bench. The latency model is fitted
+  to six measured sizes and misses the last DR11 symbol of the full-load case
+  by 1.9 us for a cause not yet found.
 - The IDFT engine's worst legal mix takes 4,082 of 4,320 cycles per symbol,
   and its input buffer uses 20 EBR per engine, four more than planned.
 - A core soft reset drops the user lists of the symbols in flight without

@@ -5,118 +5,148 @@ python3 tools/latency_model.py --json runs/latency/latency.json
 python3 tools/latency_model.py --input-pool --json runs/latency/latency_pool.json
 ```
 
-Each run takes 16 named sequences at four sync phases, 300 random sequences
+The run was made with `tools/latency_model.py` as committed together with this record (the commit that brings the model in step with the transmitter lookahead), on the RTL of 384807c.
+
+Each run takes 15 named sequences at four sync phases, 300 random sequences
 and 120 mutation steps for each of five objectives, all of eight symbols with
-the backlog carried from symbol to symbol, in about 95 s on one core. The
-pass latency (32 core cycles for every radix) and the link pipelines are
-assumed. The divider (23 cycles, in series with the demapper, so a user costs
-``M + 45`` demapper cycles) follows the lane's own description. Both JSON
-files hold every figure and the sequences in full.
-
-Both runs fail, on the input buffer. Latency, engine, demapper and link are
-within their limits.
+the backlog carried from symbol to symbol. A run takes about 190 s on one
+core. Both runs pass. Both JSON files hold every figure and the sequences in
+full.
 
 ```
-alternating 48 + 1152 and 1152 + 48               64.18  3528  6152  3648  2400   3648      6     340
-alternating 1200 and 12 + 864 + 324 with 1200     61.41  3207  6156  4788  2400   3600      5     512
-search for input buffer                           51.97  3411  6166  4800  2508   3648     18     402
-peaks: worst_us 64.18, engine_load 3528, link_words 6656, input_buffer 4800, work_memory 2532, symbol_buffer 3960, output_fifo 512, input_fifo 18
+search for worst us                               68.54  3528  6152  4704  2304   3672     12     512
+search for input buffer                           54.91  3411  6166  4800  2400   3792     18     475
+peaks: worst_us 68.54, engine_load 3528, link_words 6656, input_buffer 4800, work_memory 2400, symbol_buffer 4212, output_fifo 512, input_fifo 18
 arbitration mismatches against model/link_out.py: 0
-sustained engine time per lane 4262 cycles of 4320 (two streams of 216 216 324 12 216 216)
-demapper time per lane 3841 cycles of 4320 (two streams of 12 12 12 12 12 12 12 12 12 12 12 12 12 12 60 972)
-FAIL input buffer 4800 over 4096 samples
+sustained engine time per lane 4202 cycles of 4320 (two streams of 24 24 24 24 24 24 24 24 24 72 72 72 24 24 72 648)
+demapper time per lane 4291 cycles of 4320 (two streams of 12 12 12 12 12 12 12 12 12 12 12 12 12 12 60 972)
+PASS
 ```
 
-| Figure | Worst found | Limit | Case |
-|---|---:|---:|---|
-| Latency, last input sample to last packet word | 64.18 us | 100 us | 48 + 1152 alternating with 1152 + 48 |
-| Engine load per lane | 3,528 cycles | 4,320 | 48 + 1152 on both streams |
-| Engine time with pass latency, gap scheduling | 4,262 cycles | 4,320 | 12 + 4 x 216 + 324 on both streams |
-| Demapper time per lane | 3,841 cycles | 4,320 | 16 users filling both streams |
-| Output link load | 6,656 words | 7,200 | 10 x 108 + 5 x 12 + 60 at 64QAM |
-| Input buffer, space returned in open order | 4,800 samples | 4,096 | search, and 4,788 constructed |
-| Input buffer, space returned at once | 4,152 samples | 4,096 | search, and 4,092 constructed |
-| Work memory | 2,532 samples | 4,096 | search |
-| Symbol buffer | 3,960 samples | 6,144 | search |
-| Input FIFO | 18 records | | user list in the guard |
-| Output FIFO | 512 entries (the limit) | | several |
+## Changes
 
-## Input buffer
+The model had fallen behind the design in three places.
 
-A user holds its whole size in the input buffer from its open until its first
-pass ends, and the engine serves the oldest closed user first. When a long
-user is still in its passes as the next symbol's users open, the users that
-closed behind it wait with their space held while the next symbol takes up to
-2,400 samples more. With space returned in open order, as the engine's
-allocation ring does, a user that opened early but closed late also holds
-back every user that opened after it, and the search reaches two full
-symbols, 4,800 samples. With space returned at once the search still reaches
-4,152.
+The defaults now follow the lane. The input buffer limit is 6,144 samples and
+the divider takes 33 cycles in series with the demapper, so a kept user costs
+`M + 55` demapper cycles, and 3 (64QAM) or 4 (QPSK) more when `M / 12` is odd.
+The demapper time per lane now counts 3 cycles for the symbol end, where it
+counted 1.
 
-The constructed cases are in the named list:
+The output link arbitration follows the transmitter's lookahead of four
+entries per lane. An entry is pulled from the FIFO into a pull register and
+then into the lookahead, and the FIFO read is taken at the pull. A new packet
+is offered to the arbiter 3 cycles after its header is written into the
+lookahead if the whole segment was in the FIFO 3 cycles before that write.
+Otherwise it is offered 5 cycles after its last word arrives, and at least 4
+cycles after its header is written. A continuation segment is
+offered 5 cycles after its last word arrives or 5 cycles after the grant
+before it. A decision falls on the last word of a segment, with no idle slot
+after a packet, and never within 3 cycles of the previous grant. The old
+model decided on the arrival of the last word and left one slot idle after
+every packet, and the named cases differed from `transmit()` in 15,010
+grants. They now differ in none, and neither do the five search results.
+The check was seen to fail on a wrong model. Over the named cases (15,140
+grants) a sync phase moved by seven slots gives 1,035 differing grants and a
+quantum of 64 gives 6,365. A lookahead of 3 or 5 entries gives 1,266 or
+1,250 of the 1,664 grants of the worst link load case.
 
-- Even symbols `64QAM@0:12 64QAM@12:864 64QAM@876:324` on even streams and
-  `64QAM@0:1200` on odd streams, odd symbols `64QAM@0:1200` everywhere. The
-  864 closes 11.2 us before the end of its symbol and is still in its passes
-  when the next users open. Open order 4,788, at once 3,924.
-- Even symbols `64QAM@0:48 64QAM@48:1152` everywhere, odd symbols
-  `64QAM@12:648 64QAM@660:540` on even streams and `64QAM@0:1152
-  64QAM@1152:48` on odd streams. The 648 waits behind the previous symbol's
-  second 1152 and then holds back 1152 + 540. Open order 4,788, at once 4,092.
+The engine is modelled pass by pass. A pass holds the read port for
+`M / 4 + 6` cycles, and the user's next pass may start `L - 5` cycles after
+the read port is released, with `L` the pass latency of the specification
+(6 for the first pass, 16, 18, 20 and 22 for radix 2, 3, 4 and 5). A pass of
+another user waits until its first write falls after the last write of the
+pass before. Users enter one of two work groups in order of close, 4 cycles
+after the close, and hold it until their last result beat. The first beat
+comes 12 cycles after the point where a further pass could have started. A younger
+user runs a pass only while the oldest waits and only if the pass ends at
+most 24 cycles after the oldest is ready, except for its first pass. The
+overlap of 5 cycles and the 16 cycles of admission and read-out were fitted
+to the six sizes measured on the engine bench, so the zero residual below is
+not an independent check.
 
-An input buffer of at least 4,800 samples per lane (12 DP16KD give 6,144) is
-needed, or the first pass of a waiting user has to run ahead of the older
-user's later passes so that its space comes back sooner.
+| Size | Passes | Close to last beat, model | Measured | Residual |
+|---:|---|---:|---:|---:|
+| 12 | first, 3 | 50 | 50 | 0 |
+| 60 | first, 3, 5 | 124 | 124 | 0 |
+| 300 | first, 3, 5, 5 | 462 | 462 | 0 |
+| 648 | first, 2, 3, 3, 3, 3 | 1,249 | 1,249 | 0 |
+| 1152 | first, 4, 4, 2, 3, 3 | 2,135 | 2,135 | 0 |
+| 1200 | first, 4, 3, 5, 5 | 1,908 | 1,908 | 0 |
 
-| Input buffer release | Input buffer needed | Planned | Result |
-|---|---:|---:|---|
-| at first pass end, any order | 4,152 | 4,096 | fail |
-| at first pass end, open order | 4,800 | 4,096 | fail |
+The sustained engine time is now found by running candidate mixes through
+the scheduler with every user closed at once, because gaps filled by younger
+users make an additive bound too high (4,526 cycles). The old figure
+assumed 32 cycles at every pass boundary.
 
-## Latency
+## Results
 
-The worst latency, 64.18 us, is on the odd symbols of the sequence that
+| Figure | Before | After | Limit |
+|---|---:|---:|---:|
+| Worst latency | 64.18 us | 68.54 us | 100 us |
+| Sustained engine time per lane | 4,262 | 4,202 | 4,320 |
+| Demapper time per lane | 3,841 | 4,291 | 4,320 |
+| Output link load, words per symbol | 6,656 | 6,656 | 7,200 |
+| Input buffer, space returned in open order | 4,800 | 4,800 | 6,144 |
+| Input buffer, space returned at once | 4,152 | 3,828 | 6,144 |
+| Work memory | 2,532 | 2,400 | 4,096 |
+| Symbol buffer | 3,960 | 4,212 | 6,144 |
+| Input FIFO, records | 18 | 18 | 512 |
+| Output FIFO, entries | 512 | 512 | 512 |
+| Grants differing from `transmit()` | 15,010 | 0 | 0 |
+
+The engine load (3,528 cycles) and the link load are properties of the mix
+and did not change. The worst demapper mix is 14 users of 12, one of 60 and
+one of 972 on both streams at QPSK, where every user pays 4 cycles for its
+zero-filled last word. It leaves 29 cycles of the symbol.
+
+The worst latency, 68.54 us, is on symbol 1 of a search sequence that
 alternates `64QAM@0:48 64QAM@48:1152` and `64QAM@0:1152 64QAM@1152:48` on
-every stream. Both users of 1,152 in a lane close at the end of the symbol,
-run one after the other through the engine (42.3 us) and leave together with
-those of the other three lanes (19.6 us of link time). DR8 (one 1,200 per
-stream) gives 61.41 us on every symbol. DR11 gives 61.41 us on symbol 0, then
-55.16, 48.91, 42.66, 36.40, 30.16, 29.64 and 29.64 us as the backlog drains.
-Interleave scheduling (`--policy interleave`) gives 62.85 us.
+every stream, with other users in symbols 0 and 2. The same alternation alone
+gives 68.53 us on its odd symbols and 68.44 us on its even symbols. The two
+users of 1,152 in a lane close together. The second runs its first pass at
+once but then waits for the passes of the first, and ends its read-out 3,983
+cycles (44.3 us) after its close. One 1,200 per stream (DR8) gives 67.65 us and DR11
+gives 67.65 us on symbol 0. The input buffer in open order still reaches two
+full symbols, 4,800 samples, on the search sequence, and the constructed
+sequence of 12 + 864 + 324 with 1,200 gives 4,788. Both fit in 6,144.
 
-With the pass latency at 34 cycles the run fails, because the lane cannot
-sustain the 12 + 4 x 216 + 324 mix. The backlog of that mix grows by about
-0.1 us a symbol at 34 cycles and 2.8 us a symbol at 40, which eight-symbol
-sequences alone do not show, so the check is made on the sustained engine
-time.
+## Against the full-load simulation
 
-```
-python3 tools/latency_model.py --idft-latency 34 --random 50 --climb 20
-FAIL sustained engine time 4342 over 4320 cycles
-FAIL input buffer 4788 over 4096 samples
-```
+The model was run on the symbols of the `full` case of `make sim-full` at
+four sync phases, which moved no figure by more than 0.02 us.
 
-| Pass latency, scheduler | Engine time per lane | Worst latency |
-|---|---:|---:|
-| 32, gap | 4,262 | 64.18 us |
-| 34, gap | 4,342, backlog grows | 64.43 us in 8 symbols |
-| 32, interleave | 3,528 | 62.85 us |
-| 23, gap | 4,088 | 63.08 us |
+| Symbols | Measured | Model | Difference |
+|---|---:|---:|---:|
+| 1152 per stream | 66.57 us | 66.72 us | +0.15 us |
+| 1200 per stream | 67.50 us | 67.65 us | +0.15 us |
+| 16 users of 72 | 52.14 us | 52.11 us | -0.03 us |
+| 8, one 1200 per stream | 67.51 us | 67.65 us | +0.14 us |
+| 9, DR11 | 60.98 us | 61.11 us | +0.13 us |
+| 10, DR11 | 54.45 us | 54.56 us | +0.11 us |
+| 11, DR11 | 52.57 us | 50.67 us | -1.90 us |
 
-The engine source at the time of this run uses pass latencies of 17 to 23
-cycles, which the engine has not yet stated as final. At 23 cycles for every
-pass (`--idft-latency 23 --random 100 --climb 40`) the input buffer still
-reaches 4,800 samples and the run fails on it.
+The model is now 0.14 us (21 core_clk cycles) above the measured 67.51 us,
+where it was 3.3 us below. The engine itself matches the bench to the cycle,
+so the rest lies in the assumed pins-to-unit pipelines (22 rx_sclk and 22
+tx_sclk cycles), the FIFO crossings (4 cycles) and the split of the 16
+admission and read-out cycles. The testbench's rx_clk runs 300 ppm slow,
+which the model does not follow. The last DR11 symbol finishes 1.9 us later
+in the simulation than in the model. The cause has not been found.
 
-An earlier model ran a 64-cycle divider ahead of the demapper, and its worst
-latency was 64.47 us. Without a limit on the output FIFO (`--output-fifo 0`)
-DR11 needs 800 entries in one lane and a search case 818, with the same
-latency as at 512 entries.
+## Not modelled
 
-## Unchecked
-
-The pass latency must be taken from the engine once it is stated, and the run
-repeated. The search is a heuristic. Its hill climbs did not reach the
-constructed input buffer cases, which were worked out by hand. Bank
-conflicts, forwarded clock drift, flagged packets and engine stalls for lack
-of symbol buffer space are not modelled.
+How the 16 cycles of admission and read-out split is not measured. With 0
+and 16 instead of 4 and 12 the sustained engine time becomes 4,226 cycles.
+The sustained figure comes from eleven candidate mixes and is not a proven
+worst case, and the mix that sets it (many users of 24 and 72) has not been
+run on the engine bench. The gap rule for younger users and
+the write-order wait were taken from the specification and not compared
+with the engine bench for mixes. The FIFO read of a symbol end and the level
+limit of the transmitter's view of the FIFO are approximations, and the
+cross-check runs at one sync phase only. The search is a heuristic. Bank
+conflicts, clock drift, flagged packets and engine stalls for lack of symbol
+buffer space are not modelled. `--pass-extra` adds cycles to every pass
+latency. The sustained engine time is 4,290 cycles with 4 extra cycles and
+4,326 with 5, which fails, and it does not grow steadily with the latency
+(4,258 with 6). No search was run with extra cycles.

@@ -24,8 +24,6 @@ top full: 32 passed, 0 failed
 ```
 
 The worst figure, 67.51 us, is 32.5 us inside the specification's 100 us
-limit. It sits 3.3 us above the latency model's 64.18 us because the model
-assumes 32 cycles per pass boundary where the engine takes longer for a
-1,200-sample user (1,908 cycles from close to last beat against 1,628). The
-case has no corrupt block, reset or clock loss; those are in `make sim` and
-`make sim-faults`.
+limit. The latency model, fitted to the engine's measured pass timing, gives
+67.65 us for the same symbols (`runs/latency`). The case has no corrupt
+block, reset or clock loss; those are in `make sim` and `make sim-faults`.
