@@ -1194,7 +1194,19 @@ cleared at the acknowledge, and the FIFO reopens when both sides are out of
 reset and have seen it. Close, acknowledge and the read side's reset request
 are levels held until answered, so a one-cycle reset is never missed and a
 stopped write clock only delays the reopening. ``rd_level`` counts the
-entries the reader can still take, the head included. The transmitter holds
+entries the reader can still take, the head included.
+
+Each side registers its path into the block RAM. An accepted write is
+registered once before the memory, and the write's Gray pointer advances only
+with the registered write, so the reader never sees an entry before it is
+stored. The reader decodes each synchronized pointer into a register, and
+holds up to two entries ahead of ``rd_data``, one in the block RAM's read
+register and one in a fabric register, so ``rd_data`` and ``rd_valid`` come
+from flip-flops. The close leaves the write side two cycles after the state
+change and passes three flops on the read side, one more than the pointer,
+so the final pointer always arrives first.
+
+The transmitter holds
 ``rd_hold`` while a lane sends, has a grant in flight or holds entries in its
 lookahead. From seven cycles after a close it drops a packet whose next
 segment is not whole, and the segments already sent stay on the link, so the
@@ -1277,7 +1289,7 @@ bound. The other routed bounds are not yet checked on the whole design.
    * - write clock
      - read clock, and back
      - ``async_fifo`` Gray pointers, close, acknowledge, read request
-     - two stages
+     - two stages, three for the close
      - one period of the faster clock
      - 0.94 and 0.97 ns on the test FIFO
    * - ctrl_clk
@@ -1318,7 +1330,7 @@ bound. The other routed bounds are not yet checked on the whole design.
      -
 
 The ``async_fifo`` bound keeps the skew between the bits of a Gray pointer,
-and between the last pointer and the close that follows it one cycle later,
+and between the last pointer and the close that follows it two cycles later,
 within one cycle. A ``handshake_sync`` word is captured two destination
 cycles after its request. A ``pulse_sync`` passes at most one event per four
 destination cycles, so the receiver's overflow event, which can be asserted

@@ -39,11 +39,14 @@ module async_fifo #(
   // verilator lint_off PROCASSINIT
   logic [A:0] wr_bin = '0;
   logic [A:0] wr_gray = '0;
+  logic [A:0] wr_done = '0;
+  logic       write_enable = 1'b0;
   logic [A:0] rd_bin = '0;
   logic [A:0] pop_bin = '0;
   logic [A:0] pop_gray = '0;
   logic [A:0] wr_gray_meta = '0, wr_gray_sync = '0;
   logic [A:0] pop_gray_meta = '0, pop_gray_sync = '0;
+  logic [A:0] wr_seen = '0, pop_seen = '0;
 
   logic close_request;   // wr to rd
   logic rd_request;      // rd to wr
@@ -67,10 +70,14 @@ module async_fifo #(
     .clk(wr_clk), .rst_n(1'b1), .d(rd_ack), .q(ack_seen)
   );
 
+  // the decoded pointer is registered because the gray decode is a long
+  // chain. the extra cycle only makes the fifo look fuller
   logic [A:0] wr_used;
   logic       wr_push;
 
-  assign wr_used  = wr_bin - from_gray(pop_gray_sync);
+  always_ff @(posedge wr_clk) pop_seen <= from_gray(pop_gray_sync);
+
+  assign wr_used  = wr_bin - pop_seen;
   assign wr_open  = (wr_state == W_OPEN);
   assign wr_ready = wr_open && !rd_request_seen && (wr_used[A] == 1'b0);
   assign wr_push  = wr_valid && wr_ready;
@@ -92,22 +99,47 @@ module async_fifo #(
   // the pointer keeps running through a write reset, so it is frozen and
   // then cleared by the handshake rather than by the reset
   always_ff @(posedge wr_clk)
-    if (wr_state == W_CLOSING && ack_seen) begin
-      wr_bin  <= '0;
-      wr_gray <= '0;
-    end else if (wr_push) begin
-      wr_bin  <= wr_bin + 1'b1;
-      wr_gray <= to_gray(wr_bin + 1'b1);
-    end
+    if (wr_state == W_CLOSING && ack_seen) wr_bin <= '0;
+    else if (wr_push)                      wr_bin <= wr_bin + 1'b1;
+
+  // writes are registered once before the block RAM, which may sit far from the
+  // writer. the gray pointer follows the registered write, so the reader never
+  // sees an entry before it is in the memory. a write reset lets an accepted
+  // write finish
+  logic [A-1:0]     write_address;
+  logic [WIDTH-1:0] write_data;
+
+  always_ff @(posedge wr_clk) write_enable <= wr_push;
+
+  always_ff @(posedge wr_clk) begin
+    write_address <= wr_bin[A-1:0];
+    write_data    <= wr_data;
+  end
 
   always_ff @(posedge wr_clk)
-    if (wr_push) memory[wr_bin[A-1:0]] <= wr_data;
+    if (write_enable) memory[write_address] <= write_data;
 
-  // the close leaves one cycle after the state so that the final write
+  always_ff @(posedge wr_clk)
+    if (wr_state == W_CLOSING && ack_seen) begin
+      wr_done <= '0;
+      wr_gray <= '0;
+    end else if (write_enable) begin
+      wr_done <= wr_done + 1'b1;
+      wr_gray <= to_gray(wr_done + 1'b1);
+    end
+
+  // the close leaves two cycles after the state so that the final write
   // pointer is already on its way to the read side
+  logic close_pending;
+
   always_ff @(posedge wr_clk or negedge wr_rst_n)
-    if (!wr_rst_n) close_request <= 1'b1;
-    else           close_request <= (wr_state == W_CLOSING) || (wr_state == W_CLEARED);
+    if (!wr_rst_n) begin
+      close_pending <= 1'b1;
+      close_request <= 1'b1;
+    end else begin
+      close_pending <= (wr_state == W_CLOSING) || (wr_state == W_CLEARED);
+      close_request <= close_pending;
+    end
 
   // read side
   always_ff @(posedge rd_clk) begin
@@ -115,18 +147,24 @@ module async_fifo #(
     wr_gray_sync <= wr_gray_meta;
   end
 
-  sync_bit #(.STAGES(2)) close_sync (
+  // the close takes one stage more than the pointer synchronizer, to match the
+  // register on the decoded pointer below
+  sync_bit #(.STAGES(3)) close_sync (
     .clk(rd_clk), .rst_n(1'b1), .d(close_request), .q(close_seen)
   );
 
-  logic [A:0] wr_seen;
-  logic       head_valid, fetch_enable, fetch, pop, drained;
+  logic       memory_valid, head_valid, fetch_enable, fetch, move, pop, drained;
+  logic [WIDTH-1:0] memory_data;
 
-  assign wr_seen      = from_gray(wr_gray_sync);
+  always_ff @(posedge rd_clk) wr_seen <= from_gray(wr_gray_sync);
+
+  // two prefetch stages, the block RAM read and a fabric register, so the
+  // reader never sees the block RAM's clock-to-output delay
   assign fetch_enable = !rd_ack && !rd_request;
   assign pop          = head_valid && rd_ready;
-  assign fetch        = fetch_enable && (rd_bin != wr_seen) && (!head_valid || pop);
-  assign drained      = (rd_bin == wr_seen) && !head_valid && !rd_hold;
+  assign move         = memory_valid && (!head_valid || pop);
+  assign fetch        = fetch_enable && (rd_bin != wr_seen) && (!memory_valid || move);
+  assign drained      = (rd_bin == wr_seen) && !memory_valid && !head_valid && !rd_hold;
 
   // a read reset requests the close at once and holds it until the write
   // side has answered, so a short reset is never missed
@@ -151,20 +189,28 @@ module async_fifo #(
     end
 
   always_ff @(posedge rd_clk)
-    if (fetch) rd_data <= memory[rd_bin[A-1:0]];
+    if (fetch) memory_data <= memory[rd_bin[A-1:0]];
+
+  always_ff @(posedge rd_clk)
+    if (move) rd_data <= memory_data;
 
   always_ff @(posedge rd_clk or negedge rd_rst_n)
     if (!rd_rst_n) begin
-      head_valid <= 1'b0;
-      rd_open    <= 1'b0;
+      memory_valid <= 1'b0;
+      head_valid   <= 1'b0;
+      rd_open      <= 1'b0;
     end else begin
+      if (rd_ack)     memory_valid <= 1'b0;
+      else if (fetch) memory_valid <= 1'b1;
+      else if (move)  memory_valid <= 1'b0;
       if (rd_ack)     head_valid <= 1'b0;
-      else if (fetch) head_valid <= 1'b1;
+      else if (move)  head_valid <= 1'b1;
       else if (pop)   head_valid <= 1'b0;
       rd_open <= !close_seen && !rd_ack && !rd_request;
     end
 
   assign rd_valid = head_valid;
-  assign rd_level = fetch_enable ? wr_seen - pop_bin : {{A{1'b0}}, head_valid};
+  assign rd_level = fetch_enable ? wr_seen - pop_bin
+                                 : (A + 1)'(head_valid) + (A + 1)'(memory_valid);
 
 endmodule
