@@ -1,6 +1,6 @@
 TXCTRL_BUILD := $(BUILD)/txctrl
 TX_RTL := $(sort $(wildcard rtl/tx/*.sv))
-CTRL_RTL := $(sort $(wildcard rtl/ctrl/*.sv))
+CTRL_RTL := rtl/common/sync_bit.sv rtl/common/handshake_sync.sv $(sort $(wildcard rtl/ctrl/*.sv))
 TXCTRL_DEV := tb/txctrl_dev
 TXCTRL_TIMEOUT ?= 900
 

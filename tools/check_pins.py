@@ -34,6 +34,12 @@ RULES = {
 
 BANK_VCCIO = {0: 3.3, 1: 3.3, 2: 2.5, 3: 2.5, 6: 2.5, 7: 2.5}
 
+# pull of every single-ended input and drive in mA of every single-ended
+# output, as in the port table of the interface manual. The pull is always
+# written out, because a PIO left without PULLMODE gets a pull-down.
+PULLS = {"ref_clk": "NONE", "reset_n": "UP", "spi_sck": "NONE", "spi_cs_n": "UP", "spi_mosi": "NONE"}
+DRIVES = {"spi_miso": "8", "irq_n": "8"}
+
 IO_TYPE_VCCIO = {
     "LVDS": 2.5, "LVCMOS33": 3.3, "LVCMOS25": 2.5, "LVCMOS18": 1.8,
     "LVCMOS15": 1.5, "LVCMOS12": 1.2, "LVTTL33": 3.3,
@@ -259,6 +265,24 @@ def check(lpf, pins, sites, ports):
             fail("io-type", f"{port} is {io_type}, {interface} needs {rule['io_type']}")
         if rule["diff_resistor"] is not None and settings.get("DIFFRESISTOR") != rule["diff_resistor"]:
             fail("termination", f"{port} needs DIFFRESISTOR={rule['diff_resistor']}")
+
+        # differential ports take neither, single-ended inputs a pull and outputs a drive
+        if io_type is not None:
+            pull, drive = settings.get("PULLMODE"), settings.get("DRIVE")
+            direction = ports.get(port)
+            single_ended = io_type != "LVDS"
+            if single_ended and direction == "in":
+                if pull != PULLS.get(port):
+                    fail("pullmode", f"{port} has PULLMODE={pull or 'unset'}, needs "
+                         + PULLS.get(port, "an entry in the pull table"))
+            elif pull is not None:
+                fail("pullmode", f"{port} is an {io_type} {direction}put and takes no PULLMODE")
+            if single_ended and direction == "out":
+                if drive != DRIVES.get(port):
+                    fail("drive", f"{port} has DRIVE={drive or 'unset'}, needs "
+                         + DRIVES.get(port, "an entry in the drive table"))
+            elif drive is not None:
+                fail("drive", f"{port} is an {io_type} {direction}put and takes no DRIVE")
 
         # differential ports sit on the true pin of a bonded pair
         if io_type == "LVDS":

@@ -49,56 +49,55 @@ module spi_slave (
   assign mosi_bit = mosi_meta[1];
 
   // frame
-  logic [6:0]  bit_count;
-  logic [7:0]  command;
-  logic [30:0] shift_in;
-  logic [31:0] shift_out;
-  logic [6:0]  next_count;
+  // One shift register takes every bit of the frame and doubles as the write
+  // data, which is only looked at while bus_write is high.
+  logic [6:0] bit_count, next_count;
+  logic [7:0] command;
+  logic       write_frame, read_frame, read_bit;
 
   assign next_count = bit_count + 7'd1;
+  assign command    = {bus_write_data[6:0], mosi_bit};
+  assign read_bit   = read_frame && next_count[6:5] == 2'b01 && bus_read_data[~next_count[4:0]];
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       bit_count      <= '0;
-      command        <= '0;
-      shift_in       <= '0;
-      shift_out      <= '0;
+      write_frame    <= 1'b0;
+      read_frame     <= 1'b0;
       bus_address    <= '0;
       bus_write_data <= '0;
       bus_write      <= 1'b0;
       bus_read       <= 1'b0;
+      spi_miso       <= 1'b0;
     end else begin
       bus_write <= 1'b0;
       bus_read  <= 1'b0;
       if (!selected) begin
         bit_count <= '0;
-        shift_out <= '0;
+        spi_miso  <= 1'b0;
       end else if (sck_rise) begin
-        shift_in <= {shift_in[29:0], mosi_bit};
+        bus_write_data <= {bus_write_data[30:0], mosi_bit};
         if (bit_count != 7'd127) bit_count <= next_count;
-        if (bit_count >= 7'd32) shift_out <= {shift_out[30:0], 1'b0};
+        spi_miso <= read_bit;
 
         case (next_count)
-          7'd8:  command <= {shift_in[6:0], mosi_bit};
+          7'd8: begin
+            write_frame <= command == COMMAND_WRITE;
+            read_frame  <= command == COMMAND_READ;
+          end
           7'd24: begin
-            bus_address <= {shift_in[14:0], mosi_bit};
-            bus_read    <= (command == COMMAND_READ);
+            bus_address <= {bus_write_data[14:0], mosi_bit};
+            bus_read    <= read_frame;
           end
-          7'd32: if (command == COMMAND_READ) shift_out <= bus_read_data;
-          7'd56: if (command == COMMAND_WRITE) begin
-            bus_write_data <= {shift_in[30:0], mosi_bit};
-            bus_write      <= 1'b1;
-          end
+          7'd56: bus_write <= write_frame;
           default: ;
         endcase
       end
     end
 
-  // read data changes after the sck rising edge that samples the previous
-  // bit, and miso comes straight from the shift register to keep that delay
-  // near three ctrl_clk cycles
-  assign spi_miso = shift_out[31];
-
+  // miso changes after the sck rising edge that samples the previous bit and
+  // comes straight from its flip-flop, which keeps that delay near three
+  // ctrl_clk cycles
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) spi_miso_oe <= 1'b0;
     else        spi_miso_oe <= selected;

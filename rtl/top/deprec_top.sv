@@ -188,7 +188,6 @@ module deprec_top (
   );
 
   logic ctrl_event_symbol, ctrl_event_header_error, ctrl_event_crc_error, ctrl_event_framing_loss;
-  logic [4:0] ctrl_event_overflow;
 
   pulse_sync symbol_event_sync (
     .src_clk(rx_sclk), .src_rst_n(rx_rst_n), .src_pulse(rx_event_symbol),
@@ -202,15 +201,6 @@ module deprec_top (
   pulse_sync framing_event_sync (
     .src_clk(rx_sclk), .src_rst_n(rx_rst_n), .src_pulse(rx_event_framing_loss),
     .dst_clk(ctrl_clk), .dst_rst_n(ctrl_rst_n), .dst_pulse(ctrl_event_framing_loss));
-  pulse_sync rx_overflow_sync (
-    .src_clk(rx_sclk), .src_rst_n(rx_rst_n), .src_pulse(rx_event_overflow),
-    .dst_clk(ctrl_clk), .dst_rst_n(ctrl_rst_n), .dst_pulse(ctrl_event_overflow[4]));
-
-  for (genvar k = 0; k < LANES; k++) begin : lane_events
-    pulse_sync overflow_sync (
-      .src_clk(core_clk), .src_rst_n(core_rst_n), .src_pulse(lane_event_overflow[k]),
-      .dst_clk(ctrl_clk), .dst_rst_n(ctrl_rst_n), .dst_pulse(ctrl_event_overflow[k]));
-  end
 
   // a framing loss also raises link_lost, so only the clock's own loss is
   // taken from clock_reset to count each loss once
@@ -241,8 +231,8 @@ module deprec_top (
     .event_header_error(ctrl_event_header_error),
     .event_payload_crc_error(ctrl_event_crc_error),
     .event_link_loss(ctrl_event_framing_loss || (clock_present_seen && !rx_clock_present)),
-    .overflow_valid(|ctrl_event_overflow),
-    .overflow_samples(16'($countones(ctrl_event_overflow))),
+    .rx_sclk, .rx_rst_n, .rx_event_overflow,
+    .core_clk, .core_rst_n, .lane_event_overflow,
     .report_valid,
     .report_symbol(report[34:27]), .report_cycles(report[26:11]),
     .report_flags(report[10:8]), .report_flagged(report[7:0]),

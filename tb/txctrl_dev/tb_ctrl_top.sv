@@ -9,8 +9,10 @@ module tb_ctrl_top;
   logic spi_miso, spi_miso_oe, irq_n;
   logic [6:0] status = '0;
   logic event_symbol = 0, event_header_error = 0, event_payload_crc_error = 0;
-  logic event_link_loss = 0, overflow_valid = 0;
-  logic [15:0] overflow_samples = '0;
+  logic event_link_loss = 0;
+  logic rx_sclk = 1'b0, rx_rst_n = 1'b0, rx_event_overflow = 1'b0;
+  logic core_clk = 1'b0, core_rst_n = 1'b0;
+  logic [3:0] lane_event_overflow = '0;
   logic report_valid = 0;
   logic [7:0] report_symbol = '0, report_flagged = '0;
   logic [15:0] report_cycles = '0;
@@ -28,8 +30,19 @@ module tb_ctrl_top;
   always #10 clk = !clk;
   real half_period = 50.3;
 
+  // receiver and lanes at their own rates
+  always #3.333 rx_sclk = !rx_sclk;
+  always #5.556 core_clk = !core_clk;
+
   int failures = 0;
   int plant = 0;
+  int load_cycles = 0, load_reports = 0;
+
+  always @(posedge clk)
+    if (event_symbol && event_link_loss) begin
+      load_cycles++;
+      if (report_valid) load_reports++;
+    end
 
   task automatic check(input string what, input logic [31:0] got, input logic [31:0] expected);
     logic [31:0] want;
@@ -107,6 +120,20 @@ module tb_ctrl_top;
     #1 report_valid = 1'b0;
   endtask
 
+  task automatic rx_overflow(input int cycles);
+    @(posedge rx_sclk);
+    #0.5 rx_event_overflow = 1'b1;
+    repeat (cycles) @(posedge rx_sclk);
+    #0.5 rx_event_overflow = 1'b0;
+  endtask
+
+  task automatic lane_overflow(input logic [3:0] lanes);
+    @(posedge core_clk);
+    #0.5 lane_event_overflow = lanes;
+    @(posedge core_clk);
+    #0.5 lane_event_overflow = '0;
+  endtask
+
   // miso must float whenever cs_n has been high for a few cycles
   always @(posedge clk)
     if (rst_n && spi_cs_n && $past(spi_cs_n, 3) && spi_miso_oe) begin
@@ -121,6 +148,8 @@ module tb_ctrl_top;
     // first access starts in the cycle the reset ends
     repeat (4) @(posedge clk);
     #1 rst_n = 1'b1;
+    rx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
     expect_read("ID", 16'h0000, 32'h4450_5243);
     expect_read("VERSION", 16'h0004, 32'h0001_0000);
     expect_read("CLIP_LEVEL reset", 16'h0010, 15);
@@ -159,7 +188,7 @@ module tb_ctrl_top;
     check("soft reset outputs", 32'(soft_reset), 5);
     expect_read("CONTROL", 16'h000C, 5);
     status = 7'h5A;
-    expect_read("STATUS", 16'h0008, 32'h5A);
+    expect_read("STATUS", 16'h0008, 32'h5B);
     status = 7'h00;
     check("rx config after rx reset", 32'(rx_config_valid), 1);
     spi_write(16'h000C, 32'h0);
@@ -170,17 +199,33 @@ module tb_ctrl_top;
     pulse(event_payload_crc_error);
     pulse(event_payload_crc_error);
     pulse(event_link_loss);
-    @(posedge clk);
-    #1;
-    overflow_valid = 1'b1;
-    overflow_samples = 16'd300;
-    @(posedge clk);
-    #1 overflow_valid = 1'b0;
     expect_read("SYMBOLS", 16'h0100, 5);
     expect_read("HEADER_ERRORS", 16'h0104, 1);
     expect_read("PAYLOAD_CRC_ERRORS", 16'h0108, 2);
     expect_read("LINK_LOSSES", 16'h0110, 1);
-    expect_read("FIFO_OVERFLOWS", 16'h0114, 300);
+
+    // overflow events: a held receiver event counts once, and bursts faster
+    // than a pulse synchronizer can carry are counted in full
+    spi_write(16'h0020, 32'hF);
+    rx_overflow(40);
+    repeat (3) begin
+      rx_overflow(2);
+      @(posedge rx_sclk);
+    end
+    lane_overflow(4'b1111);
+    repeat (3) lane_overflow(4'b0100);
+    repeat (100) @(posedge clk);
+    expect_read("FIFO_OVERFLOWS", 16'h0114, 11);
+    expect_read("IRQ_STATUS overflow", 16'h0020, 32'h8);
+    rx_rst_n = 1'b0;
+    core_rst_n = 1'b0;
+    repeat (20) @(posedge clk);
+    #1 rx_rst_n = 1'b1;
+    core_rst_n = 1'b1;
+    rx_overflow(1);
+    repeat (100) @(posedge clk);
+    expect_read("FIFO_OVERFLOWS after source resets", 16'h0114, 12);
+
     fork
       spi_write(16'h011C, 1);
       begin
@@ -223,8 +268,41 @@ module tb_ctrl_top;
     expect_read("TRACE oldest", 16'h0204, {8'd10, 3'd0, 1'b1, 4'd2, 16'd1500});
     spi_write(16'h0200, 9);
     expect_read("TRACE unwritten", 16'h0204, 0);
+    report(14, 65535, 4, 3);
+    expect_read("WORST_LATENCY after an incomplete symbol", 16'h0118, 9000);
+    spi_write(16'h0200, 0);
+    expect_read("TRACE incomplete", 16'h0204, {8'd14, 3'd4, 1'b1, 4'd3, 16'hFFFF});
     spi_write(16'h011C, 1);
     expect_read("WORST_LATENCY after clear", 16'h0118, 0);
+
+    // events on every counter in every cycle, and a report every fourth,
+    // while the host reads
+    fork
+      begin
+        logic [31:0] unused;
+        spi_read(16'h0100, unused);
+      end
+      forever begin
+        @(posedge clk);
+        #1;
+        {event_symbol, event_header_error, event_payload_crc_error, event_link_loss} = '1;
+        {report_symbol, report_cycles, report_flags, report_flagged} = {8'd0, 16'd0, 3'd0, 8'd255};
+        report_valid = (load_cycles % 4) == 0;
+      end
+    join_any
+    disable fork;
+    {event_symbol, event_header_error, event_payload_crc_error, event_link_loss} = '0;
+    report_valid = 1'b0;
+    repeat (20) @(posedge clk);
+    expect_read("SYMBOLS under load", 16'h0100, load_cycles);
+    expect_read("HEADER_ERRORS under load", 16'h0104, load_cycles);
+    expect_read("PAYLOAD_CRC_ERRORS under load", 16'h0108, load_cycles);
+    expect_read("FLAGGED_USERS under load", 16'h010C, load_reports * 255);
+    expect_read("LINK_LOSSES under load", 16'h0110, load_cycles);
+    spi_write(16'h0200, 63);
+    expect_read("TRACE after wrap", 16'h0204, {8'd0, 3'd0, 1'b1, 4'd15, 16'd0});
+    spi_write(16'h011C, 1);
+    expect_read("FLAGGED_USERS cleared", 16'h010C, 0);
 
     // a frame cut short writes nothing
     spi_cs_n = 1'b0;

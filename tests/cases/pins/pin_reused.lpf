@@ -8,17 +8,17 @@ BANK 7 VCCIO 2.5 V;
 
 # reference and host, top banks
 LOCATE COMP "ref_clk" SITE "A19";
-IOBUF PORT "ref_clk" IO_TYPE=LVCMOS33;
+IOBUF PORT "ref_clk" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 FREQUENCY PORT "ref_clk" 100 MHz;
 
 LOCATE COMP "reset_n" SITE "B12";
 IOBUF PORT "reset_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 LOCATE COMP "spi_sck" SITE "D12";
-IOBUF PORT "spi_sck" IO_TYPE=LVCMOS33;
+IOBUF PORT "spi_sck" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 LOCATE COMP "spi_cs_n" SITE "E12";
 IOBUF PORT "spi_cs_n" IO_TYPE=LVCMOS33 PULLMODE=UP;
 LOCATE COMP "spi_mosi" SITE "A12";
-IOBUF PORT "spi_mosi" IO_TYPE=LVCMOS33;
+IOBUF PORT "spi_mosi" IO_TYPE=LVCMOS33 PULLMODE=NONE;
 LOCATE COMP "spi_miso" SITE "A12";
 IOBUF PORT "spi_miso" IO_TYPE=LVCMOS33 DRIVE=8;
 LOCATE COMP "irq_n" SITE "B13";
