@@ -28,7 +28,7 @@ configuration flash and has no user pins.
      - A19
      - 1
      - URC_GPLL1T_IN
-     - LVCMOS33
+     - LVCMOS33, no pull
      - 100 MHz board reference
    * - ``reset_n``
      - in
@@ -42,7 +42,7 @@ configuration flash and has no user pins.
      - D12
      - 1
      -
-     - LVCMOS33
+     - LVCMOS33, no pull
      - host SPI clock
    * - ``spi_cs_n``
      - in
@@ -56,7 +56,7 @@ configuration flash and has no user pins.
      - A12
      - 1
      -
-     - LVCMOS33
+     - LVCMOS33, no pull
      - host SPI data in
    * - ``spi_miso``
      - out
@@ -202,7 +202,7 @@ ignored.
      - ``STATUS``
      - RO
      -
-     - 0 core PLL locked, 1 tx PLL locked, 2 rx clock present, 3 framer
+     - 0 reads 1, 1 tx PLL locked, 2 rx clock present, 3 framer
        locked, 4 rx domain in reset, 5 core domain in reset, 6 tx domain in
        reset
    * - ``0x000C``
@@ -281,7 +281,7 @@ ignored.
      - ``FIFO_OVERFLOWS``
      - RO
      - 0
-     - overflow pulses received in ctrl_clk
+     - overflow events of the receiver and the lanes
    * - ``0x0118``
      - ``WORST_LATENCY``
      - RO
@@ -311,10 +311,11 @@ reset returns the receiver's copy to 15 and 1. The framer uses a new
 ``SYNC_LOSS_LIMIT`` as soon as it arrives. ``CLOCK_LOSS_LIMIT``,
 ``CLOCK_GOOD_TIME`` and ``RX_DELAY`` act in ctrl_clk at once. The reset value
 of ``CLOCK_LOSS_LIMIT`` is 2 us and that of ``CLOCK_GOOD_TIME`` 100 us.
-``STATUS`` bit 0 is the ctrl_clk reset state, so it reads 1 whenever the
-register bank can be read. ``irq_n`` is low from the cycle after any enabled
+``STATUS`` bit 0 reads 1. The register bank runs on ctrl_clk from the core
+PLL and is held in reset while that PLL is unlocked, so a lost lock shows as a
+control reset, after which every read-write register reads its reset value. ``irq_n`` is low from the cycle after any enabled
 ``IRQ_STATUS`` bit is set, and an ``IRQ_STATUS`` bit is set by any event of
-its kind, bit 3 by any overflow pulse.
+its kind, bit 3 by any overflow event.
 
 Counters and trace
 ------------------
@@ -326,15 +327,15 @@ clears every counter and ``WORST_LATENCY`` but not the trace.
 event, and one for each fall of the rx clock present state.
 ``FLAGGED_USERS`` adds the count of corrupt or lost packets carried by each
 latency report, so it counts flagged packets of completed symbols only.
-``FIFO_OVERFLOWS`` adds one for every pulse that reaches ctrl_clk from five
-pulse synchronizers, one for the receiver and one per lane. A lane pulses once
-per user dropped for lack of engine or symbol buffer room. The receiver's
-overflow event is high in every rx_sclk cycle in which a record is dropped,
-and a pulse synchronizer passes at most one event per four ctrl_clk cycles,
-so the count is neither the number of dropped samples nor of dropped users.
-Only a change from zero is meaningful. ``WORST_LATENCY`` keeps the largest
-latency of any report. An incomplete symbol reports ``0xFFFF``, so after any
-reset or link loss the register holds ``0xFFFF`` until it is cleared.
+``FIFO_OVERFLOWS`` counts overflow events. A lane adds one for every user it
+drops for lack of engine or symbol buffer room. The receiver adds one for
+every run of consecutive rx_sclk cycles in which it drops records on any lane,
+however long the run. The count is exact at any event rate, and a reset of the
+receiver or the lanes neither adds nor loses an event. ``WORST_LATENCY`` keeps
+the largest latency of the reports whose incomplete flag is clear, so a reset,
+a link loss or any other incomplete symbol leaves it unchanged, and
+``TRACE_DATA`` shows such symbols with their flag. A counter shows an event
+within ten ctrl_clk cycles of its arrival in ctrl_clk.
 
 The trace holds the last 64 latency reports. ``TRACE_INDEX`` selects an entry
 counted back from the newest at the time of the write (0 the newest, 63 the
@@ -384,7 +385,12 @@ Requests that meet
    * - a read and a counter increment
      - the read returns the old or the new value, whole
    * - a latency report and a ``COUNTER_CLEAR`` write in one cycle
-     - ``WORST_LATENCY`` takes the report's latency
+     - ``WORST_LATENCY`` takes the report's latency if the report is
+       complete, and reads zero otherwise
+   * - an overflow event and a reset of its source domain
+     - the event is counted once, before or after the reset
+   * - an overflow event and a control reset
+     - events not yet copied into ctrl_clk are not counted
    * - a latency report and a ``TRACE_INDEX`` write in one cycle
      - the index is taken first, so index 0 selects the entry before the
        report

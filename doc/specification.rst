@@ -1042,6 +1042,29 @@ completion is paired with the oldest waiting start.
 
 The report excludes the crossing of the start event and the output gearing.
 
+Register bank
+-------------
+
+The register bank (``ctrl_top``) runs in ctrl_clk and contains the SPI slave,
+the address decode, six event counters, the worst latency, the trace buffer
+and the crossings of the overflow counts. One 32-bit shift register takes every
+MOSI bit of a frame, and MISO is loaded at each SCK rising edge of bits 32 to
+63 from the read latch, about three ctrl_clk cycles after the edge. Address
+bits 15:2 are decoded by page (limits, counters, trace) and every other
+address reads zero.
+
+The six counters are held in a distributed RAM of eight 32-bit entries and
+one adder brings them up to date in turn, one entry per cycle. Each counter
+collects its events between visits in a small sum (4 bits for the symbol,
+error and loss counters, 10 bits for ``FLAGGED_USERS``, 8 bits for
+``FIFO_OVERFLOWS``), and the largest sum between two visits (9, 765 and 130)
+stays below its range. A host read takes the read port for one cycle and the
+visit waits, so every counter is visited at least once in nine cycles.
+``COUNTER_CLEAR`` and a control reset mark every counter as cleared, and a
+cleared counter reads zero until its next visit writes its sum alone, so the
+RAM needs no reset. The trace marks an entry as written once the write
+pointer has passed it or wrapped.
+
 Clocks and resets
 -----------------
 
@@ -1312,15 +1335,21 @@ bound. The other routed bounds are not yet checked on the whole design.
      -
    * - rx_sclk
      - ctrl_clk
-     - symbol, header error, payload CRC error, framing loss, overflow events
+     - symbol, header error, payload CRC error, framing loss
      - ``pulse_sync`` each
      - 20 ns
      -
+   * - rx_sclk
+     - ctrl_clk
+     - running count of receiver overflow events
+     - ``handshake_sync``, 4 bits
+     - one ctrl_clk period
+     -
    * - core_clk
      - ctrl_clk
-     - overflow event of each lane
-     - ``pulse_sync`` each
-     - 20 ns
+     - running count of lane overflow events, four lanes together
+     - ``handshake_sync``, 6 bits
+     - one ctrl_clk period
      -
    * - rx_sclk, core_clk, tx_sclk
      - ctrl_clk
@@ -1333,9 +1362,15 @@ The ``async_fifo`` bound keeps the skew between the bits of a Gray pointer,
 and between the last pointer and the close that follows it two cycles later,
 within one cycle. A ``handshake_sync`` word is captured two destination
 cycles after its request. A ``pulse_sync`` passes at most one event per four
-destination cycles, so the receiver's overflow event, which can be asserted
-in consecutive cycles, is undercounted (see ``FIFO_OVERFLOWS`` in the
-interface manual).
+destination cycles, which the receiver's other events never exceed.
+
+The overflow events are counted at their source instead. The receiver counts
+a run of consecutive overflow cycles once, in four bits, and the lanes count
+their dropped users together in six bits. Neither count has a reset. Each is
+copied into ctrl_clk by a ``handshake_sync`` whose source is always valid, and
+the register bank adds the difference between successive copies. Copies are
+at most about 110 ns apart, in which the receiver can start at most 8 events
+and the lanes at most 40, both below the count ranges.
 
 Loss of clock or framing
 ------------------------

@@ -121,7 +121,8 @@ Unit benches
    * - ``make check-pins``
      - the LPF against the package database and the top-level ports, one
        rule per line of output
-     - 13 bad LPFs in ``tests/cases/pins``, each naming the rules it breaks
+     - 20 bad LPFs in ``tests/cases/pins``, each naming the rules it breaks,
+       seven of them for the ``PULLMODE`` and ``DRIVE`` rules
      - pass, every bad LPF fails with exactly its rules
    * - ``make sim-common``
      - ``async_fifo_tb`` with random drifting clocks, each side reset 20
@@ -194,8 +195,14 @@ Unit benches
      - pass, planted fault caught
    * - ``make txctrl-ctrl-tb``
      - SPI access to every register kind, events, interrupt, trace, resets in
-       mid-frame, an access in the first cycle after a reset
-     - one wrong value
+       mid-frame, an access in the first cycle after a reset, a receiver
+       overflow held for 40 cycles and lane overflows in one and in
+       successive cycles (``FIFO_OVERFLOWS`` 11), an event after resets of
+       the receiver and lanes, an incomplete report after a worst latency of
+       9,000, six counters with an event every cycle against host reads
+     - one wrong value, and the previous RTL, which fails four checks
+       (``FIFO_OVERFLOWS`` 21 and 22, ``STATUS`` bit 0, ``WORST_LATENCY``
+       0xFFFF)
      - pass, planted fault caught
    * - ``make flow-selftest``
      - the report parsers of synthesis, pack and place and route
@@ -750,5 +757,3 @@ Not covered
   image takes about 12 minutes.
 * No plant row is checked by ``sim-common``, ``txctrl-ctrl-tb``, ``lint-rtl``
   or ``make sim`` yet.
-* ``check-pins`` has no rule for ``PULLMODE`` or ``DRIVE``, so a dropped
-  pull-up on ``reset_n`` or ``spi_cs_n`` would not be caught.

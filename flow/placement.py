@@ -23,7 +23,11 @@ def group_of(cell_name, cell_type):
     if cell_type in ("IOLOGIC", "SIOLOGIC", "TRELLIS_IO"):
         return "io"
     if "." in cell_name:
-        return re.sub(r"\[\d+\]$", "[]", cell_name.split(".")[0])
+        first = cell_name.split(".")[0]
+        # lanes keep their index, so the floorplan shows where each one went
+        if first.startswith("lanes["):
+            return first
+        return re.sub(r"\[\d+\]$", "[]", first)
     return "top"
 
 

@@ -68,7 +68,7 @@ full records are in `runs/`.
 | No sample dropped at full load | 0 overflows and 0 lost users at full load; the two constructed buffer cases peak at 4,788 of 6,144 samples | `make sim-full`, `make idft-dev-sim` |
 | Clock or framing loss flagged, resumed without a host | clock stop and missed sync cases decode the next good header | `make sim` (`ci`, `sync_miss`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f | `runs/accuracy` |
-| Pinout on the stated banks and standards | 33 ports pass, 13 bad LPFs fail | `make check-pins` |
+| Pinout on the stated banks and standards | 33 ports pass, 20 bad LPFs fail | `make check-pins` |
 | MULT18X18D within 156 | 108 | `make synth` (`runs/synth`) |
 | DP16KD within 208 | 153 | `make synth` |
 | Planted faults caught | 6 of 6 rows | `make plants` |
@@ -108,23 +108,18 @@ full records are in `runs/`.
   and its input buffer uses 20 EBR per engine, four more than planned.
 - A core soft reset drops the user lists of the symbols in flight without
   sending lost packets for them. Rx and tx resets report their cut users.
-- `FIFO_OVERFLOWS` counts synchronizer pulses from the receiver and the four
-  lanes, which is neither samples nor users. A burst faster than the pulse
-  synchronizer can carry is undercounted.
-- `WORST_LATENCY` stays at 0xFFFF after any incomplete symbol (every reset or
-  link loss) until `COUNTER_CLEAR` is written.
-- `STATUS` bit 0 (core PLL locked) always reads 1, because the register bank
-  is itself held in reset without the core PLL. `RX_DELAY` of the forwarded
-  clock (0x0070) has no effect, because that clock runs on its dedicated
-  route.
+- `RX_DELAY` of the forwarded clock (0x0070) has no effect, because that
+  clock runs on its dedicated route.
+- Overflow events not yet copied into ctrl_clk when the control domain is
+  reset are lost. The count widths rest on a worked bound of about 110 ns
+  between copies, with simulation-only assertions that no sum wraps.
 - The lane's divider does not overlap the previous user's demapping, so a
   kept user costs M + 55 demapper cycles (up to 4,035 of 4,320 per symbol).
 - The receiver meets 200 MHz alone with no margin on one of four seeds
   (200.0 MHz).
 - `make plants` draws no line of `flow/synth.sh` or of the nextpnr commands,
   because only synthesis sees them, and plants nothing in `rtl/idft`,
-  `rtl/lane` or `rtl/top`. `check-pins` has no rule for `PULLMODE` or
-  `DRIVE`. `tb/txctrl_dev/run_tx.py` stops with a traceback instead of a
+  `rtl/lane` or `rtl/top`. `tb/txctrl_dev/run_tx.py` stops with a traceback instead of a
   FAIL summary when the bench binary itself fails.
 - The committed top-level cases go stale whenever a model changes; `make
   top-cases` rewrites them and `make sim` fails while they are stale.
