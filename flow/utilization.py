@@ -58,9 +58,10 @@ def main():
     if cells is None:
         cells = top_module(stat, args.top)["num_cells_by_type"]
 
-    # a CCU2C carry cell occupies two LUT4 sites
+    # a CCU2C carry cell occupies two LUT4 sites, and a TRELLIS_DPR16X4 six, four
+    # for its memory and two in the slice that drives its write port
     used = {
-        "LUT4": cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0),
+        "LUT4": cells.get("LUT4", 0) + 2 * cells.get("CCU2C", 0) + 6 * cells.get("TRELLIS_DPR16X4", 0),
         "TRELLIS_FF": cells.get("TRELLIS_FF", 0),
         "DP16KD": cells.get("DP16KD", 0),
         "MULT18X18D": cells.get("MULT18X18D", 0),
@@ -76,7 +77,8 @@ def main():
         if used[name] > limit:
             failed.append(name)
     print(f"{'LUT4 alone':<12} {cells.get('LUT4', 0):>8}   CCU2C {cells.get('CCU2C', 0)}  "
-          f"PFUMX {cells.get('PFUMX', 0)}  L6MUX21 {cells.get('L6MUX21', 0)}")
+          f"DPR16X4 {cells.get('TRELLIS_DPR16X4', 0)}  PFUMX {cells.get('PFUMX', 0)}  "
+          f"L6MUX21 {cells.get('L6MUX21', 0)}")
 
     return verdict(failed, args.known_miss, "utilization within the device")
 
