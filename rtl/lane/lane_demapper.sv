@@ -28,178 +28,182 @@ module lane_demapper
     output logic [49:0]  word_data,
     input  logic         word_ready
 );
-    localparam int DEPTH = 12;
+    // issue to llr register
+    localparam int DEPTH = 8;
+    // A sample is read only while the fifo held at most 6 words in the cycle before. Its
+    // words are written within 10 cycles and no 12 cycles write more than 8, so the fifo
+    // never holds more than 14.
+    localparam int ROOM_LIMIT = 7;
+
+    // crc-32/bzip2 steps, most significant bit first
+    function automatic logic [31:0] crc_bits(input logic [31:0] crc, input logic [29:0] bits,
+                                             input int count);
+        logic [31:0] value;
+        value = crc;
+        for (int position = count - 1; position >= 0; position--)
+            value = {value[30:0], 1'b0} ^ (value[31] ^ bits[position] ? 32'h04C1_1DB7 : 32'd0);
+        return value;
+    endfunction
+
+    // undoes six zero bits, for the zero samples that complete a user's last word
+    function automatic logic [31:0] crc_unshift(input logic [31:0] crc);
+        logic [31:0] value;
+        value = crc;
+        for (int step = 0; step < 6; step++)
+            value = {value[0], 31'((value ^ (value[0] ? 32'h04C1_1DB7 : 32'd0)) >> 1)};
+        return value;
+    endfunction
+
+    function automatic logic [3:0][31:0] crc_starts();
+        logic [3:0][31:0] starts;
+        for (int lane = 0; lane < 4; lane++)
+            starts[lane] = crc_bits('1, 30'({4'hA, 2'(lane)}), 6);
+        return starts;
+    endfunction
+
+    localparam logic [3:0][31:0] CRC_START = crc_starts();
 
     typedef enum logic [3:0] {
-        IDLE, ENTRY, DIVIDE, SETUP, HEADER, REPORT, STREAM, DRAIN, FLUSH, CHECKSUM, RELEASE
+        IDLE, ENTRY, DIVIDE, SETUP, REPORT, STREAM, DRAIN, PAD, CHECKSUM, RELEASE
     } state_t;
 
     state_t state;
-    /* verilator lint_off UNUSEDSIGNAL */
     entry_t entry;
-    /* verilator lint_on UNUSEDSIGNAL */
     logic   estimate_valid;
+    logic   header_loaded;
 
-    // local word fifo
-    logic [49:0] fifo_memory [32];
-    logic [5:0]  fifo_write, fifo_read;
-    logic [5:0]  fifo_count;
+    // word fifo
+    logic [49:0] fifo_memory [16];
+    logic [4:0]  fifo_write, fifo_read, fifo_count;
+    logic        fifo_push;
+    logic [49:0] fifo_word;
+    logic        room;
     assign fifo_count = fifo_write - fifo_read;
 
-    logic        push_valid;
-    logic        push_first, push_last, push_checksum;
-    logic [47:0] push_word;
-    // registered, so it may lag one write behind the count
-    logic        room;
-    always_ff @(posedge clk or negedge rst_n)
-        if (!rst_n)
-            room <= 1'b0;
-        else
-            room <= fifo_count < 6'd13;
-
-    // pushes pass two registers, the second holding the data part of the checksum update
-    logic        write_valid, write_first, write_last, write_checksum;
-    logic [47:0] write_word;
-    logic        store_valid, store_first, store_last, store_checksum;
-    logic [47:0] store_word;
-    logic [31:0] store_term;
-    logic [31:0] checksum;
+    always_ff @(posedge clk)
+        if (fifo_push)
+            fifo_memory[fifo_write[3:0]] <= fifo_word;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            write_valid    <= 1'b0;
-            write_first    <= 1'b0;
-            write_last     <= 1'b0;
-            write_checksum <= 1'b0;
-            write_word     <= '0;
-            store_valid    <= 1'b0;
-            store_first    <= 1'b0;
-            store_last     <= 1'b0;
-            store_checksum <= 1'b0;
-            store_word     <= '0;
-            store_term     <= '0;
-            fifo_write     <= '0;
-            checksum       <= '1;
+            fifo_write <= '0;
+            fifo_read  <= '0;
+            room       <= 1'b0;
         end else begin
-            write_valid    <= push_valid;
-            write_first    <= push_first;
-            write_last     <= push_last;
-            write_checksum <= push_checksum;
-            write_word     <= push_word;
-            store_valid    <= write_valid;
-            store_first    <= write_first;
-            store_last     <= write_last;
-            store_checksum <= write_checksum;
-            store_word     <= write_word;
-            store_term     <= crc_data(write_word);
-            // the checksum restarts after every checksum word, and symbol ends leave it alone
-            if (store_valid) begin
-                fifo_write <= fifo_write + 6'd1;
-                if (store_checksum)
-                    checksum <= '1;
-                else if (!(store_first && store_last))
-                    checksum <= crc_state(checksum) ^ store_term;
-            end
+            if (fifo_push)
+                fifo_write <= fifo_write + 5'd1;
+            if (word_valid && word_ready)
+                fifo_read <= fifo_read + 5'd1;
+            room <= fifo_count < 5'(ROOM_LIMIT);
         end
     end
-
-    always_ff @(posedge clk)
-        if (store_valid)
-            fifo_memory[fifo_write[4:0]] <= {store_first, store_last,
-                                             store_checksum ? {16'd0, ~checksum} : store_word};
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            fifo_read <= '0;
-        else if (word_valid && word_ready)
-            fifo_read <= fifo_read + 6'd1;
-    end
     assign word_valid = fifo_count != '0;
-    assign word_data  = fifo_memory[fifo_read[4:0]];
+    assign word_data  = fifo_memory[fifo_read[3:0]];
 
-    // packet words
-    logic [9:0]  word_count;
-    logic [10:0] size;
-    logic [11:0] packet_bits;
-    always_comb begin
-        unique case (entry.modulation)
-            2'd0:    packet_bits = (12'(entry.size12) << 3) + (12'(entry.size12) << 1);
-            2'd1:    packet_bits = (12'(entry.size12) << 4) + (12'(entry.size12) << 2);
-            default: packet_bits = (12'(entry.size12) << 5) - (12'(entry.size12) << 1);
-        endcase
+    // Per-user decode in one block RAM: the LLR word count by modulation and size on one
+    // port, read as the entry is taken, and the multiplier shift by factor exponent on the
+    // other, read as the divider finishes.
+    function automatic logic [17:0] decode_word(input int address);
+        int         twelves, modulation, exponent, shift;
+        logic [1:0] window;
+        if (address < 512) begin
+            twelves    = address % 128;
+            modulation = address / 128;
+            return 18'(modulation == 1 ? 5 * twelves : modulation == 0 ? (5 * twelves + 1) / 2
+                                                                       : (15 * twelves + 1) / 2);
+        end
+        exponent = -1 - (address % 256 >= 128 ? address % 256 - 256 : address % 256);
+        if (exponent <= 0) begin
+            window = 2'd0;
+            shift  = exponent < -16 ? 16 : -exponent;
+        end else if (exponent <= 17) begin
+            window = 2'd1;
+            shift  = 17 - exponent;
+        end else begin
+            window = 2'd2;
+            shift  = exponent >= 34 ? 0 : 34 - exponent;
+        end
+        // a shift of 16 is kept as zero to fit the port width
+        return {window, shift == 16 ? 16'd0 : 16'(1) << shift};
+    endfunction
+
+    logic [17:0] decode_table [1024];
+    initial begin
+        for (int address = 0; address < 1024; address++)
+            decode_table[address] = decode_word(address);
     end
-    assign word_count = 10'((packet_bits + 12'd3) >> 2);
-    assign size = (11'(entry.size12) << 3) + (11'(entry.size12) << 2);
 
-    logic [47:0] header_word, report_word, end_word;
-    assign header_word = {4'hA, lane_index, entry.stream, entry.index, entry.symbol, entry.modulation,
-                          entry.size12, entry.status,
-                          entry.status == 2'd0 ? word_count : 10'd0, 8'd0};
-    assign report_word = estimate_valid ? {4'hB, 1'b1, 1'b0, sinr, 2'd0, bias, 10'd0, sinr_raw}
-                                        : {4'hB, 44'd0};
-    assign end_word    = {8'hE0, 3'd0, entry.symbol, 29'd0};
+    logic [9:0]  count_word;
+    logic [17:0] shift_word;
+    always_ff @(posedge clk) begin
+        if (state == IDLE)
+            count_word <= decode_table[{1'b0, head_entry.modulation, head_entry.size12}][9:0];
+        if (state == DIVIDE)
+            shift_word <= decode_table[{2'b10, factor_shift}];
+    end
+
+    logic [9:0] word_count;
+    assign word_count = entry.status != 2'd0 ? 10'd0 : count_word[9:0];
+
+    // The header and report are sent as three 30-bit chunks behind six bits that the
+    // packer and the crc take as preset, so every later chunk is one sample of 64QAM.
+    logic [29:0] header_chunk, joint_chunk, report_chunk;
+    assign header_chunk = {entry.stream, entry.index, entry.symbol, entry.modulation, entry.size12,
+                           entry.status, word_count[9:4]};
+    assign joint_chunk  = {word_count[3:0], 8'd0, 4'hB, estimate_valid, 1'b0,
+                           estimate_valid ? sinr : 10'd0, 2'd0};
+    assign report_chunk = estimate_valid ? {bias, 10'd0, sinr_raw} : 30'd0;
 
     // sample issue
-    logic [10:0] issued;
+    logic [3:0]  issued;
+    logic [6:0]  twelves;
     logic [10:0] beat;
     logic        issue;
+    logic [DEPTH-1:0] flight;
     assign issue = state == STREAM && room;
     assign buffer_address = beat;
 
-    // per-user constants
-    logic [16:0]        mantissa;
-    logic [5:0]         right;
-    logic [18:0]        overflow_mask;
-    logic [26:0]        gain2, gain4, gain6;
-    logic [13:0]        small2, small6, small10, small12;
-    logic               gain_big;
-    logic [3:0]         clip;
-    logic [1:0]         modulation;
+    logic pad_user;
+    logic last_sample;
+    assign last_sample = twelves == 7'd1 && issued == 4'd11;
 
-    // packer state
-    logic [47:0] packed_bits;
-    logic [5:0]  fill;
-    logic        packer_valid, emit_valid;
-    logic [47:0] packer_word;
-    logic [75:0] emit_bits;
-    logic [4:0]  emit_offset;
-    logic [DEPTH-1:0] flight;
-
+    // chunk loads from the state machine
+    logic        load_chunk, load_checksum, load_end, preset;
+    logic [29:0] load_data;
     always_comb begin
-        push_valid    = 1'b0;
-        push_first    = 1'b0;
-        push_last     = 1'b0;
-        push_checksum = 1'b0;
-        push_word     = packer_word;
+        load_chunk    = 1'b0;
+        load_checksum = 1'b0;
+        load_end      = 1'b0;
+        load_data     = '0;
         unique case (state)
             ENTRY: begin
-                if (entry.symbol_end && room) begin
-                    push_valid = 1'b1;
-                    push_first = 1'b1;
-                    push_last  = 1'b1;
-                    push_word  = end_word;
-                end
+                if (entry.symbol_end)
+                    load_end = room;
+                else
+                    load_chunk = room && !header_loaded;
+                load_data = header_chunk;
             end
-            HEADER: begin
-                push_valid = room;
-                push_first = 1'b1;
-                push_word  = header_word;
+            SETUP: begin
+                load_chunk = room;
+                load_data  = joint_chunk;
             end
             REPORT: begin
-                push_valid = room;
-                push_word  = report_word;
+                load_chunk = room;
+                load_data  = report_chunk;
             end
-            STREAM, DRAIN, FLUSH: push_valid = packer_valid;
-            CHECKSUM: begin
-                push_valid    = room;
-                push_last     = 1'b1;
-                push_checksum = 1'b1;
+            DRAIN: begin
+                load_chunk    = flight == '0 && room && pad_user;
+                load_checksum = flight == '0 && room && !pad_user;
             end
+            PAD: load_checksum = room;
+            CHECKSUM: load_checksum = room;
             default: ;
         endcase
     end
+    assign preset = state == ENTRY && load_chunk;
 
-    assign divide_start  = state == ENTRY && !entry.symbol_end && entry.status == 2'd0 && head_done;
+    assign divide_start  = state == ENTRY && !entry.symbol_end && entry.status == 2'd0 && head_done
+                           && (header_loaded || room);
     assign pop           = state == RELEASE;
     assign release_valid = state == RELEASE && !entry.symbol_end && entry.status == 2'd0;
     assign release_size  = entry.size12;
@@ -209,91 +213,71 @@ module lane_demapper
             state          <= IDLE;
             entry          <= '0;
             estimate_valid <= 1'b0;
+            header_loaded  <= 1'b0;
             issued         <= '0;
+            twelves        <= '0;
             beat           <= '0;
         end else begin
             unique case (state)
                 IDLE: begin
+                    estimate_valid <= 1'b0;
+                    header_loaded  <= 1'b0;
                     if (head_valid) begin
                         entry <= head_entry;
                         state <= ENTRY;
                     end
                 end
                 ENTRY: begin
-                    estimate_valid <= 1'b0;
+                    if (load_chunk)
+                        header_loaded <= 1'b1;
                     if (entry.symbol_end) begin
                         if (room)
                             state <= RELEASE;
-                    end else if (entry.status != 2'd0) begin
-                        state <= HEADER;
-                    end else if (head_done) begin
-                        state <= DIVIDE;
+                    end else if (header_loaded || room) begin
+                        if (entry.status != 2'd0)
+                            state <= SETUP;
+                        else if (head_done)
+                            state <= DIVIDE;
                     end
                 end
-                DIVIDE: if (divide_done) state <= SETUP;
-                SETUP: begin
-                    estimate_valid <= 1'b1;
-                    state <= HEADER;
+                DIVIDE: begin
+                    if (divide_done) begin
+                        estimate_valid <= 1'b1;
+                        state <= SETUP;
+                    end
                 end
-                HEADER: if (room) state <= REPORT;
+                SETUP: if (room) state <= REPORT;
                 REPORT: begin
                     if (room) begin
-                        issued <= '0;
-                        beat   <= entry.base;
-                        state  <= estimate_valid ? STREAM : CHECKSUM;
+                        issued  <= '0;
+                        twelves <= entry.size12;
+                        beat    <= entry.base;
+                        state   <= estimate_valid ? STREAM : CHECKSUM;
                     end
                 end
                 STREAM: begin
                     if (issue) begin
-                        issued <= issued + 11'd1;
+                        issued <= issued == 4'd11 ? 4'd0 : issued + 4'd1;
+                        if (issued == 4'd11)
+                            twelves <= twelves - 7'd1;
                         if (issued[1:0] == 2'd3)
                             beat <= beat == 11'(BUFFER_BEATS - 1) ? '0 : beat + 11'd1;
-                        if (issued == size - 11'd1)
+                        if (last_sample)
                             state <= DRAIN;
                     end
                 end
-                DRAIN: if (flight == '0 && !emit_valid && !packer_valid) state <= FLUSH;
-                FLUSH: if (fill == '0 && !emit_valid && !packer_valid) state <= CHECKSUM;
-                CHECKSUM: if (room) state <= RELEASE;
+                DRAIN: begin
+                    if (load_chunk)
+                        state <= PAD;
+                    else if (load_checksum)
+                        state <= RELEASE;
+                end
+                PAD, CHECKSUM: if (room) state <= RELEASE;
                 RELEASE: state <= IDLE;
                 default: state <= IDLE;
             endcase
         end
     end
-
-
-    // the shift is applied as a right shift of the product times 256, and an overflow
-    // shows in the product bits that the shift would move above bit 26
-    always_ff @(posedge clk) begin
-        if (state == SETUP) begin
-            logic signed [8:0] amount;
-            amount = 9'sd7 - 9'(factor_shift);
-            mantissa   <= factor_mantissa;
-            clip       <= entry.clip;
-            modulation <= entry.modulation;
-            if (factor_shift > 8'sd7) begin
-                right         <= '0;
-                overflow_mask <= '1;
-            end else begin
-                right <= amount > 9'sd42 ? 6'd42 : 6'(amount);
-                for (int j = 0; j < 19; j++)
-                    overflow_mask[j] <= 9'(j) >= amount + 9'sd2;
-            end
-            gain2    <= 27'(gain) << 1;
-            gain4    <= 27'(gain) << 2;
-            gain6    <= (27'(gain) << 2) + (27'(gain) << 1);
-            small2   <= 14'(gain[9:0]) << 1;
-            small6   <= (14'(gain[9:0]) << 2) + (14'(gain[9:0]) << 1);
-            small10  <= (14'(gain[9:0]) << 3) + (14'(gain[9:0]) << 1);
-            small12  <= (14'(gain[9:0]) << 3) + (14'(gain[9:0]) << 2);
-            gain_big <= gain[23:10] != '0;
-        end
-    end
-
-    // sample pipeline
-    logic [1:0]  lane1, lane1b;
-    logic signed [17:0] sample_i2, sample_q2;
-    logic signed [35:0] product [2];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -302,237 +286,312 @@ module lane_demapper
             flight <= {flight[DEPTH-2:0], issue};
     end
 
+    // per-user constants
+    logic [16:0]        factor_low;
+    logic [15:0]        factor_high;
+    logic [1:0]         window;
+    logic signed [24:0] gain_less;
+    logic signed [27:0] gain6_less;
+    logic               factor_load;
+
+    logic signed [17:0] sample [2];
+    logic signed [35:0] product_low [2], product_high [2];
+
+    // c 2^f is applied as y (c 2^s) 2^-17w, with s from 0 to 16 and w from 0 to 2, so the
+    // multipliers do the fine shift. c 2^s is formed on the I multiplier during the report.
     always_ff @(posedge clk) begin
-        lane1  <= issued[1:0];
-        lane1b <= lane1;
-        sample_i2 <= buffer_data[36*lane1b + 18 +: 18];
-        sample_q2 <= buffer_data[36*lane1b +: 18];
-        product[0] <= sample_i2 * signed'({1'b0, mantissa});
-        product[1] <= sample_q2 * signed'({1'b0, mantissa});
+        if (state == DIVIDE)
+            gain_less <= signed'(25'(gain)) - 25'sd1;
+        if (state == SETUP) begin
+            window     <= shift_word[17:16];
+            factor_low <= {shift_word[15:0] == '0, shift_word[15:0]};
+            gain6_less <= signed'(28'(gain) << 2) + 28'(signed'({gain_less, 1'b1}));
+            pad_user   <= estimate_valid && entry.modulation != 2'd1 && entry.size12[0];
+        end else if (factor_load) begin
+            factor_low  <= product_low[0][16:0];
+            factor_high <= product_low[0][32:17];
+        end
     end
 
-    // scaling, coarse and fine shift
-    logic signed [33:0] coarse5 [2];
-    logic               overflow5 [2], negative5 [2];
-    logic signed [26:0] shifted6 [2];
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            factor_load <= 1'b0;
+        else
+            factor_load <= state == REPORT && room && estimate_valid;
+    end
+
+    // sample pipeline
+    logic [1:0] lane1, lane2;
     always_ff @(posedge clk) begin
-        for (int d = 0; d < 2; d++) begin
-            logic signed [42:0] widened;
-            widened = {product[d][34:0], 8'd0};
-            coarse5[d]   <= 34'(widened >>> {right[5:3], 3'd0});
-            overflow5[d] <= |((product[d][34:16] ^ {19{product[d][35]}}) & overflow_mask);
-            negative5[d] <= product[d][35];
+        lane1 <= issued[1:0];
+        lane2 <= lane1;
+        if (state == SETUP) begin
+            sample[0] <= 18'(factor_mantissa);
+        end else if (flight[1]) begin
+            sample[0] <= buffer_data[36*lane2 + 18 +: 18];
+            sample[1] <= buffer_data[36*lane2 +: 18];
         end
         for (int d = 0; d < 2; d++) begin
-            if (overflow5[d])
-                shifted6[d] <= negative5[d] ? {1'b1, 26'd0} : {1'b0, {26{1'b1}}};
+            product_low[d]  <= sample[d] * signed'({1'b0, factor_low});
+            product_high[d] <= sample[d] * signed'({2'b0, factor_high});
+        end
+    end
+
+    // The window of y c 2^s is folded to T = t XOR sign, so a = (T + 1) >> 1 and every
+    // distance a - kG is (T - (2kG - 1)) >> 1, one adder each. Above the limit T is set
+    // to 2^25 - 2, which gives a = 2^24 - 1.
+    logic [25:0] folded5 [2];
+    logic        negative5 [2];
+    always_ff @(posedge clk) begin
+        for (int d = 0; d < 2; d++) begin
+            logic signed [33:0] upper;
+            logic signed [50:0] whole;
+            logic [26:0]        scaled;
+            logic               overflow;
+            upper = 34'(product_high[d]) + 34'(signed'(product_low[d][34:17]));
+            whole = {upper, product_low[d][16:0]};
+            unique case (window)
+                2'd0: begin
+                    scaled   = whole[26:0];
+                    overflow = whole[50:26] != '0 && whole[50:26] != '1;
+                end
+                2'd1: begin
+                    scaled   = whole[43:17];
+                    overflow = whole[50:43] != '0 && whole[50:43] != '1;
+                end
+                default: begin
+                    scaled   = 27'(signed'(whole[50:34]));
+                    overflow = 1'b0;
+                end
+            endcase
+            scaled = scaled ^ {27{whole[50]}};
+            negative5[d] <= whole[50];
+            if (overflow || scaled[25] || scaled[24:0] == '1)
+                folded5[d] <= 26'h1FF_FFFE;
             else
-                shifted6[d] <= 27'(coarse5[d] >>> right[2:0]);
+                folded5[d] <= scaled[25:0];
         end
     end
 
-    // u rounds half up from the value at twice its scale, and a is its magnitude, so one
-    // adder serves both
-    logic [23:0] magnitude7 [2];
-    logic        negative7 [2];
+    // distances to 2G, 4G and 6G, kept to 11 bits with a flag for the rest
+    logic [10:0]        small6 [2];
+    logic               big6 [2], negative6 [2];
+    logic [2:0]         above6 [2], exact6 [2];
+    logic signed [10:0] distance6 [2][3];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
-            logic [26:0] folded, half;
-            folded = shifted6[d] ^ {27{shifted6[d][26]}};
-            half   = 27'((28'(folded) + 28'd1) >> 1);
-            negative7[d]  <= shifted6[d][26];
-            magnitude7[d] <= half[26:24] != '0 ? 24'hFFFFFF : half[23:0];
+            logic signed [28:0] twice [3];
+            twice[0] = signed'(29'(folded5[d])) - 29'(signed'({gain_less, 2'b11}));
+            twice[1] = signed'(29'(folded5[d])) - 29'(signed'({gain_less, 3'b111}));
+            twice[2] = signed'(29'(folded5[d])) - 29'(signed'({gain6_less, 1'b1}));
+            for (int m = 0; m < 3; m++) begin
+                above6[d][m]    <= !twice[m][28];
+                exact6[d][m]    <= twice[m][28:11] == '0 || twice[m][28:11] == '1;
+                distance6[d][m] <= twice[m][11:1];
+            end
+            small6[d]    <= folded5[d][10:0];
+            big6[d]      <= folded5[d][25:11] != '0 || folded5[d][10:0] == '1;
+            negative6[d] <= negative5[d];
         end
     end
 
-    // distances to the region limits, and the small operands
-    logic signed [27:0] distance2_8 [2], distance4_8 [2], distance6_8 [2];
-    logic [11:0] small_a8 [2];
-    logic [13:0] triple_a8 [2];
-    logic        big_a8 [2], negative8 [2];
+    // LLR terms in units of 2^-6, each as a value to negate or not, and a flag that forces
+    // the clip level when a cut operand was involved. In region r the sign bit is
+    // (r + 1)(a - rG), which is a, a + d2, 3 d2 or 2 d2 + 2 d4.
+    logic signed [12:0] term7 [2][3];
+    logic               negate7 [2][3], high7 [2][3], low7 [2][3];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
-            distance2_8[d] <= signed'(28'(magnitude7[d])) - signed'({1'b0, gain2});
-            distance4_8[d] <= signed'(28'(magnitude7[d])) - signed'({1'b0, gain4});
-            distance6_8[d] <= signed'(28'(magnitude7[d])) - signed'({1'b0, gain6});
-            small_a8[d]    <= magnitude7[d][11:0];
-            triple_a8[d]   <= 14'(magnitude7[d][11:0]) + (14'(magnitude7[d][11:0]) << 1);
-            big_a8[d]      <= magnitude7[d][23:12] != '0;
-            negative8[d]   <= negative7[d];
-        end
-    end
+            logic        qam16, outer2, outer4, outer6, cut;
+            logic [10:0] first, second;
+            qam16  = entry.modulation == 2'd1;
+            outer2 = above6[d][0] && entry.modulation != 2'd0;
+            outer4 = above6[d][1] && entry.modulation[1];
+            outer6 = above6[d][2] && entry.modulation[1];
 
-    function automatic logic signed [11:0] limit12(input logic signed [27:0] value);
-        if (value[27:11] != '0 && value[27:11] != '1)
-            return value[27] ? -12'sd2048 : 12'sd2047;
-        return value[11:0];
-    endfunction
+            // sign bit
+            first  = outer4 ? {distance6[d][0][9:0], 1'b0} : {1'b0, small6[d][10:1]};
+            second = outer6 ? {distance6[d][1][9:0], 1'b0} : outer2 ? {1'b0, distance6[d][0][9:0]} : 11'd0;
+            term7[d][0]   <= 13'(first) + 13'(second) + 13'(!outer4 && small6[d][0]);
+            negate7[d][0] <= negative6[d];
+            high7[d][0]   <= big6[d] && !negative6[d];
+            low7[d][0]    <= big6[d] && negative6[d];
 
-    // region, sign-bit term and outer second-bit term
-    logic [1:0]         region9 [2];
-    logic signed [11:0] distance2_9 [2], distance4_9 [2], distance6_9 [2];
-    logic signed [15:0] sign_term9 [2], outer_term9 [2];
-    logic               sign_big9 [2], outer_big9 [2], negative9 [2];
-    always_ff @(posedge clk) begin
-        for (int d = 0; d < 2; d++) begin
-            logic [1:0]  region;
-            logic [15:0] scaled, offset;
-            unique case (modulation)
-                2'd0:    region = 2'd0;
-                2'd1:    region = 2'(!distance2_8[d][27]);
-                default: region = 2'(!distance2_8[d][27]) + 2'(!distance4_8[d][27]) + 2'(!distance6_8[d][27]);
-            endcase
-            unique case (region)
-                2'd0: begin scaled = 16'(small_a8[d]);       offset = '0; end
-                2'd1: begin scaled = 16'(small_a8[d]) << 1;  offset = 16'(small2); end
-                2'd2: begin scaled = 16'(triple_a8[d]);      offset = 16'(small6); end
-                default: begin scaled = 16'(small_a8[d]) << 2; offset = 16'(small12); end
-            endcase
-            region9[d]     <= region;
-            sign_term9[d]  <= signed'(scaled - offset);
-            sign_big9[d]   <= big_a8[d] || (region != 2'd0 && gain_big);
-            outer_term9[d] <= signed'(16'(distance2_8[d][27] ? small6 : small10) - (16'(small_a8[d]) << 1));
-            outer_big9[d]  <= gain_big || (!distance2_8[d][27] && big_a8[d]);
-            negative9[d]   <= negative8[d];
-            distance2_9[d] <= limit12(distance2_8[d]);
-            distance4_9[d] <= limit12(distance4_8[d]);
-            distance6_9[d] <= limit12(distance6_8[d]);
-        end
-    end
-
-    // each llr is w or -w in units of 2^-6, or forced to a clip level when the small
-    // operands were cut
-    logic signed [15:0] term10 [2][3];
-    logic               negate10 [2][3], high10 [2][3], low10 [2][3];
-    always_ff @(posedge clk) begin
-        for (int d = 0; d < 2; d++) begin
-            term10[d][0]   <= sign_term9[d];
-            negate10[d][0] <= negative9[d];
-            high10[d][0]   <= sign_big9[d] && !negative9[d];
-            low10[d][0]    <= sign_big9[d] && negative9[d];
-
-            high10[d][1] <= 1'b0;
-            low10[d][1]  <= 1'b0;
-            if (modulation != 2'd2 || region9[d] == 2'd1 || region9[d] == 2'd2) begin
-                term10[d][1]   <= 16'(modulation == 2'd2 ? distance4_9[d] : distance2_9[d]);
-                negate10[d][1] <= 1'b1;
+            // second bit, negated
+            if (qam16) begin
+                term7[d][1] <= 13'(distance6[d][0]);
+                cut = !exact6[d][0];
             end else begin
-                term10[d][1]   <= outer_term9[d];
-                negate10[d][1] <= 1'b0;
-                high10[d][1]   <= outer_big9[d] && region9[d] == 2'd0;
-                low10[d][1]    <= outer_big9[d] && region9[d] == 2'd3;
+                term7[d][1] <= 13'(distance6[d][1]) + (!above6[d][0] ? 13'(distance6[d][0])
+                                                      : above6[d][2] ? 13'(distance6[d][2]) : 13'sd0);
+                cut = !exact6[d][1] || (!above6[d][0] && !exact6[d][0]) || (above6[d][2] && !exact6[d][2]);
             end
+            negate7[d][1] <= 1'b1;
+            high7[d][1]   <= cut && !(qam16 ? above6[d][0] : above6[d][1]);
+            low7[d][1]    <= cut && (qam16 ? above6[d][0] : above6[d][1]);
 
-            term10[d][2]   <= 16'(region9[d][1] ? distance6_9[d] : distance2_9[d]);
-            negate10[d][2] <= region9[d][1];
-            high10[d][2]   <= 1'b0;
-            low10[d][2]    <= 1'b0;
+            // third bit
+            term7[d][2]   <= 13'(above6[d][1] ? distance6[d][2] : distance6[d][0]);
+            negate7[d][2] <= above6[d][1];
+            cut = above6[d][1] ? !exact6[d][2] : !exact6[d][0];
+            high7[d][2]   <= cut && (above6[d][1] ? !above6[d][2] : above6[d][0]);
+            low7[d][2]    <= cut && (above6[d][1] ? above6[d][2] : !above6[d][0]);
         end
     end
 
-    // round, then clip to five bits
-    logic signed [10:0] rounded11 [2][3];
-    logic               high11 [2][3], low11 [2][3];
-    always_ff @(posedge clk) begin
-        for (int d = 0; d < 2; d++) begin
-            for (int b = 0; b < 3; b++) begin
-                logic signed [15:0] flipped;
-                flipped = term10[d][b] ^ {16{negate10[d][b]}};
-                rounded11[d][b] <= 11'((17'(flipped) + 17'd32 + 17'(negate10[d][b])) >> 6);
-                high11[d][b]    <= high10[d][b];
-                low11[d][b]     <= low10[d][b];
-            end
-        end
-    end
+    // round, then clip to five bits, using -floor((v + 32) / 64) = ~floor((v - 33) / 64)
+    // for a negated value
+    // The clip level is at least 1, because the front end takes 0 as 1. A level of 0
+    // would give a floor of 0 here and let negative LLRs through.
+    logic [3:0] clip_floor;
+    logic [4:0] clip_low;
+    assign clip_floor = 4'(5'd16 - 5'(entry.clip));
+    assign clip_low   = 5'(-{1'b0, entry.clip});
 
-    logic [4:0] llr12 [2][3];
+    logic [4:0] llr8 [2][3];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
             for (int b = 0; b < 3; b++) begin
-                logic signed [10:0] value;
-                logic               positive, in_range;
-                value    = rounded11[d][b];
-                positive = !value[10];
-                in_range = positive ? value[9:4] == '0 && value[3:0] <= clip
-                                    : value[9:4] == '1 && 5'(-value[4:0]) <= {1'b0, clip};
-                if (high11[d][b])
-                    llr12[d][b] <= {1'b0, clip};
-                else if (low11[d][b])
-                    llr12[d][b] <= 5'(-{1'b0, clip});
-                else if (in_range)
-                    llr12[d][b] <= value[4:0];
+                logic [7:0] value;
+                logic       narrow, over, under;
+                value = 8'((14'(term7[d][b]) + (negate7[d][b] ? -14'sd33 : 14'sd32)) >>> 6)
+                        ^ {8{negate7[d][b]}};
+                narrow = value[7:4] == '0 || value[7:4] == '1;
+                over   = narrow ? !value[4] && value[3:0] > entry.clip : !value[7];
+                under  = narrow ? value[4] && value[3:0] < clip_floor : value[7];
+                if (high7[d][b] || (!low7[d][b] && over))
+                    llr8[d][b] <= {1'b0, entry.clip};
+                else if (low7[d][b] || under)
+                    llr8[d][b] <= clip_low;
                 else
-                    llr12[d][b] <= positive ? {1'b0, clip} : 5'(-{1'b0, clip});
+                    llr8[d][b] <= value[4:0];
             end
         end
     end
 
-    // packer, with the fill of the next sample kept ahead of time
-    logic [29:0] sample_bits;
+    // samples to 30-bit chunks, three QPSK samples or one and a half 16QAM samples each
+    logic [9:0]  sample10;
+    logic [19:0] sample20;
+    logic [29:0] sample30;
+    assign sample10 = {llr8[0][0], llr8[1][0]};
+    assign sample20 = {sample10, llr8[0][1], llr8[1][1]};
+    assign sample30 = {sample20, llr8[0][2], llr8[1][2]};
+
+    logic [19:0] hold;
+    logic [1:0]  phase;
+    logic        group_valid;
+    logic [29:0] group;
     always_comb begin
-        unique case (modulation)
-            2'd0:    sample_bits = {20'd0, llr12[0][0], llr12[1][0]};
-            2'd1:    sample_bits = {10'd0, llr12[0][0], llr12[1][0], llr12[0][1], llr12[1][1]};
-            default: sample_bits = {llr12[0][0], llr12[1][0], llr12[0][1], llr12[1][1], llr12[0][2], llr12[1][2]};
+        unique case (entry.modulation)
+            2'd0: begin
+                group_valid = phase == 2'd2;
+                group       = {hold, sample10};
+            end
+            2'd1: begin
+                group_valid = phase != 2'd0;
+                group       = phase == 2'd1 ? {hold, sample20[19:10]} : {hold[9:0], sample20};
+            end
+            default: begin
+                group_valid = 1'b1;
+                group       = sample30;
+            end
         endcase
     end
 
-    logic [5:0] width;
-    logic [6:0] fill_ahead;
-    assign width = entry.modulation == 2'd0 ? 6'd10 : entry.modulation == 2'd1 ? 6'd20 : 6'd30;
-
-    // the word is shifted out of a register of its own, to keep the shifter off the
-    // packer's feedback path
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            packer_valid <= 1'b0;
-            packer_word  <= '0;
-        end else begin
-            packer_valid <= emit_valid;
-            packer_word  <= 48'(emit_bits >> {emit_offset, 1'b0});
+    always_ff @(posedge clk) begin
+        if (state == SETUP)
+            phase <= '0;
+        else if (flight[DEPTH-1])
+            phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
+        if (flight[DEPTH-1]) begin
+            hold[9:0]   <= entry.modulation == 2'd0 ? sample10 : sample20[9:0];
+            hold[19:10] <= entry.modulation == 2'd0 ? hold[9:0] : sample20[19:10];
         end
     end
 
-    // the last word of a user is completed with zero samples, so the word is always taken
-    // at an even offset below 30 and no second shifter is needed
-    logic pad;
-    assign pad = state == FLUSH && fill != '0 && room;
-
+    // chunk stage
+    logic        chunk_valid, chunk_checksum, chunk_end;
+    logic [29:0] chunk;
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            packed_bits  <= '0;
-            fill         <= '0;
-            fill_ahead   <= '0;
-            emit_valid   <= 1'b0;
+            chunk_valid    <= 1'b0;
+            chunk_checksum <= 1'b0;
+            chunk_end      <= 1'b0;
         end else begin
-            logic [77:0] next_bits;
-            logic [5:0]  next_fill;
-            emit_valid <= 1'b0;
-            if (state == SETUP) begin
-                fill       <= '0;
-                fill_ahead <= 7'(width);
-            end else if (flight[DEPTH-1] || pad) begin
-                unique case (modulation)
-                    2'd0:    next_bits = {20'd0, packed_bits, 10'd0};
-                    2'd1:    next_bits = {10'd0, packed_bits, 20'd0};
-                    default: next_bits = {packed_bits, 30'd0};
-                endcase
-                if (!pad)
-                    next_bits = next_bits | 78'(sample_bits);
-                packed_bits <= next_bits[47:0];
-                if (fill_ahead >= 7'd48) begin
-                    logic [5:0] offset;
-                    offset = 6'(fill_ahead - 7'd48);
-                    emit_valid  <= 1'b1;
-                    emit_bits   <= next_bits[75:0];
-                    emit_offset <= offset[5:1];
-                    next_fill    = pad ? 6'd0 : 6'(offset);
-                end else begin
-                    next_fill    = 6'(fill_ahead);
-                end
-                fill       <= next_fill;
-                fill_ahead <= 7'(next_fill) + 7'(width);
+            chunk_valid    <= load_chunk || (flight[DEPTH-1] && group_valid);
+            chunk_checksum <= load_checksum;
+            chunk_end      <= load_end;
+        end
+    end
+    always_ff @(posedge clk)
+        chunk <= load_chunk ? load_data : group;
+
+    // The packer takes a half word from the pending bits and each chunk, two when they fill
+    // 48 bits, and pairs the halves into words.
+    logic [17:0] pending;
+    logic [1:0]  pending_sixes;
+    logic        half_valid;
+    logic [23:0] half;
+    logic        first_pending;
+    logic [47:0] joined;
+    logic [23:0] upper_half;
+    logic        emit;
+    logic [47:0] emitted;
+    assign joined = {pending, chunk};
+    always_comb begin
+        unique case (pending_sixes)
+            2'd0:    upper_half = joined[29:6];
+            2'd1:    upper_half = joined[35:12];
+            2'd2:    upper_half = joined[41:18];
+            default: upper_half = joined[47:24];
+        endcase
+    end
+    assign emit    = chunk_valid && (half_valid || pending_sixes == 2'd3);
+    assign emitted = half_valid ? {half, upper_half} : {upper_half, joined[23:0]};
+
+    always_ff @(posedge clk) begin
+        if (preset) begin
+            pending[5:0]  <= {4'hA, lane_index};
+            pending_sixes <= 2'd1;
+            half_valid    <= 1'b0;
+        end else if (chunk_valid) begin
+            pending       <= joined[17:0];
+            pending_sixes <= pending_sixes + 2'd1;
+            if (pending_sixes != 2'd3) begin
+                half       <= upper_half;
+                half_valid <= !half_valid;
+            end else if (half_valid) begin
+                half <= joined[23:0];
             end
         end
+    end
+
+    // crc over the chunks, restarted with the preset bits
+    logic [31:0] crc, crc_final;
+    always_ff @(posedge clk) begin
+        if (preset)
+            crc <= CRC_START[lane_index];
+        else if (chunk_valid)
+            crc <= crc_bits(crc, chunk, 30);
+    end
+    assign crc_final = pad_user ? crc_unshift(crc) : crc;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            first_pending <= 1'b0;
+        else if (preset)
+            first_pending <= 1'b1;
+        else if (emit)
+            first_pending <= 1'b0;
+    end
+
+    assign fifo_push = emit || chunk_checksum || chunk_end;
+    always_comb begin
+        if (chunk_end)
+            fifo_word = {2'b11, 8'hE0, 3'd0, entry.symbol, 29'd0};
+        else if (chunk_checksum)
+            fifo_word = {2'b01, 16'd0, ~crc_final};
+        else
+            fifo_word = {first_pending, 1'b0, emitted};
     end
 endmodule

@@ -13,44 +13,39 @@ module lane_writer (
 
     output logic        event_flagged_user
 );
-    typedef enum logic [1:0] { PASS, DISCARD, LOST_CHECKSUM, LOST_SEND } state_t;
+    // one hot, so the output select is a single state bit
+    typedef enum logic [3:0] {
+        PASS = 4'b0001, DISCARD = 4'b0010, LOST_CHECKSUM = 4'b0100, LOST_SEND = 4'b1000
+    } state_t;
 
     state_t      state;
     logic        in_packet;
     logic [27:0] cut_header;
     logic [6:0]  bit_count;
     logic [31:0] checksum;
-    logic [1:0]  lost_word;
+    // one hot, header, report and checksum of the lost packet
+    logic [2:0]  sending;
 
-    logic [47:0] lost_header, lost_report;
-    assign lost_header = {cut_header, 2'd2, 10'd0, 8'd0};
-    assign lost_report = {4'hB, 44'd0};
+    // The count runs from 123 down to 28 over the lost header and report, so the cut
+    // header bits sit at counts 123 to 96 and are picked by the low five bits.
+    logic data_bit;
+    always_comb begin
+        if (bit_count[6:5] == 2'd3)
+            data_bit = cut_header[bit_count[4:0]];
+        else
+            data_bit = bit_count == 7'd95 || bit_count == 7'd75 || bit_count == 7'd73 || bit_count == 7'd72;
+    end
 
     logic first, last;
     assign first = word_data[49];
     assign last  = word_data[48];
 
-    always_comb begin
-        packet_valid = 1'b0;
-        packet_data  = word_data;
-        word_ready   = 1'b0;
-        unique case (state)
-            PASS: begin
-                packet_valid = word_valid && packet_open;
-                word_ready   = packet_open && packet_ready;
-            end
-            DISCARD: word_ready = 1'b1;
-            LOST_SEND: begin
-                packet_valid = packet_open;
-                unique case (lost_word)
-                    2'd0:    packet_data = {2'b10, lost_header};
-                    2'd1:    packet_data = {2'b00, lost_report};
-                    default: packet_data = {2'b01, 16'd0, ~checksum};
-                endcase
-            end
-            default: ;
-        endcase
-    end
+    assign packet_valid = state[0] ? word_valid && packet_open : state[3] && packet_open;
+    assign word_ready   = state[0] ? packet_open && packet_ready : state[1];
+    assign packet_data  = state[0] ? word_data
+                        : {sending[0], sending[2], sending[1] ? 4'hB : 4'h0, 44'd0}
+                          | (sending[0] ? {2'b00, cut_header, 2'd2, 18'd0} : 50'd0)
+                          | (sending[2] ? {18'd0, ~checksum} : 50'd0);
 
     // a packet cut by a closing fifo is replaced by a lost packet once the fifo reopens
     always_ff @(posedge clk or negedge rst_n) begin
@@ -60,7 +55,7 @@ module lane_writer (
             cut_header         <= '0;
             bit_count          <= '0;
             checksum           <= '1;
-            lost_word          <= '0;
+            sending            <= '0;
             event_flagged_user <= 1'b0;
         end else begin
             event_flagged_user <= 1'b0;
@@ -81,29 +76,26 @@ module lane_writer (
                 end
                 DISCARD: begin
                     if (word_valid && last) begin
-                        bit_count <= '0;
+                        bit_count <= 7'd123;
                         checksum  <= '1;
                         state     <= LOST_CHECKSUM;
                     end
                 end
                 LOST_CHECKSUM: begin
-                    logic data_bit;
-                    data_bit = bit_count < 7'd48 ? lost_header[6'(7'd47 - bit_count)]
-                                                 : lost_report[6'(7'd95 - bit_count)];
                     checksum  <= {checksum[30:0], 1'b0} ^ (checksum[31] ^ data_bit ? 32'h04C1_1DB7 : 32'd0);
-                    bit_count <= bit_count + 7'd1;
-                    if (bit_count == 7'd95) begin
-                        lost_word <= '0;
-                        state     <= LOST_SEND;
+                    bit_count <= bit_count - 7'd1;
+                    if (bit_count == 7'd28) begin
+                        sending <= 3'b001;
+                        state   <= LOST_SEND;
                     end
                 end
                 LOST_SEND: begin
                     if (!packet_open) begin
-                        lost_word <= '0;
+                        sending <= 3'b001;
                     end else if (packet_ready) begin
-                        event_flagged_user <= lost_word == 2'd0;
-                        lost_word <= lost_word + 2'd1;
-                        if (lost_word == 2'd2)
+                        event_flagged_user <= sending[0];
+                        sending <= {sending[1:0], 1'b0};
+                        if (sending[2])
                             state <= PASS;
                     end
                 end

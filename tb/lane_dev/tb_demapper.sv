@@ -8,10 +8,10 @@ module tb_demapper
     logic rst_n = 1'b0;
     always #5 clk = ~clk;
 
-    logic [54:0]  users [MAX_USERS];
+    logic [118:0] users [MAX_USERS];
     logic [143:0] beats [BUFFER_BEATS];
-    logic [47:0]  words [MAX_WORDS];
-    int user_count, word_count;
+    logic [49:0]  words [MAX_WORDS];
+    int user_count, word_count, ready_gap;
 
     initial begin
         string path;
@@ -21,27 +21,32 @@ module tb_demapper
         $readmemh({path, "/words.hex"}, words);
         if (!$value$plusargs("users=%d", user_count)) $fatal(1, "no +users");
         if (!$value$plusargs("words=%d", word_count)) $fatal(1, "no +words");
+        if (!$value$plusargs("ready_gap=%d", ready_gap)) ready_gap = 0;
     end
 
-    // one user of 12 samples at a time, each in three beats of its own
-    int          current;
-    entry_t      head;
-    logic        pop, release_valid, divide_start, divide_done;
-    logic [6:0]  release_size;
-    logic [10:0] buffer_address;
+    // one queue entry at a time, fields as gen_demapper.py packs them
+    int           current;
+    entry_t       head;
+    logic         pop, release_valid, divide_start, divide_done;
+    logic [6:0]   release_size;
+    logic [10:0]  buffer_address;
     logic [143:0] buffer_raw, buffer_data;
-    logic        word_valid;
-    logic [49:0] word_data;
-    logic [54:0] vector;
+    logic         word_valid, word_ready;
+    logic [49:0]  word_data;
+    logic [118:0] vector;
 
     assign vector = users[current % MAX_USERS];
     always_comb begin
         head            = '0;
-        head.index      = 4'(current);
-        head.modulation = vector[54:53];
-        head.size12     = 7'd1;
-        head.clip       = vector[52:49];
-        head.base       = 11'((3 * current) % BUFFER_BEATS);
+        head.symbol_end = vector[118];
+        head.stream     = vector[117];
+        head.index      = vector[116:113];
+        head.symbol     = vector[112:105];
+        head.modulation = vector[104:103];
+        head.size12     = vector[102:96];
+        head.status     = vector[95:94];
+        head.base       = vector[93:83];
+        head.clip       = vector[82:79];
     end
 
     always_ff @(posedge clk) begin
@@ -50,39 +55,48 @@ module tb_demapper
         divide_done <= divide_start;
     end
 
+    // output stalls of single cycles and, now and then, of up to 63 cycles
+    int stall = 0;
+    always_ff @(posedge clk) begin
+        if (stall != 0)
+            stall <= stall - 1;
+        else if (ready_gap != 0 && $urandom % 64 == 0)
+            stall <= int'($urandom % 64);
+        word_ready <= stall == 0 && (ready_gap == 0 || ($urandom % (ready_gap + 1)) != 0);
+    end
+
     lane_demapper dut (
         .clk, .rst_n, .lane_index (2'd0),
         .head_valid (current < user_count), .head_entry (head), .head_done (1'b1),
         .pop, .release_valid, .release_size,
         .divide_start, .divide_done,
-        .sinr_raw ('0), .sinr ('0), .bias ('0),
+        .sinr (vector[78:69]), .bias (vector[68:59]), .sinr_raw (vector[58:49]),
         .factor_mantissa (vector[48:32]), .factor_shift (vector[31:24]), .gain (vector[23:0]),
         .buffer_address, .buffer_data,
-        .word_valid, .word_data, .word_ready (1'b1)
+        .word_valid, .word_data, .word_ready
     );
 
-    // every llr word, that is every packet word after the report and before the checksum
-    int position, checked, errors;
+    // every fifo entry against the model, flags included
+    int checked, errors, cycles;
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            current  <= 0;
-            position <= 0;
-            checked  <= 0;
-            errors   <= 0;
+            current <= 0;
+            checked <= 0;
+            errors  <= 0;
+            cycles  <= 0;
         end else begin
+            if (current < user_count)
+                cycles <= cycles + 1;
             if (pop)
                 current <= current + 1;
-            if (word_valid) begin
-                position <= word_data[49] ? 1 : position + 1;
-                if (!word_data[49] && !word_data[48] && position >= 2) begin
-                    if (checked >= word_count || word_data[47:0] != words[checked]) begin
-                        if (errors < 10)
-                            $display("user %0d word %0d: got %012h, expected %012h", current, checked,
-                                     word_data[47:0], words[checked]);
-                        errors <= errors + 1;
-                    end
-                    checked <= checked + 1;
+            if (word_valid && word_ready) begin
+                if (checked >= word_count || word_data != words[checked]) begin
+                    if (errors < 10)
+                        $display("entry %0d, queue entry %0d: got %013h, expected %013h", checked, current,
+                                 word_data, words[checked]);
+                    errors <= errors + 1;
                 end
+                checked <= checked + 1;
             end
         end
     end
@@ -90,10 +104,17 @@ module tb_demapper
     initial begin
         repeat (5) @(posedge clk);
         @(negedge clk) rst_n = 1'b1;
-        wait (current >= user_count);
+        fork
+            wait (current >= user_count && (checked >= word_count || !word_valid));
+            begin
+                repeat (400 * MAX_USERS) @(posedge clk);
+                $display("time-out");
+            end
+        join_any
         repeat (50) @(posedge clk);
-        $display("users %0d, llr words %0d of %0d, mismatches %0d", current, checked, word_count, errors);
-        if (errors != 0 || checked != word_count)
+        $display("queue entries %0d, fifo entries %0d of %0d, mismatches %0d, cycles %0d", current, checked,
+                 word_count, errors, cycles);
+        if (errors != 0 || checked != word_count || current != user_count)
             $fatal(1, "FAIL");
         $display("PASS");
         $finish;
