@@ -5,7 +5,8 @@ LANE_RTL := rtl/lane/lane_pkg.sv rtl/lane/lane_tables.sv rtl/lane/lane_front.sv 
 LANE_TB := tb/lane_dev/idft_standin.sv tb/lane_dev/tb_lane.sv tb/lane_dev/tb_demapper.sv
 LANE_TIMING_STANDIN := tb/lane_dev/idft_timing_standin.sv
 LANE_CASES ?= directed:0:1 closing:1:2 directed:3:3 directed:2:4 \
-              directed:2:5:+refuse_open=6 directed:1:6:+latency=30000 directed:3:7:+cut_period=3000
+              directed:2:5:+refuse_open=6 directed:1:6:+latency=30000 directed:3:7:+cut_period=3000 \
+              directed:0:8:+hold_last=1
 LANE_PNR_FREQ ?= 120
 LANE_PNR_SEED ?= 1
 LANE_MODEL := model/backend.py model/correction.py model/lane.py model/idft.py model/frame.py \

@@ -30,7 +30,29 @@ module lane
     logic [143:0] result_data;
 
     // release queue, one slot per tag
-    entry_t      queue [64];
+    // the head copy leaves out the buffer base, which is the ring's read pointer for every
+    // kept user, and the estimator copy holds only what the result beats need
+    typedef struct packed {
+        logic        symbol_end;
+        logic        stream;
+        logic [3:0]  index;
+        logic [7:0]  symbol;
+        logic [1:0]  modulation;
+        logic [6:0]  size12;
+        logic [1:0]  status;
+        logic [3:0]  clip;
+        logic [5:0]  size_index;
+    } head_t;
+
+    typedef struct packed {
+        logic [10:0] base;
+        logic [1:0]  modulation;
+        logic [15:0] amplitude;
+    } tag_t;
+
+    logic [15:0] amplitude_word;
+    head_t       head_memory [64];
+    tag_t        tag_memory [64];
     logic [6:0]  queue_write, queue_read;
     logic        push_valid;
     entry_t      push_entry;
@@ -38,21 +60,32 @@ module lane
     logic        release_valid;
     logic [6:0]  release_size;
     logic [6:0]  queue_count;
+    logic [10:0] read_base, read_next;
     assign queue_count = queue_write - queue_read;
+    assign read_next   = read_base + (11'(release_size) << 1) + 11'(release_size);
 
-    always_ff @(posedge clk)
-        if (push_valid)
-            queue[queue_write[5:0]] <= push_entry;
+    always_ff @(posedge clk) begin
+        if (push_valid) begin
+            head_memory[queue_write[5:0]] <= '{push_entry.symbol_end, push_entry.stream, push_entry.index,
+                                              push_entry.symbol, push_entry.modulation, push_entry.size12,
+                                              push_entry.status, push_entry.clip,
+                                              lane_tables::SIZE_INDEX[push_entry.size12]};
+            tag_memory[queue_write[5:0]]  <= '{push_entry.base, push_entry.modulation, amplitude_word};
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             queue_write <= '0;
             queue_read  <= '0;
+            read_base   <= '0;
         end else begin
             if (push_valid)
                 queue_write <= queue_write + 7'd1;
             if (pop)
                 queue_read <= queue_read + 7'd1;
+            if (release_valid)
+                read_base <= read_next >= 11'(BUFFER_BEATS) ? read_next - 11'(BUFFER_BEATS) : read_next;
         end
     end
 
@@ -87,7 +120,6 @@ module lane
     /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0] amplitude_read;
     /* verilator lint_on UNUSEDSIGNAL */
-    logic [15:0] amplitude_word;
     logic [17:0] correction_read;
     always_ff @(posedge clk) begin
         amplitude_read  <= table_memory[amplitude_address];
@@ -121,18 +153,29 @@ module lane
     logic         buffer_write;
     logic [10:0]  buffer_write_address, buffer_read_address;
     logic [143:0] buffer_write_data, buffer_read_data;
-    logic [143:0] buffer [BUFFER_BEATS];
+    // the ring is split at beat 1,024 into 1,024 x 144 bits (eight block RAMs of 1,024 x 18)
+    // and 512 x 144 bits (four of 512 x 36), so the read side needs a 2:1 select and not 3:1
+    // the demapper reads a user only after its last beat is written, so a read never meets
+    // a write to its own address and needs no collision logic
+    (* no_rw_check *) logic [143:0] buffer_low [1024];
+    (* no_rw_check *) logic [143:0] buffer_high [512];
+    logic [143:0] low_read, high_read;
+    logic         high_selected;
 
     // the read data is registered once more, so the block RAM output needs no mux in its cycle
-    logic [143:0] buffer_read_raw;
     always_ff @(posedge clk) begin
-        if (buffer_write)
-            buffer[buffer_write_address] <= buffer_write_data;
-        buffer_read_raw  <= buffer[buffer_read_address];
-        buffer_read_data <= buffer_read_raw;
+        if (buffer_write && !buffer_write_address[10])
+            buffer_low[buffer_write_address[9:0]] <= buffer_write_data;
+        if (buffer_write && buffer_write_address[10])
+            buffer_high[buffer_write_address[8:0]] <= buffer_write_data;
+        low_read         <= buffer_low[buffer_read_address[9:0]];
+        high_read        <= buffer_high[buffer_read_address[8:0]];
+        high_selected    <= buffer_read_address[10];
+        buffer_read_data <= high_selected ? high_read : low_read;
     end
 
-    logic [5:0]         lookup_tag;
+    tag_t               tag_lookup;
+    logic               sums_upper;
     logic [45:0]        sums_square;
     logic [31:0]        sums_correlation;
     logic [16:0]        sums_energy;
@@ -140,34 +183,41 @@ module lane
     lane_estimator estimator (
         .clk, .rst_n,
         .result_valid, .result_tag, .result_first, .result_last, .result_data,
-        .lookup_tag,
-        .lookup_base       (queue[lookup_tag].base),
-        .lookup_amplitude  (amplitude_word),
-        .lookup_modulation (queue[lookup_tag].modulation),
+        .lookup_base       (tag_lookup.base),
+        .lookup_modulation (tag_lookup.modulation),
+        .lookup_amplitude  (tag_lookup.amplitude),
         .buffer_write,
         .buffer_address (buffer_write_address),
         .buffer_data    (buffer_write_data),
         .sums_tag       (queue_read[5:0]),
+        .sums_upper,
         .sums_square, .sums_correlation, .sums_energy,
         .done_valid, .done_tag
     );
 
     entry_t             head;
+    head_t              head_fields;
     logic               divide_start, divide_done;
     logic [9:0]         sinr_raw, sinr, bias;
     logic [16:0]        factor_mantissa;
     logic signed [7:0]  factor_shift;
     logic [23:0]        gain;
-    assign head = queue[queue_read[5:0]];
+    assign head_fields = head_memory[queue_read[5:0]];
+    assign head = '{head_fields.symbol_end, head_fields.stream, head_fields.index, head_fields.symbol,
+                    head_fields.modulation, head_fields.size12, head_fields.status, read_base,
+                    head_fields.clip};
 
-    // slicer amplitudes by size and modulation, for the estimator's tag and for the head
-    assign amplitude_address      = {2'b11, queue[lookup_tag].modulation,
-                                     lane_tables::SIZE_INDEX[queue[lookup_tag].size12]};
-    assign head_amplitude_address = {2'b11, head.modulation, lane_tables::SIZE_INDEX[head.size12]};
+    // slicer amplitudes by size and modulation, for the user being pushed and for the head
+    // the front holds a user's modulation and size for at least one cycle before its push,
+    // so the amplitude is in the port's output register when the tag copy is written
+    assign tag_lookup             = tag_memory[result_tag];
+    assign amplitude_address      = {2'b11, push_entry.modulation, lane_tables::SIZE_INDEX[push_entry.size12]};
+    assign head_amplitude_address = {2'b11, head_fields.modulation, head_fields.size_index};
 
     lane_divider divider (
         .clk, .rst_n,
         .start           (divide_start),
+        .sums_upper,
         .square_sum      (sums_square),
         .correlation_sum (sums_correlation),
         .energy_sum      (sums_energy),

@@ -5,6 +5,7 @@ module lane_divider
     input  logic               rst_n,
 
     input  logic               start,
+    output logic               sums_upper,
     input  logic [45:0]        square_sum,
     input  logic [31:0]        correlation_sum,
     input  logic [16:0]        energy_sum,
@@ -30,10 +31,13 @@ module lane_divider
     logic        busy;
     logic [4:0]  step;
 
-    logic [45:0]        square_value, error_value;
+    // R is taken at the start, D is read up to step 3 and the upper part of Y from step 4
+    assign sums_upper = busy && step >= 5'd3;
+
+    logic [45:0]        error_value, error_term;
     logic signed [33:0] residual;
+    logic               correlation_zero, delta_zero;
     logic [31:0]        correlation_value;
-    logic [16:0]        energy_value;
     logic [15:0]        unit;
     logic [1:0]         modulation_value;
     logic [1:0]         size_class;
@@ -75,7 +79,10 @@ module lane_divider
     logic [17:0] log_entry;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [17:0] log_out;
-    assign log_address = 8'((log_x1 << (6'd33 - log_e1)) >> 25);
+
+    // the variable shifts go in two steps, by a multiple of eight and then by up to seven,
+    // which yosys maps to fewer LUTs than one shifter
+    assign log_address = 8'(15'({log_x1, 8'd0} >> {log_e1[5:3], 3'b000}) >> log_e1[2:0]);
     always_ff @(posedge clk) begin
         log_x0    <= log_in;
         log_x1    <= log_x0;
@@ -98,17 +105,27 @@ module lane_divider
             product <= operand_a * operand_b;
     end
 
-    logic signed [20:0] log_signal, log_product, log_energy;
+    logic signed [20:0] log_signal, log_energy;
     logic signed [20:0] log_energy_shifted, log_base, log_ratio, log_delta;
     logic signed [20:0] log_sinr, log_bias, log_gain, log_factor;
     logic [5:0]         error_shift;
     logic signed [33:0] delta;
-    logic [32:0]        signal;
+    logic [31:0]        signal;
     logic [17:0]        error_mantissa;
     logic [18:0]        correction_mantissa;
     logic [16:0]        exp_mantissa;
     logic signed [8:0]  exp_whole;
     logic signed [11:0] sinr_raw_wide, sinr_wide, bias_wide;
+
+    // one subtractor takes both products of the error sum, the low one at step 5 and the
+    // high one at step 6
+    assign error_term = step == 5'd5 ? 46'(product) : 46'(product) << 17;
+
+    // S is R with zero raised to one, and both operands of the error product and the
+    // difference S - P come straight from R and P, which the multiplier holds from step 2 to 4
+    assign signal   = {correlation_value[31:1], correlation_value[0] | correlation_zero};
+    assign residual = signed'({1'b0, correlation_value, 1'b0}) - signed'(34'(product[32:0]));
+    assign delta    = 34'(signal) - 34'(product[32:0]);
 
     logic [7:0]  exp_address;
     /* verilator lint_off UNUSEDSIGNAL */
@@ -173,8 +190,11 @@ module lane_divider
 
     // antilog arguments go to the table address in the cycle they are formed
     logic signed [20:0] log_correction_next, log_gain_next, log_factor_next;
+    assign log_energy_shifted  = log_energy + (21'(error_shift) <<< 12);
     assign log_correction_next = (log_delta <<< 1) - log_energy_shifted;
     assign log_gain_next       = 21'((product + gain_offset) >>> 6);
+    assign log_base            = (log_signal <<< 1) - log_energy_shifted;
+    assign log_ratio           = log_energy - log_signal;
     assign log_factor_next     = log_gain + log_ratio;
 
     function automatic logic [9:0] saturate10(input logic signed [11:0] value);
@@ -198,11 +218,11 @@ module lane_divider
         multiply_a = '0;
         multiply_b = '0;
         unique case (step)
-            5'd0:  begin multiply_a = 18'(correction_word[15:0]); multiply_b = 18'(energy_value); end
+            5'd0:  begin multiply_a = 18'(correction_word[15:0]); multiply_b = 18'(energy_sum); end
             5'd1:  begin log_in = 34'(signal); multiply = 1'b0; end
             5'd2:  begin log_in = 34'(product[32:0]); multiply = 1'b0; end
             5'd3:  begin
-                log_in     = 34'(energy_value);
+                log_in     = 34'(energy_sum);
                 multiply_a = 18'(unit);
                 multiply_b = 18'({1'b0, residual[16:0]});
             end
@@ -241,28 +261,26 @@ module lane_divider
 
     always_ff @(posedge clk) begin
         if (start) begin
-            square_value      <= square_sum;
             correlation_value <= correlation_sum;
-            energy_value      <= energy_sum;
+            correlation_zero  <= correlation_sum == '0;
             modulation_value  <= modulation;
             size_class        <= 2'(size12 > 7'd5) + 2'(size12 > 7'd16) + 2'(size12 > 7'd40);
         end
 
         // the error sum is Y - A (2R - P), with the product split at bit 17
         unique case (step)
-            5'd0: begin
-                signal <= correlation_value != '0 ? 33'(correlation_value) : 33'd1;
-                unit   <= correction_word[15:0];
+            5'd0:  unit <= correction_word[15:0];
+            5'd4: begin
+                delta_zero  <= delta == '0;
+                error_value <= square_sum;
             end
-            5'd2:  residual <= signed'({1'b0, correlation_value, 1'b0}) - signed'(34'(product[32:0]));
-            5'd3:  delta    <= 34'(signal) - 34'(product[32:0]);
             5'd5: begin
                 log_signal  <= 21'(log_out);
-                error_value <= square_value - 46'(product);
+                error_value <= error_value - error_term;
             end
             5'd6: begin
-                log_product <= 21'(log_out);
-                error_value <= error_value - (46'(product) << 17);
+                log_bias    <= log_signal - 21'(log_out);
+                error_value <= error_value - error_term;
             end
             5'd7: begin
                 log_energy <= 21'(log_out);
@@ -272,28 +290,20 @@ module lane_divider
                 log_delta   <= 21'(log_out);
                 error_shift <= error_top > 6'd17 ? error_top - 6'd17 : 6'd0;
             end
-            5'd9: begin
-                error_mantissa     <= 18'(error_value >> error_shift);
-                log_energy_shifted <= log_energy + (21'(error_shift) <<< 12);
-            end
+            5'd9:  error_mantissa <= 18'(25'(error_value >> {error_shift[5:3], 3'b000}) >> error_shift[2:0]);
             5'd10: begin
-                log_base    <= (log_signal <<< 1) - log_energy_shifted;
-                log_ratio   <= log_energy - log_signal;
                 exp_address <= log_correction_next[11:4];
                 exp_whole   <= 9'(log_correction_next >>> 12);
             end
             5'd13: begin
-                if (delta == 0 || exp_whole < 0)
+                if (delta_zero || exp_whole < 0)
                     correction_mantissa <= '0;
                 else if (exp_whole >= 18)
                     correction_mantissa <= 19'h40000;
                 else
                     correction_mantissa <= 19'(exp_shifted);
             end
-            5'd18: begin
-                log_sinr <= log_base - 21'(log_out);
-                log_bias <= log_signal - log_product;
-            end
+            5'd18: log_sinr <= log_base - 21'(log_out);
             5'd21: sinr_raw_wide <= 12'((product + 36'sd524288) >>> 20);
             5'd22: bias_wide     <= 12'((product + 36'sd524288) >>> 20);
             5'd24: sinr_wide     <= sinr_raw_wide + 12'(correction_offset);

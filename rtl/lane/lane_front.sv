@@ -38,10 +38,6 @@ module lane_front
     localparam logic [2:0] KIND_END    = 3'd3;
     localparam logic [2:0] KIND_ABORT  = 3'd4;
 
-    localparam logic [1:0] USER_IDLE    = 2'd0;
-    localparam logic [1:0] USER_OPEN    = 2'd1;
-    localparam logic [1:0] USER_DROPPED = 2'd2;
-
     localparam logic [1:0] STATUS_GOOD    = 2'd0;
     localparam logic [1:0] STATUS_CORRUPT = 2'd1;
     localparam logic [1:0] STATUS_LOST    = 2'd2;
@@ -57,13 +53,9 @@ module lane_front
     logic [3:0]  clip_level;
     logic [1:0][4:0]        user_count;
     logic [5:0]  remaining;
-    logic [1:0][15:0][1:0]  list_modulation;
-    logic [1:0][15:0][6:0]  list_size;
-
-    logic [1:0][15:0][1:0]  user_state;
-    logic [1:0][15:0]       user_done;
     logic [1:0][4:0]        current;
     logic [1:0][10:0]       received;
+    logic [1:0]             owner_tried;
 
     logic [10:0] free_beats;
     logic [10:0] write_base;
@@ -82,27 +74,45 @@ module lane_front
     assign start_even = record_data[23:19] > 5'd16 ? 5'd16 : record_data[23:19];
     assign start_odd  = record_data[18:14] > 5'd16 ? 5'd16 : record_data[18:14];
 
+    // user lists
+    // modulation and size sit in distributed RAM behind one read port, because a record
+    // needs either its sample's owner or its end marker's user. A symbol start clears the
+    // written, opened and done flags, and an entry never written reads as QPSK of size 12.
+    // Every flag write uses the read address, which is the entry, the opening owner (its
+    // sample stays at the input while open_valid is shown) or the released user.
+    logic        scanning;
+    logic [4:0]  scan;
+    logic [8:0]  list_memory [32];
+    logic [31:0] list_written, user_opened, user_done;
+    logic [4:0]  list_user;
+    logic [1:0]  list_modulation;
+    logic [6:0]  list_size;
+    logic        list_opened, list_done;
+    assign list_user = state == SCAN ? scan
+                     : {stream, kind == KIND_SAMPLE ? current[stream][3:0] : index};
+    assign {list_modulation, list_size} = list_written[list_user] ? list_memory[list_user] : {2'd0, 7'd1};
+    assign list_opened = user_opened[list_user];
+    assign list_done   = user_done[list_user];
+
     // owner of the next sample of the record's stream
-    logic [3:0]  owner;
+    // the size of a stream's user is taken whenever a sample of that stream is at the input,
+    // so it lags a change of user by one sample, which is harmless because every user has at
+    // least 12 samples
     logic        owner_listed;
-    logic [1:0]  owner_state;
-    logic        owner_done;
     logic        owner_last;
     logic        owner_opens;
-    assign owner        = current[stream][3:0];
+    logic [1:0][6:0] owner_size;
     assign owner_listed = current[stream] < user_count[stream];
-    assign owner_state  = user_state[stream][owner];
-    assign owner_done   = user_done[stream][owner];
-    // last sample number of each stream's current user, one cycle behind a change of user,
-    // which is harmless because every user has at least 12 samples
-    logic [1:0][10:0] owner_limit;
-    always_ff @(posedge clk) begin
-        for (int s = 0; s < 2; s++)
-            owner_limit[s] <= (11'(list_size[s][current[s][3:0]]) << 3)
-                            + (11'(list_size[s][current[s][3:0]]) << 2) - 11'd1;
+    assign owner_last   = received[stream] + 11'd1
+                       == (11'(owner_size[stream]) << 3) + (11'(owner_size[stream]) << 2);
+    assign owner_opens  = !list_done && !owner_tried[stream] && received[stream] == '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            owner_size <= {2{7'd1}};
+        else if (state == IDLE && kind == KIND_SAMPLE)
+            owner_size[stream] <= list_size;
     end
-    assign owner_last   = received[stream] == owner_limit[stream];
-    assign owner_opens  = !owner_done && owner_state == USER_IDLE && received[stream] == '0;
 
     logic        sample_free;
     assign sample_free = !sample_valid || sample_ready;
@@ -113,23 +123,10 @@ module lane_front
     logic [1:0]  pending_status;
     logic        pending_close;
     logic        pending_keep;
-    logic        scanning;
-    logic [4:0]  scan;
-
-    // one read of the user lists serves end markers and the scan
-    logic [4:0]  lookup_user;
-    logic [1:0]  lookup_modulation, lookup_state;
-    logic [6:0]  lookup_size;
-    logic        lookup_done;
-    assign lookup_user       = state == SCAN ? scan : {stream, index};
-    assign lookup_modulation = list_modulation[lookup_user[4]][lookup_user[3:0]];
-    assign lookup_size       = list_size[lookup_user[4]][lookup_user[3:0]];
-    assign lookup_state      = user_state[lookup_user[4]][lookup_user[3:0]];
-    assign lookup_done       = user_done[lookup_user[4]][lookup_user[3:0]];
 
     logic        marked_listed, scan_pending;
-    assign marked_listed = {1'b0, index} < user_count[stream] && !lookup_done;
-    assign scan_pending  = {1'b0, scan[3:0]} < user_count[scan[4]] && !lookup_done;
+    assign marked_listed = {1'b0, index} < user_count[stream] && !list_done;
+    assign scan_pending  = {1'b0, scan[3:0]} < user_count[scan[4]] && !list_done;
 
     logic [1:0]  pending_modulation;
     logic [6:0]  pending_size;
@@ -146,7 +143,7 @@ module lane_front
             unique case (kind)
                 KIND_SAMPLE:
                     record_ready = !in_symbol || !owner_listed
-                                 || (!owner_opens && (owner_done || owner_state != USER_OPEN || sample_free));
+                                 || (!owner_opens && (list_done || !list_opened || sample_free));
                 KIND_START:  record_ready = !in_symbol;
                 default:     record_ready = 1'b1;
             endcase
@@ -175,34 +172,26 @@ module lane_front
     assign mark_end    = state == IDLE && record_valid && kind == KIND_END && in_symbol && marked_listed;
     assign mark_scan   = state == SCAN && scan_pending;
 
+    always_ff @(posedge clk)
+        if (write_entry)
+            list_memory[{stream, index}] <= {record_data[27:26], record_data[14:8]};
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            list_modulation <= '0;
-            list_size       <= {32{7'd1}};
-            user_state      <= '0;
-            user_done       <= '0;
+            list_written <= '0;
+            user_opened  <= '0;
+            user_done    <= '0;
+        end else if (clear_lists) begin
+            list_written <= '0;
+            user_opened  <= '0;
+            user_done    <= '0;
         end else begin
-            for (int s = 0; s < 2; s++) begin
-                for (int u = 0; u < 16; u++) begin
-                    if (clear_lists) begin
-                        list_modulation[s][u] <= '0;
-                        list_size[s][u]       <= 7'd1;
-                    end else if (write_entry && stream == 1'(s) && index == 4'(u)) begin
-                        list_modulation[s][u] <= record_data[27:26];
-                        list_size[s][u]       <= record_data[14:8];
-                    end
-
-                    if (clear_lists)
-                        user_state[s][u] <= USER_IDLE;
-                    else if (state == OPENING && open_stream == 1'(s) && current[s][3:0] == 4'(u))
-                        user_state[s][u] <= open_ready ? USER_OPEN : USER_DROPPED;
-
-                    if (clear_lists)
-                        user_done[s][u] <= 1'b0;
-                    else if ((mark_end || mark_scan) && lookup_user == 5'(16 * s + u))
-                        user_done[s][u] <= 1'b1;
-                end
-            end
+            if (write_entry)
+                list_written[list_user] <= 1'b1;
+            if (state == OPENING)
+                user_opened[list_user] <= open_ready;
+            if (mark_end || mark_scan)
+                user_done[list_user] <= 1'b1;
         end
     end
 
@@ -216,6 +205,7 @@ module lane_front
             remaining       <= '0;
             current         <= '0;
             received        <= '0;
+            owner_tried     <= '0;
             free_beats      <= 11'(BUFFER_BEATS);
             write_base      <= '0;
             pending_stream  <= 1'b0;
@@ -258,15 +248,16 @@ module lane_front
                                     if (!sample_valid) begin
                                         open_valid  <= 1'b1;
                                         open_stream <= stream;
-                                        open_size   <= list_size[stream][owner];
+                                        open_size   <= list_size;
                                         state       <= OPENING;
                                     end
                                 end else if (in_symbol && owner_listed && record_ready) begin
-                                    if (!owner_done && owner_state == USER_OPEN)
+                                    if (!list_done && list_opened)
                                         sample_valid <= 1'b1;
                                     if (owner_last) begin
-                                        received[stream] <= '0;
-                                        current[stream]  <= current[stream] + 5'd1;
+                                        received[stream]    <= '0;
+                                        current[stream]     <= current[stream] + 5'd1;
+                                        owner_tried[stream] <= 1'b0;
                                     end else begin
                                         received[stream] <= received[stream] + 11'd1;
                                     end
@@ -285,6 +276,7 @@ module lane_front
                                     user_count[1]   <= start_odd;
                                     remaining       <= {1'b0, start_even} + {1'b0, start_odd};
                                     current         <= '0;
+                                    owner_tried     <= '0;
                                     received        <= '0;
                                     if (start_even == '0 && start_odd == '0)
                                         state <= SYMBOL_END;
@@ -300,11 +292,11 @@ module lane_front
                                 if (in_symbol && marked_listed) begin
                                     pending_stream <= stream;
                                     pending_index  <= index;
-                                    pending_modulation <= lookup_modulation;
-                                    pending_size   <= lookup_size;
-                                    pending_close  <= lookup_state == USER_OPEN;
+                                    pending_modulation <= list_modulation;
+                                    pending_size   <= list_size;
+                                    pending_close  <= list_opened;
                                     if (verdict == 2'd0 && {1'b0, index} < current[stream]
-                                            && lookup_state == USER_OPEN) begin
+                                            && list_opened) begin
                                         pending_keep   <= 1'b1;
                                         pending_status <= STATUS_GOOD;
                                     end else begin
@@ -334,6 +326,7 @@ module lane_front
 
                 // open_valid is shown for exactly one cycle, and a user the engine refuses is dropped
                 OPENING: begin
+                    owner_tried[open_stream] <= 1'b1;
                     if (!open_ready)
                         event_overflow <= 1'b1;
                     state <= IDLE;
@@ -382,9 +375,9 @@ module lane_front
                     if (scan_pending) begin
                         pending_stream <= scan[4];
                         pending_index  <= scan[3:0];
-                        pending_modulation <= lookup_modulation;
-                        pending_size   <= lookup_size;
-                        pending_close  <= lookup_state == USER_OPEN;
+                        pending_modulation <= list_modulation;
+                        pending_size   <= list_size;
+                        pending_close  <= list_opened;
                         pending_keep   <= 1'b0;
                         pending_status <= STATUS_LOST;
                         state <= CLOSING;

@@ -30,6 +30,7 @@ module idft_engine (
     logic [35:0] results [MAX_SAMPLES];
     logic [38:0] inputs [MAX_USERS];
     int          refuse_open;
+    int          hold_last;
     int          latency;
     int          kept_count;
     int          errors;
@@ -43,6 +44,8 @@ module idft_engine (
             $readmemh(path, inputs);
         if (!$value$plusargs("refuse_open=%d", refuse_open))
             refuse_open = 0;
+        if (!$value$plusargs("hold_last=%d", hold_last))
+            hold_last = 0;
         if (!$value$plusargs("latency=%d", latency))
             latency = 40;
         if (!$value$plusargs("kept_count=%d", kept_count))
@@ -147,9 +150,17 @@ module idft_engine (
 
             // one beat per cycle from one of the two oldest kept users
             result_valid <= 1'b0;
-            if (kept.size() > 0 && ($urandom % 4) != 0) begin
+            // with hold_last the two users run until each has only its last beat left, and
+            // the last beats leave back to back
+            if (kept.size() > 0 && (hold_last != 0 || ($urandom % 4) != 0)) begin
                 int pick;
                 pick = (kept.size() > 1 && turn == 1 && kept[1].ready_at <= cycle) ? 1 : 0;
+                if (hold_last != 0 && kept.size() > 1 && kept[1].ready_at <= cycle) begin
+                    if (kept[0].sent == kept[0].beats - 1 && kept[1].sent != kept[1].beats - 1)
+                        pick = 1;
+                    else if (kept[1].sent == kept[1].beats - 1 && kept[0].sent != kept[0].beats - 1)
+                        pick = 0;
+                end
                 turn <= 1 - turn;
                 if (kept[pick].ready_at <= cycle) begin
                     int base;

@@ -22,6 +22,7 @@ module tb_lane;
     int sent, received, errors, flagged, overflows, idle, cut_period;
     int next_expected, packet_start, replaced, cuts, replacement_left;
     int max_active, active, interleave_errors;
+    int sums_pairs, sums_overflows, hold_last;
     logic in_packet;
     logic [31:0] replacement_crc;
 
@@ -40,6 +41,7 @@ module tb_lane;
         if (!$value$plusargs("close_input=%d", close_input)) close_input = 0;
         if (!$value$plusargs("cut_period=%d", cut_period)) cut_period = 0;
         if (!$value$plusargs("max_active=%d", max_active)) max_active = 2;
+        if (!$value$plusargs("hold_last=%d", hold_last)) hold_last = 0;
     end
 
     assign lane_index = 2'(lane_number);
@@ -89,6 +91,20 @@ module tb_lane;
                 interleave_errors <= interleave_errors + 1;
             end
             active <= active + int'(dut.result_first) - int'(dut.result_last);
+        end
+    end
+
+    // the estimator defers the upper part of a user's sums to a cycle without a last beat, and
+    // at most two parts may wait
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            sums_pairs     <= 0;
+            sums_overflows <= 0;
+        end else begin
+            if (dut.estimator.finish && dut.estimator.waiting[0] && !dut.estimator.waiting[1])
+                sums_pairs <= sums_pairs + 1;
+            if (dut.estimator.finish && dut.estimator.waiting[1])
+                sums_overflows <= sums_overflows + 1;
         end
     end
 
@@ -167,11 +183,11 @@ module tb_lane;
         repeat (5) @(posedge clk);
         @(negedge clk) rst_n = 1'b1;
         wait (sent >= record_count && idle > 20000);
-        $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, interleave errors %0d, mismatches %0d",
+        $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, interleave errors %0d, sums waits %0d, sums overflows %0d, mismatches %0d",
                  sent, received, next_expected, expected_count, flagged, overflows, cuts, replaced,
-                 dut.engine.overtakes, dut.engine.errors, interleave_errors, errors);
+                 dut.engine.overtakes, dut.engine.errors, interleave_errors, sums_pairs, sums_overflows, errors);
         if (errors != 0 || next_expected != expected_count || replacement_left != 0 || dut.engine.errors != 0
-                || interleave_errors != 0
+                || interleave_errors != 0 || sums_overflows != 0 || (hold_last != 0 && sums_pairs == 0)
                 || flagged != flagged_count + replaced || overflows + cuts < replaced || cuts > replaced)
             $fatal(1, "FAIL");
         $display("PASS");
