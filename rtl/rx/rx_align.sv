@@ -16,6 +16,7 @@ module rx_align
   logic [3:0]  deskew [8];
   logic [3:0]  match;
   logic [1:0]  match_slip;
+  logic [3:0]  aligned;
 
   // bit 3 of each group is the earliest on the wire
   always_ff @(posedge clk or negedge rst_n)
@@ -47,8 +48,17 @@ module rx_align
       end
     end
 
+  // a plain select, because yosys builds a shifter for the indexed part select
+  always_comb
+    case (slip)
+      2'd0: aligned = history[3:0];
+      2'd1: aligned = history[4:1];
+      2'd2: aligned = history[5:2];
+      default: aligned = history[6:3];
+    endcase
+
   always_ff @(posedge clk)
-    deskew[write_address] <= history[5'(slip) +: 4];
+    deskew[write_address] <= aligned;
 
   assign nibble = deskew[read_address];
 

@@ -186,16 +186,67 @@ module rx_header
       end
     end
 
-  // user tables hold entry bits 23:4, two entries a word
+  // user tables hold entry bits 23:4. a word carries two entries of one
+  // stream, so the even entry is written a cycle later and the odd entry
+  // nine cycles later, while the words of the next stream arrive, and each
+  // table needs one write port only
+  logic [8:0]  odd_valid;
+  logic [2:0]  odd_pointer;
+  logic [25:0] odd_delay [8];
+  logic [25:0] odd_entry;
+  logic        even_valid;
+  logic [5:0]  even_offset;
+  logic [19:0] even_entry;
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      odd_valid <= '0;
+      odd_pointer <= '0;
+      even_valid <= 1'b0;
+    end else begin
+      odd_valid <= {odd_valid[7:0], entry_word};
+      odd_pointer <= odd_pointer + 3'd1;
+      even_valid <= entry_word;
+    end
+
+  always_ff @(posedge clk) begin
+    odd_delay[odd_pointer] <= {entry_offset, word[23:4]};
+    odd_entry <= odd_delay[odd_pointer];
+    even_offset <= entry_offset;
+    even_entry <= word[47:28];
+  end
+
+  // the two writes of a cycle go to streams of opposite parity, so the write
+  // port of each parity has one shared address and data select
+  logic [1:0]       use_odd;
+  logic [1:0][3:0]  table_address;
+  logic [1:0][19:0] table_data;
+
+  always_comb
+    for (int p = 0; p < 2; p++) begin
+      use_odd[p] = odd_valid[8] && odd_entry[23] == 1'(p);
+      table_address[p] = use_odd[p] ? {odd_entry[22:20], 1'b1} : {even_offset[2:0], 1'b0};
+      table_data[p] = use_odd[p] ? odd_entry[19:0] : even_entry;
+    end
+
   for (genvar s = 0; s < 8; s++) begin : user_table
-    logic [39:0] entries [8];
+    logic [19:0] entries [16];
+    logic        write;
+
+    assign write = use_odd[s % 2] ? odd_entry[25:23] == 3'(s) : even_valid && even_offset[5:3] == 3'(s);
 
     always_ff @(posedge clk)
-      if (entry_word && entry_stream == 3'(s))
-        entries[entry_pair] <= {word[47:28], word[23:4]};
+      if (write) entries[table_address[s % 2]] <= table_data[s % 2];
 
-    assign read_entry[s] = read_user[s][0] ? entries[read_user[s][3:1]][19:0] : entries[read_user[s][3:1]][39:20];
+    assign read_entry[s] = entries[read_user[s]];
     assign splitter_entry[s] = read_entry[s];
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      if (guard_list[s / 2].emit && guard_list[s / 2].emit_odd == 1'(s % 2) && write
+          && table_address[s % 2] == read_user[s])
+        $error("rx_header: stream %0d entry %0d written while the guard list reads it", s, read_user[s]);
+`endif
   end
 
   // guard writer, symbol start then stream 2k then stream 2k+1; the table address is

@@ -34,7 +34,7 @@ module rx_lane_writer
   logic                room;
   logic                sample_room;
   logic                admit;
-  logic [35:0]         admit_data;
+  logic                admit_abort;
   logic                push;
   logic [35:0]         push_data;
 
@@ -46,6 +46,9 @@ module rx_lane_writer
   logic [DEPTH_LOG2:0] read_pointer_next;
   logic [DEPTH_LOG2:0] read_next;
   logic                pop;
+  // the bypass below covers a read of the entry being written, so yosys is
+  // told to leave the collision undefined instead of emulating it in logic
+  (* no_rw_check *)
   logic [35:0]         memory [DEPTH];
   logic [35:0]         memory_data;
   logic                bypass;
@@ -81,7 +84,7 @@ module rx_lane_writer
   // never meets a record because loss is only declared at a sync block
   assign admit = (room && ((waiting && in_start) || (running && (in_abort || in_control)) || dropping))
               || (running && in_sample && sample_room);
-  assign admit_data = (dropping || in_abort) ? {KIND_ABORT, 1'b0, symbol_number, 24'd0} : in_record;
+  assign admit_abort = dropping || in_abort;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -90,12 +93,10 @@ module rx_lane_writer
       dropping <= 1'b0;
       symbol_number <= '0;
       push <= 1'b0;
-      push_data <= '0;
       sample_dropped <= 1'b0;
       record_dropped <= 1'b0;
     end else begin
       push <= admit && lane_open;
-      push_data <= admit_data;
       sample_dropped <= lane_open && running && in_sample && !sample_room;
       record_dropped <= lane_open && running && in_control && !room;
       if (room && in_start && (waiting || running)) symbol_number <= in_record[31:24];
@@ -104,6 +105,14 @@ module rx_lane_writer
       running <= lane_open && ((waiting && in_start && room) || (running && !in_abort && !(in_control && !room)));
       dropping <= lane_open && (((running && (in_abort || in_control)) || dropping) && !room);
     end
+
+  // the abort record clears the low bits through the register's own
+  // synchronous reset, so this register has no asynchronous one
+  always_ff @(posedge clk) begin
+    push_data[35:24] <= admit_abort ? {KIND_ABORT, 1'b0, symbol_number} : in_record[35:24];
+    if (admit_abort) push_data[23:0] <= '0;
+    else push_data[23:0] <= in_record[23:0];
+  end
 
   // record queue, first word fall through
   assign pop = lane_valid && lane_ready;
@@ -146,7 +155,7 @@ module rx_lane_writer
       bypass_data <= push_data;
     end
 
-  // the block RAM returns old data when the head is written in the same cycle, so the head takes the bypass
+  // a read of the entry written in the same cycle is undefined, so the head takes the bypass
   always_ff @(posedge clk) begin
     if (push) memory[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
     memory_data <= memory[read_next[DEPTH_LOG2-1:0]];

@@ -49,7 +49,9 @@ module rx_splitter
   logic             s_block_crc;
   logic [3:0]       s_lane_done;
   logic [7:0]       has_sample;
-  logic [7:0][31:0] sample;
+  logic [31:0]      sample_first;
+  logic [31:0]      sample_second;
+  logic [2:0]       first_stream;
   logic [7:0]       allocated;
   logic [7:0]       last_sample;
   logic [7:0]       marker_pop;
@@ -122,6 +124,21 @@ module rx_splitter
       if (accept) stream_index <= '0;
     end
 
+  // a word completes at most two samples, the first for stream_index and the
+  // second for the stream after it. only odd words complete a second sample,
+  // so it is held through the even word behind them, which is when a lane
+  // that got both samples sends the second one
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      sample_first <= '0;
+      sample_second <= '0;
+      first_stream <= '0;
+    end else begin
+      sample_first <= e_block_word[0] ? {stash, e_word[47:32]} : e_word[47:16];
+      if (e_block_word[0]) sample_second <= e_word[31:0];
+      first_stream <= stream_index;
+    end
+
   // the block verdict arrives before the split stage reaches the CRC word and holds until the next one
   assign verdict_bad = !crc_good;
   assign crc_error = s_block_crc && verdict_bad;
@@ -129,8 +146,9 @@ module rx_splitter
   for (genvar s = 0; s < 8; s++) begin : stream
     logic [4:0]  user;
     logic [10:0] subcarrier;
+    logic [10:0] subcarrier_next;
     logic [17:0] entry;
-    logic [10:0] last;
+    logic [10:0] past;
     logic        reached;
     logic        owned;
     logic        at_last;
@@ -140,15 +158,8 @@ module rx_splitter
     logic [4:0]  pending [2];
 
     always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
-        has_sample[s] <= 1'b0;
-        sample[s] <= '0;
-      end else begin
-        has_sample[s] <= e_data && (stream_index == 3'(s) || (e_block_word[0] && stream_index + 3'd1 == 3'(s)));
-        if (!e_block_word[0]) sample[s] <= e_word[47:16];
-        else if (stream_index == 3'(s)) sample[s] <= {stash, e_word[47:32]};
-        else sample[s] <= e_word[31:0];
-      end
+      if (!rst_n) has_sample[s] <= 1'b0;
+      else has_sample[s] <= e_data && (stream_index == 3'(s) || (e_block_word[0] && stream_index + 3'd1 == 3'(s)));
 
     // allocation flags are registered; a stream's samples are at least five words apart,
     // which covers the table read, the end sum and the compares after each user change
@@ -158,12 +169,24 @@ module rx_splitter
     assign marker_waiting[s] = pending_count != '0;
     assign marker_head[s] = pending[0];
 
-    always_ff @(posedge clk or negedge rst_n)
-      if (!rst_n) begin
+    // the counters are cleared by the accepted header through their
+    // synchronous reset and need no asynchronous one, because no sample
+    // reaches a stream before the first header is accepted
+    assign subcarrier_next = subcarrier + 11'd1;
+
+    always_ff @(posedge clk)
+      if (accept) begin
         user <= '0;
         subcarrier <= '0;
+      end else begin
+        if (has_sample[s]) subcarrier <= subcarrier_next;
+        if (last_sample[s]) user <= user + 5'd1;
+      end
+
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
         entry <= '0;
-        last <= '0;
+        past <= '0;
         owned <= 1'b0;
         reached <= 1'b0;
         at_last <= 1'b0;
@@ -174,17 +197,14 @@ module rx_splitter
         pending[1] <= '0;
       end else begin
         entry <= table_entry[s][17:0];
-        last <= entry[17:7] + 11'({entry[6:0], 3'b000}) + 11'({entry[6:0], 2'b00}) - 11'd1;
+        past <= entry[17:7] + 11'({entry[6:0], 3'b000}) + 11'({entry[6:0], 2'b00});
         reached <= subcarrier >= entry[17:7];
         owned <= user < user_count[s] && reached;
-        at_last <= subcarrier == last;
-
-        if (has_sample[s]) subcarrier <= subcarrier + 11'd1;
+        at_last <= subcarrier_next == past;
 
         if (last_sample[s]) begin
           pending[pending_count[0]] <= {corrupt, user[3:0]};
           pending_count <= pending_count + 2'd1;
-          user <= user + 5'd1;
           corrupt <= 1'b0;
           touched <= 1'b0;
         end else if (allocated[s]) begin
@@ -202,8 +222,6 @@ module rx_splitter
         end
 
         if (accept) begin
-          user <= '0;
-          subcarrier <= '0;
           touched <= 1'b0;
           corrupt <= 1'b0;
           pending_count <= '0;
@@ -225,8 +243,18 @@ module rx_splitter
 
   for (genvar k = 0; k < 4; k++) begin : lane
     logic        skid_valid;
-    logic [35:0] skid;
     logic        marker_enable;
+    logic        take_first;
+    logic [31:0] sample;
+    logic        sample_out;
+    logic [9:0]  record_high;
+    logic [25:0] record_low;
+
+    // the first sample is this lane's when its stream is allocated, and when
+    // both streams have one it belongs to stream 2k. the second goes out a
+    // cycle later, when the first sample belongs to another lane
+    assign take_first = first_stream[2:1] == 2'(k) && allocated[{2'(k), first_stream[0]}];
+    assign sample = take_first ? sample_first : sample_second;
 
     // markers go in the gap after the lane's last sample of the block; the gap is at
     // least four words long for every lane, and the check below holds samples out of it
@@ -235,28 +263,34 @@ module rx_splitter
     assign marker_pop[2 * k] = marker_even[k];
     assign marker_pop[2 * k + 1] = marker_odd[k];
 
+    assign sample_out = skid_valid || allocated[2 * k] || allocated[2 * k + 1];
+    assign record[k] = {record_high, record_low};
+
+    // the zero field of an end marker comes from the register's synchronous
+    // reset, so the low record bits have no asynchronous one
+    always_ff @(posedge clk)
+      if (!sample_out) record_low <= '0;
+      else record_low <= sample[25:0];
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         skid_valid <= 1'b0;
-        skid <= '0;
         marker_enable <= 1'b0;
         record_valid[k] <= 1'b0;
-        record[k] <= '0;
+        record_high <= '0;
       end else begin
-        record_valid[k] <= skid_valid || allocated[2 * k] || allocated[2 * k + 1] || marker_even[k] || marker_odd[k];
+        record_valid[k] <= sample_out || marker_even[k] || marker_odd[k];
         skid_valid <= allocated[2 * k] && allocated[2 * k + 1];
-        skid <= {KIND_SAMPLE, 1'b1, sample[2 * k + 1]};
         if (skid_valid)
-          record[k] <= skid;
+          record_high <= {KIND_SAMPLE, 1'b1, sample[31:26]};
         else if (allocated[2 * k])
-          record[k] <= {KIND_SAMPLE, 1'b0, sample[2 * k]};
+          record_high <= {KIND_SAMPLE, 1'b0, sample[31:26]};
         else if (allocated[2 * k + 1])
-          record[k] <= {KIND_SAMPLE, 1'b1, sample[2 * k + 1]};
+          record_high <= {KIND_SAMPLE, 1'b1, sample[31:26]};
         else if (marker_even[k])
-          record[k] <= {KIND_END, 1'b0, marker_head[2 * k][3:0], 1'b0, marker_head[2 * k][4] || verdict_bad, 26'd0};
+          record_high <= {KIND_END, 1'b0, marker_head[2 * k][3:0], 1'b0, marker_head[2 * k][4] || verdict_bad};
         else
-          record[k] <= {KIND_END, 1'b1, marker_head[2 * k + 1][3:0], 1'b0, marker_head[2 * k + 1][4] || verdict_bad,
-                        26'd0};
+          record_high <= {KIND_END, 1'b1, marker_head[2 * k + 1][3:0], 1'b0, marker_head[2 * k + 1][4] || verdict_bad};
 
         if (s_lane_done[k]) marker_enable <= 1'b1;
         else if (!marker_waiting[2 * k] && !marker_waiting[2 * k + 1]) marker_enable <= 1'b0;

@@ -29,6 +29,7 @@ module tx_core #(
   localparam logic [7:0]  QUANTUM   = 8'd65;
   localparam int          QUEUE     = 4;
   localparam int          SLOTS     = 4;
+  localparam int          RING      = 16;
 
   function automatic logic older(input logic [7:0] a, input logic [7:0] b);
     logic [7:0] d;
@@ -51,6 +52,7 @@ module tx_core #(
   logic        granted, granted_last, granted_later, granted_stay, granted_turn_ready;
   logic [1:0]  granted_lane;
   logic [3:0]  granted_one, turn_one;
+  logic [1:0]  turn_lane;
   logic        pop_active, final_word, decide;
 
   assign pop_active = active && !header_pending && !sync_now;
@@ -62,17 +64,27 @@ module tx_core #(
 
   // lookahead per lane
   logic [3:0]                  pull_valid;
-  logic [3:0][49:0]            pull_data;
-  logic [3:0][10:0]            pulled, write_position, write_ahead, read_position, inspect;
-  logic [SLOTS-1:0][47:0]      slot_data [4];
-  logic [3:0][SLOTS-1:0]       slot_start, slot_end, slot_ready, slot_fresh;
-  logic [3:0][SLOTS-1:0][7:0]  slot_symbol;
-  logic [3:0][SLOTS-1:0][2:0]  slot_stream;
-  logic [3:0][SLOTS-1:0][3:0]  slot_user;
-  logic [3:0][SLOTS-1:0][1:0]  slot_status;
+  logic [3:0][19:0]            pull_fields;
+  logic [3:0][10:0]            pulled, write_position, write_ahead;
+  logic [3:0][3:0]             read_position, inspect;
+  logic [3:0][47:0]            head_word;
+
+  // slot flags and segment figures
+  logic [3:0][SLOTS-1:0]       slot_start, slot_end, slot_ready, slot_drop;
+  logic [3:0][SLOTS-1:0][10:0] slot_finish;
+  logic [3:0][SLOTS-1:0]       slot_last;
   logic [3:0][SLOTS-1:0][6:0]  slot_length;
   logic [3:0][SLOTS-1:0][9:0]  slot_after;
-  logic [3:0][SLOTS-1:0][10:0] slot_finish;
+
+  // the slot at inspect
+  logic [3:0]                  look_start, look_last, look_ready, look_drop;
+  logic [3:0][7:0]             look_symbol;
+  logic [3:0][2:0]             look_stream;
+  logic [3:0][3:0]             look_user;
+  logic [3:0][1:0]             look_status;
+  logic [3:0][6:0]             look_length;
+  logic [3:0][9:0]             look_after;
+  logic [3:0][10:0]            look_finish;
 
   // present entries, pulled count and FIFO level of the same cycle added a
   // cycle later, which can only understate
@@ -93,19 +105,17 @@ module tx_core #(
   // reads
   logic [3:0]       lane_active, busy, held, inspect_held, to_slot, take;
   logic [3:0]       pop_lane, pop_lane_next, sending, sending_next;
-  logic [3:0][3:0]  write_one;
   logic [3:0][2:0]  stored;
   logic [3:0]       room;
   logic [3:0][3:0]  filled;
-  logic [3:0]       end_pop, stray_pop, drop_pop, consume, abandon;
-  logic [3:0][1:0]  head_slot, write_slot;
+  logic [3:0]       end_pop, consume, abandon, idle;
   logic [3:0]       end_queue_full;
   logic [3:0][2:0]  closed_time;
+  logic [3:0]       closed_done;
+  logic [3:0][3:0]  slot_pop;
 
   always_comb
     for (int l = 0; l < 4; l++) begin
-      head_slot[l]   = read_position[l][1:0];
-      write_slot[l]  = write_position[l][1:0];
       lane_active[l] = sending[l];
       busy[l]        = lane_active[l] || granted_one[l];
       held[l]        = filled[l][0];
@@ -117,21 +127,20 @@ module tx_core #(
       inspect_held[l] = lane_active[l] ? (segment_left[6:2] == 5'd0) && filled[l][segment_left[1:0]]
                                        : held[l];
 
-      // a symbol end can never be at the head of a lane that is sending or
-      // granted, so end_pop needs no busy term
-      end_pop[l]   = !in_packet[l] && held[l] && slot_end[l][head_slot[l]] && !end_queue_full[l];
-      stray_pop[l] = !busy[l] && !in_packet[l] && held[l] && !slot_end[l][head_slot[l]]
-                     && !slot_start[l][head_slot[l]];
+      // between packets the head and inspect positions are equal, so the
+      // head is decoded through the inspect read
+      idle[l]    = !busy[l] && !in_packet[l];
+      end_pop[l] = idle[l] && held[l] && slot_end[l][inspect[l][1:0]] && !end_queue_full[l];
 
       // a closed FIFO gets no more entries, so once its level has settled a
       // packet whose next segment is not whole is dropped from that point
-      abandon[l]  = (closed_time[l] == 3'd7) && !busy[l]
-                    && (in_packet[l] ? !next_ready[l]
-                                     : held[l] && slot_start[l][head_slot[l]]
-                                       && !slot_fresh[l][head_slot[l]]
-                                       && !slot_ready[l][head_slot[l]]);
-      drop_pop[l] = abandon[l] && !in_packet[l];
-      consume[l]  = end_pop[l] || stray_pop[l] || drop_pop[l];
+      abandon[l]  = closed_done[l] && !busy[l]
+                    && (in_packet[l] ? !next_ready[l] : held[l] && look_drop[l]);
+
+      // an entry at inspect is read without a link slot when it is a symbol
+      // end, a stray word or a dropped packet, with the slot selects last
+      // because inspect is the latest input
+      consume[l] = idle[l] && held[l] && slot_pop[l][inspect[l][1:0]];
 
       fifo_ready[l] = take[l];
       fifo_hold[l]  = busy[l] || pull_valid[l] || held[l];
@@ -167,7 +176,6 @@ module tx_core #(
       view_status <= '0;
     end else
       for (int l = 0; l < 4; l++) begin
-        automatic logic [1:0] k = inspect[l][1:0];
         view_first[l] <= !in_packet[l];
         if (in_packet[l]) begin
           view_ready[l]  <= next_ready[l];
@@ -180,19 +188,20 @@ module tx_core #(
           view_user[l]   <= packet_user[l];
           view_status[l] <= 2'd0;
         end else begin
-          view_ready[l]  <= inspect_held[l] && slot_start[l][k] && slot_ready[l][k];
-          view_last[l]   <= slot_after[l][k] == 10'd0;
-          view_length[l] <= slot_length[l][k];
-          view_symbol[l] <= slot_symbol[l][k];
-          view_after[l]  <= slot_after[l][k];
-          view_finish[l] <= slot_finish[l][k];
-          view_stream[l] <= slot_stream[l][k];
-          view_user[l]   <= slot_user[l][k];
-          view_status[l] <= slot_status[l][k];
+          view_ready[l]  <= inspect_held[l] && look_start[l] && look_ready[l];
+          view_last[l]   <= look_last[l];
+          view_length[l] <= look_length[l];
+          view_symbol[l] <= look_symbol[l];
+          view_after[l]  <= look_after[l];
+          view_finish[l] <= look_finish[l];
+          view_stream[l] <= look_stream[l];
+          view_user[l]   <= look_user[l];
+          view_status[l] <= look_status[l];
         end
       end
 
-  // one subtract per pair of lanes, with the equality test beside it
+  // one subtract per pair of lanes, with the equality tests beside it so
+  // that they stay off the carry chain
   logic [3:0][3:0] pair_older;
 
   always_comb begin
@@ -223,11 +232,12 @@ module tx_core #(
           passed = passed || (view_ready[m] && pair_older[m][l]);
         choice_ready[l]       <= view_ready[l];
         choice_oldest[l]      <= view_ready[l] && !passed;
-        choice_stay[l]        <= deficit[l] > {1'b0, view_length[l]};
-        choice_spend[l]       <= deficit[l] + ~{1'b0, view_length[l]};
+        // the carry of deficit less the cost says whether the deficit covers it
+        {choice_stay[l], choice_spend[l]} <= {1'b0, deficit[l]} + {1'b0, ~{1'b0, view_length[l]}};
         choice_refill[l]      <= deficit_top[l] - {1'b0, view_length[l]};
         choice_next_length[l] <= (view_after[l] > 10'd64) ? 7'd64 : view_after[l][6:0];
-        choice_next_after[l]  <= (view_after[l] > 10'd64) ? view_after[l] - 10'd64 : 10'd0;
+        choice_next_after[l]  <= (view_after[l] > 10'd64) ? {view_after[l][9:6] - 4'd1, view_after[l][5:0]}
+                                                          : 10'd0;
       end
 
   // deficit round-robin among the lanes of the oldest symbol
@@ -235,47 +245,43 @@ module tx_core #(
   logic       grant_valid, grant_stay;
   logic [1:0] grant_lane;
 
+  // the next candidate after the turn in lane order, a function of six bits
+  function automatic logic [1:0] next_lane(input logic [1:0] turn, input logic [3:0] candidates);
+    logic [1:0] lane;
+    lane = turn;
+    for (int step = 4; step >= 1; step--)
+      if (candidates[2'(turn + 2'(step))]) lane = 2'(turn + 2'(step));
+    return lane;
+  endfunction
+
   always_comb begin
     oldest      = choice_oldest;
     grant_valid = decide && (oldest != 4'd0);
-    grant_stay  = (oldest & choice_stay & turn_one) != 4'd0;
-    grant_one   = '0;
-    for (int t = 0; t < 4; t++)
-      if (turn_one[t]) begin
-        if (grant_stay) grant_one = turn_one;
-        else
-          for (int step = 3; step >= 0; step--)
-            if (oldest[(t + step + 1) % 4]) grant_one = 4'b0001 << ((t + step + 1) % 4);
-      end
-    grant_lane = '0;
-    for (int l = 0; l < 4; l++)
-      if (grant_one[l]) grant_lane = 2'(l);
+    grant_stay  = oldest[turn_lane] && choice_stay[turn_lane];
+    grant_lane  = grant_stay ? turn_lane : next_lane(turn_lane, oldest);
+    grant_one   = 4'b0001 << grant_lane;
   end
 
   // the segment header and the lane updates come from the views in the cycle
-  // after the decision, which still predate the grant, and the one-hot grant
-  // and pop strobes pick the lane so that no select fans out to every bit
-  logic [47:0]      header_word, pop_word;
-  logic [3:0][47:0] head_word;
+  // after the decision, which still predate the grant
+  logic [47:0] header_word, pop_word;
+  logic [1:0]  lane_next;
 
   always_comb begin
     header_word = '0;
-    pop_word    = '0;
-    for (int l = 0; l < 4; l++) begin
-      if (granted_one[l])
-        header_word = header_word | {8'h5E, view_stream[l], view_user[l], view_symbol[l],
-                                     view_first[l], view_last[l], view_length[l], 16'h0000};
-      if (pop_lane[l]) pop_word = pop_word | head_word[l];
-    end
+    for (int l = 0; l < 4; l++)
+      if (granted_lane == 2'(l))
+        header_word = {8'h5E, view_stream[l], view_user[l], view_symbol[l],
+                       view_first[l], view_last[l], view_length[l], 16'h0000};
   end
 
-  // head_word follows the head through segment reads only, which is enough
-  // because a lane reads nothing else from its grant to its last word, and it
-  // needs no path from the pull register because a segment is whole before
-  // its grant, so the slots never run empty under it (the bench checks this)
+  // the word a lane sends next is read a cycle early at its next read
+  // position, which a sending lane only steps by its own pops
+  assign lane_next = granted ? granted_lane : active_lane;
+
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++)
-      head_word[l] <= slot_data[l][2'(head_slot[l] + 2'(pop_lane[l]))];
+      if (lane_next == 2'(l)) pop_word <= head_word[l];
 
   // link word
   always_ff @(posedge clk or negedge rst_n)
@@ -286,14 +292,12 @@ module tx_core #(
     else if (pop_active) link_word <= pop_word;
     else link_word <= IDLE_WORD;
 
-  // pop_lane is pop_active per lane and write_one is the slot write per slot,
-  // both registered from next-state logic a cycle ahead, because they enable
-  // wide register banks and would otherwise be too deep for them
+  // pop_lane is pop_active per lane, registered from next-state logic a
+  // cycle ahead because it steps the read positions of every lane
   always_comb begin
     automatic logic       active_next  = granted || (active && !final_word);
     automatic logic       pending_next = granted ? sync_now
                                          : header_pending && !(active && !sync_now);
-    automatic logic [1:0] lane_next    = granted ? granted_lane : active_lane;
     for (int l = 0; l < 4; l++) begin
       sending_next[l]  = active_next && (lane_next == 2'(l));
       pop_lane_next[l] = sending_next[l] && !pending_next && (slot != 10'd1023);
@@ -322,6 +326,7 @@ module tx_core #(
       pop_lane           <= '0;
       sending            <= '0;
       turn_one           <= 4'b0001;
+      turn_lane          <= '0;
     end else begin
       running      <= 1'b1;
       granted      <= grant_valid;
@@ -353,6 +358,7 @@ module tx_core #(
         segment_left   <= view_length[granted_lane];
         segment_one    <= (view_length[granted_lane] == 7'd1);
         turn_one       <= granted_one;
+        turn_lane      <= granted_lane;
       end
     end
 
@@ -369,35 +375,23 @@ module tx_core #(
       level_seen     <= '0;
       present        <= '0;
       slack          <= '0;
-      slot_ready     <= '0;
-      slot_fresh     <= '0;
       stored         <= '0;
       filled         <= '0;
-      write_one      <= '0;
       room           <= '1;
       closed_time    <= '0;
+      closed_done    <= '0;
     end else
       for (int l = 0; l < 4; l++) begin
-        pulled_seen[l] <= pulled[l];
-        level_seen[l]  <= fifo_level[l];
-        present[l]     <= pulled_seen[l] + 11'(level_seen[l]);
-        slack[l]       <= present[l] - write_ahead[l];
-        closed_time[l] <= fifo_open[l] ? 3'd0 : closed_time[l] + 3'(closed_time[l] != 3'd7);
+        pulled_seen[l]  <= pulled[l];
+        level_seen[l]   <= fifo_level[l];
+        present[l]      <= pulled_seen[l] + 11'(level_seen[l]);
+        slack[l]        <= present[l] - write_ahead[l];
+        closed_time[l]  <= fifo_open[l] ? 3'd0 : closed_time[l] + 3'(closed_time[l] != 3'd7);
+        closed_done[l]  <= !fifo_open[l] && closed_time[l] >= 3'd6;
 
-        for (int s = 0; s < SLOTS; s++) begin
-          slot_ready[l][s] <= reached(present[l], slot_finish[l][s]);
-          slot_fresh[l][s] <= 1'b0;
-        end
-        // present less the new position is at least slack + 2 here
         if (to_slot[l]) begin
-          automatic logic [9:0] count = pull_data[l][17:8];
-          slot_ready[l][write_slot[l]] <= !slack[l][10]
-                                          && (((count[9:6] == 4'd0) && (count[5:1] != 5'h1F))
-                                              ? slack[l][9:0] > count
-                                              : slack[l][9:0] >= 10'd62);
-          slot_fresh[l][write_slot[l]] <= 1'b1;
-          write_position[l]            <= write_position[l] + 11'd1;
-          write_ahead[l]               <= write_ahead[l] + 11'd1;
+          write_position[l] <= write_position[l] + 11'd1;
+          write_ahead[l]    <= write_ahead[l] + 11'd1;
         end
         if (take[l]) begin
           pull_valid[l] <= 1'b1;
@@ -405,44 +399,99 @@ module tx_core #(
         end else if (to_slot[l])
           pull_valid[l] <= 1'b0;
 
-        if (consume[l]) inspect[l] <= inspect[l] + 11'd1;
-        if (consume[l] || pop_lane[l]) read_position[l] <= read_position[l] + 11'd1;
+        if (consume[l]) inspect[l] <= inspect[l] + 4'd1;
+        if (consume[l] || pop_lane[l]) read_position[l] <= read_position[l] + 4'd1;
         begin
           // room counts an entry read without a link slot for one more cycle,
           // which keeps the read decode off the slot write enables
-          automatic logic [2:0] kept       = stored[l] + 3'(to_slot[l]) - 3'(pop_lane[l]);
-          automatic logic [2:0] count      = consume[l] ? kept - 3'd1 : kept;
-          automatic logic       pull_next  = take[l] || (pull_valid[l] && !to_slot[l]);
-          automatic logic [1:0] slot_next  = write_slot[l] + 2'(to_slot[l]);
-          automatic logic       write_next = pull_next && ((kept < 3'(SLOTS)) || pop_lane_next[l]);
+          automatic logic [2:0] kept  = stored[l] + 3'(to_slot[l]) - 3'(pop_lane[l]);
+          automatic logic [2:0] count = consume[l] ? kept - 3'd1 : kept;
           room[l]   <= kept < 3'(SLOTS);
           stored[l] <= count;
           for (int j = 0; j < 4; j++) filled[l][j] <= consume[l] ? kept > 3'(j + 1) : kept > 3'(j);
-          for (int j = 0; j < SLOTS; j++) write_one[l][j] <= write_next && (slot_next == 2'(j));
         end
-        if (granted_one[l]) inspect[l] <= view_finish[l];
+        if (granted_one[l]) inspect[l] <= view_finish[l][3:0];
       end
 
-  // entry fields are decoded once, on the way into the slot
-  always_ff @(posedge clk)
-    for (int l = 0; l < 4; l++) begin
-      if (take[l]) pull_data[l] <= fifo_data[l];
-      for (int s = 0; s < SLOTS; s++) if (write_one[l][s]) begin
-        automatic logic [9:0] count = pull_data[l][17:8];
-        automatic logic       last  = (count[9:6] == 4'd0) && (count[5:1] != 5'h1F);
-        slot_data[l][s]      <= pull_data[l][47:0];
-        slot_start[l][s]     <= pull_data[l][49] && !pull_data[l][48];
-        slot_end[l][s]       <= pull_data[l][49] && pull_data[l][48]
-                                && (pull_data[l][47:40] == 8'hE0);
-        slot_symbol[l][s]    <= pull_data[l][36:29];
-        slot_stream[l][s]    <= pull_data[l][43:41];
-        slot_user[l][s]      <= pull_data[l][40:37];
-        slot_status[l][s]    <= pull_data[l][19:18];
-        slot_length[l][s]    <= last ? 7'(count) + 7'd3 : 7'd64;
-        slot_after[l][s]     <= last ? 10'd0 : count - 10'd61;
-        slot_finish[l][s]    <= last ? write_ahead[l] + 11'(count) : write_position[l] + 11'd64;
+  // each entry goes into two small RAMs at its pulled position, the whole
+  // word for the head read and the header fields for the inspect read, and
+  // its flags and segment figures are decoded on the way into its slot
+  for (genvar l = 0; l < 4; l++) begin : lane
+    logic [47:0] words [RING];
+    logic [16:0] fields [RING];
+    logic        last;
+
+    assign last = (pull_fields[l][9:6] == 4'd0) && (pull_fields[l][5:1] != 5'h1F);
+
+    always_ff @(posedge clk) begin
+      if (take[l]) begin
+        words[pulled[l][3:0]]  <= fifo_data[l][47:0];
+        fields[pulled[l][3:0]] <= {fifo_data[l][43:29], fifo_data[l][19:18]};
+        pull_fields[l]         <= {fifo_data[l][49:40], fifo_data[l][17:8]};
+      end
+      if (to_slot[l]) begin
+        slot_finish[l][write_position[l][1:0]] <= last ? write_ahead[l] + 11'(pull_fields[l][9:0])
+                                                       : write_position[l] + 11'd64;
+        slot_last[l][write_position[l][1:0]]   <= last;
+        slot_length[l][write_position[l][1:0]] <= last ? 7'(pull_fields[l][9:0]) + 7'd3 : 7'd64;
+        slot_after[l][write_position[l][1:0]]  <= last ? 10'd0 : pull_fields[l][9:0] - 10'd61;
       end
     end
+
+    assign head_word[l] = words[read_position[l] + 4'(pop_lane[l])];
+    assign {look_stream[l], look_user[l], look_symbol[l], look_status[l]} = fields[inspect[l]];
+
+    // plain selects here, because yosys builds a shifter for an indexed
+    // part select
+    always_comb begin
+      {look_last[l], look_length[l], look_after[l], look_finish[l]} = '0;
+      for (int s = 0; s < SLOTS; s++)
+        if (inspect[l][1:0] == 2'(s))
+          {look_last[l], look_length[l], look_after[l], look_finish[l]}
+            = {slot_last[l][s], slot_length[l][s], slot_after[l][s], slot_finish[l][s]};
+    end
+
+    // a slot just written takes its readiness from slack a cycle old, and
+    // present less the new position is at least slack + 2 here
+    logic       write_start, write_end, write_ready;
+
+    assign write_start = pull_fields[l][19] && !pull_fields[l][18];
+    assign write_end   = pull_fields[l][19] && pull_fields[l][18] && (pull_fields[l][17:10] == 8'hE0);
+    assign write_ready = !slack[l][10] && (last ? slack[l][9:0] > pull_fields[l][9:0]
+                                                : slack[l][9:0] >= 10'd62);
+
+    // a packet start that was not written at the last edge and is not ready
+    // is dropped on a close, so its drop flag shares the readiness stage
+    always_ff @(posedge clk or negedge rst_n)
+      if (!rst_n) begin
+        slot_start[l] <= '0;
+        slot_end[l]   <= '0;
+        slot_ready[l] <= '0;
+        slot_drop[l]  <= '0;
+      end else
+        for (int s = 0; s < SLOTS; s++)
+          if (to_slot[l] && write_position[l][1:0] == 2'(s)) begin
+            slot_start[l][s] <= write_start;
+            slot_end[l][s]   <= write_end;
+            slot_ready[l][s] <= write_ready;
+            slot_drop[l][s]  <= 1'b0;
+          end else begin
+            slot_ready[l][s] <= reached(present[l], slot_finish[l][s]);
+            slot_drop[l][s]  <= slot_start[l][s] && !reached(present[l], slot_finish[l][s]);
+          end
+
+    always_comb
+      for (int s = 0; s < SLOTS; s++)
+        slot_pop[l][s] = slot_end[l][s] ? !end_queue_full[l]
+                                        : !slot_start[l][s] || (closed_done[l] && slot_drop[l][s]);
+
+    always_comb begin
+      {look_start[l], look_ready[l], look_drop[l]} = '0;
+      for (int s = 0; s < SLOTS; s++)
+        if (inspect[l][1:0] == 2'(s))
+          {look_start[l], look_ready[l], look_drop[l]} = {slot_start[l][s], slot_ready[l][s], slot_drop[l][s]};
+    end
+  end
 
   // packet state and deficits
   logic [3:0] open_seen;
@@ -496,8 +545,9 @@ module tx_core #(
   // per-symbol flags and symbol ends per lane
   logic [3:0][5:0] flagged_count;
   logic [3:0]      flagged_corrupt, flagged_lost;
-  logic [15:0]     end_queue [4][QUEUE];
-  logic [3:0][2:0] end_count;
+  logic [3:0][15:0] end_head;
+  logic [3:0][2:0]  end_count;
+  logic [3:0][1:0]  end_read, end_write;
   logic            complete, complete_pop;
 
   always_comb
@@ -515,6 +565,8 @@ module tx_core #(
       flagged_corrupt <= '0;
       flagged_lost    <= '0;
       end_count       <= '0;
+      end_read        <= '0;
+      end_write       <= '0;
     end else
       for (int l = 0; l < 4; l++)
         if (fifo_open[l] && !open_seen[l]) begin
@@ -522,6 +574,8 @@ module tx_core #(
           flagged_corrupt[l] <= 1'b0;
           flagged_lost[l]    <= 1'b0;
           end_count[l]       <= '0;
+          end_read[l]        <= '0;
+          end_write[l]       <= '0;
         end else begin
           if (end_pop[l]) begin
             flagged_count[l]   <= '0;
@@ -533,22 +587,27 @@ module tx_core #(
             flagged_lost[l]    <= flagged_lost[l] || (view_status[l] == 2'd2);
           end
           end_count[l] <= end_count[l] + 3'(end_pop[l]) - 3'(complete_pop);
+          end_write[l] <= end_write[l] + 2'(end_pop[l]);
+          end_read[l]  <= end_read[l] + 2'(complete_pop);
         end
 
-  always_ff @(posedge clk)
-    for (int l = 0; l < 4; l++)
-      for (int k = 0; k < QUEUE; k++)
-        if (end_pop[l] && 3'(k) == end_count[l] - 3'(complete_pop))
-          end_queue[l][k] <= {slot_symbol[l][head_slot[l]], flagged_lost[l], flagged_corrupt[l],
-                              flagged_count[l]};
-        else if (complete_pop && k < QUEUE - 1)
-          end_queue[l][k] <= end_queue[l][k+1];
+  for (genvar l = 0; l < 4; l++) begin : end_ring
+    logic [15:0] entries [QUEUE];
+
+    always_ff @(posedge clk)
+      if (end_pop[l])
+        entries[end_write[l]] <= {look_symbol[l], flagged_lost[l], flagged_corrupt[l], flagged_count[l]};
+
+    assign end_head[l] = entries[end_read[l]];
+  end
 
   // symbol starts from the receiver
   logic [15:0] now;
-  logic [7:0]  start_symbol [QUEUE];
-  logic [15:0] start_time [QUEUE];
+  logic [23:0] start_entries [QUEUE];
+  logic [7:0]  start_symbol;
+  logic [15:0] start_time;
   logic [2:0]  start_count;
+  logic [1:0]  start_read, start_write;
   logic        start_push, start_pop;
 
   assign start_push = symbol_end_valid && (start_count != 3'(QUEUE));
@@ -557,20 +616,19 @@ module tx_core #(
     if (!rst_n) begin
       now         <= '0;
       start_count <= '0;
+      start_read  <= '0;
+      start_write <= '0;
     end else begin
       now         <= now + 16'd1;
       start_count <= start_count + 3'(start_push) - 3'(start_pop);
+      start_write <= start_write + 2'(start_push);
+      start_read  <= start_read + 2'(start_pop);
     end
 
   always_ff @(posedge clk)
-    for (int k = 0; k < QUEUE; k++)
-      if (start_push && 3'(k) == start_count - 3'(start_pop)) begin
-        start_symbol[k] <= symbol_end_number;
-        start_time[k]   <= now;
-      end else if (start_pop && k < QUEUE - 1) begin
-        start_symbol[k] <= start_symbol[k+1];
-        start_time[k]   <= start_time[k+1];
-      end
+    if (start_push) start_entries[start_write] <= {symbol_end_number, now};
+
+  assign {start_symbol, start_time} = start_entries[start_read];
 
   // starts and completions are paired on queue heads registered a cycle
   // earlier, and a pairing pops the queues a cycle later and then rests until
@@ -605,24 +663,24 @@ module tx_core #(
       automatic logic [7:0] flagged = '0;
       automatic logic       lost = 1'b0, corrupt = 1'b0, mixed = 1'b0;
       for (int l = 0; l < 4; l++) begin
-        lost    = lost || end_queue[l][0][7];
-        corrupt = corrupt || end_queue[l][0][6];
-        mixed   = mixed || (end_queue[l][0][15:8] != end_queue[0][0][15:8]);
-        flagged = flagged + 8'(end_queue[l][0][5:0]);
+        lost    = lost || end_head[l][7];
+        corrupt = corrupt || end_head[l][6];
+        mixed   = mixed || (end_head[l][15:8] != end_head[0][15:8]);
+        flagged = flagged + 8'(end_head[l][5:0]);
       end
-      head_symbol         <= end_queue[0][0][15:8];
+      head_symbol         <= end_head[0][15:8];
       head_flagged        <= flagged;
       head_lost           <= lost;
       head_corrupt        <= corrupt;
       head_mixed          <= mixed;
       head_complete       <= complete;
-      start_head          <= start_symbol[0];
+      start_head          <= start_symbol;
       head_start_valid    <= (start_count != 3'd0);
-      head_start_older    <= older(start_symbol[0], end_queue[0][0][15:8]);
-      head_complete_older <= older(end_queue[0][0][15:8], start_symbol[0]);
-      head_equal          <= (start_symbol[0] == end_queue[0][0][15:8]);
-      start_age           <= now - start_time[0];
-      start_old           <= (now - start_time[0]) >= 16'hF000;
+      head_start_older    <= older(start_symbol, end_head[0][15:8]);
+      head_complete_older <= older(end_head[0][15:8], start_symbol);
+      head_equal          <= (start_symbol == end_head[0][15:8]);
+      start_age           <= now - start_time;
+      start_old           <= (now - start_time) >= 16'hF000;
       complete_pop        <= take_complete;
       start_pop           <= take_start;
       settle              <= take_complete || take_start || complete_pop || start_pop;

@@ -40,15 +40,32 @@ def expected_packets(lanes):
     return expected
 
 
+def run_bench(binary, arguments):
+    """The bench run, and the cause of its failure or None."""
+    try:
+        run = subprocess.run([binary] + arguments, capture_output=True, text=True, timeout=600)
+    except OSError as error:
+        return f"bench could not start: {error}", None
+    except subprocess.TimeoutExpired:
+        return "bench timed out after 600 s", None
+    if run.returncode != 0:
+        lines = (run.stdout + run.stderr).strip().splitlines()
+        causes = [line for line in lines if "Fatal" in line or "Error" in line] or lines[-1:]
+        return f"bench exited with {run.returncode}: {causes[0] if causes else 'no output'}", run
+    outputs = [a.split("=", 1)[1] for a in arguments if a.startswith("+output=")]
+    if any(not Path(name).is_file() for name in outputs):
+        return "bench wrote no output file", run
+    return None, run
+
+
 def check_case(binary, work, name, lanes, arrivals, events, stall=0):
     model = lo.transmit(lanes, arrivals, trace=True)
     cycles = len(model.words)
     stem = Path(work) / name
     write_input(f"{stem}.in", cycles, lanes, arrivals, events)
-    run = subprocess.run([binary, f"+input={stem}.in", f"+output={stem}.out", f"+stall={stall}"],
-                         capture_output=True, text=True, timeout=600)
-    if run.returncode != 0:
-        return [f"{name}: bench failed: {run.stdout[-400:]} {run.stderr[-400:]}"]
+    failure, _ = run_bench(binary, [f"+input={stem}.in", f"+output={stem}.out", f"+stall={stall}"])
+    if failure:
+        return [f"{name}: {failure}"]
     words, reports = read_output(f"{stem}.out")
     faults = []
     if len(words) != cycles:
@@ -106,10 +123,9 @@ def check_close_case(binary, work, name, seed, close_lane, close_cycle, reopen_c
     arrivals[close_lane] = [a for _, a in kept]
     stem = Path(work) / name
     write_input(f"{stem}.in", cycles, lanes, arrivals, [], (close_lane, close_cycle, reopen_cycle))
-    run = subprocess.run([binary, f"+input={stem}.in", f"+output={stem}.out"],
-                         capture_output=True, text=True, timeout=600)
-    if run.returncode != 0:
-        return [f"{name}: bench failed: {run.stdout[-400:]} {run.stderr[-400:]}"]
+    failure, run = run_bench(binary, [f"+input={stem}.in", f"+output={stem}.out"])
+    if failure:
+        return [f"{name}: {failure}"]
     words, _ = read_output(f"{stem}.out")
     decoded = lo.decode_link(words, strict=False)
     faults = []
@@ -137,22 +153,27 @@ def check_close_case(binary, work, name, seed, close_lane, close_cycle, reopen_c
     return faults
 
 
-def planted_fault_caught(binary, work):
+def planted_fault(binary, work):
+    """Faults of the planted case, which must see its corrupted word rejected."""
     lanes, arrivals = random_case(5, symbols=2, spacing=3000, burst=6)
     stem = Path(work) / "plant"
     model = lo.transmit(lanes, arrivals)
     write_input(f"{stem}.in", len(model), lanes, arrivals, [])
-    subprocess.run([binary, f"+input={stem}.in", f"+output={stem}.out"], check=True,
-                   capture_output=True, timeout=600)
+    failure, _ = run_bench(binary, [f"+input={stem}.in", f"+output={stem}.out"])
+    if failure:
+        return [f"plant: {failure}"]
     words, _ = read_output(f"{stem}.out")
-    decoded = lo.decode_link(words)
+    try:
+        decoded = lo.decode_link(words)
+    except lo.LinkError as error:
+        return [f"plant: decoder rejects the clean link: {error}"]
     position = decoded.segments[len(decoded.segments) // 2][0] - 1
     words[position] ^= 1 << 20
     try:
-        decoded = lo.decode_link(words)
+        lo.decode_link(words)
     except lo.LinkError:
-        return True
-    return False
+        return []
+    return ["plant: a corrupted link word passed the decoder"]
 
 
 def main():
@@ -179,8 +200,7 @@ def main():
     faults += check_case(args.binary, args.work, "late_start", lanes, arrivals, events)
     faults += check_close_case(args.binary, args.work, "close1", 21, 1, 3150, 6500)
     faults += check_close_case(args.binary, args.work, "close3", 22, 3, 7000, 10000)
-    if not planted_fault_caught(args.binary, args.work):
-        faults.append("a corrupted link word passed the decoder")
+    faults += planted_fault(args.binary, args.work)
     for line in faults:
         print("FAIL", line)
     print("tx_core bench:", "FAIL" if faults else "PASS")

@@ -117,17 +117,18 @@ module tb_tx_core;
     if (rst_n && (dut.end_pop & dut.busy) != 4'd0)
       $fatal(1, "symbol end read on a busy lane at cycle %0d", cycle);
 
+  // a segment is whole before its grant, so its words are always in the slots
   always @(posedge clk)
     for (int l = 0; l < 4; l++)
-      if (rst_n && dut.write_one[l] != (dut.to_slot[l] ? 4'b0001 << dut.write_slot[l] : 4'b0000))
-        $fatal(1, "lane %0d slot write %b against %b at cycle %0d", l, dut.write_one[l],
-               dut.to_slot[l], cycle);
+      if (rst_n && dut.pop_lane[l] && !dut.filled[l][0])
+        $fatal(1, "lane %0d reads a segment word from an empty lookahead at cycle %0d", l, cycle);
 
+  // between packets the head is decoded through the inspect read
   always @(posedge clk)
     for (int l = 0; l < 4; l++)
-      if (rst_n && dut.pop_lane[l] && dut.head_word[l] != dut.slot_data[l][dut.head_slot[l]])
-        $fatal(1, "lane %0d head word %h against slot %h at cycle %0d", l, dut.head_word[l],
-               dut.slot_data[l][dut.head_slot[l]], cycle);
+      if (rst_n && dut.idle[l] && dut.filled[l][0] && dut.inspect[l] != dut.read_position[l])
+        $fatal(1, "lane %0d inspects %0d with its head at %0d at cycle %0d", l, dut.inspect[l],
+               dut.read_position[l], cycle);
 
   // the transmitter's registered copy of its pop strobe must match the strobe
   always @(posedge clk)
