@@ -1,6 +1,7 @@
 IDFT_OUT := $(BUILD)/idft
 IDFT_RTL := rtl/idft/idft_pkg.sv rtl/idft/idft_radix4.sv rtl/idft/idft_radix3.sv rtl/idft/idft_radix5.sv \
             rtl/idft/idft_pass.sv rtl/idft/idft_engine.sv
+IDFT_PASS_RTL := $(filter-out rtl/idft/idft_engine.sv,$(IDFT_RTL))
 IDFT_INPUTS := $(IDFT_RTL) rtl/idft/idft_tables.svh mk/idft.mk
 IDFT_HASH := $(shell cat $(IDFT_INPUTS) | sha256sum | cut -c1-16)
 IDFT_BENCH_HASH := $(shell cat $(IDFT_INPUTS) model/idft.py tb/idft_dev/idft_dev_tb.sv tb/idft_dev/gen_cases.py | sha256sum | cut -c1-16)
@@ -8,8 +9,11 @@ IDFT_SEEDS ?= 1 2 3
 IDFT_FREQ ?= 120
 # first close to last beat of the worst legal mix, 1,152 + 48 on both streams
 IDFT_WORST_CYCLES ?= 4082
+# the pass datapath of one engine, radix units included
+IDFT_PASS_COMB ?= 5500
+IDFT_PASS_FF ?= 4500
 
-.PHONY: idft-tables idft-model-test idft-lint idft-dev-sim idft-synth idft-pnr
+.PHONY: idft-tables idft-model-test idft-lint idft-dev-sim idft-synth idft-pnr idft-budget
 lint: idft-lint
 model-test: idft-model-test idft-tables
 sim: idft-dev-sim
@@ -52,29 +56,58 @@ $(IDFT_OUT)/dev-$(IDFT_BENCH_HASH).pass: $(IDFT_INPUTS) tb/idft_dev/idft_dev_tb.
 
 idft-dev-sim: $(IDFT_OUT)/dev-$(IDFT_BENCH_HASH).pass
 
-# twiddle tables are small and must stay in logic, every other memory is free to map
+# same commands as flow/synth.sh, so block RAM and distributed RAM are inferred
+# as in the whole image. the pass is also synthesized alone for its budget
 $(IDFT_OUT)/idft-$(IDFT_HASH).json: $(IDFT_INPUTS)
 	mkdir -p $(IDFT_OUT)
 	TMPDIR=/tmp yosys -q -l $(IDFT_OUT)/synth.log -p "read_slang -I rtl/idft $(IDFT_RTL) --top idft_engine; \
-	  synth_ecp5 -top idft_engine -run :map_ram; \
-	  setattr -set rom_style \"logic\" t:\$$mem_v2 r:WR_PORTS=0 %i; \
-	  synth_ecp5 -top idft_engine -run map_ram: -json $@.tmp; \
+	  synth_ecp5 -top idft_engine -json $@.tmp; \
 	  tee -o $(IDFT_OUT)/synth-stat.txt stat"
 	mv $@.tmp $@
 
-idft-synth: $(IDFT_OUT)/idft-$(IDFT_HASH).json
-	grep -E "LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D|DPR16X4" $(IDFT_OUT)/synth-stat.txt
+$(IDFT_OUT)/pass-$(IDFT_HASH).json: $(IDFT_INPUTS)
+	mkdir -p $(IDFT_OUT)
+	TMPDIR=/tmp yosys -q -l $(IDFT_OUT)/pass-synth.log -p "read_slang -I rtl/idft $(IDFT_PASS_RTL) --top idft_pass; \
+	  synth_ecp5 -top idft_pass -json $@.tmp; \
+	  tee -o $(IDFT_OUT)/pass-stat.txt stat"
+	mv $@.tmp $@
 
-# one nextpnr per seed, two at a time
-$(IDFT_OUT)/pnr-$(IDFT_HASH).done: $(IDFT_OUT)/idft-$(IDFT_HASH).json
-	mkdir -p $(IDFT_OUT)/pnr
-	echo $(IDFT_SEEDS) | tr ' ' '\n' | xargs -P 2 -I{} sh -c \
-	  'nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --json $< --freq $(IDFT_FREQ) \
-	     --seed {} --report $(IDFT_OUT)/pnr/report{}.json --log $(IDFT_OUT)/pnr/seed{}.log > /dev/null 2>&1; true'
-	for seed in $(IDFT_SEEDS); do \
-	  grep "Max frequency for clock" $(IDFT_OUT)/pnr/seed$$seed.log | tail -1 | sed "s/^/seed $$seed: /" || { echo "seed $$seed: no report"; exit 1; }; \
+idft-synth: $(IDFT_OUT)/idft-$(IDFT_HASH).json $(IDFT_OUT)/pass-$(IDFT_HASH).json
+	for unit in synth pass; do \
+	  echo "$$unit:"; \
+	  grep -E " (LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_DPR16X4)$$" $(IDFT_OUT)/$$unit-stat.txt || exit 1; \
 	done
-	for seed in $(IDFT_SEEDS); do grep "Max frequency for clock" $(IDFT_OUT)/pnr/seed$$seed.log | tail -1 | grep -q PASS && touch $@; done; \
-	test -f $@ || { echo "no seed meets $(IDFT_FREQ) MHz"; exit 1; }
+
+# one nextpnr per seed and netlist, two at a time
+IDFT_PNR_JOBS := $(foreach seed,$(IDFT_SEEDS),idft:$(seed)) pass:1 pass:2
+
+$(IDFT_OUT)/pnr-$(IDFT_HASH).done: $(IDFT_OUT)/idft-$(IDFT_HASH).json $(IDFT_OUT)/pass-$(IDFT_HASH).json
+	mkdir -p $(IDFT_OUT)/pnr
+	rm -f $(IDFT_OUT)/pnr/*.log
+	echo $(IDFT_PNR_JOBS) | tr ' ' '\n' | xargs -P 2 -I{} sh -c \
+	  'unit=$${1%%:*}; seed=$${1##*:}; \
+	   nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --json $(IDFT_OUT)/$$unit-$(IDFT_HASH).json \
+	     --freq $(IDFT_FREQ) --seed $$seed --log $(IDFT_OUT)/pnr/$$unit$$seed.log > /dev/null 2>&1; true' sh {}
+	for job in $(IDFT_PNR_JOBS); do \
+	  log=$(IDFT_OUT)/pnr/$$(echo $$job | tr -d :).log; \
+	  fmax=$$(grep "Max frequency for clock" $$log 2>/dev/null | tail -1); \
+	  comb=$$(grep "TRELLIS_COMB:" $$log 2>/dev/null | tail -1 | awk '{print $$3}' | tr -d /); \
+	  ff=$$(grep "TRELLIS_FF:" $$log 2>/dev/null | tail -1 | awk '{print $$3}' | tr -d /); \
+	  test -n "$$fmax" -a -n "$$comb" -a -n "$$ff" || { echo "$$job: no report"; exit 1; }; \
+	  echo "$$job: TRELLIS_COMB $$comb TRELLIS_FF $$ff, $${fmax#*: }"; \
+	done
+	for unit in idft pass; do \
+	  grep -h "Max frequency for clock" $(IDFT_OUT)/pnr/$$unit*.log | grep -q PASS || { echo "$$unit: no seed meets $(IDFT_FREQ) MHz"; exit 1; }; \
+	done
+	touch $@
 
 idft-pnr: $(IDFT_OUT)/pnr-$(IDFT_HASH).done
+
+# the budget of the pass counts LUT4 + 2 CCU2C + 4 per TRELLIS_DPR16X4 from synthesis
+idft-budget: $(IDFT_OUT)/pass-$(IDFT_HASH).json
+	awk '$$2 == "LUT4" { l = $$1 } $$2 == "CCU2C" { c = $$1 } $$2 == "TRELLIS_DPR16X4" { d = $$1 } \
+	  $$2 == "TRELLIS_FF" { f = $$1 } \
+	  END { if (l == "" || f == "") { print "idft-budget: no cell counts"; exit 1 } \
+	        comb = l + 2 * c + 4 * d; print "idft_pass: comb " comb " (limit $(IDFT_PASS_COMB)), FF " f " (limit $(IDFT_PASS_FF))"; \
+	        if (comb > $(IDFT_PASS_COMB) || f > $(IDFT_PASS_FF)) { print "idft-budget: FAIL"; exit 1 } }' \
+	  $(IDFT_OUT)/pass-stat.txt

@@ -42,7 +42,8 @@ module idft_pass
     logic       final_step;
     logic [1:0] radix;
     logic       shift;
-    logic [1:0] step;
+    logic [1:0] lane;
+    logic       dual;
     logic       group;
     logic [8:0] gbase;
     logic [7:0] stride;
@@ -189,16 +190,12 @@ module idft_pass
 
   // row pipeline
 
-  row_t tok1, tok2, tok3, tok4, tok5, tok6;
-  logic [3:0][7:0] e1;
-  logic [1:0] tab1;
-  logic [3:0][35:0] w3;
+  row_t tok1, tok2, tok3, tok4, tok5;
+  logic [3:0][35:0] w2;
   logic [3:0][31:0] ib2;
   logic [3:0][35:0] wk2;
-  logic [3:0][35:0] x3;
-  logic signed [35:0] prr [4], pii [4], pri [4], pir [4];
-  logic signed [20:0] sr5 [4], si5 [4];
-  logic [3:0][35:0] tw6;
+  logic signed [21:0] sr4 [4], si4 [4];
+  logic [3:0][35:0] tw5;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,7 +204,6 @@ module idft_pass
       tok3 <= '0;
       tok4 <= '0;
       tok5 <= '0;
-      tok6 <= '0;
     end else begin
       tok1.valid <= running;
       tok1.first <= is_first;
@@ -222,96 +218,34 @@ module idft_pass
       tok3 <= tok2;
       tok4 <= tok3;
       tok5 <= tok4;
-      tok6 <= tok5;
     end
   end
 
-  // W243 keeps its first half, the rest is the conjugate of W243^(243-e)
-  logic conj1;
-  logic [1:0] tab2;
+  // the first pass writes a cycle after the last token stage
+  logic       first6, first6_group;
+  logic [8:0] first6_addr;
 
-  // radix-3 passes use rows 1 and 2 only, and their base changes at row 0, so
-  // the folded exponents are computed one cycle ahead of use
-  logic [7:0] fold1, fold2;
-  logic       conj_f1, conj_f2;
-
-  always_ff @(posedge clk) begin
-    logic [7:0] twice;
-    twice = {dlane[0][6:0], 1'b0};
-    conj_f1 <= dlane[0] > 8'd121;
-    fold1 <= dlane[0] > 8'd121 ? 8'd243 - dlane[0] : dlane[0];
-    conj_f2 <= twice > 8'd121;
-    fold2 <= twice > 8'd121 ? 8'd243 - twice : twice;
-  end
-
-  // the reset keeps synthesis from merging e1 into the tables as a read
-  // register, which would put the exponent logic and the table in one cycle
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      e1 <= '0;
-      conj1 <= 1'b0;
-      tab1 <= '0;
-    end else begin
-      e1 <= exponent;
-      conj1 <= 1'b0;
-      if (table_id == 2'd1) begin
-        e1[0] <= row == 3'd1 ? fold1 : row == 3'd2 ? fold2 : '0;
-        conj1 <= row == 3'd1 ? conj_f1 : row == 3'd2 && conj_f2;
-      end
-      tab1 <= table_id;
-    end
+    if (!rst_n) first6 <= 1'b0;
+    else first6 <= tok5.valid && tok5.first;
   end
 
-  always_ff @(posedge clk) tab2 <= tab1;
+  always_ff @(posedge clk) begin
+    first6_group <= tok5.group;
+    first6_addr <= tok5.addr;
+  end
 
-  // table read and quadrant rotation in two stages
-  typedef struct packed {
-    logic [35:0] raw;
-    logic [1:0]  quad;
-    logic        conj;
-  } tw_raw_t;
+  // twiddle tables in block RAM, one read port per lane. the address register
+  // is the one inside the block RAM, and the slow block RAM output is
+  // registered once more before the multipliers
+  logic [35:0] twiddle_rom [IDFT_TWIDDLE_ENTRIES];
+  logic [3:0][35:0] w1;
 
-  function automatic tw_raw_t lookup(input logic [1:0] tab, input logic [7:0] e, input logic conj);
-    tw_raw_t r;
-    r = '0;
-    case (tab)
-      2'd0: begin
-        r.quad = e[7:6];
-        r.raw = IDFT_W256_QUADRANT[e[5:0]];
-      end
-      2'd1: begin
-        r.conj = conj;
-        r.raw = IDFT_W243_HALF[7'(e)];
-      end
-      default: r.raw = IDFT_W25[5'(e)];
-    endcase
-    return r;
-  endfunction
-
-  function automatic logic [35:0] fixup(input tw_raw_t r);
-    logic [17:0] c, s;
-    c = r.raw[35:18];
-    s = r.raw[17:0];
-    case (r.quad)
-      2'd0: return {c, r.conj ? 18'(-$signed(s)) : s};
-      2'd1: return {18'(-$signed(s)), c};
-      2'd2: return {18'(-$signed(c)), 18'(-$signed(s))};
-      default: return {s, 18'(-$signed(c))};
-    endcase
-  endfunction
-
-  // lanes 1 to 3 only ever need the radix-4 table, the others share lane 0's twiddle
-  // W243 has the deepest table, so its output gets a register of its own and
-  // the table select moves into the next stage
-  tw_raw_t raw2 [4];
-  tw_raw_t raw243, shared2;
-
-  assign shared2 = tab2 == 2'd1 ? raw243 : raw2[0];
+  initial for (int e = 0; e < IDFT_TWIDDLE_ENTRIES; e++) twiddle_rom[e] = IDFT_TWIDDLE[e];
 
   always_ff @(posedge clk) begin
-    raw2[0] <= lookup(tab1 == 2'd1 ? 2'd2 : tab1, e1[0], 1'b0);
-    raw243 <= lookup(2'd1, e1[0], conj1);
-    for (int t = 1; t < 4; t++) raw2[t] <= lookup(2'd0, e1[t], 1'b0);
+    for (int t = 0; t < 4; t++) w1[t] <= twiddle_rom[{table_id, exponent[t]}];
+    w2 <= w1;
     ib2 <= ib_data;
     wk2 <= wk_data;
   end
@@ -321,76 +255,94 @@ module idft_pass
     return v[20] ? 18'h20000 : 18'h1ffff;
   endfunction
 
-  // first pass: radix 4 across the lanes on the raw input, doubled
-  logic [3:0][35:0] lane_bfly, first3, first4, first5, first6;
-
-  always_comb begin
-    logic signed [19:0] ar, ai, br, bi, cr, ci, dr, di;
-    logic signed [20:0] yr [4], yi [4];
-    ar = 20'($signed(ib2[0][31:16])) + 20'($signed(ib2[2][31:16]));
-    ai = 20'($signed(ib2[0][15:0])) + 20'($signed(ib2[2][15:0]));
-    br = 20'($signed(ib2[0][31:16])) - 20'($signed(ib2[2][31:16]));
-    bi = 20'($signed(ib2[0][15:0])) - 20'($signed(ib2[2][15:0]));
-    cr = 20'($signed(ib2[1][31:16])) + 20'($signed(ib2[3][31:16]));
-    ci = 20'($signed(ib2[1][15:0])) + 20'($signed(ib2[3][15:0]));
-    dr = 20'($signed(ib2[1][31:16])) - 20'($signed(ib2[3][31:16]));
-    di = 20'($signed(ib2[1][15:0])) - 20'($signed(ib2[3][15:0]));
-    yr[0] = 21'(ar + cr) <<< 1;
-    yi[0] = 21'(ai + ci) <<< 1;
-    yr[1] = 21'(br - di) <<< 1;
-    yi[1] = 21'(bi + dr) <<< 1;
-    yr[2] = 21'(ar - cr) <<< 1;
-    yi[2] = 21'(ai - ci) <<< 1;
-    yr[3] = 21'(br + di) <<< 1;
-    yi[3] = 21'(bi - dr) <<< 1;
-    for (int t = 0; t < 4; t++) lane_bfly[t] = {sat18(yr[t]), sat18(yi[t])};
-  end
-
-  always_ff @(posedge clk) begin
-    x3 <= wk2;
-    w3[0] <= fixup(shared2);
-    for (int t = 1; t < 4; t++) w3[t] <= fixup(tab2 == 2'd0 ? raw2[t] : shared2);
-  end
-
-  // the first pass needs no twiddle and goes straight to the write port
-  always_ff @(posedge clk) begin
-    first3 <= lane_bfly;
-    first4 <= first3;
-    first5 <= first4;
-    first6 <= first5;
-  end
-
   // twiddle multipliers, four MULT18X18D per lane
+  logic signed [35:0] prr [4], pii [4], pri [4], pir [4];
+
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
-      prr[t] <= $signed(x3[t][35:18]) * $signed(w3[t][35:18]);
-      pii[t] <= $signed(x3[t][17:0]) * $signed(w3[t][17:0]);
-      pri[t] <= $signed(x3[t][35:18]) * $signed(w3[t][17:0]);
-      pir[t] <= $signed(x3[t][17:0]) * $signed(w3[t][35:18]);
+      prr[t] <= $signed(wk2[t][35:18]) * $signed(w2[t][35:18]);
+      pii[t] <= $signed(wk2[t][17:0]) * $signed(w2[t][17:0]);
+      pri[t] <= $signed(wk2[t][35:18]) * $signed(w2[t][17:0]);
+      pir[t] <= $signed(wk2[t][17:0]) * $signed(w2[t][35:18]);
     end
   end
 
+  // the rounding offset goes in after the shift by 15, as an increment, because
+  // yosys builds a wide sum with a constant 2^15 from extra LUTs
   always_ff @(posedge clk) begin
     for (int t = 0; t < 4; t++) begin
       logic signed [36:0] vr, vi;
-      vr = 37'(prr[t]) - 37'(pii[t]) + 37'sd32768;
-      vi = 37'(pri[t]) + 37'(pir[t]) + 37'sd32768;
-      sr5[t] <= 21'(vr >>> 16);
-      si5[t] <= 21'(vi >>> 16);
+      vr = 37'(prr[t]) - 37'(pii[t]);
+      vi = 37'(pri[t]) + 37'(pir[t]);
+      sr4[t] <= 22'(vr >>> 15);
+      si4[t] <= 22'(vi >>> 15);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int t = 0; t < 4; t++) tw6[t] <= {sat18(sr5[t]), sat18(si5[t])};
+    for (int t = 0; t < 4; t++) begin
+      logic signed [22:0] ur, ui;
+      ur = 23'(sr4[t]) + 23'sd1;
+      ui = 23'(si4[t]) + 23'sd1;
+      tw5[t] <= {sat18(21'(ur >>> 1)), sat18(21'(ui >>> 1))};
+    end
   end
 
   // group collection
 
-  // rows shift through chain, so row j of a radix-r group sits at position r-1-j
-  logic [3:0][3:0][35:0] chain;
-  logic [4:0][3:0][35:0] bank;
+  // rows 0 to r-2 of a group go to four distributed RAMs, lane t of row j to
+  // RAM t ^ j at address {half, t}. a row, a lane, row 0 of lanes k and k ^ 1,
+  // and rows 0 and 1 of lanes k and k ^ 3 each sit in four different RAMs,
+  // and the second lane then appears in the main path's own positions. the
+  // last row of the group stays in a register
+
+  // lanes read by a butterfly step: lane k for the main path and, when the
+  // flag is set, lane k ^ 1 (radix 2) or k ^ 3 (radix 3) for the second path.
+  // radix 3 runs lane 0, lane 1 with lane 2 on the radix-5 unit, then lane 3
+  function automatic logic [2:0] step_read(input logic [1:0] code, input logic [2:0] step);
+    case (code)
+      2'd1: return {1'b1, step[0], 1'b0};
+      2'd2: begin
+        case (step)
+          3'd0: return 3'b111;
+          3'd1: return 3'b110;
+          default: return 3'b100;
+        endcase
+      end
+      default: return {1'b0, step[1:0]};
+    endcase
+  endfunction
+
+  // main lane, second lane and the lane each input RAM presents, a step ahead
+  function automatic logic [11:0] read_select(input logic [1:0] code, input logic [2:0] step);
+    logic [2:0] sel;
+    logic [1:0] second;
+    logic [3:0][1:0] lanes;
+    sel = step_read(code, step);
+    second = sel[1:0] ^ (code == 2'd2 ? 2'd3 : 2'd1);
+    for (int m = 0; m < 4; m++) begin
+      logic [1:0] position;
+      position = 2'(m) ^ sel[1:0];
+      lanes[m] = sel[2] && (code == 2'd2 ? position[1] : position == 2'd1) ? second : sel[1:0];
+    end
+    return {sel[1:0], second, lanes};
+  endfunction
+
+  // lanes written by a butterfly step, lane k and in dual steps lane k + 1
+  function automatic logic [2:0] step_lane(input logic [1:0] code, input logic [2:0] step);
+    case (code)
+      2'd1: return {1'b1, step[0], 1'b0};
+      2'd2: return step == 3'd2 ? 3'b110 : {1'b0, step[1:0]};
+      default: return {1'b0, step[1:0]};
+    endcase
+  endfunction
+
+  logic       in_load, in_half;
+  logic [3:0][35:0] tail, in_data;
+  logic [1:0] sel_lane, lane_b;
+  logic [3:0][1:0] read_lane;
   logic [8:0] gbase_row0;
-  logic       c_active;
+  logic       c_active, c_half;
   logic [2:0] c_step;
   logic [1:0] c_radix;
   logic       c_shift;
@@ -399,24 +351,43 @@ module idft_pass
   logic [7:0] c_stride;
   logic [2:0] c_rmax;
 
+  assign in_load = tok5.valid && !tok5.first && tok5.last_row;
+
+  for (genvar m = 0; m < 4; m++) begin : g_in
+    logic [35:0] ram [8];
+    logic [1:0]  lane;
+    logic [2:0]  raddr;
+
+    assign lane = 2'(m) ^ tok5.row[1:0];
+
+    always_ff @(posedge clk) begin
+      if (tok5.valid && !tok5.first && !tok5.last_row) ram[{in_half, lane}] <= tw5[lane];
+    end
+
+    assign raddr = {c_half, read_lane[m]};
+    assign in_data[m] = ram[raddr];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) in_half <= 1'b0;
+    else if (in_load) in_half <= !in_half;
+  end
+
   always_ff @(posedge clk) begin
-    if (tok6.valid && !tok6.first) begin
-      chain <= {chain[2:0], tw6};
-      if (tok6.row == 3'd0) gbase_row0 <= tok6.addr;
-      if (tok6.last_row) begin
-        bank <= {chain, tw6};
-        c_radix <= tok6.radix;
-        c_shift <= tok6.shift;
-        c_group <= tok6.group;
-        c_gbase <= gbase_row0;
-        c_stride <= tok6.stride;
-        c_rmax <= tok6.row;
-      end
+    if (tok5.valid && !tok5.first && tok5.row == 3'd0) gbase_row0 <= tok5.addr;
+    if (in_load) begin
+      tail <= tw5;
+      c_half <= in_half;
+      c_radix <= tok5.radix;
+      c_shift <= tok5.shift;
+      c_group <= tok5.group;
+      c_gbase <= gbase_row0;
+      c_stride <= tok5.stride;
+      c_rmax <= tok5.row;
     end
   end
 
-  // lane select registered ahead of the butterfly inputs
-  logic [1:0] k2;
+  // lane select registered a step ahead of the butterfly inputs
   logic [2:0] next_step;
 
   assign next_step = c_step + 3'd1;
@@ -425,91 +396,76 @@ module idft_pass
     if (!rst_n) begin
       c_active <= 1'b0;
       c_step <= '0;
-      k2 <= '0;
-    end else if (tok6.valid && !tok6.first && tok6.last_row) begin
+      {sel_lane, lane_b, read_lane} <= '0;
+    end else if (in_load) begin
       c_active <= 1'b1;
       c_step <= '0;
-      k2 <= '0;
+      {sel_lane, lane_b, read_lane} <= read_select(tok5.radix, 3'd0);
     end else if (c_active) begin
       c_step <= next_step;
-      k2 <= (c_radix == 2'd1 || c_radix == 2'd2) ? {next_step[0], 1'b0} : next_step[1:0];
+      {sel_lane, lane_b, read_lane} <= read_select(c_radix, next_step);
       if (c_step == c_rmax) c_active <= 1'b0;
     end
   end
 
-  // butterfly inputs
-
-  // lane select in two levels. radix 2 and 3 take lanes 0 and 1, then 2 and 3,
-  // from the first level, so every unit shares one set of multiplexers
-  logic [4:0][35:0] even_lane, odd_lane, column;
+  // butterfly inputs, rows of lane k and in dual steps of the second lane
+  logic [3:0][35:0] column;
+  logic [35:0] last, last_b;
   logic [3:0][35:0] in4;
-  logic [2:0][35:0] in3a, in3b;
-  logic [4:0][35:0] in5;
+  logic [2:0][35:0] in3;
   logic pair;
 
   always_comb begin
     pair = c_radix == 2'd1;
-    for (int p = 0; p < 5; p++) begin
-      even_lane[p] = k2[1] ? bank[p][2] : bank[p][0];
-      odd_lane[p] = k2[1] ? bank[p][3] : bank[p][1];
-      column[p] = k2[0] ? odd_lane[p] : even_lane[p];
-    end
-    for (int j = 0; j < 3; j++) begin
-      in3a[j] = even_lane[2 - j];
-      in3b[j] = odd_lane[2 - j];
-    end
-    if (pair) begin
-      in4[0] = even_lane[1];
-      in4[2] = even_lane[0];
-      in4[1] = odd_lane[1];
-      in4[3] = odd_lane[0];
-    end else begin
-      for (int j = 0; j < 4; j++) in4[j] = column[3 - j];
-    end
+    for (int j = 0; j < 4; j++) column[j] = in_data[sel_lane ^ 2'(j)];
+    last = tail[sel_lane];
+    last_b = tail[lane_b];
+    in4[0] = column[0];
+    in4[1] = column[1];
+    in4[2] = pair ? last : column[2];
+    in4[3] = pair ? last_b : last;
+    in3 = {last_b, column[2], column[3]};
   end
 
   logic [3:0][27:0] r4r, r4i;
-  logic [2:0][27:0] r3ar, r3ai, r3br, r3bi;
+  logic [2:0][27:0] r3r, r3i;
   logic [4:0][27:0] r5r, r5i;
 
-  // radix 5 takes its column one cycle late from a register, on steps 1 to 4,
-  // so that no lane select sits in front of its first adder level
-  logic [4:0][35:0] column5;
+  // the radix-5 unit takes its rows a cycle late from a register, so that no
+  // lane select sits in front of its first adder level
+  logic [4:0][35:0] in5;
 
-  always_ff @(posedge clk) column5 <= column;
-
-  always_comb begin
-    for (int j = 0; j < 5; j++) in5[j] = column5[4 - j];
-  end
+  always_ff @(posedge clk) in5 <= {last, c_radix == 2'd2 ? 72'd0 : column[3:2], column[1:0]};
 
   logic en4, en3, en5;
 
   assign en4 = c_active && (c_radix == 2'd0 || c_radix == 2'd1);
   assign en3 = c_active && c_radix == 2'd2;
-  assign en5 = c_active && c_radix == 2'd3 && c_step != 3'd0;
+  assign en5 = c_active && (c_radix == 2'd3 ? c_step != 3'd0 : c_radix == 2'd2 && c_step == 3'd2);
 
-  idft_radix4 u_radix4 (.clk, .en(en4), .pair, .shift(c_shift), .x(in4), .yr(r4r), .yi(r4i));
-  idft_radix3 u_radix3a (.clk, .en(en3), .shift(c_shift), .x(in3a), .yr(r3ar), .yi(r3ai));
-  idft_radix3 u_radix3b (.clk, .en(en3), .shift(c_shift), .x(in3b), .yr(r3br), .yi(r3bi));
-  idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .x(in5), .yr(r5r), .yi(r5i));
+  // the first pass runs its radix-4 butterfly across the four lanes of a word
+  logic direct_en;
+
+  assign direct_en = tok2.valid && tok2.first;
+
+  idft_radix4 u_radix4 (.clk, .en(en4), .pair, .shift(c_shift), .x(in4), .direct_en, .direct(ib2),
+                        .yr(r4r), .yi(r4i));
+  idft_radix3 u_radix3 (.clk, .en(en3), .shift(c_shift), .x(in3), .yr(r3r), .yi(r3i));
+  idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .three(c_radix == 2'd2), .x(in5), .yr(r5r), .yi(r5i));
 
   // step information follows the four butterfly stages
-  step_t st0, st1, st2, st3, st4, st5;
+  step_t st0, st1, st2, st3;
   /* verilator lint_off UNUSEDSIGNAL */
-  step_t st6;
+  step_t st4;
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_comb begin
     st0.valid = c_active;
-    case (c_radix)
-      2'd0: st0.work = c_active && c_step < 3'd4;
-      2'd3: st0.work = c_active && c_step != 3'd0;
-      default: st0.work = c_active && c_step < 3'd2;
-    endcase
+    st0.work = c_active && (c_radix != 2'd3 || c_step != 3'd0);
     st0.final_step = c_step == c_rmax;
     st0.radix = c_radix;
     st0.shift = c_shift;
-    st0.step = c_radix == 2'd3 ? 2'(c_step - 3'd1) : c_step[1:0];
+    {st0.dual, st0.lane} = step_lane(c_radix, c_radix == 2'd3 ? c_step - 3'd1 : c_step);
     st0.group = c_group;
     st0.gbase = c_gbase;
     st0.stride = c_stride;
@@ -521,40 +477,38 @@ module idft_pass
       st2 <= '0;
       st3 <= '0;
       st4 <= '0;
-      st5 <= '0;
-      st6 <= '0;
     end else begin
       st1 <= st0;
       st2 <= st1;
       st3 <= st2;
       st4 <= st3;
-      st5 <= st4;
-      st6 <= st5;
     end
   end
 
   // rounding, one per output position
 
-  // the units have already added 2^(3+s), so rounding is a shift
-  function automatic logic [17:0] round_sat(input logic [27:0] v, input logic s);
-    logic signed [23:0] y;
-    y = s ? 24'($signed(v) >>> 5) : 24'($signed(v) >>> 4);
-    if (y[23:17] == '0 || y[23:17] == '1) return y[17:0];
-    return y[23] ? 18'h20000 : 18'h1ffff;
+  // the units have already added 2^(3+s), so rounding is a shift. the range
+  // check looks at the unit output directly, which maps to far fewer LUTs
+  function automatic logic [17:0] round_sat(input logic [27:4] v, input logic s);
+    logic [17:0] body;
+    logic top, over;
+    body = s ? v[22:5] : v[21:4];
+    top = s ? v[22] : v[21];
+    over = !(&v[27:22] || !(|v[27:22])) || top != v[27];
+    return over ? {v[27], {17{!v[27]}}} : body;
   endfunction
 
   logic [4:0][27:0] er, ei;
   logic [2:0][27:0] orr, oi;
   logic [4:0][35:0] even;
   logic [2:0][35:0] odd;
-  logic [1:0] lane_e;
-  logic dual;
 
   // idle units output zero, so their results are merged by OR. in radix 2 the
-  // upper pair lands in unused rows of the even side and is never written
+  // upper pair lands in unused rows of the even side and is never written. in
+  // radix 3 the radix-3 unit also feeds the odd side, which alone carries it in
+  // the final step, where the radix-5 unit leaves rows 0, 1 and 2 of its lane in
+  // positions 0, 1 and 4
   always_comb begin
-    dual = st4.radix == 2'd1 || st4.radix == 2'd2;
-    lane_e = dual ? {st4.step[0], 1'b0} : st4.step;
     er = r5r;
     ei = r5i;
     for (int q = 0; q < 4; q++) begin
@@ -562,73 +516,106 @@ module idft_pass
       ei[q] = ei[q] | r4i[q];
     end
     for (int q = 0; q < 3; q++) begin
-      er[q] = er[q] | r3ar[q];
-      ei[q] = ei[q] | r3ai[q];
+      er[q] = er[q] | (st4.final_step ? 28'd0 : r3r[q]);
+      ei[q] = ei[q] | (st4.final_step ? 28'd0 : r3i[q]);
     end
-    orr = r3br;
-    oi = r3bi;
+    orr = r3r;
+    oi = r3i;
     for (int q = 0; q < 2; q++) begin
       orr[q] = orr[q] | r4r[q + 2];
       oi[q] = oi[q] | r4i[q + 2];
     end
   end
 
-  // rounding in a stage of its own
-  logic [4:0][27:0] er5, ei5;
-  logic [2:0][27:0] or5, oi5;
-  logic [1:0] lane_e5;
-  logic dual5;
+  // the first pass always shifts by one
+  logic round_shift;
 
-  always_ff @(posedge clk) begin
-    er5 <= er;
-    ei5 <= ei;
-    or5 <= orr;
-    oi5 <= oi;
-    lane_e5 <= lane_e;
-    dual5 <= dual;
+  always_ff @(posedge clk) round_shift <= tok5.valid && tok5.first ? tok5.shift : st3.shift;
+
+  always_comb begin
+    for (int q = 0; q < 5; q++) even[q] = {round_sat(er[q][27:4], round_shift), round_sat(ei[q][27:4], round_shift)};
+    for (int q = 0; q < 3; q++) odd[q] = {round_sat(orr[q][27:4], round_shift), round_sat(oi[q][27:4], round_shift)};
   end
 
-  logic [1:0] lane_e6;
-  logic dual6;
+  // results go to five distributed RAMs, row q of lane t to RAM (q + 2t) mod 5
+  // at address {half, t}. only row 0 of lane 3 in a dual final step, which
+  // would meet row 2 of lane 2 in RAM 1, stays in a register
+  logic       out_write, out_final, out_half;
+  logic [4:0][35:0] out_data;
+  logic [35:0] final_spare;
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 5; q++) even[q] <= {round_sat(er5[q], st5.shift), round_sat(ei5[q], st5.shift)};
-    for (int q = 0; q < 3; q++) odd[q] <= {round_sat(or5[q], st5.shift), round_sat(oi5[q], st5.shift)};
-    lane_e6 <= lane_e5;
-    dual6 <= dual5;
+  assign out_write = st4.work;
+  assign out_final = st4.valid && st4.final_step;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) out_half <= 1'b0;
+    else if (out_final) out_half <= !out_half;
   end
 
-  logic [4:0][3:0][35:0] obuf, wbank;
-  logic       work3, work2;
-
   always_ff @(posedge clk) begin
-    if (st6.work) begin
-      for (int q = 0; q < 5; q++) obuf[q][lane_e6] <= even[q];
-      if (dual6)
-        for (int q = 0; q < 3; q++) obuf[q][{lane_e6[1], 1'b1}] <= odd[q];
-    end
+    if (out_final) final_spare <= odd[0];
   end
 
-  // radix 4 and radix 2 end on a working step, radix 3 and 5 on an idle one
-  assign work3 = st6.work && lane_e6[1];
-  assign work2 = st6.work && dual6 && lane_e6[1];
+  logic [2:0] w_row;
+  logic       w_half, w_spare;
+  logic [4:0][1:0] w_lane;
+  logic [3:1][2:0] w_sel;
 
-  always_ff @(posedge clk) begin
-    if (st6.valid && st6.final_step) begin
-      for (int q = 0; q < 5; q++) begin
-        wbank[q][0] <= obuf[q][0];
-        wbank[q][1] <= obuf[q][1];
-        wbank[q][2] <= work2 ? even[q] : obuf[q][2];
+  // row q of lane t sits in RAM (q + 2t) mod 5, so RAM m holds row q of lane
+  // 3 (m - q) mod 5
+  function automatic logic [1:0] lane_of(input int m, input int q);
+    return 2'((3 * (m + 5 - q)) % 5);
+  endfunction
+
+  for (genvar m = 0; m < 5; m++) begin : g_out
+    logic [35:0] ram [8];
+    logic [35:0] wdata;
+    logic [1:0]  wlane;
+    logic [2:0]  source;
+
+    // row (m - 2k) mod 5 of lane k. the odd side holds lane 1 of a radix-2
+    // dual step, rows 0 and 1 for RAMs 2 and 3, and lane 3 of a dual final
+    // step, rows 1 and 2 for the same RAMs. row 2 of lane 2 in the final step
+    // of radix 3 sits in position 4. the choice is registered from st3, which
+    // keeps the rounding path short
+    always_ff @(posedge clk) begin
+      if (st3.dual && (m == 2 || m == 3)) begin
+        source <= st3.final_step ? 3'd6 : 3'd5;
+        wlane <= st3.final_step ? 2'd3 : 2'd1;
+      end else begin
+        wlane <= st3.lane;
+        case (st3.lane)
+          2'd0: source <= 3'(m);
+          2'd1: source <= 3'((m + 3) % 5);
+          2'd2: source <= st3.radix == 2'd2 && m == 1 ? 3'd4 : 3'((m + 1) % 5);
+          default: source <= 3'((m + 4) % 5);
+        endcase
       end
-      for (int q = 0; q < 3; q++) wbank[q][3] <= work2 ? odd[q] : work3 ? even[q] : obuf[q][3];
-      for (int q = 3; q < 5; q++) wbank[q][3] <= work3 ? even[q] : obuf[q][3];
     end
+
+    always_comb begin
+      case (source)
+        3'd0: wdata = even[0];
+        3'd1: wdata = even[1];
+        3'd2: wdata = even[2];
+        3'd3: wdata = even[3];
+        3'd4: wdata = even[4];
+        3'd5: wdata = odd[(m + 3) % 5 % 3];
+        default: wdata = odd[(m + 4) % 5 % 3];
+      endcase
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_write) ram[{out_half, wlane}] <= wdata;
+    end
+
+    assign out_data[m] = ram[{w_half, w_lane[m]}];
   end
 
   // write-back
 
   logic       w_active;
-  logic [2:0] w_row, w_rmax;
+  logic [2:0] w_rmax;
   logic       w_group;
   logic [8:0] w_addr;
   logic [7:0] w_stride;
@@ -637,7 +624,7 @@ module idft_pass
     if (!rst_n) begin
       w_active <= 1'b0;
       w_row <= '0;
-    end else if (st6.valid && st6.final_step) begin
+    end else if (st4.valid && st4.final_step) begin
       w_active <= 1'b1;
       w_row <= '0;
     end else if (w_active) begin
@@ -647,37 +634,63 @@ module idft_pass
   end
 
   always_ff @(posedge clk) begin
-    if (st6.valid && st6.final_step) begin
-      w_rmax <= 3'(radix_of(st6.radix) - 1);
-      w_group <= st6.group;
-      w_addr <= st6.gbase;
-      w_stride <= st6.stride;
+    if (st4.valid && st4.final_step) begin
+      w_rmax <= 3'(radix_of(st4.radix) - 1);
+      w_half <= out_half;
+      w_group <= st4.group;
+      w_addr <= st4.gbase;
+      w_stride <= st4.stride;
     end else if (w_active) begin
       w_addr <= w_addr + 9'(w_stride);
     end
   end
 
+  // read addresses of the next row, registered so that the write data comes
+  // straight from the RAMs through one select
+  always_ff @(posedge clk) begin
+    logic [2:0] q;
+    q = st4.valid && st4.final_step ? 3'd0 : w_row + 3'd1;
+    for (int m = 0; m < 5; m++) begin
+      case (q)
+        3'd0: w_lane[m] <= lane_of(m, 0);
+        3'd1: w_lane[m] <= lane_of(m, 1);
+        3'd2: w_lane[m] <= lane_of(m, 2);
+        3'd3: w_lane[m] <= lane_of(m, 3);
+        default: w_lane[m] <= lane_of(m, 4);
+      endcase
+    end
+    w_spare <= st4.valid && st4.final_step && st4.dual;
+    w_sel[1] <= (q + 3'd2) % 5;
+    w_sel[2] <= (q + 3'd4) % 5;
+    w_sel[3] <= (q + 3'd1) % 5;
+  end
+
   always_comb begin
-    if (tok6.valid && tok6.first) begin
+    if (first6) begin
       wr_en = 1'b1;
-      wr_group = tok6.group;
-      wr_addr = tok6.addr;
-      wr_data = first6;
+      wr_group = first6_group;
+      wr_addr = first6_addr;
+      wr_data = even[3:0];
     end else begin
       wr_en = w_active;
       wr_group = w_group;
       wr_addr = w_addr;
-      wr_data = wbank[w_row];
+      wr_data[0] = out_data[w_row];
+      wr_data[1] = out_data[w_sel[1] % 5];
+      wr_data[2] = out_data[w_sel[2] % 5];
+      wr_data[3] = w_spare ? final_spare : out_data[w_sel[3] % 5];
     end
   end
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk) begin
-    if (tok6.valid && tok6.first && w_active)
+    if (first6 && w_active)
       $error("idft_pass: first-pass write meets a group write");
-    if (tok6.valid && !tok6.first && tok6.last_row && c_active && c_step != c_rmax)
+    if (first6 && st4.valid)
+      $error("idft_pass: first-pass butterfly meets a group butterfly");
+    if (tok5.valid && !tok5.first && tok5.last_row && c_active && c_step != c_rmax)
       $error("idft_pass: group loaded while the butterflies are busy");
-    if (st6.valid && st6.final_step && w_active && w_row != w_rmax)
+    if (st4.valid && st4.final_step && w_active && w_row != w_rmax)
       $error("idft_pass: write bank reloaded before it was written out");
   end
 `endif

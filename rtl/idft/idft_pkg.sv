@@ -19,7 +19,7 @@ package idft_pkg;
 
   function automatic logic [4:0] pass_latency(input logic first, input logic [1:0] code);
     if (first) return 5'(LATENCY_FIRST);
-    return 5'(2 * radix_of(code) + 12);
+    return 5'(2 * radix_of(code) + 9);
   endfunction
 
 endpackage

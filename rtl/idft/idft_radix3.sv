@@ -10,9 +10,10 @@ module idft_radix3
 );
 
   logic signed [20:0] x0r, x0i, sr, si, dr, di;
-  logic signed [27:0] y0r_2, y0i_2, ar_2, ai_2, blr, bli, bhr, bhi;
-  logic signed [27:0] y0r_3, y0i_3, ar_3, ai_3, br_3, bi_3;
-  logic signed [27:0] q0r, q0i, q1r, q1i, q2r, q2i;
+  // every value past the first level fits 24 bits for 18-bit inputs
+  logic signed [23:0] y0r_2, y0i_2, ar_2, ai_2, blr, bli, bhr, bhi;
+  logic signed [23:0] y0r_3, y0i_3, ar_3, ai_3, br_3, bi_3;
+  logic signed [23:0] q0r, q0i, q1r, q1i, q2r, q2i;
   logic en_1, en_2, en_3, low;
 
   always_ff @(posedge clk) begin
@@ -32,14 +33,14 @@ module idft_radix3
   end
 
   always_ff @(posedge clk) begin
-    y0r_2 <= ((28'(x0r) + 28'(sr)) <<< IDFT_GUARD) | 28'({low, 3'b000});
-    y0i_2 <= ((28'(x0i) + 28'(si)) <<< IDFT_GUARD) | 28'({low, 3'b000});
-    ar_2 <= ((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(sr) <<< (IDFT_GUARD - 1));
-    ai_2 <= ((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(si) <<< (IDFT_GUARD - 1));
-    blr <= cm_c3_lo(dr);
-    bli <= cm_c3_lo(di);
-    bhr <= cm_c3_hi(dr);
-    bhi <= cm_c3_hi(di);
+    y0r_2 <= 24'(((28'(x0r) + 28'(sr)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
+    y0i_2 <= 24'(((28'(x0i) + 28'(si)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
+    ar_2 <= 24'(((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(sr) <<< (IDFT_GUARD - 1)));
+    ai_2 <= 24'(((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(si) <<< (IDFT_GUARD - 1)));
+    blr <= 24'(cm_c3_lo(dr));
+    bli <= 24'(cm_c3_lo(di));
+    bhr <= 24'(cm_c3_hi(dr));
+    bhi <= 24'(cm_c3_hi(di));
   end
 
   always_ff @(posedge clk) begin
@@ -64,7 +65,7 @@ module idft_radix3
     end
   end
 
-  assign yr = {q2r, q1r, q0r};
-  assign yi = {q2i, q1i, q0i};
+  assign yr = {28'(q2r), 28'(q1r), 28'(q0r)};
+  assign yi = {28'(q2i), 28'(q1i), 28'(q0i)};
 
 endmodule

@@ -6,6 +6,8 @@ module idft_radix4
   input  logic             pair,
   input  logic             shift,
   input  logic [3:0][35:0] x,
+  input  logic             direct_en,
+  input  logic [3:0][31:0] direct,
   output logic [3:0][27:0] yr,
   output logic [3:0][27:0] yi
 );
@@ -18,17 +20,20 @@ module idft_radix4
   logic shift_1, shift_2, shift_3;
 
   // the rounding offset of the output stage goes in with x0 (and x1 in pair
-  // mode), because every output carries those inputs with weight one
+  // mode), because every output carries those inputs with weight one. direct
+  // words of the first pass enter scaled by four and always shift by one
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
       logic add;
-      add = shift && (k == 0 || (k == 1 && pair));
-      xr[k] <= 19'($signed(x[k][35:18])) + 19'(add);
-      xi[k] <= 19'($signed(x[k][17:0])) + 19'(add);
+      logic [35:0] word;
+      word = direct_en ? {direct[k][31:16], 2'b00, direct[k][15:0], 2'b00} : x[k];
+      add = direct_en ? k == 0 : shift && (k == 0 || (k == 1 && pair));
+      xr[k] <= 19'($signed(word[35:18])) + 19'(add);
+      xi[k] <= 19'($signed(word[17:0])) + 19'(add);
     end
-    pair_1 <= pair;
-    shift_1 <= shift;
-    en_1 <= en;
+    pair_1 <= pair && !direct_en;
+    shift_1 <= shift || direct_en;
+    en_1 <= en || direct_en;
   end
 
   // first radix-2 level, which is the whole butterfly in pair mode

@@ -4,6 +4,7 @@ module idft_radix5
   input  logic             clk,
   input  logic             en,
   input  logic             shift,
+  input  logic             three,
   input  logic [4:0][35:0] x,
   output logic [4:0][27:0] yr,
   output logic [4:0][27:0] yi
@@ -11,16 +12,19 @@ module idft_radix5
 
   logic signed [20:0] xr [5], xi [5];
   logic signed [20:0] x0r, x0i, t1r, t1i, t2r, t2i, s24r, s24i, s2r, s2i, s4r, s4i;
-  logic signed [27:0] y0r_2, y0i_2, cr, ci;
-  logic signed [27:0] klr, kli, khr, khi, alr, ali, ahr, ahi;
-  logic signed [27:0] plr, pli, phr, phi, mlr, mli, mhr, mhi;
-  logic signed [27:0] y0r_3, y0i_3, a1r, a1i, a2r, a2i, b1r, b1i, b2r, b2i;
-  logic signed [27:0] q0r, q0i, q1r, q1i, q2r, q2i, q3r, q3i, q4r, q4i;
-  logic en_1, en_2, en_3, low;
+  // widths past the first level are the largest that 18-bit inputs reach
+  logic signed [24:0] y0r_2, y0i_2;
+  logic signed [23:0] cr, ci;
+  logic signed [23:0] khr, khi, ahr, ahi, phr, phi, mhr, mhi;
+  logic [17:0] klr, kli, alr, ali, plr, pli, mlr, mli;
+  logic signed [24:0] y0r_3, y0i_3, a1r, a1i, a2r, a2i, b1r, b1i, b2r, b2i;
+  logic signed [25:0] q0r, q0i, q1r, q1i, q2r, q2i, q3r, q3i, q4r, q4i;
+  logic en_1, en_2, en_3, low, three_1;
 
   always_ff @(posedge clk) begin
     en_1 <= en;
     low <= !shift;
+    three_1 <= three;
     en_2 <= en_1;
     en_3 <= en_2;
   end
@@ -33,76 +37,123 @@ module idft_radix5
   end
 
   // sums and differences, two adder levels
+  logic signed [20:0] p14r, p14i, m14r, m14i, p23r, p23i, m32r, m32i, t2cr, t2ci, s24cr, s24ci;
+
+  always_comb begin
+    p14r = xr[1] + xr[4];
+    p14i = xi[1] + xi[4];
+    m14r = xr[1] - xr[4];
+    m14i = xi[1] - xi[4];
+    p23r = xr[2] + xr[3];
+    p23i = xi[2] + xi[3];
+    m32r = xr[3] - xr[2];
+    m32i = xi[3] - xi[2];
+    t2cr = p14r - p23r;
+    t2ci = p14i - p23i;
+    s24cr = m14r + m32r;
+    s24ci = m14i + m32i;
+  end
+
   always_ff @(posedge clk) begin
     x0r <= xr[0] + 21'(shift);
     x0i <= xi[0] + 21'(shift);
-    s2r <= xr[1] - xr[4];
-    s2i <= xi[1] - xi[4];
-    s4r <= xr[3] - xr[2];
-    s4i <= xi[3] - xi[2];
-    t1r <= (xr[1] + xr[4]) + (xr[2] + xr[3]);
-    t1i <= (xi[1] + xi[4]) + (xi[2] + xi[3]);
-    t2r <= (xr[1] + xr[4]) - (xr[2] + xr[3]);
-    t2i <= (xi[1] + xi[4]) - (xi[2] + xi[3]);
-    s24r <= (xr[1] - xr[4]) + (xr[3] - xr[2]);
-    s24i <= (xi[1] - xi[4]) + (xi[3] - xi[2]);
+    s2r <= m14r;
+    s2i <= m14i;
+    s4r <= m32r;
+    s4i <= m32i;
+    t1r <= p14r + p23r;
+    t1i <= p14i + p23i;
+    t2r <= three ? '0 : t2cr;
+    t2i <= three ? '0 : t2ci;
+    s24r <= s24cr;
+    s24i <= s24ci;
   end
 
-  // constant products as two partial sums each
+  // constant products, a multiplier on the bits above the split and a block
+  // RAM table of the exact product of the bits below it. the tables are read
+  // with the first level and their output is registered again, because the
+  // block RAM output is too slow for two adder levels
+  logic [17:0] k1_low [1024], sa_c3_low [1024], sapb_low [1024];
+  logic [17:0] klt_r, klt_i, alt_r, alt_i, plt_r, plt_i;
+
+  initial begin
+    for (int e = 0; e < 1024; e++) begin
+      k1_low[e] = IDFT_K1_LOW[e];
+      sa_c3_low[e] = IDFT_SA_C3_LOW[e];
+      sapb_low[e] = IDFT_SAPB_LOW[e];
+    end
+  end
+
   always_ff @(posedge clk) begin
-    y0r_2 <= ((28'(x0r) + 28'(t1r)) <<< IDFT_GUARD) | 28'({low, 3'b000});
-    y0i_2 <= ((28'(x0i) + 28'(t1i)) <<< IDFT_GUARD) | 28'({low, 3'b000});
-    cr <= ((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1r) <<< (IDFT_GUARD - 2));
-    ci <= ((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1i) <<< (IDFT_GUARD - 2));
-    klr <= cm_k1_lo(t2r);
-    kli <= cm_k1_lo(t2i);
-    khr <= cm_k1_hi(t2r);
-    khi <= cm_k1_hi(t2i);
-    alr <= cm_sa_lo(s24r);
-    ali <= cm_sa_lo(s24i);
-    ahr <= cm_sa_hi(s24r);
-    ahi <= cm_sa_hi(s24i);
-    plr <= cm_sapb_lo(s4r);
-    pli <= cm_sapb_lo(s4i);
-    phr <= cm_sapb_hi(s4r);
-    phi <= cm_sapb_hi(s4i);
-    mlr <= cm_samb_lo(s2r);
-    mli <= cm_samb_lo(s2i);
-    mhr <= cm_samb_hi(s2r);
-    mhi <= cm_samb_hi(s2i);
+    klt_r <= k1_low[t2cr[IDFT_K1_SPLIT-1:0]];
+    klt_i <= k1_low[t2ci[IDFT_K1_SPLIT-1:0]];
+    alt_r <= sa_c3_low[{three, s24cr[IDFT_SA_SPLIT-1:0]}];
+    alt_i <= sa_c3_low[{three, s24ci[IDFT_SA_SPLIT-1:0]}];
+    plt_r <= sapb_low[m32r[IDFT_SAPB_SPLIT-1:0]];
+    plt_i <= sapb_low[m32i[IDFT_SAPB_SPLIT-1:0]];
+  end
+
+  // a radix-3 butterfly feeds x0, x1 and x4 with x2 = x3 = 0, takes c3 in
+  // place of sa and half of t1 in place of a quarter. k1 t2 is forced to zero,
+  // so y1 and y4 of this unit are y1 and y2 of the radix-3 butterfly
+  logic signed [17:0] m3_scale;
+
+  assign m3_scale = three_1 ? IDFT_C3_SCALE : IDFT_SA_SCALE;
+
+  always_ff @(posedge clk) begin
+    y0r_2 <= 25'(((28'(x0r) + 28'(t1r)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
+    y0i_2 <= 25'(((28'(x0i) + 28'(t1i)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
+    cr <= 24'(((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1r) <<< (three_1 ? IDFT_GUARD - 1 : IDFT_GUARD - 2)));
+    ci <= 24'(((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1i) <<< (three_1 ? IDFT_GUARD - 1 : IDFT_GUARD - 2)));
+    khr <= 24'(cm_k1_high(t2r));
+    khi <= 24'(cm_k1_high(t2i));
+    klr <= three_1 ? '0 : klt_r;
+    kli <= three_1 ? '0 : klt_i;
+    ahr <= 24'((29'(s24r >>> IDFT_SA_SPLIT) * 29'(m3_scale)) >>> 1);
+    ahi <= 24'((29'(s24i >>> IDFT_SA_SPLIT) * 29'(m3_scale)) >>> 1);
+    alr <= alt_r;
+    ali <= alt_i;
+    phr <= 24'(cm_sapb_high(s4r));
+    phi <= 24'(cm_sapb_high(s4i));
+    plr <= plt_r;
+    pli <= plt_i;
+    mhr <= 24'(cm_samb_high(s2r));
+    mhi <= 24'(cm_samb_high(s2i));
+    mlr <= IDFT_SAMB_LOW[s2r[IDFT_SAMB_SPLIT-1:0]];
+    mli <= IDFT_SAMB_LOW[s2i[IDFT_SAMB_SPLIT-1:0]];
   end
 
   always_ff @(posedge clk) begin
     y0r_3 <= y0r_2;
     y0i_3 <= y0i_2;
-    a1r <= cr + (klr + khr);
-    a1i <= ci + (kli + khi);
-    a2r <= cr - (klr + khr);
-    a2i <= ci - (kli + khi);
-    b1r <= (alr + ahr) - (plr + phr);
-    b1i <= (ali + ahi) - (pli + phi);
-    b2r <= (alr + ahr) - (mlr + mhr);
-    b2i <= (ali + ahi) - (mli + mhi);
+    a1r <= 25'(cr) + (25'(khr) + 25'(klr));
+    a1i <= 25'(ci) + (25'(khi) + 25'(kli));
+    a2r <= 25'(cr) - (25'(khr) + 25'(klr));
+    a2i <= 25'(ci) - (25'(khi) + 25'(kli));
+    b1r <= (25'(ahr) + 25'(alr)) - (25'(phr) + 25'(plr));
+    b1i <= (25'(ahi) + 25'(ali)) - (25'(phi) + 25'(pli));
+    b2r <= (25'(ahr) + 25'(alr)) - (25'(mhr) + 25'(mlr));
+    b2i <= (25'(ahi) + 25'(ali)) - (25'(mhi) + 25'(mli));
   end
 
   always_ff @(posedge clk) begin
     if (en_3) begin
-      q0r <= y0r_3;
-      q0i <= y0i_3;
-      q1r <= a1r - b1i;
-      q1i <= a1i + b1r;
-      q2r <= a2r - b2i;
-      q2i <= a2i + b2r;
-      q3r <= a2r + b2i;
-      q3i <= a2i - b2r;
-      q4r <= a1r + b1i;
-      q4i <= a1i - b1r;
+      q0r <= 26'(y0r_3);
+      q0i <= 26'(y0i_3);
+      q1r <= 26'(a1r) - 26'(b1i);
+      q1i <= 26'(a1i) + 26'(b1r);
+      q2r <= 26'(a2r) - 26'(b2i);
+      q2i <= 26'(a2i) + 26'(b2r);
+      q3r <= 26'(a2r) + 26'(b2i);
+      q3i <= 26'(a2i) - 26'(b2r);
+      q4r <= 26'(a1r) + 26'(b1i);
+      q4i <= 26'(a1i) - 26'(b1r);
     end else begin
       {q0r, q0i, q1r, q1i, q2r, q2i, q3r, q3i, q4r, q4i} <= '0;
     end
   end
 
-  assign yr = {q4r, q3r, q2r, q1r, q0r};
-  assign yi = {q4i, q3i, q2i, q1i, q0i};
+  assign yr = {28'(q4r), 28'(q3r), 28'(q2r), 28'(q1r), 28'(q0r)};
+  assign yi = {28'(q4i), 28'(q3i), 28'(q2i), 28'(q1i), 28'(q0i)};
 
 endmodule

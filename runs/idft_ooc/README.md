@@ -1,12 +1,151 @@
 # IDFT engine alone, out of context
 
-One `idft_engine` is synthesized with `synth_ecp5` and placed and routed with
+`make idft-synth idft-pnr` synthesizes one `idft_engine`, and the pass datapath
+`idft_pass` (radix units included) on its own, with the same `read_slang` and
+`synth_ecp5` commands as `flow/synth.sh`, so block RAM and distributed RAM are
+inferred as in the whole image. Each netlist is placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 120`,
-a third above core_clk, on seeds 1, 2 and 3. `make idft-synth idft-pnr`
-repeats the run. The target is 120 MHz on two of the three seeds, at most
-10,000 TRELLIS_COMB, 16 EBR (20 with a deeper input buffer) and 26 MULT18X18D.
+a third above core_clk, the engine on seeds 1 to 3 and the pass on seeds 1
+and 2. `make idft-budget` compares the pass with its budget of 5,500 comb cells
+(LUT4 + 2 CCU2C + 4 per TRELLIS_DPR16X4) and 4,500 flip-flops.
 
-## Result
+## Pass datapath budget
+
+The pass held 10,913 comb cells and 9,465 flip-flops. Its twiddle tables sat in
+logic with quadrant and fold corrections, the transposition in front of and
+behind the butterflies was built from registers and wide selects, the first
+pass had its own butterfly and a four-word delay, two radix-3 units ran side
+by side, and the radix-5 constant products were shift-and-add trees.
+
+The tables now sit whole in block RAM, the transpositions in distributed RAM,
+the first pass runs through the radix-4 unit, radix 3 runs on one radix-3 unit
+and the radix-5 unit, and the radix-5 constants use a MULT18X18D on the upper
+bits and a block RAM table on the lower ones. The flip-flop budget is met.
+The comb budget is not, and the engine now meets 120 MHz on one seed of three
+instead of all three. The figures below are the best reached.
+
+| Figure, `idft_pass` alone | Before | After |
+|---|---:|---:|
+| LUT4 | 7,383 | 4,391 |
+| CCU2C | 1,765 | 1,272 |
+| TRELLIS_DPR16X4 | 0 | 81 |
+| Comb cells, LUT4 + 2 CCU2C + 4 DPR16X4 | 10,913 | 7,259 |
+| TRELLIS_COMB after pack (nextpnr) | 11,615 | 7,931 |
+| TRELLIS_FF | 9,465 | 4,458 |
+| DP16KD | 0 | 7 |
+| MULT18X18D | 16 | 24 |
+| Fmax, seeds 1 and 2 | not run | 135.87, 122.77 MHz |
+
+| Figure, `idft_engine` | Before | After |
+|---|---:|---:|
+| TRELLIS_COMB after pack | 16,075 | 12,447 |
+| TRELLIS_FF | 11,172 | 6,168 |
+| DP16KD | 20 | 27 |
+| MULT18X18D | 16 | 24 |
+| TRELLIS_DPR16X4 | 55 | 136 |
+| Fmax, seeds 1 to 3 | 127.93, 120.24, 120.90 MHz | 117.63, 114.88, 122.10 MHz |
+
+The engine's figures before are those of the first round below, which forced
+the twiddle tables into logic. The baseline was not run again with the
+present synthesis commands.
+
+| Cycle figure | Before | After |
+|---|---:|---:|
+| First pass latency | 6 | 6 |
+| Radix-2, 3, 4, 5 pass latency | 16, 18, 20, 22 | 13, 15, 17, 19 |
+| Worst legal mix, first close to last beat | 4,082 | 4,055 |
+| Size 1,152 alone, close to last beat | 2,135 | 2,120 |
+
+Every size finishes `3 (p - 1)` cycles earlier, where `p` is its number of
+passes, and `make idft-tb` and `make idft-dev-sim` stay bit-exact with their
+tests unchanged.
+
+### Steps
+
+Each step was synthesized with the pass as top and checked with
+`make idft-lint idft-tb idft-dev-sim`. Comb counts are LUT4 + 2 CCU2C + 4 per
+DPR16X4.
+
+| Step | Comb | FF |
+|---|---:|---:|
+| Start | 10,913 | 9,465 |
+| Tables whole in block RAM | 8,765 | 9,267 |
+| First pass through the radix-4 unit, no register before rounding | 8,434 | 8,292 |
+| Twiddle offset as an increment after the shift | 8,147 | 8,300 |
+| Radix-5 constants on multipliers and tables | 7,341 | 8,134 |
+| Transpositions in distributed RAM | 7,740 | 5,802 |
+| Radix 3 on one radix-3 unit and the radix-5 unit | 7,910 | 4,964 |
+| Final-step lanes into the output RAMs, twiddle block RAM addressed from the exponent | 7,741 | 4,606 |
+| One result of a dual final step in a register, unit registers at the widths 18-bit inputs reach | 7,673 | 4,435 |
+| Input RAM layout `t xor j` | 7,431 | 4,439 |
+| Write-out selects registered (timing of the engine) | 7,259 | 4,458 |
+
+Three runs failed and were fixed. With the product register removed, the path
+from a MULT18X18D through the 37-bit sum reached 9.0 ns (110.91 MHz on seed
+1), so the register came back. A first-pass latency of 5 cycles tripped the
+first-pass write check in `make idft-dev-sim`:
+
+```
+%Error: idft_pass.sv:607: Assertion failed in idft_dev_tb.dut.datapath: idft_pass: first-pass write meets a group write
+```
+
+The scheduler had started a user's second pass with a span that still held the
+latency of an earlier pass, so the first pass stays at 6 cycles. The first
+engine run failed 120 MHz on all three seeds (110.98, 110.36 and 111.06 MHz)
+on the write-out path, where the row counter went through modulo-5 arithmetic
+into the RAM read address and the lane select before the work memory. The
+read addresses and the lane selects of the next row are now registered.
+
+The block RAM clock-to-output time is 4.3 ns in the timing model:
+
+```
+Info:   clk-to-q  4.26  4.26 Source u_radix5.sa_low.0.0.DOB2
+```
+
+so every table output gets a fabric register before any adder.
+
+### Where the comb cells are
+
+Removing one structure at a time from the final netlist measured the output
+transposition at about 1,670 LUT4, the input transposition at about 1,050, the
+16 rounders at about 450 and the twiddle saturation at about 180. The radix-5
+unit holds about 1,230 comb cells, the radix-4 unit 730 and the radix-3 unit
+560. Most of the transposition cost is selects. `synth_ecp5` maps a 36-bit
+5:1 select with a registered binary select to 360 LUT4 (10 a bit) through
+PFUMX and L6MUX21, and a 4:1 select to 144 LUT4; with `-nowidelut` the same
+selects take 181 and 108. Equivalent forms of one select differ by up to
+1,500 LUT4 in the pass (a table, a counter or turned copies in place of
+`(q + 2t) mod 5`), so single steps below 300 cells are not ranked.
+
+### Not met or not checked
+
+The comb budget is missed by about 1,760 cells (7,259 against 5,500), and
+`make idft-budget` fails. Reaching it would take one adder array shared by
+all radices and selects that map to two LUT4 a bit, which this round did not
+build.
+
+The engine reaches 120 MHz on seed 3 only. On seeds 1 and 2 the worst path
+runs from a butterfly output register through the merge, the rounding and
+the source select into the write data of an output RAM (8.50 and 8.70 ns):
+
+```
+Info:   clk-to-q  0.40  0.40 Source datapath.u_radix3.q2i_TRELLIS_FF_Q_1.Q
+Info:      setup  0.00  8.50 Source datapath.g_out[2].ram.0.0$DPRAM_COMB1.WD
+```
+
+A register on the rounded results would cut that path, at 288 flip-flops and
+one cycle of every group pass, which the flip-flop budget does not leave room
+for (4,458 of 4,500). The pass alone meets 120 MHz on both seeds.
+
+Hold time is not reported by these runs. The whole image was not placed, so
+the engine's figures inside it are unchecked. The pass alone was run on two
+seeds and the engine on three.
+
+## First round: engine area and timing
+
+The first round aimed at 120 MHz on two of three seeds, at most 10,000
+TRELLIS_COMB, 16 EBR (20 with a deeper input buffer) and 26 MULT18X18D for
+the whole engine, with the twiddle tables forced into logic.
 
 | Figure | Before | After |
 |---|---:|---:|
@@ -42,7 +181,7 @@ seed 2: Info: Max frequency for clock 'clk': 120.24 MHz (PASS at 120.00 MHz)
 seed 3: Info: Max frequency for clock 'clk': 120.90 MHz (PASS at 120.00 MHz)
 ```
 
-## Where the cells go
+### Where the cells go
 
 A synthesis with the hierarchy kept (`read_slang --keep-hierarchy`,
 `synth_ecp5 -noflatten`) gives the local LUT4 and CCU2C counts of each module.
@@ -65,7 +204,7 @@ arithmetic, which every bit-exact variant of this architecture needs, and the
 engine outside the pass (allocation, sample placement, queue, scheduler,
 read-out addresses, memory select) about 4,000.
 
-## Runs
+### Runs
 
 Area went first. Each change below removed a structure that the breakdown had
 named, and `make idft-dev-sim` and `make idft-tb` passed bit-exact after every
@@ -136,7 +275,7 @@ In run J the worst paths are the read-out select from a work-group EBR into
 Each synthesis took about 2 minutes and each set of three seeds, run side by
 side, about 8 minutes.
 
-## Not met or not checked
+### Not met or not checked
 
 The TRELLIS_COMB target is not met (16,075 against 10,000). Three further
 changes were worked out and not made. Taking radix-3 butterflies into the
