@@ -50,3 +50,27 @@ def random_case(seed, symbols=3, first_symbol=0, max_users=16, spacing=0, burst=
                 arrivals[lane].append(time if spacing else 0)
                 time += 1 if spacing else 0
     return lanes, arrivals
+
+
+def end_queue_case(ahead, first_symbol=254, symbols=5, start=400, spacing=300, seed=40):
+    """Entries and arrival cycles with one lane several symbols ahead of the rest.
+
+    The lane given by ahead holds every entry from reset, so its symbol-end
+    queue fills while the other lanes still wait for their first entry, which
+    arrives at cycle start. Symbol k reaches the other lanes at
+    start + k * spacing. Each stream sends one QPSK user of 12 per symbol.
+    """
+    rng = random.Random(seed)
+    lanes = [[] for _ in range(lo.LANES)]
+    arrivals = [[] for _ in range(lo.LANES)]
+    for k in range(symbols):
+        symbol = (first_symbol + k) & 0xFF
+        for lane in range(lo.LANES):
+            time = 0 if lane == ahead else start + k * spacing
+            for stream in (2 * lane, 2 * lane + 1):
+                llr = [rng.getrandbits(48) for _ in range(llr_word_count(0, 12))]
+                words = lo.make_packet(stream, k, symbol, 0, 1, lo.GOOD, rng.getrandbits(48), llr)
+                lanes[lane] += lo.packet_entries(words)
+            lanes[lane].append(lo.symbol_end_entry(symbol))
+            arrivals[lane] += [time] * (len(lanes[lane]) - len(arrivals[lane]))
+    return lanes, arrivals

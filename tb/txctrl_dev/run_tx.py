@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 from model import link_out as lo
-from cases import random_case
+from cases import end_queue_case, random_case
 
 
 def write_input(path, cycles, lanes, arrivals, events, close=None):
@@ -58,16 +58,18 @@ def run_bench(binary, arguments):
     return None, run
 
 
-def check_case(binary, work, name, lanes, arrivals, events, stall=0):
+def check_case(binary, work, name, lanes, arrivals, events, stall=0, require=None):
     model = lo.transmit(lanes, arrivals, trace=True)
     cycles = len(model.words)
     stem = Path(work) / name
     write_input(f"{stem}.in", cycles, lanes, arrivals, events)
-    failure, _ = run_bench(binary, [f"+input={stem}.in", f"+output={stem}.out", f"+stall={stall}"])
+    failure, run = run_bench(binary, [f"+input={stem}.in", f"+output={stem}.out", f"+stall={stall}"])
     if failure:
         return [f"{name}: {failure}"]
     words, reports = read_output(f"{stem}.out")
     faults = []
+    if require and require not in run.stdout:
+        faults.append(f"{name}: the bench never reported '{require}', so the case checks nothing")
     if len(words) != cycles:
         faults.append(f"{name}: {len(words)} words, expected {cycles}")
 
@@ -198,6 +200,12 @@ def main():
     done = lo.transmit(lanes, arrivals, trace=True).completions
     events = [(cycle + 40, symbol) for symbol, cycle in done]
     faults += check_case(args.binary, args.work, "late_start", lanes, arrivals, events)
+    start, spacing = 400, 300
+    for ahead in (0, 3):
+        lanes, arrivals = end_queue_case(ahead, first_symbol=254, start=start, spacing=spacing)
+        events = [(start + spacing * k - 20, (254 + k) & 0xFF) for k in range(5)]
+        faults += check_case(args.binary, args.work, f"end_queue{ahead}", lanes, arrivals, events,
+                             require=f"lane {ahead} holds a symbol end behind a full queue")
     faults += check_close_case(args.binary, args.work, "close1", 21, 1, 3150, 6500)
     faults += check_close_case(args.binary, args.work, "close3", 22, 3, 7000, 10000)
     faults += planted_fault(args.binary, args.work)

@@ -137,6 +137,29 @@ module tb_tx_core;
       $fatal(1, "pop_lane %b against pop_active %b on lane %0d at cycle %0d", dut.pop_lane,
              dut.pop_active, dut.active_lane, cycle);
 
+  // a segment header is held back only by a sync slot and goes out in the
+  // slot after it, so pending_next is the same whichever of granted and
+  // sync_now selects
+  always @(posedge clk)
+    if (rst_n && dut.header_pending && (dut.sync_now || !dut.active))
+      $fatal(1, "header pending with sync_now %b and active %b at cycle %0d", dut.sync_now,
+             dut.active, cycle);
+
+  // at most four symbol ends wait on a lane
+  logic [3:0] end_held_seen = '0;
+
+  always @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst_n) begin
+        if (dut.end_count[l] > 3'd4)
+          $fatal(1, "lane %0d queues %0d symbol ends at cycle %0d", l, dut.end_count[l], cycle);
+        if (dut.idle[l] && dut.held[l] && dut.slot_end[l][dut.inspect[l][1:0]]
+            && dut.end_count[l] == 3'd4 && !end_held_seen[l]) begin
+          end_held_seen[l] <= 1'b1;
+          $display("lane %0d holds a symbol end behind a full queue at cycle %0d", l, cycle);
+        end
+      end
+
   always @(posedge clk)
     if (rst_n && latency_valid && latency_ready)
       $fwrite(output_file, "l %0d %0d %0d %0d %0d\n", cycle, latency_symbol, latency_cycles,

@@ -1,7 +1,7 @@
 import pytest
 
 from model import link_out as lo
-from cases import llr_word_count, random_case
+from cases import end_queue_case, llr_word_count, random_case
 
 
 def expected_packets(lanes):
@@ -141,6 +141,18 @@ def test_worst_legal_load_drain():
     assert lo.IDLE not in words[first:last + 1]
     assert last - first + 1 == 6656 + 6
     assert result.completions == [(3, 6669)]
+
+
+@pytest.mark.parametrize("ahead", (0, 3))
+def test_lane_ahead_by_five_symbols(ahead):
+    # the model queues symbol ends without a limit, so the case keeps the lane
+    # ahead free of packets behind its fifth symbol end, where tx_core stops
+    lanes, arrivals = end_queue_case(ahead)
+    result, _ = check_link(lanes, arrivals)
+    last = max(cycle for cycle, lane, _ in result.grants if lane == ahead)
+    assert [s for s, _ in result.completions] == [254, 255, 0, 1, 2]
+    assert last < result.completions[0][1]
+    assert lo.is_symbol_end(lanes[ahead][-1])
 
 
 @pytest.mark.parametrize("seed", range(8))
