@@ -4,7 +4,7 @@ LPF ?= constraints/deprec.lpf
 FLOW_TOP ?= deprec_top
 DEVICE_OPTIONS := --85k --package CABGA381 --speed 8
 
-.PHONY: lint lint-rtl synth pack pnr pnr-seeds flow-selftest
+.PHONY: lint lint-rtl synth pack pnr pnr-seeds pnr-trial flow-selftest
 
 # content keys: a stage reruns only when the bytes of its inputs change
 content_key = $(shell (echo '$(2)'; sha256sum $(1) 2>&1) | sha256sum | cut -c1-16)
@@ -115,6 +115,35 @@ pnr-seeds:
 	done; \
 	echo "committed seed $(SEED): $${committed:-pass}, other seeds failed: $$failed_other of $(words $(OTHER_SEEDS))"; \
 	test -z "$$committed" && test $$failed_other -lt $(words $(OTHER_SEEDS))
+
+# a trial of the whole flow with named instances emptied, to time the rest of
+# the image on the full device while the whole image does not fit
+TRIAL_EMPTY ?= lanes[3].lane
+TRIAL_SYNTH_DIR := $(FLOW_DIR)/trial-synth
+TRIAL_PNR_DIR := $(FLOW_DIR)/trial-pnr-$(PLACER)-seed$(SEED)
+TRIAL_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py,$(SYNTH_KEY) $(TRIAL_EMPTY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
+
+pnr-trial: $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY)
+	@cat $(TRIAL_PNR_DIR)/timing.txt
+
+$(TRIAL_PNR_DIR)/done-$(TRIAL_KEY):
+	@mkdir -p $(TRIAL_SYNTH_DIR) $(@D) && rm -f $(@D)/done-* $(@D)/report.json
+	FILES=$(FILES_F) TOP=$(FLOW_TOP) SYNTH_OPTIONS='$(SYNTH_OPTIONS)' SYNTH_EMPTY='$(TRIAL_EMPTY)' \
+	  flow/synth.sh $(TRIAL_SYNTH_DIR)
+	$(PYTHON) flow/utilization.py $(TRIAL_SYNTH_DIR)/stat.json $(TRIAL_SYNTH_DIR)/$(FLOW_TOP).json \
+	  --top $(FLOW_TOP) > $(TRIAL_SYNTH_DIR)/utilization.txt || { cat $(TRIAL_SYNTH_DIR)/utilization.txt; exit 1; }
+	@start=$$(date +%s); status=0; \
+	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(TRIAL_SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
+	  --seed $(SEED) --placer $(PLACER) $(PNR_OPTIONS) --report $(@D)/report.json \
+	  --write $(@D)/routed.json -l $(@D)/pnr.log -q || status=$$?; \
+	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
+	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
+	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \
+	if [ -f $(@D)/routed.json ]; then \
+	  $(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt || status=1; \
+	fi; \
+	if [ $$status -ne 0 ]; then cat $(@D)/timing.txt; echo "trial place and route failed, log in $(@D)/pnr.log"; exit 1; fi
+	touch $@
 
 # every parser must reject a bad report once
 SELFTEST_DIR := $(FLOW_DIR)/selftest
