@@ -415,9 +415,9 @@ Header check and guard
 
 One CRC engine serves the header and the payload blocks, because their spans
 never overlap. The header rules are checked in a three-stage pipeline as the
-entries arrive, and the entries are kept in one 16 x 20-bit table per stream
-in distributed RAM. A discarded header leaves the tables unused and the
-symbol writes nothing.
+entries arrive, and the entries are kept in one 16 x 20-bit table per stream,
+five TRELLIS_DPR16X4 addressed by the user index. A discarded header leaves
+the tables unused and the symbol writes nothing.
 
 .. list-table:: Guard timing, by frame position of the word leaving the framer
    :header-rows: 1
@@ -442,18 +442,41 @@ symbol writes nothing.
 With 32 users in a lane the guard writes end at position 107, which leaves
 two of the 40 guard words spare.
 
+A header word carries the two entries of one stream, but a table has one
+write port. The even entry is therefore written one cycle after its word and
+the odd entry nine cycles after it, through an eight-entry delay ring in
+distributed RAM and a register. The two writes of a cycle then belong to
+streams of opposite parity, and the even and the odd streams each have one
+shared write address and data select. The last entries written are the odd
+entries of stream 7. Entry ``2p+1`` of that stream is written at frame
+position ``70 + p``, and the guard writer reads it at position ``76 + 2p`` at
+the earliest. A simulation assertion fails if a table entry is written in the
+cycle in which the guard writer reads it.
+
 Splitter
 ~~~~~~~~
 
 The payload reaches the splitter six words after it leaves the framer. The
 block verdict is ready two words after the block CRC word leaves the framer,
-which is four words before the splitter reaches that CRC word. A lane can
-receive two samples in one word (streams ``2k`` and ``2k+1``). The second
-then waits one cycle in a skid register, which is always empty again before
-the lane's next sample five words later. Each stream follows its user list
-with registered compares, which need exactly the five words that separate
-two samples of one stream. A simulation assertion fails if a sample arrives
-earlier.
+which is four words before the splitter reaches that CRC word.
+
+A payload word completes at most two samples, the first for the stream at the
+current stream index and the second for the stream after it, and only odd
+block words complete a second sample. The splitter keeps one register for
+each of the two samples, and the second is loaded by odd words only. A lane
+can receive both of its streams in one word. The sample of stream ``2k`` is
+then written at once and that of stream ``2k+1`` in the next cycle from the
+second register, which the even word in between leaves unchanged. The lane's
+next sample comes five words later.
+
+Each stream follows its user list with registered compares, which need
+exactly the five words that separate two samples of one stream. A simulation
+assertion fails if a sample arrives earlier. A user ends when the next
+subcarrier equals its first subcarrier plus ``12 n``, which saves the adder of
+a compare with its last subcarrier. The subcarrier and user counters of each
+stream are cleared by the accepted header through their synchronous reset.
+They have no asynchronous reset, because no sample reaches a stream before the
+first header is accepted.
 
 An end marker is queued when its user's last sample passes and is written in
 the gap after the lane's last sample of that block. Within a lane the markers
@@ -470,7 +493,7 @@ a waiting marker.
      - Markers
      - First sample of block ``b+1``
    * - 0
-     - 124 (through the skid)
+     - 124 (from the second register)
      - 125 to 128
      - 0
    * - 1
@@ -482,7 +505,7 @@ a waiting marker.
      - 127 to 2
      - 3
    * - 3
-     - 128 (through the skid)
+     - 128 (from the second register)
      - 0 to 3
      - 4
 
@@ -504,6 +527,12 @@ a record.
 While ``lane_open`` is low the queue is emptied and records are discarded
 without an event. After ``lane_open`` rises the lane writes nothing until the
 next symbol start, so a reopened FIFO always starts at a symbol boundary.
+
+The queue reads the block RAM at the next head address in every cycle, and a
+read of the entry being written is covered by a bypass register. The memory
+carries the yosys attribute ``no_rw_check``, which leaves that collision
+undefined. Without it yosys emulates read-before-write in logic with a copy
+register of the written entry, an address compare and a select per lane.
 
 IDFT engine
 -----------
@@ -588,22 +617,19 @@ with ``s = x1 + x2``. The radix-5 butterfly uses ``s1 = x1 + x4``,
      - sin(2 pi / 5) - sin(4 pi / 5)
      - 2^-1 - 2^-3 - 2^-6 + 2^-8
 
-W256 stores its first quadrant and is rotated by the two top exponent bits.
-W243 stores its first half (exponents 0 to 121) and gives the conjugate of
-``W243^(243-e)`` for higher exponents. The model builds W256 from its first
-octant and W243 from its first half, so the symmetries hold exactly, and the
-RTL stores the model's values. In a pass of the factor of two each bank needs
-its own twiddle, so there are four W256 read ports. In passes of the other
-factors the four banks share one twiddle.
+The model builds W256 from its first octant and W243 from its first half, so
+the symmetries of both tables hold exactly. The RTL stores W256, W243 and W25
+whole with the model's values in a block RAM of 1,024 entries of 36 bits
+(cosine in bits 35 to 18, sine in bits 17 to 0). W256 starts at entry 0, W243
+at 256 and W25 at 512. The address is the table number followed by the 8-bit
+exponent, and no quadrant or symmetry logic is needed. Each bank needs its own
+twiddle in a pass of the factor of two and has its own read port, which takes
+two dual-port copies of two DP16KD each. In passes of the factors three and
+five every bank computes the same exponent.
 
-The tables are constants read through a registered exponent. That register
-has an asynchronous reset, which must stay. Without it synthesis merges the
-register into the tables as a read register and puts the exponent logic and
-the table read in one cycle. A radix-3 pass reads W243 on rows 1 and 2 only,
-and the folded exponents of both rows are formed in the cycle before row 1.
-W243 is the deepest table, so its output has a register of its own and the
-choice between the tables is made one stage later, together with the quadrant
-rotation.
+The exponent goes into the block RAM's own address register, and the table
+output is registered again before the multipliers, because the block RAM's
+clock-to-output time (4.3 ns) leaves too little of the cycle.
 
 Memories
 ~~~~~~~~
@@ -622,62 +648,233 @@ the read-out needs no reorder buffer.
 
    * - Memory
      - Organisation
-     - EBR
+     - Storage
      - Use
    * - Input buffer
-     - 4 banks of 1,536 words of 32 bits
-     - 12
+     - 4 banks of 1,024 and 512 words of 32 bits
+     - 12 DP16KD
      - one region of ``M / 4`` words per user
    * - Work groups 0 and 1
      - 4 banks of 512 words of 36 bits each
-     - 4 + 4
+     - 8 DP16KD
      - one user each, from its first pass to the end of its read-out
+   * - Read-out table
+     - 1,024 words of four 9-bit bank addresses
+     - 2 DP16KD
+     - the bank addresses of every beat, 512 words per work group
    * - User queue
-     - 64 entries, distributed RAM
-     - 0
+     - 64 entries of 34 bits
+     - distributed RAM
      - closed users in order of close
+   * - Region list
+     - 64 entries of stream and size
+     - distributed RAM
+     - regions in order of open
+   * - Open users
+     - 4 entries per stream of size index, size and base
+     - distributed RAM
+     - opened users that are not yet closed
    * - Twiddle tables
-     - logic
-     - 0
-     - W256 first quadrant (64 entries), W243 first half (122), W25 (25)
+     - 1,024 entries of 36 bits, two dual-port copies
+     - 4 DP16KD
+     - W256, W243 and W25 whole, one read port per bank
+   * - Constant tables
+     - 1,024 entries each
+     - 3 DP16KD
+     - low parts of the radix-5 constant products
+   * - Group collection
+     - 4 RAMs of 8 words of 36 bits
+     - distributed RAM
+     - rows 0 to ``r - 2`` of a group
+   * - Write-back
+     - 5 RAMs of 8 words of 36 bits
+     - distributed RAM
+     - butterfly results of a group
 
-The engine uses 20 EBR. The input buffer is one circular buffer of 6,144
-samples shared by both streams, and its size is derived under Budgets. A
-user's region is reserved whole at its open, because the digit-reversed
-placement writes it out of order. Regions are returned in order of open, the
-oldest word by word as its first pass reads it, and a region freed out of
-order is returned when the regions before it have gone. The test for a freed
-region at the tail is registered, so at most one region is returned every
-second cycle. Region bases and sample addresses wrap at 1,536 words.
+The engine uses 29 EBR. Each input buffer bank is split into a 1,024-word and
+a 512-word memory, whose read data needs a single select. Every block RAM that
+the engine writes carries the yosys attribute ``no_rw_check`` and has no
+read-first bypass, because a read whose data is used never meets a write to the same
+word. A first pass reads a closed user's region, and no write reaches a word
+of it before the word has been read and returned. A pass writes a word only
+after it has read it, and the next pass of the user starts after the last
+write. The read-out takes a work group only after its writes have ended, and
+a table is never written while its group is read out. A simulation assertion
+checks each of these.
+
+The input buffer is one circular buffer of 6,144 samples shared by both
+streams, and its size is derived under Budgets. A user's region is reserved
+whole at its open, because the digit-reversed placement writes it out of
+order. Regions are returned in order of open, the oldest word by word as its
+first pass reads it, and a region freed out of order is returned when the
+regions before it have gone. Region bases and sample addresses wrap at 1,536
+words.
+
+Each stream frees its own regions in order of open. The engine therefore
+keeps a count per stream of the freed regions that have not been returned,
+and the oldest region is free exactly when that count is not zero for its
+stream. A discarded user that leaves the queue while an older user of its
+stream is in its first pass is held back until that pass ends. A discard enters the count
+one cycle after it leaves the queue, and the tail check adds it in that
+cycle. The test for a freed region at the tail is registered and skips the
+cycle after a return, so at most one region is returned every second cycle.
+The running first pass reads the oldest region only when that region belongs
+to its stream and no region of its stream waits to be returned.
+
+A sample reaches the input buffer three cycles after its handshake. The first
+stage reads the stream's counters, which are held in registers because a
+distributed RAM read is too slow in front of the digit weight tables. The
+weights of both factors are small tables, and the first stage ends one adder
+deep. The second stage sums the factors, shifts them above the factor-two
+bits and adds the region base, and the third wraps the address at 1,536
+words.
 
 Datapath and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A pass reads one word a cycle. The twiddle stage uses four complex
-multipliers of four MULT18X18D each. The twiddled words of a group shift
-through a chain of four words, so row ``j`` of a radix-``r`` group sits at
-position ``r - 1 - j``, and the whole group is copied into the butterfly
-register when its last row arrives. Radix 4 butterflies run one bank a cycle
-and radix 2 and 3 two banks a cycle (the radix-4 unit also runs two radix-2
-butterflies, and there are two radix-3 units). The bank is selected in two
-levels, first bank 0 or 2 and bank 1 or 3, then one of those two. Radix 2 and
-3 take their pair of banks from the first level. The radix-5 unit runs one
-bank a cycle on steps 1 to 4 of its five-step group and reads a registered
-copy of the selected bank, so its first adder level has no select in front of
-it.
+A pass reads one word of four samples a cycle, multiplies each sample by its
+twiddle, gathers the ``r`` words of a group, runs one or two butterflies a
+cycle on the samples of one bank, and writes the group back row by row. The
+twiddle stage uses four MULT18X18D per bank with registered products. The
+real part is formed as ``(((p_rr - p_ii) >> 15) + 1) >> 1`` in two stages and
+saturated, which equals the rounding of the twiddle multiply, and the
+imaginary part likewise. The offset is applied as an increment after the
+shift, because yosys builds a 37-bit sum with the constant ``2^15`` from extra
+LUTs.
 
-An idle unit outputs zero, and the outputs of all units are merged by OR.
-The rounding offset ``2^(G+s-1)`` of the output step is added inside the
-units, which is exact because every output carries ``x0`` with weight one.
-The radix-3 and radix-5 units add ``s`` to ``x0``, and when ``s`` is 0 they set
-bit 3 of their guard-scaled ``x0`` terms. The radix-4 unit adds ``s`` to ``x0``
-(and to ``x1`` in radix-2 mode), and when ``s`` is 0 it sets bit 3 of every
-output. The output stage then only shifts by ``G + s`` and saturates.
+Rows 0 to ``r - 2`` of a group are written to four distributed RAMs of 36
+bits, and the last row stays in a register. Bank ``t`` of row ``j`` goes to
+RAM ``t XOR j`` at address ``{half, t}``, and consecutive groups use the two
+halves in turn. A row, the first four rows of one bank, row 0 of banks ``k``
+and ``k XOR 1`` (radix 2), and rows 0 and 1 of banks ``k`` and ``k XOR 3``
+(radix 3) each lie in four different RAMs, so every step reads what it needs
+in one cycle. The second bank of a step arrives in the positions that the
+first leaves unused and needs no select of its own.
 
-The first pass reads the input buffer, does its radix-4 butterfly across the
-four banks of a word, and writes the word to its work group six cycles later
-through a delay line that bypasses the twiddle stage. A pass occupies the
-read port for ``M / 4`` cycles plus 6 cycles of decision and set-up.
+.. list-table:: Butterfly steps of a group, by bank
+   :header-rows: 1
+
+   * - Radix
+     - Step 0
+     - Step 1
+     - Step 2
+     - Step 3
+     - Step 4
+   * - 4
+     - 0
+     - 1
+     - 2
+     - 3
+     -
+   * - 2
+     - 0 and 1
+     - 2 and 3
+     -
+     -
+     -
+   * - 3
+     - 0
+     - 1, and 2 to the radix-5 unit
+     - 2 and 3
+     -
+     -
+   * - 5
+     - idle
+     - 0
+     - 1
+     - 2
+     - 3
+
+The radix-5 unit reads a registered copy of the selected rows, so its first
+adder level has no select in front of it and its results belong to the step
+after the one that selected them. Radix 5 therefore starts with an idle step,
+and in radix 3 the bank selected for the radix-5 unit in step 1 comes out
+with bank 3 in step 2.
+
+.. list-table:: Butterfly units
+   :header-rows: 1
+
+   * - Unit
+     - Work
+   * - radix 4
+     - a radix-4 butterfly, two radix-2 butterflies, or the first-pass
+       butterfly across the banks of a word (inputs scaled by 4, shift 1)
+   * - radix 3
+     - one radix-3 butterfly
+   * - radix 5
+     - a radix-5 butterfly, or in radix-3 passes a radix-3 butterfly on
+       ``x0``, ``x1`` and ``x4`` with ``x2 = x3 = 0``, ``c3`` in place of
+       ``sa``, ``t1 / 2`` in place of ``t1 / 4`` and ``k1 t2`` forced to 0,
+       whose outputs 0, 1 and 4 are then ``y0``, ``y1`` and ``y2``
+
+Every unit has four register stages. An idle unit outputs zero, and the
+outputs of all units are merged by OR. The rounding offset ``2^(G+s-1)`` of
+the output step is added inside the units, which is exact because every
+output carries ``x0`` with weight one. The radix-3 and radix-5 units add
+``s`` to ``x0``, and when ``s`` is 0 they set bit 3 of their guard-scaled
+``x0`` terms. The radix-4 unit adds ``s`` to ``x0`` (and to ``x1`` in radix-2
+mode), and when ``s`` is 0 it sets bit 3 of every output. The output stage
+then only shifts by ``G + s`` and saturates.
+
+The constant products of the radix-5 unit use a MULT18X18D and a table in
+place of shift-and-add. For a split ``K`` an input is ``v = h 2^K + l`` with
+``0 <= l < 2^K``, and each term ``sign * floor(v 2^-e)`` with ``e <= K``
+equals ``sign * (h 2^(K-e) + floor(l 2^-e))``. The product is therefore
+``h C + g(l)``, where ``C`` is an integer and ``g`` is the model's product of
+``l``, held in a table. A single term one place beyond the split with a plus
+sign is folded in as ``(h (2 C + 1)) >> 1``.
+
+.. list-table:: Split constant products of the radix-5 unit
+   :header-rows: 1
+
+   * - Constant
+     - ``K``
+     - Multiplier constant
+     - Table
+   * - k1
+     - 10
+     - 9,159
+     - block RAM, 1,024 entries
+   * - sa
+     - 9
+     - 15,582, halved after the product
+     - block RAM shared with c3, entries 0 to 511
+   * - c3 (radix 3)
+     - 9
+     - 14,189, halved after the product (folded term)
+     - block RAM shared with sa, entries 512 to 1,023
+   * - sapb
+     - 10
+     - 50,425, halved after the product (folded term)
+     - block RAM, 1,024 entries
+   * - samb
+     - 4
+     - 93
+     - logic, 16 entries
+
+The tables are read with the first adder level and registered again, for the
+same reason as the twiddles. The radix-3 unit keeps its shift-and-add ``c3``
+product. The registers past the first adder level are as wide as 18-bit
+inputs can make them (24 bits in the radix-3 unit, 24 to 26 bits in the
+radix-5 unit).
+
+The rounded results go to five distributed RAMs of 36 bits. Row ``q`` of bank
+``t`` goes to RAM ``(q + 2t) mod 5`` at address ``{half, t}``, so one bank's
+rows, one row's banks, and banks 0 and 1 of a radix-2 step each meet
+different RAMs. A dual final step of radix 3 has six results for five RAMs,
+and row 0 of its bank 3 is kept in a register, as in radix 2. The ``r`` rows
+of a group are written one a cycle from the cycle after its final step, at
+the group's addresses. The RAM read addresses and the bank selects of the
+next row are registered, so the write data passes one select between the RAMs
+and the work memory.
+
+The first pass reads the input buffer, runs its radix-4 butterfly across the
+four banks of a word in the radix-4 unit, bypassing the twiddle stage, and
+writes the word to its work group six cycles after the read. The first-pass
+latency must stay at 6 cycles. At 5 the scheduler can start a user's next
+pass while its span register still holds the latency of an earlier pass. A
+pass occupies the read port for ``M / 4`` cycles plus 6 cycles of decision
+and set-up.
 
 .. list-table:: Pass latency, row read to row write
    :header-rows: 1
@@ -687,13 +884,19 @@ read port for ``M / 4`` cycles plus 6 cycles of decision and set-up.
    * - first pass
      - 6
    * - radix 2
-     - 16
+     - 13
    * - radix 3
-     - 18
+     - 15
    * - radix 4
-     - 20
+     - 17
    * - radix 5
-     - 22
+     - 19
+
+Simulation assertions stop the run when a first-pass write meets a group
+write, when the first-pass butterfly meets a group butterfly in the radix-4
+unit, when a group is loaded while the previous one is still in its steps,
+and when the write-back of a group starts before the previous one has
+finished.
 
 Users are admitted from the queue in order of close, each into the work group
 freed longest ago, so read-out order is admission order. The oldest user has
@@ -703,10 +906,33 @@ cycles after the oldest becomes ready. A younger user's first pass is always
 let in because it returns input buffer space, so a large younger user can
 delay the oldest once by up to ``M / 4 + 6`` cycles. A pass starts only when
 its first write falls after the last write of the pass before it, which costs
-at most 16 cycles (a radix-5 pass followed by a first pass). A user's next
-pass starts only after every write of its previous pass. The read-out
-addresses come from three accumulators per bank that advance by ``4 v_f`` a
-beat.
+at most 13 cycles (a radix-5 pass followed by a first pass). A user's next
+pass starts only after every write of its previous pass.
+
+Output sample ``n`` sits at the factor indices ``n v_f mod N_f``. After a user
+is admitted, the engine works out one output sample a cycle and writes its
+word address into the read-out table, in the field of its bank and the word
+of its beat ``n div 4``. The factor-three and factor-five indices are kept
+shifted up by ``a - 2``, so a bank address is their sum with the factor-two
+word index in the low bits. The read-out reads one table word a beat and
+gives each bank its address directly. Sample ``i`` of a beat comes from bank
+``i v1 mod 4``, so samples 1 and 3 are swapped on the data side when ``v1`` is
+3 mod 4.
+
+Tables are built in order of admission, one user at a time. A user's table
+takes ``4 q + 2`` cycles with ``q = M / 4``, which is two cycles to fetch its
+size parameters and one cycle per sample. Its ``P`` passes hold the read port
+for ``P (q + 6)`` cycles, which for every size is at least one cycle more
+than its table. The least margin is at size 60, with three passes of 21
+cycles against 62 cycles of table. Take the tables built back to back since
+the last table that started at its own admission. Their users were all
+admitted after that start, the read port serves one pass at a time, and
+their passes take longer than their tables, so each table is complete before
+the last pass of these users has released the read port. A user's read-out
+starts at least 22 cycles after its own last pass releases the read port (six
+cycles plus the pass latency) and after the read-outs of all older users, so
+every table is complete when its first beat is read. A simulation assertion
+fails if a read-out starts before its table is complete.
 
 Engine handshakes
 ~~~~~~~~~~~~~~~~~
@@ -739,11 +965,11 @@ Lane
 A lane serves streams ``2k`` and ``2k+1`` in core_clk. The front end reads
 the lane records and drives the engine. The engine writes each kept user into
 the symbol buffer and the estimator taps the same result stream, so a user's
-sums are complete with its last beat. The divider turns the sums into the
-report and the demapper factors, and the demapper reads the user back and
-writes its packet into the output FIFO. Users leave in end-marker order. The
-lane is modelled by ``run_lane`` in ``model/lane.py`` and its arithmetic by
-``model/backend.py``.
+sums are complete a few cycles after its last beat. The divider turns the
+sums into the report and the demapper factors, and the demapper reads the
+user back and writes its packet into the output FIFO. Users leave in
+end-marker order. The lane is modelled by ``run_lane`` in ``model/lane.py``
+and its arithmetic by ``model/backend.py``.
 
 Front end
 ~~~~~~~~~
@@ -775,15 +1001,42 @@ end stalls the input FIFO only while the release queue is full or the engine
 holds ``close_ready`` or ``sample_ready`` low, so user lists and end markers
 are never dropped in the lane.
 
+The user lists hold the modulation and size of the lane's 32 users in a
+32 x 9-bit distributed RAM with one read port. One address serves a sample
+record (the current user of its stream), an end marker (its own user) and the
+release scan (the scanned user). Three 32-bit flag vectors
+(written, opened and done) are set at the same address and cleared by a
+symbol start. An entry that has not been written since the symbol start reads
+as QPSK of size 12. The size of each stream's current user is copied into a
+register whenever a sample of that stream is at the input. The copy lags a
+change of user by one sample, which cannot change the last-sample compare
+because every user has at least 12 samples.
+
+The release queue is kept in two 64-entry distributed RAMs. The head copy
+holds every field of an entry except the symbol buffer base, together with
+the size index of the slicer amplitude. The base of the head user is the read
+pointer of the symbol buffer ring, which advances by ``M / 4`` beats on every
+release of a kept user. The tag copy holds the base, the modulation and the
+slicer amplitude ``A`` and is read at the engine's ``result_tag``. ``A`` is
+read from the table block RAM while the front end holds the user's modulation
+and size, which it does for at least one cycle before the push.
+
 Symbol buffer
 ~~~~~~~~~~~~~
 
-The symbol buffer holds 6,144 samples as 1,536 beats of four 36-bit samples
-in 12 DP16KD. It is a ring in end-marker order. A kept user reserves ``M / 4``
-beats at its close and returns them when the demapper has read it. Each
-result beat is written at the user's base plus the beat count held in the
-user's estimator slot, so interleaved beats of two users land in their own
-places.
+The symbol buffer holds 6,144 samples as 1,536 beats of four 36-bit samples.
+It is built as a 1,024-beat part of eight DP16KD in 1,024 x 18 mode and a
+512-beat part of four DP16KD in 512 x 36 mode. A read selects between two
+block RAM outputs, and the selected data is registered once more. The buffer
+is a ring in end-marker order. A kept user reserves ``M / 4`` beats at its
+close and returns them when the demapper has read it. Each result beat is
+written at the address held in the user's estimator slot, which starts at the
+user's base and advances by one a beat, so interleaved beats of two users land
+in their own places.
+
+Both parts carry the yosys attribute ``no_rw_check``. A read never meets a
+write to its own address, because the demapper reads a user only after its
+last beat has been written, so no collision logic is needed.
 
 Estimator
 ~~~~~~~~~
@@ -794,10 +1047,10 @@ amplitude ``A`` of the user's size and modulation,
 16QAM and 64QAM. The decision has the sign of the sample (zero counts as
 positive) and the level ``m = min(2 floor(|y| / 2A) + 1, m_max)``, with
 ``m_max`` 1, 3 and 7. A magnitude on a threshold goes to the outer level.
-``A`` is read from the table block RAM by the tag's modulation and size one
-cycle after the tag, and the slicer uses it one stage later. Every threshold
-in use is below 2^16 (at most 28,378 for ``2A`` of 16QAM and 41,544 for ``6A``
-of 64QAM), so the slicer compares are 16 bits wide.
+``A`` comes with the tag from the release queue, and the thresholds ``2A``,
+``4A`` and ``6A`` are registered with the beat. A threshold that the user's
+modulation does not use is set to ``2^18 - 1``, which is above every
+magnitude, so each decision is a single 18-bit compare.
 
 .. list-table:: Sums per user, over I and Q of every sample
    :header-rows: 1
@@ -815,18 +1068,73 @@ of 64QAM), so the slicer compares are 16 bits wide.
      - sum of ``m^2``, which is ``|d|^2 / A^2``
      - 17 bits unsigned
 
+A square is at most ``2^34``, a beat adds at most ``2^37`` and a user has at
+most 300 beats, so ``Y`` fits 46 bits. ``R`` is at most ``2,400 x 7 x 2^17``
+and ``D`` at most ``2,400 x 49``, which fit 32 and 17 bits.
+
 The error sum against the decisions is not accumulated. The divider forms
 it exactly from the three sums as
 ``E = sum of (|y| - m A)^2 = Y - A (2 R - A D)``, which saves an error
 subtractor and its threshold select on each of the eight components. The
-eight squares of a beat use the estimator's 8 MULT18X18D. Each correlation
-term ``|y| m`` is a single adder, ``|y|`` plus ``0``, ``2|y|``, ``4|y|`` or
-``8|y|``, or ``8|y| - |y|`` on the top 64QAM level.
+eight squares of a beat take eight MULT18X18D. Six of the eight correlation
+terms ``|y| m`` are a single adder each, giving ``|y|``, ``|y| + 2|y|``,
+``|y| + 4|y|`` or, on the top 64QAM level, ``8|y| - |y|``. The other two are
+formed on two further MULT18X18D.
+
+The slot and buffer address of a beat are decided in the cycle in which the
+beat arrives, and the beat is written to the symbol buffer from registers one
+cycle later. The sums are complete four cycles after the beat register.
+
+.. list-table:: Estimator pipeline, counted from the beat register
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - 0
+     - beat and thresholds registered, symbol buffer write
+   * - 1
+     - magnitudes, decisions against ``2A``, ``4A`` and ``6A``, pair sums of
+       squares
+   * - 2
+     - correlation terms, levels, quad sums of squares
+   * - 3
+     - sums of four correlation and energy terms, sums of eight squares in
+       two parts
+   * - 4
+     - beat sums, accumulation, the last beat writes the finished sums
+
+The sums of squares are carried in two parts split at bit 18 up to stage 3,
+because a full carry chain behind the multipliers does not fit the cycle of
+the 120 MHz out-of-context target.
 
 The running sums are held in two slots, so the result beats of at most two
 users may interleave. A user takes a free slot with its first beat and frees
-it with its last, and its finished sums are written by tag to a 64-entry
-table in distributed RAM, where the divider reads them.
+it with its last. The finished sums are written by tag into two DP16KD used as
+128 x 36-bit memories (low and high), addressed by the word number and the
+tag.
+
+.. list-table:: Finished sums per tag
+   :header-rows: 1
+
+   * - Memory
+     - Word 0
+     - Word 1
+   * - low
+     - ``R`` (35:4), ``D`` bits 3 to 0 (3:0)
+     - ``Y`` bits 45 to 23 (22:0)
+   * - high
+     - ``D`` bits 16 to 4 (35:23), ``Y`` bits 22 to 0 (22:0)
+     - unused
+
+Word 0 of both memories is written with the last beat. The upper part of
+``Y`` waits in a two-entry queue and is written in the first cycle without a
+last beat, and the user's done flag is set with that write, seven cycles
+after the engine shows the last beat or eight when two last beats come back
+to back. Two users hold slots and a user has at least three beats, so three
+last beats span at least five cycles and at most two upper parts wait at a
+time. Both memories carry
+``no_rw_check``, because the divider reads a tag only after its done flag is
+set.
 
 Divider
 ~~~~~~~
@@ -865,16 +1173,23 @@ units. The demapper gets their product ``c = G / (b A)`` as a 17-bit mantissa
 ``TX[Lc[11:4]]`` with a shift ``f = floor(Lc / 4096) - 8`` (8 bits signed), and
 ``G`` itself (24 bits, 8 fraction bits) for the region limits. The sequence
 takes 33 cycles on one MULT18X18D, which also forms ``P`` and both products of
-``E``, and the two antilogarithms share one right shift of the table
-mantissa. ``A`` is read through the table port of the correction offsets,
-addressed by the head of the release queue while the divider is idle. The
-head is stable for at least two cycles before a start, so ``A`` is in the
-port's output register at step 0. The divider starts when its user reaches
-the head of the release queue and its last beat has been summed. It does not overlap the
-demapping of the user before, so a kept user costs ``M + 55`` demapper
-cycles, and 3 (64QAM) or 4 (QPSK) more when ``M / 12`` is odd, because the
-last packet word is completed by shifting in zero samples. A flagged user
-costs 6 cycles and a symbol end 3.
+``E``. The logarithm and antilogarithm tables share one DP16KD, and the two
+antilogarithms share one right shift of the table mantissa. ``A`` is read
+through the table port of the correction offsets, addressed by the head of
+the release queue while the divider is idle. The head is stable for at least
+two cycles before a start, so ``A`` is in the port's output register at step
+0. The divider starts when its user reaches the head of the release queue and
+its last beat has been summed. It does not overlap the demapping of the user
+before.
+
+``R`` is taken at the start. Counting the cycles of the sequence from 0,
+``D`` is read from the sums memories up to cycle 3, and from cycle 3 the low
+memory is addressed at word 1. The whole of ``Y`` is read in cycle 4.
+``2 R - P``, ``S - P`` and ``S`` are formed from ``R`` and the product
+register, which holds ``P`` from cycle 2 to cycle 4, and one subtractor
+removes both products from ``Y`` in cycles 5 and 6. The normalizing shift of
+``E`` and the shift that addresses the logarithm table each go in two parts,
+by a multiple of eight and then by up to seven.
 
 SINR correction
 ~~~~~~~~~~~~~~~
@@ -931,37 +1246,109 @@ units and ``u`` shares the 8 fraction bits of ``G``. With ``a = |u|``:
 The values are continuous at the region limits. The limit on ``u`` can change
 the third 64QAM bit when ``G`` is near ``2^24 / 6``, so the RTL limits ``u``
 exactly as the model does. Each value ``v`` becomes
-``floor((v + 128) / 256)`` clipped to the symbol's clip level. The Gray maps are those of 3GPP TS 38.211, "NR;
-Physical channels and modulation", section 5.1, and the LLRs of a sample are
-written in label order ``b0`` (I sign), ``b1`` (Q sign), ``b2`` to ``b5``. The
-scaling uses two MULT18X18D.
+``floor((v + 128) / 256)`` clipped to the symbol's clip level. The Gray maps
+are those of 3GPP TS 38.211, "NR; Physical channels and modulation", section
+5.1, and the LLRs of a sample are written in label order ``b0`` (I sign),
+``b1`` (Q sign), ``b2`` to ``b5``.
 
-The product ``y c_m`` is scaled to ``t = floor(y c_m 2^(f+1))`` by a right
-shift of the product times 256 over 0 to 42 places, and ``u`` is
-``(t + 1) >> 1``. The same adder gives ``a`` as ``((t XOR s) + 1) >> 1`` for the
-sign mask ``s``. An overflow of ``t`` beyond 27 bits is found by masking
-product bits 16 to 34 with a mask per user, and ``f > 7`` saturates every
-nonzero product.
+Each component takes two MULT18X18D. The factor ``c_m 2^f`` is applied as
+``y (c_m 2^s)`` followed by a 27-bit window at bit ``17 w`` of the product, so
+the multipliers do every shift except a choice among three windows. With
+``e = -1 - f`` the window and the pre-shift are chosen as below, and the
+window holds ``t = floor(y c_m 2^(f+1))``. ``c_m 2^s`` has at most 33 bits and
+enters the multipliers as a low part of 17 bits and a high part of 16 bits. It
+is formed on the I multiplier in the report cycle of each user and needs no
+shifter. A nonzero product with ``f > 7`` overflows the window and
+saturates, as in the model.
 
-Only the distances ``a - 2G``, ``a - 4G`` and ``a - 6G`` are formed at full
-width. They give the region and the LLRs that cross zero at a region limit,
-and they are limited to 12 bits signed. Every other LLR is ``4a`` in the
-lowest region or else at least ``8G`` and at least ``4a / 3`` in magnitude.
-Such a value clips at every clip level once it reaches 3,968 (15.5 in LLR
-units), so these LLRs are formed from the low 12 bits of ``a`` and the low 10
-bits of ``G``. A flag forces the clip level when a higher bit that the LLR
-depends on is set.
+.. list-table:: Multiplier pre-shift and window
+   :header-rows: 1
 
-The packer shifts the 10, 20 or 30 bits of each sample in at the bottom of a
-register and takes a word at an even offset below 30. The last word of a user
-is completed by shifting in zero samples, to avoid a second shifter.
+   * - ``e``
+     - Window ``w``
+     - Pre-shift ``s``
+   * - below -16
+     - 0
+     - 16
+   * - -16 to 0
+     - 0
+     - ``-e``
+   * - 1 to 17
+     - 1
+     - ``17 - e``
+   * - 18 to 34
+     - 2
+     - ``34 - e``
+   * - above 34
+     - 2
+     - 0
 
-Packets and symbol-end entries pass through a 32-entry word FIFO inside the
-lane, and the demapper reads a new sample only while it has room for
-everything in flight. When ``packet_open`` falls in the middle of a packet
-the rest of that packet is discarded, and once the output FIFO is open again
-the lane writes a lost packet for the cut user before the next packet. When
-``packet_open`` is low between packets the lane waits and nothing is lost.
+The window is folded to ``T``, which is ``t`` with every bit inverted for a
+negative product, and ``T`` is set to ``2^25 - 2`` when the window overflows
+or ``T`` reaches ``2^25 - 1``. Then ``a = (T + 1) >> 1`` is ``|u|`` limited to
+``2^24 - 1``, and each distance ``a - kG`` is ``(T - (2kG - 1)) >> 1``, one
+subtractor each, from the per-user constants ``G - 1`` and ``6G - 1``. No
+adder forms ``a`` itself.
+
+The LLR terms are formed in units of ``2^-6``. A distance ``dk = a - kG`` is
+kept to 11 bits with a flag that it lies in -1,024 to 1,023, and ``a`` is
+carried by the low 11 bits of ``T`` with a flag for ``a >= 1,024``. Every LLR
+that can leave its clip level is formed from these. In region ``r`` (the
+number of the limits ``2G``, ``4G`` and ``6G`` at or below ``a``) the
+sign-bit value is ``(r + 1)(a - rG)``, which is ``a``, ``a + d2``, ``3 d2`` or
+``2 d2 + 2 d4``, and it is at least ``a``. The second 64QAM bit is
+``-(d4 + d2)``, ``-d4`` or ``-(d4 + d6)`` for ``a`` below ``2G``, below
+``6G`` or above, and the second 16QAM bit is ``-d2``. The third bit is ``d2``
+below ``4G`` and ``-d6`` above. A term with a flagged operand is forced to the
+clip level of its sign. A negated value ``v`` is rounded as
+``~floor((v - 33) / 64)``, which equals ``-floor((v + 32) / 64)``. The clip
+compare relies on a clip level of at least 1, which the front end ensures.
+
+LLRs go to the packer in chunks of 30 bits, which is one 64QAM sample, three
+QPSK samples or one and a half 16QAM samples. The header and the report are
+three further chunks behind six bits (``0xA`` and the lane number) that the
+packer and the CRC take as preset. The packer takes one 24-bit half word from
+each chunk, or two when the pending bits and the chunk fill 48 bits, and pairs
+the halves into words. When ``M / 12`` is odd at QPSK or 64QAM the last word
+is completed by one chunk of zeros.
+
+The CRC is updated with 30 bits per chunk, starting from the CRC of the six
+preset bits. The zero chunk of an odd user adds six bits more than the packet
+has, so the CRC word carries the register with six zero steps undone.
+
+The LLR word count by modulation and size and the pre-shift and window by
+``f`` are read from one DP16KD, the first as the entry is taken and the
+second as the divider finishes.
+
+Packets and symbol-end entries pass through a 16-entry word FIFO in
+distributed RAM. A sample is read, and a header chunk or a closing entry is
+started, only while the FIFO held at most 6 entries in the cycle before. The
+entries that follow from it are written within 10 cycles, and no 12
+consecutive cycles write more than 8 entries (5 in every 8 chunks of 64QAM,
+and the header and report words back to back), so the FIFO never holds more
+than 14.
+
+.. list-table:: Demapper cycles
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Kept user of ``M`` samples, with the divider's 33 cycles
+     - ``M + 47``
+   * - Extra when ``M / 12`` is odd, at QPSK and 64QAM
+     - 1
+   * - Flagged user
+     - 6
+   * - Symbol end
+     - 3
+   * - Sample read to its chunk in the FIFO
+     - 10
+
+When ``packet_open`` falls in the middle of a packet the rest of that packet
+is discarded, and once the output FIFO is open again the lane writes a lost
+packet for the cut user before the next packet. The CRC of that packet is
+formed one bit a cycle in 96 cycles. When ``packet_open`` is low between
+packets the lane waits and nothing is lost.
 
 Transmitter
 -----------
@@ -985,6 +1372,29 @@ Entries that take no link slot are read when they reach the head of a lane
 between packets. A symbol-end entry is queued for the latency measurement
 (at most four wait on a lane), and any other entry without the first-word
 flag, or with both flags set, is dropped.
+
+Each lane writes every entry that it takes from its FIFO into two 16-entry
+distributed RAMs at its pulled position, one for the whole 48-bit word and
+one for the 17 header bits (stream, user, symbol and status). The pull
+register keeps only the flags, the top byte and the LLR word count of the
+entry. On the way into a slot the entry's start and end flags, its
+readiness, its drop flag and its segment figures (last, length, rest and
+finish position) are written into registers of that slot, because they steer
+the reads and the arbiter views. The inspect and read positions are four bits
+wide, since the pulled position runs at most five entries ahead of the read
+position. The symbol-end queue of each lane and the queue of symbol starts
+are four-entry rings in distributed RAM.
+
+Between packets the read position and the inspect position are equal, and the
+head entry is decoded through the inspect selects. An entry at inspect is
+read without a link slot when it is a symbol end with room in its queue, a
+stray word, or a packet start that is dropped on a close. That decision is
+made per slot from registers and selected by inspect last. A slot's drop flag
+is registered beside its readiness. It marks a packet start that was not
+written at the last edge and whose finish position has not been reached. The
+word that a lane sends next is read from its RAM one cycle early, at the read
+position plus the lane's own pop, into one register shared by all lanes. A
+sending lane is busy, so only its own pops move its read position.
 
 Arbitration
 ~~~~~~~~~~~
@@ -1011,6 +1421,11 @@ A symbol-end entry right behind a packet is read only after its lane stops
 sending, so that lane is not a candidate at the decision on the packet's last
 word. Another lane is served if one is ready, otherwise the link idles for
 four slots.
+
+The carry of the deficit less the segment cost says whether the deficit
+covers the segment, so one subtraction gives both the stay decision and the
+spent deficit. The rest of a long packet is reduced by 64 with a four-bit
+decrement of its upper bits.
 
 Latency measurement
 ~~~~~~~~~~~~~~~~~~~
@@ -1485,6 +1900,15 @@ latencies and read cost of the IDFT engine, fitted to the measured
 close-to-last-beat cycles, and assumes 22 rx_sclk and 22 tx_sclk cycles
 between pins and units and 4 cycles per FIFO crossing.
 
+The recorded run uses pass latencies 3 cycles longer than those under
+Datapath and scheduler, and it charges a kept user ``M + 55`` demapper cycles
+and 3 or 4 more when ``M / 12`` is odd, where the RTL takes ``M + 47`` and 1
+more. Run with the present pass latencies and the RTL's demapper counts
+(``--demapper-latency 11``), the same search gives a worst latency of
+68.26 us, a sustained engine time of 4,172 cycles and the demapper time of
+the table below, with the same buffer peaks. The model rows of the table are
+those of the recorded run.
+
 .. list-table::
    :header-rows: 1
 
@@ -1501,19 +1925,19 @@ between pins and units and 4 cycles per FIFO crossing.
      - 3,528 cycles (81.7 %)
      - two streams of 1,152 + 48, each ``6 x 288 + 3 x 12 = 1,764``
    * - Engine, same mix, measured
-     - 4,082 cycles (94.5 %)
+     - 4,055 cycles (93.9 %)
      - first close to last beat, ``make idft-dev-sim``
    * - Sustained engine time, model
      - 4,202 of 4,320 cycles
      - two streams of nine to eleven users of 24, four of 72 and one of 648
    * - Pass latency margin
-     - 4 cycles above the stated pass latencies
-     - with 5 more on every pass the sustained time of that mix reaches
-       4,326 cycles
+     - 7 cycles above the pass latencies under Datapath and scheduler
+     - with 8 more on every pass the sustained time of that mix reaches
+       4,326 cycles in the recorded run
    * - Demapper time per lane
-     - 4,291 cycles (99.3 %)
+     - 3,939 cycles (91.2 %)
      - two streams of ``14 x 12 + 60 + 972`` at QPSK,
-       ``2 (1,200 + 16 x 59) + 3``
+       ``2 (1,200 + 16 x 48) + 3``
    * - Output link, worst legal load
      - 6,663 of 7,200 slots (92.5 %)
      - 16 64QAM users per stream (ten of 108 at 73 slots, five of 12 at 12,
@@ -1557,13 +1981,12 @@ symbol of the full-load case but the last DR11 symbol, where it gives
 user per stream it gives 67.65 us against 67.51 us measured.
 
 The input buffer is sized by two legal sequences that need 4,788 samples per
-lane, for example
-even symbols of ``12 + 864 + 324`` on even streams and 1,200 on odd streams,
+lane, for example even symbols of ``12 + 864 + 324`` on even streams and 1,200 on odd streams,
 alternating with symbols of 1,200 on every stream. The 864 closes 11.2 us
 before its symbol ends and is still in its passes when the next symbol's
 users open, so 2,400 further samples are reserved behind it. With 4,096
-samples ``open_ready`` was held four times and the front end would drop a
-user. The engine's input buffer therefore holds 6,144 samples (12 DP16KD).
+samples ``open_ready`` is held four times and the front end drops a user.
+The engine's input buffer therefore holds 6,144 samples (12 DP16KD).
 Both constructed sequences run at link pace in ``make idft-dev-sim`` with a
 peak of 1,197 of 1,536 words and no open held, and that bench fails if an open
 is ever held.
@@ -1571,126 +1994,360 @@ is ever held.
 Resources
 ---------
 
-LUT4 figures count each CCU2C as two LUT4. Measured figures are from
-``synth_ecp5`` of each unit alone, named by the run that made them. The plan
-gives one figure for the symbol buffer and estimator, and none for the lane
-front end and the FIFOs.
+LUT4 counts each CCU2C as two LUT4 and leaves out distributed RAM.
+TRELLIS_COMB is the count after pack, in which each TRELLIS_DPR16X4 adds about
+four to six cells. Each unit is synthesized alone with ``synth_ecp5`` and
+placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at a target a
+third above its clock, and each table names the run that made it. The plan
+column holds the estimate of the architecture plan, and the before column the
+unit's RTL ahead of its area rework.
 
-.. list-table:: Resources per instance
+.. list-table:: Receiver and header parser, one instance, ``make rx-synth rx-pnr`` at 200 MHz
    :header-rows: 1
 
-   * - Unit
-     - Count
-     - LUT4, plan
-     - LUT4
-     - EBR, plan
-     - EBR
-     - MULT, plan
-     - MULT
-     - Run
-   * - Receiver and header parser
-     - 1
+   * - Figure
+     - Plan
+     - Before
+     - After
+   * - LUT4
      - 4,300
      - 4,883
+     - 3,807
+   * - TRELLIS_DPR16X4
+     -
+     - 92
+     - 59
+   * - TRELLIS_COMB
+     -
+     - 5,773
+     - 4,499
+   * - TRELLIS_FF
+     -
+     - 3,366
+     - 2,792
+   * - DP16KD
      - 8
      - 4
-     - 0
-     - 0
-     - ``make rx-synth``
-   * - IDFT engine
      - 4
+   * - MULT18X18D
+     - 0
+     - 0
+     - 0
+   * - Fmax, seeds 1 to 4
+     -
+     - 202.6, 202.2, 208.5, 200.0 MHz
+     - 201.5, 202.8, 210.2, 216.5 MHz
+
+The receiver keeps its user tables in distributed RAM and needs four of the
+plan's eight EBR. Its worst paths are the user end compare of a splitter
+stream and the overlap compare of the header rules.
+
+.. list-table:: IDFT engine, one of four, commands of ``make idft-synth idft-pnr`` at 120 MHz
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Before
+     - After
+   * - LUT4
      - 6,000
+     - 14,763
+     - 9,297
+   * - TRELLIS_DPR16X4
+     -
+     - 55
+     - 138
+   * - TRELLIS_COMB
+     -
      - 16,075
+     - 10,827
+   * - TRELLIS_FF
+     -
+     - 11,172
+     - 5,331
+   * - DP16KD
      - 16
      - 20
+     - 29
+   * - MULT18X18D
      - 16
      - 16
-     - ``make idft-synth``
-   * - Lane front end
-     - 4
+     - 24
+   * - Fmax, seeds 1 to 3
+     -
+     - 127.9, 120.2, 120.9 MHz
+     - 122.6, 122.0, 121.1 MHz
+
+.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), ``synth_ecp5`` with the hierarchy kept
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - LUT4
+     - 3,982
+     - 2,468
+   * - TRELLIS_DPR16X4
+     - 55
+     - 57
+   * - TRELLIS_FF
+     - 1,726
+     - 889
+   * - DP16KD
+     - 20
+     - 22
+
+.. list-table:: Pass datapath (``idft_pass``, radix units included), ``make idft-synth idft-pnr`` at 120 MHz, seeds 1 and 2
+   :header-rows: 1
+
+   * - Figure
+     - Before
+     - After
+   * - LUT4
+     - 10,913
+     - 6,935
+   * - TRELLIS_DPR16X4
      - 0
-     - 1,372
+     - 81
+   * - TRELLIS_COMB
+     - 11,615
+     - 7,931
+   * - TRELLIS_FF
+     - 9,465
+     - 4,458
+   * - DP16KD
      - 0
-     - 0
-     - 0
-     - 0
-     - ``make lane-timing``
-   * - Symbol buffer and estimator
-     - 4
-     - 2,200
-     - 2,380
-     - 12
-     - 13
-     - 8
-     - 8
-     - ``make lane-timing``
-   * - Divider
-     - 4
-     - 1,400
-     - 1,467
-     - 1
-     - 1
-     - 4
-     - 1
-     - ``make lane-timing``
-   * - Demapper and output writer
-     - 4
-     - 1,600
-     - 3,642
-     - 0
-     - 0
-     - 2
-     - 2
-     - ``make lane-timing``
-   * - Whole lane without engine
-     - 4
+     - 7
+   * - MULT18X18D
+     - 16
+     - 24
+   * - Fmax, seeds 1 and 2
+     - not run
+     - 135.9, 122.8 MHz
+
+The engine is about one and a half times its estimate. In the pass the output
+transposition takes about 1,670 LUT4, the input transposition about 1,050, the
+16 rounders about 450 and the twiddle saturation about 180, and most of the
+transposition cost is selects. The radix-5 unit holds about 1,230 cells, the
+radix-4 unit 730 and the radix-3 unit 560. The largest parts of the control
+are the read selects of the work groups and of the input buffer with the
+sample swap (about 490 cells), the placement with its size table (about 400),
+the pass and size tables (about 360), the region accounting (about 300) and
+the scheduler decision flags (about 200). The engine uses 13 EBR more than the
+plan, for the larger input buffer, the read-out table, the twiddle tables and
+the constant tables, and 8 MULT18X18D more for the radix-5 constant products.
+On seeds 1 and 2 the worst path ends in the write data of a write-back RAM of
+the pass, coming from a butterfly output through the merge, the rounding and
+the bank select.
+
+.. list-table:: Lane without its engine, one of four, ``make lane-timing`` at 120 MHz (stand-in engine), seeds 1 and 2
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Before
+     - After
+   * - LUT4
      - 5,200
      - 9,638
+     - 7,081
+   * - TRELLIS_COMB
+     -
+     - 11,472
+     - 8,331
+   * - TRELLIS_FF
+     -
+     - 6,142
+     - 3,393
+   * - TRELLIS_RAMW
+     -
+     - 186
+     - 112
+   * - DP16KD
      - 13
      - 14
+     - 17
+   * - MULT18X18D
      - 14
      - 11
-     - ``make lane-timing``
-   * - Transmitter
+     - 15
+   * - Fmax, seeds 1 and 2
+     -
+     - 127.2, 129.0 MHz
+     - 125.4, 131.4 MHz
+
+.. list-table:: Lane modules, one of four, ``synth_ecp5`` with the hierarchy kept
+   :header-rows: 1
+
+   * - Module
+     - LUT4 before
+     - LUT4 after
+     - DPR16X4 before
+     - DPR16X4 after
+     - FF before
+     - FF after
+     - DP16KD
+     - MULT18X18D
+   * - ``lane`` (own logic)
+     - 980
+     - 654
+     - 64
+     - 68
+     - 544
+     - 253
+     - 13
+     - 0
+   * - ``lane_front``
+     - 1,392
+     - 702
+     - 0
+     - 6
+     - 567
+     - 273
+     - 0
+     - 0
+   * - ``lane_estimator``
+     - 2,378
+     - 2,202
+     - 96
+     - 25
+     - 2,350
+     - 1,072
+     - 2
+     - 10
+   * - ``lane_divider``
+     - 1,465
+     - 1,419
+     - 0
+     - 0
+     - 834
+     - 598
      - 1
+     - 1
+   * - ``lane_demapper``
+     - 3,439
+     - 1,908
+     - 26
+     - 13
+     - 1,420
+     - 769
+     - 1
+     - 4
+   * - ``lane_writer``
+     - 200
+     - 188
+     - 0
+     - 0
+     - 75
+     - 76
+     - 0
+     - 0
+   * - Total
+     - 9,854
+     - 7,073
+     - 186
+     - 112
+     - 5,790
+     - 3,041
+     - 17
+     - 15
+
+The lane's own logic holds the symbol buffer (12 DP16KD), the table block RAM
+and the two copies of the release queue. The plan counts 2,200 LUT4 for the
+symbol buffer and estimator, 1,400 for the divider and 1,600 for the
+demapper, and none for the front end and the release queue, which hold the
+user lists. The demapper and its writer are a third above their estimate
+because they have six LLR paths, a 30-bit CRC, the LLR packer at one sample
+a cycle and the serial CRC of the lost packet. The estimator slices, squares
+and sums eight components a cycle, and its 24 threshold compares take about
+510 cells, the eight magnitudes about 290 and the six adder-based correlation
+terms about 270. The lane uses four more DP16KD than the plan, for the table
+of correction offsets and amplitudes, the finished sums and the demapper's
+decode table. On seed 1 the worst path runs
+from the estimator's sums memory into the divider's zero test of ``R``, and
+on seed 2 from a demapper product into the window fold.
+
+.. list-table:: Transmitter, one instance, ``make txctrl-pnr`` at 200 MHz
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Before
+     - After
+   * - LUT4
      - 2,600
-     - 4,320
+     - 4,246
+     - 2,876
+   * - TRELLIS_DPR16X4
+     -
+     - 0
+     - 90
+   * - TRELLIS_COMB
+     -
+     - 4,672
+     - 3,794
+   * - TRELLIS_FF
+     -
+     - 3,278
+     - 1,936
+   * - DP16KD
      - 6
      - 0
      - 0
+   * - MULT18X18D
      - 0
-     - ``make txctrl-pnr``
-   * - Register bus, counters, trace
-     - 1
+     - 0
+     - 0
+   * - Fmax, seeds 1 to 3
+     -
+     - 197.3, 199.0, 181.9 MHz
+     - 194.4, 189.4, 189.7 MHz
+
+The transmitter misses its 200 MHz target on every seed. Its worst paths are
+the read decision from the inspect position into the lane's read registers,
+the symbol-end rings into the latency sums and the arbiter's symbol
+comparison, with about three quarters of each delay in routing. The output
+FIFOs sit at the top level, so the transmitter itself needs no EBR.
+
+.. list-table:: Register bus, counters and trace, one instance, ``make txctrl-pnr`` at 67 MHz
+   :header-rows: 1
+
+   * - Figure
+     - Plan
+     - Measured
+   * - LUT4
      - 2,000
      - 1,411
+   * - DP16KD
      - 8
      - 1
+   * - MULT18X18D
      - 0
      - 0
-     - ``make txctrl-pnr``
-   * - Lane and packet FIFOs
-     - 8
+   * - Fmax, seed 1
      -
-     -
-     -
-     - 1 or 2
-     -
-     - 0
-     - derived
+     - 129.1 MHz
 
-The IDFT engine is 2.7 times its estimate because its butterfly, twiddle and
-rounding arithmetic alone takes about 5,000 cells at four samples a cycle and
-the pass control, placement and read-out about 4,000 more (figures by module
-in ``runs/idft_ooc``). The estimator exceeds its estimate because it slices,
-squares and sums four samples a cycle with eight parallel paths. The demapper
-is over twice its estimate because it has six LLR paths, a 48-bit CRC and the
-LLR packer at one sample a cycle. The transmitter
-exceeds its estimate by two thirds because the lookahead slots, the two
-arbiter stages and the per-lane head words that let it reach its clock double
-its logic. The lane front end holds the two user lists, which the plan did
-not count. The output FIFOs (two EBR each) sit at the top level rather than in
-the transmitter, and the receiver keeps its user tables in distributed RAM.
+The four lane FIFOs (512 x 36 bits) take one EBR each and the four packet
+FIFOs (512 x 50 bits) two each, which the plan does not count.
+
+.. list-table:: PLLs and both phys, ``make pnr-pins``
+   :header-rows: 1
+
+   * - Clock
+     - Fmax
+   * - ``tx_eclk``
+     - 1093 MHz
+   * - ``tx_eclk90``
+     - 1406 MHz
+   * - ``rx_clk`` fabric
+     - 483 MHz
+   * - ``tx_sclk``
+     - 239 MHz
+   * - ``rx_sclk``
+     - 193 MHz
+   * - ``ctrl_clk``
+     - 151 MHz
 
 .. list-table:: Device totals
    :header-rows: 1
@@ -1700,75 +2357,31 @@ the transmitter, and the receiver keeps its user tables in distributed RAM.
      - Plan
      - Device
    * - LUT4
-     - 127,518
+     - 73,574
      - 54,000
      - 83,640
+   * - TRELLIS_COMB
+     - 84,925 without the register bus
+     -
+     - 83,640
    * - DP16KD
-     - 137
+     - 201
      - 138
      - 208
    * - MULT18X18D
-     - 108
+     - 156
      - 120
      - 156
    * - I/O pins
      - 59
-     - 
+     -
      - 205
 
-The sum of units does not fit the device. The last whole-design ``make
-synth`` ran on RTL from before the final engine and lane and gave 121,120
-LUT4, 157 DP16KD (21 per engine at the time) and 108 MULT18X18D. The pins
-are seven single-ended ports and 26 differential pairs.
-
-Each unit is also placed and routed alone with ``nextpnr-ecp5
---out-of-context`` at a target above its clock. The whole design does not fit
-the device and has not been placed and routed.
-
-.. list-table:: Out-of-context timing
-   :header-rows: 1
-
-   * - Unit
-     - Clock
-     - Target
-     - Reached, by seed
-     - Run
-   * - Receiver
-     - 150 MHz
-     - 200 MHz
-     - 202.6, 202.2, 208.5, 200.0 MHz (seeds 1 to 4)
-     - ``make rx-pnr``
-   * - IDFT engine
-     - 90 MHz
-     - 120 MHz
-     - 127.9, 120.2, 120.9 MHz (seeds 1 to 3)
-     - ``make idft-pnr``
-   * - Lane with a stand-in engine
-     - 90 MHz
-     - 120 MHz
-     - 127.2, 129.0 MHz (seeds 1 and 2)
-     - ``make lane-timing``
-   * - Transmitter
-     - 150 MHz
-     - 200 MHz on two seeds
-     - 197.3, 199.0, 181.9 MHz (seeds 1 to 3), target missed
-     - ``make txctrl-pnr``
-   * - Register bus, counters, trace
-     - 50 MHz
-     - 67 MHz
-     - 129.1 MHz (seed 1)
-     - ``make txctrl-pnr``
-   * - PLLs and both phys
-     - every clock
-     - nominal
-     - ``tx_eclk`` 1093, ``tx_eclk90`` 1406, ``rx_clk`` fabric 483,
-       ``tx_sclk`` 239, ``rx_sclk`` 193, ``ctrl_clk`` 151 MHz
-     - ``make pnr-pins``
-
-The receiver's critical path is the CRC register loop. The engine's runs from
-the twiddle base through the exponent product into the twiddle table, because
-yosys merges the exponent register into the table. The transmitter's worst
-paths are the symbol comparison of the arbiter, the readiness compare into a
-slot and the head word select, about three quarters of each in routing. In
-the lane the worst path runs from the demapper's modulation register through
-the region compare to the LLR register.
+The sum takes the receiver, transmitter and register bus once and the engine
+and the lane four times, and adds the 12 EBR of the FIFOs. The LUT4 sum leaves
+out about 1,150 TRELLIS_DPR16X4. The TRELLIS_COMB sum of the units' own runs
+includes the lane's stand-in engine and is above the device, and every
+multiplier of the device is used. The last whole-design ``make synth`` ran on
+an earlier RTL and gave 121,120 LUT4, 157 DP16KD and 108 MULT18X18D. The
+whole design has not been placed and routed. The pins are seven single-ended
+ports and 26 differential pairs.

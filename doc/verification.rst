@@ -155,15 +155,18 @@ Unit benches
      - none recorded
      - pass
    * - ``make idft-model-test``, ``make idft-tables``
-     - the committed twiddle tables against their generator
+     - the committed twiddle and constant tables against their generator,
+       and the split constant products of the radix-5 unit against the
+       model's products for every 21-bit input
      - none recorded
      - pass
    * - ``make idft-dev-sim``
      - every size in turn, the worst mix, random mixes, 16 users of 72 per
        stream and the input buffer sequences at link pace, each beat against
-       the model, no open held back by the input buffer, and the worst mix
-       within its measured figure under Budgets
-     - none recorded
+       the model, no open held back by the input buffer, the worst mix within
+       4,082 cycles, and the memory and pass assertions of the engine
+     - a first-pass latency of 5 cycles, caught by the first-pass write
+       assertion
      - pass, input buffer peaks below
    * - ``make lane-dev``
      - every output FIFO entry of the lane against ``model/lane.py``, with a
@@ -173,9 +176,13 @@ Unit benches
        users lowered to one
      - pass, both caught
    * - ``make lane-dev``, demapper bench
-     - ``tb_demapper`` on 512 users of 12 per seed (seeds 1 to 3), every LLR
-       word against ``backend.demap`` and ``backend.pack_llrs``
-     - a mismatch planted in the expected words
+     - ``tb_demapper`` on 300 queue entries per seed (seeds 1 to 3), users of
+       12 or 24 samples, one in six flagged and about one in twelve a symbol
+       end, every FIFO entry with its flags against the packets of
+       ``model/link_out.py`` over ``backend.demap``, ``word_ready`` held low
+       one cycle in two (seed 1) or three (seed 2) and in bursts of up to 63
+       cycles
+     - a mismatch planted in the expected entries
      - pass, planted fault caught
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
@@ -190,7 +197,11 @@ Unit benches
    * - ``make txctrl-tx-tb``
      - seven traffic cases word for word against the model and per stream
        through the decoder, latency reports to the cycle, two closed-FIFO
-       cases, per-cycle checks of the registered strobes and head words
+       cases, per-cycle checks of the registered strobes, of a filled slot
+       behind every segment word sent and of the inspect position, which
+       equals the read position between packets on a lane with a filled slot,
+       and a FAIL line with its cause for a bench that cannot start, times out
+       or exits with an error
      - one link fault
      - pass, planted fault caught
    * - ``make txctrl-ctrl-tb``
@@ -280,17 +291,31 @@ other entry.
      - every result held for 30,000 cycles
    * - output cut
      - ``packet_open`` low for about 16 cycles every 3,000
+   * - last beats together
+     - the stand-in engine holds the last beat of two users and sends both
+       back to back (``+hold_last=1``)
 
 Every lane case also checks that at most two users are between their first
-and last result beat. In the last three cases a lost packet may stand for an
-expected packet, and the bench then requires an overflow pulse or a cut, one
-more flagged-user pulse, the empty report and a correct CRC.
+and last result beat. In the engine refusal, full symbol buffer and output
+cut cases a lost packet may stand for an expected packet, and the bench then
+requires an overflow pulse or a cut, one more flagged-user pulse, the empty
+report and a correct CRC. The testbench also counts the last beats that meet
+a waiting upper part of ``Y`` in the estimator. It fails if a last beat ever
+meets two, or if the last-beats case never makes one wait.
 
 The demapper bench drives factors that the lane bench never reaches: shifts
 from -128 to 127, gains up to ``2^24 - 1`` and near ``2^24 / 6``, and samples
-placed at the region limits. Four faults planted in the limits of the small
-LLR operands, of ``u`` and of the shift were each caught. They are not part
-of the make target.
+placed at the region limits. It places ``y c 2^(f+1)`` within two of ``2^25``
+and of 2,048, where ``u`` reaches its limit and ``a`` reaches 1,024, with
+gains that put ``a - 2G`` on a rounding step.
+
+Ten faults planted by hand in the demapper were run on the three seeds outside
+the make target. Nine were caught by at least one seed: the limit on ``T``,
+the flag of ``a >= 1,024``, the range of a distance, the number of undone CRC
+steps, the FIFO room limit, the region select of the sign bit, the window
+boundary in the decode table, the 16QAM chunk order and the negation of the
+third bit. A clip compare changed from ``>`` to ``>=`` passed, and it is
+equivalent because the clip level is output either way.
 
 .. list-table:: Input buffer peaks in ``make idft-dev-sim`` (words of 1,536)
    :header-rows: 1
@@ -322,30 +347,30 @@ of the make target.
      - 936
      - 0
 
-.. list-table:: Engine cycles for one user alone, ``make idft-dev-sim``
+.. list-table:: Engine cycles for one user alone, ``make idft-tb``
    :header-rows: 1
 
    * - Size
      - Close to first beat
      - Close to last beat
    * - 12
-     - 48
-     - 50
+     - 45
+     - 47
    * - 60
-     - 110
-     - 124
+     - 104
+     - 118
    * - 300
-     - 388
-     - 462
+     - 379
+     - 453
    * - 648
-     - 1,088
-     - 1,249
+     - 1,073
+     - 1,234
    * - 1152
-     - 1,848
-     - 2,135
+     - 1,833
+     - 2,120
    * - 1200
-     - 1,609
-     - 1,908
+     - 1,597
+     - 1,896
 
 Top-level testbench
 -------------------
@@ -703,7 +728,7 @@ be reported as not found, an LPF change that only ``flow-selftest`` checks to
 escape, a renamed line to be followed and caught, and an equivalent row to be
 skipped.
 
-.. list-table:: Rows and results of ``make plants`` (P1 to P4 drawn with seed 1, P5 and P6 with seed 2)
+.. list-table:: Rows and results of ``make plants`` (P1 to P3 drawn with seed 1, P5 and P6 with seed 2, P7 and P8 with seed 3, P9 with seed 4)
    :header-rows: 1
 
    * - Row
@@ -722,11 +747,6 @@ skipped.
      - ``rtl/tx/tx_core.sv``, the lane loop of ``pulled_seen`` starts at 1
      - ``txctrl-tx-tb``
      - caught, case ``present0`` fails
-   * - P4
-     - ``rtl/tx/tx_core.sv``, ``take[l]`` and ``to_slot[l]`` exchanged in
-       ``pull_next``
-     - ``txctrl-tx-tb``
-     - caught by the slot-write assertion in cycle 2
    * - P5
      - ``rtl/tx/tx_core.sv``, ``active`` and ``granted`` exchanged in
        ``decide``
@@ -736,9 +756,29 @@ skipped.
      - ``constraints/deprec.lpf``, ``rx_clk`` as ``LVCMOS25``
      - ``check-pins``
      - caught by the io-type rule
+   * - P7
+     - ``rtl/tx/tx_core.sv``, ``granted`` and ``sync_now`` exchanged in
+       ``pending_next``
+     - ``txctrl-tx-tb``
+     - equivalent, because ``header_pending`` is never high with
+       ``sync_now`` or without ``active``, so both forms reduce to
+       ``granted && sync_now`` (one-step induction with yosys ``sat``, and a
+       bench assertion on the invariant)
+   * - P8
+     - ``rtl/tx/tx_core.sv``, the lane loop of ``end_queue_full`` starts at 1
+     - ``txctrl-tx-tb``
+     - caught, case ``end_queue0`` fails because lane 0 queues five symbol
+       ends
+   * - P9
+     - ``rtl/ctrl/ctrl_regs.sv``, ``&& limit_word`` dropped from the
+       ``SYNC_LOSS_LIMIT`` write decode
+     - ``txctrl-ctrl-tb``
+     - caught, ``SYNC_LOSS_LIMIT`` reads 1 after a write of 3
 
-From an empty ``build/plants`` the run took 117 s with two jobs, 21 s of it
-for the selftest.
+Row P4 (``take[l]`` and ``to_slot[l]`` exchanged in ``pull_next`` of
+``rtl/tx/tx_core.sv``) left the table when the transmitter's write lookahead,
+the logic it was drawn in, was removed. P7 and P8 were drawn after it, and P9
+after P7 was shown equivalent.
 
 Not covered
 -----------
@@ -755,5 +795,5 @@ Not covered
   ``flow/synth.sh`` or from the nextpnr lines of ``mk/flow.mk``. Only
   ``synth`` or ``pack`` would see a flow fault, and synthesis of the whole
   image takes about 12 minutes.
-* No plant row is checked by ``sim-common``, ``txctrl-ctrl-tb``, ``lint-rtl``
-  or ``make sim`` yet.
+* No plant row is checked by ``sim-common``, ``lint-rtl`` or ``make sim``
+  yet.
