@@ -32,9 +32,10 @@ $(LINT_DIR)/done-$(LINT_KEY):
 	touch $@
 
 # synthesis
-# the image does not fit the device's LUTs yet (README, known issues); the
-# check still runs, reports the miss and fails once the LUTs fit while listed
-SYNTH_KNOWN_MISSES ?= LUT4
+# the packed image still needs more logic cells than the device has (README,
+# known issues); synthesis counts fit, so only the pack check lists the miss,
+# and it fails once the cells fit while listed
+SYNTH_KNOWN_MISSES ?=
 PACK_KNOWN_MISSES ?= TRELLIS_COMB
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 SYNTH_OPTIONS ?=
