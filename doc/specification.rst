@@ -1175,12 +1175,11 @@ units. The demapper gets their product ``c = G / (b A)`` as a 17-bit mantissa
 takes 33 cycles on one MULT18X18D, which also forms ``P`` and both products of
 ``E``. The logarithm and antilogarithm tables share one DP16KD, and the two
 antilogarithms share one right shift of the table mantissa. ``A`` is read
-through the table port of the correction offsets, addressed by the head of
-the release queue while the divider is idle. The head is stable for at least
-two cycles before a start, so ``A`` is in the port's output register at step
-0. The divider starts when its user reaches the head of the release queue and
-its last beat has been summed. It does not overlap the demapping of the user
-before.
+through the table port of the correction offsets, addressed by the user
+being divided while the divider is idle. That user is stable for at least two
+cycles before a start, so ``A`` is in the port's output register at step 0.
+The divider starts as soon as its user's last beat has been summed, ahead of
+the demapper, as described under Shared divider.
 
 ``R`` is taken at the start. Counting the cycles of the sequence from 0,
 ``D`` is read from the sums memories up to cycle 3, and from cycle 3 the low
@@ -1190,6 +1189,148 @@ register, which holds ``P`` from cycle 2 to cycle 4, and one subtractor
 removes both products from ``Y`` in cycles 5 and 6. The normalizing shift of
 ``E`` and the shift that addresses the logarithm table each go in two parts,
 by a multiple of eight and then by up to seven.
+
+Shared divider
+~~~~~~~~~~~~~~
+
+Lanes 0 and 1 share one divider, and lanes 2 and 3 share another. The shared
+divider is ``lane_divider`` with ``PORTS`` set to 2. Each lane keeps its own
+estimator sums, table block RAM, release queue and demapper. The divider reads
+the sums and the table port of the lane it serves, and it holds the results of
+each lane until that lane's next division. A lane built with
+``SHARED_DIVIDER`` low contains its own one-port divider, which is the
+configuration of the lane testbench. The top level sets it high.
+
+.. list-table:: Lane ports to a shared divider
+   :header-rows: 1
+
+   * - Field
+     - Direction
+     - Width
+     - Use
+   * - ``start``
+     - lane to divider
+     - 1
+     - request, one cycle
+   * - ``amplitude_address``
+     - lane to divider
+     - 10
+     - table address of the user's amplitude
+   * - ``modulation``, ``size12``
+     - lane to divider
+     - 2, 7
+     - taken at the start
+   * - ``square_sum``, ``correlation_sum``, ``energy_sum``
+     - lane to divider
+     - 46, 32, 17
+     - ``Y``, ``R`` and ``D`` from the lane's estimator
+   * - ``correction_word``
+     - lane to divider
+     - 18
+     - output register of the lane's table port
+   * - ``done``
+     - divider to lane
+     - 1
+     - results ready, one cycle
+   * - ``sums_upper``
+     - divider to lane
+     - 1
+     - selects the upper part of ``Y`` in the estimator
+   * - ``correction_address``
+     - divider to lane
+     - 10
+     - table port address, ``amplitude_address`` while the lane is not
+       served
+   * - ``sinr_raw``, ``sinr``, ``bias``, ``factor_mantissa``,
+       ``factor_shift``, ``gain``
+     - divider to lane
+     - 10, 10, 10, 17, 8, 24
+     - results, held until the lane's next division
+
+Division ahead of the demapper
+""""""""""""""""""""""""""""""
+
+The lane divides each kept user as soon as its sums are complete, while the
+demapper still streams the users before it. A look-ahead pointer walks the
+release queue in order, passes over flagged users and symbol ends, and stops
+at the next kept user. The demapper reads the head of the queue only in its
+idle state, so the look-ahead reads the queue through the same port in every
+other cycle. The estimator's sums port is addressed by the look-ahead tag. The
+look-ahead user's modulation and size are held in registers for at least two
+cycles before the request, so its amplitude is in the table port's output
+register at step 0.
+
+One finished result waits in the divider. When the demapper asks for the
+factors of its head, which is then the look-ahead user, the result is copied
+into the lane's own registers and ``divide_done`` is asserted in the next
+cycle. The look-ahead then moves on and can start the next division at once,
+because the demapper reads the copy through its setup and report states. The
+demapper's ``head_done`` input is tied high.
+
+Arbitration
+"""""""""""
+
+A request that finds the divider idle starts in the same cycle. Otherwise it
+is held, and it starts in the cycle in which the running division asserts
+``done``. When both lanes ask in one idle cycle, the lane that was not served
+last wins. A division holds the divider for 33 cycles, so a request waits at
+most 33 cycles, and no lane waits for two divisions in a row. The results and
+the order of every lane are those of a lane with its own divider.
+
+.. list-table:: Divider timing in core_clk cycles
+   :header-rows: 1
+
+   * - Figure
+     - Own divider in series
+     - Shared, divided ahead
+   * - Demapper cycles per kept user with its factors ready
+     - ``M + 55``
+     - ``M + 23``
+   * - Sums complete to ``divide_done``, divider free
+     - 34
+     - 35
+   * - Sums complete to ``divide_done``, worst
+     - 34
+     - 68
+   * - Wait of a request for the other lane's division, worst
+     - none
+     - 33
+
+The look-ahead normally stands on a user before its sums are complete. When
+the demapper passes a flagged user or a symbol end before the look-ahead does,
+the division starts 3 cycles after the demapper's request, and
+``divide_done`` follows at most 70 cycles after it.
+
+Throughput
+""""""""""
+
+The two lanes of a pair need at most 2,112 of the 4,320 cycles of a symbol
+from their divider (32 kept users each). A demapper that is behind has the
+division of its next user done while it streams the current one, so it loses
+cycles to the other lane only on users that stream in fewer cycles than two
+divisions take. ``tb/lane_dev/pair_demapper_time.py`` models two lanes with
+every user ready at the start of the symbol and searches the other lane's
+users and offset. For the worst mix of the latency model (fourteen users of
+12, one of 60 and one of 972 on each stream, QPSK) it gives the demapper
+times below. ``make lane-dev`` runs it with the symbol period as its limit.
+
+.. list-table:: Demapper time per lane for the worst mix, cycles of 4,320
+   :header-rows: 1
+
+   * - Configuration
+     - Cycles
+   * - Own divider in series
+     - 4,291
+   * - Own divider, divided ahead
+     - 3,300
+   * - Shared, other lane with up to 32 users of one size up to 300
+     - 3,811
+   * - Shared, both lanes with the worst mix
+     - 4,060
+
+Sharing without the look-ahead gives 4,947 cycles for the worst mix against
+32 users of 48 on the other lane, which is over the symbol period, so the
+look-ahead is required for the shared configuration.
 
 SINR correction
 ~~~~~~~~~~~~~~~
@@ -1333,8 +1474,8 @@ than 14.
 
    * - Item
      - Cycles
-   * - Kept user of ``M`` samples, with the divider's 33 cycles
-     - ``M + 47``
+   * - Kept user of ``M`` samples, factors ready
+     - ``M + 23``
    * - Extra when ``M / 12`` is odd, at QPSK and 64QAM
      - 1
    * - Flagged user

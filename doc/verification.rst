@@ -184,6 +184,18 @@ Unit benches
        cycles
      - a mismatch planted in the expected entries
      - pass, planted fault caught
+   * - ``make lane-dev``, lane pair bench
+     - ``tb_lane_pair``, two lanes on one two-port divider, each with its own
+       engine stand-in and case, every output FIFO entry of both lanes in
+       order against the model, in a case with random gaps (seeds 11 and 12)
+       and one in lockstep so that requests meet in one cycle (seed 13); a
+       request must never wait more than 33 cycles, factors must reach the
+       demapper within 70 cycles of the sums, and some request must wait.
+       ``pair_demapper_time.py`` checks the demapper time of the worst mix
+       against the symbol period
+     - a wrong expected entry, a wait limit of 32, a factor limit of 67 and
+       a lowered demapper-time limit
+     - pass, all four caught
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
      - none recorded

@@ -55,7 +55,7 @@ SIZES = tuple(m for m in range(12, SUBCARRIERS + 1, 12) if smooth(m))
 
 
 # row read to row write of each pass, by radix, and 0 for the first pass
-PASS_LATENCY = {0: 6, 2: 16, 3: 18, 4: 20, 5: 22}
+PASS_LATENCY = {0: 6, 2: 13, 3: 15, 4: 17, 5: 19}
 PASS_SETUP = 6
 
 
@@ -66,10 +66,10 @@ class Timing:
     admit_delay: int = 4
     readout_delay: int = 12
     younger_slack: int = 24
-    estimator_latency: int = 8
-    divider_latency: int = 33
-    divider_serial: bool = True
-    demapper_latency: int = 19
+    estimator_latency: int = 6
+    divider_latency: int = 68
+    divider_serial: bool = False
+    demapper_latency: int = 20
     rx_pipeline: int = 22
     verdict_delay: int = 2
     rx_crossing: int = 4
@@ -186,7 +186,7 @@ def demapper_tail(modulation, size):
     # the last llr word of an odd number of twelves is filled with zero samples
     if (size // 12) % 2 == 0:
         return 0
-    return {0: 4, 1: 0, 2: 3}[modulation]
+    return {0: 1, 1: 0, 2: 1}[modulation]
 
 
 def demapper_cycles(size, timing, modulation=2):
@@ -901,8 +901,8 @@ def main(argv=None):
     parser.add_argument("--pass-extra", type=int, default=Timing.pass_extra,
                         help="cycles added to the latency of every pass")
     parser.add_argument("--divider-latency", type=int, default=Timing.divider_latency)
-    parser.add_argument("--divider-pipelined", action="store_true",
-                        help="run the divider ahead of the demapper instead of in series with it")
+    parser.add_argument("--divider-serial", action="store_true",
+                        help="run the divider in series with the demapper instead of ahead of it")
     parser.add_argument("--demapper-latency", type=int, default=Timing.demapper_latency)
     parser.add_argument("--output-fifo", type=int, default=Timing.output_fifo,
                         help="output fifo entries per lane, 0 for unbounded")
@@ -920,7 +920,7 @@ def main(argv=None):
         parser.error("sequences must be at least six symbols long")
 
     timing = Timing(pass_extra=args.pass_extra, divider_latency=args.divider_latency,
-                    divider_serial=not args.divider_pipelined, demapper_latency=args.demapper_latency,
+                    divider_serial=args.divider_serial, demapper_latency=args.demapper_latency,
                     output_fifo=args.output_fifo, work_users=args.work_users,
                     input_ring=not args.input_pool)
     rng = random.Random(args.seed)

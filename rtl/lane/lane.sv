@@ -1,6 +1,9 @@
 module lane
     import lane_pkg::*;
-(
+    import lane_divider_pkg::*;
+#(
+    parameter bit SHARED_DIVIDER = 1'b0
+)(
     input  logic        clk,
     input  logic        rst_n,
     input  logic [1:0]  lane_index,
@@ -16,7 +19,13 @@ module lane
     input  logic        packet_open,
 
     output logic        event_flagged_user,
-    output logic        event_overflow
+    output logic        event_overflow,
+
+    // divider outside the lane, used with SHARED_DIVIDER
+    output divide_request_t divide_request,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  divide_reply_t   divide_reply
+    /* verilator lint_on UNUSEDSIGNAL */
 );
     // engine port
     logic         open_valid, open_ready, open_stream;
@@ -60,6 +69,8 @@ module lane
     logic        release_valid;
     logic [6:0]  release_size;
     logic [6:0]  queue_count;
+    logic [6:0]  ahead;
+    logic        demapper_idle;
     logic [10:0] read_base, read_next;
     assign queue_count = queue_write - queue_read;
     assign read_next   = read_base + (11'(release_size) << 1) + 11'(release_size);
@@ -93,14 +104,10 @@ module lane
     logic [63:0] sums_done;
     logic        done_valid;
     logic [5:0]  done_tag;
-    // the head's flag is registered, the demapper waits a cycle in its entry state anyway
-    logic head_done;
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sums_done <= '0;
-            head_done <= 1'b0;
         end else begin
-            head_done <= sums_done[queue_read[5:0]];
             if (done_valid)
                 sums_done[done_tag] <= 1'b1;
             if (push_valid)
@@ -115,7 +122,7 @@ module lane
             table_memory[k] = lane_tables::TABLE_WORDS[k];
     end
 
-    logic [9:0]  amplitude_address, head_amplitude_address, correction_address;
+    logic [9:0]  amplitude_address, ahead_amplitude_address, correction_address;
     logic [17:0] correction_word;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0] amplitude_read;
@@ -189,7 +196,7 @@ module lane
         .buffer_write,
         .buffer_address (buffer_write_address),
         .buffer_data    (buffer_write_data),
-        .sums_tag       (queue_read[5:0]),
+        .sums_tag       (ahead[5:0]),
         .sums_upper,
         .sums_square, .sums_correlation, .sums_energy,
         .done_valid, .done_tag
@@ -202,32 +209,116 @@ module lane
     logic [16:0]        factor_mantissa;
     logic signed [7:0]  factor_shift;
     logic [23:0]        gain;
-    assign head_fields = head_memory[queue_read[5:0]];
+    // the demapper reads the head only in its idle state, so the queue port is lent to the
+    // divider's look-ahead in every other cycle
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            demapper_idle <= 1'b1;
+        else
+            demapper_idle <= pop || (demapper_idle && queue_count == '0);
+
+    assign head_fields = head_memory[demapper_idle ? queue_read[5:0] : ahead[5:0]];
     assign head = '{head_fields.symbol_end, head_fields.stream, head_fields.index, head_fields.symbol,
                     head_fields.modulation, head_fields.size12, head_fields.status, read_base,
                     head_fields.clip};
 
-    // slicer amplitudes by size and modulation, for the user being pushed and for the head
+    // slicer amplitudes by size and modulation, for the user being pushed and for the look-ahead
     // the front holds a user's modulation and size for at least one cycle before its push,
     // so the amplitude is in the port's output register when the tag copy is written
     assign tag_lookup             = tag_memory[result_tag];
     assign amplitude_address      = {2'b11, push_entry.modulation, lane_tables::SIZE_INDEX[push_entry.size12]};
-    assign head_amplitude_address = {2'b11, head_fields.modulation, head_fields.size_index};
 
-    lane_divider divider (
-        .clk, .rst_n,
-        .start           (divide_start),
-        .sums_upper,
-        .square_sum      (sums_square),
-        .correlation_sum (sums_correlation),
-        .energy_sum      (sums_energy),
-        .amplitude_address (head_amplitude_address),
-        .modulation      (head.modulation),
-        .size12          (head.size12),
-        .done            (divide_done),
-        .sinr_raw, .sinr, .bias, .factor_mantissa, .factor_shift, .gain,
-        .correction_address, .correction_word
-    );
+    // divide ahead of the demapper
+    // Every kept user is divided in queue order as soon as its sums are complete, while the
+    // demapper still streams the users before it. One result waits in the divider and is
+    // copied out when the demapper asks, so the divider can go on to the next user.
+    logic        ahead_loaded, ahead_kept, ahead_sums, requested, prepared, asked, take;
+    logic [1:0]  ahead_modulation;
+    logic [6:0]  ahead_size12;
+    logic [5:0]  ahead_size_index;
+    logic [1:0]  settle;
+    logic        ahead_start;
+    divide_reply_t divider_reply;
+
+    assign take        = (prepared || divider_reply.done) && (asked || divide_start);
+    assign ahead_start = ahead_loaded && ahead_kept && ahead_sums && settle == 2'd2 && !requested;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ahead        <= '0;
+            ahead_loaded <= 1'b0;
+            requested    <= 1'b0;
+            prepared     <= 1'b0;
+            asked        <= 1'b0;
+            divide_done  <= 1'b0;
+            settle       <= '0;
+            ahead_sums   <= 1'b0;
+        end else begin
+            ahead_sums  <= sums_done[ahead[5:0]];
+            divide_done <= take;
+            asked       <= (asked || divide_start) && !take;
+            if (divider_reply.done)
+                prepared <= 1'b1;
+            if (ahead_start)
+                requested <= 1'b1;
+            if (ahead_loaded && settle != 2'd2)
+                settle <= settle + 2'd1;
+
+            // flagged users and symbol ends are passed over, and the look-ahead never falls
+            // behind the head, so its slot cannot be written again under it
+            if (take || (ahead_loaded && !ahead_kept) || (pop && ahead == queue_read)) begin
+                ahead        <= ahead + 7'd1;
+                ahead_loaded <= 1'b0;
+                requested    <= 1'b0;
+                prepared     <= 1'b0;
+                settle       <= '0;
+            end else if (!ahead_loaded && !demapper_idle && ahead != queue_write) begin
+                ahead_loaded <= 1'b1;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (!ahead_loaded) begin
+            ahead_kept       <= !head_fields.symbol_end && head_fields.status == 2'd0;
+            ahead_modulation <= head_fields.modulation;
+            ahead_size12     <= head_fields.size12;
+            ahead_size_index <= head_fields.size_index;
+        end
+        if (take) begin
+            sinr_raw        <= divider_reply.sinr_raw;
+            sinr            <= divider_reply.sinr;
+            bias            <= divider_reply.bias;
+            factor_mantissa <= divider_reply.factor_mantissa;
+            factor_shift    <= divider_reply.factor_shift;
+            gain            <= divider_reply.gain;
+        end
+    end
+    assign ahead_amplitude_address = {2'b11, ahead_modulation, ahead_size_index};
+
+    assign divide_request = '{
+        start:             ahead_start,
+        amplitude_address: ahead_amplitude_address,
+        modulation:        ahead_modulation,
+        size12:            ahead_size12,
+        square_sum:        sums_square,
+        correlation_sum:   sums_correlation,
+        energy_sum:        sums_energy,
+        correction_word:   correction_word
+    };
+
+    if (SHARED_DIVIDER) begin : shared
+        assign divider_reply = divide_reply;
+    end else begin : own
+        lane_divider divider (
+            .clk, .rst_n,
+            .request (divide_request),
+            .reply   (divider_reply)
+        );
+    end
+
+    assign sums_upper         = divider_reply.sums_upper;
+    assign correction_address = divider_reply.correction_address;
 
     logic        word_valid, word_ready;
     logic [49:0] word_data;
@@ -236,7 +327,7 @@ module lane
         .clk, .rst_n, .lane_index,
         .head_valid     (queue_count != '0),
         .head_entry     (head),
-        .head_done,
+        .head_done      (1'b1),
         .pop, .release_valid, .release_size,
         .divide_start, .divide_done,
         .sinr_raw, .sinr, .bias, .factor_mantissa, .factor_shift, .gain,

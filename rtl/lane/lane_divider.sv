@@ -1,38 +1,107 @@
+// the port types are kept in the divider's own file, next to the module that fills them
+/* verilator lint_off DECLFILENAME */
+package lane_divider_pkg;
+
+    typedef struct packed {
+        logic        start;
+        logic [9:0]  amplitude_address;
+        logic [1:0]  modulation;
+        logic [6:0]  size12;
+        logic [45:0] square_sum;
+        logic [31:0] correlation_sum;
+        logic [16:0] energy_sum;
+        logic [17:0] correction_word;
+    } divide_request_t;
+
+    typedef struct packed {
+        logic              done;
+        logic              sums_upper;
+        logic [9:0]        correction_address;
+        logic [9:0]        sinr_raw;
+        logic [9:0]        sinr;
+        logic [9:0]        bias;
+        logic [16:0]       factor_mantissa;
+        logic signed [7:0] factor_shift;
+        logic [23:0]       gain;
+    } divide_reply_t;
+
+endpackage
+/* verilator lint_on DECLFILENAME */
+
 module lane_divider
     import lane_tables::*;
-(
-    input  logic               clk,
-    input  logic               rst_n,
-
-    input  logic               start,
-    output logic               sums_upper,
-    input  logic [45:0]        square_sum,
-    input  logic [31:0]        correlation_sum,
-    input  logic [16:0]        energy_sum,
-    input  logic [9:0]         amplitude_address,
-    input  logic [1:0]         modulation,
-    input  logic [6:0]         size12,
-
-    output logic               done,
-    output logic [9:0]         sinr_raw,
-    output logic [9:0]         sinr,
-    output logic [9:0]         bias,
-    output logic [16:0]        factor_mantissa,
-    output logic signed [7:0]  factor_shift,
-    output logic [23:0]        gain,
-
-    output logic [9:0]         correction_address,
-    input  logic [17:0]        correction_word
+    import lane_divider_pkg::*;
+#(
+    parameter int PORTS = 1
+)(
+    input  logic                              clk,
+    input  logic                              rst_n,
+    input  divide_request_t [PORTS-1:0]       request,
+    output divide_reply_t   [PORTS-1:0]       reply
 );
     localparam logic signed [17:0] K40 = 18'sd12330;
     localparam logic signed [17:0] K80 = 18'sd24660;
     localparam logic signed [17:0] KQ  = 18'sd21770;
 
+    if (PORTS < 1 || PORTS > 2) begin : port_count
+        $error("lane_divider serves one or two ports");
+    end
+
     logic        busy;
     logic [4:0]  step;
+    logic        done;
 
-    // R is taken at the start, D is read up to step 3 and the upper part of Y from step 4
-    assign sums_upper = busy && step >= 5'd3;
+    // port arbitration
+    logic [PORTS-1:0] asking, waiting;
+    logic             port, next_port, start;
+    always_comb
+        for (int k = 0; k < PORTS; k++)
+            asking[k] = request[k].start || waiting[k];
+
+    // a port that asks while the other port holds the divider waits for at most one
+    // division, because the port just served loses the next tie
+    assign next_port = PORTS > 1 && asking[PORTS-1] && (!asking[0] || !port);
+    assign start     = !busy && asking != '0;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            waiting <= '0;
+            port    <= 1'b0;
+        end else begin
+            for (int k = 0; k < PORTS; k++)
+                waiting[k] <= asking[k] && !(start && int'(next_port) == k);
+            if (start)
+                port <= next_port;
+        end
+    end
+
+    // R, the modulation and the size are taken at the start, the rest from the port served
+    logic [31:0] correlation_sum;
+    logic [1:0]  modulation;
+    logic [6:0]  size12;
+    logic [45:0] square_sum;
+    logic [16:0] energy_sum;
+    logic [17:0] correction_word;
+    always_comb begin
+        correlation_sum = request[0].correlation_sum;
+        modulation      = request[0].modulation;
+        size12          = request[0].size12;
+        square_sum      = request[0].square_sum;
+        energy_sum      = request[0].energy_sum;
+        correction_word = request[0].correction_word;
+        for (int k = 1; k < PORTS; k++) begin
+            if (int'(next_port) == k) begin
+                correlation_sum = request[k].correlation_sum;
+                modulation      = request[k].modulation;
+                size12          = request[k].size12;
+            end
+            if (int'(port) == k) begin
+                square_sum      = request[k].square_sum;
+                energy_sum      = request[k].energy_sum;
+                correction_word = request[k].correction_word;
+            end
+        end
+    end
 
     logic [45:0]        error_value, error_term;
     logic signed [33:0] residual;
@@ -162,10 +231,6 @@ module lane_divider
     end
     // two offsets per table word
     logic signed [8:0] correction_offset;
-    // the head's amplitude is read while the divider is idle, and it is in correction_word
-    // at step 0 because the head is stable for at least two cycles before a start
-    assign correction_address = busy ? {modulation_value, size_class, correction_index[6:1]}
-                                     : amplitude_address;
     assign correction_offset  = correction_index[0] ? correction_word[17:9] : correction_word[8:0];
 
     logic signed [9:0] scale_q;
@@ -316,20 +381,45 @@ module lane_divider
                 log_factor  <= log_factor_next;
                 exp_address <= log_factor_next[11:4];
             end
-            5'd30: begin
-                if (exp_whole >= 16)
-                    gain <= 24'hFFFFFF;
-                else
-                    gain <= exp_shifted;
-            end
-            5'd31: begin
-                factor_mantissa <= exp_mantissa;
-                factor_shift    <= 8'((log_factor >>> 12) - 21'sd8);
-                sinr_raw        <= saturate10(sinr_raw_wide);
-                sinr            <= saturate10(sinr_wide);
-                bias            <= saturate10(bias_wide);
-            end
             default: ;
         endcase
+    end
+
+    // results, held per port until its next division
+    logic [23:0]       gain [PORTS];
+    logic [16:0]       factor_mantissa [PORTS];
+    logic signed [7:0] factor_shift [PORTS];
+    logic [9:0]        sinr_raw [PORTS], sinr [PORTS], bias [PORTS];
+    always_ff @(posedge clk) begin
+        for (int k = 0; k < PORTS; k++) begin
+            if (int'(port) == k && step == 5'd30)
+                gain[k] <= exp_whole >= 16 ? 24'hFFFFFF : exp_shifted;
+            if (int'(port) == k && step == 5'd31) begin
+                factor_mantissa[k] <= exp_mantissa;
+                factor_shift[k]    <= 8'((log_factor >>> 12) - 21'sd8);
+                sinr_raw[k]        <= saturate10(sinr_raw_wide);
+                sinr[k]            <= saturate10(sinr_wide);
+                bias[k]            <= saturate10(bias_wide);
+            end
+        end
+    end
+
+    // a port's amplitude is read while it is not served, and it is in correction_word at
+    // step 0 because the lane holds the address for at least two cycles before a request
+    always_comb begin
+        for (int k = 0; k < PORTS; k++) begin
+            reply[k].done               = done && int'(port) == k;
+            // R is taken at the start, D is read up to step 3 and the upper part of Y from step 4
+            reply[k].sums_upper         = busy && int'(port) == k && step >= 5'd3;
+            reply[k].correction_address = busy && int'(port) == k
+                                        ? {modulation_value, size_class, correction_index[6:1]}
+                                        : request[k].amplitude_address;
+            reply[k].gain               = gain[k];
+            reply[k].factor_mantissa    = factor_mantissa[k];
+            reply[k].factor_shift       = factor_shift[k];
+            reply[k].sinr_raw           = sinr_raw[k];
+            reply[k].sinr               = sinr[k];
+            reply[k].bias               = bias[k];
+        end
     end
 endmodule

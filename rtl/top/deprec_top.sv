@@ -109,6 +109,9 @@ module deprec_top (
   logic [LANES-1:0][49:0] tx_fifo_data;
   logic [LANES-1:0][FIFO_DEPTH_LOG2:0] tx_fifo_level;
 
+  lane_divider_pkg::divide_request_t [LANES-1:0] divide_request;
+  lane_divider_pkg::divide_reply_t   [LANES-1:0] divide_reply;
+
   for (genvar k = 0; k < LANES; k++) begin : lanes
     async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
       .wr_clk(rx_sclk), .wr_rst_n(rx_rst_n),
@@ -120,13 +123,14 @@ module deprec_top (
       .rd_level(), .rd_hold(1'b0)
     );
 
-    lane lane (
+    lane #(.SHARED_DIVIDER(1'b1)) lane (
       .clk(core_clk), .rst_n(core_rst_n), .lane_index(2'(k)),
       .record_valid(record_valid[k]), .record_data(record_data[k]),
       .record_ready(record_ready[k]), .record_open(record_open[k]),
       .packet_valid(packet_valid[k]), .packet_data(packet_data[k]),
       .packet_ready(packet_ready[k]), .packet_open(packet_open[k]),
-      .event_flagged_user(), .event_overflow(lane_event_overflow[k])
+      .event_flagged_user(), .event_overflow(lane_event_overflow[k]),
+      .divide_request(divide_request[k]), .divide_reply(divide_reply[k])
     );
 
     async_fifo #(.WIDTH(50), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) packet_fifo (
@@ -137,6 +141,14 @@ module deprec_top (
       .rd_valid(tx_fifo_valid[k]), .rd_data(tx_fifo_data[k]),
       .rd_ready(tx_fifo_ready[k]), .rd_open(tx_fifo_open[k]),
       .rd_level(tx_fifo_level[k]), .rd_hold(tx_fifo_hold[k])
+    );
+  end
+
+  // one divider for lanes 0 and 1 and one for lanes 2 and 3
+  for (genvar k = 0; k < LANES; k += 2) begin : dividers
+    lane_divider #(.PORTS(2)) divider (
+      .clk(core_clk), .rst_n(core_rst_n),
+      .request(divide_request[k +: 2]), .reply(divide_reply[k +: 2])
     );
   end
 

@@ -12,7 +12,7 @@ module tb_lane;
     logic [49:0] packet_data;
     logic        event_flagged_user, event_overflow;
 
-    lane dut (.*);
+    lane dut (.divide_request(), .divide_reply('0), .*);
 
     always #5 clk = ~clk;
 
