@@ -57,7 +57,6 @@ module idft_engine
 
   typedef struct packed {
     logic [5:0]  index;
-    logic [8:0]  quarter;
     logic [10:0] base;
   } region_t;
 
@@ -75,7 +74,8 @@ module idft_engine
   logic [10:0] pool_head;
   alloc_t      alloc_mem [ALLOC_DEPTH];
   alloc_t      tail;
-  logic [6:0]  alloc_wr, alloc_rd, alloc_used;
+  logic [6:0]  alloc_wr, alloc_rd;
+  logic        alloc_full;
   logic [8:0]  tail_taken;
   logic [10:0] released;
   logic        tail_free, tail_step;
@@ -88,11 +88,12 @@ module idft_engine
   // an illegal size is computed as size 12
   assign open_index = legal_index(open_size);
   assign open_quarter = idft_size_cfg(open_index).quarter;
-  assign open_ready = live && (pool_used + 11'(open_quarter) <= 11'(POOL_WORDS)) && !alloc_used[6]
+  assign open_ready = live && (pool_used + 11'(open_quarter) <= 11'(POOL_WORDS)) && !alloc_full
                       && (open_count[open_stream] != 3'(OPEN_DEPTH));
   // a sample waits while its stream opens a user, so it cannot fall between two users
   assign sample_ready = live && !(open_valid && open_stream == sample_stream);
   assign close_ready = live && !queue_full;
+  assign alloc_full = alloc_wr == {!alloc_rd[6], alloc_rd[5:0]};
   assign open_fire = open_valid && open_ready;
   assign sample_fire = sample_valid && sample_ready;
   assign close_fire = close_valid && close_ready;
@@ -102,7 +103,7 @@ module idft_engine
 
   always_ff @(posedge clk) begin
     if (open_fire) begin
-      open_mem[{open_stream, open_wr[open_stream]}] <= '{index: open_index, quarter: open_quarter, base: pool_head};
+      open_mem[{open_stream, open_wr[open_stream]}] <= '{index: open_index, base: pool_head};
       alloc_mem[alloc_wr[5:0]] <= '{stream: open_stream, quarter: open_quarter};
     end
   end
@@ -128,7 +129,6 @@ module idft_engine
       pool_head <= '0;
       alloc_wr <= '0;
       alloc_rd <= '0;
-      alloc_used <= '0;
       tail_taken <= '0;
       released <= '0;
       tail_free <= 1'b0;
@@ -156,7 +156,6 @@ module idft_engine
         pool_head <= wrap(pool_head + 11'(open_quarter));
         alloc_wr <= alloc_wr + 7'd1;
       end
-      alloc_used <= alloc_used + 7'(open_fire) - 7'(tail_free);
       if (tail_free) begin
         alloc_rd <= alloc_rd + 7'd1;
         tail_taken <= '0;
@@ -194,16 +193,29 @@ module idft_engine
     logic [2:0]  b;
   } place_user_t;
 
+  // a35 is the sum of the digit-reversed factor-three and factor-five
+  // indices, kept up to date with their digits
   typedef struct packed {
-    logic [7:0]      n1;
+    logic [1:0]      lane;
+    logic [5:0]      low;
     logic [4:0][1:0] d3;
     logic [1:0][2:0] d5;
+    logic [7:0]      a35;
   } place_count_t;
 
-  // kept in registers, because a distributed RAM read is too slow ahead of the weight tables
+  // steps of the factor-five part less 3^b, mod 256: its top digit counts on,
+  // its top digit wraps and the next one counts on, or every digit wraps
+  typedef struct packed {
+    logic [7:0] fast;
+    logic [7:0] back;
+    logic [7:0] wrap;
+  } place_step_t;
+
+  // kept in registers, because a distributed RAM read is too slow ahead of the placement adders
   (* ram_style = "logic" *) place_user_t place_user [2];
   place_count_t place_count [2];
   (* ram_style = "logic" *) logic [1:0] place_digits5 [2];
+  (* ram_style = "logic" *) place_step_t place_step [2];
 
   function automatic logic [4:0][1:0] step3(input logic [4:0][1:0] d, input logic [2:0] digits);
     logic carry;
@@ -235,57 +247,91 @@ module idft_engine
     return d;
   endfunction
 
-  // digit weights are small tables of constants, so each sum is one adder deep
-
-  function automatic logic [7:0] weigh3(input logic [5:0] digits, input int unit);
-    logic [7:0] w;
-    w = '0;
-    for (int k = 0; k < 64; k++)
-      if (digits == 6'(k)) w = 8'(unit * ((k & 3) + 3 * ((k >> 2) & 3) + 9 * (k >> 4)));
-    return w;
+  // when digit j takes the carry, the digits above it wrap and the factor-three
+  // index moves by 4 * 3^j - 3^b. when every digit wraps it moves by 1 - 3^b
+  function automatic logic [8:0] rise3(input logic [4:0][1:0] d, input logic [2:0] digits);
+    logic [8:0] rise;
+    logic carry;
+    rise = 9'd1;
+    carry = 1'b1;
+    for (int pos = 4; pos >= 0; pos--) begin
+      if (3'(pos) < digits && carry && d[pos] != 2'd2) begin
+        rise = 9'(4 * 3 ** pos);
+        carry = 1'b0;
+      end
+    end
+    return rise;
   endfunction
 
   // factor-five digits weigh 3^b and 5 * 3^b, and b is at most 3 when c is not 0
-  function automatic logic [7:0] weigh5(input logic [2:0] b, input logic [2:0] d, input int unit);
-    logic [7:0] w;
-    w = '0;
-    for (int k = 1; k < 4; k++)
-      for (int v = 1; v < 5; v++)
-        if (b == 3'(k) && d == 3'(v)) w = 8'(unit * v * 3 ** k);
-    return w;
+  function automatic place_step_t steps_of(input logic [2:0] b, input logic [1:0] c);
+    place_step_t step;
+    step = '0;
+    for (int k = 1; k < 6; k++) begin
+      if (b == 3'(k)) begin
+        step.fast = c == 2'd2 ? 8'(4 * 3 ** k) : 8'd0;
+        step.back = 8'(-20 * 3 ** k);
+        case (c)
+          2'd0: step.wrap = 8'(-(3 ** k));
+          2'd1: step.wrap = 8'(-5 * 3 ** k);
+          default: step.wrap = 8'(-25 * 3 ** k);
+        endcase
+      end
+    end
+    return step;
   endfunction
 
   place_user_t  user_now;
   place_count_t count_now;
   logic [3:0]   up_now;
   logic [5:0]   place_a2;
-  logic [7:0]   place_a3, place_a5;
+  logic [7:0]   place_a35;
   logic [1:0]   place_lane;
 
   always_comb begin
-    logic [5:0] low;
     user_now = place_user[sample_stream];
     count_now = place_count[sample_stream];
     up_now = user_now.a - 4'd2;
-    low = 6'(count_now.n1 & ((8'd1 << up_now) - 8'd1));
-    place_a2 = idft_permute_two(user_now.a, low);
-    place_lane = 2'(count_now.n1 >> up_now);
-    place_a3 = weigh3({2'b00, count_now.d3[1:0]}, 1) + weigh3(count_now.d3[4:2], 9);
-    place_a5 = weigh5(user_now.b, count_now.d5[0], 1) + weigh5(user_now.b, count_now.d5[1], 5);
+    place_a2 = idft_permute_two(user_now.a, count_now.low);
+    place_lane = count_now.lane;
+    place_a35 = count_now.a35;
+  end
+
+  logic [7:0] a35_next;
+  logic       low_wrap;
+
+  // the factor-two index counts its a - 2 low bits and the lane above them
+  assign low_wrap = count_now.low == 6'((7'd1 << up_now) - 7'd1);
+
+  always_comb begin
+    logic [1:0] digits5;
+    logic [7:0] move5;
+    logic       wrap5, back5;
+    place_step_t step;
+    digits5 = place_digits5[sample_stream];
+    step = place_step[sample_stream];
+    wrap5 = digits5 == 2'd0 || (digits5 == 2'd1 && count_now.d5[0] == 3'd4)
+            || (digits5 == 2'd2 && count_now.d5[1] == 3'd4 && count_now.d5[0] == 3'd4);
+    back5 = digits5 == 2'd2 && count_now.d5[1] == 3'd4;
+    move5 = wrap5 ? step.wrap : (back5 ? step.back : step.fast);
+    a35_next = 8'(10'(count_now.a35) + 10'(rise3(count_now.d3, user_now.b)) + 10'(move5));
   end
 
   always_ff @(posedge clk) begin
     if (open_fire) begin
       place_user[open_stream] <= '{base: pool_head, a: idft_size_cfg(open_index).a, b: idft_size_cfg(open_index).b};
       place_digits5[open_stream] <= idft_size_cfg(open_index).c;
+      place_step[open_stream] <= steps_of(idft_size_cfg(open_index).b, idft_size_cfg(open_index).c);
     end
     for (int s = 0; s < 2; s++) begin
       if (open_fire && open_stream == 1'(s))
         place_count[s] <= '0;
       else if (sample_fire && sample_stream == 1'(s))
-        place_count[s] <= '{n1: (count_now.n1 + 8'd1) & 8'((9'd1 << user_now.a) - 9'd1),
+        place_count[s] <= '{lane: count_now.lane + 2'(low_wrap),
+                            low: low_wrap ? 6'd0 : count_now.low + 6'd1,
                             d3: step3(count_now.d3, user_now.b),
-                            d5: step5(count_now.d5, place_digits5[sample_stream])};
+                            d5: step5(count_now.d5, place_digits5[sample_stream]),
+                            a35: a35_next};
     end
   end
 
@@ -294,7 +340,7 @@ module idft_engine
   logic        pl_we, sum_we, ib_we;
   logic [1:0]  pl_lane, sum_lane, ib_wlane;
   logic [5:0]  pl_a2;
-  logic [7:0]  pl_a3, pl_a5;
+  logic [7:0]  pl_a35;
   logic [3:0]  pl_up;
   logic [10:0] pl_base, ib_wsum, ib_waddr;
   logic [31:0] pl_data, sum_data, ib_wdata;
@@ -318,12 +364,11 @@ module idft_engine
     logic [8:0] offset;
     pl_lane <= place_lane;
     pl_a2 <= place_a2;
-    pl_a3 <= place_a3;
-    pl_a5 <= place_a5;
+    pl_a35 <= place_a35;
     pl_up <= up_now;
     pl_base <= user_now.base;
     pl_data <= sample_data;
-    offset = 9'(pl_a2) | ((9'(pl_a3) + 9'(pl_a5)) << pl_up);
+    offset = 9'(pl_a2) | (9'(pl_a35) << pl_up);
     ib_wsum <= pl_base + 11'(offset);
     sum_lane <= pl_lane;
     sum_data <= pl_data;
@@ -355,24 +400,30 @@ module idft_engine
     logic        keep;
     logic        stream;
     logic [5:0]  index;
-    logic [8:0]  quarter;
     logic [10:0] base;
     logic [5:0]  tag;
   } user_t;
 
-  user_t queue [QUEUE_DEPTH];
   logic [6:0] q_rd, q_wr;
-  user_t q_head;
-  logic q_empty, q_pop;
+  logic       q_keep, q_stream;
+  user_t      q_word [4];
+  logic       q_empty, q_pop;
 
   assign queue_full = (q_wr - q_rd) == 7'(QUEUE_DEPTH);
   assign q_empty = q_wr == q_rd;
-  assign q_head = queue[q_rd[5:0]];
+  assign q_keep = q_word[q_rd[5:4]].keep;
+  assign q_stream = q_word[q_rd[5:4]].stream;
 
-  always_ff @(posedge clk) begin
-    if (close_pop)
-      queue[q_wr[5:0]] <= '{keep: close_keep, stream: close_stream, index: closing.index,
-                            quarter: closing.quarter, base: closing.base, tag: close_tag};
+  // four distributed RAMs of 16 entries, so the registered head can be an OR
+  // of four words, each cleared unless its RAM holds the head
+  for (genvar i = 0; i < 4; i++) begin : g_queue
+    user_t mem [16];
+    always_ff @(posedge clk) begin
+      if (close_pop && q_wr[5:4] == 2'(i))
+        mem[q_wr[3:0]] <= '{keep: close_keep, stream: close_stream, index: closing.index,
+                            base: closing.base, tag: close_tag};
+    end
+    assign q_word[i] = mem[q_rd[3:0]];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -396,7 +447,8 @@ module idft_engine
   logic [2:0] u_pass [2];
   logic [8:0] u_quarter [2];
   logic [9:0] u_busy [2];
-  logic [4:0] u_latency [2];
+  logic [4:0] u_ready_at [2];
+  logic [4:0] u_span_at [2];
   logic       u_last [2];
   logic       oldest, next_admit, next_read;
   logic [9:0] write_busy;
@@ -431,20 +483,24 @@ module idft_engine
     end else begin
       for (int k = 0; k < 2; k++)
         ready_q[k] <= u_active[k] && u_busy[k] <= 10'(SETUP + 1)
-                      && write_busy <= 10'(u_latency[k]) + 10'(SETUP + 1);
-      lend_q <= u_active[oldest] && 10'(u_quarter[young]) + 10'd7 <= u_busy[oldest] + 10'(SLACK);
+                      && write_busy[9:5] == '0 && write_busy[4:0] <= u_ready_at[k];
+      lend_q <= u_active[oldest] && 10'(u_quarter[young]) <= u_busy[oldest] + 10'(SLACK - 7);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < 2; k++) span_q[k] <= 10'(SETUP) + 10'(u_latency[k]) + 10'(u_quarter[k]);
+    for (int k = 0; k < 2; k++) span_q[k] <= 10'(u_span_at[k]) + 10'(u_quarter[k]);
   end
 
   // queue head, two stages ahead of an admission. the head cannot change
-  // between the two stages, so head_r still holds it at the admission
+  // between the two stages, so head_r still holds it at the admission, and
+  // head_quarter, looked up from the head a cycle earlier, is that of the same user
   user_t      head_r;
+  user_t      head_part [4];
+  logic [8:0] head_quarter;
   logic       head_r_valid, admit_q;
-  logic [9:0] head_span_q;
+
+  assign head_r = head_part[0] | head_part[1] | head_part[2] | head_part[3];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -458,8 +514,8 @@ module idft_engine
   end
 
   always_ff @(posedge clk) begin
-    head_r <= q_head;
-    head_span_q <= 10'(SETUP + LATENCY_FIRST) + 10'(head_r.quarter);
+    for (int i = 0; i < 4; i++) head_part[i] <= q_rd[5:4] == 2'(i) ? q_word[i] : '0;
+    head_quarter <= idft_size_cfg(head_r.index).quarter;
   end
 
   // the oldest user has the read port whenever it can use it. a younger pass may
@@ -486,8 +542,8 @@ module idft_engine
   end
 
   // discarded users leave the queue at once, kept ones when admitted
-  assign discard = !q_empty && !q_head.keep;
-  assign discard_stream = q_head.stream;
+  assign discard = !q_empty && !q_keep;
+  assign discard_stream = q_stream;
   assign q_pop = go_admit || discard;
 
   logic [5:0]  req_index;
@@ -497,11 +553,19 @@ module idft_engine
   logic [10:0] req_inbase;
   idft_pass_t  pass_cfg, table_q;
 
+  // the pass takes its size only at its start, and u_quarter of the running group holds then
+  assign req_quarter = u_quarter[req_ctx];
+
   // the table gives this pass at S_SETUP, whether the pass after next exists
   // at S_START, and the next pass while this one runs. a pass that does not
   // exist reads as zero stride
   logic [2:0] table_pass;
   logic       last_next;
+
+  // radix 4 and 2 use W256, radix 3 W243 and radix 5 W25
+  function automatic logic [1:0] table_of(input logic [1:0] radix);
+    return radix[1] ? {radix[0], !radix[0]} : 2'd0;
+  endfunction
 
   always_ff @(posedge clk) begin
     case (state)
@@ -534,7 +598,7 @@ module idft_engine
         S_IDLE: begin
           if (go) begin
             logic [9:0] span;
-            span = go_admit ? head_span_q : span_q[go_ctx];
+            span = go_admit ? 10'(SETUP + LATENCY_FIRST) + 10'(head_quarter) : span_q[go_ctx];
             state <= S_ADDRESS;
             u_busy[go_ctx] <= span;
             req_ctx <= go_ctx;
@@ -573,7 +637,7 @@ module idft_engine
       if (go_admit) begin
         u_index[go_ctx] <= head_r.index;
         u_tag[go_ctx] <= head_r.tag;
-        u_quarter[go_ctx] <= head_r.quarter;
+        u_quarter[go_ctx] <= head_quarter;
         u_pass[go_ctx] <= 3'd1;
       end else begin
         u_pass[go_ctx] <= u_pass[go_ctx] + 3'd1;
@@ -582,14 +646,17 @@ module idft_engine
       req_pass <= go_admit ? 3'd0 : u_pass[go_ctx];
       req_first <= go_admit;
       req_last <= go_last;
-      req_quarter <= go_admit ? head_r.quarter : u_quarter[go_ctx];
       if (go_admit) req_inbase <= head_r.base;
     end
     if (state == S_RUN && !pass_busy && !req_last) begin
-      u_latency[req_ctx] <= pass_latency(1'b0, table_q.radix);
+      u_ready_at[req_ctx] <= pass_latency(1'b0, table_q.radix) + 5'(SETUP + 1);
+      u_span_at[req_ctx] <= pass_latency(1'b0, table_q.radix) + 5'(SETUP);
       u_last[req_ctx] <= last_next;
     end
-    if (state == S_SETUP) pass_cfg <= table_q;
+    if (state == S_SETUP) begin
+      pass_cfg <= table_q;
+      pass_cfg.table_id <= table_of(table_q.radix);
+    end
     if (state == S_START) last_next <= table_q.stride == 0;
   end
 
@@ -638,7 +705,7 @@ module idft_engine
   // group once its user is complete, so passes and read-out never share one
 
   logic [3:0][8:0] rm_raddr;
-  logic       r_reading, r_group, r_swap;
+  logic       r_fetch, r_reading, r_group, r_swap;
   logic       swap [2];
   logic [8:0] r_beat;
   logic [1:0][3:0][35:0] g_rdata;
@@ -651,7 +718,7 @@ module idft_engine
     for (genvar b = 0; b < 4; b++) begin : g_bank
       (* no_rw_check *) logic [35:0] mem [512];
       logic [8:0] raddr;
-      assign raddr = (r_reading && r_group == 1'(g)) ? rm_raddr[b] : wk_raddr;
+      assign raddr = (r_fetch && r_group == 1'(g)) ? rm_raddr[b] : wk_raddr;
       always_ff @(posedge clk) begin
         if (wr_en && wr_group == 1'(g)) mem[wr_addr] <= wr_data[b];
         g_rdata[g][b] <= mem[raddr];
@@ -703,7 +770,12 @@ module idft_engine
   logic [8:0] pre_address;
   logic [3:0][8:0] beat_addr;
 
+  logic [8:0] pre_next;
+  logic       pre_last;
+
   assign pre_address = (pre_k3 + pre_k5) | 9'(pre_k1 >> 2);
+  assign pre_next = pre_word + 9'd1;
+  assign pre_last = pre_running && pre_lane == 2'd3 && pre_next == pre_quarter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -719,7 +791,7 @@ module idft_engine
         pre_running <= 1'b1;
         pre_pending[pre_group] <= 1'b0;
       end
-      if (pre_running && pre_lane == 2'd3 && pre_word == pre_quarter - 9'd1) begin
+      if (pre_last) begin
         pre_running <= 1'b0;
         pre_group <= !pre_group;
       end
@@ -741,7 +813,7 @@ module idft_engine
     end else begin
       swap[pre_group] <= pre_cfg.v1[1];
       pre_lane <= pre_lane + 2'd1;
-      if (pre_lane == 2'd3) pre_word <= pre_word + 9'd1;
+      if (pre_lane == 2'd3) pre_word <= pre_next;
       pre_k1 <= (pre_k1 + pre_cfg.v1) & 8'((9'd4 << pre_cfg.up) - 9'd1);
       pre_k3 <= add_mod(pre_k3, pre_cfg.step3, pre_cfg.mod3);
       pre_k5 <= add_mod(pre_k5, pre_cfg.step5, pre_quarter);
@@ -758,13 +830,15 @@ module idft_engine
 
   assign rm_raddr = beat_addr;
 
-  // four idle cycles ahead of the first beat keep the read-out timing that the latency model uses
+  // four idle cycles ahead of the first beat keep the read-out timing that the
+  // latency model uses. the table is read from the last of them, one cycle ahead
+  // of the beat, so r_beat runs one ahead and the lane select gets a register stage
   typedef enum logic [1:0] {R_IDLE, R_PREP, R_RUN} readout_state_t;
   readout_state_t r_state;
   logic [8:0] r_quarter;
   logic [1:0] r_prep;
 
-  assign readout_done = r_state == R_RUN && r_beat == r_quarter - 9'd1;
+  assign readout_done = r_state == R_RUN && r_beat == r_quarter;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -786,34 +860,45 @@ module idft_engine
       end
       R_PREP: begin
         r_prep <= r_prep + 2'd1;
-        r_beat <= '0;
+        r_beat <= 9'(r_prep == 2'd3);
+        r_group <= next_read;
       end
       default: r_beat <= r_beat + 9'd1;
     endcase
     if (r_state == R_PREP && r_prep == 2'd3) begin
-      r_group <= next_read;
       r_swap <= swap[next_read];
       result_tag <= u_tag[next_read];
     end
   end
 
-  // lane i reads bank i * v1 mod 4, which swaps lanes 1 and 3 when v1 is 3 mod 4
+  // lane i reads bank i * v1 mod 4, which swaps lanes 1 and 3 when v1 is 3 mod 4.
+  // lanes 1 and 3 each have four candidate words, and all but the chosen one are
+  // cleared by the synchronous reset of their register, so the lane is a plain OR
 
   logic        r_valid_1;
-  logic [35:0] rm [4];
+  logic [35:0] even_q [2];
+  logic [35:0] odd_q [2][2][2];
 
-  always_comb begin
-    for (int b = 0; b < 4; b++) rm[b] = g_rdata[r_group][b];
+  always_ff @(posedge clk) begin
+    even_q[0] <= g_rdata[r_group][0];
+    even_q[1] <= g_rdata[r_group][2];
+    for (int lane = 0; lane < 2; lane++)
+      for (int g = 0; g < 2; g++) begin
+        odd_q[lane][g][0] <= (r_group == 1'(g) && !r_swap) ? g_rdata[g][2 * lane + 1] : '0;
+        odd_q[lane][g][1] <= (r_group == 1'(g) && r_swap) ? g_rdata[g][3 - 2 * lane] : '0;
+      end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      r_fetch <= 1'b0;
       r_reading <= 1'b0;
       r_valid_1 <= 1'b0;
       result_valid <= 1'b0;
       result_first <= 1'b0;
       result_last <= 1'b0;
     end else begin
+      r_fetch <= (r_state == R_PREP && r_prep == 2'd3) || (r_state == R_RUN && !readout_done);
       r_reading <= r_state == R_RUN;
       r_valid_1 <= r_reading;
       result_valid <= r_valid_1;
@@ -823,10 +908,10 @@ module idft_engine
   end
 
   always_ff @(posedge clk) begin
-    result_data[35:0] <= rm[0];
-    result_data[107:72] <= rm[2];
-    result_data[71:36] <= r_swap ? rm[3] : rm[1];
-    result_data[143:108] <= r_swap ? rm[1] : rm[3];
+    result_data[35:0] <= even_q[0];
+    result_data[107:72] <= even_q[1];
+    result_data[71:36] <= odd_q[0][0][0] | odd_q[0][0][1] | odd_q[0][1][0] | odd_q[0][1][1];
+    result_data[143:108] <= odd_q[1][0][0] | odd_q[1][0][1] | odd_q[1][1][0] | odd_q[1][1][1];
   end
 
 `ifndef SYNTHESIS
@@ -839,7 +924,7 @@ module idft_engine
       table_ready[1] <= 1'b0;
     end else begin
       if (pre_armed) table_ready[pre_group] <= 1'b0;
-      if (pre_running && pre_lane == 2'd3 && pre_word == pre_quarter - 9'd1) table_ready[pre_group] <= 1'b1;
+      if (pre_last) table_ready[pre_group] <= 1'b1;
     end
   end
 
@@ -848,11 +933,11 @@ module idft_engine
       $error("idft_engine: first-pass read meets an input buffer write");
     if (pass_busy && wr_en && wr_group == wk_group && wr_addr == wk_raddr)
       $error("idft_engine: pass read meets a write of the same word");
-    if (r_reading && wr_en && wr_group == r_group)
+    if (r_fetch && wr_en && wr_group == r_group)
       $error("idft_engine: read-out meets a write to its group");
-    if (r_reading && pre_running && pre_group == r_group)
+    if (r_fetch && pre_running && pre_group == r_group)
       $error("idft_engine: read-out meets a table write of its group");
-    if (r_state == R_RUN && r_beat == 9'd0 && !table_ready[r_group])
+    if (r_state == R_PREP && r_prep == 2'd3 && !table_ready[r_group])
       $error("idft_engine: read-out starts before its address table is complete");
   end
 `endif

@@ -71,8 +71,7 @@ module idft_pass
   logic [8:0] addr, hi, lo;
   logic [7:0] lo_other;
   // twiddle base of each lane, its lower digits times the table step
-  logic [3:0][7:0] dlane, lbase, dlane3, lbase3;
-  logic [7:0] dstep3;
+  logic [3:0][7:0] dlane, lbase;
 
   function automatic logic [7:0] lane_base(input logic [5:0] unit, input int t);
     case (t)
@@ -117,7 +116,6 @@ module idft_pass
       stride_r <= times_radix(cfg.stride, cfg.radix);
       table_id <= cfg.table_id;
       dstep <= cfg.dstep;
-      dstep3 <= 8'({cfg.dstep, 1'b0}) + 8'(cfg.dstep);
       ib_ptr <= in_base;
       row <= '0;
       addr <= '0;
@@ -130,8 +128,6 @@ module idft_pass
       for (int t = 0; t < 4; t++) begin
         lbase[t] <= lane_base(cfg.lunit, t);
         dlane[t] <= lane_base(cfg.lunit, t);
-        lbase3[t] <= lane_base(cfg.lunit, t) + 8'({lane_base(cfg.lunit, t), 1'b0});
-        dlane3[t] <= lane_base(cfg.lunit, t) + 8'({lane_base(cfg.lunit, t), 1'b0});
       end
     end else if (running) begin
       ib_ptr <= ib_ptr == 11'(POOL_WORDS - 1) ? '0 : ib_ptr + 11'd1;
@@ -144,7 +140,6 @@ module idft_pass
           lo <= '0;
           lo_other <= '0;
           dlane <= lbase;
-          dlane3 <= lbase3;
           hi <= hi + stride_r;
           addr <= hi + stride_r;
         end else begin
@@ -152,10 +147,7 @@ module idft_pass
           addr <= hi + lo + 9'd1;
           if (other_wrap) begin
             lo_other <= '0;
-            for (int t = 0; t < 4; t++) begin
-              dlane[t] <= dlane[t] + 8'(dstep);
-              dlane3[t] <= dlane3[t] + dstep3;
-            end
+            for (int t = 0; t < 4; t++) dlane[t] <= dlane[t] + 8'(dstep);
           end else begin
             lo_other <= lo_other + 8'd1;
           end
@@ -172,20 +164,12 @@ module idft_pass
   assign wk_addr = addr;
   assign wk_group = is_group;
 
-  // twiddle exponents of the four lanes
-
+  // twiddle exponents of the four lanes, row times the lane's base
   logic [3:0][7:0] exponent;
 
-  always_comb begin
-    for (int t = 0; t < 4; t++) begin
-      case (row)
-        3'd0: exponent[t] = '0;
-        3'd1: exponent[t] = dlane[t];
-        3'd2: exponent[t] = {dlane[t][6:0], 1'b0};
-        3'd3: exponent[t] = dlane3[t];
-        default: exponent[t] = {dlane[t][5:0], 2'b0};
-      endcase
-    end
+  always_ff @(posedge clk) begin
+    if (start || running && at_rmax) exponent <= '0;
+    else if (running) for (int t = 0; t < 4; t++) exponent[t] <= exponent[t] + dlane[t];
   end
 
   // row pipeline
@@ -427,9 +411,9 @@ module idft_pass
     in3 = {last_b, column[2], column[3]};
   end
 
-  logic [3:0][27:0] r4r, r4i;
-  logic [2:0][27:0] r3r, r3i;
-  logic [4:0][27:0] r5r, r5i;
+  logic [3:0][35:0] r4;
+  logic [2:0][35:0] r3;
+  logic [4:0][35:0] r5;
 
   // the radix-5 unit takes its rows a cycle late from a register, so that no
   // lane select sits in front of its first adder level
@@ -449,9 +433,9 @@ module idft_pass
   assign direct_en = tok2.valid && tok2.first;
 
   idft_radix4 u_radix4 (.clk, .en(en4), .pair, .shift(c_shift), .x(in4), .direct_en, .direct(ib2),
-                        .yr(r4r), .yi(r4i));
-  idft_radix3 u_radix3 (.clk, .en(en3), .shift(c_shift), .x(in3), .yr(r3r), .yi(r3i));
-  idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .three(c_radix == 2'd2), .x(in5), .yr(r5r), .yi(r5i));
+                        .y(r4));
+  idft_radix3 u_radix3 (.clk, .en(en3), .shift(c_shift), .x(in3), .y(r3));
+  idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .three(c_radix == 2'd2), .x(in5), .y(r5));
 
   // step information follows the four butterfly stages
   step_t st0, st1, st2, st3;
@@ -485,56 +469,20 @@ module idft_pass
     end
   end
 
-  // rounding, one per output position
-
-  // the units have already added 2^(3+s), so rounding is a shift. the range
-  // check looks at the unit output directly, which maps to far fewer LUTs
-  function automatic logic [17:0] round_sat(input logic [27:4] v, input logic s);
-    logic [17:0] body;
-    logic top, over;
-    body = s ? v[22:5] : v[21:4];
-    top = s ? v[22] : v[21];
-    over = !(&v[27:22] || !(|v[27:22])) || top != v[27];
-    return over ? {v[27], {17{!v[27]}}} : body;
-  endfunction
-
-  logic [4:0][27:0] er, ei;
-  logic [2:0][27:0] orr, oi;
+  // idle units output zero, so their rounded results are merged by OR. in
+  // radix 2 the upper pair lands in unused rows of the even side and is never
+  // written. in radix 3 the radix-3 unit also feeds the odd side, which alone
+  // carries it in the final step, where the radix-5 unit leaves rows 0, 1 and
+  // 2 of its lane in positions 0, 1 and 4
   logic [4:0][35:0] even;
   logic [2:0][35:0] odd;
 
-  // idle units output zero, so their results are merged by OR. in radix 2 the
-  // upper pair lands in unused rows of the even side and is never written. in
-  // radix 3 the radix-3 unit also feeds the odd side, which alone carries it in
-  // the final step, where the radix-5 unit leaves rows 0, 1 and 2 of its lane in
-  // positions 0, 1 and 4
   always_comb begin
-    er = r5r;
-    ei = r5i;
-    for (int q = 0; q < 4; q++) begin
-      er[q] = er[q] | r4r[q];
-      ei[q] = ei[q] | r4i[q];
-    end
-    for (int q = 0; q < 3; q++) begin
-      er[q] = er[q] | (st4.final_step ? 28'd0 : r3r[q]);
-      ei[q] = ei[q] | (st4.final_step ? 28'd0 : r3i[q]);
-    end
-    orr = r3r;
-    oi = r3i;
-    for (int q = 0; q < 2; q++) begin
-      orr[q] = orr[q] | r4r[q + 2];
-      oi[q] = oi[q] | r4i[q + 2];
-    end
-  end
-
-  // the first pass always shifts by one
-  logic round_shift;
-
-  always_ff @(posedge clk) round_shift <= tok5.valid && tok5.first ? tok5.shift : st3.shift;
-
-  always_comb begin
-    for (int q = 0; q < 5; q++) even[q] = {round_sat(er[q][27:4], round_shift), round_sat(ei[q][27:4], round_shift)};
-    for (int q = 0; q < 3; q++) odd[q] = {round_sat(orr[q][27:4], round_shift), round_sat(oi[q][27:4], round_shift)};
+    even = r5;
+    for (int q = 0; q < 4; q++) even[q] = even[q] | r4[q];
+    for (int q = 0; q < 3; q++) even[q] = even[q] | (st4.final_step ? 36'd0 : r3[q]);
+    odd = r3;
+    for (int q = 0; q < 2; q++) odd[q] = odd[q] | r4[q + 2];
   end
 
   // results go to five distributed RAMs, row q of lane t to RAM (q + 2t) mod 5
@@ -559,7 +507,7 @@ module idft_pass
   logic [2:0] w_row;
   logic       w_half, w_spare;
   logic [4:0][1:0] w_lane;
-  logic [3:1][2:0] w_sel;
+  logic [3:0][4:0] w_pick;
 
   // row q of lane t sits in RAM (q + 2t) mod 5, so RAM m holds row q of lane
   // 3 (m - q) mod 5
@@ -571,38 +519,34 @@ module idft_pass
     logic [35:0] ram [8];
     logic [35:0] wdata;
     logic [1:0]  wlane;
-    logic [2:0]  source;
 
     // row (m - 2k) mod 5 of lane k. the odd side holds lane 1 of a radix-2
     // dual step, rows 0 and 1 for RAMs 2 and 3, and lane 3 of a dual final
     // step, rows 1 and 2 for the same RAMs. row 2 of lane 2 in the final step
-    // of radix 3 sits in position 4. the choice is registered from st3, which
-    // keeps the rounding path short
+    // of radix 3 sits in position 4. the choice is registered one-hot from
+    // st3, because a binary source select maps to about twice the LUTs
+    logic [6:0] take;
+
     always_ff @(posedge clk) begin
+      take <= '0;
       if (st3.dual && (m == 2 || m == 3)) begin
-        source <= st3.final_step ? 3'd6 : 3'd5;
+        take[st3.final_step ? 6 : 5] <= 1'b1;
         wlane <= st3.final_step ? 2'd3 : 2'd1;
       end else begin
         wlane <= st3.lane;
         case (st3.lane)
-          2'd0: source <= 3'(m);
-          2'd1: source <= 3'((m + 3) % 5);
-          2'd2: source <= st3.radix == 2'd2 && m == 1 ? 3'd4 : 3'((m + 1) % 5);
-          default: source <= 3'((m + 4) % 5);
+          2'd0: take[m] <= 1'b1;
+          2'd1: take[(m + 3) % 5] <= 1'b1;
+          2'd2: take[st3.radix == 2'd2 && m == 1 ? 4 : (m + 1) % 5] <= 1'b1;
+          default: take[(m + 4) % 5] <= 1'b1;
         endcase
       end
     end
 
     always_comb begin
-      case (source)
-        3'd0: wdata = even[0];
-        3'd1: wdata = even[1];
-        3'd2: wdata = even[2];
-        3'd3: wdata = even[3];
-        3'd4: wdata = even[4];
-        3'd5: wdata = odd[(m + 3) % 5 % 3];
-        default: wdata = odd[(m + 4) % 5 % 3];
-      endcase
+      wdata = '0;
+      for (int q = 0; q < 5; q++) wdata = wdata | (even[q] & {36{take[q]}});
+      wdata = wdata | (odd[(m + 3) % 5 % 3] & {36{take[5]}}) | (odd[(m + 4) % 5 % 3] & {36{take[6]}});
     end
 
     always_ff @(posedge clk) begin
@@ -645,8 +589,8 @@ module idft_pass
     end
   end
 
-  // read addresses of the next row, registered so that the write data comes
-  // straight from the RAMs through one select
+  // read addresses and one-hot RAM picks of the next row, registered so that
+  // the write data comes straight from the RAMs through one AND-OR
   always_ff @(posedge clk) begin
     logic [2:0] q;
     q = st4.valid && st4.final_step ? 3'd0 : w_row + 3'd1;
@@ -660,9 +604,8 @@ module idft_pass
       endcase
     end
     w_spare <= st4.valid && st4.final_step && st4.dual;
-    w_sel[1] <= (q + 3'd2) % 5;
-    w_sel[2] <= (q + 3'd4) % 5;
-    w_sel[3] <= (q + 3'd1) % 5;
+    for (int t = 0; t < 4; t++)
+      for (int m = 0; m < 5; m++) w_pick[t][m] <= (int'(q) + 2 * t) % 5 == m;
   end
 
   always_comb begin
@@ -675,10 +618,11 @@ module idft_pass
       wr_en = w_active;
       wr_group = w_group;
       wr_addr = w_addr;
-      wr_data[0] = out_data[w_row];
-      wr_data[1] = out_data[w_sel[1] % 5];
-      wr_data[2] = out_data[w_sel[2] % 5];
-      wr_data[3] = w_spare ? final_spare : out_data[w_sel[3] % 5];
+      for (int t = 0; t < 4; t++) begin
+        wr_data[t] = '0;
+        for (int m = 0; m < 5; m++) wr_data[t] = wr_data[t] | (out_data[m] & {36{w_pick[t][m]}});
+      end
+      if (w_spare) wr_data[3] = final_spare;
     end
   end
 

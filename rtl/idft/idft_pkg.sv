@@ -17,6 +17,17 @@ package idft_pkg;
     endcase
   endfunction
 
+  // the units add 2^(3+s) ahead of the butterfly, so rounding is a shift and a
+  // range check of the sum above its four guard bits. returns the overflow flag
+  // and the shifted value
+  function automatic logic [18:0] round_parts(input logic [23:0] v, input logic s);
+    logic [17:0] body;
+    logic top;
+    body = s ? v[18:1] : v[17:0];
+    top = s ? v[18] : v[17];
+    return {!(&v[23:18] || !(|v[23:18])) || top != v[23], body};
+  endfunction
+
   function automatic logic [4:0] pass_latency(input logic first, input logic [1:0] code);
     if (first) return 5'(LATENCY_FIRST);
     return 5'(2 * radix_of(code) + 9);

@@ -5,22 +5,22 @@ module idft_radix3
   input  logic             en,
   input  logic             shift,
   input  logic [2:0][35:0] x,
-  output logic [2:0][27:0] yr,
-  output logic [2:0][27:0] yi
+  output logic [2:0][35:0] y
 );
 
   logic signed [20:0] x0r, x0i, sr, si, dr, di;
   // every value past the first level fits 24 bits for 18-bit inputs
   logic signed [23:0] y0r_2, y0i_2, ar_2, ai_2, blr, bli, bhr, bhi;
   logic signed [23:0] y0r_3, y0i_3, ar_3, ai_3, br_3, bi_3;
-  logic signed [23:0] q0r, q0i, q1r, q1i, q2r, q2i;
-  logic en_1, en_2, en_3, low;
+  logic en_1, en_2, en_3, low, shift_2, shift_3;
 
   always_ff @(posedge clk) begin
     en_1 <= en;
     low <= !shift;
     en_2 <= en_1;
     en_3 <= en_2;
+    shift_2 <= !low;
+    shift_3 <= shift_2;
   end
 
   always_ff @(posedge clk) begin
@@ -52,20 +52,42 @@ module idft_radix3
     bi_3 <= bli + bhi;
   end
 
+  localparam int N = 6;
+  logic [N-1:0][23:0] sum;
+  logic signed [23:0] q1r, q1i, q2r, q2i;
+
+  always_comb begin
+    q1r = ar_3 - bi_3;
+    q1i = ai_3 + br_3;
+    q2r = ar_3 + bi_3;
+    q2i = ai_3 - br_3;
+    sum = {q2i >>> 4, q2r >>> 4, q1i >>> 4, q1r >>> 4, y0i_3 >>> 4, y0r_3 >>> 4};
+  end
+
+  // rounding and saturation end the last stage. the negative limit and idle
+  // cycles clear the lower bits through the synchronous reset, which leaves
+  // the LUT in front of each bit only the positive limit to add. the overflow
+  // flag is kept as a net of its own, because synthesis otherwise copies the
+  // range check into every bit
+  logic [N-1:0]       sat_top;
+  logic [N-1:0][16:0] sat_low;
+  logic [N-1:0][17:0] body;
+  (* keep *) logic [N-1:0] over;
+
+  always_comb begin
+    for (int n = 0; n < N; n++) {over[n], body[n]} = round_parts(sum[n], shift_3);
+  end
+
   always_ff @(posedge clk) begin
-    if (en_3) begin
-      q0r <= y0r_3;
-      q0i <= y0i_3;
-      q1r <= ar_3 - bi_3;
-      q1i <= ai_3 + br_3;
-      q2r <= ar_3 + bi_3;
-      q2i <= ai_3 - br_3;
-    end else begin
-      {q0r, q0i, q1r, q1i, q2r, q2i} <= '0;
+    for (int n = 0; n < N; n++) begin
+      if (!en_3 || over[n] && sum[n][23]) sat_low[n] <= '0;
+      else sat_low[n] <= body[n][16:0] | {17{over[n]}};
+      sat_top[n] <= en_3 && (over[n] ? sum[n][23] : body[n][17]);
     end
   end
 
-  assign yr = {28'(q2r), 28'(q1r), 28'(q0r)};
-  assign yi = {28'(q2i), 28'(q1i), 28'(q0i)};
+  for (genvar k = 0; k < N / 2; k++) begin : g_y
+    assign y[k] = {sat_top[2 * k], sat_low[2 * k], sat_top[2 * k + 1], sat_low[2 * k + 1]};
+  end
 
 endmodule

@@ -8,15 +8,13 @@ module idft_radix4
   input  logic [3:0][35:0] x,
   input  logic             direct_en,
   input  logic [3:0][31:0] direct,
-  output logic [3:0][27:0] yr,
-  output logic [3:0][27:0] yi
+  output logic [3:0][35:0] y
 );
 
   logic signed [18:0] xr [4], xi [4];
   logic signed [19:0] tr [4], ti [4];
   logic signed [20:0] or1 [4], oi1 [4];
-  logic signed [20:0] or3 [4], oi3 [4];
-  logic pair_1, pair_2, en_1, en_2, en_3, low_3;
+  logic pair_1, pair_2, en_1, en_2, en_3;
   logic shift_1, shift_2, shift_3;
 
   // the rounding offset of the output stage goes in with x0 (and x1 in pair
@@ -71,17 +69,40 @@ module idft_radix4
     en_3 <= en_2;
   end
 
-  always_ff @(posedge clk) begin
-    or3 <= en_3 ? or1 : '{default: '0};
-    oi3 <= en_3 ? oi1 : '{default: '0};
-    low_3 <= en_3 && !shift_3;
-  end
+  localparam int N = 8;
+  logic [N-1:0][23:0] sum;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      yr[k] = {24'(or3[k]), low_3, 3'b000};
-      yi[k] = {24'(oi3[k]), low_3, 3'b000};
+      sum[2 * k] = 24'(or1[k]);
+      sum[2 * k + 1] = 24'(oi1[k]);
     end
+  end
+
+  // rounding and saturation end the last stage. the negative limit and idle
+  // cycles clear the lower bits through the synchronous reset, which leaves
+  // the LUT in front of each bit only the positive limit to add. the overflow
+  // flag is kept as a net of its own, because synthesis otherwise copies the
+  // range check into every bit
+  logic [N-1:0]       sat_top;
+  logic [N-1:0][16:0] sat_low;
+  logic [N-1:0][17:0] body;
+  (* keep *) logic [N-1:0] over;
+
+  always_comb begin
+    for (int n = 0; n < N; n++) {over[n], body[n]} = round_parts(sum[n], shift_3);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < N; n++) begin
+      if (!en_3 || over[n] && sum[n][23]) sat_low[n] <= '0;
+      else sat_low[n] <= body[n][16:0] | {17{over[n]}};
+      sat_top[n] <= en_3 && (over[n] ? sum[n][23] : body[n][17]);
+    end
+  end
+
+  for (genvar k = 0; k < N / 2; k++) begin : g_y
+    assign y[k] = {sat_top[2 * k], sat_low[2 * k], sat_top[2 * k + 1], sat_low[2 * k + 1]};
   end
 
 endmodule

@@ -6,8 +6,7 @@ module idft_radix5
   input  logic             shift,
   input  logic             three,
   input  logic [4:0][35:0] x,
-  output logic [4:0][27:0] yr,
-  output logic [4:0][27:0] yi
+  output logic [4:0][35:0] y
 );
 
   logic signed [20:0] xr [5], xi [5];
@@ -18,8 +17,7 @@ module idft_radix5
   logic signed [23:0] khr, khi, ahr, ahi, phr, phi, mhr, mhi;
   logic [17:0] klr, kli, alr, ali, plr, pli, mlr, mli;
   logic signed [24:0] y0r_3, y0i_3, a1r, a1i, a2r, a2i, b1r, b1i, b2r, b2i;
-  logic signed [25:0] q0r, q0i, q1r, q1i, q2r, q2i, q3r, q3i, q4r, q4i;
-  logic en_1, en_2, en_3, low, three_1;
+  logic en_1, en_2, en_3, low, three_1, shift_2, shift_3;
 
   always_ff @(posedge clk) begin
     en_1 <= en;
@@ -27,6 +25,8 @@ module idft_radix5
     three_1 <= three;
     en_2 <= en_1;
     en_3 <= en_2;
+    shift_2 <= !low;
+    shift_3 <= shift_2;
   end
 
   always_comb begin
@@ -136,24 +136,51 @@ module idft_radix5
     b2i <= (25'(ahi) + 25'(ali)) - (25'(mhi) + 25'(mli));
   end
 
-  always_ff @(posedge clk) begin
-    if (en_3) begin
-      q0r <= 26'(y0r_3);
-      q0i <= 26'(y0i_3);
-      q1r <= 26'(a1r) - 26'(b1i);
-      q1i <= 26'(a1i) + 26'(b1r);
-      q2r <= 26'(a2r) - 26'(b2i);
-      q2i <= 26'(a2i) + 26'(b2r);
-      q3r <= 26'(a2r) + 26'(b2i);
-      q3i <= 26'(a2i) - 26'(b2r);
-      q4r <= 26'(a1r) + 26'(b1i);
-      q4i <= 26'(a1i) - 26'(b1r);
-    end else begin
-      {q0r, q0i, q1r, q1i, q2r, q2i, q3r, q3i, q4r, q4i} <= '0;
+  localparam int N = 10;
+  logic [N-1:0][23:0] sum;
+  logic signed [25:0] qr [5], qi [5];
+
+  always_comb begin
+    qr[0] = 26'(y0r_3);
+    qi[0] = 26'(y0i_3);
+    qr[1] = 26'(a1r) - 26'(b1i);
+    qi[1] = 26'(a1i) + 26'(b1r);
+    qr[2] = 26'(a2r) - 26'(b2i);
+    qi[2] = 26'(a2i) + 26'(b2r);
+    qr[3] = 26'(a2r) + 26'(b2i);
+    qi[3] = 26'(a2i) - 26'(b2r);
+    qr[4] = 26'(a1r) + 26'(b1i);
+    qi[4] = 26'(a1i) - 26'(b1r);
+    for (int k = 0; k < 5; k++) begin
+      sum[2 * k] = 24'(qr[k] >>> 4);
+      sum[2 * k + 1] = 24'(qi[k] >>> 4);
     end
   end
 
-  assign yr = {28'(q4r), 28'(q3r), 28'(q2r), 28'(q1r), 28'(q0r)};
-  assign yi = {28'(q4i), 28'(q3i), 28'(q2i), 28'(q1i), 28'(q0i)};
+  // rounding and saturation end the last stage. the negative limit and idle
+  // cycles clear the lower bits through the synchronous reset, which leaves
+  // the LUT in front of each bit only the positive limit to add. the overflow
+  // flag is kept as a net of its own, because synthesis otherwise copies the
+  // range check into every bit
+  logic [N-1:0]       sat_top;
+  logic [N-1:0][16:0] sat_low;
+  logic [N-1:0][17:0] body;
+  (* keep *) logic [N-1:0] over;
+
+  always_comb begin
+    for (int n = 0; n < N; n++) {over[n], body[n]} = round_parts(sum[n], shift_3);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int n = 0; n < N; n++) begin
+      if (!en_3 || over[n] && sum[n][23]) sat_low[n] <= '0;
+      else sat_low[n] <= body[n][16:0] | {17{over[n]}};
+      sat_top[n] <= en_3 && (over[n] ? sum[n][23] : body[n][17]);
+    end
+  end
+
+  for (genvar k = 0; k < N / 2; k++) begin : g_y
+    assign y[k] = {sat_top[2 * k], sat_low[2 * k], sat_top[2 * k + 1], sat_low[2 * k + 1]};
+  end
 
 endmodule

@@ -114,14 +114,14 @@ module rx_framer
       // sync block check, two words behind the position
       for (int p = 0; p < 12; p++) pair_match[p] <= word[4 * p +: 4] == expected_nibble;
       word_miss <= !(&pair_match);
-      check_word <= {check_word[0], reading && position < 13'd4};
+      check_word <= {check_word[0], reading && below(16'(position), 16'd4)};
       first_word <= {first_word[0], reading && position == 13'd0};
       decide <= {decide[0], reading && position == 13'd3};
 
       // roles of the next word, decoded from the current position
       word_header <= 1'b0;
       word_header_crc <= reading && position == 13'(HEADER_CRC_WORD - 1);
-      word_payload <= reading && position >= 13'(PAYLOAD_START - 1) && position < 13'(PAYLOAD_LAST);
+      word_payload <= reading && !below(16'(position), 16'(PAYLOAD_START - 1)) && below(16'(position), 16'(PAYLOAD_LAST));
       word_payload_last <= reading && position == 13'(PAYLOAD_LAST - 1);
       word_block_start <= reading && (position == 13'(PAYLOAD_START - 1)
                           || (word_payload && position != 13'(PAYLOAD_LAST) && block_offset == 8'(BLOCK_CRC_OFFSET)));

@@ -109,7 +109,7 @@ module rx_header
         count_error <= 1'b0;
         for (int s = 0; s < 8; s++) begin
           header_count[s] <= word[5 * s +: 5];
-          if (word[5 * s +: 5] > 5'd16) count_error <= 1'b1;
+          if (!below(16'(word[5 * s +: 5]), 16'd17)) count_error <= 1'b1;
         end
       end else if (entry_word) begin
         a_valid <= 1'b1;
@@ -153,8 +153,8 @@ module rx_header
       end else if (b_valid) begin
         previous_end <= b_end_odd;
         if (b_field_error
-            || (b_listed_even && (b_end_even > 12'd1200 || (!b_first_pair && b_first_even < previous_end)))
-            || (b_listed_odd && (b_end_odd > 12'd1200 || b_first_odd < b_end_even)))
+            || (b_listed_even && (!below(16'(b_end_even), 16'd1201) || (!b_first_pair && b_first_even < previous_end)))
+            || (b_listed_odd && (!below(16'(b_end_odd), 16'd1201) || b_first_odd < b_end_even)))
           rule_error <= 1'b1;
       end
     end
@@ -191,8 +191,7 @@ module rx_header
   // nine cycles later, while the words of the next stream arrive, and each
   // table needs one write port only
   logic [8:0]  odd_valid;
-  logic [2:0]  odd_pointer;
-  logic [25:0] odd_delay [8];
+  logic [7:0][25:0] odd_delay;
   logic [25:0] odd_entry;
   logic        even_valid;
   logic [5:0]  even_offset;
@@ -201,17 +200,17 @@ module rx_header
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       odd_valid <= '0;
-      odd_pointer <= '0;
       even_valid <= 1'b0;
     end else begin
       odd_valid <= {odd_valid[7:0], entry_word};
-      odd_pointer <= odd_pointer + 3'd1;
       even_valid <= entry_word;
     end
 
+  // a plain shift register, because flip-flops are cheaper here than a
+  // distributed RAM and its pointer
   always_ff @(posedge clk) begin
-    odd_delay[odd_pointer] <= {entry_offset, word[23:4]};
-    odd_entry <= odd_delay[odd_pointer];
+    odd_delay <= {odd_delay[6:0], {entry_offset, word[23:4]}};
+    odd_entry <= odd_delay[7];
     even_offset <= entry_offset;
     even_entry <= word[47:28];
   end

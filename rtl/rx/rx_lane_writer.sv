@@ -35,8 +35,16 @@ module rx_lane_writer
   logic                sample_room;
   logic                admit;
   logic                admit_abort;
+  logic                dropping_next;
+  logic                waiting_next;
+  logic                running_next;
+  logic                room_next;
+  logic                sample_room_next;
+  logic                start_ready;
+  logic                control_ready;
+  logic                sample_ready;
   logic                push;
-  logic [35:0]         push_data;
+  logic [35:0]         write_data;
 
   logic [DEPTH_LOG2:0] level;
   logic                level_zero;
@@ -46,45 +54,69 @@ module rx_lane_writer
   logic [DEPTH_LOG2:0] read_pointer_next;
   logic [DEPTH_LOG2:0] read_next;
   logic                pop;
-  // the bypass below covers a read of the entry being written, so yosys is
-  // told to leave the collision undefined instead of emulating it in logic
+  // the queue memory is read at the write address only while the queue is
+  // empty, so yosys is told to leave that collision undefined instead of
+  // emulating it in logic
   (* no_rw_check *)
   logic [35:0]         memory [DEPTH];
   logic [35:0]         memory_data;
-  logic                bypass;
-  logic [35:0]         bypass_data;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_sample <= 1'b0;
       in_control <= 1'b0;
       in_start <= 1'b0;
-      in_record <= '0;
       in_abort <= 1'b0;
     end else begin
       in_sample <= record_valid && record[35:33] == KIND_SAMPLE;
       in_control <= record_valid && record[35:33] != KIND_SAMPLE;
       in_start <= record_valid && record[35:33] == KIND_START;
-      in_record <= record;
       in_abort <= abort_request;
     end
 
+  // an abort record has its low bits clear. they are cleared a cycle ahead
+  // through the input register's synchronous reset, which is why that
+  // register has no asynchronous one
+  always_ff @(posedge clk) begin
+    in_record[35:24] <= record[35:24];
+    if (abort_request || dropping_next) in_record[23:0] <= '0;
+    else in_record[23:0] <= record[23:0];
+  end
+
   // admission decides a cycle ahead of the queue write and sees the level two
   // cycles late, so both limits keep two entries in hand
+  assign room_next = below(16'(level), 16'(DEPTH - 2));
+  assign sample_room_next = below(16'(level), 16'(DEPTH - RESERVE - 2));
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       room <= 1'b1;
       sample_room <= 1'b1;
     end else begin
-      room <= level < (DEPTH_LOG2 + 1)'(DEPTH - 2);
-      sample_room <= level < (DEPTH_LOG2 + 1)'(DEPTH - RESERVE - 2);
+      room <= room_next;
+      sample_room <= sample_room_next;
     end
 
   // samples only below the reserve, so control records always fit; an abort
-  // never meets a record because loss is only declared at a sync block
-  assign admit = (room && ((waiting && in_start) || (running && (in_abort || in_control)) || dropping))
-              || (running && in_sample && sample_room);
+  // never meets a record because loss is only declared at a sync block.
+  // admit drives the queue write enable, so the products of state and input
+  // kind are registered from their next values to keep it two levels deep
+  assign admit = (room && (start_ready || control_ready || dropping)) || sample_ready;
   assign admit_abort = dropping || in_abort;
+  assign dropping_next = lane_open && (((running && (in_abort || in_control)) || dropping) && !room);
+  assign waiting_next = !lane_open || (waiting && !(in_start && room)) || (room && ((running && in_abort) || dropping));
+  assign running_next = lane_open && ((waiting && in_start && room) || (running && !in_abort && !(in_control && !room)));
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      start_ready <= 1'b0;
+      control_ready <= 1'b0;
+      sample_ready <= 1'b0;
+    end else begin
+      start_ready <= waiting_next && record_valid && record[35:33] == KIND_START;
+      control_ready <= running_next && (abort_request || (record_valid && record[35:33] != KIND_SAMPLE));
+      sample_ready <= running_next && record_valid && record[35:33] == KIND_SAMPLE && sample_room_next;
+    end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -101,18 +133,12 @@ module rx_lane_writer
       record_dropped <= lane_open && running && in_control && !room;
       if (room && in_start && (waiting || running)) symbol_number <= in_record[31:24];
 
-      waiting <= !lane_open || (waiting && !(in_start && room)) || (room && ((running && in_abort) || dropping));
-      running <= lane_open && ((waiting && in_start && room) || (running && !in_abort && !(in_control && !room)));
-      dropping <= lane_open && (((running && (in_abort || in_control)) || dropping) && !room);
+      waiting <= waiting_next;
+      running <= running_next;
+      dropping <= dropping_next;
     end
 
-  // the abort record clears the low bits through the register's own
-  // synchronous reset, so this register has no asynchronous one
-  always_ff @(posedge clk) begin
-    push_data[35:24] <= admit_abort ? {KIND_ABORT, 1'b0, symbol_number} : in_record[35:24];
-    if (admit_abort) push_data[23:0] <= '0;
-    else push_data[23:0] <= in_record[23:0];
-  end
+  assign write_data = {admit_abort ? {KIND_ABORT, 1'b0, symbol_number} : in_record[35:24], in_record[23:0]};
 
   // record queue, first word fall through
   assign pop = lane_valid && lane_ready;
@@ -126,8 +152,6 @@ module rx_lane_writer
       write_pointer <= '0;
       read_pointer <= '0;
       read_pointer_next <= (DEPTH_LOG2 + 1)'(1);
-      bypass <= 1'b0;
-      bypass_data <= '0;
     end else if (!lane_open) begin
       level <= '0;
       level_zero <= 1'b1;
@@ -135,9 +159,8 @@ module rx_lane_writer
       write_pointer <= '0;
       read_pointer <= '0;
       read_pointer_next <= (DEPTH_LOG2 + 1)'(1);
-      bypass <= 1'b0;
     end else begin
-      if (push) write_pointer <= write_pointer + 1'b1;
+      if (admit) write_pointer <= write_pointer + 1'b1;
       if (push && !pop) begin
         level <= level + 1'b1;
         level_zero <= 1'b0;
@@ -149,19 +172,16 @@ module rx_lane_writer
       end
       read_pointer <= read_next;
       if (pop) read_pointer_next <= read_pointer_next + 1'b1;
-
-      // the entry written now is the head of the next cycle
-      bypass <= push && (pop ? level_one : level_zero);
-      bypass_data <= push_data;
     end
 
-  // a read of the entry written in the same cycle is undefined, so the head takes the bypass
+  // an entry is written a cycle before push counts it, so it is in the
+  // memory by the time it can become the head and the head needs no bypass
   always_ff @(posedge clk) begin
-    if (push) memory[write_pointer[DEPTH_LOG2-1:0]] <= push_data;
+    if (admit && lane_open) memory[write_pointer[DEPTH_LOG2-1:0]] <= write_data;
     memory_data <= memory[read_next[DEPTH_LOG2-1:0]];
   end
 
   assign lane_valid = lane_open && !level_zero;
-  assign lane_data = bypass ? bypass_data : memory_data;
+  assign lane_data = memory_data;
 
 endmodule

@@ -57,6 +57,16 @@ package rx_pkg;
     return result;
   endfunction
 
+  // true when value < limit, for a constant limit. plain logic, because yosys
+  // puts most magnitude compares on a carry chain, which costs more here
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 16; i++)
+      result = limit[i] ? !value[i] || result : !value[i] && result;
+    return result;
+  endfunction
+
   // 5-smooth quotients n, so 12 n has no prime factor above 5
   function automatic logic legal_size(input logic [6:0] n);
     case (n)

@@ -146,9 +146,10 @@ module rx_splitter
   for (genvar s = 0; s < 8; s++) begin : stream
     logic [4:0]  user;
     logic [10:0] subcarrier;
-    logic [10:0] subcarrier_next;
     logic [17:0] entry;
-    logic [10:0] past;
+    logic [3:0]  twelfth;
+    logic [6:0]  dozen;
+    logic [1:0]  changed;
     logic        reached;
     logic        owned;
     logic        at_last;
@@ -162,7 +163,7 @@ module rx_splitter
       else has_sample[s] <= e_data && (stream_index == 3'(s) || (e_block_word[0] && stream_index + 3'd1 == 3'(s)));
 
     // allocation flags are registered; a stream's samples are at least five words apart,
-    // which covers the table read, the end sum and the compares after each user change
+    // which covers the table read and the flag updates after each user change
     assign allocated[s] = has_sample[s] && owned;
     assign last_sample[s] = allocated[s] && at_last;
     assign table_user[s] = user[3:0];
@@ -172,21 +173,30 @@ module rx_splitter
     // the counters are cleared by the accepted header through their
     // synchronous reset and need no asynchronous one, because no sample
     // reaches a stream before the first header is accepted
-    assign subcarrier_next = subcarrier + 11'd1;
-
     always_ff @(posedge clk)
       if (accept) begin
         user <= '0;
         subcarrier <= '0;
       end else begin
-        if (has_sample[s]) subcarrier <= subcarrier_next;
+        if (has_sample[s]) subcarrier <= subcarrier + 11'd1;
         if (last_sample[s]) user <= user + 5'd1;
+      end
+
+    // samples of the current user in dozens and twelfths, the dozen counted
+    // from one so that the last sample is found by an equality with n
+    always_ff @(posedge clk)
+      if (accept || last_sample[s]) begin
+        twelfth <= '0;
+        dozen <= 7'd1;
+      end else if (allocated[s]) begin
+        twelfth <= twelfth == 4'd11 ? 4'd0 : twelfth + 4'd1;
+        if (twelfth == 4'd11) dozen <= dozen + 7'd1;
       end
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         entry <= '0;
-        past <= '0;
+        changed <= '0;
         owned <= 1'b0;
         reached <= 1'b0;
         at_last <= 1'b0;
@@ -197,10 +207,17 @@ module rx_splitter
         pending[1] <= '0;
       end else begin
         entry <= table_entry[s][17:0];
-        past <= entry[17:7] + 11'({entry[6:0], 3'b000}) + 11'({entry[6:0], 2'b00});
-        reached <= subcarrier >= entry[17:7];
-        owned <= user < user_count[s] && reached;
-        at_last <= subcarrier_next == past;
+
+        // the user's first subcarrier is caught by an equality and held. the
+        // table read is two registers behind the user, and the guard writer
+        // takes the read port until shortly before the payload, so the flag
+        // is held clear over both. users never overlap and the user index
+        // never passes the user count, which the header rules guarantee
+        changed <= {changed[0], last_sample[s] || accept};
+        reached <= delay_payload[3] && !last_sample[s] && !accept && changed == '0
+                   && (reached || subcarrier == entry[17:7]);
+        owned <= user != user_count[s] && reached;
+        at_last <= twelfth == 4'd11 && dozen == entry[6:0];
 
         if (last_sample[s]) begin
           pending[pending_count[0]] <= {corrupt, user[3:0]};
@@ -237,6 +254,21 @@ module rx_splitter
       else if (settle != 0) settle <= settle - 1;
       if (has_sample[s] && settle != 0)
         $error("rx_splitter: stream %0d sample before its user table settled", s);
+    end
+
+    // the held flags and the dozen count against a full compare
+    logic [10:0] check_past;
+    logic        check_reached;
+    logic        check_owned;
+    logic        check_at_last;
+
+    always_ff @(posedge clk) begin
+      check_past <= entry[17:7] + 11'({entry[6:0], 3'b000}) + 11'({entry[6:0], 2'b00});
+      check_reached <= subcarrier >= entry[17:7];
+      check_owned <= user < user_count[s] && check_reached;
+      check_at_last <= subcarrier + 11'd1 == check_past;
+      if (has_sample[s] && (owned !== check_owned || (owned && at_last !== check_at_last)))
+        $error("rx_splitter: stream %0d user flags differ from the full compare", s);
     end
 `endif
   end

@@ -42,6 +42,16 @@ module tx_core #(
     return (a - b) < 11'd1024;
   endfunction
 
+  // true when value < limit, for a constant limit. plain logic, because yosys
+  // puts most magnitude compares on a carry chain, which costs more here
+  function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
+    logic result;
+    result = 1'b0;
+    for (int i = 0; i < 16; i++)
+      result = limit[i] ? !value[i] || result : !value[i] && result;
+    return result;
+  endfunction
+
   // slot grid and segment state
   logic [9:0]  slot;
   logic        sync_now, running;
@@ -72,7 +82,7 @@ module tx_core #(
   // slot flags and segment figures
   logic [3:0][SLOTS-1:0]       slot_start, slot_end, slot_ready, slot_drop;
   logic [3:0][SLOTS-1:0][10:0] slot_finish;
-  logic [3:0][SLOTS-1:0]       slot_last;
+  logic [3:0][SLOTS-1:0]       slot_last, slot_stream;
   logic [3:0][SLOTS-1:0][6:0]  slot_length;
   logic [3:0][SLOTS-1:0][9:0]  slot_after;
 
@@ -235,9 +245,9 @@ module tx_core #(
         // the carry of deficit less the cost says whether the deficit covers it
         {choice_stay[l], choice_spend[l]} <= {1'b0, deficit[l]} + {1'b0, ~{1'b0, view_length[l]}};
         choice_refill[l]      <= deficit_top[l] - {1'b0, view_length[l]};
-        choice_next_length[l] <= (view_after[l] > 10'd64) ? 7'd64 : view_after[l][6:0];
-        choice_next_after[l]  <= (view_after[l] > 10'd64) ? {view_after[l][9:6] - 4'd1, view_after[l][5:0]}
-                                                          : 10'd0;
+        choice_next_length[l] <= below(16'(view_after[l]), 16'd65) ? view_after[l][6:0] : 7'd64;
+        choice_next_after[l]  <= below(16'(view_after[l]), 16'd65) ? 10'd0
+                                                                    : {view_after[l][9:6] - 4'd1, view_after[l][5:0]};
       end
 
   // deficit round-robin among the lanes of the oldest symbol
@@ -415,40 +425,59 @@ module tx_core #(
 
   // each entry goes into two small RAMs at its pulled position, the whole
   // word for the head read and the header fields for the inspect read, and
-  // its flags and segment figures are decoded on the way into its slot
+  // its flags and segment figures are decoded on the way into its slot. the
+  // top stream bit goes into the slot, so the field RAM is four blocks wide,
+  // and it is only read for an entry that is held in a slot
   for (genvar l = 0; l < 4; l++) begin : lane
     logic [47:0] words [RING];
-    logic [16:0] fields [RING];
+    logic [15:0] fields [RING];
     logic        last;
+    logic [5:0]  finish_step;
 
+    // a last segment has at most 61 words, and write_ahead is three past
+    // write_position, so one sum gives the finish of either kind. its step
+    // is registered with the pulled entry to keep the sum off the decode
     assign last = (pull_fields[l][9:6] == 4'd0) && (pull_fields[l][5:1] != 5'h1F);
 
     always_ff @(posedge clk) begin
       if (take[l]) begin
         words[pulled[l][3:0]]  <= fifo_data[l][47:0];
-        fields[pulled[l][3:0]] <= {fifo_data[l][43:29], fifo_data[l][19:18]};
+        fields[pulled[l][3:0]] <= {fifo_data[l][42:29], fifo_data[l][19:18]};
         pull_fields[l]         <= {fifo_data[l][49:40], fifo_data[l][17:8]};
+        finish_step            <= (fifo_data[l][17:14] == 4'd0) && (fifo_data[l][13:9] != 5'h1F)
+                                  ? fifo_data[l][13:8] : 6'd61;
       end
       if (to_slot[l]) begin
-        slot_finish[l][write_position[l][1:0]] <= last ? write_ahead[l] + 11'(pull_fields[l][9:0])
-                                                       : write_position[l] + 11'd64;
+        slot_finish[l][write_position[l][1:0]] <= write_ahead[l] + 11'(finish_step);
         slot_last[l][write_position[l][1:0]]   <= last;
+        slot_stream[l][write_position[l][1:0]] <= pull_fields[l][13];
         slot_length[l][write_position[l][1:0]] <= last ? 7'(pull_fields[l][9:0]) + 7'd3 : 7'd64;
         slot_after[l][write_position[l][1:0]]  <= last ? 10'd0 : pull_fields[l][9:0] - 10'd61;
       end
     end
 
     assign head_word[l] = words[read_position[l] + 4'(pop_lane[l])];
-    assign {look_stream[l], look_user[l], look_symbol[l], look_status[l]} = fields[inspect[l]];
+    assign {look_stream[l][1:0], look_user[l], look_symbol[l], look_status[l]} = fields[inspect[l]];
+
+`ifndef SYNTHESIS
+    logic stream_top [RING];
+
+    // the top stream bit from the slot against a full copy
+    always_ff @(posedge clk) begin
+      if (take[l]) stream_top[pulled[l][3:0]] <= fifo_data[l][43];
+      if (inspect_held[l] && look_stream[l][2] !== stream_top[inspect[l]])
+        $error("tx_core: lane %0d stream bit of the held entry differs from its copy", l);
+    end
+`endif
 
     // plain selects here, because yosys builds a shifter for an indexed
     // part select
     always_comb begin
-      {look_last[l], look_length[l], look_after[l], look_finish[l]} = '0;
+      {look_stream[l][2], look_last[l], look_length[l], look_after[l], look_finish[l]} = '0;
       for (int s = 0; s < SLOTS; s++)
         if (inspect[l][1:0] == 2'(s))
-          {look_last[l], look_length[l], look_after[l], look_finish[l]}
-            = {slot_last[l][s], slot_length[l][s], slot_after[l][s], slot_finish[l][s]};
+          {look_stream[l][2], look_last[l], look_length[l], look_after[l], look_finish[l]}
+            = {slot_stream[l][s], slot_last[l][s], slot_length[l][s], slot_after[l][s], slot_finish[l][s]};
     end
 
     // a slot just written takes its readiness from slack a cycle old, and
@@ -458,7 +487,7 @@ module tx_core #(
     assign write_start = pull_fields[l][19] && !pull_fields[l][18];
     assign write_end   = pull_fields[l][19] && pull_fields[l][18] && (pull_fields[l][17:10] == 8'hE0);
     assign write_ready = !slack[l][10] && (last ? slack[l][9:0] > pull_fields[l][9:0]
-                                                : slack[l][9:0] >= 10'd62);
+                                                : !below(16'(slack[l][9:0]), 16'd62));
 
     // a packet start that was not written at the last edge and is not ready
     // is dropped on a close, so its drop flag shares the readiness stage
@@ -531,7 +560,7 @@ module tx_core #(
         // deficit round-robin
         // a cycle behind the deficit, which is safe because no decision
         // uses the comparisons until three cycles after a grant
-        deficit_top[l] <= ((deficit[l] > QUANTUM) ? QUANTUM : deficit[l]) + 8'd64;
+        deficit_top[l] <= (below(16'(deficit[l]), 16'(QUANTUM) + 16'd1) ? deficit[l] : QUANTUM) + 8'd64;
 
         if (granted && granted_stay) begin
           if (turn_one[l]) deficit[l] <= choice_spend[l];
@@ -660,7 +689,8 @@ module tx_core #(
       complete_pop        <= 1'b0;
       start_pop           <= 1'b0;
     end else begin
-      automatic logic [7:0] flagged = '0;
+      automatic logic [7:0]  flagged = '0;
+      automatic logic [15:0] age = now - start_time;
       automatic logic       lost = 1'b0, corrupt = 1'b0, mixed = 1'b0;
       for (int l = 0; l < 4; l++) begin
         lost    = lost || end_head[l][7];
@@ -679,8 +709,8 @@ module tx_core #(
       head_start_older    <= older(start_symbol, end_head[0][15:8]);
       head_complete_older <= older(end_head[0][15:8], start_symbol);
       head_equal          <= (start_symbol == end_head[0][15:8]);
-      start_age           <= now - start_time;
-      start_old           <= (now - start_time) >= 16'hF000;
+      start_age           <= age;
+      start_old           <= &age[15:12];
       complete_pop        <= take_complete;
       start_pop           <= take_start;
       settle              <= take_complete || take_start || complete_pop || start_pop;

@@ -9,6 +9,84 @@ a third above core_clk, the engine on seeds 1 to 3 and the pass on seeds 1
 and 2. `make idft-budget` compares the pass with its budget of 5,500 comb cells
 (LUT4 + 2 CCU2C + 4 per TRELLIS_DPR16X4) and 4,500 flip-flops.
 
+## Pass datapath, second area round
+
+The pass rounded and saturated the merged unit outputs in 16 rounders that sat
+between the unit registers and the output RAM selects. Synthesis folded them
+into the source selects, and the path from a butterfly register through the
+merge, the rounding and the select set the engine's Fmax. Each radix unit now
+rounds and saturates in its own last register, and the pass merges rounded
+values by OR. The negative limit and idle cycles clear the lower bits through
+the register's synchronous reset, so the logic in front of a bit only adds the
+positive limit. This is 24 rounders instead of 16, but they cost less and cut
+the path.
+
+The output RAM sources and the write-out RAM picks are registered one-hot, and
+the twiddle exponents are per-lane accumulators (row times the lane base)
+instead of a select over row with a copy of three times the base. Every step
+kept `make idft-lint idft-tb idft-dev-sim` passing with the tests unchanged,
+and the pass latencies did not change.
+
+| Figure, `idft_pass` alone | Before | After |
+|---|---:|---:|
+| LUT4 | 4,391 | 3,901 |
+| CCU2C | 1,272 | 1,239 |
+| TRELLIS_DPR16X4 | 81 | 81 |
+| Comb cells, LUT4 + 2 CCU2C + 4 DPR16X4 | 7,259 | 6,703 |
+| TRELLIS_COMB after pack | 7,931 | 7,347 |
+| TRELLIS_FF | 4,458 | 4,371 |
+| DP16KD, MULT18X18D | 7, 24 | 7, 24 |
+| Fmax, seeds 1 and 2 | 135.87, 122.77 MHz | 151.98, 136.05 MHz |
+
+| Figure, `idft_engine` | Before | After |
+|---|---:|---:|
+| TRELLIS_COMB after pack | 10,827 | 10,282 |
+| TRELLIS_FF | 5,331 | 5,244 |
+| Fmax, seeds 1 to 3 | 122.64 MHz (seed 1) | 126.55, 123.53, 124.98 MHz |
+
+The engine's figures before were measured again at the start of this round
+(seed 1 only). They differ from the 12,447 cells and 117.63 MHz recorded
+below, so the engine has changed since that run. The pass figures before are
+those of the previous round, and a fresh synthesis gave the same cell counts.
+
+```
+idft:1: TRELLIS_COMB 10282 TRELLIS_FF 5244, Max frequency for clock 'clk': 126.55 MHz (PASS at 120.00 MHz)
+pass:1: TRELLIS_COMB 7347 TRELLIS_FF 4371, Max frequency for clock 'clk': 151.98 MHz (PASS at 120.00 MHz)
+idft_pass: comb 6703 (limit 5500), FF 4371 (limit 4500)
+```
+
+| Step | Comb | FF |
+|---|---:|---:|
+| Start | 7,259 | 4,458 |
+| Rounding in the units, output RAM sources one-hot | 6,982 | 4,387 |
+| Write-out RAM picks one-hot | 6,862 | 4,398 |
+| Twiddle exponents as accumulators | 6,703 | 4,371 |
+
+Several forms were measured on the whole pass and dropped because they grew
+it: one-hot write-out picks while the rounders were still in the pass (+1,281
+to +1,675 LUT4), a registered 4:1 and 2:1 split of the same picks (+750 comb
+cells before the rounding moved, +41 against the one-hot picks after), one-hot
+column and tail selects in front of the units (+20 to +366), and the positive
+limit carried out of the units as a flag for the merge (+205). Without the
+`keep` on the overflow flags synthesis copies the range check into every bit,
+and the pass grows by 250 LUT4. Registering one-hot selects changes the
+mapping of the logic around them, so steps below about 100 cells are not
+ranked.
+
+### Not met or not checked
+
+The target of 1,200 TRELLIS_COMB is not met. The pass lost 584 after pack and
+the engine 545. `make idft-budget` still fails on comb cells (6,703 against
+5,500). Registers in place of the transposition RAMs were not tried, because
+the five output RAMs alone would need about 1,260 flip-flops against a margin
+of 129 under the flip-flop budget. The rounding logic in the radix-3 and
+radix-5 units still takes about 2.5 LUT4 a bit, where the radix-4 unit, whose
+sums come from registers, takes about one.
+
+The baseline pass was packed again (7,931 cells, as recorded) but not routed
+again. Hold time is not reported, and the engine's figures inside the whole
+image are unchecked.
+
 ## Pass datapath budget
 
 The pass held 10,913 comb cells and 9,465 flip-flops. Its twiddle tables sat in
