@@ -89,7 +89,7 @@ pnr: $(PNR_STAMP)
 
 # nextpnr stops with an error when a clock misses, so its status is kept until the report is parsed
 $(PNR_STAMP): | $(SYNTH_STAMP)
-	@mkdir -p $(@D) && rm -f $(@D)/done-* $(@D)/report.json
+	@mkdir -p $(@D) && rm -f $(@D)/done-* $(@D)/report.json $(@D)/routed.json $(@D)/placement.*
 	@start=$$(date +%s); status=0; \
 	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
 	  --seed $(SEED) --placer $(PLACER) $(PNR_OPTIONS) --report $(@D)/report.json \
@@ -128,7 +128,7 @@ pnr-trial: $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY)
 	@cat $(TRIAL_PNR_DIR)/timing.txt
 
 $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY):
-	@mkdir -p $(TRIAL_SYNTH_DIR) $(@D) && rm -f $(@D)/done-* $(@D)/report.json
+	@mkdir -p $(TRIAL_SYNTH_DIR) $(@D) && rm -f $(@D)/done-* $(@D)/report.json $(@D)/routed.json $(@D)/placement.*
 	FILES=$(FILES_F) TOP=$(FLOW_TOP) SYNTH_OPTIONS='$(SYNTH_OPTIONS)' SYNTH_EMPTY='$(TRIAL_EMPTY)' \
 	  flow/synth.sh $(TRIAL_SYNTH_DIR)
 	$(PYTHON) flow/utilization.py $(TRIAL_SYNTH_DIR)/stat.json $(TRIAL_SYNTH_DIR)/$(FLOW_TOP).json \
