@@ -372,6 +372,11 @@ and writes the lane records into the four lane FIFOs. For any stream of link
 words, ``split`` and ``link_events`` in ``model/frame.py`` give exactly the
 records and event counts that the receiver produces.
 
+yosys maps most magnitude compares onto a carry chain, even when one operand
+is a constant. The function ``below`` in ``rx_pkg`` builds such a compare in
+plain logic, and it is used for the framer's payload window, the header's
+user counts and user ends, and the room limits of the lane queues.
+
 Alignment and deskew
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -414,7 +419,19 @@ Header check and guard
 ~~~~~~~~~~~~~~~~~~~~~~
 
 One CRC engine serves the header and the payload blocks, because their spans
-never overlap. The header rules are checked in a three-stage pipeline as the
+never overlap. In a serial CRC the upper 32 bits of a 48-bit word enter the
+register exactly as if they were XORed into it before the step. The engine
+therefore keeps its register with the upper 32 bits of the word in the data
+stage already folded in (``folded`` is the CRC register XOR ``data[47:16]``).
+A step is ``crc_update(folded, 0)`` XOR a registered term of the low 16 data
+bits XOR the upper bits of the next word, so the data term of each output bit
+has 16 inputs in place of 48. The check compares the CRC word with the
+unfolded value. The register steps on every cycle, invalid words included,
+which is safe only because the framer starts every read with a header word and
+therefore with a preset. A simulation assertion fails if a check word follows
+a step over an invalid word with no preset in between.
+
+The header rules are checked in a three-stage pipeline as the
 entries arrive, and the entries are kept in one 16 x 20-bit table per stream,
 five TRELLIS_DPR16X4 addressed by the user index. A discarded header leaves
 the tables unused and the symbol writes nothing.
@@ -444,8 +461,9 @@ two of the 40 guard words spare.
 
 A header word carries the two entries of one stream, but a table has one
 write port. The even entry is therefore written one cycle after its word and
-the odd entry nine cycles after it, through an eight-entry delay ring in
-distributed RAM and a register. The two writes of a cycle then belong to
+the odd entry nine cycles after it, through a shift register of eight 26-bit
+stages and one more register. Flip-flops are cheaper here than a distributed
+RAM with its pointer. The two writes of a cycle then belong to
 streams of opposite parity, and the even and the odd streams each have one
 shared write address and data select. The last entries written are the odd
 entries of stream 7. Entry ``2p+1`` of that stream is written at frame
@@ -469,11 +487,27 @@ then written at once and that of stream ``2k+1`` in the next cycle from the
 second register, which the even word in between leaves unchanged. The lane's
 next sample comes five words later.
 
-Each stream follows its user list with registered compares, which need
-exactly the five words that separate two samples of one stream. A simulation
-assertion fails if a sample arrives earlier. A user ends when the next
-subcarrier equals its first subcarrier plus ``12 n``, which saves the adder of
-a compare with its last subcarrier. The subcarrier and user counters of each
+Each stream follows its user list with registered flags, which need exactly
+the five words that separate two samples of one stream. A simulation
+assertion fails if a sample arrives earlier. A stream finds the first
+subcarrier of its current user with an equality and holds the result. The
+flag is held clear for three cycles after a user change, because the table
+read is two registers behind the user index. It is also held clear until the
+payload has reached the fourth stage of the delay line, because the guard
+writer uses the table read port after the header. The header rules make users
+of a stream disjoint and ordered by subcarrier, so the equality cannot be
+passed over.
+
+The last sample of a user is found by counting its samples in twelfths and
+dozens. The dozen count starts at one, so the last sample has twelfth 11 and a
+dozen count equal to ``n``. The user index never passes the user count, so a
+stream owns a sample while ``user != count`` and its flag is set. A
+simulation assertion compares the held flag, the ownership and the
+last-sample flag with full magnitude compares on every sample. The payload
+stage of the hold is the last one that keeps the first sample of stream 0
+correct, and with the next stage the assertion fails in the ``traffic`` case.
+
+The subcarrier and user counters of each
 stream are cleared by the accepted header through their synchronous reset.
 They have no asynchronous reset, because no sample reaches a stream before the
 first header is accepted.
@@ -528,11 +562,20 @@ While ``lane_open`` is low the queue is emptied and records are discarded
 without an event. After ``lane_open`` rises the lane writes nothing until the
 next symbol start, so a reopened FIFO always starts at a symbol boundary.
 
-The queue reads the block RAM at the next head address in every cycle, and a
-read of the entry being written is covered by a bypass register. The memory
-carries the yosys attribute ``no_rw_check``, which leaves that collision
-undefined. Without it yosys emulates read-before-write in logic with a copy
-register of the written entry, an address compare and a select per lane.
+The queue writes an entry into its block RAM in the cycle in which it is
+admitted, one cycle before ``push`` counts it. The entry is therefore in the
+memory by the time it can become the head, and the head is read from the
+memory alone with no bypass. The write pointer leads the count by that cycle
+and is cleared with it when the lane closes. The read port reaches the write
+address only while the queue is empty, so the memory carries the yosys
+attribute ``no_rw_check``, which leaves that collision undefined. Without it
+yosys emulates read-before-write in logic. Note that ``lane_data`` is then
+undefined while ``lane_valid`` is low.
+
+``admit`` drives the write enable of the block RAM, so the products of lane
+state and record kind that form it are registered from their next values. The
+low 24 bits of an abort record are cleared a cycle ahead through the
+synchronous reset of the input register, which has no asynchronous reset.
 
 IDFT engine
 -----------
@@ -627,6 +670,11 @@ twiddle in a pass of the factor of two and has its own read port, which takes
 two dual-port copies of two DP16KD each. In passes of the factors three and
 five every bank computes the same exponent.
 
+The exponent of bank ``t`` on row ``j`` of a group is ``j`` times the bank's
+base, modulo 256. Each bank keeps it in a register that is cleared at the
+first row of a group and adds the base on every following row, and that
+register addresses the twiddle block RAM directly.
+
 The exponent goes into the block RAM's own address register, and the table
 output is registered again before the multipliers, because the block RAM's
 clock-to-output time (4.3 ns) leaves too little of the cycle.
@@ -663,16 +711,16 @@ the read-out needs no reorder buffer.
      - 2 DP16KD
      - the bank addresses of every beat, 512 words per work group
    * - User queue
-     - 64 entries of 34 bits
-     - distributed RAM
+     - 4 RAMs of 16 entries of 25 bits
+     - 28 TRELLIS_DPR16X4
      - closed users in order of close
    * - Region list
      - 64 entries of stream and size
-     - distributed RAM
+     - 12 TRELLIS_DPR16X4
      - regions in order of open
    * - Open users
-     - 4 entries per stream of size index, size and base
-     - distributed RAM
+     - 4 entries per stream of size index and base (17 bits)
+     - 5 TRELLIS_DPR16X4
      - opened users that are not yet closed
    * - Twiddle tables
      - 1,024 entries of 36 bits, two dual-port copies
@@ -721,13 +769,47 @@ cycle after a return, so at most one region is returned every second cycle.
 The running first pass reads the oldest region only when that region belongs
 to its stream and no region of its stream waits to be returned.
 
-A sample reaches the input buffer three cycles after its handshake. The first
-stage reads the stream's counters, which are held in registers because a
-distributed RAM read is too slow in front of the digit weight tables. The
-weights of both factors are small tables, and the first stage ends one adder
-deep. The second stage sums the factors, shifts them above the factor-two
-bits and adds the region base, and the third wraps the address at 1,536
-words.
+A sample reaches the input buffer three cycles after its handshake. Each
+stream keeps in registers the low ``a - 2`` bits of its factor-two index, the
+bank above them, the digits of its factor-three and factor-five indices and
+the sum ``s`` of the two digit-reversed indices. Registers are used because a
+distributed RAM read is too slow in front of the placement adders. The bank is
+taken directly, and only the low bits go through the digit reversal. The low
+bits are cleared and the bank steps when the low bits are all ones. The second
+stage forms ``a2 | (s << (a - 2))`` and adds the region base, and the third
+wraps the address at 1,536 words.
+
+The factor-three and factor-five digits count in reversed order, from the
+highest digit in use down. When the carry stops at digit ``j``, the digits
+above it wrap, so the digit-reversed index moves by a constant of ``j`` and
+the size.
+
+.. list-table:: Moves of the digit-reversed indices
+   :header-rows: 1
+
+   * - Factor
+     - Carry stops at the top digit
+     - Carry stops at digit ``j`` below the top
+     - Every digit wraps
+   * - three
+     - ``4 * 3^(b-1) - 3^b``
+     - ``4 * 3^j - 3^b``
+     - ``1 - 3^b``
+   * - five, ``c = 1``
+     - ``3^b``
+     - none
+     - ``-4 * 3^b``
+   * - five, ``c = 2``
+     - ``5 * 3^b``
+     - ``-19 * 3^b``
+     - ``-24 * 3^b``
+
+Both indices step with every sample, so ``s`` takes the sum of the two moves
+mod 256, which is exact because ``s`` stays below 243. The three factor-five
+moves, each less ``3^b``, are stored per stream at the open as 8-bit
+constants (``fast``, ``back`` and ``wrap``). With ``c = 0`` the factor-five
+index stays zero and ``wrap`` is ``-3^b``. The factor-three move without its
+``-3^b`` is ``4 * 3^j``, or 1 when every digit wraps.
 
 Datapath and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -807,14 +889,24 @@ with bank 3 in step 2.
        ``sa``, ``t1 / 2`` in place of ``t1 / 4`` and ``k1 t2`` forced to 0,
        whose outputs 0, 1 and 4 are then ``y0``, ``y1`` and ``y2``
 
-Every unit has four register stages. An idle unit outputs zero, and the
-outputs of all units are merged by OR. The rounding offset ``2^(G+s-1)`` of
-the output step is added inside the units, which is exact because every
-output carries ``x0`` with weight one. The radix-3 and radix-5 units add
-``s`` to ``x0``, and when ``s`` is 0 they set bit 3 of their guard-scaled
-``x0`` terms. The radix-4 unit adds ``s`` to ``x0`` (and to ``x1`` in radix-2
-mode), and when ``s`` is 0 it sets bit 3 of every output. The output stage
-then only shifts by ``G + s`` and saturates.
+Every unit has four register stages and ends with the output step of its
+butterflies. The rounding offset ``2^(G+s-1)`` is added with ``x0``, which is
+exact because every output carries ``x0`` with weight one, and the last
+register takes the sum shifted by ``G + s`` and saturated to 18 bits. The
+radix-3 and radix-5 units add ``s`` to ``x0``, and when ``s`` is 0 they set
+bit 3 of their guard-scaled ``x0`` terms. The radix-4 unit adds ``s`` to
+``x0`` (and to ``x1`` in radix-2 mode) and sets no bit when ``s`` is 0,
+because its sums carry no guard bits and need no rounding then. An idle unit
+holds zero in its last register, so the results of the three units are merged
+by OR and the pass itself does no rounding. The first pass rounds in the
+radix-4 unit in the same way.
+
+The saturation is split between the last register and the logic in front of
+it. The negative limit and idle cycles clear the lower 17 bits of each value
+through the synchronous reset of the register, and the logic in front of each
+bit only adds the positive limit. The overflow flag of each value is a net of
+its own with the yosys attribute ``keep``, because synthesis otherwise copies
+the range check into every bit.
 
 The constant products of the radix-5 unit use a MULT18X18D and a table in
 place of shift-and-add. For a split ``K`` an input is ``v = h 2^K + l`` with
@@ -864,9 +956,10 @@ rows, one row's banks, and banks 0 and 1 of a radix-2 step each meet
 different RAMs. A dual final step of radix 3 has six results for five RAMs,
 and row 0 of its bank 3 is kept in a register, as in radix 2. The ``r`` rows
 of a group are written one a cycle from the cycle after its final step, at
-the group's addresses. The RAM read addresses and the bank selects of the
-next row are registered, so the write data passes one select between the RAMs
-and the work memory.
+the group's addresses. The source of each output RAM and the RAM that feeds
+each bank of the write-back are held one-hot in registers set one cycle ahead,
+so the data pass through one AND-OR on either side of the RAMs. A binary
+source select maps to about twice the logic.
 
 The first pass reads the input buffer, runs its radix-4 butterfly across the
 four banks of a word in the radix-4 unit, bypassing the twiddle stage, and
@@ -909,6 +1002,26 @@ its first write falls after the last write of the pass before it, which costs
 at most 13 cycles (a radix-5 pass followed by a first pass). A user's next
 pass starts only after every write of its previous pass.
 
+A queue entry holds the keep flag, the stream, the size index, the region base
+and the tag (25 bits). The size ``M / 4`` is looked up from the size index of
+the registered head one cycle before it is used, which is exact because the
+head register holds the same user in the two cycles before an admission. The
+first-pass span ``M / 4 + 11`` is added at the admission itself. The queue is
+built as four distributed RAMs of 16 entries, and the head register is split
+into four registers, one per RAM. Each of them is cleared by its synchronous
+reset unless its RAM holds the head, and the head is the OR of the four. The
+keep flag and the stream are read through a select, because a discard
+leaves the queue in the cycle it reaches the head. The region list is full
+when its write pointer equals its read pointer with the top bit inverted.
+
+The pass table gives the table select from the radix. The latency ``L`` of a
+user's next pass is kept as two thresholds, ``L + 6`` for the ready test and
+``L + 5`` for the span, and the ready test compares the five low bits of the
+busy count of the running group. A younger pass may run when
+``M_young / 4 <= busy_oldest + 17``. The pass takes ``M / 4`` only at its
+start, so the ``quarter`` port is driven from the size of the running group
+with no register of its own.
+
 Output sample ``n`` sits at the factor indices ``n v_f mod N_f``. After a user
 is admitted, the engine works out one output sample a cycle and writes its
 word address into the read-out table, in the field of its bank and the word
@@ -919,6 +1032,21 @@ gives each bank its address directly. Sample ``i`` of a beat comes from bank
 ``i v1 mod 4``, so samples 1 and 3 are swapped on the data side when ``v1`` is
 3 mod 4.
 
+A read-out starts with four preparation cycles, and the address table is read
+in the last of them, one cycle ahead of the beat. The beat counter therefore
+runs one ahead, and the read-out ends when it equals ``M / 4``. The data of a
+beat gets one more register stage, so ``result_valid``, ``result_first``,
+``result_last``, ``result_tag`` and ``result_data`` keep the timing that the
+latency model uses. The read ports of the group are taken in the cycle after
+the first table read and released when the last beat is fetched. The group has
+had no write for at least four cycles when its read-out starts, and the next
+user of the group writes it no sooner than six cycles after the read-out ends.
+Banks 0 and 2 are registered after the group select. Samples 1 and 3 have four
+candidate words each (bank 1 or 3 of either group), each candidate has its own
+register that is cleared by its synchronous reset unless the group and the
+swap choose it, and the sample is the OR of the four. The build of a table
+ends when the incremented word index equals ``M / 4``.
+
 Tables are built in order of admission, one user at a time. A user's table
 takes ``4 q + 2`` cycles with ``q = M / 4``, which is two cycles to fetch its
 size parameters and one cycle per sample. Its ``P`` passes hold the read port
@@ -928,11 +1056,12 @@ cycles against 62 cycles of table. Take the tables built back to back since
 the last table that started at its own admission. Their users were all
 admitted after that start, the read port serves one pass at a time, and
 their passes take longer than their tables, so each table is complete before
-the last pass of these users has released the read port. A user's read-out
-starts at least 22 cycles after its own last pass releases the read port (six
-cycles plus the pass latency) and after the read-outs of all older users, so
-every table is complete when its first beat is read. A simulation assertion
-fails if a read-out starts before its table is complete.
+the last pass of these users has released the read port. A user's table is
+first read at least 21 cycles after its own last pass releases the read port
+and after the read-outs of all older users, so every table is complete when
+its first beat is read. A simulation assertion fails if a table is not
+complete in the last preparation cycle. Others fail if a read-out fetches from
+a group during one of its writes or during a table write of its group.
 
 Engine handshakes
 ~~~~~~~~~~~~~~~~~
@@ -1515,16 +1644,20 @@ between packets. A symbol-end entry is queued for the latency measurement
 flag, or with both flags set, is dropped.
 
 Each lane writes every entry that it takes from its FIFO into two 16-entry
-distributed RAMs at its pulled position, one for the whole 48-bit word and
-one for the 17 header bits (stream, user, symbol and status). The pull
-register keeps only the flags, the top byte and the LLR word count of the
-entry. On the way into a slot the entry's start and end flags, its
+distributed RAMs at its pulled position, one for the whole 48-bit word and one
+for 16 header bits (the low two stream bits, user, symbol and status). The top
+bit of the stream number is kept in the slot registers beside the segment
+figures. The inspect read needs that bit only for an entry that is held in a
+slot, which is every entry whose view can lead to a grant, and a simulation
+assertion compares it with a full copy whenever the entry at inspect is held.
+The pull register keeps only the flags, the top byte and the LLR word count of
+the entry. On the way into a slot the entry's start and end flags, its
 readiness, its drop flag and its segment figures (last, length, rest and
 finish position) are written into registers of that slot, because they steer
 the reads and the arbiter views. The inspect and read positions are four bits
 wide, since the pulled position runs at most five entries ahead of the read
-position. The symbol-end queue of each lane and the queue of symbol starts
-are four-entry rings in distributed RAM.
+position. The symbol-end queue of each lane and the queue of symbol starts are
+four-entry rings in distributed RAM.
 
 Between packets the read position and the inspect position are equal, and the
 head entry is decoded through the inspect selects. An entry at inspect is
@@ -1567,6 +1700,14 @@ The carry of the deficit less the segment cost says whether the deficit
 covers the segment, so one subtraction gives both the stay decision and the
 spent deficit. The rest of a long packet is reduced by 64 with a four-bit
 decrement of its upper bits.
+
+A last segment has at most 61 words and ``write_ahead`` is always three past
+``write_position``. The finish position of a slot is therefore
+``write_ahead`` plus either the segment length or 61, which takes one sum.
+The step is registered with the pulled entry to keep the sum off the
+last-segment decode. The start age of a latency report and its limit come
+from one subtraction. The constant compares use a copy of the receiver's
+``below`` function.
 
 Latency measurement
 ~~~~~~~~~~~~~~~~~~~
@@ -2141,7 +2282,10 @@ four to six cells. Each unit is synthesized alone with ``synth_ecp5`` and
 placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at a target a
 third above its clock, and each table names the run that made it. The plan
 column holds the estimate of the architecture plan, and the before column the
-unit's RTL ahead of its area rework.
+unit's RTL ahead of its area rework. The receiver, the transmitter and the
+IDFT engine were reworked in two rounds, and their first rework column holds
+the result of the first round. The after column holds the RTL that this
+document describes.
 
 .. list-table:: Receiver and header parser, one instance, ``make rx-synth rx-pnr`` at 200 MHz
    :header-rows: 1
@@ -2149,39 +2293,48 @@ unit's RTL ahead of its area rework.
    * - Figure
      - Plan
      - Before
+     - First rework
      - After
    * - LUT4
      - 4,300
      - 4,883
      - 3,807
+     - 3,272
    * - TRELLIS_DPR16X4
      -
      - 92
      - 59
+     - 52
    * - TRELLIS_COMB
      -
      - 5,773
      - 4,499
+     - 3,810
    * - TRELLIS_FF
      -
      - 3,366
      - 2,792
+     - 2,694
    * - DP16KD
      - 8
+     - 4
      - 4
      - 4
    * - MULT18X18D
      - 0
      - 0
      - 0
-   * - Fmax, seeds 1 to 4
+     - 0
+   * - Fmax
      -
-     - 202.6, 202.2, 208.5, 200.0 MHz
-     - 201.5, 202.8, 210.2, 216.5 MHz
+     - 202.6, 202.2, 208.5, 200.0 MHz (seeds 1 to 4)
+     - 201.5, 202.8, 210.2, 216.5 MHz (seeds 1 to 4)
+     - 203.8, 200.8 MHz (seeds 1 and 2)
 
 The receiver keeps its user tables in distributed RAM and needs four of the
-plan's eight EBR. Its worst paths are the user end compare of a splitter
-stream and the overlap compare of the header rules.
+plan's eight EBR. It meets 200 MHz with little margin on seed 2, and seeds 3
+and 4 were not run. Its worst paths are the header entry rules and a user
+table read into the splitter.
 
 .. list-table:: IDFT engine, one of four, commands of ``make idft-synth idft-pnr`` at 120 MHz
    :header-rows: 1
@@ -2189,42 +2342,50 @@ stream and the overlap compare of the header rules.
    * - Figure
      - Plan
      - Before
+     - First rework
      - After
    * - LUT4
      - 6,000
      - 14,763
      - 9,297
+     - 8,526
    * - TRELLIS_DPR16X4
      -
      - 55
      - 138
+     - 128
    * - TRELLIS_COMB
      -
      - 16,075
      - 10,827
+     - 9,936
    * - TRELLIS_FF
      -
      - 11,172
      - 5,331
+     - 5,691
    * - DP16KD
      - 16
      - 20
+     - 29
      - 29
    * - MULT18X18D
      - 16
      - 16
      - 24
+     - 24
    * - Fmax, seeds 1 to 3
      -
      - 127.9, 120.2, 120.9 MHz
      - 122.6, 122.0, 121.1 MHz
+     - 122.2, 122.0, 126.1 MHz
 
-.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), ``synth_ecp5`` with the hierarchy kept
+.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), first round, ``synth_ecp5`` with the hierarchy kept
    :header-rows: 1
 
    * - Figure
      - Before
-     - After
+     - First rework
    * - LUT4
      - 3,982
      - 2,468
@@ -2238,48 +2399,87 @@ stream and the overlap compare of the header rules.
      - 20
      - 22
 
+.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), second round, ``synth_ecp5`` with the hierarchy kept and ROMs mapped to logic
+   :header-rows: 1
+
+   * - Figure
+     - First rework
+     - After
+   * - LUT4 (``idft_pass`` as a blackbox)
+     - 2,442
+     - 2,215
+   * - TRELLIS_DPR16X4
+     - 57
+     - 47
+   * - TRELLIS_FF
+     - 889
+     - 1,336
+   * - DP16KD
+     - 22
+     - 22
+
+The two control tables come from different runs, and the second maps ROMs to
+logic, so their shared column differs slightly in LUT4. Most of the added
+flip-flops of the second round are the candidate registers of the read-out
+(360) and the four head registers of the user queue.
+
+.. list-table:: Engine cycle figures, ``make idft-tb`` and ``make idft-dev-sim``
+   :header-rows: 1
+
+   * - Figure
+     - First rework
+     - After
+   * - ``make idft-tb``, 136 kept users
+     - 105,683 cycles
+     - 105,683 cycles
+   * - Worst legal mix, first close to last beat
+     - 4,055 cycles
+     - 4,055 cycles
+
 .. list-table:: Pass datapath (``idft_pass``, radix units included), ``make idft-synth idft-pnr`` at 120 MHz, seeds 1 and 2
    :header-rows: 1
 
    * - Figure
      - Before
+     - First rework
      - After
    * - LUT4
      - 10,913
      - 6,935
+     - 6,379
    * - TRELLIS_DPR16X4
      - 0
+     - 81
      - 81
    * - TRELLIS_COMB
      - 11,615
      - 7,931
+     - 7,347
    * - TRELLIS_FF
      - 9,465
      - 4,458
+     - 4,371
    * - DP16KD
      - 0
+     - 7
      - 7
    * - MULT18X18D
      - 16
      - 24
+     - 24
    * - Fmax, seeds 1 and 2
      - not run
      - 135.9, 122.8 MHz
+     - 152.0, 136.1 MHz
 
-The engine is about one and a half times its estimate. In the pass the output
-transposition takes about 1,670 LUT4, the input transposition about 1,050, the
-16 rounders about 450 and the twiddle saturation about 180, and most of the
-transposition cost is selects. The radix-5 unit holds about 1,230 cells, the
-radix-4 unit 730 and the radix-3 unit 560. The largest parts of the control
-are the read selects of the work groups and of the input buffer with the
-sample swap (about 490 cells), the placement with its size table (about 400),
-the pass and size tables (about 360), the region accounting (about 300) and
-the scheduler decision flags (about 200). The engine uses 13 EBR more than the
-plan, for the larger input buffer, the read-out table, the twiddle tables and
-the constant tables, and 8 MULT18X18D more for the radix-5 constant products.
-On seeds 1 and 2 the worst path ends in the write data of a write-back RAM of
-the pass, coming from a butterfly output through the merge, the rounding and
-the bank select.
+The engine is about one and a half times its estimate. It uses 13 EBR more
+than the plan, for the larger input buffer, the read-out table, the twiddle
+tables and the constant tables, and 8 MULT18X18D more for the radix-5
+constant products. Every worst path of the engine lies in the control, with
+about three quarters of its delay in routing. They run from the placement
+counters through the digit-reversed sum back into the counters (seed 1), from
+the pass number through the pass table into its register (seed 2) and from
+the queue head into the size lookup (seed 3).
 
 .. list-table:: Lane without its engine, one of four, ``make lane-timing`` at 120 MHz (stand-in engine), seeds 1 and 2
    :header-rows: 1
@@ -2414,28 +2614,35 @@ on seed 2 from a demapper product into the window fold.
    * - Figure
      - Plan
      - Before
+     - First rework
      - After
    * - LUT4
      - 2,600
      - 4,246
      - 2,876
+     - 2,735
    * - TRELLIS_DPR16X4
      -
      - 0
      - 90
+     - 86
    * - TRELLIS_COMB
      -
      - 4,672
      - 3,794
+     - 3,581
    * - TRELLIS_FF
      -
      - 3,278
      - 1,936
+     - 1,940
    * - DP16KD
      - 6
      - 0
      - 0
+     - 0
    * - MULT18X18D
+     - 0
      - 0
      - 0
      - 0
@@ -2443,12 +2650,13 @@ on seed 2 from a demapper product into the window fold.
      -
      - 197.3, 199.0, 181.9 MHz
      - 194.4, 189.4, 189.7 MHz
+     - 200.5, 188.0, 190.9 MHz
 
-The transmitter misses its 200 MHz target on every seed. Its worst paths are
-the read decision from the inspect position into the lane's read registers,
-the symbol-end rings into the latency sums and the arbiter's symbol
-comparison, with about three quarters of each delay in routing. The output
-FIFOs sit at the top level, so the transmitter itself needs no EBR.
+The transmitter meets its 200 MHz target on seed 1 only, so ``make
+txctrl-pnr``, which requires two of three seeds, fails. Its worst paths run
+from the symbol-end rings and the inspect position into the latency sums and
+the flag counts. The output FIFOs sit at the top level, so the transmitter
+itself needs no EBR.
 
 .. list-table:: Register bus, counters and trace, one instance, ``make txctrl-pnr`` at 67 MHz
    :header-rows: 1
@@ -2498,11 +2706,11 @@ FIFOs (512 x 50 bits) two each, which the plan does not count.
      - Plan
      - Device
    * - LUT4
-     - 73,574
+     - 69,814
      - 54,000
      - 83,640
    * - TRELLIS_COMB
-     - 84,925 without the register bus
+     - 80,459 without the register bus
      -
      - 83,640
    * - DP16KD
@@ -2520,8 +2728,8 @@ FIFOs (512 x 50 bits) two each, which the plan does not count.
 
 The sum takes the receiver, transmitter and register bus once and the engine
 and the lane four times, and adds the 12 EBR of the FIFOs. The LUT4 sum leaves
-out about 1,150 TRELLIS_DPR16X4. The TRELLIS_COMB sum of the units' own runs
-includes the lane's stand-in engine and is above the device, and every
+out about 1,100 TRELLIS_DPR16X4. The TRELLIS_COMB sum of the units' own runs
+includes the lane's stand-in engine and fills 96 % of the device, and every
 multiplier of the device is used. The last whole-design ``make synth`` ran on
 an earlier RTL and gave 121,120 LUT4, 157 DP16KD and 108 MULT18X18D. The
 whole design has not been placed and routed. The pins are seven single-ended

@@ -137,9 +137,12 @@ Unit benches
      - pass
    * - ``make rx-tb``
      - every lane record against ``split`` and every event count against
-       ``link_events``, pairs skewed over 8 bit times
-     - none recorded
-     - pass
+       ``link_events``, pairs skewed over 8 bit times, assertions on the CRC
+       steps and on the splitter's held user flags against full compares
+     - a broken copy of the RTL for each of the two assertions, and the
+       splitter's payload hold one stage later, run outside the make target
+     - pass, all caught, the payload hold by the user-flag assertion in the
+       ``traffic`` case
    * - ``make rx-tb-icarus``
      - one receiver case in Icarus, no unknown control output after reset
      - none recorded
@@ -212,10 +215,12 @@ Unit benches
        cases, per-cycle checks of the registered strobes, of a filled slot
        behind every segment word sent and of the inspect position, which
        equals the read position between packets on a lane with a filled slot,
-       and a FAIL line with its cause for a bench that cannot start, times out
-       or exits with an error
-     - one link fault
-     - pass, planted fault caught
+       the stream bit of every held entry at inspect against a full copy, and
+       a FAIL line with its cause for a bench that cannot start, times out or
+       exits with an error
+     - one link fault, and a broken copy of the RTL for the stream-bit
+       assertion, run outside the make target
+     - pass, both caught
    * - ``make txctrl-ctrl-tb``
      - SPI access to every register kind, events, interrupt, trace, resets in
        mid-frame, an access in the first cycle after a reset, a receiver
@@ -809,3 +814,7 @@ Not covered
   image takes about 12 minutes.
 * No plant row is checked by ``sim-common``, ``lint-rtl`` or ``make sim``
   yet.
+* The receiver's CRC register relies on the framer starting every read with a
+  header word, the splitter's held user flags on the header rules, and the
+  transmitter's stream bit on grants being made only for held entries. Each
+  is checked by a simulation assertion only, with no proof.
