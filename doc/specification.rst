@@ -1919,11 +1919,12 @@ entries the reader can still take, the head included.
 Each side registers its path into the block RAM. An accepted write is
 registered once before the memory, and the write's Gray pointer advances only
 with the registered write, so the reader never sees an entry before it is
-stored. The reader decodes each synchronized pointer into a register, and
+stored. Each side decodes the other's synchronized pointer in two registered
+halves, because the decode maps to a chain of one LUT4 per bit. The reader
 holds up to two entries ahead of ``rd_data``, one in the block RAM's read
 register and one in a fabric register, so ``rd_data`` and ``rd_valid`` come
 from flip-flops. The close leaves the write side two cycles after the state
-change and passes three flops on the read side, one more than the pointer,
+change and passes four flops on the read side, two more than the pointer,
 so the final pointer always arrives first.
 
 The transmitter holds
@@ -2009,7 +2010,7 @@ bound. The other routed bounds are not yet checked on the whole design.
    * - write clock
      - read clock, and back
      - ``async_fifo`` Gray pointers, close, acknowledge, read request
-     - two stages, three for the close
+     - two stages, four for the close
      - one period of the faster clock
      - 0.94 and 0.97 ns on the test FIFO
    * - ctrl_clk

@@ -25,10 +25,21 @@ module async_fifo #(
     return b ^ (b >> 1);
   endfunction
 
-  function automatic logic [A:0] from_gray(input logic [A:0] g);
+  // a gray pointer is decoded in two registered halves, because the decode
+  // maps to a chain of one LUT per bit
+  localparam int H = (A + 1) / 2;
+
+  function automatic logic [A:0] decode_upper(input logic [A:0] g);
+    logic [A:0] x;
+    x = g;
+    for (int i = A - 1; i >= H; i--) x[i] = x[i+1] ^ g[i];
+    return x;
+  endfunction
+
+  function automatic logic [A:0] decode_lower(input logic [A:0] x);
     logic [A:0] b;
-    b[A] = g[A];
-    for (int i = A - 1; i >= 0; i--) b[i] = b[i+1] ^ g[i];
+    b = x;
+    for (int i = H - 1; i >= 0; i--) b[i] = b[i+1] ^ x[i];
     return b;
   endfunction
 
@@ -47,6 +58,7 @@ module async_fifo #(
   logic [A:0] wr_gray_meta = '0, wr_gray_sync = '0;
   logic [A:0] pop_gray_meta = '0, pop_gray_sync = '0;
   logic [A:0] wr_seen = '0, pop_seen = '0;
+  logic [A:0] wr_half = '0, pop_half = '0;
 
   logic close_request;   // wr to rd
   logic rd_request;      // rd to wr
@@ -70,12 +82,14 @@ module async_fifo #(
     .clk(wr_clk), .rst_n(1'b1), .d(rd_ack), .q(ack_seen)
   );
 
-  // the decoded pointer is registered because the gray decode is a long
-  // chain. the extra cycle only makes the fifo look fuller
+  // the two decode cycles only make the fifo look fuller
   logic [A:0] wr_used;
   logic       wr_push;
 
-  always_ff @(posedge wr_clk) pop_seen <= from_gray(pop_gray_sync);
+  always_ff @(posedge wr_clk) begin
+    pop_half <= decode_upper(pop_gray_sync);
+    pop_seen <= decode_lower(pop_half);
+  end
 
   assign wr_used  = wr_bin - pop_seen;
   assign wr_open  = (wr_state == W_OPEN);
@@ -147,16 +161,19 @@ module async_fifo #(
     wr_gray_sync <= wr_gray_meta;
   end
 
-  // the close takes one stage more than the pointer synchronizer, to match the
-  // register on the decoded pointer below
-  sync_bit #(.STAGES(3)) close_sync (
+  // the close takes two stages more than the pointer synchronizer, to match
+  // the two decode registers below
+  sync_bit #(.STAGES(4)) close_sync (
     .clk(rd_clk), .rst_n(1'b1), .d(close_request), .q(close_seen)
   );
 
   logic       memory_valid, head_valid, fetch_enable, fetch, move, pop, drained;
   logic [WIDTH-1:0] memory_data;
 
-  always_ff @(posedge rd_clk) wr_seen <= from_gray(wr_gray_sync);
+  always_ff @(posedge rd_clk) begin
+    wr_half <= decode_upper(wr_gray_sync);
+    wr_seen <= decode_lower(wr_half);
+  end
 
   // two prefetch stages, the block RAM read and a fabric register, so the
   // reader never sees the block RAM's clock-to-output delay
