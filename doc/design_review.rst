@@ -5,7 +5,9 @@ The plan was worked through with concrete cases before any RTL was written.
 Each row below is a fault that a case showed, the fix now in the design, and
 the test or run that covers it. A row marked open has no covering test yet.
 The D rows come from a first pass over the plan and the R rows from a second
-pass over the requirements and the plan.
+pass over the requirements and the plan. The A rows come from the area rework
+of the units, which changed the lane's division, and were worked through with
+cases by the engineers who made the change.
 
 .. list-table::
    :header-rows: 1
@@ -116,10 +118,12 @@ pass over the requirements and the plan.
      - The input buffer and work memory need 16 to 20 EBR against 14 per
        engine.
      - moderate
-     - The engine is budgeted at 16 EBR for its memories, twiddles in logic.
-       The input buffer later grew to 6,144 samples (20 EBR per engine) after
-       the latency model found legal sequences that need 4,788.
-     - ``make synth`` utilization check (20 EBR per engine), ``make idft-dev-sim`` (no open held)
+     - The engine is budgeted at 16 EBR for its memories. The input buffer
+       later grew to 6,144 samples (20 EBR) after the latency model found
+       legal sequences that need 4,788, and the area rework (A1) moved the
+       twiddle tables, two constant tables and the read-out addresses into
+       block RAM, for 29 EBR per engine.
+     - ``make synth`` utilization check (29 EBR per engine), ``make idft-dev-sim`` (no open held)
    * - R1
      - Symbol n ends with one 1,200-sample user per stream, so all eight end
        markers are written just before the next sync, which is corrupted. A
@@ -169,3 +173,24 @@ pass over the requirements and the plan.
      - Output-affecting limits are captured when a header is accepted and
        travel with the symbol start record to every lane.
      - ``clip_switch`` case in ``make sim``
+   * - A1
+     - The whole image packs into 121,786 logic cells against the device's
+       83,640 (146 %), so no placement exists.
+     - critical
+     - Every unit reworked for area: twiddle tables whole in block RAM,
+       transpositions in distributed RAM, queues, lists and tables in RAM, no
+       read-before-write logic on block RAMs, the demapper's packer and CRC on
+       30-bit chunks, and one divider per lane pair (A2). At c9d4201 the image packs into 79,306 cells (95 %) and
+       places, and its routing and timing are open.
+     - ``make pack``, ``make pnr`` (``runs/pnr``)
+   * - A2
+     - Two lanes share one divider in series with their demappers. With the
+       worst mix on one lane (14 x 12 + 60 + 972 per stream, QPSK) and 32
+       users of 48 on the other, a demapper needs 4,947 of the 4,320 cycles
+       of a symbol.
+     - serious
+     - Each lane divides a kept user as soon as its sums are complete, ahead
+       of its demapper, and one result waits in the divider. The worst mix
+       then needs 4,060 cycles, and a request waits at most 33 cycles.
+     - ``make lane-dev`` (``tb_lane_pair``, ``pair_demapper_time.py``),
+       ``make sim``

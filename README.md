@@ -36,8 +36,9 @@ It checks the pinout against the Trellis database, lints the RTL, runs the
 model tests, the unit benches and the short top-level cases in Verilator,
 synthesizes the whole design with `synth_ecp5` and packs it for the device.
 It needs yosys with `read_slang`, nextpnr-ecp5, Verilator 5, g++ and Python 3
-with numpy and pytest. `.ci/run` installs what is missing and took 984 s from a
-clean clone on 15 cores at 83d7b1a.
+with numpy and pytest. `.ci/run` installs what is missing and took 1,273 s
+from a clean clone on 15 cores at d1563cf, with other runs sharing the
+machine.
 
 Runs outside CI:
 
@@ -47,6 +48,7 @@ Runs outside CI:
 | `make sim-faults` | 1 ms transmit reset and late-bank start cases |
 | `make pnr SEED=1 PLACER=static` | full-size place and route, fails on any missed clock |
 | `make pnr-seeds` | the committed seed and three others |
+| `make pnr-trial` | place and route with `TRIAL_EMPTY` instances emptied (default `lanes[3].lane`) |
 | `make full` | every result above from committed files |
 | `python3 tools/latency_model.py` | throughput and latency search (record in `runs/latency`) |
 | `python3 tools/accuracy_run.py` | estimator accuracy (record in `runs/accuracy`) |
@@ -56,56 +58,82 @@ is keyed on the content of its inputs.
 
 ## Status
 
-Figures below come from commit 384807c unless a row names another run. The
-full records are in `runs/`.
+Figures below come from commit 1f9c836, whose RTL differs from that of
+c9d4201 only in the async FIFO's pointer decode, unless a row names another
+run. The full records are in `runs/`.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
 | Every LLR and report bit-exact to the model | 316 of 316 packets at full load, every CI case exact | `make sim-full` (`runs/sim_full`), `make sim` |
-| Last LLR within 100 us of symbol end | 67.51 us worst at full load, 68.54 us worst in the model's search | `runs/sim_full`, `runs/latency` |
+| Last LLR within 100 us of symbol end | 67.32 us worst at full load, 68.75 us worst in the model's search | `runs/sim_full`, `runs/latency` |
 | No sample dropped at full load | 0 overflows and 0 lost users at full load; the two constructed buffer cases peak at 4,788 of 6,144 samples | `make sim-full`, `make idft-dev-sim` |
 | Clock or framing loss flagged, resumed without a host | clock stop and missed sync cases decode the next good header | `make sim` (`ci`, `sync_miss`) |
-| Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f | `runs/accuracy` |
+| Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 20 bad LPFs fail | `make check-pins` |
-| MULT18X18D within 156 | 108 | `make synth` (`runs/synth`) |
-| DP16KD within 208 | 153 | `make synth` |
-| Planted faults caught | 6 of 6 rows | `make plants` |
+| MULT18X18D within 156 | 154 | `make synth` (`runs/synth`) |
+| DP16KD within 208 | 199 | `make synth` |
+| Planted faults caught | 7 of 8 rows caught, 1 shown equivalent | `make plants` |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Image fits the device | 121,786 TRELLIS_COMB after pack against 83,640 (146 %) | IDFT engine 16,075 cells and lane back end 11,472 against estimates of 6,000 and 5,200 (`runs/synth`, `runs/idft_ooc`) |
-| Full-size place and route on four seeds | not placed | the image does not fit (`runs/pnr`) |
-| Transmitter alone at 200 MHz on two seeds | 197.3, 199.0, 181.9 MHz | routing of the arbitration view (specification, Resources) |
-| Release runs | not run | coverage, netlist smoke test, four-state run of the whole image, `ecppack`, crossing bounds on the routed image all need a placed image |
+| Image fits the device with room to route | 79,306 TRELLIS_COMB after pack against 83,640 (95 %), from 121,786 (146 %) at 384807c | every unit is above its plan estimate (`runs/synth`, specification, Resources) |
+| Full-size place and route on four seeds | seed 1 at c9d4201 places legally (first time), routing unfinished; placement estimates core_clk 52.3, rx_sclk 107.4, tx_sclk 111.3 MHz | 95 % of the logic in use, each lane spread over the die (`runs/pnr`) |
+| core_clk, rx_sclk and tx_sclk met on the full device | trial with one lane emptied at 6caebc4 (93 % of the logic), routed: 77.5, 156.8 and 137.4 MHz against 90, 150 and 150, no hold violation | routing across the die, a FIFO pointer decode since split (`runs/pnr`) |
+| Transmitter alone at 200 MHz on two seeds | 200.5, 188.0, 190.9 MHz | read decision and symbol-order paths, three quarters routing |
+| Release runs | not run | coverage, netlist smoke test, four-state run of the whole image, `ecppack`, crossing bounds on the routed image all need a routed image |
 
 ### Known issues
 
-- The image does not fit the device's logic (see Open). Synthesis and pack
-  report the LUT overflow as a listed miss and fail once it fits while still
-  listed. The plan's per-unit LUT estimates are exceeded by the IDFT engine
-  (2.7 times), the lane back end (1.9 times) and the transmitter (1.6 times).
-- Full-size place and route has not completed, so no clock, hold or
+- The image packs into 95 % of the device's logic cells and places, but its
+  routing did not finish in the time of this record. A trial with one lane
+  emptied (93 %) routed in 94 minutes and missed core_clk by 14 % and
+  tx_sclk by 8 %, so the whole image needs more area taken out, and a
+  floorplan, before it can close timing. Every unit is
+  above the plan's estimate, the IDFT pass datapath most (6,703 cells against
+  a budget of 5,500, `make idft-budget` fails), then the engine control (2,197
+  against 2,000), the demapper and writer (2,096 against 1,800) and the
+  transmitter (3,581 against 2,600).
+- Block RAMs (199 of 208) and multipliers (154 of 156) are nearly all used,
+  so a later change such as pi/2-BPSK has almost no room for either.
+- Full-size place and route has not finished routing, so no clock, hold or
   crossing bound has been checked on the routed image. The crossing bounds
   were checked on the phy test top only (`make pnr-pins`), including the
-  1.4 ns bound of the retimed edge-clock STOP release.
+  1.4 ns bound of the retimed edge-clock STOP release. The paths from one
+  lane through the shared divider to the other lane of its pair are not
+  timed anywhere yet.
 - The STOP retiming that keeps both banks of a link on one edge assumes that
   ECLKSYNCB samples STOP on the falling edge, which is not published. A
   late output bank, forced in the simulation model, loses the output link
   until a device reset and no register shows it (`make sim-faults`).
-- The IDFT engine passes 120 MHz alone by less than 1 MHz on two of three
-  seeds. Its hold time was not reported.
-- The demapper has 29 cycles of margin per symbol in the model's worst mix
-  (4,291 of 4,320, QPSK with 14 x 12 + 60 + 972 on both streams), and the
-  engine's sustained time (4,202 of 4,320) is set by a mix of many users of
-  24 and 72 that has not run on the engine bench. The latency model is fitted
-  to six measured sizes and misses the last DR11 symbol of the full-load case
-  by 1.9 us for a cause not yet found.
-- The IDFT engine's worst legal mix takes 4,082 of 4,320 cycles per symbol,
-  and its input buffer uses 20 EBR per engine, four more than planned.
+- The transmitter misses 200 MHz alone on two of three seeds (200.5, 188.0,
+  190.9 MHz), so `make txctrl-pnr` fails. The receiver passes 200 MHz by 0.8 MHz on one
+  of two seeds, seeds 3 and 4 not run. Hold was not reported for any
+  unit alone.
+- The latency model gives every divider request the worst wait for the other
+  lane of its pair and leaves out the one result the look-ahead can hold,
+  which the two-lane cycle model covers (4,060 of 4,320 cycles for the worst
+  mix). The engine's sustained time (4,172 of 4,320) is set by a mix of many
+  users of 24 that has not run on the engine bench, and the model was not
+  compared with the full-load simulation again after the rework.
+- The IDFT engine's worst legal mix takes 4,055 of 4,320 cycles per symbol,
+  and each engine uses 29 EBR against the plan's 16.
+- Several savings rest on conditions checked by simulation assertions only:
+  the receiver's header parity scheme (header words on consecutive cycles),
+  the splitter's held flag and user counts, the transmitter granting only
+  entries held in a slot, the estimator's deferred sum write (at most two
+  interleaved users of at least three beats), and block RAMs marked
+  `no_rw_check`, which are never read in the cycle their word is written.
+  Some depend on yosys behaviour (a `keep` attribute, clears mapped to the
+  flip-flops' synchronous reset), and equal forms of one select moved the
+  pass datapath by up to 1,500 LUT4.
+- `model/link_out.py` has no limit on the symbol ends waiting in a lane,
+  where the transmitter holds at most four, so a lane five symbols ahead with
+  packets behind its fifth symbol end would differ from the model. No case
+  builds it.
 - A core soft reset drops the user lists of the symbols in flight without
   sending lost packets for them. Rx and tx resets report their cut users.
 - `RX_DELAY` of the forwarded clock (0x0070) has no effect, because that
@@ -113,14 +141,11 @@ full records are in `runs/`.
 - Overflow events not yet copied into ctrl_clk when the control domain is
   reset are lost. The count widths rest on a worked bound of about 110 ns
   between copies, with simulation-only assertions that no sum wraps.
-- The lane's divider does not overlap the previous user's demapping, so a
-  kept user costs M + 55 demapper cycles (up to 4,035 of 4,320 per symbol).
-- The receiver meets 200 MHz alone with no margin on one of four seeds
-  (200.0 MHz).
+- Icarus 13 cannot parse `idft_tables.svh` or the engine, so the four-state
+  run of the whole image needs another route.
 - `make plants` draws no line of `flow/synth.sh` or of the nextpnr commands,
   because only synthesis sees them, and plants nothing in `rtl/idft`,
-  `rtl/lane` or `rtl/top`. `tb/txctrl_dev/run_tx.py` stops with a traceback instead of a
-  FAIL summary when the bench binary itself fails.
+  `rtl/lane` or `rtl/top`.
 - The committed top-level cases go stale whenever a model changes; `make
   top-cases` rewrites them and `make sim` fails while they are stale.
 - `.ci/run` installs Debian packages only for tools that are missing from
