@@ -32,11 +32,10 @@ $(LINT_DIR)/done-$(LINT_KEY):
 	touch $@
 
 # synthesis
-# the packed image still needs more logic cells than the device has (README,
-# known issues); synthesis counts fit, so only the pack check lists the miss,
-# and it fails once the cells fit while listed
+# a resource over the device can be listed here while the README lists it as
+# a known issue; the check then reports it and fails once it fits
 SYNTH_KNOWN_MISSES ?=
-PACK_KNOWN_MISSES ?= TRELLIS_COMB
+PACK_KNOWN_MISSES ?=
 SYNTH_DIR ?= $(FLOW_DIR)/synth
 SYNTH_OPTIONS ?=
 SYNTH_KEY := $(call content_key,$(FILES_F) $(RTL_SOURCES) $(RTL_TREE) flow/synth.sh flow/utilization.py flow/known_miss.py,$(FLOW_TOP) $(SYNTH_OPTIONS) $(SYNTH_KNOWN_MISSES) $(YOSYS_VERSION))

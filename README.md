@@ -36,8 +36,8 @@ It checks the pinout against the Trellis database, lints the RTL, runs the
 model tests, the unit benches and the short top-level cases in Verilator,
 synthesizes the whole design with `synth_ecp5` and packs it for the device.
 It needs yosys with `read_slang`, nextpnr-ecp5, Verilator 5, g++ and Python 3
-with numpy and pytest. `.ci/run` installs what is missing and took 1,273 s
-from a clean clone on 15 cores at d1563cf, with other runs sharing the
+with numpy and pytest. `.ci/run` installs what is missing and took 1,090 s
+from a clean clone on 15 cores at 1f9c836, with other runs sharing the
 machine.
 
 Runs outside CI:
@@ -73,6 +73,7 @@ run. The full records are in `runs/`.
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 20 bad LPFs fail | `make check-pins` |
 | MULT18X18D within 156 | 154 | `make synth` (`runs/synth`) |
+| Logic cells within the device after pack | 79,254 of 83,640 (94.8 %) | `make pack` |
 | DP16KD within 208 | 199 | `make synth` |
 | Planted faults caught | 7 of 8 rows caught, 1 shown equivalent | `make plants` |
 
@@ -80,7 +81,7 @@ run. The full records are in `runs/`.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Image fits the device with room to route | 79,306 TRELLIS_COMB after pack against 83,640 (95 %), from 121,786 (146 %) at 384807c | every unit is above its plan estimate (`runs/synth`, specification, Resources) |
+| Image leaves room to route | 79,254 TRELLIS_COMB after pack against 83,640 (95 %), from 121,786 (146 %) at 384807c | every unit is above its plan estimate (`runs/synth`, specification, Resources) |
 | Full-size place and route on four seeds | seed 1 at c9d4201 places legally (first time), routing unfinished; placement estimates core_clk 52.3, rx_sclk 107.4, tx_sclk 111.3 MHz | 95 % of the logic in use, each lane spread over the die (`runs/pnr`) |
 | core_clk, rx_sclk and tx_sclk met on the full device | trial with one lane emptied at 6caebc4 (93 % of the logic), routed: 77.5, 156.8 and 137.4 MHz against 90, 150 and 150, no hold violation | routing across the die, a FIFO pointer decode since split (`runs/pnr`) |
 | Transmitter alone at 200 MHz on two seeds | 200.5, 188.0, 190.9 MHz | read decision and symbol-order paths, three quarters routing |
