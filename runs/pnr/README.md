@@ -48,6 +48,9 @@ Info: Max frequency for clock             '$glbnet$ctrl_clk': 118.74 MHz (PASS a
 
 Routing had not finished when this record was written, so no routed clock,
 hold or crossing figure and no placement picture exist for the whole image.
+Router2 was stopped at its 14th iteration, with its overused wires rising
+again from 41,877 to 56,054. Router1 had 173,448 of 334,109 arcs left after 1,300 s of
+routing, where the trial's router1 took about 3,800 s in all.
 
 ## Trial with one lane emptied, 6caebc4
 
