@@ -36,8 +36,8 @@ It checks the pinout against the Trellis database, lints the RTL, runs the
 model tests, the unit benches and the short top-level cases in Verilator,
 synthesizes the whole design with `synth_ecp5` and packs it for the device.
 It needs yosys with `read_slang`, nextpnr-ecp5, Verilator 5, g++ and Python 3
-with numpy and pytest. `.ci/run` installs what is missing and took 1,090 s
-from a clean clone on 15 cores at 1f9c836, with other runs sharing the
+with numpy and pytest. `.ci/run` installs what is missing and took 1,111 s
+from a clean clone on 15 cores at 7122978, with other runs sharing the
 machine.
 
 Runs outside CI:
