@@ -14,6 +14,19 @@ Info: Max frequency for clock '$glbnet$tx_sclk': 160.00 MHz (PASS at 150.01 MHz)
 """
 HOLD_LOG = GOOD_LOG + "Warning: Hold/min time violation for path 'a' -> 'b': -0.12 ns\n"
 
+STOP_LINES = """Info: Max delay posedge $glbnet$rx_clk$TRELLIS_IO_IN -> <async>                             : 1.12 ns
+Info: Max delay posedge $glbnet$tx_eclk              -> <async>                             : 1.25 ns
+Info: Max delay posedge tx_eclk90                    -> <async>                             : 1.30 ns
+"""
+ROUTED = "Info: Routing complete.\n"
+FIFO_LINE = "Info: Max delay posedge $glbnet$rx_sclk              -> posedge $glbnet$core_clk            : %s ns\n"
+CROSS_GOOD = ROUTED + STOP_LINES + FIFO_LINE % "1.41"
+CROSS_SLOW_STOP = ROUTED + STOP_LINES.replace("1.25", "5.10") + FIFO_LINE % "1.41"
+CROSS_SLOW_FIFO = ROUTED + STOP_LINES + FIFO_LINE % "7.02"
+CROSS_NO_STOP = ROUTED + FIFO_LINE % "1.41"
+CROSS_UNKNOWN = CROSS_GOOD + "Info: Max delay posedge $glbnet$spare_clk -> posedge $glbnet$core_clk : 1.00 ns\n"
+CROSS_GARBLED = CROSS_GOOD + "Info: Max delay posedge $glbnet$rx_sclk -> 1.00 ns\n"
+
 
 def write(folder, name, content):
     path = os.path.join(folder, name)
@@ -67,6 +80,14 @@ def main():
         ("expected clock absent", 1, "timing.py",
          ["missing.json", write(folder, "good2.log", GOOD_LOG), "--expect", "rx_sclk"]),
         ("empty log", 1, "timing.py", ["missing.json", write(folder, "empty.log", "")]),
+        ("crossings within bounds", 0, "crossings.py", [write(folder, "cross-good.log", CROSS_GOOD)]),
+        ("STOP route over 1.4 ns", 1, "crossings.py", [write(folder, "cross-stop.log", CROSS_SLOW_STOP)]),
+        ("FIFO pointer over a period", 1, "crossings.py", [write(folder, "cross-fifo.log", CROSS_SLOW_FIFO)]),
+        ("STOP paths absent", 1, "crossings.py", [write(folder, "cross-nostop.log", CROSS_NO_STOP)]),
+        ("crossing not in the table", 1, "crossings.py", [write(folder, "cross-unknown.log", CROSS_UNKNOWN)]),
+        ("unparsed delay line", 1, "crossings.py", [write(folder, "cross-garbled.log", CROSS_GARBLED)]),
+        ("routing not finished", 1, "crossings.py",
+         [write(folder, "cross-unrouted.log", CROSS_GOOD.replace(ROUTED, ""))]),
         ("nothing placed", 1, "placement.py",
          [write(folder, "routed.json", {"modules": {"top": {"cells": {}}}}),
           os.path.join(folder, "placement.png")]),

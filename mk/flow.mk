@@ -76,11 +76,11 @@ $(PACK_STAMP): | $(SYNTH_STAMP)
 
 # place and route
 SEED ?= 1
-PLACER ?= heap
+PLACER ?= static
 PNR_OPTIONS ?=
 TIMED_CLOCKS ?= core_clk ctrl_clk rx_sclk tx_sclk
 PNR_DIR := $(FLOW_DIR)/pnr-$(PLACER)-seed$(SEED)
-PNR_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py,$(SYNTH_KEY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(TIMED_CLOCKS) $(NEXTPNR_VERSION))
+PNR_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py flow/preplace.py flow/crossings.py,$(SYNTH_KEY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(TIMED_CLOCKS) $(NEXTPNR_VERSION))
 PNR_STAMP := $(PNR_DIR)/done-$(PNR_KEY)
 
 pnr: $(PNR_STAMP)
@@ -91,12 +91,13 @@ $(PNR_STAMP): | $(SYNTH_STAMP)
 	@mkdir -p $(@D) && rm -f $(@D)/done-* $(@D)/report.json $(@D)/routed.json $(@D)/placement.*
 	@start=$$(date +%s); status=0; \
 	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
-	  --seed $(SEED) --placer $(PLACER) $(PNR_OPTIONS) --report $(@D)/report.json \
+	  --seed $(SEED) --placer $(PLACER) --pre-place flow/preplace.py $(PNR_OPTIONS) --report $(@D)/report.json \
 	  --write $(@D)/routed.json -l $(@D)/pnr.log -q || status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
 	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
 	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \
-	[ $$status -eq 0 ] || cat $(@D)/timing.txt; \
+	$(PYTHON) flow/crossings.py $(@D)/pnr.log > $(@D)/crossings.txt || status=1; \
+	[ $$status -eq 0 ] || cat $(@D)/timing.txt $(@D)/crossings.txt; \
 	if [ -f $(@D)/routed.json ]; then \
 	  $(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt \
 	    && test $$(stat -c %s $(@D)/placement.png) -lt 204800 || status=1; \
@@ -121,7 +122,7 @@ pnr-seeds:
 TRIAL_EMPTY ?= lanes[3].lane
 TRIAL_SYNTH_DIR := $(FLOW_DIR)/trial-synth
 TRIAL_PNR_DIR := $(FLOW_DIR)/trial-pnr-$(PLACER)-seed$(SEED)
-TRIAL_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py,$(SYNTH_KEY) $(TRIAL_EMPTY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
+TRIAL_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py flow/preplace.py flow/crossings.py,$(SYNTH_KEY) $(TRIAL_EMPTY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
 
 pnr-trial: $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY)
 	@cat $(TRIAL_PNR_DIR)/timing.txt
@@ -134,15 +135,16 @@ $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY):
 	  --top $(FLOW_TOP) > $(TRIAL_SYNTH_DIR)/utilization.txt || { cat $(TRIAL_SYNTH_DIR)/utilization.txt; exit 1; }
 	@start=$$(date +%s); status=0; \
 	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(TRIAL_SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
-	  --seed $(SEED) --placer $(PLACER) $(PNR_OPTIONS) --report $(@D)/report.json \
+	  --seed $(SEED) --placer $(PLACER) --pre-place flow/preplace.py $(PNR_OPTIONS) --report $(@D)/report.json \
 	  --write $(@D)/routed.json -l $(@D)/pnr.log -q || status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
 	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
 	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \
+	$(PYTHON) flow/crossings.py $(@D)/pnr.log > $(@D)/crossings.txt || status=1; \
 	if [ -f $(@D)/routed.json ]; then \
 	  $(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt || status=1; \
 	fi; \
-	if [ $$status -ne 0 ]; then cat $(@D)/timing.txt; echo "trial place and route failed, log in $(@D)/pnr.log"; exit 1; fi
+	if [ $$status -ne 0 ]; then cat $(@D)/timing.txt $(@D)/crossings.txt; echo "trial place and route failed, log in $(@D)/pnr.log"; exit 1; fi
 	touch $@
 
 # every parser must reject a bad report once
