@@ -211,21 +211,15 @@ module lane_demapper
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state          <= IDLE;
-            entry          <= '0;
             estimate_valid <= 1'b0;
             header_loaded  <= 1'b0;
-            issued         <= '0;
-            twelves        <= '0;
-            beat           <= '0;
         end else begin
             unique case (state)
                 IDLE: begin
                     estimate_valid <= 1'b0;
                     header_loaded  <= 1'b0;
-                    if (head_valid) begin
-                        entry <= head_entry;
+                    if (head_valid)
                         state <= ENTRY;
-                    end
                 end
                 ENTRY: begin
                     if (load_chunk)
@@ -247,25 +241,8 @@ module lane_demapper
                     end
                 end
                 SETUP: if (room) state <= REPORT;
-                REPORT: begin
-                    if (room) begin
-                        issued  <= '0;
-                        twelves <= entry.size12;
-                        beat    <= entry.base;
-                        state   <= estimate_valid ? STREAM : CHECKSUM;
-                    end
-                end
-                STREAM: begin
-                    if (issue) begin
-                        issued <= issued == 4'd11 ? 4'd0 : issued + 4'd1;
-                        if (issued == 4'd11)
-                            twelves <= twelves - 7'd1;
-                        if (issued[1:0] == 2'd3)
-                            beat <= beat == 11'(BUFFER_BEATS - 1) ? '0 : beat + 11'd1;
-                        if (last_sample)
-                            state <= DRAIN;
-                    end
-                end
+                REPORT: if (room) state <= estimate_valid ? STREAM : CHECKSUM;
+                STREAM: if (issue && last_sample) state <= DRAIN;
                 DRAIN: begin
                     if (load_chunk)
                         state <= PAD;
@@ -276,6 +253,23 @@ module lane_demapper
                 RELEASE: state <= IDLE;
                 default: state <= IDLE;
             endcase
+        end
+    end
+
+    // entry and sample counters, loaded before use
+    always_ff @(posedge clk) begin
+        if (state == IDLE && head_valid)
+            entry <= head_entry;
+        if (state == REPORT && room) begin
+            issued  <= '0;
+            twelves <= entry.size12;
+            beat    <= entry.base;
+        end else if (issue) begin
+            issued <= issued == 4'd11 ? 4'd0 : issued + 4'd1;
+            if (issued == 4'd11)
+                twelves <= twelves - 7'd1;
+            if (issued[1:0] == 2'd3)
+                beat <= beat == 11'(BUFFER_BEATS - 1) ? '0 : beat + 11'd1;
         end
     end
 
@@ -291,7 +285,7 @@ module lane_demapper
     logic [15:0]        factor_high;
     logic [1:0]         window;
     logic signed [24:0] gain_less;
-    logic signed [27:0] gain6_less;
+    logic signed [26:0] gain3_less;
     logic               factor_load;
 
     logic signed [17:0] sample [2];
@@ -305,7 +299,7 @@ module lane_demapper
         if (state == SETUP) begin
             window     <= shift_word[17:16];
             factor_low <= {shift_word[15:0] == '0, shift_word[15:0]};
-            gain6_less <= signed'(28'(gain) << 2) + 28'(signed'({gain_less, 1'b1}));
+            gain3_less <= signed'(27'({gain, 1'b0})) + 27'(gain_less);
             pad_user   <= estimate_valid && entry.modulation != 2'd1 && entry.size12[0];
         end else if (factor_load) begin
             factor_low  <= product_low[0][16:0];
@@ -340,7 +334,7 @@ module lane_demapper
     // The window of y c 2^s is folded to T = t XOR sign, so a = (T + 1) >> 1 and every
     // distance a - kG is (T - (2kG - 1)) >> 1, one adder each. Above the limit T is set
     // to 2^25 - 2, which gives a = 2^24 - 1.
-    logic [25:0] folded5 [2];
+    logic [24:0] folded5 [2];
     logic        negative5 [2];
     always_ff @(posedge clk) begin
         for (int d = 0; d < 2; d++) begin
@@ -367,9 +361,9 @@ module lane_demapper
             scaled = scaled ^ {27{whole[50]}};
             negative5[d] <= whole[50];
             if (overflow || scaled[25] || scaled[24:0] == '1)
-                folded5[d] <= 26'h1FF_FFFE;
+                folded5[d] <= 25'h1FF_FFFE;
             else
-                folded5[d] <= scaled[25:0];
+                folded5[d] <= scaled[24:0];
         end
     end
 
@@ -383,14 +377,14 @@ module lane_demapper
             logic signed [28:0] twice [3];
             twice[0] = signed'(29'(folded5[d])) - 29'(signed'({gain_less, 2'b11}));
             twice[1] = signed'(29'(folded5[d])) - 29'(signed'({gain_less, 3'b111}));
-            twice[2] = signed'(29'(folded5[d])) - 29'(signed'({gain6_less, 1'b1}));
+            twice[2] = signed'(29'(folded5[d])) - 29'(signed'({gain3_less, 2'b11}));
             for (int m = 0; m < 3; m++) begin
                 above6[d][m]    <= !twice[m][28];
-                exact6[d][m]    <= twice[m][28:11] == '0 || twice[m][28:11] == '1;
+                exact6[d][m]    <= (twice[m][28:12] ^ twice[m][27:11]) == '0;
                 distance6[d][m] <= twice[m][11:1];
             end
             small6[d]    <= folded5[d][10:0];
-            big6[d]      <= folded5[d][25:11] != '0 || folded5[d][10:0] == '1;
+            big6[d]      <= folded5[d][24:11] != '0 || folded5[d][10:0] == '1;
             negative6[d] <= negative5[d];
         end
     end
@@ -418,14 +412,17 @@ module lane_demapper
             low7[d][0]    <= big6[d] && negative6[d];
 
             // second bit, negated
-            if (qam16) begin
-                term7[d][1] <= 13'(distance6[d][0]);
-                cut = !exact6[d][0];
-            end else begin
-                term7[d][1] <= 13'(distance6[d][1]) + (!above6[d][0] ? 13'(distance6[d][0])
-                                                      : above6[d][2] ? 13'(distance6[d][2]) : 13'sd0);
-                cut = !exact6[d][1] || (!above6[d][0] && !exact6[d][0]) || (above6[d][2] && !exact6[d][2]);
+            begin
+                logic signed [10:0] near, far;
+                near = qam16 ? distance6[d][0] : distance6[d][1];
+                far  = qam16 || (above6[d][0] && !above6[d][2]) ? 11'sd0
+                     : !above6[d][0] ? distance6[d][0] : distance6[d][2];
+                term7[d][1] <= 13'(near) + 13'(far);
             end
+            if (qam16)
+                cut = !exact6[d][0];
+            else
+                cut = !exact6[d][1] || (!above6[d][0] && !exact6[d][0]) || (above6[d][2] && !exact6[d][2]);
             negate7[d][1] <= 1'b1;
             high7[d][1]   <= cut && !(qam16 ? above6[d][0] : above6[d][1]);
             low7[d][1]    <= cut && (qam16 ? above6[d][0] : above6[d][1]);
@@ -477,25 +474,27 @@ module lane_demapper
     assign sample20 = {sample10, llr8[0][1], llr8[1][1]};
     assign sample30 = {sample20, llr8[0][2], llr8[1][2]};
 
-    logic [19:0] hold;
+    // A chunk is assembled in place: QPSK shifts in one sample at a time, 16QAM keeps the
+    // low half of its middle sample aside for the third chunk.
+    logic [9:0]  rest;
     logic [1:0]  phase;
-    logic        group_valid;
+    logic        group_valid, shift_in;
     logic [29:0] group;
+    logic        chunk_valid, chunk_checksum, chunk_end;
+    logic [29:0] chunk;
     always_comb begin
+        shift_in = entry.modulation == 2'd0 || phase == 2'd1;
         unique case (entry.modulation)
-            2'd0: begin
-                group_valid = phase == 2'd2;
-                group       = {hold, sample10};
-            end
-            2'd1: begin
-                group_valid = phase != 2'd0;
-                group       = phase == 2'd1 ? {hold, sample20[19:10]} : {hold[9:0], sample20};
-            end
-            default: begin
-                group_valid = 1'b1;
-                group       = sample30;
-            end
+            2'd0:    group_valid = phase == 2'd2;
+            2'd1:    group_valid = phase != 2'd0;
+            default: group_valid = 1'b1;
         endcase
+        if (entry.modulation[1])
+            group = sample30;
+        else if (shift_in)
+            group = {chunk[19:0], sample10};
+        else
+            group = {rest, sample20};
     end
 
     always_ff @(posedge clk) begin
@@ -503,15 +502,15 @@ module lane_demapper
             phase <= '0;
         else if (flight[DEPTH-1])
             phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
-        if (flight[DEPTH-1]) begin
-            hold[9:0]   <= entry.modulation == 2'd0 ? sample10 : sample20[9:0];
-            hold[19:10] <= entry.modulation == 2'd0 ? hold[9:0] : sample20[19:10];
-        end
+        if (flight[DEPTH-1])
+            rest <= sample20[9:0];
+        if (load_chunk)
+            chunk <= load_data;
+        else if (flight[DEPTH-1])
+            chunk <= group;
     end
 
     // chunk stage
-    logic        chunk_valid, chunk_checksum, chunk_end;
-    logic [29:0] chunk;
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             chunk_valid    <= 1'b0;
@@ -523,8 +522,6 @@ module lane_demapper
             chunk_end      <= load_end;
         end
     end
-    always_ff @(posedge clk)
-        chunk <= load_chunk ? load_data : group;
 
     // The packer takes a half word from the pending bits and each chunk, two when they fill
     // 48 bits, and pairs the halves into words.

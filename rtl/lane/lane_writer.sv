@@ -27,13 +27,17 @@ module lane_writer (
     logic [2:0]  sending;
 
     // The count runs from 123 down to 28 over the lost header and report, so the cut
-    // header bits sit at counts 123 to 96 and are picked by the low five bits.
-    logic data_bit;
+    // header bits sit at counts 123 to 96 and are picked by the low five bits. The bit for
+    // the next count is registered to keep the header select out of the checksum taps.
+    logic [6:0] next_count;
+    logic       next_bit, data_bit;
+    assign next_count = bit_count - 7'd1;
     always_comb begin
-        if (bit_count[6:5] == 2'd3)
-            data_bit = cut_header[bit_count[4:0]];
+        if (next_count[6:5] == 2'd3)
+            next_bit = cut_header[next_count[4:0]];
         else
-            data_bit = bit_count == 7'd95 || bit_count == 7'd75 || bit_count == 7'd73 || bit_count == 7'd72;
+            next_bit = next_count == 7'd95 || next_count == 7'd75 || next_count == 7'd73
+                       || next_count == 7'd72;
     end
 
     logic first, last;
@@ -52,10 +56,6 @@ module lane_writer (
         if (!rst_n) begin
             state              <= PASS;
             in_packet          <= 1'b0;
-            cut_header         <= '0;
-            bit_count          <= '0;
-            checksum           <= '1;
-            sending            <= '0;
             event_flagged_user <= 1'b0;
         end else begin
             event_flagged_user <= 1'b0;
@@ -63,8 +63,7 @@ module lane_writer (
                 PASS: begin
                     if (packet_valid && packet_ready) begin
                         if (first && !last) begin
-                            in_packet  <= 1'b1;
-                            cut_header <= word_data[47:20];
+                            in_packet          <= 1'b1;
                             event_flagged_user <= word_data[19:18] != 2'd0;
                         end
                         if (last)
@@ -75,26 +74,13 @@ module lane_writer (
                     end
                 end
                 DISCARD: begin
-                    if (word_valid && last) begin
-                        bit_count <= 7'd123;
-                        checksum  <= '1;
-                        state     <= LOST_CHECKSUM;
-                    end
+                    if (word_valid && last)
+                        state <= LOST_CHECKSUM;
                 end
-                LOST_CHECKSUM: begin
-                    checksum  <= {checksum[30:0], 1'b0} ^ (checksum[31] ^ data_bit ? 32'h04C1_1DB7 : 32'd0);
-                    bit_count <= bit_count - 7'd1;
-                    if (bit_count == 7'd28) begin
-                        sending <= 3'b001;
-                        state   <= LOST_SEND;
-                    end
-                end
+                LOST_CHECKSUM: if (bit_count == 7'd28) state <= LOST_SEND;
                 LOST_SEND: begin
-                    if (!packet_open) begin
-                        sending <= 3'b001;
-                    end else if (packet_ready) begin
+                    if (packet_open && packet_ready) begin
                         event_flagged_user <= sending[0];
-                        sending <= {sending[1:0], 1'b0};
                         if (sending[2])
                             state <= PASS;
                     end
@@ -102,5 +88,24 @@ module lane_writer (
                 default: state <= PASS;
             endcase
         end
+    end
+
+    // the lost packet's registers are always loaded before they are read, so they have no reset
+    always_ff @(posedge clk) begin
+        if (state[0] && packet_valid && packet_ready && first && !last)
+            cut_header <= word_data[47:20];
+        if (state[1]) begin
+            bit_count <= 7'd123;
+            data_bit  <= cut_header[27];
+            checksum  <= '1;
+        end else if (state[2]) begin
+            checksum  <= {checksum[30:0], 1'b0} ^ (checksum[31] ^ data_bit ? 32'h04C1_1DB7 : 32'd0);
+            bit_count <= next_count;
+            data_bit  <= next_bit;
+        end
+        if (state[2] || (state[3] && !packet_open))
+            sending <= 3'b001;
+        else if (state[3] && packet_ready)
+            sending <= {sending[1:0], 1'b0};
     end
 endmodule
