@@ -111,6 +111,16 @@ module lane_divider
     logic [1:0]         modulation_value;
     logic [1:0]         size_class;
 
+    // compare with a constant as a chain of gates, which maps to a few LUTs instead of a
+    // carry chain
+    function automatic logic above(input logic [10:0] value, input logic [10:0] limit);
+        logic result;
+        result = 1'b0;
+        for (int k = 0; k < 11; k++)
+            result = limit[k] ? value[k] && result : value[k] || result;
+        return result;
+    endfunction
+
     // leading one
     function automatic logic [5:0] leading_one(input logic [47:0] x);
         logic [5:0] group_valid;
@@ -127,7 +137,12 @@ module lane_divider
         for (int g = 0; g < 6; g++)
             if (group_valid[g])
                 group = 3'(g);
-        return {group, inner[group]};
+
+        // the bit within the group is picked by the same priority rather than by the group
+        // number, which maps to fewer LUTs
+        return {group, group_valid[5] ? inner[5] : group_valid[4] ? inner[4]
+                     : group_valid[3] ? inner[3] : group_valid[2] ? inner[2]
+                     : group_valid[1] ? inner[1] : inner[0]};
     endfunction
 
     // logarithm table in the lower and antilogarithm table in the upper half of one block RAM
@@ -140,24 +155,29 @@ module lane_divider
     end
 
     // log2 in four stages, for operands of up to 34 bits
-    logic [33:0] log_in;
-    logic [33:0] log_x0, log_x1;
+    // The error sum goes through the first two stages as well. Its leading one is raised to
+    // at least bit 17, and the window below it is its 18-bit mantissa.
+    logic [45:0] log_in;
+    logic [45:0] log_x0, log_x1;
     logic [5:0]  log_e1, log_e2;
-    logic [7:0]  log_address;
+    logic [17:0] log_window;
+    logic        error_entry;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [17:0] log_entry;
     /* verilator lint_on UNUSEDSIGNAL */
     logic [17:0] log_out;
 
-    // the variable shifts go in two steps, by a multiple of eight and then by up to seven,
-    // which yosys maps to fewer LUTs than one shifter
-    assign log_address = 8'(15'({log_x1, 8'd0} >> {log_e1[5:3], 3'b000}) >> log_e1[2:0]);
+    // the variable shifts go in steps of a few bits each, which yosys maps to fewer LUTs than
+    // one shifter
+    assign error_entry = step == 5'd8;
+    assign log_window  = 18'(21'(33'({log_x1, 17'd0} >> {log_e1[5:4], 4'b0000}) >> {log_e1[3:2], 2'b00})
+                                 >> log_e1[1:0]);
     always_ff @(posedge clk) begin
         log_x0    <= log_in;
         log_x1    <= log_x0;
-        log_e1    <= leading_one(48'(log_x0));
+        log_e1    <= leading_one({2'd0, log_x0[45:18], log_x0[17] | error_entry, log_x0[16:0]});
         log_e2    <= log_e1;
-        log_entry <= function_table[{1'b0, log_address}];
+        log_entry <= function_table[{1'b0, log_window[16:9]}];
         log_out   <= {log_e2, log_entry[11:0]};
     end
 
@@ -205,8 +225,6 @@ module lane_divider
         exp_mantissa <= exp_entry[16:0];
     end
 
-    logic [5:0] error_top;
-
     // both antilogarithms leave the table through one right shift of the mantissa placed at
     // bit 23, by 23 - e for the correction term and by 15 - e for the gain
     logic [4:0]  exp_amount;
@@ -214,17 +232,17 @@ module lane_divider
     always_ff @(posedge clk) begin
         logic signed [9:0] amount;
         amount = (step == 5'd12 ? 10'sd23 : 10'sd15) - 10'(exp_whole);
-        exp_amount <= amount > 10'sd31 ? 5'd31 : 5'(amount);
+        exp_amount <= !amount[9] && amount[8:5] != '0 ? 5'd31 : 5'(amount);
     end
-    assign exp_shifted = {exp_mantissa, 7'd0} >> exp_amount;
+    assign exp_shifted = ({exp_mantissa, 7'd0} >> {exp_amount[4:2], 2'b00}) >> exp_amount[1:0];
 
     logic [6:0] correction_index;
     always_comb begin
         logic signed [11:0] offset_index;
         offset_index = sinr_raw_wide - 12'(CORRECTION_LOW);
-        if (offset_index < 0)
+        if (offset_index[11])
             correction_index = '0;
-        else if (offset_index > 127)
+        else if (offset_index[10:7] != '0)
             correction_index = 7'd127;
         else
             correction_index = offset_index[6:0];
@@ -235,9 +253,9 @@ module lane_divider
 
     logic signed [9:0] scale_q;
     always_comb begin
-        if (sinr_wide < -160)
+        if (sinr_wide[11] && !above(sinr_wide[10:0], 11'(-161)))
             scale_q = -10'sd160;
-        else if (sinr_wide > 200)
+        else if (!sinr_wide[11] && above(sinr_wide[10:0], 11'd200))
             scale_q = 10'sd200;
         else
             scale_q = sinr_wide[9:0];
@@ -262,19 +280,18 @@ module lane_divider
     assign log_ratio           = log_energy - log_signal;
     assign log_factor_next     = log_gain + log_ratio;
 
+    // range checks on the top bits take fewer cells than carry-chain compares
     function automatic logic [9:0] saturate10(input logic signed [11:0] value);
-        if (value < -512)
-            return 10'h200;
-        if (value > 511)
-            return 10'h1FF;
+        if (value[11:9] != {3{value[11]}})
+            return value[11] ? 10'h200 : 10'h1FF;
         return value[9:0];
     endfunction
 
     logic [17:0] noise_mantissa;
     always_comb begin
-        logic signed [19:0] difference;
-        difference = 20'(error_mantissa) - 20'(correction_mantissa);
-        noise_mantissa = difference < 1 ? 18'd1 : difference[17:0];
+        logic signed [18:0] difference;
+        difference = 19'(error_mantissa) - 19'(correction_mantissa);
+        noise_mantissa = difference[18] || difference[17:0] == '0 ? 18'd1 : difference[17:0];
     end
 
     always_comb begin
@@ -284,19 +301,20 @@ module lane_divider
         multiply_b = '0;
         unique case (step)
             5'd0:  begin multiply_a = 18'(correction_word[15:0]); multiply_b = 18'(energy_sum); end
-            5'd1:  begin log_in = 34'(signal); multiply = 1'b0; end
-            5'd2:  begin log_in = 34'(product[32:0]); multiply = 1'b0; end
+            5'd1:  begin log_in = 46'(signal); multiply = 1'b0; end
+            5'd2:  begin log_in = 46'(product[32:0]); multiply = 1'b0; end
             5'd3:  begin
-                log_in     = 34'(energy_sum);
+                log_in     = 46'(energy_sum);
                 multiply_a = 18'(unit);
                 multiply_b = 18'({1'b0, residual[16:0]});
             end
             5'd4:  begin
-                log_in     = delta < 0 ? 34'(-delta) : delta;
+                log_in     = 46'(delta < 0 ? 34'(-delta) : delta);
                 multiply_a = 18'(unit);
                 multiply_b = 18'(residual >>> 17);
             end
-            5'd14: begin log_in = 34'(noise_mantissa); multiply = 1'b0; end
+            5'd7:  begin log_in = error_value; multiply = 1'b0; end
+            5'd14: begin log_in = 46'(noise_mantissa); multiply = 1'b0; end
             5'd19: begin multiply_a = 18'(log_sinr >>> 2); multiply_b = K40; end
             5'd20: begin multiply_a = 18'(log_bias >>> 2); multiply_b = K80; end
             5'd25: begin multiply_a = 18'(scale_q); multiply_b = KQ; end
@@ -329,7 +347,8 @@ module lane_divider
             correlation_value <= correlation_sum;
             correlation_zero  <= correlation_sum == '0;
             modulation_value  <= modulation;
-            size_class        <= 2'(size12 > 7'd5) + 2'(size12 > 7'd16) + 2'(size12 > 7'd40);
+            size_class        <= 2'(above(11'(size12), 11'd5)) + 2'(above(11'(size12), 11'd16))
+                               + 2'(above(11'(size12), 11'd40));
         end
 
         // the error sum is Y - A (2R - P), with the product split at bit 17
@@ -347,23 +366,20 @@ module lane_divider
                 log_bias    <= log_signal - 21'(log_out);
                 error_value <= error_value - error_term;
             end
-            5'd7: begin
-                log_energy <= 21'(log_out);
-                error_top  <= leading_one(48'(error_value));
+            5'd7:  log_energy <= 21'(log_out);
+            5'd8:  log_delta  <= 21'(log_out);
+            5'd9: begin
+                error_mantissa <= log_window;
+                error_shift    <= log_e1 - 6'd17;
             end
-            5'd8: begin
-                log_delta   <= 21'(log_out);
-                error_shift <= error_top > 6'd17 ? error_top - 6'd17 : 6'd0;
-            end
-            5'd9:  error_mantissa <= 18'(25'(error_value >> {error_shift[5:3], 3'b000}) >> error_shift[2:0]);
             5'd10: begin
                 exp_address <= log_correction_next[11:4];
                 exp_whole   <= 9'(log_correction_next >>> 12);
             end
             5'd13: begin
-                if (delta_zero || exp_whole < 0)
+                if (delta_zero || exp_whole[8])
                     correction_mantissa <= '0;
-                else if (exp_whole >= 18)
+                else if (!exp_whole[8] && above(11'(exp_whole[7:0]), 11'd17))
                     correction_mantissa <= 19'h40000;
                 else
                     correction_mantissa <= 19'(exp_shifted);
@@ -393,7 +409,7 @@ module lane_divider
     always_ff @(posedge clk) begin
         for (int k = 0; k < PORTS; k++) begin
             if (int'(port) == k && step == 5'd30)
-                gain[k] <= exp_whole >= 16 ? 24'hFFFFFF : exp_shifted;
+                gain[k] <= !exp_whole[8] && exp_whole[7:4] != '0 ? 24'hFFFFFF : exp_shifted;
             if (int'(port) == k && step == 5'd31) begin
                 factor_mantissa[k] <= exp_mantissa;
                 factor_shift[k]    <= 8'((log_factor >>> 12) - 21'sd8);

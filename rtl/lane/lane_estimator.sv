@@ -79,68 +79,70 @@ module lane_estimator
         end
     end
 
-    // the candidate addresses are advanced before the slot is known, to keep the slot
-    // decision out of the carry chain
-    logic [10:0] base_next, slot_next0, slot_next1;
-    assign base_next  = advance(lookup_base);
-    assign slot_next0 = advance(slot_address[0]);
-    assign slot_next1 = advance(slot_address[1]);
+    logic [10:0] address_in;
+    assign address_in = result_first ? lookup_base : slot_address[slot_in];
 
     always_ff @(posedge clk) begin
         slot    <= slot_in;
-        address <= result_first ? lookup_base : slot_address[slot_in];
+        address <= address_in;
         if (result_valid) begin
-            slot_address[slot_in] <= result_first ? base_next : slot_in ? slot_next1 : slot_next0;
+            slot_address[slot_in] <= advance(address_in);
             if (result_first && slot_in)
                 slot_tag <= result_tag;
         end
     end
 
     // beat register and slicer thresholds
-    // a threshold that the modulation does not use is set above every magnitude, so the
-    // compare alone gives the decision
+    // The compares take A below 2^14 for 16QAM and below 2^13 for 64QAM, which every table
+    // entry meets, so 2A and 4A stay below 2^15 and 6A below 2^16.
     logic [143:0] beat;
-    logic [17:0]  threshold2, threshold4, threshold6;
-    logic         outer_unused;
+    logic [13:0]  unit;
+    logic [14:0]  triple;
+    logic         inner_used, outer_used;
     always_ff @(posedge clk) begin
-        beat         <= result_data;
-        outer_unused <= !lookup_modulation[1];
-        threshold2   <= lookup_modulation == 2'd0 ? '1 : 18'(lookup_amplitude) << 1;
-        threshold6   <= lookup_modulation[1] ? (18'(lookup_amplitude) << 2) + (18'(lookup_amplitude) << 1) : '1;
+        beat       <= result_data;
+        inner_used <= lookup_modulation != 2'd0;
+        outer_used <= lookup_modulation[1];
+        unit       <= lookup_amplitude[13:0];
+        triple     <= 15'(lookup_amplitude) + (15'(lookup_amplitude) << 1);
     end
-    assign threshold4 = {threshold2[16:0], 1'b0} | {18{outer_unused}};
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+        if (result_valid && (lookup_modulation[1] ? lookup_amplitude >= 16'h2000
+                             : lookup_modulation != 2'd0 && lookup_amplitude >= 16'h4000))
+            $error("lane_estimator: slicer amplitude %0d out of range for modulation %0d",
+                   lookup_amplitude, lookup_modulation);
+`endif
 
     assign buffer_write   = valid[0];
     assign buffer_address = address;
     assign buffer_data    = beat;
 
     // magnitudes, decisions and squares
-    // a magnitude on a threshold goes to the outer level
+    // A magnitude on a threshold goes to the outer level. 2A, 4A and 6A are multiples of 2,
+    // 4 and 2, so the compares leave out that many low magnitude bits.
     logic [17:0] magnitude1 [8];
     logic [2:0]  steps1 [8];
-    logic [18:0] square_low1 [4];
-    logic [17:0] square_high1 [4];
+    logic [34:0] square1 [8];
     always_ff @(posedge clk) begin
         for (int k = 0; k < 8; k++) begin
             logic signed [17:0] y;
             logic [17:0]        magnitude;
             y = beat[18*k +: 18];
-            magnitude = y < 0 ? 18'(-19'(y)) : 18'(y);
+            magnitude = 18'((y ^ {18{y[17]}}) + 18'(y[17]));
             magnitude1[k] <= magnitude;
-            steps1[k]     <= {magnitude >= threshold6, magnitude >= threshold4, magnitude >= threshold2};
+            steps1[k]     <= {outer_used && (magnitude[17:16] != '0 || magnitude[15:1] >= triple),
+                              outer_used && (magnitude[17:15] != '0 || magnitude[14:2] >= unit[12:0]),
+                              inner_used && (magnitude[17:15] != '0 || magnitude[14:1] >= unit)};
         end
 
-        // the square sums are kept in two parts split at bit 18 up to the last stage, because
-        // a full carry chain behind the multipliers does not fit the cycle
-        for (int k = 0; k < 4; k++) begin
-            logic signed [17:0] y0, y1;
-            logic [34:0]        p0, p1;
-            y0 = beat[36*k +: 18];
-            y1 = beat[36*k + 18 +: 18];
-            p0 = 35'(y0 * y0);
-            p1 = 35'(y1 * y1);
-            square_low1[k]  <= 19'(p0[17:0]) + 19'(p1[17:0]);
-            square_high1[k] <= 18'(p0[34:18]) + 18'(p1[34:18]);
+        // the squares are registered straight behind the multipliers, so every sum of the
+        // tree is a full carry chain between registers
+        for (int k = 0; k < 8; k++) begin
+            logic signed [17:0] y;
+            y = beat[18*k +: 18];
+            square1[k] <= 35'(y * y);
         end
     end
 
@@ -148,8 +150,7 @@ module lane_estimator
     // the divider forms the error sum as Y - A (2R - A D), so no error term is needed per sample
     logic [19:0] correlation2 [8];
     logic [1:0]  level2 [8];
-    logic [19:0] square_low2 [2];
-    logic [18:0] square_high2 [2];
+    logic [35:0] square2 [4];
     logic [1:0]  level1 [8];
     always_comb
         for (int k = 0; k < 8; k++)
@@ -159,36 +160,36 @@ module lane_estimator
         level2 <= level1;
         for (int k = 0; k < 6; k++) begin
             logic [19:0] m, shifted;
-            logic        top;
-            m   = 20'(magnitude1[k]);
-            top = steps1[k][2];
+            logic        minus;
+            m = 20'(magnitude1[k]);
+
+            // the factors 1, 3, 5 and 7 are formed as 2 - 1, 2 + 1, 4 + 1 and 8 - 1
+            minus = steps1[k][2] || !steps1[k][0];
             if (steps1[k][2])
                 shifted = m << 3;
             else if (steps1[k][1])
                 shifted = m << 2;
-            else if (steps1[k][0])
-                shifted = m << 1;
             else
-                shifted = '0;
-            correlation2[k] <= 20'(({shifted, 1'b1} + {m ^ {20{top}}, top}) >> 1);
+                shifted = m << 1;
+            correlation2[k] <= shifted + (m ^ {20{minus}}) + 20'(minus);
         end
 
         // the last two terms use the lane's two spare multipliers instead of an adder each
         for (int k = 6; k < 8; k++)
             correlation2[k] <= 20'(magnitude1[k] * {level1[k], 1'b1});
 
-        for (int k = 0; k < 2; k++) begin
-            square_low2[k]  <= 20'(square_low1[2*k]) + 20'(square_low1[2*k+1]);
-            square_high2[k] <= 19'(square_high1[2*k]) + 19'(square_high1[2*k+1]);
-        end
+        for (int k = 0; k < 4; k++)
+            square2[k] <= 36'(square1[2*k]) + 36'(square1[2*k+1]);
     end
 
-    function automatic logic [5:0] square_level(input logic [1:0] level);
+    // m^2 is 1 + 8 T with T = 0, 1, 3 or 6, so a beat of eight components adds 8 (1 + sum of T)
+    // to D, and the three low bits of D are always zero
+    function automatic logic [2:0] triangle(input logic [1:0] level);
         unique case (level)
-            2'd0:    return 6'd1;
-            2'd1:    return 6'd9;
-            2'd2:    return 6'd25;
-            default: return 6'd49;
+            2'd0:    return 3'd0;
+            2'd1:    return 3'd1;
+            2'd2:    return 3'd3;
+            default: return 3'd6;
         endcase
     endfunction
 
@@ -196,33 +197,34 @@ module lane_estimator
     // a square is at most 2^34, so a beat adds at most 2^37 and a user of 1,200 samples
     // at most 300 beats, which fits the 46-bit sum
     logic [21:0] correlation3 [2];
-    logic [7:0]  energy3 [2];
-    logic [20:0] square_low3;
-    logic [19:0] square_high3;
+    logic [4:0]  energy3 [2];
+    logic [36:0] square3 [2];
     always_ff @(posedge clk) begin
         for (int k = 0; k < 2; k++) begin
             correlation3[k] <= 22'(correlation2[4*k]) + 22'(correlation2[4*k+1])
                              + 22'(correlation2[4*k+2]) + 22'(correlation2[4*k+3]);
-            energy3[k]      <= 8'(square_level(level2[4*k])) + 8'(square_level(level2[4*k+1]))
-                             + 8'(square_level(level2[4*k+2])) + 8'(square_level(level2[4*k+3]));
+            energy3[k]      <= 5'(triangle(level2[4*k])) + 5'(triangle(level2[4*k+1]))
+                             + 5'(triangle(level2[4*k+2])) + 5'(triangle(level2[4*k+3]));
         end
-        square_low3  <= 21'(square_low2[0]) + 21'(square_low2[1]);
-        square_high3 <= 20'(square_high2[0]) + 20'(square_high2[1]);
+        for (int k = 0; k < 2; k++)
+            square3[k] <= 37'(square2[2*k]) + 37'(square2[2*k+1]);
     end
 
     logic [22:0] correlation4;
-    logic [8:0]  energy4;
+    logic [5:0]  energy4;
     logic [37:0] square4;
     always_ff @(posedge clk) begin
         correlation4 <= 23'(correlation3[0]) + 23'(correlation3[1]);
-        energy4      <= 9'(energy3[0]) + 9'(energy3[1]);
-        square4      <= {20'(square_high3) + 20'(square_low3[20:18]), square_low3[17:0]};
+        energy4      <= 6'(energy3[0]) + 6'(energy3[1]) + 6'd1;
+        square4      <= 38'(square3[0]) + 38'(square3[1]);
     end
 
     // accumulation per slot
-    logic [45:0] square_acc [2];
-    logic [31:0] correlation_acc [2];
-    logic [16:0] energy_acc [2];
+    // the two slots are kept in flip-flops, because a distributed RAM costs more cells than
+    // the slot select it replaces
+    (* ram_style = "logic" *) logic [45:0] square_acc [2];
+    (* ram_style = "logic" *) logic [31:0] correlation_acc [2];
+    (* ram_style = "logic" *) logic [13:0] energy_acc [2];
     logic [45:0] square_next;
     logic [31:0] correlation_next;
     logic [16:0] energy_next;
@@ -230,13 +232,13 @@ module lane_estimator
     assign acc_slot         = slots[STAGES];
     assign square_next      = (first[STAGES] ? 46'd0 : square_acc[acc_slot]) + 46'(square4);
     assign correlation_next = (first[STAGES] ? 32'd0 : correlation_acc[acc_slot]) + 32'(correlation4);
-    assign energy_next      = (first[STAGES] ? 17'd0 : energy_acc[acc_slot]) + 17'(energy4);
+    assign energy_next      = {(first[STAGES] ? 14'd0 : energy_acc[acc_slot]) + 14'(energy4), 3'd0};
 
     always_ff @(posedge clk) begin
         if (valid[STAGES]) begin
             square_acc[acc_slot]      <= square_next;
             correlation_acc[acc_slot] <= correlation_next;
-            energy_acc[acc_slot]      <= energy_next;
+            energy_acc[acc_slot]      <= energy_next[16:3];
         end
     end
 
