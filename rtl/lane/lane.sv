@@ -71,9 +71,15 @@ module lane
     logic [6:0]  queue_count;
     logic [6:0]  ahead;
     logic        demapper_idle;
-    logic [10:0] read_base, read_next;
+    logic [8:0]  read_unit;
+    logic [10:0] read_base;
     assign queue_count = queue_write - queue_read;
-    assign read_next   = read_base + (11'(release_size) << 1) + 11'(release_size);
+
+    // the ring read position counts units of three beats and wraps at 512 by itself
+    assign read_base = (11'(read_unit) << 1) + 11'(read_unit);
+    if (BUFFER_BEATS != 3 * 512) begin : ring_check
+        $error("the ring positions assume a ring of 512 units");
+    end
 
     always_ff @(posedge clk) begin
         if (push_valid) begin
@@ -89,31 +95,29 @@ module lane
         if (!rst_n) begin
             queue_write <= '0;
             queue_read  <= '0;
-            read_base   <= '0;
+            read_unit   <= '0;
         end else begin
             if (push_valid)
                 queue_write <= queue_write + 7'd1;
             if (pop)
                 queue_read <= queue_read + 7'd1;
             if (release_valid)
-                read_base <= read_next >= 11'(BUFFER_BEATS) ? read_next - 11'(BUFFER_BEATS) : read_next;
+                read_unit <= read_unit + 9'(release_size);
         end
     end
 
-    // estimator completion per tag
-    logic [63:0] sums_done;
+    // completion flags are cleared in the 64 cycles after reset, with records held off
     logic        done_valid;
     logic [5:0]  done_tag;
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            sums_done <= '0;
-        end else begin
-            if (done_valid)
-                sums_done[done_tag] <= 1'b1;
-            if (push_valid)
-                sums_done[queue_write[5:0]] <= 1'b0;
-        end
-    end
+    logic [6:0]  flag_clear;
+    logic        sums_done [64];
+    logic        flag_write, flag_value, clear_waiting;
+    logic [5:0]  flag_tag, clear_tag;
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            flag_clear <= '0;
+        else if (!flag_clear[6])
+            flag_clear <= flag_clear + 7'd1;
 
     // correction offsets and slicer amplitudes, one block RAM read from both ports
     logic [17:0] table_memory [1024];
@@ -135,9 +139,76 @@ module lane
     end
     assign amplitude_word = amplitude_read[15:0];
 
+    // record input stage
+    // The record fifo's read port can be placed far from the lane, so every port signal meets
+    // a register with no logic on the port side, and the front end reads a head register. A
+    // spare register covers the cycle of the registered ready, so records pass at one a cycle.
+    logic        input_loaded, input_used, input_valid, port_valid, port_open;
+    logic [35:0] input_data, spare_data, head_data;
+    logic        spare_valid, head_valid;
+    logic        front_ready, front_open, front_take;
+    logic        head_load, input_moved;
+    logic        spare_next, ready_taken, ready_kept;
+
+    always_ff @(posedge clk)
+        if (record_ready)
+            input_data <= record_data;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_loaded <= 1'b0;
+            port_valid   <= 1'b0;
+            port_open    <= 1'b0;
+        end else begin
+            if (record_ready)
+                input_loaded <= record_valid;
+            port_valid <= record_valid;
+            port_open  <= record_open;
+        end
+    end
+
+    // a record still at the port counts as open, because the fifo keeps the records it took
+    // before a close, and one taken in the cycle before is in the input register
+    assign front_open  = port_open || port_valid;
+
+    assign input_valid = input_loaded && !input_used;
+    assign front_take  = head_valid && front_ready;
+    assign head_load   = !head_valid || front_take;
+    assign input_moved = input_valid && (head_load || !spare_valid);
+    assign spare_next  = spare_valid ? !head_load || input_valid : input_valid && !head_load;
+
+    // ready assumes that a record arrives whenever ready was high, and is worked out for both
+    // outcomes at the head so that the front end's ready comes last
+    assign ready_taken = !(spare_valid && input_valid) || !record_ready;
+    assign ready_kept  = !(spare_valid || input_valid) || !(record_ready || (spare_valid && input_valid));
+
+    always_ff @(posedge clk) begin
+        if (head_load)
+            head_data <= spare_valid ? spare_data : input_data;
+        if (input_valid && (spare_valid ? head_load : !head_load))
+            spare_data <= input_data;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_used   <= 1'b0;
+            spare_valid  <= 1'b0;
+            head_valid   <= 1'b0;
+            record_ready <= 1'b0;
+        end else begin
+            input_used   <= !record_ready && (input_used || input_moved);
+            spare_valid  <= spare_next;
+            head_valid   <= head_load ? spare_valid || input_valid : 1'b1;
+            record_ready <= flag_clear[6] && (head_load ? ready_taken : ready_kept);
+        end
+    end
+
     lane_front front (
         .clk, .rst_n,
-        .record_valid, .record_data, .record_ready, .record_open,
+        .record_valid (head_valid),
+        .record_data  (head_data),
+        .record_ready (front_ready),
+        .record_open  (front_open),
         .open_valid, .open_ready, .open_stream, .open_size,
         .sample_valid, .sample_ready, .sample_stream, .sample_data,
         .close_valid, .close_ready, .close_stream, .close_keep, .close_tag,
@@ -294,6 +365,45 @@ module lane
             gain            <= divider_reply.gain;
         end
     end
+
+    // estimator completion per tag
+    // One bit per tag in distributed RAM, set by the estimator's done and cleared when the
+    // look-ahead takes the user's factors, which is the last time the tag's bit is read. A
+    // done wins the write port, and a clear that meets one waits in a register. The clear has
+    // several cycles to land, because the tag is pushed again only after the demapper has
+    // streamed and popped it, and takes are a division apart.
+    always_comb begin
+        flag_write = 1'b1;
+        flag_tag   = flag_clear[5:0];
+        flag_value = 1'b0;
+        if (flag_clear[6]) begin
+            if (done_valid) begin
+                flag_tag   = done_tag;
+                flag_value = 1'b1;
+            end else if (clear_waiting) begin
+                flag_tag   = clear_tag;
+            end else begin
+                flag_tag   = ahead[5:0];
+                flag_write = take;
+            end
+        end
+    end
+
+    always_ff @(posedge clk)
+        if (flag_write)
+            sums_done[flag_tag] <= flag_value;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            clear_waiting <= 1'b0;
+            clear_tag     <= '0;
+        end else begin
+            clear_waiting <= (clear_waiting && done_valid) || (take && (clear_waiting || done_valid));
+            if (take)
+                clear_tag <= ahead[5:0];
+        end
+    end
+
     assign ahead_amplitude_address = {2'b11, ahead_modulation, ahead_size_index};
 
     assign divide_request = '{

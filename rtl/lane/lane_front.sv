@@ -57,8 +57,14 @@ module lane_front
     logic [1:0][10:0]       received;
     logic [1:0]             owner_tried;
 
-    logic [10:0] free_beats;
-    logic [10:0] write_base;
+    // ring space in units of three beats (one size step of 12 samples)
+    // The ring holds 512 units, so the write position wraps by itself and a base is three
+    // times the position.
+    logic [9:0]  free_units;
+    logic [8:0]  write_unit;
+    if (BUFFER_BEATS != 3 * 512) begin : ring_check
+        $error("the ring positions assume a ring of 512 units");
+    end
 
     // record fields
     logic [2:0]  kind;
@@ -75,24 +81,26 @@ module lane_front
     assign start_odd  = record_data[18:14] > 5'd16 ? 5'd16 : record_data[18:14];
 
     // user lists
-    // modulation and size sit in distributed RAM behind one read port, because a record
-    // needs either its sample's owner or its end marker's user. A symbol start clears the
-    // written, opened and done flags, and an entry never written reads as QPSK of size 12.
-    // Every flag write uses the read address, which is the entry, the opening owner (its
-    // sample stays at the input while open_valid is shown) or the released user.
+    // Modulation, size and the written, opened and done flags of the 32 users share one
+    // distributed RAM, and every write is a read-modify-write at the read address. That
+    // address is the entry, the opening owner (its sample stays at the input while open_valid
+    // is shown) or the released user. A symbol start clears only the touched vector, and an
+    // untouched entry reads as all zero, which is QPSK of size 12 with no flag set.
     logic        scanning;
     logic [4:0]  scan;
-    logic [8:0]  list_memory [32];
-    logic [31:0] list_written, user_opened, user_done;
+    logic [11:0] list_memory [32];
+    logic [31:0] list_touched;
     logic [4:0]  list_user;
+    logic [11:0] list_entry, list_update;
+    logic        list_write, list_written;
     logic [1:0]  list_modulation;
     logic [6:0]  list_size;
     logic        list_opened, list_done;
-    assign list_user = state == SCAN ? scan
-                     : {stream, kind == KIND_SAMPLE ? current[stream][3:0] : index};
-    assign {list_modulation, list_size} = list_written[list_user] ? list_memory[list_user] : {2'd0, 7'd1};
-    assign list_opened = user_opened[list_user];
-    assign list_done   = user_done[list_user];
+    assign list_user  = state == SCAN ? scan
+                      : {stream, kind == KIND_SAMPLE ? current[stream][3:0] : index};
+    assign list_entry = list_touched[list_user] ? list_memory[list_user] : '0;
+    assign {list_written, list_opened, list_done} = list_entry[11:9];
+    assign {list_modulation, list_size} = list_written ? list_entry[8:0] : {2'd0, 7'd1};
 
     // owner of the next sample of the record's stream
     // the size of a stream's user is taken whenever a sample of that stream is at the input,
@@ -101,11 +109,40 @@ module lane_front
     logic        owner_listed;
     logic        owner_last;
     logic        owner_opens;
+    logic        owner_opened, owner_done;
     logic [1:0][6:0] owner_size;
-    assign owner_listed = current[stream] < user_count[stream];
     assign owner_last   = received[stream] + 11'd1
                        == (11'(owner_size[stream]) << 3) + (11'(owner_size[stream]) << 2);
-    assign owner_opens  = !list_done && !owner_tried[stream] && received[stream] == '0;
+
+    // Each stream's owner flags are read from a copy of the flag bits of its own half of the
+    // lists, and the owner tests are made for both streams. Only the stream select then lies
+    // between the record and the front end's ready.
+    logic [2:0]  even_flags [16];
+    logic [2:0]  odd_flags [16];
+    logic [1:0][2:0] owner_flags;
+    logic [1:0]  stream_listed, stream_opens;
+
+    always_ff @(posedge clk) begin
+        if (list_write && !list_user[4])
+            even_flags[list_user[3:0]] <= list_update[11:9];
+        if (list_write && list_user[4])
+            odd_flags[list_user[3:0]] <= list_update[11:9];
+    end
+
+    assign owner_flags[0] = list_touched[{1'b0, current[0][3:0]}] ? even_flags[current[0][3:0]] : '0;
+    assign owner_flags[1] = list_touched[{1'b1, current[1][3:0]}] ? odd_flags[current[1][3:0]] : '0;
+
+    always_comb begin
+        for (int s = 0; s < 2; s++) begin
+            stream_listed[s] = current[s] < user_count[s];
+            stream_opens[s]  = !owner_flags[s][0] && !owner_tried[s] && received[s] == '0;
+        end
+    end
+
+    assign owner_listed = stream_listed[stream];
+    assign owner_opens  = stream_opens[stream];
+    assign owner_opened = owner_flags[stream][1];
+    assign owner_done   = owner_flags[stream][0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -130,8 +167,6 @@ module lane_front
 
     logic [1:0]  pending_modulation;
     logic [6:0]  pending_size;
-    logic [10:0] pending_beats;
-    assign pending_beats = (11'(pending_size) << 1) + 11'(pending_size);
 
 
     logic        reserve;
@@ -143,7 +178,7 @@ module lane_front
             unique case (kind)
                 KIND_SAMPLE:
                     record_ready = !in_symbol || !owner_listed
-                                 || (!owner_opens && (list_done || !list_opened || sample_free));
+                                 || (!owner_opens && (owner_done || !owner_opened || sample_free));
                 KIND_START:  record_ready = !in_symbol;
                 default:     record_ready = 1'b1;
             endcase
@@ -159,7 +194,7 @@ module lane_front
         push_entry.modulation = pending_modulation;
         push_entry.size12     = pending_size;
         push_entry.status     = pending_status;
-        push_entry.base       = write_base;
+        push_entry.base       = (11'(write_unit) << 1) + 11'(write_unit);
         push_entry.clip       = clip_level;
     end
     assign close_tag = queue_tag;
@@ -172,27 +207,29 @@ module lane_front
     assign mark_end    = state == IDLE && record_valid && kind == KIND_END && in_symbol && marked_listed;
     assign mark_scan   = state == SCAN && scan_pending;
 
-    always_ff @(posedge clk)
+    assign list_write = write_entry || state == OPENING || mark_end || mark_scan;
+
+    always_comb begin
+        list_update = list_entry;
         if (write_entry)
-            list_memory[{stream, index}] <= {record_data[27:26], record_data[14:8]};
+            list_update = {1'b1, list_entry[10:9], record_data[27:26], record_data[14:8]};
+        if (state == OPENING)
+            list_update[10] = open_ready;
+        if (mark_end || mark_scan)
+            list_update[9] = 1'b1;
+    end
+
+    always_ff @(posedge clk)
+        if (list_write)
+            list_memory[list_user] <= list_update;
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            list_written <= '0;
-            user_opened  <= '0;
-            user_done    <= '0;
-        end else if (clear_lists) begin
-            list_written <= '0;
-            user_opened  <= '0;
-            user_done    <= '0;
-        end else begin
-            if (write_entry)
-                list_written[list_user] <= 1'b1;
-            if (state == OPENING)
-                user_opened[list_user] <= open_ready;
-            if (mark_end || mark_scan)
-                user_done[list_user] <= 1'b1;
-        end
+        if (!rst_n)
+            list_touched <= '0;
+        else if (clear_lists)
+            list_touched <= '0;
+        else if (list_write)
+            list_touched[list_user] <= 1'b1;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -206,8 +243,8 @@ module lane_front
             current         <= '0;
             received        <= '0;
             owner_tried     <= '0;
-            free_beats      <= 11'(BUFFER_BEATS);
-            write_base      <= '0;
+            free_units      <= 10'(BUFFER_BEATS / 3);
+            write_unit      <= '0;
             pending_stream  <= 1'b0;
             pending_index   <= '0;
             pending_modulation <= '0;
@@ -252,7 +289,7 @@ module lane_front
                                         state       <= OPENING;
                                     end
                                 end else if (in_symbol && owner_listed && record_ready) begin
-                                    if (!list_done && list_opened)
+                                    if (!owner_done && owner_opened)
                                         sample_valid <= 1'b1;
                                     if (owner_last) begin
                                         received[stream]    <= '0;
@@ -337,8 +374,8 @@ module lane_front
                         if (pending_close) begin
                             close_valid  <= 1'b1;
                             close_stream <= pending_stream;
-                            close_keep   <= pending_keep && free_beats >= pending_beats;
-                            if (pending_keep && free_beats < pending_beats) begin
+                            close_keep   <= pending_keep && free_units >= 10'(pending_size);
+                            if (pending_keep && free_units < 10'(pending_size)) begin
                                 pending_status <= STATUS_LOST;
                                 event_overflow <= 1'b1;
                             end
@@ -358,9 +395,7 @@ module lane_front
 
                 PUSH: begin
                     if (pending_status == STATUS_GOOD)
-                        write_base <= write_base + pending_beats >= 11'(BUFFER_BEATS)
-                                    ? write_base + pending_beats - 11'(BUFFER_BEATS)
-                                    : write_base + pending_beats;
+                        write_unit <= write_unit + 9'(pending_size);
                     remaining <= remaining - 6'd1;
                     if (remaining == 6'd1)
                         state <= SYMBOL_END;
@@ -397,8 +432,8 @@ module lane_front
                 default: state <= IDLE;
             endcase
 
-            free_beats <= free_beats - (reserve ? pending_beats : 11'd0)
-                        + (release_valid ? (11'(release_size) << 1) + 11'(release_size) : 11'd0);
+            free_units <= free_units - (reserve ? 10'(pending_size) : 10'd0)
+                        + (release_valid ? 10'(release_size) : 10'd0);
         end
     end
 endmodule

@@ -23,6 +23,8 @@ module tb_lane;
     int next_expected, packet_start, replaced, cuts, replacement_left;
     int max_active, active, interleave_errors;
     int sums_pairs, sums_overflows, hold_last;
+    int flag_errors, clear_overflows, input_errors;
+    logic [63:0] done_shadow;
     logic in_packet;
     logic [31:0] replacement_crc;
 
@@ -108,6 +110,40 @@ module tb_lane;
         end
     end
 
+    // the completion flag of the user at the look-ahead must match flags that are set by the
+    // estimator and cleared when the tag is pushed; a clear may wait for one done only
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            done_shadow     <= '0;
+            flag_errors     <= 0;
+            clear_overflows <= 0;
+        end else begin
+            if (dut.done_valid)
+                done_shadow[dut.done_tag] <= 1'b1;
+            if (dut.push_valid)
+                done_shadow[dut.queue_write[5:0]] <= 1'b0;
+            if (dut.flag_clear[6] && dut.ahead_loaded && dut.ahead_kept
+                    && dut.sums_done[dut.ahead[5:0]] != done_shadow[dut.ahead[5:0]]) begin
+                if (flag_errors < 10)
+                    $display("completion flag of tag %0d is %0d", dut.ahead[5:0], dut.sums_done[dut.ahead[5:0]]);
+                flag_errors <= flag_errors + 1;
+            end
+            if (dut.take && dut.clear_waiting && dut.done_valid)
+                clear_overflows <= clear_overflows + 1;
+        end
+    end
+
+    // the input stage must never drop a record, and holds ready low only while its spare
+    // register is taken
+    logic input_live;
+    always_ff @(posedge clk) begin
+        input_live <= rst_n && dut.flag_clear[6];
+        if (!rst_n)
+            input_errors <= 0;
+        else if ((record_ready && dut.input_valid && !dut.input_moved) || (input_live && !record_ready && !dut.spare_valid))
+            input_errors <= input_errors + 1;
+    end
+
     // a lost packet may stand for an expected packet of the same user; a dropped user that the
     // model flags anyway (corrupt or lost) pulses the overflow event without a replacement
     function automatic logic replaces(input logic [49:0] word, input logic [49:0] wanted);
@@ -183,11 +219,12 @@ module tb_lane;
         repeat (5) @(posedge clk);
         @(negedge clk) rst_n = 1'b1;
         wait (sent >= record_count && idle > 20000);
-        $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, interleave errors %0d, sums waits %0d, sums overflows %0d, mismatches %0d",
+        $display("records %0d, entries %0d, expected %0d of %0d, flagged %0d, overflows %0d, cuts %0d, replaced %0d, overtakes %0d, engine errors %0d, interleave errors %0d, sums waits %0d, sums overflows %0d, flag errors %0d, clear overflows %0d, input errors %0d, mismatches %0d",
                  sent, received, next_expected, expected_count, flagged, overflows, cuts, replaced,
-                 dut.engine.overtakes, dut.engine.errors, interleave_errors, sums_pairs, sums_overflows, errors);
+                 dut.engine.overtakes, dut.engine.errors, interleave_errors, sums_pairs, sums_overflows, flag_errors, clear_overflows, input_errors, errors);
         if (errors != 0 || next_expected != expected_count || replacement_left != 0 || dut.engine.errors != 0
-                || interleave_errors != 0 || sums_overflows != 0 || (hold_last != 0 && sums_pairs == 0)
+                || interleave_errors != 0 || sums_overflows != 0 || flag_errors != 0 || clear_overflows != 0
+                || input_errors != 0 || (hold_last != 0 && sums_pairs == 0)
                 || flagged != flagged_count + replaced || overflows + cuts < replaced || cuts > replaced)
             $fatal(1, "FAIL");
         $display("PASS");
