@@ -142,7 +142,19 @@ def table_words():
     for m in range(3):
         for index, size in enumerate(sizes):
             words[768 + (m << 6) + index] = backend.amplitude(size, m)
+    check_amplitudes(words)
     return words
+
+
+# the estimator's slicer compares carry only the bits below these limits
+AMPLITUDE_LIMITS = {0: 1 << 18, 1: 1 << 14, 2: 1 << 13}
+
+
+def check_amplitudes(words):
+    for m, limit in AMPLITUDE_LIMITS.items():
+        top = max(words[768 + (m << 6):768 + (m << 6) + len(stimulus.LEGAL_SIZES)])
+        if top >= limit:
+            raise ValueError(f"slicer amplitude {top} of modulation {m} is not below {limit}")
 
 
 def rtl(arguments):
