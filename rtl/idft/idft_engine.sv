@@ -56,16 +56,17 @@ module idft_engine
   // input regions
 
   typedef struct packed {
-    logic [5:0]  index;
+    logic [6:0]  size;
     logic [10:0] base;
   } region_t;
 
   typedef struct packed {
     logic       stream;
-    logic [8:0] quarter;
+    logic [6:0] size;
   } alloc_t;
 
   logic [5:0]  open_index;
+  logic [6:0]  open_size12;
   logic [8:0]  open_quarter;
   logic        open_fire, sample_fire, close_fire, close_pop;
   logic        queue_full;
@@ -76,7 +77,7 @@ module idft_engine
   alloc_t      tail;
   logic [6:0]  alloc_wr, alloc_rd;
   logic        alloc_full;
-  logic [8:0]  tail_taken;
+  logic [8:0]  tail_taken, tail_quarter;
   logic [10:0] released;
   logic        tail_free, tail_step;
 
@@ -87,7 +88,8 @@ module idft_engine
 
   // an illegal size is computed as size 12
   assign open_index = legal_index(open_size);
-  assign open_quarter = idft_size_cfg(open_index).quarter;
+  assign open_size12 = idft_size_index(open_size) == 7'h7f ? 7'd1 : open_size;
+  assign open_quarter = 9'(open_size12) + 9'({open_size12, 1'b0});
   assign open_ready = live && (pool_used + 11'(open_quarter) <= 11'(POOL_WORDS)) && !alloc_full
                       && (open_count[open_stream] != 3'(OPEN_DEPTH));
   // a sample waits while its stream opens a user, so it cannot fall between two users
@@ -103,8 +105,8 @@ module idft_engine
 
   always_ff @(posedge clk) begin
     if (open_fire) begin
-      open_mem[{open_stream, open_wr[open_stream]}] <= '{index: open_index, base: pool_head};
-      alloc_mem[alloc_wr[5:0]] <= '{stream: open_stream, quarter: open_quarter};
+      open_mem[{open_stream, open_wr[open_stream]}] <= '{size: open_size12, base: pool_head};
+      alloc_mem[alloc_wr[5:0]] <= '{stream: open_stream, size: open_size12};
     end
   end
 
@@ -150,7 +152,7 @@ module idft_engine
       // region goes back at most every second cycle
       tail_free <= !tail_free && alloc_rd != alloc_wr
                    && (freed[tail.stream] != 0 || (counted && discarded_stream == tail.stream));
-      released <= tail_free ? 11'(tail.quarter - tail_taken) : (tail_step ? 11'd1 : 11'd0);
+      released <= tail_free ? 11'(tail_quarter - tail_taken) : (tail_step ? 11'd1 : 11'd0);
       pool_used <= pool_used + (open_fire ? 11'(open_quarter) : 11'd0) - released;
       if (open_fire) begin
         pool_head <= wrap(pool_head + 11'(open_quarter));
@@ -185,11 +187,15 @@ module idft_engine
     end
   end
 
+  // tail_free is never high in two cycles running, so the tail it frees was
+  // already the tail a cycle earlier
+  always_ff @(posedge clk) tail_quarter <= 9'(tail.size) + 9'({tail.size, 1'b0});
+
   // sample placement, prime-factor input map with digit-reversed factors
 
   typedef struct packed {
     logic [10:0] base;
-    logic [3:0]  a;
+    logic [2:0]  up;
     logic [2:0]  b;
   } place_user_t;
 
@@ -215,7 +221,6 @@ module idft_engine
   (* ram_style = "logic" *) place_user_t place_user [2];
   place_count_t place_count [2];
   (* ram_style = "logic" *) logic [1:0] place_digits5 [2];
-  (* ram_style = "logic" *) place_step_t place_step [2];
 
   function automatic logic [4:0][1:0] step3(input logic [4:0][1:0] d, input logic [2:0] digits);
     logic carry;
@@ -291,8 +296,8 @@ module idft_engine
   always_comb begin
     user_now = place_user[sample_stream];
     count_now = place_count[sample_stream];
-    up_now = user_now.a - 4'd2;
-    place_a2 = idft_permute_two(user_now.a, count_now.low);
+    up_now = 4'(user_now.up);
+    place_a2 = idft_permute_two(4'(user_now.up) + 4'd2, count_now.low);
     place_lane = count_now.lane;
     place_a35 = count_now.a35;
   end
@@ -309,7 +314,7 @@ module idft_engine
     logic       wrap5, back5;
     place_step_t step;
     digits5 = place_digits5[sample_stream];
-    step = place_step[sample_stream];
+    step = steps_of(user_now.b, digits5);
     wrap5 = digits5 == 2'd0 || (digits5 == 2'd1 && count_now.d5[0] == 3'd4)
             || (digits5 == 2'd2 && count_now.d5[1] == 3'd4 && count_now.d5[0] == 3'd4);
     back5 = digits5 == 2'd2 && count_now.d5[1] == 3'd4;
@@ -319,9 +324,8 @@ module idft_engine
 
   always_ff @(posedge clk) begin
     if (open_fire) begin
-      place_user[open_stream] <= '{base: pool_head, a: idft_size_cfg(open_index).a, b: idft_size_cfg(open_index).b};
+      place_user[open_stream] <= '{base: pool_head, up: 3'(idft_size_cfg(open_index).a - 4'd2), b: idft_size_cfg(open_index).b};
       place_digits5[open_stream] <= idft_size_cfg(open_index).c;
-      place_step[open_stream] <= steps_of(idft_size_cfg(open_index).b, idft_size_cfg(open_index).c);
     end
     for (int s = 0; s < 2; s++) begin
       if (open_fire && open_stream == 1'(s))
@@ -399,7 +403,7 @@ module idft_engine
   typedef struct packed {
     logic        keep;
     logic        stream;
-    logic [5:0]  index;
+    logic [6:0]  size;
     logic [10:0] base;
     logic [5:0]  tag;
   } user_t;
@@ -409,7 +413,7 @@ module idft_engine
   user_t      q_word [4];
   logic       q_empty, q_pop;
 
-  assign queue_full = (q_wr - q_rd) == 7'(QUEUE_DEPTH);
+  assign queue_full = q_wr == {!q_rd[6], q_rd[5:0]};
   assign q_empty = q_wr == q_rd;
   assign q_keep = q_word[q_rd[5:4]].keep;
   assign q_stream = q_word[q_rd[5:4]].stream;
@@ -417,10 +421,10 @@ module idft_engine
   // four distributed RAMs of 16 entries, so the registered head can be an OR
   // of four words, each cleared unless its RAM holds the head
   for (genvar i = 0; i < 4; i++) begin : g_queue
-    user_t mem [16];
+    user_t mem [QUEUE_DEPTH / 4];
     always_ff @(posedge clk) begin
       if (close_pop && q_wr[5:4] == 2'(i))
-        mem[q_wr[3:0]] <= '{keep: close_keep, stream: close_stream, index: closing.index,
+        mem[q_wr[3:0]] <= '{keep: close_keep, stream: close_stream, size: closing.size,
                             base: closing.base, tag: close_tag};
     end
     assign q_word[i] = mem[q_rd[3:0]];
@@ -475,6 +479,10 @@ module idft_engine
   logic       lend_q;
   logic [9:0] span_q [2];
 
+  logic signed [10:0] lend_margin;
+
+  assign lend_margin = 11'(u_busy[oldest]) - 11'(u_quarter[young]) + 11'(SLACK - 7);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready_q[0] <= 1'b0;
@@ -484,7 +492,7 @@ module idft_engine
       for (int k = 0; k < 2; k++)
         ready_q[k] <= u_active[k] && u_busy[k] <= 10'(SETUP + 1)
                       && write_busy[9:5] == '0 && write_busy[4:0] <= u_ready_at[k];
-      lend_q <= u_active[oldest] && 10'(u_quarter[young]) <= u_busy[oldest] + 10'(SLACK - 7);
+      lend_q <= u_active[oldest] && lend_margin >= 0;
     end
   end
 
@@ -494,10 +502,12 @@ module idft_engine
 
   // queue head, two stages ahead of an admission. the head cannot change
   // between the two stages, so head_r still holds it at the admission, and
-  // head_quarter, looked up from the head a cycle earlier, is that of the same user
+  // head_quarter and head_index, formed from the head a cycle earlier, belong
+  // to the same user
   user_t      head_r;
   user_t      head_part [4];
   logic [8:0] head_quarter;
+  logic [5:0] head_index;
   logic       head_r_valid, admit_q;
 
   assign head_r = head_part[0] | head_part[1] | head_part[2] | head_part[3];
@@ -515,7 +525,8 @@ module idft_engine
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) head_part[i] <= q_rd[5:4] == 2'(i) ? q_word[i] : '0;
-    head_quarter <= idft_size_cfg(head_r.index).quarter;
+    head_quarter <= 9'(head_r.size) + 9'({head_r.size, 1'b0});
+    head_index <= idft_size_index(head_r.size)[5:0];
   end
 
   // the oldest user has the read port whenever it can use it. a younger pass may
@@ -635,14 +646,14 @@ module idft_engine
   always_ff @(posedge clk) begin
     if (state == S_IDLE && go) begin
       if (go_admit) begin
-        u_index[go_ctx] <= head_r.index;
+        u_index[go_ctx] <= head_index;
         u_tag[go_ctx] <= head_r.tag;
         u_quarter[go_ctx] <= head_quarter;
         u_pass[go_ctx] <= 3'd1;
       end else begin
         u_pass[go_ctx] <= u_pass[go_ctx] + 3'd1;
       end
-      req_index <= go_admit ? head_r.index : u_index[go_ctx];
+      req_index <= go_admit ? head_index : u_index[go_ctx];
       req_pass <= go_admit ? 3'd0 : u_pass[go_ctx];
       req_first <= go_admit;
       req_last <= go_last;
