@@ -192,30 +192,8 @@ def sv_hex(width, value):
     return "%d'h%x" % (width, value & ((1 << width) - 1))
 
 
-def csd_function(name, terms, in_width, out_width):
-    """Two partial sums, so the adder tree can be split by a register."""
-    half = (len(terms) + 1) // 2
-    text = []
-    for part, group in (("lo", terms[:half]), ("hi", terms[half:])):
-        lines = ["function automatic logic signed [%d:0] cm_%s_%s(input logic signed [%d:0] v);"
-                 % (out_width - 1, name, part, in_width - 1),
-                 "  logic signed [%d:0] x;" % (out_width - 1),
-                 "  x = %d'(v);" % out_width]
-        parts = []
-        for sign, exponent in group:
-            shift = idft.GUARD - exponent
-            term = "(x <<< %d)" % shift if shift >= 0 else "(x >>> %d)" % (-shift)
-            parts.append(("+ " if sign > 0 else "- ") + term)
-        body = " ".join(parts) if parts else "0"
-        if body.startswith("+ "):
-            body = body[2:]
-        lines.append("  return %s;" % body)
-        lines.append("endfunction")
-        text.append("\n".join(lines))
-    return "\n\n".join(text)
-
-
 RADIX5_SPLIT = {"k1": 10, "sa": 9, "sapb": 10, "samb": 4, "c3": 9}
+RADIX3_SPLIT = 10
 
 
 def split_scale(name, split):
@@ -248,6 +226,19 @@ def check_split():
             print("split product of %s differs from the model" % name)
             return 1
     print("split products match the model for %d constants" % len(RADIX5_SPLIT))
+
+    # the radix-3 unit splits c3 at 10 on a k1 multiplier and adds the lower
+    # part as 14 l - floor(l / 8) - tail(l >> 6), with tail(u) = u + (u >> 2)
+    scale, fold = split_scale("c3", RADIX3_SPLIT)
+    if fold or scale != split_scale("c3", RADIX5_SPLIT["c3"])[0]:
+        print("radix-3 unit scale of c3 differs from IDFT_C3_SCALE")
+        return 1
+    low = v & (2 ** RADIX3_SPLIT - 1)
+    tail = (low >> 6) + (low >> 8)
+    if not np.array_equal(idft.cmul(v, "c3"), (v >> RADIX3_SPLIT) * scale + 14 * low - (low >> 3) - tail):
+        print("radix-3 unit product of c3 differs from the model")
+        return 1
+    print("radix-3 unit product of c3 matches the model")
     return 0
 
 
@@ -356,9 +347,6 @@ def generate(command):
     out.append("localparam logic [%d:0][35:0] IDFT_TWIDDLE = {" % (len(entries) - 1))
     out.append(",\n".join(rows))
     out.append("};")
-    out.append("")
-
-    out.append(csd_function("c3", idft.CSD["c3"], 21, 28))
     out.append("")
 
     # radix-5 constant products: a MULT18X18D on the bits above the split and a

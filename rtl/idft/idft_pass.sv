@@ -434,8 +434,15 @@ module idft_pass
 
   idft_radix4 u_radix4 (.clk, .en(en4), .pair, .shift(c_shift), .x(in4), .direct_en, .direct(ib2),
                         .y(r4));
-  idft_radix3 u_radix3 (.clk, .en(en3), .shift(c_shift), .x(in3), .y(r3));
-  idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .three(c_radix == 2'd2), .x(in5), .y(r5));
+
+  // radix-3 c3 products on the radix-5 k1 multipliers
+  logic             c3_en;
+  logic [1:0][10:0] c3_high;
+  logic [1:0][23:0] c3_product;
+
+  idft_radix3 u_radix3 (.clk, .en(en3), .shift(c_shift), .x(in3), .y(r3), .c3_en, .c3_high, .c3_product);
+  idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .three(c_radix == 2'd2), .x(in5), .y(r5),
+                        .c3_en, .c3_high, .c3_product);
 
   // step information follows the four butterfly stages
   step_t st0, st1, st2, st3;
@@ -469,11 +476,9 @@ module idft_pass
     end
   end
 
-  // idle units output zero, so their rounded results are merged by OR. in
-  // radix 2 the upper pair lands in unused rows of the even side and is never
-  // written. in radix 3 the radix-3 unit also feeds the odd side, which alone
-  // carries it in the final step, where the radix-5 unit leaves rows 0, 1 and
-  // 2 of its lane in positions 0, 1 and 4
+  // idle units output zero, so their rounded results are merged by OR. the
+  // radix-3 unit feeds the odd side alone in the final step of radix 3, where
+  // the radix-5 unit leaves rows 0, 1 and 2 of its lane in positions 0, 1 and 4
   logic [4:0][35:0] even;
   logic [2:0][35:0] odd;
 
@@ -482,12 +487,11 @@ module idft_pass
     for (int q = 0; q < 4; q++) even[q] = even[q] | r4[q];
     for (int q = 0; q < 3; q++) even[q] = even[q] | (st4.final_step ? 36'd0 : r3[q]);
     odd = r3;
-    for (int q = 0; q < 2; q++) odd[q] = odd[q] | r4[q + 2];
   end
 
   // results go to five distributed RAMs, row q of lane t to RAM (q + 2t) mod 5
-  // at address {half, t}. only row 0 of lane 3 in a dual final step, which
-  // would meet row 2 of lane 2 in RAM 1, stays in a register
+  // at address {half, t}. only row 0 of lane 3 in the final step of radix 3,
+  // which would meet row 2 of lane 2 in RAM 1, stays in a register
   logic       out_write, out_final, out_half;
   logic [4:0][35:0] out_data;
   logic [35:0] final_spare;
@@ -520,20 +524,23 @@ module idft_pass
     logic [35:0] wdata;
     logic [1:0]  wlane;
 
-    // row (m - 2k) mod 5 of lane k. the odd side holds lane 1 of a radix-2
-    // dual step, rows 0 and 1 for RAMs 2 and 3, and lane 3 of a dual final
-    // step, rows 1 and 2 for the same RAMs. row 2 of lane 2 in the final step
-    // of radix 3 sits in position 4. the choice is registered one-hot from
-    // st3, because a binary source select maps to about twice the LUTs
-    logic [6:0] take;
+    // row (m - 2k) mod 5 of lane k. a radix-2 step of lanes k and k + 1 has
+    // lane k + 1 in positions 2 and 3, which the pattern of lane k already
+    // sends to the RAMs of its rows 0 and 1. in the final step of radix 3 the
+    // odd side holds rows 1 and 2 of lane 3 for RAMs 2 and 3, and row 2 of
+    // lane 2 sits in position 4. the choice is registered one-hot from st3,
+    // because a binary source select maps to about twice the LUTs
+    logic [5:0] take;
 
     always_ff @(posedge clk) begin
       take <= '0;
-      if (st3.dual && (m == 2 || m == 3)) begin
-        take[st3.final_step ? 6 : 5] <= 1'b1;
-        wlane <= st3.final_step ? 2'd3 : 2'd1;
+      wlane <= st3.lane;
+      if (st3.dual && st3.radix == 2'd1 && (st3.lane[1] ? m == 1 || m == 2 : m == 2 || m == 3))
+        wlane <= st3.lane | 2'd1;
+      if (st3.dual && st3.radix == 2'd2 && (m == 2 || m == 3)) begin
+        take[5] <= 1'b1;
+        wlane <= 2'd3;
       end else begin
-        wlane <= st3.lane;
         case (st3.lane)
           2'd0: take[m] <= 1'b1;
           2'd1: take[(m + 3) % 5] <= 1'b1;
@@ -546,7 +553,7 @@ module idft_pass
     always_comb begin
       wdata = '0;
       for (int q = 0; q < 5; q++) wdata = wdata | (even[q] & {36{take[q]}});
-      wdata = wdata | (odd[(m + 3) % 5 % 3] & {36{take[5]}}) | (odd[(m + 4) % 5 % 3] & {36{take[6]}});
+      wdata = wdata | (odd[(m + 4) % 5 % 3] & {36{take[5]}});
     end
 
     always_ff @(posedge clk) begin
@@ -603,7 +610,7 @@ module idft_pass
         default: w_lane[m] <= lane_of(m, 4);
       endcase
     end
-    w_spare <= st4.valid && st4.final_step && st4.dual;
+    w_spare <= st4.valid && st4.final_step && st4.dual && st4.radix == 2'd2;
     for (int t = 0; t < 4; t++)
       for (int m = 0; m < 5; m++) w_pick[t][m] <= (int'(q) + 2 * t) % 5 == m;
   end

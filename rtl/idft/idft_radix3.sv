@@ -5,7 +5,10 @@ module idft_radix3
   input  logic             en,
   input  logic             shift,
   input  logic [2:0][35:0] x,
-  output logic [2:0][35:0] y
+  output logic [2:0][35:0] y,
+  output logic             c3_en,
+  output logic [1:0][10:0] c3_high,
+  input  logic [1:0][23:0] c3_product
 );
 
   logic signed [20:0] x0r, x0i, sr, si, dr, di;
@@ -32,15 +35,28 @@ module idft_radix3
     di <= 21'($signed(x[1][17:0])) - 21'($signed(x[2][17:0]));
   end
 
+  // the c3 product is split at bit 10. the upper part goes through a k1
+  // multiplier of the radix-5 unit, which is free whenever this unit runs, and
+  // the lower part is the same shift-and-add on ten bits. the last two terms
+  // of the lower part come from a table, to keep it to two adder levels
+  localparam logic [4:0] C3_TAIL [16] = '{0, 1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 15, 16, 17, 18};
+
+  function automatic logic [14:0] c3_low(input logic [9:0] l);
+    return 15'({l, 4'b0000} - {l, 1'b0}) - (15'(l[9:3]) + 15'(C3_TAIL[l[9:6]]));
+  endfunction
+
+  assign c3_en = en_1;
+  assign c3_high = {11'(di >>> 10), 11'(dr >>> 10)};
+
   always_ff @(posedge clk) begin
     y0r_2 <= 24'(((28'(x0r) + 28'(sr)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
     y0i_2 <= 24'(((28'(x0i) + 28'(si)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
     ar_2 <= 24'(((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(sr) <<< (IDFT_GUARD - 1)));
     ai_2 <= 24'(((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(si) <<< (IDFT_GUARD - 1)));
-    blr <= 24'(cm_c3_lo(dr));
-    bli <= 24'(cm_c3_lo(di));
-    bhr <= 24'(cm_c3_hi(dr));
-    bhi <= 24'(cm_c3_hi(di));
+    blr <= 24'(c3_low(dr[9:0]));
+    bli <= 24'(c3_low(di[9:0]));
+    bhr <= $signed(c3_product[0]);
+    bhi <= $signed(c3_product[1]);
   end
 
   always_ff @(posedge clk) begin

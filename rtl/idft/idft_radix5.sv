@@ -6,7 +6,10 @@ module idft_radix5
   input  logic             shift,
   input  logic             three,
   input  logic [4:0][35:0] x,
-  output logic [4:0][35:0] y
+  output logic [4:0][35:0] y,
+  input  logic             c3_en,
+  input  logic [1:0][10:0] c3_high,
+  output logic [1:0][23:0] c3_product
 );
 
   logic signed [20:0] xr [5], xi [5];
@@ -100,13 +103,32 @@ module idft_radix5
 
   assign m3_scale = three_1 ? IDFT_C3_SCALE : IDFT_SA_SCALE;
 
+  // the k1 multipliers also serve the radix-3 unit, whose c3 product splits at
+  // the same place. k1 t2 is zero whenever they do, so the radix-5 copy of the
+  // product is cleared then
+  localparam logic signed [27:0] K1_SCALE = cm_k1_high(21'sd1024);
+
+  logic signed [10:0] kin_r, kin_i;
+  logic signed [15:0] k_scale;
+  logic signed [23:0] kp_r, kp_i;
+
+  always_comb begin
+    kin_r = c3_en ? $signed(c3_high[0]) : 11'(t2r >>> IDFT_K1_SPLIT);
+    kin_i = c3_en ? $signed(c3_high[1]) : 11'(t2i >>> IDFT_K1_SPLIT);
+    k_scale = c3_en ? 16'(IDFT_C3_SCALE) : 16'(K1_SCALE);
+    kp_r = 24'(28'(kin_r) * 28'(k_scale));
+    kp_i = 24'(28'(kin_i) * 28'(k_scale));
+  end
+
+  assign c3_product = {kp_i, kp_r};
+
   always_ff @(posedge clk) begin
     y0r_2 <= 25'(((28'(x0r) + 28'(t1r)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
     y0i_2 <= 25'(((28'(x0i) + 28'(t1i)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
     cr <= 24'(((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1r) <<< (three_1 ? IDFT_GUARD - 1 : IDFT_GUARD - 2)));
     ci <= 24'(((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(t1i) <<< (three_1 ? IDFT_GUARD - 1 : IDFT_GUARD - 2)));
-    khr <= 24'(cm_k1_high(t2r));
-    khi <= 24'(cm_k1_high(t2i));
+    khr <= c3_en ? '0 : kp_r;
+    khi <= c3_en ? '0 : kp_i;
     klr <= three_1 ? '0 : klt_r;
     kli <= three_1 ? '0 : klt_i;
     ahr <= 24'((29'(s24r >>> IDFT_SA_SPLIT) * 29'(m3_scale)) >>> 1);

@@ -831,18 +831,6 @@ localparam logic [536:0][35:0] IDFT_TWIDDLE = {
   {18'h10000, 18'h0}
 };
 
-function automatic logic signed [27:0] cm_c3_lo(input logic signed [20:0] v);
-  logic signed [27:0] x;
-  x = 28'(v);
-  return (x <<< 4) - (x <<< 1) - (x >>> 3);
-endfunction
-
-function automatic logic signed [27:0] cm_c3_hi(input logic signed [20:0] v);
-  logic signed [27:0] x;
-  x = 28'(v);
-  return - (x >>> 6) - (x >>> 8) + (x >>> 10);
-endfunction
-
 localparam int IDFT_K1_SPLIT = 10;
 localparam int IDFT_SA_SPLIT = 9;
 localparam int IDFT_SAPB_SPLIT = 10;

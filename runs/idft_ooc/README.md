@@ -9,6 +9,114 @@ a third above core_clk, the engine on seeds 1 to 3 and the pass on seeds 1
 and 2. `make idft-budget` compares the pass with its budget of 5,500 comb cells
 (LUT4 + 2 CCU2C + 4 per TRELLIS_DPR16X4) and 4,500 flip-flops.
 
+## Pass datapath, third area round
+
+Two changes were kept. In a radix-2 step of lanes `k` and `k + 1` the
+radix-4 unit leaves lane `k + 1` in positions 2 and 3, which the write pattern
+of lane `k` already sends to the output RAMs of rows 0 and 1 of lane `k + 1`.
+Only the RAM address of those two RAMs follows the second lane, and the odd
+side, its source select and the spare register now serve the final step of
+radix 3 alone.
+
+The radix-3 unit splits its `c3` product at bit 10. The upper part runs on
+the two k1 multipliers of the radix-5 unit, which are free whenever the
+radix-3 unit runs because `k1 t2` is then forced to zero, and the radix-5
+copy of the product is cleared in those cycles. The lower part is the
+shift-and-add on ten bits in two adder levels, with its last two terms read
+from a 16-entry table. `tools/gen_idft_tables.py --check` compares the split
+with the model for every 21-bit input, and it failed as intended on a copy
+with the table cut to one term. The generated `cm_c3_lo` and `cm_c3_hi`
+functions are gone from `idft_tables.svh`.
+
+No block RAM or multiplier was added. The pass latencies (6 for the first
+pass, 13, 15, 17 and 19 for radix 2, 3, 4 and 5) and every close-to-beat
+figure of `make idft-tb` are unchanged, and the worst legal mix still takes
+4,055 cycles. `make idft-lint idft-tb idft-dev-sim` passed after each step
+with the tests unchanged.
+
+| Figure, `idft_pass` alone | Before | After |
+|---|---:|---:|
+| LUT4 | 3,901 | 3,751 |
+| CCU2C | 1,239 | 1,218 |
+| TRELLIS_DPR16X4 | 81 | 81 |
+| Comb cells, LUT4 + 2 CCU2C + 4 DPR16X4 | 6,703 | 6,511 |
+| TRELLIS_COMB after pack | 7,347 | 7,147 |
+| TRELLIS_FF | 4,371 | 4,354 |
+| DP16KD, MULT18X18D | 7, 24 | 7, 24 |
+| Fmax, seeds 1 and 2 | 151.98, 136.05 MHz | 145.29, 143.27 MHz |
+
+| Figure, `idft_engine` | Before | After |
+|---|---:|---:|
+| TRELLIS_COMB after pack | 9,936 | 9,703 |
+| TRELLIS_FF | 5,691 | 5,674 |
+| Fmax, seeds 1 to 3 | 126.55, 123.53, 124.98 MHz | 135.21, 130.12, 128.40 MHz |
+
+The figures before are those of the second round. A fresh synthesis of the
+pass gave the same cell counts and packed to the same 7,347 cells. The
+engine's cell counts before come from packing it at the start of this round
+(`nextpnr-ecp5 --pack-only`), because it changed after the second round's
+run. Neither baseline was routed again.
+
+```
+idft:3: TRELLIS_COMB 9703 TRELLIS_FF 5674, Max frequency for clock 'clk': 128.40 MHz (PASS at 120.00 MHz)
+pass:1: TRELLIS_COMB 7147 TRELLIS_FF 4354, Max frequency for clock 'clk': 145.29 MHz (PASS at 120.00 MHz)
+idft_pass: comb 6511 (limit 5500), FF 4354 (limit 4500)
+```
+
+| Step | Comb | FF | Engine Fmax, seeds 1 to 3 |
+|---|---:|---:|---|
+| Start | 6,703 | 4,371 | 126.55, 123.53, 124.98 MHz |
+| Radix-2 lane `k + 1` through the write pattern of lane `k` | 6,596 | 4,372 | 130.02, 127.29, 130.89 MHz |
+| Upper part of the radix-3 `c3` product on the k1 multipliers | 6,511 | 4,354 | 135.21, 130.12, 128.40 MHz |
+
+The worst path of the pass alone is now the shared multiplier, from `t2r`
+through the input select and the MULT18X18D into `khr` (6.88 ns on seed 1).
+On all three engine seeds the worst path lies in the engine control
+(`table_mem` into a work-group address, and `place_user` into
+`place_count`).
+
+### Measured and dropped
+
+The leads left by the second round were measured again on the flat netlist,
+and most do not hold there. The figure of 2.5 LUT4 a bit for the radix-3 and radix-5
+rounders belongs to the units synthesized alone. In the flat pass the radix-3
+rounders take 124 LUT4 for 108 bits and the radix-5 rounders 228 for 180
+bits. Registering the last sums of the radix-3 unit cut the unit alone from
+396 to 242 LUT4, and the flat pass grew by 10 comb cells.
+
+Stubs that removed the output RAM source select or the write-back pick
+outright saved 365 and 356 LUT4, so the two transposition selects hold about
+720 LUT4, and the rest of the earlier estimate is the RAMs and the merges in
+front of them. Each bit of the write-back select depends on about 15 inputs
+(five RAM outputs, five picks, the first-pass word and the spare register),
+so it cannot fall much below its present 4.3 LUT4 a bit.
+
+| Change, each on its own | LUT4 | CCU2C | Comb |
+|---|---:|---:|---:|
+| First-pass data merged into the one-hot write-back picks | +10 | +4 | +18 |
+| One registered column for all three units | +37 | +1 | +39 |
+| Offset `s` added to row 0 in the twiddle stage, no incrementers in the units | +401 | -94 | +229 |
+
+The first two rows compare against the start and the last against the kept
+state. Row 0 has the twiddle 1, so the increment of the twiddle rounding can
+add `s` to it, and the incrementers of the units go. Row 0 then reaches `2^17` and needs 19-bit
+words, so four DPR16X4 more, and synthesis mapped the radix-5 rounders to 482
+LUT4 and the radix-5 input register to 419 in place of 228 and 277.
+
+### Not met or not checked
+
+The target of 800 cells is not met. The pass lost 192 comb cells in
+synthesis and 200 TRELLIS_COMB after pack, the engine 233 after pack, and
+`make idft-budget` still fails (6,511 against 5,500). One adder array shared
+by the radix units was not built. The radix-4 and radix-3 units never run in
+the same cycle, but a shared adder needs a select in front of each operand at
+one LUT4 a bit, against one comb cell a bit for the adder it saves. The
+remaining large items are the CCU2C chains (2,436 comb cells), the two
+transposition selects and the input selects of the units.
+
+Hold time is not reported, the whole image was not placed, and the baseline
+pass and engine were not routed again in this round.
+
 ## Pass datapath, second area round
 
 The pass rounded and saturated the merged unit outputs in 16 rounders that sat
