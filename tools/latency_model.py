@@ -73,6 +73,7 @@ class Timing:
     rx_pipeline: int = 22
     verdict_delay: int = 2
     rx_crossing: int = 4
+    record_stage: int = 2
     tx_crossing: int = 4
     tx_pipeline: int = 22
     output_fifo: int = 512
@@ -252,10 +253,10 @@ def lane_users(sequence, lane, timing):
             for index, (modulation, first, size) in enumerate(mixes[stream]):
                 user = User(symbol, stream, index, modulation, first, size)
                 first_word = frame + sample_word(first, stream) + timing.rx_pipeline + 1
-                user.open_cycle = core_cycle(first_word * RX) + timing.rx_crossing
+                user.open_cycle = core_cycle(first_word * RX) + timing.rx_crossing + timing.record_stage
                 marker_word = (frame + crc_word(first + size - 1) + timing.rx_pipeline
                                + timing.verdict_delay + 1)
-                user.close_cycle = core_cycle(marker_word * RX) + timing.rx_crossing
+                user.close_cycle = core_cycle(marker_word * RX) + timing.rx_crossing + timing.record_stage
                 user.passes = pass_count(size)
                 users.append(user)
 
@@ -687,7 +688,7 @@ def simulate(sequence, timing, sync_phase=0, tick_phase=0):
         users = lane_users(sequence, lane, timing)
         busy_total += run_engine(users, timing)
         symbol_start = [core_cycle((s * FRAME_WORDS + HEADER_CRC_WORD + timing.rx_pipeline + 2) * RX)
-                        + timing.rx_crossing for s in range(symbols)]
+                        + timing.rx_crossing + timing.record_stage for s in range(symbols)]
         fifos.append(OutputFifo(users, symbols, symbol_start, timing, timing.output_fifo))
         all_users.extend(users)
         lane_stats[lane] = {}
