@@ -37,9 +37,14 @@ module tx_core #(
     return (a != b) && (d < 8'd128);
   endfunction
 
-  // true when position a is at or past position b
-  function automatic logic reached(input logic [10:0] a, input logic [10:0] b);
-    return (a - b) < 11'd1024;
+  // true when position a is at or past position b. positions wrap at 1024,
+  // and the test is exact while a held segment finishes less than 256
+  // entries beyond present and at most 767 behind it, which the FIFO level
+  // of at most 512 guarantees
+  function automatic logic reached(input logic [9:0] a, input logic [9:0] b);
+    logic [9:0] difference;
+    difference = a - b;
+    return difference < 10'd768;
   endfunction
 
   // true when value < limit, for a constant limit. plain logic, because yosys
@@ -75,16 +80,13 @@ module tx_core #(
   // lookahead per lane
   logic [3:0]                  pull_valid;
   logic [3:0][19:0]            pull_fields;
-  logic [3:0][10:0]            pulled, write_position, write_ahead;
+  logic [3:0][9:0]             pulled, write_position, write_ahead;
   logic [3:0][3:0]             read_position, inspect;
   logic [3:0][47:0]            head_word;
 
   // slot flags and segment figures
-  logic [3:0][SLOTS-1:0]       slot_start, slot_end, slot_ready, slot_drop;
-  logic [3:0][SLOTS-1:0][10:0] slot_finish;
-  logic [3:0][SLOTS-1:0]       slot_last, slot_stream;
-  logic [3:0][SLOTS-1:0][6:0]  slot_length;
-  logic [3:0][SLOTS-1:0][9:0]  slot_after;
+  logic [3:0][SLOTS-1:0]       slot_start, slot_end, slot_ready, slot_drop, slot_skip;
+  logic [3:0][SLOTS-1:0][9:0]  slot_finish;
 
   // the slot at inspect
   logic [3:0]                  look_start, look_last, look_ready, look_drop;
@@ -94,22 +96,19 @@ module tx_core #(
   logic [3:0][1:0]             look_status;
   logic [3:0][6:0]             look_length;
   logic [3:0][9:0]             look_after;
-  logic [3:0][10:0]            look_finish;
+  logic [3:0][9:0]             look_finish;
 
   // present entries, pulled count and FIFO level of the same cycle added a
   // cycle later, which can only understate
-  logic [3:0][10:0]            pulled_seen, present, slack;
+  logic [3:0][9:0]             pulled_seen, present, slack;
   logic [3:0][LEVEL_WIDTH-1:0] level_seen;
 
   // packet state
   logic [3:0]       in_packet;
-  logic [3:0][2:0]  packet_stream;
-  logic [3:0][3:0]  packet_user;
-  logic [3:0][7:0]  packet_symbol;
   logic [3:0][6:0]  next_length;
   logic [3:0]       next_ready;
   logic [3:0][9:0]  next_after;
-  logic [3:0][10:0] next_finish;
+  logic [3:0][9:0]  next_finish;
   logic [3:0][7:0]  deficit, deficit_top;
 
   // reads
@@ -162,12 +161,13 @@ module tx_core #(
   logic [3:0][6:0]  view_length;
   logic [3:0][7:0]  view_symbol;
   logic [3:0][9:0]  view_after;
-  logic [3:0][10:0] view_finish;
+  logic [3:0][9:0]  view_finish;
   logic [3:0][2:0]  view_stream;
   logic [3:0][3:0]  view_user;
   logic [3:0][1:0]  view_status;
 
   logic [3:0]       choice_ready, choice_oldest, choice_stay;
+  logic [3:0][3:0]  choice_older;
   logic [3:0][7:0]  choice_spend, choice_refill;
   logic [3:0][6:0]  choice_next_length;
   logic [3:0][9:0]  choice_next_after;
@@ -187,15 +187,15 @@ module tx_core #(
     end else
       for (int l = 0; l < 4; l++) begin
         view_first[l] <= !in_packet[l];
+
+        // the stream, user and symbol of a packet are held from its first
+        // segment, whose inspect read stays put until the cycle after the grant
         if (in_packet[l]) begin
           view_ready[l]  <= next_ready[l];
           view_last[l]   <= next_after[l] == 10'd0;
           view_length[l] <= next_length[l];
-          view_symbol[l] <= packet_symbol[l];
           view_after[l]  <= next_after[l];
           view_finish[l] <= next_finish[l];
-          view_stream[l] <= packet_stream[l];
-          view_user[l]   <= packet_user[l];
           view_status[l] <= 2'd0;
         end else begin
           view_ready[l]  <= inspect_held[l] && look_start[l] && look_ready[l];
@@ -229,7 +229,7 @@ module tx_core #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       choice_ready       <= '0;
-      choice_oldest      <= '0;
+      choice_older       <= '0;
       choice_stay        <= '0;
       choice_spend       <= '0;
       choice_refill      <= '0;
@@ -237,11 +237,8 @@ module tx_core #(
       choice_next_after  <= '0;
     end else
       for (int l = 0; l < 4; l++) begin
-        automatic logic passed = 1'b0;
-        for (int m = 0; m < 4; m++)
-          passed = passed || (view_ready[m] && pair_older[m][l]);
         choice_ready[l]       <= view_ready[l];
-        choice_oldest[l]      <= view_ready[l] && !passed;
+        choice_older[l]       <= pair_older[l];
         // the carry of deficit less the cost says whether the deficit covers it
         {choice_stay[l], choice_spend[l]} <= {1'b0, deficit[l]} + {1'b0, ~{1'b0, view_length[l]}};
         choice_refill[l]      <= deficit_top[l] - {1'b0, view_length[l]};
@@ -249,6 +246,16 @@ module tx_core #(
         choice_next_after[l]  <= below(16'(view_after[l]), 16'd65) ? 10'd0
                                                                     : {view_after[l][9:6] - 4'd1, view_after[l][5:0]};
       end
+
+  // the symbol order is registered on its own and the oldest ready lanes
+  // are found after it, which keeps the symbol subtracts off the grant
+  always_comb
+    for (int l = 0; l < 4; l++) begin
+      automatic logic passed = 1'b0;
+      for (int m = 0; m < 4; m++)
+        passed = passed || (choice_ready[m] && choice_older[m][l]);
+      choice_oldest[l] = choice_ready[l] && !passed;
+    end
 
   // deficit round-robin among the lanes of the oldest symbol
   logic [3:0] oldest, grant_one;
@@ -303,13 +310,15 @@ module tx_core #(
     else link_word <= IDLE_WORD;
 
   // pop_lane is pop_active per lane, registered from next-state logic a
-  // cycle ahead because it steps the read positions of every lane
+  // cycle ahead because it steps the read positions of every lane. the lane
+  // comes from the one-hot grant and sending, not from lane_next, to keep
+  // the wide lane select off this path
   always_comb begin
     automatic logic       active_next  = granted || (active && !final_word);
     automatic logic       pending_next = granted ? sync_now
                                          : header_pending && !(active && !sync_now);
     for (int l = 0; l < 4; l++) begin
-      sending_next[l]  = active_next && (lane_next == 2'(l));
+      sending_next[l]  = granted ? granted_one[l] : sending[l] && active_next;
       pop_lane_next[l] = sending_next[l] && !pending_next && (slot != 10'd1023);
     end
   end
@@ -372,13 +381,21 @@ module tx_core #(
       end
     end
 
+`ifndef SYNTHESIS
+  // positions wrap at 1024, which holds only while a level is at most 512
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (32'(fifo_level[l]) > 512)
+        $error("tx_core: lane %0d FIFO level %0d is above 512", l, fifo_level[l]);
+`endif
+
   // lookahead fill and reads
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       pull_valid     <= '0;
       pulled         <= '0;
       write_position <= '0;
-      write_ahead    <= {4{11'd3}};
+      write_ahead    <= {4{10'd3}};
       read_position  <= '0;
       inspect        <= '0;
       pulled_seen    <= '0;
@@ -394,18 +411,18 @@ module tx_core #(
       for (int l = 0; l < 4; l++) begin
         pulled_seen[l]  <= pulled[l];
         level_seen[l]   <= fifo_level[l];
-        present[l]      <= pulled_seen[l] + 11'(level_seen[l]);
+        present[l]      <= pulled_seen[l] + 10'(level_seen[l]);
         slack[l]        <= present[l] - write_ahead[l];
         closed_time[l]  <= fifo_open[l] ? 3'd0 : closed_time[l] + 3'(closed_time[l] != 3'd7);
         closed_done[l]  <= !fifo_open[l] && closed_time[l] >= 3'd6;
 
         if (to_slot[l]) begin
-          write_position[l] <= write_position[l] + 11'd1;
-          write_ahead[l]    <= write_ahead[l] + 11'd1;
+          write_position[l] <= write_position[l] + 10'd1;
+          write_ahead[l]    <= write_ahead[l] + 10'd1;
         end
         if (take[l]) begin
           pull_valid[l] <= 1'b1;
-          pulled[l]     <= pulled[l] + 11'd1;
+          pulled[l]     <= pulled[l] + 10'd1;
         end else if (to_slot[l])
           pull_valid[l] <= 1'b0;
 
@@ -424,60 +441,49 @@ module tx_core #(
       end
 
   // each entry goes into two small RAMs at its pulled position, the whole
-  // word for the head read and the header fields for the inspect read, and
-  // its flags and segment figures are decoded on the way into its slot. the
-  // top stream bit goes into the slot, so the field RAM is four blocks wide,
-  // and it is only read for an entry that is held in a slot
+  // word for the head read and the header fields for the inspect read. its
+  // flags and finish are decoded on the way into its slot, and the segment
+  // figures after the inspect read, which is only used for an entry that is
+  // held in a slot
   for (genvar l = 0; l < 4; l++) begin : lane
     logic [47:0] words [RING];
-    logic [15:0] fields [RING];
-    logic        last;
+    logic [27:0] fields [RING];
+    logic [9:0]  look_size;
+    logic        last, take_last;
     logic [5:0]  finish_step;
 
     // a last segment has at most 61 words, and write_ahead is three past
     // write_position, so one sum gives the finish of either kind. its step
     // is registered with the pulled entry to keep the sum off the decode
-    assign last = (pull_fields[l][9:6] == 4'd0) && (pull_fields[l][5:1] != 5'h1F);
+    assign last      = (pull_fields[l][9:6] == 4'd0) && (pull_fields[l][5:1] != 5'h1F);
+    assign take_last = (fifo_data[l][17:14] == 4'd0) && (fifo_data[l][13:9] != 5'h1F);
 
     always_ff @(posedge clk) begin
       if (take[l]) begin
         words[pulled[l][3:0]]  <= fifo_data[l][47:0];
-        fields[pulled[l][3:0]] <= {fifo_data[l][42:29], fifo_data[l][19:18]};
+        fields[pulled[l][3:0]] <= {fifo_data[l][43:29], fifo_data[l][19:8], take_last};
         pull_fields[l]         <= {fifo_data[l][49:40], fifo_data[l][17:8]};
-        finish_step            <= (fifo_data[l][17:14] == 4'd0) && (fifo_data[l][13:9] != 5'h1F)
-                                  ? fifo_data[l][13:8] : 6'd61;
+        finish_step            <= take_last ? fifo_data[l][13:8] : 6'd61;
       end
       if (to_slot[l]) begin
-        slot_finish[l][write_position[l][1:0]] <= write_ahead[l] + 11'(finish_step);
-        slot_last[l][write_position[l][1:0]]   <= last;
-        slot_stream[l][write_position[l][1:0]] <= pull_fields[l][13];
-        slot_length[l][write_position[l][1:0]] <= last ? 7'(pull_fields[l][9:0]) + 7'd3 : 7'd64;
-        slot_after[l][write_position[l][1:0]]  <= last ? 10'd0 : pull_fields[l][9:0] - 10'd61;
+        slot_finish[l][write_position[l][1:0]] <= write_ahead[l] + 10'(finish_step);
       end
     end
 
     assign head_word[l] = words[read_position[l] + 4'(pop_lane[l])];
-    assign {look_stream[l][1:0], look_user[l], look_symbol[l], look_status[l]} = fields[inspect[l]];
+    assign {look_stream[l], look_user[l], look_symbol[l], look_status[l], look_size, look_last[l]}
+      = fields[inspect[l]];
 
-`ifndef SYNTHESIS
-    logic stream_top [RING];
-
-    // the top stream bit from the slot against a full copy
-    always_ff @(posedge clk) begin
-      if (take[l]) stream_top[pulled[l][3:0]] <= fifo_data[l][43];
-      if (inspect_held[l] && look_stream[l][2] !== stream_top[inspect[l]])
-        $error("tx_core: lane %0d stream bit of the held entry differs from its copy", l);
-    end
-`endif
+    // segment figures of the entry at inspect
+    assign look_length[l] = look_last[l] ? 7'(look_size) + 7'd3 : 7'd64;
+    assign look_after[l]  = look_last[l] ? 10'd0 : look_size - 10'd61;
 
     // plain selects here, because yosys builds a shifter for an indexed
     // part select
     always_comb begin
-      {look_stream[l][2], look_last[l], look_length[l], look_after[l], look_finish[l]} = '0;
+      look_finish[l] = '0;
       for (int s = 0; s < SLOTS; s++)
-        if (inspect[l][1:0] == 2'(s))
-          {look_stream[l][2], look_last[l], look_length[l], look_after[l], look_finish[l]}
-            = {slot_stream[l][s], slot_last[l][s], slot_length[l][s], slot_after[l][s], slot_finish[l][s]};
+        if (inspect[l][1:0] == 2'(s)) look_finish[l] = slot_finish[l][s];
     end
 
     // a slot just written takes its readiness from slack a cycle old, and
@@ -486,17 +492,20 @@ module tx_core #(
 
     assign write_start = pull_fields[l][19] && !pull_fields[l][18];
     assign write_end   = pull_fields[l][19] && pull_fields[l][18] && (pull_fields[l][17:10] == 8'hE0);
-    assign write_ready = !slack[l][10] && (last ? slack[l][9:0] > pull_fields[l][9:0]
-                                                : !below(16'(slack[l][9:0]), 16'd62));
+    assign write_ready = !(slack[l][9] && slack[l][8]) && (last ? slack[l] > pull_fields[l][9:0]
+                                                                : !below(16'(slack[l]), 16'd62));
 
     // a packet start that was not written at the last edge and is not ready
-    // is dropped on a close, so its drop flag shares the readiness stage
+    // is dropped on a close, so its drop flag shares the readiness stage.
+    // whether an entry other than a symbol end is read without a link slot
+    // is registered beside it, which keeps the consume path short
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         slot_start[l] <= '0;
         slot_end[l]   <= '0;
         slot_ready[l] <= '0;
         slot_drop[l]  <= '0;
+        slot_skip[l]  <= '1;
       end else
         for (int s = 0; s < SLOTS; s++)
           if (to_slot[l] && write_position[l][1:0] == 2'(s)) begin
@@ -504,15 +513,17 @@ module tx_core #(
             slot_end[l][s]   <= write_end;
             slot_ready[l][s] <= write_ready;
             slot_drop[l][s]  <= 1'b0;
+            slot_skip[l][s]  <= !write_start;
           end else begin
             slot_ready[l][s] <= reached(present[l], slot_finish[l][s]);
             slot_drop[l][s]  <= slot_start[l][s] && !reached(present[l], slot_finish[l][s]);
+            slot_skip[l][s]  <= !slot_start[l][s] || (!fifo_open[l] && closed_time[l] >= 3'd6
+                                                      && !reached(present[l], slot_finish[l][s]));
           end
 
     always_comb
       for (int s = 0; s < SLOTS; s++)
-        slot_pop[l][s] = slot_end[l][s] ? !end_queue_full[l]
-                                        : !slot_start[l][s] || (closed_done[l] && slot_drop[l][s]);
+        slot_pop[l][s] = slot_end[l][s] ? !end_queue_full[l] : slot_skip[l][s];
 
     always_comb begin
       {look_start[l], look_ready[l], look_drop[l]} = '0;
@@ -528,9 +539,6 @@ module tx_core #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       in_packet     <= '0;
-      packet_stream <= '0;
-      packet_user   <= '0;
-      packet_symbol <= '0;
       next_length   <= '0;
       next_after    <= '0;
       next_finish   <= '0;
@@ -547,13 +555,10 @@ module tx_core #(
 
       for (int l = 0; l < 4; l++) begin
         if (granted_one[l]) begin
-          packet_stream[l] <= view_stream[l];
-          packet_user[l]   <= view_user[l];
-          packet_symbol[l] <= view_symbol[l];
           in_packet[l]     <= !view_last[l];
           next_length[l]   <= choice_next_length[l];
           next_after[l]    <= choice_next_after[l];
-          next_finish[l]   <= view_finish[l] + 11'(choice_next_length[l]);
+          next_finish[l]   <= view_finish[l] + 10'(choice_next_length[l]);
           next_ready[l]    <= 1'b0;
         end
 
@@ -663,7 +668,9 @@ module tx_core #(
   // earlier, and a pairing pops the queues a cycle later and then rests until
   // the registered heads have caught up
   logic [7:0]  head_symbol, head_flagged, start_head;
+  logic [6:0]  head_flagged_low, head_flagged_high;
   logic        head_lost, head_corrupt, head_mixed, head_complete, head_start_valid;
+  logic [3:1]  head_differs;
   logic        head_start_older, head_complete_older, head_equal, start_old, complete_waited;
   logic [15:0] start_age;
   logic [13:0] complete_wait;
@@ -673,11 +680,12 @@ module tx_core #(
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       head_symbol         <= '0;
-      head_flagged        <= '0;
+      head_flagged_low    <= '0;
+      head_flagged_high   <= '0;
       start_head          <= '0;
       head_lost           <= 1'b0;
       head_corrupt        <= 1'b0;
-      head_mixed          <= 1'b0;
+      head_differs        <= '0;
       head_complete       <= 1'b0;
       head_start_valid    <= 1'b0;
       head_start_older    <= 1'b0;
@@ -689,20 +697,18 @@ module tx_core #(
       complete_pop        <= 1'b0;
       start_pop           <= 1'b0;
     end else begin
-      automatic logic [7:0]  flagged = '0;
       automatic logic [15:0] age = now - start_time;
-      automatic logic       lost = 1'b0, corrupt = 1'b0, mixed = 1'b0;
+      automatic logic       lost = 1'b0, corrupt = 1'b0;
       for (int l = 0; l < 4; l++) begin
         lost    = lost || end_head[l][7];
         corrupt = corrupt || end_head[l][6];
-        mixed   = mixed || (end_head[l][15:8] != end_head[0][15:8]);
-        flagged = flagged + 8'(end_head[l][5:0]);
       end
       head_symbol         <= end_head[0][15:8];
-      head_flagged        <= flagged;
+      head_flagged_low    <= 7'(end_head[0][5:0]) + 7'(end_head[1][5:0]);
+      head_flagged_high   <= 7'(end_head[2][5:0]) + 7'(end_head[3][5:0]);
       head_lost           <= lost;
       head_corrupt        <= corrupt;
-      head_mixed          <= mixed;
+      for (int l = 1; l < 4; l++) head_differs[l] <= end_head[l][15:8] != end_head[0][15:8];
       head_complete       <= complete;
       start_head          <= start_symbol;
       head_start_valid    <= (start_count != 3'd0);
@@ -715,6 +721,11 @@ module tx_core #(
       start_pop           <= take_start;
       settle              <= take_complete || take_start || complete_pop || start_pop;
     end
+
+  // the flagged total and the symbol test are finished after the head
+  // registers, which keeps the end ring reads off a long path
+  assign head_flagged = 8'(head_flagged_low) + 8'(head_flagged_high);
+  assign head_mixed   = head_differs != 3'd0;
 
   assign load = !settle && (!latency_valid || latency_ready);
 

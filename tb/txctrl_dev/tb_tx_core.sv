@@ -137,6 +137,15 @@ module tb_tx_core;
       $fatal(1, "pop_lane %b against pop_active %b on lane %0d at cycle %0d", dut.pop_lane,
              dut.pop_active, dut.active_lane, cycle);
 
+  // a lane keeps its packet fields in its views, so the inspect read of a
+  // first segment must not move before the cycle after its grant
+  always @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if (rst_n && dut.granted_one[l] && !dut.in_packet[l]
+          && {dut.look_stream[l], dut.look_user[l], dut.look_symbol[l]}
+             != {dut.view_stream[l], dut.view_user[l], dut.view_symbol[l]})
+        $fatal(1, "lane %0d packet fields moved at its grant at cycle %0d", l, cycle);
+
   // a segment header is held back only by a sync slot and goes out in the
   // slot after it, so pending_next is the same whichever of granted and
   // sync_now selects
