@@ -83,7 +83,7 @@ cases by the engineers who made the change.
      - moderate
      - Oldest-first scheduling, with younger users filling only pipeline gaps.
        The latency is derived again from the final design.
-     - ``tools/latency_model.py`` (61.4 us), ``make idft-dev-sim`` (worst mix), ``make sim-full``
+     - ``tools/latency_model.py`` (68.77 us worst), ``make idft-dev-sim`` (worst mix), ``make sim-full``
    * - D9
      - A radix-5 pass followed by a radix-2 pass of another user writes eight
        samples into four single-port banks for 4 to 8 cycles.
@@ -163,8 +163,10 @@ cases by the engineers who made the change.
      - STOP is retimed by one flop per bank in the source edge-clock domain,
        with a routed-delay bound of 1.4 ns to each ECLKSYNCB. The simulation
        model can start one bank late.
-     - ``make pnr-pins`` (1.14 to 1.30 ns), ``make sim-faults`` (a forced late
-       output bank loses the link, a late input bank is absorbed)
+     - ``make pnr-pins`` (1.14 to 1.30 ns), ``make pnr`` (every routed STOP
+       path against 1.4 ns, retiming flops bound beside their ECLKSYNCB
+       before placement), ``make sim-faults`` (a forced late output bank
+       loses the link, a late input bank is absorbed)
    * - R5
      - A clip level written while symbol n's LLRs are leaving and symbol
        n+1's payload is arriving has two natural readings of "next symbol

@@ -711,15 +711,15 @@ the read-out needs no reorder buffer.
      - 2 DP16KD
      - the bank addresses of every beat, 512 words per work group
    * - User queue
-     - 4 RAMs of 16 entries of 25 bits
+     - 4 RAMs of 16 entries of 26 bits
      - 28 TRELLIS_DPR16X4
      - closed users in order of close
    * - Region list
-     - 64 entries of stream and size
-     - 12 TRELLIS_DPR16X4
+     - 64 entries of stream and ``M / 12`` (8 bits)
+     - 8 TRELLIS_DPR16X4
      - regions in order of open
    * - Open users
-     - 4 entries per stream of size index and base (17 bits)
+     - 4 entries per stream of ``M / 12`` and base (18 bits)
      - 5 TRELLIS_DPR16X4
      - opened users that are not yet closed
    * - Twiddle tables
@@ -758,26 +758,30 @@ first pass reads it, and a region freed out of order is returned when the
 regions before it have gone. Region bases and sample addresses wrap at 1,536
 words.
 
-Each stream frees its own regions in order of open. The engine therefore
-keeps a count per stream of the freed regions that have not been returned,
-and the oldest region is free exactly when that count is not zero for its
-stream. A discarded user that leaves the queue while an older user of its
-stream is in its first pass is held back until that pass ends. A discard enters the count
-one cycle after it leaves the queue, and the tail check adds it in that
-cycle. The test for a freed region at the tail is registered and skips the
-cycle after a return, so at most one region is returned every second cycle.
-The running first pass reads the oldest region only when that region belongs
-to its stream and no region of its stream waits to be returned.
+Each stream frees its own regions in order of open. The engine therefore keeps
+a count per stream of the freed regions that have not been returned, and the
+oldest region is free exactly when that count is not zero for its stream. A
+discarded user that leaves the queue while an older user of its stream is in
+its first pass is held back until that pass ends. A discard enters the count
+one cycle after it leaves the queue, and the tail check adds it in that cycle.
+The test for a freed region at the tail is registered and skips the cycle
+after a return, so at most one region is returned every second cycle. The
+quarter ``M / 4`` of the returned region comes from a register loaded a cycle
+earlier. This is exact because the tail test is never true in two cycles
+running, so the returned region was already the tail, and already written, in
+the cycle before. The running first pass reads the oldest region only when
+that region belongs to its stream and no region of its stream waits to be
+returned.
 
 A sample reaches the input buffer three cycles after its handshake. Each
-stream keeps in registers the low ``a - 2`` bits of its factor-two index, the
-bank above them, the digits of its factor-three and factor-five indices and
-the sum ``s`` of the two digit-reversed indices. Registers are used because a
-distributed RAM read is too slow in front of the placement adders. The bank is
-taken directly, and only the low bits go through the digit reversal. The low
-bits are cleared and the bank steps when the low bits are all ones. The second
-stage forms ``a2 | (s << (a - 2))`` and adds the region base, and the third
-wraps the address at 1,536 words.
+stream keeps in registers the shift ``a - 2``, the low ``a - 2`` bits of its
+factor-two index, the bank above them, the digits of its factor-three and
+factor-five indices and the sum ``s`` of the two digit-reversed indices.
+Registers are used because a distributed RAM read is too slow in front of the
+placement adders. The bank is taken directly, and only the low bits go through
+the digit reversal. The low bits are cleared and the bank steps when the low
+bits are all ones. The second stage forms ``a2 | (s << (a - 2))`` and adds the
+region base, and the third wraps the address at 1,536 words.
 
 The factor-three and factor-five digits count in reversed order, from the
 highest digit in use down. When the carry stops at digit ``j``, the digits
@@ -806,8 +810,9 @@ the size.
 
 Both indices step with every sample, so ``s`` takes the sum of the two moves
 mod 256, which is exact because ``s`` stays below 243. The three factor-five
-moves, each less ``3^b``, are stored per stream at the open as 8-bit
-constants (``fast``, ``back`` and ``wrap``). With ``c = 0`` the factor-five
+moves, each less ``3^b``, are formed as 8-bit constants (``fast``, ``back``
+and ``wrap``) from ``b`` and ``c`` after the stream select, so no stream
+holds them. With ``c = 0`` the factor-five
 index stays zero and ``wrap`` is ``-3^b``. The factor-three move without its
 ``-3^b`` is ``4 * 3^j``, or 1 when every digit wraps.
 
@@ -908,21 +913,22 @@ bit only adds the positive limit. The overflow flag of each value is a net of
 its own with the yosys attribute ``keep``, because synthesis otherwise copies
 the range check into every bit.
 
-The constant products of the radix-5 unit use a MULT18X18D and a table in
-place of shift-and-add. For a split ``K`` an input is ``v = h 2^K + l`` with
+The constant products of the radix-5 unit, and the ``c3`` product of the
+radix-3 unit, use a MULT18X18D for their upper part in place of
+shift-and-add. For a split ``K`` an input is ``v = h 2^K + l`` with
 ``0 <= l < 2^K``, and each term ``sign * floor(v 2^-e)`` with ``e <= K``
 equals ``sign * (h 2^(K-e) + floor(l 2^-e))``. The product is therefore
 ``h C + g(l)``, where ``C`` is an integer and ``g`` is the model's product of
 ``l``, held in a table. A single term one place beyond the split with a plus
 sign is folded in as ``(h (2 C + 1)) >> 1``.
 
-.. list-table:: Split constant products of the radix-5 unit
+.. list-table:: Split constant products
    :header-rows: 1
 
    * - Constant
      - ``K``
      - Multiplier constant
-     - Table
+     - Lower part
    * - k1
      - 10
      - 9,159
@@ -931,7 +937,7 @@ sign is folded in as ``(h (2 C + 1)) >> 1``.
      - 9
      - 15,582, halved after the product
      - block RAM shared with c3, entries 0 to 511
-   * - c3 (radix 3)
+   * - c3, radix-5 unit
      - 9
      - 14,189, halved after the product (folded term)
      - block RAM shared with sa, entries 512 to 1,023
@@ -943,23 +949,42 @@ sign is folded in as ``(h (2 C + 1)) >> 1``.
      - 4
      - 93
      - logic, 16 entries
+   * - c3, radix-3 unit
+     - 10
+     - 14,189, on a k1 multiplier of the radix-5 unit
+     - shift-and-add of ``l``, two terms from a 16-entry table
 
 The tables are read with the first adder level and registered again, for the
-same reason as the twiddles. The radix-3 unit keeps its shift-and-add ``c3``
-product. The registers past the first adder level are as wide as 18-bit
-inputs can make them (24 bits in the radix-3 unit, 24 to 26 bits in the
-radix-5 unit).
+same reason as the twiddles. The registers past the first adder level are as
+wide as 18-bit inputs can make them (24 bits in the radix-3 unit, 24 to 26
+bits in the radix-5 unit).
+
+The radix-3 unit takes the upper part ``h C`` of its ``c3`` product from the
+two k1 multipliers of the radix-5 unit. They are free in every cycle in which
+the radix-3 unit needs them, because the radix-3 unit runs only in radix-3
+passes, where ``k1 t2`` is forced to zero. The radix-5 copy of the product is
+cleared in those cycles, and the first-stage enable of the radix-3 unit
+selects the multiplier input and constant. The lower part is the model's
+shift-and-add on the ten low bits,
+``14 l - floor(l/8) - floor(l/64) - floor(l/256)``, which lies between 0 and
+14,177. The sum of the last two terms is read from a 16-entry table of
+``l[9:6]``, so the lower part takes two adder levels.
+``tools/gen_idft_tables.py --check`` compares the split product with the
+model's ``c3`` product for every 21-bit input.
 
 The rounded results go to five distributed RAMs of 36 bits. Row ``q`` of bank
 ``t`` goes to RAM ``(q + 2t) mod 5`` at address ``{half, t}``, so one bank's
-rows, one row's banks, and banks 0 and 1 of a radix-2 step each meet
-different RAMs. A dual final step of radix 3 has six results for five RAMs,
-and row 0 of its bank 3 is kept in a register, as in radix 2. The ``r`` rows
-of a group are written one a cycle from the cycle after its final step, at
-the group's addresses. The source of each output RAM and the RAM that feeds
-each bank of the write-back are held one-hot in registers set one cycle ahead,
-so the data pass through one AND-OR on either side of the RAMs. A binary
-source select maps to about twice the logic.
+rows, one row's banks and the four results of a radix-2 step each meet
+different RAMs. In a radix-2 step of banks ``k`` and ``k + 1`` the radix-4
+unit leaves bank ``k + 1`` in positions 2 and 3, which the write pattern of
+bank ``k`` already sends to the RAMs of rows 0 and 1 of bank ``k + 1``. Only
+the address of those two RAMs differs. A dual final step of radix 3 has six
+results for five RAMs, and row 0 of its bank 3 is kept in a register. The
+``r`` rows of a group are written one a cycle from the cycle after its final
+step, at the group's addresses. The source of each output RAM and the RAM that
+feeds each bank of the write-back are held one-hot in registers set one cycle
+ahead, so the data pass through one AND-OR on either side of the RAMs. A
+binary source select maps to about twice the logic.
 
 The first pass reads the input buffer, runs its radix-4 butterfly across the
 four banks of a word in the radix-4 unit, bypassing the twiddle stage, and
@@ -1002,23 +1027,28 @@ its first write falls after the last write of the pass before it, which costs
 at most 13 cycles (a radix-5 pass followed by a first pass). A user's next
 pass starts only after every write of its previous pass.
 
-A queue entry holds the keep flag, the stream, the size index, the region base
-and the tag (25 bits). The size ``M / 4`` is looked up from the size index of
-the registered head one cycle before it is used, which is exact because the
-head register holds the same user in the two cycles before an admission. The
+The open users, the user queue and the region list hold a user's size as
+``M / 12``, and an illegal size is held as 1 (size 12). The quarter ``M / 4``
+is three times that value, so one adder forms it at the open and one at the queue
+head. A queue entry holds the keep flag, the stream, ``M / 12``, the region
+base and the tag (26 bits). The quarter and the size index of the registered
+head are both formed one cycle before they are used, which is exact because
+the head register holds the same user in the two cycles before an admission.
+The size index addresses the pass table and the read-out constants. The
 first-pass span ``M / 4 + 11`` is added at the admission itself. The queue is
 built as four distributed RAMs of 16 entries, and the head register is split
 into four registers, one per RAM. Each of them is cleared by its synchronous
 reset unless its RAM holds the head, and the head is the OR of the four. The
-keep flag and the stream are read through a select, because a discard
-leaves the queue in the cycle it reaches the head. The region list is full
-when its write pointer equals its read pointer with the top bit inverted.
+keep flag and the stream are read through a select, because a discard leaves
+the queue in the cycle it reaches the head. The user queue and the region list
+are full when their write and read pointers differ in the top bit only.
 
 The pass table gives the table select from the radix. The latency ``L`` of a
 user's next pass is kept as two thresholds, ``L + 6`` for the ready test and
 ``L + 5`` for the span, and the ready test compares the five low bits of the
 busy count of the running group. A younger pass may run when
-``M_young / 4 <= busy_oldest + 17``. The pass takes ``M / 4`` only at its
+``busy_oldest + 17 - M_young / 4`` is not negative, which cannot wrap because
+a busy count stays below 400. The pass takes ``M / 4`` only at its
 start, so the ``quarter`` port is driven from the size of the running group
 with no register of its own.
 
@@ -1103,6 +1133,37 @@ and its arithmetic by ``model/backend.py``.
 Front end
 ~~~~~~~~~
 
+The record FIFO's read port and the lane can be placed far apart on a full
+die, so every signal of the lane's record port ends or starts at a register
+with no logic on the port side. ``record_data`` and ``record_valid`` are taken
+into an input register in every cycle with ``record_ready`` high,
+``record_open`` and ``record_valid`` are copied into two flags in every cycle,
+and ``record_ready`` is a register output. The front end reads a head register
+of its own, and a spare register between the input and head registers covers
+the cycle that the registered ready needs. Records pass at one a cycle when
+the front end takes one a cycle.
+
+.. list-table:: Record input stage
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - FIFO pop to the record at the front end
+     - 2 core_clk cycles
+   * - Records popped while the front end stalls
+     - up to 2 (input and spare registers)
+   * - Throughput
+     - one record a cycle
+   * - ``record_ready`` after reset
+     - low for the first 65 cycles after the release
+
+``record_ready`` is computed for the next cycle on the assumption that a
+record arrives whenever ready was high. It is low only while the spare
+register holds a record, and for the first 65 cycles after reset while the
+completion flags are cleared. A record that is still at the port, or that was
+taken in the previous cycle, counts as open for the front end, because the
+FIFO keeps the records that it took before a close.
+
 A symbol start clears the user lists and the user entries fill them. A count
 above 16 is taken as 16 and a clip level of 0 as 1. Samples of a stream
 belong to its listed users in index order, each taking exactly its size, and
@@ -1130,25 +1191,32 @@ end stalls the input FIFO only while the release queue is full or the engine
 holds ``close_ready`` or ``sample_ready`` low, so user lists and end markers
 are never dropped in the lane.
 
-The user lists hold the modulation and size of the lane's 32 users in a
-32 x 9-bit distributed RAM with one read port. One address serves a sample
-record (the current user of its stream), an end marker (its own user) and the
-release scan (the scanned user). Three 32-bit flag vectors
-(written, opened and done) are set at the same address and cleared by a
-symbol start. An entry that has not been written since the symbol start reads
-as QPSK of size 12. The size of each stream's current user is copied into a
+The modulation, the size and the written, opened and done flags of the
+lane's 32 users are kept together in one 32 x 12-bit distributed RAM with one
+read port. The read address is the current user of a sample record's stream,
+the user of an end marker or the scanned user of the release scan, and every
+write is a read-modify-write at the read address. A 32-bit touched vector is
+set by every write and cleared by a symbol start. An untouched entry reads as
+all zero, which gives no flag and the default of QPSK of size 12.
+
+The flag bits of each stream's half of the lists are also written into a
+16 x 3-bit copy per stream, which is read at that stream's current user. The owner
+tests of a sample record (user listed, first sample of an unopened user, user
+opened, user done) are made for both streams from these copies and the stream
+registers, so only the stream select lies between the head register and the
+front end's ready. The size of each stream's current user is copied into a
 register whenever a sample of that stream is at the input. The copy lags a
 change of user by one sample, which cannot change the last-sample compare
 because every user has at least 12 samples.
 
 The release queue is kept in two 64-entry distributed RAMs. The head copy
-holds every field of an entry except the symbol buffer base, together with
-the size index of the slicer amplitude. The base of the head user is the read
-pointer of the symbol buffer ring, which advances by ``M / 4`` beats on every
-release of a kept user. The tag copy holds the base, the modulation and the
-slicer amplitude ``A`` and is read at the engine's ``result_tag``. ``A`` is
-read from the table block RAM while the front end holds the user's modulation
-and size, which it does for at least one cycle before the push.
+holds every field of an entry except the symbol buffer base, together with the
+size index of the slicer amplitude. The base of the head user is the read
+position of the symbol buffer ring, which advances by ``M / 12`` units on
+every release of a kept user. The tag copy holds the base, the modulation and
+the slicer amplitude ``A`` and is read at the engine's ``result_tag``. ``A``
+is read from the table block RAM while the front end holds the user's
+modulation and size, which it does for at least one cycle before the push.
 
 Symbol buffer
 ~~~~~~~~~~~~~
@@ -1163,6 +1231,12 @@ written at the address held in the user's estimator slot, which starts at the
 user's base and advances by one a beat, so interleaved beats of two users land
 in their own places.
 
+The ring is counted in units of three beats, one size step of 12 samples, so
+it holds 512 units. The write and read positions are 9-bit unit counts that
+wrap by themselves, a base is three times its position, and the free space is
+a unit count compared with ``M / 12``. Elaboration stops if ``BUFFER_BEATS``
+is not 1,536.
+
 Both parts carry the yosys attribute ``no_rw_check``. A read never meets a
 write to its own address, because the demapper reads a user only after its
 last beat has been written, so no collision logic is needed.
@@ -1176,10 +1250,41 @@ amplitude ``A`` of the user's size and modulation,
 16QAM and 64QAM. The decision has the sign of the sample (zero counts as
 positive) and the level ``m = min(2 floor(|y| / 2A) + 1, m_max)``, with
 ``m_max`` 1, 3 and 7. A magnitude on a threshold goes to the outer level.
-``A`` comes with the tag from the release queue, and the thresholds ``2A``,
-``4A`` and ``6A`` are registered with the beat. A threshold that the user's
-modulation does not use is set to ``2^18 - 1``, which is above every
-magnitude, so each decision is a single 18-bit compare.
+``A`` comes with the tag from the release queue and is registered with the
+beat, together with ``3A``. The thresholds ``2A``, ``4A`` and ``6A`` are
+multiples of 2, 4 and 2, so the decisions compare ``|y| >> 1`` with ``A``,
+``|y| >> 2`` with ``A`` and ``|y| >> 1`` with ``3A``. The amplitude table sets
+how many upper bits they need.
+
+.. list-table:: Slicer amplitude ``A`` over the 34 sizes
+   :header-rows: 1
+
+   * - Modulation
+     - Smallest ``A``
+     - Largest ``A``
+     - Thresholds used
+   * - QPSK
+     - 16,826
+     - 31,727
+     - none
+   * - 16QAM
+     - 7,525
+     - 14,189
+     - ``2A`` below ``2^15``
+   * - 64QAM
+     - 3,672
+     - 6,924
+     - ``2A`` and ``4A`` below ``2^15``, ``6A`` below ``2^16``
+
+A magnitude of ``2^15`` or more is above ``2A`` and ``4A`` of every user that
+uses them, and a magnitude of ``2^16`` or more is above every ``6A``. Each
+compare is therefore the OR of a test of those upper magnitude bits and a
+carry chain of 14, 13 or 15 bits on ``A`` (14 bits) or ``3A`` (15 bits). A
+compare that the modulation does not use is masked to zero. The compares hold
+only for 16QAM amplitudes below ``2^14`` and 64QAM amplitudes below ``2^13``.
+``tools/gen_correction.py`` refuses a table outside these limits, and
+simulation flags any beat whose amplitude lies outside the ranges of the
+table above (``$error`` in ``lane_estimator``).
 
 .. list-table:: Sums per user, over I and Q of every sample
    :header-rows: 1
@@ -1199,20 +1304,32 @@ magnitude, so each decision is a single 18-bit compare.
 
 A square is at most ``2^34``, a beat adds at most ``2^37`` and a user has at
 most 300 beats, so ``Y`` fits 46 bits. ``R`` is at most ``2,400 x 7 x 2^17``
-and ``D`` at most ``2,400 x 49``, which fit 32 and 17 bits.
+and ``D`` at most ``2,400 x 49``, which fit 32 and 17 bits. The model bounds a
+component only by the engine's 18-bit saturation, so ``Y`` and ``R`` keep
+their full width.
+
+Every level gives ``m^2 = 1 + 8 T`` with ``T`` = 0, 1, 3 or 6, and every beat
+has exactly eight components, because a user's size is a multiple of 12. A
+beat therefore adds ``8 (1 + sum of T)`` to ``D``, and the three low bits of
+``D`` are always zero. The energy tree sums the three-bit values ``T``, and
+the accumulator holds ``D / 8`` in 14 bits. The finished ``D`` keeps its 17
+bits and its place in the sums memories.
 
 The error sum against the decisions is not accumulated. The divider forms
 it exactly from the three sums as
 ``E = sum of (|y| - m A)^2 = Y - A (2 R - A D)``, which saves an error
 subtractor and its threshold select on each of the eight components. The
 eight squares of a beat take eight MULT18X18D. Six of the eight correlation
-terms ``|y| m`` are a single adder each, giving ``|y|``, ``|y| + 2|y|``,
-``|y| + 4|y|`` or, on the top 64QAM level, ``8|y| - |y|``. The other two are
-formed on two further MULT18X18D.
+terms ``|y| m`` are a single adder each, formed as ``2|y| - |y|``,
+``2|y| + |y|``, ``4|y| + |y|`` or ``8|y| - |y|``, so the shifted operand is a
+choice of three and the sign of the second operand is the carry-in of the
+adder. The other two are formed on two further MULT18X18D.
 
 The slot and buffer address of a beat are decided in the cycle in which the
 beat arrives, and the beat is written to the symbol buffer from registers one
-cycle later. The sums are complete four cycles after the beat register.
+cycle later. The address is advanced once, from the address selected for the
+beat (the user's base on a first beat, otherwise the address held for its
+slot). The sums are complete four cycles after the beat register.
 
 .. list-table:: Estimator pipeline, counted from the beat register
    :header-rows: 1
@@ -1222,25 +1339,24 @@ cycle later. The sums are complete four cycles after the beat register.
    * - 0
      - beat and thresholds registered, symbol buffer write
    * - 1
-     - magnitudes, decisions against ``2A``, ``4A`` and ``6A``, pair sums of
-       squares
+     - magnitudes, decisions, squares registered
    * - 2
-     - correlation terms, levels, quad sums of squares
+     - correlation terms, levels, pair sums of squares
    * - 3
-     - sums of four correlation and energy terms, sums of eight squares in
-       two parts
+     - sums of four correlation and energy terms, quad sums of squares
    * - 4
      - beat sums, accumulation, the last beat writes the finished sums
 
-The sums of squares are carried in two parts split at bit 18 up to stage 3,
-because a full carry chain behind the multipliers does not fit the cycle of
-the 120 MHz out-of-context target.
+The eight squares are registered directly behind their multipliers, and the
+tree adds them in full width: four pair sums of 36 bits in stage 2, two quad
+sums of 37 bits in stage 3 and the 38-bit beat sum in stage 4.
 
-The running sums are held in two slots, so the result beats of at most two
-users may interleave. A user takes a free slot with its first beat and frees
-it with its last. The finished sums are written by tag into two DP16KD used as
-128 x 36-bit memories (low and high), addressed by the word number and the
-tag.
+The running sums are held in two slots of flip-flops, so the result beats of
+at most two users may interleave. Distributed RAM for two entries of 95 bits
+would take 25 TRELLIS_DPR16X4, which cost more cells than the slot select. A
+user takes a free slot with its first beat and frees it with its last. The
+finished sums are written by tag into two DP16KD used as 128 x 36-bit memories
+(low and high), addressed by the word number and the tag.
 
 .. list-table:: Finished sums per tag
    :header-rows: 1
@@ -1315,9 +1431,26 @@ the demapper, as described under Shared divider.
 memory is addressed at word 1. The whole of ``Y`` is read in cycle 4.
 ``2 R - P``, ``S - P`` and ``S`` are formed from ``R`` and the product
 register, which holds ``P`` from cycle 2 to cycle 4, and one subtractor
-removes both products from ``Y`` in cycles 5 and 6. The normalizing shift of
-``E`` and the shift that addresses the logarithm table each go in two parts,
-by a multiple of eight and then by up to seven.
+removes both products from ``Y`` in cycles 5 and 6.
+
+``E`` is normalized through the logarithm pipeline, which is 46 bits wide,
+and has no leading-one encoder or shifter of its own. It enters the pipeline
+in cycle 7 like any logarithm operand. Its leading-one position is raised to
+at least bit 17 in cycle 8, and in cycle 9 the 18-bit window below and
+including the leading one is ``Em``, while ``s`` is that position less 17.
+The same window gives the table address of every logarithm (its bits 16 to
+9). The logarithm result of cycle 11 is not used. The window shift goes in
+three steps (by 16, by 4 and by 1) and the antilogarithm shift in two (by 4
+and by 1). Within the leading-one encoder, the bit inside the leading group
+is selected by the same priority as the group.
+
+The saturation of the report fields to 10 bits tests whether bits 11 to 9
+are all equal. The other compares with constants (``q_raw`` against the
+correction range, ``qs`` against -160 and 200, the size class of ``M / 12``,
+the antilogarithm exponent against 16 and 18 and the clamp of the shift to
+31) are gate chains on the bits or tests of the upper bits, so none of them
+takes a carry chain. The test ``Nm = max(Em - Cm, 1)`` uses the sign and a
+zero test of the 19-bit difference.
 
 Shared divider
 ~~~~~~~~~~~~~~
@@ -1388,6 +1521,15 @@ other cycle. The estimator's sums port is addressed by the look-ahead tag. The
 look-ahead user's modulation and size are held in registers for at least two
 cycles before the request, so its amplitude is in the table port's output
 register at step 0.
+
+The estimator's completion of a tag is kept as one bit per tag in a 64 x 1
+distributed RAM. The bit is set by ``done_valid`` at ``done_tag`` and cleared
+when the look-ahead takes the user's factors, which is the last time the bit
+of that tag is read. A done wins the write port, and a clear that meets a
+done waits in a register for the next cycle without one. The clear has
+several cycles to land, because the tag is pushed again only after the
+demapper has streamed and popped the user. After reset the 64 bits are
+cleared in 64 cycles while records are held off.
 
 One finished result waits in the divider. When the demapper asks for the
 factors of its head, which is then the look-ahead user, the result is copied
@@ -1555,22 +1697,27 @@ saturates, as in the model.
 
 The window is folded to ``T``, which is ``t`` with every bit inverted for a
 negative product, and ``T`` is set to ``2^25 - 2`` when the window overflows
-or ``T`` reaches ``2^25 - 1``. Then ``a = (T + 1) >> 1`` is ``|u|`` limited to
-``2^24 - 1``, and each distance ``a - kG`` is ``(T - (2kG - 1)) >> 1``, one
-subtractor each, from the per-user constants ``G - 1`` and ``6G - 1``. No
-adder forms ``a`` itself.
+or ``T`` reaches ``2^25 - 1``, so ``T`` is kept to 25 bits. Then
+``a = (T + 1) >> 1`` is ``|u|`` limited to ``2^24 - 1``, and each distance
+``a - kG`` is ``(T - (2kG - 1)) >> 1``, one subtractor each. No adder forms
+``a`` itself. The limits ``2kG - 1`` are the per-user constants ``G - 1`` and
+``3G - 1`` with ones appended (``12G - 1`` is ``3G - 1`` with two ones), and
+``3G - 1`` is formed as ``2G + (G - 1)`` by a 27-bit adder.
 
 The LLR terms are formed in units of ``2^-6``. A distance ``dk = a - kG`` is
-kept to 11 bits with a flag that it lies in -1,024 to 1,023, and ``a`` is
-carried by the low 11 bits of ``T`` with a flag for ``a >= 1,024``. Every LLR
-that can leave its clip level is formed from these. In region ``r`` (the
-number of the limits ``2G``, ``4G`` and ``6G`` at or below ``a``) the
-sign-bit value is ``(r + 1)(a - rG)``, which is ``a``, ``a + d2``, ``3 d2`` or
-``2 d2 + 2 d4``, and it is at least ``a``. The second 64QAM bit is
-``-(d4 + d2)``, ``-d4`` or ``-(d4 + d6)`` for ``a`` below ``2G``, below
-``6G`` or above, and the second 16QAM bit is ``-d2``. The third bit is ``d2``
-below ``4G`` and ``-d6`` above. A term with a flagged operand is forced to the
-clip level of its sign. A negated value ``v`` is rounded as
+kept to 11 bits with a flag that it lies in -1,024 to 1,023, which holds when
+bits 28 to 11 of its difference are all equal (tested as the exclusive OR of
+adjacent bits), and ``a`` is carried by the low 11 bits of ``T`` with a flag
+for ``a >= 1,024``. Every LLR that can leave its clip level is formed from
+these. In region ``r`` (the number of the limits ``2G``, ``4G`` and ``6G`` at
+or below ``a``) the sign-bit value is ``(r + 1)(a - rG)``, which is ``a``,
+``a + d2``, ``3 d2`` or ``2 d2 + 2 d4``, and it is at least ``a``. The second
+64QAM bit is ``-(d4 + d2)``, ``-d4`` or ``-(d4 + d6)`` for ``a`` below ``2G``,
+below ``6G`` or above, and the second 16QAM bit is ``-d2``. The third bit is
+``d2`` below ``4G`` and ``-d6`` above. The adder of the second bit selects
+both its operands first (``d2`` or ``d4``, and ``d2``, ``d6`` or zero), so the
+16QAM case needs no select behind the adder. A term with a flagged operand is
+forced to the clip level of its sign. A negated value ``v`` is rounded as
 ``~floor((v - 33) / 64)``, which equals ``-floor((v + 32) / 64)``. The clip
 compare relies on a clip level of at least 1, which the front end ensures.
 
@@ -1581,6 +1728,11 @@ packer and the CRC take as preset. The packer takes one 24-bit half word from
 each chunk, or two when the pending bits and the chunk fill 48 bits, and pairs
 the halves into words. When ``M / 12`` is odd at QPSK or 64QAM the last word
 is completed by one chunk of zeros.
+
+A data chunk is assembled in the chunk register itself. At QPSK the register
+shifts in each 10-bit sample. For the second 16QAM sample of a group it
+shifts in the upper 10 bits of the sample, and the lower 10 bits of every
+16QAM sample are kept aside for the third chunk of the group.
 
 The CRC is updated with 30 bits per chunk, starting from the CRC of the six
 preset bits. The zero chunk of an odd user adds six bits more than the packet
@@ -1620,6 +1772,22 @@ packet for the cut user before the next packet. The CRC of that packet is
 formed one bit a cycle in 96 cycles. When ``packet_open`` is low between
 packets the lane waits and nothing is lost.
 
+The packet port is not registered. ``packet_valid`` and ``packet_data`` come
+from the writer's output select, and ``packet_ready`` and ``packet_open``
+feed its state logic. A register stage between the writer and the port would
+hold a word that the FIFO loses when it closes while the writer has already
+counted it as sent, so a packet cut after its last word was handed over would
+get no lost packet. Such a stage belongs inside the writer, where the cut
+decision can follow the registered word.
+
+The demapper's entry register and sample counters (``issued``, ``twelves``,
+``beat``) and the writer's lost-packet registers (cut header, bit count,
+checksum and word select) are always loaded before they are read and have no
+asynchronous reset. The constant loads of the checksum and the bit count use
+the flip-flops' synchronous set and reset. The writer registers the header
+bit for the next count, which keeps the header select out of the checksum
+taps.
+
 Transmitter
 -----------
 
@@ -1638,37 +1806,48 @@ on a lane are counted as the entries pulled plus the FIFO level, which can
 only understate. A slot is ready when that count reaches the position one past
 its segment.
 
+Positions are counted modulo 1,024. A finish position counts as reached unless
+the present count less the finish position falls between 768 and 1,023. The
+test is exact because a held segment never finishes 256 or more entries
+beyond the present count, and the present count never runs more than 767
+entries past a held finish, since the FIFO level is at most 512. The slack
+sign test uses the same window, and a simulation assertion in ``tx_core``
+stops on any level above 512.
+
 Entries that take no link slot are read when they reach the head of a lane
 between packets. A symbol-end entry is queued for the latency measurement
 (at most four wait on a lane), and any other entry without the first-word
 flag, or with both flags set, is dropped.
 
 Each lane writes every entry that it takes from its FIFO into two 16-entry
-distributed RAMs at its pulled position, one for the whole 48-bit word and one
-for 16 header bits (the low two stream bits, user, symbol and status). The top
-bit of the stream number is kept in the slot registers beside the segment
-figures. The inspect read needs that bit only for an entry that is held in a
-slot, which is every entry whose view can lead to a grant, and a simulation
-assertion compares it with a full copy whenever the entry at inspect is held.
+distributed RAMs at its pulled position. One holds the whole 48-bit word for
+the head read. The other holds 28 bits for the inspect read: the stream,
+user, symbol and status, the LLR word count and the single-segment flag. The
+flag is decoded on the take side, because a decode after the RAM read would
+be the worst path, and the first segment's length and the words after it are
+formed from the word count after the read. The inspect read is used only for
+an entry that is held in a slot. Between packets and on the first segment of
+a packet, the RAM row at inspect holds the same entry as the slot.
+
 The pull register keeps only the flags, the top byte and the LLR word count of
-the entry. On the way into a slot the entry's start and end flags, its
-readiness, its drop flag and its segment figures (last, length, rest and
-finish position) are written into registers of that slot, because they steer
-the reads and the arbiter views. The inspect and read positions are four bits
-wide, since the pulled position runs at most five entries ahead of the read
-position. The symbol-end queue of each lane and the queue of symbol starts are
-four-entry rings in distributed RAM.
+the entry. The slot registers keep only the flags that steer the reads (start,
+end, readiness, drop and skip) and the finish position, which the four
+readiness compares of a lane need side by side. The skip flag says whether an
+entry other than a symbol end is read without a link slot. The inspect and
+read positions are four bits wide, since the pulled position runs at most five
+entries ahead of the read position. The symbol-end queue of each lane and the
+queue of symbol starts are four-entry rings in distributed RAM.
 
 Between packets the read position and the inspect position are equal, and the
-head entry is decoded through the inspect selects. An entry at inspect is
-read without a link slot when it is a symbol end with room in its queue, a
-stray word, or a packet start that is dropped on a close. That decision is
-made per slot from registers and selected by inspect last. A slot's drop flag
-is registered beside its readiness. It marks a packet start that was not
-written at the last edge and whose finish position has not been reached. The
-word that a lane sends next is read from its RAM one cycle early, at the read
-position plus the lane's own pop, into one register shared by all lanes. A
-sending lane is busy, so only its own pops move its read position.
+head entry is decoded through the inspect selects. An entry at inspect is read
+without a link slot when it is a symbol end with room in its queue, a stray
+word, or a packet start that is dropped on a close. That decision is a select,
+by inspect, of the registered skip flags and the symbol-end queue test. A
+slot's drop flag is registered beside its readiness. It marks a packet start
+that was not written at the last edge and whose finish position has not been
+reached. The word that a lane sends next is read from its RAM one cycle early,
+at the read position plus the lane's own pop, into one register shared by all
+lanes. A sending lane is busy, so only its own pops move its read position.
 
 Arbitration
 ~~~~~~~~~~~
@@ -1690,6 +1869,15 @@ quantum is 65 words.
 * Otherwise the turn passes to the next candidate in lane order, whose
   deficit becomes ``min(deficit, 65) + 65 - cost``. The lane that lost the
   turn keeps its deficit if it was ready and loses it if not.
+
+A lane holds the stream, user and symbol of a packet in its view registers
+while it is inside the packet. The view is loaded from the inspect read on
+the first segment, and the inspect position moves only in the cycle after the
+grant, so the view of that cycle already holds the packet fields. The symbol
+order of the lanes is registered on its own, one subtraction per pair of
+lanes, and the oldest ready lanes are found after those registers. The pop
+strobe of a lane is formed from the one-hot grant and the lane's own sending
+flag.
 
 A symbol-end entry right behind a packet is read only after its lane stops
 sending, so that lane is not a candidate at the decision on the packet's last
@@ -1738,6 +1926,9 @@ completion is paired with the oldest waiting start.
      - cycles as measured, with the incomplete flag
 
 The report excludes the crossing of the start event and the output gearing.
+The flagged total of a symbol is added in two halves before the head
+registers and completed after them, and the symbol test of lanes 1 to 3
+against lane 0 is registered per lane and combined after the registers.
 
 Register bank
 -------------
@@ -1874,8 +2065,9 @@ loss and loss of tx PLL lock restart the gearing of their link.
      - the receiver sees its lane FIFOs closed and drops records without an
        event, the transmitter sends the segments written whole and drops the
        rest of the packet
-     - no FIFO access is accepted, the receiver resumes at the next symbol
-       start once the FIFOs reopen
+     - no FIFO access is accepted, the lanes take no record for 65 cycles
+       while their completion flags are cleared, and the receiver resumes at
+       the next symbol start once the FIFOs reopen
    * - tx_sclk
      - as ctrl_clk, ``CONTROL`` bit 2, tx PLL lock, output gearing start-up
      - transmitter, latency queue
@@ -1942,7 +2134,20 @@ Every crossing is listed below. A bound runs from the clock edge of the
 source flop to the first synchronizer flop or primitive pin. The routed
 figures are from ``make pnr-pins``, which places the PLLs, both phys and a
 test FIFO with the committed pinout and fails when a STOP path reaches its
-bound. The other routed bounds are not yet checked on the whole design.
+bound.
+
+On the whole image, ``make pnr`` runs ``flow/crossings.py`` on the routed
+log. nextpnr reports only the worst path of each clock pair, so every pair is
+held to the tightest bound among the rows that apply to it. A pair whose rows
+are all asynchronous assertions or pin inputs has no bound, and a pair that
+is not in the table fails the check, as does a log without finished routing
+or without the STOP paths.
+
+Each STOP retiming flop is bound before placement (``flow/preplace.py``) to
+the slice beside its ECLKSYNCB, at X2/Y45 and X2/Y47 on the left side and at
+X124/Y45 and X124/Y47 on the right. Left to the placer, the transmit STOP
+flops of a routed trial of the image lay 5.10 and 5.09 ns from their
+ECLKSYNCB against the bound of 1.4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -2179,18 +2384,32 @@ cycles. Latency is counted from the end of input word 6558 (the last sample
 of subcarrier 1,199 of stream 7) on the pins to the end of the symbol's last
 packet word on the pins. The model figures come from
 ``tools/latency_model.py`` (record in ``runs/latency``). It takes the pass
-latencies and read cost of the IDFT engine, fitted to the measured
-close-to-last-beat cycles, and assumes 22 rx_sclk and 22 tx_sclk cycles
-between pins and units and 4 cycles per FIFO crossing.
+latencies under Datapath and scheduler and the engine's read cost, fitted to
+the measured close-to-last-beat cycles, and the lane and link stages below.
+Every divider request is given the worst wait for the other lane of its pair.
 
-The recorded run uses pass latencies 3 cycles longer than those under
-Datapath and scheduler, and it charges a kept user ``M + 55`` demapper cycles
-and 3 or 4 more when ``M / 12`` is odd, where the RTL takes ``M + 47`` and 1
-more. Run with the present pass latencies and the RTL's demapper counts
-(``--demapper-latency 11``), the same search gives a worst latency of
-68.26 us, a sustained engine time of 4,172 cycles and the demapper time of
-the table below, with the same buffer peaks. The model rows of the table are
-those of the recorded run.
+.. list-table:: Fixed stages of the latency model
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input pins to the receiver
+     - 22 rx_sclk
+   * - Input FIFO crossing
+     - 4 core_clk
+   * - Lane record input stage, FIFO pop to front end
+     - 2 core_clk
+   * - Divider, sums complete to ``divide_done``
+     - 68 core_clk
+   * - Demapper, kept user of ``M`` samples
+     - ``M + 23`` core_clk, 1 more at QPSK and 64QAM when ``M / 12`` is odd
+   * - Output FIFO crossing
+     - 4 tx_sclk
+   * - Transmitter to output pins
+     - 22 tx_sclk
+
+The pin stages and the FIFO crossings are assumed, and the others follow the
+RTL.
 
 .. list-table::
    :header-rows: 1
@@ -2211,16 +2430,17 @@ those of the recorded run.
      - 4,055 cycles (93.9 %)
      - first close to last beat, ``make idft-dev-sim``
    * - Sustained engine time, model
-     - 4,202 of 4,320 cycles
-     - two streams of nine to eleven users of 24, four of 72 and one of 648
+     - 4,172 of 4,320 cycles
+     - two streams of fourteen users of 24, one of 216 and one of 648
    * - Pass latency margin
      - 7 cycles above the pass latencies under Datapath and scheduler
-     - with 8 more on every pass the sustained time of that mix reaches
-       4,326 cycles in the recorded run
+     - with 8 more on every pass, a mix of nine to eleven users of 24, four
+       of 72 and one of 648 needs 4,326 cycles (run of 384807c in
+       ``runs/latency``)
    * - Demapper time per lane
-     - 3,939 cycles (91.2 %)
+     - 3,171 cycles (73.4 %)
      - two streams of ``14 x 12 + 60 + 972`` at QPSK,
-       ``2 (1,200 + 16 x 48) + 3``
+       ``2 (1,200 + 16 x 24) + 3``
    * - Output link, worst legal load
      - 6,663 of 7,200 slots (92.5 %)
      - 16 64QAM users per stream (ten of 108 at 73 slots, five of 12 at 12,
@@ -2229,16 +2449,16 @@ those of the recorded run.
      - 44.4 us
      - 6,663 slots at 150 MHz
    * - Worst latency, model
-     - 68.54 us of 100 us
+     - 68.77 us of 100 us
      - 48 + 1,152 alternating with 1,152 + 48 on every stream
    * - Worst latency, measured
-     - 67.51 us of 100 us
-     - ``full`` case of ``make sim-full``, symbols of one 1,152 or 1,200
-       user per stream
+     - 67.32 us of 100 us
+     - ``full`` case of ``make sim-full`` at 1f9c836, symbols of one 1,152
+       or 1,200 user per stream, without the record input stage
    * - Input buffer per lane
-     - 4,788 samples needed, 6,144 built
-     - two symbols of 2,400 samples held while the first user opened in the
-       older symbol waits for its first pass
+     - 4,800 of 6,144 samples, 3,816 if space were returned at once
+     - model search, two symbols of 2,400 samples held while the first user
+       opened in the older symbol waits for its first pass
    * - Work memory per lane
      - 2,400 of 4,096 samples
      - model search
@@ -2255,17 +2475,20 @@ those of the recorded run.
        search case 818, with no change in latency
 
 The worst latency is made up as follows. The two users of 1,152 in a lane
-close together. The second runs its first pass at once, then waits for the
-passes of the first, and ends its read-out 3,983 cycles (44.3 us) after its
-close. The demapper, the first segment and the four lanes' last users on the
-link add the rest. The model is within 0.15 us of ``make sim-full`` on every
-symbol of the full-load case but the last DR11 symbol, where it gives
-50.67 us against 52.57 us measured, for a cause not yet found. For one 1,200
-user per stream it gives 67.65 us against 67.51 us measured.
+close together. The second runs its first pass at once and then waits for
+every pass of the first, so its read-out ends last. The demapper, the first
+segment and the four lanes' last users on the link add the rest.
 
-The input buffer is sized by two legal sequences that need 4,788 samples per
-lane, for example even symbols of ``12 + 864 + 324`` on even streams and 1,200 on odd streams,
-alternating with symbols of 1,200 on every stream. The 864 closes 11.2 us
+The model's named cases give 67.92 us for one 1,200 user per stream and
+61.37, 54.83 and 48.28 us for the three D11 symbols. That is about 0.6 us
+above the ``make sim-full`` figures for the same symbols (67.32, 60.79, 54.26
+and 47.73 us), which were measured without the record input stage. The model
+was not run on the symbols of that case.
+
+The model search needs 4,800 input buffer samples per lane, two full symbols.
+Two constructed legal sequences need 4,788, for example even symbols of
+``12 + 864 + 324`` on even streams and 1,200 on odd streams, alternating with
+symbols of 1,200 on every stream. The 864 closes 11.2 us
 before its symbol ends and is still in its passes when the next symbol's
 users open, so 2,400 further samples are reserved behind it. With 4,096
 samples ``open_ready`` is held four times and the front end drops a user.
@@ -2278,14 +2501,14 @@ Resources
 ---------
 
 LUT4 counts each CCU2C as two LUT4 and leaves out distributed RAM.
-TRELLIS_COMB is the count after pack, in which each TRELLIS_DPR16X4 adds about
-four to six cells. Each unit is synthesized alone with ``synth_ecp5`` and
-placed and routed alone with ``nextpnr-ecp5 --out-of-context`` at a target a
-third above its clock, and each table names the run that made it. The plan
+TRELLIS_COMB is the count after pack, in which each TRELLIS_DPR16X4 takes six
+cells. Each unit is synthesized alone with ``synth_ecp5`` and placed and
+routed alone with ``nextpnr-ecp5 --out-of-context`` at a target a third above
+its clock, and each table names the run that made it. The plan
 column holds the estimate of the architecture plan, and the before column the
 unit's RTL ahead of its area rework. The receiver, the transmitter and the
-IDFT engine were reworked in two rounds, and their first rework column holds
-the result of the first round. The after column holds the RTL that this
+IDFT engine were reworked in several rounds, and their first rework column
+holds the result of the first round. The after column holds the RTL that this
 document describes.
 
 .. list-table:: Receiver and header parser, one instance, ``make rx-synth rx-pnr`` at 200 MHz
@@ -2349,22 +2572,22 @@ table read into the splitter.
      - 6,000
      - 14,763
      - 9,297
-     - 8,526
+     - 8,429
    * - TRELLIS_DPR16X4
      -
      - 55
      - 138
-     - 128
+     - 124
    * - TRELLIS_COMB
      -
      - 16,075
      - 10,827
-     - 9,936
+     - 9,819
    * - TRELLIS_FF
      -
      - 11,172
      - 5,331
-     - 5,691
+     - 5,675
    * - DP16KD
      - 16
      - 20
@@ -2379,63 +2602,48 @@ table read into the splitter.
      -
      - 127.9, 120.2, 120.9 MHz
      - 122.6, 122.0, 121.1 MHz
-     - 122.2, 122.0, 126.1 MHz
+     - 122.74, 121.48, 127.15 MHz
 
-.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), first round, ``synth_ecp5`` with the hierarchy kept
+No engine run holds both the control and the pass datapath of this document.
+The after column has the control of this document with a pass datapath that
+lacks the split radix-3 product and the shared radix-2 write pattern. With
+the pass of this document and a control that keeps sizes as size indices,
+the engine packs into 9,703 TRELLIS_COMB and 5,674 TRELLIS_FF and reaches
+135.21, 130.12 and 128.40 MHz (``runs/idft_ooc``).
+
+.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), ``synth_ecp5`` of the engine with the hierarchy kept
    :header-rows: 1
 
    * - Figure
-     - Before
-     - First rework
-   * - LUT4
-     - 3,982
-     - 2,468
+     - Value
+   * - LUT4, without CCU2C
+     - 1,757
+   * - CCU2C
+     - 176
    * - TRELLIS_DPR16X4
-     - 55
-     - 57
+     - 43
+   * - Comb cells, LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4
+     - 2,367
    * - TRELLIS_FF
-     - 1,726
-     - 889
-   * - DP16KD
-     - 20
-     - 22
-
-.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), second round, ``synth_ecp5`` with the hierarchy kept and ROMs mapped to logic
-   :header-rows: 1
-
-   * - Figure
-     - First rework
-     - After
-   * - LUT4 (``idft_pass`` as a blackbox)
-     - 2,442
-     - 2,215
-   * - TRELLIS_DPR16X4
-     - 57
-     - 47
-   * - TRELLIS_FF
-     - 889
-     - 1,336
+     - 1,320
    * - DP16KD
      - 22
-     - 22
 
-The two control tables come from different runs, and the second maps ROMs to
-logic, so their shared column differs slightly in LUT4. Most of the added
-flip-flops of the second round are the candidate registers of the read-out
-(360) and the four head registers of the user queue.
+Most of the control's flip-flops are the candidate registers of the read-out
+(360) and the four head registers of the user queue. Removing one structure
+at a time measured the pass table at about 175 LUT4, the read-out constants
+at about 150, the select of the work-group read data at about 135, the input
+buffer read select at about 90 and the sample placement at about 150.
 
 .. list-table:: Engine cycle figures, ``make idft-tb`` and ``make idft-dev-sim``
    :header-rows: 1
 
    * - Figure
-     - First rework
-     - After
+     - Cycles
    * - ``make idft-tb``, 136 kept users
-     - 105,683 cycles
-     - 105,683 cycles
+     - 105,683
    * - Worst legal mix, first close to last beat
-     - 4,055 cycles
-     - 4,055 cycles
+     - 4,055
 
 .. list-table:: Pass datapath (``idft_pass``, radix units included), ``make idft-synth idft-pnr`` at 120 MHz, seeds 1 and 2
    :header-rows: 1
@@ -2447,7 +2655,7 @@ flip-flops of the second round are the candidate registers of the read-out
    * - LUT4
      - 10,913
      - 6,935
-     - 6,379
+     - 6,187
    * - TRELLIS_DPR16X4
      - 0
      - 81
@@ -2455,11 +2663,11 @@ flip-flops of the second round are the candidate registers of the read-out
    * - TRELLIS_COMB
      - 11,615
      - 7,931
-     - 7,347
+     - 7,147
    * - TRELLIS_FF
      - 9,465
      - 4,458
-     - 4,371
+     - 4,354
    * - DP16KD
      - 0
      - 7
@@ -2471,40 +2679,35 @@ flip-flops of the second round are the candidate registers of the read-out
    * - Fmax, seeds 1 and 2
      - not run
      - 135.9, 122.8 MHz
-     - 152.0, 136.1 MHz
+     - 145.29, 143.27 MHz
 
-The engine is about one and a half times its estimate. It uses 13 EBR more
-than the plan, for the larger input buffer, the read-out table, the twiddle
-tables and the constant tables, and 8 MULT18X18D more for the radix-5
-constant products. Every worst path of the engine lies in the control, with
-about three quarters of its delay in routing. They run from the placement
-counters through the digit-reversed sum back into the counters (seed 1), from
-the pass number through the pass table into its register (seed 2) and from
-the queue head into the size lookup (seed 3).
+The engine is about 1.4 times its estimate. It uses 13 EBR more than the
+plan, for the larger input buffer, the read-out table, the twiddle tables and
+the constant tables, and 8 MULT18X18D more for the radix-5 constant products.
+Every worst path of the engine lies in the control, with about three
+quarters of its delay in routing. On seeds 1 and 2 it is the sample
+placement, from ``place_user`` through the factor-five step and the index
+adder into ``place_count`` (8.15 and 8.23 ns). The cone of the pass table,
+from ``table_pass`` to ``table_q``, has ten LUT levels when ABC maps the table
+deeply, and it then sets the engine's Fmax. The worst path of the pass alone
+is the shared multiplier, from ``t2r`` through the input select and the
+MULT18X18D into ``khr`` (6.88 ns on seed 1).
 
-.. list-table:: Lane without its engine, one of four, ``make lane-timing`` at 120 MHz (stand-in engine), seeds 1 and 2
+.. list-table:: Lane without its engine, one of four, ``make lane-timing`` at 120 MHz (stand-in engine)
    :header-rows: 1
 
    * - Figure
      - Plan
      - Before
      - After
-   * - LUT4
-     - 5,200
-     - 9,638
-     - 7,081
    * - TRELLIS_COMB
      -
      - 11,472
-     - 8,331
+     - 8,203
    * - TRELLIS_FF
      -
      - 6,142
-     - 3,393
-   * - TRELLIS_RAMW
-     -
-     - 186
-     - 112
+     - 3,500
    * - DP16KD
      - 13
      - 14
@@ -2513,101 +2716,105 @@ the queue head into the size lookup (seed 3).
      - 14
      - 11
      - 15
-   * - Fmax, seeds 1 and 2
+   * - Fmax
      -
-     - 127.2, 129.0 MHz
-     - 125.4, 131.4 MHz
+     - 127.2, 129.0 MHz (seeds 1 and 2)
+     - 131.4, 123.2, 125.0, 125.3 MHz (seeds 1 to 4)
+
+The plan estimates 5,200 LUT4 for the lane without its engine. The lane
+contains its own one-port divider. The after column has the record input
+stage, the user lists, the ring positions and the completion flags of this
+document, with an estimator, divider, demapper and writer that lack their area
+changes. In runs of the lane with those changes alone, the estimator and
+divider bring it to 7,800 TRELLIS_COMB, 3,922 TRELLIS_FF and 87 TRELLIS_RAMW
+(127.6 and 128.6 MHz on seeds 1 and 2), and the demapper and writer to 8,279
+TRELLIS_COMB (127.8 MHz on seed 1), against 8,397 TRELLIS_COMB for a lane with
+none of these changes. The worst path on seeds 1 and 3 runs from the head
+register through the list read-modify-write into the list RAM's write data, on
+seed 2 through the estimator's squares and on seed 4 from the estimator's sums
+into the divider.
 
 .. list-table:: Lane modules, one of four, ``synth_ecp5`` with the hierarchy kept
    :header-rows: 1
 
    * - Module
-     - LUT4 before
-     - LUT4 after
-     - DPR16X4 before
-     - DPR16X4 after
-     - FF before
-     - FF after
+     - LUT4
+     - CCU2C
+     - TRELLIS_DPR16X4
+     - Comb cells
+     - TRELLIS_FF
      - DP16KD
      - MULT18X18D
    * - ``lane`` (own logic)
-     - 980
-     - 654
-     - 64
-     - 68
-     - 544
-     - 253
+     - 523
+     - 30
+     - 72
+     - 1,015
+     - 426
      - 13
      - 0
    * - ``lane_front``
-     - 1,392
-     - 702
-     - 0
-     - 6
-     - 567
-     - 273
+     - 491
+     - 52
+     - 8
+     - 643
+     - 206
      - 0
      - 0
    * - ``lane_estimator``
-     - 2,378
-     - 2,202
-     - 96
-     - 25
-     - 2,350
-     - 1,072
+     - 938
+     - 523
+     - 0
+     - 1,984
+     - 1,472
      - 2
      - 10
-   * - ``lane_divider``
-     - 1,465
-     - 1,419
+   * - ``lane_divider``, ``PORTS`` 2, one per lane pair
+     - 1,043
+     - 180
      - 0
-     - 0
-     - 834
-     - 598
+     - 1,403
+     - 698
      - 1
      - 1
    * - ``lane_demapper``
-     - 3,439
-     - 1,908
-     - 26
-     - 13
-     - 1,420
-     - 769
+     -
+     -
+     -
+     - 2,052
+     - 755
      - 1
      - 4
    * - ``lane_writer``
-     - 200
-     - 188
+     -
+     -
+     -
+     - 166
+     - 77
      - 0
      - 0
-     - 75
-     - 76
-     - 0
-     - 0
-   * - Total
-     - 9,854
-     - 7,073
-     - 186
-     - 112
-     - 5,790
-     - 3,041
-     - 17
-     - 15
 
-The lane's own logic holds the symbol buffer (12 DP16KD), the table block RAM
-and the two copies of the release queue. The plan counts 2,200 LUT4 for the
-symbol buffer and estimator, 1,400 for the divider and 1,600 for the
-demapper, and none for the front end and the release queue, which hold the
-user lists. The demapper and its writer are a third above their estimate
-because they have six LLR paths, a 30-bit CRC, the LLR packer at one sample
-a cycle and the serial CRC of the lost packet. The estimator slices, squares
-and sums eight components a cycle, and its 24 threshold compares take about
-510 cells, the eight magnitudes about 290 and the six adder-based correlation
-terms about 270. The lane uses four more DP16KD than the plan, for the table
-of correction offsets and amplitudes, the finished sums and the demapper's
-decode table. On seed 1 the worst path runs
-from the estimator's sums memory into the divider's zero test of ``R``, and
-on seed 2 from a demapper product into the window fold.
+LUT4 is counted here without CCU2C. Comb cells are LUT4 plus two per CCU2C
+plus six per TRELLIS_DPR16X4, except for ``lane_demapper`` and
+``lane_writer``, whose figures are the TRELLIS_COMB of a pack of each module
+alone (``nextpnr-ecp5 --pack-only --out-of-context``). The own logic and the
+front end include about 45 cells for the record input stage, and the
+estimator holds its two slots of running sums in flip-flops.
+
+The lane's own logic holds the symbol buffer (12 DP16KD), the table block RAM,
+the two copies of the release queue and the completion flags. The plan counts
+2,200 LUT4 for the symbol buffer and estimator, 1,400 for the divider and
+1,600 for the demapper, and none for the front end and the release queue,
+which hold the user lists. The demapper and its writer take about 2,200
+cells, most of it datapath at one sample a cycle: the 30-bit CRC step (about
+220 cells), the packer and its FIFO input with the checksum and symbol-end
+words (about 300 with the 13 distributed RAMs), the product sum, window and
+fold of both components (about 230), the six distance subtractors with their
+flags (about 230), the chunk register with the header, joint and report
+chunks (about 130) and the sample select (about 110). The estimator slices,
+squares and sums eight components a cycle. The lane uses four more DP16KD
+than the plan, for the table of correction offsets and amplitudes, the
+finished sums and the demapper's decode table.
 
 .. list-table:: Transmitter, one instance, ``make txctrl-pnr`` at 200 MHz
    :header-rows: 1
@@ -2621,22 +2828,22 @@ on seed 2 from a demapper product into the window fold.
      - 2,600
      - 4,246
      - 2,876
-     - 2,735
+     - 2,277
    * - TRELLIS_DPR16X4
      -
      - 0
      - 90
-     - 86
+     - 98
    * - TRELLIS_COMB
      -
      - 4,672
      - 3,794
-     - 3,581
+     - 3,203
    * - TRELLIS_FF
      -
      - 3,278
      - 1,936
-     - 1,940
+     - 1,564
    * - DP16KD
      - 6
      - 0
@@ -2651,13 +2858,17 @@ on seed 2 from a demapper product into the window fold.
      -
      - 197.3, 199.0, 181.9 MHz
      - 194.4, 189.4, 189.7 MHz
-     - 200.5, 188.0, 190.9 MHz
+     - 189.1, 195.4, 201.5 MHz
 
-The transmitter meets its 200 MHz target on seed 1 only, so ``make
-txctrl-pnr``, which requires two of three seeds, fails. Its worst paths run
-from the symbol-end rings and the inspect position into the latency sums and
-the flag counts. The output FIFOs sit at the top level, so the transmitter
-itself needs no EBR.
+The transmitter meets its 200 MHz target on seed 3 only, so
+``make txctrl-pnr``, which requires two of three seeds, fails. Its worst paths run
+from the inspect and slot registers through the consume decision into the
+read position enable, and from the segment sequencer through the busy flags
+into the slot selects. The largest items are the slot flags with their 16
+readiness compares (about 390 cells), the lookahead counters and positions
+(about 320), the two distributed RAMs of each lane (456 in all) and the
+48-bit word selects into the link word (about 260). The output FIFOs sit at
+the top level, so the transmitter itself needs no EBR.
 
 .. list-table:: Register bus, counters and trace, one instance, ``make txctrl-pnr`` at 67 MHz
    :header-rows: 1
@@ -2706,12 +2917,8 @@ FIFOs (512 x 50 bits) two each, which the plan does not count.
      - Sum of units
      - Plan
      - Device
-   * - LUT4
-     - 69,814
-     - 54,000
-     - 83,640
    * - TRELLIS_COMB
-     - 80,459 without the register bus
+     - 79,101 without the register bus
      -
      - 83,640
    * - DP16KD
@@ -2728,10 +2935,13 @@ FIFOs (512 x 50 bits) two each, which the plan does not count.
      - 205
 
 The sum takes the receiver, transmitter and register bus once and the engine
-and the lane four times, and adds the 12 EBR of the FIFOs. The LUT4 sum leaves
-out about 1,100 TRELLIS_DPR16X4. The TRELLIS_COMB sum of the units' own runs
-includes the lane's stand-in engine and fills 96 % of the device, and every
-multiplier of the device is used. The last whole-design ``make synth`` ran on
-an earlier RTL and gave 121,120 LUT4, 157 DP16KD and 108 MULT18X18D. The
-whole design has not been placed and routed. The pins are seven single-ended
-ports and 26 differential pairs.
+and the lane four times, and adds the 12 EBR of the FIFOs. The TRELLIS_COMB
+sum of the units' own runs includes the lane's stand-in engine and fills
+95 % of the device. The engine and lane runs each lack some changes of this
+document, so the sum is above what the units need. The plan estimates 54,000
+LUT4 for the whole image. The lane runs contain one divider per lane, where
+the image has one per lane pair, so the image uses two DP16KD and two
+MULT18X18D fewer than the sum. The
+whole-image ``make synth pack`` on the RTL of c9d4201 gave 79,306 TRELLIS_COMB,
+41,777 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D (``runs/synth``). The
+pins are seven single-ended ports and 26 differential pairs.

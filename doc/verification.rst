@@ -65,6 +65,11 @@ them with pytest under a 900 s limit, and no test is skipped.
      - packets of two frames through receiver, lanes and link, with one
        failed payload block
      - none recorded
+   * - ``test_tables.py``
+     - ``tools/gen_correction.py`` refuses a slicer amplitude that the
+       estimator's compares cannot hold (16QAM below ``2^14``, 64QAM below
+       ``2^13``), and the committed table passes
+     - a 16QAM amplitude of ``2^14``, refused
 
 No report value can fall exactly on a half step, because ``(L >> 2) 12330``
 and ``(L >> 2) 24660`` reach an odd multiple of ``2^19`` only far outside the
@@ -159,10 +164,12 @@ Unit benches
      - pass
    * - ``make idft-model-test``, ``make idft-tables``
      - the committed twiddle and constant tables against their generator,
-       and the split constant products of the radix-5 unit against the
-       model's products for every 21-bit input
-     - none recorded
-     - pass
+       and the split constant products of the radix-5 unit and the radix-3
+       unit's ``c3`` product against the model's products for every 21-bit
+       input
+     - the radix-3 lower part cut to one table term, run outside the make
+       target
+     - pass, planted fault caught
    * - ``make idft-dev-sim``
      - every size in turn, the worst mix, random mixes, 16 users of 72 per
        stream and the input buffer sequences at link pace, each beat against
@@ -174,10 +181,14 @@ Unit benches
    * - ``make lane-dev``
      - every output FIFO entry of the lane against ``model/lane.py``, with a
        stand-in engine that replays the model and checks each kept user's
-       size and sample hash
+       size and sample hash, a record overwritten in the input register or
+       ``record_ready`` low while the spare register is empty, the completion
+       flag at the look-ahead against flags set on done and cleared on push,
+       and a slicer amplitude outside the ranges of the estimator's compares
      - a mismatch planted in the expected entries, the limit of interleaved
-       users lowered to one
-     - pass, both caught
+       users lowered to one, none recorded for the input stage, completion
+       flag and amplitude checks
+     - pass, both planted faults caught
    * - ``make lane-dev``, demapper bench
      - ``tb_demapper`` on 300 queue entries per seed (seeds 1 to 3), users of
        12 or 24 samples, one in six flagged and about one in twelve a symbol
@@ -186,7 +197,8 @@ Unit benches
        one cycle in two (seed 1) or three (seed 2) and in bursts of up to 63
        cycles
      - a mismatch planted in the expected entries
-     - pass, planted fault caught
+     - pass, planted fault caught, 10,453, 10,084 and 8,320 cycles for the
+       three vector sets
    * - ``make lane-dev``, lane pair bench
      - ``tb_lane_pair``, two lanes on one two-port divider, each with its own
        engine stand-in and case, every output FIFO entry of both lanes in
@@ -215,12 +227,12 @@ Unit benches
        cases, per-cycle checks of the registered strobes, of a filled slot
        behind every segment word sent and of the inspect position, which
        equals the read position between packets on a lane with a filled slot,
-       the stream bit of every held entry at inspect against a full copy, and
-       a FAIL line with its cause for a bench that cannot start, times out or
-       exits with an error
-     - one link fault, and a broken copy of the RTL for the stream-bit
-       assertion, run outside the make target
-     - pass, both caught
+       the packet fields of the inspect read against the lane's view at every
+       grant of a first segment, a FIFO level above 512 (assertion in
+       ``tx_core``), and a FAIL line with its cause for a bench that cannot
+       start, times out or exits with an error
+     - one link fault, none recorded for the view and level checks
+     - pass, link fault caught
    * - ``make txctrl-ctrl-tb``
      - SPI access to every register kind, events, interrupt, trace, resets in
        mid-frame, an access in the first cycle after a reset, a receiver
@@ -233,9 +245,14 @@ Unit benches
        0xFFFF)
      - pass, planted fault caught
    * - ``make flow-selftest``
-     - the report parsers of synthesis, pack and place and route
+     - ``flow/selftest.py``, 25 cases on the report parsers of synthesis,
+       pack, place and route and the routed clock crossings
+       (``flow/crossings.py``)
      - a clock below target, a hold violation, a missing clock, too many
-       block RAMs, an empty report
+       block RAMs, an empty report, and for the crossings a STOP route over
+       1.4 ns, a FIFO pointer over a period, STOP paths absent, a pair not in
+       the table, an unparsed delay line and routing not finished, beside one
+       log within bounds that must pass
      - pass
 
 .. list-table:: Modified FIFOs in ``make sim-common``
@@ -476,7 +493,8 @@ replay must pass and the replay with one bit flipped must fail.
      - six symbols of one 64QAM user of 1,152 or 1,200 per stream, 16 users
        per stream, the D11 sequence of the design review, ``WORST_LATENCY``
        at most 15,000
-     - pass, 32 checks, worst latency 67.46 us, ``WORST_LATENCY`` 10,103
+     - pass, 32 checks, worst latency 67.32 us, ``WORST_LATENCY`` 10,083
+       (run of 1f9c836, without the lane's record input stage)
    * - ``sync_miss``, ``resets``, ``clip_switch``
      - ``make sim``
      - fault cases below
@@ -585,9 +603,12 @@ after the releasing write, the earliest an SPI frame at 10 MHz allows.
      - passes, bit slip and deskew absorb it
      - 360 us
 
-Every plant was caught. The ``sync_miss`` and ``full`` results are from the
-committed RTL. The other results are from the RTL before a framing loss was
-counted once in ``LINK_LOSSES``, and they have not been repeated since.
+Every plant was caught. The ``full`` result is from 1f9c836 and the
+``sync_miss`` result from an RTL that counts a framing loss once in
+``LINK_LOSSES``. The other results are from the RTL before that change, and
+they have not been repeated since. None of these runs has the lane's record
+input stage or the area changes of the lanes, the engine and the
+transmitter.
 
 Model runs
 ----------
@@ -612,7 +633,7 @@ Model runs
      - a sync phase moved by seven slots (1,035 of 15,140 grants differ), a
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
        1,664 on the worst-link case)
-     - pass, worst latency 68.54 us, 0 grants differ from
+     - pass, worst latency 68.77 us, 0 grants differ from
        ``model/link_out.py``, record in ``runs/latency``
 
 The engine's pass timing in the model is fitted with two parameters to six
@@ -806,8 +827,10 @@ Not covered
   fault of the model, not a result of its delays.
 * No long hold of the rx or core reset is run, and ``FIFO_OVERFLOWS`` is not
   compared with a count of dropped samples.
-* The routed bounds of the clock crossings are checked on the phy test top
-  only, not on the whole design.
+* ``make pnr`` holds every routed clock pair of the whole image to its
+  crossing bound, but no routed whole image has been checked yet, and
+  nextpnr reports only the worst path of each pair. The figures of the
+  crossing table come from the phy test top.
 * No plant is drawn from ``rtl/idft``, ``rtl/lane`` or ``rtl/top``, from
   ``flow/synth.sh`` or from the nextpnr lines of ``mk/flow.mk``. Only
   ``synth`` or ``pack`` would see a flow fault, and synthesis of the whole
@@ -815,6 +838,8 @@ Not covered
 * No plant row is checked by ``sim-common``, ``lint-rtl`` or ``make sim``
   yet.
 * The receiver's CRC register relies on the framer starting every read with a
-  header word, the splitter's held user flags on the header rules, and the
-  transmitter's stream bit on grants being made only for held entries. Each
-  is checked by a simulation assertion only, with no proof.
+  header word, the splitter's held user flags on the header rules, the
+  transmitter's inspect read on grants being made only for held entries and
+  its position window on a FIFO level of at most 512, and the lane's
+  completion flags on a tag being pushed again only after it has been
+  popped. Each is checked by a simulation assertion only, with no proof.

@@ -117,6 +117,114 @@ transposition selects and the input selects of the units.
 Hold time is not reported, the whole image was not placed, and the baseline
 pass and engine were not routed again in this round.
 
+## Engine control, third area round
+
+The control of the engine (`idft_engine` outside `idft_pass`) was cut with
+every handshake and result beat in the cycle it had, and every output
+bit-exact. Most of the saving comes from keeping sizes as `M / 12`, which
+turns two lookups of the size table into adders and makes every entry of the
+region list two bits narrower, so it needs 8 distributed RAMs instead of 12.
+The rest comes from the sample placement, which forms the factor-five steps
+after the stream select instead of holding them per stream, from the
+queue-full test, which compares pointer bits instead of subtracting, and from
+the younger-pass test, which became one difference. The pass, the block RAMs
+and the multipliers did not change.
+
+After every step, a testbench bound to the engine ports wrote the readies,
+the result strobes, the tag and the data of every cycle of the seven
+`idft-dev-sim` cases, and the trace was compared with that of the engine
+before the round. All traces were identical. The final RTL passes `make
+idft-lint idft-tb idft-dev-sim` with the tests unchanged. The intermediate
+steps were not run through `make idft-tb` one by one.
+
+| Figure, control alone, hierarchy kept | Before | After |
+|---|---:|---:|
+| LUT4 | 1,834 | 1,757 |
+| CCU2C | 171 | 176 |
+| TRELLIS_DPR16X4 | 47 | 43 |
+| Comb cells, LUT4 + 2 CCU2C + 6 DPR16X4 | 2,458 | 2,367 |
+| TRELLIS_FF | 1,336 | 1,320 |
+| DP16KD | 22 | 22 |
+
+| Figure, `idft_engine` | Before | After |
+|---|---:|---:|
+| LUT4 | 5,704 | 5,595 |
+| CCU2C | 1,411 | 1,417 |
+| TRELLIS_DPR16X4 | 128 | 124 |
+| TRELLIS_COMB after pack | 9,936 | 9,819 |
+| TRELLIS_FF | 5,691 | 5,675 |
+| DP16KD, MULT18X18D | 29, 24 | 29, 24 |
+| Fmax, seeds 1 to 3 | 126.55, 123.53, 124.98 MHz | 122.74, 121.48, 127.15 MHz |
+
+The Fmax figures before are those of the second round, and that netlist was
+not routed again. Its cell counts come from a fresh synthesis and pack. This
+run has the pass of the second round. The pass round above ran with the
+control of the second round, so no run holds both. The cycle figures did not
+move: `make idft-tb` takes 105,683 cycles for its 136 kept users, and the
+worst legal mix 4,055 cycles from first close to last beat.
+
+The steps were measured with `idft_pass` as a black box, which gives the
+control's own count in about ten seconds.
+
+| Step | LUT4 | CCU2C | DPR16X4 | Comb |
+|---|---:|---:|---:|---:|
+| Start | 1,839 | 171 | 47 | 2,463 |
+| Sizes kept as `M / 12`, quarters formed by adders | 1,799 | 178 | 47 | 2,437 |
+| Queue full from the pointer bits | 1,788 | 175 | 47 | 2,420 |
+| Factor-five steps after the stream select | 1,769 | 175 | 47 | 2,401 |
+| `a - 2` kept per stream | 1,759 | 176 | 47 | 2,393 |
+| Region list of `M / 12`, tail quarter registered | 1,758 | 180 | 43 | 2,376 |
+| Younger-pass test as one difference | 1,762 | 176 | 43 | 2,372 |
+
+### Measured and dropped
+
+Several forms grew the control and were dropped. The input buffer space kept
+as a free count, so that the open test is one compare (+176 comb cells, +156
+TRELLIS_COMB after pack), and the open test as one difference (+70) both
+changed how ABC maps the logic behind `open_ready`. The pass table built from
+the factors of the size instead of looked up (+60 LUT4), the lane unit
+derived from the radix and stride (+13), one shared span adder (+11), the
+ready test by radix (+8), `keep` on the handshake and scheduler strobes (+19
+to +27), and the size index carried in the queue next to `M / 12` (+28) did
+not pay either. Factors taken straight from the size at the open, without
+the size index, saved 12 comb cells in the black-box count and kept the
+traces identical, but were not placed and routed in time and are not
+included.
+
+Removing one structure at a time measured the pass table at about 175 LUT4,
+the read-out constants at about 150, the select of the work-group read data
+at about 135, the input buffer read select at about 90 and the sample
+placement at about 150. The two tables hold data that every pass and read-out
+needs, and each select already takes one LUT4 a bit.
+
+### Not met or not checked
+
+The target of 250 TRELLIS_COMB is not met. The control lost 91 comb cells in
+the hierarchy-kept count and the engine 117 TRELLIS_COMB after pack. Single
+changes of 10 to 30 cells are within the spread of the LUT mapping, which
+moved by up to 176 cells for a change of one compare, so the steps are not
+ranked against each other.
+
+The engine meets 120 MHz on every seed, with less margin on seeds 1 and 2.
+Their worst path is the sample placement, from `place_user` through the
+factor-five step and the index adder into `place_count` (8.15 and 8.23 ns),
+because the step is formed after the stream select. Holding the steps per
+stream again would take one LUT level off that path and give back about 20
+LUT4.
+
+An intermediate netlist (after the region list step) failed 120 MHz on seed 1
+at 118.55 MHz, with the pass table cone from `table_pass` to `table_q` as the
+worst path at ten LUT levels. The depth of that cone depends on how ABC maps
+the table, so a later change anywhere in the control can bring it back. Hold
+time is not reported by these runs, and the engine's figures inside the whole
+image are unchecked.
+
+The trace comparison caught a change of the younger-pass threshold by two
+cycles (in the `random` case), but a change by one cycle (`SLACK` of 23) left
+all seven traces unchanged. The cases therefore do not reach that threshold
+exactly, and the rewritten test rests on its arithmetic, which cannot wrap
+because a busy count stays below 400.
+
 ## Pass datapath, second area round
 
 The pass rounded and saturated the merged unit outputs in 16 rounders that sat
