@@ -83,7 +83,7 @@ cases by the engineers who made the change.
      - moderate
      - Oldest-first scheduling, with younger users filling only pipeline gaps.
        The latency is derived again from the final design.
-     - ``tools/latency_model.py`` (68.77 us worst), ``make idft-dev-sim`` (worst mix), ``make sim-full``
+     - ``tools/latency_model.py`` (68.80 us worst), ``make idft-dev-sim`` (worst mix), ``make sim-full``
    * - D9
      - A radix-5 pass followed by a radix-2 pass of another user writes eight
        samples into four single-port banks for 4 to 8 cycles.

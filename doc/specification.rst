@@ -2399,6 +2399,8 @@ Every divider request is given the worst wait for the other lane of its pair.
      - 4 core_clk
    * - Lane record input stage, FIFO pop to front end
      - 2 core_clk
+   * - Estimator, last beat shown by the engine to the done flag
+     - 8 core_clk (7 unless two last beats come back to back)
    * - Divider, sums complete to ``divide_done``
      - 68 core_clk
    * - Demapper, kept user of ``M`` samples
@@ -2449,12 +2451,12 @@ RTL.
      - 44.4 us
      - 6,663 slots at 150 MHz
    * - Worst latency, model
-     - 68.77 us of 100 us
+     - 68.80 us of 100 us
      - 48 + 1,152 alternating with 1,152 + 48 on every stream
    * - Worst latency, measured
-     - 67.32 us of 100 us
-     - ``full`` case of ``make sim-full`` at 1f9c836, symbols of one 1,152
-       or 1,200 user per stream, without the record input stage
+     - 67.35 us of 100 us
+     - ``full`` case of ``make sim-full`` at 751ed73, symbols of one 1,152
+       or 1,200 user per stream
    * - Input buffer per lane
      - 4,800 of 6,144 samples, 3,816 if space were returned at once
      - model search, two symbols of 2,400 samples held while the first user
@@ -2479,11 +2481,10 @@ close together. The second runs its first pass at once and then waits for
 every pass of the first, so its read-out ends last. The demapper, the first
 segment and the four lanes' last users on the link add the rest.
 
-The model's named cases give 67.92 us for one 1,200 user per stream and
-61.37, 54.83 and 48.28 us for the three D11 symbols. That is about 0.6 us
-above the ``make sim-full`` figures for the same symbols (67.32, 60.79, 54.26
-and 47.73 us), which were measured without the record input stage. The model
-was not run on the symbols of that case.
+The model's named cases give 67.94 us for one 1,200 user per stream and
+61.40, 54.85 and 48.30 us for the three D11 symbols. That is about 0.6 us
+above the ``make sim-full`` figures for the same symbols (67.34, 60.81, 54.28
+and 47.75 us). The model was not run on the symbols of that case.
 
 The model search needs 4,800 input buffer samples per lane, two full symbols.
 Two constructed legal sequences need 4,788, for example even symbols of

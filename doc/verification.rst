@@ -633,7 +633,7 @@ Model runs
      - a sync phase moved by seven slots (1,035 of 15,140 grants differ), a
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
        1,664 on the worst-link case)
-     - pass, worst latency 68.77 us, 0 grants differ from
+     - pass, worst latency 68.80 us, 0 grants differ from
        ``model/link_out.py``, record in ``runs/latency``
 
 The engine's pass timing in the model is fitted with two parameters to six

@@ -66,7 +66,7 @@ class Timing:
     admit_delay: int = 4
     readout_delay: int = 12
     younger_slack: int = 24
-    estimator_latency: int = 6
+    estimator_latency: int = 8
     divider_latency: int = 68
     divider_serial: bool = False
     demapper_latency: int = 20

@@ -14,8 +14,8 @@ core. Both runs pass. Both JSON files hold every figure and the sequences in
 full.
 
 ```
-search for worst us                               68.77  3528  6313  4800  2304   4188     18     512
-peaks: worst_us 68.77, engine_load 3528, link_words 6656, input_buffer 4800, work_memory 2400, symbol_buffer 4212, output_fifo 512, input_fifo 18
+search for worst us                               68.80  3528  6152  3456  2352   3744      6     451
+peaks: worst_us 68.8, engine_load 3528, link_words 6656, input_buffer 4800, work_memory 2400, symbol_buffer 4212, output_fifo 512, input_fifo 18
 arbitration mismatches against model/link_out.py: 0
 sustained engine time per lane 4172 cycles of 4320 (two streams of 24 24 24 24 24 24 24 24 24 24 24 24 24 24 216 648)
 demapper time per lane 3171 cycles of 4320 (two streams of 12 12 12 12 12 12 12 12 12 12 12 12 12 12 60 972)
@@ -23,21 +23,22 @@ PASS
 ```
 
 The model follows the reworked units. The group passes are three cycles
-shorter (13, 15, 17 and 19 cycles for radix 2, 3, 4 and 5), a user's sums are
-done 6 cycles after its last beat, and the divider runs ahead of the demapper
-with 68 cycles from the sums to the factors, the worst case of a request that
+shorter (13, 15, 17 and 19 cycles for radix 2, 3, 4 and 5), a user's done
+flag is set 8 cycles after the engine shows its last beat (7 unless two last
+beats come back to back), and the divider runs ahead of the demapper with 68
+cycles from the sums to the factors, the worst case of a request that
 waits for the other lane of its pair. A kept user then costs the demapper
 `M + 23` cycles, and 1 more at QPSK and 64QAM when `M / 12` is odd. A record
 reaches the lane's front end two core_clk cycles after it leaves the FIFO,
-through the lane's registered input stage. The model
-gives every divider request its worst wait and takes each result as soon as
+through the lane's registered input stage. Both were added for this record,
+which moved the worst latency from 68.75 to 68.80 us. The model gives every divider request its worst wait and takes each result as soon as
 it is ready, so it leaves out the one result that the look-ahead can hold,
 which `tb/lane_dev/pair_demapper_time.py` covers (4,060 cycles for the worst
 mix on both lanes of a pair).
 
 | Figure | 384807c | This record | Limit |
 |---|---:|---:|---:|
-| Worst latency | 68.54 us | 68.77 us | 100 us |
+| Worst latency | 68.54 us | 68.80 us | 100 us |
 | Sustained engine time per lane | 4,202 | 4,172 | 4,320 |
 | Demapper time per lane | 4,291 | 3,171 | 4,320 |
 | Input buffer, space returned in open order | 4,800 | 4,800 | 6,144 |
