@@ -4,17 +4,18 @@
 --pack-only` with the committed LPF. The synthesis count of LUT4 sites takes
 a CCU2C as two and a TRELLIS_DPR16X4 as six, which is what the pack places for
 them (six TRELLIS_COMB per DPR16X4 on a test memory). The first two columns
-came from `.ci/run` on clean clones, the last from `flow/synth.sh` and a pack
-of its netlist on the RTL of c9d4201.
+came from `.ci/run` on clean clones, the c9d4201 column from `flow/synth.sh`
+and a pack of its netlist, and the 751ed73 column from `make synth pack` in a
+checkout of that commit (synthesis 534 s).
 
-| Figure | 802789a | 384807c | c9d4201 | Device |
-|---|---:|---:|---:|---:|
-| LUT4 sites after synthesis | 121,120 | 107,635 | 73,791 | 83,640 |
-| TRELLIS_COMB after pack | 139,373 | 121,786 | 79,306 | 83,640 |
-| TRELLIS_FF | 61,297 | 76,495 | 41,777 | 83,640 |
-| DP16KD | 157 | 153 | 199 | 208 |
-| MULT18X18D | 108 | 108 | 154 | 156 |
-| TRELLIS_DPR16X4 | 1,056 | 1,056 | 1,106 | |
+| Figure | 802789a | 384807c | c9d4201 | 751ed73 | Device |
+|---|---:|---:|---:|---:|---:|
+| LUT4 sites after synthesis | 121,120 | 107,635 | 73,791 | 69,141 | 83,640 |
+| TRELLIS_COMB after pack | 139,373 | 121,786 | 79,306 | 74,428 | 83,640 |
+| TRELLIS_FF | 61,297 | 76,495 | 41,777 | 43,005 | 83,640 |
+| DP16KD | 157 | 153 | 199 | 199 | 208 |
+| MULT18X18D | 108 | 108 | 154 | 154 | 156 |
+| TRELLIS_DPR16X4 | 1,056 | 1,056 | 1,106 | 1,026 | |
 
 The two earlier columns counted no DPR16X4 in the LUT4 figure. With them the
 384807c image needs 113,971 sites.
@@ -47,8 +48,37 @@ rose by 46 and 46 and are now nearly all used.
 | first round, before the shared divider (2874ebd) | 86,139 |
 | shared divider (d7e68a0) | 83,714 |
 | second round (c9d4201) | 79,306 |
+| third round (751ed73) | 74,428 |
 
 The pack's count lies above the synthesis count by about 7 %, mostly because
 every carry chain whose carry-in comes from logic or whose carry-out feeds
 logic takes one more CCU2C than synthesis shows. Nothing was checked here
 beyond the counts.
+
+## Third round
+
+A third round took each unit against its budget again, bit-exact and with
+every port cycle-identical except the lane's record input, which gained a
+registered stage of two core_clk cycles for timing. The image lost 4,826
+logic cells after pack (79,254 at 1f9c836 to 74,428, 89.0 % of the device)
+and gained 1,060 flip-flops, mostly the estimator's running sums moved out
+of distributed RAM.
+
+| Unit, one instance | Before | After | Budget |
+|---|---:|---:|---:|
+| IDFT pass, comb cells | 6,703 | 6,511 | 5,500 |
+| IDFT engine, TRELLIS_COMB after pack | 9,936 | 9,703 to 9,819 | |
+| Estimator, comb cells | 2,359 | 1,984 | 1,950 |
+| Divider (one per lane pair), comb cells | 1,599 | 1,403 | 1,300 |
+| Lane and front end, comb cells | 1,842 | 1,658 | |
+| Demapper and writer, TRELLIS_COMB | 2,290 | 2,218 | |
+| Transmitter, TRELLIS_COMB | 3,581 | 3,203 | 2,600 |
+
+Comb cells are LUT4 + 2 CCU2C + 6 TRELLIS_DPR16X4 from a synthesis of the
+unit alone (the pass counts 4 per DPR16X4, as `make idft-budget` does). The
+engine range is the control's round and the pass's round each measured
+without the other; the two were not measured together alone. Every budget
+in the table is still missed. Synthesis moves a unit's count by 20 to 170
+cells between logically equal forms, so steps below about 100 cells were
+not ranked.
+
