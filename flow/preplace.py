@@ -9,7 +9,7 @@ stop_sites = {
     "rx_phy.stop_lower": "X2/Y47/SLICEA.FF0",
     "tx_phy.stop_upper": "X124/Y45/SLICEA.FF0",
     "tx_phy.stop_lower": "X124/Y47/SLICEA.FF0",
-    "tx_phy.stop_lower90": "X124/Y47/SLICEB.FF0",
+    "tx_phy.stop_lower90": "X124/Y48/SLICEA.FF0",
 }
 
 stop_drivers = {}
@@ -29,6 +29,11 @@ for net, site in stop_sites.items():
         raise SystemExit("preplace: STOP net %s is driven by %s" % (net, flop.type))
     ctx.bindBel(site, flop, STRENGTH_USER)
     print("preplace: %s at %s" % (flop.name, site))
+
+# nextpnr only warns after placement about a slice it cannot configure
+for site in stop_sites.values():
+    if not ctx.isBelLocationValid(site, False):
+        raise SystemExit("preplace: %s is not a valid site for its flop" % site)
 
 # optional column band per lane, for example {0: (2, 50), 1: (20, 80)}
 bands = eval(os.environ.get("FLOORPLAN_BANDS", "{}"))
