@@ -79,7 +79,9 @@ SEED ?= 1
 PLACER ?= static
 PNR_OPTIONS ?=
 TIMED_CLOCKS ?= core_clk ctrl_clk rx_sclk tx_sclk
-PNR_DIR := $(FLOW_DIR)/pnr-$(PLACER)-seed$(SEED)
+# runs that differ only in options need their own folder, for example PNR_TAG=-router2
+PNR_TAG ?=
+PNR_DIR := $(FLOW_DIR)/pnr-$(PLACER)-seed$(SEED)$(PNR_TAG)
 PNR_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py flow/preplace.py flow/crossings.py,$(SYNTH_KEY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(TIMED_CLOCKS) $(NEXTPNR_VERSION))
 PNR_STAMP := $(PNR_DIR)/done-$(PNR_KEY)
 
