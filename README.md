@@ -36,8 +36,8 @@ It checks the pinout against the Trellis database, lints the RTL, runs the
 model tests, the unit benches and the short top-level cases in Verilator,
 synthesizes the whole design with `synth_ecp5` and packs it for the device.
 It needs yosys with `read_slang`, nextpnr-ecp5, Verilator 5, g++ and Python 3
-with numpy and pytest. `.ci/run` installs what is missing and took 1,111 s
-from a clean clone on 15 cores at 7122978, with other runs sharing the
+with numpy and pytest. `.ci/run` installs what is missing and took 1,133 s
+from a clean clone on 15 cores at 751ed73, with other runs sharing the
 machine.
 
 Runs outside CI:
@@ -46,7 +46,7 @@ Runs outside CI:
 |---|---|
 | `make sim-full` | full-load top-level case, latency per symbol |
 | `make sim-faults` | 1 ms transmit reset and late-bank start cases |
-| `make pnr SEED=1 PLACER=static` | full-size place and route, fails on any missed clock |
+| `make pnr SEED=1` | full-size place and route (static placer), fails on any missed clock or crossing bound |
 | `make pnr-seeds` | the committed seed and three others |
 | `make pnr-trial` | place and route with `TRIAL_EMPTY` instances emptied (default `lanes[3].lane`) |
 | `make full` | every result above from committed files |
@@ -58,22 +58,21 @@ is keyed on the content of its inputs.
 
 ## Status
 
-Figures below come from commit 1f9c836, whose RTL differs from that of
-c9d4201 only in the async FIFO's pointer decode, unless a row names another
-run. The full records are in `runs/`.
+Figures below come from commit 751ed73, whose RTL is that of this commit,
+unless a row names another run. The full records are in `runs/`.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
 | Every LLR and report bit-exact to the model | 316 of 316 packets at full load, every CI case exact | `make sim-full` (`runs/sim_full`), `make sim` |
-| Last LLR within 100 us of symbol end | 67.32 us worst at full load, 68.75 us worst in the model's search | `runs/sim_full`, `runs/latency` |
+| Last LLR within 100 us of symbol end | 67.35 us worst at full load, 68.80 us worst in the model's search | `runs/sim_full`, `runs/latency` |
 | No sample dropped at full load | 0 overflows and 0 lost users at full load; the two constructed buffer cases peak at 4,788 of 6,144 samples | `make sim-full`, `make idft-dev-sim` |
 | Clock or framing loss flagged, resumed without a host | clock stop and missed sync cases decode the next good header | `make sim` (`ci`, `sync_miss`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 20 bad LPFs fail | `make check-pins` |
 | MULT18X18D within 156 | 154 | `make synth` (`runs/synth`) |
-| Logic cells within the device after pack | 79,254 of 83,640 (94.8 %) | `make pack` |
+| Logic cells within the device after pack | 74,428 of 83,640 (89.0 %) | `make pack` |
 | DP16KD within 208 | 199 | `make synth` |
 | Planted faults caught | 7 of 8 rows caught, 1 shown equivalent | `make plants` |
 
@@ -81,56 +80,79 @@ run. The full records are in `runs/`.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Image leaves room to route | 79,254 TRELLIS_COMB after pack against 83,640 (95 %), from 121,786 (146 %) at 384807c | every unit is above its plan estimate (`runs/synth`, specification, Resources) |
-| Full-size place and route on four seeds | seed 1 at c9d4201 places legally (first time), routing unfinished; placement estimates core_clk 52.3, rx_sclk 107.4, tx_sclk 111.3 MHz | 95 % of the logic in use, each lane spread over the die (`runs/pnr`) |
-| core_clk, rx_sclk and tx_sclk met on the full device | trial with one lane emptied at 6caebc4 (93 % of the logic), routed: 77.5, 156.8 and 137.4 MHz against 90, 150 and 150, no hold violation | routing across the die, a FIFO pointer decode since split (`runs/pnr`) |
-| Transmitter alone at 200 MHz on two seeds | 200.5, 188.0, 190.9 MHz | read decision and symbol-order paths, three quarters routing |
+| Full-size place and route, routed | six legal placements at 751ed73 (89.0 %), none finished routing; best router1 run at 67,143 of 319,114 arcs left after 3,085 s; router2 diverges | congestion in the middle third of the die, two thirds of it on IDFT engine nets (`runs/pnr`) |
+| core_clk, rx_sclk and tx_sclk met on the full device | placement estimates at 751ed73: core_clk 53.5 to 61.4, rx_sclk 108 to 137, tx_sclk 90 to 149 MHz against 90, 150 and 150; routed only on the trial with one lane emptied at 6caebc4: 77.5, 156.8 and 137.4 MHz | routing across the die (`runs/pnr`) |
+| Every unit within its budget | every budget still missed after three rounds (known issues) | `runs/synth`, `runs/idft_ooc` |
+| Transmitter alone at 200 MHz on two seeds | 189.1, 195.4, 201.5 MHz | consume decision into the read-position enable |
 | Release runs | not run | coverage, netlist smoke test, four-state run of the whole image, `ecppack`, crossing bounds on the routed image all need a routed image |
 
 ### Known issues
 
-- The image packs into 95 % of the device's logic cells and places, but its
-  routing did not finish in the time of this record. A trial with one lane
-  emptied (93 %) routed in 94 minutes and missed core_clk by 14 % and
-  tx_sclk by 8 %, so the whole image needs more area taken out, and a
-  floorplan, before it can close timing. Every unit is
-  above the plan's estimate, the IDFT pass datapath most (6,703 cells against
-  a budget of 5,500, `make idft-budget` fails), then the engine control (2,197
-  against 2,000), the demapper and writer (2,096 against 1,800) and the
-  transmitter (3,581 against 2,600).
+- The whole image places legally at 89 % of the logic cells, but no
+  full-size run has finished routing. Router1 slows to a few hundred arcs a
+  minute with 67,000 to 177,000 of 319,000 arcs left on six placements, and
+  router2's overuse grows again after its seventh iteration. Two thirds of
+  the overuse lies on the nets of the four IDFT engines, and the core_clk
+  reset reaches 3,189 flip-flops over general routing. So no clock, hold or
+  crossing bound has been checked on the routed image, and `make pnr` has
+  not passed or failed on timing. The routed crossing check
+  (`flow/crossings.py`) has run only on the trial log of 6caebc4, where it
+  found the transmit STOP flops 5.1 ns from their ECLKSYNCB against 1.4 ns;
+  those flops are now bound beside their ECLKSYNCB before placement. The
+  paths from one lane through the shared divider to the other lane of its
+  pair are not timed on a routed image.
+- The heap placer finds no legal placement when the lanes are confined to
+  column bands; the static placer does, but its solver does not see the
+  bands.
+- Every unit is still above its budget after three area rounds: the IDFT
+  pass datapath 6,511 comb cells against 5,500 (`make idft-budget` fails),
+  the engine control 2,367 in a hierarchy-kept synthesis against 2,000, the estimator 1,984 against
+  1,950, the shared divider 1,403 against 1,300, the demapper and writer
+  2,218 logic cells against 1,800 and the transmitter 3,203 against 2,600.
+  Synthesis moves a unit by 20 to 170 cells between logically equal forms,
+  so smaller steps could not be ranked.
 - Block RAMs (199 of 208) and multipliers (154 of 156) are nearly all used,
   so a later change such as pi/2-BPSK has almost no room for either.
-- Full-size place and route has not finished routing, so no clock, hold or
-  crossing bound has been checked on the routed image. The crossing bounds
-  were checked on the phy test top only (`make pnr-pins`), including the
-  1.4 ns bound of the retimed edge-clock STOP release. The paths from one
-  lane through the shared divider to the other lane of its pair are not
-  timed anywhere yet.
+- The transmitter meets 200 MHz alone on one seed of three (189.1, 195.4,
+  201.5 MHz), so `make txctrl-pnr` fails; its worst paths run through the
+  consume decision into the read-position enable. The engine alone reaches
+  122.7 and 121.5 MHz on seeds 1 and 2 against 120 after the control round,
+  and an earlier form of the control failed at 118.6 MHz through its pass
+  table, which any later change can bring back. The receiver passes 200 MHz
+  by 0.8 MHz on one of two seeds, seeds 3 and 4 not run. Hold was not
+  reported for any unit alone.
 - The STOP retiming that keeps both banks of a link on one edge assumes that
   ECLKSYNCB samples STOP on the falling edge, which is not published. A
   late output bank, forced in the simulation model, loses the output link
   until a device reset and no register shows it (`make sim-faults`).
-- The transmitter misses 200 MHz alone on two of three seeds (200.5, 188.0,
-  190.9 MHz), so `make txctrl-pnr` fails. The receiver passes 200 MHz by 0.8 MHz on one
-  of two seeds, seeds 3 and 4 not run. Hold was not reported for any
-  unit alone.
 - The latency model gives every divider request the worst wait for the other
   lane of its pair and leaves out the one result the look-ahead can hold,
   which the two-lane cycle model covers (4,060 of 4,320 cycles for the worst
   mix). The engine's sustained time (4,172 of 4,320) is set by a mix of many
-  users of 24 that has not run on the engine bench, and the model was not
-  compared with the full-load simulation again after the rework.
+  users of 24 that has not run on the engine bench. The model sits about
+  0.6 us above the full-load simulation on the symbols of the same content.
 - The IDFT engine's worst legal mix takes 4,055 of 4,320 cycles per symbol,
   and each engine uses 29 EBR against the plan's 16.
 - Several savings rest on conditions checked by simulation assertions only:
   the receiver's header parity scheme (header words on consecutive cycles),
   the splitter's held flag and user counts, the transmitter granting only
-  entries held in a slot, the estimator's deferred sum write (at most two
-  interleaved users of at least three beats), and block RAMs marked
-  `no_rw_check`, which are never read in the cycle their word is written.
-  Some depend on yosys behaviour (a `keep` attribute, clears mapped to the
-  flip-flops' synchronous reset), and equal forms of one select moved the
-  pass datapath by up to 1,500 LUT4.
+  entries held in a slot, its inspect read staying on the view until the
+  cycle after a grant, its 10-bit positions (an output FIFO of at most 512
+  entries), the estimator's deferred sum write (at most two interleaved users
+  of at least three beats), the lane's completion-flag clear landing before
+  its tag is pushed again, and block RAMs marked `no_rw_check`, which are
+  never read in the cycle their word is written. Some depend on yosys
+  behaviour (a `keep` attribute, clears mapped to the flip-flops' synchronous
+  reset).
+- The cycle-for-cycle equivalence of the third area round was shown by
+  co-simulations of each old and new unit (estimator, divider, engine control,
+  transmitter) that are not in the repository. The committed evidence is the
+  unit benches and the top-level cases, which all pass unchanged.
+- The lane's packet output still has the writer's logic between its state
+  and the packet FIFO, because a register there would hold a word that a FIFO
+  close discards after the writer counted it as sent.
+- After a core reset the lane takes no record for 65 cycles while it clears
+  its completion flags.
 - `model/link_out.py` has no limit on the symbol ends waiting in a lane,
   where the transmitter holds at most four, so a lane five symbols ahead with
   packets behind its fifth symbol end would differ from the model. No case

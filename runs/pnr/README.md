@@ -1,16 +1,123 @@
 # Full-size place and route
 
 Every run below used nextpnr-ecp5 with `--85k --package CABGA381 --speed 8`,
-the committed LPF, seed 1 and no allow-fail option. Placement figures are
-nextpnr's estimates after placement, routed figures its report after routing.
+the committed LPF and no allow-fail option. Placement figures are nextpnr's
+estimates after placement, routed figures its report after routing. Runs
+from 751ed73 on used the flow of 5f17dfb, which binds the STOP retiming
+flops before placement (`flow/preplace.py`) and checks every crossing after
+routing (`flow/crossings.py`).
 
 | Run | RTL | Logic cells after pack | Outcome |
 |---|---|---:|---|
 | `make pnr`, heap placer | 384807c | 121,786 (146 %) | no legal placement, stopped with an error after 14 min 20 s |
 | `make pnr`, static placer | 384807c | 121,786 (146 %) | spreading stalled at 30 % overlap, stopped by hand after 24 min |
 | `make pnr`, heap placer | d7e68a0 | 83,714 (100.1 %) | no legal placement, error after 10,001 attempts for one cell |
-| static placer, router1 and router2 | c9d4201 | 79,306 (94.8 %) | legal placement, routing not finished at the time of this record |
+| static placer, router1 and router2 | c9d4201 | 79,306 (94.8 %) | legal placement; router1 stopped with 143,480 arcs left after 2,674 s of routing, router2 diverged |
 | `make pnr-trial`, static placer | 6caebc4, `lanes[3].lane` emptied | 77,935 (93.2 %) | placed and routed in 5,657 s, core_clk and tx_sclk missed |
+| `make pnr`, static placer, seed 2 | 1f9c836 | 79,254 (94.8 %) | router1 held between 68,000 and 72,000 arcs left from 5,000 s to 6,560 s of routing, stopped |
+| heap placer, seed 1 | 1f9c836 | 79,254 (94.8 %) | legal with `--placer-heap-cell-placement-timeout 0`; router1 stopped with 152,069 arcs left after 4,325 s |
+| heap placer, lane column bands | 1f9c836 | 79,254 (94.8 %) | no legal placement with either of two band layouts |
+| static placer, seed 1 | 1f9c836 | 79,254 (94.8 %) | router1 held near 166,000 arcs left from 3,100 s to 3,600 s of routing, stopped |
+| `make pnr`, static placer, seeds 1, 2, 3, 5 | 751ed73 | 74,428 (89.0 %) | legal placements; router1 not finished, best 67,143 of 319,114 arcs left after 3,085 s (seed 5) |
+| `make pnr`, heap placer, seed 1 | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 176,884 arcs left after 5,671 s |
+| static placer, seeds 4 and 6, router2 | 751ed73 | 74,428 (89.0 %) | router2 diverged after its seventh iteration, stopped |
+| static placer, seed 7, lane column bands | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 177,954 arcs left after 1,812 s |
+
+## Whole image at 751ed73
+
+After the third area round the image packs into 74,428 of 83,640 logic
+cells (89.0 %), 43,005 flip-flops, 199 of 208 DP16KD and 154 of 156
+MULT18X18D (`runs/synth`). Its netlist came from `make synth` in a checkout
+of 751ed73 and was placed and routed by `make pnr` with the static placer on
+seeds 1, 2, 3 and 5 and the heap placer on seed 1, side by side, each with
+`--threads 3` for the placer, and router1 ran on all five. Two further runs
+used router2 (static seeds 4 and 6), and one the static placer with each
+lane confined to a column band (seed 7, `FLOORPLAN_BANDS` in
+`flow/preplace.py`).
+
+No run finished routing by the time of this record, so there is again no
+routed clock, hold or crossing figure for the whole image, and `make pnr`
+has not passed or failed on its timing. Every placement is legal. The
+placement estimates miss core_clk by 32 to 41 % and the link clocks by up
+to 40 %, as they did at c9d4201.
+
+| Run | core_clk | rx_sclk | tx_sclk | ctrl_clk | SA refinement |
+|---|---:|---:|---:|---:|---:|
+| static, seed 1 | 53.46 | 124.02 | 117.81 | 92.16 | 754 s |
+| static, seed 2 | 58.20 | 125.13 | 106.88 | 103.14 | 787 s |
+| static, seed 3 | 61.36 | 109.79 | 96.64 | 97.22 | 666 s |
+| static, seed 5 | 60.02 | 136.80 | 109.05 | 91.44 | 470 s |
+| heap, seed 1 | 58.61 | 131.23 | 90.16 | 84.05 | 1,108 s |
+| static, seed 7, lane bands | 54.49 | 108.32 | 148.92 | 140.39 | 549 s |
+| Target | 90 | 150 | 150 | 50 | |
+
+The table gives nextpnr's estimates after placement in MHz. On the trial of
+6caebc4 the routed core_clk came out 36 % above its placement estimate
+(56.87 to 77.49 MHz).
+
+| Run | Arcs | Left | Routing time | Last 1,000 iterations |
+|---|---:|---:|---:|---:|
+| static, seed 1 | 319,290 | 92,273 | 5,339 s | falling about 1,000 arcs a minute |
+| static, seed 2 | 319,182 | 120,904 | 5,272 s | falling slowly |
+| static, seed 3 | 319,156 | 114,097 | 6,023 s | held near 114,000 since 5,300 s |
+| static, seed 5 | 319,114 | 67,143 | 3,085 s | falling about 700 arcs a minute |
+| heap, seed 1 | 319,381 | 176,884 | 5,671 s | falling slowly |
+| static, seed 7, bands | 319,361 | 177,954 | 1,812 s | falling |
+
+Router1 works through the arcs at a steady rate until the remaining arcs
+compete for the same wires, and then rips up about as many as it routes.
+The trial of 6caebc4 (93 % of the logic, one lane empty) went through that
+phase and finished. The whole image at 1f9c836 (94.8 %) held between 68,000
+and 72,000 arcs for 25 minutes on seed 2 and near 166,000 on seed 1. At
+751ed73 seed 3 holds near 114,000, and seed 5, the fastest, slows as it
+approaches the level where 1f9c836 stopped.
+
+Router2 repeated the pattern of c9d4201: on seed 4 the overused wires fell
+to 33,422 at its seventh iteration and then rose again (50,069 at the
+13th), and the run was stopped. Its congestion maps on seed 6 (`--router2-heatmap`)
+show where the demand lies at that iteration. Of 37,644 overused wires,
+8,496 are V02, 7,216 H06, 6,209 H02 and 2,863 H01 wires. H06, the
+six-tile horizontal wire, is the scarcest, with 11.8 % of the wires in use
+overused. By place, 60 % of the overuse lies in columns 30 to 70 of the 126,
+the middle third of the die, with peaks around rows 22 and 62 to 69.
+
+```
+WIRE_TYPE_V02,49616,133888,8288,204,4
+WIRE_TYPE_H06,34494,53794,6914,294,8
+WIRE_TYPE_H02,48898,135901,6073,134,2
+```
+
+The placement picture (`placement_751ed73_seed1.png`, from `nextpnr-ecp5
+--no-route` with the options of `make pnr` seed 1, whose placement came out
+identical, same legalised HPWL and annealing figures) shows the four lanes
+in large blocks, but two of them split in two: lane 2 (green) between the
+top and the bottom right, lane 3 (yellow) between the bottom left and the
+middle right. The receiver (purple) sits on the left next to its pins, the
+transmitter (grey) top right.
+
+## STOP retiming flops
+
+The routed trial of 6caebc4 put the transmit STOP flops of both transmit
+banks 5.10 and 5.09 ns of routing from their ECLKSYNCB, against the
+specification's bound of 1.4 ns, although `make pnr-pins` had routed them
+in 1.29 ns on the phy test top. `flow/preplace.py` now binds each of the
+five STOP flops to a slice next to its ECLKSYNCB before placement (X2/Y45,
+X2/Y47, X124/Y45, X124/Y47, X124/Y48). A first binding put the tx_eclk and
+tx_eclk90 flops into slices A and B of one tile, which nextpnr reported
+only as a failed post-placement validity check and routed anyway, so the
+script now asks nextpnr whether every bound site is valid and stops
+otherwise; it stopped on that binding. The runs above all used the second
+binding, and none logged a validity error.
+
+## Floorplan
+
+The heap placer found no legal placement once the lane cells were confined
+to column bands, with bands of 39 to 41 columns overlapping by 11 to 15, or
+of 49 to 61 columns overlapping by 30, both with and without the packed
+carry cells. Without bands it placed the image. The static placer placed
+the image with the wide bands on seed 7. Its solver does not see the bands,
+so the cells are moved into them at legalisation and by annealing, and its
+placement estimates sit near the unconstrained runs (core_clk 54.49 MHz).
 
 ## Whole image at c9d4201
 
@@ -89,11 +196,17 @@ right next to its own.
 
 ## Next
 
-The whole image has to lose more logic before it can route and close timing,
-because even the trial at 93 % misses core_clk by 14 % when routed. The next
-steps are the per-unit targets still missed (IDFT pass, engine control,
-demapper, transmitter), a floorplan that keeps each lane in its own region
-between the two link banks, and registers on the lane's record input, which
-is where the trial's worst core_clk path starts. Seeds 2 to 4, the crossing
-bounds on the routed image and the placement picture of the whole image wait
-for a routed run.
+The image does not route at 89 % of the logic with router1 in the time
+available here, and router2 does not converge. The congestion maps point at
+the IDFT engines: 67 % of the overuse at router2's seventh iteration sits on
+nets of the four engines (38 % in the pass datapath, 29 % in the engine
+control, mostly the write data selects and the group registers `r_group`
+and `wk_group` that fan out to every bank), 22 % on the rest of the lanes
+and 11 % outside them. The single worst net is the core_clk reset
+(`core_reset_state.d`, 308 overused wires), which reaches the LSR input of
+3,189 flip-flops over general routing instead of a global buffer. The next steps are
+a registered copy of each engine group register per bank, the core reset on
+a DCCA, and, before any new full-size run, an image near 80 % of the logic,
+which is what the trial that routed had left free in one corner. Seeds 2 to
+4 of a routed run, the crossing bounds on the routed image, the routed
+placement picture and `ecppack` wait for a routed image.
