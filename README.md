@@ -80,7 +80,7 @@ unless a row names another run. The full records are in `runs/`.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Full-size place and route, routed | six legal placements at 751ed73 (89.0 %), none finished routing; best router1 run at 67,143 of 319,114 arcs left after 3,085 s; router2 diverges | congestion in the middle third of the die, two thirds of it on IDFT engine nets (`runs/pnr`) |
+| Full-size place and route, routed | six legal placements at 751ed73 (89.0 %), none finished routing; best router1 run held between 592 and 674 of 319,114 arcs from 7,732 s to 8,066 s, the others 37,000 to 148,000 after 6,800 to 11,100 s; router2 diverges | congestion in the middle third of the die, two thirds of it on IDFT engine nets (`runs/pnr`) |
 | core_clk, rx_sclk and tx_sclk met on the full device | placement estimates at 751ed73: core_clk 53.5 to 61.4, rx_sclk 108 to 137, tx_sclk 90 to 149 MHz against 90, 150 and 150; routed only on the trial with one lane emptied at 6caebc4: 77.5, 156.8 and 137.4 MHz | routing across the die (`runs/pnr`) |
 | Every unit within its budget | every budget still missed after three rounds (known issues) | `runs/synth`, `runs/idft_ooc` |
 | Transmitter alone at 200 MHz on two seeds | 189.1, 195.4, 201.5 MHz | consume decision into the read-position enable |
@@ -89,9 +89,11 @@ unless a row names another run. The full records are in `runs/`.
 ### Known issues
 
 - The whole image places legally at 89 % of the logic cells, but no
-  full-size run has finished routing. Router1 slows to a few hundred arcs a
-  minute with 67,000 to 177,000 of 319,000 arcs left on six placements, and
-  router2's overuse grows again after its seventh iteration. Two thirds of
+  full-size run has finished routing. On the best of six placements
+  router1 came down to 662 of 319,114 arcs after 7,732 s and then held near
+  600 up to 8,066 s, when this record was written, the others still had
+  37,000 to 148,000 after 6,800 to 11,100 s, and router2's
+  overuse grows again after its seventh iteration. Two thirds of
   the overuse lies on the nets of the four IDFT engines, and the core_clk
   reset reaches 3,189 flip-flops over general routing. So no clock, hold or
   crossing bound has been checked on the routed image, and `make pnr` has

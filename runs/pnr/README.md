@@ -18,10 +18,10 @@ routing (`flow/crossings.py`).
 | heap placer, seed 1 | 1f9c836 | 79,254 (94.8 %) | legal with `--placer-heap-cell-placement-timeout 0`; router1 stopped with 152,069 arcs left after 4,325 s |
 | heap placer, lane column bands | 1f9c836 | 79,254 (94.8 %) | no legal placement with either of two band layouts |
 | static placer, seed 1 | 1f9c836 | 79,254 (94.8 %) | router1 held near 166,000 arcs left from 3,100 s to 3,600 s of routing, stopped |
-| `make pnr`, static placer, seeds 1, 2, 3, 5 | 751ed73 | 74,428 (89.0 %) | legal placements; router1 not finished, best 67,143 of 319,114 arcs left after 3,085 s (seed 5) |
-| `make pnr`, heap placer, seed 1 | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 176,884 arcs left after 5,671 s |
+| `make pnr`, static placer, seeds 1, 2, 3, 5 | 751ed73 | 74,428 (89.0 %) | legal placements; router1 not finished, best 592 of 319,114 arcs left, near 600 from 7,732 s to 8,066 s (seed 5) |
+| `make pnr`, heap placer, seed 1 | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 147,424 arcs left after 10,650 s |
 | static placer, seeds 4 and 6, router2 | 751ed73 | 74,428 (89.0 %) | router2 diverged after its seventh iteration, stopped |
-| static placer, seed 7, lane column bands | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 177,954 arcs left after 1,812 s |
+| static placer, seed 7, lane column bands | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 112,953 arcs left after 6,802 s |
 
 ## Whole image at 751ed73
 
@@ -55,22 +55,25 @@ The table gives nextpnr's estimates after placement in MHz. On the trial of
 6caebc4 the routed core_clk came out 36 % above its placement estimate
 (56.87 to 77.49 MHz).
 
-| Run | Arcs | Left | Routing time | Last 1,000 iterations |
+| Run | Arcs | Left | Routing time | Trend |
 |---|---:|---:|---:|---:|
-| static, seed 1 | 319,290 | 92,273 | 5,339 s | falling about 1,000 arcs a minute |
-| static, seed 2 | 319,182 | 120,904 | 5,272 s | falling slowly |
-| static, seed 3 | 319,156 | 114,097 | 6,023 s | held near 114,000 since 5,300 s |
-| static, seed 5 | 319,114 | 67,143 | 3,085 s | falling about 700 arcs a minute |
-| heap, seed 1 | 319,381 | 176,884 | 5,671 s | falling slowly |
-| static, seed 7, bands | 319,361 | 177,954 | 1,812 s | falling |
+| static, seed 1 | 319,290 | 59,051 | 10,274 s | 4,301 fewer in the last 600 s |
+| static, seed 2 | 319,182 | 68,363 | 10,279 s | 2,005 fewer in the last 600 s |
+| static, seed 3 | 319,156 | 37,219 | 11,074 s | 4,423 fewer in the last 600 s |
+| static, seed 5 | 319,114 | 647 | 8,066 s | 850 fewer in the last 600 s |
+| heap, seed 1 | 319,381 | 147,424 | 10,650 s | 1,982 fewer in the last 600 s |
+| static, seed 7, bands | 319,361 | 112,953 | 6,802 s | 4,924 fewer in the last 600 s |
 
 Router1 works through the arcs at a steady rate until the remaining arcs
 compete for the same wires, and then rips up about as many as it routes.
 The trial of 6caebc4 (93 % of the logic, one lane empty) went through that
 phase and finished. The whole image at 1f9c836 (94.8 %) held between 68,000
 and 72,000 arcs for 25 minutes on seed 2 and near 166,000 on seed 1. At
-751ed73 seed 3 holds near 114,000, and seed 5, the fastest, slows as it
-approaches the level where 1f9c836 stopped.
+751ed73 seed 5 went through that phase and was down to 662 arcs after
+7,732 s, then held between 592 and 674 arcs with up to 290 s for each 1,000
+iterations, and had not finished when this record was written at 8,066 s;
+the other seeds were still between 37,000 and 148,000 arcs after 6,800 to
+11,100 s.
 
 Router2 repeated the pattern of c9d4201: on seed 4 the overused wires fell
 to 33,422 at its seventh iteration and then rose again (50,069 at the
