@@ -80,29 +80,26 @@ unless a row names another run. The full records are in `runs/`.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Full-size place and route, routed | six legal placements at 751ed73 (89.0 %), none finished routing; best router1 run held between 592 and 674 of 319,114 arcs from 7,732 s to 8,066 s, the others 37,000 to 148,000 after 6,800 to 11,100 s; router2 diverges | congestion in the middle third of the die, two thirds of it on IDFT engine nets (`runs/pnr`) |
-| core_clk, rx_sclk and tx_sclk met on the full device | placement estimates at 751ed73: core_clk 53.5 to 61.4, rx_sclk 108 to 137, tx_sclk 90 to 149 MHz against 90, 150 and 150; routed only on the trial with one lane emptied at 6caebc4: 77.5, 156.8 and 137.4 MHz | routing across the die (`runs/pnr`) |
+| Full-size place and route, routed | routed on seed 5 at 751ed73 (89.0 %) in 8,995 s, no hold violation; seeds 1 to 3 and the heap placer unfinished, router2 diverges | congestion in the middle third of the die, two thirds of it on IDFT engine nets (`runs/pnr`) |
+| core_clk, tx_sclk and tx_eclk90 met on the full device | routed seed 5: core_clk 76.90, tx_sclk 139.72, tx_eclk90 187.79 MHz against 90, 150 and 300; rx_sclk 172.65, ctrl_clk 103.39, rx_clk 415.97, tx_eclk 329.38 MHz met | routing in the radix-5 unit and the transmitter's grant, the 90-degree STOP synchronizer placed away from its flop (`runs/pnr`) |
 | Every unit within its budget | every budget still missed after three rounds (known issues) | `runs/synth`, `runs/idft_ooc` |
 | Transmitter alone at 200 MHz on two seeds | 189.1, 195.4, 201.5 MHz | consume decision into the read-position enable |
-| Release runs | not run | coverage, netlist smoke test, four-state run of the whole image, `ecppack`, crossing bounds on the routed image all need a routed image |
+| Every crossing within its bound on the routed image | 19 of the 20 clock pairs that have a bound within it; the upper transmit bank's STOP route 1.47 ns against 1.4 | STOP flop one site too far from its ECLKSYNCB (`runs/pnr`) |
+| Release runs | not run | coverage, netlist smoke test, four-state run of the whole image, `ecppack`, more seeds of the routed image |
 
 ### Known issues
 
-- The whole image places legally at 89 % of the logic cells, but no
-  full-size run has finished routing. On the best of six placements
-  router1 came down to 662 of 319,114 arcs after 7,732 s and then held near
-  600 up to 8,066 s, when this record was written, the others still had
-  37,000 to 148,000 after 6,800 to 11,100 s, and router2's
-  overuse grows again after its seventh iteration. Two thirds of
-  the overuse lies on the nets of the four IDFT engines, and the core_clk
-  reset reaches 3,189 flip-flops over general routing. So no clock, hold or
-  crossing bound has been checked on the routed image, and `make pnr` has
-  not passed or failed on timing. The routed crossing check
-  (`flow/crossings.py`) has run only on the trial log of 6caebc4, where it
-  found the transmit STOP flops 5.1 ns from their ECLKSYNCB against 1.4 ns;
-  those flops are now bound beside their ECLKSYNCB before placement. The
-  paths from one lane through the shared divider to the other lane of its
-  pair are not timed on a routed image.
+- The whole image routes at 89 % of the logic cells on one placement of
+  six (static placer, seed 5, 8,995 s). The other placements had 37,000 to
+  148,000 of 319,000 arcs left after up to 11,100 s, and router2's overuse
+  grows again after its seventh iteration. Two thirds of the overuse lies on
+  the nets of the four IDFT engines, and the core_clk reset reaches 3,189
+  flip-flops over general routing. On the routed image core_clk reaches
+  76.90 MHz (radix-5 unit), tx_sclk 139.72 MHz (transmitter grant) and
+  tx_eclk90 187.79 MHz (its STOP synchronizer, placed away from the bound
+  STOP flop), so `make pnr` fails. The upper transmit bank's STOP route takes
+  1.47 ns against the 1.4 ns bound; every other crossing is within its bound.
+  Only the worst path of each clock pair is checked.
 - The heap placer finds no legal placement when the lanes are confined to
   column bands; the static placer does, but its solver does not see the
   bands.

@@ -18,7 +18,8 @@ routing (`flow/crossings.py`).
 | heap placer, seed 1 | 1f9c836 | 79,254 (94.8 %) | legal with `--placer-heap-cell-placement-timeout 0`; router1 stopped with 152,069 arcs left after 4,325 s |
 | heap placer, lane column bands | 1f9c836 | 79,254 (94.8 %) | no legal placement with either of two band layouts |
 | static placer, seed 1 | 1f9c836 | 79,254 (94.8 %) | router1 held near 166,000 arcs left from 3,100 s to 3,600 s of routing, stopped |
-| `make pnr`, static placer, seeds 1, 2, 3, 5 | 751ed73 | 74,428 (89.0 %) | legal placements; router1 not finished, best 592 of 319,114 arcs left, near 600 from 7,732 s to 8,066 s (seed 5) |
+| `make pnr`, static placer, seed 5 | 751ed73 | 74,428 (89.0 %) | placed and routed in 8,995 s (router1 8,186 s); core_clk, tx_sclk and tx_eclk90 missed, tx_eclk STOP route 1.47 ns against 1.4, no hold violation |
+| `make pnr`, static placer, seeds 1, 2, 3 | 751ed73 | 74,428 (89.0 %) | legal placements; router1 not finished, 37,000 to 68,000 arcs left after 10,000 to 11,100 s |
 | `make pnr`, heap placer, seed 1 | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 147,424 arcs left after 10,650 s |
 | static placer, seeds 4 and 6, router2 | 751ed73 | 74,428 (89.0 %) | router2 diverged after its seventh iteration, stopped |
 | static placer, seed 7, lane column bands | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 112,953 arcs left after 6,802 s |
@@ -35,11 +36,49 @@ used router2 (static seeds 4 and 6), and one the static placer with each
 lane confined to a column band (seed 7, `FLOORPLAN_BANDS` in
 `flow/preplace.py`).
 
-No run finished routing by the time of this record, so there is again no
-routed clock, hold or crossing figure for the whole image, and `make pnr`
-has not passed or failed on its timing. Every placement is legal. The
-placement estimates miss core_clk by 32 to 41 % and the link clocks by up
-to 40 %, as they did at c9d4201.
+Seed 5 placed and routed, the first whole image to do so. `make pnr` failed
+on it, as expected at this stage, on three clocks and one crossing bound.
+The other runs had not finished routing when this record was written.
+
+| Clock | Target | After placement | Routed, seed 5 |
+|---|---:|---:|---:|
+| core_clk | 90 MHz | 60.02 MHz | 76.90 MHz |
+| rx_sclk | 150 MHz | 136.80 MHz | 172.65 MHz |
+| tx_sclk | 150 MHz | 109.05 MHz | 139.72 MHz |
+| ctrl_clk | 50 MHz | 91.44 MHz | 103.39 MHz |
+| rx_clk | 300 MHz | | 415.97 MHz |
+| tx_eclk | 300 MHz | | 329.38 MHz |
+| tx_eclk90 | 300 MHz | | 187.79 MHz |
+
+```
+core_clk                          90.00       76.90  -14.6% MISS
+tx_sclk                          150.01      139.72   -6.9% MISS
+tx_eclk90                        300.03      187.79  -37.4% MISS
+hold violations reported: 0
+place and route time: 8995 s
+FAIL: core_clk, tx_sclk, tx_eclk90
+tx_eclk      async             1.47      1.40 OVER
+FAIL: tx_eclk->async
+```
+
+The worst core_clk path runs inside the radix-5 unit of lane 0 (`three_1`
+to `ahr`), 13.00 ns with 9.36 ns of routing. The worst tx_sclk path runs
+from a lane's view flag to the grant (`view_ready` to `granted_one`),
+7.16 ns with 5.32 ns of routing, the consume decision that also limits the
+transmitter alone. The tx_eclk90 path is the last stage of the STOP
+synchronizer of the 90-degree clock (`stop_sync90_bit` into
+`stop_sync90`), 5.33 ns with 2.58 ns of routing, because the chain is not
+placed next to the STOP flop bound at X124/Y48. The STOP route of the
+upper transmit bank takes 1.47 ns (1.07 ns of routing) from its flop at
+X124/Y45 to the ECLKSYNCB, 0.07 ns over the bound; the receive one takes
+1.34 ns and the 90-degree one 1.10 ns. Every other crossing is within the
+tightest bound of its clock pair (`flow/crossings.py`, 24 pairs, 20 of them bounded), among
+them the FIFO and handshake pairs between rx_sclk, core_clk and tx_sclk at
+1.17 to 1.45 ns against 6.67 ns. nextpnr reported no hold violation. The
+paths between the two lanes of a pair through the shared divider are
+core_clk paths and are inside the 76.90 MHz figure.
+
+The placement estimates of the six placements follow.
 
 | Run | core_clk | rx_sclk | tx_sclk | ctrl_clk | SA refinement |
 |---|---:|---:|---:|---:|---:|
@@ -60,7 +99,7 @@ The table gives nextpnr's estimates after placement in MHz. On the trial of
 | static, seed 1 | 319,290 | 59,051 | 10,274 s | 4,301 fewer in the last 600 s |
 | static, seed 2 | 319,182 | 68,363 | 10,279 s | 2,005 fewer in the last 600 s |
 | static, seed 3 | 319,156 | 37,219 | 11,074 s | 4,423 fewer in the last 600 s |
-| static, seed 5 | 319,114 | 647 | 8,066 s | 850 fewer in the last 600 s |
+| static, seed 5 | 319,114 | 0 | 8,186 s | routed |
 | heap, seed 1 | 319,381 | 147,424 | 10,650 s | 1,982 fewer in the last 600 s |
 | static, seed 7, bands | 319,361 | 112,953 | 6,802 s | 4,924 fewer in the last 600 s |
 
@@ -69,10 +108,9 @@ compete for the same wires, and then rips up about as many as it routes.
 The trial of 6caebc4 (93 % of the logic, one lane empty) went through that
 phase and finished. The whole image at 1f9c836 (94.8 %) held between 68,000
 and 72,000 arcs for 25 minutes on seed 2 and near 166,000 on seed 1. At
-751ed73 seed 5 went through that phase and was down to 662 arcs after
-7,732 s, then held between 592 and 674 arcs with up to 290 s for each 1,000
-iterations, and had not finished when this record was written at 8,066 s;
-the other seeds were still between 37,000 and 148,000 arcs after 6,800 to
+751ed73 seed 5 went through that phase: it was down to 662 arcs after
+7,732 s, held near 600 for about six minutes and finished after 8,186 s.
+The other seeds were still between 37,000 and 148,000 arcs after 6,800 to
 11,100 s.
 
 Router2 repeated the pattern of c9d4201: on seed 4 the overused wires fell
@@ -90,7 +128,8 @@ WIRE_TYPE_H06,34494,53794,6914,294,8
 WIRE_TYPE_H02,48898,135901,6073,134,2
 ```
 
-The placement picture (`placement_751ed73_seed1.png`, from `nextpnr-ecp5
+The routed placement of seed 5 is in `placement_751ed73_seed5.png`. The
+picture of seed 1 (`placement_751ed73_seed1.png`, from `nextpnr-ecp5
 --no-route` with the options of `make pnr` seed 1, whose placement came out
 identical, same legalised HPWL and annealing figures) shows the four lanes
 in large blocks, but two of them split in two: lane 2 (green) between the
@@ -199,8 +238,8 @@ right next to its own.
 
 ## Next
 
-The image does not route at 89 % of the logic with router1 in the time
-available here, and router2 does not converge. The congestion maps point at
+The image routes at 89 % of the logic with router1 on one placement of six
+in 2 h 16 min, and router2 does not converge. The congestion maps point at
 the IDFT engines: 67 % of the overuse at router2's seventh iteration sits on
 nets of the four engines (38 % in the pass datapath, 29 % in the engine
 control, mostly the write data selects and the group registers `r_group`
@@ -210,6 +249,7 @@ and 11 % outside them. The single worst net is the core_clk reset
 3,189 flip-flops over general routing instead of a global buffer. The next steps are
 a registered copy of each engine group register per bank, the core reset on
 a DCCA, and, before any new full-size run, an image near 80 % of the logic,
-which is what the trial that routed had left free in one corner. Seeds 2 to
-4 of a routed run, the crossing bounds on the routed image, the routed
-placement picture and `ecppack` wait for a routed image.
+which is what the trial that routed had left free in one corner. The
+transmit STOP flops need their synchronizer chains bound next to them, and
+the upper transmit bank's flop a site nearer its ECLKSYNCB. More seeds of a
+routed run and `ecppack` are still to come.
