@@ -3,7 +3,8 @@ RX_RTL := rtl/rx/rx_pkg.sv rtl/rx/rx_align.sv rtl/rx/rx_framer.sv rtl/rx/rx_crc.
           rtl/rx/rx_splitter.sv rtl/rx/rx_lane_writer.sv rtl/rx/rx_core.sv
 RX_TB := tb/rx/rx_core_tb.sv
 RX_SEEDS ?= 1 2
-RX_PNR_SEEDS ?= 1 2
+RX_PNR_SEEDS ?= 1 2 3
+RX_PNR_NEED ?= 2
 RX_PNR_FREQ ?= 200
 
 rx_hash = $(shell cat $(1) | sha1sum | cut -c1-16)
@@ -44,11 +45,21 @@ $(RX_SYNTH_STAMP):
 
 rx-synth: $(RX_SYNTH_STAMP)
 
-# out-of-context timing of rx_core alone, seeds in parallel
+# out-of-context timing of rx_core alone, one nextpnr per seed side by side.
+# every seed runs to the end with its report, and the summary decides
 rx-pnr: $(RX_SYNTH_STAMP)
+	rm -f $(RX_BUILD)/pnr-* $(RX_BUILD)/plant-*
 	for seed in $(RX_PNR_SEEDS); do \
-	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(RX_BUILD)/rx_core.json \
-	    --freq $(RX_PNR_FREQ) --seed $$seed --report $(RX_BUILD)/pnr-$$seed.json \
-	    --log $(RX_BUILD)/pnr-$$seed.log > /dev/null 2>&1 & \
+	  ( nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(RX_BUILD)/rx_core.json \
+	      --freq $(RX_PNR_FREQ) --seed $$seed --timing-allow-fail --report $(RX_BUILD)/pnr-$$seed.json \
+	      --log $(RX_BUILD)/pnr-$$seed.log > /dev/null 2>&1; echo $$? > $(RX_BUILD)/pnr-$$seed.status ) & \
 	done; wait
-	$(PYTHON) tb/rx/pnr_summary.py $(foreach seed,$(RX_PNR_SEEDS),$(RX_BUILD)/pnr-$(seed).json) --target $(RX_PNR_FREQ)
+	$(PYTHON) tb/rx/pnr_summary.py $(addprefix $(RX_BUILD)/pnr-,$(RX_PNR_SEEDS)) \
+	  --target $(RX_PNR_FREQ) --need $(RX_PNR_NEED)
+
+	# the first seed with a planted hold violation must fail
+	for ext in log json status; do cp $(RX_BUILD)/pnr-$(firstword $(RX_PNR_SEEDS)).$$ext $(RX_BUILD)/plant-hold.$$ext; done
+	echo "Info: 1 Hold/min time violations (showing 10 worst paths):" >> $(RX_BUILD)/plant-hold.log
+	! $(PYTHON) tb/rx/pnr_summary.py $(RX_BUILD)/plant-hold --target $(RX_PNR_FREQ) --need 0 \
+	  > $(RX_BUILD)/plant-hold.txt
+	grep -q "^FAIL: plant-hold hold" $(RX_BUILD)/plant-hold.txt

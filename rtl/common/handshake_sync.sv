@@ -14,7 +14,8 @@ module handshake_sync #(
 
   // request and acknowledge are toggles outside both resets, so a reset on
   // either side neither invents a transfer nor forgets one in flight. The
-  // held word has no reset for the same reason.
+  // held word has no reset for the same reason, and dst_data has none
+  // because it is only read with dst_valid.
   // verilator lint_off PROCASSINIT
   logic request = 1'b0;
   logic acknowledge = 1'b0;
@@ -53,12 +54,10 @@ module handshake_sync #(
     if (dst_primed[2] && req_sync != acknowledge) acknowledge <= req_sync;
 
   always_ff @(posedge dst_clk or negedge dst_rst_n)
-    if (!dst_rst_n) begin
-      dst_valid <= 1'b0;
-      dst_data  <= '0;
-    end else begin
-      dst_valid <= dst_primed[2] && req_sync != acknowledge;
-      if (dst_primed[2] && req_sync != acknowledge) dst_data <= held;
-    end
+    if (!dst_rst_n) dst_valid <= 1'b0;
+    else            dst_valid <= dst_primed[2] && req_sync != acknowledge;
+
+  always_ff @(posedge dst_clk)
+    if (dst_primed[2] && req_sync != acknowledge) dst_data <= held;
 
 endmodule

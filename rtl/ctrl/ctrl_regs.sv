@@ -292,8 +292,7 @@ module ctrl_regs (
     if (page_trace)    read_value = trace_read;
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) bus_read_data <= '0;
-    else if (bus_read) bus_read_data <= read_value;
+  always_ff @(posedge clk)
+    if (bus_read) bus_read_data <= read_value;
 
 endmodule

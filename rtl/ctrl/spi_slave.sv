@@ -64,8 +64,6 @@ module spi_slave (
       bit_count      <= '0;
       write_frame    <= 1'b0;
       read_frame     <= 1'b0;
-      bus_address    <= '0;
-      bus_write_data <= '0;
       bus_write      <= 1'b0;
       bus_read       <= 1'b0;
       spi_miso       <= 1'b0;
@@ -76,7 +74,6 @@ module spi_slave (
         bit_count <= '0;
         spi_miso  <= 1'b0;
       end else if (sck_rise) begin
-        bus_write_data <= {bus_write_data[30:0], mosi_bit};
         if (bit_count != 7'd127) bit_count <= next_count;
         spi_miso <= read_bit;
 
@@ -85,14 +82,17 @@ module spi_slave (
             write_frame <= command == COMMAND_WRITE;
             read_frame  <= command == COMMAND_READ;
           end
-          7'd24: begin
-            bus_address <= {bus_write_data[14:0], mosi_bit};
-            bus_read    <= read_frame;
-          end
+          7'd24: bus_read <= read_frame;
           7'd56: bus_write <= write_frame;
           default: ;
         endcase
       end
+    end
+
+  always_ff @(posedge clk)
+    if (sck_rise) begin
+      bus_write_data <= {bus_write_data[30:0], mosi_bit};
+      if (next_count == 7'd24) bus_address <= {bus_write_data[14:0], mosi_bit};
     end
 
   // miso changes after the sck rising edge that samples the previous bit and

@@ -19,9 +19,8 @@ module rx_align
   logic [3:0]  aligned;
 
   // bit 3 of each group is the earliest on the wire
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) history <= '0;
-    else history <= {history[14:0], bits};
+  always_ff @(posedge clk)
+    history <= {history[14:0], bits};
 
   always_comb
     for (int s = 0; s < 4; s++) match[s] = history[15 + s -: 16] == PAIR_PATTERN;

@@ -141,7 +141,6 @@ module rx_core
       event_framing_loss <= 1'b0;
       event_overflow <= 1'b0;
       symbol_end <= 1'b0;
-      symbol_end_number <= '0;
     end else begin
       event_symbol <= accept;
       event_header_error <= reject;
@@ -149,8 +148,10 @@ module rx_core
       event_framing_loss <= framing_loss;
       event_overflow <= |sample_dropped || |record_dropped;
       symbol_end <= payload_end;
-      if (payload_end) symbol_end_number <= symbol_number;
     end
+
+  always_ff @(posedge clk)
+    if (payload_end) symbol_end_number <= symbol_number;
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)

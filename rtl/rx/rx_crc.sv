@@ -13,37 +13,42 @@ module rx_crc
 );
 
   logic        check_word;
-  logic [47:0] data;
   logic [31:0] low_part;
   logic [31:0] folded;
+  logic [31:0] folded_next;
+  logic [31:0] residue;
+  logic        upper_zero;
 
   // header and payload blocks never overlap, so one engine serves both. the
   // upper 32 bits of a word enter a serial CRC exactly as if they were XORed
   // into the register, so the register is kept with the upper bits of the word
   // in the data stage already folded in, and only the low 16 bits need a
-  // parallel data term, summed a word ahead
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      data <= '0;
-      low_part <= '0;
-      check_word <= 1'b0;
-    end else begin
-      data <= word;
-      low_part <= crc_update('0, {32'd0, word[15:0]});
-      check_word <= word_header_crc || word_block_crc;
-    end
+  // parallel data term, summed a word ahead. the register is preset while the
+  // word before a covered span is in the data stage. it also steps on invalid
+  // words, which is harmless because the framer starts every read with a
+  // header word, and so with a preset
+  always_comb
+    if (word_header || word_block_start) folded_next = ~word[47:16];
+    else folded_next = crc_update(folded, '0) ^ low_part ^ word[47:16];
 
-  // the register is preset while the word before a covered span is in the
-  // data stage. it also steps on invalid words, which is harmless because the
-  // framer starts every read with a header word, and so with a preset
+  // a CRC word is good when its upper 16 bits are zero and its low 32 bits
+  // invert the register with the word's own upper bits taken out, that is
+  // when folded ^ word[47:16] ^ word[31:0] is all ones. both terms are
+  // registered beside the register, so the check is one AND of flip-flops
+  always_ff @(posedge clk) begin
+    low_part <= crc_update('0, {32'd0, word[15:0]});
+    folded <= folded_next;
+    residue <= folded_next ^ word[47:16] ^ word[31:0];
+    upper_zero <= word[47:32] == '0;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      folded <= '1;
+      check_word <= 1'b0;
       check_good <= 1'b0;
     end else begin
-      if (check_word) check_good <= data == {16'h0, ~(folded ^ data[47:16])};
-      if (word_header || word_block_start) folded <= ~word[47:16];
-      else folded <= crc_update(folded, '0) ^ low_part ^ word[47:16];
+      check_word <= word_header_crc || word_block_crc;
+      if (check_word) check_good <= &residue && upper_zero;
     end
 
 `ifndef SYNTHESIS

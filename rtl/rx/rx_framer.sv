@@ -76,6 +76,13 @@ module rx_framer
     endcase
 
 
+  // sync block check, two words behind the position
+  always_ff @(posedge clk) begin
+    word <= nibble;
+    for (int p = 0; p < 12; p++) pair_match[p] <= word[4 * p +: 4] == expected_nibble;
+    word_miss <= !(&pair_match);
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       locked <= 1'b0;
@@ -85,7 +92,6 @@ module rx_framer
       word_valid <= 1'b0;
       position <= '0;
       block_offset <= '0;
-      word <= '0;
       word_header <= 1'b0;
       word_header_crc <= 1'b0;
       word_payload <= 1'b0;
@@ -97,23 +103,17 @@ module rx_framer
       framing_loss <= 1'b0;
       last_miss_allowed <= 1'b0;
       lose <= 1'b0;
-      pair_match <= '0;
-      word_miss <= 1'b0;
       check_word <= '0;
       first_word <= '0;
       decide <= '0;
     end else begin
       framing_loss <= 1'b0;
-      word <= nibble;
       read_address <= read_address + 3'd1;
       lock <= !locked && all_seen;
 
       // a further miss is tolerated below the limit; a limit of 0 acts as 1
       last_miss_allowed <= miss_count + 4'd1 < sync_loss_limit;
       lose <= 1'b0;
-      // sync block check, two words behind the position
-      for (int p = 0; p < 12; p++) pair_match[p] <= word[4 * p +: 4] == expected_nibble;
-      word_miss <= !(&pair_match);
       check_word <= {check_word[0], reading && below(16'(position), 16'd4)};
       first_word <= {first_word[0], reading && position == 13'd0};
       decide <= {decide[0], reading && position == 13'd3};

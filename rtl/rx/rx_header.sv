@@ -33,6 +33,7 @@ module rx_header
   logic             a_first_pair;
   logic             a_listed_even, a_listed_odd;
   logic [23:0]      a_even, a_odd;
+  logic [8:0]       a_triple_even, a_triple_odd;
   logic             b_valid;
   logic             b_first_pair;
   logic             b_listed_even, b_listed_odd;
@@ -40,6 +41,9 @@ module rx_header
   logic [11:0]      b_end_even, b_end_odd;
   logic             b_field_error;
   logic [11:0]      previous_end;
+  logic             c_valid;
+  logic             c_field_error;
+  logic             c_even_error, c_odd_error;
   logic             rule_error;
 
   // user tables
@@ -60,8 +64,8 @@ module rx_header
   logic [3:0]       list_lane_done;
 
   // one past the last subcarrier
-  function automatic logic [11:0] entry_end(input logic [10:0] first, input logic [6:0] n);
-    return 12'(first) + 12'({n, 3'b000}) + 12'({n, 2'b00});
+  function automatic logic [11:0] entry_end(input logic [10:0] first, input logic [8:0] triple);
+    return 12'(first) + 12'({triple, 2'b00});
   endfunction
 
   function automatic logic entry_fields_bad(input logic [1:0] modulation, input logic [6:0] n, input logic [3:0] reserved);
@@ -92,72 +96,61 @@ module rx_header
 
   // header word, CRC and entry capture
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      header_symbol <= '0;
-      header_count <= '0;
+    if (!rst_n) a_valid <= 1'b0;
+    else a_valid <= !word_header && entry_word;
+
+  always_ff @(posedge clk)
+    if (word_header) begin
+      header_symbol <= word[47:40];
       count_error <= 1'b0;
-      a_valid <= 1'b0;
-      a_first_pair <= 1'b0;
-      a_listed_even <= 1'b0;
-      a_listed_odd <= 1'b0;
-      a_even <= '0;
-      a_odd <= '0;
-    end else begin
-      a_valid <= 1'b0;
-      if (word_header) begin
-        header_symbol <= word[47:40];
-        count_error <= 1'b0;
-        for (int s = 0; s < 8; s++) begin
-          header_count[s] <= word[5 * s +: 5];
-          if (!below(16'(word[5 * s +: 5]), 16'd17)) count_error <= 1'b1;
-        end
-      end else if (entry_word) begin
-        a_valid <= 1'b1;
-        a_first_pair <= entry_pair == '0;
-        a_listed_even <= {entry_pair, 1'b0} < stream_count[3:0] || stream_count[4];
-        a_listed_odd <= {entry_pair, 1'b1} < stream_count[3:0] || stream_count[4];
-        a_even <= word[47:24];
-        a_odd <= word[23:0];
+      for (int s = 0; s < 8; s++) begin
+        header_count[s] <= word[5 * s +: 5];
+        if (!below(16'(word[5 * s +: 5]), 16'd17)) count_error <= 1'b1;
       end
     end
+
+  always_ff @(posedge clk) begin
+    a_first_pair <= entry_pair == '0;
+    a_listed_even <= {entry_pair, 1'b0} < stream_count[3:0] || stream_count[4];
+    a_listed_odd <= {entry_pair, 1'b1} < stream_count[3:0] || stream_count[4];
+    a_even <= word[47:24];
+    a_odd <= word[23:0];
+    a_triple_even <= 9'({word[34:28], 1'b0}) + 9'(word[34:28]);
+    a_triple_odd <= 9'({word[10:4], 1'b0}) + 9'(word[10:4]);
+  end
 
   // entry rules
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       b_valid <= 1'b0;
-      b_first_pair <= 1'b0;
-      b_listed_even <= 1'b0;
-      b_listed_odd <= 1'b0;
-      b_first_even <= '0;
-      b_first_odd <= '0;
-      b_end_even <= '0;
-      b_end_odd <= '0;
-      b_field_error <= 1'b0;
-      previous_end <= '0;
-      rule_error <= 1'b0;
+      c_valid <= 1'b0;
     end else begin
       b_valid <= a_valid;
-      b_first_pair <= a_first_pair;
-      b_listed_even <= a_listed_even;
-      b_listed_odd <= a_listed_odd;
-      b_first_even <= 12'(a_even[21:11]);
-      b_first_odd <= 12'(a_odd[21:11]);
-      b_end_even <= entry_end(a_even[21:11], a_even[10:4]);
-      b_end_odd <= entry_end(a_odd[21:11], a_odd[10:4]);
-      b_field_error <= a_valid && (
-        (a_listed_even ? entry_fields_bad(a_even[23:22], a_even[10:4], a_even[3:0]) : a_even != '0) ||
-        (a_listed_odd ? entry_fields_bad(a_odd[23:22], a_odd[10:4], a_odd[3:0]) : a_odd != '0));
-
-      if (word_header) begin
-        rule_error <= 1'b0;
-      end else if (b_valid) begin
-        previous_end <= b_end_odd;
-        if (b_field_error
-            || (b_listed_even && (!below(16'(b_end_even), 16'd1201) || (!b_first_pair && b_first_even < previous_end)))
-            || (b_listed_odd && (!below(16'(b_end_odd), 16'd1201) || b_first_odd < b_end_even)))
-          rule_error <= 1'b1;
-      end
+      c_valid <= b_valid;
     end
+
+  always_ff @(posedge clk) begin
+    b_first_pair <= a_first_pair;
+    b_listed_even <= a_listed_even;
+    b_listed_odd <= a_listed_odd;
+    b_first_even <= 12'(a_even[21:11]);
+    b_first_odd <= 12'(a_odd[21:11]);
+    b_end_even <= entry_end(a_even[21:11], a_triple_even);
+    b_end_odd <= entry_end(a_odd[21:11], a_triple_odd);
+    b_field_error <=
+      (a_listed_even ? entry_fields_bad(a_even[23:22], a_even[10:4], a_even[3:0]) : a_even != '0) ||
+      (a_listed_odd ? entry_fields_bad(a_odd[23:22], a_odd[10:4], a_odd[3:0]) : a_odd != '0);
+
+    if (b_valid) previous_end <= b_end_odd;
+    c_field_error <= b_field_error;
+    c_even_error <= b_listed_even && (!below(16'(b_end_even), 16'd1201) || (!b_first_pair && b_first_even < previous_end));
+    c_odd_error <= b_listed_odd && (!below(16'(b_end_odd), 16'd1201) || b_first_odd < b_end_even);
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) rule_error <= 1'b0;
+    else if (word_header) rule_error <= 1'b0;
+    else if (c_valid && (c_field_error || c_even_error || c_odd_error)) rule_error <= 1'b1;
 
   // verdict three words into the guard, once the last entry has cleared the rule pipeline
   always_ff @(posedge clk or negedge rst_n)
@@ -185,6 +178,13 @@ module rx_header
         end
       end
     end
+
+`ifndef SYNTHESIS
+  // the last rule result lands in the verdict cycle itself
+  always_ff @(posedge clk)
+    if (verdict_due && (a_valid || b_valid || c_valid))
+      $error("rx_header: verdict while an entry is still in the rule pipeline");
+`endif
 
   // user tables hold entry bits 23:4. a word carries two entries of one
   // stream, so the even entry is written a cycle later and the odd entry
@@ -268,51 +268,46 @@ module rx_header
 
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        even_index <= '0;
-        odd_index <= '0;
         even_more <= 1'b0;
         odd_more <= 1'b0;
         emit <= 1'b0;
-        emit_odd <= 1'b0;
-        emit_index <= '0;
-        read_user[2 * k] <= '0;
-        read_user[2 * k + 1] <= '0;
         list_valid[k] <= 1'b0;
-        list_record[k] <= '0;
       end else begin
         emit <= 1'b0;
         if (accept) begin
-          even_index <= '0;
-          odd_index <= '0;
           even_more <= user_count[2 * k] != '0;
           odd_more <= user_count[2 * k + 1] != '0;
         end else if (listing) begin
           emit <= even_more || odd_more;
-          emit_odd <= !even_more;
-          emit_index <= even_more ? even_index[3:0] : odd_index[3:0];
-          if (even_more) begin
-            even_index <= even_index + 5'd1;
-            even_more <= even_index + 5'd1 != user_count[2 * k];
-          end else if (odd_more) begin
-            odd_index <= odd_index + 5'd1;
-            odd_more <= odd_index + 5'd1 != user_count[2 * k + 1];
-          end
+          if (even_more) even_more <= even_index + 5'd1 != user_count[2 * k];
+          else if (odd_more) odd_more <= odd_index + 5'd1 != user_count[2 * k + 1];
         end
-
-        read_user[2 * k] <= listing ? even_index[3:0] : splitter_user[2 * k];
-        read_user[2 * k + 1] <= listing ? odd_index[3:0] : splitter_user[2 * k + 1];
-
         list_valid[k] <= accept || emit;
-        if (accept)
-          list_record[k] <= {KIND_START, 1'b0, symbol_number, user_count[2 * k], user_count[2 * k + 1],
-                             clip_level_captured, 10'd0};
-        else
-          list_record[k] <= {KIND_ENTRY, emit_odd, emit_index, emit_odd ? read_entry[2 * k + 1] : read_entry[2 * k], 8'd0};
       end
+
+    always_ff @(posedge clk) begin
+      if (accept) begin
+        even_index <= '0;
+        odd_index <= '0;
+      end else if (listing) begin
+        emit_odd <= !even_more;
+        emit_index <= even_more ? even_index[3:0] : odd_index[3:0];
+        if (even_more) even_index <= even_index + 5'd1;
+        else if (odd_more) odd_index <= odd_index + 5'd1;
+      end
+
+      read_user[2 * k] <= listing ? even_index[3:0] : splitter_user[2 * k];
+      read_user[2 * k + 1] <= listing ? odd_index[3:0] : splitter_user[2 * k + 1];
+
+      if (accept)
+        list_record[k] <= {KIND_START, 1'b0, symbol_number, user_count[2 * k], user_count[2 * k + 1],
+                           clip_level_captured, 10'd0};
+      else
+        list_record[k] <= {KIND_ENTRY, emit_odd, emit_index, emit_odd ? read_entry[2 * k + 1] : read_entry[2 * k], 8'd0};
+    end
   end
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) clip_level_captured <= '0;
-    else if (verdict_due) clip_level_captured <= clip_level;
+  always_ff @(posedge clk)
+    if (verdict_due) clip_level_captured <= clip_level;
 
 endmodule

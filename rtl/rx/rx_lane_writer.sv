@@ -74,14 +74,8 @@ module rx_lane_writer
       in_abort <= abort_request;
     end
 
-  // an abort record has its low bits clear. they are cleared a cycle ahead
-  // through the input register's synchronous reset, which is why that
-  // register has no asynchronous one
-  always_ff @(posedge clk) begin
-    in_record[35:24] <= record[35:24];
-    if (abort_request || dropping_next) in_record[23:0] <= '0;
-    else in_record[23:0] <= record[23:0];
-  end
+  always_ff @(posedge clk)
+    in_record <= record;
 
   // admission decides a cycle ahead of the queue write and sees the level two
   // cycles late, so both limits keep two entries in hand
@@ -123,7 +117,6 @@ module rx_lane_writer
       waiting <= 1'b1;
       running <= 1'b0;
       dropping <= 1'b0;
-      symbol_number <= '0;
       push <= 1'b0;
       sample_dropped <= 1'b0;
       record_dropped <= 1'b0;
@@ -131,14 +124,17 @@ module rx_lane_writer
       push <= admit && lane_open;
       sample_dropped <= lane_open && running && in_sample && !sample_room;
       record_dropped <= lane_open && running && in_control && !room;
-      if (room && in_start && (waiting || running)) symbol_number <= in_record[31:24];
 
       waiting <= waiting_next;
       running <= running_next;
       dropping <= dropping_next;
     end
 
-  assign write_data = {admit_abort ? {KIND_ABORT, 1'b0, symbol_number} : in_record[35:24], in_record[23:0]};
+  always_ff @(posedge clk)
+    if (room && in_start && (waiting || running)) symbol_number <= in_record[31:24];
+
+  // an abort record has its low bits clear
+  assign write_data = admit_abort ? {KIND_ABORT, 1'b0, symbol_number, 24'd0} : in_record;
 
   // record queue, first word fall through
   assign pop = lane_valid && lane_ready;

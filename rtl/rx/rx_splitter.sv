@@ -77,21 +77,19 @@ module rx_splitter
   // block word of the current word, taken into the delay line
   assign block_word = word_block_start ? '0 : block_word_next;
 
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) block_word_next <= '0;
-    else block_word_next <= block_word + 8'd1;
+  always_ff @(posedge clk) begin
+    block_word_next <= block_word + 8'd1;
+    delay_block_word <= {delay_block_word[DELAY-2:0], block_word};
+    delay_word <= {delay_word[DELAY-2:0], word};
+  end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       delay_payload <= '0;
       delay_data <= '0;
-      delay_block_word <= '0;
-      delay_word <= '0;
     end else begin
       delay_payload <= {delay_payload[DELAY-2:0], in_payload};
       delay_data <= {delay_data[DELAY-2:0], in_payload && !word_block_crc};
-      delay_block_word <= {delay_block_word[DELAY-2:0], block_word};
-      delay_word <= {delay_word[DELAY-2:0], word};
       if (framing_loss) begin
         delay_payload <= '0;
         delay_data <= '0;
@@ -106,8 +104,6 @@ module rx_splitter
   // three samples in two words
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      stash <= '0;
-      stream_index <= '0;
       s_block_crc <= 1'b0;
       s_lane_done <= '0;
     end else begin
@@ -116,28 +112,25 @@ module rx_splitter
       // last sample of lane k leaves at block word 124 + k, lane 3 one later through its skid
       for (int k = 0; k < 4; k++)
         s_lane_done[k] <= e_payload && e_block_word == 8'(124 + k + (k == 3 ? 1 : 0));
-
-      if (e_data) begin
-        if (!e_block_word[0]) stash <= e_word[15:0];
-        stream_index <= stream_index + (e_block_word[0] ? 3'd2 : 3'd1);
-      end
-      if (accept) stream_index <= '0;
     end
+
+  always_ff @(posedge clk) begin
+    if (e_data) begin
+      if (!e_block_word[0]) stash <= e_word[15:0];
+      stream_index <= stream_index + (e_block_word[0] ? 3'd2 : 3'd1);
+    end
+    if (accept) stream_index <= '0;
+  end
 
   // a word completes at most two samples, the first for stream_index and the
   // second for the stream after it. only odd words complete a second sample,
   // so it is held through the even word behind them, which is when a lane
   // that got both samples sends the second one
-  always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      sample_first <= '0;
-      sample_second <= '0;
-      first_stream <= '0;
-    end else begin
-      sample_first <= e_block_word[0] ? {stash, e_word[47:32]} : e_word[47:16];
-      if (e_block_word[0]) sample_second <= e_word[31:0];
-      first_stream <= stream_index;
-    end
+  always_ff @(posedge clk) begin
+    sample_first <= e_block_word[0] ? {stash, e_word[47:32]} : e_word[47:16];
+    if (e_block_word[0]) sample_second <= e_word[31:0];
+    first_stream <= stream_index;
+  end
 
   // the block verdict arrives before the split stage reaches the CRC word and holds until the next one
   assign verdict_bad = !crc_good;
@@ -193,9 +186,14 @@ module rx_splitter
         if (twelfth == 4'd11) dozen <= dozen + 7'd1;
       end
 
+    always_ff @(posedge clk) begin
+      entry <= table_entry[s][17:0];
+      if (last_sample[s]) pending[pending_count[0]] <= {corrupt, user[3:0]};
+      if (marker_pop[s]) pending[0] <= pending[1];
+    end
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
-        entry <= '0;
         changed <= '0;
         owned <= 1'b0;
         reached <= 1'b0;
@@ -203,11 +201,7 @@ module rx_splitter
         touched <= 1'b0;
         corrupt <= 1'b0;
         pending_count <= '0;
-        pending[0] <= '0;
-        pending[1] <= '0;
       end else begin
-        entry <= table_entry[s][17:0];
-
         // the user's first subcarrier is caught by an equality and held. the
         // table read is two registers behind the user, and the guard writer
         // takes the read port until shortly before the payload, so the flag
@@ -220,7 +214,6 @@ module rx_splitter
         at_last <= twelfth == 4'd11 && dozen == entry[6:0];
 
         if (last_sample[s]) begin
-          pending[pending_count[0]] <= {corrupt, user[3:0]};
           pending_count <= pending_count + 2'd1;
           corrupt <= 1'b0;
           touched <= 1'b0;
@@ -233,10 +226,7 @@ module rx_splitter
           touched <= 1'b0;
         end
 
-        if (marker_pop[s]) begin
-          pending[0] <= pending[1];
-          pending_count <= pending_count - 2'd1;
-        end
+        if (marker_pop[s]) pending_count <= pending_count - 2'd1;
 
         if (accept) begin
           touched <= 1'b0;
@@ -304,25 +294,26 @@ module rx_splitter
       if (!sample_out) record_low <= '0;
       else record_low <= sample[25:0];
 
+    always_ff @(posedge clk)
+      if (skid_valid)
+        record_high <= {KIND_SAMPLE, 1'b1, sample[31:26]};
+      else if (allocated[2 * k])
+        record_high <= {KIND_SAMPLE, 1'b0, sample[31:26]};
+      else if (allocated[2 * k + 1])
+        record_high <= {KIND_SAMPLE, 1'b1, sample[31:26]};
+      else if (marker_even[k])
+        record_high <= {KIND_END, 1'b0, marker_head[2 * k][3:0], 1'b0, marker_head[2 * k][4] || verdict_bad};
+      else
+        record_high <= {KIND_END, 1'b1, marker_head[2 * k + 1][3:0], 1'b0, marker_head[2 * k + 1][4] || verdict_bad};
+
     always_ff @(posedge clk or negedge rst_n)
       if (!rst_n) begin
         skid_valid <= 1'b0;
         marker_enable <= 1'b0;
         record_valid[k] <= 1'b0;
-        record_high <= '0;
       end else begin
         record_valid[k] <= sample_out || marker_even[k] || marker_odd[k];
         skid_valid <= allocated[2 * k] && allocated[2 * k + 1];
-        if (skid_valid)
-          record_high <= {KIND_SAMPLE, 1'b1, sample[31:26]};
-        else if (allocated[2 * k])
-          record_high <= {KIND_SAMPLE, 1'b0, sample[31:26]};
-        else if (allocated[2 * k + 1])
-          record_high <= {KIND_SAMPLE, 1'b1, sample[31:26]};
-        else if (marker_even[k])
-          record_high <= {KIND_END, 1'b0, marker_head[2 * k][3:0], 1'b0, marker_head[2 * k][4] || verdict_bad};
-        else
-          record_high <= {KIND_END, 1'b1, marker_head[2 * k + 1][3:0], 1'b0, marker_head[2 * k + 1][4] || verdict_bad};
 
         if (s_lane_done[k]) marker_enable <= 1'b1;
         else if (!marker_waiting[2 * k] && !marker_waiting[2 * k + 1]) marker_enable <= 1'b0;
