@@ -11,14 +11,15 @@ VERILATE := verilator --cc --exe --build --timing -O2 -j $(SIM_JOBS) --prefix Vt
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2
 
 TOP_SOURCES := $(FILES_F) $(RTL_SOURCES) $(RTL_TREE) $(wildcard sim/ecp5/*.v sim/ecp5/*.sv)
-TOP_SIM_KEY := $(call content_key,$(TOP_SOURCES) tb/top/harness.cpp,$(VERILATE))
+TOP_SIM_KEY := $(call content_key,$(TOP_SOURCES) tb/top/deprec_bench.sv tb/top/harness.cpp,$(VERILATE))
 REPLAY_KEY := $(call content_key,tb/top/link_replay.sv rtl/ctrl/spi_slave.sv tb/top/harness.cpp,$(VERILATE))
 
-# design under test
+# design under test, inside a wrapper with the same pins that can hold a lane
+# and record the transmitter
 $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop:
 	@rm -rf $(TOP_BUILD)/deprec-* && mkdir -p $(@D)
 	@start=$$(date +%s); \
-	$(VERILATE) --top-module deprec_top -y sim/ecp5 -f $(FILES_F) \
+	$(VERILATE) --top-module deprec_bench -y sim/ecp5 -f $(FILES_F) tb/top/deprec_bench.sv \
 	  -Mdir $(@D) $(CURDIR)/tb/top/harness.cpp -o Vtop > $(@D)/build.log 2>&1 \
 	  || { tail -40 $(@D)/build.log; exit 1; }; \
 	echo "top testbench build: $$(( $$(date +%s) - start )) s"
@@ -39,10 +40,11 @@ REPLAY_WORDS = $(shell awk '/^replay_words/ {print $$2}' $(TOP_CASES)/replay/cas
 sim-selftest: $(TOP_BUILD)/replay-$(REPLAY_KEY)/Vtop
 	@mkdir -p $(REPLAY_RUN)/clean $(REPLAY_RUN)/flipped
 	@$< --case $(TOP_CASES)/replay --out $(REPLAY_RUN)/clean --tail-us 5 \
-	  +words=$(TOP_CASES)/replay/replay_words.hex +count=$(REPLAY_WORDS)
+	  +words=$(TOP_CASES)/replay/replay_words.hex +count=$(REPLAY_WORDS) > $(REPLAY_RUN)/clean/sim.txt 2>&1
 	@$(PYTHON) tb/top/check.py $(TOP_CASES)/replay $(REPLAY_RUN)/clean
 	@$< --case $(TOP_CASES)/replay --out $(REPLAY_RUN)/flipped --tail-us 5 \
-	  --corrupt-word 700 +words=$(TOP_CASES)/replay/replay_words.hex +count=$(REPLAY_WORDS)
+	  --corrupt-word 700 +words=$(TOP_CASES)/replay/replay_words.hex +count=$(REPLAY_WORDS) \
+	  > $(REPLAY_RUN)/flipped/sim.txt 2>&1
 	@if $(PYTHON) tb/top/check.py $(TOP_CASES)/replay $(REPLAY_RUN)/flipped > $(REPLAY_RUN)/flipped/check.txt \
 	  || ! grep -q '^FAIL stream' $(REPLAY_RUN)/flipped/check.txt; then \
 	  echo "FAIL: the checker missed a flipped bit"; exit 1; \
@@ -53,7 +55,8 @@ define run_case
 	@mkdir -p $(TOP_BUILD)/run-$(1)
 	@start=$$(date +%s); \
 	timeout $(2) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(3)/$(1) \
-	  --out $(TOP_BUILD)/run-$(1) $(SIM_OPTIONS) || { echo "FAIL: simulation of $(1) stopped"; exit 1; }; \
+	  --out $(TOP_BUILD)/run-$(1) $(SIM_OPTIONS) > $(TOP_BUILD)/run-$(1)/sim.txt 2>&1 \
+	  || { tail -5 $(TOP_BUILD)/run-$(1)/sim.txt; echo "FAIL: simulation of $(1) stopped"; exit 1; }; \
 	echo "$(1) simulation: $$(( $$(date +%s) - start )) s"
 	$(PYTHON) tb/top/check.py $(3)/$(1) $(TOP_BUILD)/run-$(1)
 	@for plant in $$(awk '$$1 == "plant" {print $$2}' $(3)/$(1)/case.txt); do \
@@ -65,13 +68,34 @@ define run_case
 	done
 endef
 
-TOP_CI_CASES := ci sync_miss resets clip_switch
+TOP_CI_CASES := ci sync_miss resets clip_switch end_queue
+
+# cases too large to commit, written from the generator at run time
+RUN_CASES := $(TOP_BUILD)/run-cases
+RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin
+
+# a forced tx_symbol_end_valid inside the transmit reset of the reset_tx case
+PORT_PLANT_NS := 243000
 
 sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,ci,$(SIM_TIMEOUT),$(TOP_CASES))
 	$(call run_case,sync_miss,$(SIM_TIMEOUT),$(TOP_CASES))
 	$(call run_case,resets,$(SIM_TIMEOUT),$(TOP_CASES))
 	$(call run_case,clip_switch,$(SIM_TIMEOUT),$(TOP_CASES))
+	$(call run_case,end_queue,$(SIM_TIMEOUT),$(TOP_CASES))
+	@rm -rf $(RUN_CASES) && $(PYTHON) tools/make_top_cases.py --out $(RUN_CASES) $(RUN_CI_CASES) > /dev/null
+	$(call run_case,registers,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,reset_rx,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,reset_core,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,reset_tx,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,reset_pin,$(SIM_TIMEOUT),$(RUN_CASES))
+	@run=$(TOP_BUILD)/run-plant-port; rm -rf $$run && mkdir -p $$run; \
+	timeout $(SIM_TIMEOUT) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(RUN_CASES)/reset_tx \
+	  --out $$run +plant_port_ns=$(PORT_PLANT_NS) > $$run/sim.txt 2>&1 || { echo "FAIL: port plant run stopped"; exit 1; }; \
+	$(PYTHON) tb/top/check.py $(RUN_CASES)/reset_tx $$run > $$run/check.txt; \
+	if grep -q '^FAIL transfers taken by a port in reset: [1-9]' $$run/check.txt; then \
+	  echo "ok   a transfer planted in a tx reset is caught"; \
+	else echo "FAIL: a transfer planted in a tx reset went unseen"; exit 1; fi
 
 sim-full: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,full,$(SIM_FULL_TIMEOUT),$(TOP_CASES))

@@ -3,7 +3,8 @@
 The transmitter model is cycle-exact against rtl/tx/tx_core.sv: the word list
 it returns is what link_word shows after each tx_sclk edge from reset. The
 arbitration order between streams is free on the link, so the decoder returns
-packets per stream and tests compare them stream by stream.
+packets per stream and tests compare them stream by stream. FIFO closes and
+reopens are not modelled.
 """
 
 from dataclasses import dataclass, field
@@ -153,11 +154,21 @@ class TransmitResult:
     completions: list = field(default_factory=list)
     grants: list = field(default_factory=list)
     passed_over: list = field(default_factory=list)
+    reports: list = field(default_factory=list)
+    held_ends: list = field(default_factory=list)
+    taken: list = field(default_factory=list)
 
 
 LOOKAHEAD = 4
 SETTLE = 8
 POSITION_MASK = 0x7FF
+
+# symbol ends waiting per lane and symbol starts waiting, as in tx_core
+END_QUEUE = 4
+START_QUEUE = 4
+COMPLETE_WAIT = 0x3FFF
+START_AGE_LIMIT = 0xF000
+INCOMPLETE = 4
 
 
 def _behind(a, b):
@@ -167,6 +178,8 @@ def _behind(a, b):
 
 class _Source:
     """A lane FIFO as the transmitter sees it, first word fall-through."""
+
+    timed = True
 
     def __init__(self, entries, arrivals):
         self.entries = list(entries)
@@ -190,6 +203,36 @@ class _Source:
 
     def level(self):
         return min(self.visible - self.read, FIFO_DEPTH)
+
+    def drained(self):
+        return self.read >= len(self.entries)
+
+
+class _RecordedSource:
+    """A lane FIFO replayed from a record of tx_core's inputs, one state per cycle."""
+
+    timed = False
+
+    def __init__(self, entries, states):
+        self.entries = list(entries)
+        self.arrivals = []
+        self.states = list(states)
+        self.read = 0
+        self.state = (False, 0)
+
+    def advance(self, cycle):
+        self.state = self.states[cycle] if cycle < len(self.states) else (False, 0)
+
+    # an entry that the record never shows taken is not offered, so a model
+    # that runs ahead shows up as a word difference and a short count
+    def valid(self):
+        return self.state[0] and self.read < len(self.entries)
+
+    def head(self):
+        return self.entries[self.read]
+
+    def level(self):
+        return self.state[1]
 
     def drained(self):
         return self.read >= len(self.entries)
@@ -246,6 +289,96 @@ class _Lane:
         self.next_ready = False
         self.deficit = 0
         self.ends = []
+        self.queue = []
+        self.flagged = 0
+        self.lost = self.corrupt = False
+
+
+class _Pairing:
+    """Symbol starts, the completion heads and the latency report of tx_core.
+
+    Without starts every completion finds its own start already waiting,
+    which is the case whenever starts arrive in time and no start is dropped.
+    """
+
+    def __init__(self, oracle):
+        self.oracle = oracle
+        self.starts = []
+        self.now = 0
+        self.head_complete = self.start_valid = False
+        self.start_older = self.complete_older = self.equal = self.start_old = False
+        self.head = (0, 0, False, False, False)
+        self.start_symbol = self.start_age = 0
+        self.settle = self.complete_pop = self.start_pop = False
+        self.wait = 0
+        self.waited = False
+        self.valid = False
+        self.report = (0, 0, 0, 0)
+
+    def step(self, heads, start, ready):
+        """One clock edge. Returns the report taken in this cycle and whether the heads pop."""
+        load = not self.settle and (not self.valid or ready)
+        match = self.head_complete and self.start_valid and self.equal
+        start_stale = self.start_valid and ((self.head_complete and self.start_older)
+                                            or (not self.head_complete and self.start_old))
+        complete_stale = self.head_complete and ((self.start_valid and self.complete_older)
+                                                 or (not self.start_valid and self.waited))
+        take_complete = load and (match or complete_stale)
+        take_start = load and (match or start_stale)
+        taken = self.report if self.valid and ready else None
+
+        # latency report, held until taken
+        symbol, flagged, lost, corrupt, mixed = self.head
+        if ready:
+            self.valid = False
+        if load:
+            self.valid = match or start_stale or complete_stale
+            if match:
+                self.report = (symbol, self.start_age, (mixed << 2) | (lost << 1) | corrupt, flagged)
+            elif complete_stale:
+                self.report = (symbol, 0xFFFF, INCOMPLETE | (lost << 1) | corrupt, flagged)
+            elif start_stale:
+                self.report = (self.start_symbol, 0xFFFF, INCOMPLETE, 0)
+
+        if not self.head_complete or self.start_valid or take_complete:
+            self.wait, self.waited = 0, False
+        elif self.wait != COMPLETE_WAIT:
+            self.waited = self.wait == COMPLETE_WAIT - 1
+            self.wait += 1
+
+        # head registers
+        complete = all(h is not None for h in heads)
+        if complete:
+            first = heads[0][0]
+            self.head = (first, sum(h[3] for h in heads), any(h[1] for h in heads),
+                         any(h[2] for h in heads), any(h[0] != first for h in heads))
+        self.head_complete = complete
+        if self.oracle:
+            self.start_valid, self.equal = complete, True
+            self.start_older = self.complete_older = self.start_old = False
+        else:
+            self.start_valid = bool(self.starts)
+            if self.starts:
+                start_symbol, start_time = self.starts[0]
+                self.start_symbol = start_symbol
+                self.start_age = (self.now - start_time) & 0xFFFF
+                self.start_old = self.start_age >= START_AGE_LIMIT
+                if complete:
+                    self.start_older = older(start_symbol, self.head[0])
+                    self.complete_older = older(self.head[0], start_symbol)
+                    self.equal = start_symbol == self.head[0]
+
+        # queues, a start is dropped while four wait
+        pop = self.complete_pop
+        full = len(self.starts) >= START_QUEUE
+        if self.start_pop and not self.oracle:
+            self.starts.pop(0)
+        if start is not None and not full:
+            self.starts.append((start, self.now))
+        self.settle = take_complete or take_start or self.complete_pop or self.start_pop
+        self.complete_pop, self.start_pop = take_complete, take_start
+        self.now = (self.now + 1) & 0xFFFF
+        return taken, pop
 
 
 def _view(lane):
@@ -264,26 +397,50 @@ def _view(lane):
     return view
 
 
-def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
+def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=None, latency_ready=None,
+             fifo_states=None):
     """Link words from reset for four lanes of output FIFO entries.
 
     arrivals, if given, holds per lane the tx_sclk cycle at which each entry
     becomes visible to the reader (entries stay in order), and the FIFO shows
-    at most FIFO_DEPTH of them. Without a cycle count the run stops after
-    every entry is read and the last segment has left, rounded up to the next
-    sync slot. With trace set the result is a TransmitResult holding the
-    symbol completion cycles, the grants (decision cycle, lane, length) and
-    the decisions that passed over a lane of an older symbol whose segment
-    was already whole in its FIFO.
+    at most FIFO_DEPTH of them. fifo_states replaces arrivals with a recorded
+    (valid, level) pair per lane and cycle. Without a cycle count the run
+    stops after every entry is read and the last segment has left, rounded up
+    to the next sync slot.
+
+    A lane reads a symbol end only while fewer than END_QUEUE of its symbol
+    ends wait for completion, and the waiting ends leave when the completion
+    is paired with a start. starts lists (cycle, symbol) of symbol_end_valid,
+    and latency_ready(cycle) gives that input, high throughout when None.
+    Without starts, each completion is paired as if its start were already
+    waiting.
+
+    With trace set the result is a TransmitResult holding the symbol
+    completion cycles, the grants (decision cycle, lane, length), the
+    decisions that passed over a lane of an older symbol whose segment was
+    already whole in its FIFO, the cycles in which a lane holds a symbol end
+    behind a full queue (cycle, lane), and with starts the latency reports
+    (cycle, symbol, cycles, flags, flagged) in the cycle they are taken.
 
     The registers and their updates follow rtl/tx/tx_core.sv, so that word k
     of the result is link_word after clock edge k + 1 from the reset release.
     """
     if len(lane_fifo_entries) != LANES:
         raise ValueError("four lanes are expected")
-    sources = [_Source(e, None if arrivals is None else arrivals[k])
-               for k, e in enumerate(lane_fifo_entries)]
+    if fifo_states is not None:
+        if arrivals is not None or cycles is None:
+            raise ValueError("recorded FIFO states need a cycle count and no arrivals")
+        sources = [_RecordedSource(e, fifo_states[k]) for k, e in enumerate(lane_fifo_entries)]
+    else:
+        sources = [_Source(e, None if arrivals is None else arrivals[k])
+                   for k, e in enumerate(lane_fifo_entries)]
     lanes = [_Lane() for _ in range(LANES)]
+    pairing = _Pairing(oracle=starts is None)
+    start_at = {}
+    for cycle, symbol in starts or ():
+        if cycle in start_at:
+            raise ValueError(f"two symbol starts in cycle {cycle}")
+        start_at[cycle] = symbol & 0xFF
 
     result = TransmitResult(words=[])
     slot = 0
@@ -328,7 +485,7 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
             grant = turn if stay else next((turn + step) % LANES for step in range(1, LANES + 1)
                                            if oldest[(turn + step) % LANES])
             result.grants.append((cycle, grant, choices[grant]["length"]))
-            if trace:
+            if trace and all(source.timed for source in sources):
                 for k, ln in enumerate(lanes):
                     if ready[k] or k == grant:
                         continue
@@ -377,13 +534,23 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
         new_older = [[new_ready[m] and new_ready[k] and older(views[m]["symbol"], views[k]["symbol"])
                       for m in range(LANES)] for k in range(LANES)]
 
+        # completion pairing on the queue heads before this edge
+        heads = [ln.queue[0] if ln.queue else None for ln in lanes]
+        taken, complete_pop = pairing.step(heads, start_at.get(cycle),
+                                           True if latency_ready is None else bool(latency_ready(cycle)))
+        if taken is not None and starts is not None:
+            result.reports.append((cycle,) + taken)
+
         # lane registers
         for k, (ln, source) in enumerate(zip(lanes, sources)):
             lane_active = active and active_lane == k
             busy = lane_active or (granted and granted_lane == k)
             held = ln.read != ln.write
             head = ln.slots[ln.read % LOOKAHEAD] if held else None
-            end_pop = not busy and not ln.in_packet and held and head["end"]
+            end_waits = not busy and not ln.in_packet and held and head["end"]
+            end_pop = end_waits and len(ln.queue) < END_QUEUE
+            if end_waits and not end_pop and trace:
+                result.held_ends.append((cycle, k))
             stray_pop = not busy and not ln.in_packet and held and not head["end"] and not head["start"]
             segment_pop = pop_active and active_lane == k
 
@@ -392,6 +559,8 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
 
             # symbol ends and flags
             if end_pop:
+                ln.queue.append((head["symbol"], ln.lost, ln.corrupt, ln.flagged))
+                ln.flagged, ln.lost, ln.corrupt = 0, False, False
                 ln.ends.append(head["symbol"])
                 if all(other.ends for other in lanes):
                     symbol = lanes[0].ends[0]
@@ -439,6 +608,10 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
             # grant applied
             if granted and granted_lane == k:
                 view, choice = views[k], choices[k]
+                if view["status"] != GOOD:
+                    ln.flagged = (ln.flagged + 1) & 0x3F
+                    ln.corrupt = ln.corrupt or bool(view["status"] & 1)
+                    ln.lost = ln.lost or view["status"] == LOST
                 ln.stream, ln.user, ln.symbol = view["stream"], view["user"], view["symbol"]
                 ln.in_packet = not view["last"]
                 ln.inspect = view["finish"]
@@ -447,6 +620,10 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
                 ln.next_after = choice["next_after"]
                 ln.next_finish = (view["finish"] + choice["next_length"]) & POSITION_MASK
                 ln.next_ready = False
+
+        if complete_pop:
+            for ln in lanes:
+                ln.queue.pop(0)
 
         # deficit round-robin
         if granted:
@@ -490,6 +667,7 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False):
         sync_now = slot == 0
         cycle += 1
 
+    result.taken = [source.read for source in sources]
     return result if trace else result.words
 
 

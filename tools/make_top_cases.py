@@ -16,10 +16,16 @@ OUT_DIR = os.path.join("tests", "cases", "top")
 
 # register addresses
 ID = 0x0000
+VERSION = 0x0004
 STATUS = 0x0008
 CONTROL = 0x000C
 CLIP_LEVEL = 0x0010
+CLOCK_LOSS_LIMIT = 0x0014
+SYNC_LOSS_LIMIT = 0x0018
 CLOCK_GOOD_TIME = 0x001C
+IRQ_STATUS = 0x0020
+IRQ_ENABLE = 0x0024
+RX_DELAY = 0x0040
 SYMBOLS = 0x0100
 HEADER_ERRORS = 0x0104
 PAYLOAD_CRC_ERRORS = 0x0108
@@ -27,6 +33,14 @@ FLAGGED_USERS = 0x010C
 LINK_LOSSES = 0x0110
 FIFO_OVERFLOWS = 0x0114
 WORST_LATENCY = 0x0118
+COUNTER_CLEAR = 0x011C
+TRACE_INDEX = 0x0200
+TRACE_DATA = 0x0204
+COUNTERS = (SYMBOLS, HEADER_ERRORS, PAYLOAD_CRC_ERRORS, FLAGGED_USERS, LINK_LOSSES, FIFO_OVERFLOWS,
+            WORST_LATENCY)
+
+# events that a bench-timed write can meet, as the wrapper numbers them
+MEET_SYMBOL, MEET_CRC, MEET_REPORT = "bench:1", "bench:2", "bench:3"
 
 # 100 us in tx_sclk cycles
 LATENCY_LIMIT_CYCLES = 15000
@@ -297,6 +311,269 @@ def clip_switch_case():
                       case_lines(plants=["clip:2:5", "llr:3"]) + ["leaves_after 1 3"])
 
 
+# lane 0 five symbols ahead of the others at the transmitter
+def end_queue_case():
+    small = [stimulus.packed_mix([12, 24], "QPSK", 48 * s) for s in range(8)]
+    frames = [encode(0, 700, EMPTY)] + [encode(n, 700 + n, small, sinr_db=20.0) for n in range(1, 11)]
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+
+    # the read sides of lanes 1 to 3 see an empty FIFO until frame 6 has left
+    # lane 0, so lane 0 queues four symbol ends and holds its fifth with the
+    # packets of later symbols behind it. frames 7 to 10 bring new starts, so
+    # the completions left without one are closed quickly
+    hold_until_us = 20 + 7 * 48 + 40
+    spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID)] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FIFO_OVERFLOWS, 0)]
+    notes = ["one QPSK user of 12 and one of 24 on every stream of frames 1 to 10",
+             f"lanes 1 to 3 are held at the transmitter for the first {hold_until_us} us",
+             "the transmitter inputs are recorded and replayed through the model, word for word",
+             "symbols 4 to 6 arrive while four starts wait, so they are reported incomplete"]
+    # starts of symbols 4 to 6 find four starts waiting and are dropped
+    extra = ["plusarg +hold_lanes=e", f"plusarg +hold_until_us={hold_until_us}", "record_tx",
+             "require_held 0", "incomplete_reports 4 5 6"] + case_lines(plants=["llr:8", "txword:40000"])
+    return write_case("end_queue", frames, [(10, 10)], packets, spi, expects, notes, extra)
+
+
+# every register through the SPI pins, the counters by their own events, the
+# trace wrapped, and writes that meet an event in one ctrl_clk cycle. written
+# at run time, because its 70 frames take 8 MB
+def registers_case():
+    frame_count = 70
+    early = [stimulus.packed_mix([12], "QPSK", 48 * s) for s in range(8)]
+    late = [stimulus.packed_mix([48], "16QAM", 1152) for _ in range(8)]
+    mixes = [EMPTY] + [late if n in (1, 30, 50) else early for n in range(1, frame_count)]
+    corrupt = {9: ["header"], 11: [("block", 4)], 13: [("block", 6)]}
+    frames = [encode(n, 800 + n, mixes[n], sinr_db=20.0, corrupt=corrupt.get(n, ()))
+              for n in range(frame_count)]
+
+    # the forwarded clock stops in payload block 8 of frame 6, so the users of
+    # streams 4 to 7 are lost
+    stop_frame = 6
+    stop_word = frame_model.PAYLOAD_START + 8 * frame_model.BLOCK_WORDS + 64
+    frames[stop_frame][stop_word:] = frame_model.IDLE
+    lost = word_index(stop_frame, stop_word)
+    resume = word_index(stop_frame + 1, 0)
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15, losses=[(lost, resume)])
+    stop = f"clock_stop {4 * lost} 5"
+
+    # counters from the symbol-timed clear at the header of frame 4 on
+    clear_frame = 4
+    accepted = [n for n in range(clear_frame, frame_count) if "header" not in corrupt.get(n, ())]
+    crc_errors = sum(1 for n in range(clear_frame, frame_count) for c in corrupt.get(n, ()) if c != "header")
+    flagged = top_model.flagged_count({s: [p for p in packets[s] if link_out.header_fields(p[0])["symbol"]
+                                           >= clear_frame] for s in packets})
+
+    def start(frame, offset_us):
+        return f"{20 + 48 * frame + offset_us:.1f}"
+
+    def read(address, value, mask=0xFFFF_FFFF, when="next"):
+        return (when, "read", address, value, mask)
+
+    spi = [
+        read(CLOCK_GOOD_TIME, 5000, when="12"),
+        ("next", "write", CLOCK_GOOD_TIME, 200),
+        read(ID, 0x4450_5243),
+        read(IRQ_STATUS, 0),
+
+        # a clear meeting the report of symbol 1, whose user ends last
+        (start(1, 32), "read", STATUS, STATUS_RUNNING, STATUS_MASK),
+        (MEET_REPORT, "write", COUNTER_CLEAR, 1),
+        ("next", "read", WORST_LATENCY),
+        ("next", "read", SYMBOLS),
+
+        # before any wrap an unwritten entry reads zero
+        (start(3, 4), "write", TRACE_INDEX, 63),
+        read(TRACE_DATA, 0),
+        ("next", "write", TRACE_INDEX, 0),
+        ("next", "read", TRACE_DATA),
+
+        # a clear meeting the symbol event of frame 4
+        (start(3, 28), "read", STATUS, STATUS_RUNNING, STATUS_MASK),
+        (MEET_SYMBOL, "write", COUNTER_CLEAR, 1),
+        read(SYMBOLS, 1),
+
+        # a plain IRQ_STATUS clear after the first CRC error, then one that
+        # meets the second CRC error
+        (start(12, 10), "read", IRQ_STATUS, 4, 4),
+        ("next", "write", IRQ_STATUS, 4),
+        read(IRQ_STATUS, 0, 4),
+        (start(12, 30), "read", STATUS, STATUS_RUNNING, STATUS_MASK),
+        (MEET_CRC, "write", IRQ_STATUS, 4),
+        read(IRQ_STATUS, 4, 4),
+
+        # TRACE_INDEX written in the cycle of a report selects the entry before it
+        (start(15, 20), "read", STATUS, STATUS_RUNNING, STATUS_MASK),
+        (MEET_REPORT, "write", TRACE_INDEX, 0),
+        ("next", "read", TRACE_DATA),
+
+        # the selection stays on its entry while later reports arrive
+        (start(20, 10), "write", TRACE_INDEX, 1),
+        (start(21, 47), "read", TRACE_DATA),
+    ]
+
+    # counters, each by its own events since the clear, and read-only writes
+    end = [("end", "read", address) for address in COUNTERS]
+    end += [("end", "write", address, 0xFFFF_FFFF) for address in COUNTERS]
+    end += [("end", "read", address) for address in COUNTERS]
+
+    # the trace after the wrap
+    for index in (0, 1, 62, 63):
+        end += [("end", "write", TRACE_INDEX, index), ("end", "read", TRACE_DATA)]
+    end += [("end", "write", TRACE_INDEX, 0xFFFF_FFC5), read(TRACE_INDEX, 5, 0xFFFF_FFFF, when="end"),
+            ("end", "read", TRACE_DATA), ("end", "write", TRACE_DATA, 0), ("end", "read", TRACE_DATA)]
+
+    # COUNTER_CLEAR needs bit 0, reads zero, and leaves the trace alone
+    end += [("end", "write", COUNTER_CLEAR, 0xFFFF_FFFE), read(SYMBOLS, len(accepted), when="end"),
+            read(COUNTER_CLEAR, 0, when="end"), ("end", "write", COUNTER_CLEAR, 1)]
+    end += [read(address, 0, when="end") for address in COUNTERS]
+    end += [("end", "read", TRACE_DATA)]
+
+    # read-only registers ignore writes
+    for address, value in ((ID, 0x4450_5243), (VERSION, 0x0001_0000)):
+        end += [("end", "write", address, ~value & 0xFFFF_FFFF), read(address, value, when="end")]
+    end += [("end", "write", STATUS, 0xFFFF_FFFF), read(STATUS, 0x03, 0xFFFF_FF83, when="end")]
+
+    # read-write registers, reserved bits written as ones
+    end += [read(CLIP_LEVEL, 15, when="end"), ("end", "write", CLIP_LEVEL, 0xFFFF_FFF0),
+            read(CLIP_LEVEL, 0, when="end"), ("end", "write", CLIP_LEVEL, 0x5A5A_5A57),
+            read(CLIP_LEVEL, 7, when="end")]
+    end += [read(CLOCK_LOSS_LIMIT, 100, when="end"), ("end", "write", CLOCK_LOSS_LIMIT, 0xFFFF_1234),
+            read(CLOCK_LOSS_LIMIT, 0x1234, when="end")]
+    end += [read(SYNC_LOSS_LIMIT, 1, when="end"), ("end", "write", SYNC_LOSS_LIMIT, 0xFFFF_FFF3),
+            read(SYNC_LOSS_LIMIT, 3, when="end")]
+    end += [read(CLOCK_GOOD_TIME, 200, when="end"), ("end", "write", CLOCK_GOOD_TIME, 0xFFFF_0FA0),
+            read(CLOCK_GOOD_TIME, 0x0FA0, when="end")]
+    for p in range(13):
+        end += [("end", "write", RX_DELAY + 4 * p, 0xFFFF_FF80 | (0x11 + p)),
+                read(RX_DELAY + 4 * p, 0x11 + p, when="end")]
+
+    # the interrupt, with link loss, header error and CRC error seen
+    end += [read(IRQ_STATUS, 0x7, when="end"), ("end", "write", IRQ_STATUS, 0xFFFF_FFF0),
+            read(IRQ_STATUS, 0x7, when="end"), ("end", "write", IRQ_STATUS, 0x2),
+            read(IRQ_STATUS, 0x5, when="end"), ("end", "write", IRQ_ENABLE, 0xFFFF_FFFF),
+            read(IRQ_ENABLE, 0xF, when="end"), ("end", "write", IRQ_STATUS, 0xF),
+            read(IRQ_STATUS, 0, when="end"), ("end", "write", IRQ_ENABLE, 0)]
+
+    # unmapped and unaligned addresses read zero and ignore writes
+    unmapped = (0x0001, 0x0028, 0x003C, 0x0074, 0x007C, 0x0080, 0x00FC, 0x0103, 0x0120, 0x01FC,
+                0x0208, 0x020C, 0x0300, 0x4010, 0x8000, 0xFFFC)
+    end += [("end", "write", address, 0xFFFF_FFFF) for address in unmapped]
+    end += [read(address, 0, when="end") for address in unmapped]
+    end += [("end", "write", 0x0011, 3), ("end", "write", 0x8010, 3), read(CLIP_LEVEL, 7, when="end")]
+
+    # CONTROL last, because its bits reset the domains
+    end += [("end", "write", CONTROL, 0xFFFF_FFF8), read(CONTROL, 0, when="end"),
+            ("end", "write", CONTROL, 0x7), read(CONTROL, 0x7, when="end"),
+            read(STATUS, 0x71, 0x71, when="end"), ("end", "write", CONTROL, 0),
+            read(CONTROL, 0, when="end")]
+    spi += end
+
+    expects = [(ID, 0x4450_5243)]
+    notes = [f"{frame_count} frames, one QPSK user of 12 per stream that ends early, "
+             "late 16QAM users of 48 in frames 1, 30 and 50",
+             "rx_clk stops in frame 6, frame 9 has a bad header CRC, frames 11 and 13 a bad payload block",
+             "TRACE_DATA and WORST_LATENCY are compared with the transmitter model run on the recorded inputs",
+             "writes marked bench: hold their last SCK edge until the event's source flop toggles, "
+             "so write and event meet in one ctrl_clk cycle",
+             f"counters run from the symbol event of frame {clear_frame}"]
+    extra = [stop, "link_restarts 1", "record_tx", "bad_headers 9", "symbols_read 7 5 13",
+             "meet 5 clear_report", "meet 13 clear_symbol", "meet 19 irq_crc", "meet 22 index_report",
+             "worst_latency 6 5", "trace_read 9 8", "trace_read 11 10", "trace_read 23 22",
+             "trace_read 25 24",
+             f"counter_end {SYMBOLS:04x} {len(accepted)}", f"counter_end {HEADER_ERRORS:04x} 1",
+             f"counter_end {PAYLOAD_CRC_ERRORS:04x} {crc_errors}",
+             f"counter_end {FLAGGED_USERS:04x} {flagged}", f"counter_end {LINK_LOSSES:04x} 2",
+             f"counter_end {FIFO_OVERFLOWS:04x} 0", f"worst_end {WORST_LATENCY:04x} 13",
+             "trace_end", "irq_pin"] + case_lines(plants=["llr:20", "lost:40", "txreport:30"])
+    return write_case("registers", frames, [(n, n) for n in (40, 60)], packets, spi, expects, notes, extra)
+
+
+# one reset alone in full-load traffic
+def reset_frames(seed):
+    big = full_load(["64QAM", "16QAM", "64QAM", "QPSK"])
+    return [encode(0, seed, EMPTY)] + [encode(n, seed + n, big, sinr_db=22.0) for n in range(1, 8)]
+
+
+def reset_rx_case():
+    frames = reset_frames(900)
+    reset, release = (3, frame_model.PAYLOAD_START + 35 * frame_model.BLOCK_WORDS + 64), (3, 7172)
+    lost = word_index(*reset) + WRITE_DELAY_WORDS
+    resume = word_index(*release) + WRITE_DELAY_WORDS
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9, losses=[(lost, resume)])
+    spi = start_accesses(9) + [("input:%d:%d" % reset, "write", CONTROL, RESET_RX),
+                               ("input:%d:%d" % release, "write", CONTROL, 0),
+                               ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["one user of 1,200 per stream in frames 1 to 7, clip level 9",
+             "rx reset in payload block 35 of frame 3, released about 10 words before the sync of frame 4"]
+    # the splitter asserts at the end of the first symbol after the release,
+    # and that symbol leaves with six users lost and two wrong reports. both
+    # stay in as listed misses, and the simulation runs on past the assertion
+    release_us = 20 + 48 * 3 + 46
+    misses = ["known_miss RTL errors in the simulation", "known_miss users lost on the link"]
+    misses += [f"known_miss stream {s}: 7 packets: packet 3 (user 0 symbol 4" for s in range(8)]
+    return write_case("reset_rx", frames, [(k, k) for k in range(5, 8)], packets, spi, expects, notes,
+                      [f"show_opened rx {release_us}", "plusarg +verilator+error+limit+100"] + misses
+                      + case_lines(plants=["llr:2", "drop:1"]))
+
+
+def reset_core_case():
+    frames = reset_frames(910)
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9)
+    spi = start_accesses(9) + [("segment:3:0:2", "write", CONTROL, RESET_CORE),
+                               ("input:4:7172", "write", CONTROL, 0),
+                               ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["one user of 1,200 per stream in frames 1 to 7, clip level 9",
+             "core reset at the third segment of symbol 3 stream 0, released about 10 words before "
+             "the sync of frame 5",
+             "symbols 3 and 4 must be reported, exact or lost, which the known fault of the core reset breaks"]
+    outcomes = [(3, ["exact", "lost"]), (4, ["lost"])]
+    release_us = 20 + 48 * 4 + 47
+    return write_case("reset_core", frames, [(k, k) for k in range(6, 8)], packets, spi, expects, notes,
+                      case_lines(outcomes, plants=["llr:2", "drop:1"]) + [f"show_opened core {release_us}"]
+                      + [f"known_miss stream {s}: 7 packets: packet 2 (user 0 symbol 3" for s in range(8)]
+                      + [f"known_miss stream {s} symbol 3 user 0 cut" for s in range(0, 8, 2)])
+
+
+def reset_tx_case():
+    frames = reset_frames(920)
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9)
+    spi = start_accesses(9) + [("segment:3:2:3", "write", CONTROL, RESET_TX),
+                               ("next", "write", CONTROL, 0),
+                               ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["one user of 1,200 per stream in frames 1 to 7, clip level 9",
+             "tx reset at the fourth segment of symbol 3 stream 2, released by the next write"]
+    outcomes = [(3, ["exact", "lost", "missing"])]
+    return write_case("reset_tx", frames, [(k, k) for k in range(5, 8)], packets, spi, expects, notes,
+                      case_lines(outcomes, restarts=1, plants=["llr:5", "cut:6"]) + ["show_opened tx 150"])
+
+
+def reset_pin_case():
+    frames = reset_frames(930)
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+    reset_at = 20 + 48 * 3 + 20
+    spi = [("12", "read", ID), ("next", "read", CLOCK_GOOD_TIME, 200, 0xFFFF_FFFF),
+           (f"{reset_at + 10}", "read", CLOCK_GOOD_TIME, 200, 0xFFFF_FFFF),
+           ("next", "read", CLIP_LEVEL, 15, 0xFFFF_FFFF)] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["one user of 1,200 per stream in frames 1 to 7",
+             f"reset_n low for 1 us at {reset_at} us, in payload of frame 3",
+             "CLOCK_GOOD_TIME is written 200 by the bench in the first ctrl_clk cycle after every "
+             "control reset, and read back over SPI"]
+    outcomes = [(2, ["exact", "lost", "missing"]), (3, ["exact", "lost", "missing"])]
+    # the output pins carry zero words while reset_n holds the gearing, which
+    # the decoder takes for stray words. the interface leaves the link during
+    # a device reset open, so the decode error stays in as a listed miss
+    extra = ["known_miss link decode errors",
+             f"reset_pin {reset_at} 1", "plusarg +first_write_address=1c", "plusarg +first_write_data=c8",
+             "first_write 2", f"show_opened ctrl {reset_at}", f"show_opened rx {reset_at}",
+             f"show_opened core {reset_at}", f"show_opened tx {reset_at}"]
+    return write_case("reset_pin", frames, [(k, k) for k in range(5, 8)], packets, spi, expects, notes,
+                      case_lines(outcomes, restarts=1, plants=["llr:5"]) + extra)
+
+
 # transmitter held in reset for 1 ms under full input load, outside continuous integration
 def tx_hold_case():
     frames = [encode(0, 600, EMPTY)]
@@ -360,12 +637,14 @@ def main():
     global OUT_DIR
     parser = argparse.ArgumentParser()
     parser.add_argument("cases", nargs="*",
-                        default=["replay", "ci", "full", "sync_miss", "resets", "clip_switch"])
+                        default=["replay", "ci", "full", "sync_miss", "resets", "clip_switch", "end_queue"])
     parser.add_argument("--out", default=OUT_DIR)
     args = parser.parse_args()
     OUT_DIR = args.out
     makers = {"replay": replay_case, "ci": ci_case, "full": full_case, "sync_miss": sync_miss_case,
-              "resets": resets_case, "clip_switch": clip_switch_case, "tx_hold": tx_hold_case}
+              "resets": resets_case, "clip_switch": clip_switch_case, "tx_hold": tx_hold_case,
+              "end_queue": end_queue_case, "registers": registers_case, "reset_rx": reset_rx_case,
+              "reset_core": reset_core_case, "reset_tx": reset_tx_case, "reset_pin": reset_pin_case}
     for name in args.cases:
         makers[name]()
 

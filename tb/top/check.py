@@ -18,7 +18,9 @@ LLR_BITS = 5
 def read_case(folder):
     case = {"frames": {}, "measured": {}, "expects": {}, "at_most": {}, "at_least": {},
             "outcomes": {}, "spi": [], "restarts": 0, "recover": None, "leaves_after": [],
-            "misses": []}
+            "misses": [], "record_tx": False, "require_held": [], "incomplete": None, "first_write": 0, "opened": {}, "meets": {}, "worst_reads": [], "symbols_reads": [], "bad_headers": set(),
+            "trace_reads": [], "counter_end": {}, "worst_end": None, "trace_end": False,
+            "irq_pin": False}
     with open(os.path.join(folder, "case.txt")) as f:
         for line in f:
             fields = line.split()
@@ -41,6 +43,32 @@ def read_case(folder):
                 case["outcomes"][int(fields[1])] = allowed
             elif key == "link_restarts":
                 case["restarts"] = int(fields[1])
+            elif key == "record_tx":
+                case["record_tx"] = True
+            elif key == "meet":
+                case["meets"][int(fields[1])] = fields[2]
+            elif key == "bad_headers":
+                case["bad_headers"] = {int(v) for v in fields[1:]}
+            elif key == "symbols_read":
+                case["symbols_reads"].append((int(fields[1]), int(fields[2]), int(fields[3])))
+            elif key == "worst_latency":
+                case["worst_reads"].append((int(fields[1]), int(fields[2])))
+            elif key == "trace_read":
+                case["trace_reads"].append((int(fields[1]), int(fields[2])))
+            elif key == "counter_end":
+                case["counter_end"][int(fields[1], 16)] = int(fields[2], 0)
+            elif key == "worst_end":
+                case["worst_end"] = (int(fields[1], 16), int(fields[2]))
+            elif key in ("trace_end", "irq_pin"):
+                case[key] = True
+            elif key == "first_write":
+                case["first_write"] = int(fields[1])
+            elif key == "show_opened":
+                case["opened"][fields[1]] = int(float(fields[2]) * 1e6)
+            elif key == "incomplete_reports":
+                case["incomplete"] = [int(v) for v in fields[1:]]
+            elif key == "require_held":
+                case["require_held"].append(int(fields[1]))
             elif key == "known_miss":
                 case["misses"].append(line.split(None, 1)[1].strip())
             elif key == "leaves_after":
@@ -52,12 +80,16 @@ def read_case(folder):
                 if fields[2] == "read" and len(fields) == 6:
                     access["value"] = int(fields[4], 16)
                     access["mask"] = int(fields[5], 16)
+                elif fields[2] == "read" and len(fields) != 4:
+                    raise ValueError(f"a checked read needs a value and a mask: {line.strip()}")
+                if fields[2] == "write":
+                    access["data"] = int(fields[4], 16)
                 case["spi"].append(access)
     return case
 
 
 def read_events(folder):
-    events = {"start": {}, "end": {}, "spi": [], "totals": {}, "triggers": []}
+    events = {"start": {}, "end": {}, "spi": [], "totals": {}, "triggers": [], "irq": []}
     with open(os.path.join(folder, "events.txt")) as f:
         for line in f:
             fields = line.split()
@@ -67,6 +99,8 @@ def read_events(folder):
                 events["spi"].append((fields[1], int(fields[2], 16), int(fields[3], 16), int(fields[4])))
             elif fields[0] == "trigger":
                 events["triggers"].append((fields[1], int(fields[2])))
+            elif fields[0] == "irq":
+                events["irq"].append((int(fields[2]), int(fields[1])))
             elif len(fields) == 2:
                 events["totals"][fields[0]] = int(fields[1])
     return events
@@ -184,6 +218,287 @@ def decode(words):
     return result
 
 
+def read_tx_record(folder):
+    """tx_core's inputs per cycle, the entries it took, its link words and the
+    cycles in which it held a symbol end behind a full queue."""
+    record = {"states": [[] for _ in range(4)], "entries": [[] for _ in range(4)], "starts": [],
+              "ready": [], "open": [], "words": [], "held": set(), "reports": [], "report_times": [],
+              "resets": 0}
+    cycle = -1
+    with open(os.path.join(folder, "tx_record.txt")) as f:
+        for line in f:
+            fields = line.split()
+            if fields[0] == "r":
+                if cycle >= 0:
+                    record["resets"] += 1
+                    break
+                continue
+            if fields[0] == "c":
+                cycle += 1
+                valid, opened = int(fields[1], 16), int(fields[2], 16)
+                for lane in range(4):
+                    record["states"][lane].append((bool(valid >> lane & 1), int(fields[3 + lane], 16)))
+                if fields[7] == "1":
+                    record["starts"].append((cycle, int(fields[8], 16)))
+                record["ready"].append(fields[9] == "1")
+                record["open"].append(opened)
+                record["words"].append(int(fields[10], 16))
+            elif fields[0] == "d":
+                record["entries"][int(fields[1])].append(int(fields[2], 16))
+            elif fields[0] == "h":
+                record["held"].add((cycle, int(fields[1])))
+            elif fields[0] == "l":
+                record["reports"].append((cycle,) + tuple(int(v, 16) for v in fields[1:5]))
+                record["report_times"].append(int(fields[5]))
+            else:
+                raise ValueError(f"unparsed record line: {line.strip()}")
+    return record
+
+
+def replay_transmitter(folder, require_held, verdict, plant=None):
+    """The recorded inputs through the transmitter model, compared word for word.
+
+    Returns the model's latency reports with the recorded time of each, or
+    None. plant names a recorded link word or report to change."""
+    record = read_tx_record(folder)
+    if plant and plant[0] == "txword":
+        record["words"][plant[1] + 1] ^= 1 << 47
+        print(f"     planted a flipped bit in transmitter word {plant[1]}")
+    if plant and plant[0] == "txreport":
+        changed = list(record["reports"][plant[1]])
+        changed[2] ^= 1
+        record["reports"][plant[1]] = tuple(changed)
+        print(f"     planted a changed latency in transmitter report {plant[1]}")
+
+    # the model covers the run from the reset release to the first FIFO close
+    # or transmitter reset, and nothing may leave on the link after that
+    recorded = len(record["words"]) - 1
+    first = min((next((k for k, (v, _) in enumerate(states) if v), recorded) for states in record["states"]))
+    cycles = next((k for k in range(first, recorded) if record["open"][k] != 0xF), recorded)
+    verdict(cycles > 0, f"transmitter record: {recorded} cycles, replayed up to cycle {cycles}"
+            + (", then a FIFO closes" if cycles < recorded else "")
+            + (", then the transmitter is reset" if record["resets"] else ""))
+    after = [k for k in range(cycles, recorded)
+             if record["words"][k + 1] not in (link_out.IDLE, link_out.OUTPUT_SYNC)]
+    verdict(not after, f"link words other than idle and sync after the replayed cycles: {len(after)}")
+    for lane in range(4):
+        record["states"][lane] = record["states"][lane][:cycles]
+    record["ready"] = record["ready"][:cycles]
+    record["starts"] = [(c, v) for c, v in record["starts"] if c < cycles]
+    record["held"] = {(c, lane) for c, lane in record["held"] if c < cycles}
+    kept = [k for k, r in enumerate(record["reports"]) if r[0] < cycles]
+    record["reports"] = [record["reports"][k] for k in kept]
+    record["report_times"] = [record["report_times"][k] for k in kept]
+    try:
+        model = link_out.transmit(record["entries"], cycles=cycles, trace=True, starts=record["starts"],
+                                  latency_ready=record["ready"].__getitem__, fifo_states=record["states"])
+    except (AssertionError, ValueError, IndexError) as error:
+        verdict(False, f"transmitter replay: the model stops: {error}")
+        return None
+    got = record["words"][1:]
+    where = next((k for k, (a, b) in enumerate(zip(got, model.words)) if a != b), None)
+    verdict(where is None, f"transmitter replay: {cycles} link words against the model"
+            + ("" if where is None else f", first difference at cycle {where}: {got[where]:012x}, "
+               f"model {model.words[where]:012x}"))
+    taken = [len(entries) for entries in record["entries"]]
+    verdict(model.taken == taken, f"transmitter replay: entries taken per lane {taken}, model {model.taken}")
+    verdict(record["reports"] == model.reports,
+            f"transmitter replay: {len(record['reports'])} latency reports, model {len(model.reports)}"
+            + ("" if record["reports"] == model.reports else ", they differ"))
+    held = set(model.held_ends)
+    verdict(held == record["held"], f"transmitter replay: {len(record['held'])} cycles with a symbol end "
+            f"held behind a full queue, model {len(held)}")
+    reports = None
+    if [r[0] for r in model.reports] == [r[0] for r in record["reports"]]:
+        reports = (model.reports, record["report_times"])
+
+    # the packet behind the fifth symbol end must leave only after the end was held
+    for lane in require_held:
+        entries = record["entries"][lane]
+        ends = [k for k, e in enumerate(entries) if link_out.is_symbol_end(e)]
+        behind = next((e for e in entries[ends[4] + 1:] if link_out.is_packet_start(e)), None) \
+            if len(ends) >= 5 else None
+        waits = sorted(c for c, held_lane in record["held"] if held_lane == lane)
+        if behind is None or not waits:
+            verdict(False, f"lane {lane}: no packet behind a held fifth symbol end")
+            continue
+        fields = link_out.header_fields(behind)
+        leaves = next((k for k, w in enumerate(got) if (w >> 40) == link_out.SEGMENT_TAG
+                       and ((w >> 37) & 7, (w >> 33) & 0xF, (w >> 25) & 0xFF, (w >> 24) & 1)
+                       == (fields["stream"], fields["user"], fields["symbol"], 1)), None)
+        verdict(leaves is not None and leaves > waits[0],
+                f"lane {lane}: symbol end held from cycle {waits[0]} for {len(waits)} cycles, the packet "
+                f"behind it (stream {fields['stream']} symbol {fields['symbol']}) leaves at cycle {leaves}")
+    return reports
+
+
+def read_bench_log(folder):
+    log = {"meets": [], "violations": [], "opened": [], "first_writes": []}
+    with open(os.path.join(folder, "bench.txt")) as f:
+        for line in f:
+            fields = line.split()
+            if fields[0] == "met":
+                log["meets"].append((fields[1], int(fields[2]), int(fields[3]) if len(fields) > 3 else None))
+            elif fields[0] == "violation":
+                log["violations"].append((DOMAINS[int(fields[1])], fields[2], int(fields[3])))
+            elif fields[0] == "opened":
+                log["opened"].append((DOMAINS[int(fields[1])], int(fields[2]), int(fields[3]), int(fields[4])))
+            elif fields[0] == "first_write":
+                log["first_writes"].append((int(fields[1]), int(fields[2])))
+            else:
+                raise ValueError(f"unparsed bench line: {line.strip()}")
+    return log
+
+
+DOMAINS = ("rx", "core", "tx", "ctrl")
+PORT_NAMES = {"rx": ("", "config to rx", "symbol end out", "record write"),
+              "core": ("", "", "packet write", "record read"),
+              "tx": ("", "latency report out", "symbol end in", "packet read"),
+              "ctrl": ("register read", "register write", "config out", "latency report in")}
+
+
+US = 1_000_000
+# a report or write closer than this to a boundary makes an expectation undecided
+MARGIN = US
+
+
+def trace_entry(report):
+    _, symbol, cycles, flags, flagged = report
+    return (symbol << 24) | (flags << 21) | (1 << 20) | (min(flagged, 15) << 16) | cycles
+
+
+def check_registers(case, events, model_reports, verdict):
+    """Host accesses checked against the transmitter model and the bench log:
+    writes that meet an event, WORST_LATENCY and TRACE_DATA, end counters and the irq_n pin."""
+    if model_reports is None:
+        verdict(False, "register checks need the transmitter model's reports")
+        return
+    reports, times = model_reports
+    meets = read_bench_log(events["folder"])["meets"]
+    spi, done = case["spi"], events["spi"]
+    if len(done) != len(spi):
+        verdict(False, "register checks need every SPI access done")
+        return
+
+    # each bench-timed write must meet its event in the cycle of the write
+    met_at = {}
+    for index, kind in sorted(case["meets"].items()):
+        stamp = done[index][3]
+        found = [m for m in meets if m[0] == kind and stamp - 2 * US < m[1] <= stamp]
+        verdict(len(found) == 1, f"access {index} meets {kind} in one ctrl_clk cycle"
+                + (f" at {found[0][1] / US:.3f} us" if len(found) == 1 else f": {len(found)} meetings found"))
+        if len(found) == 1:
+            met_at[index] = found[0]
+
+    def reports_before(when, exclude_symbol=None):
+        """Reports taken by the transmitter before a time, or None when one lies too close."""
+        close = [k for k, t in enumerate(times) if abs(t - when) < MARGIN
+                 and not (exclude_symbol is not None and reports[k][1] == exclude_symbol)]
+        if close:
+            return None
+        return [k for k, t in enumerate(times) if t < when and
+                not (exclude_symbol is not None and reports[k][1] == exclude_symbol and when - t < MARGIN)]
+
+    def landing(index):
+        return met_at[index][1] if index in met_at else done[index][3]
+
+    def met_symbol(index):
+        return met_at[index][2] if index in met_at else None
+
+    # TRACE_DATA against the reports taken before its TRACE_INDEX write
+    for read_index, write_index in case["trace_reads"]:
+        before = reports_before(landing(write_index), met_symbol(write_index))
+        got = done[read_index][2]
+        if before is None or write_index in case["meets"] and write_index not in met_at:
+            verdict(False, f"TRACE_DATA read {read_index}: undecided, a report lies within 1 us of the write")
+            continue
+        selected = len(before) - 1 - (spi[write_index]["data"] & 0x3F)
+        want = trace_entry(reports[before[selected]]) if selected >= 0 else 0
+        verdict(got == want, f"TRACE_DATA read {read_index} gives {got:#010x}, model {want:#010x}")
+
+    # SYMBOLS read after a clear. The header event follows the frame start by
+    # a fixed delay, which is taken from the write that met a symbol event
+    for read_index, clear_index, symbol_index in case["symbols_reads"]:
+        if symbol_index not in met_at:
+            verdict(False, f"SYMBOLS read {read_index}: no symbol event met to time the headers")
+            continue
+        met_time = met_at[symbol_index][1]
+        frame = max(f for f, t in events["start"].items() if t < met_time)
+        delay = met_time - events["start"][frame]
+        bad = case["bad_headers"]
+        headers = [t + delay for f, t in events["start"].items() if f not in bad]
+        since, latch = landing(clear_index), done[read_index][3] - 4 * US
+        near = [t for t in headers if min(abs(t - since), abs(t - latch)) < MARGIN / 5]
+        want = sum(1 for t in headers if since < t < latch)
+        got = done[read_index][2]
+        verdict(not near and got == want, f"SYMBOLS read {read_index} gives {got}, {want} headers between the "
+                f"clear and the read" + (", undecided" if near else ""))
+
+    # WORST_LATENCY after a clear that met a report
+    for read_index, clear_index in case["worst_reads"]:
+        if clear_index not in met_at:
+            verdict(False, f"WORST_LATENCY read {read_index}: its clear met no report")
+            continue
+        symbol, clear_time = met_at[clear_index][2], met_at[clear_index][1]
+        own = [k for k, t in enumerate(times) if reports[k][1] == symbol and 0 <= clear_time - t < MARGIN]
+        latch = done[read_index][3] - 4 * US
+        later = [k for k, t in enumerate(times) if clear_time + MARGIN <= t < latch]
+        counted = [k for k in own + later if not reports[k][3] & 4]
+        want = max((reports[k][2] for k in counted), default=0)
+        got = done[read_index][2]
+        verdict(len(own) == 1 and got == want,
+                f"WORST_LATENCY read {read_index} gives {got}, model {want} from the report of symbol {symbol}")
+
+    # counters at the end, each read twice around writes that must be ignored
+    end_reads = {}
+    for access, (kind, address, data, _) in zip(spi, done):
+        if access["when"] == "end" and kind == "read" and "value" not in access:
+            end_reads.setdefault(address, []).append(data)
+    for address, want in sorted(case["counter_end"].items()):
+        seen = end_reads.get(address, [])
+        verdict(len(seen) >= 2 and all(v == want for v in seen),
+                f"counter {address:04x} reads {seen} at the end, expected {want}")
+    if case["worst_end"]:
+        address, clear_index = case["worst_end"]
+        start = landing(clear_index)
+        want = max((r[2] for r, t in zip(reports, times) if t > start and not r[3] & 4), default=0)
+        seen = end_reads.get(address, [])
+        verdict(len(seen) >= 2 and all(v == want for v in seen),
+                f"WORST_LATENCY reads {seen} at the end, model {want}")
+
+    # TRACE_DATA at the end, after the trace wrapped
+    if case["trace_end"]:
+        verdict(len(reports) > 64, f"trace wrapped: {len(reports)} reports")
+        index = None
+        for access, (kind, address, data, _) in zip(spi, done):
+            if access["when"] != "end":
+                continue
+            if kind == "write" and address == 0x0200:
+                index = access["data"] & 0x3F
+            elif kind == "read" and address == 0x0204 and index is not None:
+                want = trace_entry(reports[-1 - index])
+                verdict(data == want, f"TRACE_DATA at index {index} at the end gives {data:#010x}, "
+                        f"model {want:#010x}")
+
+    # irq_n stays high until IRQ_ENABLE is written with bits set, and rises
+    # again once IRQ_STATUS is cleared
+    if case["irq_pin"]:
+        enable = next(k for k, a in enumerate(spi) if a["when"] == "end" and a["address"] == 0x0024
+                      and a["kind"] == "write" and a["data"] & 0xF)
+        clear = next(k for k, a in enumerate(spi) if k > enable and a["address"] == 0x0020
+                     and a["kind"] == "write")
+        lows = [t for t, level in events["irq"] if level == 0]
+        highs = [t for t, level in events["irq"] if level == 1]
+        first_low = min(lows, default=None)
+        verdict(first_low is not None and done[enable][3] - US < first_low < done[enable][3] + US,
+                f"irq_n first low at {first_low and first_low / US:.2f} us, IRQ_ENABLE written at "
+                f"{done[enable][3] / US:.2f} us")
+        rise = min((t for t in highs if first_low is not None and t > first_low), default=None)
+        verdict(rise is not None and done[clear][3] - US < rise < done[clear][3] + US,
+                f"irq_n high again at {rise and rise / US:.2f} us, IRQ_STATUS cleared at "
+                f"{done[clear][3] / US:.2f} us")
+
+
 def lost_version(words):
     fields = link_out.header_fields(words[0])
     header = link_out.packet_header(fields["stream"], fields["user"], fields["symbol"],
@@ -291,7 +606,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("case")
     parser.add_argument("run")
-    parser.add_argument("--plant", help="kind:symbol[:value], a fault the checks must catch")
+    parser.add_argument("--plant", help="kind:symbol[:value], txword:cycle or txreport:index, "
+                        "a fault the checks must catch")
     args = parser.parse_args()
 
     case = read_case(args.case)
@@ -319,6 +635,13 @@ def main():
         else:
             failed += 1
 
+    # assertions of the RTL, which a case may let run on to see the pins
+    with open(os.path.join(args.run, "sim.txt")) as f:
+        errors = [line.strip() for line in f if "%Error" in line]
+    for line in errors[:3]:
+        print("     " + line)
+    verdict(not errors, f"RTL errors in the simulation: {len(errors)}")
+
     # link structure
     verdict(bool(words), f"{len(words)} output words captured")
     verdict(totals.get("slips", 1) == 0, f"word alignment slips: {totals.get('slips')}")
@@ -328,7 +651,10 @@ def main():
     verdict(not decoded.errors, f"link decode errors: {len(decoded.errors)}")
     verdict(len(decoded.regrids) <= case["restarts"],
             f"output grid restarts: {len(decoded.regrids)}, at most {case['restarts']}")
-    if args.plant:
+    recorded_plant = None
+    if args.plant and args.plant.split(":")[0] in ("txword", "txreport"):
+        recorded_plant = (args.plant.split(":")[0], int(args.plant.split(":")[1]))
+    elif args.plant:
         plant(decoded, args.plant)
 
     # packets, in order within each stream
@@ -410,6 +736,31 @@ def main():
             verdict(back - release_frame <= bound,
                     f"exact and on time from frame {back}, {back - release_frame} frames after the "
                     f"first frame after the release, at most {bound}")
+
+    model_reports = None
+    if case["record_tx"]:
+        model_reports = replay_transmitter(args.run, case["require_held"], verdict, recorded_plant)
+    if case["incomplete"] is not None:
+        flagged = [r[1] for r in model_reports[0] if r[3] & 4] if model_reports else None
+        verdict(flagged == case["incomplete"],
+                f"symbols reported incomplete: {flagged}, expected {case['incomplete']}")
+    if case["meets"] or case["trace_reads"] or case["counter_end"] or case["trace_end"] or case["symbols_reads"]:
+        events["folder"] = args.run
+        check_registers(case, events, model_reports, verdict)
+
+    # ports in reset, for every case
+    bench = read_bench_log(args.run)
+    for domain, ports, stamp in bench["violations"][:10]:
+        print(f"     {domain} port {ports} took a transfer in reset at {int(stamp) / 1e6:.3f} us")
+    verdict(not bench["violations"], f"transfers taken by a port in reset: {len(bench['violations'])}")
+    if case["first_write"]:
+        verdict(len(bench["first_writes"]) >= case["first_write"],
+                f"register writes in the first cycle out of a control reset: {len(bench['first_writes'])}")
+    for domain in case["opened"]:
+        for name_domain, port, cycles, stamp in bench["opened"]:
+            if name_domain == domain and stamp > case["opened"][domain]:
+                print(f"     {domain} {PORT_NAMES[domain][port]}: first transfer {cycles} cycles after the "
+                      f"release, at {stamp / 1e6:.3f} us")
 
     # host accesses, in the order of the case
     verdict(len(events["spi"]) == len(case["spi"]),

@@ -40,10 +40,13 @@ static const uint8_t SPI_READ = 0x03;
 
 // a triggered access clocks in every bit but the last and holds sck low
 // until its event, so the write lands a fixed few ctrl_clk cycles after it
-enum TriggerKind { NO_TRIGGER, INPUT_WORD, OUTPUT_SEGMENT };
+// a bench trigger waits for the wrapper to signal the toggle of an event's
+// source flop, so that the write meets the event in one ctrl_clk cycle
+enum TriggerKind { NO_TRIGGER, INPUT_WORD, OUTPUT_SEGMENT, BENCH_EVENT };
 
 struct Trigger {
     TriggerKind kind = NO_TRIGGER;
+    int event = 0;
     long word = 0;
     int symbol = 0;
     int stream = 0;
@@ -70,6 +73,10 @@ struct Case {
     int expected_packets = 0;
     std::vector<SpiAccess> spi;
     std::deque<ClockStop> stops;
+    std::vector<std::string> plusargs;
+    bool record_tx = false;
+    double reset_at_us = -1.0;
+    double reset_length_us = 0.0;
 };
 
 static void fail(const std::string& message) {
@@ -99,6 +106,16 @@ static Case read_case(const std::string& folder) {
         if (key.empty() || key[0] == '#') continue;
         if (key == "packets") {
             fields >> c.expected_packets;
+        } else if (key == "plusarg") {
+            std::string value;
+            fields >> value;
+            if (value.empty() || value[0] != '+') fail("bad plusarg line: " + line);
+            c.plusargs.push_back(value);
+        } else if (key == "record_tx") {
+            c.record_tx = true;
+        } else if (key == "reset_pin") {
+            fields >> c.reset_at_us >> c.reset_length_us;
+            if (c.reset_at_us <= 0.0 || c.reset_length_us <= 0.0) fail("bad reset_pin line: " + line);
         } else if (key == "clock_stop") {
             ClockStop stop{};
             fields >> stop.position >> stop.length_us;
@@ -114,6 +131,11 @@ static Case read_case(const std::string& folder) {
                 if (sscanf(when.c_str(), "input:%ld:%ld", &frame, &word) != 2) fail("bad trigger " + when);
                 a.trigger.kind = INPUT_WORD;
                 a.trigger.word = frame * (BITS_PER_FRAME / 4) + word;
+            } else if (when.rfind("bench:", 0) == 0) {
+                a.trigger.kind = BENCH_EVENT;
+                if (sscanf(when.c_str(), "bench:%d", &a.trigger.event) != 1 || a.trigger.event < 1
+                    || a.trigger.event > 7)
+                    fail("bad trigger " + when);
             } else if (when.rfind("segment:", 0) == 0) {
                 Trigger& t = a.trigger;
                 if (sscanf(when.c_str(), "segment:%d:%d:%d", &t.symbol, &t.stream, &t.count) != 3
@@ -191,6 +213,7 @@ struct SpiMaster {
             if (!high && bit == total - 1 && current.trigger.kind != NO_TRIGGER && !holding) {
                 holding = true;
                 next = NEVER;
+                if (current.trigger.kind == BENCH_EVENT) top->bench_wait = current.trigger.event;
                 return;
             }
             if (!high) {
@@ -312,8 +335,16 @@ int main(int argc, char** argv) {
     Options options = parse(argc, argv);
     Case stimulus = read_case(options.case_dir);
 
+    // bench options of the case go to the model as plusargs
+    std::vector<std::string> arguments(argv, argv + argc);
+    arguments.insert(arguments.end(), stimulus.plusargs.begin(), stimulus.plusargs.end());
+    if (stimulus.record_tx) arguments.push_back("+tx_record=" + options.out_dir + "/tx_record.txt");
+    arguments.push_back("+bench_log=" + options.out_dir + "/bench.txt");
+    std::vector<const char*> pointers;
+    for (const std::string& a : arguments) pointers.push_back(a.c_str());
+
     auto context = std::make_unique<VerilatedContext>();
-    context->commandArgs(argc, argv);
+    context->commandArgs(int(pointers.size()), pointers.data());
     auto top = std::make_unique<Vtop>(context.get());
 
     FILE* link = fopen((options.out_dir + "/link.txt").c_str(), "w");
@@ -341,6 +372,7 @@ int main(int argc, char** argv) {
     top->spi_mosi = 0;
     top->rx_clk = 0;
     top->rx_data = 0xAAA;
+    top->bench_wait = 0;
     context->time(0);
     top->eval();
 
@@ -355,15 +387,17 @@ int main(int argc, char** argv) {
 
     uint64_t next_ref = 5000;
     uint64_t release = 1000000;
+    uint64_t pin_low = stimulus.reset_at_us > 0 ? uint64_t(stimulus.reset_at_us * 1e6) : NEVER;
     uint64_t stop = NEVER;
     uint64_t last_input_ps = 0;
     bool finishing = false;
     unsigned last_tx_clk = top->tx_clk;
+    unsigned last_irq_n = top->irq_n;
 
     while (!context->gotFinish()) {
         uint64_t t_model = top->eventsPending() ? top->nextTimeSlot() : NEVER;
         uint64_t t_next = std::min({t_model, next_ref, uint64_t(llround(rx.next_edge)), next_data,
-                                    release, spi.next, stop});
+                                    release, pin_low, spi.next, stop});
         if (t_next == NEVER) fail("nothing left to simulate");
         context->time(t_next);
         uint64_t now = t_next;
@@ -376,6 +410,12 @@ int main(int argc, char** argv) {
         if (now == release) {
             top->reset_n = 1;
             release = NEVER;
+        }
+        if (now == pin_low) {
+            top->reset_n = 0;
+            pin_low = NEVER;
+            release = now + uint64_t(stimulus.reset_length_us * 1e6);
+            fprintf(events, "reset_pin %llu %llu\n", (unsigned long long)now, (unsigned long long)release);
         }
         // data changes midway between clock edges
         if (now == uint64_t(llround(rx.next_edge))) {
@@ -414,12 +454,13 @@ int main(int argc, char** argv) {
 
         if (spi.holding && spi.next == NEVER) {
             const Trigger& t = spi.current.trigger;
-            bool fired = t.kind == INPUT_WORD
-                ? data_bit - lead_bits >= 4 * t.word
+            bool fired = t.kind == INPUT_WORD ? data_bit - lead_bits >= 4 * t.word
+                : t.kind == BENCH_EVENT ? false
                 : monitor.segment_count[t.symbol * 8 + t.stream] > t.count;
             if (fired || finishing) {
                 fprintf(events, "trigger %s %llu\n", fired ? "fired" : "missed", (unsigned long long)now);
                 spi.next = now + 1;
+                top->bench_wait = 0;
             }
         }
         if (now == spi.next) {
@@ -437,6 +478,19 @@ int main(int argc, char** argv) {
         }
 
         top->eval();
+
+        // the last SCK edge goes out at once, ahead of the next ctrl_clk edge
+        if (spi.holding && spi.next == NEVER && spi.current.trigger.kind == BENCH_EVENT
+            && top->bench_release) {
+            fprintf(events, "trigger fired %llu\n", (unsigned long long)now);
+            spi.next = now + 1;
+            top->bench_wait = 0;
+        }
+
+        if (top->irq_n != last_irq_n) {
+            last_irq_n = top->irq_n;
+            fprintf(events, "irq %d %llu\n", int(last_irq_n), (unsigned long long)now);
+        }
 
         if (top->tx_clk != last_tx_clk) {
             last_tx_clk = top->tx_clk;

@@ -12,7 +12,10 @@ module link_replay (
   input  logic        rx_clk,
   input  logic [11:0] rx_data,
   output logic        tx_clk,
-  output logic [11:0] tx_data
+  output logic [11:0] tx_data,
+
+  input  logic [2:0]  bench_wait,
+  output logic        bench_release
 );
   localparam int BIT_PS = 1667;
   localparam int MAX_WORDS = 1 << 20;
@@ -22,6 +25,7 @@ module link_replay (
   string path;
 
   assign irq_n = 1'b1;
+  assign bench_release = 1'b0;
 
   // register bus behind the project's own spi slave, with a plain register file
   logic ctrl_clk = 1'b0;
@@ -42,6 +46,16 @@ module link_replay (
   always_ff @(posedge ctrl_clk) begin
     if (bus_write) registers[bus_address[7:2]] <= bus_write_data;
     bus_read_data <= bus_address == 16'h0000 ? 32'h4450_5243 : registers[bus_address[7:2]];
+  end
+
+  // the stand-in has no port to watch, so its bench log stays empty
+  initial begin
+    automatic string log_name;
+    automatic int log_file;
+    if ($value$plusargs("bench_log=%s", log_name)) begin
+      log_file = $fopen(log_name, "w");
+      $fclose(log_file);
+    end
   end
 
   initial begin
@@ -71,5 +85,5 @@ module link_replay (
   end
 
   logic unused;
-  assign unused = ^{ref_clk, rx_clk, rx_data, bus_read};
+  assign unused = ^{ref_clk, rx_clk, rx_data, bus_read, bench_wait};
 endmodule

@@ -1,3 +1,5 @@
+import importlib
+
 import pytest
 
 import specref
@@ -212,3 +214,81 @@ def test_segment_waits_for_its_words(rng):
         consumed[stream // 2] += count
         assert arrivals[stream // 2][consumed[stream // 2] - 1] < position
     assert consumed == [len(entries) - 1 for entries in lanes]
+
+
+# symbol-end queue and latency pairing
+def lane_ahead(rng, ahead, symbols, start=400, spacing=300):
+    """One small user per stream and symbol. The lane given by ahead holds
+    every entry from reset and the other lanes get symbol k at start + k * spacing."""
+    lanes = [[] for _ in range(4)]
+    arrivals = [[] for _ in range(4)]
+    for k in range(symbols):
+        for lane in range(4):
+            for stream in (2 * lane, 2 * lane + 1):
+                lanes[lane] += entries_of(random_packet(rng, stream, 0, k, size=12, modulation=0))
+            lanes[lane].append(symbol_end(k))
+            time = 0 if lane == ahead else start + k * spacing
+            arrivals[lane] += [time] * (len(lanes[lane]) - len(arrivals[lane]))
+    return lanes, arrivals
+
+
+def first_segment_of_symbol(words, lane, symbol):
+    _, segments = parse_link(words)
+    return next(s[6] for s in segments if s[0] // 2 == lane and s[2] == symbol)
+
+
+def test_fifth_symbol_end_waits_for_a_completion(rng):
+    lanes, arrivals = lane_ahead(rng, 0, symbols=6)
+    result = transmit(lanes, arrivals, trace=True)
+    first_completion = result.completions[0][1]
+    held = [cycle for cycle, lane in result.held_ends if lane == 0]
+    assert held and max(held) > first_completion
+
+    # packets of symbol 5 lie behind the fifth symbol end on lane 0
+    assert first_segment_of_symbol(result.words, 0, 5) > first_completion
+
+
+def test_unlimited_queue_would_send_early(rng, monkeypatch):
+    # the check above must see a queue without a limit
+    lanes, arrivals = lane_ahead(rng, 0, symbols=6)
+    limited = transmit(lanes, arrivals, trace=True)
+    monkeypatch.setattr(importlib.import_module("model.link_out"), "END_QUEUE", 1000)
+    unlimited = transmit(lanes, arrivals, trace=True)
+    assert unlimited.held_ends == []
+    assert first_segment_of_symbol(unlimited.words, 0, 5) < limited.completions[0][1]
+    assert unlimited.words != limited.words
+
+
+def test_starts_give_latency_reports(rng):
+    lanes, arrivals = lane_ahead(rng, 2, symbols=3, start=100, spacing=2000)
+    starts = [(100 + 2000 * k - 50, k) for k in range(3)]
+    result = transmit(lanes, arrivals, trace=True, starts=starts)
+    done = dict(result.completions)
+    assert [r[1] for r in result.reports] == [0, 1, 2]
+    for (_, symbol, cycles, flags, _), (start, _) in zip(result.reports, starts):
+        assert flags == 0
+        assert cycles == done[symbol] + 1 - start
+
+
+def test_fifth_start_is_dropped(rng):
+    # five starts before any completion, so the last is dropped and its
+    # completion waits the full time before an incomplete report
+    lanes, arrivals = lane_ahead(rng, 1, symbols=5, start=3000, spacing=50)
+    starts = [(10 + 10 * k, k) for k in range(5)]
+    result = transmit(lanes, arrivals, cycles=20_480, trace=True, starts=starts)
+    assert [r[1] for r in result.reports] == [0, 1, 2, 3, 4]
+    assert all(r[3] == 0 for r in result.reports[:4])
+    last = result.reports[-1]
+    assert last[2] == 0xFFFF and last[3] & 4
+    assert last[0] - dict(result.completions)[4] > 16_383
+
+
+def test_report_waits_for_ready(rng):
+    lanes, arrivals = lane_ahead(rng, 3, symbols=6, start=400, spacing=300)
+    starts = [(380 + 300 * k, k) for k in range(6)]
+    free = transmit(lanes, arrivals, trace=True, starts=starts)
+    stalled = transmit(lanes, arrivals, trace=True, starts=starts,
+                       latency_ready=lambda cycle: cycle % 7 == 0)
+    assert [r[1:] for r in stalled.reports] == [r[1:] for r in free.reports]
+    assert all(r[0] % 7 == 0 for r in stalled.reports)
+    assert [r[0] for r in stalled.reports] != [r[0] for r in free.reports]
