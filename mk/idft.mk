@@ -12,6 +12,11 @@ IDFT_WORST_CYCLES ?= 4082
 # the pass datapath of one engine, radix units included
 IDFT_PASS_COMB ?= 5500
 IDFT_PASS_FF ?= 4500
+# registers that must survive synthesis, each reaching one block RAM at most:
+# the write port, read address and read select of every work bank, and the
+# group selects of each bank column
+IDFT_BANK_COPIES := g_bank\[[0-3]\]\.(we|waddr|wdata|fetch|wk_addr_copy)_TRELLIS_FF:448
+IDFT_PICK_COPIES := ^(wk_pick|read_group)_TRELLIS_FF:8
 
 .PHONY: idft-tables idft-model-test idft-lint idft-dev-sim idft-synth idft-pnr idft-budget
 lint: idft-lint
@@ -72,33 +77,31 @@ $(IDFT_OUT)/pass-$(IDFT_HASH).json: $(IDFT_INPUTS)
 	  tee -o $(IDFT_OUT)/pass-stat.txt stat"
 	mv $@.tmp $@
 
+# the engine netlist must also feed every multiplier pin from a register of
+# its own and take every product bit into registers
 idft-synth: $(IDFT_OUT)/idft-$(IDFT_HASH).json $(IDFT_OUT)/pass-$(IDFT_HASH).json
 	for unit in synth pass; do \
 	  echo "$$unit:"; \
 	  grep -E " (LUT4|CCU2C|TRELLIS_FF|DP16KD|MULT18X18D|TRELLIS_DPR16X4)$$" $(IDFT_OUT)/$$unit-stat.txt || exit 1; \
 	done
+	$(PYTHON) tb/idft_dev/check_netlist.py $(IDFT_OUT)/idft-$(IDFT_HASH).json --top idft_engine \
+	  --copies '$(IDFT_BANK_COPIES)' --copies '$(IDFT_PICK_COPIES)'
 
-# one nextpnr per seed and netlist, two at a time
+# one nextpnr per seed and netlist, three at a time. the engine must meet the
+# clock on two seeds and the pass on one, and no run may list a hold violation
 IDFT_PNR_JOBS := $(foreach seed,$(IDFT_SEEDS),idft:$(seed)) pass:1 pass:2
+IDFT_ENGINE_LOGS := $(shell echo $(foreach seed,$(IDFT_SEEDS),$(IDFT_OUT)/pnr/idft$(seed).log) | tr ' ' ,)
+IDFT_PASS_LOGS := $(IDFT_OUT)/pnr/pass1.log,$(IDFT_OUT)/pnr/pass2.log
 
-$(IDFT_OUT)/pnr-$(IDFT_HASH).done: $(IDFT_OUT)/idft-$(IDFT_HASH).json $(IDFT_OUT)/pass-$(IDFT_HASH).json
+$(IDFT_OUT)/pnr-$(IDFT_HASH).done: $(IDFT_OUT)/idft-$(IDFT_HASH).json $(IDFT_OUT)/pass-$(IDFT_HASH).json \
+  tb/idft_dev/check_pnr.py
 	mkdir -p $(IDFT_OUT)/pnr
 	rm -f $(IDFT_OUT)/pnr/*.log
-	echo $(IDFT_PNR_JOBS) | tr ' ' '\n' | xargs -P 2 -I{} sh -c \
+	echo $(IDFT_PNR_JOBS) | tr ' ' '\n' | xargs -P 3 -I{} sh -c \
 	  'unit=$${1%%:*}; seed=$${1##*:}; \
 	   nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --json $(IDFT_OUT)/$$unit-$(IDFT_HASH).json \
 	     --freq $(IDFT_FREQ) --seed $$seed --log $(IDFT_OUT)/pnr/$$unit$$seed.log > /dev/null 2>&1; true' sh {}
-	for job in $(IDFT_PNR_JOBS); do \
-	  log=$(IDFT_OUT)/pnr/$$(echo $$job | tr -d :).log; \
-	  fmax=$$(grep "Max frequency for clock" $$log 2>/dev/null | tail -1); \
-	  comb=$$(grep "TRELLIS_COMB:" $$log 2>/dev/null | tail -1 | awk '{print $$3}' | tr -d /); \
-	  ff=$$(grep "TRELLIS_FF:" $$log 2>/dev/null | tail -1 | awk '{print $$3}' | tr -d /); \
-	  test -n "$$fmax" -a -n "$$comb" -a -n "$$ff" || { echo "$$job: no report"; exit 1; }; \
-	  echo "$$job: TRELLIS_COMB $$comb TRELLIS_FF $$ff, $${fmax#*: }"; \
-	done
-	for unit in idft pass; do \
-	  grep -h "Max frequency for clock" $(IDFT_OUT)/pnr/$$unit*.log | grep -q PASS || { echo "$$unit: no seed meets $(IDFT_FREQ) MHz"; exit 1; }; \
-	done
+	$(PYTHON) tb/idft_dev/check_pnr.py --unit 'idft:2:$(IDFT_ENGINE_LOGS)' --unit 'pass:1:$(IDFT_PASS_LOGS)'
 	touch $@
 
 idft-pnr: $(IDFT_OUT)/pnr-$(IDFT_HASH).done

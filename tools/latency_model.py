@@ -55,7 +55,7 @@ SIZES = tuple(m for m in range(12, SUBCARRIERS + 1, 12) if smooth(m))
 
 
 # row read to row write of each pass, by radix, and 0 for the first pass
-PASS_LATENCY = {0: 6, 2: 13, 3: 15, 4: 17, 5: 19}
+PASS_LATENCY = {0: 7, 2: 14, 3: 16, 4: 18, 5: 20}
 PASS_SETUP = 6
 
 

@@ -569,9 +569,12 @@ module idft_engine
 
   // the table gives this pass at S_SETUP, whether the pass after next exists
   // at S_START, and the next pass while this one runs. a pass that does not
-  // exist reads as zero stride
+  // exist reads as zero stride. the lookup takes two register stages, four
+  // quarter tables and a select, so the pass number is chosen a state earlier
   logic [2:0] table_pass;
   logic       last_next;
+  idft_pass_t table_part [4];
+  logic [1:0] table_high;
 
   // radix 4 and 2 use W256, radix 3 W243 and radix 5 W25
   function automatic logic [1:0] table_of(input logic [1:0] radix);
@@ -580,11 +583,13 @@ module idft_engine
 
   always_ff @(posedge clk) begin
     case (state)
-      S_TABLE: table_pass <= req_pass + 3'd2;
-      S_SETUP, S_START, S_RUN: table_pass <= req_pass + 3'd1;
-      default: table_pass <= req_pass;
+      S_IDLE: table_pass <= go_admit ? 3'd0 : u_pass[go_ctx];
+      S_ADDRESS: table_pass <= req_pass + 3'd2;
+      default: table_pass <= req_pass + 3'd1;
     endcase
-    table_q <= idft_pass_cfg(req_index, table_pass);
+    for (int k = 0; k < 4; k++) table_part[k] <= idft_pass_cfg({2'(k), req_index[3:0]}, table_pass);
+    table_high <= req_index[5:4];
+    table_q <= table_part[table_high];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -685,8 +690,8 @@ module idft_engine
 
   // datapath
 
-  logic             wk_group, wk_group_1;
-  logic [8:0]       wk_raddr;
+  logic             wk_group;
+  logic [8:0]       wk_raddr, wk_raddr_next;
   logic [3:0][35:0] wk_rdata;
   logic             wr_en, wr_group;
   logic [8:0]       wr_addr;
@@ -705,6 +710,7 @@ module idft_engine
     .ib_data(ib_rdata),
     .wk_group,
     .wk_addr(wk_raddr),
+    .wk_addr_next(wk_raddr_next),
     .wk_data(wk_rdata),
     .wr_en,
     .wr_group,
@@ -721,24 +727,56 @@ module idft_engine
   logic [8:0] r_beat;
   logic [1:0][3:0][35:0] g_rdata;
 
-  always_ff @(posedge clk) wk_group_1 <= wk_group;
+  logic       fetch_next, group_next;
+  logic [3:0] wk_pick, read_group;
 
-  // a pass never reads a word in the cycle it writes it, and the read-out only
-  // reads a group whose writes have ended, so no read-first bypass is built
+  // every bank has its own registers for its write port, its read address and
+  // its read select, marked keep so that synthesis does not merge them back.
+  // a write lands a cycle after the pass presents it, which the pass latencies
+  // include. a pass never reads a word in the cycle it is written, and the
+  // read-out only reads a group whose writes have ended, so no read-first
+  // bypass is built
   for (genvar g = 0; g < 2; g++) begin : g_group
     for (genvar b = 0; b < 4; b++) begin : g_bank
       (* no_rw_check *) logic [35:0] mem [512];
-      logic [8:0] raddr;
-      assign raddr = (r_fetch && r_group == 1'(g)) ? rm_raddr[b] : wk_raddr;
+      logic        we, fetch;
+      logic [8:0]  waddr, wk_addr_copy, raddr;
+      logic [35:0] wdata;
+
+      (* keep *) always_ff @(posedge clk) begin
+        we <= wr_en && wr_group == 1'(g);
+        waddr <= wr_addr;
+        wdata <= wr_data[b];
+        fetch <= fetch_next && group_next == 1'(g);
+        wk_addr_copy <= wk_raddr_next;
+      end
+
+      assign raddr = fetch ? rm_raddr[b] : wk_addr_copy;
+
       always_ff @(posedge clk) begin
-        if (wr_en && wr_group == 1'(g)) mem[wr_addr] <= wr_data[b];
+        if (we) mem[waddr] <= wdata;
         g_rdata[g][b] <= mem[raddr];
       end
+
+`ifndef SYNTHESIS
+      always_ff @(posedge clk) begin
+        if (we && !fetch && pass_busy && wk_group == 1'(g) && waddr == wk_raddr)
+          $error("idft_engine: pass read meets a write of the same word");
+        if (we && fetch)
+          $error("idft_engine: read-out meets a write to its group");
+      end
+`endif
     end
   end
 
+  // one copy of each group select per bank column
+  for (genvar b = 0; b < 4; b++) begin : g_pick
+    (* keep *) always_ff @(posedge clk) wk_pick[b] <= wk_group;
+    (* keep *) always_ff @(posedge clk) read_group[b] <= group_next;
+  end
+
   always_comb begin
-    for (int b = 0; b < 4; b++) wk_rdata[b] = g_rdata[wk_group_1][b];
+    for (int b = 0; b < 4; b++) wk_rdata[b] = g_rdata[wk_pick[b]][b];
   end
 
   // read-out addresses. output sample n sits at factor indices n v_f mod N_f.
@@ -748,20 +786,23 @@ module idft_engine
   // a bank address is their sum with the factor-two word index in the low bits
 
   typedef struct packed {
-    logic [7:0] v1;
-    logic [2:0] up;
+    logic [7:0] v1, k1_mask;
     logic [8:0] step3, mod3, step5;
   } readout_t;
 
-  function automatic readout_t readout_cfg(input logic [5:0] index);
+  /* verilator lint_off UNUSEDSIGNAL */
+  function automatic readout_t readout_cfg(input idft_size_t size);
     readout_t r;
-    r.v1 = idft_size_cfg(index).v1;
-    r.up = 3'(idft_size_cfg(index).a - 4'd2);
-    r.step3 = 9'(idft_size_cfg(index).v2) << r.up;
-    r.mod3 = 9'(idft_size_cfg(index).n2) << r.up;
-    r.step5 = idft_size_cfg(index).v3n2 << r.up;
+    logic [2:0] up;
+    up = 3'(size.a - 4'd2);
+    r.v1 = size.v1;
+    r.k1_mask = 8'((9'd4 << up) - 9'd1);
+    r.step3 = 9'(size.v2) << up;
+    r.mod3 = 9'(size.n2) << up;
+    r.step5 = size.v3n2 << up;
     return r;
   endfunction
+  /* verilator lint_on UNUSEDSIGNAL */
 
   function automatic logic [8:0] add_mod(input logic [8:0] x, input logic [8:0] y, input logic [8:0] m);
     logic [9:0] sum, over;
@@ -773,7 +814,9 @@ module idft_engine
   readout_t   pre_cfg;
   logic       pre_pending [2];
   logic       pre_running, pre_group, pre_armed;
-  logic [5:0] pre_index;
+  /* verilator lint_off UNUSEDSIGNAL */
+  idft_size_t pre_size;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0] pre_quarter, pre_word;
   logic [1:0] pre_lane;
   logic [7:0] pre_k1;
@@ -810,11 +853,11 @@ module idft_engine
   end
 
   always_ff @(posedge clk) begin
-    // the size is registered first, so the table for a user starts two cycles
-    // after it is pending
+    // the size table and the shifts take a cycle each, so the table for a user
+    // starts two cycles after it is pending
     if (!pre_running) begin
-      pre_index <= u_index[pre_group];
-      pre_cfg <= readout_cfg(pre_index);
+      pre_size <= idft_size_cfg(u_index[pre_group]);
+      pre_cfg <= readout_cfg(pre_size);
       pre_quarter <= u_quarter[pre_group];
       pre_word <= '0;
       pre_lane <= '0;
@@ -825,7 +868,7 @@ module idft_engine
       swap[pre_group] <= pre_cfg.v1[1];
       pre_lane <= pre_lane + 2'd1;
       if (pre_lane == 2'd3) pre_word <= pre_next;
-      pre_k1 <= (pre_k1 + pre_cfg.v1) & 8'((9'd4 << pre_cfg.up) - 9'd1);
+      pre_k1 <= (pre_k1 + pre_cfg.v1) & pre_cfg.k1_mask;
       pre_k3 <= add_mod(pre_k3, pre_cfg.step3, pre_cfg.mod3);
       pre_k5 <= add_mod(pre_k5, pre_cfg.step5, pre_quarter);
     end
@@ -850,6 +893,11 @@ module idft_engine
   logic [1:0] r_prep;
 
   assign readout_done = r_state == R_RUN && r_beat == r_quarter;
+  assign fetch_next = (r_state == R_PREP && r_prep == 2'd3) || (r_state == R_RUN && !readout_done);
+  assign group_next = r_state == R_PREP ? next_read : r_group;
+
+  // kept apart from the per-bank copies, which have the same input
+  (* keep *) always_ff @(posedge clk) r_group <= group_next;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -872,7 +920,6 @@ module idft_engine
       R_PREP: begin
         r_prep <= r_prep + 2'd1;
         r_beat <= 9'(r_prep == 2'd3);
-        r_group <= next_read;
       end
       default: r_beat <= r_beat + 9'd1;
     endcase
@@ -891,12 +938,12 @@ module idft_engine
   logic [35:0] odd_q [2][2][2];
 
   always_ff @(posedge clk) begin
-    even_q[0] <= g_rdata[r_group][0];
-    even_q[1] <= g_rdata[r_group][2];
+    even_q[0] <= g_rdata[read_group[0]][0];
+    even_q[1] <= g_rdata[read_group[2]][2];
     for (int lane = 0; lane < 2; lane++)
       for (int g = 0; g < 2; g++) begin
-        odd_q[lane][g][0] <= (r_group == 1'(g) && !r_swap) ? g_rdata[g][2 * lane + 1] : '0;
-        odd_q[lane][g][1] <= (r_group == 1'(g) && r_swap) ? g_rdata[g][3 - 2 * lane] : '0;
+        odd_q[lane][g][0] <= (read_group[2 * lane + 1] == 1'(g) && !r_swap) ? g_rdata[g][2 * lane + 1] : '0;
+        odd_q[lane][g][1] <= (read_group[3 - 2 * lane] == 1'(g) && r_swap) ? g_rdata[g][3 - 2 * lane] : '0;
       end
   end
 
@@ -909,7 +956,7 @@ module idft_engine
       result_first <= 1'b0;
       result_last <= 1'b0;
     end else begin
-      r_fetch <= (r_state == R_PREP && r_prep == 2'd3) || (r_state == R_RUN && !readout_done);
+      r_fetch <= fetch_next;
       r_reading <= r_state == R_RUN;
       r_valid_1 <= r_reading;
       result_valid <= r_valid_1;
@@ -942,10 +989,6 @@ module idft_engine
   always_ff @(posedge clk) begin
     if (pass_busy && req_first && ib_we && ib_waddr == ib_raddr)
       $error("idft_engine: first-pass read meets an input buffer write");
-    if (pass_busy && wr_en && wr_group == wk_group && wr_addr == wk_raddr)
-      $error("idft_engine: pass read meets a write of the same word");
-    if (r_fetch && wr_en && wr_group == r_group)
-      $error("idft_engine: read-out meets a write to its group");
     if (r_fetch && pre_running && pre_group == r_group)
       $error("idft_engine: read-out meets a table write of its group");
     if (r_state == R_PREP && r_prep == 2'd3 && !table_ready[r_group])

@@ -16,6 +16,7 @@ module idft_pass
   input  logic [3:0][31:0] ib_data,
   output logic             wk_group,
   output logic [8:0]       wk_addr,
+  output logic [8:0]       wk_addr_next,
   input  logic [3:0][35:0] wk_data,
 
   output logic             wr_en,
@@ -25,7 +26,6 @@ module idft_pass
 );
 
   typedef struct packed {
-    logic       valid;
     logic       first;
     logic       group;
     logic [1:0] radix;
@@ -37,8 +37,6 @@ module idft_pass
   } row_t;
 
   typedef struct packed {
-    logic       valid;
-    logic       work;
     logic       final_step;
     logic [1:0] radix;
     logic       shift;
@@ -92,19 +90,28 @@ module idft_pass
   endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running <= 1'b0;
-      rows_left <= '0;
-    end else if (start) begin
-      running <= 1'b1;
-      rows_left <= quarter;
-    end else if (running) begin
-      rows_left <= rows_left - 9'd1;
-      if (rows_left == 9'd1) running <= 1'b0;
-    end
+    if (!rst_n) running <= 1'b0;
+    else if (start) running <= 1'b1;
+    else if (running && rows_left == 9'd1) running <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
+    if (start) rows_left <= quarter;
+    else if (running) rows_left <= rows_left - 9'd1;
+  end
+
+  // the next read address is also a port, so that every bank can hold its own copy
+  logic [8:0] addr_next;
+
+  always_comb begin
+    addr_next = addr;
+    if (start) addr_next = '0;
+    else if (running && at_rmax) addr_next = lo_wrap ? hi + stride_r : hi + lo + 9'd1;
+    else if (running) addr_next = addr + 9'(stride);
+  end
+
+  always_ff @(posedge clk) begin
+    addr <= addr_next;
     if (start) begin
       is_first <= first;
       is_group <= group;
@@ -118,7 +125,6 @@ module idft_pass
       dstep <= cfg.dstep;
       ib_ptr <= in_base;
       row <= '0;
-      addr <= '0;
       hi <= '0;
       lo <= '0;
       lo_other <= '0;
@@ -141,10 +147,8 @@ module idft_pass
           lo_other <= '0;
           dlane <= lbase;
           hi <= hi + stride_r;
-          addr <= hi + stride_r;
         end else begin
           lo <= lo + 9'd1;
-          addr <= hi + lo + 9'd1;
           if (other_wrap) begin
             lo_other <= '0;
             for (int t = 0; t < 4; t++) dlane[t] <= dlane[t] + 8'(dstep);
@@ -154,7 +158,6 @@ module idft_pass
         end
       end else begin
         row <= row + 3'd1;
-        addr <= addr + 9'(stride);
       end
     end
   end
@@ -162,6 +165,7 @@ module idft_pass
   assign busy = running;
   assign ib_addr = ib_ptr;
   assign wk_addr = addr;
+  assign wk_addr_next = addr_next;
   assign wk_group = is_group;
 
   // twiddle exponents of the four lanes, row times the lane's base
@@ -181,28 +185,27 @@ module idft_pass
   logic signed [21:0] sr4 [4], si4 [4];
   logic [3:0][35:0] tw5;
 
+  // only the valid flags are reset
+  logic [5:1] tok_valid;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tok1 <= '0;
-      tok2 <= '0;
-      tok3 <= '0;
-      tok4 <= '0;
-      tok5 <= '0;
-    end else begin
-      tok1.valid <= running;
-      tok1.first <= is_first;
-      tok1.group <= is_group;
-      tok1.radix <= radix;
-      tok1.shift <= shift;
-      tok1.last_row <= at_rmax;
-      tok1.row <= row;
-      tok1.addr <= addr;
-      tok1.stride <= stride;
-      tok2 <= tok1;
-      tok3 <= tok2;
-      tok4 <= tok3;
-      tok5 <= tok4;
-    end
+    if (!rst_n) tok_valid <= '0;
+    else tok_valid <= {tok_valid[4:1], running};
+  end
+
+  always_ff @(posedge clk) begin
+    tok1.first <= is_first;
+    tok1.group <= is_group;
+    tok1.radix <= radix;
+    tok1.shift <= shift;
+    tok1.last_row <= at_rmax;
+    tok1.row <= row;
+    tok1.addr <= addr;
+    tok1.stride <= stride;
+    tok2 <= tok1;
+    tok3 <= tok2;
+    tok4 <= tok3;
+    tok5 <= tok4;
   end
 
   // the first pass writes a cycle after the last token stage
@@ -211,7 +214,7 @@ module idft_pass
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) first6 <= 1'b0;
-    else first6 <= tok5.valid && tok5.first;
+    else first6 <= tok_valid[5] && tok5.first;
   end
 
   always_ff @(posedge clk) begin
@@ -335,7 +338,7 @@ module idft_pass
   logic [7:0] c_stride;
   logic [2:0] c_rmax;
 
-  assign in_load = tok5.valid && !tok5.first && tok5.last_row;
+  assign in_load = tok_valid[5] && !tok5.first && tok5.last_row;
 
   for (genvar m = 0; m < 4; m++) begin : g_in
     logic [35:0] ram [8];
@@ -345,7 +348,7 @@ module idft_pass
     assign lane = 2'(m) ^ tok5.row[1:0];
 
     always_ff @(posedge clk) begin
-      if (tok5.valid && !tok5.first && !tok5.last_row) ram[{in_half, lane}] <= tw5[lane];
+      if (tok_valid[5] && !tok5.first && !tok5.last_row) ram[{in_half, lane}] <= tw5[lane];
     end
 
     assign raddr = {c_half, read_lane[m]};
@@ -358,7 +361,7 @@ module idft_pass
   end
 
   always_ff @(posedge clk) begin
-    if (tok5.valid && !tok5.first && tok5.row == 3'd0) gbase_row0 <= tok5.addr;
+    if (tok_valid[5] && !tok5.first && tok5.row == 3'd0) gbase_row0 <= tok5.addr;
     if (in_load) begin
       tail <= tw5;
       c_half <= in_half;
@@ -377,18 +380,18 @@ module idft_pass
   assign next_step = c_step + 3'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      c_active <= 1'b0;
-      c_step <= '0;
-      {sel_lane, lane_b, read_lane} <= '0;
-    end else if (in_load) begin
-      c_active <= 1'b1;
+    if (!rst_n) c_active <= 1'b0;
+    else if (in_load) c_active <= 1'b1;
+    else if (c_active && c_step == c_rmax) c_active <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_load) begin
       c_step <= '0;
       {sel_lane, lane_b, read_lane} <= read_select(tok5.radix, 3'd0);
     end else if (c_active) begin
       c_step <= next_step;
       {sel_lane, lane_b, read_lane} <= read_select(c_radix, next_step);
-      if (c_step == c_rmax) c_active <= 1'b0;
     end
   end
 
@@ -430,19 +433,20 @@ module idft_pass
   // the first pass runs its radix-4 butterfly across the four lanes of a word
   logic direct_en;
 
-  assign direct_en = tok2.valid && tok2.first;
+  assign direct_en = tok_valid[2] && tok2.first;
 
   idft_radix4 u_radix4 (.clk, .en(en4), .pair, .shift(c_shift), .x(in4), .direct_en, .direct(ib2),
                         .y(r4));
 
   // radix-3 c3 products on the radix-5 k1 multipliers
-  logic             c3_en;
+  logic             c3_en, c3_load;
   logic [1:0][10:0] c3_high;
   logic [1:0][23:0] c3_product;
 
-  idft_radix3 u_radix3 (.clk, .en(en3), .shift(c_shift), .x(in3), .y(r3), .c3_en, .c3_high, .c3_product);
+  idft_radix3 u_radix3 (.clk, .en(en3), .shift(c_shift), .x(in3), .y(r3), .c3_en, .c3_load, .c3_high,
+                        .c3_product);
   idft_radix5 u_radix5 (.clk, .en(en5), .shift(c_shift), .three(c_radix == 2'd2), .x(in5), .y(r5),
-                        .c3_en, .c3_high, .c3_product);
+                        .c3_en, .c3_load, .c3_high, .c3_product);
 
   // step information follows the four butterfly stages
   step_t st0, st1, st2, st3;
@@ -450,9 +454,9 @@ module idft_pass
   step_t st4;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  logic [4:1] st_valid, st_work;
+
   always_comb begin
-    st0.valid = c_active;
-    st0.work = c_active && (c_radix != 2'd3 || c_step != 3'd0);
     st0.final_step = c_step == c_rmax;
     st0.radix = c_radix;
     st0.shift = c_shift;
@@ -464,16 +468,19 @@ module idft_pass
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      st1 <= '0;
-      st2 <= '0;
-      st3 <= '0;
-      st4 <= '0;
+      st_valid <= '0;
+      st_work <= '0;
     end else begin
-      st1 <= st0;
-      st2 <= st1;
-      st3 <= st2;
-      st4 <= st3;
+      st_valid <= {st_valid[3:1], c_active};
+      st_work <= {st_work[3:1], c_active && (c_radix != 2'd3 || c_step != 3'd0)};
     end
+  end
+
+  always_ff @(posedge clk) begin
+    st1 <= st0;
+    st2 <= st1;
+    st3 <= st2;
+    st4 <= st3;
   end
 
   // idle units output zero, so their rounded results are merged by OR. the
@@ -496,8 +503,8 @@ module idft_pass
   logic [4:0][35:0] out_data;
   logic [35:0] final_spare;
 
-  assign out_write = st4.work;
-  assign out_final = st4.valid && st4.final_step;
+  assign out_write = st_work[4];
+  assign out_final = st_valid[4] && st4.final_step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) out_half <= 1'b0;
@@ -572,20 +579,18 @@ module idft_pass
   logic [7:0] w_stride;
 
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      w_active <= 1'b0;
-      w_row <= '0;
-    end else if (st4.valid && st4.final_step) begin
-      w_active <= 1'b1;
-      w_row <= '0;
-    end else if (w_active) begin
-      w_row <= w_row + 3'd1;
-      if (w_row == w_rmax) w_active <= 1'b0;
-    end
+    if (!rst_n) w_active <= 1'b0;
+    else if (st_valid[4] && st4.final_step) w_active <= 1'b1;
+    else if (w_active && w_row == w_rmax) w_active <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (st4.valid && st4.final_step) begin
+    if (st_valid[4] && st4.final_step) w_row <= '0;
+    else if (w_active) w_row <= w_row + 3'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (st_valid[4] && st4.final_step) begin
       w_rmax <= 3'(radix_of(st4.radix) - 1);
       w_half <= out_half;
       w_group <= st4.group;
@@ -600,7 +605,7 @@ module idft_pass
   // the write data comes straight from the RAMs through one AND-OR
   always_ff @(posedge clk) begin
     logic [2:0] q;
-    q = st4.valid && st4.final_step ? 3'd0 : w_row + 3'd1;
+    q = st_valid[4] && st4.final_step ? 3'd0 : w_row + 3'd1;
     for (int m = 0; m < 5; m++) begin
       case (q)
         3'd0: w_lane[m] <= lane_of(m, 0);
@@ -610,7 +615,7 @@ module idft_pass
         default: w_lane[m] <= lane_of(m, 4);
       endcase
     end
-    w_spare <= st4.valid && st4.final_step && st4.dual && st4.radix == 2'd2;
+    w_spare <= st_valid[4] && st4.final_step && st4.dual && st4.radix == 2'd2;
     for (int t = 0; t < 4; t++)
       for (int m = 0; m < 5; m++) w_pick[t][m] <= (int'(q) + 2 * t) % 5 == m;
   end
@@ -637,11 +642,11 @@ module idft_pass
   always_ff @(posedge clk) begin
     if (first6 && w_active)
       $error("idft_pass: first-pass write meets a group write");
-    if (first6 && st4.valid)
+    if (first6 && st_valid[4])
       $error("idft_pass: first-pass butterfly meets a group butterfly");
-    if (tok5.valid && !tok5.first && tok5.last_row && c_active && c_step != c_rmax)
+    if (tok_valid[5] && !tok5.first && tok5.last_row && c_active && c_step != c_rmax)
       $error("idft_pass: group loaded while the butterflies are busy");
-    if (st4.valid && st4.final_step && w_active && w_row != w_rmax)
+    if (st_valid[4] && st4.final_step && w_active && w_row != w_rmax)
       $error("idft_pass: write bank reloaded before it was written out");
   end
 `endif

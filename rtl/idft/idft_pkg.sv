@@ -2,8 +2,9 @@ package idft_pkg;
 
 `include "idft_tables.svh"
 
-  // cycles from a row read to the write of the same row
-  localparam int LATENCY_FIRST = 6;
+  // cycles from a row read to the write of the same row, the bank write
+  // register included
+  localparam int LATENCY_FIRST = 7;
 
   // input buffer words, four samples each
   localparam int POOL_WORDS = 1536;
@@ -30,7 +31,7 @@ package idft_pkg;
 
   function automatic logic [4:0] pass_latency(input logic first, input logic [1:0] code);
     if (first) return 5'(LATENCY_FIRST);
-    return 5'(2 * radix_of(code) + 9);
+    return 5'(2 * radix_of(code) + 10);
   endfunction
 
 endpackage

@@ -7,18 +7,23 @@ module idft_radix3
   input  logic [2:0][35:0] x,
   output logic [2:0][35:0] y,
   output logic             c3_en,
+  output logic             c3_load,
   output logic [1:0][10:0] c3_high,
   input  logic [1:0][23:0] c3_product
 );
 
-  logic signed [20:0] x0r, x0i, sr, si, dr, di;
+  logic signed [20:0] x0r, x0i, sr, si;
+  logic [9:0] dr, di;
   // every value past the first level fits 24 bits for 18-bit inputs
   logic signed [23:0] y0r_2, y0i_2, ar_2, ai_2, blr, bli, bhr, bhi;
   logic signed [23:0] y0r_3, y0i_3, ar_3, ai_3, br_3, bi_3;
   logic en_1, en_2, en_3, low, shift_2, shift_3;
 
+  // kept apart from the multiplier scale register of the radix-5 unit, which
+  // has the same input
+  (* keep *) always_ff @(posedge clk) en_1 <= en;
+
   always_ff @(posedge clk) begin
-    en_1 <= en;
     low <= !shift;
     en_2 <= en_1;
     en_3 <= en_2;
@@ -26,19 +31,26 @@ module idft_radix3
     shift_3 <= shift_2;
   end
 
+  logic signed [20:0] dr_0, di_0;
+
+  assign dr_0 = 21'($signed(x[1][35:18])) - 21'($signed(x[2][35:18]));
+  assign di_0 = 21'($signed(x[1][17:0])) - 21'($signed(x[2][17:0]));
+
   always_ff @(posedge clk) begin
     x0r <= 21'($signed(x[0][35:18])) + 21'(shift);
     x0i <= 21'($signed(x[0][17:0])) + 21'(shift);
     sr <= 21'($signed(x[1][35:18])) + 21'($signed(x[2][35:18]));
     si <= 21'($signed(x[1][17:0])) + 21'($signed(x[2][17:0]));
-    dr <= 21'($signed(x[1][35:18])) - 21'($signed(x[2][35:18]));
-    di <= 21'($signed(x[1][17:0])) - 21'($signed(x[2][17:0]));
+    dr <= dr_0[9:0];
+    di <= di_0[9:0];
   end
 
   // the c3 product is split at bit 10. the upper part goes through a k1
   // multiplier of the radix-5 unit, which is free whenever this unit runs, and
   // the lower part is the same shift-and-add on ten bits. the last two terms
-  // of the lower part come from a table, to keep it to two adder levels
+  // of the lower part come from a table, to keep it to two adder levels. the
+  // upper part leaves before the register, because the radix-5 unit registers
+  // it next to its multiplier
   localparam logic [4:0] C3_TAIL [16] = '{0, 1, 2, 3, 5, 6, 7, 8, 10, 11, 12, 13, 15, 16, 17, 18};
 
   function automatic logic [14:0] c3_low(input logic [9:0] l);
@@ -46,15 +58,16 @@ module idft_radix3
   endfunction
 
   assign c3_en = en_1;
-  assign c3_high = {11'(di >>> 10), 11'(dr >>> 10)};
+  assign c3_load = en;
+  assign c3_high = {11'(di_0 >>> 10), 11'(dr_0 >>> 10)};
 
   always_ff @(posedge clk) begin
     y0r_2 <= 24'(((28'(x0r) + 28'(sr)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
     y0i_2 <= 24'(((28'(x0i) + 28'(si)) <<< IDFT_GUARD) | 28'({low, 3'b000}));
     ar_2 <= 24'(((28'(x0r) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(sr) <<< (IDFT_GUARD - 1)));
     ai_2 <= 24'(((28'(x0i) <<< IDFT_GUARD) | 28'({low, 3'b000})) - (28'(si) <<< (IDFT_GUARD - 1)));
-    blr <= 24'(c3_low(dr[9:0]));
-    bli <= 24'(c3_low(di[9:0]));
+    blr <= 24'(c3_low(dr));
+    bli <= 24'(c3_low(di));
     bhr <= $signed(c3_product[0]);
     bhi <= $signed(c3_product[1]);
   end

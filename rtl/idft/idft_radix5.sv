@@ -8,12 +8,13 @@ module idft_radix5
   input  logic [4:0][35:0] x,
   output logic [4:0][35:0] y,
   input  logic             c3_en,
+  input  logic             c3_load,
   input  logic [1:0][10:0] c3_high,
   output logic [1:0][23:0] c3_product
 );
 
   logic signed [20:0] xr [5], xi [5];
-  logic signed [20:0] x0r, x0i, t1r, t1i, t2r, t2i, s24r, s24i, s2r, s2i, s4r, s4i;
+  logic signed [20:0] x0r, x0i, t1r, t1i, s24r, s24i, s2r, s2i, s4r, s4i;
   // widths past the first level are the largest that 18-bit inputs reach
   logic signed [24:0] y0r_2, y0i_2;
   logic signed [23:0] cr, ci;
@@ -25,7 +26,6 @@ module idft_radix5
   always_ff @(posedge clk) begin
     en_1 <= en;
     low <= !shift;
-    three_1 <= three;
     en_2 <= en_1;
     en_3 <= en_2;
     shift_2 <= !low;
@@ -66,8 +66,6 @@ module idft_radix5
     s4i <= m32i;
     t1r <= p14r + p23r;
     t1i <= p14i + p23i;
-    t2r <= three ? '0 : t2cr;
-    t2i <= three ? '0 : t2ci;
     s24r <= s24cr;
     s24i <= s24ci;
   end
@@ -101,21 +99,29 @@ module idft_radix5
   // so y1 and y4 of this unit are y1 and y2 of the radix-3 butterfly
   logic signed [17:0] m3_scale;
 
-  assign m3_scale = three_1 ? IDFT_C3_SCALE : IDFT_SA_SCALE;
+  // m3_scale and three_1 have the same input and are kept apart, because
+  // three_1 drives fabric logic and the multiplier wants its own register
+  (* keep *) always_ff @(posedge clk) three_1 <= three;
+  (* keep *) always_ff @(posedge clk) m3_scale <= three ? IDFT_C3_SCALE : IDFT_SA_SCALE;
 
   // the k1 multipliers also serve the radix-3 unit, whose c3 product splits at
   // the same place. k1 t2 is zero whenever they do, so the radix-5 copy of the
-  // product is cleared then
+  // product is cleared then. the operand select sits in front of the operand
+  // registers, so every multiplier input comes straight from a flip-flop
   localparam logic signed [27:0] K1_SCALE = cm_k1_high(21'sd1024);
 
   logic signed [10:0] kin_r, kin_i;
   logic signed [15:0] k_scale;
   logic signed [23:0] kp_r, kp_i;
 
+  always_ff @(posedge clk) begin
+    kin_r <= c3_load ? $signed(c3_high[0]) : three ? '0 : 11'(t2cr >>> IDFT_K1_SPLIT);
+    kin_i <= c3_load ? $signed(c3_high[1]) : three ? '0 : 11'(t2ci >>> IDFT_K1_SPLIT);
+  end
+
+  (* keep *) always_ff @(posedge clk) k_scale <= c3_load ? 16'(IDFT_C3_SCALE) : 16'(K1_SCALE);
+
   always_comb begin
-    kin_r = c3_en ? $signed(c3_high[0]) : 11'(t2r >>> IDFT_K1_SPLIT);
-    kin_i = c3_en ? $signed(c3_high[1]) : 11'(t2i >>> IDFT_K1_SPLIT);
-    k_scale = c3_en ? 16'(IDFT_C3_SCALE) : 16'(K1_SCALE);
     kp_r = 24'(28'(kin_r) * 28'(k_scale));
     kp_i = 24'(28'(kin_i) * 28'(k_scale));
   end

@@ -6,8 +6,168 @@
 inferred as in the whole image. Each netlist is placed and routed with
 `nextpnr-ecp5 --out-of-context --85k --package CABGA381 --speed 8 --freq 120`,
 a third above core_clk, the engine on seeds 1 to 3 and the pass on seeds 1
-and 2. `make idft-budget` compares the pass with its budget of 5,500 comb cells
-(LUT4 + 2 CCU2C + 4 per TRELLIS_DPR16X4) and 4,500 flip-flops.
+and 2, three runs at a time. `tb/idft_dev/check_pnr.py` then reads every log
+after its `Routing complete` line and fails unless the engine meets 120 MHz
+on two seeds and the pass on one, and on any hold violation. nextpnr lists
+hold violations only when it finds some, so a clean run has no such line.
+`make idft-synth` also runs `tb/idft_dev/check_netlist.py` on the engine
+netlist (multiplier registers and bank copies, below). `make idft-budget`
+compares the pass with its budget of 5,500 comb cells (LUT4 + 2 CCU2C + 4
+per TRELLIS_DPR16X4) and 4,500 flip-flops.
+
+## Timing closure round
+
+The whole image reached 76.90 MHz on core_clk, with the radix-5 unit on the
+worst path and the engine nets behind most of the router's overuse. This
+round registered every multiplier of the engine on both sides, gave every
+work-group bank its own copies of its write port and read controls, took
+the asynchronous reset off the data registers and pipelined the two control
+paths that missed 8.33 ns out of context. Every output stays bit-exact, and
+each step passed `make idft-lint idft-dev-sim`, and the final RTL also
+`make idft-tb idft-model-test idft-tables`.
+
+### Multipliers
+
+In the starting netlist the two k1 multipliers of the radix-5 unit took both
+operands through select LUTs (`t2r` or the radix-3 `c3` upper part, and the
+constant), and the two `sa` multipliers took their scale from one LUT on
+`three_1`. The operand selects now sit in front of the operand registers, and
+the radix-3 unit hands over its difference before its own register, so the
+products come out in the same cycle as before. Synthesis merged the new
+scale registers with `three_1` and the radix-3 `en_1`, which have the same
+inputs and also drive fabric logic, so all four carry `keep`.
+`check_netlist.py` fails if a multiplier pin is driven by logic, by a
+register with other loads, or feeds anything but a register. It reported 64
+such pins on the starting netlist and none now. The pass alone is now limited
+by the twiddle multiplier itself:
+
+```
+Info:   clk-to-q  0.40  0.40 Source wk2_TRELLIS_FF_Q_100.Q
+Info:      setup  0.00  6.84 Source pri[2]_TRELLIS_FF_Q_11.M
+Info: 3.46 ns logic, 3.38 ns routing
+```
+
+### Bank copies and pass latency
+
+Every one of the eight work-group banks has its own registers for write
+enable, address and data, a copy of the pass read address and its read-out
+select, and every bank column has its own copy of the pass group select and
+of the read-out group. They carry `keep`, and `check_netlist.py` fails unless
+all 448 bank registers and 8 column copies are in the netlist and none of
+them reaches more than one block RAM. On the starting netlist `w_addr` and
+`first6_addr` of the pass each reached all eight. The pass read address copy
+is loaded from the next value of the pass's address register, so reads keep
+their cycle. The write register adds one cycle to every pass latency, which
+is now 7 for the first pass and 14, 16, 18 and 20 for radix 2, 3, 4 and 5
+(`LATENCY_FIRST` and `pass_latency` in `idft_pkg.sv`).
+
+| Cycle figure | Before | After |
+|---|---:|---:|
+| Each pass, row read to row write | 6, 13, 15, 17, 19 | 7, 14, 16, 18, 20 |
+| `make idft-tb`, 136 kept users | 105,683 | 105,867 |
+| Worst legal mix `worst`, first close to last beat | 4,055 | 4,064 |
+| Scenario `many`, longest symbol | 3,752 | 3,754 |
+| Model, sustained engine time (`--pass-extra 1`) | 4,172 of 4,320 | 4,212 of 4,320 |
+| Model, worst latency (`--pass-extra 1`) | 68.80 us | 68.85 us |
+
+A user running alone finishes exactly `P` cycles later, where `P` is its
+number of passes (2 to 6), for all 34 sizes of `make idft-tb`. In a mix the
+scheduler hides part of it. The model figures come from
+`python3 tools/latency_model.py` with and without `--pass-extra 1` (320
+sequences each). The model's own latency table was not updated.
+`make sim-full` passes with all 316 packets exact, and its worst symbol takes
+67.39 us against 67.35 us at 751ed73. `make sim` passes its four top-level
+cases.
+
+### Resets
+
+Only control state keeps its asynchronous reset. The token and step
+pipelines of the pass keep it on their valid and write flags alone, and the
+row count, the step count, the read selects and the write-back row of the
+pass lost it. The bank registers and multiplier operands have none. A bank
+write enable without reset can write one word of a work group in the first
+cycle after a reset, which does no harm because every word is written by a
+pass before it is read. The counts are from `check_netlist.py` on the
+`synth_ecp5` netlist (TRELLIS_FF with LSR connected, by `SRMODE`).
+
+| Flip-flops | Before | After |
+|---|---:|---:|
+| Engine, asynchronous reset | 426 | 184 |
+| Pass, asynchronous reset | 270 | 19 |
+| Engine, synchronous set or reset | 1,249 | 1,294 |
+| Engine, all | 5,658 | 6,203 |
+
+### Control paths
+
+Out of context the starting engine missed 120 MHz on seeds 1 and 2:
+
+```
+Info:   clk-to-q  0.40  0.40 Source pre_index_TRELLIS_FF_Q_2.Q
+Info:      setup  0.00  8.51 Source pre_cfg_TRELLIS_FF_Q_32.DI
+Info: 2.21 ns logic, 6.31 ns routing
+ERROR: Max frequency for clock 'clk': 117.45 MHz (FAIL at 120.00 MHz)
+```
+
+After the three steps above the pass table set seed 1:
+
+```
+Info:   clk-to-q  0.40  0.40 Source req_index_TRELLIS_FF_Q_3.Q
+Info:      setup  0.29  8.40 Source table_q_TRELLIS_FF_Q_4.LSR
+Info: 2.49 ns logic, 5.91 ns routing
+ERROR: Max frequency for clock 'clk': 119.03 MHz (FAIL at 120.00 MHz)
+```
+
+The read-out constants now take the size table in one cycle and the shifts
+by `a - 2` (and the k1 mask) in the next, in place of the index register
+followed by both. The pass table is read as four quarter tables of 16 size
+indices into registers, then a select of the quarter, and the pass number is
+set one scheduler state earlier, so `table_q` holds each value in the same
+state as before. Neither change moves a cycle figure. The worst paths left
+are the sample placement (`place_user` into `place_count`, 8.13 ns on seed
+3), the write-back pick (`st4` into `w_pick`, 8.00 ns on seed 2) and the
+close handshake (7.72 ns on seed 1).
+
+### Results
+
+| Figure | Start | Steps 1 to 3 | Final |
+|---|---:|---:|---:|
+| Engine LUT4, CCU2C, TRELLIS_DPR16X4 | 5,442, 1,391, 124 | 5,467, 1,389, 124 | 5,574, 1,391, 124 |
+| Engine TRELLIS_COMB after pack | 9,598 | 9,615 | 9,730 |
+| Engine TRELLIS_FF | 5,658 | 6,107 | 6,203 |
+| Engine Fmax, seeds 1 to 3 | 117.45, 118.93, 123.90 MHz | 119.03, 122.10, 126.17 MHz | 129.52, 125.00, 123.03 MHz |
+| Pass comb cells (`make idft-budget`) | 6,511 | 6,603 | 6,603 |
+| Pass TRELLIS_COMB, TRELLIS_FF | 7,147, 4,354 | 7,247, 4,350 | 7,247, 4,350 |
+| Pass Fmax, seeds 1 and 2 | 145.29, 143.27 MHz | 146.16, 142.96 MHz | 146.16, 142.96 MHz |
+| Hold violations listed, every run | none | none | none |
+
+The start column of the engine was synthesized and routed again in this round
+with the same nextpnr, and reached less than the 122.74, 121.48 and
+127.15 MHz recorded for the same RTL below. The pass start column is the
+record below and was not routed again. DP16KD (29 and 7) and MULT18X18D (24)
+did not change.
+
+```
+build/idft/pnr/idft1.log: TRELLIS_COMB 9730 TRELLIS_FF 6203, 129.52 MHz (PASS at 120.00 MHz), 0 hold violations
+build/idft/pnr/idft2.log: TRELLIS_COMB 9730 TRELLIS_FF 6203, 125.00 MHz (PASS at 120.00 MHz), 0 hold violations
+build/idft/pnr/idft3.log: TRELLIS_COMB 9730 TRELLIS_FF 6203, 123.03 MHz (PASS at 120.00 MHz), 0 hold violations
+idft: 3 runs meet the clock, 2 needed
+```
+
+### Not met or not checked
+
+The pass still misses its comb budget (6,603 against 5,500), 92 cells more
+than at the start of the round. About 70 LUT4 came with the k1 operand select
+in front of the registers, and the rest with the read address port and the
+reset change. No area was taken out, and no other area change was tried. The
+whole image was not placed and routed, so the effect on core_clk and on the
+router's overuse is not known. The engine's reset still reaches 184 flip-flops
+per engine over general routing. The benches do not check the first-pass
+latency against the write: with `LATENCY_FIRST` set to 6 or 5, one or two
+cycles short of the bank write, every case of `make idft-dev-sim` still
+passed, and `make idft-tb` passed with 6 (5 was not run there). Both check
+scripts were seen to fail: `check_netlist.py` on the starting netlist, and
+`check_pnr.py` on a copy of a log with a hold violation line added and on a
+log cut before routing.
 
 ## Pass datapath, third area round
 
