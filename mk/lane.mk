@@ -10,7 +10,8 @@ LANE_CASES ?= directed:0:1 closing:1:2 directed:3:3 directed:2:4 \
               directed:0:8:+hold_last=1
 LANE_PAIR_CASES ?= 0:11:1:12 0:13:1:13:+lockstep=1:+hold_last=1
 LANE_PNR_FREQ ?= 120
-LANE_PNR_SEED ?= 1
+LANE_PNR_SEEDS ?= 1 2 3
+LANE_PNR_NEEDED ?= 2
 LANE_MODEL := model/backend.py model/correction.py model/lane.py model/idft.py model/frame.py \
               model/stimulus.py model/link_out.py model/top.py tb/lane_dev/gen_case.py \
               tb/lane_dev/gen_demapper.py tb/lane_dev/pair_demapper_time.py tools/latency_model.py
@@ -133,13 +134,30 @@ $(LANE_SYNTH_STAMP):
 	mkdir -p $(LANE_BUILD)
 	cd $(LANE_BUILD) && TMPDIR=/tmp yosys -q -l synth.log -p \
 	  "read_slang $(addprefix $(CURDIR)/,$(LANE_RTL) $(LANE_TIMING_STANDIN)) --top lane; \
-	   synth_ecp5 -top lane -json lane.json; tee -o utilization.txt stat"
+	   synth_ecp5 -top lane -json lane.json; tee -o utilization.txt stat; \
+	   tee -o resets.txt select -count t:TRELLIS_FF r:SRMODE=ASYNC %i a:src=*idft_timing_standin* %d"
 	touch $@
 
-# the lane without its engine, out of context, against the 120 MHz target
+# the lane with the engine stand-in, out of context, one nextpnr per seed side by side; then
+# the summary must fail on one planted hold violation and on a target that no seed reaches
+LANE_PNR_LOGS := $(foreach seed,$(LANE_PNR_SEEDS),$(LANE_BUILD)/pnr-$(seed).log)
 lane-timing: $(LANE_SYNTH_STAMP)
-	rm -f $(LANE_BUILD)/pnr.json
-	nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(LANE_BUILD)/lane.json \
-	  --freq $(LANE_PNR_FREQ) --seed $(LANE_PNR_SEED) --report $(LANE_BUILD)/pnr.json \
-	  --log $(LANE_BUILD)/pnr.log > /dev/null 2>&1 || true
-	$(PYTHON) tb/lane_dev/pnr_summary.py $(LANE_BUILD)/pnr.json --target $(LANE_PNR_FREQ)
+	rm -f $(LANE_BUILD)/pnr-*
+	@echo "lane-timing: flip-flops on the reset, stand-in left out: $$(grep -o '[0-9]* objects' $(LANE_BUILD)/resets.txt)"
+	for seed in $(LANE_PNR_SEEDS); do \
+	  nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context --json $(LANE_BUILD)/lane.json \
+	    --freq $(LANE_PNR_FREQ) --seed $$seed --timing-allow-fail --report $(LANE_BUILD)/pnr-$$seed.json \
+	    --log $(LANE_BUILD)/pnr-$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	$(PYTHON) tb/lane_dev/pnr_summary.py $(LANE_PNR_LOGS) --target $(LANE_PNR_FREQ) --needed $(LANE_PNR_NEEDED)
+	cp $(firstword $(LANE_PNR_LOGS)) $(LANE_BUILD)/pnr-planted.log
+	cp $(firstword $(LANE_PNR_LOGS:.log=.json)) $(LANE_BUILD)/pnr-planted.json
+	echo "Info: 1 Hold/min time violations (showing 10 worst paths):" >> $(LANE_BUILD)/pnr-planted.log
+	if $(PYTHON) tb/lane_dev/pnr_summary.py $(LANE_BUILD)/pnr-planted.log --target $(LANE_PNR_FREQ) --needed 0 \
+	    > $(LANE_BUILD)/pnr-planted.txt; then \
+	  echo "lane-timing: FAIL, a planted hold violation was not caught"; exit 1; \
+	else echo "lane-timing: planted hold violation caught"; fi
+	if $(PYTHON) tb/lane_dev/pnr_summary.py $(LANE_PNR_LOGS) --target 1000 --needed $(LANE_PNR_NEEDED) \
+	    > $(LANE_BUILD)/pnr-unmet.txt; then \
+	  echo "lane-timing: FAIL, a target above every seed was not caught"; exit 1; \
+	else echo "lane-timing: target above every seed caught"; fi

@@ -150,22 +150,18 @@ module lane
     logic        head_load, input_moved;
     logic        spare_next, ready_taken, ready_kept;
 
-    always_ff @(posedge clk)
+    always_ff @(posedge clk) begin
         if (record_ready)
             input_data <= record_data;
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            input_loaded <= 1'b0;
-            port_valid   <= 1'b0;
-            port_open    <= 1'b0;
-        end else begin
-            if (record_ready)
-                input_loaded <= record_valid;
-            port_valid <= record_valid;
-            port_open  <= record_open;
-        end
+        port_valid <= record_valid;
+        port_open  <= record_open;
     end
+
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
+            input_loaded <= 1'b0;
+        else if (record_ready)
+            input_loaded <= record_valid;
 
     // a record still at the port counts as open, because the fifo keeps the records it took
     // before a close, and one taken in the cycle before is in the input register
@@ -323,9 +319,7 @@ module lane
             asked        <= 1'b0;
             divide_done  <= 1'b0;
             settle       <= '0;
-            ahead_sums   <= 1'b0;
         end else begin
-            ahead_sums  <= sums_done[ahead[5:0]];
             divide_done <= take;
             asked       <= (asked || divide_start) && !take;
             if (divider_reply.done)
@@ -350,6 +344,7 @@ module lane
     end
 
     always_ff @(posedge clk) begin
+        ahead_sums <= sums_done[ahead[5:0]];
         if (!ahead_loaded) begin
             ahead_kept       <= !head_fields.symbol_end && head_fields.status == 2'd0;
             ahead_modulation <= head_fields.modulation;
@@ -393,16 +388,15 @@ module lane
         if (flag_write)
             sums_done[flag_tag] <= flag_value;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
             clear_waiting <= 1'b0;
-            clear_tag     <= '0;
-        end else begin
+        else
             clear_waiting <= (clear_waiting && done_valid) || (take && (clear_waiting || done_valid));
-            if (take)
-                clear_tag <= ahead[5:0];
-        end
-    end
+
+    always_ff @(posedge clk)
+        if (take)
+            clear_tag <= ahead[5:0];
 
     assign ahead_amplitude_address = {2'b11, ahead_modulation, ahead_size_index};
 

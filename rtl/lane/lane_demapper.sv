@@ -88,15 +88,17 @@ module lane_demapper
         if (!rst_n) begin
             fifo_write <= '0;
             fifo_read  <= '0;
-            room       <= 1'b0;
         end else begin
             if (fifo_push)
                 fifo_write <= fifo_write + 5'd1;
             if (word_valid && word_ready)
                 fifo_read <= fifo_read + 5'd1;
-            room <= fifo_count < 5'(ROOM_LIMIT);
         end
     end
+
+    always_ff @(posedge clk)
+        room <= fifo_count < 5'(ROOM_LIMIT);
+
     assign word_valid = fifo_count != '0;
     assign word_data  = fifo_memory[fifo_read[3:0]];
 
@@ -208,22 +210,28 @@ module lane_demapper
     assign release_valid = state == RELEASE && !entry.symbol_end && entry.status == 2'd0;
     assign release_size  = entry.size12;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            state          <= IDLE;
+    // both flags are cleared in the idle state, which every user passes through first
+    always_ff @(posedge clk) begin
+        if (state == IDLE) begin
             estimate_valid <= 1'b0;
             header_loaded  <= 1'b0;
+        end
+        if (state == ENTRY && load_chunk)
+            header_loaded <= 1'b1;
+        if (state == DIVIDE && divide_done)
+            estimate_valid <= 1'b1;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            state <= IDLE;
         end else begin
             unique case (state)
                 IDLE: begin
-                    estimate_valid <= 1'b0;
-                    header_loaded  <= 1'b0;
                     if (head_valid)
                         state <= ENTRY;
                 end
                 ENTRY: begin
-                    if (load_chunk)
-                        header_loaded <= 1'b1;
                     if (entry.symbol_end) begin
                         if (room)
                             state <= RELEASE;
@@ -234,12 +242,7 @@ module lane_demapper
                             state <= DIVIDE;
                     end
                 end
-                DIVIDE: begin
-                    if (divide_done) begin
-                        estimate_valid <= 1'b1;
-                        state <= SETUP;
-                    end
-                end
+                DIVIDE: if (divide_done) state <= SETUP;
                 SETUP: if (room) state <= REPORT;
                 REPORT: if (room) state <= estimate_valid ? STREAM : CHECKSUM;
                 STREAM: if (issue && last_sample) state <= DRAIN;
@@ -573,14 +576,11 @@ module lane_demapper
     end
     assign crc_final = pad_user ? crc_unshift(crc) : crc;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            first_pending <= 1'b0;
-        else if (preset)
+    always_ff @(posedge clk)
+        if (preset)
             first_pending <= 1'b1;
         else if (emit)
             first_pending <= 1'b0;
-    end
 
     assign fifo_push = emit || chunk_checksum || chunk_end;
     always_comb begin

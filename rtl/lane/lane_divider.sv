@@ -343,9 +343,11 @@ module lane_divider
     end
 
     always_ff @(posedge clk) begin
+        // R is tested a cycle after the start, from the held copy, because it comes straight from
+        // a block RAM output without its register, and S is first read at step 1
+        correlation_zero <= correlation_value == '0;
         if (start) begin
             correlation_value <= correlation_sum;
-            correlation_zero  <= correlation_sum == '0;
             modulation_value  <= modulation;
             size_class        <= 2'(above(11'(size12), 11'd5)) + 2'(above(11'(size12), 11'd16))
                                + 2'(above(11'(size12), 11'd40));

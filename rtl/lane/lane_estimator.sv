@@ -34,24 +34,21 @@ module lane_estimator
     logic [STAGES:1] slots;
     logic            slot;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+    always_ff @(posedge clk or negedge rst_n)
+        if (!rst_n)
             valid <= '0;
-            first <= '0;
-            last  <= '0;
-            tag   <= '{default: '0};
-        end else begin
+        else
             valid <= {valid[STAGES-1:0], result_valid};
-            first <= {first[STAGES-1:0], result_first};
-            last  <= {last[STAGES-1:0], result_last};
-            tag[0] <= result_tag;
-            for (int s = 1; s <= STAGES; s++)
-                tag[s] <= tag[s-1];
-        end
-    end
 
-    always_ff @(posedge clk)
-        slots <= {slots[STAGES-1:1], slot};
+    // beat flags travel with valid and are read only beside it
+    always_ff @(posedge clk) begin
+        first  <= {first[STAGES-1:0], result_first};
+        last   <= {last[STAGES-1:0], result_last};
+        tag[0] <= result_tag;
+        for (int s = 1; s <= STAGES; s++)
+            tag[s] <= tag[s-1];
+        slots  <= {slots[STAGES-1:1], slot};
+    end
 
     // slot and buffer address
     // The slot is decided as the beat arrives, so the write address leaves a register. The
@@ -115,6 +112,15 @@ module lane_estimator
                    lookup_amplitude, lookup_modulation);
 `endif
 
+    // The multipliers take their own copy of the beat, apart from the one that feeds the buffer
+    // and the slicer. It can be placed beside them, and the long route from the engine then
+    // ends in a register instead of running on through a multiplier in the same cycle. The
+    // copy is loaded on valid beats only, which keeps synthesis from merging it with the beat.
+    logic [143:0] square_beat;
+    always_ff @(posedge clk)
+        if (result_valid)
+            square_beat <= result_data;
+
     assign buffer_write   = valid[0];
     assign buffer_address = address;
     assign buffer_data    = beat;
@@ -141,7 +147,7 @@ module lane_estimator
         // tree is a full carry chain between registers
         for (int k = 0; k < 8; k++) begin
             logic signed [17:0] y;
-            y = beat[18*k +: 18];
+            y = square_beat[18*k +: 18];
             square1[k] <= 35'(y * y);
         end
     end

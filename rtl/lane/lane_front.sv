@@ -144,12 +144,10 @@ module lane_front
     assign owner_opened = owner_flags[stream][1];
     assign owner_done   = owner_flags[stream][0];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            owner_size <= {2{7'd1}};
-        else if (state == IDLE && kind == KIND_SAMPLE)
+    // a stale size after reset is harmless, because the first sample of a user never ends it
+    always_ff @(posedge clk)
+        if (state == IDLE && kind == KIND_SAMPLE)
             owner_size[stream] <= list_size;
-    end
 
     logic        sample_free;
     assign sample_free = !sample_valid || sample_ready;
@@ -223,58 +221,36 @@ module lane_front
         if (list_write)
             list_memory[list_user] <= list_update;
 
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            list_touched <= '0;
-        else if (clear_lists)
+    // lists are written only inside a symbol, after the start has cleared them
+    always_ff @(posedge clk)
+        if (clear_lists)
             list_touched <= '0;
         else if (list_write)
             list_touched[list_user] <= 1'b1;
-    end
 
+    // control state
+    // The open and close fields to the engine keep their reset although they are read only with
+    // their valid. Without it the lane synthesized with the real engine took about 120 LUT4 more.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state           <= IDLE;
-            in_symbol       <= 1'b0;
-            symbol_number   <= '0;
-            clip_level      <= 4'd1;
-            user_count      <= '0;
-            remaining       <= '0;
-            current         <= '0;
-            received        <= '0;
-            owner_tried     <= '0;
-            free_units      <= 10'(BUFFER_BEATS / 3);
-            write_unit      <= '0;
-            pending_stream  <= 1'b0;
-            pending_index   <= '0;
-            pending_modulation <= '0;
-            pending_size    <= '0;
-            pending_status  <= STATUS_GOOD;
-            pending_close   <= 1'b0;
-            pending_keep    <= 1'b0;
-            scanning        <= 1'b0;
-            scan            <= '0;
-            open_valid      <= 1'b0;
-            open_stream     <= 1'b0;
-            open_size       <= '0;
-            sample_valid    <= 1'b0;
-            sample_stream   <= 1'b0;
-            sample_data     <= '0;
-            close_valid     <= 1'b0;
-            close_stream    <= 1'b0;
-            close_keep      <= 1'b0;
-            event_overflow  <= 1'b0;
+            state          <= IDLE;
+            in_symbol      <= 1'b0;
+            scanning       <= 1'b0;
+            free_units     <= 10'(BUFFER_BEATS / 3);
+            write_unit     <= '0;
+            open_valid     <= 1'b0;
+            open_stream    <= 1'b0;
+            open_size      <= '0;
+            sample_valid   <= 1'b0;
+            close_valid    <= 1'b0;
+            close_stream   <= 1'b0;
+            close_keep     <= 1'b0;
+            event_overflow <= 1'b0;
         end else begin
             open_valid     <= 1'b0;
             event_overflow <= 1'b0;
             if (sample_ready)
                 sample_valid <= 1'b0;
-
-            // the sample register follows the record whenever it is free, and only sample_valid says it holds one
-            if (!sample_valid || sample_ready) begin
-                sample_stream <= stream;
-                sample_data   <= record_data[31:0];
-            end
 
             unique case (state)
                 IDLE: begin
@@ -288,66 +264,31 @@ module lane_front
                                         open_size   <= list_size;
                                         state       <= OPENING;
                                     end
-                                end else if (in_symbol && owner_listed && record_ready) begin
-                                    if (!owner_done && owner_opened)
-                                        sample_valid <= 1'b1;
-                                    if (owner_last) begin
-                                        received[stream]    <= '0;
-                                        current[stream]     <= current[stream] + 5'd1;
-                                        owner_tried[stream] <= 1'b0;
-                                    end else begin
-                                        received[stream] <= received[stream] + 11'd1;
-                                    end
+                                end else if (in_symbol && owner_listed && record_ready
+                                             && !owner_done && owner_opened) begin
+                                    sample_valid <= 1'b1;
                                 end
                             end
 
                             KIND_START: begin
                                 if (in_symbol) begin
                                     scanning <= 1'b1;
-                                    scan     <= '0;
                                     state    <= SCAN;
+                                end else if (start_even == '0 && start_odd == '0) begin
+                                    state <= SYMBOL_END;
                                 end else begin
-                                    symbol_number   <= record_data[31:24];
-                                    clip_level      <= record_data[13:10] == '0 ? 4'd1 : record_data[13:10];
-                                    user_count[0]   <= start_even;
-                                    user_count[1]   <= start_odd;
-                                    remaining       <= {1'b0, start_even} + {1'b0, start_odd};
-                                    current         <= '0;
-                                    owner_tried     <= '0;
-                                    received        <= '0;
-                                    if (start_even == '0 && start_odd == '0)
-                                        state <= SYMBOL_END;
-                                    else
-                                        in_symbol <= 1'b1;
+                                    in_symbol <= 1'b1;
                                 end
-                            end
-
-                            KIND_USER: begin
                             end
 
                             KIND_END: begin
-                                if (in_symbol && marked_listed) begin
-                                    pending_stream <= stream;
-                                    pending_index  <= index;
-                                    pending_modulation <= list_modulation;
-                                    pending_size   <= list_size;
-                                    pending_close  <= list_opened;
-                                    if (verdict == 2'd0 && {1'b0, index} < current[stream]
-                                            && list_opened) begin
-                                        pending_keep   <= 1'b1;
-                                        pending_status <= STATUS_GOOD;
-                                    end else begin
-                                        pending_keep   <= 1'b0;
-                                        pending_status <= verdict == 2'd1 ? STATUS_CORRUPT : STATUS_LOST;
-                                    end
+                                if (in_symbol && marked_listed)
                                     state <= CLOSING;
-                                end
                             end
 
                             KIND_ABORT: begin
                                 if (in_symbol) begin
                                     scanning <= 1'b1;
-                                    scan     <= '0;
                                     state    <= SCAN;
                                 end
                             end
@@ -356,14 +297,12 @@ module lane_front
                         endcase
                     end else if (!record_open && in_symbol) begin
                         scanning <= 1'b1;
-                        scan     <= '0;
                         state    <= SCAN;
                     end
                 end
 
                 // open_valid is shown for exactly one cycle, and a user the engine refuses is dropped
                 OPENING: begin
-                    owner_tried[open_stream] <= 1'b1;
                     if (!open_ready)
                         event_overflow <= 1'b1;
                     state <= IDLE;
@@ -375,10 +314,8 @@ module lane_front
                             close_valid  <= 1'b1;
                             close_stream <= pending_stream;
                             close_keep   <= pending_keep && free_units >= 10'(pending_size);
-                            if (pending_keep && free_units < 10'(pending_size)) begin
-                                pending_status <= STATUS_LOST;
+                            if (pending_keep && free_units < 10'(pending_size))
                                 event_overflow <= 1'b1;
-                            end
                             state <= CLOSE_WAIT;
                         end else begin
                             state <= PUSH;
@@ -396,7 +333,6 @@ module lane_front
                 PUSH: begin
                     if (pending_status == STATUS_GOOD)
                         write_unit <= write_unit + 9'(pending_size);
-                    remaining <= remaining - 6'd1;
                     if (remaining == 6'd1)
                         state <= SYMBOL_END;
                     else if (scanning)
@@ -406,19 +342,10 @@ module lane_front
                 end
 
                 SCAN: begin
-                    scan <= scan + 5'd1;
-                    if (scan_pending) begin
-                        pending_stream <= scan[4];
-                        pending_index  <= scan[3:0];
-                        pending_modulation <= list_modulation;
-                        pending_size   <= list_size;
-                        pending_close  <= list_opened;
-                        pending_keep   <= 1'b0;
-                        pending_status <= STATUS_LOST;
+                    if (scan_pending)
                         state <= CLOSING;
-                    end else if (scan == 5'd31) begin
+                    else if (scan == 5'd31)
                         state <= SYMBOL_END;
-                    end
                 end
 
                 SYMBOL_END: begin
@@ -435,5 +362,102 @@ module lane_front
             free_units <= free_units - (reserve ? 10'(pending_size) : 10'd0)
                         + (release_valid ? 10'(release_size) : 10'd0);
         end
+    end
+
+    // symbol and user fields
+    // None of these has a reset, because each is written at a symbol start, a user end or a
+    // scan step before the state machine reads it.
+    always_ff @(posedge clk) begin
+        // the sample register follows the record whenever it is free, and only sample_valid says it holds one
+        if (!sample_valid || sample_ready) begin
+            sample_stream <= stream;
+            sample_data   <= record_data[31:0];
+        end
+
+        unique case (state)
+            IDLE: begin
+                if (record_valid) begin
+                    unique case (kind)
+                        KIND_SAMPLE: begin
+                            if (in_symbol && owner_listed && !owner_opens && record_ready) begin
+                                if (owner_last) begin
+                                    received[stream]    <= '0;
+                                    current[stream]     <= current[stream] + 5'd1;
+                                    owner_tried[stream] <= 1'b0;
+                                end else begin
+                                    received[stream] <= received[stream] + 11'd1;
+                                end
+                            end
+                        end
+
+                        KIND_START: begin
+                            if (in_symbol) begin
+                                scan <= '0;
+                            end else begin
+                                symbol_number <= record_data[31:24];
+                                clip_level    <= record_data[13:10] == '0 ? 4'd1 : record_data[13:10];
+                                user_count[0] <= start_even;
+                                user_count[1] <= start_odd;
+                                remaining     <= {1'b0, start_even} + {1'b0, start_odd};
+                                current       <= '0;
+                                owner_tried   <= '0;
+                                received      <= '0;
+                            end
+                        end
+
+                        KIND_END: begin
+                            if (in_symbol && marked_listed) begin
+                                pending_stream     <= stream;
+                                pending_index      <= index;
+                                pending_modulation <= list_modulation;
+                                pending_size       <= list_size;
+                                pending_close      <= list_opened;
+                                if (verdict == 2'd0 && {1'b0, index} < current[stream] && list_opened) begin
+                                    pending_keep   <= 1'b1;
+                                    pending_status <= STATUS_GOOD;
+                                end else begin
+                                    pending_keep   <= 1'b0;
+                                    pending_status <= verdict == 2'd1 ? STATUS_CORRUPT : STATUS_LOST;
+                                end
+                            end
+                        end
+
+                        KIND_ABORT: begin
+                            if (in_symbol)
+                                scan <= '0;
+                        end
+
+                        default: ;
+                    endcase
+                end else if (!record_open && in_symbol) begin
+                    scan <= '0;
+                end
+            end
+
+            OPENING: owner_tried[open_stream] <= 1'b1;
+
+            CLOSING: begin
+                if (!sample_valid && !queue_full && pending_close && pending_keep
+                        && free_units < 10'(pending_size))
+                    pending_status <= STATUS_LOST;
+            end
+
+            PUSH: remaining <= remaining - 6'd1;
+
+            SCAN: begin
+                scan <= scan + 5'd1;
+                if (scan_pending) begin
+                    pending_stream     <= scan[4];
+                    pending_index      <= scan[3:0];
+                    pending_modulation <= list_modulation;
+                    pending_size       <= list_size;
+                    pending_close      <= list_opened;
+                    pending_keep       <= 1'b0;
+                    pending_status     <= STATUS_LOST;
+                end
+            end
+
+            default: ;
+        endcase
     end
 endmodule
