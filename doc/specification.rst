@@ -1956,58 +1956,130 @@ pointer has passed it or wrapped.
 Clocks and resets
 -----------------
 
+Two PLLs make every clock outside the input link from the 100 MHz
+``ref_clk``. The tx PLL takes ``ref_clk`` from its dedicated input pin, and
+the core PLL takes it over general routing, which adds jitter to core_clk and
+ctrl_clk only. Both PLLs feed back from CLKOP, and neither ``RST`` nor
+``STDBY`` is used. The sites below are those of the routed image.
+
+.. list-table:: PLLs
+   :header-rows: 1
+
+   * - PLL
+     - Site
+     - CLKI_DIV
+     - CLKFB_DIV
+     - VCO
+     - Outputs
+   * - ``core_pll``
+     - lower right (X124/Y94)
+     - 10
+     - 9
+     - 450 MHz
+     - CLKOP_DIV 5 gives core_clk, CLKOS_DIV 9 gives ctrl_clk
+   * - ``tx_pll``
+     - upper right (X125/Y4)
+     - 1
+     - 3
+     - 600 MHz
+     - CLKOP_DIV 2 gives tx_eclk, CLKOS_DIV 2 with CLKOS_FPHASE 4 gives
+       tx_eclk90
+
+The four fine phase steps of CLKOS are an eighth of a VCO period each, which
+is 90 degrees at 300 MHz. Every edge clock has its own edge clock
+synchronizer (ECLKSYNCB), and each link has one CLKDIVF, which divides the
+word clock from the data edge clock of one bank.
+
 .. list-table:: Clocks
    :header-rows: 1
 
    * - Clock
      - Frequency
      - Source
-     - Setting
+     - Network
+     - Drives
    * - ``core_clk``
      - 90 MHz
      - core PLL CLKOP
-     - CLKI_DIV 10, CLKFB_DIV 9, CLKOP_DIV 5, VCO 450 MHz
+     - global
+     - the four lanes (front end, IDFT engine, symbol buffer, estimator,
+       demapper and writer), the two shared dividers, the read side of the
+       record FIFOs, the write side of the packet FIFOs, the lane overflow
+       count
    * - ``ctrl_clk``
      - 50 MHz
      - core PLL CLKOS
-     - CLKOS_DIV 9
+     - global
+     - register bank and SPI slave (``ctrl_top``), clock monitor, gearing
+       start-up sequencers and domain holds (``clock_reset``), DELAYF
+       stepping, the destination of every crossing into the control domain
+   * - ``rx_clk``
+     - 300 MHz
+     - pin G2
+     - global, which also feeds both receive ECLKSYNCB
+     - free-running divider of the clock monitor, STOP synchronizer and
+       retiming flops of the input link
+   * - ``rx_phy.eclk_upper``, ``rx_phy.eclk_lower``
+     - 300 MHz
+     - ECLKSYNCB on ``rx_clk``
+     - edge clock ECLK0 of bank 7 and of bank 6
+     - IDDRX2F of pairs 0 to 5 and of pairs 6 to 11, CLKDIVF (bank 6)
+   * - ``rx_sclk``
+     - 150 MHz
+     - CLKDIVF, ``DIV`` 2.0, on the bank 6 edge clock
+     - global
+     - IDDRX2F word side, receiver (``rx_core``), write side of the record
+       FIFOs, receive copies of the clip level and sync loss limit, receiver
+       overflow count
    * - ``tx_eclk``
      - 300 MHz
      - tx PLL CLKOP
-     - CLKI_DIV 1, CLKFB_DIV 3, CLKOP_DIV 2, VCO 600 MHz
+     - global, which also feeds both transmit data ECLKSYNCB
+     - STOP synchronizer and retiming flops of the data edge clocks
    * - ``tx_eclk90``
      - 300 MHz, 90 degrees late
      - tx PLL CLKOS
-     - CLKOS_DIV 2, CLKOS_FPHASE 4
+     - dedicated route to its ECLKSYNCB, general routing to its flops
+     - STOP synchronizer and retiming flop of the ``tx_clk`` edge clock
+   * - ``tx_phy.eclk_upper``, ``tx_phy.eclk_lower``
+     - 300 MHz
+     - ECLKSYNCB on ``tx_eclk``
+     - edge clock ECLK0 of bank 2 and ECLK1 of bank 3
+     - ODDRX2F of pairs 0 to 5 and of pairs 6 to 11, CLKDIVF (bank 3)
+   * - ``tx_phy.eclk90_lower``
+     - 300 MHz, 90 degrees late
+     - ECLKSYNCB on ``tx_eclk90``
+     - edge clock ECLK0 of bank 3
+     - ODDRX2F of ``tx_clk``, which sends the pattern 1, 0, 1, 0
    * - ``tx_sclk``
      - 150 MHz
-     - CLKDIVF on the bank 3 edge clock
-     - DIV 2.0
-   * - ``rx_eclk``
-     - 300 MHz
-     - forwarded clock through ECLKSYNCB
-     - 
-   * - ``rx_sclk``
-     - 150 MHz
-     - CLKDIVF on the bank 6 edge clock
-     - DIV 2.0
+     - CLKDIVF, ``DIV`` 2.0, on the bank 3 data edge clock
+     - global
+     - ODDRX2F word side and the link word register, transmitter
+       (``tx_core``), read side of the packet FIFOs, latency report
 
-``ref_clk`` drives the dedicated input of the upper-right PLL, which is the
-tx PLL, because the output link most needs a clean reference. The core PLL is
-placed in the lower-right corner and takes the reference through general
-routing, which adds jitter to core_clk and ctrl_clk only. Each link bank has
-its own ECLKSYNCB. The forwarded clock drives the edge clock synchronizers of
-banks 6 and 7 directly from its PCLK pin, and the global network for the clock
-monitor divider and the STOP retiming. A second ECLKSYNCB in bank 3 carries
-``tx_eclk90`` to the ODDRX2F of ``tx_clk``, which sends the constant pattern
-1, 0, 1, 0, so the forwarded clock edges fall in the middle of the data bits.
+The image uses six of the 16 global networks. nextpnr-ecp5 promotes clock
+nets only, so every reset stays on general routing, and a reset can reach a
+global network only through a DCCA instance in the RTL. nextpnr also left
+tx_eclk90, whose fabric loads are four flip-flops, on general routing.
+
+The network column describes the routed image (``make pnr``, static placer,
+seed 5, at 751ed73, ``runs/pnr``). ``rx_clk`` and ``tx_eclk`` also clock
+fabric flip-flops and were promoted to globals, and nextpnr feeds their
+ECLKSYNCB from the global network through the edge clocks' fabric entry.
+Only ``tx_eclk90`` reaches its ECLKSYNCB over the dedicated PLL
+route. The edge clocks of a link therefore carry the insertion delay of a
+global network, which the link budgets of the interface manual do not hold,
+and on the output link ``tx_clk`` and the data do not share it. The routed
+tx_eclk90 path also carries 2.35 ns of clock skew between its synchronizer
+flip-flops, which sets that clock's 187.79 MHz.
 
 Gearing start-up
 ~~~~~~~~~~~~~~~~
 
 Each data pair has a DELAYF and an IDDRX2F on the input link and an ODDRX2F on
 the output link, with 4:1 gearing. The gearing of a link starts in the order
-that the Lattice ECP5 and ECP5-5G High-Speed I/O Interface guide requires,
+that the ECP5 and ECP5-5G High-Speed I/O Interface technical note requires,
 sequenced in ctrl_clk with 16 cycles per step:
 
 #. The edge clock runs while CLKDIVF and the gearing cells are in reset.
@@ -2018,8 +2090,39 @@ sequenced in ctrl_clk with 16 cycles per step:
 
 Both banks of a link start on the same edge only if both ECLKSYNCB see the
 release of STOP before the same sampling edge. The release is therefore
-retimed on the source clock (``rx_clk`` or ``tx_eclk``) by one flop per bank,
-both fed from one synchronizer, with the bound given under clock crossings.
+retimed on the source clock (``rx_clk``, ``tx_eclk`` or ``tx_eclk90``) by
+one flop per ECLKSYNCB, all fed from one three-stage synchronizer per source
+clock, and each retiming flop is bound beside its ECLKSYNCB before placement.
+The route from a retiming flop to its STOP pin must stay below 1.4 ns.
+
+.. list-table:: STOP route bound
+   :header-rows: 1
+
+   * - Term
+     - ns
+     - Source
+   * - Half an edge clock period
+     - 1.667
+     - 300 MHz
+   * - STOP sampled on the falling edge of ECLKI
+     -
+     - assumed, not published
+   * - Setup of the ECLKSYNCB synchronizer
+     - 0.27
+     - assumed
+   * - Bound, retiming flop clock edge to STOP pin
+     - 1.40
+     -
+   * - Routed, ``rx_clk``, ``tx_eclk``, ``tx_eclk90``
+     - 1.34, 1.47, 1.10
+     - ``make pnr``, seed 5 at 751ed73, the ``tx_eclk`` route over the bound
+
+The bound does not cover a difference in clock arrival between the network
+that clocks the retiming flop and the ECLKI of the ECLKSYNCB. The simulation
+model of ECLKSYNCB can start one bank late. A late output bank loses the
+output link until a device reset, and a late input bank is absorbed
+(``make sim-faults``).
+
 The input delay of a pair follows its ``RX_DELAY`` register. The cell is
 reloaded to zero taps when the register is lower than the current setting and
 then moves one tap every four ctrl_clk cycles until they agree.
@@ -2027,12 +2130,67 @@ then moves one tap every four ctrl_clk cycles until they agree.
 Resets
 ~~~~~~
 
-Every reset is asserted asynchronously and released through ``reset_sync``
-in its own clock. The ctrl_clk logic decides when each other domain is held,
-and that decision is registered before it reaches the domain. A soft reset is
-a level in ``CONTROL`` and holds its domain until the bit is written 0. A
-soft reset of rx or tx leaves that link's gearing running. Clock loss, framing
-loss and loss of tx PLL lock restart the gearing of their link.
+Every reset is asserted asynchronously and released through ``reset_sync``,
+two flip-flops in its own clock. The ctrl_clk logic decides when each other
+domain is held, and that decision is registered before it reaches the domain.
+A soft reset is a level in ``CONTROL`` and holds its domain until the bit is
+written 0. The hold follows the bit three ctrl_clk cycles after the cycle in
+which the write takes effect. A soft reset of rx or tx leaves that link's
+gearing running. Clock loss, framing loss and loss of tx PLL lock restart the
+gearing of their link.
+
+.. list-table:: Reset plan
+   :header-rows: 1
+
+   * - Reset
+     - Asserted by
+     - Released
+     - Covers
+     - Distribution
+   * - ``ctrl_rst_n``
+     - ``reset_n`` low, core PLL unlocked
+     - second ctrl_clk edge after both are good
+     - everything in ctrl_clk
+     - general routing
+   * - ``rx_rst_n``
+     - ``ctrl_rst_n``, ``reset_n``, ``rx_hold``: input gearing not yet
+       running, clock or framing loss, ``CONTROL`` bit 0
+     - second rx_sclk edge after ``rx_hold`` falls
+     - receiver, write side of the record FIFOs, the rx_sclk side of every
+       crossing
+     - general routing
+   * - ``core_rst_n``
+     - ``ctrl_rst_n``, ``reset_n``, ``core_hold``: ``CONTROL`` bit 1
+     - second core_clk edge after ``core_hold`` falls
+     - lanes, dividers, read side of the record FIFOs, write side of the
+       packet FIFOs, the core_clk side of every crossing
+     - general routing, 3,189 flip-flops
+   * - ``tx_rst_n``
+     - ``ctrl_rst_n``, ``reset_n``, ``tx_hold``: output gearing not yet
+       running, tx PLL unlocked, ``CONTROL`` bit 2
+     - second tx_sclk edge after ``tx_hold`` falls
+     - transmitter, latency queue, read side of the packet FIFOs, the tx_sclk
+       side of every crossing
+     - general routing
+   * - ``rx_gear_reset``, ``tx_gear_reset``
+     - sequencer states held and stopping, decoded from the ctrl_clk state
+       register without a flip-flop
+     - in the releasing state, with the edge clocks stopped
+     - CLKDIVF and the gearing cells of the link
+     - general routing
+   * - ``rx_gear_stop``, ``tx_gear_stop``
+     - sequencer states stopping and releasing
+     - three-stage ``sync_bit`` and one retiming flop per ECLKSYNCB in the
+       source clock
+     - ECLKSYNCB STOP
+     - retiming flops bound beside their ECLKSYNCB
+
+Some state has no reset and starts from its configuration value: the
+forwarded clock divider of the clock monitor, the STOP synchronizers, the
+toggles of ``pulse_sync`` and ``handshake_sync`` and the overflow counts. No
+reset can hold them, which keeps the clock monitor running through every
+reset and keeps a reset from looking like an event or a transfer on the far
+side of a crossing.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -2145,9 +2303,9 @@ or without the STOP paths.
 
 Each STOP retiming flop is bound before placement (``flow/preplace.py``) to
 the slice beside its ECLKSYNCB, at X2/Y45 and X2/Y47 on the left side and at
-X124/Y45 and X124/Y47 on the right. Left to the placer, the transmit STOP
-flops of a routed trial of the image lay 5.10 and 5.09 ns from their
-ECLKSYNCB against the bound of 1.4 ns.
+X124/Y45, X124/Y47 and X124/Y48 on the right. Left to the placer, the
+transmit STOP flops of a routed trial of the image lay 5.10 and 5.09 ns from
+their ECLKSYNCB against the bound of 1.4 ns.
 
 .. list-table::
    :header-rows: 1
@@ -2173,7 +2331,7 @@ ECLKSYNCB against the bound of 1.4 ns.
    * - ctrl_clk
      - CLKDIVF, IDDRX2F, ODDRX2F
      - gearing reset
-     - none, changes only while the edge clock is stopped
+     - none, released only while the edge clock is stopped
      - 300 ns
      - below 6.5 ns
    * - ctrl_clk
@@ -2300,81 +2458,6 @@ cycles, after the gearing start-up sequence. The framer then hunts, and
 decoding resumes at the next header whose CRC and rules are good, with no host
 action. A payload block with a bad CRC flags only the users with samples in
 that block.
-
-Link timing
------------
-
-One unit interval is 1.667 ns. The input link is centre-aligned by the
-sender and captured on both edges of the edge clock. Figures marked assumed
-are not from a data sheet and must be confirmed with the upstream card, the
-board and the decoder card.
-
-.. list-table:: Input link
-   :header-rows: 1
-
-   * - Item
-     - ps
-     - Source
-   * - Unit interval
-     - 1667
-     -
-   * - Clock to data skew at the sender, both sides
-     - 200
-     - assumed, upstream card
-   * - Jitter at the sender, peak to peak
-     - 120
-     - assumed, upstream card
-   * - Board skew between pairs and clock, both sides
-     - 50
-     - assumed
-   * - Edge clock skew between banks 6 and 7, both sides
-     - 100
-     - assumed
-   * - IDDRX2F setup plus hold
-     - 640
-     - High-Speed I/O guide, GDDRX2_RX.ECLK.Centered example at 400 MHz
-   * - Margin
-     - 557
-     - 278 ps on each side of the sampling point
-
-The DELAYF taps move the sampling point of a pair in steps of about 25 ps to
-take up a fixed skew that the margin does not cover.
-
-.. list-table:: Output link
-   :header-rows: 1
-
-   * - Item
-     - ps
-     - Source
-   * - Unit interval
-     - 1667
-     -
-   * - Output skew between data pins, both sides
-     - 320
-     - High-Speed I/O guide, GDDRX2_TX.Aligned example at 400 MHz
-   * - 90 degree phase error of the tx PLL, both sides
-     - 100
-     - assumed
-   * - Edge clock skew between banks 2 and 3, both sides
-     - 100
-     - assumed
-   * - Board skew, both sides
-     - 50
-     - assumed
-   * - Receiver setup plus hold at the decoder card
-     - 600
-     - assumed
-   * - Margin
-     - 497
-     - 248 ps on each side
-
-The guide's examples are for the interface at its 400 MHz maximum, which is
-the harder case for a fixed window. The data sheet figures at speed grade 8
-and 300 MHz have not been looked up. The STOP retiming bound of 1.4 ns is half
-an edge clock period less an assumed 0.27 ns of synchronizer setup, on the
-assumption that ECLKSYNCB samples STOP on the falling edge, which is not
-published. It does not cover a difference in clock arrival between the global
-network and the dedicated edge clock route.
 
 Budgets
 -------
