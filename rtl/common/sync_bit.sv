@@ -7,7 +7,10 @@ module sync_bit #(
   output logic q
 );
 
-  logic [STAGES-1:0] chain;
+  // power-up value stated for the chains whose reset is tied off
+  // verilator lint_off PROCASSINIT
+  logic [STAGES-1:0] chain = '0;
+  // verilator lint_on PROCASSINIT
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) chain <= '0;
