@@ -42,25 +42,32 @@ txctrl-ctrl-tb: $(CTRL_TB_DIR)/tb_ctrl_top
 
 txctrl-tb: txctrl-model-test txctrl-tx-tb txctrl-ctrl-tb
 
-# out-of-context timing of each block alone, run outside CI; the transmitter
-# goes on three seeds because its target is two of them at 200 MHz
+# out-of-context timing of each block alone, run outside CI. the transmitter
+# goes on three seeds side by side and must meet 200 MHz on two of them with
+# no hold violation on any; its utilisation is printed from seed 1
 TXCTRL_PNR := $(TXCTRL_BUILD)/pnr
 TXCTRL_NEXTPNR := nextpnr-ecp5 --85k --package CABGA381 --speed 8 --out-of-context
 
 txctrl-pnr:
 	mkdir -p $(TXCTRL_PNR)
+	rm -f $(TXCTRL_PNR)/*.log $(TXCTRL_PNR)/*.json
+	$(PYTHON) $(TXCTRL_DEV)/seed_timing.py --selftest
 	TMPDIR=/tmp yosys -q -l $(TXCTRL_PNR)/tx_synth.log \
 		-p "read_slang $(TX_RTL) --top tx_core; synth_ecp5 -top tx_core -json $(TXCTRL_PNR)/tx_core.json"
 	TMPDIR=/tmp yosys -q -l $(TXCTRL_PNR)/ctrl_synth.log \
 		-p "read_slang $(CTRL_RTL) --top ctrl_top; synth_ecp5 -top ctrl_top -json $(TXCTRL_PNR)/ctrl_top.json"
-	$(TXCTRL_NEXTPNR) --seed 1 --freq 67 --json $(TXCTRL_PNR)/ctrl_top.json -l $(TXCTRL_PNR)/ctrl_top_pnr.log
 	for seed in 1 2 3; do \
 		$(TXCTRL_NEXTPNR) --seed $$seed --freq 200 --json $(TXCTRL_PNR)/tx_core.json \
-			-l $(TXCTRL_PNR)/tx_core_pnr_$$seed.log || true; \
-	done
-	grep -H "Max frequency" $(TXCTRL_PNR)/tx_core_pnr_*.log $(TXCTRL_PNR)/ctrl_top_pnr.log
-	test $$(grep -l "Max frequency for clock" $(TXCTRL_PNR)/tx_core_pnr_*.log | wc -l) -eq 3
-	test $$(grep -l "PASS at 200.00 MHz" $(TXCTRL_PNR)/tx_core_pnr_*.log | wc -l) -ge 2
+			-l $(TXCTRL_PNR)/tx_core_pnr_$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	$(TXCTRL_NEXTPNR) --seed 1 --freq 67 --json $(TXCTRL_PNR)/ctrl_top.json \
+		-l $(TXCTRL_PNR)/ctrl_top_pnr.log > /dev/null 2>&1 || true
+	grep -h -E "TRELLIS_(COMB|FF|RAMW):" $(TXCTRL_PNR)/tx_core_pnr_1.log
+	status=0; \
+	$(PYTHON) $(TXCTRL_DEV)/seed_timing.py --target 200 --need 2 $(TXCTRL_PNR)/tx_core_pnr_1.log \
+		$(TXCTRL_PNR)/tx_core_pnr_2.log $(TXCTRL_PNR)/tx_core_pnr_3.log || status=1; \
+	$(PYTHON) $(TXCTRL_DEV)/seed_timing.py --target 67 --need 1 $(TXCTRL_PNR)/ctrl_top_pnr.log || status=1; \
+	exit $$status
 
 lint: txctrl-lint
 test: txctrl-tb

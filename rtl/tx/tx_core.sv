@@ -59,29 +59,29 @@ module tx_core #(
 
   // slot grid and segment state
   logic [9:0]  slot;
-  logic        sync_now, running;
+  logic        sync_now, slot_last, running;
   logic        active, header_pending, segment_one;
   logic [1:0]  active_lane;
   logic [6:0]  segment_left;
   logic [47:0] segment_word;
-  logic        granted, granted_last, granted_later, granted_stay, granted_turn_ready;
+  logic        granted, granted_last, granted_stay, granted_turn_ready;
   logic [1:0]  granted_lane;
   logic [3:0]  granted_one, turn_one;
-  logic [1:0]  turn_lane;
   logic        pop_active, final_word, decide;
+  logic        active_next, pending_next, quiet;
 
   assign pop_active = active && !header_pending && !sync_now;
   assign final_word = pop_active && segment_one;
 
   // the comparisons hold the last grant three cycles after it, so the next
   // decision can fall on the last word of any segment of three words or more
-  assign decide = (!active || final_word) && !granted && !granted_last && !granted_later;
+  assign decide = (!active || final_word) && quiet;
 
   // lookahead per lane
   logic [3:0]                  pull_valid;
   logic [3:0][19:0]            pull_fields;
   logic [3:0][9:0]             pulled, write_position, write_ahead;
-  logic [3:0][3:0]             read_position, inspect;
+  logic [3:0][3:0]             read_next, head_position, inspect, inspect_one;
   logic [3:0][47:0]            head_word;
 
   // slot flags and segment figures
@@ -118,9 +118,9 @@ module tx_core #(
   logic [3:0]       room;
   logic [3:0][3:0]  filled;
   logic [3:0]       end_pop, consume, abandon, idle;
-  logic [3:0]       end_queue_full;
+  logic [3:0]       end_queue_full, end_waiting;
   logic [3:0][2:0]  closed_time;
-  logic [3:0]       closed_done;
+  logic [3:0]       closed_six, closed_done;
   logic [3:0][3:0]  slot_pop;
 
   always_comb
@@ -139,7 +139,7 @@ module tx_core #(
       // between packets the head and inspect positions are equal, so the
       // head is decoded through the inspect read
       idle[l]    = !busy[l] && !in_packet[l];
-      end_pop[l] = idle[l] && held[l] && slot_end[l][inspect[l][1:0]] && !end_queue_full[l];
+      end_pop[l] = idle[l] && held[l] && (inspect_one[l] & slot_end[l]) != 4'd0 && !end_queue_full[l];
 
       // a closed FIFO gets no more entries, so once its level has settled a
       // packet whose next segment is not whole is dropped from that point
@@ -147,9 +147,9 @@ module tx_core #(
                     && (in_packet[l] ? !next_ready[l] : held[l] && look_drop[l]);
 
       // an entry at inspect is read without a link slot when it is a symbol
-      // end, a stray word or a dropped packet, with the slot selects last
-      // because inspect is the latest input
-      consume[l] = idle[l] && held[l] && slot_pop[l][inspect[l][1:0]];
+      // end, a stray word or a dropped packet. the slot is selected by a
+      // one-hot copy of inspect, which takes a level off this decision
+      consume[l] = idle[l] && held[l] && (inspect_one[l] & slot_pop[l]) != 4'd0;
 
       fifo_ready[l] = take[l];
       fifo_hold[l]  = busy[l] || pull_valid[l] || held[l];
@@ -157,7 +157,7 @@ module tx_core #(
 
   // lane views in two register stages, the next segment of each lane and
   // then its comparisons
-  logic [3:0]       view_ready, view_first, view_last;
+  logic [3:0]       view_ready, view_first, view_last, view_single;
   logic [3:0][6:0]  view_length;
   logic [3:0][7:0]  view_symbol;
   logic [3:0][9:0]  view_after;
@@ -166,49 +166,44 @@ module tx_core #(
   logic [3:0][3:0]  view_user;
   logic [3:0][1:0]  view_status;
 
-  logic [3:0]       choice_ready, choice_oldest, choice_stay;
-  logic [3:0][3:0]  choice_older;
+  logic [3:0]       choice_ready, choice_stay;
+  logic [3:0][3:0]  choice_blocked;
   logic [3:0][7:0]  choice_spend, choice_refill;
   logic [3:0][6:0]  choice_next_length;
   logic [3:0][9:0]  choice_next_after;
 
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) begin
-      view_ready  <= '0;
-      view_first  <= '0;
-      view_last   <= '0;
-      view_length <= '0;
-      view_symbol <= '0;
-      view_after  <= '0;
-      view_finish <= '0;
-      view_stream <= '0;
-      view_user   <= '0;
-      view_status <= '0;
-    end else
-      for (int l = 0; l < 4; l++) begin
-        view_first[l] <= !in_packet[l];
+    if (!rst_n) view_ready <= '0;
+    else
+      for (int l = 0; l < 4; l++)
+        view_ready[l] <= in_packet[l] ? next_ready[l] : inspect_held[l] && look_start[l] && look_ready[l];
 
-        // the stream, user and symbol of a packet are held from its first
-        // segment, whose inspect read stays put until the cycle after the grant
-        if (in_packet[l]) begin
-          view_ready[l]  <= next_ready[l];
-          view_last[l]   <= next_after[l] == 10'd0;
-          view_length[l] <= next_length[l];
-          view_after[l]  <= next_after[l];
-          view_finish[l] <= next_finish[l];
-          view_status[l] <= 2'd0;
-        end else begin
-          view_ready[l]  <= inspect_held[l] && look_start[l] && look_ready[l];
-          view_last[l]   <= look_last[l];
-          view_length[l] <= look_length[l];
-          view_symbol[l] <= look_symbol[l];
-          view_after[l]  <= look_after[l];
-          view_finish[l] <= look_finish[l];
-          view_stream[l] <= look_stream[l];
-          view_user[l]   <= look_user[l];
-          view_status[l] <= look_status[l];
-        end
+  // a first segment has at least three words, so only a later one can be a
+  // single word
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      view_first[l]  <= !in_packet[l];
+      view_single[l] <= in_packet[l] && next_length[l] == 7'd1;
+
+      // the stream, user and symbol of a packet are held from its first
+      // segment, whose inspect read stays put until the cycle after the grant
+      if (in_packet[l]) begin
+        view_last[l]   <= next_after[l] == 10'd0;
+        view_length[l] <= next_length[l];
+        view_after[l]  <= next_after[l];
+        view_finish[l] <= next_finish[l];
+        view_status[l] <= 2'd0;
+      end else begin
+        view_last[l]   <= look_last[l];
+        view_length[l] <= look_length[l];
+        view_symbol[l] <= look_symbol[l];
+        view_after[l]  <= look_after[l];
+        view_finish[l] <= look_finish[l];
+        view_stream[l] <= look_stream[l];
+        view_user[l]   <= look_user[l];
+        view_status[l] <= look_status[l];
       end
+    end
 
   // one subtract per pair of lanes, with the equality tests beside it so
   // that they stay off the carry chain
@@ -226,57 +221,69 @@ module tx_core #(
       end
   end
 
+  // the carry of deficit less the cost says whether the deficit covers it
+  logic [3:0]      covers;
+  logic [3:0][7:0] spend;
+
+  always_comb
+    for (int l = 0; l < 4; l++)
+      {covers[l], spend[l]} = {1'b0, deficit[l]} + {1'b0, ~{1'b0, view_length[l]}};
+
+  // the symbol order of ready lanes and the stay test of the lane holding
+  // the turn are registered. turn_one is taken a cycle before the decision,
+  // which is safe because the turn only moves on a grant and no decision
+  // falls in the cycle after one
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      choice_ready       <= '0;
-      choice_older       <= '0;
-      choice_stay        <= '0;
-      choice_spend       <= '0;
-      choice_refill      <= '0;
-      choice_next_length <= '0;
-      choice_next_after  <= '0;
+      choice_ready   <= '0;
+      choice_blocked <= '0;
+      choice_stay    <= '0;
     end else
       for (int l = 0; l < 4; l++) begin
-        choice_ready[l]       <= view_ready[l];
-        choice_older[l]       <= pair_older[l];
-        // the carry of deficit less the cost says whether the deficit covers it
-        {choice_stay[l], choice_spend[l]} <= {1'b0, deficit[l]} + {1'b0, ~{1'b0, view_length[l]}};
-        choice_refill[l]      <= deficit_top[l] - {1'b0, view_length[l]};
-        choice_next_length[l] <= below(16'(view_after[l]), 16'd65) ? view_after[l][6:0] : 7'd64;
-        choice_next_after[l]  <= below(16'(view_after[l]), 16'd65) ? 10'd0
-                                                                    : {view_after[l][9:6] - 4'd1, view_after[l][5:0]};
+        choice_ready[l] <= view_ready[l];
+        choice_stay[l]  <= covers[l] && turn_one[l] && view_ready[l];
+        for (int m = 0; m < 4; m++)
+          choice_blocked[m][l] <= view_ready[m] && pair_older[m][l];
       end
 
-  // the symbol order is registered on its own and the oldest ready lanes
-  // are found after it, which keeps the symbol subtracts off the grant
-  always_comb
+  always_ff @(posedge clk)
     for (int l = 0; l < 4; l++) begin
-      automatic logic passed = 1'b0;
-      for (int m = 0; m < 4; m++)
-        passed = passed || (choice_ready[m] && choice_older[m][l]);
-      choice_oldest[l] = choice_ready[l] && !passed;
+      choice_spend[l]       <= spend[l];
+      choice_refill[l]      <= deficit_top[l] - {1'b0, view_length[l]};
+      choice_next_length[l] <= below(16'(view_after[l]), 16'd65) ? view_after[l][6:0] : 7'd64;
+      choice_next_after[l]  <= below(16'(view_after[l]), 16'd65) ? 10'd0
+                                                                  : {view_after[l][9:6] - 4'd1, view_after[l][5:0]};
     end
 
   // deficit round-robin among the lanes of the oldest symbol
-  logic [3:0] oldest, grant_one;
-  logic       grant_valid, grant_stay;
-  logic [1:0] grant_lane;
+  logic [3:0]      oldest, keep, first, grant_one;
+  logic [3:0][3:0] turn_prior;
+  logic            grant_valid, grant_stay;
+  logic [1:0]      grant_lane;
 
-  // the next candidate after the turn in lane order, a function of six bits
-  function automatic logic [1:0] next_lane(input logic [1:0] turn, input logic [3:0] candidates);
-    logic [1:0] lane;
-    lane = turn;
-    for (int step = 4; step >= 1; step--)
-      if (candidates[2'(turn + 2'(step))]) lane = 2'(turn + 2'(step));
-    return lane;
+  // lanes that come before each lane in the search from the turn, which
+  // runs from the lane after the turn round to the turn itself
+  function automatic logic [3:0][3:0] prior_of(input logic [1:0] turn);
+    logic [3:0][3:0] prior;
+    for (int l = 0; l < 4; l++)
+      for (int m = 0; m < 4; m++)
+        prior[l][m] = 2'(2'(m) - turn - 2'd1) < 2'(2'(l) - turn - 2'd1);
+    return prior;
   endfunction
 
   always_comb begin
-    oldest      = choice_oldest;
+    for (int l = 0; l < 4; l++) begin
+      automatic logic passed = choice_blocked[0][l] || choice_blocked[1][l]
+                               || choice_blocked[2][l] || choice_blocked[3][l];
+      oldest[l] = choice_ready[l] && !passed;
+      keep[l]   = choice_stay[l] && !passed;
+    end
+    for (int l = 0; l < 4; l++)
+      first[l] = oldest[l] && (oldest & turn_prior[l]) == 4'd0;
     grant_valid = decide && (oldest != 4'd0);
-    grant_stay  = oldest[turn_lane] && choice_stay[turn_lane];
-    grant_lane  = grant_stay ? turn_lane : next_lane(turn_lane, oldest);
-    grant_one   = 4'b0001 << grant_lane;
+    grant_stay  = keep != 4'd0;
+    grant_one   = grant_stay ? turn_one : first;
+    grant_lane  = {grant_one[3] || grant_one[2], grant_one[3] || grant_one[1]};
   end
 
   // the segment header and the lane updates come from the views in the cycle
@@ -293,8 +300,12 @@ module tx_core #(
   end
 
   // the word a lane sends next is read a cycle early at its next read
-  // position, which a sending lane only steps by its own pops
-  assign lane_next = granted ? granted_lane : active_lane;
+  // position, which a sending lane only steps by its own pops. the lane is
+  // registered from the decision, and after a decision without a grant it
+  // may be wrong, which is harmless because no segment runs two cycles on
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) lane_next <= '0;
+    else lane_next <= decide ? grant_lane : granted ? granted_lane : active_lane;
 
   always_ff @(posedge clk)
     for (int l = 0; l < 4; l++)
@@ -313,31 +324,33 @@ module tx_core #(
   // cycle ahead because it steps the read positions of every lane. the lane
   // comes from the one-hot grant and sending, not from lane_next, to keep
   // the wide lane select off this path
-  always_comb begin
-    automatic logic       active_next  = granted || (active && !final_word);
-    automatic logic       pending_next = granted ? sync_now
-                                         : header_pending && !(active && !sync_now);
+  assign active_next  = granted || (active && !final_word);
+  assign pending_next = granted ? sync_now : header_pending && !(active && !sync_now);
+
+  always_comb
     for (int l = 0; l < 4; l++) begin
       sending_next[l]  = granted ? granted_one[l] : sending[l] && active_next;
-      pop_lane_next[l] = sending_next[l] && !pending_next && (slot != 10'd1023);
+      pop_lane_next[l] = sending_next[l] && !pending_next && !slot_last;
     end
-  end
+
+  always_ff @(posedge clk)
+    if (granted) segment_word <= header_word;
 
   // segment sequencing
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       slot               <= '0;
       sync_now           <= 1'b1;
+      slot_last          <= 1'b0;
       running            <= 1'b0;
       segment_one        <= 1'b0;
       active             <= 1'b0;
       header_pending     <= 1'b0;
       active_lane        <= '0;
       segment_left       <= '0;
-      segment_word       <= '0;
       granted            <= 1'b0;
       granted_last       <= 1'b0;
-      granted_later      <= 1'b0;
+      quiet              <= 1'b1;
       granted_stay       <= 1'b0;
       granted_turn_ready <= 1'b0;
       granted_lane       <= '0;
@@ -345,20 +358,24 @@ module tx_core #(
       pop_lane           <= '0;
       sending            <= '0;
       turn_one           <= 4'b0001;
-      turn_lane          <= '0;
+      turn_prior         <= prior_of(2'd0);
     end else begin
       running      <= 1'b1;
       granted      <= grant_valid;
-      granted_one  <= grant_valid ? grant_one : 4'd0;
+      granted_one  <= decide ? grant_one : 4'd0;
       granted_last <= granted;
-      granted_later <= granted_last;
-      if (grant_valid) begin
-        granted_lane       <= grant_lane;
-        granted_stay       <= grant_stay;
-        granted_turn_ready <= (choice_ready & turn_one) != 4'd0;
-      end
-      slot     <= slot + 10'd1;
-      sync_now <= (slot == 10'd1023);
+
+      // no grant in the last three cycles, registered from next state
+      quiet        <= !grant_valid && !granted && !granted_last;
+
+      // loaded on every cycle, because they are only read with granted
+      granted_lane       <= grant_lane;
+      granted_stay       <= grant_stay;
+      granted_turn_ready <= (choice_ready & turn_one) != 4'd0;
+
+      slot      <= slot + 10'd1;
+      slot_last <= (slot == 10'd1022);
+      sync_now  <= slot_last;
       if (active && header_pending && !sync_now) header_pending <= 1'b0;
       if (pop_active) begin
         segment_left <= segment_left - 7'd1;
@@ -370,14 +387,13 @@ module tx_core #(
       sending  <= sending_next;
 
       if (granted) begin
-        segment_word   <= header_word;
         active         <= 1'b1;
         header_pending <= sync_now;
         active_lane    <= granted_lane;
         segment_left   <= view_length[granted_lane];
-        segment_one    <= (view_length[granted_lane] == 7'd1);
+        segment_one    <= view_single[granted_lane];
         turn_one       <= granted_one;
-        turn_lane      <= granted_lane;
+        turn_prior     <= prior_of(granted_lane);
       end
     end
 
@@ -387,6 +403,24 @@ module tx_core #(
     for (int l = 0; l < 4; l++)
       if (32'(fifo_level[l]) > 512)
         $error("tx_core: lane %0d FIFO level %0d is above 512", l, fifo_level[l]);
+
+  // the stay test, the registered lane select and the head position rest
+  // on these
+  logic [3:0] turn_seen;
+
+  always_ff @(posedge clk) begin
+    turn_seen <= turn_one;
+    if (running && decide && turn_seen != turn_one)
+      $error("tx_core: a decision follows a turn change");
+    if ((active || granted) && lane_next != (granted ? granted_lane : active_lane))
+      $error("tx_core: lane select %0d is stale", lane_next);
+    for (int l = 0; l < 4; l++)
+      if (consume[l] && (pop_lane[l] || pop_lane_next[l]))
+        $error("tx_core: lane %0d consumes beside a pop", l);
+    for (int l = 0; l < 4; l++)
+      if (running && inspect_one[l] != 4'b0001 << inspect[l][1:0])
+        $error("tx_core: lane %0d inspect copies differ", l);
+  end
 `endif
 
   // lookahead fill and reads
@@ -396,8 +430,10 @@ module tx_core #(
       pulled         <= '0;
       write_position <= '0;
       write_ahead    <= {4{10'd3}};
-      read_position  <= '0;
+      read_next      <= {4{4'd1}};
+      head_position  <= '0;
       inspect        <= '0;
+      inspect_one    <= {4{4'b0001}};
       pulled_seen    <= '0;
       level_seen     <= '0;
       present        <= '0;
@@ -406,6 +442,7 @@ module tx_core #(
       filled         <= '0;
       room           <= '1;
       closed_time    <= '0;
+      closed_six     <= '0;
       closed_done    <= '0;
     end else
       for (int l = 0; l < 4; l++) begin
@@ -414,7 +451,8 @@ module tx_core #(
         present[l]      <= pulled_seen[l] + 10'(level_seen[l]);
         slack[l]        <= present[l] - write_ahead[l];
         closed_time[l]  <= fifo_open[l] ? 3'd0 : closed_time[l] + 3'(closed_time[l] != 3'd7);
-        closed_done[l]  <= !fifo_open[l] && closed_time[l] >= 3'd6;
+        closed_six[l]   <= !fifo_open[l] && closed_time[l] >= 3'd5;
+        closed_done[l]  <= !fifo_open[l] && closed_six[l];
 
         if (to_slot[l]) begin
           write_position[l] <= write_position[l] + 10'd1;
@@ -426,8 +464,16 @@ module tx_core #(
         end else if (to_slot[l])
           pull_valid[l] <= 1'b0;
 
-        if (consume[l]) inspect[l] <= inspect[l] + 4'd1;
-        if (consume[l] || pop_lane[l]) read_position[l] <= read_position[l] + 4'd1;
+        if (consume[l]) begin
+          inspect[l]     <= inspect[l] + 4'd1;
+          inspect_one[l] <= {inspect_one[l][2:0], inspect_one[l][3]};
+        end
+        // the head read address is the read position plus the lane's pop,
+        // and read_next is one past the read position. a consume never
+        // meets a pop, and without either the head stays
+        if (consume[l] || pop_lane[l]) read_next[l] <= read_next[l] + 4'd1;
+        if (consume[l] || (pop_lane[l] != pop_lane_next[l])) head_position[l] <= read_next[l];
+        else if (pop_lane[l]) head_position[l] <= read_next[l] + 4'd1;
         begin
           // room counts an entry read without a link slot for one more cycle,
           // which keeps the read decode off the slot write enables
@@ -437,7 +483,10 @@ module tx_core #(
           stored[l] <= count;
           for (int j = 0; j < 4; j++) filled[l][j] <= consume[l] ? kept > 3'(j + 1) : kept > 3'(j);
         end
-        if (granted_one[l]) inspect[l] <= view_finish[l][3:0];
+        if (granted_one[l]) begin
+          inspect[l]     <= view_finish[l][3:0];
+          inspect_one[l] <= 4'b0001 << view_finish[l][1:0];
+        end
       end
 
   // each entry goes into two small RAMs at its pulled position, the whole
@@ -448,7 +497,7 @@ module tx_core #(
   for (genvar l = 0; l < 4; l++) begin : lane
     logic [47:0] words [RING];
     logic [27:0] fields [RING];
-    logic [9:0]  look_size;
+    logic [9:0]  look_beyond;
     logic        last, take_last;
     logic [5:0]  finish_step;
 
@@ -461,7 +510,8 @@ module tx_core #(
     always_ff @(posedge clk) begin
       if (take[l]) begin
         words[pulled[l][3:0]]  <= fifo_data[l][47:0];
-        fields[pulled[l][3:0]] <= {fifo_data[l][43:29], fifo_data[l][19:8], take_last};
+        fields[pulled[l][3:0]] <= {fifo_data[l][43:29], fifo_data[l][19:18], fifo_data[l][17:8] - 10'd61,
+                                   take_last};
         pull_fields[l]         <= {fifo_data[l][49:40], fifo_data[l][17:8]};
         finish_step            <= take_last ? fifo_data[l][13:8] : 6'd61;
       end
@@ -470,13 +520,15 @@ module tx_core #(
       end
     end
 
-    assign head_word[l] = words[read_position[l] + 4'(pop_lane[l])];
-    assign {look_stream[l], look_user[l], look_symbol[l], look_status[l], look_size, look_last[l]}
+    assign head_word[l] = words[head_position[l]];
+    assign {look_stream[l], look_user[l], look_symbol[l], look_status[l], look_beyond, look_last[l]}
       = fields[inspect[l]];
 
-    // segment figures of the entry at inspect
-    assign look_length[l] = look_last[l] ? 7'(look_size) + 7'd3 : 7'd64;
-    assign look_after[l]  = look_last[l] ? 10'd0 : look_size - 10'd61;
+    // segment figures of the entry at inspect. the RAM holds the LLR word
+    // count less 61, which is the rest after a first segment of 64 words,
+    // and for a last segment adding 64 (bit 6 inverted) gives count + 3
+    assign look_length[l] = look_last[l] ? {!look_beyond[6], look_beyond[5:0]} : 7'd64;
+    assign look_after[l]  = look_last[l] ? 10'd0 : look_beyond;
 
     // plain selects here, because yosys builds a shifter for an indexed
     // part select
@@ -517,7 +569,7 @@ module tx_core #(
           end else begin
             slot_ready[l][s] <= reached(present[l], slot_finish[l][s]);
             slot_drop[l][s]  <= slot_start[l][s] && !reached(present[l], slot_finish[l][s]);
-            slot_skip[l][s]  <= !slot_start[l][s] || (!fifo_open[l] && closed_time[l] >= 3'd6
+            slot_skip[l][s]  <= !slot_start[l][s] || (!fifo_open[l] && closed_six[l]
                                                       && !reached(present[l], slot_finish[l][s]));
           end
 
@@ -538,14 +590,10 @@ module tx_core #(
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      in_packet     <= '0;
-      next_length   <= '0;
-      next_after    <= '0;
-      next_finish   <= '0;
-      next_ready    <= '0;
-      deficit       <= '0;
-      deficit_top   <= {4{8'd64}};
-      open_seen     <= '0;
+      in_packet  <= '0;
+      next_ready <= '0;
+      deficit    <= '0;
+      open_seen  <= '0;
     end else begin
       open_seen <= fifo_open;
       for (int l = 0; l < 4; l++) begin
@@ -555,18 +603,11 @@ module tx_core #(
 
       for (int l = 0; l < 4; l++) begin
         if (granted_one[l]) begin
-          in_packet[l]     <= !view_last[l];
-          next_length[l]   <= choice_next_length[l];
-          next_after[l]    <= choice_next_after[l];
-          next_finish[l]   <= view_finish[l] + 10'(choice_next_length[l]);
-          next_ready[l]    <= 1'b0;
+          in_packet[l]  <= !view_last[l];
+          next_ready[l] <= 1'b0;
         end
 
         // deficit round-robin
-        // a cycle behind the deficit, which is safe because no decision
-        // uses the comparisons until three cycles after a grant
-        deficit_top[l] <= (below(16'(deficit[l]), 16'(QUANTUM) + 16'd1) ? deficit[l] : QUANTUM) + 8'd64;
-
         if (granted && granted_stay) begin
           if (turn_one[l]) deficit[l] <= choice_spend[l];
         end else if (granted) begin
@@ -574,6 +615,19 @@ module tx_core #(
           if (granted_one[l]) deficit[l] <= choice_refill[l];
         end
       end
+    end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      if (granted_one[l]) begin
+        next_length[l] <= choice_next_length[l];
+        next_after[l]  <= choice_next_after[l];
+        next_finish[l] <= view_finish[l] + 10'(choice_next_length[l]);
+      end
+
+      // a cycle behind the deficit, which is safe because no decision
+      // uses the comparisons until three cycles after a grant
+      deficit_top[l] <= (below(16'(deficit[l]), 16'(QUANTUM) + 16'd1) ? deficit[l] : QUANTUM) + 8'd64;
     end
 
   // per-symbol flags and symbol ends per lane
@@ -584,21 +638,20 @@ module tx_core #(
   logic [3:0][1:0]  end_read, end_write;
   logic            complete, complete_pop;
 
-  always_comb
-    for (int l = 0; l < 4; l++)
-      end_queue_full[l] = (end_count[l] == 3'(QUEUE));
-
-  assign complete = (end_count[0] != 3'd0) && (end_count[1] != 3'd0)
-                    && (end_count[2] != 3'd0) && (end_count[3] != 3'd0);
+  assign complete = end_waiting == 4'b1111;
 
   // the queues restart when a FIFO reopens because a core reset can cut a
-  // symbol short on some lanes and leave them out of step
+  // symbol short on some lanes and leave them out of step. the full and
+  // empty tests are registered beside the count to keep them off the
+  // consume decision and the completion
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       flagged_count   <= '0;
       flagged_corrupt <= '0;
       flagged_lost    <= '0;
       end_count       <= '0;
+      end_queue_full  <= '0;
+      end_waiting     <= '0;
       end_read        <= '0;
       end_write       <= '0;
     end else
@@ -608,6 +661,8 @@ module tx_core #(
           flagged_corrupt[l] <= 1'b0;
           flagged_lost[l]    <= 1'b0;
           end_count[l]       <= '0;
+          end_queue_full[l]  <= 1'b0;
+          end_waiting[l]     <= 1'b0;
           end_read[l]        <= '0;
           end_write[l]       <= '0;
         end else begin
@@ -620,7 +675,12 @@ module tx_core #(
             flagged_corrupt[l] <= flagged_corrupt[l] || view_status[l][0];
             flagged_lost[l]    <= flagged_lost[l] || (view_status[l] == 2'd2);
           end
-          end_count[l] <= end_count[l] + 3'(end_pop[l]) - 3'(complete_pop);
+          begin
+            automatic logic [2:0] count = end_count[l] + 3'(end_pop[l]) - 3'(complete_pop);
+            end_count[l]      <= count;
+            end_queue_full[l] <= count == 3'(QUEUE);
+            end_waiting[l]    <= count != 3'd0;
+          end
           end_write[l] <= end_write[l] + 2'(end_pop[l]);
           end_read[l]  <= end_read[l] + 2'(complete_pop);
         end
@@ -677,45 +737,43 @@ module tx_core #(
   logic        settle, load;
   logic        match, start_stale, complete_stale, take_complete, take_start;
 
+  logic [15:0] age;
+
+  assign age = now - start_time;
+
+  always_ff @(posedge clk) begin
+    automatic logic lost = 1'b0, corrupt = 1'b0;
+    for (int l = 0; l < 4; l++) begin
+      lost    = lost || end_head[l][7];
+      corrupt = corrupt || end_head[l][6];
+    end
+    head_symbol       <= end_head[0][15:8];
+    head_flagged_low  <= 7'(end_head[0][5:0]) + 7'(end_head[1][5:0]);
+    head_flagged_high <= 7'(end_head[2][5:0]) + 7'(end_head[3][5:0]);
+    head_lost         <= lost;
+    head_corrupt      <= corrupt;
+    for (int l = 1; l < 4; l++) head_differs[l] <= end_head[l][15:8] != end_head[0][15:8];
+    start_head        <= start_symbol;
+    start_age         <= age;
+  end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head_symbol         <= '0;
-      head_flagged_low    <= '0;
-      head_flagged_high   <= '0;
-      start_head          <= '0;
-      head_lost           <= 1'b0;
-      head_corrupt        <= 1'b0;
-      head_differs        <= '0;
       head_complete       <= 1'b0;
       head_start_valid    <= 1'b0;
       head_start_older    <= 1'b0;
       head_complete_older <= 1'b0;
       head_equal          <= 1'b0;
-      start_age           <= '0;
       start_old           <= 1'b0;
       settle              <= 1'b0;
       complete_pop        <= 1'b0;
       start_pop           <= 1'b0;
     end else begin
-      automatic logic [15:0] age = now - start_time;
-      automatic logic       lost = 1'b0, corrupt = 1'b0;
-      for (int l = 0; l < 4; l++) begin
-        lost    = lost || end_head[l][7];
-        corrupt = corrupt || end_head[l][6];
-      end
-      head_symbol         <= end_head[0][15:8];
-      head_flagged_low    <= 7'(end_head[0][5:0]) + 7'(end_head[1][5:0]);
-      head_flagged_high   <= 7'(end_head[2][5:0]) + 7'(end_head[3][5:0]);
-      head_lost           <= lost;
-      head_corrupt        <= corrupt;
-      for (int l = 1; l < 4; l++) head_differs[l] <= end_head[l][15:8] != end_head[0][15:8];
       head_complete       <= complete;
-      start_head          <= start_symbol;
       head_start_valid    <= (start_count != 3'd0);
       head_start_older    <= older(start_symbol, end_head[0][15:8]);
       head_complete_older <= older(end_head[0][15:8], start_symbol);
       head_equal          <= (start_symbol == end_head[0][15:8]);
-      start_age           <= age;
       start_old           <= &age[15:12];
       complete_pop        <= take_complete;
       start_pop           <= take_start;

@@ -123,12 +123,13 @@ module tb_tx_core;
       if (rst_n && dut.pop_lane[l] && !dut.filled[l][0])
         $fatal(1, "lane %0d reads a segment word from an empty lookahead at cycle %0d", l, cycle);
 
-  // between packets the head is decoded through the inspect read
+  // between packets the head is decoded through the inspect read. an idle
+  // lane does not pop, so its head read address is its read position
   always @(posedge clk)
     for (int l = 0; l < 4; l++)
-      if (rst_n && dut.idle[l] && dut.filled[l][0] && dut.inspect[l] != dut.read_position[l])
+      if (rst_n && dut.idle[l] && dut.filled[l][0] && dut.inspect[l] != dut.head_position[l])
         $fatal(1, "lane %0d inspects %0d with its head at %0d at cycle %0d", l, dut.inspect[l],
-               dut.read_position[l], cycle);
+               dut.head_position[l], cycle);
 
   // the transmitter's registered copy of its pop strobe must match the strobe
   always @(posedge clk)
