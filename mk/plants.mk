@@ -2,7 +2,7 @@ PLANTS_BUILD := $(BUILD)/plants
 PLANTS_TABLE := tests/cases/plants/plants.txt
 PLANTS_JOBS ?= 2
 
-.PHONY: plants plants-selftest
+.PHONY: plants plants-selftest plants-top-ci
 
 test: plants
 
@@ -11,7 +11,12 @@ plants: plants-selftest
 	$(PYTHON) tools/plant_faults.py run --table $(PLANTS_TABLE) --work $(PLANTS_BUILD) \
 	  --jobs $(PLANTS_JOBS) --reuse
 
-# the runner must report a lost line and an escape, and follow a rewritten line
+# the cheapest check that sees a fault in rtl/top: the top testbench and its ci case
+plants-top-ci: sim-build
+	$(call run_case,ci,$(SIM_TIMEOUT),$(TOP_CASES))
+
+# the runner must report a lost line, an escape and a copy that does not elaborate,
+# and follow a rewritten line
 plants-selftest:
 	@mkdir -p $(PLANTS_BUILD)
 	@$(PYTHON) tools/plant_faults.py run --table tests/cases/plants/selftest.txt \
@@ -19,6 +24,7 @@ plants-selftest:
 	status=$$?; log=$(PLANTS_BUILD)/selftest.txt; \
 	if [ $$status -eq 1 ] && grep -qE '^S1 +\S+ +\S+ +not found ' $$log \
 	  && grep -qE '^S2 +\S+ +\S+ +escaped ' $$log && grep -qE '^S3 +\S+ +\S+ +caught ' $$log \
-	  && grep -q '^S3: planted .*(followed to ' $$log && grep -qE '^S4 +\S+ +\S+ +equivalent ' $$log; then \
-	  echo "ok   plant runner reports a lost line and an escape, and follows a rewritten line"; \
+	  && grep -q '^S3: planted .*(followed to ' $$log && grep -qE '^S4 +\S+ +\S+ +equivalent ' $$log \
+	  && grep -qE '^S5 +\S+ +\S+ +not built +rtl/lane/lane_front.sv:[0-9]+:[0-9]+: error: ' $$log; then \
+	  echo "ok   plant runner reports a lost line, an escape and a copy that does not elaborate, and follows a rewritten line"; \
 	else cat $$log; echo "FAIL: plant runner selftest"; exit 1; fi

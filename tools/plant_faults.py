@@ -18,6 +18,8 @@ import time
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 TABLE = "tests/cases/plants/plants.txt"
+FILES_F = "flow/files.f"
+TOP = "deprec_top"
 IODB = "/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json"
 PACKAGE = "CABGA381"
 
@@ -35,6 +37,11 @@ GROUPS = [
     ("tx", ["rtl/tx/*.sv"], RTL_OPERATORS, "txctrl-tx-tb"),
     ("ctrl", ["rtl/ctrl/*.sv"], RTL_OPERATORS, "txctrl-ctrl-tb"),
     ("common", ["rtl/common/*.sv"], RTL_OPERATORS, "sim-common"),
+    ("idft", ["rtl/idft/*.sv"], RTL_OPERATORS, "idft-tb"),
+    # lane_tables.sv is compared with its generator, so it is not drawn
+    ("lane", ["rtl/lane/lane.sv", "rtl/lane/lane_[!t]*.sv"], RTL_OPERATORS, "lane-dev"),
+    # clock_reset.sv and the phys are not drawn yet
+    ("top", ["rtl/top/deprec_top.sv"], RTL_OPERATORS, "plants-top-ci"),
     ("constraints", ["constraints/deprec.lpf"], LPF_OPERATORS, "check-pins"),
     ("flow", ["flow/*.sh", "mk/flow.mk"], FLOW_OPERATORS, None),
 ]
@@ -42,7 +49,7 @@ SETTINGS_GROUPS = ("constraints", "flow")
 
 # synth and pack take over ten minutes, so their lines are not drawn
 QUICK_CHECKS = {"check-pins", "rx-tb", "txctrl-tx-tb", "txctrl-ctrl-tb", "sim-common",
-                "lint-rtl", "lint", "sim"}
+                "idft-tb", "lane-dev", "plants-top-ci", "lint-rtl", "lint", "sim"}
 
 IDENT = r"[A-Za-z_][A-Za-z0-9_$]*"
 OPERAND = rf"[!~]?\s*(?:{IDENT}(?:::{IDENT})?(?:\[[^\]]*\])*|\([^()]*\))"
@@ -463,22 +470,41 @@ def draw(arguments):
     rng = random.Random(arguments.seed)
     allowed = set(arguments.checks.split(",")) if arguments.checks else QUICK_CHECKS
 
+    wanted = arguments.groups.split(",") if arguments.groups else None
+    unknown = set(wanted or []) - {name for name, _, _, _ in GROUPS}
+    if unknown:
+        raise TableError(f"unknown group {', '.join(sorted(unknown))}")
+    only = arguments.operators.split(",") if arguments.operators else None
+    if only and set(only) - set(SITES):
+        raise TableError(f"unknown operator {', '.join(sorted(set(only) - set(SITES)))}")
+
     groups = []
     for name, patterns, operators, check in GROUPS:
+        if wanted and name not in wanted:
+            continue
+        if only:
+            operators = [operator for operator in operators if operator in only]
         files = sorted({os.path.relpath(f, ROOT) for pattern in patterns
                         for f in glob.glob(os.path.join(ROOT, pattern))})
-        if files:
+        if files and operators:
             groups.append((name, files, operators))
     if not groups:
         raise TableError("no design files found")
+    restriction = "".join([f", groups {arguments.groups}" if wanted else "",
+                           f", operators {arguments.operators}" if only else ""])
 
     has_settings = any(group_of(row["file"])[0] in SETTINGS_GROUPS for row in rows)
-    number = max([int(row["row"][1:]) for row in rows] + [0])
+    # removed rows are named in the table's comments, so their numbers are not used again
+    text = ""
+    if os.path.exists(table):
+        with open(table) as handle:
+            text = handle.read()
+    number = max([int(found) for found in re.findall(r"\bP(\d+)\b", text)] + [0])
     new_rows = []
     for draw_index in range(arguments.count):
         last = draw_index == arguments.count - 1
         choices = groups
-        if last and not has_settings:
+        if last and not has_settings and not wanted:
             choices = [group for group in groups if group[0] in SETTINGS_GROUPS]
         for attempt in range(1000):
             name, files, operators = rng.choice(choices)
@@ -510,7 +536,7 @@ def draw(arguments):
                 "row": f"P{number}", "file": path, "line": normal(line), "before": before,
                 "after": after, "operator": operator, "site": str(ordinal), "from": normal(old),
                 "to": normal(new), "check": check, "equivalent": "",
-                "drawn": f"seed {arguments.seed}, draw {draw_index + 1} of {arguments.count}",
+                "drawn": f"seed {arguments.seed}, draw {draw_index + 1} of {arguments.count}{restriction}",
             })
             has_settings = has_settings or name in SETTINGS_GROUPS
             break
@@ -600,6 +626,25 @@ def run_check(tree, build, check, timeout, log):
     return status, time.time() - start
 
 
+def elaborate(tree, timeout, log):
+    # benches build with lint warnings off, so the synthesis front end decides
+    # whether a planted copy of the RTL builds at all
+    datdir = subprocess.run(["yosys-config", "--datdir"], capture_output=True, text=True, check=True).stdout.strip()
+    script = f"read_slang -v {datdir}/ecp5/cells_bb.v -f {FILES_F} --top {TOP}"
+    environment = dict(os.environ, TMPDIR=os.environ.get("TMPDIR", "/tmp"))
+    with open(log, "w") as handle:
+        try:
+            status = subprocess.run(["yosys", "-p", script], cwd=tree, stdout=handle, stderr=subprocess.STDOUT,
+                                    env=environment, timeout=timeout).returncode
+        except subprocess.TimeoutExpired:
+            return "elaboration time-out"
+    if status == 0:
+        return None
+    with open(log, errors="replace") as handle:
+        lines = [line.strip() for line in handle]
+    return next((line for line in lines if ": error: " in line), f"elaboration exit {status}")[:160]
+
+
 def judge(status, log):
     with open(log, errors="replace") as handle:
         lines = [line.rstrip() for line in handle]
@@ -678,12 +723,26 @@ def run(arguments):
         folder = os.path.join(work, row["row"])
         tree = os.path.join(folder, "tree")
         make_copy(ROOT, files, tree, planted[row["row"]])
+        if planted[row["row"]][0].startswith("rtl/"):
+            start = time.time()
+            error = elaborate(tree, arguments.timeout, os.path.join(folder, "elaborate.log"))
+            if error:
+                return row["row"], "not built", error, time.time() - start
         log = os.path.join(folder, "check.log")
         status, seconds = run_check(tree, os.path.join(folder, "build"), row["check"], arguments.timeout, log)
         outcome, evidence = judge(status, log)
         return row["row"], outcome, evidence, seconds
 
     base_failed = {}
+    if any(planted[name][0].startswith("rtl/") for name in planted):
+        error = elaborate(base_tree, arguments.timeout, os.path.join(work, "base", "elaborate.log"))
+        if error:
+            print(f"base elaboration: FAIL ({error})")
+            for row in selected:
+                if row["row"] in planted and planted[row["row"]][0].startswith("rtl/"):
+                    results[row["row"]] = ("not judged", "the unplanted copy does not elaborate", 0.0)
+        else:
+            print("base elaboration: pass")
     with concurrent.futures.ThreadPoolExecutor(arguments.jobs) as pool:
         for check, status, seconds in pool.map(base_job, checks):
             if status != 0:
@@ -691,7 +750,8 @@ def run(arguments):
                 print(f"base {check}: FAIL ({base_failed[check]}), log {work}/base/{check}.log")
             else:
                 print(f"base {check}: pass ({seconds:.0f} s)")
-        pending = [row for row in selected if row["row"] in planted and row["check"] not in base_failed]
+        pending = [row for row in selected if row["row"] in planted and row["check"] not in base_failed
+                   and row["row"] not in results]
         for row in selected:
             if row["row"] in planted and row["check"] in base_failed:
                 results[row["row"]] = ("not judged", f"{row['check']} fails on the unplanted copy", 0.0)
@@ -727,6 +787,8 @@ def main():
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--checks", help="comma-separated checks a drawn line may use")
+    drawing.add_argument("--groups", help="comma-separated file groups to draw from, all by default")
+    drawing.add_argument("--operators", help="comma-separated operators to draw, all of a group by default")
     drawing.add_argument("--table", default=os.path.join(ROOT, TABLE))
     running = commands.add_parser("run")
     running.add_argument("--table", default=os.path.join(ROOT, TABLE))
