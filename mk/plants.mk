@@ -11,8 +11,11 @@ plants: plants-selftest
 	$(PYTHON) tools/plant_faults.py run --table $(PLANTS_TABLE) --work $(PLANTS_BUILD) \
 	  --jobs $(PLANTS_JOBS) --reuse
 
-# the cheapest check that sees a fault in rtl/top: the top testbench and its ci case
+# the cheapest check that sees a fault in rtl/top: the top testbench with the
+# sync_limit case, which alone writes a sync-loss limit above 1, and the ci case
 plants-top-ci: sim-build
+	@rm -rf $(RUN_CASES)/sync_limit && $(PYTHON) tools/make_top_cases.py --out $(RUN_CASES) sync_limit > /dev/null
+	$(call run_case,sync_limit,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,ci,$(SIM_TIMEOUT),$(TOP_CASES))
 
 # the runner must report a lost line, an escape and a copy that does not elaborate,

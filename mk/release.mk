@@ -56,7 +56,7 @@ NETLIST_MODELS := tb/release/netlist_cells.v tb/release/DP16KD.v tb/release/MULT
 NETLIST_JOBS ?= 4
 NETLIST_VERILATE := verilator --cc --exe --build --timing -O2 -j $(NETLIST_JOBS) --prefix Vtop \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1
-NETLIST_KEY := $(call content_key,$(NETLIST_MODELS) tb/top/deprec_bench.sv tb/top/harness.cpp,$(SYNTH_KEY) $(NETLIST_VERILATE))
+NETLIST_KEY := $(call content_key,$(NETLIST_MODELS) tb/release/netlist_bench.sv tb/top/harness.cpp,$(SYNTH_KEY) $(NETLIST_VERILATE))
 NETLIST_SIM := $(NETLIST_DIR)/build-$(NETLIST_KEY)/Vtop
 
 # yosys's own models cover the logic cells, and the project's cover the rest
@@ -65,7 +65,7 @@ $(NETLIST_SIM): | $(SYNTH_STAMP)
 	yosys -q -p "read_json $(SYNTH_DIR)/$(FLOW_TOP).json; write_verilog -noattr $(@D)/$(FLOW_TOP)_netlist.v"
 	@start=$$(date +%s); \
 	$(NETLIST_VERILATE) --top-module deprec_bench -I$(YOSYS_CELLS)/ecp5 -v $(YOSYS_CELLS)/simcells.v \
-	  $(@D)/$(FLOW_TOP)_netlist.v tb/top/deprec_bench.sv $(NETLIST_MODELS) -Mdir $(@D) $(CURDIR)/tb/top/harness.cpp -o Vtop \
+	  $(@D)/$(FLOW_TOP)_netlist.v tb/release/netlist_bench.sv $(NETLIST_MODELS) -Mdir $(@D) $(CURDIR)/tb/top/harness.cpp -o Vtop \
 	  > $(@D)/build.log 2>&1 || { tail -40 $(@D)/build.log; echo "FAIL: netlist testbench build"; exit 1; }; \
 	echo "netlist testbench build: $$(( $$(date +%s) - start )) s"
 
@@ -75,8 +75,8 @@ netlist-sim: $(NETLIST_SIM)
 	timeout $(RELEASE_TIMEOUT) $< --case $(RELEASE_CASES)/$(NETLIST_CASE) --out $$run > $$run/sim.txt 2>&1 \
 	  || { tail -5 $$run/sim.txt; echo "FAIL: netlist simulation of $(NETLIST_CASE) stopped"; exit 1; }; \
 	echo "netlist $(NETLIST_CASE) simulation: $$(( $$(date +%s) - start )) s"; \
-	$(PYTHON) tb/top/check.py $(RELEASE_CASES)/$(NETLIST_CASE) $$run || exit 1; \
-	$(PYTHON) tb/top/check.py $(RELEASE_CASES)/$(NETLIST_CASE) $$run --plant $(NETLIST_PLANT) > $$run/plant.txt; \
+	$(PYTHON) tb/top/check.py $(RELEASE_CASES)/$(NETLIST_CASE) $$run --netlist || exit 1; \
+	$(PYTHON) tb/top/check.py $(RELEASE_CASES)/$(NETLIST_CASE) $$run --netlist --plant $(NETLIST_PLANT) > $$run/plant.txt; \
 	status=$$?; if [ $$status -ne 1 ] || ! grep -q '^FAIL' $$run/plant.txt; then \
 	  echo "FAIL: planted $(NETLIST_PLANT) in the netlist run was not caught"; exit 1; fi; \
 	echo "ok   planted $(NETLIST_PLANT) in the netlist run is caught"

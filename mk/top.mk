@@ -72,7 +72,7 @@ TOP_CI_CASES := ci sync_miss resets clip_switch end_queue
 
 # cases too large to commit, written from the generator at run time
 RUN_CASES := $(TOP_BUILD)/run-cases
-RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin
+RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin sync_limit
 
 # a forced tx_symbol_end_valid inside the transmit reset of the reset_tx case
 PORT_PLANT_NS := 243000
@@ -89,6 +89,7 @@ sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,reset_core,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,reset_tx,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,reset_pin,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,sync_limit,$(SIM_TIMEOUT),$(RUN_CASES))
 	@run=$(TOP_BUILD)/run-plant-port; rm -rf $$run && mkdir -p $$run; \
 	timeout $(SIM_TIMEOUT) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(RUN_CASES)/reset_tx \
 	  --out $$run +plant_port_ns=$(PORT_PLANT_NS) > $$run/sim.txt 2>&1 || { echo "FAIL: port plant run stopped"; exit 1; }; \

@@ -8,6 +8,7 @@ import numpy as np
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
 
 from model import frame as frame_model  # noqa: E402
+from model import lane as lane_model  # noqa: E402
 from model import link_out, stimulus  # noqa: E402
 from model import top as top_model  # noqa: E402
 
@@ -574,6 +575,44 @@ def reset_pin_case():
                       case_lines(outcomes, restarts=1, plants=["llr:5"]) + extra)
 
 
+# host sync-loss limit of 3 over three bad sync blocks in a row, with a data
+# pair's delay taps stepped up and back during traffic
+def sync_limit_case():
+    limit, pair, taps = 3, 5, 20
+    mix = [stimulus.packed_mix([96, 48], "16QAM", 120 * s) for s in range(8)]
+    frames = [encode(0, 1000, EMPTY)] + [encode(n, 1000 + n, mix, sinr_db=20.0) for n in range(1, 5)]
+    for n in (1, 2, 3):
+        frames[n][1] ^= 1 << 20
+
+    # the top model knows only the reset limit, so the receiver model is run here
+    records = frame_model.split(np.concatenate(frames), 9, sync_loss_limit=limit)
+    packets = top_model.packets_from_entries([lane_model.run_lane(r, k) for k, r in enumerate(records)])
+
+    # frame 4 starts at 212 us and the input ends at 260 us
+    spi = start_accesses(9) + [
+        ("6", "write", SYNC_LOSS_LIMIT, limit),
+        ("next", "read", SYNC_LOSS_LIMIT, limit, 0xF),
+        ("input:1:1000", "write", RX_DELAY + 4 * pair, taps),
+        ("input:2:1000", "write", RX_DELAY + 4 * pair, 0),
+        ("next", "read", RX_DELAY + 4 * pair, 0, 0x7F),
+        ("230", "read", LINK_LOSSES, 1, 0xFFFF_FFFF),
+        ("next", "read", HEADER_ERRORS, 0, 0xFFFF_FFFF),
+    ] + final_reads()
+
+    # once the input ends the framer keeps framing over two idle frame slots and
+    # counts their headers as errors, so HEADER_ERRORS is read in frame 4 instead
+    expects = [(ID, 0x4450_5243), (PAYLOAD_CRC_ERRORS, 0), (FIFO_OVERFLOWS, 0)]
+    notes = [f"SYNC_LOSS_LIMIT {limit} and clip level 9 are written before frame 0",
+             "one bit of sync word 1 is wrong in frames 1, 2 and 3",
+             "frames 1 and 2 are two misses in a row and must decode, the miss at frame 3 is the third, "
+             "so framing is lost there and frame 3 is dropped",
+             "frame 4 is the next good sync block and must decode",
+             f"RX_DELAY of pair {pair} goes to {taps} taps at word 1,000 of frame 1 and back to 0 at "
+             "word 1,000 of frame 2"]
+    return write_case("sync_limit", frames, [(1, 1), (2, 2), (4, 4)], packets, spi, expects, notes,
+                      case_lines(plants=["drop:2", "llr:1"]))
+
+
 # transmitter held in reset for 1 ms under full input load, outside continuous integration
 def tx_hold_case():
     frames = [encode(0, 600, EMPTY)]
@@ -644,7 +683,8 @@ def main():
     makers = {"replay": replay_case, "ci": ci_case, "full": full_case, "sync_miss": sync_miss_case,
               "resets": resets_case, "clip_switch": clip_switch_case, "tx_hold": tx_hold_case,
               "end_queue": end_queue_case, "registers": registers_case, "reset_rx": reset_rx_case,
-              "reset_core": reset_core_case, "reset_tx": reset_tx_case, "reset_pin": reset_pin_case}
+              "reset_core": reset_core_case, "reset_tx": reset_tx_case, "reset_pin": reset_pin_case,
+              "sync_limit": sync_limit_case}
     for name in args.cases:
         makers[name]()
 

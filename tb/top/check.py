@@ -20,7 +20,7 @@ def read_case(folder):
             "outcomes": {}, "spi": [], "restarts": 0, "recover": None, "leaves_after": [],
             "misses": [], "record_tx": False, "require_held": [], "incomplete": None, "first_write": 0, "opened": {}, "meets": {}, "worst_reads": [], "symbols_reads": [], "bad_headers": set(),
             "trace_reads": [], "counter_end": {}, "worst_end": None, "trace_end": False,
-            "irq_pin": False}
+            "irq_pin": False, "replay": False}
     with open(os.path.join(folder, "case.txt")) as f:
         for line in f:
             fields = line.split()
@@ -71,6 +71,8 @@ def read_case(folder):
                 case["require_held"].append(int(fields[1]))
             elif key == "known_miss":
                 case["misses"].append(line.split(None, 1)[1].strip())
+            elif key == "replay_words":
+                case["replay"] = True
             elif key == "leaves_after":
                 case["leaves_after"].append((int(fields[1]), int(fields[2])))
             elif key == "recover":
@@ -333,11 +335,14 @@ def replay_transmitter(folder, require_held, verdict, plant=None):
 
 
 def read_bench_log(folder):
-    log = {"meets": [], "violations": [], "opened": [], "first_writes": []}
+    log = {"meets": [], "violations": [], "opened": [], "first_writes": [], "config_mismatches": [],
+           "config_checked": None, "miso_mismatches": [], "miso_checked": None, "netlist": False}
     with open(os.path.join(folder, "bench.txt")) as f:
         for line in f:
             fields = line.split()
-            if fields[0] == "met":
+            if fields[0] == "netlist" and len(fields) == 1:
+                log["netlist"] = True
+            elif fields[0] == "met":
                 log["meets"].append((fields[1], int(fields[2]), int(fields[3]) if len(fields) > 3 else None))
             elif fields[0] == "violation":
                 log["violations"].append((DOMAINS[int(fields[1])], fields[2], int(fields[3])))
@@ -345,6 +350,14 @@ def read_bench_log(folder):
                 log["opened"].append((DOMAINS[int(fields[1])], int(fields[2]), int(fields[3]), int(fields[4])))
             elif fields[0] == "first_write":
                 log["first_writes"].append((int(fields[1]), int(fields[2])))
+            elif fields[0] == "config_mismatch" and len(fields) == 6:
+                log["config_mismatches"].append(tuple(int(v) for v in fields[1:]))
+            elif fields[0] == "config_checked" and len(fields) == 4:
+                log["config_checked"] = tuple(int(v) for v in fields[1:])
+            elif fields[0] == "miso_mismatch" and len(fields) == 4:
+                log["miso_mismatches"].append(tuple(int(v) for v in fields[1:]))
+            elif fields[0] == "miso_checked" and len(fields) == 4:
+                log["miso_checked"] = tuple(int(v) for v in fields[1:])
             else:
                 raise ValueError(f"unparsed bench line: {line.strip()}")
     return log
@@ -360,6 +373,28 @@ PORT_NAMES = {"rx": ("", "config to rx", "symbol end out", "record write"),
 US = 1_000_000
 # a report or write closer than this to a boundary makes an expectation undecided
 MARGIN = US
+
+
+# the stand-in has neither a receiver nor the MISO buffer, so only the design's runs get these
+def check_pins_and_limits(bench, verdict):
+    for stamp, clip, limit, want_clip, want_limit in bench["config_mismatches"]:
+        print(f"     rx copy at {stamp / 1e6:.3f} us: clip level {clip}, sync loss limit {limit}, "
+              f"crossed {want_clip} and {want_limit}")
+    if bench["config_checked"] is None:
+        verdict(False, "rx copy of the host limits: no summary in the bench log")
+    else:
+        cycles, crossings, mismatches = bench["config_checked"]
+        verdict(mismatches == 0 and crossings > 0 and cycles > 0,
+                f"rx copy of the host limits: {mismatches} wrong cycles of {cycles}, {crossings} transfers crossed")
+    for stamp, cs_n, driven in bench["miso_mismatches"]:
+        print(f"     spi_miso {'driven' if driven else 'released'} with spi_cs_n {cs_n} at {stamp / 1e6:.3f} us")
+    if bench["miso_checked"] is None:
+        verdict(False, "spi_miso enable: no summary in the bench log")
+    else:
+        released, driven, mismatches = bench["miso_checked"]
+        verdict(mismatches == 0 and released > 0 and driven > 0,
+                f"spi_miso enable: {mismatches} wrong of {released + driven} samples, {released} with "
+                f"spi_cs_n high and {driven} low")
 
 
 def trace_entry(report):
@@ -608,6 +643,8 @@ def main():
     parser.add_argument("run")
     parser.add_argument("--plant", help="kind:symbol[:value], txword:cycle or txreport:index, "
                         "a fault the checks must catch")
+    parser.add_argument("--netlist", action="store_true",
+                        help="a run of the flat netlist, whose bench log has no internal probes")
     args = parser.parse_args()
 
     case = read_case(args.case)
@@ -750,9 +787,16 @@ def main():
 
     # ports in reset, for every case
     bench = read_bench_log(args.run)
+    verdict(bench["netlist"] == args.netlist,
+            f"bench log {'of' if bench['netlist'] else 'not of'} a netlist run, "
+            f"{'netlist' if args.netlist else 'RTL'} checks asked for")
+    if args.netlist:
+        print("skip ports in reset, rx copy of the host limits and spi_miso enable: the netlist has no probes")
     for domain, ports, stamp in bench["violations"][:10]:
         print(f"     {domain} port {ports} took a transfer in reset at {int(stamp) / 1e6:.3f} us")
     verdict(not bench["violations"], f"transfers taken by a port in reset: {len(bench['violations'])}")
+    if not case["replay"] and not args.netlist:
+        check_pins_and_limits(bench, verdict)
     if case["first_write"]:
         verdict(len(bench["first_writes"]) >= case["first_write"],
                 f"register writes in the first cycle out of a control reset: {len(bench['first_writes'])}")

@@ -18,7 +18,11 @@ module deprec_bench (
   output logic        bench_release
 );
 
-  deprec_top dut (.*);
+  wire miso_pin;
+
+  deprec_top dut (.*, .spi_miso(miso_pin));
+
+  assign spi_miso = miso_pin;
 
   int log_file = 0;
   string log_name;
@@ -56,6 +60,65 @@ module deprec_bench (
       if (dut.ctrl.regs.write_trace_index && dut.ctrl.regs.report_valid)
         $fwrite(log_file, "met index_report %0d %0d\n", $time, dut.ctrl.regs.report_symbol);
     end
+
+  // receiver copy of the host limits
+  // a header can be accepted in any rx_sclk cycle, so the copy must hold the
+  // last transfer that crossed from the cycle after the crossing on, and 15
+  // and 1 from an rx reset until the next transfer. A zero is compared as 1,
+  // which is how both fields read it.
+  logic [3:0] crossed_clip = 4'd15, crossed_limit = 4'd1;
+  int config_crossings = 0, config_cycles = 0, config_mismatches = 0;
+
+  function automatic logic [3:0] at_least_one(input logic [3:0] value);
+    return value == 0 ? 4'd1 : value;
+  endfunction
+
+  always @(posedge dut.rx_sclk or negedge dut.rx_rst_n)
+    if (!dut.rx_rst_n) begin
+      crossed_clip  <= 4'd15;
+      crossed_limit <= 4'd1;
+    end else begin
+      config_cycles++;
+      if (at_least_one(dut.rx_clip_level) != at_least_one(crossed_clip)
+          || at_least_one(dut.rx_sync_loss_limit) != at_least_one(crossed_limit)) begin
+        config_mismatches++;
+        if (log_file != 0 && config_mismatches <= 10)
+          $fwrite(log_file, "config_mismatch %0d %0d %0d %0d %0d\n", $time, dut.rx_clip_level,
+                  dut.rx_sync_loss_limit, crossed_clip, crossed_limit);
+      end
+      if (dut.rx_config_update) begin
+        config_crossings++;
+        crossed_clip  <= dut.rx_config[7:4];
+        crossed_limit <= dut.rx_config[3:0];
+      end
+    end
+
+  // MISO output enable
+  // the pin must be high impedance while spi_cs_n is high and driven while it
+  // is low, each from 75 ns after the edge of spi_cs_n. Frames that meet a
+  // control reset are left out of the driven side.
+  localparam longint MISO_SETTLE_PS = 75000;
+  longint cs_edge_ps = 0;
+  logic frame_in_reset = 1'b0;
+  int miso_released_samples = 0, miso_driven_samples = 0, miso_mismatches = 0;
+
+  always @(spi_cs_n) begin
+    cs_edge_ps = $time;
+    frame_in_reset = !dut.ctrl_rst_n;
+  end
+
+  always @(posedge dut.ctrl_clk) begin
+    if (!dut.ctrl_rst_n) frame_in_reset = 1'b1;
+    if ($time - cs_edge_ps > MISO_SETTLE_PS && !(frame_in_reset && !spi_cs_n)) begin
+      if (spi_cs_n) miso_released_samples++;
+      else miso_driven_samples++;
+      if ((miso_pin !== 1'bz) != !spi_cs_n) begin
+        miso_mismatches++;
+        if (log_file != 0 && miso_mismatches <= 10)
+          $fwrite(log_file, "miso_mismatch %0d %0d %0d\n", $time, spi_cs_n, miso_pin !== 1'bz);
+      end
+    end
+  end
 
   // lane hold
   // the read side of a lane's packet FIFO is shown an empty FIFO until the
@@ -207,7 +270,12 @@ module deprec_bench (
 
   final begin
     if (record != 0) $fclose(record);
-    if (log_file != 0) $fclose(log_file);
+    if (log_file != 0) begin
+      $fwrite(log_file, "config_checked %0d %0d %0d\n", config_cycles, config_crossings, config_mismatches);
+      $fwrite(log_file, "miso_checked %0d %0d %0d\n", miso_released_samples, miso_driven_samples,
+              miso_mismatches);
+      $fclose(log_file);
+    end
   end
 
 endmodule
