@@ -27,6 +27,19 @@ CROSS_NO_STOP = ROUTED + FIFO_LINE % "1.41"
 CROSS_UNKNOWN = CROSS_GOOD + "Info: Max delay posedge $glbnet$spare_clk -> posedge $glbnet$core_clk : 1.00 ns\n"
 CROSS_GARBLED = CROSS_GOOD + "Info: Max delay posedge $glbnet$rx_sclk -> 1.00 ns\n"
 
+NINE_LINES = """module nine_lines (input clk, input [8:0] d, output [8:0] q);
+  reg [8:0] source, flop;
+  wire [8:0] line;
+  always @(posedge clk) source <= d;
+  genvar i;
+  for (i = 0; i < 9; i = i + 1) begin : lines
+    DCCA buffer (.CLKI(source[i]), .CE(1'b1), .CLKO(line[i]));
+    always @(posedge clk or posedge line[i]) if (line[i]) flop[i] <= 1'b0; else flop[i] <= d[i];
+  end
+  assign q = flop;
+endmodule
+"""
+
 
 def write(folder, name, content):
     path = os.path.join(folder, name)
@@ -36,9 +49,40 @@ def write(folder, name, content):
 
 
 def run(script, *args):
-    result = subprocess.run([sys.executable, os.path.join(HERE, script), *args],
-                            capture_output=True, text=True)
-    return result.returncode
+    if script.endswith(".py"):
+        command = [sys.executable, os.path.join(HERE, script), *args]
+    else:
+        command = [script, *args]
+    result = subprocess.run(command, capture_output=True, text=True)
+    return result.returncode, result.stdout + result.stderr
+
+
+# stand-in for ecppack, called as: ecppack --input config --bit image
+def fake_ecppack(folder, name, body):
+    path = os.path.join(folder, name)
+    with open(path, "w") as f:
+        f.write(f"#!{sys.executable}\nimport sys\nimage = sys.argv[4]\n{body}\n")
+    os.chmod(path, 0o755)
+    return path
+
+
+def seed_folder(folder, name, status=0, timing="PASS", crossings="PASS", bitstream="PASS"):
+    path = os.path.join(folder, name)
+    os.makedirs(path, exist_ok=True)
+    reached = "95.10" if timing == "PASS" else "85.10"
+    verdict = "ok" if timing == "PASS" else "MISS"
+    files = {
+        "status": f"{status}\n",
+        "timing.txt": f"clock target MHz reached MHz margin\n"
+                      f"core_clk 90.00 {reached} 5.7% {verdict}\n"
+                      f"hold violations reported: 0\nplace and route time: 9000 s\n{timing}: x\n",
+        "crossings.txt": f"from to routed bound\n{crossings}: x\n",
+        "bitstream.txt": f"{bitstream}: x\n",
+    }
+    for file, content in files.items():
+        if content is not None:
+            write(path, file, content)
+    return path
 
 
 def main():
@@ -53,6 +97,41 @@ def main():
     def pack(used):
         return write(folder, f"pack-{used}.json", {"utilization": {
             "DP16KD": {"used": used, "available": 208}}})
+
+    # images: a header with the sync word and the LFE5U-85F IDCODE passes
+    config = write(folder, "image.config", ".device LFE5U-85F\n")
+    bit = os.path.join(folder, "image.bit")
+    header = "b'\\xff\\x00Part\\x00\\xff\\xff\\xff\\xbd\\xb3\\xe2\\x00\\x00\\x00'"
+    good_pack = fake_ecppack(folder, "good_pack", f"open(image, 'wb').write({header} + bytes.fromhex('41113043'))")
+    other_device = fake_ecppack(folder, "other_device", f"open(image, 'wb').write({header} + bytes.fromhex('21113043'))")
+    silent_pack = fake_ecppack(folder, "silent_pack", "sys.exit(0)")
+    failing_pack = fake_ecppack(folder, "failing_pack", "sys.exit('cannot pack')")
+    garbage_pack = fake_ecppack(folder, "garbage_pack", "open(image, 'w').write('garbage')")
+
+    # seed tables
+    runs = os.path.join(folder, "seeds")
+    seed_pass = [seed_folder(runs, f"pass{n}") for n in range(4)]
+    seed_timing = seed_folder(runs, "timing", status=1, timing="FAIL")
+    seed_crossing = seed_folder(runs, "crossing", status=1, crossings="FAIL")
+    seed_status = seed_folder(runs, "status", status=2)
+    seed_empty = os.path.join(runs, "empty")
+    os.makedirs(seed_empty, exist_ok=True)
+
+    # a netlist without link phys, for the scripts that run inside nextpnr
+    no_phy = write(folder, "no_phy.json", {"modules": {"top": {
+        "attributes": {"top": "00000000000000000000000000000001"}, "ports": {},
+        "cells": {"flop": {"type": "TRELLIS_FF", "parameters": {}, "attributes": {},
+                           "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+                           "connections": {"CLK": ["0"], "DI": [2], "Q": [2]}}},
+        "netnames": {"q": {"bits": [2], "attributes": {}}}}}})
+    nextpnr = ["--85k", "--package", "CABGA381", "--speed", "8", "--json", no_phy, "-q"]
+
+    # nine reset lines through DCCAs, one more than the global lines that reach logic
+    write(folder, "nine_lines.v", NINE_LINES)
+    nine_lines = os.path.join(folder, "nine_lines.json")
+    subprocess.run(["yosys", "-q", "-p", "read_verilog -lib +/ecp5/cells_bb.v; read_verilog "
+                    + os.path.join(folder, "nine_lines.v") + "; synth_ecp5 -top nine_lines -json " + nine_lines],
+                   check=True)
 
     cases = [
         ("utilization within limits", 0, "utilization.py",
@@ -88,15 +167,39 @@ def main():
         ("unparsed delay line", 1, "crossings.py", [write(folder, "cross-garbled.log", CROSS_GARBLED)]),
         ("routing not finished", 1, "crossings.py",
          [write(folder, "cross-unrouted.log", CROSS_GOOD.replace(ROUTED, ""))]),
+        ("image packed", 0, "bitstream.py", [config, bit, "--ecppack", good_pack]),
+        ("ecppack wrote no image", 1, "bitstream.py", [config, bit, "--ecppack", silent_pack]),
+        ("ecppack failed", 1, "bitstream.py", [config, bit, "--ecppack", failing_pack]),
+        ("image without a sync word", 1, "bitstream.py", [config, bit, "--ecppack", garbage_pack]),
+        ("image for another device", 1, "bitstream.py", [config, bit, "--ecppack", other_device]),
+        ("ecppack missing", 1, "bitstream.py", [config, bit, "--ecppack", os.path.join(folder, "absent")]),
+        ("configuration missing", 1, "bitstream.py", [os.path.join(folder, "absent.config"), bit]),
+        ("committed seed and one other pass", 0, "seeds.py",
+         ["--committed", "1", f"1={seed_pass[0]}", f"2={seed_timing}", f"3={seed_pass[1]}", f"4={seed_empty}"]),
+        ("only the committed seed passes", 1, "seeds.py",
+         ["--committed", "1", f"1={seed_pass[0]}", f"2={seed_timing}", f"3={seed_crossing}", f"4={seed_status}"]),
+        ("committed seed misses timing", 1, "seeds.py",
+         ["--committed", "1", f"1={seed_timing}", f"2={seed_pass[1]}", f"3={seed_pass[2]}", f"4={seed_pass[3]}"]),
+        ("committed seed left no files", 1, "seeds.py",
+         ["--committed", "1", f"1={seed_empty}", f"2={seed_pass[1]}"]),
+        ("committed seed not run", 1, "seeds.py", ["--committed", "5", f"1={seed_pass[0]}", f"2={seed_pass[1]}"]),
+        ("STOP flops absent", 1, "nextpnr-ecp5",
+         nextpnr + ["--pre-place", os.path.join(HERE, "preplace.py"), "--no-route"], "STOP nets []"),
+        ("STOP nets absent", 1, "nextpnr-ecp5",
+         nextpnr + ["--pre-route", os.path.join(HERE, "preroute.py")], "no ECLKSYNCB"),
+        ("reset line left off the globals", 1, "nextpnr-ecp5",
+         ["--85k", "--package", "CABGA381", "--speed", "8", "--json", nine_lines, "-q",
+          "--lpf-allow-unconstrained", "--post-route", os.path.join(HERE, "postroute.py")],
+         "is not routed on a global line"),
         ("nothing placed", 1, "placement.py",
          [write(folder, "routed.json", {"modules": {"top": {"cells": {}}}}),
           os.path.join(folder, "placement.png")]),
     ]
 
     failed = 0
-    for name, expected, script, args in cases:
-        status = run(script, *args)
-        verdict = (status == 0) == (expected == 0)
+    for name, expected, script, args, *message in cases:
+        status, output = run(script, *args)
+        verdict = (status == 0) == (expected == 0) and all(text in output for text in message)
         print(f"{'ok  ' if verdict else 'FAIL'} {script:<16} {name} (exit {status})")
         failed += not verdict
     print(f"flow checks: {len(cases) - failed} passed, {failed} failed")

@@ -75,14 +75,18 @@ $(PACK_STAMP): | $(SYNTH_STAMP)
 	touch $@
 
 # place and route
-SEED ?= 1
+SEED ?= 5
 PLACER ?= static
 PNR_OPTIONS ?=
-TIMED_CLOCKS ?= core_clk ctrl_clk rx_sclk tx_sclk
+# the placer's own threads; routing runs on one core
+PNR_THREADS ?= 3
+TIMED_CLOCKS ?= core_clk ctrl_clk rx_sclk tx_sclk rx_clk tx_eclk tx_eclk90
+# placement regions, each a name prefix and a box, for example lanes[0]:1,1,40,94
+FLOORPLAN ?=
 # runs that differ only in options need their own folder, for example PNR_TAG=-router2
 PNR_TAG ?=
 PNR_DIR := $(FLOW_DIR)/pnr-$(PLACER)-seed$(SEED)$(PNR_TAG)
-PNR_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py flow/preplace.py flow/crossings.py,$(SYNTH_KEY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(TIMED_CLOCKS) $(NEXTPNR_VERSION))
+PNR_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py flow/preplace.py flow/preroute.py flow/postroute.py flow/crossings.py flow/bitstream.py,$(SYNTH_KEY) $(SEED) $(PLACER) $(PNR_THREADS) $(PNR_OPTIONS) $(TIMED_CLOCKS) $(FLOORPLAN) $(NEXTPNR_VERSION))
 PNR_STAMP := $(PNR_DIR)/done-$(PNR_KEY)
 
 pnr: $(PNR_STAMP)
@@ -90,16 +94,17 @@ pnr: $(PNR_STAMP)
 
 # nextpnr stops with an error when a clock misses, so its status is kept until the report is parsed
 $(PNR_STAMP): | $(SYNTH_STAMP)
-	@mkdir -p $(@D) && rm -f $(@D)/done-* $(@D)/report.json $(@D)/routed.json $(@D)/placement.*
+	@mkdir -p $(@D) && rm -f $(@D)/done-* $(@D)/report.json $(@D)/routed.json $(@D)/placement.* $(@D)/deprec.config
 	@start=$$(date +%s); status=0; \
-	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
-	  --seed $(SEED) --placer $(PLACER) --pre-place flow/preplace.py $(PNR_OPTIONS) --report $(@D)/report.json \
-	  --write $(@D)/routed.json -l $(@D)/pnr.log -q || status=$$?; \
+	FLOORPLAN_REGIONS='$(FLOORPLAN)' nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
+	  --seed $(SEED) --placer $(PLACER) --threads $(PNR_THREADS) --pre-place flow/preplace.py --pre-route flow/preroute.py --post-route flow/postroute.py $(PNR_OPTIONS) \
+	  --report $(@D)/report.json --write $(@D)/routed.json --textcfg $(@D)/deprec.config -l $(@D)/pnr.log -q > $(@D)/scripts.txt || status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
 	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
 	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \
 	$(PYTHON) flow/crossings.py $(@D)/pnr.log > $(@D)/crossings.txt || status=1; \
-	[ $$status -eq 0 ] || cat $(@D)/timing.txt $(@D)/crossings.txt; \
+	$(PYTHON) flow/bitstream.py $(@D)/deprec.config $(@D)/deprec.bit > $(@D)/bitstream.txt || status=1; \
+	[ $$status -eq 0 ] || cat $(@D)/timing.txt $(@D)/crossings.txt $(@D)/bitstream.txt; \
 	if [ -f $(@D)/routed.json ]; then \
 	  $(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt \
 	    && test $$(stat -c %s $(@D)/placement.png) -lt 204800 || status=1; \
@@ -107,24 +112,30 @@ $(PNR_STAMP): | $(SYNTH_STAMP)
 	if [ $$status -ne 0 ]; then echo "place and route failed, log in $(@D)/pnr.log"; exit 1; fi
 	touch $@
 
-# the committed seed must pass and at least one of the other three
-OTHER_SEEDS ?= 2 3 4
+# Seeds run side by side, each in its own folder, and the table passes when
+# the committed seed and at least one other pass. Each run is a full-size
+# nextpnr of about 2 GB and 2.5 h on one core.
+OTHER_SEEDS ?= 1 2 3
+SEED_JOBS ?= 4
+ALL_SEEDS := $(SEED) $(OTHER_SEEDS)
 
-pnr-seeds:
-	@failed_other=0; \
-	$(MAKE) --no-print-directory pnr SEED=$(SEED) || committed=fail; \
-	for seed in $(OTHER_SEEDS); do \
-	  $(MAKE) --no-print-directory pnr SEED=$$seed || failed_other=$$((failed_other + 1)); \
-	done; \
-	echo "committed seed $(SEED): $${committed:-pass}, other seeds failed: $$failed_other of $(words $(OTHER_SEEDS))"; \
-	test -z "$$committed" && test $$failed_other -lt $(words $(OTHER_SEEDS))
+pnr-seeds: $(SYNTH_STAMP)
+	@$(MAKE) --no-print-directory -j$(SEED_JOBS) $(addprefix pnr-seed-,$(ALL_SEEDS))
+	@$(PYTHON) flow/seeds.py --committed $(SEED) \
+	  $(foreach seed,$(ALL_SEEDS),$(seed)=$(FLOW_DIR)/pnr-$(PLACER)-seed$(seed)$(PNR_TAG)) \
+	  > $(FLOW_DIR)/seeds-$(PLACER)$(PNR_TAG).txt; status=$$?; cat $(FLOW_DIR)/seeds-$(PLACER)$(PNR_TAG).txt; exit $$status
+
+# the exit status of each seed is kept for the table
+pnr-seed-%:
+	@folder=$(FLOW_DIR)/pnr-$(PLACER)-seed$*$(PNR_TAG); mkdir -p $$folder && rm -f $$folder/status; \
+	$(MAKE) --no-print-directory pnr SEED=$* > $$folder/make.log 2>&1; echo $$? > $$folder/status
 
 # a trial of the whole flow with named instances emptied, to time the rest of
 # the image on the full device while the whole image does not fit
 TRIAL_EMPTY ?= lanes[3].lane
 TRIAL_SYNTH_DIR := $(FLOW_DIR)/trial-synth
 TRIAL_PNR_DIR := $(FLOW_DIR)/trial-pnr-$(PLACER)-seed$(SEED)
-TRIAL_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py flow/preplace.py flow/crossings.py,$(SYNTH_KEY) $(TRIAL_EMPTY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
+TRIAL_KEY := $(call content_key,$(LPF) flow/timing.py flow/placement.py flow/preplace.py flow/preroute.py flow/postroute.py flow/crossings.py,$(SYNTH_KEY) $(TRIAL_EMPTY) $(SEED) $(PLACER) $(PNR_OPTIONS) $(NEXTPNR_VERSION))
 
 pnr-trial: $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY)
 	@cat $(TRIAL_PNR_DIR)/timing.txt
@@ -137,8 +148,8 @@ $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY):
 	  --top $(FLOW_TOP) > $(TRIAL_SYNTH_DIR)/utilization.txt || { cat $(TRIAL_SYNTH_DIR)/utilization.txt; exit 1; }
 	@start=$$(date +%s); status=0; \
 	nextpnr-ecp5 $(DEVICE_OPTIONS) --json $(TRIAL_SYNTH_DIR)/$(FLOW_TOP).json --lpf $(LPF) \
-	  --seed $(SEED) --placer $(PLACER) --pre-place flow/preplace.py $(PNR_OPTIONS) --report $(@D)/report.json \
-	  --write $(@D)/routed.json -l $(@D)/pnr.log -q || status=$$?; \
+	  --seed $(SEED) --placer $(PLACER) --threads $(PNR_THREADS) --pre-place flow/preplace.py --pre-route flow/preroute.py --post-route flow/postroute.py $(PNR_OPTIONS) --report $(@D)/report.json \
+	  --write $(@D)/routed.json -l $(@D)/pnr.log -q > $(@D)/scripts.txt || status=$$?; \
 	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
 	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
 	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \

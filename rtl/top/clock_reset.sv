@@ -190,9 +190,18 @@ module clock_reset (
         endcase
     end
 
-  assign rx_gear_stop  = rx_state == STOPPING || rx_state == RELEASING;
+  // STOP requests leave from flops, which are placed beside the synchronizers
+  // at the die edge to hold the ctrl_clk crossing under its bound
+  always_ff @(posedge ctrl_clk or negedge ctrl_rst_n)
+    if (!ctrl_rst_n) begin
+      rx_gear_stop <= 1'b0;
+      tx_gear_stop <= 1'b0;
+    end else begin
+      rx_gear_stop <= rx_state == STOPPING || rx_state == RELEASING;
+      tx_gear_stop <= tx_state == STOPPING || tx_state == RELEASING;
+    end
+
   assign rx_gear_reset = rx_state == HELD || rx_state == STOPPING;
-  assign tx_gear_stop  = tx_state == STOPPING || tx_state == RELEASING;
   assign tx_gear_reset = tx_state == HELD || tx_state == STOPPING;
 
   // domain resets, each held from a registered ctrl_clk decision
@@ -209,8 +218,46 @@ module clock_reset (
       tx_hold   <= tx_state != RUNNING || tx_restart || soft_tx;
     end
 
-  reset_sync rx_reset   (.clk(rx_sclk),  .arst_n(reset_n && ctrl_rst_n && !rx_hold),   .rst_n(rx_rst_n));
-  reset_sync core_reset (.clk(core_clk), .arst_n(reset_n && ctrl_rst_n && !core_hold), .rst_n(core_rst_n));
-  reset_sync tx_reset   (.clk(tx_sclk),  .arst_n(reset_n && ctrl_rst_n && !tx_hold),   .rst_n(tx_rst_n));
+  logic rx_arst_n, core_arst_n, tx_arst_n;
+
+  assign rx_arst_n   = reset_n && ctrl_rst_n && !rx_hold;
+  assign core_arst_n = reset_n && ctrl_rst_n && !core_hold;
+  assign tx_arst_n   = reset_n && ctrl_rst_n && !tx_hold;
+
+  // The rx and core resets are released through two flops, as in reset_sync,
+  // but the second holds the reset asserted high and drives a DCCA. The reset
+  // then reaches the LSR pins of its thousands of flops on a global line with
+  // no LUT in between. The tx reset stays on general routing, because nextpnr
+  // lets only eight global lines reach logic inputs and the six clocks and
+  // these two resets take them all.
+  logic rx_release, core_release;
+  logic rx_reset, core_reset;
+  logic rx_reset_global, core_reset_global;
+
+  always_ff @(posedge rx_sclk or negedge rx_arst_n)
+    if (!rx_arst_n) begin
+      rx_release <= 1'b0;
+      rx_reset   <= 1'b1;
+    end else begin
+      rx_release <= 1'b1;
+      rx_reset   <= !rx_release;
+    end
+
+  always_ff @(posedge core_clk or negedge core_arst_n)
+    if (!core_arst_n) begin
+      core_release <= 1'b0;
+      core_reset   <= 1'b1;
+    end else begin
+      core_release <= 1'b1;
+      core_reset   <= !core_release;
+    end
+
+  reset_sync tx_reset (.clk(tx_sclk), .arst_n(tx_arst_n), .rst_n(tx_rst_n));
+
+  DCCA rx_reset_buffer   (.CLKI(rx_reset),   .CE(1'b1), .CLKO(rx_reset_global));
+  DCCA core_reset_buffer (.CLKI(core_reset), .CE(1'b1), .CLKO(core_reset_global));
+
+  assign rx_rst_n   = !rx_reset_global;
+  assign core_rst_n = !core_reset_global;
 
 endmodule
