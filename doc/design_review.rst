@@ -7,7 +7,7 @@ the test or run that covers it. A row marked open has no covering test yet.
 The D rows come from a first pass over the plan and the R rows from a second
 pass over the requirements and the plan. The A rows come from the area rework
 of the units, which changed the lane's division, and were worked through with
-cases by the engineers who made the change.
+cases when the change was made.
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ cases by the engineers who made the change.
      - moderate
      - Oldest-first scheduling, with younger users filling only pipeline gaps.
        The latency is derived again from the final design.
-     - ``tools/latency_model.py`` (68.80 us worst), ``make idft-dev-sim`` (worst mix), ``make sim-full``
+     - ``tools/latency_model.py`` (68.85 us worst), ``make idft-dev-sim`` (worst mix), ``make sim-full``
    * - D9
      - A radix-5 pass followed by a radix-2 pass of another user writes eight
        samples into four single-port banks for 4 to 8 cycles.
@@ -163,9 +163,10 @@ cases by the engineers who made the change.
      - STOP is retimed by one flop per bank in the source edge-clock domain,
        with a routed-delay bound of 1.4 ns to each ECLKSYNCB. The simulation
        model can start one bank late.
-     - ``make pnr-pins`` (1.14 to 1.30 ns), ``make pnr`` (every routed STOP
-       path against 1.4 ns, retiming flops bound beside their ECLKSYNCB
-       before placement), ``make sim-faults`` (a forced late output bank
+     - ``make pnr-pins``, ``make pnr-trial`` (1.06 to 1.21 ns with the STOP
+       nets routed and locked before the router), ``make pnr`` (every routed
+       STOP path against 1.4 ns, retiming flops and their synchronizers bound
+       beside their ECLKSYNCB before placement), ``make sim-faults`` (a forced late output bank
        loses the link, a late input bank is absorbed)
    * - R5
      - A clip level written while symbol n's LLRs are leaving and symbol
@@ -182,8 +183,9 @@ cases by the engineers who made the change.
      - Every unit reworked for area: twiddle tables whole in block RAM,
        transpositions in distributed RAM, queues, lists and tables in RAM, no
        read-before-write logic on block RAMs, the demapper's packer and CRC on
-       30-bit chunks, and one divider per lane pair (A2). At c9d4201 the image packs into 79,306 cells (95 %) and
-       places, and its routing and timing are open.
+       30-bit chunks, and one divider per lane pair (A2). At 751ed73 the image
+       packs into 74,428 cells (89.0 %) and routes on one placement, and its
+       timing is open.
      - ``make pack``, ``make pnr`` (``runs/pnr``)
    * - A2
      - Two lanes share one divider in series with their demappers. With the

@@ -333,7 +333,8 @@ Reset
 
 ``reset_n`` is asynchronous. It asserts every domain reset directly and is
 released through a two-flip-flop synchronizer in each clock, as the
-specification describes under clocks and resets. The pin has no glitch
+specification describes under clocks and resets. The rx_sclk and core_clk
+resets then reach their flip-flops through a DCCA on a global line. The pin has no glitch
 filter, so any low pulse that reaches a synchronizer resets some or all of
 the image, and the board must keep the line clean.
 
@@ -695,8 +696,10 @@ Requests that meet
    * - a ``CLIP_LEVEL`` write during a symbol
      - that symbol keeps its captured level
    * - an ``RX_DELAY`` write during traffic
-     - the pair's sampling point moves one tap every four ctrl_clk cycles
-       while words are received, and nothing guards those words
+     - a value above the current setting moves the pair's sampling point one
+       tap every four ctrl_clk cycles, and a lower value reloads zero taps
+       at once and then steps up to it, while words are received and nothing
+       guards those words
    * - a soft reset of rx while a lane FIFO is mid-transfer
      - the lane reads every record written before the close, then releases
        the users without an end marker as lost
@@ -722,3 +725,8 @@ Requests that meet
      - the second sample waits one cycle, with no effect on the output
    * - a symbol start while four symbols wait for completion
      - the start is dropped and its symbol is reported incomplete
+   * - a symbol-end entry at the head of a lane while four symbol ends of
+       that lane wait for completion
+     - the lane reads nothing more until the completion of its oldest waiting
+       symbol has been reported, and the packets behind the entry wait with
+       it

@@ -425,15 +425,24 @@ therefore keeps its register with the upper 32 bits of the word in the data
 stage already folded in (``folded`` is the CRC register XOR ``data[47:16]``).
 A step is ``crc_update(folded, 0)`` XOR a registered term of the low 16 data
 bits XOR the upper bits of the next word, so the data term of each output bit
-has 16 inputs in place of 48. The check compares the CRC word with the
-unfolded value. The register steps on every cycle, invalid words included,
+has 16 inputs in place of 48. A CRC word is good when ``folded XOR
+data[47:16] XOR data[31:0]`` is all ones and bits 47 to 32 are zero. Both
+terms are registered beside ``folded`` as the word enters the data stage, so
+the check is one AND of 33 registered bits and ``check_good`` is known in the
+same cycle as before. The register steps on every cycle, invalid words included,
 which is safe only because the framer starts every read with a header word and
 therefore with a preset. A simulation assertion fails if a check word follows
 a step over an invalid word with no preset in between.
 
-The header rules are checked in a three-stage pipeline as the
-entries arrive, and the entries are kept in one 16 x 20-bit table per stream,
-five TRELLIS_DPR16X4 addressed by the user index. A discarded header leaves
+The header rules are checked in a four-stage pipeline as the entries arrive.
+The capture stage also forms ``3n`` of each entry, so the end of an entry
+(``first + 12n``) takes one adder in the second stage. The third stage
+registers the compares of each end with 1,200 and of each first subcarrier
+with the end before it, and the fourth sets the rule flag. The last entry word
+sets the flag in the verdict cycle itself, and a simulation assertion fails if
+a verdict is taken while an entry is still in the pipeline. The entries are
+kept in one 16 x 20-bit table per stream, five TRELLIS_DPR16X4 addressed by
+the user index. A discarded header leaves
 the tables unused and the symbol writes nothing.
 
 .. list-table:: Guard timing, by frame position of the word leaving the framer
@@ -444,9 +453,9 @@ the tables unused and the symbol writes nothing.
    * - 69
      - header CRC word
    * - 71
-     - CRC and rule results known
+     - CRC result known
    * - 72
-     - verdict, clip level captured
+     - rule result known, verdict, clip level captured
    * - 74
      - symbol start written to all four lanes
    * - 76 to 107
@@ -574,8 +583,8 @@ undefined while ``lane_valid`` is low.
 
 ``admit`` drives the write enable of the block RAM, so the products of lane
 state and record kind that form it are registered from their next values. The
-low 24 bits of an abort record are cleared a cycle ahead through the
-synchronous reset of the input register, which has no asynchronous reset.
+low 24 bits of an abort record are forced to zero at the queue write by the
+registered abort state, one LUT per bit, and the input register has no reset.
 
 IDFT engine
 -----------
@@ -749,6 +758,18 @@ after it has read it, and the next pass of the user starts after the last
 write. The read-out takes a work group only after its writes have ended, and
 a table is never written while its group is read out. A simulation assertion
 checks each of these.
+
+Every work-group bank has its own registers in front of its block RAM: write
+enable, write address and write data, a copy of the pass read address, and
+the flag that gives its read port to the read-out. Each bank column also has
+its own copy of the group that the pass reads and of the group that the
+read-out reads. These registers carry the yosys attribute ``keep``, so no
+register drives more than one bank, and ``make idft-synth`` fails unless the
+448 bank registers and the 8 column copies are found in the netlist. A write
+reaches its bank one cycle after the pass presents it, which the pass
+latencies under Datapath and scheduler include. The pass read address is
+copied from the next value of the pass's own address register, so reads keep
+their timing.
 
 The input buffer is one circular buffer of 6,144 samples shared by both
 streams, and its size is derived under Budgets. A user's region is reserved
@@ -972,6 +993,18 @@ shift-and-add on the ten low bits,
 ``tools/gen_idft_tables.py --check`` compares the split product with the
 model's ``c3`` product for every 21-bit input.
 
+Every MULT18X18D takes its operands straight from registers that drive
+nothing else, and its product goes straight into registers. The operand
+select of the k1 multipliers (the radix-5 ``t2`` term or the radix-3 ``c3``
+upper part) sits in front of their operand registers, so the radix-3 unit
+passes its difference out before its own register. The scale of the ``sa``
+multipliers (``sa`` or ``c3``) is a register of its own. These registers and
+the enable registers that have the same inputs (``three_1`` of the radix-5
+unit, ``en_1`` of the radix-3 unit) carry ``keep``, because synthesis
+otherwise merges them and the merged register also drives fabric logic.
+``make idft-synth`` fails if any multiplier pin is driven through logic or by
+a register with other loads.
+
 The rounded results go to five distributed RAMs of 36 bits. Row ``q`` of bank
 ``t`` goes to RAM ``(q + 2t) mod 5`` at address ``{half, t}``, so one bank's
 rows, one row's banks and the four results of a radix-2 step each meet
@@ -988,10 +1021,12 @@ binary source select maps to about twice the logic.
 
 The first pass reads the input buffer, runs its radix-4 butterfly across the
 four banks of a word in the radix-4 unit, bypassing the twiddle stage, and
-writes the word to its work group six cycles after the read. The first-pass
-latency must stay at 6 cycles. At 5 the scheduler can start a user's next
-pass while its span register still holds the latency of an earlier pass. A
-pass occupies the read port for ``M / 4`` cycles plus 6 cycles of decision
+writes the word to its work group seven cycles after the read. The scheduler
+uses this latency (``LATENCY_FIRST``) in the admission test and in the span
+of a first pass. It must equal the delay to the bank write, because a smaller
+value lets a user's next pass start before the last write of its first pass.
+The benches do not detect that error: ``make idft-dev-sim`` still passes with
+the value set to 6 or 5, and ``make idft-tb`` with 6. A pass occupies the read port for ``M / 4`` cycles plus 6 cycles of decision
 and set-up.
 
 .. list-table:: Pass latency, row read to row write
@@ -1000,15 +1035,17 @@ and set-up.
    * - Pass
      - core_clk cycles
    * - first pass
-     - 6
+     - 7
    * - radix 2
-     - 13
+     - 14
    * - radix 3
-     - 15
+     - 16
    * - radix 4
-     - 17
+     - 18
    * - radix 5
-     - 19
+     - 20
+
+Every latency includes the bank write register.
 
 Simulation assertions stop the run when a first-pass write meets a group
 write, when the first-pass butterfly meets a group butterfly in the radix-4
@@ -1035,7 +1072,7 @@ base and the tag (26 bits). The quarter and the size index of the registered
 head are both formed one cycle before they are used, which is exact because
 the head register holds the same user in the two cycles before an admission.
 The size index addresses the pass table and the read-out constants. The
-first-pass span ``M / 4 + 11`` is added at the admission itself. The queue is
+first-pass span ``M / 4 + 12`` is added at the admission itself. The queue is
 built as four distributed RAMs of 16 entries, and the head register is split
 into four registers, one per RAM. Each of them is cleared by its synchronous
 reset unless its RAM holds the head, and the head is the OR of the four. The
@@ -1051,6 +1088,15 @@ busy count of the running group. A younger pass may run when
 a busy count stays below 400. The pass takes ``M / 4`` only at its
 start, so the ``quarter`` port is driven from the size of the running group
 with no register of its own.
+
+The pass table is read in two register stages. The first holds four quarter
+tables, each for 16 size indices, and the second selects the quarter. The
+pass number is set one scheduler state earlier than the table is needed, so
+the table still gives this pass at ``S_SETUP``, the pass after next at
+``S_START`` and the next pass from ``S_RUN``. The read-out constants are
+formed in two stages as well, the size parameters in the first and the
+shifts by ``a - 2`` in the second, and the table of a user still starts two
+cycles after it is pending.
 
 Output sample ``n`` sits at the factor indices ``n v_f mod N_f``. After a user
 is admitted, the engine works out one output sample a cycle and writes its
@@ -1070,7 +1116,7 @@ beat gets one more register stage, so ``result_valid``, ``result_first``,
 latency model uses. The read ports of the group are taken in the cycle after
 the first table read and released when the last beat is fetched. The group has
 had no write for at least four cycles when its read-out starts, and the next
-user of the group writes it no sooner than six cycles after the read-out ends.
+user of the group writes it no sooner than seven cycles after the read-out ends.
 Banks 0 and 2 are registered after the group select. Samples 1 and 3 have four
 candidate words each (bank 1 or 3 of either group), each candidate has its own
 register that is cleared by its synchronous reset unless the group and the
@@ -1092,6 +1138,16 @@ and after the read-outs of all older users, so every table is complete when
 its first beat is read. A simulation assertion fails if a table is not
 complete in the last preparation cycle. Others fail if a read-out fetches from
 a group during one of its writes or during a table write of its group.
+
+Only control state has an asynchronous reset: valid flags, state machines,
+pointers and counts whose value after a reset matters, and the halves of the
+group collection and write-back RAMs. Data registers have none. In the pass
+this includes the token and step pipelines apart from their valid and write
+flags, the rows left, the step count, the read selects and the write-back
+row. The engine holds 184 flip-flops with an asynchronous reset, 19 of them
+in the pass. A bank write enable without reset can write one word of a work
+group in the first cycle after a reset, which is harmless because every word
+is written by a pass before it is read.
 
 Engine handshakes
 ~~~~~~~~~~~~~~~~~
@@ -1337,7 +1393,8 @@ slot). The sums are complete four cycles after the beat register.
    * - Stage
      - Work
    * - 0
-     - beat and thresholds registered, symbol buffer write
+     - beat, the multipliers' copy of the beat and the thresholds registered,
+       symbol buffer write
    * - 1
      - magnitudes, decisions, squares registered
    * - 2
@@ -1347,8 +1404,13 @@ slot). The sums are complete four cycles after the beat register.
    * - 4
      - beat sums, accumulation, the last beat writes the finished sums
 
-The eight squares are registered directly behind their multipliers, and the
-tree adds them in full width: four pair sums of 36 bits in stage 2, two quad
+The eight multipliers read a copy of the beat of their own, which is loaded
+from the engine result on every valid beat. The beat register drives the
+symbol buffer write data and the slicer, and the copy can be placed beside
+the multipliers, so the route from the engine ends in a register and never
+runs on through a multiplier in the same cycle. The load enable also keeps
+synthesis from merging the two registers. The eight squares are registered
+directly behind their multipliers, and the tree adds them in full width: four pair sums of 36 bits in stage 2, two quad
 sums of 37 bits in stage 3 and the 38-bit beat sum in stage 4.
 
 The running sums are held in two slots of flip-flops, so the result beats of
@@ -1426,8 +1488,10 @@ cycles before a start, so ``A`` is in the port's output register at step 0.
 The divider starts as soon as its user's last beat has been summed, ahead of
 the demapper, as described under Shared divider.
 
-``R`` is taken at the start. Counting the cycles of the sequence from 0,
-``D`` is read from the sums memories up to cycle 3, and from cycle 3 the low
+``R`` is taken at the start. The zero test that forms ``S`` is made one cycle
+later on the held ``R``, because ``R`` comes from a block RAM output without
+its output register. Counting the cycles of the sequence from 0, ``S`` is
+first read in cycle 1, ``D`` is read from the sums memories up to cycle 3, and from cycle 3 the low
 memory is addressed at word 1. The whole of ``Y`` is read in cycle 4.
 ``2 R - P``, ``S - P`` and ``S`` are formed from ``R`` and the product
 register, which holds ``P`` from cycle 2 to cycle 4, and one subtractor
@@ -1780,13 +1844,61 @@ counted it as sent, so a packet cut after its last word was handed over would
 get no lost packet. Such a stage belongs inside the writer, where the cut
 decision can follow the registered word.
 
-The demapper's entry register and sample counters (``issued``, ``twelves``,
-``beat``) and the writer's lost-packet registers (cut header, bit count,
-checksum and word select) are always loaded before they are read and have no
-asynchronous reset. The constant loads of the checksum and the bit count use
-the flip-flops' synchronous set and reset. The writer registers the header
-bit for the next count, which keeps the header select out of the checksum
-taps.
+The constant loads of the writer's checksum and bit count use the
+flip-flops' synchronous set and reset. The writer registers the header bit
+for the next count, which keeps the header select out of the checksum taps.
+
+Reset
+~~~~~
+
+The core reset reaches only the lane registers whose value after reset
+matters, which are listed below. Every other lane register is written before
+it is read: in every cycle, at a symbol start, at a user's end marker or scan
+step, on a valid result beat, at a division start or in the demapper's idle
+state. Those registers have no reset, and after a core reset in the middle of
+traffic they keep old values that no port shows. The engine takes its open,
+sample and close fields only while the matching valid is high. The open and
+close fields keep their reset all the same, because the lane synthesized with
+the real engine took about 120 LUT4 more without it.
+
+.. list-table:: Lane registers on the core reset
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Flip-flops
+   * - record input
+     - ``input_loaded``, ``input_used``, ``spare_valid``, ``head_valid``,
+       ``record_ready``
+     - 5
+   * - release queue, ring and look-ahead
+     - ``queue_write``, ``queue_read``, ``read_unit``, ``flag_clear``,
+       ``demapper_idle``, ``ahead``, ``ahead_loaded``, ``requested``,
+       ``prepared``, ``asked``, ``divide_done``, ``settle``,
+       ``clear_waiting``
+     - 46
+   * - front end
+     - ``state``, ``in_symbol``, ``scanning``, ``free_units``,
+       ``write_unit``, ``open_valid``, ``open_stream``, ``open_size``,
+       ``sample_valid``, ``close_valid``, ``close_stream``, ``close_keep``,
+       ``event_overflow``
+     - 42
+   * - estimator
+     - ``valid``, ``slot_busy``, ``waiting``
+     - 9
+   * - divider
+     - ``busy``, ``step``, ``done``, ``waiting``, ``port``
+     - 8 with one port, 10 with two
+   * - demapper
+     - ``state``, ``fifo_write``, ``fifo_read``, ``flight``,
+       ``factor_load``, ``chunk_valid``, ``chunk_checksum``, ``chunk_end``
+     - 32
+   * - writer
+     - ``state``, ``in_packet``, ``event_flagged_user``
+     - 6
+
+The state machines are counted as synthesis encodes them, one hot. A lane
+with its own one-port divider has 148 flip-flops on the reset.
 
 Transmitter
 -----------
@@ -1822,10 +1934,12 @@ flag, or with both flags set, is dropped.
 Each lane writes every entry that it takes from its FIFO into two 16-entry
 distributed RAMs at its pulled position. One holds the whole 48-bit word for
 the head read. The other holds 28 bits for the inspect read: the stream,
-user, symbol and status, the LLR word count and the single-segment flag. The
-flag is decoded on the take side, because a decode after the RAM read would
-be the worst path, and the first segment's length and the words after it are
-formed from the word count after the read. The inspect read is used only for
+user, symbol and status, the LLR word count less 61 and the single-segment
+flag. The flag and the difference are formed on the take side, because a
+decode or a subtraction after the RAM read would be the worst path. The
+difference is the number of words that remain after a first segment of 64
+words, and for a single segment its low seven bits with bit 6 inverted give
+the segment length (count + 3). The inspect read is used only for
 an entry that is held in a slot. Between packets and on the first segment of
 a packet, the RAM row at inspect holds the same entry as the slot.
 
@@ -1841,13 +1955,29 @@ queue of symbol starts are four-entry rings in distributed RAM.
 Between packets the read position and the inspect position are equal, and the
 head entry is decoded through the inspect selects. An entry at inspect is read
 without a link slot when it is a symbol end with room in its queue, a stray
-word, or a packet start that is dropped on a close. That decision is a select,
-by inspect, of the registered skip flags and the symbol-end queue test. A
-slot's drop flag is registered beside its readiness. It marks a packet start
-that was not written at the last edge and whose finish position has not been
-reached. The word that a lane sends next is read from its RAM one cycle early,
-at the read position plus the lane's own pop, into one register shared by all
-lanes. A sending lane is busy, so only its own pops move its read position.
+word, or a packet start that is dropped on a close. That decision selects the
+registered skip flags and the registered queue-full flag with a one-hot copy
+of the inspect position (``inspect_one``), which saves a LUT level against a
+binary select. A slot's drop flag is registered beside its readiness. It marks
+a packet start that was not written at the last edge and whose finish
+position has not been reached. The word that a lane sends next is read from
+its RAM one cycle early into one register shared by all lanes. Both the RAM
+address and the lane select are registers. The address (``head_position``)
+is the read position plus the lane's pop and is formed from the next read
+position, the pop strobe and its next value. The lane select (``lane_next``)
+follows the decision. After a decision without a grant it may name the wrong
+lane, which is harmless because no segment is sent two cycles later. A
+sending lane is busy, so only its own pops move its read position, and a
+consume never falls in the cycle of a pop or the cycle before one.
+Simulation assertions in ``tx_core`` stop on a decision in the cycle after a
+turn change, on a lane select that differs from the granted or active lane,
+on a consume beside a pop and on an ``inspect_one`` that differs from
+``inspect``.
+
+The view, comparison and next-segment fields, the segment word, the deficit
+refill bound and the head registers of the latency pairing have no reset.
+Each of them is loaded before it is read, and every register that steers the
+arbiter, the lookahead or the latency reports keeps its reset.
 
 Arbitration
 ~~~~~~~~~~~
@@ -1873,10 +2003,18 @@ quantum is 65 words.
 A lane holds the stream, user and symbol of a packet in its view registers
 while it is inside the packet. The view is loaded from the inspect read on
 the first segment, and the inspect position moves only in the cycle after the
-grant, so the view of that cycle already holds the packet fields. The symbol
-order of the lanes is registered on its own, one subtraction per pair of
-lanes, and the oldest ready lanes are found after those registers. The pop
-strobe of a lane is formed from the one-hot grant and the lane's own sending
+grant, so the view of that cycle already holds the packet fields. The
+comparison stage registers, for each pair of lanes, whether the first is
+ready and holds an older symbol than the second (one subtraction per pair),
+and whether the lane holding the turn is ready and its deficit covers its
+next segment. The turn used for that stay test is the one of the cycle
+before the decision, which is exact because the turn moves only on a grant
+and no decision falls in the cycle after a grant. The order of the search
+from the turn is held in twelve precedence bits loaded with the turn. The
+decision is therefore taken from registers in about four LUT levels, and its
+grant is one-hot and zero when no lane is a candidate. The hold-off of three
+cycles after a grant is one register (``quiet``) formed from next state. The
+pop strobe of a lane is formed from the one-hot grant and the lane's own sending
 flag.
 
 A symbol-end entry right behind a packet is read only after its lane stops
@@ -1957,9 +2095,10 @@ Clocks and resets
 -----------------
 
 Two PLLs make every clock outside the input link from the 100 MHz
-``ref_clk``. The tx PLL takes ``ref_clk`` from its dedicated input pin, and
-the core PLL takes it over general routing, which adds jitter to core_clk and
-ctrl_clk only. Both PLLs feed back from CLKOP, and neither ``RST`` nor
+``ref_clk``. The tx PLL takes ``ref_clk`` from its dedicated input pin,
+because the output link most needs a clean reference, and the core PLL takes
+it over general routing, which adds jitter to core_clk and ctrl_clk only.
+Both PLLs feed back from CLKOP, and neither ``RST`` nor
 ``STDBY`` is used. The sites below are those of the routed image.
 
 .. list-table:: PLLs
@@ -2058,21 +2197,24 @@ word clock from the data edge clock of one bank.
      - ODDRX2F word side and the link word register, transmitter
        (``tx_core``), read side of the packet FIFOs, latency report
 
-The image uses six of the 16 global networks. nextpnr-ecp5 promotes clock
-nets only, so every reset stays on general routing, and a reset can reach a
-global network only through a DCCA instance in the RTL. nextpnr also left
-tx_eclk90, whose fabric loads are four flip-flops, on general routing.
+The image uses eight of the 16 global networks: six clocks (core_clk,
+ctrl_clk, rx_sclk, tx_sclk, ``rx_clk`` and ``tx_eclk``) and the rx_sclk and
+core_clk resets described under Resets. nextpnr-ecp5 promotes clock nets
+only, so a reset reaches a global network only through a DCCA instance in
+the RTL. ``tx_eclk90`` drives only its ECLKSYNCB and its STOP synchronizer,
+and nextpnr leaves it on general routing.
 
 The network column describes the routed image (``make pnr``, static placer,
-seed 5, at 751ed73, ``runs/pnr``). ``rx_clk`` and ``tx_eclk`` also clock
-fabric flip-flops and were promoted to globals, and nextpnr feeds their
-ECLKSYNCB from the global network through the edge clocks' fabric entry.
-Only ``tx_eclk90`` reaches its ECLKSYNCB over the dedicated PLL
-route. The edge clocks of a link therefore carry the insertion delay of a
-global network, which the link budgets of the interface manual do not hold,
-and on the output link ``tx_clk`` and the data do not share it. The routed
-tx_eclk90 path also carries 2.35 ns of clock skew between its synchronizer
-flip-flops, which sets that clock's 187.79 MHz.
+seed 5, at 751ed73, ``runs/pnr``), whose resets were all on general routing.
+``rx_clk`` and ``tx_eclk`` also clock fabric flip-flops and were promoted to
+globals, and nextpnr feeds their ECLKSYNCB from the global network through
+the edge clocks' fabric entry. Only ``tx_eclk90`` reaches its ECLKSYNCB over
+the dedicated PLL route. The edge clocks of a link therefore carry the
+insertion delay of a global network, which the link budgets of the interface
+manual do not hold, and on the output link ``tx_clk`` and the data do not
+share it. The skew on the general routing of ``tx_eclk90`` is the reason its
+synchronizer is bound beside its STOP flop, as described under Clock
+crossings.
 
 Gearing start-up
 ~~~~~~~~~~~~~~~~
@@ -2114,9 +2256,11 @@ The route from a retiming flop to its STOP pin must stay below 1.4 ns.
      - 1.40
      -
    * - Routed, ``rx_clk``, ``tx_eclk``, ``tx_eclk90``
-     - 1.34, 1.47, 1.10
-     - ``make pnr``, seed 5 at 751ed73, the ``tx_eclk`` route over the bound
+     - 1.20, 1.06, 1.21
+     - ``make pnr-trial``, STOP nets routed and locked by ``flow/preroute.py``
 
+Before the STOP nets were routed ahead of the router, the routed image of
+751ed73 gave 1.34, 1.47 and 1.10 ns, the ``tx_eclk`` route over the bound.
 The bound does not cover a difference in clock arrival between the network
 that clocks the retiming flop and the ECLKI of the ECLKSYNCB. The simulation
 model of ECLKSYNCB can start one bank late. A late output bank loses the
@@ -2130,9 +2274,12 @@ then moves one tap every four ctrl_clk cycles until they agree.
 Resets
 ~~~~~~
 
-Every reset is asserted asynchronously and released through ``reset_sync``,
-two flip-flops in its own clock. The ctrl_clk logic decides when each other
-domain is held, and that decision is registered before it reaches the domain.
+Every reset is asserted asynchronously and released by two flip-flops in its
+own clock. ctrl_clk and tx_sclk use ``reset_sync``. The rx_sclk and core_clk
+resets are released by the same two flip-flops inside ``clock_reset``, but
+the second holds the reset asserted high and drives a DCCA. The ctrl_clk
+logic decides when each other domain is held, and that decision is
+registered before it reaches the domain.
 A soft reset is a level in ``CONTROL`` and holds its domain until the bit is
 written 0. The hold follows the bit three ctrl_clk cycles after the cycle in
 which the write takes effect. A soft reset of rx or tx leaves that link's
@@ -2158,13 +2305,13 @@ gearing of their link.
      - second rx_sclk edge after ``rx_hold`` falls
      - receiver, write side of the record FIFOs, the rx_sclk side of every
        crossing
-     - general routing
+     - DCCA ``rx_reset_buffer``, global line
    * - ``core_rst_n``
      - ``ctrl_rst_n``, ``reset_n``, ``core_hold``: ``CONTROL`` bit 1
      - second core_clk edge after ``core_hold`` falls
      - lanes, dividers, read side of the record FIFOs, write side of the
        packet FIFOs, the core_clk side of every crossing
-     - general routing, 3,189 flip-flops
+     - DCCA ``core_reset_buffer``, global line
    * - ``tx_rst_n``
      - ``ctrl_rst_n``, ``reset_n``, ``tx_hold``: output gearing not yet
        running, tx PLL unlocked, ``CONTROL`` bit 2
@@ -2184,6 +2331,66 @@ gearing of their link.
        source clock
      - ECLKSYNCB STOP
      - retiming flops bound beside their ECLKSYNCB
+
+The DCCA drives a global line that reaches the LSR pin of every flip-flop of
+the domain. The line carries the reset asserted high, which is the polarity
+of the slice LSR input, so no LUT sits between the DCCA and any flip-flop.
+Only global lines 0 to 7 reach logic inputs, and the six clocks take six of
+them, so the tx_sclk reset stays on general routing. nextpnr leaves a DCCA
+net without a global line when none is free and routes it as a plain net
+without a message, so ``flow/postroute.py`` fails the run when a reset DCCA
+does not drive a global line.
+
+.. list-table:: Flip-flops on each domain reset, synthesized image of c75cc41
+   :header-rows: 1
+
+   * - Reset
+     - LSR pins
+     - Route
+   * - ``ctrl_rst_n``
+     - 526
+     - general routing
+   * - ``rx_rst_n``
+     - 642
+     - global line
+   * - ``core_rst_n``
+     - 1,353
+     - global line
+   * - ``tx_rst_n``
+     - 803
+     - general routing
+
+The release leaves the second flip-flop on a clock edge, reaches the DCCA on
+general routing and then runs to every flip-flop on a global line of the
+same kind as the domain clock. The clock and the release therefore arrive at
+each flip-flop with the same insertion delay, to within the skew between two
+global lines. nextpnr does not time the route into a DCCA, so
+``flow/preplace.py`` binds the second flip-flop and its LUT to the free slice
+nearest the DCCA site that the packer chose, and ``flow/postroute.py`` writes
+that route to ``scripts.txt`` in the run folder (1.02 ns for rx_sclk and
+1.06 ns for core_clk in a routed trial). The release reaches the LSR pins
+about 1.5 ns after the launching edge plus the skew between the two lines.
+Recovery then holds with about 5 ns to spare at 150 MHz and 9.6 ns at 90 MHz,
+and removal holds as long as the skew between the reset line and the clock
+line stays below 1.5 ns. nextpnr models a global line without delay, so
+neither check is made by a tool, and both rest on that skew.
+
+The DCCA enable is tied high. The simulation model takes the enable only
+while the input is low, and the second flip-flop leaves configuration set,
+so the first reset after configuration relies on the DCCA being enabled
+after configuration, which is not checked. Configuration loads every
+flip-flop with its reset value, which covers that first reset in any case.
+
+Registers whose value is only read together with its own valid flag have no
+reset. In the receiver these are the framer's word and sync compare, the pair
+history, the CRC register and its check terms, the header fields and entry
+pipeline, the table reads, the splitter's delay line and samples, the guard
+lists and the record fields. In ctrl_clk they are the SPI slave's shift
+register and address and the read latch of the register bank. Control state,
+every valid flag and every synchronizer keep their asynchronous reset. After
+an rx reset the pattern search therefore runs on the bits received just
+before the release, which are real link bits. The resets of the engine, the
+lane and the transmitter are described under their own sections.
 
 Some state has no reset and starts from its configuration value: the
 forwarded clock divider of the clock monitor, the STOP synchronizers, the
@@ -2246,13 +2453,15 @@ because the gearing has run for 16 ctrl_clk cycles by then.
    * - Cell
      - Behaviour
    * - ``sync_bit``
-     - output low in reset
+     - output low in reset, and the chain starts at zero at power-up as the
+       device does, which matters for chains whose reset is tied off
    * - ``pulse_sync``
      - a reset of either side never creates an event, and an event in flight
        when the destination is reset can be lost
    * - ``handshake_sync``
      - a source reset never loses or repeats the word in flight, and a
-       destination reset can lose the word whose delivery it interrupts
+       destination reset can lose the word whose delivery it interrupts.
+       ``dst_data`` has no reset and is only meaningful with ``dst_valid``
    * - ``async_fifo``
      - a reset of either side closes both ports, the write pointer is frozen
        and the reader keeps the entries written before the close
@@ -2303,9 +2512,23 @@ or without the STOP paths.
 
 Each STOP retiming flop is bound before placement (``flow/preplace.py``) to
 the slice beside its ECLKSYNCB, at X2/Y45 and X2/Y47 on the left side and at
-X124/Y45, X124/Y47 and X124/Y48 on the right. Left to the placer, the
-transmit STOP flops of a routed trial of the image lay 5.10 and 5.09 ns from
-their ECLKSYNCB against the bound of 1.4 ns.
+X124/Y45, X124/Y47 and X124/Y48 on the right. Row 46, which holds the
+ECLKSYNCB inputs, has no slices, so no site lies nearer. The three
+``sync_bit`` stages ahead of each STOP flop are bound in the same slices, and
+the ctrl_clk flop that registers the STOP request in the slice next to them
+(X3/Y47 and X123/Y47). ``tx_eclk90`` reaches its flops on general routing, so
+a synchronizer spread over the die loses its period to clock skew. Left to
+the placer, the second stage of the 90-degree synchronizer lay 44 columns
+from the third on the routed image of 751ed73, with 2.35 ns of skew
+(tx_eclk90 at 187.79 MHz).
+
+The router gives no weight to a route that ends on a STOP pin, and on the
+routed image of 751ed73 it took a detour of 1.07 ns for the upper transmit
+bank, 1.47 ns in all. ``flow/preroute.py`` therefore routes each STOP net on
+its fastest free path within three tiles of its ends and locks it before the
+router starts. The routed figures of the first two rows below are from
+``make pnr-trial``, which places and routes the image with ``lanes[3]``
+emptied, and not from ``make pnr-pins``.
 
 .. list-table::
    :header-rows: 1
@@ -2318,16 +2541,16 @@ their ECLKSYNCB against the bound of 1.4 ns.
      - Routed
    * - ctrl_clk
      - ``rx_clk``, ``tx_eclk``, ``tx_eclk90``
-     - gearing STOP request
+     - gearing STOP request, from a flop
      - ``sync_bit``, three stages
      - 3.3 ns
-     - 1.22, 1.23, 1.62 ns
+     - 0.76, 0.77, 0.97 ns
    * - retiming flops
      - ECLKSYNCB STOP
      - STOP
      - one retiming flop per bank
      - 1.4 ns
-     - 1.14, 1.30, 1.29 ns
+     - 1.20, 1.06, 1.21 ns
    * - ctrl_clk
      - CLKDIVF, IDDRX2F, ODDRX2F
      - gearing reset
@@ -2459,6 +2682,98 @@ decoding resumes at the next header whose CRC and rules are good, with no host
 action. A payload block with a bad CRC flags only the users with samples in
 that block.
 
+Floorplan
+---------
+
+The die has three rows of MULT18X18D (y = 10, 34 and 58) and four rows of
+DP16KD (y = 22, 46, 70 and 82), 52 sites each, spread evenly over x from 4
+to 120. Logic slices fill columns 2 to 124 in rows 2 to 93 between them. A
+lane needs 38 MULT18X18D, 48 DP16KD, about 14,800 LUT cells and 9,200
+flip-flops, so a quarter of the columns holds one lane's multipliers and
+block RAM with one DSP site and four DP16KD to spare. The three DSP rows
+cannot be shared evenly between four lanes by rows, so the quadrant set gives
+the upper lanes DSP rows 10 and 34 and the lower lanes rows 34 and 58, with
+both halves overlapping between y = 30 and 46.
+
+``FLOORPLAN`` in ``mk/flow.mk`` lists placement regions, each a cell name
+prefix and a box (``x0,y0,x1,y1``). ``flow/preplace.py`` constrains every
+logic cell whose name, or the name of a net it drives, starts with that
+prefix to the box. Multipliers and block RAM are not constrained.
+``FLOORPLAN`` is empty in the committed flow, for the reasons below.
+
+.. list-table:: Region sets
+   :header-rows: 1
+
+   * - Set
+     - Regions
+   * - narrow bands
+     - lanes at x 2 to 35, 28 to 65, 58 to 95 and 88 to 124, receiver at x 2
+       to 40 and y 20 to 75, transmitter at x 86 to 124 and y 20 to 75
+   * - wide bands
+     - lanes at x 2 to 40, 25 to 70, 56 to 101 and 86 to 124
+   * - quadrants
+     - lanes 0 and 1 at x 2 to 64 and 61 to 124 with y 2 to 46, lanes 2 and 3
+       at the same columns with y 30 to 93
+
+.. list-table:: Placer estimates after placement in MHz, synthesized image
+   :header-rows: 1
+
+   * - Placer, seed, regions
+     - Wirelength
+     - core_clk
+     - rx_sclk
+     - tx_sclk
+     - ctrl_clk
+   * - static, 5, none
+     - 725,637
+     - 59.13
+     - 96.50
+     - 86.11
+     - 87.09
+   * - static, 5, wide bands
+     - 774,814
+     - 57.06
+     - 141.34
+     - 147.02
+     - 62.23
+   * - static, 5, quadrants
+     - 698,876
+     - 58.39
+     - 135.98
+     - 123.35
+     - 83.61
+   * - static, 1, none
+     - 812,370
+     - 54.17
+     - 132.82
+     - 115.14
+     - 83.18
+   * - static, 1, quadrants
+     - 716,509
+     - 63.07
+     - 139.51
+     - 123.35
+     - 85.84
+   * - heap, 5, none
+     - 845,073
+     - 44.45
+     - 152.00
+     - 103.17
+     - 81.91
+
+The narrow bands did not place. The static placer was stopped after 23
+minutes in its strict legaliser and the heap placer after 15 minutes in its
+analytic placer, both without a legal placement. ``tx_eclk`` and
+``tx_eclk90`` estimate above 985 MHz in every run, because their flip-flops
+are bound.
+
+The quadrants shorten the wirelength on both seeds, but they pack each lane
+into a smaller area, and the router pays for it. The netlist of
+``make pnr-trial``, placed on seed 1 with lanes 0 to 2 in their quadrants,
+still had 187,922 arcs to route after 788 s of routing, against 81,984 after
+908 s without regions. The run without regions finished in 2,206 s, and the
+one with regions was stopped unfinished.
+
 Budgets
 -------
 
@@ -2512,14 +2827,14 @@ RTL.
      - 3,528 cycles (81.7 %)
      - two streams of 1,152 + 48, each ``6 x 288 + 3 x 12 = 1,764``
    * - Engine, same mix, measured
-     - 4,055 cycles (93.9 %)
+     - 4,064 cycles (94.1 %)
      - first close to last beat, ``make idft-dev-sim``
    * - Sustained engine time, model
-     - 4,172 of 4,320 cycles
+     - 4,212 of 4,320 cycles
      - two streams of fourteen users of 24, one of 216 and one of 648
    * - Pass latency margin
-     - 7 cycles above the pass latencies under Datapath and scheduler
-     - with 8 more on every pass, a mix of nine to eleven users of 24, four
+     - 6 cycles above the pass latencies under Datapath and scheduler
+     - with 7 more on every pass, a mix of nine to eleven users of 24, four
        of 72 and one of 648 needs 4,326 cycles (run of 384807c in
        ``runs/latency``)
    * - Demapper time per lane
@@ -2534,12 +2849,12 @@ RTL.
      - 44.4 us
      - 6,663 slots at 150 MHz
    * - Worst latency, model
-     - 68.80 us of 100 us
+     - 68.85 us of 100 us
      - 48 + 1,152 alternating with 1,152 + 48 on every stream
    * - Worst latency, measured
-     - 67.35 us of 100 us
-     - ``full`` case of ``make sim-full`` at 751ed73, symbols of one 1,152
-       or 1,200 user per stream
+     - 67.39 us of 100 us
+     - ``full`` case of ``make sim-full`` at 1abbf62, symbols of one 1,152
+       or 1,200 user per stream (67.35 us at 751ed73)
    * - Input buffer per lane
      - 4,800 of 6,144 samples, 3,816 if space were returned at once
      - model search, two symbols of 2,400 samples held while the first user
@@ -2563,6 +2878,12 @@ The worst latency is made up as follows. The two users of 1,152 in a lane
 close together. The second runs its first pass at once and then waits for
 every pass of the first, so its read-out ends last. The demapper, the first
 segment and the four lanes' last users on the link add the rest.
+
+The engine figures of the model were taken with its ``--pass-extra 1``
+option on the pass latencies of 751ed73, which gives the latencies under
+Datapath and scheduler. The model's own table now holds those latencies, and
+the record in ``runs/latency`` was not made again with it. The named-case
+figures below are from 751ed73.
 
 The model's named cases give 67.94 us for one 1,200 user per stream and
 61.40, 54.85 and 48.30 us for the three D11 symbols. That is about 0.6 us
@@ -2591,9 +2912,12 @@ routed alone with ``nextpnr-ecp5 --out-of-context`` at a target a third above
 its clock, and each table names the run that made it. The plan
 column holds the estimate of the architecture plan, and the before column the
 unit's RTL ahead of its area rework. The receiver, the transmitter and the
-IDFT engine were reworked in several rounds, and their first rework column
-holds the result of the first round. The after column holds the RTL that this
-document describes.
+IDFT engine were reworked in several rounds for area, and their rework
+columns hold the results of those rounds. The after column holds the RTL that
+this document describes, after a round that registered the long paths and
+took the reset off data registers. A hold violation count is given where the
+run reported one. nextpnr prints that count only when it is not zero, so no
+hold slack is known for any unit.
 
 .. list-table:: Receiver and header parser, one instance, ``make rx-synth rx-pnr`` at 200 MHz
    :header-rows: 1
@@ -2602,33 +2926,46 @@ document describes.
      - Plan
      - Before
      - First rework
+     - Second rework
      - After
    * - LUT4
      - 4,300
      - 4,883
      - 3,807
      - 3,272
+     - 3,349
    * - TRELLIS_DPR16X4
      -
      - 92
      - 59
+     - 52
      - 52
    * - TRELLIS_COMB
      -
      - 5,773
      - 4,499
      - 3,810
+     - 3,895
    * - TRELLIS_FF
      -
      - 3,366
      - 2,792
      - 2,694
+     - 2,556
+   * - TRELLIS_FF with an asynchronous reset
+     -
+     -
+     -
+     - 1,980
+     - 599
    * - DP16KD
      - 8
      - 4
      - 4
      - 4
+     - 4
    * - MULT18X18D
+     - 0
      - 0
      - 0
      - 0
@@ -2637,12 +2974,20 @@ document describes.
      -
      - 202.6, 202.2, 208.5, 200.0 MHz (seeds 1 to 4)
      - 201.5, 202.8, 210.2, 216.5 MHz (seeds 1 to 4)
-     - 203.8, 200.8 MHz (seeds 1 and 2)
+     - 203.8, 200.8, 210.0 MHz (seeds 1 to 3)
+     - 214.1, 211.6, 205.8 MHz (seeds 1 to 3)
+   * - Hold violations, seeds 1 to 3
+     -
+     -
+     -
+     -
+     - 0, 0, 0
 
 The receiver keeps its user tables in distributed RAM and needs four of the
-plan's eight EBR. It meets 200 MHz with little margin on seed 2, and seeds 3
-and 4 were not run. Its worst paths are the header entry rules and a user
-table read into the splitter.
+plan's eight EBR. It meets 200 MHz on seeds 1 to 3 with at least 5.8 MHz to
+spare. Its worst paths are a lane queue's read address, a pair's pattern
+match into its deskew write address and the guard writer's user count
+compare, each four LUT levels with about 3 ns of routing.
 
 .. list-table:: IDFT engine, one of four, commands of ``make idft-synth idft-pnr`` at 120 MHz
    :header-rows: 1
@@ -2651,30 +2996,36 @@ table read into the splitter.
      - Plan
      - Before
      - First rework
+     - Second rework
      - After
    * - LUT4
      - 6,000
      - 14,763
      - 9,297
      - 8,429
+     - 8,356
    * - TRELLIS_DPR16X4
      -
      - 55
      - 138
+     - 124
      - 124
    * - TRELLIS_COMB
      -
      - 16,075
      - 10,827
      - 9,819
+     - 9,730
    * - TRELLIS_FF
      -
      - 11,172
      - 5,331
      - 5,675
+     - 6,203
    * - DP16KD
      - 16
      - 20
+     - 29
      - 29
      - 29
    * - MULT18X18D
@@ -2682,20 +3033,25 @@ table read into the splitter.
      - 16
      - 24
      - 24
+     - 24
    * - Fmax, seeds 1 to 3
      -
      - 127.9, 120.2, 120.9 MHz
      - 122.6, 122.0, 121.1 MHz
      - 122.74, 121.48, 127.15 MHz
+     - 129.52, 125.00, 123.03 MHz
+   * - Hold violations, seeds 1 to 3
+     -
+     -
+     -
+     -
+     - 0, 0, 0
 
-No engine run holds both the control and the pass datapath of this document.
-The after column has the control of this document with a pass datapath that
-lacks the split radix-3 product and the shared radix-2 write pattern. With
-the pass of this document and a control that keeps sizes as size indices,
-the engine packs into 9,703 TRELLIS_COMB and 5,674 TRELLIS_FF and reaches
-135.21, 130.12 and 128.40 MHz (``runs/idft_ooc``).
+The after column holds the control and the pass datapath of this document
+together. The second rework column had a pass datapath without the split
+radix-3 product and the shared radix-2 write pattern.
 
-.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), ``synth_ecp5`` of the engine with the hierarchy kept
+.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), ``synth_ecp5`` of the engine with the hierarchy kept, second rework, not measured again
    :header-rows: 1
 
    * - Figure
@@ -2725,9 +3081,9 @@ buffer read select at about 90 and the sample placement at about 150.
    * - Figure
      - Cycles
    * - ``make idft-tb``, 136 kept users
-     - 105,683
+     - 105,867
    * - Worst legal mix, first close to last beat
-     - 4,055
+     - 4,064
 
 .. list-table:: Pass datapath (``idft_pass``, radix units included), ``make idft-synth idft-pnr`` at 120 MHz, seeds 1 and 2
    :header-rows: 1
@@ -2735,47 +3091,56 @@ buffer read select at about 90 and the sample placement at about 150.
    * - Figure
      - Before
      - First rework
+     - Second rework
      - After
    * - LUT4
      - 10,913
      - 6,935
      - 6,187
+     - 6,279
    * - TRELLIS_DPR16X4
      - 0
+     - 81
      - 81
      - 81
    * - TRELLIS_COMB
      - 11,615
      - 7,931
      - 7,147
+     - 7,247
    * - TRELLIS_FF
      - 9,465
      - 4,458
      - 4,354
+     - 4,350
    * - DP16KD
      - 0
+     - 7
      - 7
      - 7
    * - MULT18X18D
      - 16
      - 24
      - 24
+     - 24
    * - Fmax, seeds 1 and 2
      - not run
      - 135.9, 122.8 MHz
      - 145.29, 143.27 MHz
+     - 146.16, 142.96 MHz
 
 The engine is about 1.4 times its estimate. It uses 13 EBR more than the
 plan, for the larger input buffer, the read-out table, the twiddle tables and
 the constant tables, and 8 MULT18X18D more for the radix-5 constant products.
-Every worst path of the engine lies in the control, with about three
-quarters of its delay in routing. On seeds 1 and 2 it is the sample
-placement, from ``place_user`` through the factor-five step and the index
-adder into ``place_count`` (8.15 and 8.23 ns). The cone of the pass table,
-from ``table_pass`` to ``table_q``, has ten LUT levels when ABC maps the table
-deeply, and it then sets the engine's Fmax. The worst path of the pass alone
-is the shared multiplier, from ``t2r`` through the input select and the
-MULT18X18D into ``khr`` (6.88 ns on seed 1).
+Every worst path of the engine lies in the control, with about two thirds of
+its delay in routing: the sample placement from ``place_user`` into
+``place_count`` (8.13 ns on seed 3), the write-back pick from ``st4`` into
+``w_pick`` (8.00 ns on seed 2) and the close handshake into ``close_pop``
+(7.72 ns on seed 1). The worst path of the pass alone is a twiddle
+multiplier, from its operand register ``wk2`` through the MULT18X18D into its
+product register (6.84 ns on seed 1). The pass misses its budget of 5,500
+comb cells (LUT4, two per CCU2C and four per TRELLIS_DPR16X4) with 6,603, so
+``make idft-budget`` fails.
 
 .. list-table:: Lane without its engine, one of four, ``make lane-timing`` at 120 MHz (stand-in engine)
    :header-rows: 1
@@ -2783,40 +3148,54 @@ MULT18X18D into ``khr`` (6.88 ns on seed 1).
    * - Figure
      - Plan
      - Before
+     - First rework
+     - Second rework (751ed73)
      - After
    * - TRELLIS_COMB
      -
      - 11,472
      - 8,203
+     - 7,504
+     - 7,438
    * - TRELLIS_FF
      -
      - 6,142
      - 3,500
+     - 3,905
+     - 4,057
    * - DP16KD
      - 13
      - 14
+     - 17
+     - 17
      - 17
    * - MULT18X18D
      - 14
      - 11
      - 15
+     - 15
+     - 15
    * - Fmax
      -
      - 127.2, 129.0 MHz (seeds 1 and 2)
      - 131.4, 123.2, 125.0, 125.3 MHz (seeds 1 to 4)
+     - 121.36, 125.41, 125.63 MHz (seeds 1 to 3)
+     - 119.59, 126.87, 124.95 MHz (seeds 1 to 3)
+   * - Hold violations, seeds 1 to 3
+     -
+     -
+     -
+     - 0, 0, 0
+     - 0, 0, 0
 
 The plan estimates 5,200 LUT4 for the lane without its engine. The lane
-contains its own one-port divider. The after column has the record input
-stage, the user lists, the ring positions and the completion flags of this
-document, with an estimator, divider, demapper and writer that lack their area
-changes. In runs of the lane with those changes alone, the estimator and
-divider bring it to 7,800 TRELLIS_COMB, 3,922 TRELLIS_FF and 87 TRELLIS_RAMW
-(127.6 and 128.6 MHz on seeds 1 and 2), and the demapper and writer to 8,279
-TRELLIS_COMB (127.8 MHz on seed 1), against 8,397 TRELLIS_COMB for a lane with
-none of these changes. The worst path on seeds 1 and 3 runs from the head
-register through the list read-modify-write into the list RAM's write data, on
-seed 2 through the estimator's squares and on seed 4 from the estimator's sums
-into the divider.
+contains its own one-port divider. ``make lane-timing`` passes when two of
+the three seeds reach 120 MHz and no seed reports a hold violation. The worst
+path on seeds 1 and 3 runs from the head register through the user-list
+read-modify-write into the list RAM's write data (8.36 and 8.00 ns, about
+6 ns of it routing). On seed 2 it runs from the estimator's sums block RAM
+output through the divider's logarithm input select (7.88 ns, 4.26 ns of it
+the block RAM's clock to output).
 
 .. list-table:: Lane modules, one of four, ``synth_ecp5`` with the hierarchy kept
    :header-rows: 1
@@ -2838,19 +3217,19 @@ into the divider.
      - 13
      - 0
    * - ``lane_front``
-     - 491
+     - 480
      - 52
      - 8
-     - 643
-     - 206
+     - 632
+     - 214
      - 0
      - 0
    * - ``lane_estimator``
-     - 938
+     - 973
      - 523
      - 0
-     - 1,984
-     - 1,472
+     - 2,019
+     - 1,616
      - 2
      - 10
    * - ``lane_divider``, ``PORTS`` 2, one per lane pair
@@ -2878,7 +3257,9 @@ into the divider.
      - 0
      - 0
 
-LUT4 is counted here without CCU2C. Comb cells are LUT4 plus two per CCU2C
+The front end and estimator rows are from the RTL of this document, and the
+other rows were not measured again after the second rework. LUT4 is counted
+here without CCU2C. Comb cells are LUT4 plus two per CCU2C
 plus six per TRELLIS_DPR16X4, except for ``lane_demapper`` and
 ``lane_writer``, whose figures are the TRELLIS_COMB of a pack of each module
 alone (``nextpnr-ecp5 --pack-only --out-of-context``). The own logic and the
@@ -2907,33 +3288,40 @@ finished sums and the demapper's decode table.
      - Plan
      - Before
      - First rework
+     - Second rework
      - After
    * - LUT4
      - 2,600
      - 4,246
      - 2,876
      - 2,277
+     - 2,397
    * - TRELLIS_DPR16X4
      -
      - 0
      - 90
+     - 98
      - 98
    * - TRELLIS_COMB
      -
      - 4,672
      - 3,794
      - 3,203
+     - 3,323
    * - TRELLIS_FF
      -
      - 3,278
      - 1,936
      - 1,564
+     - 1,628
    * - DP16KD
      - 6
      - 0
      - 0
      - 0
+     - 0
    * - MULT18X18D
+     - 0
      - 0
      - 0
      - 0
@@ -2943,12 +3331,25 @@ finished sums and the demapper's decode table.
      - 197.3, 199.0, 181.9 MHz
      - 194.4, 189.4, 189.7 MHz
      - 189.1, 195.4, 201.5 MHz
+     - 199.24, 201.05, 195.54 MHz
+   * - Hold violations, seeds 1 to 3
+     -
+     -
+     -
+     -
+     - 0, 0, 0
 
-The transmitter meets its 200 MHz target on seed 3 only, so
-``make txctrl-pnr``, which requires two of three seeds, fails. Its worst paths run
-from the inspect and slot registers through the consume decision into the
-read position enable, and from the segment sequencer through the busy flags
-into the slot selects. The largest items are the slot flags with their 16
+The transmitter meets its 200 MHz target on seed 2 only, so
+``make txctrl-pnr``, which requires two of three seeds with no hold violation
+on any, fails. Logically equal netlists move each seed by about 5 %, and none
+of the forms tried met 200 MHz on more than three of six seeds. The worst
+paths are about four LUT levels each with 3 to 4 ns of routing: from
+``present`` through a readiness compare into the slot flags, from ``granted``
+through the next pop into ``head_position``, and from the stay test through
+the one-hot grant into ``granted_lane``. The grant decision that limited
+tx_sclk on the routed image of 751ed73 took eight LUT levels. The next-state
+registers of the timing round added about 65 flip-flops and 120 comb cells.
+The largest items are the slot flags with their 16
 readiness compares (about 390 cells), the lookahead counters and positions
 (about 320), the two distributed RAMs of each lane (456 in all) and the
 48-bit word selects into the link word (about 260). The output FIFOs sit at
@@ -3002,7 +3403,7 @@ FIFOs (512 x 50 bits) two each, which the plan does not count.
      - Plan
      - Device
    * - TRELLIS_COMB
-     - 79,101 without the register bus
+     - 75,890 without the register bus
      -
      - 83,640
    * - DP16KD
@@ -3021,11 +3422,13 @@ FIFOs (512 x 50 bits) two each, which the plan does not count.
 The sum takes the receiver, transmitter and register bus once and the engine
 and the lane four times, and adds the 12 EBR of the FIFOs. The TRELLIS_COMB
 sum of the units' own runs includes the lane's stand-in engine and fills
-95 % of the device. The engine and lane runs each lack some changes of this
-document, so the sum is above what the units need. The plan estimates 54,000
+91 % of the device. The plan estimates 54,000
 LUT4 for the whole image. The lane runs contain one divider per lane, where
 the image has one per lane pair, so the image uses two DP16KD and two
 MULT18X18D fewer than the sum. The
-whole-image ``make synth pack`` on the RTL of c9d4201 gave 79,306 TRELLIS_COMB,
-41,777 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D (``runs/synth``). The
+whole-image ``make synth pack`` on the RTL of 751ed73 gave 74,428 TRELLIS_COMB
+(89.0 %), 43,005 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D (``runs/synth``).
+With the receiver change alone the pack gave 74,504, and with the lane change
+alone 74,369. No whole-image synthesis of the merged RTL of this document is
+recorded. The
 pins are seven single-ended ports and 26 differential pairs.

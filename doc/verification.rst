@@ -6,8 +6,13 @@ share its code. The tables give the make target of each check, the planted
 fault that was seen to make it fail, and the result of the last recorded run.
 Where no failing run is recorded, the table says so. ``make test`` runs
 ``lint``, ``model-test``, ``sim``, ``synth`` and ``pack``, to which the unit
-fragments add their own lint, model and bench targets, and ``make full`` adds
-``pnr``.
+fragments add their own lint, model and bench targets and ``make plants``,
+and ``make full`` adds ``pnr``. The unit timing targets and the release
+checks run outside ``make test``.
+
+No result below was taken on the RTL that this manual describes as a whole.
+Each result names the last commit at which it was recorded, as "not rerun
+since" that commit, and each must be run again before a release.
 
 Model tests
 -----------
@@ -59,8 +64,12 @@ them with pytest under a 900 s limit, and no test is skipped.
      - a divider that truncates or skips a step
    * - ``test_link_out.py``
      - packet format, round trip through a separate parser, segment limits,
-       sync slots, oldest symbol first
-     - a segment of 65 words
+       sync slots, oldest symbol first, the fifth symbol end of a lane held
+       with the packets behind it until the first completion, latency reports
+       from given starts, a fifth start dropped and its completion reported
+       incomplete after 16,383 cycles, reports taken only when
+       ``latency_ready`` is high
+     - a segment of 65 words, a symbol-end queue without a limit
    * - ``test_top.py``
      - packets of two frames through receiver, lanes and link, with one
        failed payload block
@@ -70,6 +79,19 @@ them with pytest under a 900 s limit, and no test is skipped.
        estimator's compares cannot hold (16QAM below ``2^14``, 64QAM below
        ``2^13``), and the committed table passes
      - a 16QAM amplitude of ``2^14``, refused
+
+The transmitter model reads a symbol end at the head of a lane only while
+fewer than four symbol ends of that lane wait, as ``tx_core`` does. The
+waiting ends leave when the pairing of a completion with a start pops them,
+and the model carries the start queue, the head registers, the settle cycles
+and the latency report of ``tx_core`` for that purpose. Without a list of
+starts every completion is paired as if its start were already waiting. A
+comparison with ``tb_tx_core`` was run once outside the repository, on seven
+symbols with one lane ahead (starts before the completions, late starts, no
+starts) and on three timed random cases of six symbols. Every link word and
+every latency report was equal, and with the limit removed the runs with a
+lane ahead differ from word 97. ``make txctrl-tx-tb`` still gives the model
+no starts, and its cases hold no packet behind a fifth symbol end.
 
 No report value can fall exactly on a half step, because ``(L >> 2) 12330``
 and ``(L >> 2) 24660`` reach an odd multiple of ``2^19`` only far outside the
@@ -128,40 +150,49 @@ Unit benches
        rule per line of output
      - 20 bad LPFs in ``tests/cases/pins``, each naming the rules it breaks,
        seven of them for the ``PULLMODE`` and ``DRIVE`` rules
-     - pass, every bad LPF fails with exactly its rules
+     - not rerun since 4f05ace, where every bad LPF failed with exactly its
+       rules
    * - ``make sim-common``
      - ``async_fifo_tb`` with random drifting clocks, each side reset 20
        times in traffic, both together, and a write reset with the write
        clock stopped and the FIFO full, and ``sync_cells_tb``
      - eight modified FIFOs, each caught (table below)
-     - pass, three seeds in Verilator and one in Icarus
+     - not rerun since b05785e, where it passed
    * - ``make sim-phy``
      - generated clocks, both links bit by bit, clock loss, framing loss and
        restart, one bank started late
      - none recorded
-     - pass
+     - not rerun since 48efa45, where it passed
    * - ``make rx-tb``
      - every lane record against ``split`` and every event count against
        ``link_events``, pairs skewed over 8 bit times, assertions on the CRC
-       steps and on the splitter's held user flags against full compares
-     - a broken copy of the RTL for each of the two assertions, and the
+       steps, on the splitter's held user flags against full compares and on
+       the header verdict with an entry still in the rule pipeline
+     - a broken copy of the RTL for each of the three assertions, and the
        splitter's payload hold one stage later, run outside the make target
-     - pass, all caught, the payload hold by the user-flag assertion in the
-       ``traffic`` case
+     - not rerun since b05785e, where it passed and every planted fault was
+       caught
    * - ``make rx-tb-icarus``
      - one receiver case in Icarus, no unknown control output after reset
      - none recorded
-     - pass
+     - not rerun since b05785e, where it passed
+   * - ``make rx-pnr``
+     - ``rx_core`` placed and routed alone at 200 MHz on seeds 1, 2 and 3 side
+       by side, each seed's Fmax and hold violation count from its log and
+       report, at least two seeds at 200 MHz and no hold violation
+     - the seed 1 log with a hold violation line added, inside the target
+     - not rerun since b05785e, where it passed (214.1, 211.6 and 205.8 MHz,
+       no hold violation)
    * - ``make idft-model-test``
      - the IDFT model against a separate transform
      - the radix-3 twiddle W9 off by 3 %
-     - pass, planted fault caught
+     - not rerun since 1abbf62, where it passed
    * - ``make idft-tb``
      - every result beat against the model with its tag, first and last
        flags, close order, no result without a kept user, 20,000 quiet
        cycles at the end
-     - none recorded
-     - pass
+     - plant row P10
+     - not rerun since 1abbf62, where it passed, and P10 caught at 4f05ace
    * - ``make idft-model-test``, ``make idft-tables``
      - the committed twiddle and constant tables against their generator,
        and the split constant products of the radix-5 unit and the radix-3
@@ -169,15 +200,35 @@ Unit benches
        input
      - the radix-3 lower part cut to one table term, run outside the make
        target
-     - pass, planted fault caught
+     - not rerun since 1abbf62, where it passed
    * - ``make idft-dev-sim``
      - every size in turn, the worst mix, random mixes, 16 users of 72 per
        stream and the input buffer sequences at link pace, each beat against
        the model, no open held back by the input buffer, the worst mix within
        4,082 cycles, and the memory and pass assertions of the engine
-     - a first-pass latency of 5 cycles, caught by the first-pass write
-       assertion
-     - pass, input buffer peaks below
+     - none that fails now. A first-pass latency (``LATENCY_FIRST``) of 6 or
+       5 passes since the bank write register was added (listed miss)
+     - not rerun since 1abbf62, where it passed with the input buffer peaks
+       below
+   * - ``make idft-synth``
+     - ``tb/idft_dev/check_netlist.py`` on the engine netlist: every
+       multiplier pin driven by a register with no other load and feeding
+       only registers, the 448 bank registers and 8 column copies present,
+       none reaching more than one block RAM
+     - the engine netlist of 751ed73, with 64 failing multiplier pins
+     - not rerun since 1abbf62, where it passed
+   * - ``make idft-pnr``
+     - the engine on seeds 1 to 3 and the pass on seeds 1 and 2, placed and
+       routed alone at 120 MHz, three runs at a time, the engine on two seeds
+       and the pass on one, no hold violation in any log
+     - none recorded
+     - not rerun since 1abbf62, where it passed (engine 129.52, 125.00 and
+       123.03 MHz, pass 146.16 and 142.96 MHz, no hold violation)
+   * - ``make idft-budget``
+     - the pass within 5,500 comb cells and 4,500 flip-flops
+     - not needed, the target fails
+     - not rerun since 1abbf62, where it failed with 6,603 comb cells
+       (listed miss)
    * - ``make lane-dev``
      - every output FIFO entry of the lane against ``model/lane.py``, with a
        stand-in engine that replays the model and checks each kept user's
@@ -186,9 +237,10 @@ Unit benches
        flag at the look-ahead against flags set on done and cleared on push,
        and a slicer amplitude outside the ranges of the estimator's compares
      - a mismatch planted in the expected entries, the limit of interleaved
-       users lowered to one, none recorded for the input stage, completion
-       flag and amplitude checks
-     - pass, both planted faults caught
+       users lowered to one, plant row P19, none recorded for the input
+       stage, completion flag and amplitude checks
+     - not rerun since ef6cdde, where it passed with both planted faults
+       caught, and P19 caught at 4f05ace
    * - ``make lane-dev``, demapper bench
      - ``tb_demapper`` on 300 queue entries per seed (seeds 1 to 3), users of
        12 or 24 samples, one in six flagged and about one in twelve a symbol
@@ -197,42 +249,56 @@ Unit benches
        one cycle in two (seed 1) or three (seed 2) and in bursts of up to 63
        cycles
      - a mismatch planted in the expected entries
-     - pass, planted fault caught, 10,453, 10,084 and 8,320 cycles for the
-       three vector sets
+     - not rerun since ef6cdde, where it passed with the planted fault
+       caught. 10,453, 10,084 and 8,320 cycles for the three vector sets
+       were recorded before
    * - ``make lane-dev``, lane pair bench
      - ``tb_lane_pair``, two lanes on one two-port divider, each with its own
        engine stand-in and case, every output FIFO entry of both lanes in
        order against the model, in a case with random gaps (seeds 11 and 12)
-       and one in lockstep so that requests meet in one cycle (seed 13); a
+       and one in lockstep so that requests meet in one cycle (seed 13). A
        request must never wait more than 33 cycles, factors must reach the
        demapper within 70 cycles of the sums, and some request must wait.
        ``pair_demapper_time.py`` checks the demapper time of the worst mix
        against the symbol period
      - a wrong expected entry, a wait limit of 32, a factor limit of 67 and
        a lowered demapper-time limit
-     - pass, all four caught
+     - not rerun since ef6cdde, where it passed with all four caught
+   * - ``make lane-timing``
+     - one lane with its one-port divider and a synthesizable engine
+       stand-in, placed and routed alone at 120 MHz on seeds 1 to 3 side by
+       side, at least two seeds at 120 MHz and no hold violation, and the
+       count of flip-flops on the core reset
+     - a copy of the seed 1 log with a hold violation line added, and the
+       real logs against a target of 1,000 MHz, both inside the target
+     - not rerun since ef6cdde, where it passed (119.59, 126.87 and
+       124.95 MHz, no hold violation, 148 flip-flops on the reset)
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
      - none recorded
-     - pass
+     - not rerun since ef6cdde, where it passed
    * - ``make txctrl-model-test``
      - link model and decoder, rejected sync, CRC and split segments, the
        worst legal load with no idle slot, no decision passing over a whole
        older segment in eight random runs
      - the detector of passed-over segments is shown to fire
-     - 31 passed
+     - not rerun since 48efa45, where 31 passed
    * - ``make txctrl-tx-tb``
      - seven traffic cases word for word against the model and per stream
        through the decoder, latency reports to the cycle, two closed-FIFO
        cases, per-cycle checks of the registered strobes, of a filled slot
        behind every segment word sent and of the inspect position, which
-       equals the read position between packets on a lane with a filled slot,
-       the packet fields of the inspect read against the lane's view at every
-       grant of a first segment, a FIFO level above 512 (assertion in
-       ``tx_core``), and a FAIL line with its cause for a bench that cannot
-       start, times out or exits with an error
-     - one link fault, none recorded for the view and level checks
-     - pass, link fault caught
+       equals ``head_position`` between packets on a lane with a filled
+       slot, the packet fields of the inspect read against the lane's view
+       at every grant of a first segment, a FIFO level above 512, and the
+       four assertions of the grant and read side in ``tx_core``, and a FAIL
+       line with its cause for a bench that cannot start, times out or exits
+       with an error
+     - one link fault, a planted copy for each of the four grant and read
+       side assertions, plant rows P3, P5 and P8, none recorded for the view
+       and level checks
+     - not rerun since 5b2681e, where it passed and every planted fault was
+       caught
    * - ``make txctrl-ctrl-tb``
      - SPI access to every register kind, events, interrupt, trace, resets in
        mid-frame, an access in the first cycle after a reset, a receiver
@@ -240,20 +306,53 @@ Unit benches
        successive cycles (``FIFO_OVERFLOWS`` 11), an event after resets of
        the receiver and lanes, an incomplete report after a worst latency of
        9,000, six counters with an event every cycle against host reads
-     - one wrong value, and the previous RTL, which fails four checks
-       (``FIFO_OVERFLOWS`` 21 and 22, ``STATUS`` bit 0, ``WORST_LATENCY``
-       0xFFFF)
-     - pass, planted fault caught
+     - one wrong value, plant row P9, and an earlier RTL, which fails four
+       checks (``FIFO_OVERFLOWS`` 21 and 22, ``STATUS`` bit 0,
+       ``WORST_LATENCY`` 0xFFFF)
+     - not rerun since b05785e, where it passed, and P9 caught at 4f05ace
+   * - ``make txctrl-pnr``
+     - ``tx_core`` placed and routed alone at 200 MHz on seeds 1 to 3 side by
+       side, at least two seeds at 200 MHz and no hold violation, only the
+       log after ``Routing complete`` read, and the control block at 67 MHz
+       on seed 1
+     - a self test of ten planted logs inside the target, which a copy of
+       the script that ignores hold fails
+     - not rerun since 5b2681e, where it failed (199.24, 201.05 and
+       195.54 MHz, no hold violation, one seed of three at 200 MHz, listed
+       miss)
    * - ``make flow-selftest``
-     - ``flow/selftest.py``, 25 cases on the report parsers of synthesis,
+     - ``flow/selftest.py``, 40 cases on the report parsers of synthesis,
        pack, place and route and the routed clock crossings
-       (``flow/crossings.py``)
+       (``flow/crossings.py``), the image check of ``flow/bitstream.py``, the
+       seed table of ``flow/seeds.py``, and ``flow/preplace.py``,
+       ``flow/preroute.py`` and ``flow/postroute.py`` run inside nextpnr
      - a clock below target, a hold violation, a missing clock, too many
-       block RAMs, an empty report, and for the crossings a STOP route over
+       block RAMs, an empty report, for the crossings a STOP route over
        1.4 ns, a FIFO pointer over a period, STOP paths absent, a pair not in
-       the table, an unparsed delay line and routing not finished, beside one
-       log within bounds that must pass
-     - pass
+       the table, an unparsed delay line and routing not finished, for the
+       image no image written, a failing or missing ``ecppack``, a missing
+       configuration, an image without the sync word and one with another
+       device's IDCODE, for the seed table a committed seed that misses, left
+       no files or was not run and one that passes alone, a netlist without
+       STOP flops or STOP nets, and nine reset lines through DCCAs, one more
+       than the global lines that reach logic, beside one passing input of
+       each kind
+     - no recorded run of the 40 cases (the earlier 25 passed)
+   * - ``make pnr``
+     - the whole image placed and routed on the committed seed, every clock
+       against its target, hold, every routed clock pair against its
+       crossing bound (``flow/crossings.py``), each reset DCCA on a global
+       line (``flow/postroute.py``), and the image packed by ``ecppack``
+       (``flow/bitstream.py``)
+     - covered by ``make flow-selftest``
+     - not rerun since 48efa45. The routed image of 751ed73 failed with
+       core_clk 76.90, tx_sclk 139.72 and tx_eclk90 187.79 MHz and one STOP
+       route at 1.47 ns (listed miss)
+   * - ``make pnr-seeds``
+     - ``make pnr`` on the committed seed (5) and seeds 1 to 3 side by side,
+       with a table of all four from ``flow/seeds.py``
+     - covered by ``make flow-selftest``
+     - no recorded run
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1
@@ -351,7 +450,7 @@ boundary in the decode table, the 16QAM chunk order and the negation of the
 third bit. A clip compare changed from ``>`` to ``>=`` passed, and it is
 equivalent because the clip level is output either way.
 
-.. list-table:: Input buffer peaks in ``make idft-dev-sim`` (words of 1,536)
+.. list-table:: Input buffer peaks in ``make idft-dev-sim`` (words of 1,536), not rerun since 48efa45
    :header-rows: 1
 
    * - Case
@@ -381,7 +480,7 @@ equivalent because the clip level is output either way.
      - 936
      - 0
 
-.. list-table:: Engine cycles for one user alone, ``make idft-tb``
+.. list-table:: Engine cycles for one user alone, ``make idft-tb``, not rerun since 48efa45
    :header-rows: 1
 
    * - Size
@@ -405,6 +504,9 @@ equivalent because the clip level is output either way.
    * - 1200
      - 1,597
      - 1,896
+
+These cycles were recorded before the bank write register, and a user alone
+now finishes one cycle later per pass (two to six passes).
 
 Top-level testbench
 -------------------
@@ -446,6 +548,47 @@ card does. A sync slot that holds another word restarts the grid and drops
 partial packets. Latency runs from the end of input word 6558 to the
 ``tx_clk`` edge that samples the last bit of the symbol's last segment.
 
+The harness drives ``deprec_bench``, a wrapper in ``tb/top`` with the pins of
+``deprec_top`` and two testbench signals. The wrapper adds nothing to the
+design unless a case asks for it through a plusarg.
+
+* A lane hold (``+hold_lanes``, ``+hold_until_us``) forces the decoded write
+  pointer on the read side of the chosen packet FIFOs to zero. The
+  transmitter then sees those lanes empty while their FIFOs fill, and nothing
+  is lost when the force is released.
+* A transmitter record (case line ``record_tx``) writes the inputs of
+  ``tx_core`` in every tx_sclk cycle, each entry it takes, its link word and
+  its latency reports. The checker runs ``model/link_out.py`` on the recorded
+  FIFO states, starts and ``latency_ready`` and compares every link word and
+  report. The replay ends at the first FIFO close or transmitter reset, and
+  no segment may leave after that point.
+* A bench-timed write (``bench:1`` symbol event, ``bench:2`` payload CRC
+  error, ``bench:3`` latency report) holds the last SCK edge of an SPI write
+  until the source flop of the event toggles. The SPI synchronizer and the
+  write decode take the same three ctrl_clk edges as the event's crossing,
+  so the write and the event meet in one ctrl_clk cycle. The wrapper logs
+  every such meeting, and a case fails when a listed meeting is not logged.
+* A register write in the first ctrl_clk cycle after a control reset is
+  driven on the register bus from inside the wrapper
+  (``+first_write_address``, ``+first_write_data``), because an SPI frame
+  counts only from a falling ``spi_cs_n`` seen after the reset.
+* Every case checks that no port takes a transfer while the logic behind it
+  is in reset, from the second clock edge of each reset on. The ports are
+  the record FIFO writes, the symbol-end and configuration crossings (rx),
+  the record FIFO reads and packet FIFO writes (core), the packet FIFO reads,
+  the symbol-end crossing and the latency report (tx), and the latency
+  report, the configuration crossing and the register bus (ctrl). The first
+  edge is left out because every flop starts at zero in Verilator and a
+  reset that is low from time zero has no falling edge, so the flops take
+  their reset values at that edge.
+* In every rx_sclk cycle the receiver's copy of the clip level and sync loss
+  limit is compared with the last transfer that crossed, and at every
+  ctrl_clk edge the ``spi_miso`` enable is compared with ``spi_cs_n``.
+* ``irq_n`` changes are logged with their time.
+
+The simulation output goes to ``sim.txt`` in the run folder, and any
+``%Error`` line of an RTL assertion fails the case unless it is listed.
+
 .. list-table:: Top-level checks
    :header-rows: 1
 
@@ -466,6 +609,48 @@ partial packets. Latency runs from the end of input word 6558 to the
      - the values the case expects
    * - Host accesses
      - every access done and every event fired
+   * - RTL assertions
+     - no ``%Error`` line in the simulation output
+   * - Ports in reset
+     - no transfer at a port of a domain from the second edge of its reset on
+   * - Transmitter replay
+     - every link word, every entry taken and every latency report equal to
+       ``model/link_out.py`` run on the recorded inputs, and the cycles in
+       which a lane holds a symbol end behind a full queue equal too
+   * - Meetings
+     - every bench-timed write logged in the cycle of its event
+   * - Register values from the model
+     - ``TRACE_DATA`` equal to the entry of the model report selected at the
+       time of the ``TRACE_INDEX`` write, ``WORST_LATENCY`` equal to the
+       largest complete model latency since the clear, ``SYMBOLS`` after a
+       clear equal to the headers between the clear and the read. A report or
+       header within 1 us of a boundary (0.2 us for headers) makes the check
+       fail as undecided.
+   * - ``irq_n``
+     - low within 1 us of the ``IRQ_ENABLE`` write that enables a set bit,
+       high within 1 us of the ``IRQ_STATUS`` write that clears the last one
+   * - rx copy of the host limits
+     - in every rx_sclk cycle out of reset, the clip level and sync loss
+       limit used by the receiver equal the last transfer that crossed before
+       that cycle, or 15 and 1 when none has crossed since the rx reset (0 is
+       compared as 1), and at least one transfer crossed
+   * - ``spi_miso`` enable
+     - sampled at every ctrl_clk edge from 75 ns after a ``spi_cs_n`` edge,
+       the pin is high impedance while ``spi_cs_n`` is high and driven while
+       it is low, and both states are sampled
+
+The last two checks are made by ``tb/top/deprec_bench.sv`` in every case and
+written to the bench log, and ``check.py`` fails a case whose log lacks
+either summary. The stand-in top of ``make sim-selftest`` has neither a
+receiver nor the MISO buffer and is not judged on them. A header can be
+accepted in any rx_sclk cycle, so the rule that a ``CLIP_LEVEL`` write takes
+effect from the first header accepted after it has crossed is checked on the
+copy in every cycle rather than at the headers of a case. The same cycle as
+the crossing is free, as the interface allows. The enable is read as
+``!== 1'bz`` on the pin net, which Verilator resolves from the tristate,
+because its two-state pin value is 0 both when released and when driven
+low. A frame during which the control domain is in reset is left out of the
+driven side.
 
 ``make sim`` first runs ``make top-cases-check``, which fails when a committed
 case differs from what the models give, and ``make sim-selftest``, in which a
@@ -482,20 +667,38 @@ replay must pass and the replay with one bit flipped must fail.
    * - ``replay``
      - ``make sim``
      - synthetic packets on all eight streams, no input
-     - pass, flipped bit caught
+     - not rerun since 5b2681e, where it passed with the flipped bit caught
    * - ``ci``
-     - ``make sim``
+     - ``make sim``, ``make plants-top-ci``
      - every modulation, mixed sizes, 1,152 then 48 on stream 0, one corrupt
        block, clip level 9 then 12, a 5 us stop of ``rx_clk`` mid-block
-     - pass, 23 checks
+     - not rerun since 4f05ace, where it passed (23 checks)
    * - ``full``
      - ``make sim-full``
      - six symbols of one 64QAM user of 1,152 or 1,200 per stream, 16 users
        per stream, the D11 sequence of the design review, ``WORST_LATENCY``
        at most 15,000
-     - pass, 32 checks, worst latency 67.32 us, ``WORST_LATENCY`` 10,083
-       (run of 1f9c836, without the lane's record input stage)
-   * - ``sync_miss``, ``resets``, ``clip_switch``
+     - not rerun since ef6cdde. 316 of 316 packets were exact with a worst
+       latency of 67.39 us with the engine change alone (1abbf62) and
+       67.35 us with the lane change alone (ef6cdde)
+   * - ``end_queue``
+     - ``make sim``
+     - frames 1 to 10 with a QPSK user of 12 and one of 24 per stream, lanes
+       1 to 3 held at the transmitter for the first 396 us, transmitter record
+     - not rerun since a17a4a6, where it passed. Lane 0 held its fifth
+       symbol end for 26,680 cycles and the packet of symbol 5 behind it
+       left after that, 88,700 link words and 11 reports were equal to the
+       model, and symbols 4 to 6 were reported incomplete because their
+       starts found four waiting
+   * - ``registers``
+     - ``make sim``
+     - seventy frames, late users in frames 1, 30 and 50, ``rx_clk`` stopped
+       in frame 6, a bad header CRC in frame 9, a bad payload block in frames
+       11 and 13, four bench-timed writes, every register of the map, 16
+       unmapped or unaligned addresses
+     - not rerun since a17a4a6, where it passed (126 checks)
+   * - ``sync_miss``, ``resets``, ``clip_switch``, ``reset_rx``,
+       ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``
      - ``make sim``
      - fault cases below
      - below
@@ -503,6 +706,14 @@ replay must pass and the replay with one bit flipped must fail.
      - ``make sim-faults``
      - fault cases below
      - below
+
+``end_queue`` is committed in ``tests/cases/top``. The cases ``registers``,
+``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin`` and ``sync_limit``
+are written by ``tools/make_top_cases.py`` into the build folder when
+``make sim`` runs, because ``registers`` takes 8 MB and the reset cases about
+1 MB each. With the symbol-end limit removed from the model, ``end_queue``
+fails with its first word difference at cycle 38,955, where the model sends
+the segment header of stream 0 symbol 5 and ``tx_core`` sends idle.
 
 Fault cases
 -----------
@@ -525,6 +736,13 @@ packets once per plant and the check must then fail.
      - one 1,200 user per stream in symbol 2, one bit of sync word 1 of
        frame 3 wrong
      - every symbol exact, frame 3 nothing, ``LINK_LOSSES`` 2
+   * - ``sync_limit``
+     - ``make sim``, ``make plants-top-ci``
+     - ``SYNC_LOSS_LIMIT`` 3 and clip level 9 written before frame 0, one
+       bit of sync word 1 wrong in frames 1, 2 and 3, ``RX_DELAY[5]`` set to
+       20 taps at word 1,000 of frame 1 and to 0 at word 1,000 of frame 2
+     - symbols 1, 2 and 4 exact, frame 3 nothing, ``LINK_LOSSES`` 1 and
+       ``HEADER_ERRORS`` 0 at 230 us
    * - ``resets``
      - ``make sim``
      - clip level 9, rx reset in block 35 of frame 1, core reset at the third
@@ -532,6 +750,26 @@ packets once per plant and the check must then fail.
        6 stream 2, ``STATUS`` read after each release
      - symbol 3 exact or missing, symbol 4 missing, symbol 6 exact, lost or
        missing, ``STATUS`` 0x0F
+   * - ``reset_rx``
+     - ``make sim``
+     - rx reset in block 35 of frame 3, released about 10 words before the
+       sync of frame 4
+     - every symbol exact as the model gives with the cut words removed
+   * - ``reset_core``
+     - ``make sim``
+     - core reset at the third segment of symbol 3 stream 0, released about
+       10 words before the sync of frame 5
+     - symbol 3 exact or lost, symbol 4 lost
+   * - ``reset_tx``
+     - ``make sim``
+     - tx reset at the fourth segment of symbol 3 stream 2, released by the
+       next write
+     - symbol 3 exact, lost or missing, one grid restart
+   * - ``reset_pin``
+     - ``make sim``
+     - ``reset_n`` low for 1 us at 184 us, ``CLOCK_GOOD_TIME`` written 200 by
+       the wrapper in the first ctrl_clk cycle after every control reset
+     - symbols 2 and 3 exact, lost or missing, one grid restart
    * - ``clip_switch``
      - ``make sim``
      - full load at clip level 12, level 5 written at word 3,000 of frame 2
@@ -553,6 +791,71 @@ sent again. Every packet of symbol 2 of ``resets`` differs between levels 9
 and 15, so a lost transfer fails the case. The ``STATUS`` read latches 2.6 us
 after the releasing write, the earliest an SPI frame at 10 MHz allows.
 
+In ``sync_limit`` the expected packets come from the receiver model run with
+a limit of 3, because the top model knows only the reset limit. Frames 1 and
+2 are the first and second miss in a row and must decode. The third miss
+loses framing and drops frame 3, and the hunt finds frame 4. After the input
+ends the framer keeps framing over two idle frame slots and counts their
+headers as errors, so ``HEADER_ERRORS`` is read in frame 4 and not at the
+end. The 20 taps (500 ps in the simulation model) stay inside the 833 ps
+from a data edge to the sampling edge, so the output must stay exact. A
+trial run with 60 taps was not exact, which shows that the taps act on the
+sampled data. The write back to 0 takes the decrease path of ``rx_phy``,
+which loads zero through ``LOADN`` in one step. The case checks the output
+only.
+
+Each reset case carries one user of 1,200 per stream in frames 1 to 7 and
+applies one reset alone. The checker prints, for each port behind the reset,
+the cycles from the release to its first transfer.
+
+.. list-table:: First transfer after each release at a17a4a6 (cycles of the port's clock)
+   :header-rows: 1
+
+   * - Port
+     - ``reset_rx``
+     - ``reset_core``
+     - ``reset_tx``
+     - ``reset_pin``
+   * - register write (ctrl)
+     -
+     -
+     -
+     - 0, driven by the wrapper
+   * - configuration out (ctrl)
+     -
+     -
+     -
+     - 3
+   * - configuration in (rx)
+     - 13
+     -
+     -
+     - 4
+   * - record FIFO write (rx)
+     - 94
+     -
+     -
+     - 3,359
+   * - record FIFO read (core)
+     -
+     - 65
+     -
+     - 2,476
+   * - packet FIFO read (tx)
+     -
+     -
+     - 240
+     - 14,177
+
+No port can take a transfer in its first cycle out of reset. The
+synchronizers of the crossings wait three cycles for real samples, and a
+FIFO reopens through its close handshake, so only the register bus, driven
+by the wrapper, takes one in the first cycle. A transfer planted into the tx
+reset of ``reset_tx`` (``tx_symbol_end_valid`` forced for 100 ns at 243 us)
+must be caught by the port check, and ``make sim`` fails if it is not. The
+control domain has no soft reset. A loss of the core PLL lock is the other
+source of a control reset and is not simulated.
+
 .. list-table:: Plants
    :header-rows: 1
 
@@ -561,54 +864,190 @@ after the releasing write, the earliest an SPI frame at 10 MHz allows.
      - Used in
    * - ``llr``
      - one LLR bit flipped, CRC made good
-     - ``sync_miss``, ``resets``, ``clip_switch``
+     - ``sync_miss``, ``sync_limit``, ``resets``, ``clip_switch``,
+       ``end_queue``, ``registers``, ``reset_rx``, ``reset_core``,
+       ``reset_tx``, ``reset_pin``
    * - ``lost``
      - a good packet replaced by its lost packet
-     - ``sync_miss``, ``resets``, ``tx_hold``
+     - ``sync_miss``, ``resets``, ``tx_hold``, ``end_queue``, ``registers``,
+       ``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin``
    * - ``drop``
      - a packet removed
-     - ``sync_miss``, ``resets``, ``tx_hold``
+     - ``sync_miss``, ``sync_limit``, ``resets``, ``tx_hold``,
+       ``end_queue``, ``registers``, ``reset_rx``, ``reset_core``,
+       ``reset_tx``, ``reset_pin``
    * - ``cut``
      - a packet removed and reported cut on the link
      - ``resets``
    * - ``clip``
      - a good packet clipped again at another level
      - ``clip_switch``
+   * - ``txword``
+     - one recorded ``tx_core`` link word changed before the replay
+     - ``end_queue``
+   * - ``txreport``
+     - the latency of one recorded report changed before the replay
+     - ``registers``
 
-.. list-table:: Results of ``make sim`` and ``make sim-faults``
+.. list-table:: Results of the fault cases
    :header-rows: 1
 
    * - Case
      - Result
      - Simulated
    * - ``sync_miss``
-     - fails, because ``LINK_LOSSES`` now reads 2 and the case still lists a
-       miss of that register
+     - not rerun since 5b2681e, where it passed
      - 412 us
+   * - ``sync_limit``
+     - not rerun since 4f05ace, where it passed (29 checks)
+     - 307 us
    * - ``resets``
-     - pass, symbol 3 missing (four cut on the link), symbol 4 missing,
-       symbol 6 four exact and four lost
+     - not rerun since 5b2681e, where it passed. An earlier recorded run had
+       symbol 3 missing (four cut on the link), symbol 4 missing and symbol 6
+       four exact and four lost
      - 645 us
+   * - ``reset_rx``
+     - not rerun since a17a4a6, where it failed with listed misses. The
+       splitter's assertion "sample collides with pending end markers" fires
+       on lanes 0 and 1 at 255.7 us, the end of the first symbol after the
+       release. Six users of symbol 4 leave lost and two with a wrong report
+       word. The case runs on past the assertion with
+       ``+verilator+error+limit+100``. Symbols 5 to 7 are exact.
+     -
+   * - ``reset_core``
+     - not rerun since a17a4a6, where it failed with listed misses. Symbols 3
+       and 4 send no lost packet (the known fault of the core reset) and four
+       packets of symbol 3 are cut on the link. Symbols 5 to 7 are exact.
+     -
+   * - ``reset_tx``
+     - not rerun since a17a4a6, where it passed with symbol 3 four exact and
+       four lost, and the planted port transfer caught
+     -
+   * - ``reset_pin``
+     - not rerun since a17a4a6, where it failed with a listed miss. While
+       ``reset_n`` holds the output gearing the pins carry zero words, which
+       the decoder reports as stray words, and the interface does not say
+       what the link carries in a device reset. Symbols 2 and 3 are missing,
+       ``CLOCK_GOOD_TIME`` reads 200 after the reset and symbol 4 is exact.
+     -
    * - ``clip_switch``
-     - pass, worst latency 64.07 us
+     - not rerun since 5b2681e, where it passed. An earlier recorded run gave
+       a worst latency of 64.07 us
      - 367 us
    * - ``tx_hold``
-     - pass, symbols 5 to 24 lost, exact from frame 25 at 57.7 us,
-       ``FIFO_OVERFLOWS`` 731
+     - not rerun since 48efa45. The last recorded run passed with symbols 5
+       to 24 lost, exact from frame 25 at 57.7 us, ``FIFO_OVERFLOWS`` 731
      - 1,615 us
    * - late output bank, either
-     - fails as required, no output sync word found
+     - not rerun since 48efa45. The last recorded run failed as required,
+       with no output sync word found
      - 506 us
    * - late input bank, either
-     - passes, bit slip and deskew absorb it
+     - not rerun since 48efa45. The last recorded run passed, bit slip and
+       deskew absorbing the late bank
      - 360 us
 
-Every plant was caught. The ``full`` result is from 1f9c836 and the
-``sync_miss`` result from an RTL that counts a framing loss once in
-``LINK_LOSSES``. The other results are from the RTL before that change, and
-they have not been repeated since. None of these runs has the lane's record
-input stage or the area changes of the lanes, the engine and the
-transmitter.
+Every plant of a passing case was caught in the runs above. None of these
+runs has the core and rx resets on global lines through their DCCAs
+(c75cc41).
+
+Register bus
+------------
+
+The ``registers`` case reaches every register of the map through SPI frames
+on the pins. Every read-write register is read at its reset value, written
+with its reserved bits set and read back, and the read-only registers, the
+counters and ``TRACE_DATA`` are written with their bits inverted or set and
+read back unchanged. Writes to 16 unmapped or unaligned addresses (0x0001,
+0x0028, 0x003C, 0x0074, 0x007C, 0x0080, 0x00FC, 0x0103, 0x0120, 0x01FC,
+0x0208, 0x020C, 0x0300, 0x4010, 0x8000, 0xFFFC) are ignored and each reads
+zero, and writes to 0x0011 and 0x8010 leave ``CLIP_LEVEL`` unchanged.
+``CONTROL`` is written last, because its bits reset the domains, and
+``STATUS`` then shows all three domains in reset.
+
+The counters run from a ``COUNTER_CLEAR`` that meets the symbol event of
+frame 4. Each is brought to its value by its own events and read twice
+around a write of all ones.
+
+.. list-table:: Counters at the end of ``registers``
+   :header-rows: 1
+
+   * - Counter
+     - Events
+     - Value
+   * - ``SYMBOLS``
+     - headers of frames 4 to 69 less the bad header of frame 9
+     - 65
+   * - ``HEADER_ERRORS``
+     - frame 9
+     - 1
+   * - ``PAYLOAD_CRC_ERRORS``
+     - block 4 of frame 11, block 6 of frame 13
+     - 2
+   * - ``FLAGGED_USERS``
+     - four users lost to the clock stop, two corrupt users
+     - 6, from ``model/top.py``
+   * - ``LINK_LOSSES``
+     - the clock stop in frame 6, the framing loss after the last frame
+     - 2
+   * - ``FIFO_OVERFLOWS``
+     - none
+     - 0
+   * - ``WORST_LATENCY``
+     - largest complete latency since the clear
+     - 631, from the transmitter model
+
+The trace is read at indices 63 and 0 after three reports (zero, then the
+newest), through an index written 1 that stays on its entry while two more
+reports arrive, and after 68 reports at indices 0, 1, 62, 63 and 5. Each read
+equals the entry of the model report.
+
+.. list-table:: Requests that meet, as covered
+   :header-rows: 1
+
+   * - Meeting
+     - Case
+     - Seen
+   * - an event and a ``COUNTER_CLEAR`` write in one cycle
+     - ``registers``, access 13 (symbol event of frame 4)
+     - ``SYMBOLS`` reads 1 next
+   * - an event and an ``IRQ_STATUS`` write clearing its bit in one cycle
+     - ``registers``, access 19 (CRC error of frame 13)
+     - bit 2 reads 1 next, and a plain clear after frame 11 reads 0
+   * - a latency report and a ``COUNTER_CLEAR`` write in one cycle
+     - ``registers``, access 5 (complete report of symbol 1)
+     - ``WORST_LATENCY`` reads 631, the report's latency
+   * - a latency report and a ``TRACE_INDEX`` write in one cycle
+     - ``registers``, access 22 (report of symbol 15)
+     - index 0 reads the entry of symbol 14
+   * - a symbol start while four symbols wait for completion
+     - ``end_queue``
+     - symbols 4 to 6 reported incomplete, equal to the model
+   * - a symbol-end entry while four symbol ends of its lane wait
+     - ``end_queue``
+     - every link word equal to the model
+   * - a ``CLIP_LEVEL`` write during a symbol
+     - ``clip_switch``
+     - as recorded for that case
+   * - an ``RX_DELAY`` write during traffic
+     - ``sync_limit``
+     - the output only, as recorded for that case
+   * - a soft reset of rx, core or tx in traffic
+     - ``resets`` and the reset cases
+     - as recorded for those cases
+   * - lanes contending for the output link
+     - ``end_queue``, ``registers``
+     - every link word equal to the model
+
+The remaining meetings are not covered by a top-level case: a read meeting a
+counter increment (the harness cannot time the read latch), a complete
+report meeting a clear with an incomplete report, an overflow event meeting a
+reset of its source or of the control domain, a ``CLIP_LEVEL`` transfer
+meeting a header acceptance in one cycle (the rx copy check covers the copy
+in every cycle, not the header), a control reset during an SPI frame, and the
+two lane-internal meetings. A frame with a command byte other than 0x02 and
+0x03 and bits beyond the frame are not sent either, because the harness
+builds only those two frames.
 
 Model runs
 ----------
@@ -625,19 +1064,179 @@ Model runs
        600, 1,152 and 1,200 from 3 to 25 dB, by at least two standard errors,
        on seeds 1000 to 1413 that the correction never saw
      - the uncorrected SINR fails at 84 of 216 points
-     - pass, worst -0.37 dB (64QAM, size 48, 8 dB), record in
-       ``runs/accuracy``
+     - not rerun since 48efa45. The record in ``runs/accuracy`` passed with
+       a worst error of -0.37 dB (64QAM, size 48, 8 dB)
    * - ``python3 tools/latency_model.py``
      - latency, engine, demapper, link and buffer depths over named and
        searched sequences, segment grants against ``model/link_out.py``
      - a sync phase moved by seven slots (1,035 of 15,140 grants differ), a
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
        1,664 on the worst-link case)
-     - pass, worst latency 68.80 us, 0 grants differ from
-       ``model/link_out.py``, record in ``runs/latency``
+     - not rerun since 1abbf62, where the worst latency was 68.85 us with
+       the pass latencies of this manual. The record in ``runs/latency``
+       (751ed73) passed with 68.80 us and 0 grants differing from
+       ``model/link_out.py``, which has since gained the symbol-end limit
 
 The engine's pass timing in the model is fitted with two parameters to six
 measured sizes, so its exact match there is not an independent check.
+
+Release checks
+--------------
+
+Three checks run outside ``make test`` before a release. Each fails when its
+tool, input or report is missing, when a run stops or passes its time limit,
+and when a line of its report can't be parsed. ``make release-selftest``
+gives the coverage report and the four-state run a bad input each, and
+``make netlist-sim`` plants its own fault after the clean run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Planted fault
+     - Result
+   * - ``make coverage``
+     - line coverage of every file under ``rtl/`` by the top-level testbench
+       over the cases of ``make sim``, at least 90 % in every file and
+       overall
+     - a coverage file with an unparsed line, a file below 90 % and an
+       exclusion that matches no line, each failing, and a file fully hit,
+       passing (``make release-selftest``)
+     - not rerun since 4f05ace, where it passed with 99.40 % of 3,329 lines
+       and ``rtl/top/rx_phy.sv`` at 100 %
+   * - ``make netlist-sim``
+     - the ``synth_ecp5`` netlist of ``make synth`` in a wrapper of its own
+       (``tb/release/netlist_bench.sv``), case ``ci`` against the model word
+       for word by ``tb/top/check.py --netlist``, which lists the checks that
+       need the bench's probes and skips them
+     - one LLR bit flipped in the decoded packets of symbol 1
+       (``--plant llr:1``)
+     - not rerun since 48efa45, where it passed with all 67 packets exact,
+       link words and times equal to the RTL run of ``make sim`` and the
+       planted fault caught. The wrapper of 4f05ace has no recorded run
+   * - ``make four-state``
+     - the whole image in Icarus from a yosys-written netlist, 20 us from
+       time 0, no unknown value on any output pin after the reset pin is
+       released at 1 us, and the ID register read over SPI
+     - the reset value of ``irq_n`` made unknown in a copy of the netlist
+       (``make release-selftest``), reported
+     - not rerun since 0bc666e, where it showed no unknown output
+   * - ``make release-selftest``
+     - the planted inputs of the two rows above
+     - not applicable
+     - not rerun since 48efa45, where every bad input was caught
+
+Line coverage
+~~~~~~~~~~~~~
+
+The testbench of ``make sim`` is built again with ``--coverage-line``, and
+``tb/release/coverage_dump.sv`` is bound into ``deprec_top`` to write the
+counts from a ``final`` block, because the harness never writes them. A
+line counts as hit when a line or branch point whose line set holds it
+counted at least once, in any instance and any case. A point without a line
+set, such as an empty ``else``, stands for its own line. Files without points
+(packages and tables) are listed and not counted. The bar of 90 % applies
+to every file and to the sum, so that a small untested file can't hide
+behind the large ones. ``verilator_coverage --write-info`` credits a branch
+point to the line where the branch starts as well, and reads six lines
+higher on the same data.
+
+Excluded lines are listed in ``tb/release/coverage_exclusions.txt`` as the
+file, the text of the line and the reason. An entry applies only while its
+line is unhit, and an entry that matches no line with a point fails the run.
+The report prints every excluded line with its reason.
+
+.. list-table:: Exclusions
+   :header-rows: 1
+
+   * - Lines
+     - Reason
+   * - 25, in functions of ``idft_pass.sv``, ``lane_demapper.sv``,
+       ``lane_divider.sv`` and ``lane_estimator.sv``
+     - a block that ends in ``return`` never counts in Verilator 5.046,
+       although the function runs, so these lines can't be measured
+   * - 5, ``crc_starts`` in ``lane_demapper.sv``
+     - sets a localparam, so it runs at elaboration only
+   * - 3, state defaults of ``lane_demapper.sv``, ``lane_front.sv`` and
+       ``lane_writer.sv``
+     - the state register is given listed states only
+
+In the run of 48efa45 the unhit lines outside ``rx_phy.sv`` were the close
+request of an open FIFO, the trace index and limit reads of the register
+bank, the lane's flag clear while waiting, the divider's range limits, the
+estimator's second waiting upper part, the lane front's abort and overflow
+paths, a missed framer sync and a header reject.
+
+Netlist simulation
+~~~~~~~~~~~~~~~~~~
+
+``make netlist-sim`` writes ``build/flow/synth/deprec_top.json`` as Verilog
+with yosys and builds it with the harness of ``make sim``. The logic cells
+(``LUT4``, ``PFUMX``, ``L6MUX21``, ``CCU2C``, ``TRELLIS_FF``,
+``TRELLIS_DPR16X4``) and the ``spi_miso`` buffer use the models that yosys
+installs, read in place. The clock and I/O primitives use ``sim/ecp5``. Yosys
+0.69 installs ``DP16KD`` as a blackbox and no ``MULT18X18D`` model, so both
+come from ``tb/release``. They model only what ``synth_ecp5`` places in this
+image, and any other setting stops the simulation.
+
+.. list-table:: Primitives of the netlist without a yosys model, at 48efa45
+   :header-rows: 1
+
+   * - Primitive
+     - Count
+     - Form modelled
+   * - ``DP16KD``
+     - 89
+     - 36-bit simple dual port, written on port A with byte enables on
+       ``ADA[3:0]``, read on port B, asynchronous output reset
+   * - ``DP16KD``
+     - 110
+     - 18-bit true dual port, byte enables on ``AD[1:0]``, read before
+       write, asynchronous output reset, 38 with initial contents
+   * - ``MULT18X18D``
+     - 154
+     - every register bypassed, signs from ``SIGNEDA`` and ``SIGNEDB``
+
+Both models follow the port use of yosys's mapping files, so a pass shows
+that the netlist does what yosys means by these primitives, not what the
+silicon does. The netlist carries no delays.
+
+Four-state run
+~~~~~~~~~~~~~~
+
+Icarus 13 can't parse ``rtl/idft/idft_tables.svh`` or the engine, so the
+check runs a netlist that yosys writes from the RTL (``read_slang``,
+``hierarchy``, ``proc``, ``bwmuxmap``, ``opt_clean``, ``write_verilog``)
+with the models of ``sim/ecp5``. Every ``if`` and ``case`` becomes a
+multiplexer there, which passes an unknown select on where the RTL would take
+the ``else`` branch, so the run is more pessimistic than the RTL. The reset
+pin is high at time 0 and falls at 10 ns, so that every asynchronous reset
+sees an edge. The input link carries the idle pattern, and the ID register
+is read at 8 us.
+
+.. list-table:: Output rules of ``make four-state``, from 1 us to 20 us
+   :header-rows: 1
+
+   * - Pin
+     - Rule
+   * - ``tx_clk``, ``tx_data``, ``irq_n``
+     - never ``x`` or ``z``
+   * - ``spi_miso``
+     - never ``x``, ``z`` allowed because the pin floats while
+       ``spi_cs_n`` is high and its enable follows through the
+       synchronizer, ``0`` or ``1`` at every SCK rising edge from the
+       turnaround byte on
+
+No data pin is left out, because with no input ``tx_data`` carries only idle
+and sync words, which the interface defines bit for bit.
+
+The first run, at 48efa45, found ``tx_data`` unknown from 3.46 us. When
+``tx_rst_n`` was released, the ``rd_request`` of each packet FIFO turned
+unknown, because it is cleared from ``close_seen``, the output of a
+four-stage ``sync_bit`` with its reset tied high and no initial value. The
+chain of ``sync_bit`` now starts at zero, as every flip-flop of the device
+does after configuration.
 
 Planted faults
 --------------
@@ -654,10 +1253,30 @@ The table is ``tests/cases/plants/plants.txt``, one block of
 ``field: value`` lines per row, with a blank line between blocks.
 ``tools/plant_faults.py draw --count N --seed S`` appends rows and never
 rewrites one. It draws from the RTL of the receiver (checked by ``rx-tb``),
-the transmitter (``txctrl-tx-tb``), the host interface (``txctrl-ctrl-tb``)
-and the common cells (``sim-common``), from the LPF (``check-pins``) and from
-the Verilator line of the flow (``lint-rtl``). A row is removed only when its
-copy no longer builds or its logic has been deleted.
+the transmitter (``txctrl-tx-tb``), the host interface (``txctrl-ctrl-tb``),
+the common cells (``sim-common``), the IDFT engine (``idft-tb``), the lane
+(``lane-dev``) and ``rtl/top/deprec_top.sv`` (``plants-top-ci``), from the LPF
+(``check-pins``) and from the Verilator line of the flow (``lint-rtl``).
+``--groups`` limits a draw to named file groups and ``--operators`` to named
+operators, and the row's ``drawn`` field records both. ``lane_tables.sv`` is
+not drawn, because ``lane-tables-check`` compares it with its generator.
+``clock_reset.sv``, ``rx_phy.sv`` and ``tx_phy.sv`` are not drawn yet.
+
+``make plants-top-ci`` builds the top-level testbench and runs the
+``sync_limit`` case and then the ``ci`` case with the plants of their
+checker. It is the cheapest check that sees a logic fault in the top level,
+with about 5 s of simulation after the 37 s testbench build.
+
+A row is removed only when its copy no longer builds or its logic has been
+deleted. The second comment line of the table names every removed row, and
+``draw`` numbers new rows above every row named in the file, so a number is
+never given twice.
+
+Before the check of an RTL row runs, the planted copy is elaborated with
+``read_slang`` from ``flow/files.f``, as synthesis reads it. The benches
+build with Verilator's lint warnings off, so a select outside its range
+would build there and could pass. An elaboration error makes the row not
+built, and the unplanted copy must elaborate first.
 
 .. list-table:: Plant table fields
    :header-rows: 1
@@ -744,7 +1363,8 @@ index, which is printed as a rewrite.
      - the check passed on the planted copy
      - fail
    * - not built
-     - a compile or read error, reported with its first line
+     - the RTL copy does not elaborate, or the check stopped on a compile or
+       read error, reported with its first error line
      - fail
    * - undecided
      - the check ran past 600 s
@@ -763,20 +1383,19 @@ A bench build that stops on a Verilator warning caused by the fault counts as
 caught, and the evidence names the warning. ``make plants-selftest`` runs
 first on ``tests/cases/plants/selftest.txt`` and requires a missing line to
 be reported as not found, an LPF change that only ``flow-selftest`` checks to
-escape, a renamed line to be followed and caught, and an equivalent row to be
-skipped.
+escape, a renamed line to be followed and caught, an equivalent row to be
+skipped, and a lane select moved out of range (S5) to be reported as not
+built by the elaboration, with a ``file:line:column: error:`` line. With the
+elaboration taken out of the runner, S5 is reported by ``check-pins`` instead
+and the selftest fails.
 
-.. list-table:: Rows and results of ``make plants`` (P1 to P3 drawn with seed 1, P5 and P6 with seed 2, P7 and P8 with seed 3, P9 with seed 4)
+.. list-table:: Rows and results of ``make plants`` (P2 and P3 drawn with seed 1, P5 and P6 with seed 2, P7 and P8 with seed 3, P9 with seed 4, P10 to P22 with seeds 5 to 17, one seed and one group per draw)
    :header-rows: 1
 
    * - Row
      - Fault
      - Check
-     - Result
-   * - P1
-     - ``rtl/rx/rx_pkg.sv``, the word CRC loop starts at bit 48 instead of 47
-     - ``rx-tb``
-     - caught, all five cases fail because no header passes its CRC
+     - Result at 4f05ace
    * - P2
      - ``constraints/deprec.lpf``, ``tx_data[2]`` moved from H18 to M1
      - ``check-pins``
@@ -805,18 +1424,79 @@ skipped.
    * - P8
      - ``rtl/tx/tx_core.sv``, the lane loop of ``end_queue_full`` starts at 1
      - ``txctrl-tx-tb``
-     - caught, case ``end_queue0`` fails because lane 0 queues five symbol
-       ends
+     - caught, but the row is now followed to the lane loop of the deficit
+       compare, because ``end_queue_full`` became a register
    * - P9
      - ``rtl/ctrl/ctrl_regs.sv``, ``&& limit_word`` dropped from the
        ``SYNC_LOSS_LIMIT`` write decode
      - ``txctrl-ctrl-tb``
      - caught, ``SYNC_LOSS_LIMIT`` reads 1 after a write of 3
+   * - P10
+     - ``rtl/idft/idft_radix3.sv``, ``q1i = ai_3 - br_3`` instead of ``+``
+     - ``idft-tb``
+     - caught, 133 users with wrong samples
+   * - P11
+     - ``rtl/lane/lane_pkg.sv``, the CRC state columns of ``state_masks``
+       taken with data word 1
+     - ``lane-dev``
+     - equivalent, because ``STATE_MASKS`` is read only by ``crc_state``,
+       and no RTL file or bench calls ``crc_state`` or ``crc_data``
+   * - P12
+     - ``rtl/top/deprec_top.sv``, the condition of the rx copy of the clip
+       level and sync loss limit inverted
+     - ``plants-top-ci``
+     - caught by the rx copy of the host limits, 20 wrong cycles in
+       ``sync_limit``
+   * - P13
+     - ``constraints/deprec.lpf``, ``FREQUENCY PORT "ref_clk"`` 90 MHz
+     - ``check-pins``
+     - caught by the frequency rule
+   * - P17
+     - ``rtl/top/deprec_top.sv``, ``rx_sync_loss_limit`` taken from
+       ``rx_config[3:1]``, so 3 acts as 1
+     - ``plants-top-ci``
+     - caught, every stream of ``sync_limit`` has symbols 1 and 2 missing
+   * - P19
+     - ``rtl/lane/lane_front.sv``, the record kind taken from
+       ``record_data[35:34]``
+     - ``lane-dev``
+     - caught, the first lane case fails its entry compare
+   * - P20
+     - ``rtl/top/deprec_top.sv``, ``spi_miso_oe`` and ``spi_miso_data``
+       exchanged in the MISO output
+     - ``plants-top-ci``
+     - caught by the ``spi_miso`` enable check, 8,930 wrong samples in
+       ``sync_limit``
+   * - P22
+     - ``rtl/top/deprec_top.sv``, the rx and tx reset bits exchanged in
+       ``status``
+     - ``plants-top-ci``
+     - caught, the LLR words of stream 0 symbol 5, after the rx clock stop,
+       differ
+
+``make plants`` passed at 4f05ace with 13 rows caught and 2 equivalent, and
+was not rerun since. P12 differs from the design only before the first limit
+transfer after a reset and in the rx_sclk cycle after each transfer, where it
+keeps the old level. P17 halves a sync loss limit written by the host, which
+changes nothing at the default of 1. P20 drives MISO low outside a read
+whenever the serial data bit is high, and leaves it floating for a 0 during
+a read, and a two-state model gives the same bits on the pin as the design.
+These three escaped every check until the rx copy and ``spi_miso`` checks
+and the ``sync_limit`` case were added.
 
 Row P4 (``take[l]`` and ``to_slot[l]`` exchanged in ``pull_next`` of
 ``rtl/tx/tx_core.sv``) left the table when the transmitter's write lookahead,
 the logic it was drawn in, was removed. P7 and P8 were drawn after it, and P9
-after P7 was shown equivalent.
+after P7 was shown equivalent. P1 (the word CRC loop of ``rtl/rx/rx_pkg.sv``
+started at bit 48) left the table when the elaboration was added, because
+``crc_serial`` is evaluated for the parallel masks and element 48 of the
+48-bit word does not exist. P14, P16, P18 and P21 left for the same reason
+(``list_entry[12:9]``, ``magnitude[18:15]``, row 32 of ``data_masks`` and
+``divide_request`` declared ``[3:1]``). P15 (the lane loop of the top level
+started at 1) left because the top-level testbench names
+``lanes[0].packet_fifo`` and no longer builds. P14 was drawn after P11 was
+shown equivalent, and the lane and top draws went on until each group had a
+caught row.
 
 Not covered
 -----------
@@ -828,18 +1508,47 @@ Not covered
 * No long hold of the rx or core reset is run, and ``FIFO_OVERFLOWS`` is not
   compared with a count of dropped samples.
 * ``make pnr`` holds every routed clock pair of the whole image to its
-  crossing bound, but no routed whole image has been checked yet, and
-  nextpnr reports only the worst path of each pair. The figures of the
-  crossing table come from the phy test top.
-* No plant is drawn from ``rtl/idft``, ``rtl/lane`` or ``rtl/top``, from
-  ``flow/synth.sh`` or from the nextpnr lines of ``mk/flow.mk``. Only
-  ``synth`` or ``pack`` would see a flow fault, and synthesis of the whole
-  image takes about 12 minutes.
+  crossing bound, but nextpnr reports only the worst path of each pair. The
+  STOP figures of the crossing table come from ``make pnr-trial`` and the
+  others from the phy test top. No routed image with the reset DCCAs, the
+  bound synchronizers and the locked STOP routes has been recorded in
+  ``runs/pnr``.
+* Recovery and removal of the rx_sclk and core_clk resets on their global
+  lines rest on the skew between two global lines, which nextpnr does not
+  model, and the DCCA enable after configuration is not checked.
+* nextpnr prints a hold count only when it is not zero, so every unit timing
+  target reports hold as a violation count and gives no hold slack. Out of
+  context the clock is not on a global network.
+* ``make idft-dev-sim`` and ``make idft-tb`` still pass with a first-pass
+  latency one or two cycles short of the bank write, so no bench sees that
+  error.
+* No plant is drawn from ``clock_reset.sv``, ``rx_phy.sv``, ``tx_phy.sv``,
+  ``flow/synth.sh`` or the nextpnr lines of the make fragments. No check in
+  ``make test`` reads the device, package or speed options, and only
+  ``synth`` or ``pack`` would see a changed synthesis option, which takes
+  about 12 minutes for the whole image.
 * No plant row is checked by ``sim-common``, ``lint-rtl`` or ``make sim``
   yet.
+* The coverage build sends one segment header of ``ci`` one word later than
+  the RTL and netlist runs (139.1 us at 48efa45), so its counts come from a
+  run whose order at one crossing differs from ``make sim``. Only line
+  coverage is measured. Toggle, branch and expression coverage were not, and
+  the 25 lines in function returns can't be measured with Verilator 5.046.
+* The netlist runs one case with zero delays and with models of ``DP16KD``
+  and ``MULT18X18D`` written for this check.
+* The four-state run covers 20 us from power-up with an idle input link. No
+  traffic, soft reset or clock loss is run with four-state values.
+* ``make txctrl-tx-tb`` gives the transmitter model no symbol starts, and its
+  cases hold no packet behind a fifth symbol end. The model's pairing of
+  starts and completions was compared with ``tb_tx_core`` once, outside the
+  repository.
 * The receiver's CRC register relies on the framer starting every read with a
-  header word, the splitter's held user flags on the header rules, the
-  transmitter's inspect read on grants being made only for held entries and
-  its position window on a FIFO level of at most 512, and the lane's
+  header word, its header verdict on the last entry leaving the rule pipeline
+  in the verdict cycle, the splitter's held user flags on the header rules,
+  the transmitter's inspect read on grants being made only for held entries
+  and its position window on a FIFO level of at most 512, and the lane's
   completion flags on a tag being pushed again only after it has been
   popped. Each is checked by a simulation assertion only, with no proof.
+* The registers that lost their reset in the receiver, engine, lane and
+  transmitter were checked by reading each use and by the top-level reset
+  cases, with no four-state run in traffic.

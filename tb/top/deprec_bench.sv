@@ -66,7 +66,11 @@ module deprec_bench (
   // last transfer that crossed from the cycle after the crossing on, and 15
   // and 1 from an rx reset until the next transfer. A zero is compared as 1,
   // which is how both fields read it.
+  // In simulation the rx reset is first asserted by the first rx_sclk edge,
+  // and until then the flops hold zero where the device holds their reset
+  // values from configuration, so the copy is compared only after a reset.
   logic [3:0] crossed_clip = 4'd15, crossed_limit = 4'd1;
+  logic rx_reset_seen = 1'b0;
   int config_crossings = 0, config_cycles = 0, config_mismatches = 0;
 
   function automatic logic [3:0] at_least_one(input logic [3:0] value);
@@ -77,7 +81,8 @@ module deprec_bench (
     if (!dut.rx_rst_n) begin
       crossed_clip  <= 4'd15;
       crossed_limit <= 4'd1;
-    end else begin
+      rx_reset_seen <= 1'b1;
+    end else if (rx_reset_seen) begin
       config_cycles++;
       if (at_least_one(dut.rx_clip_level) != at_least_one(crossed_clip)
           || at_least_one(dut.rx_sync_loss_limit) != at_least_one(crossed_limit)) begin
