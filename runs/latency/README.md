@@ -14,16 +14,21 @@ core. Both runs pass. Both JSON files hold every figure and the sequences in
 full.
 
 ```
-search for worst us                               68.80  3528  6152  3456  2352   3744      6     451
-peaks: worst_us 68.8, engine_load 3528, link_words 6656, input_buffer 4800, work_memory 2400, symbol_buffer 4212, output_fifo 512, input_fifo 18
+search for worst us                               68.85  3528  6176  3504  2352   3900     12     512
+peaks: worst_us 68.85, engine_load 3528, link_words 6656, input_buffer 4800, work_memory 2400, symbol_buffer 4212, output_fifo 512, input_fifo 18
 arbitration mismatches against model/link_out.py: 0
-sustained engine time per lane 4172 cycles of 4320 (two streams of 24 24 24 24 24 24 24 24 24 24 24 24 24 24 216 648)
+sustained engine time per lane 4212 cycles of 4320 (two streams of 24 24 24 24 24 24 24 24 24 24 24 24 24 24 216 648)
 demapper time per lane 3171 cycles of 4320 (two streams of 12 12 12 12 12 12 12 12 12 12 12 12 12 12 60 972)
 PASS
 ```
 
-The model follows the reworked units. The group passes are three cycles
-shorter (13, 15, 17 and 19 cycles for radix 2, 3, 4 and 5), a user's done
+The engine's bank write registers add one cycle to every pass, so the first
+pass takes 7 cycles and the group passes 14, 16, 18 and 20 cycles for radix
+2, 3, 4 and 5. This moved the worst latency from 68.80 to 68.85 us and the
+sustained engine time from 4,172 to 4,212 cycles, which leaves 108 cycles
+per symbol. The receiver, lane and transmitter changes of the same round
+added no cycle. Before that round the model already followed the reworked
+units: a user's done
 flag is set 8 cycles after the engine shows its last beat (7 unless two last
 beats come back to back), and the divider runs ahead of the demapper with 68
 cycles from the sums to the factors, the worst case of a request that
@@ -36,14 +41,14 @@ it is ready, so it leaves out the one result that the look-ahead can hold,
 which `tb/lane_dev/pair_demapper_time.py` covers (4,060 cycles for the worst
 mix on both lanes of a pair).
 
-| Figure | 384807c | This record | Limit |
-|---|---:|---:|---:|
-| Worst latency | 68.54 us | 68.80 us | 100 us |
-| Sustained engine time per lane | 4,202 | 4,172 | 4,320 |
-| Demapper time per lane | 4,291 | 3,171 | 4,320 |
-| Input buffer, space returned in open order | 4,800 | 4,800 | 6,144 |
-| Input buffer, space returned at once | 3,828 | 3,816 | 6,144 |
-| Symbol buffer | 4,212 | 4,212 | 6,144 |
+| Figure | 384807c | 751ed73 | This record | Limit |
+|---|---:|---:|---:|---:|
+| Worst latency | 68.54 us | 68.80 us | 68.85 us | 100 us |
+| Sustained engine time per lane | 4,202 | 4,172 | 4,212 | 4,320 |
+| Demapper time per lane | 4,291 | 3,171 | 3,171 | 4,320 |
+| Input buffer, space returned in open order | 4,800 | 4,800 | 4,800 | 6,144 |
+| Input buffer, space returned at once | 3,828 | 3,816 | 3,828 | 6,144 |
+| Symbol buffer | 4,212 | 4,212 | 4,212 | 6,144 |
 
 The sections below are the record of 384807c and were not run again.
 
