@@ -5,7 +5,7 @@ SIM_TIMEOUT ?= 1200
 SIM_FULL_TIMEOUT ?= 7200
 SIM_OPTIONS ?=
 
-.PHONY: sim sim-build sim-full sim-faults sim-selftest top-cases top-cases-check
+.PHONY: sim sim-build sim-full sim-faults sim-holds sim-selftest top-cases top-cases-check
 
 VERILATE := verilator --cc --exe --build --timing -O2 -j $(SIM_JOBS) --prefix Vtop \
   --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O2
@@ -72,7 +72,7 @@ TOP_CI_CASES := ci sync_miss resets clip_switch end_queue
 
 # cases too large to commit, written from the generator at run time
 RUN_CASES := $(TOP_BUILD)/run-cases
-RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin sync_limit
+RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin sync_limit clock_loss
 
 # a forced tx_symbol_end_valid inside the transmit reset of the reset_tx case
 PORT_PLANT_NS := 243000
@@ -90,6 +90,7 @@ sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,reset_tx,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,reset_pin,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,sync_limit,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,clock_loss,$(SIM_TIMEOUT),$(RUN_CASES))
 	@run=$(TOP_BUILD)/run-plant-port; rm -rf $$run && mkdir -p $$run; \
 	timeout $(SIM_TIMEOUT) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(RUN_CASES)/reset_tx \
 	  --out $$run +plant_port_ns=$(PORT_PLANT_NS) > $$run/sim.txt 2>&1 || { echo "FAIL: port plant run stopped"; exit 1; }; \
@@ -125,6 +126,14 @@ sim-faults: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	  case " $(LATE_OUTPUT_BANKS) " in *" $$bank "*) \
 	    [ $$status -eq 1 ] || { echo "FAIL: a late output bank went unseen"; exit 1; } ;; esac; \
 	done
+
+# rx and core soft resets held for over 1 ms at full load, written at run time
+HOLD_CASES := $(TOP_BUILD)/hold-cases
+
+sim-holds: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
+	@rm -rf $(HOLD_CASES) && $(PYTHON) tools/make_top_cases.py --out $(HOLD_CASES) rx_hold core_hold > /dev/null
+	$(call run_case,rx_hold,$(SIM_FULL_TIMEOUT),$(HOLD_CASES))
+	$(call run_case,core_hold,$(SIM_FULL_TIMEOUT),$(HOLD_CASES))
 
 top-cases:
 	$(PYTHON) tools/make_top_cases.py

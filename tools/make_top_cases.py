@@ -642,6 +642,130 @@ def tx_hold_case():
     return write_case("tx_hold", frames, checked, packets, spi, expects, notes, extra)
 
 
+# D1 of the design review and the clock monitor's window, at 16 users per stream
+def clock_loss_case():
+    window_cycles, long_stop_us, short_stop_us = 250, 5.5, 4.5
+    modulations = ["QPSK", "16QAM", "64QAM"]
+    sixteen = [stimulus.packed_mix([72] * 16, modulations[s % 3], 0) for s in range(8)]
+    frames = [encode(0, 1100, EMPTY)] + [encode(n, 1100 + n, sixteen, sinr_db=20.0) for n in range(1, 7)]
+
+    # rx_clk stops at subcarrier 492 of symbol 1 and the rest of that frame is
+    # idle, so users 0 to 5 of every stream end in good blocks and 6 to 15 are lost
+    stop_word = frame_model.PAYLOAD_START + 20 * frame_model.BLOCK_WORDS + 64
+    frames[1][stop_word:] = frame_model.IDLE
+    lost = word_index(1, stop_word)
+
+    # the first sync block after the restart has sync word 3 wrong on pairs 0
+    # and 11, so the hunt passes it, and the header it then locks to has a bad CRC
+    frames[2][3] ^= np.uint64(0x8000_0000_0001)
+    frames[3][frame_model.HEADER_CRC_WORD] ^= np.uint64(1 << 9)
+
+    words = np.concatenate(frames)
+    packets = top_model.expected_packets(words, clip_level=15, losses=[(lost, word_index(2, 0))])
+    flagged = top_model.flagged_count(packets)
+    spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID),
+           ("5", "write", CLOCK_LOSS_LIMIT, window_cycles),
+           ("next", "read", CLOCK_LOSS_LIMIT, window_cycles, 0xFFFF),
+           ("240", "read", LINK_LOSSES, 1, 0xFFFF_FFFF),
+           ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK),
+           ("345", "read", LINK_LOSSES, 1, 0xFFFF_FFFF)] + final_reads() + [("end", "read", LINK_LOSSES)]
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 1), (PAYLOAD_CRC_ERRORS, 0), (FLAGGED_USERS, flagged),
+               (LINK_LOSSES, 2), (FIFO_OVERFLOWS, 0)]
+    notes = ["16 users of 72 on every stream in frames 1 to 6, QPSK, 16QAM and 64QAM by stream",
+             f"CLOCK_LOSS_LIMIT {window_cycles} ({window_cycles // 50} us) is written before frame 0",
+             f"rx_clk stops for {long_stop_us} us at word {stop_word} of frame 1 (subcarrier 492), "
+             "users 6 to 15 of every stream are lost",
+             "the clock comes back one bit late against the word grid and at +300 ppm in place of -300 ppm",
+             "frame 2 has sync word 3 wrong in two bits and frame 3 a bad header CRC, so neither decodes",
+             "frame 4 is the first good header and must decode with no host access",
+             f"rx_clk stops for {short_stop_us} us at word {stop_word} of frame 5, inside the window "
+             "but longer than the default one, and frames 5 and 6 must be exact",
+             "LINK_LOSSES reads 1 in frames 4 and 6, and 2 at the end, where the input ends"]
+    # the long stop ends one idle bit late and at +300 ppm, the short one loses nothing
+    stops = [f"clock_stop {4 * lost} {long_stop_us} 1 300",
+             f"clock_stop {4 * word_index(5, stop_word)} {short_stop_us}"]
+    return write_case("clock_loss", frames, [(k, k) for k in (1, 4, 5, 6)], packets, spi, expects, notes,
+                      stops + case_lines(plants=["lost:1", "llr:4", "drop:5", "llr:6"]))
+
+
+# rx and core soft resets held for more than 1 ms under full load, outside
+# continuous integration. each is released at word 3,000 of frame 25, so
+# frame 26 holds the first good header after the release
+HOLD_FRAMES, HOLD_RELEASE = 31, (25, 3000)
+
+
+def hold_frames(seed):
+    frames = [encode(0, seed, EMPTY)]
+    for n in range(1, HOLD_FRAMES):
+        frames.append(encode(n, seed + n, full_load(["64QAM", "16QAM", "QPSK", "64QAM"]), sinr_db=22.0))
+    return frames
+
+
+def rx_hold_case():
+    frames = hold_frames(1200)
+    reset = (3, frame_model.PAYLOAD_START + 35 * frame_model.BLOCK_WORDS + 64)
+    lost = word_index(*reset) + WRITE_DELAY_WORDS
+    resume = word_index(*HOLD_RELEASE) + WRITE_DELAY_WORDS
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9, losses=[(lost, resume)])
+    first_frame = HOLD_RELEASE[0] + 1
+
+    # the framer hunts from the release until the sync block of frame 26
+    hunting = STATUS_RUNNING & ~0x8
+    spi = start_accesses(9) + [("input:%d:%d" % reset, "write", CONTROL, RESET_RX),
+                               ("input:%d:%d" % HOLD_RELEASE, "write", CONTROL, 0),
+                               ("next", "read", STATUS, hunting, STATUS_MASK),
+                               (f"{20 + 48 * (HOLD_RELEASE[0] + 1) + 10}", "read", STATUS, STATUS_RUNNING,
+                                STATUS_MASK)]
+    spi += final_reads() + [("end", "read", LINK_LOSSES)]
+
+    # headers of frames 0 to 3 and from frame 26 on
+    symbols = 4 + HOLD_FRAMES - first_frame
+    expects = [(ID, 0x4450_5243), (SYMBOLS, symbols), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0),
+               (FLAGGED_USERS, top_model.flagged_count(packets)), (LINK_LOSSES, 1), (FIFO_OVERFLOWS, 0)]
+    notes = ["one user of 1,200 per stream in frames 1 to 30, clip level 9",
+             "rx reset in payload block 35 of frame 3, released at word 3,000 of frame 25 (1.045 ms)",
+             "symbol 3 is lost, symbols 4 to 25 never reach the lanes",
+             "STATUS reads the framer hunting after the release and locked in frame 26",
+             f"frame {first_frame} is the first good header and must be exact and within 100 us, "
+             "at clip level 9 sent again after the release"]
+    frames_checked = [(k, k) for k in (1, 2)] + [(k, k) for k in range(first_frame, HOLD_FRAMES)]
+    extra = case_lines(recover=(first_frame, 0), plants=["llr:26", "drop:27", "lost:30"])
+    extra += ["hold_at_least 3 4 1000", "show_opened rx 1230"]
+    return write_case("rx_hold", frames, frames_checked, packets, spi, expects, notes, extra)
+
+
+def core_hold_case():
+    frames = hold_frames(1300)
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9)
+    first_frame = HOLD_RELEASE[0] + 1
+    spi = start_accesses(9) + [("segment:2:0:2", "write", CONTROL, RESET_CORE),
+                               ("input:%d:%d" % HOLD_RELEASE, "write", CONTROL, 0),
+                               ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)]
+    spi += final_reads() + [("end", "read", LINK_LOSSES)]
+    expects = [(ID, 0x4450_5243), (SYMBOLS, HOLD_FRAMES), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0),
+               (LINK_LOSSES, 1), (FIFO_OVERFLOWS, 0)]
+    notes = ["one user of 1,200 per stream in frames 1 to 30, clip level 9",
+             "core reset at the third segment of symbol 2 stream 0, released at word 3,000 of frame 25",
+             "symbols 2 and 3 are in the lanes at the reset and must be reported, exact or lost",
+             "the receiver drops the records of symbols 4 to 25 at the closed lane FIFOs, "
+             "so they send nothing",
+             f"frame {first_frame} is the first good header and must be exact and within 100 us"]
+    outcomes = [(2, ["exact", "lost"]), (3, ["exact", "lost"])]
+    outcomes += [(n, ["missing"]) for n in range(4, first_frame)]
+    measured = [(k, k) for k in range(1, first_frame)]
+    frames_checked = [(k, k) for k in range(first_frame, HOLD_FRAMES)]
+    extra = case_lines(outcomes, measured=measured, recover=(first_frame, 0),
+                       plants=["llr:26", "drop:28", "lost:30"])
+    extra += ["hold_at_least 3 4 1000", "show_opened core 1230", f"silent_symbols 4 {first_frame - 1}"]
+
+    # the known fault of the core reset: symbol 2 leaves no lost packet, and
+    # two of its packets are cut on the link. the stream check stops there, so
+    # symbol 3 is seen only in the recovery lines
+    extra += [f"known_miss stream {s}: 30 packets: packet 1 (user 0 symbol 2" for s in range(8)]
+    extra += [f"known_miss stream {s} symbol 2 user 0 cut" for s in (0, 4)]
+    return write_case("core_hold", frames, frames_checked, packets, spi, expects, notes, extra)
+
+
 # synthetic packets played straight onto the output pins, to check the testbench itself
 def replay_case():
     rng = np.random.default_rng(7)
@@ -684,7 +808,8 @@ def main():
               "resets": resets_case, "clip_switch": clip_switch_case, "tx_hold": tx_hold_case,
               "end_queue": end_queue_case, "registers": registers_case, "reset_rx": reset_rx_case,
               "reset_core": reset_core_case, "reset_tx": reset_tx_case, "reset_pin": reset_pin_case,
-              "sync_limit": sync_limit_case}
+              "sync_limit": sync_limit_case, "clock_loss": clock_loss_case, "rx_hold": rx_hold_case,
+              "core_hold": core_hold_case}
     for name in args.cases:
         makers[name]()
 

@@ -20,7 +20,7 @@ def read_case(folder):
             "outcomes": {}, "spi": [], "restarts": 0, "recover": None, "leaves_after": [],
             "misses": [], "record_tx": False, "require_held": [], "incomplete": None, "first_write": 0, "opened": {}, "meets": {}, "worst_reads": [], "symbols_reads": [], "bad_headers": set(),
             "trace_reads": [], "counter_end": {}, "worst_end": None, "trace_end": False,
-            "irq_pin": False, "replay": False}
+            "irq_pin": False, "replay": False, "holds": [], "silent": None}
     with open(os.path.join(folder, "case.txt")) as f:
         for line in f:
             fields = line.split()
@@ -75,6 +75,10 @@ def read_case(folder):
                 case["replay"] = True
             elif key == "leaves_after":
                 case["leaves_after"].append((int(fields[1]), int(fields[2])))
+            elif key == "silent_symbols":
+                case["silent"] = (int(fields[1]), int(fields[2]))
+            elif key == "hold_at_least":
+                case["holds"].append((int(fields[1]), int(fields[2]), float(fields[3])))
             elif key == "recover":
                 case["recover"] = (int(fields[1]), int(fields[2]))
             elif key == "spi":
@@ -711,6 +715,13 @@ def main():
         verdict(allowed and not arrived,
                 f"stream {stream} symbol {symbol} user {user} cut at word {position}, dropped by the decoder")
 
+    # symbols that must leave nothing, whole or cut
+    if case["silent"]:
+        low, high = case["silent"]
+        sent = sum(1 for s in range(8) for p in decoded.packets[s] if low <= key(p)[0] <= high)
+        sent += sum(1 for _, symbol, _, _ in decoded.cuts if low <= symbol <= high)
+        verdict(sent == 0, f"packets of symbols {low} to {high} on the link: {sent}, none allowed")
+
     # flagged users, as a plain count when every packet must be exact
     def lost(packets):
         return sum(1 for p in packets if link_out.header_fields(p[0])["status"] == link_out.LOST)
@@ -754,14 +765,16 @@ def main():
                 f"symbol {symbol} still leaving {(last_out[symbol] - stamp) * 1e-6:.2f} us after "
                 f"SPI access {index} at {stamp * 1e-6:.2f} us")
 
-    # symbols after a release until output is exact and on time again
+    # symbols after a release until output is exact and on time again. Each
+    # symbol is compared alone, because a stream check stops at its first problem
     if case["recover"]:
         release_frame, bound = case["recover"]
         every = {**case["measured"], **case["frames"]}
         clean = {}
         for frame, symbol in sorted(every.items()):
             value = latency(frame, symbol)
-            exact = all(v == "exact" for (_, s, _), v in outcomes.items() if s == symbol)
+            exact = all([p for p in decoded.packets[stream] if key(p)[0] == symbol]
+                        == [p for p in expected.get(stream, []) if key(p)[0] == symbol] for stream in range(8))
             clean[frame] = exact and value is not None and value <= LATENCY_LIMIT_US
             shown = "none" if value is None else f"{value:.2f} us"
             print(f"     frame {frame} symbol {symbol}: {'exact' if exact else 'not exact'}, latency {shown}")
@@ -816,6 +829,16 @@ def main():
         ok = kind == "read" and address == access["address"] and data & access["mask"] == access["value"]
         verdict(ok, f"read {address:04x} at {stamp * 1e-6:.2f} us gives {data:#x}, "
                 f"expected {access['value']:#x} under mask {access['mask']:#x}")
+
+    # a reset held between two host writes, timed at the pins
+    for first, second, least_us in case["holds"]:
+        if max(first, second) >= len(events["spi"]):
+            verdict(False, f"hold from SPI access {first} to {second}: not done")
+            continue
+        held_us = (events["spi"][second][3] - events["spi"][first][3]) * 1e-6
+        verdict(held_us >= least_us, f"hold from SPI access {first} to {second}: {held_us:.1f} us, "
+                f"at least {least_us:g} us")
+
     unfired = [t for t in events["triggers"] if t[0] != "fired"]
     verdict(not unfired, f"access triggers fired: {len(events['triggers']) - len(unfired)}, "
             f"missed: {len(unfired)}")

@@ -62,9 +62,14 @@ struct SpiAccess {
     Trigger trigger;
 };
 
+// a stop can end with idle bits slipped in ahead of the next data bit and
+// with a new frequency offset, as when the sender's clock comes back
 struct ClockStop {
     long position;
     double length_us;
+    long slipped_bits;
+    bool retuned;
+    double offset_ppm;
 };
 
 struct Case {
@@ -118,7 +123,12 @@ static Case read_case(const std::string& folder) {
             if (c.reset_at_us <= 0.0 || c.reset_length_us <= 0.0) fail("bad reset_pin line: " + line);
         } else if (key == "clock_stop") {
             ClockStop stop{};
-            fields >> stop.position >> stop.length_us;
+            if (!(fields >> stop.position >> stop.length_us) || stop.length_us <= 0.0)
+                fail("bad clock_stop line: " + line);
+            if (fields >> stop.slipped_bits) {
+                if (!(fields >> stop.offset_ppm) || stop.slipped_bits < 0) fail("bad clock_stop line: " + line);
+                stop.retuned = true;
+            }
             c.stops.push_back(stop);
         } else if (key == "spi") {
             SpiAccess a{};
@@ -381,6 +391,7 @@ int main(int argc, char** argv) {
     long lead_bits = long(options.lead_us * 600.0) & ~3L;
     long frame_bits = long(stimulus.bits.size());
     long data_bit = 0;
+    long slipped_bits = 0;
     rx.next_edge = rx.half_period(0);
     uint64_t next_data = uint64_t(llround(rx.next_edge / 2));
     std::vector<uint64_t> frame_end(stimulus.frames, 0);
@@ -427,13 +438,23 @@ int main(int argc, char** argv) {
 
             // a stop holds the clock and the next bit on the pins
             if (!stimulus.stops.empty() && data_bit - lead_bits >= stimulus.stops.front().position) {
-                double length_ps = stimulus.stops.front().length_us * 1e6;
+                const ClockStop& held = stimulus.stops.front();
+                double length_ps = held.length_us * 1e6;
                 rx.next_edge += length_ps;
-                fprintf(events, "clock_stop %llu %.0f\n", (unsigned long long)now, length_ps);
+                if (held.retuned) {
+                    slipped_bits = held.slipped_bits;
+                    rx.offset = held.offset_ppm * 1e-6;
+                }
+                fprintf(events, "clock_stop %llu %.0f %ld %.0f\n", (unsigned long long)now, length_ps,
+                        held.slipped_bits, rx.offset * 1e6);
                 stimulus.stops.pop_front();
             }
         }
-        if (now == next_data) {
+        if (now == next_data && slipped_bits > 0) {
+            top->rx_data = 0xFFF * (slipped_bits & 1);
+            slipped_bits--;
+            next_data = NEVER;
+        } else if (now == next_data) {
             long position = data_bit - lead_bits;
             uint16_t value = 0xFFF * ((data_bit & 1) == 0);
             if (position >= 0 && position < frame_bits) value = stimulus.bits[position];
