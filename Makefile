@@ -14,7 +14,8 @@ test: lint model-test sim synth pack
 sim: rx-tb sim-common sim-phy idft-tb lane-dev
 
 # every result, from committed files alone
-full: test pnr
+full: test sim-full sim-faults sim-holds sim-long coverage netlist-sim four-state release-selftest \
+  idft-pnr lane-timing rx-pnr txctrl-pnr pnr-seeds
 
 clean:
 	rm -rf $(BUILD)/*

@@ -9,9 +9,11 @@ module DCCA (
   output CLKO
 );
 
-  reg enable = 1'b0;
+  // The power-up state of the enable is not published. The model takes it
+  // as enabled, as for a DCCA whose CE is tied high from configuration.
+  reg enable = 1'b1;
 
-  always @(CLKI or CE) if (!CLKI) enable = CE;
+  always_latch if (!CLKI) enable = CE;
 
   assign CLKO = CLKI && enable;
 
