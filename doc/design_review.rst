@@ -26,7 +26,10 @@ cases when the change was made.
      - After a good header the parser sends each lane the full user list of
        its two streams during the guard. On loss every listed user without a
        good end marker gets a packet with status lost.
-     - ``make sim`` (CI case, forwarded clock stopped mid-symbol), ``make lane-dev`` (abort case)
+     - ``make sim`` (CI case, forwarded clock stopped mid-symbol, and
+       ``clock_loss`` case, clock stopped at subcarrier 492 with 16 users of
+       72 per stream, users 6 to 15 of every stream lost), ``make lane-dev``
+       (abort case)
    * - D2
      - One corrupt sync word. Loss holds rx in reset, which stops the clock
        the monitor watches, so the rx domain never leaves reset without a host
@@ -36,7 +39,10 @@ cases when the change was made.
        edge-clock stop holds, sampled in ctrl_clk. The gearing start-up
        sequencer runs in ctrl_clk, so a framing loss restarts the rx domain
        and releases it once the clock has run cleanly for CLOCK_GOOD_TIME.
-     - ``make sim`` (CI case, clock stop) and ``sync_miss`` case, recovery with no host access
+     - ``make sim`` (CI case, clock stop) and ``sync_miss`` case, recovery
+       with no host access. ``clock_loss`` case, recovery with no host write
+       after a 5.5 us clock stop, at the first good header behind a bad sync
+       block and a bad header CRC
    * - D3
      - An rx reset clears a Gray write pointer of 700 to 0 while the core
        keeps reading. The core sees more entries than the FIFO holds and then
@@ -106,7 +112,7 @@ cases when the change was made.
      - serious
      - The transmitter serves the oldest symbol first and shares the link
        among lanes of one symbol by deficit round-robin in words.
-     - ``tools/latency_model.py`` and ``make sim-full`` (DR11 sequence, 67.5 us worst)
+     - ``tools/latency_model.py`` and ``make sim-full`` (DR11 sequence, 67.39 us worst at d6ca831)
    * - D12
      - General twiddles for four samples per cycle through radix 5 need 32
        multipliers per engine, 168 on a device of 156.

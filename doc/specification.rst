@@ -2341,6 +2341,13 @@ net without a global line when none is free and routes it as a plain net
 without a message, so ``flow/postroute.py`` fails the run when a reset DCCA
 does not drive a global line.
 
+A DCCA takes its enable while its input is low, and the reset flop comes out
+of configuration high. The state of the enable at configuration is not
+published, so the first reset after configuration is assumed to reach the
+global line, and the project's simulation model starts enabled. Every
+flip-flop also powers up at its reset value, which bounds the effect if the
+assumption fails to the first reset only.
+
 .. list-table:: Flip-flops on each domain reset, synthesized image of c75cc41
    :header-rows: 1
 

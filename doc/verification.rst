@@ -6,13 +6,16 @@ share its code. The tables give the make target of each check, the planted
 fault that was seen to make it fail, and the result of the last recorded run.
 Where no failing run is recorded, the table says so. ``make test`` runs
 ``lint``, ``model-test``, ``sim``, ``synth`` and ``pack``, to which the unit
-fragments add their own lint, model and bench targets and ``make plants``,
-and ``make full`` adds ``pnr``. The unit timing targets and the release
-checks run outside ``make test``.
+fragments add their own lint, model and bench targets and ``make plants``.
+``make full`` adds the other top-level simulations, the release checks, the
+unit timing targets and ``make pnr-seeds``.
 
-No result below was taken on the RTL that this manual describes as a whole.
-Each result names the last commit at which it was recorded, as "not rerun
-since" that commit, and each must be run again before a release.
+The results were taken at commit d6ca831, whose RTL is that of c75cc41, in
+one run of ``make sim``, ``make sim-holds``, ``make sim-long``,
+``make sim-full``, ``make coverage`` and ``make release-selftest`` and a run
+of ``make four-state`` on the same files. A result that was not taken there
+says "not rerun since" and names the last commit at which it was recorded.
+Each of those must be run again before a release.
 
 Model tests
 -----------
@@ -157,12 +160,12 @@ Unit benches
        times in traffic, both together, and a write reset with the write
        clock stopped and the FIFO full, and ``sync_cells_tb``
      - eight modified FIFOs, each caught (table below)
-     - not rerun since b05785e, where it passed
+     - passed on seeds 1 to 3, and in Icarus
    * - ``make sim-phy``
      - generated clocks, both links bit by bit, clock loss, framing loss and
        restart, one bank started late
      - none recorded
-     - not rerun since 48efa45, where it passed
+     - passed, and with the upper bank of each link started late
    * - ``make rx-tb``
      - every lane record against ``split`` and every event count against
        ``link_events``, pairs skewed over 8 bit times, assertions on the CRC
@@ -170,8 +173,8 @@ Unit benches
        the header verdict with an entry still in the rule pipeline
      - a broken copy of the RTL for each of the three assertions, and the
        splitter's payload hold one stage later, run outside the make target
-     - not rerun since b05785e, where it passed and every planted fault was
-       caught
+     - passed on seeds 1 and 2, five cases each. The planted faults were
+       caught at b05785e
    * - ``make rx-tb-icarus``
      - one receiver case in Icarus, no unknown control output after reset
      - none recorded
@@ -192,7 +195,8 @@ Unit benches
        flags, close order, no result without a kept user, 20,000 quiet
        cycles at the end
      - plant row P10
-     - not rerun since 1abbf62, where it passed, and P10 caught at 4f05ace
+     - passed, 136 kept users exact in 105,867 cycles, and P10 caught at
+       4f05ace
    * - ``make idft-model-test``, ``make idft-tables``
      - the committed twiddle and constant tables against their generator,
        and the split constant products of the radix-5 unit and the radix-3
@@ -208,8 +212,8 @@ Unit benches
        4,082 cycles, and the memory and pass assertions of the engine
      - none that fails now. A first-pass latency (``LATENCY_FIRST``) of 6 or
        5 passes since the bank write register was added (listed miss)
-     - not rerun since 1abbf62, where it passed with the input buffer peaks
-       below
+     - not rerun at d6ca831, where ``make sim`` found its pass stamp. It
+       passed at 1abbf62 with the input buffer peaks below
    * - ``make idft-synth``
      - ``tb/idft_dev/check_netlist.py`` on the engine netlist: every
        multiplier pin driven by a register with no other load and feeding
@@ -239,8 +243,9 @@ Unit benches
      - a mismatch planted in the expected entries, the limit of interleaved
        users lowered to one, plant row P19, none recorded for the input
        stage, completion flag and amplitude checks
-     - not rerun since ef6cdde, where it passed with both planted faults
-       caught, and P19 caught at 4f05ace
+     - not rerun at d6ca831, where ``make sim`` found its pass stamp. It
+       passed at ef6cdde with both planted faults caught, and P19 was caught
+       at 4f05ace
    * - ``make lane-dev``, demapper bench
      - ``tb_demapper`` on 300 queue entries per seed (seeds 1 to 3), users of
        12 or 24 samples, one in six flagged and about one in twelve a symbol
@@ -276,7 +281,7 @@ Unit benches
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
      - none recorded
-     - not rerun since ef6cdde, where it passed
+     - passed
    * - ``make txctrl-model-test``
      - link model and decoder, rejected sync, CRC and split segments, the
        worst legal load with no idle slot, no decision passing over a whole
@@ -480,33 +485,33 @@ equivalent because the clip level is output either way.
      - 936
      - 0
 
-.. list-table:: Engine cycles for one user alone, ``make idft-tb``, not rerun since 48efa45
+.. list-table:: Engine cycles for one user alone, ``make idft-tb``
    :header-rows: 1
 
    * - Size
      - Close to first beat
      - Close to last beat
    * - 12
-     - 45
      - 47
+     - 49
    * - 60
-     - 104
-     - 118
+     - 107
+     - 121
    * - 300
-     - 379
-     - 453
+     - 383
+     - 457
    * - 648
-     - 1,073
-     - 1,234
+     - 1,079
+     - 1,240
    * - 1152
-     - 1,833
-     - 2,120
+     - 1,839
+     - 2,126
    * - 1200
-     - 1,597
-     - 1,896
+     - 1,602
+     - 1,901
 
-These cycles were recorded before the bank write register, and a user alone
-now finishes one cycle later per pass (two to six passes).
+The bank write register adds one cycle per pass to each figure (two to six
+passes).
 
 Top-level testbench
 -------------------
@@ -527,7 +532,9 @@ keep their delays. These models are not timing models. A Python checker,
      - low for the first 1 us
    * - ``rx_clk``
      - 300 MHz, -300 ppm against ``ref_clk``, with a triangular wander of
-       100 ppm over 80 us
+       100 ppm over 80 us. A case can stop the clock at an input bit for a
+       set time (``clock_stop``). The clock can then return with idle bits
+       slipped in ahead of the next data bit and at another offset.
    * - ``rx_data``
      - 600 Mb/s from ``frame_to_pair_bits``, each bit changing midway between
        two ``rx_clk`` edges, after 20 us of idle words
@@ -605,6 +612,16 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
        also arrive whole
    * - Latency
      - at most 100 us for every symbol the case lists
+   * - Recovery
+     - every listed symbol from the first frame after a release on, within
+       the case's bound, equal to the model on every stream and within
+       100 us. Each symbol is compared on its own, so a listed miss earlier
+       in a stream does not hide it.
+   * - Hold
+     - at least the case's figure between the holding and the releasing
+       ``CONTROL`` write, each taken at the end of its SPI frame
+   * - Silent symbols
+     - no packet, whole or cut, of the symbols the case names
    * - Registers
      - the values the case expects
    * - Host accesses
@@ -630,10 +647,11 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
      - low within 1 us of the ``IRQ_ENABLE`` write that enables a set bit,
        high within 1 us of the ``IRQ_STATUS`` write that clears the last one
    * - rx copy of the host limits
-     - in every rx_sclk cycle out of reset, the clip level and sync loss
-       limit used by the receiver equal the last transfer that crossed before
-       that cycle, or 15 and 1 when none has crossed since the rx reset (0 is
-       compared as 1), and at least one transfer crossed
+     - in every rx_sclk cycle out of reset from the first rx reset on, the
+       clip level and sync loss limit used by the receiver equal the last
+       transfer that crossed before that cycle, or 15 and 1 when none has
+       crossed since the rx reset (0 is compared as 1), and at least one
+       transfer crossed
    * - ``spi_miso`` enable
      - sampled at every ctrl_clk edge from 75 ns after a ``spi_cs_n`` edge,
        the pin is high impedance while ``spi_cs_n`` is high and driven while
@@ -641,11 +659,15 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
 
 The last two checks are made by ``tb/top/deprec_bench.sv`` in every case and
 written to the bench log, and ``check.py`` fails a case whose log lacks
-either summary. The stand-in top of ``make sim-selftest`` has neither a
-receiver nor the MISO buffer and is not judged on them. A header can be
-accepted in any rx_sclk cycle, so the rule that a ``CLIP_LEVEL`` write takes
-effect from the first header accepted after it has crossed is checked on the
-copy in every cycle rather than at the headers of a case. The same cycle as
+either summary. The simulator holds the flops of a domain at zero until its
+reset is first asserted by a clock edge, so ``rx_rst_n`` is high until the
+first rx_sclk edge and the copy is undefined in that cycle. The copy is
+therefore compared only from the first rx reset on. The stand-in top of
+``make sim-selftest`` has neither a receiver nor the MISO buffer and is not
+judged on them. A header can be accepted in any rx_sclk cycle, so the rule
+that a ``CLIP_LEVEL`` write takes effect from the first header accepted after
+it has crossed is checked on the copy in every cycle rather than at the
+headers of a case. The same cycle as
 the crossing is free, as the interface allows. The enable is read as
 ``!== 1'bz`` on the pin net, which Verilator resolves from the tristate,
 because its two-state pin value is 0 both when released and when driven
@@ -667,58 +689,74 @@ replay must pass and the replay with one bit flipped must fail.
    * - ``replay``
      - ``make sim``
      - synthetic packets on all eight streams, no input
-     - not rerun since 5b2681e, where it passed with the flipped bit caught
+     - passed (20 checks), the flipped bit caught
    * - ``ci``
      - ``make sim``, ``make plants-top-ci``
      - every modulation, mixed sizes, 1,152 then 48 on stream 0, one corrupt
        block, clip level 9 then 12, a 5 us stop of ``rx_clk`` mid-block
-     - not rerun since 4f05ace, where it passed (23 checks)
+     - passed (28 checks)
    * - ``full``
      - ``make sim-full``
      - six symbols of one 64QAM user of 1,152 or 1,200 per stream, 16 users
        per stream, the D11 sequence of the design review, ``WORST_LATENCY``
        at most 15,000
-     - not rerun since ef6cdde. 316 of 316 packets were exact with a worst
-       latency of 67.39 us with the engine change alone (1abbf62) and
-       67.35 us with the lane change alone (ef6cdde)
+     - passed (37 checks), 316 of 316 packets exact, worst latency
+       67.39 us, ``WORST_LATENCY`` 10,093
    * - ``end_queue``
      - ``make sim``
      - frames 1 to 10 with a QPSK user of 12 and one of 24 per stream, lanes
        1 to 3 held at the transmitter for the first 396 us, transmitter record
-     - not rerun since a17a4a6, where it passed. Lane 0 held its fifth
-       symbol end for 26,680 cycles and the packet of symbol 5 behind it
-       left after that, 88,700 link words and 11 reports were equal to the
-       model, and symbols 4 to 6 were reported incomplete because their
-       starts found four waiting
+     - passed (33 checks). Lane 0 held its fifth symbol end for 26,675
+       cycles and the packet of symbol 5 behind it left after that, 88,700
+       link words and 11 reports were equal to the model, and symbols 4 to 6
+       were reported incomplete because their starts found four waiting
    * - ``registers``
      - ``make sim``
      - seventy frames, late users in frames 1, 30 and 50, ``rx_clk`` stopped
        in frame 6, a bad header CRC in frame 9, a bad payload block in frames
        11 and 13, four bench-timed writes, every register of the map, 16
        unmapped or unaligned addresses
-     - not rerun since a17a4a6, where it passed (126 checks)
+     - passed (129 checks)
    * - ``sync_miss``, ``resets``, ``clip_switch``, ``reset_rx``,
        ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``
      - ``make sim``
      - fault cases below
      - below
+   * - ``clock_loss``
+     - ``make sim``
+     - 16 users of 72 per stream, ``rx_clk`` stopped for longer and for
+       shorter than the clock monitor's window, a bad sync block while
+       hunting and a bad header CRC
+     - fault cases below
    * - ``tx_hold``, late bank
      - ``make sim-faults``
      - fault cases below
      - below
+   * - ``rx_hold``, ``core_hold``
+     - ``make sim-holds``
+     - rx and core soft resets held for over 1 ms at full load
+     - fault cases below
+   * - ``long``
+     - ``make sim-long``
+     - 200 symbols of random legal headers at full load, every modulation in
+       symbols 1 to 100 and 64QAM in 101 to 200, all 34 sizes, SINR 5 to
+       25 dB
+     - long run below
 
 ``end_queue`` is committed in ``tests/cases/top``. The cases ``registers``,
-``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin`` and ``sync_limit``
-are written by ``tools/make_top_cases.py`` into the build folder when
-``make sim`` runs, because ``registers`` takes 8 MB and the reset cases about
-1 MB each. With the symbol-end limit removed from the model, ``end_queue``
-fails with its first word difference at cycle 38,955, where the model sends
-the segment header of stream 0 symbol 5 and ``tx_core`` sends idle.
+``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit`` and
+``clock_loss`` are written by ``tools/make_top_cases.py`` into the build
+folder when ``make sim`` runs, because ``registers`` takes 8 MB and the reset
+cases about 1 MB each. ``make sim-holds`` writes ``rx_hold`` and
+``core_hold`` in the same way. With the symbol-end limit removed from the
+model, ``end_queue`` fails with its first word difference at cycle 38,955,
+where the model sends the segment header of stream 0 symbol 5 and
+``tx_core`` sends idle.
 
 Fault cases
 -----------
 
-A fault case puts one input link fault or host action into traffic. A listed
+A fault case puts input link faults or host actions into traffic. A listed
 user's packet may be exact, lost (header with status lost, empty report,
 correct CRC) or missing, as the case allows per symbol, and every other symbol
 must be exact. After a case passes, ``check.py --plant`` alters its decoded
@@ -774,6 +812,18 @@ packets once per plant and the check must then fail.
      - ``make sim``
      - full load at clip level 12, level 5 written at word 3,000 of frame 2
      - symbols 1 and 2 exact at 12, symbols 3 and 4 exact at 5
+   * - ``clock_loss``
+     - ``make sim``
+     - ``CLOCK_LOSS_LIMIT`` 250 (5 us), 16 users of 72 per stream in frames
+       1 to 6. ``rx_clk`` stops for 5.5 us at subcarrier 492 of symbol 1,
+       the rest of that frame is idle, and the clock returns one bit late
+       against the word grid and at +300 ppm. Frame 2 has sync word 3 wrong
+       on pairs 0 and 11 and frame 3 a bad header CRC. ``rx_clk`` stops again
+       for 4.5 us at the same point of frame 5.
+     - users 0 to 5 of symbol 1 exact and 6 to 15 lost on every stream,
+       frames 2 and 3 nothing, symbols 4 to 6 exact. ``LINK_LOSSES`` 1 in
+       frames 4 and 6 and 2 at the end, ``HEADER_ERRORS`` 1,
+       ``FLAGGED_USERS`` 80
    * - ``tx_hold``
      - ``make sim-faults``
      - thirty frames of one 1,200 user per stream, tx reset from symbol 2 for
@@ -784,6 +834,20 @@ packets once per plant and the check must then fail.
      - ``make sim-faults``
      - the ``ci`` case with each link edge clock synchronizer started late
      - a late output bank must fail the case
+   * - ``rx_hold``
+     - ``make sim-holds``
+     - 30 frames of one 1,200 user per stream at clip level 9, rx reset in
+       payload block 35 of frame 3, released at word 3,000 of frame 25
+       (1.045 ms). After the release the host only reads.
+     - symbol 3 lost, symbols 4 to 25 nothing, symbols 26 to 30 exact at
+       level 9 and within 100 us. ``STATUS`` 0x07 right after the release
+       and 0x0F in frame 26, ``SYMBOLS`` 9, ``FIFO_OVERFLOWS`` 0
+   * - ``core_hold``
+     - ``make sim-holds``
+     - as ``rx_hold``, with a core reset at the third segment of symbol 2
+       on stream 0, released at word 3,000 of frame 25
+     - symbols 2 and 3 exact or lost, symbols 4 to 25 nothing, symbols 26
+       to 30 exact and within 100 us. ``SYMBOLS`` 31, ``FIFO_OVERFLOWS`` 0
 
 The frame after each rx and core release is the first transfer of the
 reopened FIFOs, and the first transfer of the rx domain is the clip level,
@@ -804,11 +868,29 @@ sampled data. The write back to 0 takes the decrease path of ``rx_phy``,
 which loads zero through ``LOADN`` in one step. The case checks the output
 only.
 
+The clock of ``clock_loss`` stops first for 10 % longer than the window that
+the case writes and then for 10 % less. The short stop is more than twice the
+reset value of the window (2 us), so it also shows that the written limit is
+used. The monitor sees no toggle for the stop plus at most one 53 ns toggle
+period and its synchronizer, well inside both margins of 0.5 us. The case
+leaves out what other cases already cover. ``ci`` stops the clock for 5 us
+mid-block with mixed users and the reset window, ``sync_miss`` misses a sync
+block while locked, ``sync_limit`` misses three in a row with a limit of 3,
+and ``registers`` has a bad header CRC while locked and reads every counter.
+
+Both holds release at word 3,000 of frame 25, so frame 26 carries the first
+header after the release and the framer hunts for 28 us in between. A
+release just before a sync block is covered by ``reset_rx`` and
+``reset_core``. The specification's reset table has the receiver drop the
+records of a symbol at the closed lane FIFOs during a core reset, so symbols
+4 to 25 of ``core_hold`` must leave nothing. Symbols 2 and 3 were in the
+lanes when the reset came and must be reported as ``reset_core`` requires.
+
 Each reset case carries one user of 1,200 per stream in frames 1 to 7 and
 applies one reset alone. The checker prints, for each port behind the reset,
 the cycles from the release to its first transfer.
 
-.. list-table:: First transfer after each release at a17a4a6 (cycles of the port's clock)
+.. list-table:: First transfer after each release (cycles of the port's clock)
    :header-rows: 1
 
    * - Port
@@ -844,8 +926,8 @@ the cycles from the release to its first transfer.
    * - packet FIFO read (tx)
      -
      -
-     - 240
-     - 14,177
+     - 237
+     - 14,184
 
 No port can take a transfer in its first cycle out of reset. The
 synchronizers of the crossings wait three cycles for real samples, and a
@@ -866,19 +948,20 @@ source of a control reset and is not simulated.
      - one LLR bit flipped, CRC made good
      - ``sync_miss``, ``sync_limit``, ``resets``, ``clip_switch``,
        ``end_queue``, ``registers``, ``reset_rx``, ``reset_core``,
-       ``reset_tx``, ``reset_pin``
+       ``reset_tx``, ``reset_pin``, ``clock_loss``, ``rx_hold``,
+       ``core_hold``, ``long``
    * - ``lost``
      - a good packet replaced by its lost packet
-     - ``sync_miss``, ``resets``, ``tx_hold``, ``end_queue``, ``registers``,
-       ``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin``
+     - ``sync_miss``, ``resets``, ``tx_hold``, ``registers``,
+       ``clock_loss``, ``rx_hold``, ``core_hold``, ``long``
    * - ``drop``
      - a packet removed
      - ``sync_miss``, ``sync_limit``, ``resets``, ``tx_hold``,
-       ``end_queue``, ``registers``, ``reset_rx``, ``reset_core``,
-       ``reset_tx``, ``reset_pin``
+       ``reset_rx``, ``reset_core``, ``clock_loss``, ``rx_hold``,
+       ``core_hold``, ``long``
    * - ``cut``
      - a packet removed and reported cut on the link
-     - ``resets``
+     - ``resets``, ``reset_tx``
    * - ``clip``
      - a good packet clipped again at another level
      - ``clip_switch``
@@ -896,44 +979,55 @@ source of a control reset and is not simulated.
      - Result
      - Simulated
    * - ``sync_miss``
-     - not rerun since 5b2681e, where it passed
+     - passed (30 checks)
      - 412 us
    * - ``sync_limit``
-     - not rerun since 4f05ace, where it passed (29 checks)
+     - passed (30 checks)
      - 307 us
    * - ``resets``
-     - not rerun since 5b2681e, where it passed. An earlier recorded run had
-       symbol 3 missing (four cut on the link), symbol 4 missing and symbol 6
-       four exact and four lost
+     - passed (37 checks). Symbol 3 missing with four packets cut on the
+       link, symbol 4 missing, symbol 6 four exact and four lost
      - 645 us
    * - ``reset_rx``
-     - not rerun since a17a4a6, where it failed with listed misses. The
-       splitter's assertion "sample collides with pending end markers" fires
-       on lanes 0 and 1 at 255.7 us, the end of the first symbol after the
-       release. Six users of symbol 4 leave lost and two with a wrong report
+     - passed with 10 listed misses. The splitter's assertion "sample
+       collides with pending end markers" fires on lanes 0 and 1 at
+       255.7 us, the end of the first symbol after the release. Six users of
+       symbol 4 leave lost and two (streams 1 and 3) with a wrong report
        word. The case runs on past the assertion with
-       ``+verilator+error+limit+100``. Symbols 5 to 7 are exact.
+       ``+verilator+error+limit+100``. The stream check stops at the first
+       miss of each stream, so symbols 5 to 7 are checked for latency only
+       (57.22 us).
      -
    * - ``reset_core``
-     - not rerun since a17a4a6, where it failed with listed misses. Symbols 3
-       and 4 send no lost packet (the known fault of the core reset) and four
-       packets of symbol 3 are cut on the link. Symbols 5 to 7 are exact.
+     - passed with 12 listed misses, the known fault of the core reset.
+       Symbols 3 and 4 leave no lost packet, so the packet after symbol 2 on
+       every stream is that of symbol 5, and four packets of symbol 3 are cut
+       on the link. The stream check stops there, so symbols 6 and 7 are
+       checked for latency only (57.22 us).
      -
    * - ``reset_tx``
-     - not rerun since a17a4a6, where it passed with symbol 3 four exact and
-       four lost, and the planted port transfer caught
+     - passed (30 checks) with symbol 3 four exact and four lost, and the
+       planted port transfer caught
      -
    * - ``reset_pin``
-     - not rerun since a17a4a6, where it failed with a listed miss. While
-       ``reset_n`` holds the output gearing the pins carry zero words, which
-       the decoder reports as stray words, and the interface does not say
-       what the link carries in a device reset. Symbols 2 and 3 are missing,
-       ``CLOCK_GOOD_TIME`` reads 200 after the reset and symbol 4 is exact.
+     - passed with a listed miss. While ``reset_n`` holds the output gearing
+       the pins carry zero words, and the decoder reports two stray words
+       between segments. The interface does not say what the link carries in
+       a device reset. Symbols 2 and 3 are missing, ``CLOCK_GOOD_TIME`` reads
+       200 after the reset and symbols 4 to 7 are exact.
      -
    * - ``clip_switch``
-     - not rerun since 5b2681e, where it passed. An earlier recorded run gave
-       a worst latency of 64.07 us
+     - passed (30 checks), worst latency 64.06 us
      - 367 us
+   * - ``clock_loss``
+     - passed (34 checks), 80 users lost, the symbols of 16 users out within
+       4.26 us
+     - 420 us in 5 s
+   * - ``clock_loss`` with ``CLOCK_LOSS_LIMIT`` left at 100
+     - fails as it must. The short stop is taken as a loss, users 6 to 15
+       of symbol 5 are lost and ``LINK_LOSSES`` reads 2 in frame 6. Run once
+       by hand on the RTL of c75cc41, outside ``make sim``.
+     - 420 us
    * - ``tx_hold``
      - not rerun since 48efa45. The last recorded run passed with symbols 5
        to 24 lost, exact from frame 25 at 57.7 us, ``FIFO_OVERFLOWS`` 731
@@ -946,10 +1040,23 @@ source of a control reset and is not simulated.
      - not rerun since 48efa45. The last recorded run passed, bit slip and
        deskew absorbing the late bank
      - 360 us
+   * - ``rx_hold``
+     - passed (38 checks), hold 1,044 us, symbols 26 to 30 exact at
+       57.99 us worst
+     - 1,615 us in 10 s
+   * - ``core_hold``
+     - passed with 10 listed misses. Symbol 2 leaves no lost packet on any
+       stream and is cut on streams 0 and 4, and symbol 3 leaves nothing,
+       which is the known fault of ``reset_core``. No packet of symbols 4 to
+       25 appears. Hold 1,051 us, symbols 26 to 30 exact at 57.98 us worst.
+     - 1,707 us in 13 s
 
-Every plant of a passing case was caught in the runs above. None of these
-runs has the core and rx resets on global lines through their DCCAs
-(c75cc41).
+Every plant of the cases above was caught where the case was run, and the
+transfer planted into the tx reset of ``reset_tx`` was caught. In one run by
+hand on the RTL of c75cc41, the hold check of ``rx_hold`` failed as it must
+when the case asked for 1,100 us, and the silent check of ``core_hold`` when
+it named symbols 1 or 2. The rows of ``tx_hold`` and the late banks predate
+the core and rx resets on global lines through their DCCAs (c75cc41).
 
 Register bus
 ------------
@@ -995,7 +1102,7 @@ around a write of all ones.
      - 0
    * - ``WORST_LATENCY``
      - largest complete latency since the clear
-     - 631, from the transmitter model
+     - 633, from the transmitter model
 
 The trace is read at indices 63 and 0 after three reports (zero, then the
 newest), through an index written 1 that stays on its entry while two more
@@ -1016,7 +1123,7 @@ equals the entry of the model report.
      - bit 2 reads 1 next, and a plain clear after frame 11 reads 0
    * - a latency report and a ``COUNTER_CLEAR`` write in one cycle
      - ``registers``, access 5 (complete report of symbol 1)
-     - ``WORST_LATENCY`` reads 631, the report's latency
+     - ``WORST_LATENCY`` reads 632, the report's latency
    * - a latency report and a ``TRACE_INDEX`` write in one cycle
      - ``registers``, access 22 (report of symbol 15)
      - index 0 reads the entry of symbol 14
@@ -1049,6 +1156,86 @@ two lane-internal meetings. A frame with a command byte other than 0x02 and
 0x03 and bits beyond the frame are not sent either, because the harness
 builds only those two frames.
 
+Long run
+--------
+
+``make sim-long`` runs the top-level testbench on 200 symbols at full load,
+outside continuous integration. ``tools/make_soak.py`` writes the ``long``
+case into the build folder at run time, because its input link takes 23 MB.
+``check.py`` checks it as any other case, and ``make_soak.py measure`` takes
+the rates, the latency of every symbol and the counts from the same run.
+``SOAK_SEED`` selects the draw and ``SOAK_SYMBOLS`` the length, which is at
+most 255 because the checker keys latency on the 8-bit symbol number.
+
+Every stream of every symbol is filled to 1,200 subcarriers with a legal
+header. One stream in ten holds a single user of 1,200, two in ten hold users
+of at most 120, and the rest draw from every legal size. Each user takes a
+random modulation. Symbols 1 to 100 draw every modulation and symbols 101 to
+200 draw 64QAM only. Symbols 100, 101, 199 and 200 hold one 64QAM user of
+1,200 per stream, so that the latency is alike at both edges of the rate
+window. The SINR is drawn per symbol from 5 to 25 dB and the clip level stays
+at 15. The pins are driven as in the other cases.
+
+The requirements give the input as 6.4 Gb/s of payload, which is eight
+streams of 25 Msample/s with 16-bit I and Q. They give the output as 6.0 Gb/s
+of LLRs at full load, which is eight streams of 25 Msample/s with six 5-bit
+LLRs per sample. The output figure therefore holds for 64QAM on every
+subcarrier only, and it is measured over the 64QAM half. Both figures follow
+``rx_clk``, so the input at -300 ppm offers 6.4019 and 6.0018 Gb/s.
+
+.. list-table:: Measurements of the long run
+   :header-rows: 1
+
+   * - Figure
+     - Pins
+     - Interval
+     - Bits counted
+   * - Input payload rate
+     - ``rx_data``
+     - first bit of frame 1 to first bit of frame 200
+     - 307,200 for each of frames 1 to 199 (50 blocks of 128 data words),
+       without sync, header, block CRC and idle words
+   * - LLR rate
+     - ``tx_data``
+     - ``tx_clk`` edge that samples the last bit of symbol 100 to that of
+       symbol 199
+     - five per LLR of every packet of symbols 101 to 199, without headers,
+       reports, CRC words and padding
+   * - Latency
+     - ``rx_data`` to ``tx_data``
+     - end of input word 6558 to the last bit of the symbol's last segment
+     - one value per symbol, with the 99th percentile taken by nearest rank
+
+The run fails when a packet differs from the model or is missing, a user is
+lost or flagged, ``FIFO_OVERFLOWS``, ``HEADER_ERRORS`` or
+``PAYLOAD_CRC_ERRORS`` is not 0, a symbol has no output or a latency over
+100 us, either rate is under its target, fewer than 34 sizes or 3
+modulations were drawn, or the simulation stops or runs past 5,400 s. After a
+pass, ``check.py --plant`` must fail on an ``llr``, a ``drop`` and a ``lost``
+plant. The measurement must then fail on four damaged copies: a flipped LLR
+word in ``expected.txt`` (on which ``check.py`` must fail too), the end of
+frame 97 moved 60 us earlier, every frame start stretched by 0.1 %, and every
+``tx_data`` word after the window start stamped 5 us later.
+
+.. list-table:: Results of ``make sim-long``
+   :header-rows: 1
+
+   * - Seed
+     - Result
+     - Simulated
+   * - 1
+     - passed (226 checks), 12,355 of 12,355 packets exact, 6.4019 Gb/s in,
+       6.0018 Gb/s of LLRs out, latency median 43.45 us and worst 67.39 us
+       (symbol 101), ``WORST_LATENCY`` 10,093, every plant and damaged copy
+       caught
+     - 9,775 us in 78 s
+   * - 2, 3
+     - not rerun since c75cc41, where both passed with 12,195 and 12,415
+       packets exact, the same rates and worst latency, and medians of
+       43.35 and 43.67 us. The rx copy of the host limits was then a listed
+       miss in the cycle after power-up.
+     - 9,775 us
+
 Model runs
 ----------
 
@@ -1072,10 +1259,10 @@ Model runs
      - a sync phase moved by seven slots (1,035 of 15,140 grants differ), a
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
        1,664 on the worst-link case)
-     - not rerun since 1abbf62, where the worst latency was 68.85 us with
-       the pass latencies of this manual. The record in ``runs/latency``
-       (751ed73) passed with 68.80 us and 0 grants differing from
-       ``model/link_out.py``, which has since gained the symbol-end limit
+     - not rerun since 7ed9c03, where the record in ``runs/latency``
+       passed with a worst latency of 68.85 us, an engine time of 4,212 of
+       4,320 cycles per lane and 0 grants differing from
+       ``model/link_out.py``
 
 The engine's pass timing in the model is fitted with two parameters to six
 measured sizes, so its exact match there is not an independent check.
@@ -1103,8 +1290,8 @@ gives the coverage report and the four-state run a bad input each, and
      - a coverage file with an unparsed line, a file below 90 % and an
        exclusion that matches no line, each failing, and a file fully hit,
        passing (``make release-selftest``)
-     - not rerun since 4f05ace, where it passed with 99.40 % of 3,329 lines
-       and ``rtl/top/rx_phy.sv`` at 100 %
+     - passed with 99.40 % of 3,351 lines over the 12 cases of ``make sim``,
+       the lowest file ``rtl/lane/lane_divider.sv`` at 96.12 %
    * - ``make netlist-sim``
      - the ``synth_ecp5`` netlist of ``make synth`` in a wrapper of its own
        (``tb/release/netlist_bench.sv``), case ``ci`` against the model word
@@ -1121,11 +1308,11 @@ gives the coverage report and the four-state run a bad input each, and
        released at 1 us, and the ID register read over SPI
      - the reset value of ``irq_n`` made unknown in a copy of the netlist
        (``make release-selftest``), reported
-     - not rerun since 0bc666e, where it showed no unknown output
+     - passed, no unknown value on an output from 1.0 to 20.0 us
    * - ``make release-selftest``
      - the planted inputs of the two rows above
      - not applicable
-     - not rerun since 48efa45, where every bad input was caught
+     - passed, every bad input caught
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -1162,11 +1349,12 @@ The report prints every excluded line with its reason.
        ``lane_writer.sv``
      - the state register is given listed states only
 
-In the run of 48efa45 the unhit lines outside ``rx_phy.sv`` were the close
-request of an open FIFO, the trace index and limit reads of the register
-bank, the lane's flag clear while waiting, the divider's range limits, the
-estimator's second waiting upper part, the lane front's abort and overflow
-paths, a missed framer sync and a header reject.
+The 20 unhit lines are the close request of an open FIFO, the divider's range
+limits, the estimator's tag of a first beat into its second slot and its
+second waiting upper part, and in the lane front the abort inside a symbol,
+the end of a scan, both overflow events and a user marked lost for lack of
+room. The state default of ``lane_writer.sv`` counted as hit, so its
+exclusion did not apply.
 
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
@@ -1231,12 +1419,25 @@ is read at 8 us.
 No data pin is left out, because with no input ``tx_data`` carries only idle
 and sync words, which the interface defines bit for bit.
 
-The first run, at 48efa45, found ``tx_data`` unknown from 3.46 us. When
-``tx_rst_n`` was released, the ``rd_request`` of each packet FIFO turned
-unknown, because it is cleared from ``close_seen``, the output of a
-four-stage ``sync_bit`` with its reset tied high and no initial value. The
-chain of ``sync_bit`` now starts at zero, as every flip-flop of the device
-does after configuration.
+The check watches the output pins only. An unknown value inside the design
+is reported only if it reaches a pin within the 20 us.
+
+The run has found ``tx_data`` unknown for two causes. When the check was
+added (0bc666e), ``tx_data`` turned unknown at 3.46 us, when ``tx_rst_n`` was
+released. The ``rd_request`` of each packet FIFO is cleared from
+``close_seen``, the output of a four-stage ``sync_bit`` with its reset tied
+off, and the chain had no power-up value. The chain of ``sync_bit`` now
+starts at zero, as every flip-flop of the device does after configuration.
+
+After the rx and core resets moved onto global lines through DCCAs
+(c75cc41), ``tx_data`` was unknown again. The model of the DCCA started with
+its enable low and loaded the enable only while its input was low. The
+release flops that drive the two DCCAs come out of configuration high, so the
+enable stayed low while the resets were asserted and no reset reached the rx
+and core domains. The model in ``sim/ecp5/DCCA.v`` is now a latch that is
+evaluated at time zero and enabled from power-up. This is an assumption,
+because the state of the enable at configuration is not published. With this
+model the run shows no unknown output.
 
 Planted faults
 --------------
@@ -1505,8 +1706,22 @@ Not covered
   figures come from the path of the write.
 * The late bank runs use the ``ci`` case only, and the forced late start is a
   fault of the model, not a result of its delays.
-* No long hold of the rx or core reset is run, and ``FIFO_OVERFLOWS`` is not
-  compared with a count of dropped samples.
+* ``FIFO_OVERFLOWS`` is not compared with a count of dropped samples.
+* No probe shows that the receiver takes a new bit slip after the clock of
+  ``clock_loss`` returns one bit late. Only the exact decoding of the later
+  symbols is checked.
+* The specification gives no frequency tolerance for ``rx_clk``. The step
+  from -300 to +300 ppm in ``clock_loss`` is a chosen value, not a limit.
+* A stream check stops at its first problem, so a listed miss hides every
+  later packet of that stream. In ``core_hold`` the symbols after the miss
+  are seen only by the recovery check, and in ``reset_rx`` and
+  ``reset_core`` only by their latency.
+* The long run has ``rx_clk`` at -300 ppm only. At a positive offset the
+  input rate falls below 6.4 Gb/s with the clock, and the rate check would
+  fail without a fault. Its random headers never reach the worst sequence of
+  the latency model (68.85 us), no run crosses the wrap of the symbol number,
+  and it holds no corrupt block, reset, clock stop or host write other than
+  ``CLOCK_GOOD_TIME``, with the clip level at 15 throughout.
 * ``make pnr`` holds every routed clock pair of the whole image to its
   crossing bound, but nextpnr reports only the worst path of each pair. The
   STOP figures of the crossing table come from ``make pnr-trial`` and the
@@ -1515,7 +1730,8 @@ Not covered
   ``runs/pnr``.
 * Recovery and removal of the rx_sclk and core_clk resets on their global
   lines rest on the skew between two global lines, which nextpnr does not
-  model, and the DCCA enable after configuration is not checked.
+  model. The DCCA enable after configuration is not checked, and the
+  simulation model takes it as set from power-up.
 * nextpnr prints a hold count only when it is not zero, so every unit timing
   target reports hold as a violation count and gives no hold slack. Out of
   context the clock is not on a global network.
