@@ -2345,8 +2345,9 @@ A DCCA takes its enable while its input is low, and the reset flop comes out
 of configuration high. The state of the enable at configuration is not
 published, so the first reset after configuration is assumed to reach the
 global line, and the project's simulation model starts enabled. Every
-flip-flop also powers up at its reset value, which bounds the effect if the
-assumption fails to the first reset only.
+flip-flop also powers up at its reset value. If the assumption fails, the
+domain starts from those values without its first reset while its clock may
+still be settling, and every later reset reaches it.
 
 .. list-table:: Flip-flops on each domain reset, synthesized image of c75cc41
    :header-rows: 1
