@@ -1,11 +1,30 @@
 # Release checks
 
-The three release checks were run on a checkout of 48efa45, whose RTL is that
-of 751ed73, with Verilator 5.046, yosys 0.69 and Icarus 13. `make coverage`
-and `make four-state` fail on this RTL, and `make netlist-sim` passes.
-`make release-selftest` passes, with every bad input caught.
+The release checks were last run on d6ca831, whose RTL is that of c75cc41.
+`make coverage`, `make four-state` and `make release-selftest` pass there;
+`make netlist-sim` passes on the netlist of the same RTL (`ci` exact, 26
+checks, build 777 s, simulation 44 s), with the bench's internal probes
+skipped because the netlist is flat.
 
-| Check | Result | Run time |
+| Check | Result at d6ca831 |
+|---|---|
+| `make coverage` | pass, 99.40 % of 3,351 lines, every file at or above 90 %, 33 lines excluded |
+| `make four-state` | pass, 0 unknown events on the outputs from 1.0 to 20.0 us |
+| `make release-selftest` | pass, every bad input caught |
+| `make netlist-sim` | pass, `ci` exact, planted LLR bit caught; ports in reset, receiver limits and spi_miso enable skipped (no probes in a flat netlist) |
+
+`rtl/top/rx_phy.sv` reached 100 % once the `sync_limit` case stepped
+`RX_DELAY` during traffic. The four-state run failed a second time after the
+rx and core resets moved onto DCCA global lines at c75cc41: the DCCA model's
+enable started low and was loaded only while its input was low, while the
+reset flops come out of configuration high, so no reset reached the rx and
+core domains and the transmitter's FIFO state went unknown. The model is now
+a latch evaluated at time zero and enabled from power-up, which is an
+assumption because the enable's state at configuration is not published.
+
+The record below is that of the first run, on 48efa45.
+
+| Check (48efa45) | Result | Run time |
 |---|---|---|
 | `make coverage` | fails, 98.66 % overall, `rtl/top/rx_phy.sv` 80.00 % | build 37 s, four cases 17 s |
 | `make netlist-sim` | pass, `ci` exact, planted LLR bit caught | build 697 s, simulation 41 s |

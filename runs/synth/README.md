@@ -5,17 +5,26 @@
 a CCU2C as two and a TRELLIS_DPR16X4 as six, which is what the pack places for
 them (six TRELLIS_COMB per DPR16X4 on a test memory). The first two columns
 came from `.ci/run` on clean clones, the c9d4201 column from `flow/synth.sh`
-and a pack of its netlist, and the 751ed73 column from `make synth pack` in a
-checkout of that commit (synthesis 534 s).
+and a pack of its netlist, the 751ed73 column from `make synth pack` in a
+checkout of that commit (synthesis 534 s), and the c75cc41 column from the
+synthesis of `make pnr-seeds` in a checkout of that commit (392 s) and the
+pack lines of its place-and-route log.
 
-| Figure | 802789a | 384807c | c9d4201 | 751ed73 | Device |
-|---|---:|---:|---:|---:|---:|
-| LUT4 sites after synthesis | 121,120 | 107,635 | 73,791 | 69,141 | 83,640 |
-| TRELLIS_COMB after pack | 139,373 | 121,786 | 79,306 | 74,428 | 83,640 |
-| TRELLIS_FF | 61,297 | 76,495 | 41,777 | 43,005 | 83,640 |
-| DP16KD | 157 | 153 | 199 | 199 | 208 |
-| MULT18X18D | 108 | 108 | 154 | 154 | 156 |
-| TRELLIS_DPR16X4 | 1,056 | 1,056 | 1,106 | 1,026 | |
+| Figure | 802789a | 384807c | c9d4201 | 751ed73 | c75cc41 | Device |
+|---|---:|---:|---:|---:|---:|---:|
+| LUT4 sites after synthesis | 121,120 | 107,635 | 73,791 | 69,141 | 69,566 | 83,640 |
+| TRELLIS_COMB after pack | 139,373 | 121,786 | 79,306 | 74,428 | 74,809 | 83,640 |
+| TRELLIS_FF | 61,297 | 76,495 | 41,777 | 43,005 | 45,725 | 83,640 |
+| DP16KD | 157 | 153 | 199 | 199 | 199 | 208 |
+| MULT18X18D | 108 | 108 | 154 | 154 | 154 | 156 |
+| TRELLIS_DPR16X4 | 1,056 | 1,056 | 1,106 | 1,026 | 1,026 | |
+
+Between 751ed73 and c75cc41 the units were pipelined for timing, not area.
+The engine's bank write registers and multiplier operand registers and the
+estimator's operand copies added 2,720 flip-flops, and the logic cells grew
+by 381 (0.4 % of the device). The domain resets now reach 526 (ctrl_clk),
+642 (rx_sclk), 1,353 (core_clk) and 803 (tx_sclk) flip-flops, where the
+core_clk reset alone reached 3,189.
 
 The two earlier columns counted no DPR16X4 in the LUT4 figure. With them the
 384807c image needs 113,971 sites.
