@@ -153,8 +153,8 @@ Unit benches
        rule per line of output
      - 20 bad LPFs in ``tests/cases/pins``, each naming the rules it breaks,
        seven of them for the ``PULLMODE`` and ``DRIVE`` rules
-     - not rerun since 4f05ace, where every bad LPF failed with exactly its
-       rules
+     - pass at d6ca831 in ``make test`` (CI, 1,283 s in all), every bad LPF
+       failing with exactly its rules
    * - ``make sim-common``
      - ``async_fifo_tb`` with random drifting clocks, each side reset 20
        times in traffic, both together, and a write reset with the write
@@ -1299,9 +1299,8 @@ gives the coverage report and the four-state run a bad input each, and
        need the bench's probes and skips them
      - one LLR bit flipped in the decoded packets of symbol 1
        (``--plant llr:1``)
-     - not rerun since 48efa45, where it passed with all 67 packets exact,
-       link words and times equal to the RTL run of ``make sim`` and the
-       planted fault caught. The wrapper of 4f05ace has no recorded run
+     - pass at d6ca831, case ``ci`` exact (26 checks), the planted fault
+       caught, build 777 s and simulation 44 s
    * - ``make four-state``
      - the whole image in Icarus from a yosys-written netlist, 20 us from
        time 0, no unknown value on any output pin after the reset pin is
@@ -1675,8 +1674,8 @@ and the selftest fails.
      - caught, the LLR words of stream 0 symbol 5, after the rx clock stop,
        differ
 
-``make plants`` passed at 4f05ace with 13 rows caught and 2 equivalent, and
-was not rerun since. P12 differs from the design only before the first limit
+``make plants`` passed at 4f05ace and again at d6ca831, in ``make test``,
+with 13 rows caught and 2 equivalent, every catch as in the table. P12 differs from the design only before the first limit
 transfer after a reset and in the rx_sclk cycle after each transfer, where it
 keeps the old level. P17 halves a sync loss limit written by the host, which
 changes nothing at the default of 1. P20 drives MISO low outside a read
