@@ -33,145 +33,182 @@ The test command, which CI runs through `.ci/run`, is
     make test
 
 It checks the pinout against the Trellis database, lints the RTL, runs the
-model tests, the unit benches and the short top-level cases in Verilator,
-synthesizes the whole design with `synth_ecp5` and packs it for the device.
-It needs yosys with `read_slang`, nextpnr-ecp5, Verilator 5, g++ and Python 3
-with numpy and pytest. `.ci/run` installs what is missing and took 1,133 s
-from a clean clone on 15 cores at 751ed73, with other runs sharing the
-machine.
+model tests, the unit benches, the short top-level cases in Verilator and the
+planted faults, synthesizes the whole design with `synth_ecp5` and packs it
+for the device. It needs yosys with `read_slang`, nextpnr-ecp5, Verilator 5,
+g++ and Python 3 with numpy and pytest. `.ci/run` installs what is missing
+and took 1,283 s from a clean clone of d6ca831 on 15 cores, with
+full-size place-and-route runs sharing the machine.
 
 Runs outside CI:
 
 | Command | Run |
 |---|---|
-| `make sim-full` | full-load top-level case, latency per symbol |
+| `make sim-full` | full-load top-level case, latency per symbol (`runs/sim_full`) |
 | `make sim-faults` | 1 ms transmit reset and late-bank start cases |
-| `make pnr SEED=1` | full-size place and route (static placer), fails on any missed clock or crossing bound |
-| `make pnr-seeds` | the committed seed and three others |
+| `make sim-holds` | rx and core soft resets held for over 1 ms at full load |
+| `make sim-long` | 200 symbols of random legal headers at full load, rates at the pins (`runs/soak`) |
+| `make coverage` | line coverage of the RTL by the short top-level cases, at least 90 % per file |
+| `make netlist-sim` | the `ci` case on the synthesized netlist |
+| `make four-state` | four-state Icarus run of a yosys-written netlist of the RTL, no unknown output |
+| `make release-selftest` | each release check fails on a bad input |
+| `make idft-pnr`, `make lane-timing`, `make rx-pnr`, `make txctrl-pnr` | each unit alone, three seeds, a third faster than its clock, hold reported |
+| `make pnr` | full-size place and route on the committed seed 5 (static placer), packed with `ecppack`; fails on any missed clock, hold violation, crossing bound or pack error |
+| `make pnr-seeds` | the committed seed and seeds 1 to 3 side by side, with one table of all four |
 | `make pnr-trial` | place and route with `TRIAL_EMPTY` instances emptied (default `lanes[3].lane`) |
-| `make full` | every result above from committed files |
-| `python3 tools/latency_model.py` | throughput and latency search (record in `runs/latency`) |
-| `python3 tools/accuracy_run.py` | estimator accuracy (record in `runs/accuracy`) |
+| `make -k full` | every result above from committed files |
+| `python3 tools/latency_model.py` | throughput and latency search (`runs/latency`) |
+| `python3 tools/accuracy_run.py` | estimator accuracy (`runs/accuracy`) |
 
 Results go to `build/`, which may be a link into a cache folder. Every stage
-is keyed on the content of its inputs.
+is keyed on the content of its inputs. The bitstream is written to the place
+and route folder and is not committed.
 
 ## Status
 
-Figures below come from commit 751ed73, whose RTL is that of this commit,
-unless a row names another run. The full records are in `runs/`.
+The RTL of this commit is that of c75cc41. Simulation, coverage and release
+figures come from d6ca831, which holds that RTL, unit timing from the commit
+of each unit's change, and place-and-route figures from the runs named in
+`runs/pnr`, unless a row names another run.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
-| Every LLR and report bit-exact to the model | 316 of 316 packets at full load, every CI case exact | `make sim-full` (`runs/sim_full`), `make sim` |
-| Last LLR within 100 us of symbol end | 67.35 us worst at full load, 68.80 us worst in the model's search | `runs/sim_full`, `runs/latency` |
-| No sample dropped at full load | 0 overflows and 0 lost users at full load; the two constructed buffer cases peak at 4,788 of 6,144 samples | `make sim-full`, `make idft-dev-sim` |
-| Clock or framing loss flagged, resumed without a host | clock stop and missed sync cases decode the next good header | `make sim` (`ci`, `sync_miss`) |
+| Every LLR and report bit-exact to the model | 316 of 316 packets at full load, 12,355 of 12,355 in 200 random symbols, every CI case exact | `make sim-full`, `make sim-long`, `make sim` |
+| Last LLR within 100 us of symbol end | 67.39 us worst in 200 random symbols and at full load (10,093 tx_sclk cycles), 68.85 us worst in the model's search | `runs/soak`, `runs/latency` |
+| Input and output rates at the pins | 6.4019 Gb/s of payload in, 6.0018 Gb/s of LLRs out over the 64QAM half, against 6.4 and 6.0 | `make sim-long` (`runs/soak`) |
+| No sample dropped at full load | 0 overflows and 0 lost users in 200 random symbols and at full load | `make sim-long`, `make sim-full` |
+| Clock or framing loss flagged, resumed without a host | clock stop mid-symbol with 16 users per stream, clock back at another phase and offset, bad sync, bad header CRC, missed sync: the cut users flagged, exact from the next good header | `make sim` (`clock_loss`, `sync_miss`, `sync_limit`, `ci`) |
+| No port takes a transfer while the logic behind it is in reset | 0 in every top-level case, a planted transfer caught | `make sim` |
+| Decoding exact after a long reset hold | 1 ms rx and core holds at full load exact from the first good header, every later symbol within 100 us | `make sim-holds` |
+| Register bus over SPI | every register, reserved bits, unmapped addresses, every counter by its own event, the trace wrapped, four concurrent requests | `make sim` (`registers`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 20 bad LPFs fail | `make check-pins` |
-| MULT18X18D within 156 | 154 | `make synth` (`runs/synth`) |
-| Logic cells within the device after pack | 74,428 of 83,640 (89.0 %) | `make pack` |
-| DP16KD within 208 | 199 | `make synth` |
-| Planted faults caught | 7 of 8 rows caught, 1 shown equivalent | `make plants` |
+| Logic cells within the device after pack | 74,809 of 83,640 (89.4 %) | `make pack` |
+| MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
+| Line coverage at least 90 % | 99.40 % of 3,351 lines, every file at or above 90 %, 33 lines excluded with reasons | `make coverage` |
+| Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist, a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
+| No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us | `make four-state` |
+| Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
+| Engine, lane and receiver alone a third faster | engine 129.52, 125.00, 123.03 MHz; lane 119.59, 126.87, 124.95 MHz against 120; receiver 214.1, 211.6, 205.8 MHz against 200; no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Full-size place and route, routed | routed on seed 5 at 751ed73 (89.0 %) in 8,995 s, no hold violation; seeds 1 to 3 and the heap placer unfinished, router2 diverges | congestion in the middle third of the die, two thirds of it on IDFT engine nets (`runs/pnr`) |
-| core_clk, tx_sclk and tx_eclk90 met on the full device | routed seed 5: core_clk 76.90, tx_sclk 139.72, tx_eclk90 187.79 MHz against 90, 150 and 300; rx_sclk 172.65, ctrl_clk 103.39, rx_clk 415.97, tx_eclk 329.38 MHz met | routing in the radix-5 unit and the transmitter's grant, the 90-degree STOP synchronizer placed away from its flop (`runs/pnr`) |
-| Every unit within its budget | every budget still missed after three rounds (known issues) | `runs/synth`, `runs/idft_ooc` |
-| Transmitter alone at 200 MHz on two seeds | 189.1, 195.4, 201.5 MHz | consume decision into the read-position enable |
-| Every crossing within its bound on the routed image | 19 of the 20 clock pairs that have a bound within it; the upper transmit bank's STOP route 1.47 ns against 1.4 | STOP flop one site too far from its ECLKSYNCB (`runs/pnr`) |
-| Release runs | not run | coverage, netlist smoke test, four-state run of the whole image, `ecppack`, more seeds of the routed image |
+| Whole image placed, routed and closed on the committed seed and one other, hold met, packed by `ecppack` | c75cc41 not routed on any of four seeds when this was written (best: seed 1, 14,229 of 319,705 arcs left after 9,031 s); routed only at 751ed73 (seed 5): core_clk 76.90, tx_sclk 139.72, tx_eclk90 187.79 MHz against 90, 150 and 300, no hold violation | routing demand at 89.4 % of the logic cells, each lane spread over the die; the placer estimates core_clk at 57 to 61 MHz on every seed (`runs/pnr`) |
+| Every crossing within its bound on the routed image | 751ed73: 19 of 20 bounded pairs; a routed trial of the c75cc41 flow (one lane emptied): every pair within bound, STOP routes 1.20, 1.06 and 1.21 ns against 1.4, tx_eclk90 1041.67 MHz | the whole image of c75cc41 is not routed |
+| Transmitter alone at 200 MHz on two seeds | 199.24, 201.05, 195.54 MHz, no hold violation | four LUT levels with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
+| Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
+| Every user cut by a reset flagged, whichever domain | tx reset: every cut user reported; core reset: the symbols in flight leave no lost packet; rx reset just before a sync block: six users lost and two report words wrong; device reset: zero words on the output pins | the lanes drop their user lists in a core reset, a splitter fault after an rx reset, the link unspecified in a device reset (`reset_core`, `core_hold`, `reset_rx`, `reset_pin`, listed misses) |
+| Overflow events across a control reset | lost, neither fixed nor specified | events in flight are not copied into ctrl_clk |
 
 ### Known issues
 
-- The whole image routes at 89 % of the logic cells on one placement of
-  six (static placer, seed 5, 8,995 s). The other placements had 37,000 to
-  148,000 of 319,000 arcs left after up to 11,100 s, and router2's overuse
-  grows again after its seventh iteration. Two thirds of the overuse lies on
-  the nets of the four IDFT engines, and the core_clk reset reaches 3,189
-  flip-flops over general routing. On the routed image core_clk reaches
-  76.90 MHz (radix-5 unit), tx_sclk 139.72 MHz (transmitter grant) and
-  tx_eclk90 187.79 MHz (its STOP synchronizer, placed away from the bound
-  STOP flop), so `make pnr` fails. The upper transmit bank's STOP route takes
-  1.47 ns against the 1.4 ns bound; every other crossing is within its bound.
-  Only the worst path of each clock pair is checked.
-- The heap placer finds no legal placement when the lanes are confined to
-  column bands; the static placer does, but its solver does not see the
-  bands.
-- Every unit is still above its budget after three area rounds: the IDFT
-  pass datapath 6,511 comb cells against 5,500 (`make idft-budget` fails),
-  the engine control 2,367 in a hierarchy-kept synthesis against 2,000, the estimator 1,984 against
-  1,950, the shared divider 1,403 against 1,300, the demapper and writer
-  2,218 logic cells against 1,800 and the transmitter 3,203 against 2,600.
-  Synthesis moves a unit by 20 to 170 cells between logically equal forms,
-  so smaller steps could not be ranked.
-- Block RAMs (199 of 208) and multipliers (154 of 156) are nearly all used,
-  so a later change such as pi/2-BPSK has almost no room for either.
-- The transmitter meets 200 MHz alone on one seed of three (189.1, 195.4,
-  201.5 MHz), so `make txctrl-pnr` fails; its worst paths run through the
-  consume decision into the read-position enable. The engine alone reaches
-  122.7 and 121.5 MHz on seeds 1 and 2 against 120 after the control round,
-  and an earlier form of the control failed at 118.6 MHz through its pass
-  table, which any later change can bring back. The receiver passes 200 MHz
-  by 0.8 MHz on one of two seeds, seeds 3 and 4 not run. Hold was not
-  reported for any unit alone.
-- The STOP retiming that keeps both banks of a link on one edge assumes that
-  ECLKSYNCB samples STOP on the falling edge, which is not published. A
-  late output bank, forced in the simulation model, loses the output link
-  until a device reset and no register shows it (`make sim-faults`).
-- The latency model gives every divider request the worst wait for the other
-  lane of its pair and leaves out the one result the look-ahead can hold,
-  which the two-lane cycle model covers (4,060 of 4,320 cycles for the worst
-  mix). The engine's sustained time (4,172 of 4,320) is set by a mix of many
-  users of 24 that has not run on the engine bench. The model sits about
-  0.6 us above the full-load simulation on the symbols of the same content.
-- The IDFT engine's worst legal mix takes 4,055 of 4,320 cycles per symbol,
-  and each engine uses 29 EBR against the plan's 16.
-- Several savings rest on conditions checked by simulation assertions only:
-  the receiver's header parity scheme (header words on consecutive cycles),
-  the splitter's held flag and user counts, the transmitter granting only
-  entries held in a slot, its inspect read staying on the view until the
-  cycle after a grant, its 10-bit positions (an output FIFO of at most 512
-  entries), the estimator's deferred sum write (at most two interleaved users
-  of at least three beats), the lane's completion-flag clear landing before
-  its tag is pushed again, and block RAMs marked `no_rw_check`, which are
-  never read in the cycle their word is written. Some depend on yosys
-  behaviour (a `keep` attribute, clears mapped to the flip-flops' synchronous
-  reset).
-- The cycle-for-cycle equivalence of the third area round was shown by
-  co-simulations of each old and new unit (estimator, divider, engine control,
-  transmitter) that are not in the repository. The committed evidence is the
-  unit benches and the top-level cases, which all pass unchanged.
-- The lane's packet output still has the writer's logic between its state
-  and the packet FIFO, because a register there would hold a word that a FIFO
-  close discards after the writer counted it as sent.
-- After a core reset the lane takes no record for 65 cycles while it clears
-  its completion flags.
-- `model/link_out.py` has no limit on the symbol ends waiting in a lane,
-  where the transmitter holds at most four, so a lane five symbols ahead with
-  packets behind its fifth symbol end would differ from the model. No case
-  builds it.
+- The whole image of c75cc41 did not finish routing on seeds 5, 1, 2 or 3
+  in the time of this record, and router2 diverged earlier than at 751ed73.
+  The engine's bank copies and operand registers added 2,720 flip-flops, the
+  fill stayed at 89.4 %, and every lane is still spread over the die, so the
+  routing demand did not fall. Lane regions made routing worse in a trial
+  (quadrants) or found no legal placement (narrow bands), so the floorplan of
+  the image is the bound cells alone. `make pnr` therefore still fails, and
+  the routed figures are those of 751ed73.
+- The core_clk and rx_sclk resets reach their flip-flops through a DCCA on
+  a global line. nextpnr times neither the route into a DCCA nor the
+  skew between two global lines, so recovery and removal at the LSR pins rest
+  on the worked figures of the specification, not on a tool. Only global
+  lines 0 to 7 reach logic inputs, so the tx_sclk reset (803 LSR pins) stays
+  on general routing. The DCCA takes its enable only while its input is low,
+  and the reset flop comes out of configuration high. The enable's state at
+  configuration is not published; the simulation model starts enabled, and
+  if the device does not, the first reset after configuration does not
+  reach the rx and core domains.
 - A core soft reset drops the user lists of the symbols in flight without
-  sending lost packets for them. Rx and tx resets report their cut users.
-- `RX_DELAY` of the forwarded clock (0x0070) has no effect, because that
-  clock runs on its dedicated route.
+  sending lost packets for them (listed misses in `reset_core` and
+  `core_hold`). Rx and tx resets report their cut users.
+- After an rx soft reset released just before a sync block, the splitter's
+  assertion "sample collides with pending end markers" fires on two lanes,
+  six users of the next symbol are lost and two report words are wrong
+  (listed miss in `reset_rx`).
+- During a device reset (`reset_n` low) the output pins carry zero words,
+  which a downstream decoder reports as stray words. The interface manual
+  does not specify the link during a device reset (listed miss in
+  `reset_pin`).
+- Only the register bus takes a transfer in its first cycle out of reset,
+  and only because the bench drives it from inside. The FIFO ports reopen
+  through their close handshake, 3 to 14,177 cycles after release.
 - Overflow events not yet copied into ctrl_clk when the control domain is
-  reset are lost. The count widths rest on a worked bound of about 110 ns
-  between copies, with simulation-only assertions that no sum wraps.
-- Icarus 13 cannot parse `idft_tables.svh` or the engine, so the four-state
-  run of the whole image needs another route.
-- `make plants` draws no line of `flow/synth.sh` or of the nextpnr commands,
-  because only synthesis sees them, and plants nothing in `rtl/idft`,
-  `rtl/lane` or `rtl/top`.
+  reset are lost, and no case covers it.
+- A stream check in `check.py` stops at its first problem, so a listed miss
+  hides the later packets of that stream in `reset_rx`, `reset_core` and
+  `core_hold`.
+- The forwarded clock reaches the receive ECLKSYNCBs through its global
+  network in the routed image, not over its dedicated route, and the output
+  data ECLKSYNCBs take tx_eclk from its global while tx_eclk90 uses the PLL's
+  dedicated route. Neither insertion delay is timed, so the sampling point of
+  the input link and the clock-to-data phase of the output link must be set
+  on the board (`RX_DELAY`, interface manual, pin timing).
+- The gearing resets are decoded from the sequencer state without a flop,
+  and `reset_n` has no glitch filter.
+- Every unit is above its budget: IDFT pass 6,603 comb cells against 5,500
+  (`make idft-budget` fails), engine control 2,367 against 2,000 (measured
+  at 751ed73), estimator 2,019 against 1,950, divider 1,403
+  against 1,300, demapper and writer 2,096 against 1,800, transmitter 2,985
+  against 2,600. The closure round added flip-flops (bank registers, estimator
+  operand copies), so the image has 45,725 flip-flops against 43,005.
+- The transmitter alone meets 200 MHz on one seed of three (199.24, 201.05,
+  195.54 MHz), so `make txctrl-pnr` fails. The lane alone meets 120 MHz on two
+  of three (119.59, 126.87, 124.95 MHz) and the receiver's worst seed has 5.8
+  MHz to spare. Hold is reported as nextpnr's violation count, with no slack
+  figure, and out of context the clocks are not on global lines.
+- The engine's margin is 108 cycles per symbol in the latency model (4,212
+  of 4,320). No bench catches a first-pass latency set one or two cycles
+  short.
+- The shared divider reads the other lane's sums straight from block RAM
+  outputs through its port select, with no output register.
+- Several savings rest on simulation assertions only: the receiver's header
+  verdict now lands in the cycle of the last entry, the header parity scheme,
+  the splitter's held flag and user counts, the transmitter granting only
+  entries held in a slot and its inspect read staying on the view until the
+  cycle after a grant, its 10-bit positions, the estimator's deferred sum
+  write, the lane's completion-flag clear, and block RAMs marked
+  `no_rw_check`. The bank copies of the engine and the estimator's operand
+  copies depend on yosys keeping them, which `make idft-synth` checks for the
+  engine.
+- The registers that lost their reset in the closure round are loaded before
+  they are read, by reasoning per register; the four-state run covers 20 us
+  from power-up on an idle link only, with no traffic, soft reset or clock
+  loss.
+- After an rx reset the pair history has no reset, so lock can come a few
+  cycles earlier than before on bits received just before release.
+- `make coverage` pools the four lanes, measures lines only, and its build
+  sends one segment header one word later than the plain build. Verilator
+  5.046 never counts a line in a block that ends in a function return, so 25
+  such lines are excluded.
+- `make netlist-sim` runs one case with zero delays on the synthesized
+  netlist, with block RAM and multiplier models written for the forms the
+  netlist uses. The flat netlist has none of the bench's internal probes, so
+  the ports-in-reset, receiver-limits and spi_miso checks are skipped there.
+- Plant row P8 was drawn on a loop that is now a register, and the runner
+  follows it to another loop, where it is caught as a different fault.
+  `constant-by-one` often produces selects out of range. No check reads the
+  nextpnr device options. `rtl/lane/lane_pkg.sv` holds four functions that
+  nothing calls (row P11 is equivalent for that reason).
+- The soak run (`make sim-long`) holds at most 255 symbols, because the
+  checker keys latency on the 8-bit symbol number, and had no run with a slow
+  upstream clock, where the input rate falls below 6.4 Gb/s with the clock.
+- `make pnr-pins` uses neither the pre-place nor the pre-route script, and
+  the specification's gearing-reset route figure comes from it.
+- Block RAMs (199 of 208) and multipliers (154 of 156) are nearly all used.
+- The STOP retiming assumes that ECLKSYNCB samples STOP on the falling edge,
+  which is not published. A late output bank loses the output link until a
+  device reset (`make sim-faults`).
+- The latency model gives every divider request the worst wait for the other
+  lane of its pair, and sits about 0.6 us above the full-load simulation.
+- `.ci/run` installs Debian packages only for tools that are missing from
+  PATH, and Debian's own yosys may lack `read_slang`.
 - The committed top-level cases go stale whenever a model changes; `make
   top-cases` rewrites them and `make sim` fails while they are stale.
-- `.ci/run` installs Debian packages only for tools that are missing from
-  PATH. Debian's own yosys may lack `read_slang`.
 - Decision errors make the raw SINR read high at low SINR in the model's
-  statistics, not low as first expected. The correction table is per size
-  class for that reason.
+  statistics, so the correction table is per size class.

@@ -5,7 +5,10 @@ the committed LPF and no allow-fail option. Placement figures are nextpnr's
 estimates after placement, routed figures its report after routing. Runs
 from 751ed73 on used the flow of 5f17dfb, which binds the STOP retiming
 flops before placement (`flow/preplace.py`) and checks every crossing after
-routing (`flow/crossings.py`).
+routing (`flow/crossings.py`). Runs of c75cc41 used the flow of that commit,
+which also binds the STOP synchronizer chains, routes and locks the STOP nets
+before the router (`flow/preroute.py`), checks that the reset DCCAs drive
+global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 
 | Run | RTL | Logic cells after pack | Outcome |
 |---|---|---:|---|
@@ -23,6 +26,110 @@ routing (`flow/crossings.py`).
 | `make pnr`, heap placer, seed 1 | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 147,424 arcs left after 10,650 s |
 | static placer, seeds 4 and 6, router2 | 751ed73 | 74,428 (89.0 %) | router2 diverged after its seventh iteration, stopped |
 | static placer, seed 7, lane column bands | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 112,953 arcs left after 6,802 s |
+| `make pnr-seeds`, static placer, seeds 5, 1, 2, 3 | c75cc41 | 74,809 (89.4 %) | legal placements; router1 not finished, 14,000 to 157,000 arcs left after about 9,100 s |
+| static placer, seed 5, router2 | c75cc41 | 74,809 (89.4 %) | overused wires 46,569 at the sixth iteration (34,039 at 751ed73), stopped |
+| `make pnr`, static placer, seed 5, flow of 751ed73 | 1abbf62 | 74,907 (89.6 %) | legal placement; router1 not finished, between 6,500 and 9,800 arcs left from 10,200 s to 12,744 s |
+| `make pnr-trial`, static placer, seed 1, `lanes[3].lane` emptied | 751ed73 with the flow and resets of c75cc41 | | routed in 2,206 s; both edge clocks and every STOP route met, core_clk 55.04 MHz |
+
+## Closure round at c75cc41
+
+The closure round changed every unit and the flow against the causes that
+the routed run of 751ed73 named:
+
+| Cause at 751ed73 | Change | Commit |
+|---|---|---|
+| radix-5 path of two multipliers and 9.36 ns of routing (core_clk) | every multiplier pin of the radix units driven by its own register | 1abbf62 |
+| write-data selects and group registers fanned out to every bank (two thirds of router2's overuse) | one kept write register and group copy per bank | 1abbf62 |
+| core_clk reset on general routing to 3,189 flip-flops | resets kept on control state only (1,353 left), the rx and core resets on DCCA global lines | 1abbf62, ef6cdde, b05785e, c75cc41 |
+| transmitter grant, 8 LUT levels (tx_sclk) | grant decision and read side registered, about 4 levels | 5b2681e |
+| STOP synchronizer of tx_eclk90 placed away from its flop, tx STOP route 1.47 ns | chains bound beside the STOP flops, STOP routes routed and locked before the router | c75cc41 |
+
+Each unit was timed alone first (engine 129.52, 125.00 and 123.03 MHz;
+lane 119.59, 126.87 and 124.95 MHz; receiver 214.1, 211.6 and 205.8 MHz;
+transmitter 199.24, 201.05 and 195.54 MHz; no hold violation). The image
+packs into 74,809 of 83,640 logic cells (89.4 %), 45,725 flip-flops, 199
+DP16KD and 154 MULT18X18D. `make pnr-seeds` ran seeds 5, 1, 2 and 3 side by
+side in a checkout of c75cc41 (static placer, `--threads 3`), each with its
+own folder.
+
+Lane regions were tried on placement alone before the wave (`FLOORPLAN`),
+with these placer estimates on the RTL of 751ed73 with the reset buffers added:
+
+| Placement | Wirelength | core_clk | rx_sclk | tx_sclk |
+|---|---:|---:|---:|---:|
+| static, seed 5, no regions | 725,637 | 59.13 | 96.50 | 86.11 |
+| static, seed 5, wide bands | 774,814 | 57.06 | 141.34 | 147.02 |
+| static, seed 5, quadrants | 698,876 | 58.39 | 135.98 | 123.35 |
+| static, seed 1, quadrants | 716,509 | 63.07 | 139.51 | 123.35 |
+| heap, seed 5, no regions | 845,073 | 44.45 | 152.00 | 103.17 |
+
+Narrow bands found no legal placement with either placer. A routed trial
+with quadrants had 187,922 arcs left after 788 s of routing against 81,984
+after 908 s without regions, so the regions stay off and the floorplan of
+the image is the bound cells alone (specification, floorplan).
+
+A routed trial of the flow (`make pnr-trial`, `lanes[3].lane` emptied, seed
+1) met both edge clocks with the bound chains (tx_eclk 1060.45 and
+tx_eclk90 1041.67 MHz against 300, 187.79 at 751ed73) and held every STOP
+route within 1.4 ns (1.20, 1.06 and 1.21 ns), with the upper transmit route
+locked at 0.65 ns. Its core_clk reached 55.04 MHz with one lane spread from
+(60,20) to (112,83).
+
+Placer estimates of the wave, in MHz:
+
+| Seed | core_clk | rx_sclk | tx_sclk | ctrl_clk | tx_eclk | tx_eclk90 |
+|---|---:|---:|---:|---:|---:|---:|
+| 5 | 60.83 | 128.29 | 95.43 | 76.76 | 985.22 | 1303.78 |
+| 1 | 58.96 | 137.02 | 78.55 | 62.54 | 985.22 | 1303.78 |
+| 2 | 57.23 | 121.46 | 113.57 | 76.48 | 985.22 | 1303.78 |
+| 3 | 59.46 | 127.29 | 122.17 | 89.16 | 985.22 | 1303.78 |
+
+Routing had not finished on any seed when this record was written, so
+`make pnr-seeds` has no result and no routed figure of c75cc41 exists. The
+state of router1 at that time:
+
+| Run | RTL | Arcs | Left | Routing time | Change in the last 1,200 s |
+|---|---|---:|---:|---:|---:|
+| static, seed 5 | c75cc41 | 319,652 | 79,141 | 9,115 s | 7,003 fewer |
+| static, seed 1 | c75cc41 | 319,705 | 14,229 | 9,031 s | 10,084 fewer |
+| static, seed 2 | c75cc41 | 319,601 | 156,648 | 9,090 s | 4,764 fewer |
+| static, seed 3 | c75cc41 | 319,718 | 85,212 | 9,146 s | 1,986 fewer |
+| static, seed 5, flow of 751ed73 | 1abbf62 | 319,372 | 3,159 | 13,584 s | 5,393 fewer |
+
+Router1 went through the arcs more slowly than on 751ed73: seed 5 of
+751ed73 had 26,800 arcs left after 5,078 s of routing and finished after
+8,186 s, while the best seed of c75cc41 had 24,751 left after 7,762 s. The
+machine was shared with other runs, so the times are only a rough measure,
+but the iteration counts agree (751ed73 seed 5 reached 135,197 arcs left at
+iteration 439,000, c75cc41 seed 1 128,128 at the same count). The bank
+copies and operand registers add 2,720 flip-flops and their nets, so the
+routing demand did not fall as the router2 maps of 751ed73 suggested, and
+the fill is unchanged at 89.4 %.
+
+Router2 on seed 5 of the same netlist did no better than at 751ed73: its
+overused wires fell to 46,569 at the sixth iteration, against 34,039 for
+seed 4 of 751ed73, and the run was stopped there.
+
+```
+Info:     iter=1 wires=1383618 overused=117652 overuse=145893 archfail=NA
+Info:     iter=6 wires=1519995 overused=46569 overuse=47979 archfail=NA
+```
+
+A run of 1abbf62 (the engine changes alone, seed 5, the flow of 751ed73)
+with the old flow had 3,159 arcs left after 13,584 s of routing, after holding
+between 6,000 and 9,800 for about 2,500 s. Its placer estimate of core_clk was 59.56
+MHz, against 60.02 for 751ed73 on the same seed.
+
+No placement picture is committed for these runs, because nextpnr writes the
+placed image only when routing ends.
+
+What the wave shows is that the pipelining and the reset moves did not
+lower the routing demand enough at this fill, and the placer still spreads
+each lane over the die (the core_clk estimates of all four seeds are 57 to
+61 MHz, as at 751ed73). Closing the image needs the fill brought down toward
+80 % and regions that the router can honour, or another split of the lane
+between the die's halves, before more seeds are run.
+
 
 ## Whole image at 751ed73
 
