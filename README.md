@@ -89,7 +89,7 @@ of each unit's change, and place-and-route figures from the runs named in
 | MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
 | Line coverage at least 90 % | 99.40 % of 3,351 lines, every file at or above 90 %, 33 lines excluded with reasons | `make coverage` |
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist, a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
-| No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us | `make four-state` |
+| No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
 | Engine, lane and receiver alone a third faster | engine 129.52, 125.00, 123.03 MHz; lane 119.59, 126.87, 124.95 MHz against 120; receiver 214.1, 211.6, 205.8 MHz against 200; no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
 
