@@ -97,7 +97,7 @@ of each unit's change, and place-and-route figures from the runs named in
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image placed, routed and closed on the committed seed and one other, hold met, packed by `ecppack` | c75cc41 not routed on any of four seeds when this was written (best: seed 1, 14,229 of 319,705 arcs left after 9,031 s); routed only at 751ed73 (seed 5): core_clk 76.90, tx_sclk 139.72, tx_eclk90 187.79 MHz against 90, 150 and 300, no hold violation | routing demand at 89.4 % of the logic cells, each lane spread over the die; the placer estimates core_clk at 57 to 61 MHz on every seed (`runs/pnr`) |
+| Whole image placed, routed and closed on the committed seed and one other, hold met, packed by `ecppack` | c75cc41 not routed on any of four seeds when this was written (best: seed 1, 5,175 of 319,705 arcs left after 9,513 s); 1abbf62 (engine pipelined, old transmitter and flow) routed on seed 5: core_clk 82.80, rx_sclk 122.35, tx_sclk 124.97 MHz against 90, 150 and 150, no hold violation, every crossing within bound; 751ed73 routed on seed 5: core_clk 76.90 MHz | routing demand at 89.4 % of the logic cells; on 1abbf62 the lane front end's open handshake into the engine (core_clk), the record FIFO write side across the die (rx_sclk) and the tx_sclk reset on general routing (`runs/pnr`) |
 | Every crossing within its bound on the routed image | 751ed73: 19 of 20 bounded pairs; a routed trial of the c75cc41 flow (one lane emptied): every pair within bound, STOP routes 1.20, 1.06 and 1.21 ns against 1.4, tx_eclk90 1041.67 MHz | the whole image of c75cc41 is not routed |
 | Transmitter alone at 200 MHz on two seeds | 199.24, 201.05, 195.54 MHz, no hold violation | four LUT levels with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |

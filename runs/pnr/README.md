@@ -26,9 +26,9 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | `make pnr`, heap placer, seed 1 | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 147,424 arcs left after 10,650 s |
 | static placer, seeds 4 and 6, router2 | 751ed73 | 74,428 (89.0 %) | router2 diverged after its seventh iteration, stopped |
 | static placer, seed 7, lane column bands | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 112,953 arcs left after 6,802 s |
-| `make pnr-seeds`, static placer, seeds 5, 1, 2, 3 | c75cc41 | 74,809 (89.4 %) | legal placements; router1 not finished, 14,000 to 157,000 arcs left after about 9,100 s |
+| `make pnr-seeds`, static placer, seeds 5, 1, 2, 3 | c75cc41 | 74,809 (89.4 %) | legal placements; router1 not finished, 5,175 to 154,000 arcs left after about 9,600 s |
 | static placer, seed 5, router2 | c75cc41 | 74,809 (89.4 %) | overused wires 46,569 at the sixth iteration (34,039 at 751ed73), stopped |
-| `make pnr`, static placer, seed 5, flow of 751ed73 | 1abbf62 | 74,907 (89.6 %) | legal placement; router1 not finished, between 6,500 and 9,800 arcs left from 10,200 s to 12,744 s |
+| `make pnr`, static placer, seed 5, flow of 751ed73 | 1abbf62 | 74,907 (89.6 %) | placed and routed in 14,996 s; core_clk 82.80, rx_sclk 122.35, tx_sclk 124.97 MHz, edge clocks missed, no hold violation, every crossing within bound |
 | `make pnr-trial`, static placer, seed 1, `lanes[3].lane` emptied | 751ed73 with the flow and resets of c75cc41 | | routed in 2,206 s; both edge clocks and every STOP route met, core_clk 55.04 MHz |
 
 ## Closure round at c75cc41
@@ -90,11 +90,11 @@ state of router1 at that time:
 
 | Run | RTL | Arcs | Left | Routing time | Change in the last 1,200 s |
 |---|---|---:|---:|---:|---:|
-| static, seed 5 | c75cc41 | 319,652 | 79,141 | 9,115 s | 7,003 fewer |
-| static, seed 1 | c75cc41 | 319,705 | 14,229 | 9,031 s | 10,084 fewer |
-| static, seed 2 | c75cc41 | 319,601 | 156,648 | 9,090 s | 4,764 fewer |
-| static, seed 3 | c75cc41 | 319,718 | 85,212 | 9,146 s | 1,986 fewer |
-| static, seed 5, flow of 751ed73 | 1abbf62 | 319,372 | 3,159 | 13,584 s | 5,393 fewer |
+| static, seed 5 | c75cc41 | 319,652 | 76,145 | 9,596 s | 8,794 fewer |
+| static, seed 1 | c75cc41 | 319,705 | 5,175 | 9,513 s | 16,928 fewer |
+| static, seed 2 | c75cc41 | 319,601 | 154,371 | 9,612 s | 3,972 fewer |
+| static, seed 3 | c75cc41 | 319,718 | 82,310 | 9,602 s | 3,517 fewer |
+| static, seed 5, flow of 751ed73 | 1abbf62 | 319,372 | 0 | 13,884 s | routed |
 
 Router1 went through the arcs more slowly than on 751ed73: seed 5 of
 751ed73 had 26,800 arcs left after 5,078 s of routing and finished after
@@ -115,21 +115,55 @@ Info:     iter=1 wires=1383618 overused=117652 overuse=145893 archfail=NA
 Info:     iter=6 wires=1519995 overused=46569 overuse=47979 archfail=NA
 ```
 
-A run of 1abbf62 (the engine changes alone, seed 5, the flow of 751ed73)
-with the old flow had 3,159 arcs left after 13,584 s of routing, after holding
-between 6,000 and 9,800 for about 2,500 s. Its placer estimate of core_clk was 59.56
-MHz, against 60.02 for 751ed73 on the same seed.
+A run of 1abbf62 (the receiver and engine changes, the lane, transmitter and
+flow of 751ed73, seed 5) placed and routed in 14,996 s (router1 13,884 s),
+after holding between 6,000 and 9,800 arcs for about 2,500 s. It is the first
+routed image with the pipelined engine, and its picture is
+`placement_1abbf62_seed5.png`: each lane now sits in a region of its own.
 
-No placement picture is committed for these runs, because nextpnr writes the
-placed image only when routing ends.
+| Clock | Target | 751ed73, seed 5 | 1abbf62, seed 5 |
+|---|---:|---:|---:|
+| core_clk | 90 MHz | 76.90 MHz | 82.80 MHz |
+| rx_sclk | 150 MHz | 172.65 MHz | 122.35 MHz |
+| tx_sclk | 150 MHz | 139.72 MHz | 124.97 MHz |
+| ctrl_clk | 50 MHz | 103.39 MHz | 117.43 MHz |
+| rx_clk | 300 MHz | 415.97 MHz | 317.06 MHz |
+| tx_eclk | 300 MHz | 329.38 MHz | 235.79 MHz |
+| tx_eclk90 | 300 MHz | 187.79 MHz | 158.76 MHz |
 
-What the wave shows is that the pipelining and the reset moves did not
-lower the routing demand enough at this fill, and the placer still spreads
-each lane over the die (the core_clk estimates of all four seeds are 57 to
-61 MHz, as at 751ed73). Closing the image needs the fill brought down toward
-80 % and regions that the router can honour, or another split of the lane
-between the die's halves, before more seeds are run.
+No hold violation was reported, and every crossing was within its bound
+(the STOP routes 1.28, 1.06 and 1.26 ns against 1.4). The radix-5 path is
+gone from the top. The worst paths now are these:
 
+```
+core_clk  11.9 ns  lanes[0] front pending_status -> engine open_size12 (87,75) -> alloc_mem WRE (122,84) -> (69,78)
+rx_sclk    8.2 ns  lanes[3].record_fifo.wr_push (72,71) -> (69,47) -> rx lane writer memory address (38,39) -> (61,39)
+tx_sclk    8.0 ns  tx_reset_state.d (36,14) -> (123,41), the tx_sclk reset on general routing, 5.21 ns of route
+```
+
+The core_clk path is the handshake by which the lane's front end opens a
+user in the engine: it runs through the engine's size decode and allocation
+RAM and back into the front end in one cycle, over 2.4 to 2.8 ns routes.
+The rx_sclk path runs from the record FIFO of lane 3, placed with its lane,
+to the receiver's writer across the die. The tx_sclk path is the transmit
+reset, which c75cc41 leaves on general routing because the eight global
+lines that reach logic are taken. The transmitter and edge clocks of this
+run are those of the old transmitter and flow, which c75cc41 replaces. These
+three paths are the next to pipeline or relocate: a registered open
+handshake between front end and engine, a register stage on the record
+FIFO's write side (or the FIFO placed with the receiver), and the tx reset
+on a register tree.
+
+No placement picture is committed for the runs of c75cc41, because nextpnr
+writes the placed image only when routing ends.
+
+The pipelined engine took core_clk from 76.90 to 82.80 MHz on the image
+that routed, and the radix-5 path left the top of the report. The routing
+demand at this fill did not fall: no seed of c75cc41 routed in the time of
+this record, and router2 diverged sooner than before. Closing the image needs
+the three paths above pipelined or relocated, the tx_sclk reset off general
+routing, and the fill brought down toward 80 %, before the four seeds are
+run again.
 
 ## Whole image at 751ed73
 
