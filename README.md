@@ -119,7 +119,8 @@ of each unit's change, and place-and-route figures from the runs named in
   skew between two global lines, so recovery and removal at the LSR pins rest
   on the worked figures of the specification, not on a tool. Only global
   lines 0 to 7 reach logic inputs, so the tx_sclk reset (803 LSR pins) stays
-  on general routing. The DCCA takes its enable only while its input is low,
+  on general routing, where it was the worst tx_sclk path of the routed image
+  of 1abbf62 (5.21 ns of route). The DCCA takes its enable only while its input is low,
   and the reset flop comes out of configuration high. The enable's state at
   configuration is not published; the simulation model starts enabled, and
   if the device does not, the first reset after configuration does not
