@@ -91,14 +91,15 @@ of each unit's change, and place-and-route figures from the runs named in
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist, a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
+| Every crossing within its bound and hold met on the routed image | c75cc41 seed 1: every bounded clock pair within its bound, STOP routes 1.20, 1.06 and 1.21 ns against 1.4, no hold violation | `make pnr` (`runs/pnr`) |
+| Routed image packs | c75cc41 seed 1 packed by `ecppack` into 2,389,007 bytes (not committed) | `make pnr` |
 | Engine, lane and receiver alone a third faster | engine 129.52, 125.00, 123.03 MHz; lane 119.59, 126.87, 124.95 MHz against 120; receiver 214.1, 211.6, 205.8 MHz against 200; no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image placed, routed and closed on the committed seed and one other, hold met, packed by `ecppack` | c75cc41 not routed on any of four seeds when this was written (best: seed 1, 5,175 of 319,705 arcs left after 9,513 s); 1abbf62 (engine pipelined, old transmitter and flow) routed on seed 5: core_clk 82.80, rx_sclk 122.35, tx_sclk 124.97 MHz against 90, 150 and 150, no hold violation, every crossing within bound; 751ed73 routed on seed 5: core_clk 76.90 MHz | routing demand at 89.4 % of the logic cells; on 1abbf62 the lane front end's open handshake into the engine (core_clk), the record FIFO write side across the die (rx_sclk) and the tx_sclk reset on general routing (`runs/pnr`) |
-| Every crossing within its bound on the routed image | 751ed73: 19 of 20 bounded pairs; a routed trial of the c75cc41 flow (one lane emptied): every pair within bound, STOP routes 1.20, 1.06 and 1.21 ns against 1.4, tx_eclk90 1041.67 MHz | the whole image of c75cc41 is not routed |
+| Whole image closed on the committed seed and one other | c75cc41 routed on seed 1 in 11,051 s: core_clk 76.07 and tx_sclk 123.03 MHz against 90 and 150; rx_sclk 167.87, ctrl_clk 97.63, rx_clk 419.82, tx_eclk 1060.45, tx_eclk90 1041.67 MHz met; seeds 5, 2 and 3 unfinished (68,000 to 150,000 arcs left after 10,400 s); 1abbf62 routed on seed 5 with core_clk 82.80 MHz | core_clk: the open handshake between a lane's front end and its engine in one cycle over 9.6 ns of routing; tx_sclk: the transmitter's latency-report logic placed across the die, and the tx_sclk reset on general routing; routing demand at 89.4 % of the logic cells (`runs/pnr`) |
 | Transmitter alone at 200 MHz on two seeds | 199.24, 201.05, 195.54 MHz, no hold violation | four LUT levels with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
 | Every user cut by a reset flagged, whichever domain | tx reset: every cut user reported; core reset: the symbols in flight leave no lost packet; rx reset just before a sync block: six users lost and two report words wrong; device reset: zero words on the output pins | the lanes drop their user lists in a core reset, a splitter fault after an rx reset, the link unspecified in a device reset (`reset_core`, `core_hold`, `reset_rx`, `reset_pin`, listed misses) |
@@ -106,14 +107,17 @@ of each unit's change, and place-and-route figures from the runs named in
 
 ### Known issues
 
-- The whole image of c75cc41 did not finish routing on seeds 5, 1, 2 or 3
-  in the time of this record, and router2 diverged earlier than at 751ed73.
-  The engine's bank copies and operand registers added 2,720 flip-flops, the
-  fill stayed at 89.4 %, and every lane is still spread over the die, so the
-  routing demand did not fall. Lane regions made routing worse in a trial
-  (quadrants) or found no legal placement (narrow bands), so the floorplan of
-  the image is the bound cells alone. `make pnr` therefore still fails, and
-  the routed figures are those of 751ed73.
+- The whole image of c75cc41 routed on one seed of four in the time of this
+  record (seed 1, 11,051 s), and router2 diverged earlier than at 751ed73.
+  core_clk reached 76.07 MHz, limited by the open handshake between a lane's
+  front end and its engine, which runs through the engine's size decode and
+  allocation RAM and back into the front end in one cycle, and tx_sclk
+  123.03 MHz, limited by the transmitter's latency-report logic placed on the
+  far side of the die. The engine's bank copies and operand registers added
+  2,720 flip-flops and the fill stayed at 89.4 %, so the routing demand did
+  not fall. Lane regions made routing worse in a trial (quadrants) or found no
+  legal placement (narrow bands), so the floorplan of the image is the bound
+  cells alone. `make pnr` and `make pnr-seeds` therefore fail.
 - The core_clk and rx_sclk resets reach their flip-flops through a DCCA on
   a global line. nextpnr times neither the route into a DCCA nor the
   skew between two global lines, so recovery and removal at the LSR pins rest

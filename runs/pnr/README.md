@@ -26,7 +26,7 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | `make pnr`, heap placer, seed 1 | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 147,424 arcs left after 10,650 s |
 | static placer, seeds 4 and 6, router2 | 751ed73 | 74,428 (89.0 %) | router2 diverged after its seventh iteration, stopped |
 | static placer, seed 7, lane column bands | 751ed73 | 74,428 (89.0 %) | legal placement; router1 not finished, 112,953 arcs left after 6,802 s |
-| `make pnr-seeds`, static placer, seeds 5, 1, 2, 3 | c75cc41 | 74,809 (89.4 %) | legal placements; router1 not finished, 5,175 to 154,000 arcs left after about 9,600 s |
+| `make pnr-seeds`, static placer, seeds 5, 1, 2, 3 | c75cc41 | 74,809 (89.4 %) | seed 1 placed and routed in 11,051 s and packed; core_clk 76.07 and tx_sclk 123.03 MHz missed, edge clocks, hold and every crossing met; seeds 5, 2 and 3 not finished after 10,400 s of routing |
 | static placer, seed 5, router2 | c75cc41 | 74,809 (89.4 %) | overused wires 46,569 at the sixth iteration (34,039 at 751ed73), stopped |
 | `make pnr`, static placer, seed 5, flow of 751ed73 | 1abbf62 | 74,907 (89.6 %) | placed and routed in 14,996 s; core_clk 82.80, rx_sclk 122.35, tx_sclk 124.97 MHz, edge clocks missed, no hold violation, every crossing within bound |
 | `make pnr-trial`, static placer, seed 1, `lanes[3].lane` emptied | 751ed73 with the flow and resets of c75cc41 | | routed in 2,206 s; both edge clocks and every STOP route met, core_clk 55.04 MHz |
@@ -84,17 +84,55 @@ Placer estimates of the wave, in MHz:
 | 2 | 57.23 | 121.46 | 113.57 | 76.48 | 985.22 | 1303.78 |
 | 3 | 59.46 | 127.29 | 122.17 | 89.16 | 985.22 | 1303.78 |
 
-Routing had not finished on any seed when this record was written, so
-`make pnr-seeds` has no result and no routed figure of c75cc41 exists. The
-state of router1 at that time:
+Seed 1 placed and routed in 11,051 s (router1 10,019 s) and was packed by
+`ecppack` into a 2,389,007-byte image; `make pnr` failed on it on core_clk
+and tx_sclk. Seeds 5, 2 and 3 had not finished routing when this record was
+written, so `make pnr-seeds` has no result yet. The state of router1 then:
 
 | Run | RTL | Arcs | Left | Routing time | Change in the last 1,200 s |
 |---|---|---:|---:|---:|---:|
-| static, seed 5 | c75cc41 | 319,652 | 76,145 | 9,596 s | 8,794 fewer |
-| static, seed 1 | c75cc41 | 319,705 | 5,175 | 9,513 s | 16,928 fewer |
-| static, seed 2 | c75cc41 | 319,601 | 154,371 | 9,612 s | 3,972 fewer |
-| static, seed 3 | c75cc41 | 319,718 | 82,310 | 9,602 s | 3,517 fewer |
+| static, seed 5 | c75cc41 | 319,652 | 68,783 | 10,404 s | 10,194 fewer |
+| static, seed 1 | c75cc41 | 319,705 | 0 | 10,019 s | routed |
+| static, seed 2 | c75cc41 | 319,601 | 150,221 | 10,392 s | 6,427 fewer |
+| static, seed 3 | c75cc41 | 319,718 | 78,958 | 10,430 s | 4,769 fewer |
 | static, seed 5, flow of 751ed73 | 1abbf62 | 319,372 | 0 | 13,884 s | routed |
+
+| Clock | Target | 751ed73, seed 5 | c75cc41, seed 1 |
+|---|---:|---:|---:|
+| core_clk | 90 MHz | 76.90 MHz | 76.07 MHz |
+| rx_sclk | 150 MHz | 172.65 MHz | 167.87 MHz |
+| tx_sclk | 150 MHz | 139.72 MHz | 123.03 MHz |
+| ctrl_clk | 50 MHz | 103.39 MHz | 97.63 MHz |
+| rx_clk | 300 MHz | 415.97 MHz | 419.82 MHz |
+| tx_eclk | 300 MHz | 329.38 MHz | 1060.45 MHz |
+| tx_eclk90 | 300 MHz | 187.79 MHz | 1041.67 MHz |
+
+```
+core_clk                          90.00       76.07  -15.5% MISS
+tx_sclk                          150.01      123.03  -18.0% MISS
+tx_eclk90                        300.03     1041.67  247.2% ok
+hold violations reported: 0
+place and route time: 11051 s
+FAIL: core_clk, tx_sclk
+tx_eclk      async             1.06      1.40 ok
+tx_eclk90    async             1.21      1.40 ok
+PASS: every crossing within its bound
+PASS: build/flow/pnr-static-seed1/deprec.bit, 2389007 bytes
+postroute: clocks.core_reset_global on a global line to 1354 pins
+```
+
+Both edge clocks, every STOP route and every other crossing are now within
+their bounds on the whole image, hold is met, and the reset DCCAs drive
+their global lines. The worst core_clk path is the open handshake between
+lane 2's front end and its engine, 13.15 ns with 9.61 ns of routing: from
+the front end's open port through the engine's size decode (`open_size12`)
+and allocation RAM write enable to `open_fire`, the close pop and back into
+the front end's `sample_stream`, across (24,8), (29,25), (10,6) and (25,9).
+The worst tx_sclk path runs from `report_sync.src_primed` at (108,11) to the
+transmitter's latency head at (39,11) and back to (115,11), 8.13 ns with
+7.05 ns of routing: the latency-report logic was placed on the far side of
+the die from the rest of the transmitter. The picture is
+`placement_c75cc41_seed1.png`.
 
 Router1 went through the arcs more slowly than on 751ed73: seed 5 of
 751ed73 had 26,800 arcs left after 5,078 s of routing and finished after
@@ -154,16 +192,20 @@ handshake between front end and engine, a register stage on the record
 FIFO's write side (or the FIFO placed with the receiver), and the tx reset
 on a register tree.
 
-No placement picture is committed for the runs of c75cc41, because nextpnr
-writes the placed image only when routing ends.
+No picture is committed for seeds 5, 2 and 3, because nextpnr writes the
+placed image only when routing ends.
 
-The pipelined engine took core_clk from 76.90 to 82.80 MHz on the image
-that routed, and the radix-5 path left the top of the report. The routing
-demand at this fill did not fall: no seed of c75cc41 routed in the time of
-this record, and router2 diverged sooner than before. Closing the image needs
-the three paths above pipelined or relocated, the tx_sclk reset off general
-routing, and the fill brought down toward 80 %, before the four seeds are
-run again.
+The pipelined engine took core_clk from 76.90 to 82.80 MHz on the image of
+1abbf62, and the radix-5 path left the top of the report on both routed
+images. On c75cc41 the worst core_clk path is the same front-end open
+handshake as on 1abbf62, over longer routes (76.07 MHz), and the transmit
+path left on general routing or placed apart limits tx_sclk. The routing
+demand at this fill did not fall: router1 took 10,019 s on the seed that
+finished and router2 diverged sooner than before. Closing the image needs a
+registered open handshake between front end and engine, the transmitter's
+latency logic kept with the rest of the transmitter (or a register stage on
+its report path), the tx_sclk reset off general routing, and the fill
+brought down toward 80 %, before the four seeds are run again.
 
 ## Whole image at 751ed73
 
