@@ -350,14 +350,15 @@ Unit benches
        line (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - not rerun since 48efa45. The routed image of 751ed73 failed with
-       core_clk 76.90, tx_sclk 139.72 and tx_eclk90 187.79 MHz and one STOP
-       route at 1.47 ns (listed miss)
+     - fails at c75cc41 (seed 1): core_clk 76.07 and tx_sclk 123.03 MHz
+       missed (listed miss); the edge clocks, hold, every crossing, the
+       reset global lines and the packed image pass
    * - ``make pnr-seeds``
      - ``make pnr`` on the committed seed (5) and seeds 1 to 3 side by side,
        with a table of all four from ``flow/seeds.py``
      - covered by ``make flow-selftest``
-     - no recorded run
+     - run at c75cc41, not finished: seed 1 as in ``make pnr``, seeds 5, 2
+       and 3 still routing when recorded (``runs/pnr``)
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1
