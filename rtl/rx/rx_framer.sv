@@ -126,7 +126,10 @@ module rx_framer
       word_block_start <= reading && (position == 13'(PAYLOAD_START - 1)
                           || (word_payload && position != 13'(PAYLOAD_LAST) && block_offset == 8'(BLOCK_CRC_OFFSET)));
       word_block_crc <= word_payload && block_offset == 8'(BLOCK_CRC_OFFSET - 1);
+      // the count restarts at every header, so the first payload word never
+      // sees a count left over from the reset or the previous frame
       if (word_block_start) block_offset <= 8'd1;
+      else if (word_header) block_offset <= '0;
       else block_offset <= block_offset + 8'd1;
 
       if (!locked) begin

@@ -25,6 +25,7 @@ module clock_reset (
   output logic        rx_rst_n,
   output logic        core_rst_n,
   output logic        tx_rst_n,
+  output logic [3:0]  tx_fifo_rst_n,
   output logic        ctrl_rst_n,
 
   output logic        core_pll_locked,
@@ -108,10 +109,8 @@ module clock_reset (
       if (!clock_edge && since_edge + 1'b1 >= clock_loss_limit) clock_lost <= 1'b1;
       else if (clock_edge)                                       clock_lost <= 1'b0;
 
-      // a framing loss restarts the clean time as well, so the rx domain
-      // stays in reset for the full good time after any link loss
-      if (clock_lost || framing_lost_seen) clean_time <= '0;
-      else if (clean_time != '1)           clean_time <= clean_time + 1'b1;
+      if (clock_lost)              clean_time <= '0;
+      else if (clean_time != '1)   clean_time <= clean_time + 1'b1;
     end
 
   assign clock_good       = !clock_lost && clean_time >= clock_good_time;
@@ -252,7 +251,23 @@ module clock_reset (
       core_reset   <= !core_release;
     end
 
-  reset_sync tx_reset (.clk(tx_sclk), .arst_n(tx_arst_n), .rst_n(tx_rst_n));
+  logic tx_release_n;
+
+  reset_sync tx_reset (.clk(tx_sclk), .arst_n(tx_arst_n), .rst_n(tx_release_n));
+
+  // The transmitter and the read side of each lane's packet FIFO take their
+  // own copy of the tx reset, released on the same edge. Each copy is then
+  // placed beside its loads instead of one net of 800 LSR pins spanning the
+  // die. The copies are kept, because synthesis would merge them.
+  (* keep *) always_ff @(posedge tx_sclk or negedge tx_arst_n)
+    if (!tx_arst_n) tx_rst_n <= 1'b0;
+    else            tx_rst_n <= tx_release_n;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : tx_fifo_reset
+    (* keep *) always_ff @(posedge tx_sclk or negedge tx_arst_n)
+      if (!tx_arst_n) tx_fifo_rst_n[lane] <= 1'b0;
+      else            tx_fifo_rst_n[lane] <= tx_release_n;
+  end
 
   DCCA rx_reset_buffer   (.CLKI(rx_reset),   .CE(1'b1), .CLKO(rx_reset_global));
   DCCA core_reset_buffer (.CLKI(core_reset), .CE(1'b1), .CLKO(core_reset_global));

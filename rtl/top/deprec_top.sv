@@ -21,6 +21,7 @@ module deprec_top (
   // clocks and resets
   logic core_clk, ctrl_clk, rx_sclk, tx_sclk, tx_eclk, tx_eclk90, rx_clk_divided;
   logic rx_rst_n, core_rst_n, tx_rst_n, ctrl_rst_n;
+  logic [3:0] tx_fifo_rst_n;
   logic rx_gear_stop, rx_gear_reset, tx_gear_stop, tx_gear_reset;
   logic core_pll_locked, tx_pll_locked, rx_clock_present;
   logic [2:0] soft_reset;
@@ -36,7 +37,7 @@ module deprec_top (
     .clock_good_time({16'd0, clock_good_time}),
     .framing_lost(rx_event_framing_loss),
     .rx_gear_stop, .rx_gear_reset, .tx_gear_stop, .tx_gear_reset,
-    .rx_rst_n, .core_rst_n, .tx_rst_n, .ctrl_rst_n,
+    .rx_rst_n, .core_rst_n, .tx_rst_n, .tx_fifo_rst_n, .ctrl_rst_n,
     .core_pll_locked, .tx_pll_locked, .rx_clock_present, .link_lost()
   );
 
@@ -137,7 +138,7 @@ module deprec_top (
       .wr_clk(core_clk), .wr_rst_n(core_rst_n),
       .wr_valid(packet_valid[k]), .wr_data(packet_data[k]),
       .wr_ready(packet_ready[k]), .wr_open(packet_open[k]),
-      .rd_clk(tx_sclk), .rd_rst_n(tx_rst_n),
+      .rd_clk(tx_sclk), .rd_rst_n(tx_fifo_rst_n[k]),
       .rd_valid(tx_fifo_valid[k]), .rd_data(tx_fifo_data[k]),
       .rd_ready(tx_fifo_ready[k]), .rd_open(tx_fifo_open[k]),
       .rd_level(tx_fifo_level[k]), .rd_hold(tx_fifo_hold[k])

@@ -60,7 +60,7 @@ module phy_tb;
     .soft_reset_rx(1'b0), .soft_reset_core(1'b0), .soft_reset_tx(1'b0),
     .clock_loss_limit(32'd20), .clock_good_time(32'd200), .framing_lost,
     .rx_gear_stop, .rx_gear_reset, .tx_gear_stop, .tx_gear_reset,
-    .rx_rst_n, .core_rst_n, .tx_rst_n, .ctrl_rst_n,
+    .rx_rst_n, .core_rst_n, .tx_rst_n, .tx_fifo_rst_n(), .ctrl_rst_n,
     .core_pll_locked, .tx_pll_locked, .rx_clock_present, .link_lost
   );
 
@@ -226,7 +226,8 @@ module phy_tb;
     #6000;
     check_link("rx after clock loss", 1'b0, rx_shift);
 
-    // framing loss holds rx for the full good time, 200 ctrl_clk cycles
+    // framing loss restarts the input gearing only, so rx is back after the
+    // gearing start-up (49 ctrl_clk cycles) and well inside the good time
     begin
       realtime lost_at;
       rx_collect = 1'b0;
@@ -236,7 +237,7 @@ module phy_tb;
       lost_at = $realtime;
       wait (!rx_rst_n);
       wait (rx_rst_n);
-      if ($realtime - lost_at < 200 * 20.0)
+      if ($realtime - lost_at > 60 * 20.0)
         fail($sformatf("rx released %.0f ns after a framing loss", $realtime - lost_at));
       else
         $display("rx released %.0f ns after a framing loss", $realtime - lost_at);

@@ -39,7 +39,7 @@ module phy_top (
     .soft_reset_rx(settings[0]), .soft_reset_core(settings[1]), .soft_reset_tx(settings[2]),
     .clock_loss_limit(32'd100), .clock_good_time(32'd5000), .framing_lost(1'b0),
     .rx_gear_stop, .rx_gear_reset, .tx_gear_stop, .tx_gear_reset,
-    .rx_rst_n, .core_rst_n, .tx_rst_n, .ctrl_rst_n,
+    .rx_rst_n, .core_rst_n, .tx_rst_n, .tx_fifo_rst_n(), .ctrl_rst_n,
     .core_pll_locked, .tx_pll_locked, .rx_clock_present, .link_lost
   );
 
