@@ -166,6 +166,7 @@ POSITION_MASK = 0x7FF
 # symbol ends waiting per lane and symbol starts waiting, as in tx_core
 END_QUEUE = 4
 START_QUEUE = 4
+START_RING = 16
 COMPLETE_WAIT = 0x3FFF
 START_AGE_LIMIT = 0xF000
 INCOMPLETE = 4
@@ -174,6 +175,12 @@ INCOMPLETE = 4
 def _behind(a, b):
     """True when position a is at or past position b, modulo 2048."""
     return ((a - b) & POSITION_MASK) < 1024
+
+
+def _before(a, b):
+    """True when symbol a is 1 to 15 numbers before b. Numbers further apart
+    are unrelated, since the upstream card may restart them after a loss."""
+    return 1 <= ((b - a) & 0xFF) <= 15
 
 
 class _Source:
@@ -305,78 +312,116 @@ class _Pairing:
         self.oracle = oracle
         self.starts = []
         self.now = 0
-        self.head_complete = self.start_valid = False
-        self.start_older = self.complete_older = self.equal = self.start_old = False
-        self.head = (0, 0, False, False, False)
-        self.start_symbol = self.start_age = 0
-        self.settle = self.complete_pop = self.start_pop = False
+        self.seen = None
+        self.head = None
+        self.pair = None
+        self.hold = [False] * 4
+        self.take_lanes = ()
+        self.start_pop = False
+        self.lone = False
         self.wait = 0
         self.waited = False
-        self.valid = False
+        self.report_full = False
         self.report = (0, 0, 0, 0)
+        self.valid = False
+        self.output = (0, 0, 0, 0)
+
+    def _head_stage(self, heads):
+        """Ring and start heads with their comparisons, which tx_core forms in
+        the second register stage from a copy of the heads in the first."""
+        complete = all(h is not None for h in heads)
+        lanes = [h if h is not None else (0, False, False, 0) for h in heads]
+        symbols = [h[0] for h in lanes]
+        head = {"complete": complete, "lanes": lanes,
+                "before": [[_before(symbols[m], symbols[k]) for k in range(LANES)] for m in range(LANES)]}
+        if self.oracle:
+            head.update(start_valid=complete, start_same=[True] * LANES, start_before=[False] * LANES,
+                        start_symbol=0, age=0, start_old=False, start_late=False)
+        else:
+            symbol, time, late = self.starts[0] if self.starts else (0, self.now, False)
+            age = (self.now - time) & 0xFFFF
+            head.update(start_valid=bool(self.starts), start_same=[symbol == s for s in symbols],
+                        start_before=[_before(symbol, s) for s in symbols], start_symbol=symbol, age=age,
+                        start_old=age >= START_AGE_LIMIT, start_late=late)
+        return head
+
+    @staticmethod
+    def _pair_stage(head):
+        """The completion formed from the lanes whose head no other lane passes."""
+        lanes = [not any(head["before"][m][k] for m in range(LANES)) for k in range(LANES)]
+        first = lanes.index(True)
+        taken = [h for h, kept in zip(head["lanes"], lanes) if kept]
+        return {"complete": head["complete"], "lanes": lanes, "symbol": taken[0][0],
+                "same": head["start_same"][first], "start_before": head["start_before"][first],
+                "mixed": not all(lanes) or any(h[0] != taken[0][0] for h in taken),
+                "lost": any(h[1] for h in taken), "corrupt": any(h[2] for h in taken),
+                "flagged": sum(h[3] for h in taken), "start_valid": head["start_valid"],
+                "start_symbol": head["start_symbol"], "age": head["age"], "start_old": head["start_old"],
+                "start_late": head["start_late"]}
 
     def step(self, heads, start, ready):
-        """One clock edge. Returns the report taken in this cycle and whether the heads pop."""
-        load = not self.settle and (not self.valid or ready)
-        match = self.head_complete and self.start_valid and self.equal
-        start_stale = self.start_valid and ((self.head_complete and self.start_older)
-                                            or (not self.head_complete and self.start_old))
-        complete_stale = self.head_complete and ((self.start_valid and self.complete_older)
-                                                 or (not self.start_valid and self.waited))
+        """One clock edge. Returns the report taken in this cycle and the lanes whose heads pop."""
+        pair = self.pair
+        load = not any(self.hold) and not self.report_full
+        match = complete_stale = start_stale = False
+        if pair is not None:
+            match = pair["complete"] and pair["start_valid"] and pair["same"]
+            if pair["complete"]:
+                complete_stale = (not pair["same"] and (self.lone or not pair["start_before"])
+                                  if pair["start_valid"] else self.waited)
+            if pair["start_valid"]:
+                start_stale = (not pair["same"] and not self.lone and pair["start_before"]
+                               if pair["complete"] else pair["start_old"])
         take_complete = load and (match or complete_stale)
         take_start = load and (match or start_stale)
-        taken = self.report if self.valid and ready else None
+        taken = self.output if self.valid and ready else None
+        pop = self.take_lanes
 
-        # latency report, held until taken
-        symbol, flagged, lost, corrupt, mixed = self.head
-        if ready:
+        # latency report, held in two stages until taken
+        if self.report_full and not self.valid:
+            self.valid, self.output = True, self.report
+        elif ready:
             self.valid = False
         if load:
-            self.valid = match or start_stale or complete_stale
-            if match:
-                self.report = (symbol, self.start_age, (mixed << 2) | (lost << 1) | corrupt, flagged)
-            elif complete_stale:
-                self.report = (symbol, 0xFFFF, INCOMPLETE | (lost << 1) | corrupt, flagged)
-            elif start_stale:
-                self.report = (self.start_symbol, 0xFFFF, INCOMPLETE, 0)
+            self.report_full = match or start_stale or complete_stale
+            if start_stale:
+                self.report = (pair["start_symbol"], 0xFFFF, INCOMPLETE, 0)
+            elif self.report_full:
+                measured = match and not pair["start_late"]
+                flags = ((pair["mixed"] or not measured) << 2) | (pair["lost"] << 1) | pair["corrupt"]
+                self.report = (pair["symbol"], pair["age"] if measured else 0xFFFF, flags, pair["flagged"])
+        elif not self.valid:
+            self.report_full = False
 
-        if not self.head_complete or self.start_valid or take_complete:
+        # lone and the completion wait
+        complete = pair is not None and pair["complete"]
+        if take_complete:
+            self.lone = False
+        elif not any(self.hold):
+            self.lone = complete and (self.lone or not pair["start_valid"])
+        if take_complete or not complete:
             self.wait, self.waited = 0, False
-        elif self.wait != COMPLETE_WAIT:
+        elif not any(self.hold) and self.wait != COMPLETE_WAIT:
             self.waited = self.wait == COMPLETE_WAIT - 1
             self.wait += 1
 
-        # head registers
-        complete = all(h is not None for h in heads)
-        if complete:
-            first = heads[0][0]
-            self.head = (first, sum(h[3] for h in heads), any(h[1] for h in heads),
-                         any(h[2] for h in heads), any(h[0] != first for h in heads))
-        self.head_complete = complete
-        if self.oracle:
-            self.start_valid, self.equal = complete, True
-            self.start_older = self.complete_older = self.start_old = False
-        else:
-            self.start_valid = bool(self.starts)
-            if self.starts:
-                start_symbol, start_time = self.starts[0]
-                self.start_symbol = start_symbol
-                self.start_age = (self.now - start_time) & 0xFFFF
-                self.start_old = self.start_age >= START_AGE_LIMIT
-                if complete:
-                    self.start_older = older(start_symbol, self.head[0])
-                    self.complete_older = older(self.head[0], start_symbol)
-                    self.equal = start_symbol == self.head[0]
+        # register stages
+        self.pair = None if self.head is None else self._pair_stage(self.head)
+        self.head = self.seen
+        self.seen = self._head_stage(heads)
 
-        # queues, a start is dropped while four wait
-        pop = self.complete_pop
-        full = len(self.starts) >= START_QUEUE
+        # queues, a start that finds four waiting is marked late
+        waiting = len(self.starts)
         if self.start_pop and not self.oracle:
             self.starts.pop(0)
-        if start is not None and not full:
-            self.starts.append((start, self.now))
-        self.settle = take_complete or take_start or self.complete_pop or self.start_pop
-        self.complete_pop, self.start_pop = take_complete, take_start
+        if start is not None:
+            if waiting >= START_RING:
+                raise AssertionError(f"symbol start {start} dropped with {waiting} waiting")
+            self.starts.append((start, self.now, waiting >= START_QUEUE))
+
+        self.take_lanes = tuple(k for k in range(LANES) if take_complete and pair["lanes"][k])
+        self.start_pop = take_start
+        self.hold = [take_complete or take_start] + self.hold[:3]
         self.now = (self.now + 1) & 0xFFFF
         return taken, pop
 
@@ -536,6 +581,7 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
 
         # completion pairing on the queue heads before this edge
         heads = [ln.queue[0] if ln.queue else None for ln in lanes]
+        waiting = [bool(ln.queue) for ln in lanes]
         taken, complete_pop = pairing.step(heads, start_at.get(cycle),
                                            True if latency_ready is None else bool(latency_ready(cycle)))
         if taken is not None and starts is not None:
@@ -621,9 +667,9 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
                 ln.next_finish = (view["finish"] + choice["next_length"]) & POSITION_MASK
                 ln.next_ready = False
 
-        if complete_pop:
-            for ln in lanes:
-                ln.queue.pop(0)
+        for k in complete_pop:
+            if waiting[k]:
+                lanes[k].queue.pop(0)
 
         # deficit round-robin
         if granted:

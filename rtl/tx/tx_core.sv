@@ -28,14 +28,9 @@ module tx_core #(
   localparam logic [47:0] SYNC_WORD = 48'hF628_4D3C_A7B1;
   localparam logic [7:0]  QUANTUM   = 8'd65;
   localparam int          QUEUE     = 4;
+  localparam int          STARTS    = 16;
   localparam int          SLOTS     = 4;
   localparam int          RING      = 16;
-
-  function automatic logic older(input logic [7:0] a, input logic [7:0] b);
-    logic [7:0] d;
-    d = b - a;
-    return (a != b) && (d < 8'd128);
-  endfunction
 
   // true when position a is at or past position b. positions wrap at 1024,
   // and the test is exact while a held segment finishes less than 256
@@ -631,14 +626,18 @@ module tx_core #(
     end
 
   // per-symbol flags and symbol ends per lane
-  logic [3:0][5:0] flagged_count;
-  logic [3:0]      flagged_corrupt, flagged_lost;
+  logic [3:0][5:0]  flagged_count;
+  logic [3:0]       flagged_corrupt, flagged_lost;
   logic [3:0][15:0] end_head;
   logic [3:0][2:0]  end_count;
   logic [3:0][1:0]  end_read, end_write;
-  logic            complete, complete_pop;
+  logic [3:0]       end_take, end_drop;
+  logic             restart;
 
-  assign complete = end_waiting == 4'b1111;
+  // a ring restarted by a reopen also holds the pairing off for four cycles,
+  // and a take already on its way to such a ring is ignored
+  assign end_drop = end_take & end_waiting;
+  assign restart  = (fifo_open & ~open_seen) != 4'd0;
 
   // the queues restart when a FIFO reopens because a core reset can cut a
   // symbol short on some lanes and leave them out of step. the full and
@@ -676,13 +675,13 @@ module tx_core #(
             flagged_lost[l]    <= flagged_lost[l] || (view_status[l] == 2'd2);
           end
           begin
-            automatic logic [2:0] count = end_count[l] + 3'(end_pop[l]) - 3'(complete_pop);
+            automatic logic [2:0] count = end_count[l] + 3'(end_pop[l]) - 3'(end_drop[l]);
             end_count[l]      <= count;
             end_queue_full[l] <= count == 3'(QUEUE);
             end_waiting[l]    <= count != 3'd0;
           end
           end_write[l] <= end_write[l] + 2'(end_pop[l]);
-          end_read[l]  <= end_read[l] + 2'(complete_pop);
+          end_read[l]  <= end_read[l] + 2'(end_drop[l]);
         end
 
   for (genvar l = 0; l < 4; l++) begin : end_ring
@@ -695,16 +694,20 @@ module tx_core #(
     assign end_head[l] = entries[end_read[l]];
   end
 
-  // symbol starts from the receiver
+  // symbol starts from the receiver. a start that finds four waiting is
+  // marked late and reported incomplete when it is paired. it is still
+  // queued, so that it is reported even when no completion comes. starts are
+  // a frame apart and age out after 61,440 cycles, so at most ten wait
   logic [15:0] now;
-  logic [23:0] start_entries [QUEUE];
+  logic [24:0] start_entries [STARTS];
   logic [7:0]  start_symbol;
-  logic [15:0] start_time;
-  logic [2:0]  start_count;
-  logic [1:0]  start_read, start_write;
+  logic [15:0] start_time, age;
+  logic        start_late;
+  logic [4:0]  start_count;
+  logic [3:0]  start_read, start_write;
   logic        start_push, start_pop;
 
-  assign start_push = symbol_end_valid && (start_count != 3'(QUEUE));
+  assign start_push = symbol_end_valid && (start_count != 5'(STARTS));
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
@@ -714,129 +717,218 @@ module tx_core #(
       start_write <= '0;
     end else begin
       now         <= now + 16'd1;
-      start_count <= start_count + 3'(start_push) - 3'(start_pop);
-      start_write <= start_write + 2'(start_push);
-      start_read  <= start_read + 2'(start_pop);
+      start_count <= start_count + 5'(start_push) - 5'(start_pop);
+      start_write <= start_write + 4'(start_push);
+      start_read  <= start_read + 4'(start_pop);
     end
 
   always_ff @(posedge clk)
-    if (start_push) start_entries[start_write] <= {symbol_end_number, now};
+    if (start_push) start_entries[start_write] <= {start_count >= 5'(QUEUE), symbol_end_number, now};
 
-  assign {start_symbol, start_time} = start_entries[start_read];
+  assign {start_late, start_symbol, start_time} = start_entries[start_read];
 
-  // starts and completions are paired on queue heads registered a cycle
-  // earlier, and a pairing pops the queues a cycle later and then rests until
-  // the registered heads have caught up
-  logic [7:0]  head_symbol, head_flagged, start_head;
-  logic [6:0]  head_flagged_low, head_flagged_high;
-  logic        head_lost, head_corrupt, head_mixed, head_complete, head_start_valid;
-  logic [3:1]  head_differs;
-  logic        head_start_older, head_complete_older, head_equal, start_old, complete_waited;
-  logic [15:0] start_age;
-  logic [13:0] complete_wait;
-  logic        settle, load;
-  logic        match, start_stale, complete_stale, take_complete, take_start;
-
-  logic [15:0] age;
-
+`ifndef SYNTHESIS
+  always_ff @(posedge clk)
+    if (symbol_end_valid && !start_push)
+      $error("tx_core: symbol start %0d dropped with %0d waiting", symbol_end_number, start_count);
+`endif
   assign age = now - start_time;
 
+  // symbol order within 15. numbers further apart are taken as unrelated,
+  // because the upstream card may restart its numbering after a link loss.
+  // the result is {a before b, b before a}
+  function automatic logic [1:0] order(input logic [7:0] a, input logic [7:0] b);
+    logic [7:0] difference;
+    difference = b - a;
+    return {difference[7:4] == 4'h0 && difference[3:0] != 4'h0,
+            difference[7:4] == 4'hF && difference[3:0] != 4'h0};
+  endfunction
+
+  // ring and start heads, registered straight from the RAM reads and then
+  // compared
+  logic [3:0][15:0] seen_end;
+  logic [7:0]       seen_start_symbol;
+  logic [15:0]      seen_age;
+  logic             seen_complete, seen_start_valid, seen_start_old, seen_start_late;
+
   always_ff @(posedge clk) begin
-    automatic logic lost = 1'b0, corrupt = 1'b0;
-    for (int l = 0; l < 4; l++) begin
-      lost    = lost || end_head[l][7];
-      corrupt = corrupt || end_head[l][6];
-    end
-    head_symbol       <= end_head[0][15:8];
-    head_flagged_low  <= 7'(end_head[0][5:0]) + 7'(end_head[1][5:0]);
-    head_flagged_high <= 7'(end_head[2][5:0]) + 7'(end_head[3][5:0]);
-    head_lost         <= lost;
-    head_corrupt      <= corrupt;
-    for (int l = 1; l < 4; l++) head_differs[l] <= end_head[l][15:8] != end_head[0][15:8];
-    start_head        <= start_symbol;
-    start_age         <= age;
+    seen_end          <= end_head;
+    seen_start_symbol <= start_symbol;
+    seen_age          <= age;
+    seen_start_old    <= &age[15:12];
+    seen_start_late   <= start_late;
   end
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
-      head_complete       <= 1'b0;
-      head_start_valid    <= 1'b0;
-      head_start_older    <= 1'b0;
-      head_complete_older <= 1'b0;
-      head_equal          <= 1'b0;
-      start_old           <= 1'b0;
-      settle              <= 1'b0;
-      complete_pop        <= 1'b0;
-      start_pop           <= 1'b0;
+      seen_complete    <= 1'b0;
+      seen_start_valid <= 1'b0;
     end else begin
-      head_complete       <= complete;
-      head_start_valid    <= (start_count != 3'd0);
-      head_start_older    <= older(start_symbol, end_head[0][15:8]);
-      head_complete_older <= older(end_head[0][15:8], start_symbol);
-      head_equal          <= (start_symbol == end_head[0][15:8]);
-      start_old           <= &age[15:12];
-      complete_pop        <= take_complete;
-      start_pop           <= take_start;
-      settle              <= take_complete || take_start || complete_pop || start_pop;
+      seen_complete    <= end_waiting == 4'b1111;
+      seen_start_valid <= start_count != 5'd0;
     end
 
-  // the flagged total and the symbol test are finished after the head
-  // registers, which keeps the end ring reads off a long path
-  assign head_flagged = 8'(head_flagged_low) + 8'(head_flagged_high);
-  assign head_mixed   = head_differs != 3'd0;
+  logic [3:0][7:0] head_symbol, head_flags;
+  logic [3:0][3:0] head_before, head_same;
+  logic [3:0]      head_start_before, head_start_same;
+  logic            head_complete, head_start_valid, head_start_old, head_start_late;
+  logic [7:0]      head_start_symbol;
+  logic [15:0]     head_age;
 
-  assign load = !settle && (!latency_valid || latency_ready);
+  always_ff @(posedge clk) begin
+    head_before <= '0;
+    head_same   <= '0;
+    for (int a = 0; a < 4; a++) begin
+      head_symbol[a] <= seen_end[a][15:8];
+      head_flags[a]  <= seen_end[a][7:0];
+      for (int b = a + 1; b < 4; b++) begin
+        {head_before[a][b], head_before[b][a]} <= order(seen_end[a][15:8], seen_end[b][15:8]);
+        head_same[a][b] <= seen_end[a][15:8] == seen_end[b][15:8];
+      end
+      head_start_before[a] <= order(seen_start_symbol, seen_end[a][15:8]) == 2'b10;
+      head_start_same[a]   <= seen_start_symbol == seen_end[a][15:8];
+    end
+    head_start_symbol <= seen_start_symbol;
+    head_age          <= seen_age;
+    head_start_old    <= seen_start_old;
+    head_start_late   <= seen_start_late;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      head_complete    <= 1'b0;
+      head_start_valid <= 1'b0;
+    end else begin
+      head_complete    <= seen_complete;
+      head_start_valid <= seen_start_valid;
+    end
+
+  // a completion takes the lanes whose head no other lane passes, so a lane
+  // that lost a symbol end in a reset falls back into step with the others
+  logic [3:0]      pair_lanes;
+  logic [7:0]      pair_symbol, pair_start_symbol;
+  logic [6:0]      pair_flagged_low, pair_flagged_high;
+  logic [15:0]     pair_age;
+  logic            pair_lost, pair_corrupt, pair_mixed, pair_same, pair_start_before;
+  logic            pair_complete, pair_start_valid, pair_start_old, pair_start_late;
+
+  always_ff @(posedge clk) begin
+    automatic logic [3:0] lanes;
+    automatic logic [7:0] symbol = head_symbol[3];
+    automatic logic       same = head_start_same[3], earlier = head_start_before[3], differ = 1'b0;
+    for (int l = 0; l < 4; l++)
+      lanes[l] = (head_before[0][l] || head_before[1][l] || head_before[2][l] || head_before[3][l]) == 1'b0;
+    for (int l = 2; l >= 0; l--)
+      if (lanes[l]) {symbol, same, earlier} = {head_symbol[l], head_start_same[l], head_start_before[l]};
+    for (int a = 0; a < 4; a++)
+      for (int b = a + 1; b < 4; b++)
+        differ = differ || (lanes[a] && lanes[b] && !head_same[a][b]);
+
+    pair_lanes        <= lanes;
+    pair_symbol       <= symbol;
+    pair_same         <= same;
+    pair_start_before <= earlier;
+    pair_mixed        <= lanes != 4'b1111 || differ;
+    pair_lost         <= (lanes & {head_flags[3][7], head_flags[2][7], head_flags[1][7], head_flags[0][7]}) != 4'd0;
+    pair_corrupt      <= (lanes & {head_flags[3][6], head_flags[2][6], head_flags[1][6], head_flags[0][6]}) != 4'd0;
+    pair_flagged_low  <= (lanes[0] ? 7'(head_flags[0][5:0]) : 7'd0) + (lanes[1] ? 7'(head_flags[1][5:0]) : 7'd0);
+    pair_flagged_high <= (lanes[2] ? 7'(head_flags[2][5:0]) : 7'd0) + (lanes[3] ? 7'(head_flags[3][5:0]) : 7'd0);
+    pair_start_symbol <= head_start_symbol;
+    pair_age          <= head_age;
+    pair_start_old    <= head_start_old;
+    pair_start_late   <= head_start_late;
+  end
+
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) begin
+      pair_complete    <= 1'b0;
+      pair_start_valid <= 1'b0;
+    end else begin
+      pair_complete    <= head_complete;
+      pair_start_valid <= head_start_valid;
+    end
+
+  // pairing. a pop reaches the pair registers four cycles later, and no
+  // decision is taken until then. lone says that the start queue was empty
+  // while the completion at the head waited, so the next start to arrive
+  // either is its own or shows that its own was lost
+  logic [3:0]  hold;
+  logic        lone, load, match, start_stale, complete_stale, take_complete, take_start;
+  logic [13:0] complete_wait;
+  logic        complete_waited;
+  logic        report_full;
+  logic [7:0]  report_symbol, report_flagged;
+  logic [15:0] report_cycles;
+  logic [2:0]  report_flags;
+
+  assign load = hold == 4'd0 && !report_full;
 
   always_comb begin
-    match          = head_complete && head_start_valid && head_equal;
-    start_stale    = head_start_valid && ((head_complete && head_start_older)
-                                          || (!head_complete && start_old));
-    complete_stale = head_complete && ((head_start_valid && head_complete_older)
-                                       || (!head_start_valid && complete_waited));
+    match          = pair_complete && pair_start_valid && pair_same;
+    complete_stale = pair_complete && (pair_start_valid ? !pair_same && (lone || !pair_start_before)
+                                                        : complete_waited);
+    start_stale    = pair_start_valid && (pair_complete ? !pair_same && !lone && pair_start_before
+                                                        : pair_start_old);
     take_complete  = load && (match || complete_stale);
     take_start     = load && (match || start_stale);
   end
 
-  // complete_waited is complete_wait at its limit, kept beside it
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      end_take        <= '0;
+      start_pop       <= 1'b0;
+      hold            <= '0;
+      lone            <= 1'b0;
       complete_wait   <= '0;
       complete_waited <= 1'b0;
-    end else if (!head_complete || head_start_valid || take_complete) begin
-      complete_wait   <= '0;
-      complete_waited <= 1'b0;
-    end else if (complete_wait != '1) begin
-      complete_wait   <= complete_wait + 14'd1;
-      complete_waited <= complete_wait == 14'h3FFE;
+    end else begin
+      end_take  <= take_complete ? pair_lanes : 4'd0;
+      start_pop <= take_start;
+      hold      <= {hold[2:0], take_complete || take_start || restart};
+
+      if (take_complete) lone <= 1'b0;
+      else if (hold == 4'd0) lone <= pair_complete && (lone || !pair_start_valid);
+
+      // complete_waited is complete_wait at its limit, kept beside it
+      if (take_complete || !pair_complete) begin
+        complete_wait   <= '0;
+        complete_waited <= 1'b0;
+      end else if (hold == 4'd0 && complete_wait != '1) begin
+        complete_wait   <= complete_wait + 14'd1;
+        complete_waited <= complete_wait == 14'h3FFE;
+      end
     end
 
-  // latency report, held until taken
+  // the report is held in two stages, so latency_ready only clears
+  // latency_valid and stays off the pairing, which lies far from the
+  // crossing that drives it
+  always_ff @(posedge clk)
+    if (load) begin
+      report_symbol  <= start_stale ? pair_start_symbol : pair_symbol;
+      report_cycles  <= match && !pair_start_late ? pair_age : 16'hFFFF;
+      report_flags   <= start_stale ? 3'b100 : {pair_mixed || !match || pair_start_late, pair_lost, pair_corrupt};
+      report_flagged <= start_stale ? 8'd0 : 8'(pair_flagged_low) + 8'(pair_flagged_high);
+    end
+
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
+      report_full     <= 1'b0;
       latency_valid   <= 1'b0;
       latency_symbol  <= '0;
       latency_cycles  <= '0;
       latency_flags   <= '0;
       latency_flagged <= '0;
     end else begin
-      if (latency_ready) latency_valid <= 1'b0;
-      if (load) latency_valid <= match || start_stale || complete_stale;
-      if (load && match) begin
-        latency_symbol  <= head_symbol;
-        latency_cycles  <= start_age;
-        latency_flags   <= {head_mixed, head_lost, head_corrupt};
-        latency_flagged <= head_flagged;
-      end else if (load && complete_stale) begin
-        latency_symbol  <= head_symbol;
-        latency_cycles  <= 16'hFFFF;
-        latency_flags   <= {1'b1, head_lost, head_corrupt};
-        latency_flagged <= head_flagged;
-      end else if (load && start_stale) begin
-        latency_symbol  <= start_head;
-        latency_cycles  <= 16'hFFFF;
-        latency_flags   <= 3'b100;
-        latency_flagged <= '0;
-      end
+      if (load) report_full <= match || start_stale || complete_stale;
+      else if (!latency_valid) report_full <= 1'b0;
+
+      if (report_full && !latency_valid) begin
+        latency_valid   <= 1'b1;
+        latency_symbol  <= report_symbol;
+        latency_cycles  <= report_cycles;
+        latency_flags   <= report_flags;
+        latency_flagged <= report_flagged;
+      end else if (latency_ready) latency_valid <= 1'b0;
     end
 
 endmodule

@@ -74,3 +74,26 @@ def end_queue_case(ahead, first_symbol=254, symbols=5, start=400, spacing=300, s
             lanes[lane].append(lo.symbol_end_entry(symbol))
             arrivals[lane] += [time] * (len(lanes[lane]) - len(arrivals[lane]))
     return lanes, arrivals
+
+
+def numbered_case(seed, numbers, spacing=3000, burst=6, first_cycle=0, max_users=8, missing_end=None):
+    """Entries and arrival cycles of symbols with the given numbers in order.
+
+    Symbol k starts arriving at first_cycle + k * spacing. missing_end names
+    (lane, k) whose symbol-end entry is left out, as a FIFO flush leaves it.
+    """
+    rng = random.Random(seed)
+    lanes = [[] for _ in range(lo.LANES)]
+    arrivals = [[] for _ in range(lo.LANES)]
+    for k, number in enumerate(numbers):
+        parts = random_symbol(rng, number & 0xFF, max_users)
+        for lane in range(lo.LANES):
+            entries = parts[lane][:-1] if missing_end == (lane, k) else parts[lane]
+            time = max(first_cycle + k * spacing, arrivals[lane][-1] + 1 if arrivals[lane] else 0)
+            for entry in entries:
+                if rng.random() < 1.0 / burst:
+                    time += rng.randint(1, 3 * burst)
+                lanes[lane].append(entry)
+                arrivals[lane].append(time)
+                time += 1
+    return lanes, arrivals

@@ -6,7 +6,7 @@ import sys
 from pathlib import Path
 
 from model import link_out as lo
-from cases import end_queue_case, random_case
+from cases import end_queue_case, numbered_case, random_case
 
 
 def write_input(path, cycles, lanes, arrivals, events, close=None):
@@ -113,10 +113,50 @@ def check_case(binary, work, name, lanes, arrivals, events, stall=0, require=Non
     return faults
 
 
-def check_close_case(binary, work, name, seed, close_lane, close_cycle, reopen_cycle):
+def check_report_case(binary, work, name, lanes, arrivals, events, expect):
+    """Words and latency reports against the model fed with the same starts.
+
+    expect lists (symbol, complete) of every report in order."""
+    model = lo.transmit(lanes, arrivals, trace=True, starts=events)
+    cycles = len(model.words)
+    stem = Path(work) / name
+    write_input(f"{stem}.in", cycles, lanes, arrivals, events)
+    failure, _ = run_bench(binary, [f"+input={stem}.in", f"+output={stem}.out"])
+    if failure:
+        return [f"{name}: {failure}"]
+    words, reports = read_output(f"{stem}.out")
+    faults = []
+    try:
+        decoded = lo.decode_link(words)
+        expected = expected_packets(lanes)
+        for stream in range(8):
+            if [p.words for p in decoded.packets[stream]] != expected[stream]:
+                faults.append(f"{name}: stream {stream} packets differ")
+    except lo.LinkError as error:
+        faults.append(f"{name}: decoder: {error}")
+    mismatch = next((k for k, (a, b) in enumerate(zip(words, model.words)) if a != b), None)
+    if mismatch is not None:
+        faults.append(f"{name}: first word difference at {mismatch}")
+    got = [(symbol, not flags & 4) for _, symbol, _, flags, _ in reports]
+    if got != expect:
+        faults.append(f"{name}: reports (symbol, complete) {got} against {expect}")
+    if reports != model.reports:
+        first = next((k for k, (r, m) in enumerate(zip(reports, model.reports)) if r != m),
+                     min(len(reports), len(model.reports)))
+        faults.append(f"{name}: {len(reports)} reports against {len(model.reports)} of the model, "
+                      f"first difference at report {first}")
+    print(f"{name}: {cycles} cycles, reports {got}, {'FAIL' if faults else 'pass'}")
+    return faults
+
+
+def check_close_case(binary, work, name, seed, close_lane, close_cycle, reopen_cycle, symbols=4, complete=()):
     """A core reset closes one lane FIFO in mid-traffic, entries written while it is
-    closed are lost, and after the reopen the lane restarts in mid-packet."""
-    lanes, arrivals = random_case(seed, symbols=4, spacing=3000, burst=6)
+    closed are lost, and after the reopen the lane restarts in mid-packet.
+
+    Symbol k starts at cycle 3000 k + 20. With complete given, every symbol
+    must be reported and the symbols it names must be reported complete."""
+    lanes, arrivals = random_case(seed, symbols=symbols, spacing=3000, burst=6)
+    events = [(3000 * k + 20, k) for k in range(symbols)]
     cycles = len(lo.transmit(lanes, arrivals)) + 4096
     expected = expected_packets(lanes)
     kept = [(e, a) for e, a in zip(lanes[close_lane], arrivals[close_lane])
@@ -124,11 +164,11 @@ def check_close_case(binary, work, name, seed, close_lane, close_cycle, reopen_c
     lanes[close_lane] = [e for e, _ in kept]
     arrivals[close_lane] = [a for _, a in kept]
     stem = Path(work) / name
-    write_input(f"{stem}.in", cycles, lanes, arrivals, [], (close_lane, close_cycle, reopen_cycle))
+    write_input(f"{stem}.in", cycles, lanes, arrivals, events, (close_lane, close_cycle, reopen_cycle))
     failure, run = run_bench(binary, [f"+input={stem}.in", f"+output={stem}.out"])
     if failure:
         return [f"{name}: {failure}"]
-    words, _ = read_output(f"{stem}.out")
+    words, reports = read_output(f"{stem}.out")
     decoded = lo.decode_link(words, strict=False)
     faults = []
     lost = 0
@@ -149,9 +189,14 @@ def check_close_case(binary, work, name, seed, close_lane, close_cycle, reopen_c
         lost += len(expected[stream]) - len(got)
     if lost == 0:
         faults.append(f"{name}: the close cut no packet, so the case checks nothing")
+    got = [(symbol, not flags & 4) for _, symbol, _, flags, _ in reports]
+    if complete and sorted({symbol for symbol, _ in got}) != list(range(symbols)):
+        faults.append(f"{name}: reports (symbol, complete) {got} miss a symbol")
+    if any((symbol, True) not in got for symbol in complete):
+        faults.append(f"{name}: reports (symbol, complete) {got}, expected {list(complete)} complete")
     drain = [line for line in run.stdout.splitlines() if "drained" in line]
     print(f"{name}: closed lane {close_lane} at {close_cycle}, {drain}, {lost} packets lost, decoder notes {decoded.errors},"
-          f" {'FAIL' if faults else 'pass'}")
+          f" reports {got}, {'FAIL' if faults else 'pass'}")
     return faults
 
 
@@ -206,8 +251,39 @@ def main():
         events = [(start + spacing * k - 20, (254 + k) & 0xFF) for k in range(5)]
         faults += check_case(args.binary, args.work, f"end_queue{ahead}", lanes, arrivals, events,
                              require=f"lane {ahead} holds a symbol end behind a full queue")
+
+    # numbering restarts after a cut symbol that has no start
+    numbers = [40, 41, 42, 0, 1, 2, 3]
+    lanes, arrivals = numbered_case(50, numbers)
+    events = [(3000 * k + 20, n) for k, n in enumerate(numbers) if n != 42]
+    expect = [(n, n != 42) for n in numbers]
+    faults += check_report_case(args.binary, args.work, "renumber", lanes, arrivals, events, expect)
+
+    # lane 0 lost the symbol end of symbol 61, so its rings are one ahead
+    numbers = list(range(60, 65))
+    lanes, arrivals = numbered_case(51, numbers, missing_end=(0, 1))
+    events = [(3000 * k + 20, n) for k, n in enumerate(numbers)]
+    expect = [(n, n != 61) for n in numbers]
+    faults += check_report_case(args.binary, args.work, "realign", lanes, arrivals, events, expect)
+
+    # ten starts whose symbols never complete, then symbols that do. the
+    # starts of 104 to 110 find four waiting, so only 111 and 112 are complete
+    numbers = [100 + k for k in range(13)]
+    lanes, arrivals = numbered_case(52, numbers[10:], first_cycle=4000)
+    events = [(50 + 300 * k, n) for k, n in enumerate(numbers[:10])]
+    events += [(4000 + 3000 * k + 20, n) for k, n in enumerate(numbers[10:])]
+    expect = [(n, n >= 111) for n in numbers]
+    faults += check_report_case(args.binary, args.work, "starts_wait", lanes, arrivals, events, expect)
+
     faults += check_close_case(args.binary, args.work, "close1", 21, 1, 3150, 6500)
     faults += check_close_case(args.binary, args.work, "close3", 22, 3, 7000, 10000)
+
+    # the close drops the symbol end of symbol 1 on lane 2, so only symbol 1
+    # is reported incomplete
+    lanes, arrivals = random_case(23, symbols=6, spacing=3000, burst=6)
+    end = next(a for e, a in zip(lanes[2], arrivals[2]) if lo.is_symbol_end(e) and lo.entry_symbol(e) == 1)
+    faults += check_close_case(args.binary, args.work, "close_reports", 23, 2, end - 40, end + 1200, symbols=6,
+                               complete=(0, 2, 3, 4, 5))
     faults += planted_fault(args.binary, args.work)
     for line in faults:
         print("FAIL", line)

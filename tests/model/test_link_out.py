@@ -270,17 +270,91 @@ def test_starts_give_latency_reports(rng):
         assert cycles == done[symbol] + 1 - start
 
 
-def test_fifth_start_is_dropped(rng):
-    # five starts before any completion, so the last is dropped and its
-    # completion waits the full time before an incomplete report
+def numbered_lanes(rng, numbers, start=400, spacing=2000, missing_end=None):
+    """One small user per stream and symbol, numbered as given. Symbol k
+    reaches every lane at start + k * spacing, and missing_end names a
+    (lane, k) whose symbol-end entry is left out."""
+    lanes = [[] for _ in range(4)]
+    arrivals = [[] for _ in range(4)]
+    for k, number in enumerate(numbers):
+        for lane in range(4):
+            for stream in (2 * lane, 2 * lane + 1):
+                lanes[lane] += entries_of(random_packet(rng, stream, 0, number, size=12, modulation=0))
+            if missing_end != (lane, k):
+                lanes[lane].append(symbol_end(number))
+            arrivals[lane] += [start + k * spacing] * (len(lanes[lane]) - len(arrivals[lane]))
+    return lanes, arrivals
+
+
+def outcomes(result):
+    return [(symbol, not flags & 4) for _, symbol, _, flags, _ in result.reports]
+
+
+def test_fifth_start_is_reported_incomplete(rng):
+    # five starts before any completion, so the last is late and its symbol
+    # is reported incomplete when its completion comes
     lanes, arrivals = lane_ahead(rng, 1, symbols=5, start=3000, spacing=50)
     starts = [(10 + 10 * k, k) for k in range(5)]
-    result = transmit(lanes, arrivals, cycles=20_480, trace=True, starts=starts)
-    assert [r[1] for r in result.reports] == [0, 1, 2, 3, 4]
-    assert all(r[3] == 0 for r in result.reports[:4])
+    result = transmit(lanes, arrivals, trace=True, starts=starts)
+    assert outcomes(result) == [(0, True), (1, True), (2, True), (3, True), (4, False)]
     last = result.reports[-1]
-    assert last[2] == 0xFFFF and last[3] & 4
-    assert last[0] - dict(result.completions)[4] > 16_383
+    assert last[2] == 0xFFFF and last[0] - dict(result.completions)[4] < 20
+
+
+def test_starts_without_completion_are_each_reported(rng):
+    # ten starts and no completion for them, then symbol 10, whose start is
+    # late, and symbol 11, which completes
+    lanes, arrivals = numbered_lanes(rng, [10, 11], start=5000)
+    starts = [(10 + 100 * k, k) for k in range(10)] + [(4990, 10), (6990, 11)]
+    result = transmit(lanes, arrivals, trace=True, starts=starts)
+    assert outcomes(result) == [(k, False) for k in range(11)] + [(11, True)]
+    assert all(r[2] == 0xFFFF and r[4] == 0 for r in result.reports[:10])
+
+
+def test_start_with_no_completion_ages_out(rng):
+    lanes, arrivals = numbered_lanes(rng, [], start=0)
+    result = transmit(lanes, arrivals, cycles=62_464, trace=True, starts=[(100, 3)])
+    assert outcomes(result) == [(3, False)]
+    assert 61_440 < result.reports[0][0] - 100 < 61_460
+
+
+def test_numbers_restarted_after_a_cut_symbol(rng):
+    # symbol 42 is cut and has no start, and the numbering restarts at 0
+    numbers = [40, 41, 42, 0, 1, 2]
+    lanes, arrivals = numbered_lanes(rng, numbers)
+    starts = [(400 + 2000 * k - 20, n) for k, n in enumerate(numbers) if n != 42]
+    result = transmit(lanes, arrivals, trace=True, starts=starts)
+    assert outcomes(result) == [(n, n != 42) for n in numbers]
+    done = dict(result.completions)
+    assert all(r[2] < 1000 for r in result.reports if r[1] != 42)
+    assert next(r[0] for r in result.reports if r[1] == 42) < done[0]
+
+
+def test_completion_without_start_waits_its_limit(rng):
+    lanes, arrivals = numbered_lanes(rng, [7])
+    result = transmit(lanes, arrivals, cycles=20_480, trace=True, starts=[])
+    assert outcomes(result) == [(7, False)]
+    assert 16_383 < result.reports[0][0] - result.completions[0][1] < 16_400
+
+
+def test_start_after_a_lone_completion_ends_its_wait(rng):
+    # symbol 5 has no start, and the start of symbol 6 comes while the completion of 5 waits alone
+    lanes, arrivals = numbered_lanes(rng, [5, 6])
+    done = dict(transmit(lanes, arrivals, trace=True).completions)
+    starts = [(done[5] + 500, 6)]
+    result = transmit(lanes, arrivals, trace=True, starts=starts)
+    assert outcomes(result) == [(5, False), (6, True)]
+    assert result.reports[0][0] - starts[0][0] < 10
+
+
+def test_lane_without_a_symbol_end_falls_back_into_step(rng):
+    # lane 0 lost its symbol end of symbol 61, so its ring runs one ahead
+    numbers = list(range(60, 65))
+    lanes, arrivals = numbered_lanes(rng, numbers, missing_end=(0, 1))
+    starts = [(400 + 2000 * k - 20, n) for k, n in enumerate(numbers)]
+    result = transmit(lanes, arrivals, trace=True, starts=starts)
+    assert outcomes(result) == [(n, n != 61) for n in numbers]
+    assert [r[3] for r in result.reports if r[1] != 61] == [0] * 4
 
 
 def test_report_waits_for_ready(rng):

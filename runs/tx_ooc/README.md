@@ -9,131 +9,89 @@ log after "Routing complete", and a log without a post-route timing report,
 with a clock constrained at another frequency or with a hold line it cannot
 parse fails. nextpnr prints its hold count only when it is above zero, so a
 routed log with no count has no violation. A self test of ten planted logs
-runs first, and a copy of the script that ignores hold failed it. The control
-block goes through the same check at 67 MHz on seed 1, on all three of its
-clocks. Before this round the target printed the frequencies and counted
-"PASS at 200.00 MHz" lines, and hold was not looked at.
+runs first. The control block goes through the same check at 67 MHz on seed
+1, on all three of its clocks.
+
+For this record the same synthesis and nextpnr commands were run by hand on
+seeds 1 to 12, two at a time, for the transmitter before and after the change
+to its latency pairing. The control block did not change and was not run.
 
 ## Cause
 
-On the routed image, tx_sclk reached 139.72 MHz against 150 through the grant
-decision (`granted_last` into `grant_stay`, `grant_lane` and `grant_valid`, 8
-LUT levels). The oldest lanes, the stay test of the lane holding the turn and
-the search from the turn were all formed after the comparison registers, in
-the cycle of the decision. Alone, the transmitter reached 189.1, 195.4 and
-201.5 MHz, worst from `inspect` through the consume decision into the enable
-of a read position that addresses the word RAM.
+The latency pairing of `tx_core` was rebuilt so that a completion is formed
+from the lanes whose symbol-end head no other lane passes, starts are kept in
+a 16-entry ring, and a completion that waited with no start queued is decided
+by the next start. Formed straight from the ring reads, the lane comparisons
+were the worst path on every seed (190.7, 190.2 and 192.2 MHz on seeds 1 to
+3), from `end_read` through the distributed RAM read and an 8-bit subtraction
+into `head_before`.
 
 ```
-Info:   clk-to-q  0.40  0.40 Source inspect_TRELLIS_FF_Q_3.Q
-Info:      setup  0.00  5.29 Source lane[2].words.0.4_RAD_LUT4_Z_C_TRELLIS_FF_Q_CE_TRELLIS_FF_CE_Q_TRELLIS_FF_Q_1.CE
-Info: 1.29 ns logic, 3.99 ns routing
-ERROR: Max frequency for clock 'clk': 189.14 MHz (FAIL at 200.00 MHz)
+Info:    routing  1.35  2.84 Net end_head[57] (69,11) -> (77,8)
+Info:      setup  0.00  5.24 Source head_before_TRELLIS_FF_Q_3.M
+Info: 1.70 ns logic, 3.55 ns routing
 ```
+
+On the last routed image the worst tx_sclk path ran from
+`report_sync.src_primed` through `latency_ready` into the pairing decision
+(`take_start`), 8.13 ns with 7.05 ns of routing.
 
 ## Fix
 
-Every change keeps the link word sequence identical to the cycle, so no
-pipeline cycle was added and the latency model is unchanged. `make
-txctrl-tx-tb` compared the output word for word with `model/link_out.py`
-after each step. On the final RTL `make txctrl-lint`, `make txctrl-tb` and
-`make sim` (the unit benches and the four CI top-level cases) passed, and
-the transmitter rows of `make plants` gave P3, P5 and P8 caught and P7
-equivalent.
-
-- The comparison stage now registers, per pair of lanes, whether a ready
-  lane blocks another with an older symbol, and for the turn lane whether it
-  is ready and its deficit covers its segment. That stay test takes the turn
-  a cycle early, which is exact because no decision falls in the cycle after
-  a grant. The search order from the turn is a 12-bit register loaded with the
-  turn, and the grant is one-hot. The hold-off after a grant (`quiet`) is
-  one register formed from next state.
-- The word RAM address (`head_position`) and the lane select of the shared
-  word register (`lane_next`) are registered from next state, and
-  `read_position` is gone.
-- Consume and symbol-end decisions select by a one-hot copy of `inspect`,
-  and the queue-full and queue-empty tests are registered beside the count.
-- The inspect RAM holds the LLR word count less 61, so the segment figures
-  after the read need no adder. `slot_last`, `closed_six` and `view_single`
-  take a compare off the pop strobe, the slot flags and the sequencer.
-- The view, comparison and next-segment fields, the segment word, the refill
-  bound and the head registers of the latency pairing lost their reset.
-
-Four simulation assertions in `tx_core` check what the changes rely on:
-no decision follows a turn change by one cycle, the lane select matches the
-granted or active lane while a segment is granted or sent, a consume never
-meets a pop, and the one-hot copy of `inspect` matches it. Each was seen to
-fire on a planted copy. The bench check that the inspect position equals the
-read position between packets now compares with `head_position`.
+The ring and start heads are now registered as read (`seen_*`) and compared
+in the next stage, and the completion is formed in a third. The decision
+waits four cycles after a pop. A report is loaded into a holding register and
+moved to the `latency_*` outputs while `latency_valid` is low, so
+`latency_ready` drives only the clear of `latency_valid` and no longer reaches
+the pairing. A completion now pops its symbol ends two cycles later, and a
+matched report keeps its value and leaves three cycles later. The link words
+of the two unit-bench cases that hold a symbol end behind a full queue are
+unchanged to the cycle.
 
 ## Results
 
-| Figure, `tx_core` alone | Before | After |
+| Figure, `tx_core` alone | Before (90b9cec) | After |
 |---|---:|---:|
-| LUT4 (yosys `stat`) | 1,501 | 1,621 |
-| CCU2C | 388 | 388 |
-| TRELLIS_DPR16X4 | 98 | 98 |
-| Comb cells, LUT4 + 2 CCU2C + 6 DPR16X4 | 2,865 | 2,985 |
-| TRELLIS_COMB after pack | 3,203 | 3,323 |
-| TRELLIS_FF | 1,564 | 1,628 |
-| Fmax, seeds 1 to 3 | 189.14, 195.35, 201.53 MHz | 199.24, 201.05, 195.54 MHz |
-| Hold violations, seeds 1 to 3 | not reported | 0, 0, 0 |
+| LUT4 (yosys `stat`) | 1,621 | 1,698 |
+| CCU2C | 388 | 423 |
+| TRELLIS_DPR16X4 | 98 | 99 |
+| TRELLIS_COMB after pack | 3,323 | 3,512 |
+| TRELLIS_FF | 1,628 | 1,889 |
+| Fmax, seeds 1 to 3 | 199.24, 201.05, 195.54 MHz | 195.81, 185.46, 197.75 MHz |
+| Fmax, seeds 4 to 6 | 195.66, 194.82, 202.22 MHz | 204.79, 201.33, 194.93 MHz |
+| Fmax, seeds 7 to 12 | 194.25, 207.60, 190.84, 201.82, 196.85, 200.56 MHz | 203.46, 200.48, 199.72, 203.71, 205.42, 207.56 MHz |
+| Seeds at 200 MHz, of 12 | 5 | 7 |
+| Mean of 12 seeds | 198.37 MHz | 200.04 MHz |
+| Hold violations | 0 on every seed | 0 on every seed |
 
 ```
-tx_core_pnr_1.log        clk           199.24   MISS                0
-tx_core_pnr_2.log        clk           201.05    met                0
-tx_core_pnr_3.log        clk           195.54   MISS                0
-FAIL: 1 of 3 seeds meet 200.00 MHz, 2 needed
+tx_core_pnr_1.log        clk           195.81   MISS                0
+tx_core_pnr_2.log        clk           185.46   MISS                0
+tx_core_pnr_3.log        clk           197.75   MISS                0
+FAIL: 0 of 3 seeds meet 200.00 MHz, 2 needed
 ```
 
-`make txctrl-pnr` still fails: one seed of three meets 200 MHz, against one
-before, and the worst seed gained 6.4 MHz. Seeds 4 to 6, which the target
-does not run, gave 195.66, 194.82 and 202.22 MHz, also without a hold
-violation. The control block, which did not change, reached 128.34 MHz at
-67 MHz with no hold violation.
-
-The worst paths are now about four LUT levels each, with 3 to 4 ns of the
-5 ns in routing: from `present` through a readiness compare (a 10-bit carry
-chain) into the slot flags on seed 1, from `granted` through the next pop
-into `head_position` on seed 2, and from the stay test through the one-hot
-grant into `granted_lane` on seed 3. The grant decision that limited tx_sclk
-on the device took eight LUT levels before.
-
-The steps were measured in turn on the same seeds, and logically equal
-netlists differ by about 5 % per seed, so single steps could not be ranked.
-
-| Form | Seeds 1 to 3, MHz | Seeds 4 to 6, MHz |
-|---|---|---|
-| Registered stay and blocking bits, precedence register, `ending` register | 199.60, 205.17, 204.08 | 198.89, 189.97, 202.39 |
-| The same with the head address written with the next pop first | 183.92, 208.25, 188.50 | 206.14, 195.27, 200.04 |
-| `ending` folded back into `decide` | 198.29, 199.28, 202.27 | 195.85, 191.35, 199.76 |
-| Then `view_single` without the inspect read (committed) | 199.24, 201.05, 195.54 | 195.66, 194.82, 202.22 |
-| Then `read_position` back in place of `head_position` | 199.92, 193.91, 199.16 | 198.77, 198.89, 195.31 |
-
-The first form passed the target, but its `decide` line could no longer be
-found by `make plants` (row P5), so it was folded back into the form the row
-follows. Every form in the table meets 200 MHz on at most three seeds of six,
-so the target is not met with margin by any of them.
+`make txctrl-pnr` fails before and after, with one and with no seed of three
+at 200 MHz. Over twelve seeds the transmitter is faster than before on
+average and meets 200 MHz on seven, against five. The worst paths of seeds 1
+to 3 and 6 are all in logic that did not change: the readiness compare of a
+lane's lookahead into `end_write` (seeds 1 and 6), `to_slot` through
+`fifo_ready` back into the pull register (seed 2, 4.46 ns of routing), and the
+packet state into the next-segment registers (seed 3). A netlist that differed
+only by one RAM bit and one compare of the start ring gave 205.93, 207.38 and
+191.90 MHz on seeds 1 to 3, so a single seed moves by up to 20 MHz between
+near-identical netlists.
 
 ## Not checked
 
-- The full image was not placed and routed again, so tx_sclk on the device
-  (139.72 MHz before, target 150) is not measured.
-- `make sim-full` was not run. The transmitter output is unchanged to the
-  cycle on every bench case, so its latency figures should not move.
+- The full image was not placed and routed again, so the report path into
+  `report_sync` is not measured on the device.
 - Out of context the clock is not on a global network, so the hold result
   says nothing about clock skew on the device.
-- No four-state run of `tx_core` was made. Icarus does not read the
-  `automatic` declarations inside its blocks, which were there before, so
-  the registers that lost their reset were checked only by reasoning that
-  each is loaded before it is read.
-- The area budget of 2,600 is missed by more than before (3,323 cells after
-  pack). The added cells are the next-state registers and their selects,
-  about 65 flip-flops and 120 comb cells.
-- Plant row P8 was drawn on the lane loop of the old combinational
-  `end_queue_full`, which is now a register. `make plants` follows the row to
-  the lane loop of the deficit compare instead, where it is still caught,
-  but it no longer plants the fault that the table names.
+- No four-state run of `tx_core` was made. The new head, comparison and
+  report fields have no reset and are checked only by reasoning that each is
+  loaded before a decision reads it.
+- The area budget of 2,600 is missed by more than before (3,512 cells after
+  pack). The pairing added about 260 flip-flops and 190 comb cells.
 - A copy whose stay test takes any lane's deficit instead of the turn lane's
-  passes every transmitter case, so the bench does not reach a candidate
-  that is not the turn lane but holds a covering deficit.
+  still passes every transmitter case.
