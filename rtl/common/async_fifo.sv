@@ -161,9 +161,11 @@ module async_fifo #(
     wr_gray_sync <= wr_gray_meta;
   end
 
-  // the close takes two stages more than the pointer synchronizer, to match
-  // the two decode registers below
-  sync_bit #(.STAGES(4)) close_sync (
+  // A write reset raises the close at once, up to one write cycle before the
+  // last accepted write is stored and its pointer leaves. Nine stages, five
+  // more than the pointer and its decode, keep that pointer ahead of the close
+  // while the write period is at most three read periods.
+  sync_bit #(.STAGES(9)) close_sync (
     .clk(rd_clk), .rst_n(1'b1), .d(close_request), .q(close_seen)
   );
 

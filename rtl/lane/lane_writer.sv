@@ -15,11 +15,14 @@ module lane_writer (
 );
     // one hot, so the output select is a single state bit
     typedef enum logic [3:0] {
-        PASS = 4'b0001, DISCARD = 4'b0010, LOST_CHECKSUM = 4'b0100, LOST_SEND = 4'b1000
+        PASS = 4'b0001, DISCARD = 4'b0010, LOST_WAIT = 4'b0100, LOST_SEND = 4'b1000
     } state_t;
 
     state_t      state;
     logic        in_packet;
+    logic        owed;
+    logic        summing;
+    logic [8:0]  closed_time;
     logic [27:0] cut_header;
     logic [6:0]  bit_count;
     logic [31:0] checksum;
@@ -40,9 +43,10 @@ module lane_writer (
                        || next_count == 7'd72;
     end
 
-    logic first, last;
+    logic first, last, start;
     assign first = word_data[49];
     assign last  = word_data[48];
+    assign start = first && !last;
 
     assign packet_valid = state[0] ? word_valid && packet_open : state[3] && packet_open;
     assign word_ready   = state[0] ? packet_open && packet_ready : state[1];
@@ -51,38 +55,85 @@ module lane_writer (
                           | (sending[0] ? {2'b00, cut_header, 2'd2, 18'd0} : 50'd0)
                           | (sending[2] ? {18'd0, ~checksum} : 50'd0);
 
-    // a packet cut by a closing fifo is replaced by a lost packet once the fifo reopens
+    // Only a tx reset closes the fifo for more than 256 cycles. From then on every
+    // word is taken and dropped, so the lane never holds users through the reset and
+    // sends them late.
+    logic flushing, outside_next;
+    assign flushing     = closed_time[8] && !packet_open;
+    assign outside_next = word_valid ? last || (!in_packet && !start) : !in_packet;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            closed_time <= '0;
+        else if (packet_open)
+            closed_time <= '0;
+        else if (!closed_time[8])
+            closed_time <= closed_time + 9'd1;
+    end
+
+    // A packet cut by a closing fifo owes a lost packet, and so does one still being
+    // dropped when the fifo reopens if none is owed yet. The lost packet goes out before
+    // the next packet, and no packet passes while one is owed.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             state              <= PASS;
             in_packet          <= 1'b0;
+            owed               <= 1'b0;
+            summing            <= 1'b0;
             event_flagged_user <= 1'b0;
         end else begin
             event_flagged_user <= 1'b0;
+            if (summing && bit_count == 7'd28)
+                summing <= 1'b0;
+
             unique case (state)
                 PASS: begin
                     if (packet_valid && packet_ready) begin
-                        if (first && !last) begin
+                        if (start) begin
                             in_packet          <= 1'b1;
                             event_flagged_user <= word_data[19:18] != 2'd0;
                         end
                         if (last)
                             in_packet <= 1'b0;
                     end else if (!packet_open && in_packet) begin
-                        in_packet <= 1'b0;
-                        state     <= DISCARD;
+                        owed    <= 1'b1;
+                        summing <= 1'b1;
+                        state   <= DISCARD;
+                    end else if (flushing) begin
+                        state <= DISCARD;
                     end
                 end
                 DISCARD: begin
+                    if (word_valid && start)
+                        in_packet <= 1'b1;
                     if (word_valid && last)
-                        state <= LOST_CHECKSUM;
+                        in_packet <= 1'b0;
+                    if (packet_open && in_packet && !owed) begin
+                        owed    <= 1'b1;
+                        summing <= 1'b1;
+                    end
+                    if (!flushing && outside_next) begin
+                        if (owed || (packet_open && in_packet))
+                            state <= LOST_WAIT;
+                        else
+                            state <= PASS;
+                    end
                 end
-                LOST_CHECKSUM: if (bit_count == 7'd28) state <= LOST_SEND;
+                LOST_WAIT: begin
+                    if (flushing)
+                        state <= DISCARD;
+                    else if (!summing)
+                        state <= LOST_SEND;
+                end
                 LOST_SEND: begin
                     if (packet_open && packet_ready) begin
                         event_flagged_user <= sending[0];
-                        if (sending[2])
+                        if (sending[2]) begin
+                            owed  <= 1'b0;
                             state <= PASS;
+                        end
+                    end else if (flushing) begin
+                        state <= DISCARD;
                     end
                 end
                 default: state <= PASS;
@@ -92,18 +143,20 @@ module lane_writer (
 
     // the lost packet's registers are always loaded before they are read, so they have no reset
     always_ff @(posedge clk) begin
-        if (state[0] && packet_valid && packet_ready && first && !last)
+        if (state[0] && packet_valid && packet_ready && start)
             cut_header <= word_data[47:20];
-        if (state[1]) begin
+        if (state[1] && word_valid && start && !owed)
+            cut_header <= word_data[47:20];
+        if (!owed) begin
             bit_count <= 7'd123;
             data_bit  <= cut_header[27];
             checksum  <= '1;
-        end else if (state[2]) begin
+        end else if (summing) begin
             checksum  <= {checksum[30:0], 1'b0} ^ (checksum[31] ^ data_bit ? 32'h04C1_1DB7 : 32'd0);
             bit_count <= next_count;
             data_bit  <= next_bit;
         end
-        if (state[2] || (state[3] && !packet_open))
+        if (summing || (state[3] && !packet_open))
             sending <= 3'b001;
         else if (state[3] && packet_ready)
             sending <= {sending[1:0], 1'b0};
