@@ -9,6 +9,10 @@ IDFT_SEEDS ?= 1 2 3
 IDFT_FREQ ?= 120
 # first close to last beat of the worst legal mix, 1,152 + 48 on both streams
 IDFT_WORST_CYCLES ?= 4082
+# symbol period of a forwarded clock 1.7 % fast, for the sustained mixes
+IDFT_FAST_PERIOD ?= 4247
+# well below what the engine sustains, so the backlog check must fail
+IDFT_SHORT_PERIOD ?= 4000
 # the pass datapath of one engine, radix units included
 IDFT_PASS_COMB ?= 5500
 IDFT_PASS_FF ?= 4500
@@ -57,6 +61,22 @@ $(IDFT_OUT)/dev-$(IDFT_BENCH_HASH).pass: $(IDFT_INPUTS) tb/idft_dev/idft_dev_tb.
 	done
 	awk '/longest symbol/ { for (i = 1; i < NF; i++) if ($$i == "symbol") n = $$(i + 1) } \
 	  END { if (n == "" || n + 0 > $(IDFT_WORST_CYCLES)) { print "worst mix: " n " cycles, limit $(IDFT_WORST_CYCLES)"; exit 1 } }' $(IDFT_OUT)/worst.log
+	$(PYTHON) tb/idft_dev/gen_cases.py --scenario orders --symbols 16 --seed 8 --out $(IDFT_OUT)/orders
+	$(PYTHON) tb/idft_dev/gen_cases.py --scenario orders --symbols 16 --seed 8 --period $(IDFT_FAST_PERIOD) \
+	  --out $(IDFT_OUT)/orders-fast
+	$(PYTHON) tb/idft_dev/gen_cases.py --scenario orders864 --symbols 16 --seed 9 --period $(IDFT_FAST_PERIOD) \
+	  --out $(IDFT_OUT)/orders864-fast
+	$(PYTHON) tb/idft_dev/gen_cases.py --scenario orders864 --symbols 16 --seed 9 --period $(IDFT_SHORT_PERIOD) \
+	  --out $(IDFT_OUT)/orders864-short
+	for case in orders orders-fast orders864-fast; do \
+	  $(IDFT_OUT)/obj_dev/idft_dev +dir=$(IDFT_OUT)/$$case +growth_limit=2 > $(IDFT_OUT)/$$case.log 2>&1 \
+	    || { grep -E "^(backlog|ERROR)" $(IDFT_OUT)/$$case.log | head; exit 1; }; \
+	  grep "^backlog" $(IDFT_OUT)/$$case.log; \
+	done
+	if $(IDFT_OUT)/obj_dev/idft_dev +dir=$(IDFT_OUT)/orders864-short +growth_limit=2 \
+	    > $(IDFT_OUT)/orders864-short.log 2>&1 || ! grep -q "^backlog" $(IDFT_OUT)/orders864-short.log; then \
+	  echo "idft-dev-sim: FAIL, a backlog at $(IDFT_SHORT_PERIOD) cycles a symbol was not caught"; exit 1; \
+	else echo "idft-dev-sim: growing backlog at $(IDFT_SHORT_PERIOD) cycles a symbol caught"; fi
 	touch $@
 
 idft-dev-sim: $(IDFT_OUT)/dev-$(IDFT_BENCH_HASH).pass

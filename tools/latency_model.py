@@ -32,6 +32,13 @@ HEADER_CRC_WORD = 69
 LAST_SAMPLE_WORD = PAYLOAD_START + 49 * BLOCK_WORDS + 127
 CORE_CYCLES_PER_SYMBOL = FRAME_WORDS * RX // CORE
 
+# a backlog is settled when the last finish moves by at most this much over six symbols
+SETTLED_CYCLES = 2
+
+# fourteen users of 24, one of 216 and one of 648 in two orders whose large users close apart
+SPLIT_ORDERS = ([24, 24, 24, 216, 24, 24, 24, 24, 648] + [24] * 7,
+                [24, 24, 648] + [24] * 11 + [216, 24])
+
 SUBCARRIERS = 1200
 STREAMS = 8
 LANES = 4
@@ -58,6 +65,16 @@ SIZES = tuple(m for m in range(12, SUBCARRIERS + 1, 12) if smooth(m))
 PASS_LATENCY = {0: 7, 2: 14, 3: 16, 4: 18, 5: 20}
 PASS_SETUP = 6
 
+# a read-out is decided 8 cycles ahead of its first beat. read-outs in series
+# leave 6 cycles between one user's last beat and the next user's first. the
+# address table takes 4 cycles a beat from 3 cycles after admission, or 2
+# after the table before it, and is seen complete 8 cycles ahead of a beat
+READOUT_DECISION = 8
+READOUT_GAP = 6
+TABLE_DELAY = 3
+TABLE_GAP = 2
+TABLE_TO_BEAT = 8
+
 
 @dataclass
 class Timing:
@@ -79,6 +96,8 @@ class Timing:
     output_fifo: int = 512
     work_users: int = 2
     input_ring: bool = True
+    readout_order: str = "interleave"
+    group_free: int = -1
 
 
 def pass_radices(size):
@@ -150,25 +169,35 @@ def stream_worst(cost):
     return max(best.values())
 
 
-def backlog_period(stream_sizes, timing, symbols=6):
-    """Engine cycles per symbol for two streams of this mix with every user closed at once."""
-    def span(count):
-        users = []
-        for symbol in range(count):
-            for stream in (0, 1):
-                for index, size in enumerate(stream_sizes):
-                    user = User(symbol, stream, index, 2, 0, size)
-                    user.close_cycle = 0
-                    user.passes = pass_count(size)
-                    users.append(user)
-        run_engine(users, timing)
-        return max(u.finish for u in users)
-
-    return (span(symbols) - span(2)) / (symbols - 2)
+def backlog_growth(first, second, period, timing, symbols=12):
+    """Growth of a lane's last finish over the later symbols, users adjacent from subcarrier 0."""
+    mixes = [pack(first), pack(second)] + [[] for _ in range(STREAMS - 2)]
+    users = lane_users([mixes] * symbols, 0, timing)
+    for user in users:
+        user.close_cycle = round(user.close_cycle * period / CORE_CYCLES_PER_SYMBOL)
+    run_engine(users, timing)
+    last = [0] * symbols
+    for user in users:
+        last[user.symbol] = max(last[user.symbol], user.finish - user.symbol * period)
+    return last[-1] - last[symbols // 2]
 
 
-def sustained_engine_time(timing):
-    # the additive bound leaves every pass boundary idle, so the candidates are run through the scheduler
+def sustained_period(first, second, timing):
+    """Shortest symbol period in core_clk cycles at which the two streams' backlog stops growing.
+
+    The whole frame is scaled to the period, as a fast upstream clock would.
+    """
+    low, high = CORE_CYCLES_PER_SYMBOL // 2, 2 * CORE_CYCLES_PER_SYMBOL
+    while high - low > 1:
+        middle = (low + high) // 2
+        if backlog_growth(first, second, middle, timing) <= SETTLED_CYCLES:
+            high = middle
+        else:
+            low = middle
+    return high
+
+
+def sustained_candidates(timing):
     def bound(size):
         radices = pass_radices(size)
         cycles = len(radices) * (beats(size) + PASS_SETUP)
@@ -177,10 +206,89 @@ def sustained_engine_time(timing):
 
     candidates = [stream_worst(bound)[1], stream_worst(engine_cycles)[1], (48, 1152), (1200,),
                   (12, 216, 216, 216, 216, 324), (12,) * 15 + (960,), (72,) * 15 + (120,),
-                  (108,) * 10 + (12,) * 6, (96,) * 12 + (12,) * 4, (600, 600), (648, 540)]
-    periods = [(backlog_period(c, timing), tuple(c)) for c in candidates]
-    value, sizes = max(periods)
-    return int(round(value)), sizes
+                  (108,) * 10 + (12,) * 6, (96,) * 12 + (12,) * 4, (600, 600), (648, 540),
+                  (24,) * 14 + (864,), (24,) * 13 + (72, 216, 600)]
+    unique = []
+    for sizes in candidates:
+        sizes = tuple(sorted(sizes))
+        if sum(sizes) <= SUBCARRIERS and all(s in SIZES for s in sizes) and sizes not in unique:
+            unique.append(sizes)
+    return unique
+
+
+def small_heavy_stream(rng):
+    """Many users of two to four passes and the rest of the stream in one to three larger users."""
+    sizes = [rng.choice((12, 24, 24, 24, 36, 48)) for _ in range(rng.randint(10, 15))]
+    for left in range(MAX_USERS - len(sizes), 0, -1):
+        room = SUBCARRIERS - sum(sizes)
+        fits = [m for m in SIZES if m <= room]
+        if not fits:
+            break
+        if left == 1 or rng.random() < 0.4:
+            sizes.append(max(fits))
+            break
+        sizes.append(rng.choice(fits[: max(1, len(fits) // 2)]))
+    rng.shuffle(sizes)
+    return sizes
+
+
+def sustained_engine_time(timing, rng, orders=20, mixed=60, climb=100):
+    """Worst sustained period over per-stream orders of the candidate mixes and random mixes."""
+    results = {}
+
+    def run(first, second, name):
+        key = (tuple(first), tuple(second))
+        if key not in results:
+            results[key] = (sustained_period(first, second, timing), name)
+        return results[key][0]
+
+    # the split orders both ways, then every candidate in fixed and random orders
+    run(SPLIT_ORDERS[0], SPLIT_ORDERS[1], "split orders")
+    run(SPLIT_ORDERS[1], SPLIT_ORDERS[0], "split swapped")
+    candidates = sustained_candidates(timing)
+    for sizes in candidates:
+        up, down = list(sizes), list(sizes)[::-1]
+        run(up, up, "same order")
+        run(up, down, "reversed")
+        run(down, up, "reversed")
+        for _ in range(orders):
+            first, second = list(sizes), list(sizes)
+            rng.shuffle(first)
+            rng.shuffle(second)
+            run(first, second, "random orders")
+
+    # different mixes on the two streams
+    for _ in range(mixed):
+        choice = rng.random()
+        if choice < 0.3:
+            first, second = list(rng.choice(candidates)), list(rng.choice(candidates))
+            rng.shuffle(first)
+            rng.shuffle(second)
+        elif choice < 0.7:
+            first, second = small_heavy_stream(rng), small_heavy_stream(rng)
+        else:
+            first = [s for _, _, s in random_stream(rng, heavy=rng.random() < 0.5)]
+            second = [s for _, _, s in random_stream(rng, heavy=rng.random() < 0.5)]
+            if not first or not second:
+                continue
+        run(first, second, "mixed")
+
+    # swaps within one stream from the worst so far
+    (first, second), (value, _) = max(results.items(), key=lambda item: item[1][0])
+    first, second = list(first), list(second)
+    for _ in range(climb):
+        trial = [list(first), list(second)]
+        stream = trial[rng.randrange(2)]
+        if len(stream) < 2:
+            continue
+        i, j = rng.sample(range(len(stream)), 2)
+        stream[i], stream[j] = stream[j], stream[i]
+        candidate = run(trial[0], trial[1], "search")
+        if candidate >= value:
+            first, second, value = trial[0], trial[1], candidate
+
+    ranked = sorted(((v, n, list(k[0]), list(k[1])) for k, (v, n) in results.items()), reverse=True)
+    return ranked, len(results)
 
 
 def demapper_tail(modulation, size):
@@ -240,6 +348,7 @@ class User:
     first_pass_end: int = 0
     start: int = -1
     finish: int = 0
+    table_beat: int = 0
     ready: int = 0
     demap_end: int = 0
     last_slot: int = 0
@@ -278,20 +387,68 @@ def run_engine(users, timing):
     t = 0
     busy = 0
 
+    # address tables are built one at a time in admission order
+    table_end = -TABLE_GAP
+    unread = []
+    next_beat = 0
+    reading = None
+
+    def first_beat(user):
+        beat = max(ready[id(user)] + timing.readout_delay, user.table_beat)
+        return beat if timing.readout_order == "interleave" else max(beat, next_beat)
+
+    def read_out(limit):
+        nonlocal next_beat, reading
+        while True:
+            if timing.readout_order == "admission":
+                candidates = unread[:1]
+            else:
+                candidates = unread
+            candidates = [u for u in candidates if done[id(u)] == len(plan[id(u)])]
+            if not candidates:
+                return
+            user = min(candidates, key=first_beat)
+            beat = first_beat(user)
+            if beat - READOUT_DECISION > limit:
+                return
+            unread.remove(user)
+            user.finish = beat + beats(user.size) - 1
+            next_beat = user.finish + READOUT_GAP
+            # each group reads out on its own, and two read-outs share the result
+            # port beat by beat, the newer one first
+            if timing.readout_order == "interleave":
+                if reading is not None and reading.finish >= beat:
+                    left = reading.finish - beat + 1
+                    both = left + beats(user.size) - 1
+                    if left <= beats(user.size):
+                        reading.finish = beat + 2 * left - 1
+                        user.finish = beat + both
+                    else:
+                        reading.finish = beat + both
+                        user.finish = beat + 2 * beats(user.size) - 2
+                reading = user if reading is None or user.finish > reading.finish else reading
+
+    def advance(to):
+        nonlocal t
+        read_out(to)
+        t = to
+
     while waiting or groups:
         # admission in close order into a free work group
-        for user in [u for u in groups if done[id(u)] == len(plan[id(u)]) and u.finish <= t]:
+        for user in [u for u in groups if u.finish >= 0 and u.finish + timing.group_free <= t]:
             groups.remove(user)
         while (waiting and waiting[0].close_cycle + timing.admit_delay <= t
                and (not timing.work_users or len(groups) < timing.work_users)):
             user = waiting.pop(0)
+            user.finish = -1
             groups.append(user)
+            unread.append(user)
             plan[id(user)] = pass_radices(user.size)
             done[id(user)] = 0
             ready[id(user)] = t
         if not groups:
             if waiting:
-                t = max(t, waiting[0].close_cycle + timing.admit_delay)
+                advance(max(t, waiting[0].close_cycle + timing.admit_delay))
             continue
 
         def start_of(user):
@@ -315,11 +472,12 @@ def run_engine(users, timing):
 
         if chosen is None:
             events = [start_of(u) for u in passing if start_of(u) > t]
-            events += [u.finish for u in groups if done[id(u)] == len(plan[id(u)])]
+            events += [u.finish + timing.group_free for u in groups if u.finish >= 0]
+            events += [first_beat(u) - READOUT_DECISION for u in unread if done[id(u)] == len(plan[id(u)])]
             if waiting:
                 events.append(waiting[0].close_cycle + timing.admit_delay)
             events = [e for e in events if e > t]
-            t = min(events)
+            advance(min(events))
             continue
 
         key = id(chosen)
@@ -327,8 +485,11 @@ def run_engine(users, timing):
         latency = pass_latency(radix, timing)
         if done[key] == 0:
             chosen.start = t
+            table_start = max(t + TABLE_DELAY, table_end + TABLE_GAP)
+            table_end = table_start + 4 * beats(chosen.size)
+            chosen.table_beat = table_end + TABLE_TO_BEAT
         length = beats(chosen.size) + PASS_SETUP
-        t += length
+        advance(t + length)
         busy += length
         port_free = t
         last_latency = latency
@@ -336,8 +497,7 @@ def run_engine(users, timing):
         ready[key] = t + latency - timing.pass_overlap
         if done[key] == 1:
             chosen.first_pass_end = t
-        if done[key] == len(plan[key]):
-            chosen.finish = ready[key] + timing.readout_delay + beats(chosen.size) - 1
+    read_out(float("inf"))
     return busy
 
 
@@ -830,6 +990,9 @@ def named_cases(length):
 
     # the 648 waits behind the previous symbol's second 1152 and then holds back 1152 + 540
     late = [pack([648, 540], first=12), pack([1152, 48])] * LANES
+
+    # the large users of the two streams close at different times
+    orders = [pack(SPLIT_ORDERS[0]), pack(SPLIT_ORDERS[1])] * LANES
     cases = {
         "DR8 full load, one 1200 per stream, 64QAM": [full] * length,
         "DR8 full load, QPSK": [[[(0, 0, 1200)]] * STREAMS] * length,
@@ -848,6 +1011,7 @@ def named_cases(length):
         "alternating 1200 and 12 + 864 + 324 with 1200": [full if s % 2 else held for s in range(length)],
         "alternating 48 + 1152 and 648 + 540 with 1152 + 48": [late if s % 2 else worst_engine
                                                                for s in range(length)],
+        "14x24 + 216 + 648 in two orders": [orders] * length,
     }
     return cases
 
@@ -911,6 +1075,15 @@ def main(argv=None):
                         help="users the work memory can hold, 0 for no limit")
     parser.add_argument("--input-pool", action="store_true",
                         help="return input buffer space at once instead of in open order")
+    parser.add_argument("--readout-order", choices=("interleave", "ready", "admission"),
+                        default=Timing.readout_order,
+                        help="read out both groups beat by beat, one complete user at a time, "
+                             "or strictly in admission order")
+    parser.add_argument("--orders", type=int, default=20, help="random per-stream orders of each candidate mix")
+    parser.add_argument("--mixed", type=int, default=60, help="random pairs of stream mixes")
+    parser.add_argument("--order-climb", type=int, default=100, help="swap steps from the worst order")
+    parser.add_argument("--sustained-only", action="store_true",
+                        help="run only the search for the sustained engine time")
     parser.add_argument("--limit-us", type=float, default=LIMIT_US)
     parser.add_argument("--input-buffer", type=int, default=6144)
     parser.add_argument("--work-memory", type=int, default=4096)
@@ -923,9 +1096,42 @@ def main(argv=None):
     timing = Timing(pass_extra=args.pass_extra, divider_latency=args.divider_latency,
                     divider_serial=args.divider_serial, demapper_latency=args.demapper_latency,
                     output_fifo=args.output_fifo, work_users=args.work_users,
-                    input_ring=not args.input_pool)
+                    input_ring=not args.input_pool, readout_order=args.readout_order)
     rng = random.Random(args.seed)
     began = time.time()
+
+    # sustained engine time over per-stream orders
+    ranked, searched = sustained_engine_time(timing, random.Random(args.seed), args.orders, args.mixed,
+                                             args.order_climb)
+    sustained, sustained_name, sustained_first, sustained_second = ranked[0]
+    split = next(r for r in ranked if r[2] == SPLIT_ORDERS[0] and r[3] == SPLIT_ORDERS[1])
+    print(f"sustained engine time per lane {sustained} cycles of {CORE_CYCLES_PER_SYMBOL} "
+          f"({searched} order pairs, worst from {sustained_name}: "
+          f"{' '.join(map(str, sustained_first))} | {' '.join(map(str, sustained_second))})")
+    print(f"the split orders of 14x24 + 216 + 648 need {split[0]} cycles")
+    for value, name, first, second in ranked[:8]:
+        print(f"  {value:5} {name:14} {' '.join(map(str, first))} | {' '.join(map(str, second))}")
+    sustained_record = {
+        "cycles": sustained,
+        "order_pairs": searched,
+        "split_orders": split[0],
+        "worst": [{"cycles": v, "found_by": n, "streams": [f, s]} for v, n, f, s in ranked[:10]],
+    }
+    if args.sustained_only:
+        if args.json:
+            with open(args.json, "w") as handle:
+                json.dump({"generator": "tools/latency_model.py",
+                           "command": "python3 tools/latency_model.py " + " ".join(
+                               argv if argv is not None else sys.argv[1:]),
+                           "timing": asdict(timing), "seconds": round(time.time() - began, 1),
+                           "sustained_engine_time": sustained_record}, handle, indent=1)
+                handle.write("\n")
+        if sustained > CORE_CYCLES_PER_SYMBOL:
+            print(f"FAIL sustained engine time {sustained} over {CORE_CYCLES_PER_SYMBOL} cycles")
+            return 1
+        print("PASS")
+        return 0
+
     records = []
 
     # named cases at several sync and clock phases
@@ -964,7 +1170,6 @@ def main(argv=None):
         if latency[-1] - latency[-3] > 0.5:
             growing.append(record["name"])
 
-    sustained, sustained_sizes = sustained_engine_time(timing)
     worst_link, link_sizes = stream_worst(lambda size: link_words(2, size))
     demapper_value, demapper_sizes = max(
         stream_worst(lambda size: demapper_cycles(size, timing, modulation)) for modulation in BITS)
@@ -1010,7 +1215,7 @@ def main(argv=None):
         "arbitration_mismatches": mismatches,
         "growing_backlog": growing,
         "peaks": peaks,
-        "sustained_engine_time": {"cycles": sustained, "stream_sizes": list(sustained_sizes)},
+        "sustained_engine_time": sustained_record,
         "demapper_time": {"cycles": demapper_time, "stream_sizes": list(demapper_sizes)},
         "worst_link_load": {"words": STREAMS * worst_link, "stream_sizes": list(link_sizes)},
         "cases": cases,
@@ -1029,7 +1234,7 @@ def main(argv=None):
     print("peaks: " + ", ".join(f"{k} {v}" for k, v in peaks.items()))
     print(f"arbitration mismatches against model/link_out.py: {mismatches}")
     print(f"sustained engine time per lane {sustained} cycles of {CORE_CYCLES_PER_SYMBOL} "
-          f"(two streams of {' '.join(map(str, sustained_sizes))})")
+          f"({' '.join(map(str, sustained_first))} | {' '.join(map(str, sustained_second))})")
     print(f"demapper time per lane {demapper_time} cycles of {CORE_CYCLES_PER_SYMBOL} "
           f"(two streams of {' '.join(map(str, demapper_sizes))})")
     print(f"worst link load {STREAMS * worst_link} words per symbol "

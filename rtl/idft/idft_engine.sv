@@ -33,7 +33,7 @@ module idft_engine
   localparam int ALLOC_DEPTH = 64;
   localparam int QUEUE_DEPTH = 64;
 
-  logic readout_done;
+  logic readout_done [2];
   logic live;
 
   // ports open one cycle after reset release
@@ -454,7 +454,9 @@ module idft_engine
   logic [4:0] u_ready_at [2];
   logic [4:0] u_span_at [2];
   logic       u_last [2];
-  logic       oldest, next_admit, next_read;
+  logic       oldest, next_admit;
+  logic       admit_group;
+  logic       table_done [2];
   logic [9:0] write_busy;
 
   // pass scheduler
@@ -509,6 +511,10 @@ module idft_engine
   logic [8:0] head_quarter;
   logic [5:0] head_index;
   logic       head_r_valid, admit_q;
+  logic       free_group [2];
+
+  assign free_group[0] = !u_active[0] && !u_done[0];
+  assign free_group[1] = !u_active[1] && !u_done[1];
 
   assign head_r = head_part[0] | head_part[1] | head_part[2] | head_part[3];
 
@@ -518,10 +524,14 @@ module idft_engine
       admit_q <= 1'b0;
     end else begin
       head_r_valid <= !q_empty && !q_pop;
-      admit_q <= head_r_valid && head_r.keep && !q_pop && !u_active[next_admit] && !u_done[next_admit]
+      admit_q <= head_r_valid && head_r.keep && !q_pop && (free_group[0] || free_group[1])
                  && !(state == S_IDLE && go) && write_busy <= 10'(LATENCY_FIRST + SETUP + 1);
     end
   end
+
+  // only an admission takes a group, and no two admissions come in adjacent
+  // cycles, so the group chosen here is still free when admit_q is used
+  always_ff @(posedge clk) admit_group <= free_group[next_admit] ? next_admit : !next_admit;
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 4; i++) head_part[i] <= q_rd[5:4] == 2'(i) ? q_word[i] : '0;
@@ -545,7 +555,7 @@ module idft_engine
         go_ctx = young;
       end else if (admit_q) begin
         go = 1'b1;
-        go_ctx = next_admit;
+        go_ctx = admit_group;
         go_admit = 1'b1;
       end
     end
@@ -602,7 +612,6 @@ module idft_engine
       end
       oldest <= 1'b0;
       next_admit <= 1'b0;
-      next_read <= 1'b0;
       req_ctx <= 1'b0;
       first_running <= 1'b0;
       first_stream <= 1'b0;
@@ -620,7 +629,7 @@ module idft_engine
             req_ctx <= go_ctx;
             if (go_admit) begin
               u_active[go_ctx] <= 1'b1;
-              next_admit <= !next_admit;
+              next_admit <= !go_ctx;
               if (!u_active[oldest]) oldest <= go_ctx;
               first_running <= 1'b1;
               first_stream <= head_r.stream;
@@ -641,10 +650,8 @@ module idft_engine
 
       if (free_first) first_running <= 1'b0;
 
-      if (readout_done) begin
-        u_done[next_read] <= 1'b0;
-        next_read <= !next_read;
-      end
+      for (int k = 0; k < 2; k++)
+        if (readout_done[k]) u_done[k] <= 1'b0;
     end
   end
 
@@ -722,12 +729,12 @@ module idft_engine
   // group once its user is complete, so passes and read-out never share one
 
   logic [3:0][8:0] rm_raddr;
-  logic       r_fetch, r_reading, r_group, r_swap;
+  logic       r_issue, r_group, r_swap;
   logic       swap [2];
   logic [8:0] r_beat;
   logic [1:0][3:0][35:0] g_rdata;
 
-  logic       fetch_next, group_next;
+  logic       fetch_group;
   logic [3:0] wk_pick, read_group;
 
   // every bank has its own registers for its write port, its read address and
@@ -747,7 +754,7 @@ module idft_engine
         we <= wr_en && wr_group == 1'(g);
         waddr <= wr_addr;
         wdata <= wr_data[b];
-        fetch <= fetch_next && group_next == 1'(g);
+        fetch <= r_issue && r_group == 1'(g);
         wk_addr_copy <= wk_raddr_next;
       end
 
@@ -772,7 +779,7 @@ module idft_engine
   // one copy of each group select per bank column
   for (genvar b = 0; b < 4; b++) begin : g_pick
     (* keep *) always_ff @(posedge clk) wk_pick[b] <= wk_group;
-    (* keep *) always_ff @(posedge clk) read_group[b] <= group_next;
+    (* keep *) always_ff @(posedge clk) read_group[b] <= fetch_group;
   end
 
   always_comb begin
@@ -838,8 +845,14 @@ module idft_engine
       pre_running <= 1'b0;
       pre_group <= 1'b0;
       pre_armed <= 1'b0;
+      table_done[0] <= 1'b0;
+      table_done[1] <= 1'b0;
     end else begin
-      if (state == S_IDLE && go_admit) pre_pending[go_ctx] <= 1'b1;
+      if (state == S_IDLE && go_admit) begin
+        pre_pending[go_ctx] <= 1'b1;
+        table_done[go_ctx] <= 1'b0;
+      end
+      if (pre_last) table_done[pre_group] <= 1'b1;
       pre_armed <= !pre_running && !pre_armed && pre_pending[pre_group];
       if (pre_armed) begin
         pre_running <= 1'b1;
@@ -848,6 +861,9 @@ module idft_engine
       if (pre_last) begin
         pre_running <= 1'b0;
         pre_group <= !pre_group;
+      end else if (state == S_IDLE && go_admit && !pre_running && !pre_armed) begin
+        // a group can be admitted twice running, so an idle builder follows the admission
+        pre_group <= go_ctx;
       end
     end
   end
@@ -884,56 +900,94 @@ module idft_engine
 
   assign rm_raddr = beat_addr;
 
-  // four idle cycles ahead of the first beat keep the read-out timing that the
-  // latency model uses. the table is read from the last of them, one cycle ahead
-  // of the beat, so r_beat runs one ahead and the lane select gets a register stage
+  // each group has its own read-out. four idle cycles ahead of its first beat
+  // keep the timing that the latency model uses, and the table is read in the
+  // last of them. when both groups are read out they take beats in turn, so a
+  // small user that completes during a large user's read-out leaves at once and
+  // frees its group. the lane's estimator holds the sums of two users for this
   typedef enum logic [1:0] {R_IDLE, R_PREP, R_RUN} readout_state_t;
-  readout_state_t r_state;
-  logic [8:0] r_quarter;
-  logic [1:0] r_prep;
+  readout_state_t r_state [2];
+  logic [1:0] r_prep [2];
+  logic [8:0] r_next [2];
+  logic [8:0] r_quarter [2];
+  logic [8:0] r_final [2];
+  logic       r_ready [2];
+  logic       r_pick, r_last_pick;
+  logic       r_first, r_last;
+  logic [5:0] r_tag;
 
-  assign readout_done = r_state == R_RUN && r_beat == r_quarter;
-  assign fetch_next = (r_state == R_PREP && r_prep == 2'd3) || (r_state == R_RUN && !readout_done);
-  assign group_next = r_state == R_PREP ? next_read : r_group;
+  // a small user can complete its passes while the table of an older large
+  // user is still being built ahead of its own, so it waits for its table
+  function automatic logic can_read(input logic g);
+    return u_done[g] && u_busy[g] == 0 && table_done[g];
+  endfunction
 
-  // kept apart from the per-bank copies, which have the same input
-  (* keep *) always_ff @(posedge clk) r_group <= group_next;
+  always_comb begin
+    for (int k = 0; k < 2; k++)
+      r_ready[k] = (r_state[k] == R_PREP && r_prep[k] == 2'd2) || (r_state[k] == R_RUN && r_next[k] != r_quarter[k]);
+    r_pick = r_ready[0] && r_ready[1] ? !r_last_pick : r_ready[1];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r_state <= R_IDLE;
+      for (int k = 0; k < 2; k++) begin
+        r_state[k] <= R_IDLE;
+        readout_done[k] <= 1'b0;
+      end
+      r_issue <= 1'b0;
+      r_last_pick <= 1'b0;
     end else begin
-      case (r_state)
-        R_IDLE: if (u_done[next_read] && u_busy[next_read] == 0) r_state <= R_PREP;
-        R_PREP: if (r_prep == 2'd3) r_state <= R_RUN;
-        default: if (readout_done) r_state <= R_IDLE;
-      endcase
+      for (int k = 0; k < 2; k++) begin
+        case (r_state[k])
+          R_IDLE: if (can_read(1'(k))) r_state[k] <= R_PREP;
+          R_PREP: if (r_prep[k] == 2'd2) r_state[k] <= R_RUN;
+          default: if (readout_done[k]) r_state[k] <= R_IDLE;
+        endcase
+        readout_done[k] <= r_state[k] == R_RUN && r_next[k] == r_quarter[k] && !readout_done[k];
+      end
+      r_issue <= r_ready[0] || r_ready[1];
+      if (r_ready[0] || r_ready[1]) r_last_pick <= r_pick;
     end
   end
 
   always_ff @(posedge clk) begin
-    case (r_state)
-      R_IDLE: begin
-        r_quarter <= u_quarter[next_read];
-        r_prep <= '0;
+    for (int k = 0; k < 2; k++) begin
+      if (r_state[k] == R_IDLE) begin
+        r_prep[k] <= '0;
+        r_next[k] <= '0;
+        r_quarter[k] <= u_quarter[k];
+        r_final[k] <= u_quarter[k] - 9'd1;
+      end else begin
+        r_prep[k] <= r_prep[k] + 2'd1;
+        if ((r_ready[0] || r_ready[1]) && r_pick == 1'(k)) r_next[k] <= r_next[k] + 9'd1;
       end
-      R_PREP: begin
-        r_prep <= r_prep + 2'd1;
-        r_beat <= 9'(r_prep == 2'd3);
-      end
-      default: r_beat <= r_beat + 9'd1;
-    endcase
-    if (r_state == R_PREP && r_prep == 2'd3) begin
-      r_swap <= swap[next_read];
-      result_tag <= u_tag[next_read];
     end
+    r_beat <= r_next[r_pick];
+    r_first <= r_next[r_pick] == 9'd0;
+    r_last <= r_next[r_pick] == r_final[r_pick];
+    r_tag <= u_tag[r_pick];
+  end
+
+  // kept apart from the per-bank copies, which take it a cycle later
+  (* keep *) always_ff @(posedge clk) r_group <= r_pick;
+
+  // issue, bank read, bank data and lane select, each a register stage
+  logic [2:0] beat_valid, beat_first, beat_last;
+  logic [5:0] beat_tag [3];
+
+  always_ff @(posedge clk) begin
+    fetch_group <= r_group;
+    r_swap <= swap[fetch_group];
+    beat_tag[0] <= r_tag;
+    beat_tag[1] <= beat_tag[0];
+    beat_tag[2] <= beat_tag[1];
+    result_tag <= beat_tag[2];
   end
 
   // lane i reads bank i * v1 mod 4, which swaps lanes 1 and 3 when v1 is 3 mod 4.
   // lanes 1 and 3 each have four candidate words, and all but the chosen one are
   // cleared by the synchronous reset of their register, so the lane is a plain OR
 
-  logic        r_valid_1;
   logic [35:0] even_q [2];
   logic [35:0] odd_q [2][2][2];
 
@@ -949,20 +1003,21 @@ module idft_engine
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      r_fetch <= 1'b0;
-      r_reading <= 1'b0;
-      r_valid_1 <= 1'b0;
+      beat_valid <= '0;
       result_valid <= 1'b0;
       result_first <= 1'b0;
       result_last <= 1'b0;
     end else begin
-      r_fetch <= fetch_next;
-      r_reading <= r_state == R_RUN;
-      r_valid_1 <= r_reading;
-      result_valid <= r_valid_1;
-      result_first <= r_valid_1 && !result_valid;
-      result_last <= r_valid_1 && !r_reading;
+      beat_valid <= {beat_valid[1:0], r_issue};
+      result_valid <= beat_valid[2];
+      result_first <= beat_valid[2] && beat_first[2];
+      result_last <= beat_valid[2] && beat_last[2];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_first <= {beat_first[1:0], r_first};
+    beat_last <= {beat_last[1:0], r_last};
   end
 
   always_ff @(posedge clk) begin
@@ -986,12 +1041,16 @@ module idft_engine
     end
   end
 
+  logic [5:0] table_tag [2];
+
+  always_ff @(posedge clk) if (pre_armed) table_tag[pre_group] <= u_tag[pre_group];
+
   always_ff @(posedge clk) begin
     if (pass_busy && req_first && ib_we && ib_waddr == ib_raddr)
       $error("idft_engine: first-pass read meets an input buffer write");
-    if (r_fetch && pre_running && pre_group == r_group)
+    if (r_issue && pre_running && pre_group == r_group)
       $error("idft_engine: read-out meets a table write of its group");
-    if (r_state == R_PREP && r_prep == 2'd3 && !table_ready[r_group])
+    if (r_issue && r_first && !(table_ready[r_group] && table_tag[r_group] == r_tag))
       $error("idft_engine: read-out starts before its address table is complete");
   end
 `endif

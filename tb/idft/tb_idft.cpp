@@ -1,8 +1,10 @@
+#include <algorithm>
 #include <cstdint>
 #include <cstdio>
 #include <cstdlib>
 #include <deque>
 #include <fstream>
+#include <list>
 #include <memory>
 #include <map>
 #include <sstream>
@@ -32,6 +34,10 @@ struct User {
     int symbol = -1;
     std::vector<int32_t> i, q;
     int mismatches = 0;
+    uint64_t closed_at = 0;
+    uint64_t first_result = 0;
+    int beat = 0;
+    bool started = false;
 };
 
 const uint64_t kIdleLimit = 200000;
@@ -161,13 +167,14 @@ int main(int argc, char **argv) {
     top->eval();
     tick();
 
-    std::deque<User> closed;
-    std::deque<uint64_t> close_cycles;
+    // users leave by tag, a younger one may overtake an older one, and the
+    // beats of at most two users may interleave
+    std::list<User> closed;
+    std::map<int, std::list<User>::iterator> active;
     size_t next = 0;
     uint64_t origin = cycle;
-    int beat = 0;
     uint64_t last_progress = cycle;
-    uint64_t first_result = 0;
+    size_t overtakes = 0;
     uint64_t phase_first_close = 0;
     uint64_t phase_samples = 0;
     int phase_users = 0;
@@ -264,32 +271,47 @@ int main(int argc, char **argv) {
         // result monitor
         if (top->result_valid) {
             last_progress = cycle;
-            if (closed.empty()) {
-                if (expected.empty())
-                    fail("result beat with no user outstanding (tag " + std::to_string(top->result_tag) + ")");
-                else
-                    fail("result beat before the close of tag " + std::to_string(expected.front().tag) +
-                         " (tag " + std::to_string(top->result_tag) + ")");
+            int tag = static_cast<int>(top->result_tag);
+            if (top->result_first) {
+                auto found = closed.end();
+                for (auto it = closed.begin(); it != closed.end(); ++it)
+                    if (it->tag == tag && !it->started) {
+                        found = it;
+                        break;
+                    }
+                if (active.count(tag) || found == closed.end()) {
+                    fail("first beat of tag " + std::to_string(tag) + " with no closed user of that tag waiting");
+                } else {
+                    for (auto it = closed.begin(); it != found; ++it)
+                        if (!it->started) {
+                            ++overtakes;
+                            break;
+                        }
+                    found->started = true;
+                    found->first_result = cycle;
+                    active[tag] = found;
+                    if (active.size() > 2) fail("beats of more than two users interleave");
+                }
+            }
+            auto where = active.find(tag);
+            if (where == active.end()) {
+                if (!top->result_first) fail("result beat of tag " + std::to_string(tag) + " with no user started");
             } else {
-                User &u = closed.front();
+                User &u = *where->second;
                 int beats = u.size / 4;
-                if (top->result_tag != static_cast<unsigned>(u.tag))
-                    fail("tag " + std::to_string(top->result_tag) + " where " + std::to_string(u.tag) + " expected");
-                if (top->result_first != (beat == 0))
-                    fail("result_first wrong at beat " + std::to_string(beat) + " of tag " + std::to_string(u.tag));
-                if (top->result_last != (beat == beats - 1))
-                    fail("result_last wrong at beat " + std::to_string(beat) + " of tag " + std::to_string(u.tag));
+                if (!top->result_first && u.beat == 0)
+                    fail("result_first missing at beat 0 of tag " + std::to_string(tag));
+                if (top->result_last != (u.beat == beats - 1))
+                    fail("result_last wrong at beat " + std::to_string(u.beat) + " of tag " + std::to_string(tag));
                 for (int k = 0; k < 4; ++k) {
-                    int n = 4 * beat + k;
+                    int n = 4 * u.beat + k;
                     int32_t i = field18(top->result_data, 36 * k + 18);
                     int32_t q = field18(top->result_data, 36 * k);
                     if ((i != u.i[n] || q != u.q[n]) && ++u.mismatches <= 3)
                         std::fprintf(stderr, "idft-tb: size %d tag %d sample %d: got (%d, %d), expected (%d, %d)\n",
                                      u.size, u.tag, n, i, q, u.i[n], u.q[n]);
                 }
-                if (beat == 0) first_result = cycle;
-                if (++beat == beats) {
-                    uint64_t closed_at = close_cycles.front();
+                if (++u.beat == beats) {
                     if (u.mismatches) {
                         ++mismatched_users;
                         std::fprintf(stderr, "idft-tb: size %d tag %d in phase %s: %d of %d samples differ\n", u.size,
@@ -297,16 +319,15 @@ int main(int argc, char **argv) {
                     }
                     if (phase == "single")
                         std::printf("idft-tb: size %4d, close to first beat %6llu cycles, to last beat %6llu cycles\n",
-                                    u.size, static_cast<unsigned long long>(first_result - closed_at),
-                                    static_cast<unsigned long long>(cycle - closed_at));
+                                    u.size, static_cast<unsigned long long>(u.first_result - u.closed_at),
+                                    static_cast<unsigned long long>(cycle - u.closed_at));
                     if (u.symbol >= 0) {
-                        symbol_last_result[u.symbol] = cycle;
+                        symbol_last_result[u.symbol] = std::max(symbol_last_result[u.symbol], cycle);
                         ++symbol_users[u.symbol];
                         symbol_samples[u.symbol] += u.size;
                     }
-                    closed.pop_front();
-                    close_cycles.pop_front();
-                    beat = 0;
+                    closed.erase(where->second);
+                    active.erase(where);
                     ++users_done;
                 }
             }
@@ -325,7 +346,7 @@ int main(int argc, char **argv) {
                 if (phase_first_close == 0) phase_first_close = cycle;
                 ++phase_users;
                 closed.push_back(expected.front());
-                close_cycles.push_back(cycle);
+                closed.back().closed_at = cycle;
                 expected.pop_front();
             }
             ++next;
@@ -363,7 +384,7 @@ int main(int argc, char **argv) {
         std::printf("idft-tb: FAIL, %d users with wrong samples, %d protocol errors\n", mismatched_users, errors);
         return 1;
     }
-    std::printf("idft-tb: PASS, %zu kept users bit-exact in %llu cycles\n", users_done,
-                static_cast<unsigned long long>(cycle));
+    std::printf("idft-tb: PASS, %zu kept users bit-exact in %llu cycles, %zu left before an older user\n",
+                users_done, static_cast<unsigned long long>(cycle), overtakes);
     return 0;
 }

@@ -87,14 +87,14 @@ BLOCK_WORDS = 129
 BLOCK_SUBCARRIERS = 24
 
 
-def word_cycle(word):
-    return -(-(word + 1) * 3 // 5)
+def word_cycle(word, period=FRAME_CYCLES):
+    return -(-(word + 1) * 3 * period // (5 * FRAME_CYCLES))
 
 
-def sample_cycle(subcarrier, stream):
+def sample_cycle(subcarrier, stream, period=FRAME_CYCLES):
     block, n = divmod(subcarrier, BLOCK_SUBCARRIERS)
     n = 8 * n + stream
-    return word_cycle(PAYLOAD_START + BLOCK_WORDS * block + 2 * (n // 3) + (n % 3 > 0))
+    return word_cycle(PAYLOAD_START + BLOCK_WORDS * block + 2 * (n // 3) + (n % 3 > 0), period)
 
 
 def placed(sizes, first=0):
@@ -105,8 +105,19 @@ def placed(sizes, first=0):
     return users
 
 
-def link_plans(name, count):
+# two streams whose large users close apart: fourteen users of 24, one of 216 and
+# one of 648 in two orders, and fourteen of 24 and one of 864
+ORDERS = {
+    "orders": ([24, 24, 24, 216, 24, 24, 24, 24, 648] + [24] * 7, [24, 24, 648] + [24] * 11 + [216, 24]),
+    "orders864": ([864] + [24] * 14, [24] * 6 + [864] + [24] * 8),
+}
+
+
+def link_plans(name, count, streams=None):
     """Symbols of a lane as (first subcarrier, size) lists for its two streams."""
+    if name in ORDERS:
+        first, second = streams or ORDERS[name]
+        return [[placed(first), placed(second)]] * count
     full = [placed([1200]), placed([1200])]
     worst = [placed([48, 1152]), placed([48, 1152])]
     if name == "held":
@@ -120,13 +131,13 @@ def link_plans(name, count):
     raise ValueError(name)
 
 
-def link_events(name, count, rng):
+def link_events(name, count, rng, streams=None, period=FRAME_CYCLES):
     """Events at the pace of the link, end markers after the CRC of the user's last block."""
     timed = []
     expect = []
     tag = 0
-    for index, plan in enumerate(link_plans(name, count)):
-        start = FRAME_CYCLES * index
+    for index, plan in enumerate(link_plans(name, count, streams)):
+        start = period * index
         owner = {}
         data = []
         for stream in range(2):
@@ -142,7 +153,7 @@ def link_events(name, count, rng):
                     continue
                 first, size = plan[stream][u]
                 i, q = data[stream][u]
-                at = start + sample_cycle(subcarrier, stream)
+                at = start + sample_cycle(subcarrier, stream, period)
                 if subcarrier == first:
                     timed.append((at, "O %d %d" % (stream, size // 12)))
                 k = subcarrier - first
@@ -151,7 +162,7 @@ def link_events(name, count, rng):
                     pending.append((stream, u))
             if subcarrier % BLOCK_SUBCARRIERS == BLOCK_SUBCARRIERS - 1:
                 block = subcarrier // BLOCK_SUBCARRIERS
-                at = start + word_cycle(PAYLOAD_START + BLOCK_WORDS * block + BLOCK_WORDS - 1)
+                at = start + word_cycle(PAYLOAD_START + BLOCK_WORDS * block + BLOCK_WORDS - 1, period)
                 for stream, u in pending:
                     first, size = plan[stream][u]
                     i, q = data[stream][u]
@@ -178,11 +189,17 @@ def main():
     parser.add_argument("--symbols", type=int, default=1)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--streams", help="sizes of the two streams in order, as 24,648,... 24,216,...")
+    parser.add_argument("--period", type=int, default=FRAME_CYCLES,
+                        help="core_clk cycles per symbol, the frame scaled to fit")
     args = parser.parse_args()
     rng = np.random.default_rng(args.seed)
     os.makedirs(args.out, exist_ok=True)
-    if args.scenario in ("held", "late", "worstlink"):
-        events, expect = link_events(args.scenario, args.symbols, rng)
+    if args.scenario in ("held", "late", "worstlink") or args.scenario in ORDERS:
+        streams = None
+        if args.streams:
+            streams = [[int(m) for m in part.split(",")] for part in args.streams.split()]
+        events, expect = link_events(args.scenario, args.symbols, rng, streams, args.period)
         write(args.out, events, expect)
         return
     events = []

@@ -22,11 +22,12 @@ module idft_dev_tb;
   int pool_peak = 0;
   always @(posedge clk) if (int'(dut.pool_used) > pool_peak) pool_peak = int'(dut.pool_used);
   longint limit = 2000000;
+  int growth_limit;
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (cycle == limit) $display("pool %0d opens %0d %0d queue %0d..%0d state %0d valid %b%b oldest %b pass %0d %0d busy %0d %0d wbusy %0d obusy %b%b r_state %0d",
+    if (cycle == limit) $display("pool %0d opens %0d %0d queue %0d..%0d state %0d valid %b%b oldest %b pass %0d %0d busy %0d %0d wbusy %0d obusy %b%b r_state %0d %0d",
       dut.pool_used, dut.open_count[0], dut.open_count[1], dut.q_rd, dut.q_wr, dut.state, dut.u_active[0], dut.u_active[1],
-      dut.oldest, dut.u_pass[0], dut.u_pass[1], dut.u_busy[0], dut.u_busy[1], dut.write_busy, dut.u_done[0], dut.u_done[1], dut.r_state);
+      dut.oldest, dut.u_pass[0], dut.u_pass[1], dut.u_busy[0], dut.u_busy[1], dut.write_busy, dut.u_done[0], dut.u_done[1], dut.r_state[0], dut.r_state[1]);
     if (cycle == limit) $fatal(1, "time-out at cycle %0d: open %b/%b sample %b/%b close %b/%b, %0d users checked",
                                cycle, open_valid, open_ready, sample_valid, sample_ready, close_valid, close_ready, users_done);
   end
@@ -37,6 +38,7 @@ module idft_dev_tb;
   int stalls = 0;
   longint last_close = 0;
   longint first_close [int];
+  longint symbol_last [int];
   longint symbol_span = 0;
 
   // driver, one handshake per cycle
@@ -111,69 +113,125 @@ module idft_dev_tb;
         end
       endcase
     end
-    $display("done: %0d users, %0d errors, %0d opens held back, input buffer peak %0d of %0d words, last result %0d cycles after the last close, longest symbol %0d cycles from first close to last result",
-             users_done, errors, stalls, pool_peak, idft_pkg::POOL_WORDS, last_result - last_close, symbol_span);
+    $display("done: %0d users, %0d errors, %0d opens held back, input buffer peak %0d of %0d words, last result %0d cycles after the last close, longest symbol %0d cycles from first close to last result, %0d users out before an older one, %0d started during another",
+             users_done, errors, stalls, pool_peak, idft_pkg::POOL_WORDS, last_result - last_close, symbol_span, overtakes, interleaved);
+    // a backlog that grows from symbol to symbol shows as a growing span over the later symbols
+    if ($value$plusargs("growth_limit=%d", growth_limit)) begin
+      int count, half;
+      longint growth;
+      count = symbol_last.num();
+      half = count / 2;
+      if (count < 4 || !first_close.exists(half) || !first_close.exists(count - 1))
+        $fatal(1, "FAIL, too few symbols to judge the backlog");
+      growth = (symbol_last[count - 1] - first_close[count - 1]) - (symbol_last[half] - first_close[half]);
+      $display("backlog: symbol %0d ends %0d cycles after its first close, symbol %0d %0d, growth %0d cycles (limit %0d)",
+               half, symbol_last[half] - first_close[half], count - 1, symbol_last[count - 1] - first_close[count - 1],
+               growth, growth_limit);
+      if (growth > growth_limit) errors++;
+    end
     if (errors != 0 || !finished) $fatal(1, "FAIL");
     $display("PASS");
     $finish;
   end
 
-  // checker in order of close
-  int efd;
-  int expect_size = 0, expect_tag = 0, expect_symbol = 0, beat = 0;
+  // checker by tag. the expected users of one tag come in order of close, a
+  // younger user may leave before an older one, and two users may interleave
+  typedef struct {
+    int size;
+    int symbol;
+    int order;
+    int re[];
+    int im[];
+  } expected_t;
+
+  expected_t expected [64][$];
+  expected_t active [64];
+  int active_beat [64];
+  longint active_start [64];
+  int active_errors [64];
+  bit is_active [64];
+  bit left [int];
+  int expected_users = 0;
+  int next_order = 0, overtakes = 0, interleaved = 0;
   bit finished = 1'b0;
   longint last_result = 0;
-  longint user_start = 0;
-  int user_errors = 0;
-
-  task automatic next_user();
-    string kind;
-    int code;
-    code = $fscanf(efd, "%s %d %d %d", kind, expect_tag, expect_size, expect_symbol);
-    if (kind == "E") begin
-      finished = 1'b1;
-      expect_size = 0;
-    end
-    beat = 0;
-  endtask
 
   initial begin
+    string kind;
+    int efd, code, tag;
     #1;
     efd = $fopen({dir, "/expect.txt"}, "r");
     if (efd == 0) $fatal(1, "no expected results");
-    next_user();
+    forever begin
+      expected_t user;
+      code = $fscanf(efd, "%s %d %d %d", kind, tag, user.size, user.symbol);
+      if (code != 4) $fatal(1, "expected results end early");
+      if (kind == "E") break;
+      user.order = expected_users++;
+      user.re = new[user.size];
+      user.im = new[user.size];
+      for (int i = 0; i < user.size; i++) code = $fscanf(efd, "%d %d", user.re[i], user.im[i]);
+      expected[tag].push_back(user);
+    end
+    $fclose(efd);
+    finished = expected_users == 0;
   end
 
   always @(posedge clk) begin
     if (result_valid) begin
-      if (expect_size == 0) begin
-        $display("ERROR unexpected result beat");
-        errors++;
+      int tag;
+      tag = int'(result_tag);
+      if (result_first) begin
+        if (is_active[tag] || expected[tag].size() == 0) begin
+          $display("ERROR unexpected first beat of tag %0d", tag);
+          errors++;
+        end else begin
+          active[tag] = expected[tag].pop_front();
+          active_beat[tag] = 0;
+          active_start[tag] = cycle;
+          active_errors[tag] = 0;
+          is_active[tag] = 1'b1;
+          if (active[tag].order != next_order) overtakes++;
+          if (is_active.sum() with (int'(item)) != 1) interleaved++;
+        end
+      end
+      if (!is_active[tag]) begin
+        if (!result_first) begin
+          $display("ERROR beat of tag %0d with no user", tag);
+          errors++;
+        end
       end else begin
-        if (beat == 0) user_start = cycle;
-        if (result_tag != 6'(expect_tag) || result_first != (beat == 0) || result_last != (beat == expect_size / 4 - 1)) begin
-          if (errors < 20) $display("ERROR tag/flags at user %0d beat %0d: tag %0d first %b last %b", expect_tag, beat, result_tag, result_first, result_last);
+        int beat, size;
+        beat = active_beat[tag];
+        size = active[tag].size;
+        if (result_last != (beat == size / 4 - 1)) begin
+          if (errors < 20) $display("ERROR last flag of tag %0d at beat %0d: %b", tag, beat, result_last);
           errors++;
         end
         for (int i = 0; i < 4; i++) begin
-          int er, ei, code;
-          code = $fscanf(efd, "%d %d", er, ei);
+          int er, ei;
+          er = active[tag].re[4 * beat + i];
+          ei = active[tag].im[4 * beat + i];
           if ($signed(result_data[36*i+18 +: 18]) != er || $signed(result_data[36*i +: 18]) != ei) begin
-            user_errors++;
-            if (errors < 20) $display("ERROR size %0d tag %0d sample %0d: got %0d %0d want %0d %0d", expect_size, expect_tag, 4 * beat + i,
+            active_errors[tag]++;
+            if (errors < 20) $display("ERROR size %0d tag %0d sample %0d: got %0d %0d want %0d %0d", size, tag, 4 * beat + i,
                                       $signed(result_data[36*i+18 +: 18]), $signed(result_data[36*i +: 18]), er, ei);
             errors++;
           end
         end
-        beat++;
-        if (beat == expect_size / 4) begin
+        active_beat[tag] = beat + 1;
+        if (beat + 1 == size / 4) begin
           users_done++;
           last_result = cycle;
-          if (first_close.exists(expect_symbol) && cycle - first_close[expect_symbol] > symbol_span)
-            symbol_span = cycle - first_close[expect_symbol];
-          $display("user tag %0d size %0d out at cycle %0d..%0d, %0d wrong samples", expect_tag, expect_size, user_start, cycle, user_errors);
-          user_errors = 0;
-          next_user();
+          if (first_close.exists(active[tag].symbol) && cycle - first_close[active[tag].symbol] > symbol_span)
+            symbol_span = cycle - first_close[active[tag].symbol];
+          symbol_last[active[tag].symbol] = cycle;
+          $display("user tag %0d size %0d out at cycle %0d..%0d, %0d wrong samples, order %0d",
+                   tag, size, active_start[tag], cycle, active_errors[tag], active[tag].order);
+          left[active[tag].order] = 1'b1;
+          while (left.exists(next_order)) next_order++;
+          is_active[tag] = 1'b0;
+          finished = users_done == expected_users;
         end
       end
     end

@@ -3,24 +3,129 @@
 ```
 python3 tools/latency_model.py --json runs/latency/latency.json
 python3 tools/latency_model.py --input-pool --json runs/latency/latency_pool.json
+python3 tb/idft_dev/sustained_period.py --bench build/idft/obj_dev/idft_dev \
+  --model runs/latency/latency.json --top 10 --random 10 --out build/idft/period \
+  --json runs/latency/sustained_bench.json
 ```
 
-The run was made with `tools/latency_model.py` as committed together with this record, on the RTL of the same commit (the lane pairs share one divider, which runs ahead of the demapper).
+The runs were made with `tools/latency_model.py` and
+`tb/idft_dev/sustained_period.py` as committed together with this record, on
+the RTL of the same commit. The bench binary is the one that `make
+idft-dev-sim` builds.
 
-Each run takes 15 named sequences at four sync phases, 300 random sequences
-and 120 mutation steps for each of five objectives, all of eight symbols with
-the backlog carried from symbol to symbol. A run takes about 190 s on one
-core. Both runs pass. Both JSON files hold every figure and the sequences in
-full.
+Each model run first searches the sustained engine time over 262 pairs of
+per-stream orders, then takes 16 named sequences at four sync phases, 300
+random sequences and 120 mutation steps for each of five objectives, all of
+eight symbols with the backlog carried from symbol to symbol. A run takes
+about 460 s on one core of a loaded machine. Both runs pass. Both JSON files
+hold every figure and the sequences in full.
 
 ```
+sustained engine time per lane 4244 cycles of 4320 (262 order pairs, worst from search: 864 24 24 24 24 24 24 24 24 24 24 24 24 24 24 | 24 24 24 24 24 24 864 24 24 24 24 24 24 24 24)
+the split orders of 14x24 + 216 + 648 need 4143 cycles
+14x24 + 216 + 648 in two orders                   35.26  2988  6576  1728   696   1968     18     326
 search for worst us                               68.85  3528  6176  3504  2352   3900     12     512
 peaks: worst_us 68.85, engine_load 3528, link_words 6656, input_buffer 4800, work_memory 2400, symbol_buffer 4212, output_fifo 512, input_fifo 18
 arbitration mismatches against model/link_out.py: 0
-sustained engine time per lane 4212 cycles of 4320 (two streams of 24 24 24 24 24 24 24 24 24 24 24 24 24 24 216 648)
 demapper time per lane 3171 cycles of 4320 (two streams of 12 12 12 12 12 12 12 12 12 12 12 12 12 12 60 972)
 PASS
 ```
+
+## Sustained mixes in two orders
+
+With fourteen users of 24, one of 216 and one of 648 on both streams of a
+lane, the 648 of stream `2k` placed to close at subcarrier 1,031 and that of
+stream `2k+1` at 695, the engine needed about 4,386 core_clk cycles a symbol.
+The latency grew by 0.73 us every symbol. The engine read its users out in
+admission order, and a work group stays with its user until the read-out has
+ended. A small user admitted beside a large one finished its passes early and
+then held the other group until the large user had been read out. The
+second large user, queued behind the small users, could not be admitted, so
+the two large users of a lane never ran side by side and the read port
+waited on pass latencies. The earlier search closed every user of a mix at
+once in one order on both streams, which hides this, so its 4,212 cycles were
+not a bound.
+
+Each work group now has its own read-out, which starts as soon as the group's
+user is complete and its address table built, and two read-outs take beats
+in turn. A small user that completes beside a large one leaves at once, and
+its group takes the next user. Admission goes to whichever group is free, and
+a flag per group holds the read-out until the user's own table is complete,
+because a younger user can now finish before the table of an older large
+user ahead of it. The lane's estimator already holds two users' sums, and
+`make lane-dev` already interleaves the stand-in's results of two users.
+
+The model measures the sustained engine time as the shortest symbol period
+at which a lane's backlog stops growing (the last finish moves by at most 2
+cycles from symbol 6 to symbol 11), with the whole frame scaled to the
+period as a fast upstream clock would scale it. It searches the split orders
+both ways, each of 12 candidate mixes in one order, reversed and in 20 random
+per-stream orders, 60 random pairs of different mixes, and 100 swaps within a
+stream from the worst pair. The engine model reads out in series in admission
+order (`--readout-order admission`, the engine before this change), in
+series first complete, or interleaved as the RTL does now. The split orders
+are also a named case. `sustained_period.py` makes the same measurement on
+`idft_dev_tb` by bisection over scaled frames of 14 symbols.
+
+| Figure | Before | After | Limit |
+|---|---:|---:|---:|
+| Split orders, model | 4,387 | 4,143 | 4,320 |
+| Split orders, engine bench | 4,380 | 4,068 | 4,320 |
+| Worst of 262 order pairs, model | 4,403 | 4,244 | 4,320 |
+| That pair, engine bench | 4,387 | 4,112 | 4,320 |
+| Worst of 21 pairs, engine bench | | 4,112 | 4,320 |
+| Split orders alone on one lane, model latency | 30.28 to 41.78 us over 16 symbols | 29.41 us every symbol | 100 us |
+| Worst latency, model | 68.85 us | 68.85 us | 100 us |
+| Worst legal mix 1,152 + 48, first close to last beat (`make idft-dev-sim`) | 4,064 | 3,973 | 4,082 |
+| Upstream clock offset allowed, `(4,320 - model) / 4,320` | none | 1.7 % | |
+
+The before column of the engine bench is the RTL before this change on the
+current `idft_dev_tb`. The before figures of the model come from
+`--sustained-only --readout-order admission`, which fails:
+
+```
+sustained engine time per lane 4403 cycles of 4320 (260 order pairs, worst from search: 24 24 24 24 24 24 24 24 864 24 24 24 24 24 24 | 24 24 24 24 24 864 24 24 24 24 24 24 24 24 24)
+the split orders of 14x24 + 216 + 648 need 4387 cycles
+FAIL sustained engine time 4403 over 4320 cycles
+```
+
+With that order alone on one lane the model grows by 0.77 us a symbol
+against the 0.73 us of the top-level simulation before the change. A read-out
+of the first complete user at a time, without interleave, reached 4,332
+cycles (pair `24 864 24 ... | ... 864 24 24 24`), over the symbol, which is
+why the read-outs interleave.
+
+The worst pairs are now fourteen users of 24 and one of 864 per stream, with
+the two 864s closing apart. Each 864 runs with only small users beside it,
+and a small user gains one pass at each of the 864's pass boundaries, because
+passes are not broken up. The model is above the bench on all 21 pairs that
+`sustained_period.py` ran, by 3 to 132 cycles, most on the pairs with many
+users of 24:
+
+```
+ 4244  4112  search: 864 24 24 24 24 24 24 24 24 24 24 24 24 24 24 | 24 24 24 24 24 24 864 24 24 24 24 24 24 24 24
+ 4143  4068  split orders: 24 24 24 216 24 24 24 24 648 24 24 24 24 24 24 24 | 24 24 648 24 24 24 24 24 24 24 24 24 24 24 216 24
+worst on the bench 4112 cycles, model 4244; the bench above the model in 0 of 21 pairs
+```
+
+`make idft-dev-sim` runs the split orders at 4,320 and 4,247 cycles a
+symbol (a forwarded clock 1.7 % fast) and the worst 864 pair at 4,247, 16
+symbols each, and fails if the last result moves by more than 2 cycles from
+symbol 8 to symbol 15. The engine before this change fails the first with a
+growth of 449 cycles, and the check was seen to fail on the 864 pair at 4,000
+cycles a symbol (784 cycles).
+
+The model's pairs of users of 24 run slower than the engine's after a large
+user, and the difference grows by about 4 cycles a user, so the model's
+figure is a margin above the engine rather than a fit. The 864 pairs were
+searched by the model, and the bench ran only the 21 pairs listed in
+`sustained_bench.json`. Users were placed adjacent from subcarrier 0. Gaps
+between users, modulations, discarded users and the demapper and output
+link under these mixes on the bench were not covered. The search remains a
+heuristic and is not a proof of the worst order. The `--pass-extra`
+margin was not searched again with the new measure.
+
+## Pass latencies with the bank write register
 
 The engine's bank write registers add one cycle to every pass, so the first
 pass takes 7 cycles and the group passes 14, 16, 18 and 20 cycles for radix
@@ -41,7 +146,7 @@ it is ready, so it leaves out the one result that the look-ahead can hold,
 which `tb/lane_dev/pair_demapper_time.py` covers (4,060 cycles for the worst
 mix on both lanes of a pair).
 
-| Figure | 384807c | 751ed73 | This record | Limit |
+| Figure | 384807c | 751ed73 | 7ed9c03 | Limit |
 |---|---:|---:|---:|---:|
 | Worst latency | 68.54 us | 68.80 us | 68.85 us | 100 us |
 | Sustained engine time per lane | 4,202 | 4,172 | 4,212 | 4,320 |
