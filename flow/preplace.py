@@ -137,6 +137,35 @@ for name, cell in ctx.cells:
     if not any(bind(flop, site) for _, _, site in nearest):
         raise SystemExit("preplace: no free slice for %s" % flop.name)
 
+# The host timing holds only while the SPI routes stay short and alike, and
+# flow/crossings.py bounds them after routing. The first flop behind each SPI
+# input and the flop that drives MISO are bound to the free slice nearest the
+# pin.
+spi_flops = {}
+for name, cell in ctx.cells:
+    if str(cell.type) != "TRELLIS_IO" or cell.ports["B"].net is None:
+        continue
+    pin = str(cell.ports["B"].net.name)
+    if pin in ("spi_sck", "spi_cs_n", "spi_mosi"):
+        net = cell.ports["O"].net
+        flops = [] if net is None else [user.cell for user in list(net.users)]
+    elif pin == "spi_miso":
+        net = cell.ports["I"].net
+        flops = [] if net is None or net.driver.cell is None else [net.driver.cell]
+    else:
+        continue
+    if len(flops) != 1 or str(flops[0].type) != "TRELLIS_FF":
+        raise SystemExit("preplace: %s is not wired to one flop" % pin)
+    spi_flops[pin] = (flops[0], ctx.getBelLocation(str(cell.attrs["BEL"])))
+
+if sorted(spi_flops) != ["spi_cs_n", "spi_miso", "spi_mosi", "spi_sck"]:
+    raise SystemExit("preplace: SPI pins %s" % sorted(spi_flops))
+
+for pin, (flop, loc) in sorted(spi_flops.items()):
+    nearest = sorted(flop_sites, key=lambda s: abs(s[0] - loc.x) + abs(s[1] - loc.y))
+    if not any(bind(flop, site) for _, _, site in nearest):
+        raise SystemExit("preplace: no free slice near %s" % pin)
+
 # a later bind can spoil a slice that was valid on its own
 for site in bound.values():
     if not ctx.isBelLocationValid(site, False):

@@ -27,6 +27,46 @@ CROSS_NO_STOP = ROUTED + FIFO_LINE % "1.41"
 CROSS_UNKNOWN = CROSS_GOOD + "Info: Max delay posedge $glbnet$spare_clk -> posedge $glbnet$core_clk : 1.00 ns\n"
 CROSS_GARBLED = CROSS_GOOD + "Info: Max delay posedge $glbnet$rx_sclk -> 1.00 ns\n"
 
+SPI_GOOD = """postroute: spi_sck route 1.10 ns, pin X74/Y0/PIOA to sck at X74/Y2/SLICEA.FF1
+postroute: spi_cs_n route 0.95 ns, pin X74/Y0/PIOB to cs at X74/Y2/SLICEB.FF0
+postroute: spi_mosi route 1.02 ns, pin X76/Y0/PIOA to mosi at X76/Y2/SLICEA.FF1
+postroute: spi_miso route 0.90 ns, miso at X76/Y2/SLICEA.FF0 to pin X76/Y0/PIOB
+"""
+SPI_SCK_LATE = SPI_GOOD.replace("sck route 1.10", "sck route 6.00").replace("mosi route 1.02", "mosi route 0.50")
+SPI_MOSI_LATE = SPI_GOOD.replace("mosi route 1.02", "mosi route 4.70")
+SPI_CS_LATE = SPI_GOOD.replace("cs_n route 0.95", "cs_n route 4.70")
+SPI_MISO_SLOW = SPI_GOOD.replace("miso route 0.90", "miso route 3.60")
+SPI_NO_MISO = "".join(line + "\n" for line in SPI_GOOD.splitlines() if "spi_miso" not in line)
+SPI_NOT_FOUND = SPI_GOOD.replace("spi_mosi route 1.02 ns,", "spi_mosi route not found, 2 loads")
+
+# SPI pins into flops, for the pre- and post-route scripts on a real image
+SPI_PINS = """module spi_pins (input clk, input spi_sck, input spi_cs_n, input spi_mosi, output spi_miso);
+  reg [1:0] sck_meta, cs_meta, mosi_meta;
+  reg miso, enable;
+  always @(posedge clk) begin
+    sck_meta <= {sck_meta[0], spi_sck};
+    cs_meta <= {cs_meta[0], spi_cs_n};
+    mosi_meta <= {mosi_meta[0], spi_mosi};
+    miso <= sck_meta[1] ^ mosi_meta[1];
+    enable <= !cs_meta[1];
+  end
+  assign spi_miso = enable ? miso : 1'bz;
+endmodule
+"""
+SPI_LPF = """LOCATE COMP "clk" SITE "A19";
+IOBUF PORT "clk" IO_TYPE=LVCMOS33 PULLMODE=NONE;
+FREQUENCY PORT "clk" 50 MHz;
+""" + "".join(f'LOCATE COMP "{pin}" SITE "{site}";\nIOBUF PORT "{pin}" IO_TYPE=LVCMOS33;\n'
+              for pin, site in (("spi_sck", "D12"), ("spi_cs_n", "E12"), ("spi_mosi", "A12"), ("spi_miso", "A13")))
+
+# the SCK flop beside its pin and the MOSI flop at the far corner of the die
+FAR_MOSI = """sites = {"spi_sck": "X74/Y2/SLICEA.FF0", "spi_mosi": "X20/Y90/SLICEA.FF0"}
+for name, cell in ctx.cells:
+    if str(cell.type) == "TRELLIS_IO" and str(cell.ports["B"].net.name) in sites:
+        flop = list(cell.ports["O"].net.users)[0].cell
+        ctx.bindBel(sites[str(cell.ports["B"].net.name)], flop, STRENGTH_USER)
+"""
+
 NINE_LINES = """module nine_lines (input clk, input [8:0] d, output [8:0] q);
   reg [8:0] source, flop;
   wire [8:0] line;
@@ -133,6 +173,19 @@ def main():
                     + os.path.join(folder, "nine_lines.v") + "; synth_ecp5 -top nine_lines -json " + nine_lines],
                    check=True)
 
+    # SPI routes of a placed and routed image, flops beside the pins or one far off
+    write(folder, "spi_pins.v", SPI_PINS)
+    spi_pins = os.path.join(folder, "spi_pins.json")
+    subprocess.run(["yosys", "-q", "-p", "read_verilog " + os.path.join(folder, "spi_pins.v")
+                    + "; synth_ecp5 -top spi_pins -json " + spi_pins], check=True, capture_output=True)
+    spi_nextpnr = ["--85k", "--package", "CABGA381", "--speed", "8", "--json", spi_pins, "-q",
+                   "--lpf", write(folder, "spi_pins.lpf", SPI_LPF), "--post-route", os.path.join(HERE, "postroute.py")]
+    near_routes = write(folder, "spi-near.txt", run("nextpnr-ecp5", *spi_nextpnr)[1])
+    far_routes = write(folder, "spi-far.txt", run("nextpnr-ecp5", *spi_nextpnr, "--pre-place",
+                                                  write(folder, "far_mosi.py", FAR_MOSI))[1])
+    cross_good = write(folder, "cross-good.log", CROSS_GOOD)
+    spi_good = write(folder, "spi-good.txt", SPI_GOOD)
+
     cases = [
         ("utilization within limits", 0, "utilization.py",
          [stat(LUT4=1000, DP16KD=200, MULT18X18D=150), netlist]),
@@ -159,14 +212,31 @@ def main():
         ("expected clock absent", 1, "timing.py",
          ["missing.json", write(folder, "good2.log", GOOD_LOG), "--expect", "rx_sclk"]),
         ("empty log", 1, "timing.py", ["missing.json", write(folder, "empty.log", "")]),
-        ("crossings within bounds", 0, "crossings.py", [write(folder, "cross-good.log", CROSS_GOOD)]),
-        ("STOP route over 1.4 ns", 1, "crossings.py", [write(folder, "cross-stop.log", CROSS_SLOW_STOP)]),
-        ("FIFO pointer over a period", 1, "crossings.py", [write(folder, "cross-fifo.log", CROSS_SLOW_FIFO)]),
-        ("STOP paths absent", 1, "crossings.py", [write(folder, "cross-nostop.log", CROSS_NO_STOP)]),
-        ("crossing not in the table", 1, "crossings.py", [write(folder, "cross-unknown.log", CROSS_UNKNOWN)]),
-        ("unparsed delay line", 1, "crossings.py", [write(folder, "cross-garbled.log", CROSS_GARBLED)]),
+        ("crossings within bounds", 0, "crossings.py", [cross_good, spi_good]),
+        ("STOP route over 1.4 ns", 1, "crossings.py", [write(folder, "cross-stop.log", CROSS_SLOW_STOP), spi_good]),
+        ("FIFO pointer over a period", 1, "crossings.py",
+         [write(folder, "cross-fifo.log", CROSS_SLOW_FIFO), spi_good]),
+        ("STOP paths absent", 1, "crossings.py", [write(folder, "cross-nostop.log", CROSS_NO_STOP), spi_good]),
+        ("crossing not in the table", 1, "crossings.py",
+         [write(folder, "cross-unknown.log", CROSS_UNKNOWN), spi_good]),
+        ("unparsed delay line", 1, "crossings.py", [write(folder, "cross-garbled.log", CROSS_GARBLED), spi_good]),
         ("routing not finished", 1, "crossings.py",
-         [write(folder, "cross-unrouted.log", CROSS_GOOD.replace(ROUTED, ""))]),
+         [write(folder, "cross-unrouted.log", CROSS_GOOD.replace(ROUTED, "")), spi_good]),
+        ("SCK route 5.5 ns over the MOSI route", 1, "crossings.py",
+         [cross_good, write(folder, "spi-sck.txt", SPI_SCK_LATE)], "OVER"),
+        ("MOSI route 3.6 ns over the SCK route", 1, "crossings.py",
+         [cross_good, write(folder, "spi-mosi.txt", SPI_MOSI_LATE)], "spi_sck-spi_mosi"),
+        ("spi_cs_n route 3.6 ns over the SCK route", 1, "crossings.py",
+         [cross_good, write(folder, "spi-cs.txt", SPI_CS_LATE)], "spi_sck-spi_cs_n"),
+        ("MISO route over 3.5 ns", 1, "crossings.py",
+         [cross_good, write(folder, "spi-miso.txt", SPI_MISO_SLOW)], "FAIL: spi_miso"),
+        ("MISO route absent", 1, "crossings.py",
+         [cross_good, write(folder, "spi-nomiso.txt", SPI_NO_MISO)], "no route for spi_miso"),
+        ("MOSI pin not wired to one flop", 1, "crossings.py",
+         [cross_good, write(folder, "spi-notfound.txt", SPI_NOT_FOUND)], "spi_mosi route not found"),
+        ("SPI routes file missing", 1, "crossings.py", [cross_good, os.path.join(folder, "absent.txt")]),
+        ("SPI flops placed freely, routed", 0, "crossings.py", [cross_good, near_routes]),
+        ("MOSI flop at the far corner, routed", 1, "crossings.py", [cross_good, far_routes], "spi_sck-spi_mosi"),
         ("image packed", 0, "bitstream.py", [config, bit, "--ecppack", good_pack]),
         ("ecppack wrote no image", 1, "bitstream.py", [config, bit, "--ecppack", silent_pack]),
         ("ecppack failed", 1, "bitstream.py", [config, bit, "--ecppack", failing_pack]),

@@ -102,7 +102,7 @@ $(PNR_STAMP): | $(SYNTH_STAMP)
 	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
 	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
 	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \
-	$(PYTHON) flow/crossings.py $(@D)/pnr.log > $(@D)/crossings.txt || status=1; \
+	$(PYTHON) flow/crossings.py $(@D)/pnr.log $(@D)/scripts.txt > $(@D)/crossings.txt || status=1; \
 	$(PYTHON) flow/bitstream.py $(@D)/deprec.config $(@D)/deprec.bit > $(@D)/bitstream.txt || status=1; \
 	[ $$status -eq 0 ] || cat $(@D)/timing.txt $(@D)/crossings.txt $(@D)/bitstream.txt; \
 	if [ -f $(@D)/routed.json ]; then \
@@ -153,7 +153,7 @@ $(TRIAL_PNR_DIR)/done-$(TRIAL_KEY):
 	echo $$(( $$(date +%s) - start )) > $(@D)/runtime.txt; \
 	$(PYTHON) flow/timing.py $(@D)/report.json $(@D)/pnr.log --runtime $(@D)/runtime.txt \
 	  $(addprefix --expect ,$(TIMED_CLOCKS)) > $(@D)/timing.txt || status=1; \
-	$(PYTHON) flow/crossings.py $(@D)/pnr.log > $(@D)/crossings.txt || status=1; \
+	$(PYTHON) flow/crossings.py $(@D)/pnr.log $(@D)/scripts.txt > $(@D)/crossings.txt || status=1; \
 	if [ -f $(@D)/routed.json ]; then \
 	  $(PYTHON) flow/placement.py $(@D)/routed.json $(@D)/placement.png > $(@D)/placement.txt || status=1; \
 	fi; \

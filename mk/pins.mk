@@ -23,7 +23,7 @@ endif
 
 pins_key = $(shell (echo '$(2)'; sha256sum $(1) 2>&1) | sha256sum | cut -c1-16)
 
-.PHONY: check-pins sim-common sim-phy pnr-pins
+.PHONY: check-pins sim-common sim-phy sim-ctrl pnr-pins
 
 # pin rules, the committed LPF must pass and every bad case must fail as listed
 CHECK_PINS_KEY := $(call pins_key,tools/check_pins.py $(PINS_LPF) $(PINS_CASES) $(PINS_TOP_FILES) $(PINS_IODB),$(PINS_TOP))
@@ -72,6 +72,32 @@ sim-phy:
 	$(PINS_BUILD)/phy/obj/Vphy_tb
 	$(PINS_BUILD)/phy/obj/Vphy_tb +ECLKSYNCB_LATE=rx_phy.eclk_sync_upper +expect_late=rx
 	$(PINS_BUILD)/phy/obj/Vphy_tb +ECLKSYNCB_LATE=tx_phy.eclk_sync_upper +expect_late=tx
+
+# SPI slave around a control reset, and the same bench on a slave whose cs_n
+# synchronizer leaves reset at 1, which must fail
+CTRL_TB := tb/ctrl/tb_spi_reset.sv rtl/common/reset_sync.sv rtl/common/sync_bit.sv \
+  rtl/common/handshake_sync.sv rtl/ctrl/ctrl_regs.sv rtl/ctrl/ctrl_top.sv
+CTRL_BUILD := $(PINS_BUILD)/ctrl
+
+sim: sim-ctrl
+
+sim-ctrl:
+	@mkdir -p $(CTRL_BUILD)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module tb_spi_reset -Mdir $(CTRL_BUILD)/obj \
+	  $(CTRL_TB) rtl/ctrl/spi_slave.sv > $(CTRL_BUILD)/build.log 2>&1 \
+	  || { tail -20 $(CTRL_BUILD)/build.log; exit 1; }
+	$(CTRL_BUILD)/obj/Vtb_spi_reset
+	@sed -e "s/cs_meta <= {cs_meta\[0\], spi_cs_n};/cs_meta <= rst_n ? {cs_meta[0], spi_cs_n} : 2'b11;/" \
+	  rtl/ctrl/spi_slave.sv > $(CTRL_BUILD)/spi_slave_planted.sv
+	@test $$(diff rtl/ctrl/spi_slave.sv $(CTRL_BUILD)/spi_slave_planted.sv | grep -c '^>') -eq 1 \
+	  || { echo "FAIL: sim-ctrl plant site not found once"; exit 1; }
+	@verilator --binary --timing -Wno-fatal -j 2 --top-module tb_spi_reset -Mdir $(CTRL_BUILD)/planted \
+	  $(CTRL_TB) $(CTRL_BUILD)/spi_slave_planted.sv > $(CTRL_BUILD)/planted_build.log 2>&1 \
+	  || { tail -20 $(CTRL_BUILD)/planted_build.log; exit 1; }
+	@$(CTRL_BUILD)/planted/Vtb_spi_reset > $(CTRL_BUILD)/planted.log 2>&1; \
+	if [ $$? -ne 0 ] && grep -q '^FAIL cs_n low' $(CTRL_BUILD)/planted.log; then \
+	  echo "ok   the bench rejects a cs_n synchronizer that leaves reset at 1"; \
+	else tail -5 $(CTRL_BUILD)/planted.log; echo "FAIL: the planted cs_n reset went unseen"; exit 1; fi
 
 # placement of the PLLs and both phys with the committed LPF
 STOP_BOUND_NS := 1.4

@@ -113,6 +113,9 @@ define expect_status
 	echo "ok   coverage report, $(4) (exit $$status)"
 endef
 
+# the flow checks, with the SPI route bounds, and the SPI reset bench
+release-selftest: flow-selftest sim-ctrl
+
 release-selftest: $(FOUR_STATE_RUN)/four_state.vvp
 	@rm -rf $(SELFTEST_RUN) && mkdir -p $(SELFTEST_RUN)
 	@touch $(SELFTEST_RUN)/none.txt

@@ -5,7 +5,7 @@ RX_TB := tb/rx/rx_core_tb.sv
 RX_SEEDS ?= 1 2
 RX_PNR_SEEDS ?= 1 2 3
 RX_PNR_NEED ?= 2
-RX_PNR_FREQ ?= 200
+RX_PNR_FREQ ?= 207
 
 rx_hash = $(shell cat $(1) | sha1sum | cut -c1-16)
 

@@ -45,17 +45,18 @@ IO_TYPE_VCCIO = {
     "LVCMOS15": 1.5, "LVCMOS12": 1.2, "LVTTL33": 3.3,
 }
 
+# the input link at the fastest upstream clock, 3.4 % over nominal
 FREQUENCIES = {
     ("PORT", "ref_clk"): 100.0,
-    ("PORT", "rx_clk"): 300.0,
-    ("NET", "rx_sclk"): 150.0,
+    ("PORT", "rx_clk"): 310.2,
+    ("NET", "rx_sclk"): 155.1,
     ("NET", "tx_sclk"): 150.0,
     ("NET", "core_clk"): 90.0,
     ("NET", "ctrl_clk"): 50.0,
     ("NET", "tx_eclk"): 300.0,
     ("NET", "tx_eclk90"): 300.0,
-    ("NET", "rx_phy.eclk_upper"): 300.0,
-    ("NET", "rx_phy.eclk_lower"): 300.0,
+    ("NET", "rx_phy.eclk_upper"): 310.2,
+    ("NET", "rx_phy.eclk_lower"): 310.2,
     ("NET", "tx_phy.eclk_upper"): 300.0,
     ("NET", "tx_phy.eclk_lower"): 300.0,
     ("NET", "tx_phy.eclk90_lower"): 300.0,

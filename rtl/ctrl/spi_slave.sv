@@ -20,21 +20,29 @@ module spi_slave (
 
   // pin synchronizers, all three through the same depth so that mosi is
   // seen together with the sck edge that samples it
-  (* async_reg = "true" *) logic [1:0] sck_meta, cs_meta, mosi_meta;
+  (* async_reg = "true" *) logic [1:0] sck_meta, mosi_meta;
   logic sck_last;
 
   always_ff @(posedge clk or negedge rst_n)
     if (!rst_n) begin
       sck_meta  <= '0;
-      cs_meta   <= '1;
       mosi_meta <= '0;
       sck_last  <= 1'b0;
     end else begin
       sck_meta  <= {sck_meta[0], spi_sck};
-      cs_meta   <= {cs_meta[0], spi_cs_n};
       mosi_meta <= {mosi_meta[0], spi_mosi};
       sck_last  <= sck_meta[1];
     end
+
+  // The cs_n synchronizer has no reset and samples the pin through a reset,
+  // so the first cycle after the release sees the real pin level. A reset
+  // value here would arm the slave inside a frame that began during reset.
+  // verilator lint_off PROCASSINIT
+  (* async_reg = "true" *) logic [1:0] cs_meta = '0;
+  // verilator lint_on PROCASSINIT
+
+  always_ff @(posedge clk)
+    cs_meta <= {cs_meta[0], spi_cs_n};
 
   // a frame counts only from a falling cs_n, so a reset released in
   // mid-frame does not take the frame's tail for a new one

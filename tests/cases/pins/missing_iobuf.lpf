@@ -29,12 +29,14 @@ FREQUENCY NET "core_clk" 90 MHz;
 FREQUENCY NET "ctrl_clk" 50 MHz;
 
 # input link, left banks 7 (pairs 0 to 5) and 6 (clock, pairs 6 to 11)
+# the forwarded clock is timed 3.4 % over nominal, the fastest that the
+# upstream card may run
 LOCATE COMP "rx_clk" SITE "G2";
 IOBUF PORT "rx_clk" IO_TYPE=LVDS DIFFRESISTOR=100;
-FREQUENCY PORT "rx_clk" 300 MHz;
-FREQUENCY NET "rx_phy.eclk_upper" 300 MHz;
-FREQUENCY NET "rx_phy.eclk_lower" 300 MHz;
-FREQUENCY NET "rx_sclk" 150 MHz;
+FREQUENCY PORT "rx_clk" 310.2 MHz;
+FREQUENCY NET "rx_phy.eclk_upper" 310.2 MHz;
+FREQUENCY NET "rx_phy.eclk_lower" 310.2 MHz;
+FREQUENCY NET "rx_sclk" 155.1 MHz;
 
 LOCATE COMP "rx_data[0]" SITE "G3";
 LOCATE COMP "rx_data[1]" SITE "F2";
