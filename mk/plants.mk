@@ -4,7 +4,7 @@ PLANTS_JOBS ?= 2
 
 .PHONY: plants plants-selftest plants-top-ci
 
-test: plants
+CHECK_TARGETS += plants
 
 # every row of the table must be caught by its own check in its own copy
 plants: plants-selftest

@@ -73,6 +73,8 @@ TOP_CI_CASES := ci sync_miss resets clip_switch end_queue
 # cases too large to commit, written from the generator at run time
 RUN_CASES := $(TOP_BUILD)/run-cases
 RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin sync_limit clock_loss
+RUN_CI_CASES += renumber tx_reopen tx_reopen_idle start_drop
+RUN_CI_CASES += framing_loss rx_release clock_restart spi_reset
 
 # a forced tx_symbol_end_valid inside the transmit reset of the reset_tx case
 PORT_PLANT_NS := 243000
@@ -91,6 +93,14 @@ sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,reset_pin,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,sync_limit,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,clock_loss,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,renumber,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,tx_reopen,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,tx_reopen_idle,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,start_drop,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,framing_loss,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,rx_release,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,clock_restart,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,spi_reset,$(SIM_TIMEOUT),$(RUN_CASES))
 	@run=$(TOP_BUILD)/run-plant-port; rm -rf $$run && mkdir -p $$run; \
 	timeout $(SIM_TIMEOUT) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(RUN_CASES)/reset_tx \
 	  --out $$run +plant_port_ns=$(PORT_PLANT_NS) > $$run/sim.txt 2>&1 || { echo "FAIL: port plant run stopped"; exit 1; }; \
@@ -112,6 +122,8 @@ LATE_INPUT_BANKS := rx_phy.eclk_sync_upper rx_phy.eclk_sync_lower
 sim-faults: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	@rm -rf $(FAULT_CASES) && $(PYTHON) tools/make_top_cases.py --out $(FAULT_CASES) tx_hold
 	$(call run_case,tx_hold,$(SIM_FULL_TIMEOUT),$(FAULT_CASES))
+	@$(PYTHON) tools/make_top_cases.py --out $(FAULT_CASES) tx_hold_lost > /dev/null
+	$(call run_case,tx_hold_lost,$(SIM_FULL_TIMEOUT),$(FAULT_CASES))
 	@for bank in $(LATE_OUTPUT_BANKS) $(LATE_INPUT_BANKS); do \
 	  run=$(TOP_BUILD)/run-late-$$bank; mkdir -p $$run; start=$$(date +%s); \
 	  timeout $(SIM_TIMEOUT) $< --case $(TOP_CASES)/ci --out $$run +ECLKSYNCB_LATE=$$bank > $$run/sim.txt \
@@ -134,6 +146,14 @@ sim-holds: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	@rm -rf $(HOLD_CASES) && $(PYTHON) tools/make_top_cases.py --out $(HOLD_CASES) rx_hold core_hold > /dev/null
 	$(call run_case,rx_hold,$(SIM_FULL_TIMEOUT),$(HOLD_CASES))
 	$(call run_case,core_hold,$(SIM_FULL_TIMEOUT),$(HOLD_CASES))
+
+# one lane at a sustained legal mix for 20 symbols, written at run time
+MIX_CASES := $(TOP_BUILD)/mix-cases
+
+.PHONY: sim-mix
+sim-mix: $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
+	@rm -rf $(MIX_CASES) && $(PYTHON) tools/make_top_cases.py --out $(MIX_CASES) sustained_mix > /dev/null
+	$(call run_case,sustained_mix,$(SIM_FULL_TIMEOUT),$(MIX_CASES))
 
 top-cases:
 	$(PYTHON) tools/make_top_cases.py

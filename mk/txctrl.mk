@@ -70,4 +70,4 @@ txctrl-pnr:
 	exit $$status
 
 lint: txctrl-lint
-test: txctrl-tb
+CHECK_TARGETS += txctrl-tb

@@ -489,6 +489,20 @@ def registers_case():
     return write_case("registers", frames, [(n, n) for n in (40, 60)], packets, spi, expects, notes, extra)
 
 
+# the checker's message for a stream whose packets of one symbol never arrive,
+# so that the first packet seen in their place is the same user of a later symbol
+def skipped_symbol_miss(packets, stream, missing, seen):
+    def find(symbol):
+        return next(k for k, p in enumerate(packets[stream])
+                    if link_out.header_fields(p[0])["symbol"] == symbol)
+
+    index = find(missing)
+    fields = link_out.header_fields(packets[stream][index][0])
+    return (f"known_miss stream {stream}: {len(packets[stream])} packets: packet {index} (user {fields['user']} "
+            f"symbol {missing} status {fields['status']} {fields['llr_words']} LLR words) differs, at word 0: "
+            f"{packets[stream][find(seen)][0]:012x}, expected {packets[stream][index][0]:012x}")
+
+
 # one reset alone in full-load traffic
 def reset_frames(seed):
     big = full_load(["64QAM", "16QAM", "64QAM", "QPSK"])
@@ -507,15 +521,9 @@ def reset_rx_case():
     expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
     notes = ["one user of 1,200 per stream in frames 1 to 7, clip level 9",
              "rx reset in payload block 35 of frame 3, released about 10 words before the sync of frame 4"]
-    # the splitter asserts at the end of the first symbol after the release,
-    # and that symbol leaves with six users lost and two wrong reports. both
-    # stay in as listed misses, and the simulation runs on past the assertion
     release_us = 20 + 48 * 3 + 46
-    misses = ["known_miss RTL errors in the simulation", "known_miss users lost on the link"]
-    misses += [f"known_miss stream {s}: 7 packets: packet 3 (user 0 symbol 4" for s in range(8)]
     return write_case("reset_rx", frames, [(k, k) for k in range(5, 8)], packets, spi, expects, notes,
-                      [f"show_opened rx {release_us}", "plusarg +verilator+error+limit+100"] + misses
-                      + case_lines(plants=["llr:2", "drop:1"]))
+                      [f"show_opened rx {release_us}"] + case_lines(plants=["llr:2", "drop:1"]))
 
 
 def reset_core_case():
@@ -533,8 +541,9 @@ def reset_core_case():
     release_us = 20 + 48 * 4 + 47
     return write_case("reset_core", frames, [(k, k) for k in range(6, 8)], packets, spi, expects, notes,
                       case_lines(outcomes, plants=["llr:2", "drop:1"]) + [f"show_opened core {release_us}"]
-                      + [f"known_miss stream {s}: 7 packets: packet 2 (user 0 symbol 3" for s in range(8)]
-                      + [f"known_miss stream {s} symbol 3 user 0 cut" for s in range(0, 8, 2)])
+                      + [skipped_symbol_miss(packets, s, 3, 5) for s in range(8)]
+                      + [f"known_miss stream {s} symbol 3 user 0 cut at word {word}, dropped by the decoder"
+                         for s, word in ((0, 49078), (2, 49143), (4, 49209), (6, 49274))])
 
 
 def reset_tx_case():
@@ -564,11 +573,7 @@ def reset_pin_case():
              "CLOCK_GOOD_TIME is written 200 by the bench in the first ctrl_clk cycle after every "
              "control reset, and read back over SPI"]
     outcomes = [(2, ["exact", "lost", "missing"]), (3, ["exact", "lost", "missing"])]
-    # the output pins carry zero words while reset_n holds the gearing, which
-    # the decoder takes for stray words. the interface leaves the link during
-    # a device reset open, so the decode error stays in as a listed miss
-    extra = ["known_miss link decode errors",
-             f"reset_pin {reset_at} 1", "plusarg +first_write_address=1c", "plusarg +first_write_data=c8",
+    extra = [f"reset_pin {reset_at} 1", "plusarg +first_write_address=1c", "plusarg +first_write_data=c8",
              "first_write 2", f"show_opened ctrl {reset_at}", f"show_opened rx {reset_at}",
              f"show_opened core {reset_at}", f"show_opened tx {reset_at}"]
     return write_case("reset_pin", frames, [(k, k) for k in range(5, 8)], packets, spi, expects, notes,
@@ -622,23 +627,23 @@ def tx_hold_case():
 
     # the release lands 21 frames (1.008 ms) after the reset, so frame 25 is
     # the first frame after the release
-    release_frame, bound = 25, 4
+    release_frame, bound = 25, 0
     spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID),
            ("segment:2:0:3", "write", CONTROL, RESET_TX),
            ("input:24:2400", "write", CONTROL, 0),
            ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads() + [("end", "read", SYMBOLS)]
     expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
-    outcomes = [(2, ["exact", "lost", "missing"])]
-    outcomes += [(n, ["exact", "lost"]) for n in range(3, release_frame + bound)]
+    outcomes = [(n, ["exact", "lost", "missing"]) for n in range(2, release_frame)]
     checked = [(k, k) for k in range(release_frame + bound, 31)]
     measured = [(k, k) for k in range(1, release_frame + bound)]
     notes = ["one user of 1,200 per stream in every frame",
              "tx reset at the fourth segment of symbol 2 stream 0, released at word 2,400 of frame 24",
-             "every listed user from symbol 3 on is reported, exact or lost",
-             f"output exact and within 100 us from frame {release_frame + bound} at the latest"]
+             "users of symbols 2 to 24 may be exact, lost or missing, because the lanes drop what they "
+             "finish while the output FIFOs stay closed",
+             f"output exact and within 100 us from frame {release_frame}, the first header after the release"]
     extra = case_lines(outcomes, restarts=1, measured=measured, recover=(release_frame, bound),
                        plants=["lost:30", "drop:10"])
-    extra.append(f"expect_at_least {FIFO_OVERFLOWS:04x} 1")
+    expects.append((FIFO_OVERFLOWS, 0))
     return write_case("tx_hold", frames, checked, packets, spi, expects, notes, extra)
 
 
@@ -761,9 +766,323 @@ def core_hold_case():
     # the known fault of the core reset: symbol 2 leaves no lost packet, and
     # two of its packets are cut on the link. the stream check stops there, so
     # symbol 3 is seen only in the recovery lines
-    extra += [f"known_miss stream {s}: 30 packets: packet 1 (user 0 symbol 2" for s in range(8)]
-    extra += [f"known_miss stream {s} symbol 2 user 0 cut" for s in (0, 4)]
+    extra += [skipped_symbol_miss(packets, s, 2, 26) for s in range(8)]
+    extra += [f"known_miss stream {s} symbol 2 user 0 cut at word {word}, dropped by the decoder"
+              for s, word in ((4, 200234), (0, 200299))]
     return write_case("core_hold", frames, frames_checked, packets, spi, expects, notes, extra)
+
+
+# trace entries from the newest on, far enough to reach an unwritten one. the
+# newest is read again last, because a report in between shifts the entries
+def trace_reads(count):
+    reads = []
+    for index in list(range(count)) + [0]:
+        reads += [("end", "write", TRACE_INDEX, index), ("end", "read", TRACE_DATA)]
+    return reads + [("end", "read", SYMBOLS)]
+
+
+def random_mix(rng, modulations=("QPSK", "16QAM", "64QAM")):
+    sizes = [size for size in sorted(frame_model.LEGAL_SIZES) if size <= 300]
+    mix, first = [], 12 * int(rng.integers(0, 4))
+    for _ in range(int(rng.integers(1, 5))):
+        size = int(rng.choice(sizes))
+        if first + size > frame_model.SUBCARRIERS:
+            break
+        mix.append((str(rng.choice(modulations)), first, size))
+        first += size + 12 * int(rng.integers(0, 3))
+    return mix
+
+
+# the upstream card numbers its frames from 0 again after the forwarded clock
+# stops in the middle of symbol 42
+def renumber_case():
+    good_time, stop_us = 2000, 4
+    sixteen = [stimulus.packed_mix([72] * 16, "64QAM", 0) for _ in range(8)]
+    numbers = [39, 40, 41, 42] + list(range(8))
+    frames = [encode(numbers[0], 1400, EMPTY)]
+    frames += [encode(n, 1400 + k, sixteen, sinr_db=22.0) for k, n in enumerate(numbers[1:], start=1)]
+
+    # the rest of frame 3 is idle after the stop. the rx domain is released
+    # about 41 us after the restart, inside frame 4, so the header of frame 5
+    # (symbol 1) is the first one after the loss. the stop lies late enough
+    # that the start of symbol 1 comes less than 16,383 tx_sclk cycles after
+    # the completion of symbol 42
+    stop_frame = 3
+    stop_word = frame_model.PAYLOAD_START + 37 * frame_model.BLOCK_WORDS + 64
+    frames[stop_frame][stop_word:] = frame_model.IDLE
+    lost = word_index(stop_frame, stop_word)
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15, losses=[(lost, word_index(5, 0))])
+
+    spi = [("3", "write", CLOCK_GOOD_TIME, good_time), ("4", "read", ID)] + final_reads() + trace_reads(16)
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FIFO_OVERFLOWS, 0)]
+    notes = [f"CLOCK_GOOD_TIME {good_time:,}, sixteen 64QAM users of 72 on every stream",
+             "frames 0 to 3 carry symbols 39 to 42, and frames 4 to 11 symbols 0 to 7",
+             f"rx_clk stops for {stop_us} us at word {stop_word:,} of frame 3 (symbol 42) and the rest of "
+             "that frame is idle",
+             "users 12 to 15 of symbol 42 are lost, symbol 0 comes before the rx domain is back and "
+             "symbol 1 is the first header after the loss",
+             "every symbol from 1 on must leave exact within 100 us and be reported complete"]
+    after = [(frame, numbers[frame]) for frame in range(5, len(frames))]
+    checked = [(1, 40), (2, 41)] + after
+    extra = [f"clock_stop {4 * lost} {stop_us}", f"frame {stop_frame} symbol 42 measure", "packets_on_time",
+             "trace_complete 40 41 " + " ".join(str(symbol) for _, symbol in after),
+             "trace_any 42", "trace_worst"] + case_lines(plants=["llr:3", "drop:7"])
+    return write_case("renumber", frames, checked, packets, spi, expects, notes, extra)
+
+
+# tx soft reset while lane 3 sends a packet of symbol 4, with random users
+# elsewhere. with idle_lane, streams 0 and 1 list no user
+def tx_reopen_case(name, idle_lane, seed):
+    rng = np.random.default_rng(seed)
+    frames = [encode(0, seed, EMPTY)]
+    for number in range(1, 10):
+        mixes = [random_mix(rng) for _ in range(8)]
+        mixes[6] = [("64QAM", 0, 1200)]
+        if idle_lane:
+            mixes[0] = mixes[1] = []
+        frames.append(encode(number, seed + number, mixes, sinr_db=20.0))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9)
+
+    spi = start_accesses(9) + [("segment:4:6:3", "write", CONTROL, RESET_TX),
+                               ("next", "write", CONTROL, 0),
+                               ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)]
+    spi += final_reads() + trace_reads(16)
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["random users on every stream of frames 1 to 9, with one 64QAM user of 1,200 on stream 6",
+             "tx reset at the fourth segment of symbol 4 stream 6, released by the next write",
+             "the input of symbol 6 starts after the reopen, so symbols 6 to 9 must be reported "
+             "complete with their latency"]
+    if idle_lane:
+        notes.insert(1, "streams 0 and 1 list no user, so lane 0 writes only symbol ends")
+    outcomes = [(4, ["exact", "lost", "missing"]), (5, ["exact", "lost", "missing"])]
+    release_access = len(start_accesses(9)) + 1
+    extra = case_lines(outcomes, restarts=1, plants=["llr:6", "drop:8"])
+    extra += ["trace_complete 1 2 3 6 7 8 9", "trace_worst", f"starts_after {release_access} 6"]
+    checked = [(k, k) for k in (1, 2, 3, 6, 7, 8, 9)]
+    return write_case(name, frames, checked, packets, spi, expects, notes, extra)
+
+
+# core soft reset from word 6,000 of frame 2 to word 3,000 of frame 9, so the
+# starts of symbols 2 to 8 arrive while the lanes are held
+def start_drop_case():
+    rng = np.random.default_rng(1500)
+    frames = [encode(0, 1500, EMPTY)]
+    for number in range(1, 14):
+        mixes = [random_mix(rng) for _ in range(7)] + [[("64QAM", 0, 1200)]]
+        frames.append(encode(number, 1500 + number, mixes, sinr_db=20.0))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9)
+
+    spi = start_accesses(9) + [("input:2:6000", "write", CONTROL, RESET_CORE),
+                               ("input:9:3000", "write", CONTROL, 0),
+                               ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)]
+    spi += final_reads() + trace_reads(20)
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["random users on streams 0 to 6 and one 64QAM user of 1,200 on stream 7 in frames 1 to 13",
+             "core reset at word 6,000 of frame 2, released at word 3,000 of frame 9",
+             "symbol 2 is cut in the lanes and symbols 3 to 9 never reach them",
+             "the starts of symbols 2 to 5 wait, and later starts come while four wait",
+             "every symbol counted by SYMBOLS has a trace entry, incomplete for symbols 3 to 9"]
+    outcomes = [(2, ["exact", "lost", "missing"])] + [(n, ["missing"]) for n in range(3, 10)]
+    extra = case_lines(outcomes, plants=["llr:11", "drop:12"])
+    extra += ["trace_complete 1 11 12 13", "trace_incomplete " + " ".join(str(n) for n in range(3, 10)),
+              "trace_any 2 10", "trace_counted", "trace_worst"]
+    return write_case("start_drop", frames, [(k, k) for k in (1, 11, 12, 13)], packets, spi, expects, notes,
+                      extra)
+
+
+# a 1 ms transmit reset under full load, outside continuous integration. what
+# leaves must leave within 100 us, and frames after the release are exact
+def tx_hold_lost_case():
+    frames = [encode(0, 1600, EMPTY)]
+    for n in range(1, 29):
+        frames.append(encode(n, 1600 + n, full_load(["64QAM", "16QAM", "QPSK", "64QAM"]), sinr_db=22.0))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+
+    # the release lands 1.0005 ms after the reset, so frame 24 holds the first
+    # header after the release
+    spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID),
+           ("input:2:3600", "write", CONTROL, RESET_TX),
+           ("input:23:2475", "write", CONTROL, 0),
+           ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
+    notes = ["one user of 1,200 per stream in every frame",
+             "tx reset at word 3,600 of frame 2, released 1 ms later at word 2,475 of frame 23",
+             "users of symbols 1 to 23 may be exact, lost or missing, and every packet on the link "
+             "leaves within 100 us of its symbol's last input sample",
+             "from frame 24 on every user is exact"]
+    outcomes = [(n, ["exact", "lost", "missing"]) for n in range(1, 24)]
+    measured = [(k, k) for k in range(1, 24)]
+    extra = case_lines(outcomes, restarts=1, measured=measured, plants=["lost:26", "drop:27"])
+    extra += ["packets_on_time", "hold_at_least 2 3 1000"]
+    return write_case("tx_hold_lost", frames, [(k, k) for k in range(24, 29)], packets, spi, expects, notes,
+                      extra)
+
+
+LOSS_AND_RESET_CASES = {"renumber": renumber_case,
+                        "tx_reopen": lambda: tx_reopen_case("tx_reopen", False, 1700),
+                        "tx_reopen_idle": lambda: tx_reopen_case("tx_reopen_idle", True, 1800),
+                        "start_drop": start_drop_case, "tx_hold_lost": tx_hold_lost_case}
+
+
+# a framing loss at the reset values of every register, where the next good
+# header must decode once the input gearing has restarted
+def framing_loss_case():
+    mix = [stimulus.packed_mix([96, 48], "16QAM", 120 * s) for s in range(8)]
+    frames = [encode(n, 1400 + n, EMPTY) for n in range(3)]
+    frames += [encode(n, 1400 + n, mix, sinr_db=20.0) for n in range(3, 8)]
+    bad_frame = 4
+    frames[bad_frame][1] ^= 1 << 20
+
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+    bad_sync_us = 20 + 48 * bad_frame
+    rx_in_reset = 0x10
+    spi = [("12", "read", CLOCK_GOOD_TIME, 5000, 0xFFFF_FFFF),
+           ("next", "read", SYNC_LOSS_LIMIT, 1, 0xFFFF_FFFF),
+           ("150", "write", COUNTER_CLEAR, 1),
+           (f"{bad_sync_us + 8}", "read", STATUS, 0, rx_in_reset)]
+    spi += final_reads() + [("end", "read", LINK_LOSSES)]
+    for index, symbol in enumerate((7, 6, 5, 3)):
+        spi += [("end", "write", TRACE_INDEX, index), ("end", "read", TRACE_DATA, (symbol << 24) | (1 << 20),
+                                                     0xFFF0_0000)]
+    expects = [(ID, 0x4450_5243), (SYMBOLS, 4), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0),
+               (FLAGGED_USERS, 0), (LINK_LOSSES, 2), (FIFO_OVERFLOWS, 0)]
+    notes = ["CLOCK_GOOD_TIME 5,000 and SYNC_LOSS_LIMIT 1, as from reset, so frames 0 to 2 carry no user "
+             "while the rx domain waits out the good time after power-up",
+             "counters cleared at 150 us, between the headers of frames 2 and 3",
+             f"one bit of sync word 1 of frame {bad_frame} is wrong, so framing is lost there and the frame "
+             "is dropped",
+             f"STATUS bit 4 must read 0 from 8 us after that sync block, and frames {bad_frame + 1} to 7 must "
+             "decode and report complete",
+             "the framer also loses framing where the input ends, so two link losses"]
+    return write_case("framing_loss", frames, [(k, k) for k in (3, 5, 6, 7)], packets, spi, expects, notes,
+                      case_lines(plants=["llr:5", "drop:6"]))
+
+
+# a release 128 or 129 rx_sclk cycles (modulo 256) before the first payload
+# word meets the block CRC offset with a block count left over from the
+# release. The testbench's clock drift moves each release by a few cycles
+# against the input words, so the cases below sweep it and the checker shows
+# that both counts were met
+RELEASE_CYCLES = "release_cycles 128 129"
+
+
+def rx_release_case():
+    offsets = (-1, 0, 1) * 3
+    mix = [stimulus.packed_mix([240, 360, 600], "16QAM" if s % 2 else "64QAM", 0) for s in range(8)]
+    frames = [encode(0, 1500, EMPTY)] + [encode(n, 1500 + n, mix, sinr_db=20.0)
+                                         for n in range(1, len(offsets) + 2)]
+    reset_word = frame_model.PAYLOAD_START + 35 * frame_model.BLOCK_WORDS + 64
+    spi = start_accesses(9)
+    losses = []
+    for frame, offset in enumerate(offsets, start=1):
+        release = (frame, 7172 + offset)
+        spi += [("input:%d:%d" % (frame, reset_word), "write", CONTROL, RESET_RX),
+                ("input:%d:%d" % release, "write", CONTROL, 0)]
+        losses.append((word_index(frame, reset_word) + WRITE_DELAY_WORDS,
+                       word_index(*release) + WRITE_DELAY_WORDS))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9, losses=losses)
+    spi += final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0),
+               (FLAGGED_USERS, top_model.flagged_count(packets)), (FIFO_OVERFLOWS, 0)]
+    notes = ["users of 240, 360 and 600 on every stream of frames 1 to %d, clip level 9" % (len(offsets) + 1),
+             f"an rx reset in payload block 35 of frames 1 to {len(offsets)}, which loses the users of 600",
+             f"released at words 7,171, 7,172 and 7,173 in turn in frames 1 to {len(offsets)}, "
+             "so the next header is the first after each release and must decode exactly",
+             "releases must fall 128 and 129 rx_sclk cycles (modulo 256) before a first payload word"]
+    symbols = [(k, k) for k in range(2, len(offsets) + 2)]
+    return write_case("rx_release", frames, symbols, packets, spi, expects, notes,
+                      case_lines(plants=["llr:2", "lost:5"]) + [RELEASE_CYCLES])
+
+
+# forwarded clock stops in the idle tail of each frame, and the idle words
+# between the restart and the next sync block are swept one word at a time.
+# The rx domain leaves reset about 360 words after the restart here, so the
+# gaps start just below that
+def clock_restart_case():
+    gaps = range(356, 372)
+    good_time, stop_us = 64, 4
+    mix = [stimulus.packed_mix([240, 360, 600], "QPSK" if s % 2 else "16QAM", 0) for s in range(8)]
+    frames = [encode(0, 1600, EMPTY)] + [encode(n, 1600 + n, mix, sinr_db=20.0) for n in range(1, len(gaps) + 2)]
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+    spi = [("3", "write", CLOCK_GOOD_TIME, good_time), ("4", "read", ID)] + final_reads()
+    spi += [("end", "read", LINK_LOSSES)]
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FLAGGED_USERS, 0),
+               (LINK_LOSSES, len(gaps) + 1), (FIFO_OVERFLOWS, 0)]
+    stops = [f"clock_stop {4 * word_index(frame, frame_model.FRAME_WORDS - gap)} {stop_us}"
+             for frame, gap in enumerate(gaps, start=1)]
+    notes = [f"CLOCK_GOOD_TIME {good_time}, users of 240, 360 and 600 on every stream",
+             f"rx_clk stops for {stop_us} us in the idle tail of frames 1 to {len(gaps)}, "
+             f"{gaps[0]} to {gaps[-1]} words before the next sync block",
+             "every symbol has left the receiver whole before the stop, and every next header must decode "
+             "exactly",
+             "releases must fall 128 and 129 rx_sclk cycles (modulo 256) before a first payload word",
+             "LINK_LOSSES counts every stop and the end of the input"]
+    return write_case("clock_restart", frames, [(k, k) for k in range(1, len(gaps) + 2)], packets, spi, expects,
+                      notes, stops + case_lines(plants=["llr:3", "drop:8"])
+                      + [RELEASE_CYCLES])
+
+
+# host frames that start around a control reset. A frame whose spi_cs_n falls
+# while reset_n is low must be discarded, and one that starts in the first
+# ctrl_clk cycle after the release must be served
+def spi_reset_case():
+    frames = [encode(n, 1700 + n, EMPTY) for n in range(4)]
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+    leads_ns = (100, 75, 50, 30)
+    rises_us = [16 + 15 * k for k in range(len(leads_ns) + 1)]
+    spi = [("4", "read", ID, 0x4450_5243, 0xFFFF_FFFF)]
+    pulses, falls = [], []
+    for lead, rise in zip(leads_ns, rises_us):
+        pulses.append(f"reset_pulse {rise - 1} 1")
+        falls.append(f"cs_fall {len(spi)} pin {-lead - 1} {-lead + 1}")
+        spi += [(f"cs:{rise - lead / 1000:.4f}:{rise + 0.2:.4f}", "write", CLIP_LEVEL, 7),
+                ("next", "read", CLIP_LEVEL, 15, 0xFFFF_FFFF)]
+
+    # ctrl_rst_n is released 22.8 ns after the last reset_n rise, so a fall
+    # 30 ns after the rise lands in the first ctrl_clk cycle out of reset
+    rise = rises_us[-1]
+    pulses.append(f"reset_pulse {rise - 1} 1")
+    falls.append(f"cs_fall {len(spi)} release 0 20")
+    spi += [(f"cs:{rise + 0.03:.4f}:{rise + 0.13:.4f}", "write", CLIP_LEVEL, 3),
+            ("next", "read", CLIP_LEVEL, 3, 0xFFFF_FFFF)]
+    spi += final_reads()
+    expects = [(ID, 0x4450_5243)]
+    notes = ["four frames without users",
+             f"reset_n low for 1 us before each of {', '.join(str(r) for r in rises_us)} us",
+             f"before the first four rises spi_cs_n falls {', '.join(str(n) for n in leads_ns)} ns ahead of "
+             "reset_n, and a write of 7 to CLIP_LEVEL follows with every SCK edge 200 ns after the rise, "
+             "which must be discarded",
+             "after the last rise a write of 3 to CLIP_LEVEL starts in the first ctrl_clk cycle out of reset "
+             "and must be served",
+             "the bench log gives each spi_cs_n fall and ctrl_rst_n release, so the checker confirms where "
+             "each frame started"]
+    return write_case("spi_reset", frames, [], packets, spi, expects, notes,
+                      pulses + falls + [f"link_restarts {len(rises_us)}"])
+
+
+# one lane at the mix of fourteen users of 24, one of 216 and one of 648 per
+# stream, with the large transforms of its two streams closing in different
+# orders, frames back to back and the other lanes idle. Outside continuous
+# integration
+def sustained_mix_case():
+    symbols, settle_from, last = 20, 5, 4
+    even = [24, 24, 24, 216, 24, 24, 24, 24, 648] + [24] * 7
+    odd = [24, 24, 648] + [24] * 11 + [216, 24]
+    mix = [stimulus.packed_mix(even, "64QAM", 0), stimulus.packed_mix(odd, "64QAM", 0)] + [[] for _ in range(6)]
+    frames = [encode(0, 1800, EMPTY)] + [encode(n, 1800 + n, mix, sinr_db=22.0) for n in range(1, symbols + 1)]
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+    spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID)] + final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FLAGGED_USERS, 0),
+               (FIFO_OVERFLOWS, 0)]
+    extra = [f"expect_at_most {WORST_LATENCY:04x} {LATENCY_LIMIT_CYCLES}",
+             f"latency_settles {settle_from} {last} 0.5"] + case_lines(plants=["llr:18", "drop:20"])
+    notes = [f"frames 1 to {symbols} carry the same user list on streams 0 and 1 only, 64QAM",
+             "stream 0: 24 24 24 216 24 24 24 24 648 then seven of 24, stream 1: 24 24 648, eleven of 24, "
+             "then 216 24",
+             f"the last {last} symbols may leave at most 0.5 us later than symbol {settle_from}, every symbol "
+             "within 100 us, and nothing is lost or dropped"]
+    return write_case("sustained_mix", frames, [(k, k) for k in range(1, symbols + 1)], packets, spi, expects,
+                      notes, extra)
 
 
 # synthetic packets played straight onto the output pins, to check the testbench itself
@@ -810,6 +1129,10 @@ def main():
               "reset_core": reset_core_case, "reset_tx": reset_tx_case, "reset_pin": reset_pin_case,
               "sync_limit": sync_limit_case, "clock_loss": clock_loss_case, "rx_hold": rx_hold_case,
               "core_hold": core_hold_case}
+    makers.update(LOSS_AND_RESET_CASES)
+    makers.update({"framing_loss": framing_loss_case, "rx_release": rx_release_case,
+                   "clock_restart": clock_restart_case, "spi_reset": spi_reset_case,
+                   "sustained_mix": sustained_mix_case})
     for name in args.cases:
         makers[name]()
 

@@ -29,11 +29,21 @@ module async_fifo_tb;
   // in the design sees a falling edge
   bit armed = 1'b0;
 
+  // without jitter the periods are fixed, and one stretched read half period
+  // moves the read clock's phase for the sweep at the end
+  bit jitter = 1'b1;
+  int rd_stretch = 0;
+  longint rd_last_rise = 0;
+
   always begin
-    #(wr_half + $urandom_range(0, 400)) if (wr_clock_run) wr_clk = !wr_clk;
+    #(wr_half + (jitter ? $urandom_range(0, 400) : 0)) if (wr_clock_run) wr_clk = !wr_clk;
   end
-  always begin
-    #(rd_half + $urandom_range(0, 400)) rd_clk = !rd_clk;
+  always begin : read_clock
+    int stretch;
+    stretch = rd_stretch;
+    rd_stretch = 0;
+    #(rd_half + (jitter ? $urandom_range(0, 400) : 0) + stretch) rd_clk = !rd_clk;
+    if (rd_clk) rd_last_rise = $time;
   end
 
   // traffic
@@ -208,6 +218,55 @@ module async_fifo_tb;
 
   int lost_before;
 
+  // write reset right behind an accepted write
+  localparam int WRITE_PERIOD = 6666, READ_PERIOD = 11110;
+  localparam int PHASES = 161, LAST_PULSE = 100, ACCEPT_CYCLE = LAST_PULSE + 2;
+  longint accept_time = 0, accept_phase = 0;
+  int close_points = 0, close_failures = 0;
+
+  always @(posedge wr_clk)
+    if (wr_valid && wr_ready) begin
+      accept_time = $time;
+      accept_phase = $time - rd_last_rise;
+    end
+
+  task automatic close_behind_write(input int phase, input int delay);
+    longint accept;
+    int read_before, dropped_before;
+
+    @(posedge wr_clk);
+    accept = $time + ACCEPT_CYCLE * WRITE_PERIOD;
+    rd_stretch = int'(((accept - rd_last_rise - phase) % READ_PERIOD + READ_PERIOD) % READ_PERIOD);
+    read_before = read;
+    dropped_before = discarded;
+
+    // thirty writes one every third cycle, then one isolated write
+    for (int cycle = 0; cycle <= LAST_PULSE; cycle++) begin
+      #1 wr_valid_force = (cycle < 90 && cycle % 3 == 0) || cycle == LAST_PULSE;
+      @(posedge wr_clk);
+    end
+    #1 wr_valid_force = 1'b0;
+
+    #(accept + delay - $time) wr_arst_n = 1'b0;
+    repeat (3) @(posedge wr_clk);
+    release_write();
+    wait_open(500);
+
+    close_points++;
+    if (accept_time != accept || accept_phase != phase) begin
+      $display("ERROR %0t: last write accepted at %0t with read phase %0d ps, planned %0t and %0d ps",
+               $time, accept_time, accept_phase, accept, phase);
+      errors++;
+    end
+    if (read - read_before != 31 || discarded != dropped_before) begin
+      if (close_failures < 10)
+        $display("ERROR %0t: write reset %0d ps after the last write, read phase %0d ps: %0d of 31 read",
+                 $time, delay, phase, read - read_before);
+      close_failures++;
+      errors++;
+    end
+  endtask
+
   initial begin
     #40000;
     armed = 1'b1;
@@ -306,6 +365,20 @@ module async_fifo_tb;
     end
     run(2000);
 
+    // close behind an isolated write at the record FIFO's clocks
+    jitter = 1'b0;
+    wr_half = WRITE_PERIOD / 2;
+    rd_half = READ_PERIOD / 2;
+    wr_rate = 0;
+    rd_rate = 100;
+    hold_rate = 0;
+    run(100);
+    for (int delay = 100; delay <= 6000; delay += 1475)
+      for (int p = 0; p < PHASES; p++)
+        close_behind_write((2 * p + 1) * READ_PERIOD / (2 * PHASES), delay);
+    $display("write reset behind the last write: %0d points, %0d with a word left unread",
+             close_points, close_failures);
+
     $display("written %0d, read %0d, drained in a close %0d, dropped by a close %0d, closes %0d",
              written, read, drained, discarded, closes);
     if (read < 10000) begin
@@ -324,7 +397,7 @@ module async_fifo_tb;
   end
 
   initial begin
-    #2_000_000_000;
+    #4_000_000_000;
     $fatal(1, "async_fifo_tb: 0 passed, 1 failed (time-out)");
   end
 

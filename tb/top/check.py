@@ -129,18 +129,23 @@ class Decoded:
         self.cuts = []
         self.regrids = []
         self.segments = []
+        self.ends = []
 
 
-def decode(words):
+def decode(words, silent=()):
     """Packets per stream as the decoder card takes them.
 
     A sync slot without the sync word ends the grid. The segment in progress
     and every partial packet are then dropped as cut, and the grid is taken
     again from the next sync word. A first segment on a stream with a partial
     packet also cuts that packet. A cut packet is never accepted, and a
-    finished packet with a bad length or CRC is an error.
+    finished packet with a bad length or CRC is an error. Each word index in
+    silent starts a device reset: the link carries no valid word from there
+    until the next sync word.
     """
     result = Decoded()
+    silent = set(silent)
+    quiet = False
     origin = None
     partial = {}
     segment = None
@@ -165,6 +170,13 @@ def decode(words):
         origin = None
 
     for position, word in enumerate(words):
+        if position in silent:
+            lose_grid(position)
+            quiet = True
+        if quiet:
+            if word != link_out.OUTPUT_SYNC:
+                continue
+            quiet = False
         if origin is not None and (position - origin) % link_out.SYNC_INTERVAL == 0:
             if word == link_out.OUTPUT_SYNC:
                 continue
@@ -202,6 +214,7 @@ def decode(words):
                         and (fields["stream"], fields["user"], fields["symbol"]) == (stream, user, symbol))
                 if good:
                     result.packets[stream].append(packet)
+                    result.ends.append((position, stream, symbol, user, fields["status"]))
                 else:
                     result.errors.append(f"word {position}: stream {stream} packet of symbol {symbol} "
                                          f"user {user} is malformed")
@@ -354,6 +367,8 @@ def read_bench_log(folder):
                 log["opened"].append((DOMAINS[int(fields[1])], int(fields[2]), int(fields[3]), int(fields[4])))
             elif fields[0] == "first_write":
                 log["first_writes"].append((int(fields[1]), int(fields[2])))
+            elif fields[0] in ("payload_after_release", "ctrl_release", "cs_fall"):
+                log.setdefault(fields[0], []).append(tuple(int(v) for v in fields[1:]))
             elif fields[0] == "config_mismatch" and len(fields) == 6:
                 log["config_mismatches"].append(tuple(int(v) for v in fields[1:]))
             elif fields[0] == "config_checked" and len(fields) == 4:
@@ -399,6 +414,78 @@ def check_pins_and_limits(bench, verdict):
         verdict(mismatches == 0 and released > 0 and driven > 0,
                 f"spi_miso enable: {mismatches} wrong of {released + driven} samples, {released} with "
                 f"spi_cs_n high and {driven} low")
+
+
+def read_timing_lines(folder):
+    """Case lines on release timing, host frames around a reset and settling latency."""
+    lines = {"release_cycles": None, "cs_falls": [], "settles": None}
+    with open(os.path.join(folder, "case.txt")) as f:
+        for line in f:
+            fields = line.split()
+            if fields[:1] == ["release_cycles"]:
+                lines["release_cycles"] = [int(v) for v in fields[1:]]
+            elif fields[:1] == ["cs_fall"]:
+                if len(fields) != 5 or fields[2] not in ("pin", "release"):
+                    raise ValueError(f"bad cs_fall line: {line.strip()}")
+                lines["cs_falls"].append((int(fields[1]), fields[2], float(fields[3]), float(fields[4])))
+            elif fields[:1] == ["latency_settles"]:
+                lines["settles"] = (int(fields[1]), int(fields[2]), float(fields[3]))
+    return lines
+
+
+# every listed count must be met by at least one rx release
+def check_release_cycles(wanted, bench, verdict):
+    counts = [cycles for _, cycles in bench.get("payload_after_release", [])[1:]]
+    print(f"     rx_sclk cycles from each rx release to the first payload word: {counts}")
+    for count in wanted:
+        hits = sum(1 for c in counts if c % 256 == count)
+        verdict(hits > 0, f"rx releases {count} cycles (modulo 256) before the first payload word: {hits}")
+
+
+# index of the first link word at or after each fall of reset_n
+def device_resets(run, times):
+    starts = []
+    with open(os.path.join(run, "events.txt")) as f:
+        for line in f:
+            fields = line.split()
+            if fields[0] == "reset_pin":
+                after = [k for k, t in enumerate(times) if t >= int(fields[1])]
+                if after:
+                    starts.append(after[0])
+    return starts
+
+
+# spi_cs_n falls against the reset_n rise at the pin or the release of ctrl_rst_n
+def check_cs_falls(falls, bench, run, verdict):
+    rises = []
+    with open(os.path.join(run, "events.txt")) as f:
+        for line in f:
+            fields = line.split()
+            if fields[0] == "reset_pin":
+                rises.append(int(fields[2]))
+    releases = [t for (t,) in bench.get("ctrl_release", [])]
+    seen = [t for (t,) in bench.get("cs_fall", [])]
+    for index, reference, low, high in falls:
+        times = rises if reference == "pin" else releases
+        if index >= len(seen) or not times:
+            verdict(False, f"spi_cs_n fall of SPI access {index} against the {reference}: not seen")
+            continue
+        offset = (seen[index] - min(times, key=lambda t: abs(t - seen[index]))) / 1000.0
+        verdict(low <= offset <= high, f"spi_cs_n fall of SPI access {index}: {offset:.1f} ns from the "
+                f"{'reset_n rise' if reference == 'pin' else 'ctrl_rst_n release'}, {low:g} to {high:g} allowed")
+
+
+# the last symbols may not leave later than an early one, which a lane that
+# falls behind a little every symbol would
+def check_settling(settles, latency, frames, verdict):
+    reference, count, tolerance = settles
+    first = latency(reference, frames.get(reference))
+    later = sorted(frames)[-count:]
+    values = [latency(k, frames[k]) for k in later]
+    shown = ", ".join("none" if v is None else f"{v:.2f}" for v in values)
+    ok = first is not None and None not in values and max(values) <= first + tolerance
+    verdict(ok, f"latency of frames {later[0]} to {later[-1]}: {shown} us, at most {tolerance:g} us over "
+            f"frame {reference} at " + ("none" if first is None else f"{first:.2f} us"))
 
 
 def trace_entry(report):
@@ -538,6 +625,130 @@ def check_registers(case, events, model_reports, verdict):
                 f"{done[clear][3] / US:.2f} us")
 
 
+# trace entries, packet times and input order of the loss and reset cases
+TRACE_INDEX, TRACE_DATA, SYMBOLS = 0x0200, 0x0204, 0x0100
+LATENCY_LIMIT_CYCLES = 15000
+
+
+def read_trace_case(folder):
+    wanted = {"trace_complete": [], "trace_incomplete": [], "trace_any": [], "trace_counted": False,
+              "trace_worst": False, "packets_on_time": False, "starts_after": []}
+    with open(os.path.join(folder, "case.txt")) as f:
+        for line in f:
+            fields = line.split()
+            if not fields or fields[0] not in wanted:
+                continue
+            if fields[0] in ("trace_counted", "trace_worst", "packets_on_time"):
+                wanted[fields[0]] = True
+            elif fields[0] == "starts_after":
+                wanted["starts_after"].append((int(fields[1]), int(fields[2])))
+            else:
+                wanted[fields[0]] += [int(v) for v in fields[1:]]
+    return wanted
+
+
+def trace_at_end(case, events):
+    """TRACE_DATA read at the end, in order, with the TRACE_INDEX written before each read."""
+    reads, index = [], None
+    for access, (kind, address, data, _) in zip(case["spi"], events["spi"]):
+        if access["when"] != "end":
+            continue
+        if kind == "write" and address == TRACE_INDEX:
+            index = access["data"] & 0x3F
+        elif kind == "read" and address == TRACE_DATA and index is not None:
+            reads.append((index, data))
+            index = None
+    return reads
+
+
+def check_trace(case, wanted, events, verdict):
+    listed = wanted["trace_complete"] + wanted["trace_incomplete"] + wanted["trace_any"]
+    if not (listed or wanted["trace_counted"] or wanted["trace_worst"]):
+        return
+    reads = trace_at_end(case, events)
+    if len(reads) < 2:
+        verdict(False, f"trace at the end: {len(reads)} reads")
+        return
+
+    # every report of the run is seen only if the oldest entry read is
+    # unwritten, and the reads hold together only if the newest did not change
+    entries = dict(reads[:-1])
+    oldest = max(entries)
+    written = [entries[k] for k in sorted(entries) if entries[k] >> 20 & 1]
+    whole = sorted(entries) == list(range(oldest + 1)) and not entries[oldest] >> 20 & 1
+    steady = reads[-1][0] == 0 and reads[-1][1] == entries.get(0)
+    verdict(whole and steady, f"trace at the end: {len(written)} entries written of {oldest + 1} read"
+            + ("" if whole else ", the oldest read is written, so reports may be unseen")
+            + ("" if steady else f", the newest entry changed to {reads[-1][1]:#010x} during the reads"))
+    whole = whole and steady
+    by_symbol = {}
+    for entry in written:
+        by_symbol.setdefault(entry >> 24, []).append(entry)
+
+    for symbol in sorted(set(listed)):
+        found = by_symbol.get(symbol, [])
+        shown = ", ".join(f"{e:#010x}" for e in found) or "none"
+        if symbol in wanted["trace_complete"]:
+            ok = len(found) == 1 and not found[0] >> 23 & 1 and (found[0] & 0xFFFF) <= LATENCY_LIMIT_CYCLES
+            want = f"one complete within {LATENCY_LIMIT_CYCLES} cycles"
+        elif symbol in wanted["trace_incomplete"]:
+            ok = bool(found) and all(e >> 23 & 1 for e in found)
+            want = "incomplete"
+        else:
+            ok = bool(found)
+            want = "any"
+        verdict(ok, f"trace entry of symbol {symbol}: {shown}, expected {want}")
+
+    counted = [data for kind, address, data, _ in events["spi"] if kind == "read" and address == SYMBOLS]
+    if wanted["trace_counted"]:
+        if not counted:
+            verdict(False, "symbols in the trace: SYMBOLS was not read")
+        else:
+            verdict(whole and len(by_symbol) >= counted[-1],
+                    f"symbols in the trace: {len(by_symbol)}, SYMBOLS reads {counted[-1]}")
+
+    if wanted["trace_worst"]:
+        worst = [data for kind, address, data, _ in events["spi"] if kind == "read" and address == WORST_LATENCY]
+        largest = max((e & 0xFFFF for e in written if not e >> 23 & 1), default=0)
+        verdict(whole and bool(worst) and worst[-1] == largest,
+                f"WORST_LATENCY reads {worst[-1] if worst else 'nothing'}, largest complete trace entry {largest}")
+
+
+def check_packet_times(case, wanted, decoded, times, events, verdict):
+    """Every packet with LLRs on the link against the last input sample of its
+    symbol's frame. A lost packet carries none and may follow a reset later."""
+    if not wanted["packets_on_time"]:
+        return
+    frame_of = {symbol: frame for frame, symbol in {**case["measured"], **case["frames"]}.items()}
+    late, counted, unknown = [], 0, 0
+    for position, stream, symbol, user, status in decoded.ends:
+        if status == link_out.LOST:
+            continue
+        frame = frame_of.get(symbol)
+        if frame is None or frame not in events["end"]:
+            unknown += 1
+            continue
+        counted += 1
+        value = (times[position] - events["end"][frame]) * 1e-6
+        if value > LATENCY_LIMIT_US:
+            late.append((value, stream, symbol, user))
+    for value, stream, symbol, user in sorted(late, reverse=True)[:5]:
+        print(f"     stream {stream} symbol {symbol} user {user} leaves {value:.2f} us after its last "
+              "input sample")
+    verdict(counted > 0 and not late and not unknown,
+            f"packets with LLRs leaving more than 100 us after their symbol's last input sample: {len(late)} of {counted}"
+            + (f", {unknown} of symbols without a frame" if unknown else ""))
+
+
+def check_input_order(wanted, events, verdict):
+    for index, frame in wanted["starts_after"]:
+        if index >= len(events["spi"]) or frame not in events["start"]:
+            verdict(False, f"frame {frame} against SPI access {index}: not seen")
+            continue
+        gap = (events["start"][frame] - events["spi"][index][3]) * 1e-6
+        verdict(gap > 0, f"frame {frame} starts {gap:.2f} us after SPI access {index}")
+
+
 def lost_version(words):
     fields = link_out.header_fields(words[0])
     header = link_out.packet_header(fields["stream"], fields["user"], fields["symbol"],
@@ -659,15 +870,20 @@ def main():
 
     passed = failed = missed = 0
 
-    # a listed miss is reported but not failed, and fails once it passes
+    # a listed miss is reported but not failed, and fails once it passes. It
+    # must match the message whole, count included, so that any other outcome fails
+    met_misses = set()
+
     def verdict(ok, message):
         nonlocal passed, failed, missed
-        listed = any(message.startswith(m) for m in case["misses"])
+        listed = message in case["misses"]
         if listed and not ok:
             print("MISS " + message + " (listed)")
+            met_misses.add(message)
             missed += 1
             return
         if listed:
+            met_misses.add(message)
             ok = False
             message = "listed miss passes now: " + message
         print(("ok   " if ok else "FAIL ") + message)
@@ -686,7 +902,7 @@ def main():
     # link structure
     verdict(bool(words), f"{len(words)} output words captured")
     verdict(totals.get("slips", 1) == 0, f"word alignment slips: {totals.get('slips')}")
-    decoded = decode(words)
+    decoded = decode(words, device_resets(args.run, times))
     for error in decoded.errors[:10]:
         print("     " + error)
     verdict(not decoded.errors, f"link decode errors: {len(decoded.errors)}")
@@ -798,6 +1014,12 @@ def main():
         events["folder"] = args.run
         check_registers(case, events, model_reports, verdict)
 
+    # trace, packet times and input order
+    trace_case = read_trace_case(args.case)
+    check_packet_times(case, trace_case, decoded, times, events, verdict)
+    check_input_order(trace_case, events, verdict)
+    check_trace(case, trace_case, events, verdict)
+
     # ports in reset, for every case
     bench = read_bench_log(args.run)
     verdict(bench["netlist"] == args.netlist,
@@ -810,6 +1032,13 @@ def main():
     verdict(not bench["violations"], f"transfers taken by a port in reset: {len(bench['violations'])}")
     if not case["replay"] and not args.netlist:
         check_pins_and_limits(bench, verdict)
+    timing = read_timing_lines(args.case)
+    if timing["release_cycles"]:
+        check_release_cycles(timing["release_cycles"], bench, verdict)
+    if timing["cs_falls"]:
+        check_cs_falls(timing["cs_falls"], bench, args.run, verdict)
+    if timing["settles"]:
+        check_settling(timing["settles"], latency, case["frames"], verdict)
     if case["first_write"]:
         verdict(len(bench["first_writes"]) >= case["first_write"],
                 f"register writes in the first cycle out of a control reset: {len(bench['first_writes'])}")
@@ -871,6 +1100,11 @@ def main():
     if WORST_LATENCY in reads:
         cycles = reads[WORST_LATENCY][-1]
         print(f"     worst latency register: {cycles} tx_sclk cycles, {cycles / 150.0:.2f} us")
+
+    for miss in case["misses"]:
+        if miss not in met_misses:
+            print("FAIL listed miss not seen: " + miss)
+            failed += 1
     print(f"top {os.path.basename(os.path.normpath(args.case))}: {passed} passed, {failed} failed"
           + (f", {missed} listed misses" if missed else ""))
     return 1 if failed else 0

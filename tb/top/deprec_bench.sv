@@ -273,6 +273,28 @@ module deprec_bench (
       end
     end
 
+  // rx release to the first payload word
+  // rx_sclk cycles from each rx release to the first payload word after it.
+  // They are counted here rather than read from the framer's block count, so
+  // the figure means the same before and after a change to that count.
+  int release_cycles = -1;
+
+  always @(posedge dut.rx_sclk)
+    if (log_file != 0) begin
+      if (!dut.rx_rst_n) release_cycles = 0;
+      else if (release_cycles >= 0) begin
+        release_cycles++;
+        if (dut.rx.framer.word_payload) begin
+          $fwrite(log_file, "payload_after_release %0d %0d\n", $time, release_cycles);
+          release_cycles = -1;
+        end
+      end
+    end
+
+  // control releases and spi_cs_n falls, to place a host frame against a release
+  always @(posedge dut.ctrl_rst_n) if (log_file != 0) $fwrite(log_file, "ctrl_release %0d\n", $time);
+  always @(negedge spi_cs_n) if (log_file != 0) $fwrite(log_file, "cs_fall %0d\n", $time);
+
   final begin
     if (record != 0) $fclose(record);
     if (log_file != 0) begin

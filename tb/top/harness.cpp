@@ -8,6 +8,7 @@
 #include <memory>
 #include <sstream>
 #include <string>
+#include <utility>
 #include <vector>
 
 #include "Vtop.h"
@@ -60,6 +61,7 @@ struct SpiAccess {
     uint32_t data;
     bool final;
     Trigger trigger;
+    double first_sck_us = -1.0;
 };
 
 // a stop can end with idle bits slipped in ahead of the next data bit and
@@ -82,6 +84,7 @@ struct Case {
     bool record_tx = false;
     double reset_at_us = -1.0;
     double reset_length_us = 0.0;
+    std::deque<std::pair<uint64_t, uint64_t>> pulses;
 };
 
 static void fail(const std::string& message) {
@@ -121,6 +124,13 @@ static Case read_case(const std::string& folder) {
         } else if (key == "reset_pin") {
             fields >> c.reset_at_us >> c.reset_length_us;
             if (c.reset_at_us <= 0.0 || c.reset_length_us <= 0.0) fail("bad reset_pin line: " + line);
+        } else if (key == "reset_pulse") {
+            double at_us = 0.0, length_us = 0.0;
+            if (!(fields >> at_us >> length_us) || at_us <= 0.0 || length_us <= 0.0)
+                fail("bad reset_pulse line: " + line);
+            if (!c.pulses.empty() && uint64_t(llround(at_us * 1e6)) <= c.pulses.back().first)
+                fail("reset_pulse lines out of order: " + line);
+            c.pulses.emplace_back(uint64_t(llround(at_us * 1e6)), uint64_t(llround(length_us * 1e6)));
         } else if (key == "clock_stop") {
             ClockStop stop{};
             if (!(fields >> stop.position >> stop.length_us) || stop.length_us <= 0.0)
@@ -152,6 +162,13 @@ static Case read_case(const std::string& folder) {
                     || t.symbol < 0 || t.symbol > 255 || t.stream < 0 || t.stream > 7)
                     fail("bad trigger " + when);
                 t.kind = OUTPUT_SEGMENT;
+            } else if (when.rfind("cs:", 0) == 0) {
+                // spi_cs_n falls at the first time and SCK first rises at the second
+                double fall_us = 0.0;
+                if (sscanf(when.c_str(), "cs:%lf:%lf", &fall_us, &a.first_sck_us) != 2 || fall_us <= 0.0
+                    || a.first_sck_us <= fall_us)
+                    fail("bad timing " + when);
+                a.at_us = fall_us;
             } else if (!a.final && when != "next") {
                 a.at_us = atof(when.c_str());
             }
@@ -216,7 +233,7 @@ struct SpiMaster {
         if (bit == 0 && !high && top->spi_cs_n) {
             top->spi_cs_n = 0;
             top->spi_mosi = (out[0] >> 7) & 1;
-            next = now + half_ps;
+            next = current.first_sck_us < 0.0 ? now + half_ps : uint64_t(llround(current.first_sck_us * 1e6));
             return;
         }
         if (bit < total) {
@@ -374,6 +391,10 @@ int main(int argc, char** argv) {
         else spi.queue.push_back(a);
     }
 
+    // a frame timed by its spi_cs_n edge starts half an SCK period ahead of it
+    for (SpiAccess& a : spi.queue)
+        if (a.first_sck_us >= 0.0) a.at_us -= spi.half_ps * 1e-6;
+
     // pins at rest
     top->ref_clk = 0;
     top->reset_n = 0;
@@ -399,6 +420,7 @@ int main(int argc, char** argv) {
     uint64_t next_ref = 5000;
     uint64_t release = 1000000;
     uint64_t pin_low = stimulus.reset_at_us > 0 ? uint64_t(stimulus.reset_at_us * 1e6) : NEVER;
+    uint64_t pulse_low = stimulus.pulses.empty() ? NEVER : stimulus.pulses.front().first;
     uint64_t stop = NEVER;
     uint64_t last_input_ps = 0;
     bool finishing = false;
@@ -408,7 +430,7 @@ int main(int argc, char** argv) {
     while (!context->gotFinish()) {
         uint64_t t_model = top->eventsPending() ? top->nextTimeSlot() : NEVER;
         uint64_t t_next = std::min({t_model, next_ref, uint64_t(llround(rx.next_edge)), next_data,
-                                    release, pin_low, spi.next, stop});
+                                    release, pin_low, pulse_low, spi.next, stop});
         if (t_next == NEVER) fail("nothing left to simulate");
         context->time(t_next);
         uint64_t now = t_next;
@@ -427,6 +449,13 @@ int main(int argc, char** argv) {
             pin_low = NEVER;
             release = now + uint64_t(stimulus.reset_length_us * 1e6);
             fprintf(events, "reset_pin %llu %llu\n", (unsigned long long)now, (unsigned long long)release);
+        }
+        if (now == pulse_low) {
+            top->reset_n = 0;
+            release = now + stimulus.pulses.front().second;
+            fprintf(events, "reset_pin %llu %llu\n", (unsigned long long)now, (unsigned long long)release);
+            stimulus.pulses.pop_front();
+            pulse_low = stimulus.pulses.empty() ? NEVER : stimulus.pulses.front().first;
         }
         // data changes midway between clock edges
         if (now == uint64_t(llround(rx.next_edge))) {
@@ -494,7 +523,7 @@ int main(int argc, char** argv) {
                 spi.start(spi.queue.front(), now);
                 spi.queue.pop_front();
             } else {
-                spi.next = uint64_t(at_ps);
+                spi.next = uint64_t(std::ceil(at_ps));
             }
         }
 
