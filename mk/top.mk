@@ -74,7 +74,7 @@ TOP_CI_CASES := ci sync_miss resets clip_switch end_queue
 RUN_CASES := $(TOP_BUILD)/run-cases
 RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin sync_limit clock_loss
 RUN_CI_CASES += renumber tx_reopen tx_reopen_idle start_drop
-RUN_CI_CASES += framing_loss rx_release clock_restart spi_reset
+RUN_CI_CASES += framing_loss rx_release cut_symbols clock_restart spi_reset
 
 # a forced tx_symbol_end_valid inside the transmit reset of the reset_tx case
 PORT_PLANT_NS := 243000
@@ -99,6 +99,7 @@ sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,start_drop,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,framing_loss,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,rx_release,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,cut_symbols,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,clock_restart,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,spi_reset,$(SIM_TIMEOUT),$(RUN_CASES))
 	@run=$(TOP_BUILD)/run-plant-port; rm -rf $$run && mkdir -p $$run; \

@@ -319,6 +319,7 @@ class _Pairing:
         self.take_lanes = ()
         self.start_pop = False
         self.lone = False
+        self.crowded = False
         self.wait = 0
         self.waited = False
         self.report_full = False
@@ -368,7 +369,7 @@ class _Pairing:
             match = pair["complete"] and pair["start_valid"] and pair["same"]
             if pair["complete"]:
                 complete_stale = (not pair["same"] and (self.lone or not pair["start_before"])
-                                  if pair["start_valid"] else self.waited)
+                                  if pair["start_valid"] else self.waited or self.crowded)
             if pair["start_valid"]:
                 start_stale = (not pair["same"] and not self.lone and pair["start_before"]
                                if pair["complete"] else pair["start_old"])
@@ -455,7 +456,9 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
 
     A lane reads a symbol end only while fewer than END_QUEUE of its symbol
     ends wait for completion, and the waiting ends leave when the completion
-    is paired with a start. starts lists (cycle, symbol) of symbol_end_valid,
+    is paired with a start. While a lane holds a symbol end behind a full
+    queue and no start waits, the oldest completion leaves at once as
+    incomplete. starts lists (cycle, symbol) of symbol_end_valid,
     and latency_ready(cycle) gives that input, high throughout when None.
     Without starts, each completion is paired as if its start were already
     waiting.
@@ -588,6 +591,7 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
             result.reports.append((cycle,) + taken)
 
         # lane registers
+        crowded = False
         for k, (ln, source) in enumerate(zip(lanes, sources)):
             lane_active = active and active_lane == k
             busy = lane_active or (granted and granted_lane == k)
@@ -595,8 +599,10 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
             head = ln.slots[ln.read % LOOKAHEAD] if held else None
             end_waits = not busy and not ln.in_packet and held and head["end"]
             end_pop = end_waits and len(ln.queue) < END_QUEUE
-            if end_waits and not end_pop and trace:
-                result.held_ends.append((cycle, k))
+            if end_waits and not end_pop:
+                crowded = True
+                if trace:
+                    result.held_ends.append((cycle, k))
             stray_pop = not busy and not ln.in_packet and held and not head["end"] and not head["start"]
             segment_pop = pop_active and active_lane == k
 
@@ -670,6 +676,7 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
         for k in complete_pop:
             if waiting[k]:
                 lanes[k].queue.pop(0)
+        pairing.crowded = crowded
 
         # deficit round-robin
         if granted:

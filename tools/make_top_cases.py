@@ -642,7 +642,7 @@ def tx_hold_case():
              "finish while the output FIFOs stay closed",
              f"output exact and within 100 us from frame {release_frame}, the first header after the release"]
     extra = case_lines(outcomes, restarts=1, measured=measured, recover=(release_frame, bound),
-                       plants=["lost:30", "drop:10"])
+                       plants=["lost:30", "drop:26"])
     expects.append((FIFO_OVERFLOWS, 0))
     return write_case("tx_hold", frames, checked, packets, spi, expects, notes, extra)
 
@@ -903,17 +903,18 @@ def tx_hold_lost_case():
     spi = [("3", "write", CLOCK_GOOD_TIME, 200), ("4", "read", ID),
            ("input:2:3600", "write", CONTROL, RESET_TX),
            ("input:23:2475", "write", CONTROL, 0),
-           ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads()
+           ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)] + final_reads() + trace_reads(16)
     expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0)]
     notes = ["one user of 1,200 per stream in every frame",
              "tx reset at word 3,600 of frame 2, released 1 ms later at word 2,475 of frame 23",
+             "symbols 24 to 27 report complete, and WORST_LATENCY is the largest complete report",
              "users of symbols 1 to 23 may be exact, lost or missing, and every packet on the link "
              "leaves within 100 us of its symbol's last input sample",
              "from frame 24 on every user is exact"]
     outcomes = [(n, ["exact", "lost", "missing"]) for n in range(1, 24)]
     measured = [(k, k) for k in range(1, 24)]
     extra = case_lines(outcomes, restarts=1, measured=measured, plants=["lost:26", "drop:27"])
-    extra += ["packets_on_time", "hold_at_least 2 3 1000"]
+    extra += ["packets_on_time", "hold_at_least 2 3 1000", "trace_complete 24 25 26 27", "trace_worst"]
     return write_case("tx_hold_lost", frames, [(k, k) for k in range(24, 29)], packets, spi, expects, notes,
                       extra)
 
@@ -992,6 +993,37 @@ def rx_release_case():
     symbols = [(k, k) for k in range(2, len(offsets) + 2)]
     return write_case("rx_release", frames, symbols, packets, spi, expects, notes,
                       case_lines(plants=["llr:2", "lost:5"]) + [RELEASE_CYCLES])
+
+
+# an rx reset in every frame for eleven frames. the cut symbols bring no start,
+# so their completions wait at the transmitter without a pair, and the
+# symbol end of the fifth must push out the oldest rather than hold the
+# packets behind it
+def cut_symbols_case():
+    cuts = 11
+    mix = [stimulus.packed_mix([240, 360, 600], "16QAM" if s % 2 else "64QAM", 0) for s in range(8)]
+    frames = [encode(0, 1600, EMPTY)] + [encode(n, 1600 + n, mix, sinr_db=20.0) for n in range(1, cuts + 2)]
+    reset_word = frame_model.PAYLOAD_START + 35 * frame_model.BLOCK_WORDS + 64
+    release_word = 7172
+    spi = start_accesses(9)
+    losses = []
+    for frame in range(1, cuts + 1):
+        spi += [("input:%d:%d" % (frame, reset_word), "write", CONTROL, RESET_RX),
+                ("input:%d:%d" % (frame, release_word), "write", CONTROL, 0)]
+        losses.append((word_index(frame, reset_word) + WRITE_DELAY_WORDS,
+                       word_index(frame, release_word) + WRITE_DELAY_WORDS))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9, losses=losses)
+    spi += final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0),
+               (FLAGGED_USERS, top_model.flagged_count(packets)), (FIFO_OVERFLOWS, 0)]
+    notes = [f"users of 240, 360 and 600 on every stream of frames 1 to {cuts + 1}, clip level 9",
+             f"an rx reset in payload block 35 of frames 1 to {cuts}, released at word 7,172, "
+             "which loses the users of 600 and the last-payload-word event of the symbol",
+             "the transmitter inputs are recorded and replayed through the model, word for word",
+             f"symbols 1 to {cuts} are reported incomplete, and every symbol must leave within 100 us"]
+    extra = ["record_tx", "incomplete_reports " + " ".join(str(n) for n in range(1, cuts + 1))]
+    return write_case("cut_symbols", frames, [(k, k) for k in range(1, cuts + 2)], packets, spi, expects,
+                      notes, extra + case_lines(plants=["lost:4", "txword:50000", "txreport:3"]))
 
 
 # forwarded clock stops in the idle tail of each frame, and the idle words
@@ -1131,6 +1163,7 @@ def main():
               "core_hold": core_hold_case}
     makers.update(LOSS_AND_RESET_CASES)
     makers.update({"framing_loss": framing_loss_case, "rx_release": rx_release_case,
+                   "cut_symbols": cut_symbols_case,
                    "clock_restart": clock_restart_case, "spi_reset": spi_reset_case,
                    "sustained_mix": sustained_mix_case})
     for name in args.cases:

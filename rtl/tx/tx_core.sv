@@ -112,7 +112,7 @@ module tx_core #(
   logic [3:0][2:0]  stored;
   logic [3:0]       room;
   logic [3:0][3:0]  filled;
-  logic [3:0]       end_pop, consume, abandon, idle;
+  logic [3:0]       end_pop, end_held, consume, abandon, idle;
   logic [3:0]       end_queue_full, end_waiting;
   logic [3:0][2:0]  closed_time;
   logic [3:0]       closed_six, closed_done;
@@ -134,7 +134,8 @@ module tx_core #(
       // between packets the head and inspect positions are equal, so the
       // head is decoded through the inspect read
       idle[l]    = !busy[l] && !in_packet[l];
-      end_pop[l] = idle[l] && held[l] && (inspect_one[l] & slot_end[l]) != 4'd0 && !end_queue_full[l];
+      end_pop[l]  = idle[l] && held[l] && (inspect_one[l] & slot_end[l]) != 4'd0 && !end_queue_full[l];
+      end_held[l] = idle[l] && held[l] && (inspect_one[l] & slot_end[l]) != 4'd0 && end_queue_full[l];
 
       // a closed FIFO gets no more entries, so once its level has settled a
       // packet whose next segment is not whole is dropped from that point
@@ -851,8 +852,13 @@ module tx_core #(
   // pairing. a pop reaches the pair registers four cycles later, and no
   // decision is taken until then. lone says that the start queue was empty
   // while the completion at the head waited, so the next start to arrive
-  // either is its own or shows that its own was lost
+  // either is its own or shows that its own was lost. crowded says that a
+  // lane holds a symbol end behind a full ring. with no start waiting, the
+  // oldest completion is then reported incomplete at once. symbols cut by rx
+  // resets bring no start, and their completions, leaving one per 16,383
+  // cycles, would otherwise fill the ring and hold back the packets behind it
   logic [3:0]  hold;
+  logic        crowded;
   logic        lone, load, match, start_stale, complete_stale, take_complete, take_start;
   logic [13:0] complete_wait;
   logic        complete_waited;
@@ -866,7 +872,7 @@ module tx_core #(
   always_comb begin
     match          = pair_complete && pair_start_valid && pair_same;
     complete_stale = pair_complete && (pair_start_valid ? !pair_same && (lone || !pair_start_before)
-                                                        : complete_waited);
+                                                        : complete_waited || crowded);
     start_stale    = pair_start_valid && (pair_complete ? !pair_same && !lone && pair_start_before
                                                         : pair_start_old);
     take_complete  = load && (match || complete_stale);
@@ -878,6 +884,7 @@ module tx_core #(
       end_take        <= '0;
       start_pop       <= 1'b0;
       hold            <= '0;
+      crowded         <= 1'b0;
       lone            <= 1'b0;
       complete_wait   <= '0;
       complete_waited <= 1'b0;
@@ -885,6 +892,7 @@ module tx_core #(
       end_take  <= take_complete ? pair_lanes : 4'd0;
       start_pop <= take_start;
       hold      <= {hold[2:0], take_complete || take_start || restart};
+      crowded   <= end_held != 4'd0;
 
       if (take_complete) lone <= 1'b0;
       else if (hold == 4'd0) lone <= pair_complete && (lone || !pair_start_valid);

@@ -337,6 +337,24 @@ def test_completion_without_start_waits_its_limit(rng):
     assert 16_383 < result.reports[0][0] - result.completions[0][1] < 16_400
 
 
+def test_completions_without_starts_hold_back_no_packet(rng):
+    # ten symbols a frame apart with no start, as with an rx reset in every
+    # frame. once four wait, each further symbol end pushes the oldest
+    # completion out as incomplete. with the wait limit alone, the ring would
+    # lose one completion per 16,383 cycles and hold symbol 9 back
+    frame = 7200
+    numbers = list(range(1, 11))
+    lanes, arrivals = numbered_lanes(rng, numbers, spacing=frame)
+    result = transmit(lanes, arrivals, cycles=400 + 10 * frame, trace=True, starts=[])
+    _, segments = parse_link(result.words)
+    for k, number in enumerate(numbers):
+        first = [s[6] for s in segments if s[2] == number and s[3]]
+        assert len(first) == 8 and max(first) < 400 + k * frame + 100, f"symbol {number}: {first}"
+    assert len(result.held_ends) < 40
+    assert outcomes(result) == [(n, False) for n in numbers[:6]]
+    assert all(r[2] == 0xFFFF for r in result.reports)
+
+
 def test_start_after_a_lone_completion_ends_its_wait(rng):
     # symbol 5 has no start, and the start of symbol 6 comes while the completion of 5 waits alone
     lanes, arrivals = numbered_lanes(rng, [5, 6])
