@@ -183,6 +183,11 @@ def _before(a, b):
     return 1 <= ((b - a) & 0xFF) <= 15
 
 
+def _near(a, b):
+    """True when symbols a and b are equal or at most 15 numbers apart."""
+    return a == b or _before(a, b) or _before(b, a)
+
+
 class _Source:
     """A lane FIFO as the transmitter sees it, first word fall-through."""
 
@@ -337,13 +342,20 @@ class _Pairing:
                 "before": [[_before(symbols[m], symbols[k]) for k in range(LANES)] for m in range(LANES)]}
         if self.oracle:
             head.update(start_valid=complete, start_same=[True] * LANES, start_before=[False] * LANES,
-                        start_symbol=0, age=0, start_old=False, start_late=False)
+                        start_foreign=[False] * LANES, start_symbol=0, age=0, start_old=False,
+                        start_late=False)
         else:
             symbol, time, late = self.starts[0] if self.starts else (0, self.now, False)
             age = (self.now - time) & 0xFFFF
+
+            # the head start is unrelated to the completion and the start
+            # behind it is related, so the head start predates a reset or a
+            # restart of the numbering
+            foreign = [len(self.starts) > 1 and not _near(symbol, s) and _near(self.starts[1][0], s)
+                       for s in symbols]
             head.update(start_valid=bool(self.starts), start_same=[symbol == s for s in symbols],
-                        start_before=[_before(symbol, s) for s in symbols], start_symbol=symbol, age=age,
-                        start_old=age >= START_AGE_LIMIT, start_late=late)
+                        start_before=[_before(symbol, s) for s in symbols], start_foreign=foreign,
+                        start_symbol=symbol, age=age, start_old=age >= START_AGE_LIMIT, start_late=late)
         return head
 
     @staticmethod
@@ -354,6 +366,7 @@ class _Pairing:
         taken = [h for h, kept in zip(head["lanes"], lanes) if kept]
         return {"complete": head["complete"], "lanes": lanes, "symbol": taken[0][0],
                 "same": head["start_same"][first], "start_before": head["start_before"][first],
+                "start_foreign": head["start_foreign"][first],
                 "mixed": not all(lanes) or any(h[0] != taken[0][0] for h in taken),
                 "lost": any(h[1] for h in taken), "corrupt": any(h[2] for h in taken),
                 "flagged": sum(h[3] for h in taken), "start_valid": head["start_valid"],
@@ -367,11 +380,12 @@ class _Pairing:
         match = complete_stale = start_stale = False
         if pair is not None:
             match = pair["complete"] and pair["start_valid"] and pair["same"]
+            passed = pair["start_before"] or pair["start_foreign"]
             if pair["complete"]:
-                complete_stale = (not pair["same"] and (self.lone or not pair["start_before"])
+                complete_stale = (not pair["same"] and (self.lone or not passed)
                                   if pair["start_valid"] else self.waited or self.crowded)
             if pair["start_valid"]:
-                start_stale = (not pair["same"] and not self.lone and pair["start_before"]
+                start_stale = (not pair["same"] and not self.lone and passed
                                if pair["complete"] else pair["start_old"])
         take_complete = load and (match or complete_stale)
         take_start = load and (match or start_stale)

@@ -701,11 +701,11 @@ module tx_core #(
   // a frame apart and age out after 61,440 cycles, so at most ten wait
   logic [15:0] now;
   logic [24:0] start_entries [STARTS];
-  logic [7:0]  start_symbol;
+  logic [7:0]  start_symbol, start_next_symbol;
   logic [15:0] start_time, age;
   logic        start_late;
   logic [4:0]  start_count;
-  logic [3:0]  start_read, start_write;
+  logic [3:0]  start_read, start_next, start_write;
   logic        start_push, start_pop;
 
   assign start_push = symbol_end_valid && (start_count != 5'(STARTS));
@@ -715,18 +715,21 @@ module tx_core #(
       now         <= '0;
       start_count <= '0;
       start_read  <= '0;
+      start_next  <= 4'd1;
       start_write <= '0;
     end else begin
       now         <= now + 16'd1;
       start_count <= start_count + 5'(start_push) - 5'(start_pop);
       start_write <= start_write + 4'(start_push);
       start_read  <= start_read + 4'(start_pop);
+      start_next  <= start_next + 4'(start_pop);
     end
 
   always_ff @(posedge clk)
     if (start_push) start_entries[start_write] <= {start_count >= 5'(QUEUE), symbol_end_number, now};
 
   assign {start_late, start_symbol, start_time} = start_entries[start_read];
+  assign start_next_symbol = start_entries[start_next][23:16];
 
 `ifndef SYNTHESIS
   always_ff @(posedge clk)
@@ -748,13 +751,14 @@ module tx_core #(
   // ring and start heads, registered straight from the RAM reads and then
   // compared
   logic [3:0][15:0] seen_end;
-  logic [7:0]       seen_start_symbol;
+  logic [7:0]       seen_start_symbol, seen_next_symbol;
   logic [15:0]      seen_age;
-  logic             seen_complete, seen_start_valid, seen_start_old, seen_start_late;
+  logic             seen_complete, seen_start_valid, seen_next_valid, seen_start_old, seen_start_late;
 
   always_ff @(posedge clk) begin
     seen_end          <= end_head;
     seen_start_symbol <= start_symbol;
+    seen_next_symbol  <= start_next_symbol;
     seen_age          <= age;
     seen_start_old    <= &age[15:12];
     seen_start_late   <= start_late;
@@ -764,14 +768,16 @@ module tx_core #(
     if (!rst_n) begin
       seen_complete    <= 1'b0;
       seen_start_valid <= 1'b0;
+      seen_next_valid  <= 1'b0;
     end else begin
       seen_complete    <= end_waiting == 4'b1111;
       seen_start_valid <= start_count != 5'd0;
+      seen_next_valid  <= start_count[4:1] != 4'd0;
     end
 
   logic [3:0][7:0] head_symbol, head_flags;
   logic [3:0][3:0] head_before, head_same;
-  logic [3:0]      head_start_before, head_start_same;
+  logic [3:0]      head_start_before, head_start_same, head_start_foreign;
   logic            head_complete, head_start_valid, head_start_old, head_start_late;
   logic [7:0]      head_start_symbol;
   logic [15:0]     head_age;
@@ -788,6 +794,14 @@ module tx_core #(
       end
       head_start_before[a] <= order(seen_start_symbol, seen_end[a][15:8]) == 2'b10;
       head_start_same[a]   <= seen_start_symbol == seen_end[a][15:8];
+
+      // the start at the head is unrelated to this completion while the
+      // start behind it is related, so the head start is a leftover of a
+      // reset or of an earlier numbering
+      head_start_foreign[a] <= seen_next_valid && order(seen_start_symbol, seen_end[a][15:8]) == 2'b00
+                               && seen_start_symbol != seen_end[a][15:8]
+                               && (order(seen_next_symbol, seen_end[a][15:8]) != 2'b00
+                                   || seen_next_symbol == seen_end[a][15:8]);
     end
     head_start_symbol <= seen_start_symbol;
     head_age          <= seen_age;
@@ -810,34 +824,37 @@ module tx_core #(
   logic [7:0]      pair_symbol, pair_start_symbol;
   logic [6:0]      pair_flagged_low, pair_flagged_high;
   logic [15:0]     pair_age;
-  logic            pair_lost, pair_corrupt, pair_mixed, pair_same, pair_start_before;
+  logic            pair_lost, pair_corrupt, pair_mixed, pair_same, pair_start_before, pair_start_foreign;
   logic            pair_complete, pair_start_valid, pair_start_old, pair_start_late;
 
   always_ff @(posedge clk) begin
     automatic logic [3:0] lanes;
     automatic logic [7:0] symbol = head_symbol[3];
-    automatic logic       same = head_start_same[3], earlier = head_start_before[3], differ = 1'b0;
+    automatic logic       same = head_start_same[3], earlier = head_start_before[3];
+    automatic logic       foreign = head_start_foreign[3], differ = 1'b0;
     for (int l = 0; l < 4; l++)
       lanes[l] = (head_before[0][l] || head_before[1][l] || head_before[2][l] || head_before[3][l]) == 1'b0;
     for (int l = 2; l >= 0; l--)
-      if (lanes[l]) {symbol, same, earlier} = {head_symbol[l], head_start_same[l], head_start_before[l]};
+      if (lanes[l]) {symbol, same, earlier, foreign} = {head_symbol[l], head_start_same[l], head_start_before[l],
+                                                        head_start_foreign[l]};
     for (int a = 0; a < 4; a++)
       for (int b = a + 1; b < 4; b++)
         differ = differ || (lanes[a] && lanes[b] && !head_same[a][b]);
 
-    pair_lanes        <= lanes;
-    pair_symbol       <= symbol;
-    pair_same         <= same;
-    pair_start_before <= earlier;
-    pair_mixed        <= lanes != 4'b1111 || differ;
-    pair_lost         <= (lanes & {head_flags[3][7], head_flags[2][7], head_flags[1][7], head_flags[0][7]}) != 4'd0;
-    pair_corrupt      <= (lanes & {head_flags[3][6], head_flags[2][6], head_flags[1][6], head_flags[0][6]}) != 4'd0;
-    pair_flagged_low  <= (lanes[0] ? 7'(head_flags[0][5:0]) : 7'd0) + (lanes[1] ? 7'(head_flags[1][5:0]) : 7'd0);
-    pair_flagged_high <= (lanes[2] ? 7'(head_flags[2][5:0]) : 7'd0) + (lanes[3] ? 7'(head_flags[3][5:0]) : 7'd0);
-    pair_start_symbol <= head_start_symbol;
-    pair_age          <= head_age;
-    pair_start_old    <= head_start_old;
-    pair_start_late   <= head_start_late;
+    pair_lanes         <= lanes;
+    pair_symbol        <= symbol;
+    pair_same          <= same;
+    pair_start_before  <= earlier;
+    pair_start_foreign <= foreign;
+    pair_mixed         <= lanes != 4'b1111 || differ;
+    pair_lost          <= (lanes & {head_flags[3][7], head_flags[2][7], head_flags[1][7], head_flags[0][7]}) != 4'd0;
+    pair_corrupt       <= (lanes & {head_flags[3][6], head_flags[2][6], head_flags[1][6], head_flags[0][6]}) != 4'd0;
+    pair_flagged_low   <= (lanes[0] ? 7'(head_flags[0][5:0]) : 7'd0) + (lanes[1] ? 7'(head_flags[1][5:0]) : 7'd0);
+    pair_flagged_high  <= (lanes[2] ? 7'(head_flags[2][5:0]) : 7'd0) + (lanes[3] ? 7'(head_flags[3][5:0]) : 7'd0);
+    pair_start_symbol  <= head_start_symbol;
+    pair_age           <= head_age;
+    pair_start_old     <= head_start_old;
+    pair_start_late    <= head_start_late;
   end
 
   always_ff @(posedge clk or negedge rst_n)
@@ -871,10 +888,12 @@ module tx_core #(
 
   always_comb begin
     match          = pair_complete && pair_start_valid && pair_same;
-    complete_stale = pair_complete && (pair_start_valid ? !pair_same && (lone || !pair_start_before)
-                                                        : complete_waited || crowded);
-    start_stale    = pair_start_valid && (pair_complete ? !pair_same && !lone && pair_start_before
-                                                        : pair_start_old);
+    complete_stale = pair_complete
+                     && (pair_start_valid ? !pair_same && (lone || !pair_start_before && !pair_start_foreign)
+                                          : complete_waited || crowded);
+    start_stale    = pair_start_valid
+                     && (pair_complete ? !pair_same && !lone && (pair_start_before || pair_start_foreign)
+                                       : pair_start_old);
     take_complete  = load && (match || complete_stale);
     take_start     = load && (match || start_stale);
   end

@@ -275,6 +275,14 @@ def main():
     expect = [(n, n >= 111) for n in numbers]
     faults += check_report_case(args.binary, args.work, "starts_wait", lanes, arrivals, events, expect)
 
+    # after a long tx reset the start of symbol 2 is delivered first, the
+    # start of 23 is lost and lane 1 dropped its symbol end of 22
+    numbers = list(range(22, 28))
+    lanes, arrivals = numbered_case(53, numbers, missing_end=(1, 0))
+    events = [(10, 2)] + [(3000 * k + 20, n) for k, n in enumerate(numbers) if n >= 24]
+    expect = [(22, False), (23, False), (2, False)] + [(n, True) for n in numbers[2:]]
+    faults += check_report_case(args.binary, args.work, "reset_start", lanes, arrivals, events, expect)
+
     faults += check_close_case(args.binary, args.work, "close1", 21, 1, 3150, 6500)
     faults += check_close_case(args.binary, args.work, "close3", 22, 3, 7000, 10000)
 

@@ -375,6 +375,17 @@ def test_lane_without_a_symbol_end_falls_back_into_step(rng):
     assert [r[3] for r in result.reports if r[1] != 61] == [0] * 4
 
 
+def test_start_left_from_a_reset_gives_way(rng):
+    # a long reset leaves the start of symbol 2 at the head, loses the start
+    # of 23 and the symbol end of 22 on lane 1, and the numbers run on from 22
+    numbers = list(range(22, 28))
+    lanes, arrivals = numbered_lanes(rng, numbers, missing_end=(1, 0))
+    starts = [(10, 2)] + [(400 + 2000 * k - 20, n) for k, n in enumerate(numbers) if n >= 24]
+    result = transmit(lanes, arrivals, trace=True, starts=starts)
+    assert outcomes(result) == [(22, False), (23, False), (2, False)] + [(n, True) for n in numbers[2:]]
+    assert all(r[2] < 1000 for r in result.reports[3:])
+
+
 def test_report_waits_for_ready(rng):
     lanes, arrivals = lane_ahead(rng, 3, symbols=6, start=400, spacing=300)
     starts = [(380 + 300 * k, k) for k in range(6)]

@@ -12,86 +12,94 @@ routed log with no count has no violation. A self test of ten planted logs
 runs first. The control block goes through the same check at 67 MHz on seed
 1, on all three of its clocks.
 
-For this record the same synthesis and nextpnr commands were run by hand on
-seeds 1 to 12, two at a time, for the transmitter before and after the change
-to its latency pairing. The control block did not change and was not run.
+For this record the synthesis and nextpnr commands of `make txctrl-pnr` were
+run by hand on seeds 1 to 6, two at a time, for the transmitter after the
+change to the start ring of its latency pairing. The transmitter before the
+change (2b9cceb) was run again on seed 1 only, which gave the recorded 195.81
+MHz and cell counts to the unit. Its other seeds are taken from the record of
+d0a2463, whose `tx_core` is the same. The control block did not change and
+was not run.
 
 ## Cause
 
-The latency pairing of `tx_core` was rebuilt so that a completion is formed
-from the lanes whose symbol-end head no other lane passes, starts are kept in
-a 16-entry ring, and a completion that waited with no start queued is decided
-by the next start. Formed straight from the ring reads, the lane comparisons
-were the worst path on every seed (190.7, 190.2 and 192.2 MHz on seeds 1 to
-3), from `end_read` through the distributed RAM read and an 8-bit subtraction
-into `head_before`.
+After a 1 ms transmitter reset (top case `tx_hold_lost`) the symbols after
+the release were sent exact but reported incomplete, and `WORST_LATENCY` kept
+its value from before the reset.
 
 ```
-Info:    routing  1.35  2.84 Net end_head[57] (69,11) -> (77,8)
-Info:      setup  0.00  5.24 Source head_before_TRELLIS_FF_Q_3.M
-Info: 1.70 ns logic, 3.55 ns routing
+FAIL trace entry of symbol 24: 0x1890ffff, 0x1890ffff, expected one complete within 15000 cycles
+FAIL trace entry of symbol 26: 0x1a90ffff, 0x1a90ffff, expected one complete within 15000 cycles
+FAIL WORST_LATENCY reads 1, largest complete trace entry 1
 ```
 
-On the last routed image the worst tx_sclk path ran from
-`report_sync.src_primed` through `latency_ready` into the pairing decision
-(`take_start`), 8.13 ns with 7.05 ns of routing.
+The start of symbol 2 was in flight in `handshake_sync` when the reset began.
+The toggles of that cell have no reset, so the start was queued about four
+cycles after the release, ahead of the starts of symbol 23 onwards. Its
+number is more than 15 from every later completion, so the pairing took the
+two as unrelated and dropped each completion in turn. A start is aged out
+only while no completion waits, so symbol 2 stayed at the head for 61,440
+cycles and the starts queued behind it aged out after it.
 
 ## Fix
 
-The ring and start heads are now registered as read (`seen_*`) and compared
-in the next stage, and the completion is formed in a third. The decision
-waits four cycles after a pop. A report is loaded into a holding register and
-moved to the `latency_*` outputs while `latency_valid` is low, so
-`latency_ready` drives only the clear of `latency_valid` and no longer reaches
-the pairing. A completion now pops its symbol ends two cycles later, and a
-matched report keeps its value and leaves three cycles later. The link words
-of the two unit-bench cases that hold a symbol end behind a full queue are
-unchanged to the cycle.
+The start ring is read a second time, one entry behind the head
+(`start_next`). The head stage compares that start with each lane's symbol
+end beside the existing compares (`head_start_foreign`). When the head start
+is unrelated to the completion and the start behind it is within 15 numbers
+of it, the head start is reported incomplete and the completion waits for the
+next decision. In every other unrelated case the completion is still
+dropped, so a restart of the numbering upstream is handled as before. The
+valid bit of the second read is a plain test of `start_count[4:1]`, because a
+magnitude compare was placed on a carry chain that shared logic with
+`start_push` and became the worst path of seed 2 (195.12 MHz).
 
 ## Results
 
-| Figure, `tx_core` alone | Before (90b9cec) | After |
+| Figure, `tx_core` alone | Before (2b9cceb) | After |
 |---|---:|---:|
-| LUT4 (yosys `stat`) | 1,621 | 1,698 |
-| CCU2C | 388 | 423 |
-| TRELLIS_DPR16X4 | 98 | 99 |
-| TRELLIS_COMB after pack | 3,323 | 3,512 |
-| TRELLIS_FF | 1,628 | 1,889 |
-| Fmax, seeds 1 to 3 | 199.24, 201.05, 195.54 MHz | 195.81, 185.46, 197.75 MHz |
-| Fmax, seeds 4 to 6 | 195.66, 194.82, 202.22 MHz | 204.79, 201.33, 194.93 MHz |
-| Fmax, seeds 7 to 12 | 194.25, 207.60, 190.84, 201.82, 196.85, 200.56 MHz | 203.46, 200.48, 199.72, 203.71, 205.42, 207.56 MHz |
-| Seeds at 200 MHz, of 12 | 5 | 7 |
-| Mean of 12 seeds | 198.37 MHz | 200.04 MHz |
+| LUT4 (yosys `stat`) | 1,698 | 1,737 |
+| CCU2C | 423 | 439 |
+| TRELLIS_DPR16X4 | 99 | 101 |
+| TRELLIS_COMB after pack | 3,512 | 3,611 |
+| TRELLIS_FF | 1,889 | 1,907 |
+| Fmax, seeds 1 to 3 | 195.81, 185.46, 197.75 MHz | 194.21, 204.08, 190.08 MHz |
+| Fmax, seeds 4 to 6 | 204.79, 201.33, 194.93 MHz | 197.82, 196.54, 200.64 MHz |
+| Seeds at 200 MHz, of 6 | 2 | 2 |
+| Mean of 6 seeds | 196.68 MHz | 197.23 MHz |
 | Hold violations | 0 on every seed | 0 on every seed |
+| `tx_hold_lost`, symbols 24 to 27 | incomplete, `0xFFFF` | complete, 8,679 to 8,681 cycles |
+| `tx_hold_lost`, `WORST_LATENCY` | 1 | 8,681 |
 
 ```
-tx_core_pnr_1.log        clk           195.81   MISS                0
-tx_core_pnr_2.log        clk           185.46   MISS                0
-tx_core_pnr_3.log        clk           197.75   MISS                0
-FAIL: 0 of 3 seeds meet 200.00 MHz, 2 needed
+tx_core_pnr_1.log        clk           194.21   MISS                0
+tx_core_pnr_2.log        clk           204.08    met                0
+tx_core_pnr_3.log        clk           190.08   MISS                0
+FAIL: 1 of 3 seeds meet 200.00 MHz, 2 needed
 ```
 
-`make txctrl-pnr` fails before and after, with one and with no seed of three
-at 200 MHz. Over twelve seeds the transmitter is faster than before on
-average and meets 200 MHz on seven, against five. The worst paths of seeds 1
-to 3 and 6 are all in logic that did not change: the readiness compare of a
-lane's lookahead into `end_write` (seeds 1 and 6), `to_slot` through
-`fifo_ready` back into the pull register (seed 2, 4.46 ns of routing), and the
-packet state into the next-segment registers (seed 3). A netlist that differed
-only by one RAM bit and one compare of the start ring gave 205.93, 207.38 and
-191.90 MHz on seeds 1 to 3, so a single seed moves by up to 20 MHz between
-near-identical netlists.
+`make txctrl-pnr` fails before and after, with no seed and with one seed of
+three at 200 MHz. The worst paths of seeds 1, 3 and 4 run through the
+`reached` compare of the lookahead readiness, and that of seed 5 starts at the
+arbiter's `view_ready`. None of them passes through the pairing. A
+netlist that differed only in the form of the new valid bit gave 202.35 and
+195.12 MHz on seeds 1 and 2, so a single seed still moves by several MHz
+between near-identical netlists.
+
+The unit-bench case `reset_start` queues the start of symbol 2 first, leaves
+out the start of 23 and the symbol end of 22 on lane 1, and then runs symbols
+22 to 27. It passes after the change and fails on the transmitter before it,
+which reports symbols 24 to 27 incomplete and symbol 2 not at all.
 
 ## Not checked
 
-- The full image was not placed and routed again, so the report path into
-  `report_sync` is not measured on the device.
+- The full image was not placed and routed again.
 - Out of context the clock is not on a global network, so the hold result
   says nothing about clock skew on the device.
-- No four-state run of `tx_core` was made. The new head, comparison and
-  report fields have no reset and are checked only by reasoning that each is
-  loaded before a decision reads it.
-- The area budget of 2,600 is missed by more than before (3,512 cells after
-  pack). The pairing added about 260 flip-flops and 190 comb cells.
-- A copy whose stay test takes any lane's deficit instead of the turn lane's
-  still passes every transmitter case.
+- The unit bench cannot reset `tx_core` in mid-run, so its case
+  `reset_start` begins in the state after the release.
+- Symbol numbers wrap at 256. After a reset of 256 frames, or of a multiple
+  of 256 frames, the leftover start carries the number of a symbol that
+  completes after the release and is paired with it, with the time since the
+  release as its latency. No case runs a reset that long.
+- The area budget of 2,600 is missed by more than before (3,611 cells after
+  pack).
