@@ -159,15 +159,16 @@ line.
 Pin timing
 ----------
 
-One unit interval on either link is 1,667 ps. Figures marked assumed come
-from neither a data sheet nor a measurement, and they must be confirmed with
-the upstream card, the board and the decoder card. Routed figures are from
-``make pnr`` on the RTL of 751ed73 (static placer, seed 5, ``runs/pnr``).
-Where a table cites the technical note, the figure is the preference example
-of the ECP5 and ECP5-5G High-Speed I/O Interface technical note for the
-interface at its 400 MHz maximum, which is the harder case for a fixed
-window. The family data sheet figures at speed grade 8 and 300 MHz were not
-looked up.
+One unit interval is 1,667 ps at the nominal 600 Mb/s. The input link budget
+is taken 3.4 % over nominal, the offset that the receive constraints cover.
+Figures marked assumed come from neither a data sheet nor a measurement, and
+they must be confirmed with the upstream card, the board and the decoder card.
+Routed figures are from ``make pnr`` on the RTL of 751ed73 (static placer,
+seed 5, ``runs/pnr``). Where a table cites the technical note, the figure is
+the preference example of the ECP5 and ECP5-5G High-Speed I/O Interface
+technical note for the interface at its 400 MHz maximum, which is the harder
+case for a fixed window. The family data sheet figures at speed grade 8 and
+300 MHz were not looked up.
 
 Input link
 ~~~~~~~~~~
@@ -182,8 +183,8 @@ every IDDRX2F captures on both edges of its bank's edge clock.
      - ps
      - Source
    * - Unit interval
-     - 1,667
-     - 600 Mb/s
+     - 1,612
+     - 620.4 Mb/s (600 Mb/s and 3.4 %)
    * - Clock to data skew at the upstream card, both sides
      - 200
      - assumed
@@ -200,8 +201,8 @@ every IDDRX2F captures on both edges of its bank's edge clock.
      - 640
      - technical note, GDDRX2_RX.ECLK.Centered (320 and 320)
    * - Margin
-     - 557
-     - 278 on each side of the sampling point
+     - 502
+     - 251 on each side of the sampling point
 
 The budget leaves out the clock's insertion delay. At zero taps a data pair
 reaches its IDDRX2F through the DELAYF alone, while in the routed image the
@@ -292,10 +293,15 @@ following.
 
 An SCK level is seen if it spans two ctrl_clk edges, which 45 ns does with
 5 ns to spare. The ctrl_clk edge that takes an SCK edge lies up to 20 ns
-after it, and the routes from the pins to their first flip-flops differ by
-at most 4.57 ns (the worst pin to ctrl_clk path of the routed image). MOSI
-stable for 25 ns on either side therefore leaves about 0.4 ns, less the hold
-time of the flip-flop, on the late side. The MISO figure is derived below.
+after it. The first flip-flop behind each input and the MISO flip-flop are
+placed beside their pins, and ``make pnr`` fails unless the SCK and MISO
+routes are at most 3.5 ns and the MOSI and ``spi_cs_n`` routes lie within
+3.5 ns of the SCK route. The three input buffers are alike and are not
+timed. MOSI and ``spi_cs_n`` held for 25 ns after the SCK edge therefore
+leave 1.5 ns on the late side, less the hold time of the flip-flop and the
+clock skew between the synchronizers. The release of MISO after ``spi_cs_n``
+rises also rests on the route of the output enable to its buffer, which no
+check holds. The MISO figure is derived below.
 
 .. list-table:: SPI read at 10 MHz
    :header-rows: 1
@@ -306,17 +312,23 @@ time of the flip-flop, on the late side. The MISO figure is derived below.
    * - SCK period
      - 100
      - 10 MHz
-   * - SCK pin to its first flip-flop
-     - 4.57
-     - routed, worst pin to ctrl_clk path
+   * - SCK input buffer
+     - 1
+     - assumed, nextpnr does not time it
+   * - SCK route to its first flip-flop
+     - 3.5
+     - at most, ``make pnr``
    * - Wait for the first ctrl_clk edge
      - 20
      - one ctrl_clk period
    * - Second synchronizer flip-flop and the MISO flip-flop
      - 40
      - two ctrl_clk periods, ``spi_slave``
-   * - MISO flip-flop to pin, LVCMOS33 8 mA
-     - 10
+   * - MISO route to its output buffer
+     - 3.5
+     - at most, ``make pnr``
+   * - MISO clock to output and output buffer, LVCMOS33 8 mA
+     - 6.5
      - assumed, nextpnr does not time it
    * - Board delay, SCK out and MISO back
      - 4
@@ -325,7 +337,7 @@ time of the flip-flop, on the late side. The MISO figure is derived below.
      - 10
      - assumed
    * - Margin
-     - 11.4
+     - 11.5
      -
 
 Reset
@@ -334,9 +346,11 @@ Reset
 ``reset_n`` is asynchronous. It asserts every domain reset directly and is
 released through a two-flip-flop synchronizer in each clock, as the
 specification describes under clocks and resets. The rx_sclk and core_clk
-resets then reach their flip-flops through a DCCA on a global line. The pin has no glitch
-filter, so any low pulse that reaches a synchronizer resets some or all of
-the image, and the board must keep the line clean.
+resets then reach their flip-flops through a DCCA on a global line. The pin
+has no glitch filter, so any low pulse that reaches a synchronizer resets some
+or all of the image, and the board must keep the line clean. The output link
+carries no valid word while ``reset_n`` is low and until the first output sync
+word after it.
 
 .. list-table:: Reset timing
    :header-rows: 1
@@ -363,7 +377,7 @@ the image, and the board must keep the line clean.
      - ``clock_reset``
    * - ``tx_rst_n`` released
      - 65 ctrl_clk cycles (1.3 us) after the tx PLL lock is seen in
-       ctrl_clk, then two tx_sclk edges
+       ctrl_clk, then three tx_sclk edges
      - output gearing start-up
    * - ``rx_rst_n`` released
      - ``CLOCK_GOOD_TIME`` ctrl_clk cycles (100 us at reset) of clean
@@ -419,16 +433,22 @@ Reference clock
      - general routing down the right edge of the die
      - routed
    * - Offset against the upstream card's clock, allowed by the engine
-     - 3.4 %
-     - 148 of 4,320 core_clk cycles per symbol left in the model's worst
-       sustained mix (specification, budgets)
+     - 1.7 %
+     - 76 of 4,320 core_clk cycles per symbol left in the model's worst
+       sustained order pair (specification, budgets)
    * - Offset against the upstream card's clock, allowed by the output link
      - 7.5 %
      - 537 of 7,200 word slots per symbol left at the worst legal load
        (specification, budgets)
+   * - Offset against the upstream card's clock, covered by the receive
+       constraints
+     - 3.4 %
+     - ``rx_clk`` 310.2 MHz and ``rx_sclk`` 155.1 MHz in
+       ``constraints/deprec.lpf``
 
-``ref_clk`` clocks nothing but the two PLLs, so it has no timed path of its
-own.
+The upstream card's clock may be fast against ``ref_clk`` by the smallest of
+these offsets, which is that of the engine. ``ref_clk`` clocks nothing but
+the two PLLs, so it has no timed path of its own.
 
 Host SPI
 --------
@@ -472,9 +492,9 @@ Register map
 ------------
 
 The register bus is 32 bits wide on a 16-bit byte address, in ctrl_clk.
-Registers sit on 4-byte boundaries. Bits not listed read as zero and ignore
-writes, reads of unmapped addresses return zero and writes to them are
-ignored.
+Registers sit on 4-byte boundaries, and an address whose bits 1:0 are not
+zero is unmapped. Unmapped addresses and bits not listed read as zero and
+ignore writes.
 
 .. list-table::
    :header-rows: 1
@@ -587,7 +607,7 @@ ignored.
      - ``COUNTER_CLEAR``
      - WO
      -
-     - 0 clears the counters and ``WORST_LATENCY`` when written 1
+     - 0 clears the counters and ``WORST_LATENCY`` when written 1, reads zero
    * - ``0x0200``
      - ``TRACE_INDEX``
      - RW
@@ -620,18 +640,22 @@ Counters are 32 bits wide and wrap at 2^32. ``COUNTER_CLEAR`` with bit 0 set
 clears every counter and ``WORST_LATENCY`` but not the trace.
 
 ``LINK_LOSSES`` adds one for each framing loss, taken from the receiver's
-event, and one for each fall of the rx clock present state.
-``FLAGGED_USERS`` adds the count of corrupt or lost packets carried by each
-latency report, so it counts flagged packets of completed symbols only.
-``FIFO_OVERFLOWS`` counts overflow events. A lane adds one for every user it
-drops for lack of engine or symbol buffer room. The receiver adds one for
-every run of consecutive rx_sclk cycles in which it drops records on any lane,
-however long the run. The count is exact at any event rate, and a reset of the
-receiver or the lanes neither adds nor loses an event. ``WORST_LATENCY`` keeps
-the largest latency of the reports whose incomplete flag is clear, so a reset,
-a link loss or any other incomplete symbol leaves it unchanged, and
-``TRACE_DATA`` shows such symbols with their flag. A counter shows an event
-within ten ctrl_clk cycles of its arrival in ctrl_clk.
+event, and one for each fall of the rx clock present state. A control reset
+while the forwarded clock is stopped can add one. The monitor then takes a
+divider bit that stopped high as one toggle, so ``STATUS`` bit 2 is set for
+``CLOCK_LOSS_LIMIT`` cycles before the loss is counted. ``FLAGGED_USERS`` adds
+the count of corrupt or lost packets carried by each latency report, so it
+counts flagged packets of completed symbols only. ``FIFO_OVERFLOWS`` counts
+overflow events. A lane adds one for every user it drops for lack of engine or
+symbol buffer room. The receiver adds one for every run of consecutive rx_sclk
+cycles in which it drops records on any lane, however long the run. The count
+is exact at any event rate, and a reset of the receiver or the lanes neither
+adds nor loses an event. ``WORST_LATENCY`` keeps the largest latency of the
+reports whose incomplete flag is clear, so a reset, a link loss or any other
+incomplete symbol leaves it unchanged, and ``TRACE_DATA`` shows such symbols
+with their flag. A reported latency is shorter than the latency at the pins by
+the amount that the specification gives under latency measurement. A counter
+shows an event within ten ctrl_clk cycles of its arrival in ctrl_clk.
 
 The trace holds the last 64 latency reports. ``TRACE_INDEX`` selects an entry
 counted back from the newest at the time of the write (0 the newest, 63 the
@@ -657,7 +681,8 @@ zero.
    * - 19:16
      - flagged packets, saturating at 15
    * - 15:0
-     - latency in tx_sclk cycles, ``0xFFFF`` when incomplete
+     - latency in tx_sclk cycles, or ``0xFFFF`` when the symbol's start or
+       completion is missing or its start arrived while four waited
 
 Per-symbol capture
 ------------------
@@ -708,9 +733,12 @@ Requests that meet
        lose the users of the symbols they hold with no packet, and a packet
        whose next segment is not whole in its output FIFO is cut on the link
    * - a soft reset of tx while FIFOs are mid-transfer
-     - the output FIFO entries are dropped, a packet being written is sent
-       again as lost after the reopen, packets partly sent are lost, and the
-       slot grid restarts with a sync word
+     - the output FIFO entries are dropped, and so is every packet that a
+       lane finishes from 256 core_clk cycles after the close until the
+       reopen. A packet being written at the close is sent again as lost
+       after the reopen, and so is one being dropped at the reopen when no
+       other lost packet waits. Packets partly sent are lost, and the slot
+       grid restarts with a sync word
    * - a control reset during an SPI frame
      - the frame is discarded and the next frame that starts with a falling
        ``spi_cs_n`` is served
@@ -724,9 +752,14 @@ Requests that meet
    * - two samples of one lane in one link word
      - the second sample waits one cycle, with no effect on the output
    * - a symbol start while four symbols wait for completion
-     - the start is dropped and its symbol is reported incomplete
+     - the start is kept, and its symbol is reported incomplete when its
+       completion comes or after 61,440 cycles
+   * - symbol numbers restarted by the upstream card after a link loss
+     - the symbol cut by the loss is reported incomplete, and the symbols
+       after it are reported by their start and completion
    * - a symbol-end entry at the head of a lane while four symbol ends of
        that lane wait for completion
      - the lane reads nothing more until the completion of its oldest waiting
        symbol has been reported, and the packets behind the entry wait with
-       it
+       it. When every lane holds a waiting end and no symbol start waits,
+       that completion is reported incomplete at once

@@ -210,12 +210,12 @@ are in core_clk and a transfer happens on a cycle with valid and ready high.
      - 6
      - lane-local user tag, returned with the results
 
-The engine computes kept users oldest first in order of their close, and
-writes each user's result in natural order, four samples per cycle, with no
-backpressure. The lane reserves symbol buffer space for a user before it
-closes the user with ``close_keep`` high. The result beats of at most two
-users interleave, because the lane's estimator holds the running sums of two
-users.
+The engine starts kept users in order of their close and writes each user's
+result in natural order, four samples per cycle, with no backpressure. A user
+can leave before an older one, and the result beats of at most two users
+interleave, because the lane's estimator holds the running sums of two users.
+The lane reserves symbol buffer space for a user before it closes the user
+with ``close_keep`` high.
 
 .. list-table:: Engine output
    :header-rows: 1
@@ -369,8 +369,12 @@ The receiver (``rx_core``) runs in rx_sclk. It takes four bits a cycle from
 each pair behind the IDDRX2F gearing (bit 3 the earliest on the wire, no word
 alignment), aligns and deskews them into one word a cycle, checks the frame
 and writes the lane records into the four lane FIFOs. For any stream of link
-words, ``split`` and ``link_events`` in ``model/frame.py`` give exactly the
-records and event counts that the receiver produces.
+words in which the pair pattern occurs only in sync blocks, ``split`` and
+``link_events`` in ``model/frame.py`` give exactly the records and event
+counts that the receiver produces. The framer hunts at all four bit positions
+of every pair, while the model looks for word-aligned sync blocks only. A
+payload that carries the pair pattern shifted by one to three bits on every
+pair can therefore lock the receiver where the model does not lock.
 
 yosys maps most magnitude compares onto a carry chain, even when one operand
 is a constant. The function ``below`` in ``rx_pkg`` builds such a compare in
@@ -414,6 +418,11 @@ The decision is taken two words after the sync block and applied one word
 later. The frame whose sync block caused the loss is dropped without a
 header check, and the framer hunts from the next cycle. A frame whose sync
 block missed below the limit is processed normally.
+
+The framer marks the start and the CRC word of each payload block from a
+block count that restarts at every header word. The blocks of a frame
+therefore start at positions 110, 239 and so on, however long ago the rx
+domain left reset.
 
 Header check and guard
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1053,16 +1062,16 @@ unit, when a group is loaded while the previous one is still in its steps,
 and when the write-back of a group starts before the previous one has
 finished.
 
-Users are admitted from the queue in order of close, each into the work group
-freed longest ago, so read-out order is admission order. The oldest user has
-the read port whenever its previous pass has drained. A younger user runs a
-pass only while the oldest waits, and only if that pass ends at most 24
-cycles after the oldest becomes ready. A younger user's first pass is always
-let in because it returns input buffer space, so a large younger user can
-delay the oldest once by up to ``M / 4 + 6`` cycles. A pass starts only when
-its first write falls after the last write of the pass before it, which costs
-at most 13 cycles (a radix-5 pass followed by a first pass). A user's next
-pass starts only after every write of its previous pass.
+Users are admitted from the queue in order of close into a free work group,
+the one freed longest ago when both are free. The oldest user has the read
+port whenever its previous pass has drained. A younger user runs a pass only
+while the oldest waits, and only if that pass ends at most 24 cycles after the
+oldest becomes ready. A younger user's first pass is always let in because it
+returns input buffer space, so a large younger user can delay the oldest once
+by up to ``M / 4 + 6`` cycles. A pass starts only when its first write falls
+after the last write of the pass before it, which costs at most 13 cycles (a
+radix-5 pass followed by a first pass). A user's next pass starts only after
+every write of its previous pass.
 
 The open users, the user queue and the region list hold a user's size as
 ``M / 12``, and an illegal size is held as 1 (size 12). The quarter ``M / 4``
@@ -1108,15 +1117,20 @@ gives each bank its address directly. Sample ``i`` of a beat comes from bank
 ``i v1 mod 4``, so samples 1 and 3 are swapped on the data side when ``v1`` is
 3 mod 4.
 
-A read-out starts with four preparation cycles, and the address table is read
-in the last of them, one cycle ahead of the beat. The beat counter therefore
-runs one ahead, and the read-out ends when it equals ``M / 4``. The data of a
-beat gets one more register stage, so ``result_valid``, ``result_first``,
-``result_last``, ``result_tag`` and ``result_data`` keep the timing that the
-latency model uses. The read ports of the group are taken in the cycle after
-the first table read and released when the last beat is fetched. The group has
-had no write for at least four cycles when its read-out starts, and the next
-user of the group writes it no sooner than seven cycles after the read-out ends.
+Each work group has its own read-out. It starts when the group's user has
+finished its passes, the last write has landed and the user's address table is
+complete, and it begins with four preparation cycles. The address table is
+read in the last of them, one cycle ahead of the beat. While both groups are
+read out they fetch beats in turn, one beat a cycle in all, so a small user
+that completes during the read-out of a large user leaves at once and frees
+its group for the next user, and two large users of one lane can run side by
+side. The group, the first and last flags and the tag of every beat travel
+with it through the table read, the bank read and the lane select, so
+``result_valid``, ``result_first``, ``result_last``, ``result_tag`` and
+``result_data`` keep the timing that the latency model uses. A group's read
+ports are taken in every cycle in which it fetches a beat. The group has had
+no write for at least four cycles when its read-out starts, and the next user
+of the group writes it no sooner than seven cycles after the read-out ends.
 Banks 0 and 2 are registered after the group select. Samples 1 and 3 have four
 candidate words each (bank 1 or 3 of either group), each candidate has its own
 register that is cleared by its synchronous reset unless the group and the
@@ -1125,26 +1139,22 @@ ends when the incremented word index equals ``M / 4``.
 
 Tables are built in order of admission, one user at a time. A user's table
 takes ``4 q + 2`` cycles with ``q = M / 4``, which is two cycles to fetch its
-size parameters and one cycle per sample. Its ``P`` passes hold the read port
-for ``P (q + 6)`` cycles, which for every size is at least one cycle more
-than its table. The least margin is at size 60, with three passes of 21
-cycles against 62 cycles of table. Take the tables built back to back since
-the last table that started at its own admission. Their users were all
-admitted after that start, the read port serves one pass at a time, and
-their passes take longer than their tables, so each table is complete before
-the last pass of these users has released the read port. A user's table is
-first read at least 21 cycles after its own last pass releases the read port
-and after the read-outs of all older users, so every table is complete when
-its first beat is read. A simulation assertion fails if a table is not
-complete in the last preparation cycle. Others fail if a read-out fetches from
-a group during one of its writes or during a table write of its group.
+size parameters and one cycle per sample. A builder that is idle at an
+admission is pointed at the admitted group, because one group can be
+admitted twice running. A younger user can finish its passes while the table
+of an older large user is still being built ahead of its own. Each group
+therefore has a flag that is cleared at the admission and set when the
+group's table is complete, and the read-out waits for it. A simulation
+assertion fails if a read-out starts before the table of its own user is
+complete. Others fail if a read-out fetches from a group during one of its
+writes or during a table write of its group.
 
 Only control state has an asynchronous reset: valid flags, state machines,
 pointers and counts whose value after a reset matters, and the halves of the
 group collection and write-back RAMs. Data registers have none. In the pass
 this includes the token and step pipelines apart from their valid and write
 flags, the rows left, the step count, the read selects and the write-back
-row. The engine holds 184 flip-flops with an asynchronous reset, 19 of them
+row. The engine holds 191 flip-flops with an asynchronous reset, 19 of them
 in the pass. A bank write enable without reset can write one word of a work
 group in the first cycle after a reset, which is harmless because every word
 is written by a pass before it is read.
@@ -1833,8 +1843,17 @@ than 14.
 When ``packet_open`` falls in the middle of a packet the rest of that packet
 is discarded, and once the output FIFO is open again the lane writes a lost
 packet for the cut user before the next packet. The CRC of that packet is
-formed one bit a cycle in 96 cycles. When ``packet_open`` is low between
-packets the lane waits and nothing is lost.
+formed one bit a cycle in 96 cycles from the cut. When ``packet_open`` is low
+between packets the writer waits for up to 256 cycles and nothing is lost.
+
+Only a tx_sclk reset keeps the FIFO closed for longer. From the 257th closed
+cycle the writer takes every word and drops it, so the lane keeps running and
+holds no user through the reset. Packets and symbol-end entries that reach
+the writer while the FIFO stays closed are dropped whole, like the entries
+that the FIFO drops at its close. A packet that is still being dropped when
+the FIFO reopens is sent as lost, unless the lost packet of a cut user is
+still waiting, in which case it is dropped too. At most one lost packet
+waits at a time, because no packet passes while one does.
 
 The packet port is not registered. ``packet_valid`` and ``packet_data`` come
 from the writer's output select, and ``packet_ready`` and ``packet_open``
@@ -1894,11 +1913,12 @@ the real engine took about 120 LUT4 more without it.
        ``factor_load``, ``chunk_valid``, ``chunk_checksum``, ``chunk_end``
      - 32
    * - writer
-     - ``state``, ``in_packet``, ``event_flagged_user``
-     - 6
+     - ``state``, ``in_packet``, ``owed``, ``summing``, ``closed_time``,
+       ``event_flagged_user``
+     - 17
 
 The state machines are counted as synthesis encodes them, one hot. A lane
-with its own one-port divider has 148 flip-flops on the reset.
+with its own one-port divider has 159 flip-flops on the reset.
 
 Transmitter
 -----------
@@ -1949,8 +1969,9 @@ end, readiness, drop and skip) and the finish position, which the four
 readiness compares of a lane need side by side. The skip flag says whether an
 entry other than a symbol end is read without a link slot. The inspect and
 read positions are four bits wide, since the pulled position runs at most five
-entries ahead of the read position. The symbol-end queue of each lane and the
-queue of symbol starts are four-entry rings in distributed RAM.
+entries ahead of the read position. The symbol-end queue of each lane is a
+four-entry ring and the queue of symbol starts a 16-entry ring, both in
+distributed RAM.
 
 Between packets the read position and the inspect position are equal, and the
 head entry is decoded through the inspect selects. An entry at inspect is read
@@ -1975,9 +1996,9 @@ on a consume beside a pop and on an ``inspect_one`` that differs from
 ``inspect``.
 
 The view, comparison and next-segment fields, the segment word, the deficit
-refill bound and the head registers of the latency pairing have no reset.
-Each of them is loaded before it is read, and every register that steers the
-arbiter, the lookahead or the latency reports keeps its reset.
+refill bound and the head, comparison and report fields of the latency pairing
+have no reset. Each of them is loaded before it is read, and every register
+that steers the arbiter, the lookahead or the latency reports keeps its reset.
 
 Arbitration
 ~~~~~~~~~~~
@@ -1985,8 +2006,9 @@ Arbitration
 A decision is taken when no segment is being sent and on the last word of a
 segment, but not in the three cycles after a grant. Segments of three words
 or more therefore follow each other with no idle slot. A two-word segment is
-followed by one idle slot and a one-word segment by two (among legal users
-only the QPSK user of 300 ends in one).
+followed by one idle slot and a one-word segment by two. No legal user ends
+in a one-word segment, and only the QPSK user of 300 ends in a two-word
+segment (63 LLR words and 66 packet words, sent as segments of 64 and 2).
 
 The candidates are the ready lanes whose segments belong to the oldest
 symbol. A lane of a younger symbol is served when no lane of an older symbol
@@ -2039,11 +2061,42 @@ Latency measurement
 ~~~~~~~~~~~~~~~~~~~
 
 The receiver's last-payload-word event reaches tx_sclk through
-``handshake_sync``. The transmitter queues up to four symbol numbers with
-their arrival time, and a fifth start is dropped, so its symbol is later
-reported incomplete. A symbol is complete when every lane's symbol-end entry
-for it has been read, which is after its last packet word has left. A
-completion is paired with the oldest waiting start.
+``handshake_sync``. The transmitter queues each symbol start with its number
+and arrival time in a 16-entry ring. A start that finds four starts waiting
+is marked late, and its symbol is reported incomplete when it is paired.
+Starts arrive a frame apart and age out after 61,440 cycles, so at most ten
+wait and the ring never fills. A simulation assertion in ``tx_core`` stops on
+a start that finds it full.
+
+A symbol is complete when every lane's symbol-end entry for it has been read,
+which is after its last packet word has left. A completion is formed once
+every lane's symbol-end queue holds an entry. Symbol numbers are ordered only
+when they lie within 15 of each other, because the upstream card may restart
+its numbering after a link loss, and numbers further apart are unrelated. A
+lane whose head is passed by the head of another lane stays out of the
+completion, so a completion takes only the lanes that hold the oldest symbol
+end. A lane that lost a symbol end in a reset is therefore back in step at
+its next symbol.
+
+A completion is paired with the oldest waiting start. When a completion has
+waited with no start queued, either its own start comes next or its start
+was lost, because the start of an older symbol always arrives before the
+header of a younger one. The first start to arrive therefore decides it.
+
+A start that is in flight in ``handshake_sync`` while the transmitter is held
+in reset is delivered after the release. After a reset of more than 15 frames
+its number is unrelated to the completions that follow, and it would hold
+every later start back until it aged out. A waiting start whose number is
+unrelated to the completion is therefore reported incomplete when the start
+behind it lies within 15 numbers of the completion.
+
+A symbol cut by an rx reset has no last payload word and therefore no start.
+A lane reads a symbol-end entry only while fewer than four of its symbol ends
+wait, and the packets behind the entry wait with it. When a lane holds a
+symbol-end entry behind four waiting ends and no start waits, the oldest
+completion is reported incomplete at once. The wait of 16,383 cycles at the
+head is longer than a frame (7,200 cycles), and without this rule a run of
+cut symbols would fill the rings and hold back the packets behind them.
 
 .. list-table:: Latency reports
    :header-rows: 1
@@ -2053,20 +2106,45 @@ completion is paired with the oldest waiting start.
    * - start and completion of one symbol
      - cycles between them, flags from the symbol's packets
    * - completion before its start
-     - one cycle, reported when the start arrives
-   * - completion of a symbol older than the waiting start, or the reverse
-     - ``0xFFFF`` with the incomplete flag, the other event waits on
+     - the start's age when the two are paired, which is one cycle, or a few
+       cycles when an older completion is reported first
+   * - start that found four waiting, and its completion
+     - ``0xFFFF`` with the incomplete flag and the flags of the completion
+   * - completion that finds a start queued 1 to 15 numbers before its own,
+       or an unrelated start with a start behind it within 15 numbers of the
+       completion
+     - ``0xFFFF`` with the incomplete flag for the start, and the completion
+       waits on
+   * - completion that finds a start queued with any other number
+     - ``0xFFFF`` with the incomplete flag for the completion, and the start
+       waits on
+   * - completion that waited with no start queued, then a start with another
+       number
+     - ``0xFFFF`` with the incomplete flag for the completion, and the start
+       waits on
    * - start with no completion for 61,440 cycles
      - ``0xFFFF`` with the incomplete flag
-   * - completion with no start for 16,383 cycles
+   * - completion with no start for 16,383 cycles at the head
      - ``0xFFFF`` with the incomplete flag
-   * - symbol-end entries of one completion with different numbers
-     - cycles as measured, with the incomplete flag
+   * - symbol-end entry held behind four waiting ends, an end waiting on
+       every lane, no start waiting
+     - ``0xFFFF`` with the incomplete flag for the oldest completion
+   * - completion of fewer than four lanes, or of lanes with unrelated numbers
+     - paired as any other completion, always with the incomplete flag
 
-The report excludes the crossing of the start event and the output gearing.
-The flagged total of a symbol is added in two halves before the head
-registers and completed after them, and the symbol test of lanes 1 to 3
-against lane 0 is registered per lane and combined after the registers.
+The report starts when the start event has crossed into tx_sclk and ends
+before the output gearing. It is 0.10 to 0.12 us (15 to 18 tx_sclk cycles)
+less than the latency at the pins as defined under Budgets. A completion that
+waits while incomplete reports of older symbols are made is reported later,
+and its report is longer by that wait.
+
+The pairing registers the ring and start heads as read, compares them in a
+second register stage and forms the completion in a third. No decision is
+taken in the four cycles after a pop or after a FIFO reopen restarts a
+symbol-end queue. A report waits in a holding register until
+``latency_valid`` is low, so ``latency_ready`` only clears ``latency_valid``.
+The flagged total of a completion is added in two halves in the third stage
+and completed into the holding register.
 
 Register bank
 -------------
@@ -2075,9 +2153,9 @@ The register bank (``ctrl_top``) runs in ctrl_clk and contains the SPI slave,
 the address decode, six event counters, the worst latency, the trace buffer
 and the crossings of the overflow counts. One 32-bit shift register takes every
 MOSI bit of a frame, and MISO is loaded at each SCK rising edge of bits 32 to
-63 from the read latch, about three ctrl_clk cycles after the edge. Address
-bits 15:2 are decoded by page (limits, counters, trace) and every other
-address reads zero.
+63 from the read latch, about three ctrl_clk cycles after the edge. An address
+is decoded by page (limits, counters, trace) from bits 15:2 only when bits
+1:0 are zero, and every other address reads zero and ignores writes.
 
 The six counters are held in a distributed RAM of eight 32-bit entries and
 one adder brings them up to date in turn, one entry per cycle. Each counter
@@ -2153,18 +2231,18 @@ word clock from the data edge clock of one bank.
        start-up sequencers and domain holds (``clock_reset``), DELAYF
        stepping, the destination of every crossing into the control domain
    * - ``rx_clk``
-     - 300 MHz
+     - 300 MHz, constrained at 310.2 MHz
      - pin G2
      - global, which also feeds both receive ECLKSYNCB
      - free-running divider of the clock monitor, STOP synchronizer and
        retiming flops of the input link
    * - ``rx_phy.eclk_upper``, ``rx_phy.eclk_lower``
-     - 300 MHz
+     - 300 MHz, constrained at 310.2 MHz
      - ECLKSYNCB on ``rx_clk``
      - edge clock ECLK0 of bank 7 and of bank 6
      - IDDRX2F of pairs 0 to 5 and of pairs 6 to 11, CLKDIVF (bank 6)
    * - ``rx_sclk``
-     - 150 MHz
+     - 150 MHz, constrained at 155.1 MHz
      - CLKDIVF, ``DIV`` 2.0, on the bank 6 edge clock
      - global
      - IDDRX2F word side, receiver (``rx_core``), write side of the record
@@ -2235,7 +2313,9 @@ release of STOP before the same sampling edge. The release is therefore
 retimed on the source clock (``rx_clk``, ``tx_eclk`` or ``tx_eclk90``) by
 one flop per ECLKSYNCB, all fed from one three-stage synchronizer per source
 clock, and each retiming flop is bound beside its ECLKSYNCB before placement.
-The route from a retiming flop to its STOP pin must stay below 1.4 ns.
+The route from a retiming flop to its STOP pin must stay below 1.40 ns on
+the output link and 1.34 ns on the input link, whose edge clock is taken at
+the fastest forwarded clock allowed (310.2 MHz).
 
 .. list-table:: STOP route bound
    :header-rows: 1
@@ -2244,8 +2324,8 @@ The route from a retiming flop to its STOP pin must stay below 1.4 ns.
      - ns
      - Source
    * - Half an edge clock period
-     - 1.667
-     - 300 MHz
+     - 1.667, 1.612
+     - 300 MHz output, 310.2 MHz input
    * - STOP sampled on the falling edge of ECLKI
      -
      - assumed, not published
@@ -2253,8 +2333,8 @@ The route from a retiming flop to its STOP pin must stay below 1.4 ns.
      - 0.27
      - assumed
    * - Bound, retiming flop clock edge to STOP pin
-     - 1.40
-     -
+     - 1.40, 1.34
+     - output, input
    * - Routed, ``rx_clk``, ``tx_eclk``, ``tx_eclk90``
      - 1.20, 1.06, 1.21
      - ``make pnr-trial``, STOP nets routed and locked by ``flow/preroute.py``
@@ -2275,9 +2355,14 @@ Resets
 ~~~~~~
 
 Every reset is asserted asynchronously and released by two flip-flops in its
-own clock. ctrl_clk and tx_sclk use ``reset_sync``. The rx_sclk and core_clk
-resets are released by the same two flip-flops inside ``clock_reset``, but
-the second holds the reset asserted high and drives a DCCA. The ctrl_clk
+own clock, and the tx_sclk reset by a third. ctrl_clk uses ``reset_sync``.
+The rx_sclk and core_clk resets are released by the same two flip-flops
+inside ``clock_reset``, but the second holds the reset asserted high and
+drives a DCCA. The tx_sclk reset leaves ``reset_sync`` for five copies, one
+for the transmitter and the tx_sclk side of the crossings and one for the
+read side of each packet FIFO. The copies are released on the same edge and
+are placed beside their loads, so no single net of about 800 LSR pins spans
+the die. The ctrl_clk
 logic decides when each other domain is held, and that decision is
 registered before it reaches the domain.
 A soft reset is a level in ``CONTROL`` and holds its domain until the bit is
@@ -2315,10 +2400,10 @@ gearing of their link.
    * - ``tx_rst_n``
      - ``ctrl_rst_n``, ``reset_n``, ``tx_hold``: output gearing not yet
        running, tx PLL unlocked, ``CONTROL`` bit 2
-     - second tx_sclk edge after ``tx_hold`` falls
+     - third tx_sclk edge after ``tx_hold`` falls
      - transmitter, latency queue, read side of the packet FIFOs, the tx_sclk
        side of every crossing
-     - general routing
+     - general routing from five copies
    * - ``rx_gear_reset``, ``tx_gear_reset``
      - sequencer states held and stopping, decoded from the ctrl_clk state
        register without a flip-flop
@@ -2378,9 +2463,9 @@ nearest the DCCA site that the packer chose, and ``flow/postroute.py`` writes
 that route to ``scripts.txt`` in the run folder (1.02 ns for rx_sclk and
 1.06 ns for core_clk in a routed trial). The release reaches the LSR pins
 about 1.5 ns after the launching edge plus the skew between the two lines.
-Recovery then holds with about 5 ns to spare at 150 MHz and 9.6 ns at 90 MHz,
-and removal holds as long as the skew between the reset line and the clock
-line stays below 1.5 ns. nextpnr models a global line without delay, so
+Recovery then holds with about 4.8 ns to spare at 155.1 MHz and 9.6 ns at
+90 MHz, and removal holds as long as the skew between the reset line and the
+clock line stays below 1.5 ns. nextpnr models a global line without delay, so
 neither check is made by a tool, and both rest on that skew.
 
 The DCCA enable is tied high. The simulation model takes the enable only
@@ -2395,17 +2480,23 @@ history, the CRC register and its check terms, the header fields and entry
 pipeline, the table reads, the splitter's delay line and samples, the guard
 lists and the record fields. In ctrl_clk they are the SPI slave's shift
 register and address and the read latch of the register bank. Control state,
-every valid flag and every synchronizer keep their asynchronous reset. After
-an rx reset the pattern search therefore runs on the bits received just
-before the release, which are real link bits. The resets of the engine, the
-lane and the transmitter are described under their own sections.
+every valid flag and every synchronizer except the SPI slave's ``spi_cs_n``
+synchronizer keep their asynchronous reset. After an rx reset the pattern
+search therefore runs on the bits received just before the release, which are
+real link bits. The resets of the engine, the lane and the transmitter are
+described under their own sections.
 
 Some state has no reset and starts from its configuration value: the
 forwarded clock divider of the clock monitor, the STOP synchronizers, the
-toggles of ``pulse_sync`` and ``handshake_sync`` and the overflow counts. No
-reset can hold them, which keeps the clock monitor running through every
-reset and keeps a reset from looking like an event or a transfer on the far
-side of a crossing.
+``spi_cs_n`` synchronizer of the SPI slave, the toggles of ``pulse_sync`` and
+``handshake_sync`` and the overflow counts. No reset can hold them, which
+keeps the clock monitor running through every reset and keeps a reset from
+looking like an event or a transfer on the far side of a crossing.
+
+The ``spi_cs_n`` synchronizer samples the pin through a control reset. The
+SPI slave is therefore armed in the first cycle after the release only if
+``spi_cs_n`` was high at the ctrl_clk edge before the releasing edge, and a
+frame whose ``spi_cs_n`` fell during the reset is discarded.
 
 .. list-table:: Reset of one domain alone
    :header-rows: 1
@@ -2444,16 +2535,22 @@ side of a crossing.
    * - tx_sclk
      - as ctrl_clk, ``CONTROL`` bit 2, tx PLL lock, output gearing start-up
      - transmitter, latency queue
-     - the lanes see their output FIFOs closed, the entries held are dropped
-       and a packet cut in the lane is sent again as lost after the reopen
+     - the lanes see their output FIFOs closed and keep running. The entries
+       held are dropped, and after the first 256 closed cycles so is every
+       packet that a lane finishes. A packet cut in the lane is sent again as
+       lost after the reopen. The link carries idle words and no sync word
+       under a soft reset, and no valid word while the output gearing
+       restarts.
      - no FIFO entry is taken, idle words are sent, and the first slot
-       carries the output sync word
+       carries the output sync word. A symbol start held in
+       ``handshake_sync`` during the reset is queued about four cycles after
+       the release.
 
 A domain leaves reset with its FIFOs still closed. A FIFO reopens only after
-its close handshake has passed through both clocks, about four cycles of
-each, so no FIFO port accepts a transfer in the first cycle after its reset
-ends. ``pair_bits`` is valid in the first rx_sclk cycle after release,
-because the gearing has run for 16 ctrl_clk cycles by then.
+its close handshake has passed through both clocks, which takes about 13 to 24
+cycles of the slower clock, so no FIFO port accepts a transfer in the first
+cycle after its reset ends. ``pair_bits`` is valid in the first rx_sclk cycle
+after release, because the gearing has run for 16 ctrl_clk cycles by then.
 
 .. list-table:: Common cells at a reset
    :header-rows: 1
@@ -2491,8 +2588,13 @@ halves, because the decode maps to a chain of one LUT4 per bit. The reader
 holds up to two entries ahead of ``rd_data``, one in the block RAM's read
 register and one in a fabric register, so ``rd_data`` and ``rd_valid`` come
 from flip-flops. The close leaves the write side two cycles after the state
-change and passes four flops on the read side, two more than the pointer,
-so the final pointer always arrives first.
+change, or at once when the write side is reset, and passes nine flops on
+the read side. A write reset can raise the close up to one write cycle
+before the last accepted write is stored and its pointer leaves. The five
+flops more than the pointer and its decode cover that cycle while the write
+period is at most three read periods, so the final pointer always arrives
+first. The record FIFOs (6.67 ns write, 11.1 ns read) and the packet FIFOs
+(11.1 ns write, 6.67 ns read) are inside that limit.
 
 The transmitter holds
 ``rd_hold`` while a lane sends, has a grant in flight or holds entries in its
@@ -2512,11 +2614,12 @@ test FIFO with the committed pinout and fails when a STOP path reaches its
 bound.
 
 On the whole image, ``make pnr`` runs ``flow/crossings.py`` on the routed
-log. nextpnr reports only the worst path of each clock pair, so every pair is
-held to the tightest bound among the rows that apply to it. A pair whose rows
-are all asynchronous assertions or pin inputs has no bound, and a pair that
-is not in the table fails the check, as does a log without finished routing
-or without the STOP paths.
+log and on the SPI routes that ``flow/postroute.py`` writes to
+``scripts.txt`` in the run folder. nextpnr reports only the worst path of
+each clock pair, so every pair is held to the tightest bound among the rows
+that apply to it. A pair whose rows are all asynchronous assertions or pin
+inputs has no bound, and a pair that is not in the table fails the check, as
+does a log without finished routing or without the STOP paths.
 
 Each STOP retiming flop is bound before placement (``flow/preplace.py``) to
 the slice beside its ECLKSYNCB, at X2/Y45 and X2/Y47 on the left side and at
@@ -2538,6 +2641,13 @@ router starts. The routed figures of the first two rows below are from
 ``make pnr-trial``, which places and routes the image with ``lanes[3]``
 emptied, and not from ``make pnr-pins``.
 
+The host timing of the SPI pins rests on their routes, which the pin to
+ctrl_clk bound of 20 ns does not hold. ``flow/preplace.py`` therefore binds
+the first flip-flop behind ``spi_sck``, ``spi_cs_n`` and ``spi_mosi`` and
+the flip-flop that drives ``spi_miso`` to the free slice nearest each pin.
+After routing, the routes must meet the bounds of the two SPI rows below,
+and a pin that is not wired to exactly one flip-flop fails the check.
+
 .. list-table::
    :header-rows: 1
 
@@ -2551,13 +2661,13 @@ emptied, and not from ``make pnr-pins``.
      - ``rx_clk``, ``tx_eclk``, ``tx_eclk90``
      - gearing STOP request, from a flop
      - ``sync_bit``, three stages
-     - 3.3 ns
+     - 3.22 ns into ``rx_clk``, 3.3 ns into the others
      - 0.76, 0.77, 0.97 ns
    * - retiming flops
      - ECLKSYNCB STOP
      - STOP
      - one retiming flop per bank
-     - 1.4 ns
+     - 1.34 ns from ``rx_clk``, 1.40 ns from the others
      - 1.20, 1.06, 1.21 ns
    * - ctrl_clk
      - CLKDIVF, IDDRX2F, ODDRX2F
@@ -2577,6 +2687,18 @@ emptied, and not from ``make pnr-pins``.
      - ``sync_bit``, two stages
      - 20 ns
      - 0.91 ns
+   * - host pins
+     - ctrl_clk
+     - ``spi_sck``, ``spi_cs_n``, ``spi_mosi``
+     - two flip-flops each, of equal depth (``spi_slave``)
+     - SCK route 3.5 ns, MOSI and ``spi_cs_n`` routes within 3.5 ns of it
+     -
+   * - ctrl_clk
+     - host pin
+     - ``spi_miso``
+     - none, the host samples it on SCK
+     - route 3.5 ns
+     -
    * - tx PLL
      - ctrl_clk
      - ``LOCK``
@@ -2604,7 +2726,7 @@ emptied, and not from ``make pnr-pins``.
    * - write clock
      - read clock, and back
      - ``async_fifo`` Gray pointers, close, acknowledge, read request
-     - two stages, four for the close
+     - two stages, nine for the close
      - one period of the faster clock
      - 0.94 and 0.97 ns on the test FIFO
    * - ctrl_clk
@@ -2651,10 +2773,10 @@ emptied, and not from ``make pnr-pins``.
      -
 
 The ``async_fifo`` bound keeps the skew between the bits of a Gray pointer,
-and between the last pointer and the close that follows it two cycles later,
-within one cycle. A ``handshake_sync`` word is captured two destination
-cycles after its request. A ``pulse_sync`` passes at most one event per four
-destination cycles, which the receiver's other events never exceed.
+and between the last pointer and the close, within one cycle, which the
+five extra read stages of the close allow for. A ``handshake_sync`` word is captured two destination cycles after its request.
+A ``pulse_sync`` passes at most one event per four destination cycles, which
+the receiver's other events never exceed.
 
 The overflow events are counted at their source instead. The receiver counts
 a run of consecutive overflow cycles once, in four bits, and the lanes count
@@ -2685,7 +2807,9 @@ lanes release the missing users when their input FIFO closes.
 Either loss holds the rx domain in reset and restarts the input gearing. The
 rx domain is released once the forwarded clock has run for
 ``CLOCK_GOOD_TIME`` ctrl_clk cycles without a gap of ``CLOCK_LOSS_LIMIT``
-cycles, after the gearing start-up sequence. The framer then hunts, and
+cycles, after the gearing start-up sequence. The clean time restarts only on
+a clock loss, so after a framing loss alone the rx domain is released as soon
+as the gearing has started again, about 1 us later. The framer then hunts, and
 decoding resumes at the next header whose CRC and rules are good, with no host
 action. A payload block with a bad CRC flags only the users with samples in
 that block.
@@ -2835,16 +2959,24 @@ RTL.
      - 3,528 cycles (81.7 %)
      - two streams of 1,152 + 48, each ``6 x 288 + 3 x 12 = 1,764``
    * - Engine, same mix, measured
-     - 4,064 cycles (94.1 %)
+     - 3,973 cycles (92.0 %)
      - first close to last beat, ``make idft-dev-sim``
    * - Sustained engine time, model
-     - 4,212 of 4,320 cycles
-     - two streams of fourteen users of 24, one of 216 and one of 648
+     - 4,244 of 4,320 cycles
+     - shortest symbol period at which the backlog of a lane stops growing,
+       with the frame scaled to the period, worst of 262 pairs of per-stream
+       orders (fourteen users of 24 and one of 864 per stream, the two 864s
+       closing apart)
+   * - Sustained engine time, engine bench
+     - 4,112 of 4,320 cycles
+     - the same measure on ``idft_dev_tb`` for the ten worst pairs of the
+       model and ten random ones (``tb/idft_dev/sustained_period.py``)
    * - Pass latency margin
      - 6 cycles above the pass latencies under Datapath and scheduler
      - with 7 more on every pass, a mix of nine to eleven users of 24, four
-       of 72 and one of 648 needs 4,326 cycles (run of 384807c in
-       ``runs/latency``)
+       of 72 and one of 648 needs 4,326 cycles with every user closed at
+       once in one order (run of 384807c in ``runs/latency``, not run again
+       with per-stream orders)
    * - Demapper time per lane
      - 3,171 cycles (73.4 %)
      - two streams of ``14 x 12 + 60 + 972`` at QPSK,
@@ -2864,7 +2996,7 @@ RTL.
      - ``full`` case of ``make sim-full`` at 1abbf62, symbols of one 1,152
        or 1,200 user per stream (67.35 us at 751ed73)
    * - Input buffer per lane
-     - 4,800 of 6,144 samples, 3,816 if space were returned at once
+     - 4,800 of 6,144 samples, 3,828 if space were returned at once
      - model search, two symbols of 2,400 samples held while the first user
        opened in the older symbol waits for its first pass
    * - Work memory per lane
@@ -2887,16 +3019,17 @@ close together. The second runs its first pass at once and then waits for
 every pass of the first, so its read-out ends last. The demapper, the first
 segment and the four lanes' last users on the link add the rest.
 
-The engine figures of the model were taken with its ``--pass-extra 1``
-option on the pass latencies of 751ed73, which gives the latencies under
-Datapath and scheduler. The model's own table now holds those latencies, and
-the record in ``runs/latency`` was not made again with it. The named-case
-figures below are from 751ed73.
+The sustained engine time is set by the order in which the large users of
+the two streams close. When the 864s of the two streams close far apart,
+each runs with only small users beside it, and the small users of the other
+stream gain one pass at each of its pass boundaries. The lane then needs
+4,244 cycles a symbol in the model, 76 below the symbol period, which allows
+the upstream card's clock to run up to 1.7 % fast.
 
-The model's named cases give 67.94 us for one 1,200 user per stream and
-61.40, 54.85 and 48.30 us for the three D11 symbols. That is about 0.6 us
-above the ``make sim-full`` figures for the same symbols (67.34, 60.81, 54.28
-and 47.75 us). The model was not run on the symbols of that case.
+The model's named cases give 67.99 us for one 1,200 user per stream and
+61.44, 54.89 and 48.35 us for the three D11 symbols. That is about 0.6 us
+above the ``make sim-full`` figures of 751ed73 for the same symbols (67.34,
+60.81, 54.28 and 47.75 us). The model was not run on the symbols of that case.
 
 The model search needs 4,800 input buffer samples per lane, two full symbols.
 Two constructed legal sequences need 4,788, for example even symbols of
@@ -3091,7 +3224,7 @@ buffer read select at about 90 and the sample placement at about 150.
    * - ``make idft-tb``, 136 kept users
      - 105,867
    * - Worst legal mix, first close to last beat
-     - 4,064
+     - 3,973
 
 .. list-table:: Pass datapath (``idft_pass``, radix units included), ``make idft-synth idft-pnr`` at 120 MHz, seeds 1 and 2
    :header-rows: 1
@@ -3297,38 +3430,45 @@ finished sums and the demapper's decode table.
      - Before
      - First rework
      - Second rework
-     - After
+     - Timing round
+     - Pairing by number
    * - LUT4
      - 2,600
      - 4,246
      - 2,876
      - 2,277
      - 2,397
+     - 2,615
    * - TRELLIS_DPR16X4
      -
      - 0
      - 90
      - 98
      - 98
+     - 101
    * - TRELLIS_COMB
      -
      - 4,672
      - 3,794
      - 3,203
      - 3,323
+     - 3,611
    * - TRELLIS_FF
      -
      - 3,278
      - 1,936
      - 1,564
      - 1,628
+     - 1,907
    * - DP16KD
      - 6
      - 0
      - 0
      - 0
      - 0
+     - 0
    * - MULT18X18D
+     - 0
      - 0
      - 0
      - 0
@@ -3340,16 +3480,21 @@ finished sums and the demapper's decode table.
      - 194.4, 189.4, 189.7 MHz
      - 189.1, 195.4, 201.5 MHz
      - 199.24, 201.05, 195.54 MHz
+     - 194.21, 204.08, 190.08 MHz
    * - Hold violations, seeds 1 to 3
      -
      -
      -
      -
      - 0, 0, 0
+     - 0, 0, 0
 
 The transmitter meets its 200 MHz target on seed 2 only, so
 ``make txctrl-pnr``, which requires two of three seeds with no hold violation
-on any, fails. Logically equal netlists move each seed by about 5 %, and none
+on any, fails. The pairing by symbol number, with its register stages, start
+ring of 16 and the read one entry behind the head, added 218 LUT4, 288 comb
+cells and 279 flip-flops, and its worst paths run through the ``reached``
+compare of the lookahead readiness, not the pairing. Logically equal netlists move each seed by about 5 %, and none
 of the forms tried met 200 MHz on more than three of six seeds. The worst
 paths are about four LUT levels each with 3 to 4 ns of routing: from
 ``present`` through a readiness compare into the slot flags, from ``granted``

@@ -8,14 +8,15 @@ import sys
 # held to its tightest row, and None marks a pair whose rows are all
 # asynchronous assertions or pin inputs. The receive domain is taken at the
 # fastest forwarded clock allowed, 3.4 % over nominal (rx_clk 310.2 MHz,
-# rx_sclk 155.1 MHz), and a period is rounded down.
+# rx_sclk 155.1 MHz), so its STOP route keeps 0.27 ns of setup inside half of
+# 3.224 ns, and a period is rounded down.
 SCLK_PERIOD = 6.67
 RX_SCLK_PERIOD = 6.44
 BOUNDS = {
     ("ctrl_clk", "rx_clk"): 3.22,
     ("ctrl_clk", "tx_eclk"): 3.3,
     ("ctrl_clk", "tx_eclk90"): 3.3,
-    ("rx_clk", "async"): 1.4,
+    ("rx_clk", "async"): 1.34,
     ("tx_eclk", "async"): 1.4,
     ("tx_eclk90", "async"): 1.4,
     ("ctrl_clk", "async"): 300.0,
