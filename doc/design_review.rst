@@ -37,12 +37,17 @@ cases when the change was made.
      - serious
      - The clock monitor counts a divided forwarded clock that no reset or
        edge-clock stop holds, sampled in ctrl_clk. The gearing start-up
-       sequencer runs in ctrl_clk, so a framing loss restarts the rx domain
-       and releases it once the clock has run cleanly for CLOCK_GOOD_TIME.
+       sequencer runs in ctrl_clk. A framing loss restarts the input gearing
+       and the rx domain, which is released after the gearing start-up. A
+       clock loss also clears the clean time, so the rx domain is then
+       released once the clock has run cleanly for CLOCK_GOOD_TIME.
      - ``make sim`` (CI case, clock stop) and ``sync_miss`` case, recovery
        with no host access. ``clock_loss`` case, recovery with no host write
        after a 5.5 us clock stop, at the first good header behind a bad sync
-       block and a bad header CRC
+       block and a bad header CRC. ``framing_loss`` case, the next frame
+       decoded at the reset value of ``CLOCK_GOOD_TIME``, ``clock_restart``
+       case, and ``make sim-phy`` (rx domain back within 1.2 us of a framing
+       loss)
    * - D3
      - An rx reset clears a Gray write pointer of 700 to 0 while the core
        keeps reading. The core sees more entries than the FIFO holds and then
@@ -50,8 +55,12 @@ cases when the change was made.
      - serious
      - Every async FIFO is reset as a whole. Both ports close, entries already
        written are drained, both pointers clear, and the FIFO reopens only
-       after both domains have seen the acknowledge.
-     - ``make sim-common`` (FIFO bench, each side reset alone, stopped write clock), ``resets`` case
+       after both domains have seen the acknowledge. The close passes nine
+       read stages, so the pointer of the last write before a write reset
+       arrives ahead of it while the write period is at most three read
+       periods.
+     - ``make sim-common`` (FIFO bench, each side reset alone, stopped write
+       clock, write reset behind an isolated write), ``resets`` case
    * - D4
      - A 12-sample user passes the engine, estimator and demapper before the
        CRC of its payload block arrives, so its packet leaves unflagged with
@@ -80,7 +89,8 @@ cases when the change was made.
        the 48 first, so it leaves ahead of the 1,152.
      - serious
      - The demapper takes users strictly in end-marker order. The engine
-       scheduler is oldest first.
+       admits users oldest first, and a younger user's result can reach the
+       symbol buffer first.
      - ``make sim`` (1,152 then 48 on stream 0), ``make lane-dev``
    * - D8
      - With whole passes interleaved round-robin, the first of two
@@ -88,8 +98,12 @@ cases when the change was made.
        ends near 79 to 87 us.
      - moderate
      - Oldest-first scheduling, with younger users filling only pipeline gaps.
-       The latency is derived again from the final design.
-     - ``tools/latency_model.py`` (68.85 us worst), ``make idft-dev-sim`` (worst mix), ``make sim-full``
+       Each work group reads out on its own, so a small user beside a large
+       one leaves at once and the large users of both streams of a lane run
+       side by side. The latency is derived again from the final design.
+     - ``tools/latency_model.py`` (68.85 us worst, 4,244 of 4,320 cycles a
+       symbol sustained), ``make idft-dev-sim`` (worst mix, sustained
+       mixes), ``make sim-full``, ``sustained_mix`` case in ``make sim-mix``
    * - D9
      - A radix-5 pass followed by a radix-2 pass of another user writes eight
        samples into four single-port banks for 4 to 8 cycles.
@@ -148,9 +162,17 @@ cases when the change was made.
      - After a reopen the receiver writes nothing until the next symbol start
        and the demapper nothing until the next packet start, the reader
        reports the cut users as lost, and the transmitter holds the FIFO
-       closed until its segment ends. A core reset loses the user lists in
+       closed until its segment ends. The framer's block count restarts at
+       every header, so the release point of an rx reset cannot move the
+       block boundaries. A latency completion takes only the lanes whose
+       symbol-end head no other lane passes, so a lane that lost a symbol end
+       is back in step at its next symbol. A symbol cut by an rx reset has no
+       start, so when a lane holds a symbol end behind a full ring and no
+       start waits, the oldest completion is reported incomplete at once and
+       the packets behind it leave. A core reset loses the user lists in
        flight without lost packets (open).
-     - ``resets`` case in ``make sim``
+     - ``resets``, ``rx_release``, ``cut_symbols``, ``tx_reopen``,
+       ``tx_reopen_idle`` and ``start_drop`` cases in ``make sim``
    * - R3
      - A 1 ms transmit reset under full load overflows the lane FIFOs, drops
        user lists and end markers, and leaves a backlog that misses the
@@ -158,22 +180,29 @@ cases when the change was made.
      - serious
      - The lane front end never stalls its input FIFO. A user that cannot be
        buffered is dropped and reported lost, and lists and markers always
-       have room.
-     - ``tx_hold`` case in ``make sim-faults`` (exact from the first frame
-       after release)
+       have room. The lane writer waits at most 256 core_clk cycles on a
+       closed output FIFO and then drops what reaches it, so no lane holds
+       users through the reset. A symbol start delivered after the reset
+       with an unrelated number gives way to the start behind it, so the
+       symbols after the release are reported complete.
+     - ``tx_hold`` case in ``make sim-faults`` (exact from the first header
+       after the release, ``FIFO_OVERFLOWS`` 0) and ``tx_hold_lost`` (every
+       packet with LLRs within 100 us, symbols 24 to 27 reported complete),
+       ``make txctrl-tx-tb`` (``reset_start``)
    * - R4
      - The STOP release of the two edge-clock banks of a link, sampled on
        different 300 MHz edges, starts one bank a cycle late. Ideal models
        and static timing do not show it.
      - serious
      - STOP is retimed by one flop per bank in the source edge-clock domain,
-       with a routed-delay bound of 1.4 ns to each ECLKSYNCB. The simulation
-       model can start one bank late.
+       with a routed-delay bound to each ECLKSYNCB of 1.4 ns on the output
+       link and 1.34 ns on the input link, whose clock is taken 3.4 % fast.
+       The simulation model can start one bank late.
      - ``make pnr-pins``, ``make pnr-trial`` (1.06 to 1.21 ns with the STOP
        nets routed and locked before the router), ``make pnr`` (every routed
-       STOP path against 1.4 ns, retiming flops and their synchronizers bound
-       beside their ECLKSYNCB before placement), ``make sim-faults`` (a forced late output bank
-       loses the link, a late input bank is absorbed)
+       STOP path against its bound, retiming flops and their synchronizers
+       bound beside their ECLKSYNCB before placement), ``make sim-faults`` (a
+       forced late output bank loses the link, a late input bank is absorbed)
    * - R5
      - A clip level written while symbol n's LLRs are leaving and symbol
        n+1's payload is arriving has two natural readings of "next symbol

@@ -650,12 +650,15 @@ overflow events. A lane adds one for every user it drops for lack of engine or
 symbol buffer room. The receiver adds one for every run of consecutive rx_sclk
 cycles in which it drops records on any lane, however long the run. The count
 is exact at any event rate, and a reset of the receiver or the lanes neither
-adds nor loses an event. ``WORST_LATENCY`` keeps the largest latency of the
-reports whose incomplete flag is clear, so a reset, a link loss or any other
-incomplete symbol leaves it unchanged, and ``TRACE_DATA`` shows such symbols
-with their flag. A reported latency is shorter than the latency at the pins by
-the amount that the specification gives under latency measurement. A counter
-shows an event within ten ctrl_clk cycles of its arrival in ctrl_clk.
+adds nor loses an event. A device reset, like a loss of the core PLL lock,
+resets every domain with the control domain and clears every counter, so an
+event in its last copy interval (about 110 ns) is cleared with the others.
+``WORST_LATENCY`` keeps the largest latency of the reports whose incomplete
+flag is clear, so a reset, a link loss or any other incomplete symbol leaves
+it unchanged, and ``TRACE_DATA`` shows such symbols with their flag. A
+reported latency is shorter than the latency at the pins by the amount that
+the specification gives under latency measurement. A counter shows an event
+within ten ctrl_clk cycles of its arrival in ctrl_clk.
 
 The trace holds the last 64 latency reports. ``TRACE_INDEX`` selects an entry
 counted back from the newest at the time of the write (0 the newest, 63 the

@@ -4,18 +4,26 @@ Deprecoder verification
 Each check compares the RTL or the model with a reference that does not
 share its code. The tables give the make target of each check, the planted
 fault that was seen to make it fail, and the result of the last recorded run.
-Where no failing run is recorded, the table says so. ``make test`` runs
-``lint``, ``model-test``, ``sim``, ``synth`` and ``pack``, to which the unit
-fragments add their own lint, model and bench targets and ``make plants``.
+Where no failing run is recorded, the table says so. ``make test`` runs two
+groups side by side (``make -j2``). The checks are ``lint``, ``model-test``
+and ``sim``, to which the unit fragments add their own lint, model and bench
+targets and ``make plants``. The image group is ``synth`` and ``pack``.
 ``make full`` adds the other top-level simulations, the release checks, the
 unit timing targets and ``make pnr-seeds``.
 
-The results were taken at commit d6ca831, whose RTL is that of c75cc41, in
-one run of ``make sim``, ``make sim-holds``, ``make sim-long``,
-``make sim-full``, ``make coverage`` and ``make release-selftest`` and a run
-of ``make four-state`` on the same files. A result that was not taken there
-says "not rerun since" and names the last commit at which it was recorded.
-Each of those must be run again before a release.
+The results were taken at commit 4cde758, which holds the RTL of b563097
+with the latency pairing of f59e556 and 4cde758 in the transmitter, unless a
+row names another commit. The cases of ``make sim`` and ``make sim-faults``
+were run one by one with the testbench and checker of ``make sim``, and
+``make sim-holds``, ``make sim-mix``, ``make sim-long``, ``make sim-full``,
+``make coverage`` and ``make four-state`` were run. ``make test`` passed from
+a clean clone of b4eed03, which holds that RTL, in 1,669 s, while six
+full-size nextpnr runs, ``make coverage``, ``make four-state`` and
+``make netlist-sim`` shared the machine. ``make netlist-sim``, ``make rx-pnr``
+and ``make release-selftest`` were run at 2b9cceb, which differs from 4cde758
+only in that pairing, its model and their tests. A result taken at none of
+these says "not run at 4cde758" and names the last commit at which it was
+recorded, if any. Each of those must be run again before a release.
 
 Model tests
 -----------
@@ -69,10 +77,18 @@ them with pytest under a 900 s limit, and no test is skipped.
      - packet format, round trip through a separate parser, segment limits,
        sync slots, oldest symbol first, the fifth symbol end of a lane held
        with the packets behind it until the first completion, latency reports
-       from given starts, a fifth start dropped and its completion reported
-       incomplete after 16,383 cycles, reports taken only when
-       ``latency_ready`` is high
-     - a segment of 65 words, a symbol-end queue without a limit
+       from given starts, a fifth start reported incomplete at its
+       completion, ten starts with no completion each reported once, a start
+       aged out after 61,440 cycles, a completion without a start after
+       16,383 cycles, a start that ends the wait of a lone completion,
+       numbers restarted after a cut symbol, a lane without one symbol end
+       brought back into step, ten symbols without starts a frame apart
+       leaving on time, a start left from a reset giving way to the starts
+       behind it, reports taken only when ``latency_ready`` is high
+     - a segment of 65 words, a symbol-end queue without a limit. Four of
+       the seven pairing tests added at d0a2463 fail on the model of
+       90b9cec, and the other three cover limits that did not change. The
+       test of the start left from a reset fails on the model of f59e556.
    * - ``test_top.py``
      - packets of two frames through receiver, lanes and link, with one
        failed payload block
@@ -86,15 +102,15 @@ them with pytest under a 900 s limit, and no test is skipped.
 The transmitter model reads a symbol end at the head of a lane only while
 fewer than four symbol ends of that lane wait, as ``tx_core`` does. The
 waiting ends leave when the pairing of a completion with a start pops them,
-and the model carries the start queue, the head registers, the settle cycles
-and the latency report of ``tx_core`` for that purpose. Without a list of
-starts every completion is paired as if its start were already waiting. A
-comparison with ``tb_tx_core`` was run once outside the repository, on seven
-symbols with one lane ahead (starts before the completions, late starts, no
-starts) and on three timed random cases of six symbols. Every link word and
-every latency report was equal, and with the limit removed the runs with a
-lane ahead differ from word 97. ``make txctrl-tx-tb`` still gives the model
-no starts, and its cases hold no packet behind a fifth symbol end.
+and the model carries the start queue, the three register stages of the
+pairing, the hold cycles and the two report registers of ``tx_core`` for
+that purpose. Without a list of starts every completion is paired as if its
+start were already waiting. When a lane holds a symbol end behind a full ring
+and no start waits, the model reports the oldest completion incomplete at
+once, as ``tx_core`` does. ``make txctrl-tx-tb`` gives the model no starts in
+its traffic cases, and the given starts of its report cases. The replay of
+``cut_symbols`` compares the model with ``tx_core`` over eleven symbols
+without a start.
 
 No report value can fall exactly on a half step, because ``(L >> 2) 12330``
 and ``(L >> 2) 24660`` reach an odd multiple of ``2^19`` only far outside the
@@ -151,21 +167,42 @@ Unit benches
    * - ``make check-pins``
      - the LPF against the package database and the top-level ports, one
        rule per line of output
-     - 20 bad LPFs in ``tests/cases/pins``, each naming the rules it breaks,
-       seven of them for the ``PULLMODE`` and ``DRIVE`` rules
-     - pass at d6ca831 in ``make test`` (CI, 1,283 s in all), every bad LPF
-       failing with exactly its rules
+     - 21 bad LPFs in ``tests/cases/pins``, each naming the rules it breaks,
+       seven of them for the ``PULLMODE`` and ``DRIVE`` rules and one with
+       ``rx_clk`` at its nominal 300 MHz
+     - passed in ``make test``, every bad LPF failing with exactly its rules
    * - ``make sim-common``
      - ``async_fifo_tb`` with random drifting clocks, each side reset 20
-       times in traffic, both together, and a write reset with the write
-       clock stopped and the FIFO full, and ``sync_cells_tb``
-     - eight modified FIFOs, each caught (table below)
-     - passed on seeds 1 to 3, and in Icarus
+       times in traffic, both together, a write reset with the write clock
+       stopped and the FIFO full, and a write reset 0.1 to 6 ns after the
+       edge that accepted an isolated write (write 150 MHz, read 90 MHz,
+       thirty writes one every third cycle before it, five delays by 161
+       read clock phases), all 31 words read before the acknowledge, and
+       ``sync_cells_tb``
+     - eight modified FIFOs, each caught (table below). The ``async_fifo``
+       of 90b9cec fails the write reset sweep in 267 of 805 points (97, 75,
+       54, 31 and 10 at 0.1, 1.575, 3.05, 4.525 and 6 ns), in Verilator on
+       seeds 1 to 3 and in Icarus
+     - passed in ``make test`` on seeds 1 to 3, and in Icarus
+   * - ``make sim-ctrl``
+     - ``tb_spi_reset``, the control block with ``spi_slave`` behind the
+       reset synchronizer of the image. A write to ``CLIP_LEVEL`` whose
+       ``spi_cs_n`` falls 30 to 100 ns before ``reset_n`` rises (11 leads,
+       each at 9 release phases against ctrl_clk) or stays low through the
+       reset must be discarded, and one whose ``spi_cs_n`` falls 0.5 to
+       19.1 ns after the control reset is released (7 offsets) must be
+       served, 107 cases in all
+     - the same bench on a slave whose ``spi_cs_n`` synchronizer leaves
+       reset at 1, inside the target, which must fail with a ``cs_n low``
+       line. The slave of 90b9cec fails 100 of the 107 cases
+     - passed in ``make test``, and the planted slave failed
    * - ``make sim-phy``
      - generated clocks, both links bit by bit, clock loss, framing loss and
-       restart, one bank started late
+       restart with the rx domain back within 1.2 us of a framing loss, one
+       bank started late
      - none recorded
-     - passed, and with the upper bank of each link started late
+     - passed in ``make test``, and with the upper bank of each link started
+       late
    * - ``make rx-tb``
      - every lane record against ``split`` and every event count against
        ``link_events``, pairs skewed over 8 bit times, assertions on the CRC
@@ -173,30 +210,29 @@ Unit benches
        the header verdict with an entry still in the rule pipeline
      - a broken copy of the RTL for each of the three assertions, and the
        splitter's payload hold one stage later, run outside the make target
-     - passed on seeds 1 and 2, five cases each. The planted faults were
-       caught at b05785e
+     - passed in ``make test`` on seeds 1 and 2, five cases each. The planted
+       faults were caught at b05785e
    * - ``make rx-tb-icarus``
      - one receiver case in Icarus, no unknown control output after reset
      - none recorded
      - not rerun since b05785e, where it passed
    * - ``make rx-pnr``
-     - ``rx_core`` placed and routed alone at 200 MHz on seeds 1, 2 and 3 side
+     - ``rx_core`` placed and routed alone at 207 MHz on seeds 1, 2 and 3 side
        by side, each seed's Fmax and hold violation count from its log and
-       report, at least two seeds at 200 MHz and no hold violation
+       report, at least two seeds at 207 MHz and no hold violation
      - the seed 1 log with a hold violation line added, inside the target
-     - not rerun since b05785e, where it passed (214.1, 211.6 and 205.8 MHz,
-       no hold violation)
+     - passed (204.1, 210.1 and 208.0 MHz, two seeds of three at
+       207 MHz, no hold violation)
    * - ``make idft-model-test``
      - the IDFT model against a separate transform
      - the radix-3 twiddle W9 off by 3 %
-     - not rerun since 1abbf62, where it passed
+     - passed in ``make test``
    * - ``make idft-tb``
-     - every result beat against the model with its tag, first and last
-       flags, close order, no result without a kept user, 20,000 quiet
-       cycles at the end
+     - every result beat against the model of the closed user with its tag,
+       first and last flags, at most two users interleaved, no result
+       without a kept user, 20,000 quiet cycles at the end
      - plant row P10
-     - passed, 136 kept users exact in 105,867 cycles, and P10 caught at
-       4f05ace
+     - passed in ``make test``, and P10 caught in ``make plants``
    * - ``make idft-model-test``, ``make idft-tables``
      - the committed twiddle and constant tables against their generator,
        and the split constant products of the radix-5 unit and the radix-3
@@ -204,16 +240,23 @@ Unit benches
        input
      - the radix-3 lower part cut to one table term, run outside the make
        target
-     - not rerun since 1abbf62, where it passed
+     - passed in ``make test``
    * - ``make idft-dev-sim``
      - every size in turn, the worst mix, random mixes, 16 users of 72 per
        stream and the input buffer sequences at link pace, each beat against
        the model, no open held back by the input buffer, the worst mix within
-       4,082 cycles, and the memory and pass assertions of the engine
-     - none that fails now. A first-pass latency (``LATENCY_FIRST``) of 6 or
-       5 passes since the bank write register was added (listed miss)
-     - not rerun at d6ca831, where ``make sim`` found its pass stamp. It
-       passed at 1abbf62 with the input buffer peaks below
+       4,082 cycles, the memory, pass and table assertions of the engine, and
+       three sustained mixes whose large users close apart (the split orders
+       of fourteen users of 24, one of 216 and one of 648 at 4,320 and 4,247
+       cycles a symbol, fourteen of 24 and one of 864 at 4,247), each with a
+       last result that moves by at most 2 cycles from symbol 8 to symbol 15
+     - the 864 pair at 4,000 cycles a symbol, inside the target, which must
+       show a growing backlog. The engine of 05a9aa8 fails the split orders
+       at 4,320 cycles (growth 449 cycles). A first-pass latency
+       (``LATENCY_FIRST``) of 6 or 5 passes since the bank write register
+       was added (listed miss)
+     - passed in ``make test``, and the backlog at 4,000 cycles a symbol
+       caught
    * - ``make idft-synth``
      - ``tb/idft_dev/check_netlist.py`` on the engine netlist: every
        multiplier pin driven by a register with no other load and feeding
@@ -243,9 +286,8 @@ Unit benches
      - a mismatch planted in the expected entries, the limit of interleaved
        users lowered to one, plant row P19, none recorded for the input
        stage, completion flag and amplitude checks
-     - not rerun at d6ca831, where ``make sim`` found its pass stamp. It
-       passed at ef6cdde with both planted faults caught, and P19 was caught
-       at 4f05ace
+     - passed in ``make test`` with the planted mismatch and the lowered
+       limit of interleaved users caught, and P19 caught in ``make plants``
    * - ``make lane-dev``, demapper bench
      - ``tb_demapper`` on 300 queue entries per seed (seeds 1 to 3), users of
        12 or 24 samples, one in six flagged and about one in twelve a symbol
@@ -254,9 +296,7 @@ Unit benches
        one cycle in two (seed 1) or three (seed 2) and in bursts of up to 63
        cycles
      - a mismatch planted in the expected entries
-     - not rerun since ef6cdde, where it passed with the planted fault
-       caught. 10,453, 10,084 and 8,320 cycles for the three vector sets
-       were recorded before
+     - passed in ``make test`` with the planted fault caught
    * - ``make lane-dev``, lane pair bench
      - ``tb_lane_pair``, two lanes on one two-port divider, each with its own
        engine stand-in and case, every output FIFO entry of both lanes in
@@ -268,7 +308,7 @@ Unit benches
        against the symbol period
      - a wrong expected entry, a wait limit of 32, a factor limit of 67 and
        a lowered demapper-time limit
-     - not rerun since ef6cdde, where it passed with all four caught
+     - passed in ``make test`` with all four planted faults caught
    * - ``make lane-timing``
      - one lane with its one-port divider and a synthesizable engine
        stand-in, placed and routed alone at 120 MHz on seeds 1 to 3 side by
@@ -276,22 +316,29 @@ Unit benches
        count of flip-flops on the core reset
      - a copy of the seed 1 log with a hold violation line added, and the
        real logs against a target of 1,000 MHz, both inside the target
-     - not rerun since ef6cdde, where it passed (119.59, 126.87 and
-       124.95 MHz, no hold violation, 148 flip-flops on the reset)
+     - not run at 4cde758. The record of 05a9aa8 in ``runs/tx_hold``
+       passed (126.53, 128.70 and 122.16 MHz, no hold violation, 159
+       flip-flops on the reset)
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
      - none recorded
-     - passed
+     - passed in ``make test``
    * - ``make txctrl-model-test``
      - link model and decoder, rejected sync, CRC and split segments, the
        worst legal load with no idle slot, no decision passing over a whole
        older segment in eight random runs
      - the detector of passed-over segments is shown to fire
-     - not rerun since 48efa45, where 31 passed
+     - passed in ``make test``, 33 tests
    * - ``make txctrl-tx-tb``
-     - seven traffic cases word for word against the model and per stream
-       through the decoder, latency reports to the cycle, two closed-FIFO
-       cases, per-cycle checks of the registered strobes, of a filled slot
+     - seven traffic cases and two with a lane holding a fifth symbol end,
+       word for word against the model and per stream through the decoder,
+       latency reports to the cycle, four cases of latency reports from
+       given starts compared report for report with the model (numbers
+       restarted after a cut symbol, a lane without one symbol end, ten
+       starts whose symbols never complete, a start left from a long
+       transmitter reset ahead of the starts of later symbols), three
+       closed-FIFO cases, one of which drops a symbol end and must report
+       every later symbol complete, per-cycle checks of the registered strobes, of a filled slot
        behind every segment word sent and of the inspect position, which
        equals ``head_position`` between packets on a lane with a filled
        slot, the packet fields of the inspect read against the lane's view
@@ -301,9 +348,10 @@ Unit benches
        with an error
      - one link fault, a planted copy for each of the four grant and read
        side assertions, plant rows P3, P5 and P8, none recorded for the view
-       and level checks
-     - not rerun since 5b2681e, where it passed and every planted fault was
-       caught
+       and level checks. The ``tx_core`` of 90b9cec fails the four cases
+       ``renumber``, ``realign``, ``starts_wait`` and ``close_reports``, and
+       that of f59e556 fails ``reset_start``
+     - passed in ``make test`` at b4eed03, with ``reset_start``
    * - ``make txctrl-ctrl-tb``
      - SPI access to every register kind, events, interrupt, trace, resets in
        mid-frame, an access in the first cycle after a reset, a receiver
@@ -314,7 +362,7 @@ Unit benches
      - one wrong value, plant row P9, and an earlier RTL, which fails four
        checks (``FIFO_OVERFLOWS`` 21 and 22, ``STATUS`` bit 0,
        ``WORST_LATENCY`` 0xFFFF)
-     - not rerun since b05785e, where it passed, and P9 caught at 4f05ace
+     - passed in ``make test``, and P9 caught in ``make plants``
    * - ``make txctrl-pnr``
      - ``tx_core`` placed and routed alone at 200 MHz on seeds 1 to 3 side by
        side, at least two seeds at 200 MHz and no hold violation, only the
@@ -322,43 +370,50 @@ Unit benches
        on seed 1
      - a self test of ten planted logs inside the target, which a copy of
        the script that ignores hold fails
-     - not rerun since 5b2681e, where it failed (199.24, 201.05 and
-       195.54 MHz, no hold violation, one seed of three at 200 MHz, listed
-       miss)
+     - fails with the commands of the target run by hand (194.21, 204.08 and
+       190.08 MHz, one seed of three at 200 MHz, no hold violation, listed
+       miss). The control block was not run.
    * - ``make flow-selftest``
-     - ``flow/selftest.py``, 40 cases on the report parsers of synthesis,
-       pack, place and route and the routed clock crossings
+     - ``flow/selftest.py``, 49 cases on the report parsers of synthesis,
+       pack, place and route, the routed clock crossings and SPI routes
        (``flow/crossings.py``), the image check of ``flow/bitstream.py``, the
        seed table of ``flow/seeds.py``, and ``flow/preplace.py``,
        ``flow/preroute.py`` and ``flow/postroute.py`` run inside nextpnr
-     - a clock below target, a hold violation, a missing clock, too many
-       block RAMs, an empty report, for the crossings a STOP route over
-       1.4 ns, a FIFO pointer over a period, STOP paths absent, a pair not in
-       the table, an unparsed delay line and routing not finished, for the
+     - a clock below target, a hold violation, a missing clock, too many block
+       RAMs, an empty report, for the crossings a STOP route over 1.4 ns, a
+       FIFO pointer over a period, STOP paths absent, a pair not in the table,
+       an unparsed delay line and routing not finished, for the SPI routes an
+       SCK route 5.5 ns over the MOSI route, a MOSI or ``spi_cs_n`` route 3.6
+       ns over the SCK route, a MISO route over 3.5 ns or absent, a pin not
+       wired to one flip-flop, a missing routes file and, on a small routed
+       design, a MOSI flip-flop bound at the far corner of the die, for the
        image no image written, a failing or missing ``ecppack``, a missing
        configuration, an image without the sync word and one with another
        device's IDCODE, for the seed table a committed seed that misses, left
        no files or was not run and one that passes alone, a netlist without
        STOP flops or STOP nets, and nine reset lines through DCCAs, one more
-       than the global lines that reach logic, beside one passing input of
-       each kind
-     - no recorded run of the 40 cases (the earlier 25 passed)
+       than the global lines that reach logic, beside one passing input of each
+       kind
+     - passed in ``make test``, 49 of 49 cases
    * - ``make pnr``
      - the whole image placed and routed on the committed seed, every clock
        against its target, hold, every routed clock pair against its
-       crossing bound (``flow/crossings.py``), each reset DCCA on a global
-       line (``flow/postroute.py``), and the image packed by ``ecppack``
+       crossing bound and the SPI routes against theirs
+       (``flow/crossings.py``), each reset DCCA on a global line
+       (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - fails at c75cc41 (seed 1): core_clk 76.07 and tx_sclk 123.03 MHz
-       missed (listed miss); the edge clocks, hold, every crossing, the
-       reset global lines and the packed image pass
+     - not run at 4cde758. At c75cc41 (seed 1) it failed with core_clk
+       76.07 and tx_sclk 123.03 MHz missed (listed miss), and the edge
+       clocks, hold, every crossing, the reset global lines and the packed
+       image passed
    * - ``make pnr-seeds``
      - ``make pnr`` on the committed seed (5) and seeds 1 to 3 side by side,
        with a table of all four from ``flow/seeds.py``
      - covered by ``make flow-selftest``
-     - run at c75cc41, not finished: seed 1 as in ``make pnr``, seeds 5, 2
-       and 3 still routing when recorded (``runs/pnr``)
+     - not run at 4cde758. The run at c75cc41 did not finish. Seed 1 ended
+       as in ``make pnr``, and seeds 5, 2 and 3 were still routing when it
+       was recorded (``runs/pnr``)
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1
@@ -512,7 +567,8 @@ equivalent because the clip level is output either way.
      - 1,901
 
 The bank write register adds one cycle per pass to each figure (two to six
-passes).
+passes). The figures were not measured again after each work group got its
+own read-out (528fcb7).
 
 Top-level testbench
 -------------------
@@ -530,7 +586,7 @@ keep their delays. These models are not timing models. A Python checker,
    * - ``ref_clk``
      - 100 MHz
    * - ``reset_n``
-     - low for the first 1 us
+     - low for the first 1 us, and low again for the times that a case sets
    * - ``rx_clk``
      - 300 MHz, -300 ppm against ``ref_clk``, with a triangular wander of
        100 ppm over 80 us. A case can stop the clock at an input bit for a
@@ -540,21 +596,25 @@ keep their delays. These models are not timing models. A Python checker,
      - 600 Mb/s from ``frame_to_pair_bits``, each bit changing midway between
        two ``rx_clk`` edges, after 20 us of idle words
    * - ``spi_*``
-     - mode 0 at 10 MHz
+     - mode 0 at 10 MHz. A case can set the time of the ``spi_cs_n`` fall and
+       of the first SCK edge of a frame.
 
 The first frame of every case lists no user, so the output does not depend on
 the frame the framer locks to first. Each case sets ``CLOCK_GOOD_TIME`` to
-200 before the first frame. An SPI access starts at a time, after the
-previous access, after the last output word, or on an event (an input word
-position or an output segment header). On an event the last SCK edge is
-given when the event occurs, so the write lands about 100 ns later. An event
-that never comes fails the run.
+200 before the first frame unless its row gives another value. An SPI access
+starts at a time, after the previous access, after the last output word, or
+on an event (an input word position or an output segment header). On an
+event the last SCK edge is given when the event occurs, so the write lands
+about 100 ns later. An event that never comes fails the run.
 
 The harness samples ``tx_data`` on both edges of ``tx_clk`` and takes the word
 boundary from the first output sync word. The checker decodes as the decoder
 card does. A sync slot that holds another word restarts the grid and drops
-partial packets. Latency runs from the end of input word 6558 to the
-``tx_clk`` edge that samples the last bit of the symbol's last segment.
+partial packets. From each fall of ``reset_n`` the link is taken to carry no
+valid word until the first output sync word after it, as the interface
+allows in a device reset, so the zero words of the output gearing are not
+decoded. Latency runs from the end of input word 6558 to the ``tx_clk`` edge
+that samples the last bit of the symbol's last segment.
 
 The harness drives ``deprec_bench``, a wrapper in ``tb/top`` with the pins of
 ``deprec_top`` and two testbench signals. The wrapper adds nothing to the
@@ -592,7 +652,10 @@ design unless a case asks for it through a plusarg.
 * In every rx_sclk cycle the receiver's copy of the clip level and sync loss
   limit is compared with the last transfer that crossed, and at every
   ctrl_clk edge the ``spi_miso`` enable is compared with ``spi_cs_n``.
-* ``irq_n`` changes are logged with their time.
+* ``irq_n`` changes are logged with their time, and so are every release of
+  ``ctrl_rst_n``, every fall of ``spi_cs_n`` and the rx_sclk cycles from
+  every rx release to the first payload word after it. The cycles are
+  counted in the wrapper, not read from the framer.
 
 The simulation output goes to ``sim.txt`` in the run folder, and any
 ``%Error`` line of an RTL assertion fails the case unless it is listed.
@@ -604,7 +667,7 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
      - Pass condition
    * - Output link
      - no decode error, no alignment slip, no more grid restarts than the
-       case has transmit resets
+       case has transmit and device resets
    * - Packets
      - equal to the model word for word, per stream and in order, or lost or
        missing where the case allows
@@ -613,6 +676,13 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
        also arrive whole
    * - Latency
      - at most 100 us for every symbol the case lists
+   * - Packet times
+     - where the case asks, every packet with LLRs at most 100 us after the
+       last input sample of its symbol's frame. A lost packet carries no LLRs
+       and may leave later.
+   * - Settling
+     - where the case asks, the latency of the last symbols at most its
+       tolerance above that of a given earlier symbol
    * - Recovery
      - every listed symbol from the first frame after a release on, within
        the case's bound, equal to the model on every stream and within
@@ -625,6 +695,16 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
      - no packet, whole or cut, of the symbols the case names
    * - Registers
      - the values the case expects
+   * - Trace at the end
+     - ``TRACE_DATA`` read from index 0 until unwritten entries and at index 0
+       again. The oldest entry read must be unwritten and the newest must read
+       the same both times. Each listed symbol then has one complete entry
+       within 15,000 cycles, only incomplete entries, or any entry, as the
+       case lists, and where the case asks every symbol counted by
+       ``SYMBOLS`` has an entry and ``WORST_LATENCY`` equals the largest
+       complete entry.
+   * - Input order
+     - a frame the case names starts after the end of a given SPI access
    * - Host accesses
      - every access done and every event fired
    * - RTL assertions
@@ -637,6 +717,13 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
        which a lane holds a symbol end behind a full queue equal too
    * - Meetings
      - every bench-timed write logged in the cycle of its event
+   * - Release points
+     - every count of rx_sclk cycles (modulo 256) that the case lists, from an
+       rx release to the first payload word after it, met by at least one
+       release after power-up
+   * - Host frame placement
+     - each ``spi_cs_n`` fall the case lists inside its window against the
+       nearest ``reset_n`` rise or ``ctrl_rst_n`` release
    * - Register values from the model
      - ``TRACE_DATA`` equal to the entry of the model report selected at the
        time of the ``TRACE_INDEX`` write, ``WORST_LATENCY`` equal to the
@@ -690,36 +777,38 @@ replay must pass and the replay with one bit flipped must fail.
    * - ``replay``
      - ``make sim``
      - synthetic packets on all eight streams, no input
-     - passed (20 checks), the flipped bit caught
+     - passed in ``make test`` at b4eed03, the flipped bit caught
    * - ``ci``
      - ``make sim``, ``make plants-top-ci``
      - every modulation, mixed sizes, 1,152 then 48 on stream 0, one corrupt
        block, clip level 9 then 12, a 5 us stop of ``rx_clk`` mid-block
-     - passed (28 checks)
+     - passed
    * - ``full``
      - ``make sim-full``
      - six symbols of one 64QAM user of 1,152 or 1,200 per stream, 16 users
        per stream, the D11 sequence of the design review, ``WORST_LATENCY``
        at most 15,000
-     - passed (37 checks), 316 of 316 packets exact, worst latency
-       67.39 us, ``WORST_LATENCY`` 10,093
+     - passed (37 checks), 316 of 316 packets exact, ``WORST_LATENCY``
+       10,093 (67.29 us)
    * - ``end_queue``
      - ``make sim``
      - frames 1 to 10 with a QPSK user of 12 and one of 24 per stream, lanes
        1 to 3 held at the transmitter for the first 396 us, transmitter record
-     - passed (33 checks). Lane 0 held its fifth symbol end for 26,675
-       cycles and the packet of symbol 5 behind it left after that, 88,700
-       link words and 11 reports were equal to the model, and symbols 4 to 6
-       were reported incomplete because their starts found four waiting
+     - passed, with every recorded link word and report equal to the model
+       and symbols 4 to 6 reported incomplete because their starts found
+       four waiting
    * - ``registers``
      - ``make sim``
      - seventy frames, late users in frames 1, 30 and 50, ``rx_clk`` stopped
        in frame 6, a bad header CRC in frame 9, a bad payload block in frames
        11 and 13, four bench-timed writes, every register of the map, 16
        unmapped or unaligned addresses
-     - passed (129 checks)
+     - passed
    * - ``sync_miss``, ``resets``, ``clip_switch``, ``reset_rx``,
-       ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``
+       ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``,
+       ``framing_loss``, ``rx_release``, ``cut_symbols``, ``clock_restart``,
+       ``spi_reset``, ``renumber``, ``tx_reopen``, ``tx_reopen_idle``,
+       ``start_drop``
      - ``make sim``
      - fault cases below
      - below
@@ -729,13 +818,18 @@ replay must pass and the replay with one bit flipped must fail.
        shorter than the clock monitor's window, a bad sync block while
        hunting and a bad header CRC
      - fault cases below
-   * - ``tx_hold``, late bank
+   * - ``tx_hold``, ``tx_hold_lost``, late bank
      - ``make sim-faults``
      - fault cases below
      - below
    * - ``rx_hold``, ``core_hold``
      - ``make sim-holds``
      - rx and core soft resets held for over 1 ms at full load
+     - fault cases below
+   * - ``sustained_mix``
+     - ``make sim-mix``
+     - 20 symbols of one lane at the mix of fourteen users of 24, one of 216
+       and one of 648 per stream, the two streams in different orders
      - fault cases below
    * - ``long``
      - ``make sim-long``
@@ -745,13 +839,16 @@ replay must pass and the replay with one bit flipped must fail.
      - long run below
 
 ``end_queue`` is committed in ``tests/cases/top``. The cases ``registers``,
-``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit`` and
-``clock_loss`` are written by ``tools/make_top_cases.py`` into the build
-folder when ``make sim`` runs, because ``registers`` takes 8 MB and the reset
-cases about 1 MB each. ``make sim-holds`` writes ``rx_hold`` and
-``core_hold`` in the same way. With the symbol-end limit removed from the
-model, ``end_queue`` fails with its first word difference at cycle 38,955,
-where the model sends the segment header of stream 0 symbol 5 and
+``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``,
+``clock_loss``, ``framing_loss``, ``rx_release``, ``cut_symbols``,
+``clock_restart``, ``spi_reset``, ``renumber``, ``tx_reopen``,
+``tx_reopen_idle`` and ``start_drop`` are written by ``tools/make_top_cases.py`` into the build folder
+when ``make sim`` runs, because ``registers`` takes 8 MB and the others 0.5 to
+3 MB each. ``make sim-faults`` writes ``tx_hold`` and ``tx_hold_lost``,
+``make sim-holds`` writes ``rx_hold`` and ``core_hold``, and ``make sim-mix``
+writes ``sustained_mix`` in the same way. With the symbol-end limit removed
+from the model, ``end_queue`` fails with its first word difference at cycle
+38,955, where the model sends the segment header of stream 0 symbol 5 and
 ``tx_core`` sends idle.
 
 Fault cases
@@ -761,7 +858,10 @@ A fault case puts input link faults or host actions into traffic. A listed
 user's packet may be exact, lost (header with status lost, empty report,
 correct CRC) or missing, as the case allows per symbol, and every other symbol
 must be exact. After a case passes, ``check.py --plant`` alters its decoded
-packets once per plant and the check must then fail.
+packets once per plant and the check must then fail. A listed miss names the
+checker's message whole, count included. Any other message, or the same
+message with another count, fails, and so does a listed miss that does not
+occur.
 
 .. list-table::
    :header-rows: 1
@@ -793,7 +893,8 @@ packets once per plant and the check must then fail.
      - ``make sim``
      - rx reset in block 35 of frame 3, released about 10 words before the
        sync of frame 4
-     - every symbol exact as the model gives with the cut words removed
+     - every symbol exact as the model gives with the cut words removed, no
+       listed miss
    * - ``reset_core``
      - ``make sim``
      - core reset at the third segment of symbol 3 stream 0, released about
@@ -825,12 +926,101 @@ packets once per plant and the check must then fail.
        frames 2 and 3 nothing, symbols 4 to 6 exact. ``LINK_LOSSES`` 1 in
        frames 4 and 6 and 2 at the end, ``HEADER_ERRORS`` 1,
        ``FLAGGED_USERS`` 80
+   * - ``framing_loss``
+     - ``make sim``
+     - every register at its reset value (``CLOCK_GOOD_TIME`` 5,000,
+       ``SYNC_LOSS_LIMIT`` 1), frames 0 to 2 without users, users of 96 and
+       48 per stream in frames 3 to 7, one bit of sync word 1 of frame 4
+       wrong, counters cleared at 150 us
+     - frame 4 nothing, symbols 3 and 5 to 7 exact, ``STATUS`` bit 4 clear
+       8 us after the bad sync block, ``SYMBOLS`` 4, ``LINK_LOSSES`` 2, the
+       newest four ``TRACE_DATA`` entries complete for symbols 7, 6, 5 and 3
+   * - ``rx_release``
+     - ``make sim``
+     - clip level 9, users of 240, 360 and 600 per stream in frames 1 to 10,
+       an rx reset in payload block 35 of frames 1 to 9, released at words
+       7,171, 7,172 and 7,173 in turn
+     - users of 600 in frames 1 to 9 lost, every other user exact,
+       ``PAYLOAD_CRC_ERRORS`` 0, releases 128 and 129 rx_sclk cycles (modulo
+       256) before a first payload word both met
+   * - ``cut_symbols``
+     - ``make sim``
+     - clip level 9, users of 240, 360 and 600 per stream in frames 1 to 12,
+       an rx reset in payload block 35 of frames 1 to 11, each released at
+       word 7,172, transmitter record
+     - users of 600 in frames 1 to 11 lost, every other user exact, every
+       symbol within 100 us, symbols 1 to 11 reported incomplete, every link
+       word and report equal to the model
+   * - ``clock_restart``
+     - ``make sim``
+     - ``CLOCK_GOOD_TIME`` 64, users of 240, 360 and 600 per stream in frames
+       1 to 17, ``rx_clk`` stopped for 4 us in the idle tail of frames 1 to
+       16, with 356 to 371 idle words between the restart and the next sync
+       block
+     - every symbol exact, ``PAYLOAD_CRC_ERRORS`` 0, ``LINK_LOSSES`` 17,
+       releases 128 and 129 rx_sclk cycles (modulo 256) before a first
+       payload word both met
+   * - ``renumber``
+     - ``make sim``
+     - ``CLOCK_GOOD_TIME`` 2,000, sixteen 64QAM users of 72 per stream.
+       Frames 0 to 3 carry symbols 39 to 42. ``rx_clk`` stops for 4 us at
+       word 4,947 of frame 3 (symbol 42), the rest of that frame is idle,
+       and frames 4 to 11 carry symbols 0 to 7.
+     - users 0 to 11 of symbol 42 exact and 12 to 15 lost, symbol 0 nothing
+       (it passes before the rx domain is back), symbols 1 to 7 exact, every
+       packet with LLRs within 100 us, ``FIFO_OVERFLOWS`` 0. Symbols 40, 41
+       and 1 to 7 each have one complete trace entry within 15,000 cycles,
+       and symbol 42 an entry.
+   * - ``spi_reset``
+     - ``make sim``
+     - four frames without users and no register write, ``reset_n`` low for
+       1 us five times. Before each of the first four rises ``spi_cs_n``
+       falls 100, 75, 50 or 30 ns ahead of ``reset_n``, and a write of 7 to
+       ``CLIP_LEVEL`` follows with its first SCK edge 200 ns after the rise.
+       After the fifth a write of 3 starts 7.2 ns after the release of
+       ``ctrl_rst_n``.
+     - ``CLIP_LEVEL`` 15 after each of the first four writes and 3 after the
+       fifth, five grid restarts, every ``spi_cs_n`` fall where the case
+       places it
+   * - ``tx_reopen``
+     - ``make sim``
+     - random users on every stream of frames 1 to 9, with one 64QAM user of
+       1,200 on stream 6, tx reset at the fourth segment of symbol 4 stream
+       6, released by the next write
+     - symbols 4 and 5 exact, lost or missing, the others exact, one grid
+       restart. The input of symbol 6 starts after the release, and symbols
+       1 to 3 and 6 to 9 each have one complete trace entry within 15,000
+       cycles.
+   * - ``tx_reopen_idle``
+     - ``make sim``
+     - as ``tx_reopen`` with other random users, and streams 0 and 1 without
+       users, so lane 0 writes only symbol ends
+     - as ``tx_reopen``
+   * - ``start_drop``
+     - ``make sim``
+     - random users on streams 0 to 6 and one 64QAM user of 1,200 on stream
+       7 in frames 1 to 13, core reset at word 6,000 of frame 2, released at
+       word 3,000 of frame 9
+     - symbol 2 exact, lost or missing, symbols 3 to 9 missing, the others
+       exact. Every symbol counted by ``SYMBOLS`` has a trace entry, symbols
+       3 to 9 with the incomplete flag, and symbols 1 and 11 to 13 one
+       complete entry within 15,000 cycles.
    * - ``tx_hold``
      - ``make sim-faults``
-     - thirty frames of one 1,200 user per stream, tx reset from symbol 2 for
-       1.008 ms
-     - symbols 3 to 28 exact or lost, 29 and 30 exact within 100 us,
-       ``FIFO_OVERFLOWS`` at least 1
+     - thirty frames of one 1,200 user per stream, tx reset at the fourth
+       segment of symbol 2 stream 0, released at word 2,400 of frame 24
+       (1.008 ms)
+     - symbols 2 to 24 exact, lost or missing, every symbol from 25 (the
+       first header after the release) exact and within 100 us,
+       ``FIFO_OVERFLOWS`` 0, one grid restart
+   * - ``tx_hold_lost``
+     - ``make sim-faults``
+     - 28 frames of one 1,200 user per stream, tx reset at word 3,600 of
+       frame 2, released 1.0005 ms later at word 2,475 of frame 23
+     - symbols 1 to 23 exact, lost or missing, symbols 24 to 28 exact and
+       within 100 us, every packet with LLRs within 100 us of its symbol's
+       last input sample, hold at least 1,000 us. Symbols 24 to 27 each have
+       one complete trace entry within 15,000 cycles.
    * - late bank
      - ``make sim-faults``
      - the ``ci`` case with each link edge clock synchronizer started late
@@ -849,6 +1039,14 @@ packets once per plant and the check must then fail.
        on stream 0, released at word 3,000 of frame 25
      - symbols 2 and 3 exact or lost, symbols 4 to 25 nothing, symbols 26
        to 30 exact and within 100 us. ``SYMBOLS`` 31, ``FIFO_OVERFLOWS`` 0
+   * - ``sustained_mix``
+     - ``make sim-mix``
+     - streams 0 and 1 only, 64QAM, stream 0 as 24 24 24 216 24 24 24 24 648
+       then seven of 24, stream 1 as 24 24 648, eleven of 24, then 216 24,
+       the same user list in frames 1 to 20, frames back to back
+     - every symbol exact and within 100 us, symbols 17 to 20 at most 0.5 us
+       later than symbol 5, ``FLAGGED_USERS`` 0, ``FIFO_OVERFLOWS`` 0,
+       ``WORST_LATENCY`` at most 15,000
 
 The frame after each rx and core release is the first transfer of the
 reopened FIFOs, and the first transfer of the rx domain is the clip level,
@@ -879,6 +1077,55 @@ mid-block with mixed users and the reset window, ``sync_miss`` misses a sync
 block while locked, ``sync_limit`` misses three in a row with a limit of 3,
 and ``registers`` has a bad header CRC while locked and reads every counter.
 
+``framing_loss`` keeps every register at its reset value, so the rx domain
+must be back after the gearing restart and not after the 100 us of
+``CLOCK_GOOD_TIME``. Its users end early in each frame, so their last word
+leaves before the last sample word of the frame and the latency column is
+negative there. The case checks that every symbol leaves and is reported
+complete, not its latency.
+
+The framer's block count restarts at every header. A release of the rx
+domain 128 or 129 rx_sclk cycles (modulo 256) before the first payload word
+of the next frame is where a count left over from the release would meet the
+block offset. ``rx_release`` and ``clock_restart`` sweep their release points
+one word at a time, because the testbench's clock drift moves each release
+by a few cycles against the input words, and the checker fails the case
+unless both counts are met. In ``clock_restart`` the rx domain leaves reset
+about 360 words after the clock restarts (64 ctrl_clk cycles of good time
+and the gearing start-up), so the gaps start just below that. The clock
+stops after the payload of each frame, so every symbol leaves the receiver
+whole.
+
+A symbol cut by an rx reset brings no start to the transmitter, so its
+completion waits there without a pair. ``cut_symbols`` cuts eleven symbols in
+a row, which fills the symbol-end rings, and replays the transmitter record
+through the model. On the RTL of 2b9cceb ten cuts in a row stay within
+100 us, because the start of the first uncut symbol clears the rings in time,
+so ``rx_release`` with its nine cuts does not reach the full rings.
+
+``renumber`` stops the clock late in symbol 42, so the start of symbol 1
+arrives less than 16,383 tx_sclk cycles after the completion of symbol 42
+and decides it. With an earlier stop the completion is reported incomplete
+on its own limit before any start arrives. In ``tx_reopen`` and
+``tx_reopen_idle`` the checker also requires frame 6 to start after the
+releasing write.
+
+In ``spi_reset`` the checker places each frame from the bench log. The first
+four ``spi_cs_n`` falls must lie 100, 75, 50 and 30 ns (within 1 ns) before a
+``reset_n`` rise, and the last within 20 ns after a ``ctrl_rst_n`` release.
+``ctrl_rst_n`` is released 22.8 ns after ``reset_n`` rises in this
+simulation.
+
+``tx_hold`` allows symbols 2 to 24 any of its outcomes at any time, so the
+packets held through the reset are bounded by ``tx_hold_lost``. There every
+packet with LLRs is timed against the last input sample of its symbol's
+frame, and a lost packet, which carries none, may leave later.
+
+``sustained_mix`` runs outside ``make sim`` for its 1.1 ms of simulated
+time. A lane that falls behind a little every symbol shows as a latency that
+grows in a straight line, so the checker compares the last four symbols with
+the fifth.
+
 Both holds release at word 3,000 of frame 25, so frame 26 carries the first
 header after the release and the framer hunts for 28 us in between. A
 release just before a sync block is covered by ``reset_rx`` and
@@ -891,7 +1138,7 @@ Each reset case carries one user of 1,200 per stream in frames 1 to 7 and
 applies one reset alone. The checker prints, for each port behind the reset,
 the cycles from the release to its first transfer.
 
-.. list-table:: First transfer after each release (cycles of the port's clock)
+.. list-table:: First transfer after each release (cycles of the port's clock), at d6ca831
    :header-rows: 1
 
    * - Port
@@ -949,17 +1196,22 @@ source of a control reset and is not simulated.
      - one LLR bit flipped, CRC made good
      - ``sync_miss``, ``sync_limit``, ``resets``, ``clip_switch``,
        ``end_queue``, ``registers``, ``reset_rx``, ``reset_core``,
-       ``reset_tx``, ``reset_pin``, ``clock_loss``, ``rx_hold``,
-       ``core_hold``, ``long``
+       ``reset_tx``, ``reset_pin``, ``clock_loss``, ``framing_loss``,
+       ``rx_release``, ``clock_restart``, ``renumber``, ``tx_reopen``,
+       ``tx_reopen_idle``, ``start_drop``, ``rx_hold``, ``core_hold``,
+       ``sustained_mix``, ``long``
    * - ``lost``
      - a good packet replaced by its lost packet
-     - ``sync_miss``, ``resets``, ``tx_hold``, ``registers``,
-       ``clock_loss``, ``rx_hold``, ``core_hold``, ``long``
+     - ``sync_miss``, ``resets``, ``tx_hold``, ``tx_hold_lost``,
+       ``registers``, ``clock_loss``, ``rx_release``, ``cut_symbols``,
+       ``rx_hold``, ``core_hold``, ``long``
    * - ``drop``
      - a packet removed
      - ``sync_miss``, ``sync_limit``, ``resets``, ``tx_hold``,
-       ``reset_rx``, ``reset_core``, ``clock_loss``, ``rx_hold``,
-       ``core_hold``, ``long``
+       ``tx_hold_lost``, ``reset_rx``, ``reset_core``, ``clock_loss``,
+       ``framing_loss``, ``clock_restart``, ``renumber``, ``tx_reopen``,
+       ``tx_reopen_idle``, ``start_drop``, ``rx_hold``, ``core_hold``,
+       ``sustained_mix``, ``long``
    * - ``cut``
      - a packet removed and reported cut on the link
      - ``resets``, ``reset_tx``
@@ -968,10 +1220,10 @@ source of a control reset and is not simulated.
      - ``clip_switch``
    * - ``txword``
      - one recorded ``tx_core`` link word changed before the replay
-     - ``end_queue``
+     - ``end_queue``, ``cut_symbols``
    * - ``txreport``
      - the latency of one recorded report changed before the replay
-     - ``registers``
+     - ``registers``, ``cut_symbols``
 
 .. list-table:: Results of the fault cases
    :header-rows: 1
@@ -980,84 +1232,131 @@ source of a control reset and is not simulated.
      - Result
      - Simulated
    * - ``sync_miss``
-     - passed (30 checks)
+     - passed
      - 412 us
    * - ``sync_limit``
-     - passed (30 checks)
+     - passed
      - 307 us
    * - ``resets``
-     - passed (37 checks). Symbol 3 missing with four packets cut on the
-       link, symbol 4 missing, symbol 6 four exact and four lost
+     - passed
      - 645 us
    * - ``reset_rx``
-     - passed with 10 listed misses. The splitter's assertion "sample
-       collides with pending end markers" fires on lanes 0 and 1 at
-       255.7 us, the end of the first symbol after the release. Six users of
-       symbol 4 leave lost and two (streams 1 and 3) with a wrong report
-       word. The case runs on past the assertion with
-       ``+verilator+error+limit+100``. The stream check stops at the first
-       miss of each stream, so symbols 5 to 7 are checked for latency only
-       (57.22 us).
+     - passed, no listed miss
      -
    * - ``reset_core``
-     - passed with 12 listed misses, the known fault of the core reset.
+     - passed with its 12 listed misses, each matched whole.
        Symbols 3 and 4 leave no lost packet, so the packet after symbol 2 on
-       every stream is that of symbol 5, and four packets of symbol 3 are cut
-       on the link. The stream check stops there, so symbols 6 and 7 are
-       checked for latency only (57.22 us).
+       every stream is that of symbol 5, and symbol 3 user 0 is cut on
+       streams 0, 2, 4 and 6. This is the known fault of the core reset.
      -
    * - ``reset_tx``
-     - passed (30 checks) with symbol 3 four exact and four lost, and the
-       planted port transfer caught
+     - passed
      -
    * - ``reset_pin``
-     - passed with a listed miss. While ``reset_n`` holds the output gearing
-       the pins carry zero words, and the decoder reports two stray words
-       between segments. The interface does not say what the link carries in
-       a device reset. Symbols 2 and 3 are missing, ``CLOCK_GOOD_TIME`` reads
-       200 after the reset and symbols 4 to 7 are exact.
+     - passed, no listed miss
      -
    * - ``clip_switch``
-     - passed (30 checks), worst latency 64.06 us
+     - passed
      - 367 us
    * - ``clock_loss``
-     - passed (34 checks), 80 users lost, the symbols of 16 users out within
-       4.26 us
-     - 420 us in 5 s
+     - passed
+     - 420 us
    * - ``clock_loss`` with ``CLOCK_LOSS_LIMIT`` left at 100
      - fails as it must. The short stop is taken as a loss, users 6 to 15
        of symbol 5 are lost and ``LINK_LOSSES`` reads 2 in frame 6. Run once
        by hand on the RTL of c75cc41, outside ``make sim``.
      - 420 us
+   * - ``framing_loss``
+     - passed
+     -
+   * - ``rx_release``
+     - passed
+     -
+   * - ``cut_symbols``
+     - passed
+     -
+   * - ``clock_restart``
+     - passed
+     -
+   * - ``renumber``
+     - passed
+     -
+   * - ``spi_reset``
+     - passed, no listed miss
+     -
+   * - ``tx_reopen``
+     - passed
+     -
+   * - ``tx_reopen_idle``
+     - passed
+     -
+   * - ``start_drop``
+     - passed
+     -
    * - ``tx_hold``
-     - not rerun since 48efa45. The last recorded run passed with symbols 5
-       to 24 lost, exact from frame 25 at 57.7 us, ``FIFO_OVERFLOWS`` 731
+     - passed (35 checks), ``FIFO_OVERFLOWS`` 0, every frame from 25 exact,
+       ``WORST_LATENCY`` 8,681
      - 1,615 us
+   * - ``tx_hold_lost``
+     - passed (38 checks), symbols 24 to 27 reported complete at 8,679 to
+       8,681 cycles
+     -
    * - late output bank, either
-     - not rerun since 48efa45. The last recorded run failed as required,
-       with no output sync word found
-     - 506 us
+     - fails as required
+     -
    * - late input bank, either
-     - not rerun since 48efa45. The last recorded run passed, bit slip and
-       deskew absorbing the late bank
-     - 360 us
+     - passed, bit slip and deskew absorbing the late bank
+     -
    * - ``rx_hold``
-     - passed (38 checks), hold 1,044 us, symbols 26 to 30 exact at
-       57.99 us worst
-     - 1,615 us in 10 s
+     - passed (38 checks)
+     - 1,615 us
    * - ``core_hold``
-     - passed with 10 listed misses. Symbol 2 leaves no lost packet on any
-       stream and is cut on streams 0 and 4, and symbol 3 leaves nothing,
-       which is the known fault of ``reset_core``. No packet of symbols 4 to
-       25 appears. Hold 1,051 us, symbols 26 to 30 exact at 57.98 us worst.
-     - 1,707 us in 13 s
+     - passed (26 checks) with its 10 listed misses, each matched whole.
+       Symbol 2 leaves no lost packet on any stream and is cut on streams 0
+       and 4, and symbol 3 leaves nothing, which is the known fault of
+       ``reset_core``.
+     - 1,707 us
+   * - ``sustained_mix``
+     - passed (47 checks), 27.82 us on every symbol, ``WORST_LATENCY`` 4,158
+     -
 
-Every plant of the cases above was caught where the case was run, and the
-transfer planted into the tx reset of ``reset_tx`` was caught. In one run by
-hand on the RTL of c75cc41, the hold check of ``rx_hold`` failed as it must
-when the case asked for 1,100 us, and the silent check of ``core_hold`` when
-it named symbols 1 or 2. The rows of ``tx_hold`` and the late banks predate
-the core and rx resets on global lines through their DCCAs (c75cc41).
+At b4eed03 every plant of the cases of ``make sim`` and the transfer planted
+into the tx reset of ``reset_tx`` were caught in ``make test``. At 4cde758
+both plants of ``sustained_mix``, ``tx_hold`` and ``tx_hold_lost`` and the
+three of ``rx_hold`` and ``core_hold`` were caught. In one run
+by hand on the RTL of c75cc41, the hold check of ``rx_hold`` failed as it must
+when the case asked for 1,100 us, and the silent check of ``core_hold`` when it
+named symbols 1 or 2.
+
+The cases ``framing_loss``, ``rx_release``, ``clock_restart``,
+``spi_reset``, ``renumber``, ``tx_reopen``, ``tx_reopen_idle``,
+``start_drop``, ``tx_hold_lost`` and ``sustained_mix`` were each seen to fail
+on the RTL before the mend of its fault. The table gives the failures
+recorded on the RTL of 90b9cec. No figures of the failing runs of the other
+five cases are recorded. ``cut_symbols`` fails on the RTL of 2b9cceb, with
+symbol 10 out 113.68 us after its frame end (``runs/cut_symbols``).
+
+.. list-table:: Cases on the RTL of 90b9cec
+   :header-rows: 1
+
+   * - Case
+     - Failure
+   * - ``renumber``
+     - symbols 5 to 7 leave up to 350.50 us after their last input sample,
+       users 8 to 15 of symbol 7 are lost on every stream,
+       ``FIFO_OVERFLOWS`` reads 1, and symbols 1 to 7 have incomplete trace
+       entries
+   * - ``tx_reopen``
+     - symbols 6 to 8 have incomplete trace entries and symbol 9 none, with
+       every packet exact
+   * - ``tx_reopen_idle``
+     - symbols 6 to 9 have incomplete trace entries, with every packet exact
+   * - ``start_drop``
+     - symbols 6 to 9 have no trace entry, and the trace holds 10 symbols
+       while ``SYMBOLS`` reads 14
+   * - ``tx_hold_lost``
+     - symbols 2 and 3 leave exact about 1,030 us after their last input
+       sample
 
 Register bus
 ------------
@@ -1129,10 +1428,15 @@ equals the entry of the model report.
      - ``registers``, access 22 (report of symbol 15)
      - index 0 reads the entry of symbol 14
    * - a symbol start while four symbols wait for completion
-     - ``end_queue``
-     - symbols 4 to 6 reported incomplete, equal to the model
+     - ``end_queue``, ``start_drop``
+     - symbols 4 to 6 of ``end_queue`` reported incomplete, equal to the
+       model, and symbols 3 to 9 of ``start_drop`` each with an incomplete
+       entry
+   * - symbol numbers restarted by the upstream card after a link loss
+     - ``renumber``
+     - as recorded for that case
    * - a symbol-end entry while four symbol ends of its lane wait
-     - ``end_queue``
+     - ``end_queue``, ``cut_symbols``
      - every link word equal to the model
    * - a ``CLIP_LEVEL`` write during a symbol
      - ``clip_switch``
@@ -1141,21 +1445,26 @@ equals the entry of the model report.
      - ``sync_limit``
      - the output only, as recorded for that case
    * - a soft reset of rx, core or tx in traffic
-     - ``resets`` and the reset cases
+     - ``resets``, the reset cases, ``rx_release``, ``tx_reopen``,
+       ``tx_reopen_idle``, ``start_drop`` and the holds
      - as recorded for those cases
+   * - an SPI frame whose ``spi_cs_n`` falls during a control reset
+     - ``spi_reset``, ``make sim-ctrl``
+     - the frame discarded, and a frame that starts in the first ctrl_clk
+       cycle after the release served
    * - lanes contending for the output link
      - ``end_queue``, ``registers``
      - every link word equal to the model
 
 The remaining meetings are not covered by a top-level case: a read meeting a
-counter increment (the harness cannot time the read latch), a complete
-report meeting a clear with an incomplete report, an overflow event meeting a
-reset of its source or of the control domain, a ``CLIP_LEVEL`` transfer
-meeting a header acceptance in one cycle (the rx copy check covers the copy
-in every cycle, not the header), a control reset during an SPI frame, and the
+counter increment (the harness cannot time the read latch), a complete report
+meeting a clear with an incomplete report, an overflow event meeting a reset of
+its source or of the control domain, a ``CLIP_LEVEL`` transfer meeting a header
+acceptance in one cycle (the rx copy check covers the copy in every cycle, not
+the header), a control reset that begins in the middle of an SPI frame, and the
 two lane-internal meetings. A frame with a command byte other than 0x02 and
-0x03 and bits beyond the frame are not sent either, because the harness
-builds only those two frames.
+0x03 and bits beyond the frame are not sent either, because the harness builds
+only those two frames.
 
 Long run
 --------
@@ -1225,11 +1534,9 @@ frame 97 moved 60 us earlier, every frame start stretched by 0.1 %, and every
      - Result
      - Simulated
    * - 1
-     - passed (226 checks), 12,355 of 12,355 packets exact, 6.4019 Gb/s in,
-       6.0018 Gb/s of LLRs out, latency median 43.45 us and worst 67.39 us
-       (symbol 101), ``WORST_LATENCY`` 10,093, every plant and damaged copy
-       caught
-     - 9,775 us in 78 s
+     - passed, 12,355 of 12,355 packets exact, 6.4019 Gb/s in, 6.0018 Gb/s
+       of LLRs out, worst latency 67.39 us, ``FIFO_OVERFLOWS`` 0
+     - 9,775 us
    * - 2, 3
      - not rerun since c75cc41, where both passed with 12,195 and 12,415
        packets exact, the same rates and worst latency, and medians of
@@ -1256,14 +1563,16 @@ Model runs
        a worst error of -0.37 dB (64QAM, size 48, 8 dB)
    * - ``python3 tools/latency_model.py``
      - latency, engine, demapper, link and buffer depths over named and
-       searched sequences, segment grants against ``model/link_out.py``
+       searched sequences, the sustained engine time over 262 pairs of
+       per-stream orders, segment grants against ``model/link_out.py``
      - a sync phase moved by seven slots (1,035 of 15,140 grants differ), a
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
-       1,664 on the worst-link case)
-     - not rerun since 7ed9c03, where the record in ``runs/latency``
-       passed with a worst latency of 68.85 us, an engine time of 4,212 of
-       4,320 cycles per lane and 0 grants differing from
-       ``model/link_out.py``
+       1,664 on the worst-link case), and the engine before 528fcb7
+       (``--readout-order admission``), which fails with 4,403 cycles
+     - not run at 4cde758. The record of 528fcb7 in ``runs/latency``
+       passes with a sustained engine time of 4,244 of 4,320 cycles over
+       262 order pairs, a worst latency of 68.85 us and 0 grants differing
+       from ``model/link_out.py``
 
 The engine's pass timing in the model is fitted with two parameters to six
 measured sizes, so its exact match there is not an independent check.
@@ -1291,8 +1600,9 @@ gives the coverage report and the four-state run a bad input each, and
      - a coverage file with an unparsed line, a file below 90 % and an
        exclusion that matches no line, each failing, and a file fully hit,
        passing (``make release-selftest``)
-     - passed with 99.40 % of 3,351 lines over the 12 cases of ``make sim``,
-       the lowest file ``rtl/lane/lane_divider.sv`` at 96.12 %
+     - passed with 99.34 % of 3,480 lines over the 21 top-level cases of
+       ``make sim``, the lowest file ``rtl/lane/lane_front.sv`` at 94.29 %
+       and 32 lines excluded
    * - ``make netlist-sim``
      - the ``synth_ecp5`` netlist of ``make synth`` in a wrapper of its own
        (``tb/release/netlist_bench.sv``), case ``ci`` against the model word
@@ -1300,8 +1610,7 @@ gives the coverage report and the four-state run a bad input each, and
        need the bench's probes and skips them
      - one LLR bit flipped in the decoded packets of symbol 1
        (``--plant llr:1``)
-     - pass at d6ca831, case ``ci`` exact (26 checks), the planted fault
-       caught, build 777 s and simulation 44 s
+     - passed, case ``ci`` exact (26 checks), the planted fault caught
    * - ``make four-state``
      - the whole image in Icarus from a yosys-written netlist, 20 us from
        time 0, no unknown value on any output pin after the reset pin is
@@ -1310,9 +1619,10 @@ gives the coverage report and the four-state run a bad input each, and
        (``make release-selftest``), reported
      - passed, no unknown value on an output from 1.0 to 20.0 us
    * - ``make release-selftest``
-     - the planted inputs of the two rows above
+     - the planted inputs of the two rows above, ``make flow-selftest`` and
+       ``make sim-ctrl``
      - not applicable
-     - passed, every bad input caught
+     - passed, 55 checks seen to fail on their bad inputs
 
 Line coverage
 ~~~~~~~~~~~~~
@@ -1349,12 +1659,13 @@ The report prints every excluded line with its reason.
        ``lane_writer.sv``
      - the state register is given listed states only
 
-The 20 unhit lines are the close request of an open FIFO, the divider's range
-limits, the estimator's tag of a first beat into its second slot and its
-second waiting upper part, and in the lane front the abort inside a symbol,
-the end of a scan, both overflow events and a user marked lost for lack of
-room. The state default of ``lane_writer.sv`` counted as hit, so its
-exclusion did not apply.
+At d6ca831 the 20 unhit lines were the close request of an open FIFO, the
+divider's range limits, the estimator's tag of a first beat into its second
+slot and its second waiting upper part, and in the lane front the abort
+inside a symbol, the end of a scan, both overflow events and a user marked
+lost for lack of room. The state default of ``lane_writer.sv`` counted as
+hit, so its exclusion did not apply. The unhit lines of 4cde758 are not
+listed here.
 
 Netlist simulation
 ~~~~~~~~~~~~~~~~~~
@@ -1675,15 +1986,16 @@ and the selftest fails.
      - caught, the LLR words of stream 0 symbol 5, after the rx clock stop,
        differ
 
-``make plants`` passed at 4f05ace and again at d6ca831, in ``make test``,
-with 13 rows caught and 2 equivalent, every catch as in the table. P12 differs from the design only before the first limit
-transfer after a reset and in the rx_sclk cycle after each transfer, where it
-keeps the old level. P17 halves a sync loss limit written by the host, which
-changes nothing at the default of 1. P20 drives MISO low outside a read
-whenever the serial data bit is high, and leaves it floating for a 0 during
-a read, and a two-state model gives the same bits on the pin as the design.
-These three escaped every check until the rx copy and ``spi_miso`` checks
-and the ``sync_limit`` case were added.
+``make plants`` passed at 4f05ace, with every catch as in the table, and again
+at d6ca831, 2b9cceb and b4eed03 in ``make test``, with 13 rows caught and 2 equivalent
+each time. P12 differs from the design only before the first limit transfer
+after a reset and in the rx_sclk cycle after each transfer, where it keeps the
+old level. P17 halves a sync loss limit written by the host, which changes
+nothing at the default of 1. P20 drives MISO low outside a read whenever the
+serial data bit is high, and leaves it floating for a 0 during a read, and a
+two-state model gives the same bits on the pin as the design. These three
+escaped every check until the rx copy and ``spi_miso`` checks and the
+``sync_limit`` case were added.
 
 Row P4 (``take[l]`` and ``to_slot[l]`` exchanged in ``pull_next`` of
 ``rtl/tx/tx_core.sv``) left the table when the transmitter's write lookahead,
@@ -1704,18 +2016,22 @@ Not covered
 
 * The cycle at which a domain leaves reset is not seen at the pins. The
   figures come from the path of the write.
+* ``tx_hold``, ``tx_hold_lost`` and ``sustained_mix`` run outside
+  ``make test``, in ``make sim-faults`` and ``make sim-mix``.
 * The late bank runs use the ``ci`` case only, and the forced late start is a
   fault of the model, not a result of its delays.
 * ``FIFO_OVERFLOWS`` is not compared with a count of dropped samples.
 * No probe shows that the receiver takes a new bit slip after the clock of
   ``clock_loss`` returns one bit late. Only the exact decoding of the later
   symbols is checked.
-* The specification gives no frequency tolerance for ``rx_clk``. The step
-  from -300 to +300 ppm in ``clock_loss`` is a chosen value, not a limit.
+* No top-level case runs ``rx_clk`` fast by the allowed 1.7 %. The engine
+  at that offset is checked on its own bench only (``make idft-dev-sim`` at
+  4,247 cycles a symbol), and the step from -300 to +300 ppm in
+  ``clock_loss`` is a chosen value, not a limit.
 * A stream check stops at its first problem, so a listed miss hides every
   later packet of that stream. In ``core_hold`` the symbols after the miss
-  are seen only by the recovery check, and in ``reset_rx`` and
-  ``reset_core`` only by their latency.
+  are seen only by the recovery check, and in ``reset_core`` only by their
+  latency.
 * The long run has ``rx_clk`` at -300 ppm only. At a positive offset the
   input rate falls below 6.4 Gb/s with the clock, and the rate check would
   fail without a fault. Its random headers never reach the worst sequence of
@@ -1725,9 +2041,12 @@ Not covered
 * ``make pnr`` holds every routed clock pair of the whole image to its
   crossing bound, but nextpnr reports only the worst path of each pair. The
   STOP figures of the crossing table come from ``make pnr-trial`` and the
-  others from the phy test top. No routed image with the reset DCCAs, the
-  bound synchronizers and the locked STOP routes has been recorded in
-  ``runs/pnr``.
+  others from the phy test top. The only routed image of the whole design in
+  ``runs/pnr`` is seed 1 of c75cc41, so none has been routed with the RTL of
+  b563097, the SPI route bounds or the receive domain at 310.2 MHz.
+* The route of the ``spi_miso`` enable through its inverter to the output
+  buffer, on which the release of MISO after ``spi_cs_n`` rises rests, is
+  held by no check.
 * Recovery and removal of the rx_sclk and core_clk resets on their global
   lines rest on the skew between two global lines, which nextpnr does not
   model. The DCCA enable after configuration is not checked, and the
@@ -1754,17 +2073,20 @@ Not covered
   and ``MULT18X18D`` written for this check.
 * The four-state run covers 20 us from power-up with an idle input link. No
   traffic, soft reset or clock loss is run with four-state values.
-* ``make txctrl-tx-tb`` gives the transmitter model no symbol starts, and its
-  cases hold no packet behind a fifth symbol end. The model's pairing of
-  starts and completions was compared with ``tb_tx_core`` once, outside the
-  repository.
+* The traffic cases of ``make txctrl-tx-tb`` give the transmitter model no
+  symbol starts, so their reports are compared with the model's completion
+  cycles. Only the four report cases and the transmitter replays of
+  ``end_queue``, ``registers`` and ``cut_symbols`` compare the model's
+  pairing of starts and completions with ``tx_core``.
 * The receiver's CRC register relies on the framer starting every read with a
   header word, its header verdict on the last entry leaving the rule pipeline
-  in the verdict cycle, the splitter's held user flags on the header rules,
-  the transmitter's inspect read on grants being made only for held entries
-  and its position window on a FIFO level of at most 512, and the lane's
-  completion flags on a tag being pushed again only after it has been
-  popped. Each is checked by a simulation assertion only, with no proof.
+  in the verdict cycle, the splitter's held user flags on the header rules, the
+  transmitter's inspect read on grants being made only for held entries and its
+  position window on a FIFO level of at most 512, its start ring on never
+  filling, the engine's read-out on its address table being complete when it
+  starts, and the lane's completion flags on a tag being pushed again only
+  after it has been popped. Each is checked by a simulation assertion only,
+  with no proof.
 * The registers that lost their reset in the receiver, engine, lane and
   transmitter were checked by reading each use and by the top-level reset
   cases, with no four-state run in traffic.
