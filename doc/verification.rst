@@ -16,12 +16,12 @@ with the latency pairing of f59e556 and 4cde758 in the transmitter, unless a
 row names another commit. The cases of ``make sim`` and ``make sim-faults``
 were run one by one with the testbench and checker of ``make sim``, and
 ``make sim-holds``, ``make sim-mix``, ``make sim-long``, ``make sim-full``,
-``make coverage`` and ``make four-state`` were run. ``make test`` passed from
-a clean clone of b4eed03, which holds that RTL, in 1,669 s, while six
-full-size nextpnr runs, ``make coverage``, ``make four-state`` and
-``make netlist-sim`` shared the machine. ``make netlist-sim``, ``make rx-pnr``
-and ``make release-selftest`` were run at 2b9cceb, which differs from 4cde758
-only in that pairing, its model and their tests. A result taken at none of
+``make coverage``, ``make four-state`` and ``make netlist-sim`` were run.
+``make test`` passed from a clean clone of b4eed03, which holds that RTL, in
+1,669 s, while six full-size nextpnr runs, ``make coverage``,
+``make four-state`` and ``make netlist-sim`` shared the machine.
+``make rx-pnr`` and ``make release-selftest`` were run at 2b9cceb, which
+differs from 4cde758 only in that pairing, its model and their tests. A result taken at none of
 these says "not run at 4cde758" and names the last commit at which it was
 recorded, if any. Each of those must be run again before a release.
 

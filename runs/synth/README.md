@@ -8,16 +8,19 @@ came from `.ci/run` on clean clones, the c9d4201 column from `flow/synth.sh`
 and a pack of its netlist, the 751ed73 column from `make synth pack` in a
 checkout of that commit (synthesis 534 s), and the c75cc41 column from the
 synthesis of `make pnr-seeds` in a checkout of that commit (392 s) and the
-pack lines of its place-and-route log.
+pack lines of its place-and-route log. The b563097 column comes from the
+synthesis of `make pnr-seeds` on that RTL (929 s, with other runs sharing the
+machine) and its place-and-route log, and the b4eed03 column from `.ci/run`
+on a clean clone (synthesis 779 s).
 
-| Figure | 802789a | 384807c | c9d4201 | 751ed73 | c75cc41 | Device |
-|---|---:|---:|---:|---:|---:|---:|
-| LUT4 sites after synthesis | 121,120 | 107,635 | 73,791 | 69,141 | 69,566 | 83,640 |
-| TRELLIS_COMB after pack | 139,373 | 121,786 | 79,306 | 74,428 | 74,809 | 83,640 |
-| TRELLIS_FF | 61,297 | 76,495 | 41,777 | 43,005 | 45,725 | 83,640 |
-| DP16KD | 157 | 153 | 199 | 199 | 199 | 208 |
-| MULT18X18D | 108 | 108 | 154 | 154 | 154 | 156 |
-| TRELLIS_DPR16X4 | 1,056 | 1,056 | 1,106 | 1,026 | 1,026 | |
+| Figure | 802789a | 384807c | c9d4201 | 751ed73 | c75cc41 | b563097 | b4eed03 | Device |
+|---|---:|---:|---:|---:|---:|---:|---:|---:|
+| LUT4 sites after synthesis | 121,120 | 107,635 | 73,791 | 69,141 | 69,566 | 70,305 | 70,374 | 83,640 |
+| TRELLIS_COMB after pack | 139,373 | 121,786 | 79,306 | 74,428 | 74,809 | 75,648 | 75,769 | 83,640 |
+| TRELLIS_FF | 61,297 | 76,495 | 41,777 | 43,005 | 45,725 | 46,427 | 46,446 | 83,640 |
+| DP16KD | 157 | 153 | 199 | 199 | 199 | 199 | 199 | 208 |
+| MULT18X18D | 108 | 108 | 154 | 154 | 154 | 154 | 154 | 156 |
+| TRELLIS_DPR16X4 | 1,056 | 1,056 | 1,106 | 1,026 | 1,026 | 1,027 | 1,029 | |
 
 Between 751ed73 and c75cc41 the units were pipelined for timing, not area.
 The engine's bank write registers and multiplier operand registers and the
@@ -25,6 +28,12 @@ estimator's operand copies added 2,720 flip-flops, and the logic cells grew
 by 381 (0.4 % of the device). The domain resets now reach 526 (ctrl_clk),
 642 (rx_sclk), 1,353 (core_clk) and 803 (tx_sclk) flip-flops, where the
 core_clk reset alone reached 3,189.
+
+From c75cc41 to b563097 the logic cells grew by 839 and the flip-flops by
+702: the engine's read-out per work group, the transmitter's pairing by
+symbol number with its register stages and start ring of 16, the lane
+writer's closed-time count and the five tx reset copies. b4eed03 adds the
+cut-symbol rule and the read behind the head of the start ring.
 
 The two earlier columns counted no DPR16X4 in the LUT4 figure. With them the
 384807c image needs 113,971 sites.
