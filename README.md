@@ -34,19 +34,20 @@ The test command, which CI runs through `.ci/run`, is
 
 It checks the pinout against the Trellis database, lints the RTL, runs the
 model tests, the unit benches, the short top-level cases in Verilator and the
-planted faults, synthesizes the whole design with `synth_ecp5` and packs it
-for the device. It needs yosys with `read_slang`, nextpnr-ecp5, Verilator 5,
-g++ and Python 3 with numpy and pytest. `.ci/run` installs what is missing
-and took 1,283 s from a clean clone of d6ca831 on 15 cores, with
-full-size place-and-route runs sharing the machine.
+planted faults in one make, and beside it synthesizes the whole design with
+`synth_ecp5` and packs it for the device. It needs yosys with `read_slang`,
+nextpnr-ecp5, Verilator 5, g++ and Python 3 with numpy and pytest. `.ci/run`
+installs what is missing and took 1,669 s from a clean clone of b4eed03 on
+15 cores, with full-size place-and-route runs sharing the machine.
 
 Runs outside CI:
 
 | Command | Run |
 |---|---|
 | `make sim-full` | full-load top-level case, latency per symbol (`runs/sim_full`) |
-| `make sim-faults` | 1 ms transmit reset and late-bank start cases |
+| `make sim-faults` | 1 ms transmit resets at full load and late-bank start cases |
 | `make sim-holds` | rx and core soft resets held for over 1 ms at full load |
+| `make sim-mix` | 20 symbols of the sustained one-lane mix in two per-stream orders, latency must settle |
 | `make sim-long` | 200 symbols of random legal headers at full load, rates at the pins (`runs/soak`) |
 | `make coverage` | line coverage of the RTL by the short top-level cases, at least 90 % per file |
 | `make netlist-sim` | the `ci` case on the synthesized netlist |
@@ -66,88 +67,96 @@ and route folder and is not committed.
 
 ## Status
 
-The RTL of this commit is that of c75cc41. Simulation, coverage and release
-figures come from d6ca831, which holds that RTL, unit timing from the commit
-of each unit's change, and place-and-route figures from the runs named in
-`runs/pnr`, unless a row names another run.
+The RTL of this commit is that of 4cde758. Simulation, coverage, netlist and
+four-state figures come from 4cde758, `make test` from a clean clone of
+b4eed03, which holds that RTL, the release self-test and the receiver's unit
+timing from 2b9cceb, which differs only in the transmitter's latency pairing,
+other unit timing from the commit of each unit's change, and place-and-route
+figures from the runs named in `runs/pnr`, whose RTL is that of b563097 or
+older, unless a row names another run.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
 | Every LLR and report bit-exact to the model | 316 of 316 packets at full load, 12,355 of 12,355 in 200 random symbols, every CI case exact | `make sim-full`, `make sim-long`, `make sim` |
-| Last LLR within 100 us of symbol end | 67.39 us worst in 200 random symbols and at full load (10,093 tx_sclk cycles), 68.85 us worst in the model's search | `runs/soak`, `runs/latency` |
+| Last LLR within 100 us of symbol end | 67.39 us worst in 200 random symbols, 67.29 us at full load (10,093 tx_sclk cycles), 68.85 us worst in the model's search | `runs/soak`, `runs/latency` |
 | Input and output rates at the pins | 6.4019 Gb/s of payload in, 6.0018 Gb/s of LLRs out over the 64QAM half, against 6.4 and 6.0 | `make sim-long` (`runs/soak`) |
-| No sample dropped at full load | 0 overflows and 0 lost users in 200 random symbols and at full load | `make sim-long`, `make sim-full` |
-| Clock or framing loss flagged, resumed without a host | clock stop mid-symbol with 16 users per stream, clock back at another phase and offset, bad sync, bad header CRC, missed sync: the cut users flagged, exact from the next good header | `make sim` (`clock_loss`, `sync_miss`, `sync_limit`, `ci`) |
+| No sample dropped at full load | 0 overflows and 0 lost users in 200 random symbols and at full load; the sustained one-lane mix in two per-stream orders settles at 27.82 us over 20 symbols | `make sim-long`, `make sim-full`, `make sim-mix` |
+| Engine throughput for every order of the worst mix | 4,244 of 4,320 core_clk cycles a symbol in the model, worst of 262 per-stream order pairs, 4,112 on the engine bench | `runs/latency`, `make idft-dev-sim` |
+| Clock or framing loss flagged, resumed without a host | clock stop mid-symbol with 16 users per stream, clock back at another phase and offset, bad sync at the reset values, bad header CRC, missed sync, symbol numbers restarted after the loss, rx releases swept over the block CRC offset: the cut users flagged, exact from the next good header | `make sim` (`clock_loss`, `framing_loss`, `clock_restart`, `renumber`, `sync_miss`, `sync_limit`, `ci`) |
 | No port takes a transfer while the logic behind it is in reset | 0 in every top-level case, a planted transfer caught | `make sim` |
-| Decoding exact after a long reset hold | 1 ms rx and core holds at full load exact from the first good header, every later symbol within 100 us | `make sim-holds` |
-| Register bus over SPI | every register, reserved bits, unmapped addresses, every counter by its own event, the trace wrapped, four concurrent requests | `make sim` (`registers`) |
+| Decoding exact after a long reset hold | 1 ms rx and core holds exact from the first good header; 1 ms tx holds exact from the first header after the release, no packet with LLRs later than 100 us | `make sim-holds`, `make sim-faults` |
+| Register bus over SPI | every register, reserved bits, unmapped addresses, every counter by its own event, the trace wrapped, four concurrent requests, frames begun in a control reset discarded | `make sim` (`registers`, `spi_reset`), `make sim-ctrl` |
+| Latency reports after resets and losses | every symbol after a short or a 1 ms tx reset, a renumbering or a core reset over seven frames has its trace entry, WORST_LATENCY the largest complete one; eleven symbols cut by rx resets in a row leave no backlog | `make sim` (`tx_reopen`, `tx_reopen_idle`, `renumber`, `start_drop`, `cut_symbols`), `make sim-faults` (`tx_hold_lost`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
-| Pinout on the stated banks and standards | 33 ports pass, 20 bad LPFs fail | `make check-pins` |
-| Logic cells within the device after pack | 74,809 of 83,640 (89.4 %) | `make pack` |
+| Pinout on the stated banks and standards | 33 ports pass, 21 bad LPFs fail | `make check-pins` |
+| Logic cells within the device after pack | 75,769 of 83,640 (90.6 %) at b4eed03, 75,648 at b563097 | `make pack` |
 | MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
-| Line coverage at least 90 % | 99.40 % of 3,351 lines, every file at or above 90 %, 33 lines excluded with reasons | `make coverage` |
-| Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist, a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
+| Line coverage at least 90 % | 99.34 % of 3,480 lines, every file at or above 90 % (lowest `lane_front.sv` 94.29 %), 32 lines excluded with reasons | `make coverage` |
+| Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist (26 checks), a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
-| Every crossing within its bound and hold met on the routed image | c75cc41 seed 1: every bounded clock pair within its bound, STOP routes 1.20, 1.06 and 1.21 ns against 1.4, no hold violation | `make pnr` (`runs/pnr`) |
-| Routed image packs | c75cc41 seed 1 packed by `ecppack` into 2,389,007 bytes (not committed) | `make pnr` |
-| Engine, lane and receiver alone a third faster | engine 129.52, 125.00, 123.03 MHz; lane 119.59, 126.87, 124.95 MHz against 120; receiver 214.1, 211.6, 205.8 MHz against 200; no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
+| Engine, lane and receiver alone a third faster | engine 128.47, 119.99, 124.50 MHz against 120 (528fcb7); lane 126.53, 128.70, 122.16 MHz against 120 (05a9aa8); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); two of three seeds each, no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | c75cc41 routed on seed 1 in 11,051 s: core_clk 76.07 and tx_sclk 123.03 MHz against 90 and 150; rx_sclk 167.87, ctrl_clk 97.63, rx_clk 419.82, tx_eclk 1060.45, tx_eclk90 1041.67 MHz met; seeds 5, 2 and 3 unfinished (68,000 to 150,000 arcs left after 10,400 s); 1abbf62 routed on seed 5 with core_clk 82.80 MHz | core_clk: the open handshake between a lane's front end and its engine in one cycle over 9.6 ns of routing; tx_sclk: the transmitter's latency-report logic placed across the die, and the tx_sclk reset on general routing; routing demand at 89.4 % of the logic cells (`runs/pnr`) |
-| Transmitter alone at 200 MHz on two seeds | 199.24, 201.05, 195.54 MHz, no hold violation | four LUT levels with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
+| Whole image closed on the committed seed and one other | b563097, `make pnr-seeds` on seeds 5, 1, 2 and 3: placer estimates core_clk 42.69 to 62.83, rx_sclk 123.37 to 156.91, tx_sclk 120.55 to 141.50 MHz; router1 unfinished on every seed, 69,161 to 109,246 arcs left after 9,578 to 9,831 s; the last routed image, c75cc41 seed 1, gave core_clk 76.07 and tx_sclk 123.03 MHz against 90 and 150, with the edge clocks, hold and every crossing met and the image packed | routing demand at 90.4 % of the logic cells; core_clk: the open handshake between a lane's front end and its engine in one cycle, unchanged this round (`runs/pnr`) |
+| Crossings, hold and pack on a routed image of this RTL | no routed image of b563097 or later, so the SPI route bounds, rx_sclk at 155.1 MHz and the 1.34 ns input STOP bound are unchecked on the device | routing unfinished |
+| Transmitter alone at 200 MHz on two seeds | 194.21, 204.08, 190.08 MHz on seeds 1 to 3 (4cde758), no hold violation | the `reached` compare of the lookahead readiness and the arbiter, with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
-| Every user cut by a reset flagged, whichever domain | tx reset: every cut user reported; core reset: the symbols in flight leave no lost packet; rx reset just before a sync block: six users lost and two report words wrong; device reset: zero words on the output pins | the lanes drop their user lists in a core reset, a splitter fault after an rx reset, the link unspecified in a device reset (`reset_core`, `core_hold`, `reset_rx`, `reset_pin`, listed misses) |
-| Overflow events across a control reset | lost, neither fixed nor specified | events in flight are not copied into ctrl_clk |
+| Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 closed cycles, as the FIFO drops its entries |
+| Overflow events across a control reset covered by a case | specified: a device reset clears the counters, and an event in the last copy interval (about 110 ns) is cleared with them | no case drives an overflow at a device reset |
 
 ### Known issues
 
-- The whole image of c75cc41 routed on one seed of four in the time of this
-  record (seed 1, 11,051 s), and router2 diverged earlier than at 751ed73.
-  core_clk reached 76.07 MHz, limited by the open handshake between a lane's
-  front end and its engine, which runs through the engine's size decode and
-  allocation RAM and back into the front end in one cycle, and tx_sclk
-  123.03 MHz, limited by the transmitter's latency-report logic placed on the
-  far side of the die. The engine's bank copies and operand registers added
-  2,720 flip-flops and the fill stayed at 89.4 %, so the routing demand did
-  not fall. Lane regions made routing worse in a trial (quadrants) or found no
-  legal placement (narrow bands), so the floorplan of the image is the bound
-  cells alone. `make pnr` and `make pnr-seeds` therefore fail.
-- The core_clk and rx_sclk resets reach their flip-flops through a DCCA on
-  a global line. nextpnr times neither the route into a DCCA nor the
-  skew between two global lines, so recovery and removal at the LSR pins rest
-  on the worked figures of the specification, not on a tool. Only global
-  lines 0 to 7 reach logic inputs, so the tx_sclk reset (803 LSR pins) stays
-  on general routing, where it was the worst tx_sclk path of the routed image
-  of 1abbf62 (5.21 ns of route). The DCCA takes its enable only while its input is low,
-  and the reset flop comes out of configuration high. The enable's state at
-  configuration is not published; the simulation model starts enabled, and
-  if the device does not, the first reset after configuration does not
-  reach the rx and core domains.
+- No routed image of b563097 or later exists. `make pnr-seeds` on b563097
+  and two seeds of the same RTL without the engine and lane-writer mends had
+  38,048 to 133,670 arcs left after 9,578 to 10,893 s of routing when this
+  record was written (`runs/pnr`). The last routed image, c75cc41 seed 1, reached
+  core_clk 76.07 MHz, limited by the open handshake between a lane's front
+  end and its engine in one cycle, which this round did not change, and
+  tx_sclk 123.03 MHz, limited by the transmitter's latency-report path, which
+  now has three register stages and a holding register. The transmitter's
+  changes of f59e556 and 4cde758 were made after the layout started. Lane
+  regions made routing worse in a trial (quadrants) or found no legal
+  placement (narrow bands), so the floorplan of the image is the bound cells
+  alone.
+- The core_clk and rx_sclk resets reach their flip-flops through a DCCA on a
+  global line. nextpnr times neither the route into a DCCA nor the skew
+  between two global lines, so recovery and removal at the LSR pins rest on
+  the worked figures of the specification, not on a tool. Only global lines
+  0 to 7 reach logic inputs, so the tx_sclk reset (805 LSR pins) stays on
+  general routing, from five kept copies, one for the transmitter and one
+  for each packet FIFO's read side. The DCCA takes its enable only while its
+  input is low, and the reset flop comes out of configuration high. The
+  enable's state at configuration is not published; the simulation model
+  starts enabled, and if the device does not, the first reset after
+  configuration does not reach the rx and core domains.
 - A core soft reset drops the user lists of the symbols in flight without
   sending lost packets for them (listed misses in `reset_core` and
   `core_hold`). Rx and tx resets report their cut users.
-- After an rx soft reset released just before a sync block, the splitter's
-  assertion "sample collides with pending end markers" fires on two lanes,
-  six users of the next symbol are lost and two report words are wrong
-  (listed miss in `reset_rx`).
-- During a device reset (`reset_n` low) the output pins carry zero words,
-  which a downstream decoder reports as stray words. The interface manual
-  does not specify the link during a device reset (listed miss in
-  `reset_pin`).
+- A tx soft reset that keeps the output FIFOs closed for more than 256
+  core_clk cycles makes each lane drop the packets and symbol-end entries it
+  finishes meanwhile, as the FIFO drops the entries it holds, so those users
+  get no packet, not a flagged one. The cut user and one packet still being
+  dropped at the reopen are sent as lost (`tx_hold`, `tx_hold_lost`).
+- A symbol start that meets four waiting ones is kept, marked late and
+  reported incomplete, and the start ring holds 16. Symbol numbers wrap at
+  256, so a start left over from a tx reset of a multiple of 256 frames (about
+  12 ms) pairs with a later completion of the same number and reports the
+  time since the release. A leftover start with no related start behind it
+  still makes each completion be dropped until a second start arrives.
 - Only the register bus takes a transfer in its first cycle out of reset,
   and only because the bench drives it from inside. The FIFO ports reopen
   through their close handshake, 3 to 14,177 cycles after release.
 - Overflow events not yet copied into ctrl_clk when the control domain is
-  reset are lost, and no case covers it.
+  reset are cleared with the counters, as the interface manual states, and no
+  case drives an overflow at a device reset.
 - A stream check in `check.py` stops at its first problem, so a listed miss
-  hides the later packets of that stream in `reset_rx`, `reset_core` and
-  `core_hold`.
+  hides the later packets of that stream in `reset_core` and `core_hold`.
 - The forwarded clock reaches the receive ECLKSYNCBs through its global
   network in the routed image, not over its dedicated route, and the output
   data ECLKSYNCBs take tx_eclk from its global while tx_eclk90 uses the PLL's
@@ -161,15 +170,41 @@ of each unit's change, and place-and-route figures from the runs named in
   at 751ed73), estimator 2,019 against 1,950, divider 1,403
   against 1,300, demapper and writer 2,096 against 1,800, transmitter 2,985
   against 2,600. The closure round added flip-flops (bank registers, estimator
-  operand copies), so the image has 45,725 flip-flops against 43,005.
-- The transmitter alone meets 200 MHz on one seed of three (199.24, 201.05,
-  195.54 MHz), so `make txctrl-pnr` fails. The lane alone meets 120 MHz on two
-  of three (119.59, 126.87, 124.95 MHz) and the receiver's worst seed has 5.8
-  MHz to spare. Hold is reported as nextpnr's violation count, with no slack
+  operand copies), so the image has 45,725 flip-flops against 43,005. The
+  transmitter's pairing by symbol number added 288 comb cells and 279
+  flip-flops alone (`runs/tx_ooc`), and the image of b563097 has 46,427
+  flip-flops.
+- The transmitter alone meets 200 MHz on one seed of three (194.21, 204.08,
+  190.08 MHz), so `make txctrl-pnr` fails, and its LUT4 count (2,615, LUT4
+  plus two per CCU2C) is now above the plan's 2,600. The
+  engine alone meets 120 MHz on two of three (128.47, 119.99, 124.50 MHz), and
+  the receiver 207 MHz on two of three (204.1, 210.1, 208.0 MHz). Hold is reported as nextpnr's violation count, with no slack
   figure, and out of context the clocks are not on global lines.
-- The engine's margin is 108 cycles per symbol in the latency model (4,212
-  of 4,320). No bench catches a first-pass latency set one or two cycles
-  short.
+- The engine's margin is 76 cycles per symbol in the latency model (4,244
+  of 4,320, worst of 262 per-stream order pairs of the mix of fourteen users
+  of 24 and one of 864) and 208 on the engine bench (4,112), so the upstream
+  clock may be at most 1.7 % fast. The search places users adjacent from
+  subcarrier 0, and only 21 pairs ran on the bench. The model sits 3 to 132
+  cycles above the bench. No bench catches a first-pass latency set one or
+  two cycles short.
+- The receive domain is constrained at 3.4 % over nominal (rx_clk 310.2 MHz,
+  rx_sclk 155.1 MHz), twice the offset that the engine allows.
+- The async FIFO's close passes nine read stages, which keep the last write
+  pointer ahead of a write-side reset only while the write period is at most
+  three read periods. Every instance is inside that ratio.
+- The transmitter orders symbol numbers only within 15 of each other. If the
+  upstream card renumbers just after a loss, one or two symbols can be
+  reported incomplete twice, and after a core reset that lost a completion
+  later symbols report incomplete for about eight frames. The output is never
+  held.
+- The SPI route check bounds the SCK, MOSI, spi_cs_n and MISO routes, not the
+  MISO enable route through its inverter, and the buffer delays in the host
+  timing budget are assumed, not published figures.
+- The listed misses of `reset_core` and `core_hold` name link word positions,
+  so a change of timing on the core reset path moves them and they must be
+  taken again from the checker's output. `rx_release` and `clock_restart`
+  sweep release points tuned to the simulation, and fail loudly (release
+  counts not met) if a change moves the release by a few cycles.
 - The shared divider reads the other lane's sums straight from block RAM
   outputs through its port select, with no output register.
 - Several savings rest on simulation assertions only: the receiver's header
@@ -203,8 +238,9 @@ of each unit's change, and place-and-route figures from the runs named in
 - The soak run (`make sim-long`) holds at most 255 symbols, because the
   checker keys latency on the 8-bit symbol number, and had no run with a slow
   upstream clock, where the input rate falls below 6.4 Gb/s with the clock.
-- `make pnr-pins` uses neither the pre-place nor the pre-route script, and
-  the specification's gearing-reset route figure comes from it.
+- `make pnr-pins` uses neither the pre-place nor the pre-route script, so it
+  fails on its rx STOP route (1.74 ns against 1.4), and the specification's
+  gearing-reset route figure comes from it.
 - Block RAMs (199 of 208) and multipliers (154 of 156) are nearly all used.
 - The STOP retiming assumes that ECLKSYNCB samples STOP on the falling edge,
   which is not published. A late output bank loses the output link until a

@@ -30,6 +30,66 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | static placer, seed 5, router2 | c75cc41 | 74,809 (89.4 %) | overused wires 46,569 at the sixth iteration (34,039 at 751ed73), stopped |
 | `make pnr`, static placer, seed 5, flow of 751ed73 | 1abbf62 | 74,907 (89.6 %) | placed and routed in 14,996 s; core_clk 82.80, rx_sclk 122.35, tx_sclk 124.97 MHz, edge clocks missed, no hold violation, every crossing within bound |
 | `make pnr-trial`, static placer, seed 1, `lanes[3].lane` emptied | 751ed73 with the flow and resets of c75cc41 | | routed in 2,206 s; both edge clocks and every STOP route met, core_clk 55.04 MHz |
+| `make pnr-seeds`, static placer, seeds 5, 1, 2, 3 | b563097 | 75,648 (90.4 %) | legal placements; router1 not finished, 69,161 to 109,246 arcs left after 9,578 to 9,831 s of routing |
+| static placer, seeds 5 and 1, flow of b563097 | b563097 without 05a9aa8 and 528fcb7 | | legal placements; router1 not finished, 38,048 and 133,670 arcs left after 10,893 and 10,499 s |
+
+## Fault round at b563097
+
+This round mended faults of the receiver, engine, lanes, transmitter, async
+FIFO and SPI slave, constrained the receive domain at 3.4 % over nominal
+(rx_clk 310.2 MHz, rx_sclk 155.1 MHz), bounded the SPI routes and the input
+STOP route at 1.34 ns, gave the tx reset five kept copies placed by their
+loads, and registered the transmitter's latency-report path (three stages
+and a holding register), which limited tx_sclk at c75cc41. The image packs
+into 75,648 of 83,640 logic cells (90.4 %), 46,427 flip-flops, 199 DP16KD
+and 154 MULT18X18D. `make pnr-seeds` ran seeds 5, 1, 2 and 3 of b563097 side
+by side (static placer, `--threads 3`), and a run of the same flow on the RTL
+without the engine's read-out per group (528fcb7) and the lane writer and
+async FIFO mends (05a9aa8) ran seeds 5 and 1 beside it, started 16 minutes
+earlier. The transmitter's later changes (f59e556, 4cde758) were not laid
+out.
+
+Placer estimates, in MHz:
+
+| Run | core_clk | rx_sclk | tx_sclk | ctrl_clk | rx_clk | tx_eclk | tx_eclk90 |
+|---|---:|---:|---:|---:|---:|---:|---:|
+| b563097, seed 5 | 62.73 | 124.02 | 132.31 | 81.50 | 613.50 | 985.22 | 1303.78 |
+| b563097, seed 1 | 58.08 | 123.37 | 140.39 | 74.02 | 613.50 | 985.22 | 1303.78 |
+| b563097, seed 2 | 62.83 | 147.38 | 120.55 | 73.95 | 432.53 | 985.22 | 1303.78 |
+| b563097, seed 3 | 42.69 | 156.91 | 141.50 | 81.09 | 613.50 | 985.22 | 1303.78 |
+| without 05a9aa8 and 528fcb7, seed 5 | 65.08 | 89.09 | 107.45 | 76.48 | 613.50 | 985.22 | 1303.78 |
+| without 05a9aa8 and 528fcb7, seed 1 | 54.34 | 133.14 | 107.60 | 79.88 | 613.50 | 985.22 | 1303.78 |
+
+The tx_sclk estimates of b563097 (120.55 to 141.50 MHz) are above those of
+c75cc41 (78.55 to 122.17), but the run without the engine and writer changes,
+which had the same transmitter, gave 107.5 MHz on both seeds, so the
+estimates follow the placement of the whole image more than the report
+stages. None of the six runs finished routing before this record
+was written. Router1 of 322,831 arcs stood at:
+
+| Run | RTL | Arcs left | Routing time | Change in the last 1,200 s |
+|---|---|---:|---:|---:|
+| static, seed 5 | b563097 | 69,161 | 9,831 s | 5,307 fewer |
+| static, seed 1 | b563097 | 109,246 | 9,738 s | 6,741 fewer |
+| static, seed 2 | b563097 | 75,094 | 9,578 s | 7,522 fewer |
+| static, seed 3 | b563097 | 91,316 | 9,714 s | 3,243 fewer |
+| static, seed 5 | b563097 without 05a9aa8 and 528fcb7 | 133,670 | 10,499 s | 6,777 fewer |
+| static, seed 1 | b563097 without 05a9aa8 and 528fcb7 | 38,048 | 10,893 s | 9,832 fewer |
+
+Router1 moves more slowly than on c75cc41, whose best seed finished after
+10,019 s of routing with 24,751 arcs left at 7,762 s. The fill grew from
+89.4 % to 90.4 %, and the six runs shared the machine with simulations and
+two continuous-integration runs. No routed image of this RTL exists, so
+`make pnr` and `make pnr-seeds` have no result, and the SPI route bounds, the
+155.1 MHz rx_sclk and the 1.34 ns input STOP bound are not yet checked on the
+device. No placement picture was written, because nextpnr writes its
+placement only at the end of routing.
+
+The core_clk path that limited c75cc41, the open handshake between a lane's
+front end and its engine in one cycle, was not changed in this round. A
+registered handshake and an image near 80 % of the logic remain the next
+steps for core_clk, and a routed run of the current RTL for the rest.
+
 
 ## Closure round at c75cc41
 
