@@ -1,13 +1,10 @@
 Design review
 =============
 
-The plan was worked through with concrete cases before any RTL was written.
-Each row below is a fault that a case showed, the fix now in the design, and
-the test or run that covers it. A row marked open has no covering test yet.
-The D rows come from a first pass over the plan and the R rows from a second
-pass over the requirements and the plan. The A rows come from the area rework
-of the units, which changed the lane's division, and were worked through with
-cases when the change was made.
+Each row below is a fault of the plan that a concrete case shows, the fix in
+the design, and the test or run that covers it. A row marked open has no
+covering test. The D rows concern the plan, the R rows the requirements and
+the plan, and the A rows the area of the units and the lane's division.
 
 .. list-table::
    :header-rows: 1
@@ -100,9 +97,9 @@ cases when the change was made.
      - Oldest-first scheduling, with younger users filling only pipeline gaps.
        Each work group reads out on its own, so a small user beside a large
        one leaves at once and the large users of both streams of a lane run
-       side by side. The latency is derived again from the final design.
-     - ``tools/latency_model.py`` (68.85 us worst, 4,244 of 4,320 cycles a
-       symbol sustained), ``make idft-dev-sim`` (worst mix, sustained
+       side by side. The latency of the design is derived in the
+       specification, Budgets.
+     - ``tools/latency_model.py``, ``make idft-dev-sim`` (worst mix, sustained
        mixes), ``make sim-full``, ``sustained_mix`` case in ``make sim-mix``
    * - D9
      - A radix-5 pass followed by a radix-2 pass of another user writes eight
@@ -126,33 +123,32 @@ cases when the change was made.
      - serious
      - The transmitter serves the oldest symbol first and shares the link
        among lanes of one symbol by deficit round-robin in words.
-     - ``tools/latency_model.py`` and ``make sim-full`` (DR11 sequence, 67.39 us worst at d6ca831)
+     - ``tools/latency_model.py`` and ``make sim-full`` (D11 sequence)
    * - D12
      - General twiddles for four samples per cycle through radix 5 need 32
        multipliers per engine, 168 on a device of 156.
      - serious
      - Prime-factor map between 2^a, 3^b and 5^c and small per-factor twiddle
-       tables in distributed RAM, 16 multipliers per engine.
-     - ``make synth`` utilization check (16 MULT18X18D per engine)
+       tables, 16 twiddle multipliers per engine.
+     - ``make synth`` utilization check (device totals)
    * - D13
      - The input buffer and work memory need 16 to 20 EBR against 14 per
        engine.
      - moderate
-     - The engine is budgeted at 16 EBR for its memories. The input buffer
-       later grew to 6,144 samples (20 EBR) after the latency model found
-       legal sequences that need 4,788, and the area rework (A1) moved the
-       twiddle tables, two constant tables and the read-out addresses into
-       block RAM, for 29 EBR per engine.
-     - ``make synth`` utilization check (29 EBR per engine), ``make idft-dev-sim`` (no open held)
+     - The input buffer holds 6,144 samples, because legal sequences need
+       4,788, and the twiddle tables, the constant tables and the read-out
+       addresses are in block RAM (A1). The engine's memories are listed in
+       the specification, Memories.
+     - ``make synth`` utilization check (device totals), ``make idft-dev-sim`` (no open held)
    * - R1
      - Symbol n ends with one 1,200-sample user per stream, so all eight end
        markers are written just before the next sync, which is corrupted. A
        loss that resets the FIFOs at once would clear the markers in flight
        and flush 9,600 good samples.
      - serious
-     - Already handled. A FIFO closed by a reset keeps its write pointer and
-       the reader drains every entry written before the close. The receiver
-       writes an abort behind the last end marker.
+     - Covered by the fix of D3. A FIFO closed by a reset keeps its write
+       pointer and the reader drains every entry written before the close.
+       The receiver writes an abort behind the last end marker.
      - ``sync_miss`` case in ``make sim``
    * - R2
      - A reset of one domain alone reopens a FIFO in the middle of a record,
@@ -195,11 +191,10 @@ cases when the change was made.
        and static timing do not show it.
      - serious
      - STOP is retimed by one flop per bank in the source edge-clock domain,
-       with a routed-delay bound to each ECLKSYNCB of 1.4 ns on the output
-       link and 1.34 ns on the input link, whose clock is taken 3.4 % fast.
-       The simulation model can start one bank late.
-     - ``make pnr-pins``, ``make pnr-trial`` (1.06 to 1.21 ns with the STOP
-       nets routed and locked before the router), ``make pnr`` (every routed
+       with a bound on the routed delay to each ECLKSYNCB (specification,
+       Gearing start-up). The simulation model can start one bank late.
+     - ``make pnr-pins``, ``make pnr-trial`` (STOP nets routed and locked
+       before the router), ``make pnr`` (every routed
        STOP path against its bound, retiming flops and their synchronizers
        bound beside their ECLKSYNCB before placement), ``make sim-faults`` (a
        forced late output bank loses the link, a late input bank is absorbed)
@@ -215,12 +210,11 @@ cases when the change was made.
      - The whole image packs into 121,786 logic cells against the device's
        83,640 (146 %), so no placement exists.
      - critical
-     - Every unit reworked for area: twiddle tables whole in block RAM,
+     - Every unit built for area: twiddle tables whole in block RAM,
        transpositions in distributed RAM, queues, lists and tables in RAM, no
        read-before-write logic on block RAMs, the demapper's packer and CRC on
-       30-bit chunks, and one divider per lane pair (A2). At 751ed73 the image
-       packs into 74,428 cells (89.0 %) and routes on one placement, and its
-       timing is open.
+       30-bit chunks, and one divider per lane pair (A2). The packed image
+       is given in the specification, Resources.
      - ``make pack``, ``make pnr`` (``runs/pnr``)
    * - A2
      - Two lanes share one divider in series with their demappers. With the
@@ -229,7 +223,7 @@ cases when the change was made.
        of a symbol.
      - serious
      - Each lane divides a kept user as soon as its sums are complete, ahead
-       of its demapper, and one result waits in the divider. The worst mix
-       then needs 4,060 cycles, and a request waits at most 33 cycles.
+       of its demapper, and one result waits in the divider (specification,
+       Shared divider).
      - ``make lane-dev`` (``tb_lane_pair``, ``pair_demapper_time.py``),
        ``make sim``

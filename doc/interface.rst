@@ -137,9 +137,9 @@ Host and reference pins
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 ``ref_clk`` is on A19, the true pin of URC_GPLL1T_IN, which is the dedicated
-reference input of the upper-right PLL. That PLL is the tx PLL, because the
-output link gains most from a clean reference. The core PLL sits in the
-lower-right corner and takes ``ref_clk`` over general routing. The pulls are
+reference input of the upper-right PLL. That PLL is the tx PLL, and the core
+PLL in the lower-right corner takes ``ref_clk`` over general routing
+(specification, Clocks and resets). The pulls are
 set on every single-ended input, because a PIO left without ``PULLMODE``
 gets a pull-down. ``reset_n`` and ``spi_cs_n`` have pull-ups, so an undriven
 line reads as inactive. ``spi_miso`` is driven only while ``spi_cs_n`` is
@@ -152,9 +152,8 @@ and standard, the input termination, the pulls and drives of this table,
 every LVDS port on the true pin of a bonded pair with an unused complement,
 every LVDS output on an A/B pair, ``rx_clk`` on a left-side PCLK true pin,
 ``ref_clk`` on a PLL input true pin, one VCCIO per bank at the board's
-voltage and a ``FREQUENCY`` for every clock. Each bad LPF in
-``tests/cases/pins`` must fail with exactly the rules named on its first
-line.
+voltage and a ``FREQUENCY`` for every clock. Its bad inputs are listed in
+the verification manual, Unit benches.
 
 Pin timing
 ----------
@@ -345,10 +344,9 @@ Reset
 
 ``reset_n`` is asynchronous. It asserts every domain reset directly and is
 released through a two-flip-flop synchronizer in each clock, as the
-specification describes under clocks and resets. The rx_sclk and core_clk
-resets then reach their flip-flops through a DCCA on a global line. The pin
-has no glitch filter, so any low pulse that reaches a synchronizer resets some
-or all of the image, and the board must keep the line clean. The output link
+specification describes under clocks and resets. The pin has no glitch
+filter, so any low pulse that reaches a synchronizer resets some or all of
+the image, and the board must keep the line clean. The output link
 carries no valid word while ``reset_n`` is low and until the first output sync
 word after it.
 
@@ -434,8 +432,7 @@ Reference clock
      - routed
    * - Offset against the upstream card's clock, allowed by the engine
      - 1.7 %
-     - 76 of 4,320 core_clk cycles per symbol left in the model's worst
-       sustained order pair (specification, budgets)
+     - specification, Budgets
    * - Offset against the upstream card's clock, allowed by the output link
      - 7.5 %
      - 537 of 7,200 word slots per symbol left at the worst legal load
@@ -482,11 +479,9 @@ most significant bit first.
 A write takes effect when its last data bit has been sampled, and a frame
 that ends earlier writes nothing. A read latches the whole register when the
 last address bit is in. Any other command byte makes the frame be ignored.
-Bits beyond the frame are ignored and read as zero. The three inputs pass
-through two flip-flops in ctrl_clk, and MOSI is taken at the rising SCK edge
-seen at the synchronizer output. MISO comes straight from a flip-flop and must
-not be registered again at the pad. The host timing is given under pin
-timing.
+Bits beyond the frame are ignored and read as zero. MISO comes straight from
+a flip-flop and must not be registered again at the pad. The host timing is
+given under pin timing.
 
 Register map
 ------------

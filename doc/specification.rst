@@ -437,11 +437,11 @@ bits XOR the upper bits of the next word, so the data term of each output bit
 has 16 inputs in place of 48. A CRC word is good when ``folded XOR
 data[47:16] XOR data[31:0]`` is all ones and bits 47 to 32 are zero. Both
 terms are registered beside ``folded`` as the word enters the data stage, so
-the check is one AND of 33 registered bits and ``check_good`` is known in the
-same cycle as before. The register steps on every cycle, invalid words included,
-which is safe only because the framer starts every read with a header word and
-therefore with a preset. A simulation assertion fails if a check word follows
-a step over an invalid word with no preset in between.
+the check is one AND of 33 registered bits. The register steps on every
+cycle, invalid words included, which is safe only because the framer starts
+every read with a header word and therefore with a preset. A simulation
+assertion fails if a check word follows a step over an invalid word with no
+preset in between.
 
 The header rules are checked in a four-stage pipeline as the entries arrive.
 The capture stage also forms ``3n`` of each entry, so the end of an entry
@@ -777,8 +777,8 @@ register drives more than one bank, and ``make idft-synth`` fails unless the
 448 bank registers and the 8 column copies are found in the netlist. A write
 reaches its bank one cycle after the pass presents it, which the pass
 latencies under Datapath and scheduler include. The pass read address is
-copied from the next value of the pass's own address register, so reads keep
-their timing.
+copied from the next value of the pass's own address register, so the copy
+adds no cycle to a read.
 
 The input buffer is one circular buffer of 6,144 samples shared by both
 streams, and its size is derived under Budgets. A user's region is reserved
@@ -1034,8 +1034,8 @@ writes the word to its work group seven cycles after the read. The scheduler
 uses this latency (``LATENCY_FIRST``) in the admission test and in the span
 of a first pass. It must equal the delay to the bank write, because a smaller
 value lets a user's next pass start before the last write of its first pass.
-The benches do not detect that error: ``make idft-dev-sim`` still passes with
-the value set to 6 or 5, and ``make idft-tb`` with 6. A pass occupies the read port for ``M / 4`` cycles plus 6 cycles of decision
+The benches do not detect that error (verification manual, Not covered). A
+pass occupies the read port for ``M / 4`` cycles plus 6 cycles of decision
 and set-up.
 
 .. list-table:: Pass latency, row read to row write
@@ -1104,8 +1104,8 @@ pass number is set one scheduler state earlier than the table is needed, so
 the table still gives this pass at ``S_SETUP``, the pass after next at
 ``S_START`` and the next pass from ``S_RUN``. The read-out constants are
 formed in two stages as well, the size parameters in the first and the
-shifts by ``a - 2`` in the second, and the table of a user still starts two
-cycles after it is pending.
+shifts by ``a - 2`` in the second, and the table of a user starts two cycles
+after it is pending.
 
 Output sample ``n`` sits at the factor indices ``n v_f mod N_f``. After a user
 is admitted, the engine works out one output sample a cycle and writes its
@@ -1673,9 +1673,8 @@ times below. ``make lane-dev`` runs it with the symbol period as its limit.
    * - Shared, both lanes with the worst mix
      - 4,060
 
-Sharing without the look-ahead gives 4,947 cycles for the worst mix against
-32 users of 48 on the other lane, which is over the symbol period, so the
-look-ahead is required for the shared configuration.
+The shared configuration needs the look-ahead, because sharing without it
+exceeds the symbol period (design review, A2).
 
 SINR correction
 ~~~~~~~~~~~~~~~
@@ -2282,9 +2281,9 @@ only, so a reset reaches a global network only through a DCCA instance in
 the RTL. ``tx_eclk90`` drives only its ECLKSYNCB and its STOP synchronizer,
 and nextpnr leaves it on general routing.
 
-The network column describes the routed image (``make pnr``, static placer,
-seed 5, at 751ed73, ``runs/pnr``), whose resets were all on general routing.
-``rx_clk`` and ``tx_eclk`` also clock fabric flip-flops and were promoted to
+The network column describes the routed image of 751ed73 (``make pnr``,
+static placer, seed 5, ``runs/pnr``), which has no reset DCCAs.
+``rx_clk`` and ``tx_eclk`` also clock fabric flip-flops and are promoted to
 globals, and nextpnr feeds their ECLKSYNCB from the global network through
 the edge clocks' fabric entry. Only ``tx_eclk90`` reaches its ECLKSYNCB over
 the dedicated PLL route. The edge clocks of a link therefore carry the
@@ -2335,17 +2334,13 @@ the fastest forwarded clock allowed (310.2 MHz).
    * - Bound, retiming flop clock edge to STOP pin
      - 1.40, 1.34
      - output, input
-   * - Routed, ``rx_clk``, ``tx_eclk``, ``tx_eclk90``
-     - 1.20, 1.06, 1.21
-     - ``make pnr-trial``, STOP nets routed and locked by ``flow/preroute.py``
 
-Before the STOP nets were routed ahead of the router, the routed image of
-751ed73 gave 1.34, 1.47 and 1.10 ns, the ``tx_eclk`` route over the bound.
-The bound does not cover a difference in clock arrival between the network
-that clocks the retiming flop and the ECLKI of the ECLKSYNCB. The simulation
-model of ECLKSYNCB can start one bank late. A late output bank loses the
-output link until a device reset, and a late input bank is absorbed
-(``make sim-faults``).
+The routed STOP figures are given under Clock crossings. The bound does not
+cover a difference in clock arrival between the network that clocks the
+retiming flop and the ECLKI of the ECLKSYNCB. The simulation model of
+ECLKSYNCB can start one bank late. A late output bank loses the output link
+until a device reset, and a late input bank is absorbed (``make
+sim-faults``).
 
 The input delay of a pair follows its ``RX_DELAY`` register. The cell is
 reloaded to zero taps when the register is lower than the current setting and
@@ -2426,13 +2421,13 @@ net without a global line when none is free and routes it as a plain net
 without a message, so ``flow/postroute.py`` fails the run when a reset DCCA
 does not drive a global line.
 
-A DCCA takes its enable while its input is low, and the reset flop comes out
-of configuration high. The state of the enable at configuration is not
-published, so the first reset after configuration is assumed to reach the
-global line, and the project's simulation model starts enabled. Every
-flip-flop also powers up at its reset value. If the assumption fails, the
-domain starts from those values without its first reset while its clock may
-still be settling, and every later reset reaches it.
+The DCCA enable is tied high. A DCCA takes its enable while its input is low,
+and the reset flop comes out of configuration high. The state of the enable
+at configuration is not published, so the first reset after configuration is
+assumed to reach the global line, and the project's simulation model starts
+enabled. Every flip-flop also powers up at its reset value. If the assumption
+fails, the domain starts from those values without its first reset while its
+clock may still be settling, and every later reset reaches it.
 
 .. list-table:: Flip-flops on each domain reset, synthesized image of c75cc41
    :header-rows: 1
@@ -2467,12 +2462,6 @@ Recovery then holds with about 4.8 ns to spare at 155.1 MHz and 9.6 ns at
 90 MHz, and removal holds as long as the skew between the reset line and the
 clock line stays below 1.5 ns. nextpnr models a global line without delay, so
 neither check is made by a tool, and both rest on that skew.
-
-The DCCA enable is tied high. The simulation model takes the enable only
-while the input is low, and the second flip-flop leaves configuration set,
-so the first reset after configuration relies on the DCCA being enabled
-after configuration, which is not checked. Configuration loads every
-flip-flop with its reset value, which covers that first reset in any case.
 
 Registers whose value is only read together with its own valid flag have no
 reset. In the receiver these are the framer's word and sync compare, the pair
@@ -2628,18 +2617,14 @@ ECLKSYNCB inputs, has no slices, so no site lies nearer. The three
 ``sync_bit`` stages ahead of each STOP flop are bound in the same slices, and
 the ctrl_clk flop that registers the STOP request in the slice next to them
 (X3/Y47 and X123/Y47). ``tx_eclk90`` reaches its flops on general routing, so
-a synchronizer spread over the die loses its period to clock skew. Left to
-the placer, the second stage of the 90-degree synchronizer lay 44 columns
-from the third on the routed image of 751ed73, with 2.35 ns of skew
-(tx_eclk90 at 187.79 MHz).
+a synchronizer spread over the die loses its period to clock skew.
 
-The router gives no weight to a route that ends on a STOP pin, and on the
-routed image of 751ed73 it took a detour of 1.07 ns for the upper transmit
-bank, 1.47 ns in all. ``flow/preroute.py`` therefore routes each STOP net on
-its fastest free path within three tiles of its ends and locks it before the
-router starts. The routed figures of the first two rows below are from
-``make pnr-trial``, which places and routes the image with ``lanes[3]``
-emptied, and not from ``make pnr-pins``.
+The router gives no weight to a route that ends on a STOP pin.
+``flow/preroute.py`` therefore routes each STOP net on its fastest free path
+within three tiles of its ends and locks it before the router starts. The
+routed figures of the first two rows below are from ``make pnr-trial``, which
+places and routes the image with ``lanes[3]`` emptied, and not from
+``make pnr-pins``.
 
 The host timing of the SPI pins rests on their routes, which the pin to
 ctrl_clk bound of 20 ns does not hold. ``flow/preplace.py`` therefore binds
@@ -2847,7 +2832,7 @@ prefix to the box. Multipliers and block RAM are not constrained.
      - lanes 0 and 1 at x 2 to 64 and 61 to 124 with y 2 to 46, lanes 2 and 3
        at the same columns with y 30 to 93
 
-.. list-table:: Placer estimates after placement in MHz, synthesized image
+.. list-table:: Placer estimates after placement in MHz, RTL of 751ed73 with the reset buffers (``runs/pnr``)
    :header-rows: 1
 
    * - Placer, seed, regions
@@ -2994,7 +2979,7 @@ RTL.
    * - Worst latency, measured
      - 67.39 us of 100 us
      - ``full`` case of ``make sim-full`` at 1abbf62, symbols of one 1,152
-       or 1,200 user per stream (67.35 us at 751ed73)
+       or 1,200 user per stream
    * - Input buffer per lane
      - 4,800 of 6,144 samples, 3,828 if space were returned at once
      - model search, two symbols of 2,400 samples held while the first user
@@ -3039,9 +3024,8 @@ before its symbol ends and is still in its passes when the next symbol's
 users open, so 2,400 further samples are reserved behind it. With 4,096
 samples ``open_ready`` is held four times and the front end drops a user.
 The engine's input buffer therefore holds 6,144 samples (12 DP16KD).
-Both constructed sequences run at link pace in ``make idft-dev-sim`` with a
-peak of 1,197 of 1,536 words and no open held, and that bench fails if an open
-is ever held.
+Both constructed sequences run at link pace in ``make idft-dev-sim``, which
+fails if an open is ever held (verification manual, Unit benches).
 
 Resources
 ---------
@@ -3050,77 +3034,42 @@ LUT4 counts each CCU2C as two LUT4 and leaves out distributed RAM.
 TRELLIS_COMB is the count after pack, in which each TRELLIS_DPR16X4 takes six
 cells. Each unit is synthesized alone with ``synth_ecp5`` and placed and
 routed alone with ``nextpnr-ecp5 --out-of-context`` at a target a third above
-its clock, and each table names the run that made it. The plan
-column holds the estimate of the architecture plan, and the before column the
-unit's RTL ahead of its area rework. The receiver, the transmitter and the
-IDFT engine were reworked in several rounds for area, and their rework
-columns hold the results of those rounds. The after column holds the RTL that
-this document describes, after a round that registered the long paths and
-took the reset off data registers. A hold violation count is given where the
-run reported one. nextpnr prints that count only when it is not zero, so no
-hold slack is known for any unit.
+its clock, and each table names the run that made it. The plan column holds
+the estimate of the architecture plan. A hold violation count is given where
+the run reported one. nextpnr prints that count only when it is not zero, so
+no hold slack is known for any unit.
 
-.. list-table:: Receiver and header parser, one instance, ``make rx-synth rx-pnr`` at 200 MHz
+.. list-table:: Receiver and header parser, one instance, ``make rx-synth rx-pnr`` at 200 MHz, RTL of b05785e
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Before
-     - First rework
-     - Second rework
-     - After
+     - Measured
    * - LUT4
      - 4,300
-     - 4,883
-     - 3,807
-     - 3,272
      - 3,349
    * - TRELLIS_DPR16X4
      -
-     - 92
-     - 59
-     - 52
      - 52
    * - TRELLIS_COMB
      -
-     - 5,773
-     - 4,499
-     - 3,810
      - 3,895
    * - TRELLIS_FF
      -
-     - 3,366
-     - 2,792
-     - 2,694
      - 2,556
    * - TRELLIS_FF with an asynchronous reset
      -
-     -
-     -
-     - 1,980
      - 599
    * - DP16KD
      - 8
      - 4
-     - 4
-     - 4
-     - 4
    * - MULT18X18D
-     - 0
-     - 0
-     - 0
      - 0
      - 0
    * - Fmax
      -
-     - 202.6, 202.2, 208.5, 200.0 MHz (seeds 1 to 4)
-     - 201.5, 202.8, 210.2, 216.5 MHz (seeds 1 to 4)
-     - 203.8, 200.8, 210.0 MHz (seeds 1 to 3)
      - 214.1, 211.6, 205.8 MHz (seeds 1 to 3)
    * - Hold violations, seeds 1 to 3
-     -
-     -
-     -
      -
      - 0, 0, 0
 
@@ -3128,71 +3077,46 @@ The receiver keeps its user tables in distributed RAM and needs four of the
 plan's eight EBR. It meets 200 MHz on seeds 1 to 3 with at least 5.8 MHz to
 spare. Its worst paths are a lane queue's read address, a pair's pattern
 match into its deskew write address and the guard writer's user count
-compare, each four LUT levels with about 3 ns of routing.
+compare, each four LUT levels with about 3 ns of routing. The result of
+``make rx-pnr`` at its target of 207 MHz is given in the verification manual,
+Unit benches.
 
-.. list-table:: IDFT engine, one of four, commands of ``make idft-synth idft-pnr`` at 120 MHz
+.. list-table:: IDFT engine, one of four, commands of ``make idft-synth idft-pnr`` at 120 MHz, RTL of 1abbf62
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Before
-     - First rework
-     - Second rework
-     - After
+     - Measured
    * - LUT4
      - 6,000
-     - 14,763
-     - 9,297
-     - 8,429
      - 8,356
    * - TRELLIS_DPR16X4
      -
-     - 55
-     - 138
-     - 124
      - 124
    * - TRELLIS_COMB
      -
-     - 16,075
-     - 10,827
-     - 9,819
      - 9,730
    * - TRELLIS_FF
      -
-     - 11,172
-     - 5,331
-     - 5,675
      - 6,203
    * - DP16KD
      - 16
-     - 20
-     - 29
-     - 29
      - 29
    * - MULT18X18D
      - 16
-     - 16
-     - 24
-     - 24
      - 24
    * - Fmax, seeds 1 to 3
      -
-     - 127.9, 120.2, 120.9 MHz
-     - 122.6, 122.0, 121.1 MHz
-     - 122.74, 121.48, 127.15 MHz
      - 129.52, 125.00, 123.03 MHz
    * - Hold violations, seeds 1 to 3
      -
-     -
-     -
-     -
      - 0, 0, 0
 
-The after column holds the control and the pass datapath of this document
-together. The second rework column had a pass datapath without the split
-radix-3 product and the shared radix-2 write pattern.
+The run holds the control and the pass datapath together. The timing of the
+engine with a read-out per work group (528fcb7) is given in the verification
+manual, Unit benches (``make idft-pnr``).
 
-.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), ``synth_ecp5`` of the engine with the hierarchy kept, second rework, not measured again
+.. list-table:: Engine control (``idft_engine`` without ``idft_pass``), ``synth_ecp5`` of the engine with the hierarchy kept, RTL of 751ed73
    :header-rows: 1
 
    * - Figure
@@ -3216,59 +3140,26 @@ at a time measured the pass table at about 175 LUT4, the read-out constants
 at about 150, the select of the work-group read data at about 135, the input
 buffer read select at about 90 and the sample placement at about 150.
 
-.. list-table:: Engine cycle figures, ``make idft-tb`` and ``make idft-dev-sim``
+``make idft-tb`` takes 105,867 cycles for its 136 kept users on the RTL of
+1abbf62. The worst legal mix is given under Budgets.
+
+.. list-table:: Pass datapath (``idft_pass``, radix units included), ``make idft-synth idft-pnr`` at 120 MHz, seeds 1 and 2, RTL of 1abbf62
    :header-rows: 1
 
    * - Figure
-     - Cycles
-   * - ``make idft-tb``, 136 kept users
-     - 105,867
-   * - Worst legal mix, first close to last beat
-     - 3,973
-
-.. list-table:: Pass datapath (``idft_pass``, radix units included), ``make idft-synth idft-pnr`` at 120 MHz, seeds 1 and 2
-   :header-rows: 1
-
-   * - Figure
-     - Before
-     - First rework
-     - Second rework
-     - After
+     - Measured
    * - LUT4
-     - 10,913
-     - 6,935
-     - 6,187
      - 6,279
    * - TRELLIS_DPR16X4
-     - 0
-     - 81
-     - 81
      - 81
    * - TRELLIS_COMB
-     - 11,615
-     - 7,931
-     - 7,147
      - 7,247
    * - TRELLIS_FF
-     - 9,465
-     - 4,458
-     - 4,354
      - 4,350
    * - DP16KD
-     - 0
-     - 7
-     - 7
      - 7
    * - MULT18X18D
-     - 16
      - 24
-     - 24
-     - 24
-   * - Fmax, seeds 1 and 2
-     - not run
-     - 135.9, 122.8 MHz
-     - 145.29, 143.27 MHz
-     - 146.16, 142.96 MHz
 
 The engine is about 1.4 times its estimate. It uses 13 EBR more than the
 plan, for the larger input buffer, the read-out table, the twiddle tables and
@@ -3283,50 +3174,29 @@ product register (6.84 ns on seed 1). The pass misses its budget of 5,500
 comb cells (LUT4, two per CCU2C and four per TRELLIS_DPR16X4) with 6,603, so
 ``make idft-budget`` fails.
 
-.. list-table:: Lane without its engine, one of four, ``make lane-timing`` at 120 MHz (stand-in engine)
+.. list-table:: Lane without its engine, one of four, ``make lane-timing`` at 120 MHz (stand-in engine), RTL of ef6cdde
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Before
-     - First rework
-     - Second rework (751ed73)
-     - After
+     - Measured
    * - TRELLIS_COMB
      -
-     - 11,472
-     - 8,203
-     - 7,504
      - 7,438
    * - TRELLIS_FF
      -
-     - 6,142
-     - 3,500
-     - 3,905
      - 4,057
    * - DP16KD
      - 13
-     - 14
-     - 17
-     - 17
      - 17
    * - MULT18X18D
      - 14
-     - 11
-     - 15
-     - 15
      - 15
    * - Fmax
      -
-     - 127.2, 129.0 MHz (seeds 1 and 2)
-     - 131.4, 123.2, 125.0, 125.3 MHz (seeds 1 to 4)
-     - 121.36, 125.41, 125.63 MHz (seeds 1 to 3)
      - 119.59, 126.87, 124.95 MHz (seeds 1 to 3)
    * - Hold violations, seeds 1 to 3
      -
-     -
-     -
-     - 0, 0, 0
      - 0, 0, 0
 
 The plan estimates 5,200 LUT4 for the lane without its engine. The lane
@@ -3336,7 +3206,8 @@ path on seeds 1 and 3 runs from the head register through the user-list
 read-modify-write into the list RAM's write data (8.36 and 8.00 ns, about
 6 ns of it routing). On seed 2 it runs from the estimator's sums block RAM
 output through the divider's logarithm input select (7.88 ns, 4.26 ns of it
-the block RAM's clock to output).
+the block RAM's clock to output). The run of the lane of 05a9aa8 is given in
+the verification manual, Unit benches.
 
 .. list-table:: Lane modules, one of four, ``synth_ecp5`` with the hierarchy kept
    :header-rows: 1
@@ -3398,8 +3269,8 @@ the block RAM's clock to output).
      - 0
      - 0
 
-The front end and estimator rows are from the RTL of this document, and the
-other rows were not measured again after the second rework. LUT4 is counted
+The front end and estimator rows are from the RTL of ef6cdde and the other
+rows from that of 751ed73. LUT4 is counted
 here without CCU2C. Comb cells are LUT4 plus two per CCU2C
 plus six per TRELLIS_DPR16X4, except for ``lane_demapper`` and
 ``lane_writer``, whose figures are the TRELLIS_COMB of a pack of each module
@@ -3422,88 +3293,40 @@ squares and sums eight components a cycle. The lane uses four more DP16KD
 than the plan, for the table of correction offsets and amplitudes, the
 finished sums and the demapper's decode table.
 
-.. list-table:: Transmitter, one instance, ``make txctrl-pnr`` at 200 MHz
+.. list-table:: Transmitter, one instance, ``make txctrl-pnr`` at 200 MHz, RTL of 4cde758
    :header-rows: 1
 
    * - Figure
      - Plan
-     - Before
-     - First rework
-     - Second rework
-     - Timing round
-     - Pairing by number
+     - Measured
    * - LUT4
      - 2,600
-     - 4,246
-     - 2,876
-     - 2,277
-     - 2,397
      - 2,615
    * - TRELLIS_DPR16X4
      -
-     - 0
-     - 90
-     - 98
-     - 98
      - 101
    * - TRELLIS_COMB
      -
-     - 4,672
-     - 3,794
-     - 3,203
-     - 3,323
      - 3,611
    * - TRELLIS_FF
      -
-     - 3,278
-     - 1,936
-     - 1,564
-     - 1,628
      - 1,907
    * - DP16KD
      - 6
      - 0
-     - 0
-     - 0
-     - 0
-     - 0
    * - MULT18X18D
      - 0
      - 0
-     - 0
-     - 0
-     - 0
-     - 0
-   * - Fmax, seeds 1 to 3
-     -
-     - 197.3, 199.0, 181.9 MHz
-     - 194.4, 189.4, 189.7 MHz
-     - 189.1, 195.4, 201.5 MHz
-     - 199.24, 201.05, 195.54 MHz
-     - 194.21, 204.08, 190.08 MHz
-   * - Hold violations, seeds 1 to 3
-     -
-     -
-     -
-     -
-     - 0, 0, 0
-     - 0, 0, 0
 
-The transmitter meets its 200 MHz target on seed 2 only, so
-``make txctrl-pnr``, which requires two of three seeds with no hold violation
-on any, fails. The pairing by symbol number, with its register stages, start
-ring of 16 and the read one entry behind the head, added 218 LUT4, 288 comb
-cells and 279 flip-flops, and its worst paths run through the ``reached``
-compare of the lookahead readiness, not the pairing. Logically equal netlists move each seed by about 5 %, and none
-of the forms tried met 200 MHz on more than three of six seeds. The worst
-paths are about four LUT levels each with 3 to 4 ns of routing: from
-``present`` through a readiness compare into the slot flags, from ``granted``
-through the next pop into ``head_position``, and from the stay test through
-the one-hot grant into ``granted_lane``. The grant decision that limited
-tx_sclk on the routed image of 751ed73 took eight LUT levels. The next-state
-registers of the timing round added about 65 flip-flops and 120 comb cells.
-The largest items are the slot flags with their 16
-readiness compares (about 390 cells), the lookahead counters and positions
+The transmitter misses its 200 MHz target, so ``make txctrl-pnr`` fails
+(verification manual, Unit benches). Its worst paths run through the ``reached`` compare of the
+lookahead readiness, not the pairing. Logically equal netlists move each seed
+by about 5 %, and none of the forms tried met 200 MHz on more than three of
+six seeds. The worst paths are about four LUT levels each with 3 to 4 ns of
+routing: from ``present`` through a readiness compare into the slot flags,
+from ``granted`` through the next pop into ``head_position``, and from the
+stay test through the one-hot grant into ``granted_lane``. The largest items
+are the slot flags with their 16 readiness compares (about 390 cells), the lookahead counters and positions
 (about 320), the two distributed RAMs of each lane (456 in all) and the
 48-bit word selects into the link word (about 260). The output FIFOs sit at
 the top level, so the transmitter itself needs no EBR.
@@ -3556,7 +3379,7 @@ FIFOs (512 x 50 bits) two each, which the plan does not count.
      - Plan
      - Device
    * - TRELLIS_COMB
-     - 75,890 without the register bus
+     - 76,178 without the register bus
      -
      - 83,640
    * - DP16KD
@@ -3578,10 +3401,6 @@ sum of the units' own runs includes the lane's stand-in engine and fills
 91 % of the device. The plan estimates 54,000
 LUT4 for the whole image. The lane runs contain one divider per lane, where
 the image has one per lane pair, so the image uses two DP16KD and two
-MULT18X18D fewer than the sum. The
-whole-image ``make synth pack`` on the RTL of 751ed73 gave 74,428 TRELLIS_COMB
-(89.0 %), 43,005 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D (``runs/synth``).
-With the receiver change alone the pack gave 74,504, and with the lane change
-alone 74,369. No whole-image synthesis of the merged RTL of this document is
-recorded. The
-pins are seven single-ended ports and 26 differential pairs.
+MULT18X18D fewer than the sum. The whole-image ``make synth pack`` of b4eed03,
+which holds the RTL of this document, gives 75,769 TRELLIS_COMB (90.6 %),
+46,446 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D (``runs/synth``).

@@ -253,8 +253,7 @@ Unit benches
      - the 864 pair at 4,000 cycles a symbol, inside the target, which must
        show a growing backlog. The engine of 05a9aa8 fails the split orders
        at 4,320 cycles (growth 449 cycles). A first-pass latency
-       (``LATENCY_FIRST``) of 6 or 5 passes since the bank write register
-       was added (listed miss)
+       (``LATENCY_FIRST``) of 6 or 5 passes (listed miss, see Not covered)
      - passed in ``make test``, and the backlog at 4,000 cycles a symbol
        caught
    * - ``make idft-synth``
@@ -269,8 +268,10 @@ Unit benches
        routed alone at 120 MHz, three runs at a time, the engine on two seeds
        and the pass on one, no hold violation in any log
      - none recorded
-     - not rerun since 1abbf62, where it passed (engine 129.52, 125.00 and
-       123.03 MHz, pass 146.16 and 142.96 MHz, no hold violation)
+     - not run at 4cde758. The engine of 528fcb7 passed with 128.47, 119.99
+       and 124.50 MHz and no hold violation (commit message of 528fcb7, no
+       run record). The pass was last run at 1abbf62, where it passed with
+       146.16 and 142.96 MHz and no hold violation
    * - ``make idft-budget``
      - the pass within 5,500 comb cells and 4,500 flip-flops
      - not needed, the target fails
@@ -566,9 +567,9 @@ equivalent because the clip level is output either way.
      - 1,602
      - 1,901
 
-The bank write register adds one cycle per pass to each figure (two to six
-passes). The figures were not measured again after each work group got its
-own read-out (528fcb7).
+The figures come from the engine without the bank write register of 1abbf62,
+which adds one cycle per pass to each figure (two to six passes). They were
+not measured on the engine with a read-out per work group (528fcb7).
 
 Top-level testbench
 -------------------
@@ -1328,13 +1329,13 @@ by hand on the RTL of c75cc41, the hold check of ``rx_hold`` failed as it must
 when the case asked for 1,100 us, and the silent check of ``core_hold`` when it
 named symbols 1 or 2.
 
-The cases ``framing_loss``, ``rx_release``, ``clock_restart``,
-``spi_reset``, ``renumber``, ``tx_reopen``, ``tx_reopen_idle``,
-``start_drop``, ``tx_hold_lost`` and ``sustained_mix`` were each seen to fail
-on the RTL before the mend of its fault. The table gives the failures
-recorded on the RTL of 90b9cec. No figures of the failing runs of the other
-five cases are recorded. ``cut_symbols`` fails on the RTL of 2b9cceb, with
-symbol 10 out 113.68 us after its frame end (``runs/cut_symbols``).
+The cases ``framing_loss``, ``rx_release``, ``clock_restart``, ``spi_reset``,
+``renumber``, ``tx_reopen``, ``tx_reopen_idle``, ``start_drop``,
+``tx_hold_lost`` and ``sustained_mix`` were each seen to fail on an earlier
+RTL that lacks the logic they check. The table gives the failures recorded on
+the RTL of 90b9cec. No figures of the failing runs of the other five cases
+are recorded. ``cut_symbols`` fails on the RTL of 2b9cceb, with symbol 10 out
+113.68 us after its frame end (``runs/cut_symbols``).
 
 .. list-table:: Cases on the RTL of 90b9cec
    :header-rows: 1
@@ -1733,22 +1734,17 @@ and sync words, which the interface defines bit for bit.
 The check watches the output pins only. An unknown value inside the design
 is reported only if it reaches a pin within the 20 us.
 
-The run has found ``tx_data`` unknown for two causes. When the check was
-added (0bc666e), ``tx_data`` turned unknown at 3.46 us, when ``tx_rst_n`` was
-released. The ``rd_request`` of each packet FIFO is cleared from
-``close_seen``, the output of a four-stage ``sync_bit`` with its reset tied
-off, and the chain had no power-up value. The chain of ``sync_bit`` now
-starts at zero, as every flip-flop of the device does after configuration.
+The run rests on two power-up values. The chain of ``sync_bit`` starts at
+zero, as every flip-flop of the device does after configuration. This
+matters for ``close_seen`` of each packet FIFO, which clears ``rd_request``
+and comes from a chain whose reset is tied off. The DCCA model in
+``sim/ecp5/DCCA.v`` is a latch that is evaluated at time zero and enabled
+from power-up, which is an assumption (specification, Resets).
 
-After the rx and core resets moved onto global lines through DCCAs
-(c75cc41), ``tx_data`` was unknown again. The model of the DCCA started with
-its enable low and loaded the enable only while its input was low. The
-release flops that drive the two DCCAs come out of configuration high, so the
-enable stayed low while the resets were asserted and no reset reached the rx
-and core domains. The model in ``sim/ecp5/DCCA.v`` is now a latch that is
-evaluated at time zero and enabled from power-up. This is an assumption,
-because the state of the enable at configuration is not published. With this
-model the run shows no unknown output.
+The check was seen to fail on both. On the RTL ahead of 0bc666e the chain
+had no power-up value, and ``tx_data`` turned unknown at 3.46 us, when
+``tx_rst_n`` was released. At c75cc41 the DCCA model started with its enable low, so no reset
+reached the rx and core domains and ``tx_data`` was unknown as well.
 
 Planted faults
 --------------
@@ -1936,8 +1932,8 @@ and the selftest fails.
    * - P8
      - ``rtl/tx/tx_core.sv``, the lane loop of ``end_queue_full`` starts at 1
      - ``txctrl-tx-tb``
-     - caught, but the row is now followed to the lane loop of the deficit
-       compare, because ``end_queue_full`` became a register
+     - caught. The row is followed to the lane loop of the deficit compare,
+       because ``end_queue_full`` is a register
    * - P9
      - ``rtl/ctrl/ctrl_regs.sv``, ``&& limit_word`` dropped from the
        ``SYNC_LOSS_LIMIT`` write decode
@@ -1993,23 +1989,31 @@ after a reset and in the rx_sclk cycle after each transfer, where it keeps the
 old level. P17 halves a sync loss limit written by the host, which changes
 nothing at the default of 1. P20 drives MISO low outside a read whenever the
 serial data bit is high, and leaves it floating for a 0 during a read, and a
-two-state model gives the same bits on the pin as the design. These three
-escaped every check until the rx copy and ``spi_miso`` checks and the
-``sync_limit`` case were added.
+two-state model gives the same bits on the pin as the design. Only the rx
+copy and ``spi_miso`` checks and the ``sync_limit`` case catch these three.
 
-Row P4 (``take[l]`` and ``to_slot[l]`` exchanged in ``pull_next`` of
-``rtl/tx/tx_core.sv``) left the table when the transmitter's write lookahead,
-the logic it was drawn in, was removed. P7 and P8 were drawn after it, and P9
-after P7 was shown equivalent. P1 (the word CRC loop of ``rtl/rx/rx_pkg.sv``
-started at bit 48) left the table when the elaboration was added, because
-``crc_serial`` is evaluated for the parallel masks and element 48 of the
-48-bit word does not exist. P14, P16, P18 and P21 left for the same reason
-(``list_entry[12:9]``, ``magnitude[18:15]``, row 32 of ``data_masks`` and
-``divide_request`` declared ``[3:1]``). P15 (the lane loop of the top level
-started at 1) left because the top-level testbench names
-``lanes[0].packet_fifo`` and no longer builds. P14 was drawn after P11 was
-shown equivalent, and the lane and top draws went on until each group had a
-caught row.
+.. list-table:: Removed rows
+   :header-rows: 1
+
+   * - Row
+     - Fault
+     - Reason
+   * - P1
+     - ``rtl/rx/rx_pkg.sv``, the word CRC loop started at bit 48
+     - does not elaborate, because ``crc_serial`` is evaluated for the
+       parallel masks and element 48 of the 48-bit word does not exist
+   * - P4
+     - ``rtl/tx/tx_core.sv``, ``take[l]`` and ``to_slot[l]`` exchanged in
+       ``pull_next``
+     - ``pull_next``, the logic it was drawn in, is not in the transmitter
+   * - P14, P16, P18, P21
+     - ``list_entry[12:9]``, ``magnitude[18:15]``, row 32 of
+       ``data_masks``, ``divide_request`` declared ``[3:1]``
+     - do not elaborate, for the same reason as P1
+   * - P15
+     - the lane loop of the top level started at 1
+     - the top-level testbench names ``lanes[0].packet_fifo`` and does not
+       build
 
 Not covered
 -----------
@@ -2041,7 +2045,7 @@ Not covered
 * ``make pnr`` holds every routed clock pair of the whole image to its
   crossing bound, but nextpnr reports only the worst path of each pair. The
   STOP figures of the crossing table come from ``make pnr-trial`` and the
-  others from the phy test top. The only routed image of the whole design in
+  others from the phy test top. The last routed image of the whole design in
   ``runs/pnr`` is seed 1 of c75cc41, so none has been routed with the RTL of
   b563097, the SPI route bounds or the receive domain at 310.2 MHz.
 * The route of the ``spi_miso`` enable through its inverter to the output
@@ -2054,9 +2058,9 @@ Not covered
 * nextpnr prints a hold count only when it is not zero, so every unit timing
   target reports hold as a violation count and gives no hold slack. Out of
   context the clock is not on a global network.
-* ``make idft-dev-sim`` and ``make idft-tb`` still pass with a first-pass
-  latency one or two cycles short of the bank write, so no bench sees that
-  error.
+* ``make idft-dev-sim`` passes with ``LATENCY_FIRST`` set to 6 or 5, one or
+  two cycles short of the bank write, and ``make idft-tb`` passes with 6 (5
+  was not run there), so no bench sees that error.
 * No plant is drawn from ``clock_reset.sv``, ``rx_phy.sv``, ``tx_phy.sv``,
   ``flow/synth.sh`` or the nextpnr lines of the make fragments. No check in
   ``make test`` reads the device, package or speed options, and only
@@ -2087,6 +2091,6 @@ Not covered
   starts, and the lane's completion flags on a tag being pushed again only
   after it has been popped. Each is checked by a simulation assertion only,
   with no proof.
-* The registers that lost their reset in the receiver, engine, lane and
+* The registers without a reset in the receiver, engine, lane and
   transmitter were checked by reading each use and by the top-level reset
   cases, with no four-state run in traffic.

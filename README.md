@@ -169,17 +169,14 @@ older, unless a row names another run.
   (`make idft-budget` fails), engine control 2,367 against 2,000 (measured
   at 751ed73), estimator 2,019 against 1,950, divider 1,403
   against 1,300, demapper and writer 2,096 against 1,800, transmitter 2,985
-  against 2,600. The closure round added flip-flops (bank registers, estimator
-  operand copies), so the image has 45,725 flip-flops against 43,005. The
-  transmitter's pairing by symbol number added 288 comb cells and 279
-  flip-flops alone (`runs/tx_ooc`), and the image of b563097 has 46,427
-  flip-flops.
+  against 2,600. The image of b4eed03 has 46,446 flip-flops (`runs/synth`).
 - The transmitter alone meets 200 MHz on one seed of three (194.21, 204.08,
   190.08 MHz), so `make txctrl-pnr` fails, and its LUT4 count (2,615, LUT4
-  plus two per CCU2C) is now above the plan's 2,600. The
-  engine alone meets 120 MHz on two of three (128.47, 119.99, 124.50 MHz), and
-  the receiver 207 MHz on two of three (204.1, 210.1, 208.0 MHz). Hold is reported as nextpnr's violation count, with no slack
-  figure, and out of context the clocks are not on global lines.
+  plus two per CCU2C) is above the plan's 2,600. The engine alone meets
+  120 MHz on two of three (128.47, 119.99, 124.50 MHz), and the receiver
+  207 MHz on two of three (204.1, 210.1, 208.0 MHz). Hold is reported as
+  nextpnr's violation count, with no slack figure, and out of context the
+  clocks are not on global lines.
 - The engine's margin is 76 cycles per symbol in the latency model (4,244
   of 4,320, worst of 262 per-stream order pairs of the mix of fourteen users
   of 24 and one of 864) and 208 on the engine bench (4,112), so the upstream
@@ -208,7 +205,7 @@ older, unless a row names another run.
 - The shared divider reads the other lane's sums straight from block RAM
   outputs through its port select, with no output register.
 - Several savings rest on simulation assertions only: the receiver's header
-  verdict now lands in the cycle of the last entry, the header parity scheme,
+  verdict landing in the cycle of the last entry, the header parity scheme,
   the splitter's held flag and user counts, the transmitter granting only
   entries held in a slot and its inspect read staying on the view until the
   cycle after a grant, its 10-bit positions, the estimator's deferred sum
@@ -216,12 +213,12 @@ older, unless a row names another run.
   `no_rw_check`. The bank copies of the engine and the estimator's operand
   copies depend on yosys keeping them, which `make idft-synth` checks for the
   engine.
-- The registers that lost their reset in the closure round are loaded before
-  they are read, by reasoning per register; the four-state run covers 20 us
-  from power-up on an idle link only, with no traffic, soft reset or clock
-  loss.
-- After an rx reset the pair history has no reset, so lock can come a few
-  cycles earlier than before on bits received just before release.
+- The registers without a reset are loaded before they are read, by
+  reasoning per register. The four-state run covers 20 us from power-up on an
+  idle link only, with no traffic, soft reset or clock loss.
+- The pair history has no reset, so after an rx reset the pattern search
+  runs on bits received just before the release, and lock can come a few
+  cycles early.
 - `make coverage` pools the four lanes, measures lines only, and its build
   sends one segment header one word later than the plain build. Verilator
   5.046 never counts a line in a block that ends in a function return, so 25
@@ -230,8 +227,8 @@ older, unless a row names another run.
   netlist, with block RAM and multiplier models written for the forms the
   netlist uses. The flat netlist has none of the bench's internal probes, so
   the ports-in-reset, receiver-limits and spi_miso checks are skipped there.
-- Plant row P8 was drawn on a loop that is now a register, and the runner
-  follows it to another loop, where it is caught as a different fault.
+- Plant row P8 names a loop whose signal is a register in the RTL, so the
+  runner follows it to another loop, where it is caught as a different fault.
   `constant-by-one` often produces selects out of range. No check reads the
   nextpnr device options. `rtl/lane/lane_pkg.sv` holds four functions that
   nothing calls (row P11 is equivalent for that reason).
