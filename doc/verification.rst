@@ -268,10 +268,9 @@ Unit benches
        routed alone at 120 MHz, three runs at a time, the engine on two seeds
        and the pass on one, no hold violation in any log
      - none recorded
-     - not run at 4cde758. The engine of 528fcb7 passed with 128.47, 119.99
-       and 124.50 MHz and no hold violation (commit message of 528fcb7, no
-       run record). The pass was last run at 1abbf62, where it passed with
-       146.16 and 142.96 MHz and no hold violation
+     - passed at f2972bb, whose engine RTL is that of 4cde758: the engine
+       128.47, 119.99 and 124.50 MHz, the pass 146.16 and 142.96 MHz, no
+       hold violation (``runs/idft_ooc``)
    * - ``make idft-budget``
      - the pass within 5,500 comb cells and 4,500 flip-flops
      - not needed, the target fails

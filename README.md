@@ -97,7 +97,7 @@ older, unless a row names another run.
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist (26 checks), a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
-| Engine, lane and receiver alone a third faster | engine 128.47, 119.99, 124.50 MHz against 120 (528fcb7); lane 126.53, 128.70, 122.16 MHz against 120 (05a9aa8); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); two of three seeds each, no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
+| Engine, lane and receiver alone a third faster | engine 128.47, 119.99, 124.50 MHz against 120 (RTL of 528fcb7, run at f2972bb); lane 126.53, 128.70, 122.16 MHz against 120 (05a9aa8); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); two of three seeds each, no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
 
 ### Open
 

@@ -15,6 +15,29 @@ netlist (multiplier registers and bank copies, below). `make idft-budget`
 compares the pass with its budget of 5,500 comb cells (LUT4 + 2 CCU2C + 4
 per TRELLIS_DPR16X4) and 4,500 flip-flops.
 
+## Engine with a read-out per work group, 528fcb7
+
+The engine RTL has not changed since 528fcb7, which gives each work group
+its own read-out so that the large users of both streams overlap. `make
+idft-synth idft-pnr` ran on f2972bb, which holds that engine RTL:
+
+```
+build/idft/pnr/idft1.log: TRELLIS_COMB 9789 TRELLIS_FF 6291, 128.47 MHz (PASS at 120.00 MHz), 0 hold violations
+build/idft/pnr/idft2.log: TRELLIS_COMB 9789 TRELLIS_FF 6291, 119.99 MHz (FAIL at 120.00 MHz), 0 hold violations
+build/idft/pnr/idft3.log: TRELLIS_COMB 9789 TRELLIS_FF 6291, 124.50 MHz (PASS at 120.00 MHz), 0 hold violations
+idft: 2 runs meet the clock, 2 needed
+build/idft/pnr/pass1.log: TRELLIS_COMB 7247 TRELLIS_FF 4350, 146.16 MHz (PASS at 120.00 MHz), 0 hold violations
+build/idft/pnr/pass2.log: TRELLIS_COMB 7247 TRELLIS_FF 4350, 142.96 MHz (PASS at 120.00 MHz), 0 hold violations
+pass: 2 runs meet the clock, 1 needed
+PASS
+```
+
+The engine meets 120 MHz on two seeds of three and misses it on seed 2 by
+0.01 MHz. The worst path on seeds 1 and 2 is the sample placement, from
+`place_user` into `place_count` (7.78 and 8.33 ns), and on seed 3 the close
+handshake, from `alloc_wr` through `close_ready` into `close_pop` (8.03 ns),
+the paths named in the engine control round below.
+
 ## Timing closure round
 
 The whole image reached 76.90 MHz on core_clk, with the radix-5 unit on the
