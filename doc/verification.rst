@@ -20,8 +20,11 @@ were run one by one with the testbench and checker of ``make sim``, and
 ``make test`` passed from a clean clone of b4eed03, which holds that RTL, in
 1,669 s, while six full-size nextpnr runs, ``make coverage``,
 ``make four-state`` and ``make netlist-sim`` shared the machine.
-``make rx-pnr`` and ``make release-selftest`` were run at 2b9cceb, which
-differs from 4cde758 only in that pairing, its model and their tests. A result taken at none of
+``make rx-pnr`` was run at 2b9cceb, which differs from 4cde758 only in that
+pairing, its model and their tests. ``make release-selftest``,
+``make coverage``, ``make four-state`` and ``make netlist-sim`` were run
+again at 92214fc, which holds the RTL of 4cde758, with the figures given
+below. A result taken at none of
 these says "not run at 4cde758" and names the last commit at which it was
 recorded, if any. Each of those must be run again before a release.
 
@@ -1622,7 +1625,8 @@ gives the coverage report and the four-state run a bad input each, and
      - the planted inputs of the two rows above, ``make flow-selftest`` and
        ``make sim-ctrl``
      - not applicable
-     - passed, 55 checks seen to fail on their bad inputs
+     - passed: the 49 flow checks, the four coverage-report inputs, the
+       four-state plant and the SPI reset bench (107 cases)
 
 Line coverage
 ~~~~~~~~~~~~~
