@@ -406,17 +406,19 @@ Unit benches
        (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - not run at 4cde758. At c75cc41 (seed 1) it failed with core_clk
-       76.07 and tx_sclk 123.03 MHz missed (listed miss), and the edge
-       clocks, hold, every crossing, the reset global lines and the packed
-       image passed
+     - failed at 92214fc on the RTL of 4cde758, seed 2, with core_clk
+       67.67 MHz missed (listed miss); every other clock, hold, every
+       crossing and SPI route bound, the reset global lines and the packed
+       image passed (``runs/pnr``). Seeds stopped by hand fail on the
+       missing report and configuration
    * - ``make pnr-seeds``
-     - ``make pnr`` on the committed seed (5) and seeds 1 to 3 side by side,
-       with a table of all four from ``flow/seeds.py``
+     - ``make pnr`` on the committed seed (2) and seeds 11, 8 and 9 side by
+       side, with a table of all four from ``flow/seeds.py``
      - covered by ``make flow-selftest``
-     - not run at 4cde758. The run at c75cc41 did not finish. Seed 1 ended
-       as in ``make pnr``, and seeds 5, 2 and 3 were still routing when it
-       was recorded (``runs/pnr``)
+     - no result at 4cde758: seeds 5, 2, 3, 8, 9, 10 and 11 were run side
+       by side as ``make pnr-seed-N``; seed 2 ended as in ``make pnr``,
+       seed 11 was still routing when this was recorded, and the others were
+       stopped by hand, so no table was written (``runs/pnr``)
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1

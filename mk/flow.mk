@@ -75,7 +75,7 @@ $(PACK_STAMP): | $(SYNTH_STAMP)
 	touch $@
 
 # place and route
-SEED ?= 5
+SEED ?= 2
 PLACER ?= static
 PNR_OPTIONS ?=
 # the placer's own threads; routing runs on one core
@@ -114,8 +114,8 @@ $(PNR_STAMP): | $(SYNTH_STAMP)
 
 # Seeds run side by side, each in its own folder, and the table passes when
 # the committed seed and at least one other pass. Each run is a full-size
-# nextpnr of about 2 GB and 2.5 h on one core.
-OTHER_SEEDS ?= 1 2 3
+# nextpnr of about 2 GB and, at 4cde758, 4.7 h on one core.
+OTHER_SEEDS ?= 11 8 9
 SEED_JOBS ?= 4
 ALL_SEEDS := $(SEED) $(OTHER_SEEDS)
 

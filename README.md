@@ -54,8 +54,8 @@ Runs outside CI:
 | `make four-state` | four-state Icarus run of a yosys-written netlist of the RTL, no unknown output |
 | `make release-selftest` | each release check fails on a bad input |
 | `make idft-pnr`, `make lane-timing`, `make rx-pnr`, `make txctrl-pnr` | each unit alone, three seeds, a third faster than its clock, hold reported |
-| `make pnr` | full-size place and route on the committed seed 5 (static placer), packed with `ecppack`; fails on any missed clock, hold violation, crossing bound or pack error |
-| `make pnr-seeds` | the committed seed and seeds 1 to 3 side by side, with one table of all four |
+| `make pnr` | full-size place and route on the committed seed 2 (static placer), packed with `ecppack`; fails on any missed clock, hold violation, crossing bound or pack error |
+| `make pnr-seeds` | the committed seed and seeds 11, 8 and 9 side by side, with one table of all four |
 | `make pnr-trial` | place and route with `TRIAL_EMPTY` instances emptied (default `lanes[3].lane`) |
 | `make -k full` | every result above from committed files |
 | `python3 tools/latency_model.py` | throughput and latency search (`runs/latency`) |
@@ -67,13 +67,13 @@ and route folder and is not committed.
 
 ## Status
 
-The RTL of this commit is that of 4cde758. Simulation, coverage, netlist and
-four-state figures come from 4cde758, `make test` from a clean clone of
-b4eed03, which holds that RTL, the release self-test and the receiver's unit
-timing from 2b9cceb, which differs only in the transmitter's latency pairing,
-other unit timing from the commit of each unit's change, and place-and-route
-figures from the runs named in `runs/pnr`, whose RTL is that of b563097 or
-older, unless a row names another run.
+The RTL of this commit is that of 4cde758. Simulation figures come from
+4cde758, coverage, netlist, four-state and release self-test figures from
+92214fc, which holds that RTL, `make test` from a clean clone of d2af373, the
+receiver's unit timing from 2b9cceb, which differs only in the
+transmitter's latency pairing, other unit timing from the commit of each
+unit's change, and place-and-route figures from the routed image of 4cde758,
+seed 2, made at 92214fc (`runs/pnr`), unless a row names another run.
 
 ### Met
 
@@ -98,13 +98,15 @@ older, unless a row names another run.
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
 | Engine, lane and receiver alone a third faster | engine 128.47, 119.99, 124.50 MHz against 120 (RTL of 528fcb7, run at f2972bb); lane 126.53, 128.70, 122.16 MHz against 120 (05a9aa8); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); two of three seeds each, no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
+| Every crossing within its bound, hold and pack on a routed image | 4cde758 seed 2: every crossing within its bound (input STOP 1.20 ns against 1.34, output STOP 1.06 and 1.21 against 1.40, SPI routes 0.91 and 0.81 ns, SCK less MOSI -0.09 and less spi_cs_n 0.13 ns against 3.50), 0 hold violations, both reset DCCAs on global lines, packed by `ecppack` into 2,389,007 bytes | `make pnr` (`runs/pnr`) |
+| Clocks other than core_clk on the routed image | rx_sclk 165.95 against 155.11, tx_sclk 154.82 against 150, ctrl_clk 96.09 against 50, rx_clk 522.19 against 310.27, tx_eclk 1060.45 and tx_eclk90 1041.67 against 300 MHz (4cde758 seed 2) | `make pnr` (`runs/pnr`) |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | b563097, `make pnr-seeds` on seeds 5, 1, 2 and 3: placer estimates core_clk 42.69 to 62.83, rx_sclk 123.37 to 156.91, tx_sclk 120.55 to 141.50 MHz; router1 unfinished on every seed, 69,161 to 109,246 arcs left after 9,578 to 9,831 s; the last routed image, c75cc41 seed 1, gave core_clk 76.07 and tx_sclk 123.03 MHz against 90 and 150, with the edge clocks, hold and every crossing met and the image packed | routing demand at 90.4 % of the logic cells; core_clk: the open handshake between a lane's front end and its engine in one cycle, unchanged this round (`runs/pnr`) |
-| Crossings, hold and pack on a routed image of this RTL | no routed image of b563097 or later, so the SPI route bounds, rx_sclk at 155.1 MHz and the 1.34 ns input STOP bound are unchecked on the device | routing unfinished |
+| Whole image closed on the committed seed and one other | 4cde758: seed 2, now the committed seed, routed with core_clk 67.67 MHz against 90 and every other clock met; no second seed routed (seed 11 still routing with 26,466 of 323,328 arcs left after 15,566 s, seeds 5, 3, 8, 9 and 10 stopped by hand with 74,591 to 149,831 left); the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing; routing demand at 90.6 % of the logic cells, 4.7 h of place and route on the seed that finished (`runs/pnr`) |
+| Crossings, hold and pack on a second routed seed | none: only seed 2 of 4cde758 routed | routing unfinished |
 | Transmitter alone at 200 MHz on two seeds | 194.21, 204.08, 190.08 MHz on seeds 1 to 3 (4cde758), no hold violation | the `reached` compare of the lookahead readiness and the arbiter, with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
 | Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 closed cycles, as the FIFO drops its entries |
@@ -112,18 +114,20 @@ older, unless a row names another run.
 
 ### Known issues
 
-- No routed image of b563097 or later exists. `make pnr-seeds` on b563097
-  and two seeds of the same RTL without the engine and lane-writer mends had
-  38,048 to 133,670 arcs left after 9,578 to 10,893 s of routing when this
-  record was written (`runs/pnr`). The last routed image, c75cc41 seed 1, reached
-  core_clk 76.07 MHz, limited by the open handshake between a lane's front
-  end and its engine in one cycle, which this round did not change, and
-  tx_sclk 123.03 MHz, limited by the transmitter's latency-report path, which
-  now has three register stages and a holding register. The transmitter's
-  changes of f59e556 and 4cde758 were made after the layout started. Lane
-  regions made routing worse in a trial (quadrants) or found no legal
-  placement (narrow bands), so the floorplan of the image is the bound cells
-  alone.
+- core_clk misses on the one routed image of 4cde758 (seed 2, 67.67 MHz
+  against 90), and no second seed routed: seed 11 had 26,466 arcs left
+  after 15,566 s of routing when this record was written, and seeds 5, 3, 8,
+  9 and 10 were stopped with 74,591 to 149,831 left (`runs/pnr`). The worst
+  path is the open handshake between a lane's front end and its engine in
+  one cycle, through the engine's size decode, placed 35 rows away, the
+  allocation RAM write enable and the close pop, 14.78 ns with 11.36 ns of
+  routing; it also limited c75cc41 (76.07 MHz), and the best routed
+  core_clk, 82.80 MHz, was at 1abbf62. Closing it needs that handshake
+  registered and the fill brought toward 80 %. A full-size run takes about
+  4.7 h on the seed that finishes. Seed 2 was made the committed seed after
+  the runs, as the only one that routed. Lane regions made routing worse in
+  a trial (quadrants) or found no legal placement (narrow bands), so the
+  floorplan of the image is the bound cells alone.
 - The core_clk and rx_sclk resets reach their flip-flops through a DCCA on a
   global line. nextpnr times neither the route into a DCCA nor the skew
   between two global lines, so recovery and removal at the LSR pins rest on

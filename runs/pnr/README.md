@@ -32,6 +32,126 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | `make pnr-trial`, static placer, seed 1, `lanes[3].lane` emptied | 751ed73 with the flow and resets of c75cc41 | | routed in 2,206 s; both edge clocks and every STOP route met, core_clk 55.04 MHz |
 | `make pnr-seeds`, static placer, seeds 5, 1, 2, 3 | b563097 | 75,648 (90.4 %) | legal placements; router1 not finished, 69,161 to 109,246 arcs left after 9,578 to 9,831 s of routing |
 | static placer, seeds 5 and 1, flow of b563097 | b563097 without 05a9aa8 and 528fcb7 | | legal placements; router1 not finished, 38,048 and 133,670 arcs left after 10,893 and 10,499 s |
+| static placer, seeds 1 to 12, earlier run | 4cde758 | 75,769 (90.6 %) | legal placements; ended by a machine restart after about 3,600 s of routing, 38,987 to 208,859 arcs left |
+| `make pnr-seed-N`, static placer, seeds 5, 2, 3, 8, 9, 10, 11 | 4cde758 | 75,769 (90.6 %) | seed 2 placed and routed in 16,829 s (router1 14,625 s) and packed; core_clk 67.67 MHz missed, every other clock, hold and every crossing met; seed 11 still routing (26,466 arcs left after 15,566 s), five seeds stopped by hand |
+
+## Closing round at 4cde758
+
+The RTL of 4cde758 is that of b563097 with the transmitter's latency
+pairing by symbol number (f59e556, 4cde758). Its netlist came from
+`make synth` at 92214fc and packs into 75,769 of 83,640 logic cells
+(90.6 %), 46,446 flip-flops, 199 DP16KD and 154 MULT18X18D. Seeds 5, 2, 3,
+8, 9, 10 and 11 ran side by side as `make pnr-seed-N` at 92214fc (static
+placer, `--threads 3`) on 15 cores, beside the release checks in the
+first hour of routing and one continuous-integration run of 1,672 s later. An earlier run of the same netlist and flow on seeds 1 to 12 was
+ended by a machine restart after about 3,600 s of routing. The placer
+estimates of the seeds that both runs placed agree to the last digit, so
+the placements are repeatable, and the estimates of seeds 1, 4, 6, 7 and 12
+below come from the earlier run.
+
+Placer estimates, in MHz (tx_eclk 985.22 and tx_eclk90 1303.78 on every seed):
+
+| Seed | core_clk | rx_sclk | tx_sclk | ctrl_clk | rx_clk |
+|---|---:|---:|---:|---:|---:|
+| 5 | 52.93 | 138.20 | 126.10 | 73.25 | 570.13 |
+| 1 | 45.13 | 135.78 | 129.99 | 77.58 | 532.48 |
+| 2 | 54.97 | 130.84 | 106.32 | 59.32 | 613.50 |
+| 3 | 53.07 | 101.41 | 134.17 | 69.85 | 499.50 |
+| 4 | 47.42 | 126.14 | 106.88 | 65.86 | 613.50 |
+| 6 | 56.87 | 114.56 | 145.43 | 71.62 | 570.13 |
+| 7 | 50.70 | 124.41 | 134.64 | 76.84 | 570.13 |
+| 8 | 52.69 | 87.45 | 134.73 | 60.14 | 570.13 |
+| 9 | 53.63 | 137.68 | 110.27 | 74.70 | 613.50 |
+| 10 | 54.53 | 102.70 | 122.87 | 72.68 | 532.48 |
+| 11 | 44.60 | 142.67 | 132.33 | 75.05 | 532.48 |
+| 12 | 44.91 | 103.15 | 114.32 | 81.38 | 613.50 |
+
+The best core_clk estimate (56.87 MHz, seed 6) is below the best of
+b563097 (62.83 MHz, seed 2), and the fill rose from 90.4 % to 90.6 %. Simulated annealing took 922 to 1,388 s per seed against
+364 to 611 s in the earlier run, and router1 reached the same arc counts
+about 2.3 times later (seed 2: 38,987 arcs left after about 3,600 s then,
+39,007 after 8,186 s here), so this machine ran about 2.3 times slower.
+Seeds 5, 3 and 10 were stopped by hand after 8,023 to 8,484 s of routing,
+and seeds 8 and 9 after 8,747 and 8,895 s, to leave the machine to the two
+seeds nearest to the end. Seed 2 routed. Router1 of about 323,300 arcs
+stood at:
+
+| Run | Arcs | Left | Routing time | Router iterations | Change in the last 1,200 s | Outcome |
+|---|---:|---:|---:|---:|---:|---|
+| static, seed 5 | 323,229 | 149,831 | 8,023 s | 438,000 | 6,006 fewer | stopped by hand |
+| static, seed 2 | 323,331 | 0 | 14,625 s | 1,094,787 | 18,588 fewer | routed, placed and routed in 16,829 s |
+| static, seed 3 | 323,351 | 115,704 | 8,373 s | 588,000 | 9,428 fewer | stopped by hand |
+| static, seed 8 | 323,273 | 74,591 | 8,747 s | 738,000 | 11,037 fewer | stopped by hand |
+| static, seed 9 | 323,395 | 77,591 | 8,895 s | 703,000 | 6,833 fewer | stopped by hand |
+| static, seed 10 | 323,232 | 122,537 | 8,484 s | 593,000 | 8,055 fewer | stopped by hand |
+| static, seed 11 | 323,328 | 26,466 | 15,566 s | 1,180,000 | 3,858 fewer | still routing when this record was written |
+
+In the earlier run, after about 3,600 s of routing, router1 had 38,987 arcs
+left on seed 2, 65,634 on 11, 75,255 on 8, 82,137 on 9, 111,974 on 3,
+122,091 on 10, 134,108 on 12, 137,740 on 1, 146,779 on 5, 160,296 on 4,
+167,348 on 7 and 208,859 on 6.
+
+The stopped seeds fail `make pnr` as they should: with no report and no
+configuration, `flow/timing.py` takes the placer estimates from the log and
+marks core_clk missed, and `flow/bitstream.py` fails on the missing
+configuration.
+
+Seed 2 is the first routed image of this RTL. `make pnr` failed on it on
+core_clk alone; every other clock, hold, every crossing and SPI route bound,
+the reset global lines and the pack passed, and `ecppack` wrote a
+2,389,007-byte image. The picture is `placement_4cde758_seed2.png`.
+
+| Clock | Target | c75cc41, seed 1 | 4cde758, seed 2 |
+|---|---:|---:|---:|
+| core_clk | 90 MHz | 76.07 MHz | 67.67 MHz |
+| rx_sclk | 150 MHz, constrained at 155.11 | 167.87 MHz | 165.95 MHz |
+| tx_sclk | 150 MHz | 123.03 MHz | 154.82 MHz |
+| ctrl_clk | 50 MHz | 97.63 MHz | 96.09 MHz |
+| rx_clk | 300 MHz, constrained at 310.27 | 419.82 MHz | 522.19 MHz |
+| tx_eclk | 300 MHz | 1060.45 MHz | 1060.45 MHz |
+| tx_eclk90 | 300 MHz | 1041.67 MHz | 1041.67 MHz |
+
+```
+core_clk                          90.00       67.67  -24.8% MISS
+rx_sclk                          155.11      165.95    7.0% ok
+tx_sclk                          150.01      154.82    3.2% ok
+hold violations reported: 0
+place and route time: 16829 s
+FAIL: core_clk
+rx_clk       async             1.20      1.34 ok
+tx_eclk      async             1.06      1.40 ok
+tx_eclk90    async             1.21      1.40 ok
+spi_sck                        0.91      3.50 ok
+spi_miso                       0.81      3.50 ok
+spi_sck less spi_mosi         -0.09      3.50 ok
+spi_sck less spi_cs_n          0.13      3.50 ok
+PASS: every crossing within its bound
+PASS: build/flow/pnr-static-seed2/deprec.bit, 2389007 bytes
+postroute: clocks.rx_reset_global on a global line to 643 pins
+postroute: clocks.core_reset_global on a global line to 1426 pins
+```
+
+The SPI route bounds, rx_sclk at 155.1 MHz and the 1.34 ns input STOP bound
+are met on the device for the first time. tx_sclk now meets 150 MHz: its
+worst path runs from the transmitter's holding register `tx.hold` through
+`report_sync.src_primed` and `tx.pair_same` to a clock enable, 6.46 ns with
+5.15 ns of routing around (105,18) to (116,25). The worst core_clk path is
+the open handshake between lane 0's front end and its engine, 14.78 ns with
+11.36 ns of routing: from the front end's `sample_stream` at (22,4) over a
+3.31 ns route to the engine's size decode `open_size12` at (44,39), back
+over 2.79 ns to the front end at (34,5), through the allocation RAM write
+enable, `open_fire` and the close pop into `sample_stream` again. It is the
+path that limited c75cc41 (13.15 ns with 9.61 ns of routing), with the size
+decode placed 35 rows from the rest of the handshake. Registering that
+handshake, which the RTL of 4cde758 does not, is the next step for core_clk.
+The worst ctrl_clk path (SPI address to register read data, 10.41 ns) has
+about half its 20 ns period.
+
+Seed 2, the only seed that routed in the time the runs were left, is now the
+committed seed (`SEED ?= 2` in `mk/flow.mk`), with seeds 11, 8 and 9, the
+next nearest to the end, as the others of `make pnr-seeds`. No second seed
+routed, so the table of `make pnr-seeds` has no result.
+
 
 ## Fault round at b563097
 
