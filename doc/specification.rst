@@ -1843,11 +1843,14 @@ When ``packet_open`` falls in the middle of a packet the rest of that packet
 is discarded, and once the output FIFO is open again the lane writes a lost
 packet for the cut user before the next packet. The CRC of that packet is
 formed one bit a cycle in 96 cycles from the cut. When ``packet_open`` is low
-between packets the writer waits for up to 256 cycles and nothing is lost.
+between packets the writer waits and nothing is lost. After a core_clk reset
+the FIFO reopens only once its read side has sent the words written before
+the reset, up to 512 per lane, and the writer waits for that too.
 
-Only a tx_sclk reset keeps the FIFO closed for longer. From the 257th closed
-cycle the writer takes every word and drops it, so the lane keeps running and
-holds no user through the reset. Packets and symbol-end entries that reach
+A tx_sclk reset holds the FIFO closed from its read side, which the FIFO's
+``wr_held`` output (``packet_held`` at the writer) shows. From the 257th held
+cycle until the FIFO reopens the writer takes every word and drops it, so the
+lane keeps running and holds no user through the reset. Packets and symbol-end entries that reach
 the writer while the FIFO stays closed are dropped whole, like the entries
 that the FIFO drops at its close. A packet that is still being dropped when
 the FIFO reopens is sent as lost, unless the lost packet of a cut user is
@@ -2517,7 +2520,8 @@ frame whose ``spi_cs_n`` fell during the reset is discarded.
      - lanes, engines, the users of the symbols in the lanes
      - the receiver sees its lane FIFOs closed and drops records without an
        event, the transmitter sends the segments written whole and drops the
-       rest of the packet
+       rest of the packet, and the output FIFOs stay closed until the
+       transmitter has taken the entries written before the reset
      - no FIFO access is accepted, the lanes take no record for 65 cycles
        while their completion flags are cleared, and the receiver resumes at
        the next symbol start once the FIFOs reopen
@@ -2525,8 +2529,8 @@ frame whose ``spi_cs_n`` fell during the reset is discarded.
      - as ctrl_clk, ``CONTROL`` bit 2, tx PLL lock, output gearing start-up
      - transmitter, latency queue
      - the lanes see their output FIFOs closed and keep running. The entries
-       held are dropped, and after the first 256 closed cycles so is every
-       packet that a lane finishes. A packet cut in the lane is sent again as
+       held are dropped, and after the first 256 cycles of the hold so is
+       every packet that a lane finishes. A packet cut in the lane is sent again as
        lost after the reopen. The link carries idle words and no sync word
        under a soft reset, and no valid word while the output gearing
        restarts.
@@ -2567,7 +2571,9 @@ cleared at the acknowledge, and the FIFO reopens when both sides are out of
 reset and have seen it. Close, acknowledge and the read side's reset request
 are levels held until answered, so a one-cycle reset is never missed and a
 stopped write clock only delays the reopening. ``rd_level`` counts the
-entries the reader can still take, the head included.
+entries the reader can still take, the head included. ``wr_held`` is the read
+side's reset request as the write side sees it, high while the read side is
+in reset and until it has seen the close.
 
 Each side registers its path into the block RAM. An accepted write is
 registered once before the memory, and the write's Gray pointer advances only

@@ -180,9 +180,11 @@ Unit benches
        stopped and the FIFO full, and a write reset 0.1 to 6 ns after the
        edge that accepted an isolated write (write 150 MHz, read 90 MHz,
        thirty writes one every third cycle before it, five delays by 161
-       read clock phases), all 31 words read before the acknowledge, and
-       ``sync_cells_tb``
-     - eight modified FIFOs, each caught (table below). The ``async_fifo``
+       read clock phases), all 31 words read before the acknowledge,
+       ``wr_held`` high through every read reset and low from the next
+       reopen until another, and ``sync_cells_tb``
+     - eight modified FIFOs, each caught (table below), and ``wr_held``
+       tied to ``!wr_open`` or to 0, each caught. The ``async_fifo``
        of 90b9cec fails the write reset sweep in 267 of 805 points (97, 75,
        54, 31 and 10 at 0.1, 1.575, 3.05, 4.525 and 6 ns), in Verilator on
        seeds 1 to 3 and in Icarus
@@ -813,7 +815,8 @@ replay must pass and the replay with one bit flipped must fail.
        ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``,
        ``framing_loss``, ``rx_release``, ``cut_symbols``, ``clock_restart``,
        ``spi_reset``, ``renumber``, ``tx_reopen``, ``tx_reopen_idle``,
-       ``start_drop``
+       ``start_drop``, ``core_reopen``, ``core_reopen_early``,
+       ``core_reopen_late``
      - ``make sim``
      - fault cases below
      - below
@@ -847,7 +850,8 @@ replay must pass and the replay with one bit flipped must fail.
 ``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``,
 ``clock_loss``, ``framing_loss``, ``rx_release``, ``cut_symbols``,
 ``clock_restart``, ``spi_reset``, ``renumber``, ``tx_reopen``,
-``tx_reopen_idle`` and ``start_drop`` are written by ``tools/make_top_cases.py`` into the build folder
+``tx_reopen_idle``, ``start_drop``, ``core_reopen``, ``core_reopen_early``
+and ``core_reopen_late`` are written by ``tools/make_top_cases.py`` into the build folder
 when ``make sim`` runs, because ``registers`` takes 8 MB and the others 0.5 to
 3 MB each. ``make sim-faults`` writes ``tx_hold`` and ``tx_hold_lost``,
 ``make sim-holds`` writes ``rx_hold`` and ``core_hold``, and ``make sim-mix``
@@ -905,6 +909,20 @@ occur.
      - core reset at the third segment of symbol 3 stream 0, released about
        10 words before the sync of frame 5
      - symbol 3 exact or lost, symbol 4 lost
+   * - ``core_reopen``, ``core_reopen_early``, ``core_reopen_late``
+     - ``make sim``
+     - every register at its reset value, one 64QAM user of 1,200 per stream
+       in frames 1 to 4, users of 12, 12, 24, 48, 96, 192, 384 and 432 from
+       subcarrier 0 on every stream of frames 5 to 7 (random modulations,
+       seeds 1900, 1910 and 1920). A core reset is written at word 6,224,
+       6,200 or 6,248 of frame 4 and released by the next host frame, which
+       ends 80, 104 or 56 words before the header of frame 5, while the
+       output FIFOs still hold the tail of symbol 3.
+     - symbol 3 exact, lost or missing, symbol 4 lost or missing, symbols 5
+       to 7 exact, ``FIFO_OVERFLOWS`` 0. With the lane writer of 4cde758,
+       which dropped every word after 256 closed cycles whatever held the
+       FIFO, each of the three fails with user 0 of symbol 5 missing on
+       streams 4 and 6.
    * - ``reset_tx``
      - ``make sim``
      - tx reset at the fourth segment of symbol 3 stream 2, released by the

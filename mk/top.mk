@@ -75,6 +75,7 @@ RUN_CASES := $(TOP_BUILD)/run-cases
 RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin sync_limit clock_loss
 RUN_CI_CASES += renumber tx_reopen tx_reopen_idle start_drop
 RUN_CI_CASES += framing_loss rx_release cut_symbols clock_restart spi_reset
+RUN_CI_CASES += core_reopen core_reopen_early core_reopen_late
 
 # a forced tx_symbol_end_valid inside the transmit reset of the reset_tx case
 PORT_PLANT_NS := 243000
@@ -102,6 +103,9 @@ sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,cut_symbols,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,clock_restart,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,spi_reset,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,core_reopen,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,core_reopen_early,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,core_reopen_late,$(SIM_TIMEOUT),$(RUN_CASES))
 	@run=$(TOP_BUILD)/run-plant-port; rm -rf $$run && mkdir -p $$run; \
 	timeout $(SIM_TIMEOUT) $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop --case $(RUN_CASES)/reset_tx \
 	  --out $$run +plant_port_ns=$(PORT_PLANT_NS) > $$run/sim.txt 2>&1 || { echo "FAIL: port plant run stopped"; exit 1; }; \

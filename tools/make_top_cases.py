@@ -890,6 +890,40 @@ def start_drop_case():
                       extra)
 
 
+# core soft reset written during frame 4 and released by the next host frame
+# shortly before the header of frame 5, with every other register at its reset
+# value. the output FIFOs still hold the tail of symbol 3 at the release, so
+# they stay closed while the first small users of frame 5 leave the lanes
+def core_reopen_case(name, seed, reset_word):
+    rng = np.random.default_rng(seed)
+    sizes = [12, 12, 24, 48, 96, 192, 384, 432]
+    frames = [encode(0, seed, EMPTY)]
+    frames += [encode(n, seed + n, full_load(["64QAM"]), sinr_db=22.0) for n in range(1, 5)]
+    for number in range(5, 8):
+        mixes = [[(str(rng.choice(["QPSK", "16QAM", "64QAM"])), first, size)
+                  for first, size in zip(np.cumsum([0] + sizes[:-1]), sizes)] for _ in range(8)]
+        frames.append(encode(number, seed + number, mixes, sinr_db=20.0))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=15)
+
+    # the release write ends 900 input words after the trigger of the reset write
+    release_words = frame_model.FRAME_WORDS + frame_model.HEADER_WORD - reset_word - 900
+    spi = [("4", "read", ID), ("input:4:%d" % reset_word, "write", CONTROL, RESET_CORE),
+           ("next", "write", CONTROL, 0), ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)]
+    spi += final_reads()
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FIFO_OVERFLOWS, 0)]
+    notes = ["every register at its reset value, so frame 1 comes before the rx domain is released",
+             "one 64QAM user of 1,200 per stream in frames 1 to 4",
+             "users of 12, 12, 24, 48, 96, 192, 384 and 432 from subcarrier 0 on every stream of frames 5 "
+             "to 7, random modulations",
+             f"core reset at word {reset_word:,} of frame 4, released by the next host frame "
+             f"{release_words} words before the header of frame 5",
+             "symbols 3 and 4 are in the lanes at the reset, and every packet of symbols 5 to 7 must be exact"]
+    outcomes = [(1, ["missing"]), (3, ["exact", "lost", "missing"]), (4, ["lost", "missing"])]
+    release_us = 20 + 48 * 4 + 47
+    return write_case(name, frames, [(k, k) for k in range(5, 8)], packets, spi, expects, notes,
+                      case_lines(outcomes, plants=["drop:5", "llr:6"]) + [f"show_opened core {release_us}"])
+
+
 # a 1 ms transmit reset under full load, outside continuous integration. what
 # leaves must leave within 100 us, and frames after the release are exact
 def tx_hold_lost_case():
@@ -922,7 +956,10 @@ def tx_hold_lost_case():
 LOSS_AND_RESET_CASES = {"renumber": renumber_case,
                         "tx_reopen": lambda: tx_reopen_case("tx_reopen", False, 1700),
                         "tx_reopen_idle": lambda: tx_reopen_case("tx_reopen_idle", True, 1800),
-                        "start_drop": start_drop_case, "tx_hold_lost": tx_hold_lost_case}
+                        "start_drop": start_drop_case, "tx_hold_lost": tx_hold_lost_case,
+                        "core_reopen": lambda: core_reopen_case("core_reopen", 1900, 6224),
+                        "core_reopen_early": lambda: core_reopen_case("core_reopen_early", 1910, 6200),
+                        "core_reopen_late": lambda: core_reopen_case("core_reopen_late", 1920, 6248)}
 
 
 # a framing loss at the reset values of every register, where the next good

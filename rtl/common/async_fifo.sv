@@ -8,6 +8,7 @@ module async_fifo #(
   input  logic [WIDTH-1:0]      wr_data,
   output logic                  wr_ready,
   output logic                  wr_open,
+  output logic                  wr_held,
 
   input  logic                  rd_clk,
   input  logic                  rd_rst_n,
@@ -93,6 +94,8 @@ module async_fifo #(
 
   assign wr_used  = wr_bin - pop_seen;
   assign wr_open  = (wr_state == W_OPEN);
+  // a read reset holds the fifo closed for as long as it lasts
+  assign wr_held  = rd_request_seen;
   assign wr_ready = wr_open && !rd_request_seen && (wr_used[A] == 1'b0);
   assign wr_push  = wr_valid && wr_ready;
 

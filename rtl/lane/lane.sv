@@ -17,6 +17,7 @@ module lane
     output logic [49:0] packet_data,
     input  logic        packet_ready,
     input  logic        packet_open,
+    input  logic        packet_held,
 
     output logic        event_flagged_user,
     output logic        event_overflow,
@@ -443,7 +444,7 @@ module lane
     lane_writer writer (
         .clk, .rst_n,
         .word_valid, .word_data, .word_ready,
-        .packet_valid, .packet_data, .packet_ready, .packet_open,
+        .packet_valid, .packet_data, .packet_ready, .packet_open, .packet_held,
         .event_flagged_user
     );
 endmodule

@@ -10,6 +10,7 @@ module lane_writer (
     output logic [49:0] packet_data,
     input  logic        packet_ready,
     input  logic        packet_open,
+    input  logic        packet_held,
 
     output logic        event_flagged_user
 );
@@ -55,9 +56,11 @@ module lane_writer (
                           | (sending[0] ? {2'b00, cut_header, 2'd2, 18'd0} : 50'd0)
                           | (sending[2] ? {18'd0, ~checksum} : 50'd0);
 
-    // Only a tx reset closes the fifo for more than 256 cycles. From then on every
-    // word is taken and dropped, so the lane never holds users through the reset and
-    // sends them late.
+    // After a core reset the fifo stays closed until its read side has sent the words
+    // written before the reset, and the writer waits for that. Only a tx reset holds the
+    // fifo closed from its read side (packet_held). From the 257th held cycle until the
+    // fifo reopens every word is taken and dropped, so the lane never holds users through
+    // the reset and sends them late.
     logic flushing, outside_next;
     assign flushing     = closed_time[8] && !packet_open;
     assign outside_next = word_valid ? last || (!in_packet && !start) : !in_packet;
@@ -67,7 +70,7 @@ module lane_writer (
             closed_time <= '0;
         else if (packet_open)
             closed_time <= '0;
-        else if (!closed_time[8])
+        else if (packet_held && !closed_time[8])
             closed_time <= closed_time + 9'd1;
     end
 

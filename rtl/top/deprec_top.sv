@@ -103,7 +103,7 @@ module deprec_top (
   // lanes
   logic [LANES-1:0]       record_valid, record_ready, record_open;
   logic [LANES-1:0][35:0] record_data;
-  logic [LANES-1:0]       packet_valid, packet_ready, packet_open;
+  logic [LANES-1:0]       packet_valid, packet_ready, packet_open, packet_held;
   logic [LANES-1:0][49:0] packet_data;
   logic [LANES-1:0]       lane_event_overflow;
   logic [LANES-1:0]       tx_fifo_valid, tx_fifo_ready, tx_fifo_open, tx_fifo_hold;
@@ -117,7 +117,7 @@ module deprec_top (
     async_fifo #(.WIDTH(36), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) record_fifo (
       .wr_clk(rx_sclk), .wr_rst_n(rx_rst_n),
       .wr_valid(rx_lane_valid[k]), .wr_data(rx_lane_data[k]),
-      .wr_ready(rx_lane_ready[k]), .wr_open(rx_lane_open[k]),
+      .wr_ready(rx_lane_ready[k]), .wr_open(rx_lane_open[k]), .wr_held(),
       .rd_clk(core_clk), .rd_rst_n(core_rst_n),
       .rd_valid(record_valid[k]), .rd_data(record_data[k]),
       .rd_ready(record_ready[k]), .rd_open(record_open[k]),
@@ -129,7 +129,7 @@ module deprec_top (
       .record_valid(record_valid[k]), .record_data(record_data[k]),
       .record_ready(record_ready[k]), .record_open(record_open[k]),
       .packet_valid(packet_valid[k]), .packet_data(packet_data[k]),
-      .packet_ready(packet_ready[k]), .packet_open(packet_open[k]),
+      .packet_ready(packet_ready[k]), .packet_open(packet_open[k]), .packet_held(packet_held[k]),
       .event_flagged_user(), .event_overflow(lane_event_overflow[k]),
       .divide_request(divide_request[k]), .divide_reply(divide_reply[k])
     );
@@ -137,7 +137,7 @@ module deprec_top (
     async_fifo #(.WIDTH(50), .DEPTH_LOG2(FIFO_DEPTH_LOG2)) packet_fifo (
       .wr_clk(core_clk), .wr_rst_n(core_rst_n),
       .wr_valid(packet_valid[k]), .wr_data(packet_data[k]),
-      .wr_ready(packet_ready[k]), .wr_open(packet_open[k]),
+      .wr_ready(packet_ready[k]), .wr_open(packet_open[k]), .wr_held(packet_held[k]),
       .rd_clk(tx_sclk), .rd_rst_n(tx_fifo_rst_n[k]),
       .rd_valid(tx_fifo_valid[k]), .rd_data(tx_fifo_data[k]),
       .rd_ready(tx_fifo_ready[k]), .rd_open(tx_fifo_open[k]),

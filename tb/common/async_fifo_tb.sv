@@ -9,7 +9,7 @@ module async_fifo_tb;
   logic wr_clk = 1'b0, rd_clk = 1'b0;
   logic wr_arst_n = 1'b1, rd_arst_n = 1'b1;
   logic wr_rst_n, rd_rst_n;
-  logic wr_valid = 1'b0, wr_ready, wr_open;
+  logic wr_valid = 1'b0, wr_ready, wr_open, wr_held;
   logic [WIDTH-1:0] wr_data;
   logic rd_valid, rd_ready = 1'b0, rd_open, rd_hold = 1'b0;
   logic [WIDTH-1:0] rd_data;
@@ -171,6 +171,33 @@ module async_fifo_tb;
       errors++;
     end
     hold_blocks <= rd_hold && !dut.rd_request && !dut.rd_ack;
+  end
+
+  // wr_held is high through a read reset and low from the next reopen until
+  // another read reset, which covers write resets and normal traffic
+  bit read_reset_pending = 1'b1;
+  logic [2:0] read_reset_history = '0;
+  int held_checks = 0, free_checks = 0;
+
+  always @(negedge rd_rst_n) read_reset_pending = 1'b1;
+
+  always @(posedge wr_clk) begin
+    read_reset_history <= {read_reset_history[1:0], !rd_rst_n};
+    if (armed && &read_reset_history) begin
+      held_checks++;
+      if (wr_held !== 1'b1) begin
+        $display("ERROR %0t: wr_held %b in a read reset", $time, wr_held);
+        errors++;
+      end
+    end
+    if (armed && !read_reset_pending) begin
+      if (!wr_rst_n) free_checks++;
+      if (wr_held !== 1'b0) begin
+        $display("ERROR %0t: wr_held %b with no read reset since the last reopen", $time, wr_held);
+        errors++;
+      end
+    end
+    if (wr_open && rd_open && rd_rst_n) read_reset_pending = 1'b0;
   end
 
   // first cycle after a reset
@@ -387,6 +414,11 @@ module async_fifo_tb;
     end
     if (drained == 0) begin
       $display("ERROR: no entry was drained during a close");
+      errors++;
+    end
+    if (held_checks == 0 || free_checks == 0) begin
+      $display("ERROR: wr_held checked in %0d read reset cycles and %0d write reset cycles",
+               held_checks, free_checks);
       errors++;
     end
     if (errors == 0) begin

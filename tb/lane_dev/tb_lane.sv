@@ -8,9 +8,12 @@ module tb_lane;
 
     logic        record_valid, record_ready, record_open;
     logic [35:0] record_data;
-    logic        packet_valid, packet_ready, packet_open;
+    logic        packet_valid, packet_ready, packet_open, packet_held;
     logic [49:0] packet_data;
     logic        event_flagged_user, event_overflow;
+
+    // every close here stands for a tx reset, which holds the fifo from its read side
+    assign packet_held = !packet_open;
 
     lane dut (.divide_request(), .divide_reply('0), .*);
 

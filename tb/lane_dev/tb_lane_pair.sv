@@ -35,7 +35,7 @@ module tb_lane_pair;
         lane #(.SHARED_DIVIDER(1'b1)) dut (
             .clk, .rst_n, .lane_index(2'(k)),
             .record_valid, .record_data, .record_ready, .record_open,
-            .packet_valid, .packet_data, .packet_ready, .packet_open,
+            .packet_valid, .packet_data, .packet_ready, .packet_open, .packet_held(1'b0),
             .event_flagged_user(), .event_overflow(),
             .divide_request(divide_request[k]), .divide_reply(divide_reply[k])
         );

@@ -58,7 +58,7 @@ module phy_top (
 
   async_fifo #(.WIDTH(48), .DEPTH_LOG2(4)) loop_fifo (
     .wr_clk(rx_sclk), .wr_rst_n(rx_rst_n), .wr_valid(1'b1), .wr_data(pair_bits),
-    .wr_ready, .wr_open,
+    .wr_ready, .wr_open, .wr_held(),
     .rd_clk(tx_sclk), .rd_rst_n(tx_rst_n), .rd_valid, .rd_data, .rd_ready(1'b1),
     .rd_open, .rd_level, .rd_hold(1'b0)
   );
