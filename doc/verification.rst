@@ -11,22 +11,21 @@ targets and ``make plants``. The image group is ``synth`` and ``pack``.
 ``make full`` adds the other top-level simulations, the release checks, the
 unit timing targets and ``make pnr-seeds``.
 
-The results were taken at commit 4cde758, which holds the RTL of b563097
-with the latency pairing of f59e556 and 4cde758 in the transmitter, unless a
-row names another commit. The cases of ``make sim`` and ``make sim-faults``
-were run one by one with the testbench and checker of ``make sim``, and
-``make sim-holds``, ``make sim-mix``, ``make sim-long``, ``make sim-full``,
-``make coverage``, ``make four-state`` and ``make netlist-sim`` were run.
-``make test`` passed from a clean clone of b4eed03, which holds that RTL, in
-1,669 s, while six full-size nextpnr runs, ``make coverage``,
-``make four-state`` and ``make netlist-sim`` shared the machine.
-``make rx-pnr`` was run at 2b9cceb, which differs from 4cde758 only in that
-pairing, its model and their tests. ``make release-selftest``,
-``make coverage``, ``make four-state`` and ``make netlist-sim`` were run
-again at 92214fc, which holds the RTL of 4cde758, with the figures given
-below. A result taken at none of
-these says "not run at 4cde758" and names the last commit at which it was
-recorded, if any. Each of those must be run again before a release.
+The results were taken at commit 307fe4c, which holds the RTL of 4cde758
+with the lane writer's wait through a core reset's FIFO drain (the FIFO's
+``wr_held``), unless a row names another commit. The cases of ``make sim``
+and ``make sim-faults`` were run one by one with the testbench and checker of
+``make sim``, and ``make sim-holds``, ``make sim-mix``, ``make sim-long``,
+``make sim-full``, ``make coverage``, ``make four-state``,
+``make release-selftest``, ``make netlist-sim``, ``make lane-dev`` and
+``make lane-timing`` were run there. ``make test`` passed from a clean clone
+of 307fe4c in 1,668 s, while seven full-size nextpnr runs shared the
+machine. ``make rx-pnr`` was run at 2b9cceb, which differs from 4cde758 only
+in the transmitter's latency pairing, its model and their tests, and
+``make idft-pnr`` at f2972bb, which holds the engine RTL of 4cde758. A result
+taken at none of these says "not run at 307fe4c" and names the last commit
+at which it was recorded, if any. Each of those must be run again before a
+release.
 
 Model tests
 -----------
@@ -321,9 +320,8 @@ Unit benches
        count of flip-flops on the core reset
      - a copy of the seed 1 log with a hold violation line added, and the
        real logs against a target of 1,000 MHz, both inside the target
-     - not run at 4cde758. The record of 05a9aa8 in ``runs/tx_hold``
-       passed (126.53, 128.70 and 122.16 MHz, no hold violation, 159
-       flip-flops on the reset)
+     - passed at 307fe4c (123.9, 126.2 and 122.1 MHz, no hold violation,
+       159 flip-flops on the reset)
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
      - none recorded
@@ -375,8 +373,8 @@ Unit benches
        on seed 1
      - a self test of ten planted logs inside the target, which a copy of
        the script that ignores hold fails
-     - fails with the commands of the target run by hand (194.21, 204.08 and
-       190.08 MHz, one seed of three at 200 MHz, no hold violation, listed
+     - fails at 4cde758, whose transmitter RTL is that of 307fe4c, with the
+       commands of the target run by hand (194.21, 204.08 and 190.08 MHz, one seed of three at 200 MHz, no hold violation, listed
        miss). The control block was not run.
    * - ``make flow-selftest``
      - ``flow/selftest.py``, 49 cases on the report parsers of synthesis,
@@ -1221,8 +1219,9 @@ source of a control reset and is not simulated.
        ``end_queue``, ``registers``, ``reset_rx``, ``reset_core``,
        ``reset_tx``, ``reset_pin``, ``clock_loss``, ``framing_loss``,
        ``rx_release``, ``clock_restart``, ``renumber``, ``tx_reopen``,
-       ``tx_reopen_idle``, ``start_drop``, ``rx_hold``, ``core_hold``,
-       ``sustained_mix``, ``long``
+       ``tx_reopen_idle``, ``start_drop``, ``core_reopen``,
+       ``core_reopen_early``, ``core_reopen_late``, ``rx_hold``,
+       ``core_hold``, ``sustained_mix``, ``long``
    * - ``lost``
      - a good packet replaced by its lost packet
      - ``sync_miss``, ``resets``, ``tx_hold``, ``tx_hold_lost``,
@@ -1233,8 +1232,9 @@ source of a control reset and is not simulated.
      - ``sync_miss``, ``sync_limit``, ``resets``, ``tx_hold``,
        ``tx_hold_lost``, ``reset_rx``, ``reset_core``, ``clock_loss``,
        ``framing_loss``, ``clock_restart``, ``renumber``, ``tx_reopen``,
-       ``tx_reopen_idle``, ``start_drop``, ``rx_hold``, ``core_hold``,
-       ``sustained_mix``, ``long``
+       ``tx_reopen_idle``, ``start_drop``, ``core_reopen``,
+       ``core_reopen_early``, ``core_reopen_late``, ``rx_hold``,
+       ``core_hold``, ``sustained_mix``, ``long``
    * - ``cut``
      - a packet removed and reported cut on the link
      - ``resets``, ``reset_tx``
@@ -1272,6 +1272,11 @@ source of a control reset and is not simulated.
        every stream is that of symbol 5, and symbol 3 user 0 is cut on
        streams 0, 2, 4 and 6. This is the known fault of the core reset.
      -
+   * - ``core_reopen``, ``core_reopen_early``, ``core_reopen_late``
+     - passed (31 checks each), symbols 5 to 7 exact, the first packet
+       write 293 to 322 core_clk cycles after the release, symbols 5 to 7
+       within 23.28 us
+     - 596 us
    * - ``reset_tx``
      - passed
      -
@@ -1344,8 +1349,8 @@ source of a control reset and is not simulated.
      -
 
 At b4eed03 every plant of the cases of ``make sim`` and the transfer planted
-into the tx reset of ``reset_tx`` were caught in ``make test``. At 4cde758
-both plants of ``sustained_mix``, ``tx_hold`` and ``tx_hold_lost`` and the
+into the tx reset of ``reset_tx`` were caught in ``make test``. At 307fe4c
+every plant of ``make sim`` and both plants of ``sustained_mix``, ``tx_hold`` and ``tx_hold_lost`` and the
 three of ``rx_hold`` and ``core_hold`` were caught. In one run
 by hand on the RTL of c75cc41, the hold check of ``rx_hold`` failed as it must
 when the case asked for 1,100 us, and the silent check of ``core_hold`` when it
@@ -1592,7 +1597,7 @@ Model runs
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
        1,664 on the worst-link case), and the engine before 528fcb7
        (``--readout-order admission``), which fails with 4,403 cycles
-     - not run at 4cde758. The record of 528fcb7 in ``runs/latency``
+     - not run at 307fe4c. The record of 528fcb7 in ``runs/latency``
        passes with a sustained engine time of 4,244 of 4,320 cycles over
        262 order pairs, a worst latency of 68.85 us and 0 grants differing
        from ``model/link_out.py``
@@ -1623,7 +1628,7 @@ gives the coverage report and the four-state run a bad input each, and
      - a coverage file with an unparsed line, a file below 90 % and an
        exclusion that matches no line, each failing, and a file fully hit,
        passing (``make release-selftest``)
-     - passed with 99.34 % of 3,480 lines over the 21 top-level cases of
+     - passed with 99.34 % of 3,480 lines over the 24 top-level cases of
        ``make sim``, the lowest file ``rtl/lane/lane_front.sv`` at 94.29 %
        and 32 lines excluded
    * - ``make netlist-sim``
@@ -1688,7 +1693,7 @@ divider's range limits, the estimator's tag of a first beat into its second
 slot and its second waiting upper part, and in the lane front the abort
 inside a symbol, the end of a scan, both overflow events and a user marked
 lost for lack of room. The state default of ``lane_writer.sv`` counted as
-hit, so its exclusion did not apply. The unhit lines of 4cde758 are not
+hit, so its exclusion did not apply. The unhit lines of 307fe4c are not
 listed here.
 
 Netlist simulation

@@ -37,8 +37,8 @@ model tests, the unit benches, the short top-level cases in Verilator and the
 planted faults in one make, and beside it synthesizes the whole design with
 `synth_ecp5` and packs it for the device. It needs yosys with `read_slang`,
 nextpnr-ecp5, Verilator 5, g++ and Python 3 with numpy and pytest. `.ci/run`
-installs what is missing and took 1,669 s from a clean clone of b4eed03 on
-15 cores, with full-size place-and-route runs sharing the machine.
+installs what is missing and took 1,668 s from a clean clone of 307fe4c on
+15 cores, with seven full-size place-and-route runs sharing the machine.
 
 Runs outside CI:
 
@@ -67,13 +67,14 @@ and route folder and is not committed.
 
 ## Status
 
-The RTL of this commit is that of 4cde758. Simulation figures come from
-4cde758, coverage, netlist, four-state and release self-test figures from
-92214fc, which holds that RTL, `make test` from a clean clone of d2af373, the
-receiver's unit timing from 2b9cceb, which differs only in the
-transmitter's latency pairing, other unit timing from the commit of each
-unit's change, and place-and-route figures from the routed image of 4cde758,
-seed 2, made at 92214fc (`runs/pnr`), unless a row names another run.
+The RTL of this commit is that of 307fe4c, which is the RTL of 4cde758 with
+the lane writer waiting through a core reset's FIFO drain. Simulation,
+coverage, netlist, four-state, release self-test and lane timing figures come
+from 307fe4c, `make test` from a clean clone of 307fe4c, the receiver's unit
+timing from 2b9cceb and the engine's from f2972bb, which hold the RTL of those
+units, the transmitter's from 4cde758, and place-and-route figures from the
+routed image of 4cde758, seed 2, made at 92214fc (`runs/pnr`), unless a row
+names another run.
 
 ### Met
 
@@ -87,17 +88,18 @@ seed 2, made at 92214fc (`runs/pnr`), unless a row names another run.
 | Clock or framing loss flagged, resumed without a host | clock stop mid-symbol with 16 users per stream, clock back at another phase and offset, bad sync at the reset values, bad header CRC, missed sync, symbol numbers restarted after the loss, rx releases swept over the block CRC offset: the cut users flagged, exact from the next good header | `make sim` (`clock_loss`, `framing_loss`, `clock_restart`, `renumber`, `sync_miss`, `sync_limit`, `ci`) |
 | No port takes a transfer while the logic behind it is in reset | 0 in every top-level case, a planted transfer caught | `make sim` |
 | Decoding exact after a long reset hold | 1 ms rx and core holds exact from the first good header; 1 ms tx holds exact from the first header after the release, no packet with LLRs later than 100 us | `make sim-holds`, `make sim-faults` |
+| Decoding exact after a short core reset with full output FIFOs | the first frame after a core reset released 56 to 104 words before its header exact, its first packet written 293 to 322 core_clk cycles after the release | `make sim` (`core_reopen`, `core_reopen_early`, `core_reopen_late`) |
 | Register bus over SPI | every register, reserved bits, unmapped addresses, every counter by its own event, the trace wrapped, four concurrent requests, frames begun in a control reset discarded | `make sim` (`registers`, `spi_reset`), `make sim-ctrl` |
 | Latency reports after resets and losses | every symbol after a short or a 1 ms tx reset, a renumbering or a core reset over seven frames has its trace entry, WORST_LATENCY the largest complete one; eleven symbols cut by rx resets in a row leave no backlog | `make sim` (`tx_reopen`, `tx_reopen_idle`, `renumber`, `start_drop`, `cut_symbols`), `make sim-faults` (`tx_hold_lost`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 21 bad LPFs fail | `make check-pins` |
-| Logic cells within the device after pack | 75,769 of 83,640 (90.6 %) at b4eed03, 75,648 at b563097 | `make pack` |
+| Logic cells within the device after pack | 75,758 of 83,640 (90.6 %) | `make pack` |
 | MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
 | Line coverage at least 90 % | 99.34 % of 3,480 lines, every file at or above 90 % (lowest `lane_front.sv` 94.29 %), 32 lines excluded with reasons | `make coverage` |
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist (26 checks), a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
-| Engine, lane and receiver alone a third faster | engine 128.47, 119.99, 124.50 MHz against 120 (RTL of 528fcb7, run at f2972bb); lane 126.53, 128.70, 122.16 MHz against 120 (05a9aa8); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); two of three seeds each, no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
+| Engine, lane and receiver alone a third faster | engine 128.47, 119.99, 124.50 MHz against 120 (RTL of 528fcb7, run at f2972bb); lane 123.9, 126.2, 122.1 MHz against 120 (307fe4c); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); two of three seeds each, no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
 | Every crossing within its bound, hold and pack on a routed image | 4cde758 seed 2: every crossing within its bound (input STOP 1.20 ns against 1.34, output STOP 1.06 and 1.21 against 1.40, SPI routes 0.91 and 0.81 ns, SCK less MOSI -0.09 and less spi_cs_n 0.13 ns against 3.50), 0 hold violations, both reset DCCAs on global lines, packed by `ecppack` into 2,389,007 bytes | `make pnr` (`runs/pnr`) |
 | Clocks other than core_clk on the routed image | rx_sclk 165.95 against 155.11, tx_sclk 154.82 against 150, ctrl_clk 96.09 against 50, rx_clk 522.19 against 310.27, tx_eclk 1060.45 and tx_eclk90 1041.67 against 300 MHz (4cde758 seed 2) | `make pnr` (`runs/pnr`) |
 
@@ -109,7 +111,7 @@ seed 2, made at 92214fc (`runs/pnr`), unless a row names another run.
 | Crossings, hold and pack on a second routed seed | none: only seed 2 of 4cde758 routed | routing unfinished |
 | Transmitter alone at 200 MHz on two seeds | 194.21, 204.08, 190.08 MHz on seeds 1 to 3 (4cde758), no hold violation | the `reached` compare of the lookahead readiness and the arbiter, with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
-| Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 closed cycles, as the FIFO drops its entries |
+| Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 cycles of a tx reset hold, as the FIFO drops its entries |
 | Overflow events across a control reset covered by a case | specified: a device reset clears the counters, and an event in the last copy interval (about 110 ns) is cleared with them | no case drives an overflow at a device reset |
 
 ### Known issues
@@ -142,7 +144,11 @@ seed 2, made at 92214fc (`runs/pnr`), unless a row names another run.
 - A core soft reset drops the user lists of the symbols in flight without
   sending lost packets for them (listed misses in `reset_core` and
   `core_hold`). Rx and tx resets report their cut users.
-- A tx soft reset that keeps the output FIFOs closed for more than 256
+- After a core soft reset each lane waits for its output FIFO to reopen for
+  as long as the transmitter takes to send the words written before the
+  reset, up to 512 per lane. The cases measure that wait only with about
+  1,500 words in the four FIFOs, not with all four full.
+- A tx soft reset that holds the output FIFOs closed for more than 256
   core_clk cycles makes each lane drop the packets and symbol-end entries it
   finishes meanwhile, as the FIFO drops the entries it holds, so those users
   get no packet, not a flagged one. The cut user and one packet still being
