@@ -176,9 +176,10 @@ the plan, and the A rows the area of the units and the lane's division.
      - serious
      - The lane front end never stalls its input FIFO. A user that cannot be
        buffered is dropped and reported lost, and lists and markers always
-       have room. The lane writer waits at most 256 core_clk cycles on a
-       closed output FIFO and then drops what reaches it, so no lane holds
-       users through the reset. A symbol start delivered after the reset
+       have room. The lane writer waits at most 256 core_clk cycles on an
+       output FIFO that a transmit reset holds closed and then drops what
+       reaches it, so no lane holds users through the reset. A FIFO closed
+       only while it drains after a core reset is waited for. A symbol start delivered after the reset
        with an unrelated number gives way to the start behind it, so the
        symbols after the release are reported complete.
      - ``tx_hold`` case in ``make sim-faults`` (exact from the first header

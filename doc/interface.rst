@@ -729,10 +729,12 @@ Requests that meet
    * - a soft reset of core while FIFOs are mid-transfer
      - records in flight to the lanes are dropped without an event, the lanes
        lose the users of the symbols they hold with no packet, and a packet
-       whose next segment is not whole in its output FIFO is cut on the link
+       whose next segment is not whole in its output FIFO is cut on the link.
+       The output FIFOs reopen once the transmitter has taken what they
+       held, and the lanes wait for that without dropping
    * - a soft reset of tx while FIFOs are mid-transfer
      - the output FIFO entries are dropped, and so is every packet that a
-       lane finishes from 256 core_clk cycles after the close until the
+       lane finishes from 256 core_clk cycles into the reset until the
        reopen. A packet being written at the close is sent again as lost
        after the reopen, and so is one being dropped at the reopen when no
        other lost packet waits. Packets partly sent are lost, and the slot
