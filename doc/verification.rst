@@ -406,19 +406,20 @@ Unit benches
        (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - failed at 92214fc on the RTL of 4cde758, seed 2, with core_clk
-       67.67 MHz missed (listed miss); every other clock, hold, every
-       crossing and SPI route bound, the reset global lines and the packed
-       image passed (``runs/pnr``). Seeds stopped by hand fail on the
+     - no result at 307fe4c, where no seed had routed when this was
+       recorded (``runs/pnr``). Failed at 92214fc on the RTL of 4cde758,
+       seed 2, with core_clk 67.67 MHz missed (listed miss); every other
+       clock, hold, every crossing and SPI route bound, the reset global
+       lines and the packed image passed. Seeds stopped by hand fail on the
        missing report and configuration
    * - ``make pnr-seeds``
      - ``make pnr`` on the committed seed (2) and seeds 11, 8 and 9 side by
        side, with a table of all four from ``flow/seeds.py``
      - covered by ``make flow-selftest``
-     - no result at 4cde758: seeds 5, 2, 3, 8, 9, 10 and 11 were run side
-       by side as ``make pnr-seed-N``; seed 2 ended as in ``make pnr``,
-       seed 11 was still routing when this was recorded, and the others were
-       stopped by hand, so no table was written (``runs/pnr``)
+     - no result at 307fe4c: seeds 2, 11, 8, 9, 5, 3 and 10 were run side
+       by side as ``make pnr-seed-N``, seeds 2, 8 and 9 were stopped by hand
+       and the others were still routing when this was recorded, so no table
+       was written. At 4cde758 seed 2 alone routed (``runs/pnr``)
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1

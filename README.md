@@ -107,8 +107,8 @@ names another run.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | 4cde758: seed 2, now the committed seed, routed with core_clk 67.67 MHz against 90 and every other clock met; no second seed routed (seed 11 still routing with 26,466 of 323,328 arcs left after 15,566 s, seeds 5, 3, 8, 9 and 10 stopped by hand with 74,591 to 149,831 left); the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing; routing demand at 90.6 % of the logic cells, 4.7 h of place and route on the seed that finished (`runs/pnr`) |
-| Crossings, hold and pack on a second routed seed | none: only seed 2 of 4cde758 routed | routing unfinished |
+| Whole image closed on the committed seed and one other | 307fe4c: no seed routed when this was written; after 10,290 s of routing seed 11 had 40,981 of 323,238 arcs left, seed 10 54,646, seed 3 71,506 and seed 5 83,488, and seeds 2, 8 and 9 were stopped by hand with 145,087 to 158,947 left. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, more than 4.7 h of place and route a seed (`runs/pnr`) |
+| Crossings, hold and pack on a routed image of 307fe4c, and on a second seed | none at 307fe4c; met on seed 2 of 4cde758, the only routed image of that RTL | routing unfinished |
 | Transmitter alone at 200 MHz on two seeds | 194.21, 204.08, 190.08 MHz on seeds 1 to 3 (4cde758), no hold violation | the `reached` compare of the lookahead readiness and the arbiter, with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
 | Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 cycles of a tx reset hold, as the FIFO drops its entries |
@@ -116,20 +116,21 @@ names another run.
 
 ### Known issues
 
-- core_clk misses on the one routed image of 4cde758 (seed 2, 67.67 MHz
-  against 90), and no second seed routed: seed 11 had 26,466 arcs left
-  after 15,566 s of routing when this record was written, and seeds 5, 3, 8,
-  9 and 10 were stopped with 74,591 to 149,831 left (`runs/pnr`). The worst
-  path is the open handshake between a lane's front end and its engine in
-  one cycle, through the engine's size decode, placed 35 rows away, the
-  allocation RAM write enable and the close pop, 14.78 ns with 11.36 ns of
-  routing; it also limited c75cc41 (76.07 MHz), and the best routed
-  core_clk, 82.80 MHz, was at 1abbf62. Closing it needs that handshake
-  registered and the fill brought toward 80 %. A full-size run takes about
-  4.7 h on the seed that finishes. Seed 2 was made the committed seed after
-  the runs, as the only one that routed. Lane regions made routing worse in
-  a trial (quadrants) or found no legal placement (narrow bands), so the
-  floorplan of the image is the bound cells alone.
+- No seed of 307fe4c had routed when this record was written: after
+  10,290 s of routing seed 11 had 40,981 arcs left and seed 10 54,646, and
+  seeds 2, 8 and 9, stopped by hand, 145,087 to 158,947 (`runs/pnr`). The
+  routed figures in the Met table come from seed 2 of 4cde758, whose RTL
+  lacks the lane writer change, and core_clk misses there (67.67 MHz against
+  90). The worst path is the open handshake between a lane's front end and
+  its engine in one cycle, through the engine's size decode, placed 35 rows
+  away, the allocation RAM write enable and the close pop, 14.78 ns with
+  11.36 ns of routing; it also limited c75cc41 (76.07 MHz), and the best
+  routed core_clk, 82.80 MHz, was at 1abbf62. Closing it needs that
+  handshake registered and the fill brought toward 80 %. A full-size run
+  takes more than 4.7 h on this machine. Seed 2 is the committed seed, made
+  so after the runs of 4cde758 as the only one that routed. Lane regions
+  made routing worse in a trial (quadrants) or found no legal placement
+  (narrow bands), so the floorplan of the image is the bound cells alone.
 - The core_clk and rx_sclk resets reach their flip-flops through a DCCA on a
   global line. nextpnr times neither the route into a DCCA nor the skew
   between two global lines, so recovery and removal at the LSR pins rest on

@@ -34,6 +34,55 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | static placer, seeds 5 and 1, flow of b563097 | b563097 without 05a9aa8 and 528fcb7 | | legal placements; router1 not finished, 38,048 and 133,670 arcs left after 10,893 and 10,499 s |
 | static placer, seeds 1 to 12, earlier run | 4cde758 | 75,769 (90.6 %) | legal placements; ended by a machine restart after about 3,600 s of routing, 38,987 to 208,859 arcs left |
 | `make pnr-seed-N`, static placer, seeds 5, 2, 3, 8, 9, 10, 11 | 4cde758 | 75,769 (90.6 %) | seed 2 placed and routed in 16,829 s (router1 14,625 s) and packed; core_clk 67.67 MHz missed, every other clock, hold and every crossing met; seed 11 still routing (26,466 arcs left after 15,566 s), five seeds stopped by hand |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 8, 9, 5, 3, 10 | 307fe4c | 75,758 (90.6 %) | no seed routed when recorded: seed 11 had 40,981 arcs left after 10,290 s of routing, seeds 10, 3 and 5 54,646 to 83,488, seeds 2, 8 and 9 stopped by hand |
+
+## Layout round at 307fe4c
+
+The RTL of 307fe4c is that of 4cde758 with the lane writer's wait through a
+core reset's FIFO drain, for which each packet FIFO gives the lane its
+`wr_held`. Its netlist from `make synth` (the synthesis key of `make test`
+from a clean clone of 307fe4c) packs into 75,758 of 83,640 logic cells
+(90.6 %), 46,446 flip-flops, 199 DP16KD and 154 MULT18X18D. Seeds 2, 11, 8,
+9, 5, 3 and 10 ran side by side as `make pnr-seed-N` (static placer,
+`--threads 3`) on 15 cores, started 18 minutes into the session, beside
+`make sim`, the long simulations, the release checks and one
+continuous-integration run of 1,668 s in the first 100 minutes.
+
+Placer estimates, in MHz (tx_eclk 985.22 and tx_eclk90 1303.78 on every seed):
+
+| Seed | core_clk | rx_sclk | tx_sclk | ctrl_clk | rx_clk |
+|---|---:|---:|---:|---:|---:|
+| 2 | 53.37 | 143.10 | 137.99 | 71.74 | 570.13 |
+| 3 | 64.54 | 107.28 | 115.19 | 59.69 | 613.50 |
+| 5 | 46.78 | 135.26 | 141.84 | 70.46 | 570.13 |
+| 8 | 62.13 | 123.72 | 138.68 | 67.77 | 532.48 |
+| 9 | 49.94 | 137.68 | 130.29 | 71.31 | 613.50 |
+| 10 | 58.43 | 99.53 | 125.99 | 81.91 | 570.13 |
+| 11 | 56.91 | 124.86 | 99.45 | 82.21 | 570.13 |
+
+The change (13 more LUT4 before pack, 11 fewer logic cells after) moved
+every placement, so no estimate repeats one of 4cde758 (seed 2 core_clk
+53.37 MHz against 54.97). The best core_clk estimate, 64.54 MHz on seed 3,
+is above the best of 4cde758 (56.87 MHz) and of b563097 (62.83 MHz).
+Simulated annealing took 710 to 1,385 s. After about 5,500 to 6,200 s of
+routing, seeds 2, 8 and 9 had 145,087 to 158,947 arcs left and fell by 7,679
+to 12,633 in 1,200 s, so none could finish in the session, and they were
+stopped by hand to leave the machine to the four nearest. Router1 of about
+323,200 arcs stood at:
+
+| Run | Arcs | Left | Routing time | Router iterations | Change in the last 1,200 s | Outcome |
+|---|---:|---:|---:|---:|---:|---|
+| static, seed 2 | 323,215 | 145,087 | 5,523 s | 513,000 | 12,633 fewer | stopped by hand |
+| static, seed 11 | 323,238 | 40,981 | 10,290 s | 958,000 | 6,139 fewer | still routing when this record was written |
+| static, seed 8 | 323,317 | 156,095 | 6,181 s | 419,000 | 12,294 fewer | stopped by hand |
+| static, seed 9 | 323,226 | 158,947 | 5,712 s | 462,000 | 7,679 fewer | stopped by hand |
+| static, seed 5 | 323,159 | 83,488 | 10,448 s | 660,000 | 5,388 fewer | still routing when this record was written |
+| static, seed 3 | 323,372 | 71,506 | 10,475 s | 883,000 | 8,580 fewer | still routing when this record was written |
+| static, seed 10 | 323,214 | 54,646 | 9,961 s | 819,000 | 9,588 fewer | still routing when this record was written |
+
+No seed of 307fe4c had routed when this record was written, so `make pnr`
+and `make pnr-seeds` have no result at this commit, and the routed figures
+of the README still come from seed 2 of 4cde758.
 
 ## Closing round at 4cde758
 
