@@ -17,8 +17,8 @@ with the lane writer's wait through a core reset's FIFO drain (the FIFO's
 and ``make sim-faults`` were run one by one with the testbench and checker of
 ``make sim``, and ``make sim-holds``, ``make sim-mix``, ``make sim-long``,
 ``make sim-full``, ``make coverage``, ``make four-state``,
-``make release-selftest``, ``make netlist-sim``, ``make lane-dev`` and
-``make lane-timing`` were run there. ``make test`` passed from a clean clone
+``make release-selftest``, ``make netlist-sim``, ``make lane-dev``,
+``make lane-timing`` and the latency model were run there. ``make test`` passed from a clean clone
 of 307fe4c in 1,668 s, while seven full-size nextpnr runs shared the
 machine. ``make rx-pnr`` was run at 2b9cceb, which differs from 4cde758 only
 in the transmitter's latency pairing, its model and their tests, and
@@ -406,8 +406,7 @@ Unit benches
        (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - no result at 307fe4c, where no seed had routed when this was
-       recorded (``runs/pnr``). Failed at 92214fc on the RTL of 4cde758,
+     - no result at 307fe4c, where no seed routed (``runs/pnr``). Failed at 92214fc on the RTL of 4cde758,
        seed 2, with core_clk 67.67 MHz missed (listed miss); every other
        clock, hold, every crossing and SPI route bound, the reset global
        lines and the packed image passed. Seeds stopped by hand fail on the
@@ -418,8 +417,9 @@ Unit benches
      - covered by ``make flow-selftest``
      - no result at 307fe4c: seeds 2, 11, 8, 9, 5, 3 and 10 were run side
        by side as ``make pnr-seed-N``, seeds 2, 8 and 9 were stopped by hand
-       and the others were still routing when this was recorded, so no table
-       was written. At 4cde758 seed 2 alone routed (``runs/pnr``)
+       and the others ended unfinished after about 4.4 h of routing (seed 11
+       with 25,385 arcs left), so no table was written. At 4cde758 seed 2
+       alone routed (``runs/pnr``)
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1
@@ -1598,10 +1598,11 @@ Model runs
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
        1,664 on the worst-link case), and the engine before 528fcb7
        (``--readout-order admission``), which fails with 4,403 cycles
-     - not run at 307fe4c. The record of 528fcb7 in ``runs/latency``
-       passes with a sustained engine time of 4,244 of 4,320 cycles over
-       262 order pairs, a worst latency of 68.85 us and 0 grants differing
-       from ``model/link_out.py``
+     - passed at 307fe4c in 588 s (``python3 tools/latency_model.py``),
+       its JSON equal to the record of 528fcb7 in ``runs/latency`` but for
+       the command line and run time: a sustained engine time of 4,244 of
+       4,320 cycles over 262 order pairs, a worst latency of 68.85 us and 0
+       grants differing from ``model/link_out.py``
 
 The engine's pass timing in the model is fitted with two parameters to six
 measured sizes, so its exact match there is not an independent check.

@@ -69,8 +69,8 @@ and route folder and is not committed.
 
 The RTL of this commit is that of 307fe4c, which is the RTL of 4cde758 with
 the lane writer waiting through a core reset's FIFO drain. Simulation,
-coverage, netlist, four-state, release self-test and lane timing figures come
-from 307fe4c, `make test` from a clean clone of 307fe4c, the receiver's unit
+coverage, netlist, four-state, release self-test, latency model and lane
+timing figures come from 307fe4c, `make test` from a clean clone of 307fe4c, the receiver's unit
 timing from 2b9cceb and the engine's from f2972bb, which hold the RTL of those
 units, the transmitter's from 4cde758, and place-and-route figures from the
 routed image of 4cde758, seed 2, made at 92214fc (`runs/pnr`), unless a row
@@ -107,7 +107,7 @@ names another run.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | 307fe4c: no seed routed when this was written; after 10,290 s of routing seed 11 had 40,981 of 323,238 arcs left, seed 10 54,646, seed 3 71,506 and seed 5 83,488, and seeds 2, 8 and 9 were stopped by hand with 145,087 to 158,947 left. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, more than 4.7 h of place and route a seed (`runs/pnr`) |
+| Whole image closed on the committed seed and one other | 307fe4c: no seed routed; after 15,939 s of routing seed 11 had 25,385 of 323,238 arcs left and seed 10 31,000 after 15,602 s, both falling by about 2,000 in 1,200 s, seeds 5 and 3 52,556 and 54,619, and seeds 2, 8 and 9 were stopped by hand with 145,087 to 158,947 left; the runs were ended with them unfinished. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, router1 slowing near 25,000 to 30,000 arcs left after more than 4 h (`runs/pnr`) |
 | Crossings, hold and pack on a routed image of 307fe4c, and on a second seed | none at 307fe4c; met on seed 2 of 4cde758, the only routed image of that RTL | routing unfinished |
 | Transmitter alone at 200 MHz on two seeds | 194.21, 204.08, 190.08 MHz on seeds 1 to 3 (4cde758), no hold violation | the `reached` compare of the lookahead readiness and the arbiter, with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
@@ -116,10 +116,11 @@ names another run.
 
 ### Known issues
 
-- No seed of 307fe4c had routed when this record was written: after
-  10,290 s of routing seed 11 had 40,981 arcs left and seed 10 54,646, and
-  seeds 2, 8 and 9, stopped by hand, 145,087 to 158,947 (`runs/pnr`). The
-  routed figures in the Met table come from seed 2 of 4cde758, whose RTL
+- No seed of 307fe4c routed. After about 15,600 to 15,900 s of routing
+  seed 11 had 25,385 arcs left and seed 10 31,000, each falling by about
+  2,000 in 1,200 s, when the runs were ended, and seeds 2, 8 and 9 had been
+  stopped by hand with 145,087 to 158,947 left (`runs/pnr`). The routed
+  figures in the Met table therefore come from seed 2 of 4cde758, whose RTL
   lacks the lane writer change, and core_clk misses there (67.67 MHz against
   90). The worst path is the open handshake between a lane's front end and
   its engine in one cycle, through the engine's size decode, placed 35 rows
@@ -127,10 +128,11 @@ names another run.
   11.36 ns of routing; it also limited c75cc41 (76.07 MHz), and the best
   routed core_clk, 82.80 MHz, was at 1abbf62. Closing it needs that
   handshake registered and the fill brought toward 80 %. A full-size run
-  takes more than 4.7 h on this machine. Seed 2 is the committed seed, made
-  so after the runs of 4cde758 as the only one that routed. Lane regions
-  made routing worse in a trial (quadrants) or found no legal placement
-  (narrow bands), so the floorplan of the image is the bound cells alone.
+  takes more than 4.7 h on the 15-core machine of these runs. Seed 2 is the
+  committed seed, made so after the runs of 4cde758 as the only one that
+  routed, and at 307fe4c it was among the three slowest. Lane regions made
+  routing worse in a trial (quadrants) or found no legal placement (narrow
+  bands), so the floorplan of the image is the bound cells alone.
 - The core_clk and rx_sclk resets reach their flip-flops through a DCCA on a
   global line. nextpnr times neither the route into a DCCA nor the skew
   between two global lines, so recovery and removal at the LSR pins rest on

@@ -34,7 +34,7 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | static placer, seeds 5 and 1, flow of b563097 | b563097 without 05a9aa8 and 528fcb7 | | legal placements; router1 not finished, 38,048 and 133,670 arcs left after 10,893 and 10,499 s |
 | static placer, seeds 1 to 12, earlier run | 4cde758 | 75,769 (90.6 %) | legal placements; ended by a machine restart after about 3,600 s of routing, 38,987 to 208,859 arcs left |
 | `make pnr-seed-N`, static placer, seeds 5, 2, 3, 8, 9, 10, 11 | 4cde758 | 75,769 (90.6 %) | seed 2 placed and routed in 16,829 s (router1 14,625 s) and packed; core_clk 67.67 MHz missed, every other clock, hold and every crossing met; seed 11 still routing (26,466 arcs left after 15,566 s), five seeds stopped by hand |
-| `make pnr-seed-N`, static placer, seeds 2, 11, 8, 9, 5, 3, 10 | 307fe4c | 75,758 (90.6 %) | no seed routed when recorded: seed 11 had 40,981 arcs left after 10,290 s of routing, seeds 10, 3 and 5 54,646 to 83,488, seeds 2, 8 and 9 stopped by hand |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 8, 9, 5, 3, 10 | 307fe4c | 75,758 (90.6 %) | no seed routed when recorded: seed 11 had 25,385 arcs left after 15,939 s of routing, seeds 10, 5 and 3 31,000 to 54,619, seeds 2, 8 and 9 stopped by hand |
 
 ## Layout round at 307fe4c
 
@@ -44,7 +44,7 @@ core reset's FIFO drain, for which each packet FIFO gives the lane its
 from a clean clone of 307fe4c) packs into 75,758 of 83,640 logic cells
 (90.6 %), 46,446 flip-flops, 199 DP16KD and 154 MULT18X18D. Seeds 2, 11, 8,
 9, 5, 3 and 10 ran side by side as `make pnr-seed-N` (static placer,
-`--threads 3`) on 15 cores, started 18 minutes into the session, beside
+`--threads 3`) on 15 cores, started as soon as the netlist was written, beside
 `make sim`, the long simulations, the release checks and one
 continuous-integration run of 1,668 s in the first 100 minutes.
 
@@ -66,23 +66,29 @@ every placement, so no estimate repeats one of 4cde758 (seed 2 core_clk
 is above the best of 4cde758 (56.87 MHz) and of b563097 (62.83 MHz).
 Simulated annealing took 710 to 1,385 s. After about 5,500 to 6,200 s of
 routing, seeds 2, 8 and 9 had 145,087 to 158,947 arcs left and fell by 7,679
-to 12,633 in 1,200 s, so none could finish in the session, and they were
+to 12,633 in 1,200 s, so none could finish in the time left, and they were
 stopped by hand to leave the machine to the four nearest. Router1 of about
 323,200 arcs stood at:
 
 | Run | Arcs | Left | Routing time | Router iterations | Change in the last 1,200 s | Outcome |
 |---|---:|---:|---:|---:|---:|---|
 | static, seed 2 | 323,215 | 145,087 | 5,523 s | 513,000 | 12,633 fewer | stopped by hand |
-| static, seed 11 | 323,238 | 40,981 | 10,290 s | 958,000 | 6,139 fewer | still routing when this record was written |
+| static, seed 11 | 323,238 | 25,385 | 15,939 s | 1,136,000 | 2,082 fewer | still routing when this record was written |
 | static, seed 8 | 323,317 | 156,095 | 6,181 s | 419,000 | 12,294 fewer | stopped by hand |
 | static, seed 9 | 323,226 | 158,947 | 5,712 s | 462,000 | 7,679 fewer | stopped by hand |
-| static, seed 5 | 323,159 | 83,488 | 10,448 s | 660,000 | 5,388 fewer | still routing when this record was written |
-| static, seed 3 | 323,372 | 71,506 | 10,475 s | 883,000 | 8,580 fewer | still routing when this record was written |
-| static, seed 10 | 323,214 | 54,646 | 9,961 s | 819,000 | 9,588 fewer | still routing when this record was written |
+| static, seed 5 | 323,159 | 52,556 | 16,169 s | 833,000 | 5,685 fewer | still routing when this record was written |
+| static, seed 3 | 323,372 | 54,619 | 16,152 s | 1,044,000 | 1,004 fewer | still routing when this record was written |
+| static, seed 10 | 323,214 | 31,000 | 15,602 s | 1,018,000 | 1,907 fewer | still routing when this record was written |
 
-No seed of 307fe4c had routed when this record was written, so `make pnr`
-and `make pnr-seeds` have no result at this commit, and the routed figures
-of the README still come from seed 2 of 4cde758.
+All four seeds left slowed down in the last hour: seed 11 fell from 40,981
+arcs left to 25,385 between about 10,300 and 15,939 s, and seed 10 from
+54,646 to 31,000, each by about 2,000 in the last 1,200 s. Seed 11 of 4cde758
+slowed the same way near 26,000. No seed of 307fe4c had routed when this
+record was written, 4 h 55 min after the start, and the runs were then ended. So
+`make pnr` and `make pnr-seeds` have no result at this commit, and the routed
+figures of the README still come from seed 2 of 4cde758. A next run of
+seeds 10 and 11 alone, started first thing with the machine to itself, is
+the nearest way to a routed image of this RTL, since the placements repeat.
 
 ## Closing round at 4cde758
 
