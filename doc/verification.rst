@@ -406,7 +406,8 @@ Unit benches
        (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - no result at 307fe4c, where no seed routed (``runs/pnr``). Failed at 92214fc on the RTL of 4cde758,
+     - no result at 307fe4c, where no seed of twelve routed in two rounds
+       ended after about 4.4 and 4.3 h of routing (``runs/pnr``). Failed at 92214fc on the RTL of 4cde758,
        seed 2, with core_clk 67.67 MHz missed (listed miss); every other
        clock, hold, every crossing and SPI route bound, the reset global
        lines and the packed image passed. Seeds stopped by hand fail on the
@@ -418,8 +419,10 @@ Unit benches
      - no result at 307fe4c: seeds 2, 11, 8, 9, 5, 3 and 10 were run side
        by side as ``make pnr-seed-N``, seeds 2, 8 and 9 were stopped by hand
        and the others ended unfinished after about 4.4 h of routing (seed 11
-       with 25,385 arcs left), so no table was written. At 4cde758 seed 2
-       alone routed (``runs/pnr``)
+       with 25,385 arcs left), so no table was written. A second round of
+       seeds 11, 10, 5, 1, 4, 6, 7, 12 and 13 was ended unfinished after
+       4 h 51 min (seed 11 held near 25,000 arcs left, seeds 7 and 10 at
+       32,157 and 30,217). At 4cde758 seed 2 alone routed (``runs/pnr``)
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1

@@ -107,7 +107,7 @@ names another run.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | 307fe4c: no seed routed; after 15,939 s of routing seed 11 had 25,385 of 323,238 arcs left and seed 10 31,000 after 15,602 s, both falling by about 2,000 in 1,200 s, seeds 5 and 3 52,556 and 54,619, and seeds 2, 8 and 9 were stopped by hand with 145,087 to 158,947 left; the runs were ended with them unfinished. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, router1 slowing near 25,000 to 30,000 arcs left after more than 4 h (`runs/pnr`) |
+| Whole image closed on the committed seed and one other | 307fe4c: no seed routed in two rounds of twelve seeds; the nearest, seed 11, held near 25,000 of 323,238 arcs left from about 14,400 s to 15,496 s of routing (370 fewer in its last 1,200 s) and seeds 7 and 10 had 32,157 and 30,217 left when the runs were ended after 4 h 51 min. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, router1 holding near 25,000 to 30,000 arcs left after more than 4 h, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
 | Crossings, hold and pack on a routed image of 307fe4c, and on a second seed | none at 307fe4c; met on seed 2 of 4cde758, the only routed image of that RTL | routing unfinished |
 | Transmitter alone at 200 MHz on two seeds | 194.21, 204.08, 190.08 MHz on seeds 1 to 3 (4cde758), no hold violation | the `reached` compare of the lookahead readiness and the arbiter, with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
@@ -116,10 +116,11 @@ names another run.
 
 ### Known issues
 
-- No seed of 307fe4c routed. After about 15,600 to 15,900 s of routing
-  seed 11 had 25,385 arcs left and seed 10 31,000, each falling by about
-  2,000 in 1,200 s, when the runs were ended, and seeds 2, 8 and 9 had been
-  stopped by hand with 145,087 to 158,947 left (`runs/pnr`). The routed
+- No seed of 307fe4c routed. Of twelve seeds run in two rounds, the nearest
+  (seed 11) held near 25,000 arcs left from about 14,400 s of routing on, and
+  seeds 7 and 10 had 32,157 and 30,217 left after 12,349 and 14,950 s when
+  the runs were ended, and router1 repeats every step of a seed, so a run
+  cut short cannot be resumed (`runs/pnr`). The routed
   figures in the Met table therefore come from seed 2 of 4cde758, whose RTL
   lacks the lane writer change, and core_clk misses there (67.67 MHz against
   90). The worst path is the open handshake between a lane's front end and

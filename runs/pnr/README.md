@@ -35,6 +35,81 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | static placer, seeds 1 to 12, earlier run | 4cde758 | 75,769 (90.6 %) | legal placements; ended by a machine restart after about 3,600 s of routing, 38,987 to 208,859 arcs left |
 | `make pnr-seed-N`, static placer, seeds 5, 2, 3, 8, 9, 10, 11 | 4cde758 | 75,769 (90.6 %) | seed 2 placed and routed in 16,829 s (router1 14,625 s) and packed; core_clk 67.67 MHz missed, every other clock, hold and every crossing met; seed 11 still routing (26,466 arcs left after 15,566 s), five seeds stopped by hand |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 8, 9, 5, 3, 10 | 307fe4c | 75,758 (90.6 %) | no seed routed when recorded: seed 11 had 25,385 arcs left after 15,939 s of routing, seeds 10, 5 and 3 31,000 to 54,619, seeds 2, 8 and 9 stopped by hand |
+| `make pnr-seed-N`, static placer, seeds 11, 10, 5, 1, 4, 6, 7, 12, 13 | 307fe4c | 75,758 (90.6 %) | no seed routed: seed 11 held near 25,000 arcs left at 15,496 s of routing (370 fewer in the last 1,200 s), seeds 7 and 10 32,157 and 30,217, the rest 50,745 to 186,765; all ended unfinished |
+
+## Second layout round at 307fe4c
+
+The same netlist (synthesis key of 307fe4c, 75,758 logic cells) and flow were
+run again on a machine left to them: first seeds 11, 10 and 5, the three
+nearest to the end in the first round, and 53 minutes later seeds 1, 4, 6,
+7, 12 and 13, not placed before at this RTL, all as
+`make pnr-seed-N` (static placer, `--threads 3`) on 15 cores. Nothing else
+ran beside them.
+
+Seeds 11, 10 and 5 repeated the first round exactly: the same placer
+estimates and the same arcs left at every router iteration, at about the
+same speed (seed 11 reached iteration 279,000 in 1,226 s against 1,346 s
+before, seed 10 iteration 172,000 in 735 s against 710 s). Router1 is
+deterministic for a given placement, so a seed that has not routed when a
+run is ended starts again from nothing in the next run, and its routing
+time cannot be split over runs.
+
+Placer estimates of the new seeds, in MHz (tx_eclk 985.22 and tx_eclk90
+1303.78 on every seed):
+
+| Seed | core_clk | rx_sclk | tx_sclk | ctrl_clk | rx_clk |
+|---|---:|---:|---:|---:|---:|
+| 1 | 55.08 | 113.82 | 146.65 | 77.58 | 470.37 |
+| 4 | 58.06 | 92.04 | 101.50 | 64.28 | 613.50 |
+| 6 | 58.26 | 148.37 | 148.26 | 74.70 | 470.37 |
+| 7 | 55.30 | 115.17 | 150.67 | 71.71 | 613.50 |
+| 12 | 52.70 | 119.26 | 125.05 | 89.02 | 570.13 |
+| 13 | 50.01 | 121.62 | 129.13 | 81.09 | 570.13 |
+
+Simulated annealing took 919 to 1,550 s per seed. Router1 of about 323,200
+arcs had left, after 3,600, 7,200 and 10,800 s of routing:
+
+| Seed | 3,600 s | 7,200 s | 10,800 s |
+|---|---:|---:|---:|
+| 11 | 107,569 | 55,359 | 35,272 |
+| 7 | 103,108 | 54,336 | 39,974 |
+| 10 | 123,596 | 70,402 | 42,844 |
+| 5 | 152,328 | 99,469 | 72,473 |
+| 13 | 134,216 | 95,991 | 77,351 |
+| 1 | 151,744 | 114,869 | 95,460 |
+| 6 | 156,688 | 117,758 | 96,722 |
+| 4 | 202,197 | 180,136 | 169,684 |
+| 12 | 223,408 | 198,269 | 188,823 |
+
+For comparison, seed 2 of 4cde758, the last image that routed, had 92,768
+arcs left after 3,485 s and routed after 14,625 s. The runs were ended
+together, 4 h 51 min after the first started, at:
+
+| Run | Arcs | Left | Routing time | Router iterations | Change in the last 1,200 s | Outcome |
+|---|---:|---:|---:|---:|---:|---|
+| static, seed 11 | 323,238 | 25,005 | 15,496 s | 1,156,000 | 370 fewer | ended unfinished |
+| static, seed 10 | 323,214 | 30,217 | 14,950 s | 1,037,000 | 1,622 fewer | ended unfinished |
+| static, seed 5 | 323,159 | 50,745 | 15,489 s | 862,000 | 2,178 fewer | ended unfinished |
+| static, seed 1 | 323,282 | 87,031 | 12,458 s | 893,000 | 6,420 fewer | ended unfinished |
+| static, seed 4 | 323,284 | 165,673 | 12,334 s | 494,000 | 2,665 fewer | ended unfinished |
+| static, seed 6 | 323,288 | 93,511 | 11,983 s | 763,000 | 3,350 fewer | ended unfinished |
+| static, seed 7 | 323,287 | 32,157 | 12,349 s | 934,000 | 7,633 fewer | ended unfinished |
+| static, seed 12 | 323,182 | 186,765 | 12,018 s | 391,000 | 2,058 fewer | ended unfinished |
+| static, seed 13 | 323,260 | 72,969 | 12,001 s | 967,000 | 4,220 fewer | ended unfinished |
+
+Seed 11 passed the point where the first round ended it (25,385 arcs left
+at iteration 1,136,000) and then held near 25,000 for 20,000 iterations, 370
+fewer in its last 1,200 s; seed 11 of 4cde758 held near 26,000 the same way.
+Seed 7, the best new seed, fell by 7,633 in its last 1,200 s but had 32,157
+left after 12,349 s. Of twelve seeds of this netlist over the two rounds,
+none routed within about 4.3 h of routing, where the one seed of 4cde758 that
+routed took 4.1 h, and a run cannot last longer than the machine it runs on
+is left to it. So `make pnr` and `make pnr-seeds` still have no result at
+307fe4c, and the routed figures of the README still come from seed 2 of
+4cde758. Routing demand at 90.6 % of the logic cells is what keeps router1
+searching, and the core_clk miss of 4cde758 (67.67 MHz) comes from the RTL
+of the lane's open handshake, so a routed and closed image of this RTL needs
+that handshake registered and the fill brought down, not another seed.
 
 ## Layout round at 307fe4c
 
