@@ -128,7 +128,9 @@ names another run.
   away, the allocation RAM write enable and the close pop, 14.78 ns with
   11.36 ns of routing; it also limited c75cc41 (76.07 MHz), and the best
   routed core_clk, 82.80 MHz, was at 1abbf62. Closing it needs that
-  handshake registered and the fill brought toward 80 %. A full-size run
+  handshake registered and the fill brought toward 80 % in the RTL, since
+  `-abc9` and `-nowidelut` leave the pack at 75,758 and 75,792 logic cells
+  (`runs/pnr`). A full-size run
   takes more than 4.7 h on the 15-core machine of these runs. Seed 2 is the
   committed seed, made so after the runs of 4cde758 as the only one that
   routed, and at 307fe4c it was among the three slowest. Lane regions made

@@ -111,6 +111,12 @@ searching, and the core_clk miss of 4cde758 (67.67 MHz) comes from the RTL
 of the lane's open handshake, so a routed and closed image of this RTL needs
 that handshake registered and the fill brought down, not another seed.
 
+Synthesis options do not bring the fill down. `flow/synth.sh` of 64bd9d1
+with `SYNTH_OPTIONS=-abc9` wrote the same cell counts as the default (the
+default already maps with abc9) and packed into the same 75,758 logic cells;
+with `-nowidelut` it wrote no PFUMX or L6MUX21 (4,587 and 254 in the
+default), 14 more LUT4, and packed into 75,792 (90.6 %). Neither was placed.
+
 ## Layout round at 307fe4c
 
 The RTL of 307fe4c is that of 4cde758 with the lane writer's wait through a
