@@ -88,7 +88,7 @@ names another run.
 | Clock or framing loss flagged, resumed without a host | clock stop mid-symbol with 16 users per stream, clock back at another phase and offset, bad sync at the reset values, bad header CRC, missed sync, symbol numbers restarted after the loss, rx releases swept over the block CRC offset: the cut users flagged, exact from the next good header | `make sim` (`clock_loss`, `framing_loss`, `clock_restart`, `renumber`, `sync_miss`, `sync_limit`, `ci`) |
 | No port takes a transfer while the logic behind it is in reset | 0 in every top-level case, a planted transfer caught | `make sim` |
 | Decoding exact after a long reset hold | 1 ms rx and core holds exact from the first good header; 1 ms tx holds exact from the first header after the release, no packet with LLRs later than 100 us | `make sim-holds`, `make sim-faults` |
-| Decoding exact after a short core reset with full output FIFOs | the first frame after a core reset released 56 to 104 words before its header exact, its first packet written 293 to 322 core_clk cycles after the release | `make sim` (`core_reopen`, `core_reopen_early`, `core_reopen_late`) |
+| Decoding exact after a short core reset with about 1,500 words in the output FIFOs | the first frame after a core reset released 56 to 104 words before its header exact, its first packet written 293 to 322 core_clk cycles after the release | `make sim` (`core_reopen`, `core_reopen_early`, `core_reopen_late`) |
 | Register bus over SPI | every register, reserved bits, unmapped addresses, every counter by its own event, the trace wrapped, four concurrent requests, frames begun in a control reset discarded | `make sim` (`registers`, `spi_reset`), `make sim-ctrl` |
 | Latency reports after resets and losses | every symbol after a short or a 1 ms tx reset, a renumbering or a core reset over seven frames has its trace entry, WORST_LATENCY the largest complete one; eleven symbols cut by rx resets in a row leave no backlog | `make sim` (`tx_reopen`, `tx_reopen_idle`, `renumber`, `start_drop`, `cut_symbols`), `make sim-faults` (`tx_hold_lost`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
