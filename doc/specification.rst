@@ -2080,6 +2080,15 @@ completion, so a completion takes only the lanes that hold the oldest symbol
 end. A lane that lost a symbol end in a reset is therefore back in step at
 its next symbol.
 
+Each lane counts the flagged packets it sends, with their lost and corrupt
+flags and the symbol number of those packets. A flagged packet of another
+symbol restarts the count, and a symbol-end entry takes the flags only when
+they carry its own number. A packet cut by a tx reset is sent as lost after
+the release, when the symbol ends of its symbol may have been dropped in the
+hold, so its flags reach no report of a later symbol. The ring entry keeps the
+symbol of the flags beside the symbol of the end, and the second register
+stage of the pairing compares the two.
+
 A completion is paired with the oldest waiting start. When a completion has
 waited with no start queued, either its own start comes next or its start
 was lost, because the start of an older symbol always arrives before the
@@ -3407,6 +3416,7 @@ sum of the units' own runs includes the lane's stand-in engine and fills
 91 % of the device. The plan estimates 54,000
 LUT4 for the whole image. The lane runs contain one divider per lane, where
 the image has one per lane pair, so the image uses two DP16KD and two
-MULT18X18D fewer than the sum. The whole-image ``make synth pack`` of b4eed03,
-which holds the RTL of this document, gives 75,769 TRELLIS_COMB (90.6 %),
-46,446 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D (``runs/synth``).
+MULT18X18D fewer than the sum. The whole-image ``make synth pack`` of b4eed03
+gives 75,769 TRELLIS_COMB (90.6 %), 46,446 TRELLIS_FF, 199 DP16KD and 154
+MULT18X18D (``runs/synth``), and that of the RTL of this document 75,905
+TRELLIS_COMB (90.8 %), 46,510 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D.

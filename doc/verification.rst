@@ -708,8 +708,9 @@ The simulation output goes to ``sim.txt`` in the run folder, and any
      - ``TRACE_DATA`` read from index 0 until unwritten entries and at index 0
        again. The oldest entry read must be unwritten and the newest must read
        the same both times. Each listed symbol then has one complete entry
-       within 15,000 cycles, only incomplete entries, or any entry, as the
-       case lists, and where the case asks every symbol counted by
+       within 15,000 cycles whose lost flag, corrupt flag and flagged count
+       are those of the symbol's packets on the link, only incomplete
+       entries, or any entry, as the case lists, and where the case asks every symbol counted by
        ``SYMBOLS`` has an entry and ``WORST_LATENCY`` equals the largest
        complete entry.
    * - Input order
@@ -817,8 +818,8 @@ replay must pass and the replay with one bit flipped must fail.
        ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``,
        ``framing_loss``, ``rx_release``, ``cut_symbols``, ``clock_restart``,
        ``spi_reset``, ``renumber``, ``tx_reopen``, ``tx_reopen_idle``,
-       ``start_drop``, ``core_reopen``, ``core_reopen_early``,
-       ``core_reopen_late``
+       ``tx_reopen_flags``, ``start_drop``, ``core_reopen``,
+       ``core_reopen_early``, ``core_reopen_late``
      - ``make sim``
      - fault cases below
      - below
@@ -852,8 +853,8 @@ replay must pass and the replay with one bit flipped must fail.
 ``reset_rx``, ``reset_core``, ``reset_tx``, ``reset_pin``, ``sync_limit``,
 ``clock_loss``, ``framing_loss``, ``rx_release``, ``cut_symbols``,
 ``clock_restart``, ``spi_reset``, ``renumber``, ``tx_reopen``,
-``tx_reopen_idle``, ``start_drop``, ``core_reopen``, ``core_reopen_early``
-and ``core_reopen_late`` are written by ``tools/make_top_cases.py`` into the build folder
+``tx_reopen_idle``, ``tx_reopen_flags``, ``start_drop``, ``core_reopen``,
+``core_reopen_early`` and ``core_reopen_late`` are written by ``tools/make_top_cases.py`` into the build folder
 when ``make sim`` runs, because ``registers`` takes 8 MB and the others 0.5 to
 3 MB each. ``make sim-faults`` writes ``tx_hold`` and ``tx_hold_lost``,
 ``make sim-holds`` writes ``rx_hold`` and ``core_hold``, and ``make sim-mix``
@@ -1021,6 +1022,18 @@ occur.
      - as ``tx_reopen`` with other random users, and streams 0 and 1 without
        users, so lane 0 writes only symbol ends
      - as ``tx_reopen``
+   * - ``tx_reopen_flags``
+     - ``make sim``
+     - 0 to 3 random users on every stream of frames 1 to 8, except one
+       64QAM user of 1,200 on stream 5 in frame 2 and no user on streams 4
+       and 5 in frame 3. tx reset at the first segment of symbol 2 stream 5
+       and released by a second SPI frame 1,500 input words before the
+       header of frame 4.
+     - symbols 2 and 3 exact, lost or missing, the others exact, one grid
+       restart, frame 4 after the release. Symbols 1 and 4 to 8 each have one
+       complete trace entry with no flag and a flagged count of 0, and
+       ``FLAGGED_USERS`` reads 0, since the lost packets belong to symbols
+       cut by the reset.
    * - ``start_drop``
      - ``make sim``
      - random users on streams 0 to 6 and one 64QAM user of 1,200 on stream

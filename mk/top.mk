@@ -73,7 +73,7 @@ TOP_CI_CASES := ci sync_miss resets clip_switch end_queue
 # cases too large to commit, written from the generator at run time
 RUN_CASES := $(TOP_BUILD)/run-cases
 RUN_CI_CASES := registers reset_rx reset_core reset_tx reset_pin sync_limit clock_loss
-RUN_CI_CASES += renumber tx_reopen tx_reopen_idle start_drop
+RUN_CI_CASES += renumber tx_reopen tx_reopen_idle tx_reopen_flags start_drop
 RUN_CI_CASES += framing_loss rx_release cut_symbols clock_restart spi_reset
 RUN_CI_CASES += core_reopen core_reopen_early core_reopen_late
 
@@ -97,6 +97,7 @@ sim: top-cases-check sim-selftest $(TOP_BUILD)/deprec-$(TOP_SIM_KEY)/Vtop
 	$(call run_case,renumber,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,tx_reopen,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,tx_reopen_idle,$(SIM_TIMEOUT),$(RUN_CASES))
+	$(call run_case,tx_reopen_flags,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,start_drop,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,framing_loss,$(SIM_TIMEOUT),$(RUN_CASES))
 	$(call run_case,rx_release,$(SIM_TIMEOUT),$(RUN_CASES))

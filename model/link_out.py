@@ -304,6 +304,7 @@ class _Lane:
         self.queue = []
         self.flagged = 0
         self.lost = self.corrupt = False
+        self.flagged_symbol = 0
 
 
 class _Pairing:
@@ -623,9 +624,13 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
             to_slot = ln.pull_valid and (ln.room or segment_pop)
             take = running and source.valid() and (not ln.pull_valid or to_slot)
 
-            # symbol ends and flags
+            # symbol ends and flags. the flags count only with the end of
+            # the symbol whose packets they come from
             if end_pop:
-                ln.queue.append((head["symbol"], ln.lost, ln.corrupt, ln.flagged))
+                if ln.flagged_symbol == head["symbol"]:
+                    ln.queue.append((head["symbol"], ln.lost, ln.corrupt, ln.flagged))
+                else:
+                    ln.queue.append((head["symbol"], False, False, 0))
                 ln.flagged, ln.lost, ln.corrupt = 0, False, False
                 ln.ends.append(head["symbol"])
                 if all(other.ends for other in lanes):
@@ -675,9 +680,11 @@ def transmit(lane_fifo_entries, arrivals=None, cycles=None, trace=False, starts=
             if granted and granted_lane == k:
                 view, choice = views[k], choices[k]
                 if view["status"] != GOOD:
-                    ln.flagged = (ln.flagged + 1) & 0x3F
-                    ln.corrupt = ln.corrupt or bool(view["status"] & 1)
-                    ln.lost = ln.lost or view["status"] == LOST
+                    same = view["symbol"] == ln.flagged_symbol
+                    ln.flagged = ((ln.flagged if same else 0) + 1) & 0x3F
+                    ln.corrupt = (same and ln.corrupt) or bool(view["status"] & 1)
+                    ln.lost = (same and ln.lost) or view["status"] == LOST
+                    ln.flagged_symbol = view["symbol"]
                 ln.stream, ln.user, ln.symbol = view["stream"], view["user"], view["symbol"]
                 ln.in_packet = not view["last"]
                 ln.inspect = view["finish"]

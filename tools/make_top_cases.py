@@ -781,10 +781,10 @@ def trace_reads(count):
     return reads + [("end", "read", SYMBOLS)]
 
 
-def random_mix(rng, modulations=("QPSK", "16QAM", "64QAM")):
+def random_mix(rng, modulations=("QPSK", "16QAM", "64QAM"), users=(1, 4)):
     sizes = [size for size in sorted(frame_model.LEGAL_SIZES) if size <= 300]
     mix, first = [], 12 * int(rng.integers(0, 4))
-    for _ in range(int(rng.integers(1, 5))):
+    for _ in range(int(rng.integers(users[0], users[1] + 1))):
         size = int(rng.choice(sizes))
         if first + size > frame_model.SUBCARRIERS:
             break
@@ -860,6 +860,47 @@ def tx_reopen_case(name, idle_lane, seed):
     extra += ["trace_complete 1 2 3 6 7 8 9", "trace_worst", f"starts_after {release_access} 6"]
     checked = [(k, k) for k in (1, 2, 3, 6, 7, 8, 9)]
     return write_case(name, frames, checked, packets, spi, expects, notes, extra)
+
+
+# tx reset at the first segment of a 1,200 user of symbol 2 and released
+# about 12 us later, 1,500 input words before the header of frame 4. the lane
+# of that user lists no user in frame 3, so the lost packet of symbol 2 goes
+# out after the reopen with no symbol end of its own behind it, and symbols 4
+# to 8 must be reported complete with no flagged packet
+def tx_reopen_flags_case(seed=2000, stream=5, release_word=None):
+    rng = np.random.default_rng(seed)
+    lane = stream // 2
+    frames = [encode(0, seed, EMPTY)]
+    for number in range(1, 9):
+        mixes = [random_mix(rng, users=(0, 3)) for _ in range(8)]
+        if number == 2:
+            mixes[stream] = [("64QAM", 0, 1200)]
+        if number == 3:
+            mixes[2 * lane] = mixes[2 * lane + 1] = []
+        frames.append(encode(number, seed + number, mixes, sinr_db=20.0))
+    packets = top_model.expected_packets(np.concatenate(frames), clip_level=9)
+
+    # a write timed by an input word lands 0.1 us after that word
+    if release_word is None:
+        release_word = frame_model.FRAME_WORDS + frame_model.HEADER_WORD - 1500
+    spi = start_accesses(9) + [(f"segment:2:{stream}:0", "write", CONTROL, RESET_TX),
+                               (f"input:3:{release_word}", "write", CONTROL, 0),
+                               ("next", "read", STATUS, STATUS_RUNNING, STATUS_MASK)]
+    spi += final_reads() + trace_reads(16)
+    expects = [(ID, 0x4450_5243), (HEADER_ERRORS, 0), (PAYLOAD_CRC_ERRORS, 0), (FLAGGED_USERS, 0)]
+    notes = ["0 to 3 random users on every stream of frames 1 to 8, except one 64QAM user of 1,200 on "
+             f"stream {stream} in frame 2 and no user on streams {2 * lane} and {2 * lane + 1} in frame 3",
+             f"tx reset at the first segment of symbol 2 stream {stream}, released by a second SPI frame "
+             f"at word {release_word:,} of frame 3",
+             "the cut user leaves as lost after the release, and symbol 2 gets no complete report",
+             "symbols 1 and 4 to 8 are reported complete with the flags of their own packets, none flagged, "
+             "so FLAGGED_USERS reads 0"]
+    outcomes = [(2, ["exact", "lost", "missing"]), (3, ["exact", "lost", "missing"])]
+    release_access = len(start_accesses(9)) + 1
+    extra = case_lines(outcomes, restarts=1, plants=["llr:4", "drop:7"])
+    extra += ["trace_complete 1 4 5 6 7 8", "trace_worst", f"starts_after {release_access} 4"]
+    checked = [(k, k) for k in (1, 4, 5, 6, 7, 8)]
+    return write_case("tx_reopen_flags", frames, checked, packets, spi, expects, notes, extra)
 
 
 # core soft reset from word 6,000 of frame 2 to word 3,000 of frame 9, so the
@@ -957,6 +998,7 @@ LOSS_AND_RESET_CASES = {"renumber": renumber_case,
                         "tx_reopen": lambda: tx_reopen_case("tx_reopen", False, 1700),
                         "tx_reopen_idle": lambda: tx_reopen_case("tx_reopen_idle", True, 1800),
                         "start_drop": start_drop_case, "tx_hold_lost": tx_hold_lost_case,
+                        "tx_reopen_flags": tx_reopen_flags_case,
                         "core_reopen": lambda: core_reopen_case("core_reopen", 1900, 6224),
                         "core_reopen_early": lambda: core_reopen_case("core_reopen_early", 1910, 6200),
                         "core_reopen_late": lambda: core_reopen_case("core_reopen_late", 1920, 6248)}

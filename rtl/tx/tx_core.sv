@@ -626,10 +626,13 @@ module tx_core #(
       deficit_top[l] <= (below(16'(deficit[l]), 16'(QUANTUM) + 16'd1) ? deficit[l] : QUANTUM) + 8'd64;
     end
 
-  // per-symbol flags and symbol ends per lane
+  // per-symbol flags and symbol ends per lane. the flags are kept with the
+  // symbol number of their packets, and a flagged packet of another symbol
+  // restarts them
   logic [3:0][5:0]  flagged_count;
   logic [3:0]       flagged_corrupt, flagged_lost;
-  logic [3:0][15:0] end_head;
+  logic [3:0][7:0]  flagged_symbol;
+  logic [3:0][23:0] end_head;
   logic [3:0][2:0]  end_count;
   logic [3:0][1:0]  end_read, end_write;
   logic [3:0]       end_take, end_drop;
@@ -671,9 +674,10 @@ module tx_core #(
             flagged_corrupt[l] <= 1'b0;
             flagged_lost[l]    <= 1'b0;
           end else if (granted_one[l] && view_status[l] != 2'd0) begin
-            flagged_count[l]   <= flagged_count[l] + 6'd1;
-            flagged_corrupt[l] <= flagged_corrupt[l] || view_status[l][0];
-            flagged_lost[l]    <= flagged_lost[l] || (view_status[l] == 2'd2);
+            automatic logic same = view_symbol[l] == flagged_symbol[l];
+            flagged_count[l]   <= (same ? flagged_count[l] : 6'd0) + 6'd1;
+            flagged_corrupt[l] <= (same && flagged_corrupt[l]) || view_status[l][0];
+            flagged_lost[l]    <= (same && flagged_lost[l]) || (view_status[l] == 2'd2);
           end
           begin
             automatic logic [2:0] count = end_count[l] + 3'(end_pop[l]) - 3'(end_drop[l]);
@@ -685,12 +689,23 @@ module tx_core #(
           end_read[l]  <= end_read[l] + 2'(end_drop[l]);
         end
 
+  // the symbol of the flags. a reopen need not clear it, because it clears
+  // the flags that it tags
+  always_ff @(posedge clk or negedge rst_n)
+    if (!rst_n) flagged_symbol <= '0;
+    else
+      for (int l = 0; l < 4; l++)
+        if (granted_one[l] && view_status[l] != 2'd0) flagged_symbol[l] <= view_symbol[l];
+
+  // each entry keeps the symbol of its flags, and the pairing uses the flags
+  // only when that symbol is the entry's own
   for (genvar l = 0; l < 4; l++) begin : end_ring
-    logic [15:0] entries [QUEUE];
+    logic [23:0] entries [QUEUE];
 
     always_ff @(posedge clk)
       if (end_pop[l])
-        entries[end_write[l]] <= {look_symbol[l], flagged_lost[l], flagged_corrupt[l], flagged_count[l]};
+        entries[end_write[l]] <= {flagged_symbol[l], look_symbol[l], flagged_lost[l], flagged_corrupt[l],
+                                  flagged_count[l]};
 
     assign end_head[l] = entries[end_read[l]];
   end
@@ -750,7 +765,7 @@ module tx_core #(
 
   // ring and start heads, registered straight from the RAM reads and then
   // compared
-  logic [3:0][15:0] seen_end;
+  logic [3:0][23:0] seen_end;
   logic [7:0]       seen_start_symbol, seen_next_symbol;
   logic [15:0]      seen_age;
   logic             seen_complete, seen_start_valid, seen_next_valid, seen_start_old, seen_start_late;
@@ -787,7 +802,7 @@ module tx_core #(
     head_same   <= '0;
     for (int a = 0; a < 4; a++) begin
       head_symbol[a] <= seen_end[a][15:8];
-      head_flags[a]  <= seen_end[a][7:0];
+      head_flags[a]  <= seen_end[a][23:16] == seen_end[a][15:8] ? seen_end[a][7:0] : 8'd0;
       for (int b = a + 1; b < 4; b++) begin
         {head_before[a][b], head_before[b][a]} <= order(seen_end[a][15:8], seen_end[b][15:8]);
         head_same[a][b] <= seen_end[a][15:8] == seen_end[b][15:8];

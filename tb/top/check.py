@@ -661,7 +661,15 @@ def trace_at_end(case, events):
     return reads
 
 
-def check_trace(case, wanted, events, verdict):
+def link_flags(decoded, symbol):
+    """Lost flag, corrupt flag and flagged count of a symbol's packets on the link."""
+    statuses = [status for _, _, number, _, status in decoded.ends if number == symbol]
+    flagged = [status for status in statuses if status != link_out.GOOD]
+    return (any(status == link_out.LOST for status in flagged), any(status & 1 for status in flagged),
+            min(len(flagged), 15))
+
+
+def check_trace(case, wanted, events, verdict, decoded):
     listed = wanted["trace_complete"] + wanted["trace_incomplete"] + wanted["trace_any"]
     if not (listed or wanted["trace_counted"] or wanted["trace_worst"]):
         return
@@ -689,8 +697,13 @@ def check_trace(case, wanted, events, verdict):
         found = by_symbol.get(symbol, [])
         shown = ", ".join(f"{e:#010x}" for e in found) or "none"
         if symbol in wanted["trace_complete"]:
-            ok = len(found) == 1 and not found[0] >> 23 & 1 and (found[0] & 0xFFFF) <= LATENCY_LIMIT_CYCLES
-            want = f"one complete within {LATENCY_LIMIT_CYCLES} cycles"
+            # the flags are those of the symbol's own packets on the link
+            lost, corrupt, count = link_flags(decoded, symbol)
+            flags = (int(lost) << 6) | (int(corrupt) << 5) | count
+            ok = (len(found) == 1 and not found[0] >> 23 & 1 and (found[0] & 0xFFFF) <= LATENCY_LIMIT_CYCLES
+                  and (found[0] >> 16 & 0x6F) == flags)
+            want = (f"one complete within {LATENCY_LIMIT_CYCLES} cycles, lost {int(lost)}, corrupt "
+                    f"{int(corrupt)}, {count} flagged")
         elif symbol in wanted["trace_incomplete"]:
             ok = bool(found) and all(e >> 23 & 1 for e in found)
             want = "incomplete"
@@ -1018,7 +1031,7 @@ def main():
     trace_case = read_trace_case(args.case)
     check_packet_times(case, trace_case, decoded, times, events, verdict)
     check_input_order(trace_case, events, verdict)
-    check_trace(case, trace_case, events, verdict)
+    check_trace(case, trace_case, events, verdict, decoded)
 
     # ports in reset, for every case
     bench = read_bench_log(args.run)

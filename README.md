@@ -68,9 +68,11 @@ and route folder and is not committed.
 ## Status
 
 The RTL of this commit is that of 307fe4c, which is the RTL of 4cde758 with
-the lane writer waiting through a core reset's FIFO drain. Simulation,
-coverage, netlist, four-state, release self-test, latency model and lane
-timing figures come from 307fe4c, `make test` from a clean clone of 307fe4c, the receiver's unit
+the lane writer waiting through a core reset's FIFO drain, with one change:
+the transmitter keeps each lane's packet flags with the symbol number of
+those packets. `make test` and `make sim` were run on this RTL. The other
+simulation, coverage, netlist, four-state, release self-test, latency model
+and lane timing figures come from 307fe4c, the receiver's unit
 timing from 2b9cceb and the engine's from f2972bb, which hold the RTL of those
 units, the transmitter's from 4cde758, and place-and-route figures from the
 routed image of 4cde758, seed 2, made at 92214fc (`runs/pnr`), unless a row
@@ -90,10 +92,10 @@ names another run.
 | Decoding exact after a long reset hold | 1 ms rx and core holds exact from the first good header; 1 ms tx holds exact from the first header after the release, no packet with LLRs later than 100 us | `make sim-holds`, `make sim-faults` |
 | Decoding exact after a short core reset with about 1,500 words in the output FIFOs | the first frame after a core reset released 56 to 104 words before its header exact, its first packet written 293 to 322 core_clk cycles after the release | `make sim` (`core_reopen`, `core_reopen_early`, `core_reopen_late`) |
 | Register bus over SPI | every register, reserved bits, unmapped addresses, every counter by its own event, the trace wrapped, four concurrent requests, frames begun in a control reset discarded | `make sim` (`registers`, `spi_reset`), `make sim-ctrl` |
-| Latency reports after resets and losses | every symbol after a short or a 1 ms tx reset, a renumbering or a core reset over seven frames has its trace entry, WORST_LATENCY the largest complete one; eleven symbols cut by rx resets in a row leave no backlog | `make sim` (`tx_reopen`, `tx_reopen_idle`, `renumber`, `start_drop`, `cut_symbols`), `make sim-faults` (`tx_hold_lost`) |
+| Latency reports after resets and losses | every symbol after a short or a 1 ms tx reset, a renumbering or a core reset over seven frames has its trace entry, WORST_LATENCY the largest complete one; each complete entry of the tx reset cases carries the flags of its own symbol's packets, and FLAGGED_USERS counts no lost packet of a symbol cut by the reset; eleven symbols cut by rx resets in a row leave no backlog | `make sim` (`tx_reopen`, `tx_reopen_idle`, `tx_reopen_flags`, `renumber`, `start_drop`, `cut_symbols`), `make sim-faults` (`tx_hold_lost`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 21 bad LPFs fail | `make check-pins` |
-| Logic cells within the device after pack | 75,758 of 83,640 (90.6 %) | `make pack` |
+| Logic cells within the device after pack | 75,905 of 83,640 (90.8 %) at this RTL, 75,758 at 307fe4c | `make pack` |
 | MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
 | Line coverage at least 90 % | 99.34 % of 3,480 lines, every file at or above 90 % (lowest `lane_front.sv` 94.29 %), 32 lines excluded with reasons | `make coverage` |
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist (26 checks), a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
@@ -129,7 +131,7 @@ names another run.
   11.36 ns of routing; it also limited c75cc41 (76.07 MHz), and the best
   routed core_clk, 82.80 MHz, was at 1abbf62. Closing it needs that
   handshake registered and the fill brought toward 80 % in the RTL, since
-  `-abc9` and `-nowidelut` leave the pack at 75,758 and 75,792 logic cells
+  `-abc9` and `-nowidelut` left the pack of 307fe4c at 75,758 and 75,792 logic cells
   (`runs/pnr`). A full-size run
   takes more than 4.7 h on the 15-core machine of these runs. Seed 2 is the
   committed seed, made so after the runs of 4cde758 as the only one that
