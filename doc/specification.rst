@@ -2087,7 +2087,12 @@ they carry its own number. A packet cut by a tx reset is sent as lost after
 the release, when the symbol ends of its symbol may have been dropped in the
 hold, so its flags reach no report of a later symbol. The ring entry keeps the
 symbol of the flags beside the symbol of the end, and the second register
-stage of the pairing compares the two.
+stage of the pairing compares the two. A flagged grant reaches the flags a
+cycle late, from registers that hold its status, its symbol and whether
+that symbol matches the flags', and the clear after a symbol-end read is a
+cycle late as well. Both are exact because a lane sends for at least three
+cycles after a grant and is never granted in the cycle of its symbol-end
+read; a simulation assertion in ``tx_core`` stops on either.
 
 A completion is paired with the oldest waiting start. When a completion has
 waited with no start queued, either its own start comes next or its start
@@ -3418,5 +3423,5 @@ LUT4 for the whole image. The lane runs contain one divider per lane, where
 the image has one per lane pair, so the image uses two DP16KD and two
 MULT18X18D fewer than the sum. The whole-image ``make synth pack`` of b4eed03
 gives 75,769 TRELLIS_COMB (90.6 %), 46,446 TRELLIS_FF, 199 DP16KD and 154
-MULT18X18D (``runs/synth``), and that of the RTL of this document 75,905
-TRELLIS_COMB (90.8 %), 46,510 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D.
+MULT18X18D (``runs/synth``), and that of the RTL of this document 75,809
+TRELLIS_COMB (90.6 %), 46,562 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D.

@@ -373,9 +373,10 @@ Unit benches
        on seed 1
      - a self test of ten planted logs inside the target, which a copy of
        the script that ignores hold fails
-     - fails at 4cde758, whose transmitter RTL is that of 307fe4c, with the
-       commands of the target run by hand (194.21, 204.08 and 190.08 MHz, one seed of three at 200 MHz, no hold violation, listed
-       miss). The control block was not run.
+     - fails on the RTL of these results (195.43, 192.86 and 189.36 MHz,
+       no seed of three at 200 MHz, no hold violation, listed miss); seeds
+       4 to 6 by hand 191.02, 175.16 and 193.20 MHz. The control block
+       passes at 130.48 MHz. It failed at 4cde758 with one seed of three.
    * - ``make flow-selftest``
      - ``flow/selftest.py``, 49 cases on the report parsers of synthesis,
        pack, place and route, the routed clock crossings and SPI routes

@@ -628,10 +628,17 @@ module tx_core #(
 
   // per-symbol flags and symbol ends per lane. the flags are kept with the
   // symbol number of their packets, and a flagged packet of another symbol
-  // restarts them
+  // restarts them. a flagged grant is applied a cycle later from registers,
+  // with the symbol compare taken beside it, which keeps the compare off the
+  // grant, and the clear after a symbol-end read is a cycle late as well.
+  // a lane is sending for at least three cycles after its grant, so neither
+  // its next grant nor its next symbol-end read meets the late update, and
+  // no grant falls in the cycle of a symbol-end read
   logic [3:0][5:0]  flagged_count;
   logic [3:0]       flagged_corrupt, flagged_lost;
   logic [3:0][7:0]  flagged_symbol;
+  logic [3:0]       flag_take, flag_clear, flag_same, flag_lost, flag_corrupt;
+  logic [3:0][7:0]  flag_symbol;
   logic [3:0][23:0] end_head;
   logic [3:0][2:0]  end_count;
   logic [3:0][1:0]  end_read, end_write;
@@ -669,15 +676,14 @@ module tx_core #(
           end_read[l]        <= '0;
           end_write[l]       <= '0;
         end else begin
-          if (end_pop[l]) begin
+          if (flag_clear[l]) begin
             flagged_count[l]   <= '0;
             flagged_corrupt[l] <= 1'b0;
             flagged_lost[l]    <= 1'b0;
-          end else if (granted_one[l] && view_status[l] != 2'd0) begin
-            automatic logic same = view_symbol[l] == flagged_symbol[l];
-            flagged_count[l]   <= (same ? flagged_count[l] : 6'd0) + 6'd1;
-            flagged_corrupt[l] <= (same && flagged_corrupt[l]) || view_status[l][0];
-            flagged_lost[l]    <= (same && flagged_lost[l]) || (view_status[l] == 2'd2);
+          end else if (flag_take[l]) begin
+            flagged_count[l]   <= flag_same[l] ? flagged_count[l] + 6'd1 : 6'd1;
+            flagged_corrupt[l] <= (flag_same[l] && flagged_corrupt[l]) || flag_corrupt[l];
+            flagged_lost[l]    <= (flag_same[l] && flagged_lost[l]) || flag_lost[l];
           end
           begin
             automatic logic [2:0] count = end_count[l] + 3'(end_pop[l]) - 3'(end_drop[l]);
@@ -689,13 +695,37 @@ module tx_core #(
           end_read[l]  <= end_read[l] + 2'(end_drop[l]);
         end
 
-  // the symbol of the flags. a reopen need not clear it, because it clears
-  // the flags that it tags
+  // the flagged grant and the symbol of the flags. a reopen need not clear
+  // the symbol, because it clears the flags that it tags
   always_ff @(posedge clk or negedge rst_n)
-    if (!rst_n) flagged_symbol <= '0;
-    else
-      for (int l = 0; l < 4; l++)
-        if (granted_one[l] && view_status[l] != 2'd0) flagged_symbol[l] <= view_symbol[l];
+    if (!rst_n) begin
+      flag_take      <= '0;
+      flag_clear     <= '0;
+      flagged_symbol <= '0;
+    end else
+      for (int l = 0; l < 4; l++) begin
+        flag_take[l]  <= granted_one[l] && view_status[l] != 2'd0;
+        flag_clear[l] <= end_pop[l];
+        if (flag_take[l]) flagged_symbol[l] <= flag_symbol[l];
+      end
+
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++) begin
+      flag_same[l]    <= view_symbol[l] == flagged_symbol[l];
+      flag_symbol[l]  <= view_symbol[l];
+      flag_lost[l]    <= view_status[l] == 2'd2;
+      flag_corrupt[l] <= view_status[l][0];
+    end
+
+`ifndef SYNTHESIS
+  // the late updates hold only while a lane's grants and symbol-end reads
+  // keep clear of the cycle after a flagged grant, and its grants of the
+  // cycle of a symbol-end read
+  always_ff @(posedge clk)
+    for (int l = 0; l < 4; l++)
+      if ((flag_take[l] && (end_pop[l] || granted_one[l])) || (end_pop[l] && granted_one[l]))
+        $error("tx_core: lane %0d flags meet a grant or a symbol-end read", l);
+`endif
 
   // each entry keeps the symbol of its flags, and the pairing uses the flags
   // only when that symbol is the entry's own

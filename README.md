@@ -95,7 +95,7 @@ names another run.
 | Latency reports after resets and losses | every symbol after a short or a 1 ms tx reset, a renumbering or a core reset over seven frames has its trace entry, WORST_LATENCY the largest complete one; each complete entry of the tx reset cases carries the flags of its own symbol's packets, and FLAGGED_USERS counts no lost packet of a symbol cut by the reset; eleven symbols cut by rx resets in a row leave no backlog | `make sim` (`tx_reopen`, `tx_reopen_idle`, `tx_reopen_flags`, `renumber`, `start_drop`, `cut_symbols`), `make sim-faults` (`tx_hold_lost`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 21 bad LPFs fail | `make check-pins` |
-| Logic cells within the device after pack | 75,905 of 83,640 (90.8 %) at this RTL, 75,758 at 307fe4c | `make pack` |
+| Logic cells within the device after pack | 75,809 of 83,640 (90.6 %), 75,758 at 307fe4c | `make pack` |
 | MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
 | Line coverage at least 90 % | 99.34 % of 3,480 lines, every file at or above 90 % (lowest `lane_front.sv` 94.29 %), 32 lines excluded with reasons | `make coverage` |
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist (26 checks), a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
@@ -111,7 +111,7 @@ names another run.
 |---|---|---|
 | Whole image closed on the committed seed and one other | 307fe4c: no seed routed in two rounds of twelve seeds; the nearest, seed 11, held near 25,000 of 323,238 arcs left from about 14,400 s to 15,496 s of routing (370 fewer in its last 1,200 s) and seeds 7 and 10 had 32,157 and 30,217 left when the runs were ended after 4 h 51 min. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, router1 holding near 25,000 to 30,000 arcs left after more than 4 h, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
 | Crossings, hold and pack on a routed image of 307fe4c, and on a second seed | none at 307fe4c; met on seed 2 of 4cde758, the only routed image of that RTL | routing unfinished |
-| Transmitter alone at 200 MHz on two seeds | 194.21, 204.08, 190.08 MHz on seeds 1 to 3 (4cde758), no hold violation | the `reached` compare of the lookahead readiness and the arbiter, with 3 to 4 ns of routing on each worst path (`runs/tx_ooc`) |
+| Transmitter alone at 200 MHz on two seeds | 195.43, 192.86, 189.36 MHz on seeds 1 to 3, 0 of 6 seeds at 200 MHz (191.02, 175.16, 193.20 on seeds 4 to 6 by hand), no hold violation; 1 of 3 at 4cde758 | the symbol-end read decision, `head_position`, `head_start_foreign` and `in_packet`, with 3.4 to 4.6 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
 | Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 cycles of a tx reset hold, as the FIFO drops its entries |
 | Overflow events across a control reset covered by a case | specified: a device reset clears the counters, and an event in the last copy interval (about 110 ns) is cleared with them | no case drives an overflow at a device reset |
@@ -187,10 +187,11 @@ names another run.
   (`make idft-budget` fails), engine control 2,367 against 2,000 (measured
   at 751ed73), estimator 2,019 against 1,950, divider 1,403
   against 1,300, demapper and writer 2,096 against 1,800, transmitter 2,985
-  against 2,600. The image of b4eed03 has 46,446 flip-flops (`runs/synth`).
-- The transmitter alone meets 200 MHz on one seed of three (194.21, 204.08,
-  190.08 MHz), so `make txctrl-pnr` fails, and its LUT4 count (2,615, LUT4
-  plus two per CCU2C) is above the plan's 2,600. The engine alone meets
+  against 2,600. The image has 46,562 flip-flops.
+- The transmitter alone meets 200 MHz on no seed of six (195.43, 192.86,
+  189.36 MHz on seeds 1 to 3, mean 189.51 MHz against 197.23 before its flags
+  were tied to their symbol), so `make txctrl-pnr` fails, and its LUT4 count
+  (2,637, LUT4 plus two per CCU2C) is above the plan's 2,600. The engine alone meets
   120 MHz on two of three (128.47, 119.99, 124.50 MHz), and the receiver
   207 MHz on two of three (204.1, 210.1, 208.0 MHz). Hold is reported as
   nextpnr's violation count, with no slack figure, and out of context the
@@ -226,7 +227,8 @@ names another run.
   verdict landing in the cycle of the last entry, the header parity scheme,
   the splitter's held flag and user counts, the transmitter granting only
   entries held in a slot and its inspect read staying on the view until the
-  cycle after a grant, its 10-bit positions, the estimator's deferred sum
+  cycle after a grant, its flag update and clear a cycle after the grant
+  or symbol-end read, its 10-bit positions, the estimator's deferred sum
   write, the lane's completion-flag clear, and block RAMs marked
   `no_rw_check`. The bank copies of the engine and the estimator's operand
   copies depend on yosys keeping them, which `make idft-synth` checks for the

@@ -103,3 +103,48 @@ which reports symbols 24 to 27 incomplete and symbol 2 not at all.
   release as its latency. No case runs a reset that long.
 - The area budget of 2,600 is missed by more than before (3,611 cells after
   pack).
+
+## Flags tied to their symbol
+
+Each lane's packet flags now carry the symbol number of their packets, and
+the symbol-end ring entry holds it beside the end's own number (specification,
+transmitter, latency measurement). The commands of `make txctrl-pnr` were run
+on seeds 1 to 3 through the target and on seeds 4 to 6 by hand on the same
+netlist.
+
+The first form compared the packet's symbol with the flags' symbol on the
+grant and fed the result into the count's adder. That compare became the
+worst path of seeds 1 and 3 (`view_symbol` or `flagged_symbol` through an
+8-bit compare, the carry chain of the count and its select, 5.51 ns) and
+gave 181.55, 173.25 and 181.55 MHz. In the committed form the flagged grant
+is applied a cycle late from registers that hold its status, symbol and the
+compare, and the clear after a symbol-end read is also a cycle late, so
+`end_pop` no longer drives the flag registers.
+
+| Figure, `tx_core` alone | Before (4cde758) | After |
+|---|---:|---:|
+| LUT4 (yosys `stat`) | 1,737 | 1,759 |
+| CCU2C | 439 | 439 |
+| TRELLIS_DPR16X4 | 101 | 109 |
+| TRELLIS_COMB after pack | 3,611 | 3,681 |
+| TRELLIS_FF | 1,907 | 2,024 |
+| Fmax, seeds 1 to 3 | 194.21, 204.08, 190.08 MHz | 195.43, 192.86, 189.36 MHz |
+| Fmax, seeds 4 to 6 | 197.82, 196.54, 200.64 MHz | 191.02, 175.16, 193.20 MHz |
+| Seeds at 200 MHz, of 6 | 2 | 0 |
+| Mean of 6 seeds | 197.23 MHz | 189.51 MHz |
+| Hold violations | 0 on every seed | 0 on every seed |
+
+```
+tx_core_pnr_1.log        clk           195.43   MISS                0
+tx_core_pnr_2.log        clk           192.86   MISS                0
+tx_core_pnr_3.log        clk           189.36   MISS                0
+FAIL: 0 of 3 seeds meet 200.00 MHz, 2 needed
+```
+
+No worst path of the six seeds passes through the new flag registers. They
+end at `head_position` (seed 1), `head_start_foreign` (seed 2), the register
+behind the symbol-end read decision (seeds 3, 4 and 5) and `in_packet`
+(seed 6), with 3.4 to 4.6 ns of routing each. Seed 5's path, 5.71 ns, has
+4.58 ns of routing across the unit. The mean fell by 7.7 MHz, which the runs
+do not explain beyond the placement of a larger netlist; seed-to-seed spread
+on near-identical netlists was several MHz before (section above).
