@@ -11,21 +11,22 @@ targets and ``make plants``. The image group is ``synth`` and ``pack``.
 ``make full`` adds the other top-level simulations, the release checks, the
 unit timing targets and ``make pnr-seeds``.
 
-The results were taken at commit 307fe4c, which holds the RTL of 4cde758
-with the lane writer's wait through a core reset's FIFO drain (the FIFO's
-``wr_held``), unless a row names another commit. The cases of ``make sim``
-and ``make sim-faults`` were run one by one with the testbench and checker of
-``make sim``, and ``make sim-holds``, ``make sim-mix``, ``make sim-long``,
-``make sim-full``, ``make coverage``, ``make four-state``,
-``make release-selftest``, ``make netlist-sim``, ``make lane-dev``,
-``make lane-timing`` and the latency model were run there. ``make test`` passed from a clean clone
-of 307fe4c in 1,668 s, while seven full-size nextpnr runs shared the
-machine. ``make rx-pnr`` was run at 2b9cceb, which differs from 4cde758 only
-in the transmitter's latency pairing, its model and their tests, and
-``make idft-pnr`` at f2972bb, which holds the engine RTL of 4cde758. A result
-taken at none of these says "not run at 307fe4c" and names the last commit
-at which it was recorded, if any. Each of those must be run again before a
-release.
+The results were taken at commit e19a2fd, which holds the RTL of 307fe4c
+(the RTL of 4cde758 with the lane writer's wait through a core reset's FIFO
+drain) with the transmitter's packet flags tied to the symbol of their
+packets, unless a row names another commit. ``make test-checks``, ``make
+synth``, ``make pack``, ``make sim-full``, ``make sim-faults``, ``make
+sim-holds``, ``make sim-mix``, ``make sim-long``, ``make coverage``, ``make
+four-state``, ``make release-selftest``, ``make netlist-sim``, ``make
+lane-dev`` and ``make txctrl-pnr`` were run there. The README gives the
+commit and time of the last ``make test`` from a clean clone. ``make
+lane-timing`` and the latency model were run at 307fe4c, whose lane RTL and
+engine timing are those of e19a2fd. ``make rx-pnr`` was run at 2b9cceb,
+which differs from 4cde758 only in the transmitter's latency pairing, its
+model and their tests, and ``make idft-pnr`` at f2972bb, which holds the
+engine RTL of 4cde758. A result taken at none of these says "not run at
+e19a2fd" and names the last commit at which it was recorded, if any. Each of
+those must be run again before a release.
 
 Model tests
 -----------
@@ -407,7 +408,8 @@ Unit benches
        (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - no result at 307fe4c, where no seed of twelve routed in two rounds
+     - no result at e19a2fd, where ten seeds were still routing when this
+       was recorded (``runs/pnr``), nor at 307fe4c, where no seed of twelve routed in two rounds
        ended after about 4.4 and 4.3 h of routing (``runs/pnr``). Failed at 92214fc on the RTL of 4cde758,
        seed 2, with core_clk 67.67 MHz missed (listed miss); every other
        clock, hold, every crossing and SPI route bound, the reset global
@@ -417,7 +419,9 @@ Unit benches
      - ``make pnr`` on the committed seed (2) and seeds 11, 8 and 9 side by
        side, with a table of all four from ``flow/seeds.py``
      - covered by ``make flow-selftest``
-     - no result at 307fe4c: seeds 2, 11, 8, 9, 5, 3 and 10 were run side
+     - no result at e19a2fd: seeds 2, 11, 10, 7, 5, 1, 8, 9, 3 and 6 were
+       still routing when this was recorded, the nearest with 115,983 arcs
+       left after 6,018 s (``runs/pnr``). No result at 307fe4c: seeds 2, 11, 8, 9, 5, 3 and 10 were run side
        by side as ``make pnr-seed-N``, seeds 2, 8 and 9 were stopped by hand
        and the others ended unfinished after about 4.4 h of routing (seed 11
        with 25,385 arcs left), so no table was written. A second round of
@@ -1367,7 +1371,7 @@ source of a control reset and is not simulated.
      -
 
 At b4eed03 every plant of the cases of ``make sim`` and the transfer planted
-into the tx reset of ``reset_tx`` were caught in ``make test``. At 307fe4c
+into the tx reset of ``reset_tx`` were caught in ``make test``. At e19a2fd
 every plant of ``make sim`` and both plants of ``sustained_mix``, ``tx_hold`` and ``tx_hold_lost`` and the
 three of ``rx_hold`` and ``core_hold`` were caught. In one run
 by hand on the RTL of c75cc41, the hold check of ``rx_hold`` failed as it must
@@ -1647,7 +1651,7 @@ gives the coverage report and the four-state run a bad input each, and
      - a coverage file with an unparsed line, a file below 90 % and an
        exclusion that matches no line, each failing, and a file fully hit,
        passing (``make release-selftest``)
-     - passed with 99.34 % of 3,480 lines over the 24 top-level cases of
+     - passed with 99.34 % of 3,499 lines over the 25 top-level cases of
        ``make sim``, the lowest file ``rtl/lane/lane_front.sv`` at 94.29 %
        and 32 lines excluded
    * - ``make netlist-sim``
@@ -1712,7 +1716,7 @@ divider's range limits, the estimator's tag of a first beat into its second
 slot and its second waiting upper part, and in the lane front the abort
 inside a symbol, the end of a scan, both overflow events and a user marked
 lost for lack of room. The state default of ``lane_writer.sv`` counted as
-hit, so its exclusion did not apply. The unhit lines of 307fe4c are not
+hit, so its exclusion did not apply. The unhit lines of e19a2fd are not
 listed here.
 
 Netlist simulation

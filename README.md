@@ -67,16 +67,16 @@ and route folder and is not committed.
 
 ## Status
 
-The RTL of this commit is that of 307fe4c, which is the RTL of 4cde758 with
-the lane writer waiting through a core reset's FIFO drain, with one change:
-the transmitter keeps each lane's packet flags with the symbol number of
-those packets. `make test` and `make sim` were run on this RTL. The other
-simulation, coverage, netlist, four-state, release self-test, latency model
-and lane timing figures come from 307fe4c, the receiver's unit
-timing from 2b9cceb and the engine's from f2972bb, which hold the RTL of those
-units, the transmitter's from 4cde758, and place-and-route figures from the
-routed image of 4cde758, seed 2, made at 92214fc (`runs/pnr`), unless a row
-names another run.
+The RTL of this commit is that of e19a2fd: the RTL of 307fe4c (that of
+4cde758 with the lane writer waiting through a core reset's FIFO drain) with
+the transmitter keeping each lane's packet flags with the symbol number of
+those packets. Simulation, coverage, netlist, four-state, release self-test,
+pack and transmitter unit timing figures come from e19a2fd, the latency model
+and lane timing from 307fe4c, whose lane RTL and engine timing are the same,
+the receiver's unit timing from 2b9cceb and the engine's from f2972bb, which
+hold the RTL of those units, and place-and-route figures from the routed
+image of 4cde758, seed 2, made at 92214fc (`runs/pnr`), unless a row names
+another run. No image of e19a2fd has been routed.
 
 ### Met
 
@@ -97,7 +97,7 @@ names another run.
 | Pinout on the stated banks and standards | 33 ports pass, 21 bad LPFs fail | `make check-pins` |
 | Logic cells within the device after pack | 75,809 of 83,640 (90.6 %), 75,758 at 307fe4c | `make pack` |
 | MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
-| Line coverage at least 90 % | 99.34 % of 3,480 lines, every file at or above 90 % (lowest `lane_front.sv` 94.29 %), 32 lines excluded with reasons | `make coverage` |
+| Line coverage at least 90 % | 99.34 % of 3,499 lines, every file at or above 90 % (lowest `lane_front.sv` 94.29 %), 32 lines excluded with reasons | `make coverage` |
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist (26 checks), a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
@@ -109,8 +109,8 @@ names another run.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | 307fe4c: no seed routed in two rounds of twelve seeds; the nearest, seed 11, held near 25,000 of 323,238 arcs left from about 14,400 s to 15,496 s of routing (370 fewer in its last 1,200 s) and seeds 7 and 10 had 32,157 and 30,217 left when the runs were ended after 4 h 51 min. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, router1 holding near 25,000 to 30,000 arcs left after more than 4 h, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
-| Crossings, hold and pack on a routed image of 307fe4c, and on a second seed | none at 307fe4c; met on seed 2 of 4cde758, the only routed image of that RTL | routing unfinished |
+| Whole image closed on the committed seed and one other | e19a2fd: no seed of ten routed when recorded, the nearest, seed 10, had 115,983 of 323,856 arcs left after 6,018 s of routing (153,832 at 3,600 s, where the routed seed 2 of 4cde758 had 90,087). 307fe4c: no seed routed in two rounds of twelve seeds; seed 11 held near 25,000 arcs left from about 14,400 s to 15,496 s of routing. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, router1 holding near 25,000 to 30,000 arcs left after more than 4 h, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
+| Crossings, hold and pack on a routed image of e19a2fd, and on a second seed | none at e19a2fd or 307fe4c; met on seed 2 of 4cde758, the only routed image of that RTL | routing unfinished |
 | Transmitter alone at 200 MHz on two seeds | 195.43, 192.86, 189.36 MHz on seeds 1 to 3, 0 of 6 seeds at 200 MHz (191.02, 175.16, 193.20 on seeds 4 to 6 by hand), no hold violation; 1 of 3 at 4cde758 | the symbol-end read decision, `head_position`, `head_start_foreign` and `in_packet`, with 3.4 to 4.6 ns of routing on each worst path (`runs/tx_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
 | Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 cycles of a tx reset hold, as the FIFO drops its entries |
@@ -118,13 +118,16 @@ names another run.
 
 ### Known issues
 
-- No seed of 307fe4c routed. Of twelve seeds run in two rounds, the nearest
+- No seed of e19a2fd has routed: ten seeds were still routing when the
+  record was written, the nearest with 115,983 arcs left after 6,018 s, and
+  they end with the session (`runs/pnr`). No seed of 307fe4c routed either.
+  Of twelve seeds run in two rounds, the nearest
   (seed 11) held near 25,000 arcs left from about 14,400 s of routing on, and
   seeds 7 and 10 had 32,157 and 30,217 left after 12,349 and 14,950 s when
   the runs were ended, and router1 repeats every step of a seed, so a run
   cut short cannot be resumed (`runs/pnr`). The routed
   figures in the Met table therefore come from seed 2 of 4cde758, whose RTL
-  lacks the lane writer change, and core_clk misses there (67.67 MHz against
+  lacks the lane writer and transmitter flag changes, and core_clk misses there (67.67 MHz against
   90). The worst path is the open handshake between a lane's front end and
   its engine in one cycle, through the engine's size decode, placed 35 rows
   away, the allocation RAM write enable and the close pop, 14.78 ns with
@@ -230,7 +233,10 @@ names another run.
   cycle after a grant, its flag update and clear a cycle after the grant
   or symbol-end read, its 10-bit positions, the estimator's deferred sum
   write, the lane's completion-flag clear, and block RAMs marked
-  `no_rw_check`. The bank copies of the engine and the estimator's operand
+  `no_rw_check`. The assertion on the transmitter's late flag update has
+  not been seen to fire: in the one plant tried, a lane reading a symbol
+  end while sending, the unit bench's own check of that read stopped the run
+  first. The bank copies of the engine and the estimator's operand
   copies depend on yosys keeping them, which `make idft-synth` checks for the
   engine.
 - The registers without a reset are loaded before they are read, by

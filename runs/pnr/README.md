@@ -36,6 +36,65 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | `make pnr-seed-N`, static placer, seeds 5, 2, 3, 8, 9, 10, 11 | 4cde758 | 75,769 (90.6 %) | seed 2 placed and routed in 16,829 s (router1 14,625 s) and packed; core_clk 67.67 MHz missed, every other clock, hold and every crossing met; seed 11 still routing (26,466 arcs left after 15,566 s), five seeds stopped by hand |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 8, 9, 5, 3, 10 | 307fe4c | 75,758 (90.6 %) | no seed routed when recorded: seed 11 had 25,385 arcs left after 15,939 s of routing, seeds 10, 5 and 3 31,000 to 54,619, seeds 2, 8 and 9 stopped by hand |
 | `make pnr-seed-N`, static placer, seeds 11, 10, 5, 1, 4, 6, 7, 12, 13 | 307fe4c | 75,758 (90.6 %) | no seed routed: seed 11 held near 25,000 arcs left at 15,496 s of routing (370 fewer in the last 1,200 s), seeds 7 and 10 32,157 and 30,217, the rest 50,745 to 186,765; all ended unfinished |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 7, 5, 1, 8, 9 | 56770ed | 75,905 (90.8 %) | ended unfinished after 3,207 to 3,852 s of routing (98,360 to 186,773 arcs left) when the transmitter's flag update was registered |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 7, 5, 1, 8, 9, 3, 6 | e19a2fd | 75,809 (90.6 %) | no seed routed when recorded: after 5,710 to 6,443 s of routing 115,983 to 196,320 arcs left (seed 10 nearest) |
+
+## Layout round at e19a2fd
+
+The RTL of e19a2fd is that of 307fe4c with the transmitter keeping each
+lane's packet flags with the symbol number of their packets. Its netlist
+from `make synth` packs into 75,809 of 83,640 logic cells (90.6 %), 51 more
+than 307fe4c, with 46,562 flip-flops, 199 DP16KD and 154 MULT18X18D. Seeds
+2, 11, 10, 7, 5, 1, 8, 9, 3 and 6 were started together as
+`make pnr-seed-N` (static placer, `--threads 3`) on 15 cores, with the
+simulation and release targets of the same RTL running beside them for
+their first hour.
+
+An earlier form of the change (56770ed), whose flag update sat on the
+grant path, had been run on seeds 2, 11, 10, 7, 5, 1, 8 and 9 and was
+stopped after 3,207 to 3,852 s of routing, when the update was registered;
+its nearest seeds then were 9 (98,360 arcs left at 3,207 s) and 8 (119,519
+at 3,441 s).
+
+Placer estimates at e19a2fd, in MHz:
+
+| Seed | core_clk | rx_sclk | tx_sclk | ctrl_clk | rx_clk |
+|---|---:|---:|---:|---:|---:|
+| 1 | 56.64 | 106.78 | 95.96 | 71.40 | 570.13 |
+| 2 | 55.22 | 98.26 | 100.36 | 84.36 | 613.50 |
+| 3 | 61.29 | 146.31 | 81.79 | 92.75 | 570.13 |
+| 5 | 55.87 | 89.53 | 97.90 | 81.09 | 457.04 |
+| 6 | 49.83 | 136.99 | 106.88 | 93.13 | 613.50 |
+| 7 | 46.24 | 122.06 | 152.04 | 74.42 | 570.13 |
+| 8 | 59.57 | 133.82 | 116.12 | 69.20 | 570.13 |
+| 9 | 47.54 | 106.06 | 98.77 | 76.01 | 532.48 |
+| 10 | 49.69 | 115.17 | 137.84 | 76.73 | 570.13 |
+| 11 | 49.32 | 127.29 | 78.27 | 66.40 | 613.50 |
+
+Simulated annealing took 1,198 to 1,736 s per seed. Router1 of about 323,800
+arcs had left, after 1,800, 3,600 and 5,400 s of routing and when recorded:
+
+| Seed | 1,800 s | 3,600 s | 5,400 s | Recorded | Routing time |
+|---|---:|---:|---:|---:|---:|
+| 10 | 200,799 | 153,832 | 121,259 | 115,983 | 6,018 s |
+| 11 | 192,113 | 161,685 | 138,701 | 132,506 | 6,245 s |
+| 3 | 201,882 | 171,475 | 146,379 | 135,370 | 6,443 s |
+| 1 | 205,949 | 167,629 | 142,198 | 137,118 | 6,169 s |
+| 5 | 198,361 | 168,089 | 149,359 | 144,897 | 6,071 s |
+| 8 | 227,639 | 193,970 | 169,714 | 159,782 | 6,303 s |
+| 2 | 241,877 | 203,215 | 179,338 | 172,430 | 6,274 s |
+| 7 | 229,765 | 202,132 | 180,680 | 174,804 | 6,092 s |
+| 9 | 233,256 | 201,297 | 185,030 | 182,947 | 5,710 s |
+| 6 | 242,942 | 216,072 | 199,925 | 196,320 | 5,890 s |
+
+Seed 2 of 4cde758, the last image that routed, had 90,087 arcs left after
+3,600 s and routed after 14,625 s; the nearest seed here had 153,832 at
+3,600 s. The seeds were still routing when this record was written and
+end with the session, so `make pnr` and `make pnr-seeds` have no result at
+e19a2fd and the routed figures of the README still come from seed 2 of
+4cde758. The cause is unchanged from 307fe4c: routing demand at 90.6 % of
+the logic cells and the one-cycle open handshake between a lane's front end
+and its engine.
 
 ## Second layout round at 307fe4c
 
