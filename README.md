@@ -37,8 +37,9 @@ model tests, the unit benches, the short top-level cases in Verilator and the
 planted faults in one make, and beside it synthesizes the whole design with
 `synth_ecp5` and packs it for the device. It needs yosys with `read_slang`,
 nextpnr-ecp5, Verilator 5, g++ and Python 3 with numpy and pytest. `.ci/run`
-installs what is missing and took 1,668 s from a clean clone of 307fe4c on
-15 cores, with seven full-size place-and-route runs sharing the machine.
+installs what is missing and took 1,997 s from a clean clone of 9aaf245
+(RTL of e19a2fd) with an empty HOME on 15 cores, with ten full-size
+place-and-route runs sharing the machine.
 
 Runs outside CI:
 
