@@ -171,7 +171,13 @@ IDFT engine port
 ----------------
 
 The lane front end reads the lane records and drives the engine. All signals
-are in core_clk and a transfer happens on a cycle with valid and ready high.
+are in core_clk. A sample or close transfers on a cycle with valid and ready
+high. An open is taken in the cycle that ``open_valid`` is high, and the engine
+answers it two cycles later with ``open_done`` high for one cycle and
+``open_accepted`` telling whether it took the user. Every engine input goes
+into a register and every engine output comes from registers, so no path runs
+from the front end through the engine and back in one cycle (``make
+idft-ports``).
 
 .. list-table:: Engine input
    :header-rows: 1
@@ -179,7 +185,7 @@ are in core_clk and a transfer happens on a cycle with valid and ready high.
    * - Signal
      - Width
      - Meaning
-   * - ``open_valid``, ``open_ready``
+   * - ``open_valid``
      - 1
      - a user of ``open_stream`` starts, before its first sample
    * - ``open_stream``
@@ -188,6 +194,12 @@ are in core_clk and a transfer happens on a cycle with valid and ready high.
    * - ``open_size``
      - 7
      - size divided by 12
+   * - ``open_done``
+     - 1
+     - output, high for one cycle two cycles after ``open_valid``
+   * - ``open_accepted``
+     - 1
+     - output with ``open_done``, 1 when the engine took the user
    * - ``sample_valid``, ``sample_ready``
      - 1
      - one sample of the current user of ``sample_stream``
@@ -1167,18 +1179,20 @@ Engine handshakes
 
    * - Signal
      - Low while
-   * - ``open_ready``
+   * - ``open_accepted``
      - in reset and the first cycle after it, the user's region does not fit,
        64 regions are outstanding, or four users of ``open_stream`` are open
    * - ``sample_ready``
-     - in reset and the first cycle after it, and while ``open_valid`` is high
-       for the same stream
+     - in reset and the first cycle after it
    * - ``close_ready``
-     - in reset and the first cycle after it, and while the user queue is full
+     - in reset and the first cycle after it, while the user queue is full,
+       and in the cycle after a close is taken
 
 ``result_valid`` gives one beat a cycle for ``M / 4`` cycles per user and is
 never stalled. Samples of a stream go to the user of that stream opened last,
-and a close applies to the oldest open user of its stream. A user closed with
+and a close applies to the oldest open user of its stream. A sample shown in
+the cycle of an open goes to the user opened before it, so a driver shows the
+first sample of a user after the open's answer. A user closed with
 ``close_keep`` low is dropped and its region returned. A sample or close with
 no open user on its stream is accepted and ignored. An illegal ``open_size``
 is computed as size 12. A reset clears the queue, the regions and every user
@@ -1234,8 +1248,9 @@ A symbol start clears the user lists and the user entries fill them. A count
 above 16 is taken as 16 and a clip level of 0 as 1. Samples of a stream
 belong to its listed users in index order, each taking exactly its size, and
 samples beyond the last listed user are discarded. ``open_valid`` is shown for
-exactly one cycle before a user's first sample. If ``open_ready`` is low in
-that cycle the user is dropped, its samples are discarded and
+exactly once before a user's first sample, and the front end waits for
+``open_done`` with the sample at its input, three cycles in all. If
+``open_accepted`` is low the user is dropped, its samples are discarded and
 ``event_overflow`` pulses. A sample waits in a one-word register while
 ``sample_ready`` is low, and opens and closes wait for that register to
 empty, so the engine sees each stream's opens, samples and closes in record
@@ -3042,7 +3057,7 @@ Two constructed legal sequences need 4,788, for example even symbols of
 symbols of 1,200 on every stream. The 864 closes 11.2 us
 before its symbol ends and is still in its passes when the next symbol's
 users open, so 2,400 further samples are reserved behind it. With 4,096
-samples ``open_ready`` is held four times and the front end drops a user.
+samples an open is refused four times and the front end drops a user.
 The engine's input buffer therefore holds 6,144 samples (12 DP16KD).
 Both constructed sequences run at link pace in ``make idft-dev-sim``, which
 fails if an open is ever held (verification manual, Unit benches).

@@ -238,6 +238,16 @@ Unit benches
        without a kept user, 20,000 quiet cycles at the end
      - plant row P10
      - passed in ``make test``, and P10 caught in ``make plants``
+   * - ``make idft-ports``
+     - no path without a register from an engine input to an engine output,
+       found on the yosys netlist of the engine after ``prep -flatten`` and
+       ``techmap``, with asynchronous distributed RAM reads taken as logic
+     - ``tests/cases/ports/ready_through.sv``, a ready that follows its
+       valid, inside the target. The engine of d7f924d fails with five port
+       pairs (``open_size`` and ``open_stream`` to ``open_ready``,
+       ``open_valid``, ``open_stream`` and ``sample_stream`` to
+       ``sample_ready``)
+     - passed in ``make test``
    * - ``make idft-model-test``, ``make idft-tables``
      - the committed twiddle and constant tables against their generator,
        and the split constant products of the radix-5 unit and the radix-3
@@ -494,7 +504,7 @@ other entry.
    * - closing
      - the input FIFO closes after word 4,000
    * - engine refusal
-     - ``open_ready`` low in one cycle of six
+     - one open in six refused (``open_accepted`` low)
    * - full symbol buffer
      - every result held for 30,000 cycles
    * - output cut

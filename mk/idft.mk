@@ -22,8 +22,8 @@ IDFT_PASS_FF ?= 4500
 IDFT_BANK_COPIES := g_bank\[[0-3]\]\.(we|waddr|wdata|fetch|wk_addr_copy)_TRELLIS_FF:448
 IDFT_PICK_COPIES := ^(wk_pick|read_group)_TRELLIS_FF:8
 
-.PHONY: idft-tables idft-model-test idft-lint idft-dev-sim idft-synth idft-pnr idft-budget
-lint: idft-lint
+.PHONY: idft-tables idft-model-test idft-lint idft-ports idft-dev-sim idft-synth idft-pnr idft-budget
+lint: idft-lint idft-ports
 model-test: idft-model-test idft-tables
 sim: idft-dev-sim
 
@@ -41,6 +41,21 @@ idft-model-test:
 
 idft-lint:
 	verilator --lint-only -Wall -Irtl/idft $(IDFT_RTL) --top-module idft_engine
+
+# no path from an engine input to an engine output without a register, so the
+# front end and the engine can be placed apart; the second run must fail
+IDFT_PORTS_YOSYS := prep -flatten; techmap; opt -fast
+$(IDFT_OUT)/ports-$(IDFT_HASH).pass: $(IDFT_INPUTS) tb/idft_dev/check_ports.py tests/cases/ports/ready_through.sv
+	mkdir -p $(IDFT_OUT)
+	TMPDIR=/tmp yosys -q -p "read_slang -I rtl/idft $(IDFT_RTL) --top idft_engine; $(IDFT_PORTS_YOSYS); \
+	  write_json $(IDFT_OUT)/ports.json"
+	$(PYTHON) tb/idft_dev/check_ports.py $(IDFT_OUT)/ports.json --top idft_engine --ignore-input clk
+	TMPDIR=/tmp yosys -q -p "read_slang tests/cases/ports/ready_through.sv --top ready_through; $(IDFT_PORTS_YOSYS); \
+	  write_json $(IDFT_OUT)/ports-planted.json"
+	! $(PYTHON) tb/idft_dev/check_ports.py $(IDFT_OUT)/ports-planted.json --top ready_through --ignore-input clk
+	touch $@
+
+idft-ports: $(IDFT_OUT)/ports-$(IDFT_HASH).pass
 
 $(IDFT_OUT)/dev-$(IDFT_BENCH_HASH).pass: $(IDFT_INPUTS) tb/idft_dev/idft_dev_tb.sv tb/idft_dev/gen_cases.py model/idft.py
 	mkdir -p $(IDFT_OUT)

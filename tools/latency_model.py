@@ -80,7 +80,7 @@ TABLE_TO_BEAT = 8
 class Timing:
     pass_extra: int = 0
     pass_overlap: int = 5
-    admit_delay: int = 4
+    admit_delay: int = 5
     readout_delay: int = 12
     younger_slack: int = 24
     estimator_latency: int = 8

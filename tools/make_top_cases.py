@@ -543,7 +543,7 @@ def reset_core_case():
                       case_lines(outcomes, plants=["llr:2", "drop:1"]) + [f"show_opened core {release_us}"]
                       + [skipped_symbol_miss(packets, s, 3, 5) for s in range(8)]
                       + [f"known_miss stream {s} symbol 3 user 0 cut at word {word}, dropped by the decoder"
-                         for s, word in ((0, 49078), (2, 49143), (4, 49209), (6, 49274))])
+                         for s, word in ((0, 49079), (2, 49144), (4, 49210), (6, 49275))])
 
 
 def reset_tx_case():
@@ -768,7 +768,7 @@ def core_hold_case():
     # symbol 3 is seen only in the recovery lines
     extra += [skipped_symbol_miss(packets, s, 2, 26) for s in range(8)]
     extra += [f"known_miss stream {s} symbol 2 user 0 cut at word {word}, dropped by the decoder"
-              for s, word in ((4, 200234), (0, 200299))]
+              for s, word in ((4, 200236), (0, 200301))]
     return write_case("core_hold", frames, frames_checked, packets, spi, expects, notes, extra)
 
 

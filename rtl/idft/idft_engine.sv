@@ -5,9 +5,10 @@ module idft_engine
   input  logic         rst_n,
 
   input  logic         open_valid,
-  output logic         open_ready,
   input  logic         open_stream,
   input  logic [6:0]   open_size,
+  output logic         open_done,
+  output logic         open_accepted,
 
   input  logic         sample_valid,
   output logic         sample_ready,
@@ -65,10 +66,7 @@ module idft_engine
     logic [6:0] size;
   } alloc_t;
 
-  logic [5:0]  open_index;
-  logic [6:0]  open_size12;
-  logic [8:0]  open_quarter;
-  logic        open_fire, sample_fire, close_fire, close_pop;
+  logic        open_fire, close_pop;
   logic        queue_full;
 
   logic [10:0] pool_used;
@@ -86,27 +84,63 @@ module idft_engine
   logic [2:0]  open_count [2];
   region_t     closing;
 
+  // input registers
+  // Every port to the front end starts or ends at a register, because the front end can be
+  // placed far from the engine. An open is taken whatever the state and answered two cycles
+  // later, and a close waits a cycle behind the one being entered so the queue cannot overfill.
+  logic        open_in, open_in_stream;
+  logic [6:0]  open_in_size, open_in_size12;
+  logic [8:0]  open_in_quarter;
+  logic [5:0]  open_in_index;
+  logic        sample_in, sample_in_stream;
+  logic [31:0] sample_in_data;
+  logic        close_in, close_in_stream, close_in_keep;
+  logic [5:0]  close_in_tag;
+
+  assign sample_ready = live;
+  assign close_ready = live && !queue_full && !close_in;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_in <= 1'b0;
+      sample_in <= 1'b0;
+      close_in <= 1'b0;
+      open_done <= 1'b0;
+      open_accepted <= 1'b0;
+    end else begin
+      open_in <= open_valid;
+      sample_in <= sample_valid && sample_ready;
+      close_in <= close_valid && close_ready;
+      open_done <= open_in;
+      open_accepted <= open_fire;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    open_in_stream <= open_stream;
+    open_in_size <= open_size;
+    sample_in_stream <= sample_stream;
+    sample_in_data <= sample_data;
+    close_in_stream <= close_stream;
+    close_in_keep <= close_keep;
+    close_in_tag <= close_tag;
+  end
+
   // an illegal size is computed as size 12
-  assign open_index = legal_index(open_size);
-  assign open_size12 = idft_size_index(open_size) == 7'h7f ? 7'd1 : open_size;
-  assign open_quarter = 9'(open_size12) + 9'({open_size12, 1'b0});
-  assign open_ready = live && (pool_used + 11'(open_quarter) <= 11'(POOL_WORDS)) && !alloc_full
-                      && (open_count[open_stream] != 3'(OPEN_DEPTH));
-  // a sample waits while its stream opens a user, so it cannot fall between two users
-  assign sample_ready = live && !(open_valid && open_stream == sample_stream);
-  assign close_ready = live && !queue_full;
+  assign open_in_index = legal_index(open_in_size);
+  assign open_in_size12 = idft_size_index(open_in_size) == 7'h7f ? 7'd1 : open_in_size;
+  assign open_in_quarter = 9'(open_in_size12) + 9'({open_in_size12, 1'b0});
   assign alloc_full = alloc_wr == {!alloc_rd[6], alloc_rd[5:0]};
-  assign open_fire = open_valid && open_ready;
-  assign sample_fire = sample_valid && sample_ready;
-  assign close_fire = close_valid && close_ready;
-  assign close_pop = close_fire && open_count[close_stream] != 0;
+  assign open_fire = open_in && live && (pool_used + 11'(open_in_quarter) <= 11'(POOL_WORDS)) && !alloc_full
+                     && (open_count[open_in_stream] != 3'(OPEN_DEPTH));
+  assign close_pop = close_in && open_count[close_in_stream] != 0;
   assign tail = alloc_mem[alloc_rd[5:0]];
-  assign closing = open_mem[{close_stream, open_rd[close_stream]}];
+  assign closing = open_mem[{close_in_stream, open_rd[close_in_stream]}];
 
   always_ff @(posedge clk) begin
     if (open_fire) begin
-      open_mem[{open_stream, open_wr[open_stream]}] <= '{size: open_size12, base: pool_head};
-      alloc_mem[alloc_wr[5:0]] <= '{stream: open_stream, size: open_size12};
+      open_mem[{open_in_stream, open_wr[open_in_stream]}] <= '{size: open_in_size12, base: pool_head};
+      alloc_mem[alloc_wr[5:0]] <= '{stream: open_in_stream, size: open_in_size12};
     end
   end
 
@@ -153,9 +187,9 @@ module idft_engine
       tail_free <= !tail_free && alloc_rd != alloc_wr
                    && (freed[tail.stream] != 0 || (counted && discarded_stream == tail.stream));
       released <= tail_free ? 11'(tail_quarter - tail_taken) : (tail_step ? 11'd1 : 11'd0);
-      pool_used <= pool_used + (open_fire ? 11'(open_quarter) : 11'd0) - released;
+      pool_used <= pool_used + (open_fire ? 11'(open_in_quarter) : 11'd0) - released;
       if (open_fire) begin
-        pool_head <= wrap(pool_head + 11'(open_quarter));
+        pool_head <= wrap(pool_head + 11'(open_in_quarter));
         alloc_wr <= alloc_wr + 7'd1;
       end
       if (tail_free) begin
@@ -178,8 +212,8 @@ module idft_engine
 
       for (int s = 0; s < 2; s++) begin
         logic push, pop;
-        push = open_fire && open_stream == 1'(s);
-        pop = close_pop && close_stream == 1'(s);
+        push = open_fire && open_in_stream == 1'(s);
+        pop = close_pop && close_in_stream == 1'(s);
         if (push) open_wr[s] <= open_wr[s] + 2'd1;
         if (pop) open_rd[s] <= open_rd[s] + 2'd1;
         open_count[s] <= open_count[s] + 3'(push) - 3'(pop);
@@ -294,8 +328,8 @@ module idft_engine
   logic [1:0]   place_lane;
 
   always_comb begin
-    user_now = place_user[sample_stream];
-    count_now = place_count[sample_stream];
+    user_now = place_user[sample_in_stream];
+    count_now = place_count[sample_in_stream];
     up_now = 4'(user_now.up);
     place_a2 = idft_permute_two(4'(user_now.up) + 4'd2, count_now.low);
     place_lane = count_now.lane;
@@ -313,7 +347,7 @@ module idft_engine
     logic [7:0] move5;
     logic       wrap5, back5;
     place_step_t step;
-    digits5 = place_digits5[sample_stream];
+    digits5 = place_digits5[sample_in_stream];
     step = steps_of(user_now.b, digits5);
     wrap5 = digits5 == 2'd0 || (digits5 == 2'd1 && count_now.d5[0] == 3'd4)
             || (digits5 == 2'd2 && count_now.d5[1] == 3'd4 && count_now.d5[0] == 3'd4);
@@ -324,17 +358,18 @@ module idft_engine
 
   always_ff @(posedge clk) begin
     if (open_fire) begin
-      place_user[open_stream] <= '{base: pool_head, up: 3'(idft_size_cfg(open_index).a - 4'd2), b: idft_size_cfg(open_index).b};
-      place_digits5[open_stream] <= idft_size_cfg(open_index).c;
+      place_user[open_in_stream] <= '{base: pool_head, up: 3'(idft_size_cfg(open_in_index).a - 4'd2),
+                                      b: idft_size_cfg(open_in_index).b};
+      place_digits5[open_in_stream] <= idft_size_cfg(open_in_index).c;
     end
     for (int s = 0; s < 2; s++) begin
-      if (open_fire && open_stream == 1'(s))
+      if (open_fire && open_in_stream == 1'(s))
         place_count[s] <= '0;
-      else if (sample_fire && sample_stream == 1'(s))
+      else if (sample_in && sample_in_stream == 1'(s))
         place_count[s] <= '{lane: count_now.lane + 2'(low_wrap),
                             low: low_wrap ? 6'd0 : count_now.low + 6'd1,
                             d3: step3(count_now.d3, user_now.b),
-                            d5: step5(count_now.d5, place_digits5[sample_stream]),
+                            d5: step5(count_now.d5, place_digits5[sample_in_stream]),
                             a35: a35_next};
     end
   end
@@ -358,7 +393,7 @@ module idft_engine
       sum_we <= 1'b0;
       ib_we <= 1'b0;
     end else begin
-      pl_we <= sample_fire && open_count[sample_stream] != 0;
+      pl_we <= sample_in && open_count[sample_in_stream] != 0;
       sum_we <= pl_we;
       ib_we <= sum_we;
     end
@@ -371,7 +406,7 @@ module idft_engine
     pl_a35 <= place_a35;
     pl_up <= up_now;
     pl_base <= user_now.base;
-    pl_data <= sample_data;
+    pl_data <= sample_in_data;
     offset = 9'(pl_a2) | (9'(pl_a35) << pl_up);
     ib_wsum <= pl_base + 11'(offset);
     sum_lane <= pl_lane;
@@ -424,8 +459,8 @@ module idft_engine
     user_t mem [QUEUE_DEPTH / 4];
     always_ff @(posedge clk) begin
       if (close_pop && q_wr[5:4] == 2'(i))
-        mem[q_wr[3:0]] <= '{keep: close_keep, stream: close_stream, size: closing.size,
-                            base: closing.base, tag: close_tag};
+        mem[q_wr[3:0]] <= '{keep: close_in_keep, stream: close_in_stream, size: closing.size,
+                            base: closing.base, tag: close_in_tag};
     end
     assign q_word[i] = mem[q_rd[3:0]];
   end

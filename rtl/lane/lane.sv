@@ -29,7 +29,7 @@ module lane
     /* verilator lint_on UNUSEDSIGNAL */
 );
     // engine port
-    logic         open_valid, open_ready, open_stream;
+    logic         open_valid, open_stream, open_done, open_accepted;
     logic [6:0]   open_size;
     logic         sample_valid, sample_ready, sample_stream;
     logic [31:0]  sample_data;
@@ -206,7 +206,7 @@ module lane
         .record_data  (head_data),
         .record_ready (front_ready),
         .record_open  (front_open),
-        .open_valid, .open_ready, .open_stream, .open_size,
+        .open_valid, .open_stream, .open_size, .open_done, .open_accepted,
         .sample_valid, .sample_ready, .sample_stream, .sample_data,
         .close_valid, .close_ready, .close_stream, .close_keep, .close_tag,
         .push_valid, .push_entry,
@@ -218,7 +218,7 @@ module lane
 
     idft_engine engine (
         .clk, .rst_n,
-        .open_valid, .open_ready, .open_stream, .open_size,
+        .open_valid, .open_stream, .open_size, .open_done, .open_accepted,
         .sample_valid, .sample_ready, .sample_stream, .sample_data,
         .close_valid, .close_ready, .close_stream, .close_keep, .close_tag,
         .result_valid, .result_tag, .result_first, .result_last, .result_data

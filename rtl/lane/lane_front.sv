@@ -10,9 +10,10 @@ module lane_front
     input  logic         record_open,
 
     output logic         open_valid,
-    input  logic         open_ready,
     output logic         open_stream,
     output logic [6:0]   open_size,
+    input  logic         open_done,
+    input  logic         open_accepted,
     output logic         sample_valid,
     input  logic         sample_ready,
     output logic         sample_stream,
@@ -205,14 +206,14 @@ module lane_front
     assign mark_end    = state == IDLE && record_valid && kind == KIND_END && in_symbol && marked_listed;
     assign mark_scan   = state == SCAN && scan_pending;
 
-    assign list_write = write_entry || state == OPENING || mark_end || mark_scan;
+    assign list_write = write_entry || (state == OPENING && open_done) || mark_end || mark_scan;
 
     always_comb begin
         list_update = list_entry;
         if (write_entry)
             list_update = {1'b1, list_entry[10:9], record_data[27:26], record_data[14:8]};
         if (state == OPENING)
-            list_update[10] = open_ready;
+            list_update[10] = open_accepted;
         if (mark_end || mark_scan)
             list_update[9] = 1'b1;
     end
@@ -303,9 +304,11 @@ module lane_front
 
                 // open_valid is shown for exactly one cycle, and a user the engine refuses is dropped
                 OPENING: begin
-                    if (!open_ready)
-                        event_overflow <= 1'b1;
-                    state <= IDLE;
+                    if (open_done) begin
+                        if (!open_accepted)
+                            event_overflow <= 1'b1;
+                        state <= IDLE;
+                    end
                 end
 
                 CLOSING: begin
@@ -434,7 +437,7 @@ module lane_front
                 end
             end
 
-            OPENING: owner_tried[open_stream] <= 1'b1;
+            OPENING: if (open_done) owner_tried[open_stream] <= 1'b1;
 
             CLOSING: begin
                 if (!sample_valid && !queue_full && pending_close && pending_keep

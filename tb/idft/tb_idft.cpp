@@ -172,6 +172,7 @@ int main(int argc, char **argv) {
     std::list<User> closed;
     std::map<int, std::list<User>::iterator> active;
     size_t next = 0;
+    bool open_shown = false;
     uint64_t origin = cycle;
     uint64_t last_progress = cycle;
     size_t overtakes = 0;
@@ -240,9 +241,11 @@ int main(int argc, char **argv) {
         if (c) {
             switch (c->kind) {
             case Kind::Open:
-                top->open_valid = 1;
-                top->open_stream = c->stream;
-                top->open_size = c->value;
+                if (!open_shown) {
+                    top->open_valid = 1;
+                    top->open_stream = c->stream;
+                    top->open_size = c->value;
+                }
                 presenting = true;
                 break;
             case Kind::Sample:
@@ -264,9 +267,12 @@ int main(int argc, char **argv) {
         }
         top->eval();
 
+        // an open is shown for one cycle and answered two cycles later, and a refused open is shown again
         bool fired = presenting &&
-                     ((c->kind == Kind::Open && top->open_ready) || (c->kind == Kind::Sample && top->sample_ready) ||
-                      (c->kind == Kind::Close && top->close_ready));
+                     ((c->kind == Kind::Open && open_shown && top->open_done && top->open_accepted) ||
+                      (c->kind == Kind::Sample && top->sample_ready) || (c->kind == Kind::Close && top->close_ready));
+        if (c && c->kind == Kind::Open)
+            open_shown = !open_shown || !top->open_done;
 
         // result monitor
         if (top->result_valid) {

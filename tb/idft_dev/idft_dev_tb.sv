@@ -6,7 +6,7 @@ module idft_dev_tb;
   logic rst_n = 1'b0;
   always #5 clk = ~clk;
 
-  logic         open_valid = 1'b0, open_ready, open_stream = 1'b0;
+  logic         open_valid = 1'b0, open_done, open_accepted, open_stream = 1'b0;
   logic [6:0]   open_size = '0;
   logic         sample_valid = 1'b0, sample_ready, sample_stream = 1'b0;
   logic [31:0]  sample_data = '0;
@@ -28,8 +28,8 @@ module idft_dev_tb;
     if (cycle == limit) $display("pool %0d opens %0d %0d queue %0d..%0d state %0d valid %b%b oldest %b pass %0d %0d busy %0d %0d wbusy %0d obusy %b%b r_state %0d %0d",
       dut.pool_used, dut.open_count[0], dut.open_count[1], dut.q_rd, dut.q_wr, dut.state, dut.u_active[0], dut.u_active[1],
       dut.oldest, dut.u_pass[0], dut.u_pass[1], dut.u_busy[0], dut.u_busy[1], dut.write_busy, dut.u_done[0], dut.u_done[1], dut.r_state[0], dut.r_state[1]);
-    if (cycle == limit) $fatal(1, "time-out at cycle %0d: open %b/%b sample %b/%b close %b/%b, %0d users checked",
-                               cycle, open_valid, open_ready, sample_valid, sample_ready, close_valid, close_ready, users_done);
+    if (cycle == limit) $fatal(1, "time-out at cycle %0d: open %b/%b/%b sample %b/%b close %b/%b, %0d users checked",
+                               cycle, open_valid, open_done, open_accepted, sample_valid, sample_ready, close_valid, close_ready, users_done);
   end
 
   string dir;
@@ -62,19 +62,19 @@ module idft_dev_tb;
           code = $fscanf(fd, "%d %d", a, b);
           open_stream = 1'(a);
           open_size = 7'(b);
-          open_valid = 1'b1;
-          #1;
-          if (!open_ready) begin
-            stalls++;
-            if ($test$plusargs("trace")) $display("open stream %0d size %0d held at cycle %0d, pool %0d, allocations %0d..%0d",
-                                                  a, 12 * b, cycle, dut.pool_used, dut.alloc_rd, dut.alloc_wr);
-          end
-          while (!open_ready) begin
+          // the engine answers two cycles after the open, and a refused open is shown again
+          for (int attempt = 0; ; attempt++) begin
+            open_valid = 1'b1;
             @(negedge clk);
-            #1;
+            open_valid = 1'b0;
+            while (!open_done) @(negedge clk);
+            if (open_accepted) break;
+            if (attempt == 0) begin
+              stalls++;
+              if ($test$plusargs("trace")) $display("open stream %0d size %0d held at cycle %0d, pool %0d, allocations %0d..%0d",
+                                                    a, 12 * b, cycle, dut.pool_used, dut.alloc_rd, dut.alloc_wr);
+            end
           end
-          @(negedge clk);
-          open_valid = 1'b0;
         end
         "S": begin
           code = $fscanf(fd, "%d %h", a, data);

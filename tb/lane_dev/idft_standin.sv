@@ -5,9 +5,10 @@ module idft_engine (
     input  logic         rst_n,
 
     input  logic         open_valid,
-    output logic         open_ready,
     input  logic         open_stream,
     input  logic [6:0]   open_size,
+    output logic         open_done,
+    output logic         open_accepted,
     input  logic         sample_valid,
     output logic         sample_ready,
     input  logic         sample_stream,
@@ -78,13 +79,17 @@ module idft_engine (
     longint     cycle;
     int         turn;
     int         open_calls;
+    logic       open_seen, open_taken;
 
     assign sample_ready = 1'b1;
     assign close_ready  = 1'b1;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            open_ready   <= 1'b1;
+            open_seen    <= 1'b0;
+            open_taken   <= 1'b0;
+            open_done    <= 1'b0;
+            open_accepted <= 1'b0;
             result_valid <= 1'b0;
             cycle        <= 0;
             kept_total   <= 0;
@@ -92,14 +97,18 @@ module idft_engine (
             turn         <= 0;
         end else begin
             cycle <= cycle + 1;
-            open_ready <= refuse_open == 0 || ($urandom % refuse_open) != 0;
-
-            if (open_valid && open_ready) begin
+            // an open is answered two cycles after it is shown, as the engine does
+            open_seen     <= open_valid;
+            open_taken    <= 1'b0;
+            open_done     <= open_seen;
+            open_accepted <= open_taken;
+            if (open_valid && (refuse_open == 0 || ($urandom % refuse_open) != 0)) begin
                 open_user_t user;
                 user.size  = open_size;
                 user.hash  = 32'd0;
                 user.count = 0;
                 open_users[open_stream].push_back(user);
+                open_taken <= 1'b1;
             end
 
             if (sample_valid) begin

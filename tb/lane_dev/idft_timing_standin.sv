@@ -4,9 +4,10 @@ module idft_engine (
     input  logic         rst_n,
 
     input  logic         open_valid,
-    output logic         open_ready,
     input  logic         open_stream,
     input  logic [6:0]   open_size,
+    output logic         open_done,
+    output logic         open_accepted,
     input  logic         sample_valid,
     output logic         sample_ready,
     input  logic         sample_stream,
@@ -27,8 +28,8 @@ module idft_engine (
     logic [8:0]   beats;
     logic [143:0] lfsr;
     logic [31:0]  last_sample;
+    logic         open_seen;
 
-    assign open_ready   = beats == '0;
     assign sample_ready = 1'b1;
     assign close_ready  = 1'b1;
 
@@ -38,6 +39,9 @@ module idft_engine (
             beats        <= '0;
             lfsr         <= {144{1'b1}};
             last_sample  <= '0;
+            open_seen    <= 1'b0;
+            open_done    <= 1'b0;
+            open_accepted <= 1'b0;
             result_valid <= 1'b0;
             result_tag   <= '0;
             result_first <= 1'b0;
@@ -45,6 +49,9 @@ module idft_engine (
             result_data  <= '0;
         end else begin
             lfsr <= {lfsr[142:0], lfsr[143] ^ lfsr[125] ^ lfsr[3] ^ lfsr[0]};
+            open_seen     <= open_valid;
+            open_done     <= open_seen;
+            open_accepted <= open_seen && beats == '0;
             if (open_valid)
                 size[open_stream] <= open_size;
             if (sample_valid)
