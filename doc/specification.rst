@@ -1963,6 +1963,14 @@ entries past a held finish, since the FIFO level is at most 512. The slack
 sign test uses the same window, and a simulation assertion in ``tx_core``
 stops on any level above 512.
 
+The readiness compares are registered a cycle ahead of the slot flags, from
+the present count of the cycle before. A slot written in that cycle has no
+finish position yet, so its compare is formed from the FIFO level, the
+segment length and whether the pull register kept an entry, because the
+present count less the write position is always the level plus that flag
+less three. A simulation assertion stops when a registered compare differs
+from the compare of the present count and the slot's finish.
+
 Entries that take no link slot are read when they reach the head of a lane
 between packets. A symbol-end entry is queued for the latency measurement
 (at most four wait on a lane), and any other entry without the first-word
@@ -1986,9 +1994,12 @@ end, readiness, drop and skip) and the finish position, which the four
 readiness compares of a lane need side by side. The skip flag says whether an
 entry other than a symbol end is read without a link slot. The inspect and
 read positions are four bits wide, since the pulled position runs at most five
-entries ahead of the read position. The symbol-end queue of each lane is a
-four-entry ring and the queue of symbol starts a 16-entry ring, both in
-distributed RAM.
+entries ahead of the read position. The symbol-end queue of each lane holds
+at most four entries in an eight-row ring and the queue of symbol starts is a
+16-entry ring, both in distributed RAM. The row past the last entry of the
+symbol-end queue is written in every cycle, and reading a symbol end only
+moves the write position on, so the read decision drives no write enable of
+the ring.
 
 Between packets the read position and the inspect position are equal, and the
 head entry is decoded through the inspect selects. An entry at inspect is read
@@ -3328,7 +3339,7 @@ squares and sums eight components a cycle. The lane uses four more DP16KD
 than the plan, for the table of correction offsets and amplitudes, the
 finished sums and the demapper's decode table.
 
-.. list-table:: Transmitter, one instance, ``make txctrl-pnr`` at 200 MHz, RTL of 4cde758
+.. list-table:: Transmitter, one instance, ``make txctrl-pnr`` at 200 MHz, RTL of 4cde758 (``runs/tx_ooc`` has later figures)
    :header-rows: 1
 
    * - Figure
@@ -3353,8 +3364,7 @@ finished sums and the demapper's decode table.
      - 0
      - 0
 
-The transmitter misses its 200 MHz target, so ``make txctrl-pnr`` fails
-(verification manual, Unit benches). Its worst paths run through the ``reached`` compare of the
+At 4cde758 the transmitter missed its 200 MHz target. Its worst paths ran through the ``reached`` compare of the
 lookahead readiness, not the pairing. Logically equal netlists move each seed
 by about 5 %, and none of the forms tried met 200 MHz on more than three of
 six seeds. The worst paths are about four LUT levels each with 3 to 4 ns of

@@ -384,10 +384,10 @@ Unit benches
        on seed 1
      - a self test of ten planted logs inside the target, which a copy of
        the script that ignores hold fails
-     - fails on the RTL of these results (195.43, 192.86 and 189.36 MHz,
-       no seed of three at 200 MHz, no hold violation, listed miss); seeds
-       4 to 6 by hand 191.02, 175.16 and 193.20 MHz. The control block
-       passes at 130.48 MHz. It failed at 4cde758 with one seed of three.
+     - passed on the transmitter RTL of these results (200.20, 204.04 and
+       204.04 MHz, three seeds of three at 200 MHz, no hold violation); seeds
+       4 to 6 by hand 198.26, 201.41 and 212.04 MHz. It failed at e19a2fd
+       with no seed of three and at 4cde758 with one.
    * - ``make flow-selftest``
      - ``flow/selftest.py``, 49 cases on the report parsers of synthesis,
        pack, place and route, the routed clock crossings and SPI routes

@@ -42,6 +42,11 @@ module tx_core #(
     return difference < 10'd768;
   endfunction
 
+  // the same test on a difference already formed
+  function automatic logic gap_reached(input logic [9:0] difference);
+    return difference < 10'd768;
+  endfunction
+
   // true when value < limit, for a constant limit. plain logic, because yosys
   // puts most magnitude compares on a carry chain, which costs more here
   function automatic logic below(input logic [15:0] value, input logic [15:0] limit);
@@ -94,9 +99,11 @@ module tx_core #(
   logic [3:0][9:0]             look_finish;
 
   // present entries, pulled count and FIFO level of the same cycle added a
-  // cycle later, which can only understate
-  logic [3:0][9:0]             pulled_seen, present, slack;
+  // cycle later, which can only understate. present_early is the same count
+  // a cycle ahead, for the readiness compares
+  logic [3:0][9:0]             present_early, present, slack;
   logic [3:0][LEVEL_WIDTH-1:0] level_seen;
+  logic [3:0]                  pull_kept;
 
   // packet state
   logic [3:0]       in_packet;
@@ -430,9 +437,10 @@ module tx_core #(
       head_position  <= '0;
       inspect        <= '0;
       inspect_one    <= {4{4'b0001}};
-      pulled_seen    <= '0;
+      present_early  <= '0;
       level_seen     <= '0;
       present        <= '0;
+      pull_kept      <= '0;
       slack          <= '0;
       stored         <= '0;
       filled         <= '0;
@@ -442,10 +450,11 @@ module tx_core #(
       closed_done    <= '0;
     end else
       for (int l = 0; l < 4; l++) begin
-        pulled_seen[l]  <= pulled[l];
-        level_seen[l]   <= fifo_level[l];
-        present[l]      <= pulled_seen[l] + 10'(level_seen[l]);
-        slack[l]        <= present[l] - write_ahead[l];
+        present_early[l] <= pulled[l] + 10'(fifo_level[l]);
+        level_seen[l]    <= fifo_level[l];
+        present[l]       <= present_early[l];
+        pull_kept[l]     <= pull_valid[l] && !to_slot[l];
+        slack[l]         <= present[l] - write_ahead[l];
         closed_time[l]  <= fifo_open[l] ? 3'd0 : closed_time[l] + 3'(closed_time[l] != 3'd7);
         closed_six[l]   <= !fifo_open[l] && closed_time[l] >= 3'd5;
         closed_done[l]  <= !fifo_open[l] && closed_six[l];
@@ -495,7 +504,7 @@ module tx_core #(
     logic [27:0] fields [RING];
     logic [9:0]  look_beyond;
     logic        last, take_last;
-    logic [5:0]  finish_step;
+    logic [5:0]  finish_step, finish_back;
 
     // a last segment has at most 61 words, and write_ahead is three past
     // write_position, so one sum gives the finish of either kind. its step
@@ -510,6 +519,7 @@ module tx_core #(
                                    take_last};
         pull_fields[l]         <= {fifo_data[l][49:40], fifo_data[l][17:8]};
         finish_step            <= take_last ? fifo_data[l][13:8] : 6'd61;
+        finish_back            <= take_last ? ~(fifo_data[l][13:8] + 6'd2) : 6'd0;
       end
       if (to_slot[l]) begin
         slot_finish[l][write_position[l][1:0]] <= write_ahead[l] + 10'(finish_step);
@@ -543,6 +553,29 @@ module tx_core #(
     assign write_ready = !(slack[l][9] && slack[l][8]) && (last ? slack[l] > pull_fields[l][9:0]
                                                                 : !below(16'(slack[l]), 16'd62));
 
+    // the readiness compares are registered a cycle ahead of the slot flags,
+    // which takes the carry chain off the flag logic. a slot written in that
+    // cycle has no finish yet. pulled runs pull_valid ahead of
+    // write_position, so present_early less write_ahead is level_seen +
+    // pull_kept - 3, and with the step also kept as ~(step + 2) the compare
+    // of the new finish takes one sum
+    logic [SLOTS-1:0] slot_reach;
+    logic             write_reach;
+
+    assign write_reach = gap_reached(10'(level_seen[l]) + {4'hF, finish_back} + 10'(pull_kept[l]));
+
+    always_ff @(posedge clk)
+      for (int s = 0; s < SLOTS; s++)
+        slot_reach[s] <= to_slot[l] && write_position[l][1:0] == 2'(s) ? write_reach
+                                                                      : reached(present_early[l], slot_finish[l][s]);
+
+`ifndef SYNTHESIS
+    always_ff @(posedge clk)
+      for (int s = 0; s < SLOTS; s++)
+        if (running && slot_reach[s] != reached(present[l], slot_finish[l][s]))
+          $error("tx_core: lane %0d slot %0d early readiness differs from its compare", l, s);
+`endif
+
     // a packet start that was not written at the last edge and is not ready
     // is dropped on a close, so its drop flag shares the readiness stage.
     // whether an entry other than a symbol end is read without a link slot
@@ -563,10 +596,9 @@ module tx_core #(
             slot_drop[l][s]  <= 1'b0;
             slot_skip[l][s]  <= !write_start;
           end else begin
-            slot_ready[l][s] <= reached(present[l], slot_finish[l][s]);
-            slot_drop[l][s]  <= slot_start[l][s] && !reached(present[l], slot_finish[l][s]);
-            slot_skip[l][s]  <= !slot_start[l][s] || (!fifo_open[l] && closed_six[l]
-                                                      && !reached(present[l], slot_finish[l][s]));
+            slot_ready[l][s] <= slot_reach[s];
+            slot_drop[l][s]  <= slot_start[l][s] && !slot_reach[s];
+            slot_skip[l][s]  <= !slot_start[l][s] || (!fifo_open[l] && closed_six[l] && !slot_reach[s]);
           end
 
     always_comb
@@ -641,7 +673,7 @@ module tx_core #(
   logic [3:0][7:0]  flag_symbol;
   logic [3:0][23:0] end_head;
   logic [3:0][2:0]  end_count;
-  logic [3:0][1:0]  end_read, end_write;
+  logic [3:0][2:0]  end_read, end_write;
   logic [3:0]       end_take, end_drop;
   logic             restart;
 
@@ -691,8 +723,8 @@ module tx_core #(
             end_queue_full[l] <= count == 3'(QUEUE);
             end_waiting[l]    <= count != 3'd0;
           end
-          end_write[l] <= end_write[l] + 2'(end_pop[l]);
-          end_read[l]  <= end_read[l] + 2'(end_drop[l]);
+          end_write[l] <= end_write[l] + 3'(end_pop[l]);
+          end_read[l]  <= end_read[l] + 3'(end_drop[l]);
         end
 
   // the flagged grant and the symbol of the flags. a reopen need not clear
@@ -728,14 +760,16 @@ module tx_core #(
 `endif
 
   // each entry keeps the symbol of its flags, and the pairing uses the flags
-  // only when that symbol is the entry's own
+  // only when that symbol is the entry's own. the row past the last entry is
+  // written on every cycle and a symbol-end read only steps the write
+  // position, so the read decision drives no RAM write enable. positions run
+  // over eight rows to keep that row clear of four waiting entries
   for (genvar l = 0; l < 4; l++) begin : end_ring
-    logic [23:0] entries [QUEUE];
+    logic [23:0] entries [2 * QUEUE];
 
     always_ff @(posedge clk)
-      if (end_pop[l])
-        entries[end_write[l]] <= {flagged_symbol[l], look_symbol[l], flagged_lost[l], flagged_corrupt[l],
-                                  flagged_count[l]};
+      entries[end_write[l]] <= {flagged_symbol[l], look_symbol[l], flagged_lost[l], flagged_corrupt[l],
+                                flagged_count[l]};
 
     assign end_head[l] = entries[end_read[l]];
   end

@@ -148,3 +148,119 @@ behind the symbol-end read decision (seeds 3, 4 and 5) and `in_packet`
 4.58 ns of routing across the unit. The mean fell by 7.7 MHz, which the runs
 do not explain beyond the placement of a larger netlist; seed-to-seed spread
 on near-identical netlists was several MHz before (section above).
+
+## Symbol-end read and readiness off the critical paths
+
+The synthesis and nextpnr commands of `make txctrl-pnr` were run on the
+committed transmitter (e19a2fd) on seeds 1 to 6, which gave the recorded
+figures to the digit, and then on each form below. The final form was run
+through `make txctrl-pnr` on seeds 1 to 3 and by hand on seeds 4 to 6 from the
+same netlist.
+
+### Cause
+
+Seeds 3, 4 and 5 end at the symbol-end queue's full flag, through the
+symbol-end read decision (`end_pop`) and back. The path has four LUT levels,
+but the `end_pop` LUT of lane 0 was placed 12 to 17 columns from its inputs.
+`end_pop` had 14 loads, six of them the write enables of the lane's ring,
+which takes six distributed RAMs since its entry grew to 24 bits, and the
+placer pulled the LUT toward them.
+
+```
+Info:    routing  1.45  3.63 Net end_pop_LUT4_Z_3_D[1] (45,4) -> (58,8)
+Info:    routing  0.98  4.78 Net end_pop[0] (58,8) -> (52,5)
+Info: 1.13 ns logic, 4.58 ns routing
+ERROR: Max frequency for clock 'clk': 175.16 MHz (FAIL at 200.00 MHz)
+```
+
+With the write enable taken off `end_pop`, seeds 1, 3, 4 and 6 met 200 MHz, and
+9 of 12 seeds ended at the readiness compare of the lookahead slots: from
+`present` or `slot_finish` through the 10-bit `reached` carry chain and two or
+three LUT levels of slot-flag logic, with about 3.3 ns of routing. That
+compare already limited 4cde758.
+
+### Fix
+
+The ring row past the last waiting entry is written on every cycle with what
+a symbol-end read would store there, and the read only steps `end_write`.
+Ring positions count eight rows, so the row being written is never a waiting
+entry, even with four waiting. Waiting entries hold exactly what they held
+before. A lane whose ring is empty may show different data at its head, which
+the pairing never uses, because a completion needs an entry on every lane.
+
+The readiness compares are registered a cycle ahead of the slot flags
+(`slot_reach`), from `present_early`, the sum of the pulled count and the FIFO
+level that `present` takes a cycle later. `pulled_seen` is gone and `present`
+is a copy of `present_early`. A slot written in the same cycle has no finish
+in `slot_finish` yet. Because `pulled` less `write_ahead` is always
+`pull_valid` - 3, `present_early` less the new finish is `level_seen` +
+`pull_kept` - 3 - step, which takes one sum with the step also stored as
+~(step + 2). The slot flags are the same as before in every cycle, and every
+port is cycle-identical. A simulation assertion stops when `slot_reach`
+differs from `reached(present, slot_finish)`.
+
+| Figure, `tx_core` alone | Before (e19a2fd) | After |
+|---|---:|---:|
+| LUT4 (yosys `stat`) | 1,759 | 1,812 |
+| CCU2C | 439 | 471 |
+| TRELLIS_DPR16X4 | 109 | 109 |
+| TRELLIS_COMB after pack | 3,681 | 3,830 |
+| TRELLIS_FF | 2,024 | 2,076 |
+| Fmax, seeds 1 to 3 | 195.43, 192.86, 189.36 MHz | 200.20, 204.04, 204.04 MHz |
+| Fmax, seeds 4 to 6 | 191.02, 175.16, 193.20 MHz | 198.26, 201.41, 212.04 MHz |
+| Seeds at 200 MHz, of 6 | 0 | 5 |
+| Mean of 6 seeds | 189.51 MHz | 203.33 MHz |
+| Hold violations | 0 on every seed | 0 on every seed |
+
+```
+tx_core_pnr_1.log        clk           200.20    met                0
+tx_core_pnr_2.log        clk           204.04    met                0
+tx_core_pnr_3.log        clk           204.04    met                0
+PASS: 3 of 3 seeds meet 200.00 MHz, no hold violation
+```
+
+The logic grows by 149 cells after pack. The compare of a newly written
+finish takes a 10-bit chain per lane and the stored step a 6-bit sum per lane
+(32 CCU2C, 64 cells). The eight-row ring with its wider positions came out 48
+LUT4 larger, most of it a different mapping by ABC rather than new logic.
+The flip-flops grow by 52 (`slot_reach`, the stored step, `pull_kept` and the
+ring positions, less `pulled_seen`).
+
+The worst path of seeds 1 to 4 is now the new compare, from `pull_kept`
+through the carry-in of its chain, the sign test and the slot select into
+`slot_reach` (4.99 ns with 3.31 ns of routing on seed 1). Seeds 5 and 6 end at
+the symbol-order compares of the pairing's second stage.
+
+Other forms were run on seeds 1 to 12 and dropped. The difference of each
+symbol end from the first two starts, registered with the ring reads, took
+`head_start_foreign` off the worst paths but cost 85 LUT4 and averaged 199.3
+MHz against 201.8 MHz for the ring change alone. A 16-bit ring entry, with
+the flags cleared on the write when their symbol is not the entry's own, put
+the compare on the RAM write data and gave 170 to 194 MHz on every seed. The
+compare of a new finish registered apart from `slot_reach` gave 208.94,
+196.12 and 202.18 MHz on seeds 1 to 3. Near-identical netlists still move a
+seed by about 5 MHz.
+
+### Simulation
+
+`make txctrl-lint` and `make txctrl-tb` pass (33 model tests, 16 transmitter
+bench cases, the register bench and its plant). `make sim` passes in 577 s
+with its unit benches and all 25 top-level cases exact (`ci`, `renumber`,
+`tx_reopen`, `tx_reopen_idle`, `tx_reopen_flags` and `start_drop` among them),
+every planted fault caught and the transfer planted in a tx reset caught.
+`make sim-faults` passes, with `tx_hold` and `tx_hold_lost` exact, their
+planted faults caught and both late output banks seen. With the new-finish
+compare made to leave out `pull_kept` in a copy of the RTL, the transmitter
+bench failed 8 of its 16 cases on the new assertion.
+
+### Not checked
+
+- The mean of seeds 1 to 6 is 203.33 MHz, short of 205 MHz, and seed 4 misses
+  at 198.26 MHz.
+- The full image was not placed and routed again, and `make sim-full`,
+  `make sim-holds`, `make sim-mix`, `make coverage`, `make netlist-sim` and
+  `make four-state` were not run. A ring row with no waiting entry now holds
+  the data of the inspect read, which in a four-state run is unknown until
+  the lane's first entries are written.
+- The specification still describes the symbol-end ring as four entries
+  written on a read and the readiness compare as taken from `present`.
