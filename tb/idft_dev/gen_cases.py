@@ -85,6 +85,10 @@ FRAME_CYCLES = 4320
 PAYLOAD_START = 110
 BLOCK_WORDS = 129
 BLOCK_SUBCARRIERS = 24
+# an accepted open takes two bench cycles, one shown and one waiting for the
+# answer, and a close right behind another waits a cycle
+OPEN_CYCLES = 2
+CLOSE_BEHIND_CLOSE = 2
 
 
 def word_cycle(word, period=FRAME_CYCLES):
@@ -178,8 +182,9 @@ def link_events(name, count, rng, streams=None, period=FRAME_CYCLES):
         if at > now:
             events.append("W %d" % (at - now))
             now = at
+        behind = text.startswith("C") and events and events[-1].startswith("C")
         events.append(text)
-        now += 1
+        now += OPEN_CYCLES if text.startswith("O") else CLOSE_BEHIND_CLOSE if behind else 1
     return events, expect
 
 
@@ -238,7 +243,7 @@ def main():
                     size, keep, t, i, q = queues[s][user]
                     if index == 0:
                         events.append("O %d %d" % (s, size // 12))
-                        now += 1
+                        now += OPEN_CYCLES
                     events.append("S %d %08x" % (s, ((int(i[index]) & 0xFFFF) << 16) | (int(q[index]) & 0xFFFF)))
                     now += 1
                     cursor[s][1] += 1
@@ -249,8 +254,9 @@ def main():
                     entry[0] -= 1
                 while pending[s] and (pending[s][0][0] <= 0 or cursor[s][0] >= len(queues[s])):
                     size, keep, t, i, q = pending[s].pop(0)[1]
+                    behind = events[-1].startswith("C")
                     events.append("C %d %d %d %d" % (s, int(keep), t, number))
-                    now += 1
+                    now += CLOSE_BEHIND_CLOSE if behind else 1
                     if keep:
                         closes.append((t, size, i, q))
         for t, size, i, q in closes:

@@ -31,6 +31,30 @@ demapper time per lane 3171 cycles of 4320 (two streams of 12 12 12 12 12 12 12 
 PASS
 ```
 
+## Engine input registers
+
+The engine now takes its open, sample and close ports into registers and
+answers an open two cycles after it is shown. A close is admitted one cycle
+later than before, so `admit_delay` went from 4 to 5 cycles. The front end
+spends two more cycles per open, which the model does not count because the
+front end is not its bottleneck. The development bench now shows an open for
+one cycle and waits for the answer, and a close right behind another close
+waits a cycle, so `tb/idft_dev/gen_cases.py` paces its events with two
+cycles per open and two per close behind a close. Without that pacing the
+bench input fell 9 cycles a symbol behind the link on the worst 864 pair
+and `sustained_period.py` reported a growing backlog even at 5,400 cycles.
+
+| Figure | Before | After |
+|---|---:|---:|
+| Worst of 262 order pairs, model | 4,244 | 4,244 |
+| That pair, engine bench | 4,112 | 4,112 |
+| Split orders, model and bench | 4,143 and 4,068 | 4,143 and 4,068 |
+| Worst latency, model | 68.85 us | 68.86 us |
+| Worst legal mix, first close to last beat (`make idft-dev-sim`) | 3,973 | 3,974 |
+
+All three commands above were run again on this RTL, and `make
+idft-dev-sim` passes.
+
 ## Sustained mixes in two orders
 
 With fourteen users of 24, one of 216 and one of 648 on both streams of a
