@@ -89,7 +89,7 @@ module idft_engine
   // placed far from the engine. An open is taken whatever the state and answered two cycles
   // later, and a close waits a cycle behind the one being entered so the queue cannot overfill.
   logic        open_in, open_in_stream;
-  logic [6:0]  open_in_size12;
+  logic [6:0]  open_in_size, open_in_size12;
   logic [8:0]  open_in_quarter;
   logic [5:0]  open_in_index;
   logic        sample_in, sample_in_stream;
@@ -116,15 +116,16 @@ module idft_engine
     end
   end
 
-  // an illegal size is computed as size 12. the decode sits ahead of the
-  // register, because behind it the pool compare and the open fire were too long
+  // an illegal size is computed as size 12. its region size is formed ahead
+  // of the register, because behind it the pool compare and the open fire
+  // were too long, and the size table is read behind it
   always_ff @(posedge clk) begin
     logic [6:0] size12;
     size12 = idft_size_index(open_size) == 7'h7f ? 7'd1 : open_size;
     open_in_stream <= open_stream;
+    open_in_size <= open_size;
     open_in_size12 <= size12;
     open_in_quarter <= 9'(size12) + 9'({size12, 1'b0});
-    open_in_index <= legal_index(open_size);
     sample_in_stream <= sample_stream;
     sample_in_data <= sample_data;
     close_in_stream <= close_stream;
@@ -132,6 +133,7 @@ module idft_engine
     close_in_tag <= close_tag;
   end
 
+  assign open_in_index = legal_index(open_in_size);
   assign alloc_full = alloc_wr == {!alloc_rd[6], alloc_rd[5:0]};
   assign open_fire = open_in && live && (pool_used + 11'(open_in_quarter) <= 11'(POOL_WORDS)) && !alloc_full
                      && (open_count[open_in_stream] != 3'(OPEN_DEPTH));
