@@ -15,9 +15,35 @@ netlist (multiplier registers and bank copies, below). `make idft-budget`
 compares the pass with its budget of 5,500 comb cells (LUT4 + 2 CCU2C + 4
 per TRELLIS_DPR16X4) and 4,500 flip-flops.
 
+## Registered engine port
+
+The engine takes its open, sample and close inputs into registers and answers
+an open two cycles later from registers (specification, IDFT engine port).
+Where the open's size decode sits decides both the timing and the area. With
+the whole decode behind the open register, the register ran through the
+decode, the region quarter adder, the pool compare and `open_fire` into the
+pool and placement registers. With the whole decode ahead of it, the engine
+met 120 MHz but the image grew. The committed form forms only the legal-size
+test, `size12` and the region quarter ahead of the register and reads the
+size table from the registered size.
+
+| Form | LUT4, engine alone | Seeds 1, 2, 3 at 120 MHz | Image, TRELLIS_COMB after pack |
+|---|---:|---|---:|
+| One-cycle handshake, d7f924d | 5,599 | 128.47, 119.99, 124.50 MHz (RTL of 528fcb7) | 75,809 |
+| Decode behind the register, 81eae8a | 5,660 | 105.85, 102.24, 105.78 MHz | 76,243 (with the transmitter of 77b15eb) |
+| Decode ahead of the register, a2fa5a0 | 5,758 | 124.36, 126.10, 127.88 MHz | 76,952 |
+| Quarter ahead, table behind, ebed867 | 5,694 | 136.93, 140.45, 138.06 MHz | 76,974 |
+
+The a2fa5a0 figures were taken on the same engine RTL before the
+transmitter change, and the ebed867 figures by hand with the nextpnr command
+of `make idft-pnr`. The image column moves with ABC's mapping of the whole
+flat design as much as with the engine: the engine alone differs by 34 LUT4
+between the last two rows, and the image's L6MUX21 count went from 139 to
+329 with most of the difference in the lane front ends and read-outs.
+
 ## Engine with a read-out per work group, 528fcb7
 
-The engine RTL has not changed since 528fcb7, which gives each work group
+Until the registered port, the engine RTL had not changed since 528fcb7, which gives each work group
 its own read-out so that the large users of both streams overlap. `make
 idft-synth idft-pnr` ran on f2972bb, which holds that engine RTL:
 

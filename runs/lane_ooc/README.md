@@ -107,6 +107,38 @@ sim-full` passed, and the top-level cases `ci`, `sync_miss`, `resets` and
 `clip_switch` passed in the Verilator testbench with every planted fault of
 those cases caught.
 
+## Registered engine port
+
+The lane front end now shows an open for one cycle and waits for the
+engine's registered answer, and the timing stand-in answers two cycles after
+the open, as the engine does. `make lane-timing` on the RTL of ebed867:
+
+```
+pnr-1: clk 119.5 MHz against 120 MHz, MISSED, hold violations 0
+pnr-2: clk 118.8 MHz against 120 MHz, MISSED, hold violations 0
+pnr-3: clk 117.0 MHz against 120 MHz, MISSED, hold violations 0
+0 of 3 seeds reach 120 MHz, 2 needed
+```
+
+| Figure | 307fe4c | ebed867 |
+|---|---:|---:|
+| Fmax, seeds 1 to 3 | 123.9, 126.2, 122.1 MHz | 119.5, 118.8, 117.0 MHz |
+| Hold violations | 0 | 0 |
+
+The lane packs into 7,482 logic cells and 4,071 flip-flops at ebed867. The
+cell count of 307fe4c was not recorded.
+
+The target fails. Every seed's worst path runs from the record head register
+through the user-list address select and the list RAM read into the
+front end's `pending_status`, whose clear yosys put on the flip-flop's LSR
+pin (8.37, 8.42 and 8.55 ns). That is the path class that limited seeds 1
+and 3 before (8.36 and 8.00 ns into the list RAM write data). The change adds
+one term to the list write enable and moves the list update of an open two
+cycles later. The seeds moved by 2.6 to 7.4 MHz, which the runs do not
+separate from ABC's mapping of the front end, whose L6MUX21 and PFUMX cells
+changed places across the image with the engine change. The machine was
+loaded with full-size runs, which does not change nextpnr's figures.
+
 ## Not checked
 
 - The whole image was not placed, so the effect on routing and on core_clk
