@@ -3020,7 +3020,7 @@ RTL.
      - 44.4 us
      - 6,663 slots at 150 MHz
    * - Worst latency, model
-     - 68.85 us of 100 us
+     - 68.86 us of 100 us
      - 48 + 1,152 alternating with 1,152 + 48 on every stream
    * - Worst latency, measured
      - 67.39 us of 100 us
@@ -3448,5 +3448,5 @@ LUT4 for the whole image. The lane runs contain one divider per lane, where
 the image has one per lane pair, so the image uses two DP16KD and two
 MULT18X18D fewer than the sum. The whole-image ``make synth pack`` of b4eed03
 gives 75,769 TRELLIS_COMB (90.6 %), 46,446 TRELLIS_FF, 199 DP16KD and 154
-MULT18X18D (``runs/synth``), and that of the RTL of this document 75,809
-TRELLIS_COMB (90.6 %), 46,562 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D.
+MULT18X18D (``runs/synth``), and that of the RTL of this document 76,974
+TRELLIS_COMB (92.0 %), 46,886 TRELLIS_FF, 199 DP16KD and 154 MULT18X18D.

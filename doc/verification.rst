@@ -11,22 +11,21 @@ targets and ``make plants``. The image group is ``synth`` and ``pack``.
 ``make full`` adds the other top-level simulations, the release checks, the
 unit timing targets and ``make pnr-seeds``.
 
-The results were taken at commit e19a2fd, which holds the RTL of 307fe4c
-(the RTL of 4cde758 with the lane writer's wait through a core reset's FIFO
-drain) with the transmitter's packet flags tied to the symbol of their
-packets, unless a row names another commit. ``make test-checks``, ``make
-synth``, ``make pack``, ``make sim-full``, ``make sim-faults``, ``make
-sim-holds``, ``make sim-mix``, ``make sim-long``, ``make coverage``, ``make
-four-state``, ``make release-selftest``, ``make netlist-sim``, ``make
-lane-dev`` and ``make txctrl-pnr`` were run there. The README gives the
-commit and time of the last ``make test`` from a clean clone. ``make
-lane-timing`` and the latency model were run at 307fe4c, whose lane RTL and
-engine timing are those of e19a2fd. ``make rx-pnr`` was run at 2b9cceb,
-which differs from 4cde758 only in the transmitter's latency pairing, its
-model and their tests, and ``make idft-pnr`` at f2972bb, which holds the
-engine RTL of 4cde758. A result taken at none of these says "not run at
-e19a2fd" and names the last commit at which it was recorded, if any. Each of
-those must be run again before a release.
+The results were taken on the RTL of ebed867, in which the engine port to
+the lane front end starts and ends at registers and the transmitter's
+readiness compares are registered a cycle ahead, unless a row names another
+commit. ``make synth``, ``make pack``, ``make sim``, ``make sim-full``,
+``make sim-faults``, ``make sim-holds``, ``make sim-mix``, ``make
+sim-long``, ``make coverage``, ``make four-state``, ``make
+release-selftest``, ``make netlist-sim``, ``make idft-tb``, ``make
+idft-dev-sim``, ``make idft-ports``, ``make lane-dev``, ``make idft-pnr``,
+``make lane-timing``, ``make plants`` and the latency model were run there,
+and ``make txctrl-pnr`` and ``make txctrl-tb`` on the transmitter of
+77b15eb, which is the transmitter of ebed867. The README gives the commit
+and time of the last ``make test`` from a clean clone. ``make rx-pnr`` was
+run at 2b9cceb, which holds the receiver RTL of ebed867. A result taken at
+none of these names the last commit at which it was recorded, if any, and
+must be run again before a release.
 
 Model tests
 -----------
@@ -283,9 +282,10 @@ Unit benches
        routed alone at 120 MHz, three runs at a time, the engine on two seeds
        and the pass on one, no hold violation in any log
      - none recorded
-     - passed at f2972bb, whose engine RTL is that of 4cde758: the engine
-       128.47, 119.99 and 124.50 MHz, the pass 146.16 and 142.96 MHz, no
-       hold violation (``runs/idft_ooc``)
+     - passed: the engine 136.93, 140.45 and 138.06 MHz, the pass 146.16
+       and 142.96 MHz, no hold violation. With the open decode behind the
+       open register (81eae8a) the engine failed at 105.85, 102.24 and
+       105.78 MHz (``runs/idft_ooc``)
    * - ``make idft-budget``
      - the pass within 5,500 comb cells and 4,500 flip-flops
      - not needed, the target fails
@@ -331,8 +331,9 @@ Unit benches
        count of flip-flops on the core reset
      - a copy of the seed 1 log with a hold violation line added, and the
        real logs against a target of 1,000 MHz, both inside the target
-     - passed at 307fe4c (123.9, 126.2 and 122.1 MHz, no hold violation,
-       159 flip-flops on the reset)
+     - fails (119.5, 118.8 and 117.0 MHz, no seed of three at 120 MHz, no
+       hold violation, 159 flip-flops on the reset, listed miss). Passed at
+       307fe4c (123.9, 126.2 and 122.1 MHz)
    * - ``make lane-tables-check``
      - the committed correction and amplitude tables against the generator
      - none recorded
@@ -418,26 +419,19 @@ Unit benches
        (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - no result at e19a2fd, where ten seeds were still routing when this
-       was recorded (``runs/pnr``), nor at 307fe4c, where no seed of twelve routed in two rounds
-       ended after about 4.4 and 4.3 h of routing (``runs/pnr``). Failed at 92214fc on the RTL of 4cde758,
-       seed 2, with core_clk 67.67 MHz missed (listed miss); every other
-       clock, hold, every crossing and SPI route bound, the reset global
-       lines and the packed image passed. Seeds stopped by hand fail on the
+     - no result at ebed867, whose seeds 1, 10 and 2 were still routing when this was recorded (runs/pnr). Failed at 77b15eb as ``make pnr-seed-7``
+       with core_clk 78.22 MHz missed (listed miss); every other clock,
+       hold, every crossing and SPI route bound, the reset global lines and
+       the packed image passed. Failed at 92214fc on the RTL of 4cde758,
+       seed 2, with core_clk 67.67 MHz. Seeds stopped by hand fail on the
        missing report and configuration
    * - ``make pnr-seeds``
      - ``make pnr`` on the committed seed (2) and seeds 11, 8 and 9 side by
        side, with a table of all four from ``flow/seeds.py``
      - covered by ``make flow-selftest``
-     - no result at e19a2fd: seeds 2, 11, 10, 7, 5, 1, 8, 9, 3 and 6 were
-       still routing when this was recorded, the nearest with 115,983 arcs
-       left after 6,018 s (``runs/pnr``). No result at 307fe4c: seeds 2, 11, 8, 9, 5, 3 and 10 were run side
-       by side as ``make pnr-seed-N``, seeds 2, 8 and 9 were stopped by hand
-       and the others ended unfinished after about 4.4 h of routing (seed 11
-       with 25,385 arcs left), so no table was written. A second round of
-       seeds 11, 10, 5, 1, 4, 6, 7, 12 and 13 was ended unfinished after
-       4 h 51 min (seed 11 held near 25,000 arcs left, seeds 7 and 10 at
-       32,157 and 30,217). At 4cde758 seed 2 alone routed (``runs/pnr``)
+     - no table at ebed867 or 77b15eb, because no second seed of either
+       routed (``runs/pnr``, layout rounds of the registered engine port).
+       No second seed routed at e19a2fd, 307fe4c or 4cde758 either
 
 .. list-table:: Modified FIFOs in ``make sim-common``
    :header-rows: 1
@@ -814,7 +808,7 @@ replay must pass and the replay with one bit flipped must fail.
        per stream, the D11 sequence of the design review, ``WORST_LATENCY``
        at most 15,000
      - passed (37 checks), 316 of 316 packets exact, ``WORST_LATENCY``
-       10,093 (67.29 us)
+       10,095 (67.30 us)
    * - ``end_queue``
      - ``make sim``
      - frames 1 to 10 with a QPSK user of 12 and one of 24 per stream, lanes
@@ -1377,11 +1371,11 @@ source of a control reset and is not simulated.
        ``reset_core``.
      - 1,707 us
    * - ``sustained_mix``
-     - passed (47 checks), 27.82 us on every symbol, ``WORST_LATENCY`` 4,158
+     - passed (47 checks), 27.83 us on every symbol
      -
 
 At b4eed03 every plant of the cases of ``make sim`` and the transfer planted
-into the tx reset of ``reset_tx`` were caught in ``make test``. At e19a2fd
+into the tx reset of ``reset_tx`` were caught in ``make test``. At ebed867
 every plant of ``make sim`` and both plants of ``sustained_mix``, ``tx_hold`` and ``tx_hold_lost`` and the
 three of ``rx_hold`` and ``core_hold`` were caught. In one run
 by hand on the RTL of c75cc41, the hold check of ``rx_hold`` failed as it must
@@ -1595,7 +1589,7 @@ frame 97 moved 60 us earlier, every frame start stretched by 0.1 %, and every
      - Simulated
    * - 1
      - passed, 12,355 of 12,355 packets exact, 6.4019 Gb/s in, 6.0018 Gb/s
-       of LLRs out, worst latency 67.39 us, ``FIFO_OVERFLOWS`` 0
+       of LLRs out, worst latency 67.41 us, ``FIFO_OVERFLOWS`` 0
      - 9,775 us
    * - 2, 3
      - not rerun since c75cc41, where both passed with 12,195 and 12,415
@@ -1629,10 +1623,9 @@ Model runs
        quantum of 64 (6,365), a lookahead of 3 or 5 (1,266 or 1,250 of
        1,664 on the worst-link case), and the engine before 528fcb7
        (``--readout-order admission``), which fails with 4,403 cycles
-     - passed at 307fe4c in 588 s (``python3 tools/latency_model.py``),
-       its JSON equal to the record of 528fcb7 in ``runs/latency`` but for
-       the command line and run time: a sustained engine time of 4,244 of
-       4,320 cycles over 262 order pairs, a worst latency of 68.85 us and 0
+     - passed with a close admitted one cycle later for the engine's input
+       register (``runs/latency``): a sustained engine time of 4,244 of
+       4,320 cycles over 262 order pairs, a worst latency of 68.86 us and 0
        grants differing from ``model/link_out.py``
 
 The engine's pass timing in the model is fitted with two parameters to six
@@ -1661,8 +1654,8 @@ gives the coverage report and the four-state run a bad input each, and
      - a coverage file with an unparsed line, a file below 90 % and an
        exclusion that matches no line, each failing, and a file fully hit,
        passing (``make release-selftest``)
-     - passed with 99.34 % of 3,499 lines over the 25 top-level cases of
-       ``make sim``, the lowest file ``rtl/lane/lane_front.sv`` at 94.29 %
+     - passed with 99.35 % of 3,536 lines over the 25 top-level cases of
+       ``make sim``, the lowest file ``rtl/lane/lane_front.sv`` at 94.31 %
        and 32 lines excluded
    * - ``make netlist-sim``
      - the ``synth_ecp5`` netlist of ``make synth`` in a wrapper of its own
@@ -1726,7 +1719,7 @@ divider's range limits, the estimator's tag of a first beat into its second
 slot and its second waiting upper part, and in the lane front the abort
 inside a symbol, the end of a scan, both overflow events and a user marked
 lost for lack of room. The state default of ``lane_writer.sv`` counted as
-hit, so its exclusion did not apply. The unhit lines of e19a2fd are not
+hit, so its exclusion did not apply. The unhit lines of ebed867 are not
 listed here.
 
 Netlist simulation
@@ -2100,7 +2093,7 @@ Not covered
 * The long run has ``rx_clk`` at -300 ppm only. At a positive offset the
   input rate falls below 6.4 Gb/s with the clock, and the rate check would
   fail without a fault. Its random headers never reach the worst sequence of
-  the latency model (68.85 us), no run crosses the wrap of the symbol number,
+  the latency model (68.86 us), no run crosses the wrap of the symbol number,
   and it holds no corrupt block, reset, clock stop or host write other than
   ``CLOCK_GOOD_TIME``, with the clip level at 15 throughout.
 * ``make pnr`` holds every routed clock pair of the whole image to its

@@ -37,8 +37,8 @@ model tests, the unit benches, the short top-level cases in Verilator and the
 planted faults in one make, and beside it synthesizes the whole design with
 `synth_ecp5` and packs it for the device. It needs yosys with `read_slang`,
 nextpnr-ecp5, Verilator 5, g++ and Python 3 with numpy and pytest. `.ci/run`
-installs what is missing and took 1,997 s from a clean clone of 9aaf245
-(RTL of e19a2fd) with an empty HOME on 15 cores, with ten full-size
+installs what is missing and took 980 s from a clean clone of 35e5023
+(RTL of ebed867) with an empty HOME on 15 cores, with seven full-size
 place-and-route runs sharing the machine.
 
 Runs outside CI:
@@ -68,25 +68,27 @@ and route folder and is not committed.
 
 ## Status
 
-The RTL of this commit is that of e19a2fd: the RTL of 307fe4c (that of
-4cde758 with the lane writer waiting through a core reset's FIFO drain) with
-the transmitter keeping each lane's packet flags with the symbol number of
-those packets. Simulation, coverage, netlist, four-state, release self-test,
-pack and transmitter unit timing figures come from e19a2fd, the latency model
-and lane timing from 307fe4c, whose lane RTL and engine timing are the same,
-the receiver's unit timing from 2b9cceb and the engine's from f2972bb, which
-hold the RTL of those units, and place-and-route figures from the routed
-image of 4cde758, seed 2, made at 92214fc (`runs/pnr`), unless a row names
-another run. No image of e19a2fd has been routed.
+The RTL of this commit is that of ebed867: the lane writer waits through a
+core reset's FIFO drain, the transmitter keeps each lane's packet flags with
+the symbol number of those packets, the engine port to the lane front end
+starts and ends at registers on both sides, and the transmitter's readiness
+compares are registered a cycle ahead. Simulation, coverage, netlist,
+four-state, release self-test, pack, latency model and unit timing figures
+of the engine, the lane and the transmitter come from this RTL, the
+receiver's unit timing from 2b9cceb, which holds its RTL, and
+place-and-route figures from the routed image of 77b15eb, seed 7, the last
+image that routed, whose RTL differs from this commit's only in where the
+engine's open decode sits (`runs/pnr`), unless a row names another run. No
+image of ebed867 had routed when this was written.
 
 ### Met
 
 | Requirement | Figure | Run |
 |---|---|---|
 | Every LLR and report bit-exact to the model | 316 of 316 packets at full load, 12,355 of 12,355 in 200 random symbols, every CI case exact | `make sim-full`, `make sim-long`, `make sim` |
-| Last LLR within 100 us of symbol end | 67.39 us worst in 200 random symbols, 67.29 us at full load (10,093 tx_sclk cycles), 68.85 us worst in the model's search | `runs/soak`, `runs/latency` |
-| Input and output rates at the pins | 6.4019 Gb/s of payload in, 6.0018 Gb/s of LLRs out over the 64QAM half, against 6.4 and 6.0 | `make sim-long` (`runs/soak`) |
-| No sample dropped at full load | 0 overflows and 0 lost users in 200 random symbols and at full load; the sustained one-lane mix in two per-stream orders settles at 27.82 us over 20 symbols | `make sim-long`, `make sim-full`, `make sim-mix` |
+| Last LLR within 100 us of symbol end | 67.41 us worst in 200 random symbols, 67.30 us at full load (10,095 tx_sclk cycles), 68.86 us worst in the model's search | `make sim-long`, `make sim-full`, `runs/latency` |
+| Input and output rates at the pins | 6.4019 Gb/s of payload in, 6.0018 Gb/s of LLRs out over the 64QAM half, against 6.4 and 6.0 | `make sim-long` |
+| No sample dropped at full load | 0 overflows and 0 lost users in 200 random symbols and at full load; the sustained one-lane mix in two per-stream orders settles at 27.83 us over 20 symbols | `make sim-long`, `make sim-full`, `make sim-mix` |
 | Engine throughput for every order of the worst mix | 4,244 of 4,320 core_clk cycles a symbol in the model, worst of 262 per-stream order pairs, 4,112 on the engine bench | `runs/latency`, `make idft-dev-sim` |
 | Clock or framing loss flagged, resumed without a host | clock stop mid-symbol with 16 users per stream, clock back at another phase and offset, bad sync at the reset values, bad header CRC, missed sync, symbol numbers restarted after the loss, rx releases swept over the block CRC offset: the cut users flagged, exact from the next good header | `make sim` (`clock_loss`, `framing_loss`, `clock_restart`, `renumber`, `sync_miss`, `sync_limit`, `ci`) |
 | No port takes a transfer while the logic behind it is in reset | 0 in every top-level case, a planted transfer caught | `make sim` |
@@ -96,50 +98,44 @@ another run. No image of e19a2fd has been routed.
 | Latency reports after resets and losses | every symbol after a short or a 1 ms tx reset, a renumbering or a core reset over seven frames has its trace entry, WORST_LATENCY the largest complete one; each complete entry of the tx reset cases carries the flags of its own symbol's packets, and FLAGGED_USERS counts no lost packet of a symbol cut by the reset; eleven symbols cut by rx resets in a row leave no backlog | `make sim` (`tx_reopen`, `tx_reopen_idle`, `tx_reopen_flags`, `renumber`, `start_drop`, `cut_symbols`), `make sim-faults` (`tx_hold_lost`) |
 | Estimator mean error within 1 dB, 3 to 25 dB, sizes 48 and up | worst -0.37 dB (64QAM, 48, 8 dB) at 26cc27f, model unchanged since | `runs/accuracy` |
 | Pinout on the stated banks and standards | 33 ports pass, 21 bad LPFs fail | `make check-pins` |
-| Logic cells within the device after pack | 75,809 of 83,640 (90.6 %), 75,758 at 307fe4c | `make pack` |
+| Logic cells within the device after pack | 76,974 of 83,640 (92.0 %), 75,809 at e19a2fd | `make pack` |
 | MULT18X18D within 156, DP16KD within 208 | 154, 199 | `make synth` |
-| Line coverage at least 90 % | 99.34 % of 3,499 lines, every file at or above 90 % (lowest `lane_front.sv` 94.29 %), 32 lines excluded with reasons | `make coverage` |
+| Line coverage at least 90 % | 99.35 % of 3,536 lines, every file at or above 90 % (lowest `lane_front.sv` 94.31 %), 32 lines excluded with reasons | `make coverage` |
+| Engine port registered on both sides | no path without a register from an engine input to an engine output (d7f924d fails with five port pairs into `open_ready` and `sample_ready`), a planted module with a ready that follows its valid caught | `make idft-ports` |
 | Smoke test of the synthesized netlist | `ci` exact on the `synth_ecp5` netlist (26 checks), a planted LLR bit caught; the bench's internal probes skipped in a flat netlist | `make netlist-sim` |
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
-| Engine, lane and receiver alone a third faster | engine 128.47, 119.99, 124.50 MHz against 120 (RTL of 528fcb7, run at f2972bb); lane 123.9, 126.2, 122.1 MHz against 120 (307fe4c); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); two of three seeds each, no hold violation | `make idft-pnr`, `make lane-timing`, `make rx-pnr` |
-| Every crossing within its bound, hold and pack on a routed image | 4cde758 seed 2: every crossing within its bound (input STOP 1.20 ns against 1.34, output STOP 1.06 and 1.21 against 1.40, SPI routes 0.91 and 0.81 ns, SCK less MOSI -0.09 and less spi_cs_n 0.13 ns against 3.50), 0 hold violations, both reset DCCAs on global lines, packed by `ecppack` into 2,389,007 bytes | `make pnr` (`runs/pnr`) |
-| Clocks other than core_clk on the routed image | rx_sclk 165.95 against 155.11, tx_sclk 154.82 against 150, ctrl_clk 96.09 against 50, rx_clk 522.19 against 310.27, tx_eclk 1060.45 and tx_eclk90 1041.67 against 300 MHz (4cde758 seed 2) | `make pnr` (`runs/pnr`) |
+| Engine, transmitter and receiver alone a third faster | engine 136.93, 140.45, 138.06 MHz against 120; transmitter 200.20, 204.04, 204.04 MHz against 200 (198.26, 201.41, 212.04 on seeds 4 to 6); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); at least two of three seeds each, no hold violation | `make idft-pnr`, `make txctrl-pnr`, `make rx-pnr` (`runs/idft_ooc`, `runs/tx_ooc`) |
+| Every crossing within its bound, hold and pack on a routed image | 77b15eb seed 7: every crossing within its bound (input STOP 1.20 ns against 1.34, output STOP 1.06 and 1.21 against 1.40, SPI routes 0.77 and 0.80 ns, SCK less MOSI 0.02 and less spi_cs_n -0.01 ns against 3.50), 0 hold violations, both reset DCCAs on global lines, packed by `ecppack` into 2,389,007 bytes | `make pnr-seed-7` at 77b15eb (`runs/pnr`) |
+| Clocks other than core_clk on the routed image | rx_sclk 155.88 against 155.11, tx_sclk 154.23 against 150, ctrl_clk 97.97 against 50, rx_clk 487.33 against 310.27, tx_eclk 1060.45 and tx_eclk90 1041.67 against 300 MHz (77b15eb seed 7) | `make pnr-seed-7` at 77b15eb (`runs/pnr`) |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | e19a2fd: no seed of ten routed when recorded, the nearest, seed 10, had 115,983 of 323,856 arcs left after 6,018 s of routing (153,832 at 3,600 s, where the routed seed 2 of 4cde758 had 90,087). 307fe4c: no seed routed in two rounds of twelve seeds; seed 11 held near 25,000 arcs left from about 14,400 s to 15,496 s of routing. 4cde758 seed 2 routed with core_clk 67.67 MHz against 90 and every other clock met; the best core_clk of a routed image is 82.80 MHz at 1abbf62 | core_clk: the open handshake between a lane's front end and its engine in one cycle, 14.78 ns with 11.36 ns of routing on 4cde758; routing demand at 90.6 % of the logic cells, router1 holding near 25,000 to 30,000 arcs left after more than 4 h, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
-| Crossings, hold and pack on a routed image of e19a2fd, and on a second seed | none at e19a2fd or 307fe4c; met on seed 2 of 4cde758, the only routed image of that RTL | routing unfinished |
-| Transmitter alone at 200 MHz on two seeds | 195.43, 192.86, 189.36 MHz on seeds 1 to 3, 0 of 6 seeds at 200 MHz (191.02, 175.16, 193.20 on seeds 4 to 6 by hand), no hold violation; 1 of 3 at 4cde758 | the symbol-end read decision, `head_position`, `head_start_foreign` and `in_packet`, with 3.4 to 4.6 ns of routing on each worst path (`runs/tx_ooc`) |
+| Whole image closed on the committed seed and one other | 77b15eb seed 7 routed with core_clk 78.22 MHz against 90 and every other clock met, the first routed image with the registered engine port (67.67 MHz at 4cde758, 76.07 at c75cc41, best 82.80 at 1abbf62). ebed867, which forms the quarter ahead of the open register: no seed had routed when recorded, the nearest, seed 1, with 5,094 of 327,535 arcs left after 10,429 s of routing; its placer estimates of core_clk (59.26 to 72.92 MHz) are the best of any netlist. No second seed of any netlist since 4cde758 has routed | core_clk on 77b15eb: the engine's open decode behind its open register, into the pool compare and `open_fire`, 12.78 ns with 9.66 ns of routing, which ebed867 moves ahead of the register (engine alone 102.24 to 105.85 MHz before, 136.93 to 140.45 after); routing demand at 92.0 % of the logic cells, with router1 slowing near 20,000 to 30,000 arcs left, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
+| Crossings, hold and pack on a routed image of the RTL of this commit, and on a second seed | met on seed 7 of 77b15eb, whose RTL differs from ebed867 only in where the engine's open decode sits; none at ebed867 | routing unfinished |
+| Lane alone at 120 MHz on two seeds | 119.5, 118.8, 117.0 MHz on seeds 1 to 3 with the stand-in engine, no hold violation; 123.9, 126.2, 122.1 MHz at 307fe4c | every worst path runs from the record head register through the list RAM read into the front end's `pending_status` (8.37 to 8.55 ns); the front end's mapping moved with the engine change (`runs/lane_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
 | Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 cycles of a tx reset hold, as the FIFO drops its entries |
 | Overflow events across a control reset covered by a case | specified: a device reset clears the counters, and an event in the last copy interval (about 110 ns) is cleared with them | no case drives an overflow at a device reset |
 
 ### Known issues
 
-- No seed of e19a2fd has routed: ten seeds were still routing when the
-  record was written, the nearest with 115,983 arcs left after 6,018 s, and
-  they end with the session (`runs/pnr`). No seed of 307fe4c routed either.
-  Of twelve seeds run in two rounds, the nearest
-  (seed 11) held near 25,000 arcs left from about 14,400 s of routing on, and
-  seeds 7 and 10 had 32,157 and 30,217 left after 12,349 and 14,950 s when
-  the runs were ended, and router1 repeats every step of a seed, so a run
-  cut short cannot be resumed (`runs/pnr`). The routed
-  figures in the Met table therefore come from seed 2 of 4cde758, whose RTL
-  lacks the lane writer and transmitter flag changes, and core_clk misses there (67.67 MHz against
-  90). The worst path is the open handshake between a lane's front end and
-  its engine in one cycle, through the engine's size decode, placed 35 rows
-  away, the allocation RAM write enable and the close pop, 14.78 ns with
-  11.36 ns of routing; it also limited c75cc41 (76.07 MHz), and the best
-  routed core_clk, 82.80 MHz, was at 1abbf62. Closing it needs that
-  handshake registered and the fill brought toward 80 % in the RTL, since
-  `-abc9` and `-nowidelut` left the pack of 307fe4c at 75,758 and 75,792 logic cells
-  (`runs/pnr`). A full-size run
-  takes more than 4.7 h on the 15-core machine of these runs. Seed 2 is the
-  committed seed, made so after the runs of 4cde758 as the only one that
-  routed, and at 307fe4c it was among the three slowest. Lane regions made
+- The routed figures in the Met table come from seed 7 of 77b15eb
+  (`make pnr-seed-7` run in a checkout of that commit), whose RTL differs
+  from this commit's only in the engine's open decode, and core_clk misses
+  there (78.22 MHz against 90). Its worst path is that decode behind the open
+  register, which ebed867 forms ahead of it. No seed of ebed867 had routed when this was written (seed 1 had 5,094 arcs left after 10,429 s), so the core_clk figure of the committed RTL is not known. The front end to engine
+  handshake that limited 4cde758 (67.67 MHz) and c75cc41 (76.07 MHz) is no
+  longer among the worst paths. Seed 7 of 77b15eb took 11,253 s of routing,
+  and every other seed of the four netlists of that round slowed near 20,000
+  to 30,000 arcs left or was stopped; router1 repeats every step of a seed,
+  so a run cut short cannot be resumed (`runs/pnr`). The fill is 92.0 % at
+  ebed867, against 90.6 % at e19a2fd, and bringing it toward 80 % needs RTL
+  area work, since `-abc9` and `-nowidelut` left the pack of 307fe4c at
+  75,758 and 75,792 logic cells. `make pnr` runs the committed seed 2,
+  which routed at 4cde758 but not at 77b15eb or ebed867 in these rounds. Lane regions made
   routing worse in a trial (quadrants) or found no legal placement (narrow
   bands), so the floorplan of the image is the bound cells alone.
 - The core_clk and rx_sclk resets reach their flip-flops through a DCCA on a
@@ -190,16 +186,19 @@ another run. No image of e19a2fd has been routed.
 - Every unit is above its budget: IDFT pass 6,603 comb cells against 5,500
   (`make idft-budget` fails), engine control 2,367 against 2,000 (measured
   at 751ed73), estimator 2,019 against 1,950, divider 1,403
-  against 1,300, demapper and writer 2,096 against 1,800, transmitter 2,985
-  against 2,600. The image has 46,562 flip-flops.
-- The transmitter alone meets 200 MHz on no seed of six (195.43, 192.86,
-  189.36 MHz on seeds 1 to 3, mean 189.51 MHz against 197.23 before its flags
-  were tied to their symbol), so `make txctrl-pnr` fails, and its LUT4 count
-  (2,637, LUT4 plus two per CCU2C) is above the plan's 2,600. The engine alone meets
-  120 MHz on two of three (128.47, 119.99, 124.50 MHz), and the receiver
-  207 MHz on two of three (204.1, 210.1, 208.0 MHz). Hold is reported as
-  nextpnr's violation count, with no slack figure, and out of context the
-  clocks are not on global lines.
+  against 1,300, demapper and writer 2,096 against 1,800, transmitter 2,754
+  (LUT4 plus two per CCU2C) against 2,600. The image has 46,886 flip-flops.
+- The lane alone misses 120 MHz on every seed (119.5, 118.8, 117.0 MHz), so
+  `make lane-timing` fails. The transmitter alone meets 200 MHz on five
+  seeds of six (mean 203.33 MHz), and its LUT4 count (2,754, LUT4 plus two
+  per CCU2C) is above the plan's 2,600. The receiver meets 207 MHz on two of three (204.1,
+  210.1, 208.0 MHz). Hold is reported as nextpnr's violation count, with no
+  slack figure, and out of context the clocks are not on global lines.
+- An open now takes three front-end cycles (shown, then two waiting for the
+  engine's answer) instead of one, and the engine takes a close at most every
+  second cycle. The latency model counts neither, because the front end's
+  records are not its bottleneck; the full-load and 200-symbol cases drop
+  nothing with them. The development bench paces its events for both.
 - The engine's margin is 76 cycles per symbol in the latency model (4,244
   of 4,320, worst of 262 per-stream order pairs of the mix of fourteen users
   of 24 and one of 864) and 208 on the engine bench (4,112), so the upstream

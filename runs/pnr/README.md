@@ -38,6 +38,108 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | `make pnr-seed-N`, static placer, seeds 11, 10, 5, 1, 4, 6, 7, 12, 13 | 307fe4c | 75,758 (90.6 %) | no seed routed: seed 11 held near 25,000 arcs left at 15,496 s of routing (370 fewer in the last 1,200 s), seeds 7 and 10 32,157 and 30,217, the rest 50,745 to 186,765; all ended unfinished |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 7, 5, 1, 8, 9 | 56770ed | 75,905 (90.8 %) | ended unfinished after 3,207 to 3,852 s of routing (98,360 to 186,773 arcs left) when the transmitter's flag update was registered |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 7, 5, 1, 8, 9, 3, 6 | e19a2fd | 75,809 (90.6 %) | no seed routed when recorded: after 5,710 to 6,443 s of routing 115,983 to 196,320 arcs left (seed 10 nearest) |
+| `make pnr-seed-N`, static placer, seeds 10, 11, 2, on a faster machine | e19a2fd | 75,809 (90.6 %) | no seed routed: seed 10 stopped with 24,020 arcs left after 13,347 s of routing, the others earlier |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 3, 1, 5 | 81eae8a | 76,063 (90.9 %) | no seed routed: seed 11 had 446 arcs left after 14,579 s of routing when recorded, the others stopped |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 1, 3, 5, 7 | 77b15eb | 76,243 (91.2 %) | seed 7 placed and routed in 12,250 s (router1 11,253 s) and packed; core_clk 78.22 MHz missed, every other clock, hold and every crossing met; the other seeds stopped |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 1, 7, 3 | ebed867 | 76,974 (92.0 %) | no seed routed when recorded: seed 1 had 5,094 arcs left after 10,429 s of routing, seed 10 8,981, seed 2 25,087; the runs end with the session |
+
+## Layout rounds of the registered engine port
+
+Four netlists were placed and routed side by side as `make pnr-seed-N`
+(static placer, `--threads 3`), each from a checkout of its own commit on 15
+cores: e19a2fd, whose seeds 10 and 11 had been the nearest in the round
+below, then each step of the engine port as its RTL was simulated. The
+machine of these runs routed about 2.2 times faster than that of the rounds
+below (seed 10 of e19a2fd had 140,629 arcs left after 1,800 s here against
+200,799 there), and the placements repeat (seed 11 of e19a2fd gave the same
+placer estimates to the last digit).
+
+| Netlist | Change | Logic cells after pack | Seeds |
+|---|---|---:|---|
+| e19a2fd | | 75,809 (90.6 %) | 10, 11, 2 |
+| 81eae8a | engine port registered, open decode behind the open register | 76,063 (90.9 %) | 2, 11, 10, 3, 1, 5 |
+| 77b15eb | 81eae8a with the transmitter's readiness a cycle ahead | 76,243 (91.2 %) | 2, 11, 10, 1, 3, 5, 7 |
+| ebed867 | region quarter ahead of the open register, table behind | 76,974 (92.0 %) | 2, 11, 10, 1, 7, 3 |
+
+Placer estimates of core_clk, in MHz:
+
+| Seed | e19a2fd | 81eae8a | 77b15eb | ebed867 |
+|---|---:|---:|---:|---:|
+| 1 | | 62.10 | 61.92 | 67.71 |
+| 2 | 55.22 | 51.03 | 53.55 | 72.92 |
+| 3 | | 56.98 | 48.72 | 71.49 |
+| 5 | | 55.46 | 60.91 | |
+| 7 | | | 63.44 | 59.26 |
+| 10 | 49.69 | 64.30 | 59.01 | 67.82 |
+| 11 | 49.32 | 65.54 | 59.27 | 64.72 |
+
+The ebed867 estimates are the best of any netlist so far (59.26 to 72.92
+MHz, against 44.60 to 64.54 MHz over every earlier round). Simulated
+annealing took 431 to 701 s per seed. Seeds far behind were stopped by hand
+to leave the machine to the nearest ones. Router1 had left, after 1,800,
+3,600, 5,400 and 7,200 s of routing:
+
+| Netlist, seed | Arcs | 1,800 s | 3,600 s | 5,400 s | 7,200 s | Outcome |
+|---|---:|---:|---:|---:|---:|---|
+| e19a2fd, 10 | 323,856 | 140,629 | 82,437 | 52,195 | 35,314 | stopped with 24,020 left after 13,347 s |
+| e19a2fd, 11 | 323,891 | 153,360 | 113,715 | 89,625 | 70,270 | stopped with 54,642 left after 9,342 s |
+| 81eae8a, 11 | 324,156 | 122,810 | 69,729 | 35,686 | 23,237 | 446 left after 14,579 s when recorded, still routing |
+| 77b15eb, 7 | 324,896 | 101,082 | 52,170 | 32,400 | 24,895 | routed after 11,253 s |
+| 77b15eb, 1 | 324,871 | 106,212 | 61,260 | 39,568 | 27,960 | stopped with 24,623 left after 9,963 s |
+| 77b15eb, 10 | 324,949 | 148,834 | 114,748 | 91,932 | 82,011 | stopped with 81,917 left after 7,282 s |
+| ebed867, 1 | 327,535 | 108,485 | 55,735 | 31,505 | 24,305 | 5,094 left after 10,429 s when recorded, still routing |
+| ebed867, 10 | 327,520 | 113,877 | 63,694 | 41,211 | 25,271 | 8,981 left after 10,251 s when recorded, still routing |
+| ebed867, 2 | 327,474 | 130,519 | 75,109 | 45,894 | 34,917 | 25,087 left after 10,320 s when recorded, still routing |
+
+Seeds 2 of e19a2fd, 1 and 10 of 81eae8a, 3 of 77b15eb and 11, 3 and 7 of
+ebed867 were stopped between 2,000 and 4,250 s of routing with 103,697 to
+203,197 arcs left, and seeds 2, 3 and 5 of 81eae8a and 2, 11 and 5 of
+77b15eb as soon as their placement estimates were seen.
+
+### Seed 7 of 77b15eb
+
+Seed 7 of 77b15eb is the first routed image with the engine port
+registered. `make pnr-seed-7` failed on core_clk alone; every other clock,
+hold, every crossing and SPI route bound, the reset global lines and the
+pack passed, and `ecppack` wrote a 2,389,007-byte image. The picture is
+`placement_77b15eb_seed7.png`.
+
+```
+core_clk                          90.00       78.22  -13.1% MISS
+rx_sclk                          155.11      155.88    0.5% ok
+tx_sclk                          150.01      154.23    2.8% ok
+hold violations reported: 0
+place and route time: 12250 s
+FAIL: core_clk
+rx_clk       async             1.20      1.34 ok
+tx_eclk      async             1.06      1.40 ok
+tx_eclk90    async             1.21      1.40 ok
+spi_sck                        0.77      3.50 ok
+spi_miso                       0.80      3.50 ok
+PASS: every crossing within its bound
+PASS: build/flow/pnr-static-seed7/deprec.bit, 2389007 bytes
+postroute: clocks.core_reset_global on a global line to 1446 pins
+```
+
+| Clock | Target | 4cde758, seed 2 | 77b15eb, seed 7 |
+|---|---:|---:|---:|
+| core_clk | 90 MHz | 67.67 MHz | 78.22 MHz |
+| rx_sclk | 155.11 MHz | 165.95 MHz | 155.88 MHz |
+| tx_sclk | 150 MHz | 154.82 MHz | 154.23 MHz |
+| ctrl_clk | 50 MHz | 96.09 MHz | 97.97 MHz |
+| rx_clk | 310.27 MHz | 522.19 MHz | 487.33 MHz |
+| tx_eclk | 300 MHz | 1060.45 MHz | 1060.45 MHz |
+| tx_eclk90 | 300 MHz | 1041.67 MHz | 1041.67 MHz |
+
+The front end to engine handshake is gone from the worst paths. The worst
+core_clk path, 12.78 ns with 9.66 ns of routing, now lies inside lane 0's
+engine: from the open register through the size decode at (25,60), back over
+1.44 ns to the pool compare's carry chain at (26,42), through `open_fire`
+and the close pop logic and over 1.69 and 1.70 ns into a register at
+(22,50). That is the path of the decode behind the open register, which the
+engine alone also showed (102.24 to 105.85 MHz against 120), and which
+ebed867 removes by forming the region quarter ahead of the register. The
+78.22 MHz is above the 76.07 MHz of c75cc41 and below the 90 MHz target.
 
 ## Layout round at e19a2fd
 
