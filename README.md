@@ -113,7 +113,7 @@ image of ebed867 had routed when this was written.
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | 77b15eb seed 7 routed with core_clk 78.22 MHz against 90 and every other clock met, the first routed image with the registered engine port (67.67 MHz at 4cde758, 76.07 at c75cc41, best 82.80 at 1abbf62). ebed867, which forms the quarter ahead of the open register: no seed had routed when recorded, the nearest, seed 1, with 5,094 of 327,535 arcs left after 10,429 s of routing; its placer estimates of core_clk (59.26 to 72.92 MHz) are the best of any netlist. No second seed of any netlist since 4cde758 has routed | core_clk on 77b15eb: the engine's open decode behind its open register, into the pool compare and `open_fire`, 12.78 ns with 9.66 ns of routing, which ebed867 moves ahead of the register (engine alone 102.24 to 105.85 MHz before, 136.93 to 140.45 after); routing demand at 92.0 % of the logic cells, with router1 slowing near 20,000 to 30,000 arcs left, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
+| Whole image closed on the committed seed and one other | 77b15eb seed 7 routed with core_clk 78.22 MHz against 90 and every other clock met, the first routed image with the registered engine port (67.67 MHz at 4cde758, 76.07 at c75cc41); seed 11 of 81eae8a, the same RTL without the transmitter change, routed with 88.72 MHz, the best of any routed image, and every other clock met. ebed867, which forms the quarter ahead of the open register: no seed had routed when recorded, the nearest, seed 1, with 5,094 of 327,535 arcs left after 10,429 s of routing; its placer estimates of core_clk (59.26 to 72.92 MHz) are the best of any netlist. No second seed of any netlist since 4cde758 has routed | core_clk on 77b15eb and 81eae8a: the engine's open decode behind its open register, into the pool compare and `open_fire`, 12.78 and 11.27 ns with 9.66 and 7.93 ns of routing, which ebed867 moves ahead of the register (engine alone 102.24 to 105.85 MHz before, 136.93 to 140.45 after); routing demand at 92.0 % of the logic cells, with router1 slowing near 20,000 to 30,000 arcs left, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
 | Crossings, hold and pack on a routed image of the RTL of this commit, and on a second seed | met on seed 7 of 77b15eb, whose RTL differs from ebed867 only in where the engine's open decode sits; none at ebed867 | routing unfinished |
 | Lane alone at 120 MHz on two seeds | 119.5, 118.8, 117.0 MHz on seeds 1 to 3 with the stand-in engine, no hold violation; 123.9, 126.2, 122.1 MHz at 307fe4c | every worst path runs from the record head register through the list RAM read into the front end's `pending_status` (8.37 to 8.55 ns); the front end's mapping moved with the engine change (`runs/lane_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
@@ -128,9 +128,10 @@ image of ebed867 had routed when this was written.
   there (78.22 MHz against 90). Its worst path is that decode behind the open
   register, which ebed867 forms ahead of it. No seed of ebed867 had routed when this was written (seed 1 had 5,094 arcs left after 10,429 s), so the core_clk figure of the committed RTL is not known. The front end to engine
   handshake that limited 4cde758 (67.67 MHz) and c75cc41 (76.07 MHz) is no
-  longer among the worst paths. Seed 7 of 77b15eb took 11,253 s of routing,
-  and every other seed of the four netlists of that round slowed near 20,000
-  to 30,000 arcs left or was stopped; router1 repeats every step of a seed,
+  longer among the worst paths, and seed 11 of 81eae8a, with the same engine
+  decode and without the transmitter change, routed with 88.72 MHz. Seed 7 of 77b15eb took 11,253 s of routing and
+  seed 11 of 81eae8a 14,824 s, and every other seed of the four netlists of
+  that round slowed near 20,000 to 30,000 arcs left or was stopped; router1 repeats every step of a seed,
   so a run cut short cannot be resumed (`runs/pnr`). The fill is 92.0 % at
   ebed867, against 90.6 % at e19a2fd, and bringing it toward 80 % needs RTL
   area work, since `-abc9` and `-nowidelut` left the pack of 307fe4c at

@@ -39,7 +39,7 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 7, 5, 1, 8, 9 | 56770ed | 75,905 (90.8 %) | ended unfinished after 3,207 to 3,852 s of routing (98,360 to 186,773 arcs left) when the transmitter's flag update was registered |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 7, 5, 1, 8, 9, 3, 6 | e19a2fd | 75,809 (90.6 %) | no seed routed when recorded: after 5,710 to 6,443 s of routing 115,983 to 196,320 arcs left (seed 10 nearest) |
 | `make pnr-seed-N`, static placer, seeds 10, 11, 2, on a faster machine | e19a2fd | 75,809 (90.6 %) | no seed routed: seed 10 stopped with 24,020 arcs left after 13,347 s of routing, the others earlier |
-| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 3, 1, 5 | 81eae8a | 76,063 (90.9 %) | no seed routed: seed 11 had 446 arcs left after 14,579 s of routing when recorded, the others stopped |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 3, 1, 5 | 81eae8a | 76,063 (90.9 %) | seed 11 placed and routed in 15,955 s (router1 14,824 s) and packed; core_clk 88.72 MHz missed, every other clock, hold and every crossing met; the other seeds stopped |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 1, 3, 5, 7 | 77b15eb | 76,243 (91.2 %) | seed 7 placed and routed in 12,250 s (router1 11,253 s) and packed; core_clk 78.22 MHz missed, every other clock, hold and every crossing met; the other seeds stopped |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 1, 7, 3 | ebed867 | 76,974 (92.0 %) | no seed routed when recorded: seed 1 had 5,094 arcs left after 10,429 s of routing, seed 10 8,981, seed 2 25,087; the runs end with the session |
 
@@ -83,7 +83,7 @@ to leave the machine to the nearest ones. Router1 had left, after 1,800,
 |---|---:|---:|---:|---:|---:|---|
 | e19a2fd, 10 | 323,856 | 140,629 | 82,437 | 52,195 | 35,314 | stopped with 24,020 left after 13,347 s |
 | e19a2fd, 11 | 323,891 | 153,360 | 113,715 | 89,625 | 70,270 | stopped with 54,642 left after 9,342 s |
-| 81eae8a, 11 | 324,156 | 122,810 | 69,729 | 35,686 | 23,237 | 446 left after 14,579 s when recorded, still routing |
+| 81eae8a, 11 | 324,156 | 122,810 | 69,729 | 35,686 | 23,237 | routed after 14,824 s |
 | 77b15eb, 7 | 324,896 | 101,082 | 52,170 | 32,400 | 24,895 | routed after 11,253 s |
 | 77b15eb, 1 | 324,871 | 106,212 | 61,260 | 39,568 | 27,960 | stopped with 24,623 left after 9,963 s |
 | 77b15eb, 10 | 324,949 | 148,834 | 114,748 | 91,932 | 82,011 | stopped with 81,917 left after 7,282 s |
@@ -95,6 +95,27 @@ Seeds 2 of e19a2fd, 1 and 10 of 81eae8a, 3 of 77b15eb and 11, 3 and 7 of
 ebed867 were stopped between 2,000 and 4,250 s of routing with 103,697 to
 203,197 arcs left, and seeds 2, 3 and 5 of 81eae8a and 2, 11 and 5 of
 77b15eb as soon as their placement estimates were seen.
+
+### Seed 11 of 81eae8a
+
+Seed 11 of 81eae8a routed after 14,824 s of routing. `make pnr-seed-11`
+failed on core_clk alone at 88.72 MHz, the best core_clk of any routed
+image; every other clock (rx_sclk 155.52, tx_sclk 155.98, ctrl_clk 106.91,
+rx_clk 522.47 MHz, both edge clocks), hold, every crossing, the reset global
+lines and the pack passed. The picture is `placement_81eae8a_seed11.png`.
+Its worst core_clk path is the same as on seed 7 of 77b15eb below: lane 1's
+open register through the size decode and the pool compare into
+`place_count`, 11.27 ns with 7.93 ns of routing. 81eae8a lacks the
+transmitter change of 77b15eb.
+
+```
+core_clk                          90.00       88.72   -1.4% MISS
+rx_sclk                          155.11      155.52    0.3% ok
+tx_sclk                          150.01      155.98    4.0% ok
+hold violations reported: 0
+place and route time: 15955 s
+PASS: every crossing within its bound
+```
 
 ### Seed 7 of 77b15eb
 
