@@ -76,10 +76,9 @@ compares are registered a cycle ahead. Simulation, coverage, netlist,
 four-state, release self-test, pack, latency model and unit timing figures
 of the engine, the lane and the transmitter come from this RTL, the
 receiver's unit timing from 2b9cceb, which holds its RTL, and
-place-and-route figures from the routed image of 77b15eb, seed 7, the last
-image that routed, whose RTL differs from this commit's only in where the
-engine's open decode sits (`runs/pnr`), unless a row names another run. No
-image of ebed867 had routed when this was written.
+place-and-route figures from the routed image of ebed867, seed 10, made
+with `make pnr-seed-10` in a checkout of that commit (`runs/pnr`), unless a
+row names another run.
 
 ### Met
 
@@ -106,15 +105,16 @@ image of ebed867 had routed when this was written.
 | No unknown control output after reset (four-state) | 0 unknown events on every output from 1 to 20 us, with the DCCA enable assumed set at power-up | `make four-state` |
 | Planted faults caught | 13 rows caught and 2 shown equivalent, from the RTL of every unit, the LPF and its clock constraints | `make plants` |
 | Engine, transmitter and receiver alone a third faster | engine 136.93, 140.45, 138.06 MHz against 120; transmitter 200.20, 204.04, 204.04 MHz against 200 (198.26, 201.41, 212.04 on seeds 4 to 6); receiver 204.1, 210.1, 208.0 MHz against 207 (2b9cceb); at least two of three seeds each, no hold violation | `make idft-pnr`, `make txctrl-pnr`, `make rx-pnr` (`runs/idft_ooc`, `runs/tx_ooc`) |
-| Every crossing within its bound, hold and pack on a routed image | 77b15eb seed 7: every crossing within its bound (input STOP 1.20 ns against 1.34, output STOP 1.06 and 1.21 against 1.40, SPI routes 0.77 and 0.80 ns, SCK less MOSI 0.02 and less spi_cs_n -0.01 ns against 3.50), 0 hold violations, both reset DCCAs on global lines, packed by `ecppack` into 2,389,007 bytes | `make pnr-seed-7` at 77b15eb (`runs/pnr`) |
-| Clocks other than core_clk on the routed image | rx_sclk 155.88 against 155.11, tx_sclk 154.23 against 150, ctrl_clk 97.97 against 50, rx_clk 487.33 against 310.27, tx_eclk 1060.45 and tx_eclk90 1041.67 against 300 MHz (77b15eb seed 7) | `make pnr-seed-7` at 77b15eb (`runs/pnr`) |
+| core_clk at 90 MHz on a routed image | 92.06 MHz (ebed867 seed 10), the first routed image to meet it | `make pnr-seed-10` at ebed867 (`runs/pnr`) |
+| Every crossing within its bound, hold and pack on a routed image | ebed867 seed 10: every crossing within its bound (input STOP 1.20 ns against 1.34, output STOP 1.06 and 1.21 against 1.40, SPI routes 0.77 and 0.81 ns, SCK less MOSI -0.06 and less spi_cs_n -0.01 ns against 3.50), 0 hold violations, both reset DCCAs on global lines, packed by `ecppack` into 2,389,007 bytes | `make pnr-seed-10` at ebed867 (`runs/pnr`) |
+| Clocks other than rx_sclk on the routed image | core_clk 92.06 against 90, tx_sclk 157.16 against 150, ctrl_clk 114.36 against 50, rx_clk 466.20 against 310.27, tx_eclk 1060.45 and tx_eclk90 1041.67 against 300 MHz (ebed867 seed 10) | `make pnr-seed-10` at ebed867 (`runs/pnr`) |
 
 ### Open
 
 | Target | Best figure | Cause |
 |---|---|---|
-| Whole image closed on the committed seed and one other | 77b15eb seed 7 routed with core_clk 78.22 MHz against 90 and every other clock met, the first routed image with the registered engine port (67.67 MHz at 4cde758, 76.07 at c75cc41); seed 11 of 81eae8a, the same RTL without the transmitter change, routed with 88.72 MHz, the best of any routed image, and every other clock met. ebed867, which forms the quarter ahead of the open register: no seed had routed when recorded, the nearest, seed 1, with 5,094 of 327,535 arcs left after 10,429 s of routing; its placer estimates of core_clk (59.26 to 72.92 MHz) are the best of any netlist. No second seed of any netlist since 4cde758 has routed | core_clk on 77b15eb and 81eae8a: the engine's open decode behind its open register, into the pool compare and `open_fire`, 12.78 and 11.27 ns with 9.66 and 7.93 ns of routing, which ebed867 moves ahead of the register (engine alone 102.24 to 105.85 MHz before, 136.93 to 140.45 after); routing demand at 92.0 % of the logic cells, with router1 slowing near 20,000 to 30,000 arcs left, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
-| Crossings, hold and pack on a routed image of the RTL of this commit, and on a second seed | met on seed 7 of 77b15eb, whose RTL differs from ebed867 only in where the engine's open decode sits; none at ebed867 | routing unfinished |
+| Whole image closed on the committed seed and one other | ebed867 seed 10: core_clk 92.06 MHz met, rx_sclk 150.60 MHz against its 155.11 constraint (nominal 150 met), every other clock, hold and crossing met; seeds 1 and 2 of ebed867 were still routing when recorded (708 and 13,992 arcs left after about 12,300 s), so no second seed has a result, and the committed seed 2 has none | rx_sclk: the write counter of lane 2's record FIFO at (76,25) to the receiver's lane writer memory at (31,22), 6.64 ns with 4.84 ns of routing; routing demand at 92.0 % of the logic cells, about 3.4 h of router1 per seed, and router1 is deterministic, so an unfinished run cannot be taken up again (`runs/pnr`) |
+| Crossings, hold and pack on a second seed | met on seed 10 of ebed867, and on seed 7 of 77b15eb and seed 11 of 81eae8a, whose RTL differs only in the engine's open decode (core_clk 78.22 and 88.72 MHz there) | routing unfinished |
 | Lane alone at 120 MHz on two seeds | 119.5, 118.8, 117.0 MHz on seeds 1 to 3 with the stand-in engine, no hold violation; 123.9, 126.2, 122.1 MHz at 307fe4c | every worst path runs from the record head register through the list RAM read into the front end's `pending_status` (8.37 to 8.55 ns); the front end's mapping moved with the engine change (`runs/lane_ooc`) |
 | Every unit within its budget | every budget still missed (known issues) | `runs/synth`, `runs/idft_ooc`, `runs/lane_ooc`, `runs/tx_ooc` |
 | Every user cut by a reset flagged, whichever domain | rx and tx resets: every cut user reported; core reset: the symbols in flight leave no lost packet; long tx reset: users that a lane finishes while its output FIFO stays closed get no packet | the lanes drop their user lists in a core reset (`reset_core`, `core_hold`, listed misses); the lane writer drops what it finishes after 256 cycles of a tx reset hold, as the FIFO drops its entries |
@@ -122,15 +122,15 @@ image of ebed867 had routed when this was written.
 
 ### Known issues
 
-- The routed figures in the Met table come from seed 7 of 77b15eb
-  (`make pnr-seed-7` run in a checkout of that commit), whose RTL differs
-  from this commit's only in the engine's open decode, and core_clk misses
-  there (78.22 MHz against 90). Its worst path is that decode behind the open
-  register, which ebed867 forms ahead of it. No seed of ebed867 had routed when this was written (seed 1 had 5,094 arcs left after 10,429 s), so the core_clk figure of the committed RTL is not known. The front end to engine
+- The routed figures in the Met table come from seed 10 of ebed867 (`make
+  pnr-seed-10` run in a checkout of that commit), the only seed of this RTL
+  that routed in the time the runs had; it misses the rx_sclk constraint
+  (150.60 against 155.11 MHz). Seed 7 of 77b15eb and seed 11 of 81eae8a, with
+  the engine's open decode behind the open register, reached 78.22 and 88.72
+  MHz on core_clk, limited by that decode. The front end to engine
   handshake that limited 4cde758 (67.67 MHz) and c75cc41 (76.07 MHz) is no
-  longer among the worst paths, and seed 11 of 81eae8a, with the same engine
-  decode and without the transmitter change, routed with 88.72 MHz. Seed 7 of 77b15eb took 11,253 s of routing and
-  seed 11 of 81eae8a 14,824 s, and every other seed of the four netlists of
+  longer among the worst paths. Seed 10 of ebed867 took 12,243 s of routing,
+  seed 7 of 77b15eb 11,253 s and seed 11 of 81eae8a 14,824 s, and every other seed of the four netlists of
   that round slowed near 20,000 to 30,000 arcs left or was stopped; router1 repeats every step of a seed,
   so a run cut short cannot be resumed (`runs/pnr`). The fill is 92.0 % at
   ebed867, against 90.6 % at e19a2fd, and bringing it toward 80 % needs RTL

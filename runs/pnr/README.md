@@ -41,7 +41,7 @@ global lines (`flow/postroute.py`) and packs the image with `ecppack`.
 | `make pnr-seed-N`, static placer, seeds 10, 11, 2, on a faster machine | e19a2fd | 75,809 (90.6 %) | no seed routed: seed 10 stopped with 24,020 arcs left after 13,347 s of routing, the others earlier |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 3, 1, 5 | 81eae8a | 76,063 (90.9 %) | seed 11 placed and routed in 15,955 s (router1 14,824 s) and packed; core_clk 88.72 MHz missed, every other clock, hold and every crossing met; the other seeds stopped |
 | `make pnr-seed-N`, static placer, seeds 2, 11, 10, 1, 3, 5, 7 | 77b15eb | 76,243 (91.2 %) | seed 7 placed and routed in 12,250 s (router1 11,253 s) and packed; core_clk 78.22 MHz missed, every other clock, hold and every crossing met; the other seeds stopped |
-| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 1, 7, 3 | ebed867 | 76,974 (92.0 %) | no seed routed when recorded: seed 1 had 5,094 arcs left after 10,429 s of routing, seed 10 8,981, seed 2 25,087; the runs end with the session |
+| `make pnr-seed-N`, static placer, seeds 2, 11, 10, 1, 7, 3 | ebed867 | 76,974 (92.0 %) | seed 10 placed and routed in 13,282 s (router1 12,243 s) and packed; core_clk 92.06 MHz met, rx_sclk 150.60 MHz against 155.11 missed, every other clock, hold and every crossing met; seeds 1 and 2 still routing when recorded |
 
 ## Layout rounds of the registered engine port
 
@@ -87,14 +87,45 @@ to leave the machine to the nearest ones. Router1 had left, after 1,800,
 | 77b15eb, 7 | 324,896 | 101,082 | 52,170 | 32,400 | 24,895 | routed after 11,253 s |
 | 77b15eb, 1 | 324,871 | 106,212 | 61,260 | 39,568 | 27,960 | stopped with 24,623 left after 9,963 s |
 | 77b15eb, 10 | 324,949 | 148,834 | 114,748 | 91,932 | 82,011 | stopped with 81,917 left after 7,282 s |
-| ebed867, 1 | 327,535 | 108,485 | 55,735 | 31,505 | 24,305 | 5,094 left after 10,429 s when recorded, still routing |
-| ebed867, 10 | 327,520 | 113,877 | 63,694 | 41,211 | 25,271 | 8,981 left after 10,251 s when recorded, still routing |
-| ebed867, 2 | 327,474 | 130,519 | 75,109 | 45,894 | 34,917 | 25,087 left after 10,320 s when recorded, still routing |
+| ebed867, 10 | 327,520 | 113,877 | 63,694 | 41,211 | 25,271 | routed after 12,243 s |
+| ebed867, 1 | 327,535 | 108,485 | 55,735 | 31,505 | 24,305 | 708 left after 12,357 s when recorded, still routing |
+| ebed867, 2 | 327,474 | 130,519 | 75,109 | 45,894 | 34,917 | 13,992 left after 12,310 s when recorded, still routing |
 
 Seeds 2 of e19a2fd, 1 and 10 of 81eae8a, 3 of 77b15eb and 11, 3 and 7 of
 ebed867 were stopped between 2,000 and 4,250 s of routing with 103,697 to
 203,197 arcs left, and seeds 2, 3 and 5 of 81eae8a and 2, 11 and 5 of
 77b15eb as soon as their placement estimates were seen.
+
+### Seed 10 of ebed867
+
+Seed 10 of ebed867, the RTL of the README, routed after 12,243 s of routing
+and is the first routed image that meets core_clk. `make pnr-seed-10`
+failed on rx_sclk alone; core_clk, every other clock, hold, every crossing
+and SPI route bound, the reset global lines and the pack passed, and
+`ecppack` wrote a 2,389,007-byte image. The picture is
+`placement_ebed867_seed10.png`.
+
+```
+core_clk                          90.00       92.06    2.3% ok
+rx_sclk                          155.11      150.60   -2.9% MISS
+tx_sclk                          150.01      157.16    4.8% ok
+hold violations reported: 0
+place and route time: 13282 s
+FAIL: rx_sclk
+PASS: every crossing within its bound
+PASS: build/flow/pnr-static-seed10/deprec.bit, 2389007 bytes
+```
+
+ctrl_clk reached 114.36 MHz, rx_clk 466.20 MHz and the edge clocks 1060.45
+and 1041.67 MHz. The worst core_clk path is now in lane 1's pass datapath,
+from the twiddle operand register `wk2` at (71,59) to `pii[3]` at (20,38),
+10.86 ns with 7.40 ns of routing. The worst rx_sclk path, 6.64 ns with 4.84 ns
+of routing, runs from the write counter of lane 2's record FIFO at (76,25)
+to the receiver's lane writer memory at (31,22). rx_sclk is constrained at
+155.11 MHz to cover a forwarded clock 3.4 % fast, so the image meets the
+nominal 150 MHz but not the offset the constraint allows for. Seeds 1 and 2
+were still routing when this was recorded, so no second seed of ebed867 has
+a result.
 
 ### Seed 11 of 81eae8a
 
