@@ -419,7 +419,11 @@ Unit benches
        (``flow/postroute.py``), and the image packed by ``ecppack``
        (``flow/bitstream.py``)
      - covered by ``make flow-selftest``
-     - no result at ebed867, whose seeds 1, 10 and 2 were still routing when this was recorded (runs/pnr). Failed at 77b15eb as ``make pnr-seed-7``
+     - failed at ebed867 as ``make pnr-seed-10`` with rx_sclk 150.60 MHz
+       against 155.11 missed (listed miss); core_clk 92.06 MHz, every other
+       clock, hold, every crossing and SPI route bound, the reset global
+       lines and the packed image passed. Seed 2 has no result at ebed867.
+       Failed at 77b15eb as ``make pnr-seed-7``
        with core_clk 78.22 MHz missed (listed miss); every other clock,
        hold, every crossing and SPI route bound, the reset global lines and
        the packed image passed. Failed at 92214fc on the RTL of 4cde758,
